@@ -159,12 +159,12 @@ Address    Name            Access  Reset      Meaning
 0x01       SCRATCH         RW      0x00       No effect
 0x02       CONTROL         RW, C   see below  Enables, by node
 0x03       INJECT          RW, C   0x00       Error injection for test
-0x04       COMMITS         RO      0x00       Number of commits completed since ring reset, modulo 256
+0x0F       COMMITS         RO      0x00       Number of commits completed since ring reset, modulo 256
 0x10+2n    COUNTn_LO       RO      0x00       Status counter n, bits [7:0]; reading it captures bits [15:8]
 0x11+2n    COUNTn_HI       RO      0x00       Bits [15:8] captured at the last read of COUNTn_LO
 =========  ==============  ======  =========  ===================================================
 
-Registers marked C take effect in the clk domain only at a commit. Status counters are 16 bits, saturating, cleared by ``rst_n``, and copied into the ring domain by a handshake that repeats continuously, so a value read is at most a few hundred nanoseconds old.
+Other addresses read as 0 and ignore writes. Registers marked C take effect in the clk domain only at a commit. Status counters are 16 bits, saturating, cleared by ``rst_n``, and copied into the ring domain by a handshake that repeats continuously, so a value read is at most a few hundred nanoseconds old.
 
 Home registers
 ~~~~~~~~~~~~~~
@@ -174,8 +174,8 @@ Address    Name              Access  Reset    Meaning
 =========  ================  ======  =======  ================================================================
 0x02       CONTROL           RW, C   0x07     Bit 0 learning, bit 1 aging, bit 2 moves enabled
 0x03       INJECT            RW, C   0x00     1: flip one data bit of the next entry write; 2: flip two bits
-0x05       AGE_PERIOD_LOG2   RW, C   20       Age period is 2^N clk cycles, N from 10 to 30 (clamped)
-0x06       AGE_LIMIT         RW, C   3        Age in periods at which a dynamic entry is removed, 3 to 7 (clamped)
+0x04       AGE_PERIOD_LOG2   RW, C   20       Age period is 2^N clk cycles, N from 10 to 30 (clamped)
+0x05       AGE_LIMIT         RW, C   3        Age in periods at which a dynamic entry is removed, 3 to 7 (clamped)
 =========  ================  ======  =======  ================================================================
 
 Home counters: 0 learns, 1 learns dropped on a full notification queue, 2 table-full events, 3 moves, 4 moves dropped, 5 corrected ECC errors, 6 uncorrectable ECC errors, 7 age-outs.
