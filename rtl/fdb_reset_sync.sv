@@ -1,0 +1,24 @@
+// Reset synchronizer
+
+module fdb_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic [1:0] stage;
+
+  // Assert at once, release after two edges
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Hold out of reset during scan
+  assign rst_n = stage[1] | test_mode;
+
+endmodule
