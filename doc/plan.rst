@@ -1,6 +1,254 @@
 Havre-FDB implementation plan
 =============================
 
+Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe has its own cache partition (``fdb_cache``), which answers two packets per cycle from 512 recently used entries. One home partition (``fdb_home``) holds the full table of 16,384 entries in four hash shards, learns and ages stations, and serves the host. The top level (``fdb_top``) carries requests, fills and invalidations between them on three separate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C.
+
+This plan is the specification of the design, with its floorplan and clocking. What you see at the block's ports and registers is given in the Havre-FDB interface specification. Where either document differs from the Havre-FDB block implementation specification, the block implementation specification holds.
+
+Levels and sizes
+----------------
+
+==========  ======================  ==================  ==========================================
+Level       Instances               Planned cells       Macros
+==========  ======================  ==================  ==========================================
+fdb_cache   u_cache0 to u_cache3    58,000 each         8 fakeram7_64x256
+fdb_home    u_home                  62,000              32 fakeram_256x128, 8 fakeram_256x64
+fdb_top     the block               31,000 of its own   the four caches and home as hardened blocks
+Block                               325,000             72
+==========  ======================  ==================  ==========================================
+
+The cache is hardened once and placed four times without mirroring. It has no instance parameter and cannot tell which pipe it serves. Rev B uses the configuration names ``fdb_top_revb``, ``fdb_cache_revb`` and ``fdb_home_revb``.
+
+The planned sizes are estimates taken from the specification. They count cells as placed, with scan flip-flops and hold repair included, and they are the targets that the run records hold each level to. The ``cells`` value in each level's locked limits is a ceiling of twice the planned size. Sign-off fits this machine up to about 110,000 synthesized cells in one level, which every level stays below.
+
+The sizing parameter is ``MCAM_ENTRIES``, the miss-CAM depth of each cache, a constant in ``fdb_pkg``. It is planned at 40, and any value from 8 to 48 is accepted. It moves the cache's size more than anything else (at 8, about a third of the cache's cells come off), and it limits only the miss rate that the pipes sustain at full rate. You count cells at the first synthesis and again at the first placement, and set ``MCAM_ENTRIES`` from the placed count so that ``fdb_cache`` comes nearest to 58,000 cells. If home or top synthesis lands far from its estimate, the planned size in this plan is corrected. No logic is added or removed to reach a size.
+
+Cache partition
+---------------
+
+Each request beat becomes four lookups: packet 0 DA, packet 0 SA, packet 1 DA and packet 1 SA. In this section a lane is one of these four lookup lanes (0 to 3), not a packet lane of the pipe interface. Each lane reads its own copy of the table, so four lookups complete every cycle. The table holds 512 entries in 64 sets of 8 ways. Valid bits and a victim pointer for each set are flip-flops, so a reset or an invalidation never writes an SRAM.
+
+Hit pipeline
+~~~~~~~~~~~~
+
+Stages are counted from the edge that accepts the request beat.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      Input register at the north pins
+2      Hash, valid bits and SRAM address
+3      SRAM read, captured in flip-flops beside the macro pins
+4      Tag compare and parity check
+5      Miss-CAM compare of the four lookups, one fill and one invalidation
+6      Miss-CAM allocation and result-queue write
+7      Output register
+=====  ==================================================================
+
+A hit is offered on the result port 7 cycles after acceptance when no older result is waiting. With every lookup hitting, the four pipes together take 8,000 packets in 1,000 cycles. A parity error on any way clears that entry's valid bit, and the lookup is treated as a miss, so the entry is fetched again. A pipe that holds its result ready low stalls only its own cache.
+
+An SA hit whose port differs from the ingress port returns ``moved``, and for a dynamic entry the cache sends a ``REQ_MOVE``. Every cache entry has a seen bit. The first SA hit on an entry after each age period boundary sets it and sends a ``REQ_REFRESH``, so active stations do not age out while they are cached. ``INV_AGE_TICK`` clears every seen bit.
+
+Miss CAM
+~~~~~~~~
+
+The miss CAM has ``MCAM_ENTRIES`` entries. In stage 5 it compares the four lookups, one fill and one invalidation with every entry, and allocation follows in stage 6.
+
+=============  ====  ====================================================================
+Field          Bits  Meaning
+=============  ====  ====================================================================
+state          3     Free, pending, filled, poisoned or installing
+key            60    The full key
+source         1     Allocated by an SA lookup, which sent a ``REQ_SOURCE``
+ingress port   8     Ingress port of that SA lookup
+fill data      11    Found, port, static and moved, as the fill gave them
+waiters        8     Queued and in-flight result lanes that this entry answers
+=============  ====  ====================================================================
+
+The rules for entries are these.
+
+* Lookups of one key in the same cycle, or in the cycle of its allocation, merge into one entry. A DA lookup can merge into any pending entry of its key. An SA lookup merges only into a pending source lookup with the same ingress port, because only a source lookup makes home learn or move the station. Otherwise it allocates an entry of its own.
+* A miss sends one request to home: ``REQ_LOOKUP`` for a DA lookup, ``REQ_SOURCE`` with the ingress port for an SA lookup. The cache sends at most one request per cycle.
+* A filled entry whose fill found the key answers its key in stage 5 like a hit, until it is installed or given up.
+* A not-found fill answers only the lookups already waiting on its entry. From then on the entry matches no new lookup, so a station learned later is found by the next lookup.
+* Four entries are reserved for the beat at the head of the result queue, one for each lane, so that the head can always fetch all four of its lookups again. New misses use the other ``MCAM_ENTRIES - 4``.
+* When a new miss finds no free entry, the oldest filled entry whose waiters have left is given up without being installed. If none can be given up, the cache holds the lookup in stage 5 and keeps ``pipe_req_ready`` low until an entry frees. No lookup is dropped.
+
+Result queue
+~~~~~~~~~~~~
+
+The result queue holds 32 beats and releases them in order. Every queued or in-flight result lane carries either the set and way of its hit or the index of the miss-CAM entry that answers it. A miss-CAM entry is kept until the last result that it answers has left the queue. A miss round trip of about 20 cycles is covered by the 32 beats at full rate.
+
+Fills and installs
+~~~~~~~~~~~~~~~~~~
+
+A fill never waits for a lane slot. It writes its miss-CAM entry (named by the fill's ``tag``), and that entry answers the waiters. Every fill of a source lookup carries the ``moved`` flag, which is 1 when home found the key at another port.
+
+Installing the entry in the table is a separate step that may be skipped, because the 64x256 macro has one port and no write mask. Only one install is in flight per cache, and installs are off while CONTROL bit 0 is 0.
+
+#. The victim way is chosen by the set's victim pointer, which skips every way that a queued or in-flight result names. If all eight ways are named, the entry is not installed.
+#. The victim's valid bit is cleared and the install starts only when no queued or in-flight result names that way and no lookup of that set is in stages 2 to 4. Otherwise the install waits.
+#. The victim word is read from one copy in an idle lane slot, and the new entry is merged into it.
+#. Each of the four copies is written in an idle slot of its own lane.
+#. The valid bit is set after the fourth write.
+
+Invalidation
+~~~~~~~~~~~~
+
+Once the cache accepts an invalidation for key K, no later result carries the old entry and no older fill installs. A result beat that is already offered on the result port at acceptance is ordered before the invalidation. Acceptance allocates nothing and never waits for a fill or for the result port, so it completes within a fixed number of cycles.
+
+#. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
+#. The cache takes one lane slot to read the set and clears the valid bit of every way that holds K. K can be present in two ways.
+#. Every held hit on a cleared way, every lookup of K still in stages 2 to 4 (compared by key) and every waiter on a miss-CAM entry for K is marked for refetch. A pending or installing entry for K is poisoned, so its fill is discarded and its install is cancelled.
+#. A marked lane requests K again when its beat reaches the head of the queue, from a reserved entry if no other is free. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
+
+Once a lane has sent a move, its result keeps ``moved`` at 1 through any refetch. The same holds for a lane whose source-lookup fill carried ``moved``. The fill of a poisoned entry is discarded except for its ``moved`` flag, which the waiting lanes keep. That fill always arrives before the fill of the refetch, because a shard answers the requests of one key in order and each network keeps the order of messages from one source to one destination.
+
+A set invalidation (``INV_SET``, sent by home after an uncorrectable error) clears all eight valid bits of one set. Every hit and every miss-CAM entry on that set is then marked or poisoned as for a key.
+
+Home partition
+--------------
+
+Each of the four shards holds 4,096 entries in 512 buckets of 8 ways and accepts one request per cycle. The shard is the point of coherence. It records which caches share each entry and invalidates them before any change to the entry can be seen.
+
+Shard pipeline
+~~~~~~~~~~~~~~
+
+=====  ===========================================================================
+Stage  Work
+=====  ===========================================================================
+H1     Admission, arbitration between the request network, learn and age work and host commands
+H2     SRAM address
+H3     SRAM read through the bank mux, captured
+H4     SEC-DED correction
+H5     Compare and way select
+H6     Fill response and writes
+=====  ===========================================================================
+
+The eight 256x128 macros of a shard form two banks (bucket bit 8) of four. Requests wait in one queue per bank ahead of H1, and H1 alternates banks whenever both queues hold requests. With hashed keys the two banks share the traffic, and the shard sustains one request per cycle. A stream whose requests all fall in one bank and all change their sharer or age word reaches only one request every two cycles, because that bank's 256x64 macro then needs a read and a write for each request.
+
+Every write (sharer and age words, learned and moved entries, corrected words and sweep updates) goes through one write buffer per bank, with forwarding to reads. A write that changes nothing is skipped. The buffer drains in any cycle in which its bank is not read. H1 admits an operation that can write only while the buffer has a free entry reserved for it, counting every writing operation already in H1 to H6, so no write is lost. Reads and writes of a bucket that is still in the pipeline are forwarded.
+
+Admission
+~~~~~~~~~
+
+Lookups never wait on the invalidate network or on the notification stream.
+
+* A move, an age step or a host command is admitted only when the shard's invalidation queue has room for every invalidation that it can send.
+* An age step or a host command also waits for room in the notification queue.
+* A learn or a move that finds the notification queue full is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
+
+Learning and aging
+~~~~~~~~~~~~~~~~~~
+
+The learn and age work runs in every shard pipeline. A central unit handles the host streams.
+
+* A source lookup that misses inserts the key with the ingress port into a free way as a dynamic entry and notifies the host. When the bucket is full, the learn is dropped and a table-full notification is sent.
+* A source lookup or a ``REQ_MOVE`` that finds a dynamic entry at another port rewrites the port, invalidates the sharers and notifies the host. A static entry is never moved.
+* An age sweep visits every bucket once per age period. Each dynamic entry's age is incremented, saturating at 7. An entry whose age reaches ``AGE_LIMIT`` is removed, its sharers are invalidated and the host is notified. At each period boundary the shard sends ``INV_AGE_TICK`` to every cache.
+* A refresh, or any source lookup that reaches home, clears the entry's age. ``AGE_LIMIT`` is at least 3, because a refresh can arrive anywhere in a period.
+* Static entries come only from host commands and never age. Host commands and their replies are two-beat AXI4-Stream messages.
+
+After ``rst_n`` each shard clears all its macros in 256 cycles, and its request ready stays low until then.
+
+Errors
+~~~~~~
+
+A corrected single-bit error is written back and counted. An uncorrectable error in a word clears both of its entries, because neither key can be trusted. Home then sends a set invalidation for cache set ``{bucket[3:0], shard}`` to the sharers of both entries (to all four caches if the sharer word's parity also fails), counts the error and notifies the host. A sharer byte with bad parity is taken as shared by all four caches with age 0, and it is written back corrected.
+
+Top level and networks
+----------------------
+
+The top contains three separate networks. Each has round-robin arbitration for every destination, small queues and one register stage in the network strip near the destination. Each network delivers the messages from one source to one destination in order.
+
+=============  ===========================  ==========================================  ==========================================================================
+Network        Direction                    Payload                                     Flow control
+=============  ===========================  ==========================================  ==========================================================================
+Request        4 caches to 4 shards         ``req_msg_t``, routed by ``index[1:0]``     valid/ready
+Fill           4 shards to 4 caches         ``fill_msg_t``                              valid/ready at the shards, one fill per cycle into each cache, always taken
+Invalidate     shards to caches             ``inv_msg_t``, routed by the sharer mask    valid/ready
+=============  ===========================  ==========================================  ==========================================================================
+
+Caches always take fills and take invalidations within a fixed time, and shards admit invalidating work only when it fits. No network therefore waits on another, and a pipe that holds its result ready low stalls only its own cache.
+
+Configuration ring
+------------------
+
+The ring is 8 bits wide with valid and ready on ``ring_clk`` (250 MHz, asynchronous to ``clk``). It runs from ``ring_in`` through ``u_home``, ``u_cache0``, ``u_cache1``, ``u_cache2`` and ``u_cache3`` to ``ring_out``. Because the four caches are identical, a node is addressed by hop count. Each node decrements the count of a passing frame and takes the frame whose count is zero. The top holds ``ring_in_ready`` low until four ring cycles after its own ring reset synchronizer releases, which is later than any node's. The frame format and the register map are given in the Havre-FDB interface specification, section Configuration ring.
+
+Configuration lives in ``ring_clk`` registers. Each partition keeps ``clk``-domain copies, loaded by a commit whose request and acknowledge cross through two-flop synchronizers. The commit is a four-phase handshake, and the copies load only on a rising request, so a reset that drops the request is never taken as a commit, whichever domain is reset. Status counters cross the other way by the same handshake.
+
+Memory organization
+-------------------
+
+=================  ===============  ==========  ===================  ====================================================
+Macro              Size (um)        Area (um²)  Count                Contents
+=================  ===============  ==========  ===================  ====================================================
+fakeram7_64x256    33.25 x 46.80    1,556       8 per cache          One copy per lane, ways 0 to 3 in one macro and ways 4 to 7 in the other, addressed by set
+fakeram_256x128    16.72 x 84.00    1,404       8 per shard, 32      Two banks of four, a bucket is one word in each macro of its bank
+fakeram_256x64     16.72 x 42.00    702         2 per shard, 8       One per bank, the bucket's sharer masks and ages
+=================  ===============  ==========  ===================  ====================================================
+
+All three have one port, no write mask, and every pin on the left edge in M4. Reads return 218 ps after the clock edge in the typical-only views, with 50 ps of setup and hold on every input. ``fakeram7_64x256`` ships no simulation model, so the project writes its own, and the RTL never relies on the kit models' OR-on-write. The RTL reaches the macros only through the wrappers ``fdb_sram_64x256``, ``fdb_sram_256x128`` and ``fdb_sram_256x64``.
+
+Hash and entry formats
+----------------------
+
+A key is 60 bits, ``{vlan[11:0], mac[47:0]}``. One hash is used everywhere.
+
+==============  ================================================================
+Name            Definition
+==============  ================================================================
+fold            ``key[21:11] ^ key[32:22] ^ key[43:33] ^ key[54:44] ^ {6'b0, key[59:55]}``
+index           ``key[10:0] ^ fold``
+shard           ``index[1:0]``
+home bucket     ``index[10:2]``, bank ``index[10]``, SRAM address ``index[9:2]``
+cache set       ``index[5:0]``, equal to ``{bucket[3:0], shard}``
+==============  ================================================================
+
+Because ``fold`` depends only on ``key[59:11]``, home recovers the full key from an entry's tag and its bucket and shard.
+
+A cache entry is one 64-bit way of a 256-bit macro word. Way w lies in bits ``[64(w mod 4)+63 : 64(w mod 4)]`` of the macro that holds it.
+
+=======  ======  ====================================================
+Bits     Field   Meaning
+=======  ======  ====================================================
+[53:0]   tag     ``key[59:6]``
+[61:54]  port    Port or LAG
+[62]     static  The entry is static, so a source hit at another port sends no move
+[63]     parity  Even parity over the 64 bits
+=======  ======  ====================================================
+
+A home data word is a 128-bit Hsiao (128,120) SEC-DED word with two entries. Macro m of a bank holds ways 2m and 2m+1 of each bucket.
+
+==========  ============================================
+Bits        Field
+==========  ============================================
+[59:0]      Entry of way 2m
+[119:60]    Entry of way 2m+1
+[127:120]   Check bits
+==========  ============================================
+
+==========  ======  ==================================================
+Entry bits  Field   Meaning
+==========  ======  ==================================================
+[48:0]      tag     ``key[59:11]``
+[56:49]     port    Port or LAG
+[57]        spare   Written as 0
+[58]        static  Written by a host command, never aged or moved
+[59]        valid
+==========  ======  ==================================================
+
+The 256x64 macro of a bank holds one byte per way of each bucket, way w in bits ``[8w+7:8w]``.
+
+========  =======  ==================================================
+Bits      Field    Meaning
+========  =======  ==================================================
+[3:0]     sharers  Bit c is 1 when cache c may hold the entry
+[6:4]     age      Age periods since the last refresh, saturating at 7
+[7]       parity   Even parity over the byte
+========  =======  ==================================================
+
 Partition boundaries
 --------------------
 
@@ -8,23 +256,23 @@ The message formats are the packed structures of ``fdb_pkg``. Every partition po
 
 fdb_cache (four copies, no instance identity)
 
-=====================  ===============  =========  ====================================================
-Port                   Width            Direction  Meaning
-=====================  ===============  =========  ====================================================
-clk, rst_n             1                in
-ring_clk, ring_rst_n   1                in
-scan_en, test_mode     1                in
-scan_in, scan_out      CACHE_SCAN_CHAINS in, out
-pipe_req_*             as the top       in/out     The pipe request port, named as at the top without ``pipe{p}``
-pipe_rsp_*             as the top       in/out     The pipe result port
-req_valid, req_ready   1                out, in    Request to the home partition
-req_data               REQ_BITS         out        ``req_msg_t``
-fill_valid             1                in         One fill per cycle, always taken
-fill_data              FILL_BITS        in         ``fill_msg_t``
-inv_valid, inv_ready   1                in, out    Invalidation from the home partition
-inv_data               INV_BITS         in         ``inv_msg_t``
-ring_in_*, ring_out_*  8 and 1          in/out     Ring node, as at the top
-=====================  ===============  =========  ====================================================
+=====================  =================  =========  ====================================================
+Port                   Width              Direction  Meaning
+=====================  =================  =========  ====================================================
+clk, rst_n             1                  in
+ring_clk, ring_rst_n   1                  in
+scan_en, test_mode     1                  in
+scan_in, scan_out      CACHE_SCAN_CHAINS  in, out
+pipe_req_*             as the top         in/out     The pipe request port, named as at the top without ``pipe{p}``
+pipe_rsp_*             as the top         in/out     The pipe result port
+req_valid, req_ready   1                  out, in    Request to the home partition
+req_data               REQ_BITS           out        ``req_msg_t``
+fill_valid             1                  in         One fill per cycle, always taken
+fill_data              FILL_BITS          in         ``fill_msg_t``
+inv_valid, inv_ready   1                  in, out    Invalidation from the home partition
+inv_data               INV_BITS           in         ``inv_msg_t``
+ring_in_*, ring_out_*  8 and 1            in/out     Ring node, as at the top
+=====================  =================  =========  ====================================================
 
 fdb_home
 
@@ -36,18 +284,18 @@ ring_rst_n, scan_en,
 test_mode
 scan_in, scan_out         HOME_SCAN_CHAINS       in, out
 req_valid, req_ready      SHARDS                 in, out    One request port per shard
-req_data                  SHARDS*HOME_REQ_BITS   in         ``home_req_t``, shard s in slice s; ``cache`` is the source cache
+req_data                  SHARDS*HOME_REQ_BITS   in         ``home_req_t``, shard s in slice s, ``cache`` is the source cache
 fill_valid, fill_ready    SHARDS                 out, in    One fill port per shard
-fill_data                 SHARDS*HOME_FILL_BITS  out        ``home_fill_t``; ``cache`` is the destination
+fill_data                 SHARDS*HOME_FILL_BITS  out        ``home_fill_t``, ``cache`` is the destination
 inv_valid, inv_ready      SHARDS                 out, in    One invalidation port per shard
-inv_data                  SHARDS*HOME_INV_BITS   out        ``home_inv_t``; ``sharers`` are the destinations (never zero)
+inv_data                  SHARDS*HOME_INV_BITS   out        ``home_inv_t``, ``sharers`` are the destinations (never zero)
 host_cmd_*, host_ntf_*    as the top             in/out     Host streams
 ring_in_*, ring_out_*     8 and 1                in/out     Ring node
 ========================  =====================  =========  ====================================================
 
 An invalidation of kind ``INV_AGE_TICK`` goes to every cache and marks an age period boundary, at which each cache clears its seen bits. Kind ``INV_SET`` carries the cache set in ``key[5:0]``.
 
-The request kinds are ``REQ_LOOKUP`` (destination miss), ``REQ_SOURCE`` (source miss; the home partition learns or moves with ``port``), ``REQ_MOVE`` (source hit at another port of a dynamic entry) and ``REQ_REFRESH`` (first source hit in an age period). Only lookups and source lookups are answered by a fill, which carries the requester's miss-CAM ``tag``. ``moved`` in a fill is 1 when a source lookup found the key at another port.
+The request kinds are ``REQ_LOOKUP`` (destination miss), ``REQ_SOURCE`` (source miss, for which the home partition learns or moves with ``port``), ``REQ_MOVE`` (source hit at another port of a dynamic entry) and ``REQ_REFRESH`` (first source hit in an age period). Only lookups and source lookups are answered by a fill, which carries the requester's miss-CAM ``tag``. ``moved`` in a fill is 1 when a source lookup found the key at another port.
 
 Shared modules
 --------------
@@ -79,3 +327,184 @@ Every partition uses the same wrappers and ring node.
    ==========================  ================  =========  =============================================================
 
    The node holds ``ring_in_ready`` low while ``ring_rst_n`` is asserted, through an AND with the reset so that it falls without a clock edge. After ``rst_n`` it requests the automatic commit itself. Register 0x03 (INJECT) is one of the config registers, and a partition uses it once for each ``config_commit`` that finds it non-zero.
+
+Clocks, resets and modes
+------------------------
+
+==========  ==========  ==============================  ==========================================
+Clock       Port        Period                          Domain
+==========  ==========  ==============================  ==========================================
+clk         clk         952 ps (1.05 GHz)               Lookup, network, home and learn logic
+ring_clk    ring_clk    4.0 ns (250 MHz), asynchronous  Configuration ring and its registers
+==========  ==========  ==============================  ==========================================
+
+=====  ==================  ==================================================
+Mode   scan_en, test_mode  Clocks
+=====  ==================  ==================================================
+func   0, 0                As above. Capture in test is timed by this mode
+shift  1, 1                Both clocks at 10 ns (100 MHz)
+=====  ==================  ==================================================
+
+Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 ps for hold on every clock in both modes.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low, asserted asynchronously and released through an ``fdb_reset_sync`` in each partition and in the top. All other flip-flops take a synchronous reset from that synchronizer, or none, because the ASAP7 scan flip-flop has no asynchronous reset.
+
+* ``rst_n`` alone clears all lookup state and the ``clk``-domain copies. The copies then reload from the ring registers by an automatic commit, and only then does each port raise its ready.
+* ``ring_rst_n`` alone returns the ring registers to their defaults and drops ring traffic in flight. The copies keep their last committed values, so lookups continue.
+* No port accepts a transfer while the logic behind it is in reset. Each ready output is its flip-flop ANDed with the partition's synchronized reset, which asserts asynchronously, so ready falls with the reset and not at the next edge. The path from reset to ready is bounded by ``set_max_delay`` as an asynchronous path.
+
+Floorplan
+---------
+
+The die is a rectangle near 3:1, first sized at about 950 x 310 um. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 10 um between them. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of about 45 um holds the top's own cells in one band and its horizontal buses. The die is resized from the first placed databases, with scan, hold repair and the clock tree allowed for.
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Sizes are derived at 62% utilization, counted as cells and macros over the core. Standard-cell area is an estimate at an average of 0.13 um² per placed cell, with about a fifth of the cells being scan flip-flops (0.36 um² each).
+
+==========  ======  ==============  ==============  ============  ===================  ===========
+Level       Cells   Cell area um²   Macro area um²  Area at 62%   Outline (um)         Utilization
+==========  ======  ==============  ==============  ============  ===================  ===========
+fdb_cache   58,000  7,540           12,449          32,240        230 x 140            62.1%
+fdb_home    62,000  8,060           50,561          94,550        950 x 100            61.7%
+fdb_top     31,000  4,030                                         band in the strip
+==========  ======  ==============  ==============  ============  ===================  ===========
+
+The die height is the sum of a 12 um north margin for the clock trunk, the 140 um cache row, the 45 um strip, the 100 um home row and a 10 um south margin for the ring and scan nets, which is 307 um. Its width is four caches and three channels (4 x 230 + 3 x 10 = 950 um). The ratio is 3.06 to 1.
+
+Network strip
+~~~~~~~~~~~~~
+
+Over a partition the top can use only M7, which is vertical, so every horizontal top-level bus runs in the strip on M4 and M6. The busiest cut is the one between caches 1 and 2.
+
+=====================================  =========
+Wires across the middle cut            Count
+=====================================  =========
+Requests (4 x 77)                      308
+Invalidations (4 x 63)                 252
+Host streams (2 x 67)                  134
+Fills (4 x 18)                         72
+Ready and ring lines                   about 15
+Total                                  about 780
+=====================================  =========
+
+At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. No M6 strap runs in the strip, and the cell band shares M4 with its own local nets. A 25 um strip would give only about 683 tracks (114%).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro stays in R0 or MY, so its pins (left edge, M4) stay on a vertical edge, and every pin edge faces a channel of at least 14 um. Narrower rows beside a macro get no tap cells.
+
+In a cache, each lane's two macros are stacked (ways 0 to 3 north of ways 4 to 7), 93.6 um tall. From west to east the columns are lane 0 (MY), a 20 um datapath channel, lane 1 (R0), the central logic (miss CAM, result queue, install and invalidation control) of about 57 um, lane 2 (MY), a second 20 um channel and lane 3 (R0). Each channel holds the capture registers, tag compare and write data of the two lanes whose pins face it. The pipe register runs along the north edge in a band of about 20 um and the network ports along the south edge in a band of about 26 um.
+
+In home, each shard is about 237 um wide. The bank-0 and bank-1 macros of each word column are placed as a mirrored pair (bank 0 in MY on the west, bank 1 in R0 on the east) with their pin edges facing a 14 um channel, which holds the bank mux and the capture register. A pair is 47.4 um wide, and four pairs take 190 um. The two 256x64 macros are stacked in one column with their pins facing the shard's control logic. The macros stand on the south side of the 100 um row, and a north band of about 16 um holds the request queues and network ports. The learn and host unit sits in that band at the middle, between shards 1 and 2, with the host stream pins at the middle of home's north edge.
+
+Pins
+~~~~
+
+============================  =====================================================================
+Pins                          Place
+============================  =====================================================================
+Pipe p request and result     North edge, above cache p
+clk, rst_n                    North edge, at the middle (above the channel between caches 1 and 2)
+Host streams                  West edge, within the strip (rev B: east edge, middle third)
+Ring, ring_clk, ring_rst_n    South edge
+Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
+============================  =====================================================================
+
+The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Their buffering is planned so that the move adds at most about 600 cells, inside the 930 (3% of 31,000) that the top may add or move in the ECO.
+
+Rev B
+~~~~~
+
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, which is 1,740 cells in a cache, 1,860 in home and 930 in the top. Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the middle of the north edge. The top's trunk runs along the north margin to a clock pin at the middle of each cache's north edge, and down the channel between caches 1 and 2 to home's clock pin at the middle of its north edge and to the top's own registers in the strip. No useful skew is used. Each partition gets a target latency, and the top adds delay on the shorter branches.
+
+================================  ============  ===============================================
+Item                              Budget (ps)   Basis
+================================  ============  ===============================================
+Top trunk, pin to partition       250           Estimate for 360 um to caches 0 and 3
+Longest partition tree (home)     350           Estimate for 475 um each way across home
+Margin                            40            Derived (640 - 250 - 350)
+Insertion, pin to any register    640           The specification's limit
+Skew across the block             120           The specification's limit
+Skew within a partition           60            The specification's limit
+================================  ============  ===============================================
+
+The estimates are measured at the first clock build. A cache tree spans only 115 um each way, so the top delays the cache branches to match home.
+
+Timing budgets
+--------------
+
+Of the 952 ps period, 30 ps is setup uncertainty, and a derate of 5% applies to cells and nets. The SRAM views are typical only and get a 10% derate, so the 218 ps read becomes 240 ps and these figures are estimates. Every macro output is captured in a flip-flop before any logic, except for home's bank mux.
+
+=============================================  ==================================================================
+Path                                           Budget
+=============================================  ==================================================================
+Register to register                           922 ps after uncertainty, before derate
+SRAM read to capture (cache stage 3)           240 ps read, capture flip-flops beside the pins
+SRAM read through bank mux (home H3)           240 ps read plus the mux in the pair's channel
+Pipe pin to first register (rev A and rev B)   About 400 ps, against the rev B budget of 55%
+Strip leg of a network                         Up to about 710 um in one cycle, about 360 ps at 50 ps per 100 um (estimate)
+Host streams                                   About 450 um of buffered top wire in either revision
+SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
+=============================================  ==================================================================
+
+Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and kept in that partition's configuration, not locked. The shares below are the part of the period left outside the partition, and they are estimates until flat timing of the first routed top.
+
+=========  =====================================================  ===============  =================================================
+Level      Ports                                                  Outside share    Reason
+=========  =====================================================  ===============  =================================================
+fdb_top    pipe request and result                                40% (rev B 55%)  The specification's limit
+fdb_top    host streams                                           50%              The specification's limit
+fdb_top    ring                                                   45% of 4 ns      The specification's limit
+fdb_cache  pipe request and result                                58%              55% plus the top's stub to the north pins
+fdb_cache  req_valid, req_data, req_ready                         70%              The strip leg runs to the register near the shard
+fdb_cache  fill_valid, fill_data, inv_valid, inv_data, inv_ready  35%              The top's register sits near the cache
+fdb_home   req_valid, req_data, req_ready                         35%              The top's register sits near the shard
+fdb_home   fill_*, inv_*                                          70%              The strip leg runs to the register near the cache
+fdb_home   host_cmd_*, host_ntf_*                                 75%              50% plus about 230 ps of top wire (estimate)
+both       ring ports                                             50% of 4 ns      Short hops between neighbours
+=========  =====================================================  ===============  =================================================
+
+Power grid
+----------
+
+Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top's M7 straps land on them. In the strip, the top's cell band is strapped on M5 and M7, so M4 and M6 stay free for the buses.
+
+The specification's 3% static IR-drop limit is shared out because the drops of the levels add.
+
+===============  ======  ==================================================
+Level            Share   Drop at 0.63 V
+===============  ======  ==================================================
+Each partition   2.0%    12.6 mV
+Top              1.0%    6.3 mV
+===============  ======  ==================================================
+
+The macro power is assumed at 3 mW per 64x256 or 256x128 and 2 mW per 256x64. That is 24 mW per cache (38 mA) and 112 mW in home (178 mA), 208 mW for the block. Logic power is taken from the sustained workload's activity.
+
+Scan
+----
+
+Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, at most about 1,000 cells long, stitched by location after the first global placement, and a chain never ends on a synchronizer's first stage.
+
+==========  ======  ================================================
+Level       Chains  Ports
+==========  ======  ================================================
+fdb_cache   12      CACHE_SCAN_CHAINS in each cache
+fdb_home    12      HOME_SCAN_CHAINS
+fdb_top     4       TOP_SCAN_CHAINS, for the top's own cells
+Block       64      ``scan_in[63:0]``, ``scan_out[63:0]`` on the south edge
+==========  ======  ================================================
+
+The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
