@@ -1,0 +1,148 @@
+Havre-FDB integration notes
+===========================
+
+Havre-FDB is delivered as one hard block, ``fdb_top``, of about 950 x 310 um in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
+
+Placement in the chip
+---------------------
+
+==================  ===========================================================================
+Item                Value
+==================  ===========================================================================
+Outline             About 950 x 310 um, a rectangle, the exact size in the LEF
+Orientation         R0, with the north edge toward the pipes
+Routing inside      M1 to M7. Route over the block on M8 and above only
+Supply pins         VDD and VSS on M7 straps across the whole block
+Macros inside       72 SRAMs, all within the partitions
+==================  ===========================================================================
+
+The block's own M7 straps run north to south. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
+
+Clocks
+------
+
+=========  ==================  ===================================================================
+Port       Frequency           Notes
+=========  ==================  ===================================================================
+clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and learn logic
+ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
+=========  ==================  ===================================================================
+
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival.
+
+``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` resets the ``ring_clk`` domain. Both are active low. You can assert and release them asynchronously, because the block releases them through its own synchronizers.
+
+* Every ready output falls as soon as its reset is asserted, without waiting for a clock edge, so no transfer is accepted by logic in reset.
+* After ``rst_n`` the home partition clears its table for 256 cycles and the partitions reload their configuration. Each ready rises only when that has ended.
+* ``ring_in_ready`` stays low for four ``ring_clk`` cycles after the block's ring reset is released.
+* Either reset can be applied alone. ``ring_rst_n`` alone leaves lookups running with their last committed configuration.
+
+Pins
+----
+
+================================  ============================  ================================================
+Group                             Edge                          Place
+================================  ============================  ================================================
+Pipe p request and result         North                         Within the span of cache p (p = 0 west to 3 east)
+clk, rst_n                        North                         At the middle, between caches 1 and 2
+Host command and notification     West (rev B east)             Rev A at the height of the network strip, rev B within the middle third of the east edge
+Ring in and out, ring_clk,        South
+ring_rst_n
+scan_en, test_mode, scan_in,      South
+scan_out
+================================  ============================  ================================================
+
+Pins on the north and south edges are on a vertical layer and pins on the west and east edges on a horizontal one. The LEF gives each pin's layer and location. These rules hold in both revisions.
+
+* A pipe's pins never leave the span of its own cache, because each cache captures them in registers just inside its north edge.
+* Each bus keeps its bits in order, bit 0 to the west on the north and south edges and bit 0 to the south on the west and east edges.
+* The two host streams stay together in one group, command stream first from the south.
+
+Port budgets
+------------
+
+The budgets are the part of the period that belongs to the logic outside the block. They count from the mean clock arrival at the block's port registers, with a BUFx4_ASAP7_75t_R driving every input and a 5 fF load on every output.
+
+================================  ==============  ==============
+Interface                         Rev A           Rev B
+================================  ==============  ==============
+Pipe request and result           40% (381 ps)    55% (524 ps)
+Host command and notification     50% (476 ps)    50% (476 ps)
+Configuration ring                45% of 4 ns     45% of 4 ns
+================================  ==============  ==============
+
+Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
+
+Scan
+----
+
+=====================  ======  ===========================================================
+Port                   Width   Use
+=====================  ======  ===========================================================
+scan_en                1       Shift enable
+test_mode              1       Opens the clock gates and holds the internal resets off
+scan_in, scan_out      64      48 chains in the caches (12 each), 12 in home and 4 in the top
+=====================  ======  ===========================================================
+
+=====  ==================  ===================================================
+Mode   scan_en, test_mode  Clocks
+=====  ==================  ===================================================
+func   0, 0                ``clk`` at 952 ps and ``ring_clk`` at 4 ns
+shift  1, 1                Both clocks at 10 ns (100 MHz)
+=====  ==================  ===================================================
+
+Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain and is at most about 1,000 cells long. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+
+Power
+-----
+
+The block's static IR drop is at most 3% of the supply, shared out as 2.0% inside each partition and 1.0% in the top's own grid. Your grid must therefore deliver the supply to the block's M7 straps within the chip's own budget. The 72 SRAMs are assumed at 3 mW for each 64x256 or 256x128 and 2 mW for each 256x64, which is 208 mW for the block.
+
+Rev A and rev B
+---------------
+
+Both revisions ship. Rev B is an ECO on rev A's routed database for the top owner's next floorplan, which moves the management block east and grows the pipes' parsers.
+
+==========================  ========================================  ========================================
+Item                        Rev A                                     Rev B
+==========================  ========================================  ========================================
+Host stream pins            West edge                                 Middle third of the east edge
+Pipe budgets                40%                                       55%
+Logic and function          As specified                              Unchanged
+Clock tree                  Built                                     Frozen, same cells and locations
+Macros, outline             As placed                                 Unchanged
+Standard cells              As placed                                 At most 3% of each level added or moved
+Configuration names         fdb_top, fdb_cache, fdb_home              fdb_top_revb, fdb_cache_revb, fdb_home_revb
+==========================  ========================================  ========================================
+
+You can therefore plan the block's outline, macros and clock pin once. Only the host stream pins and your budget on the pipe interfaces differ between the two. Rev B comes with a comparison showing that its clock tree matches rev A's and that its changes stay within 3%.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view of both revisions under ``build/handoff/``, one folder per revision, from that revision's last routed database.
+
+=========  ====================================================================
+View       Content
+=========  ====================================================================
+GDS        The whole block with the partitions and SRAMs merged in
+LEF        Abstract with the outline, pins and routing obstructions on M1 to M7
+Liberty    Timing model of the block, one file for each corner below
+Netlist    Verilog of the routed top and of each partition
+SPEF       Parasitics of the routed top and of each partition
+SDC        The block's constraints, one file for each mode (func and shift)
+=========  ====================================================================
+
+=======  ============================  =================================
+Corner   Conditions                    Use
+=======  ============================  =================================
+Slow     SS, 0.63 V, 100 C             Setup
+Fast     FF, 0.77 V, 0 C               Hold
+=======  ============================  =================================
+
+The SRAM views of the kit are typical only, so the block's timing through its SRAMs carries an extra 10% derate at both corners.
