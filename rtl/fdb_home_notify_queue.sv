@@ -1,0 +1,129 @@
+// Notification queue
+
+module fdb_home_notify_queue
+  import fdb_pkg::*;
+  import fdb_home_pkg::*;
+#(
+  parameter int DEPTH = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [SHARDS-1:0] notice_valid,
+  output logic [SHARDS-1:0] notice_ready,
+  input  notice_t [SHARDS-1:0] notice_data,
+
+  input  logic [SHARDS-1:0] ecc_valid,
+  output logic [SHARDS-1:0] ecc_ready,
+  input  logic [SHARDS-1:0][BUCKET_BITS-1:0] ecc_bucket,
+
+  input  logic reply_valid,
+  output logic reply_ready,
+  input  logic [127:0] reply,
+
+  output logic host_ntf_tvalid,
+  input  logic host_ntf_tready,
+  output logic [63:0] host_ntf_tdata,
+  output logic host_ntf_tlast
+);
+
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic push;
+  logic [127:0] push_message;
+  logic pop;
+  logic [127:0] head;
+  logic empty;
+  logic [COUNT_BITS-1:0] count;
+  logic room;
+  logic [1:0] turn;
+  logic [SHARDS-1:0] notice_grant;
+  logic [SHARDS-1:0] ecc_grant;
+  logic second_beat;
+
+  fdb_home_fifo #(
+    .WIDTH(128),
+    .DEPTH(DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push),
+    .push_data(push_message),
+    .pop(pop),
+    .head(head),
+    .empty(empty),
+    .count(count)
+  );
+
+  assign room = count != COUNT_BITS'(DEPTH);
+
+  // Take one message per cycle: a reply, an error, then shards in turn
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    reply_ready = 1'b0;
+    ecc_grant = '0;
+    notice_grant = '0;
+    push_message = reply;
+    if (room && reply_valid) begin
+      reply_ready = 1'b1;
+      found = 1'b1;
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      if (room && !found && ecc_valid[s]) begin
+        ecc_grant[s] = 1'b1;
+        found = 1'b1;
+        push_message = {64'd0, NTF_ECC_ERROR, {(KEY_BITS - INDEX_BITS){1'b0}}, ecc_bucket[s], 2'(s)};
+      end
+    end
+    for (int k = 0; k < SHARDS; k++) begin
+      logic [1:0] s;
+      s = turn + 2'(k);
+      if (room && !found && notice_valid[s]) begin
+        notice_grant[s] = 1'b1;
+        found = 1'b1;
+        push_message = {
+          48'd0, notice_data[s].old_port, notice_data[s].port,
+          notice_data[s].kind, notice_data[s].key
+        };
+      end
+    end
+    push = found;
+  end
+
+  assign ecc_ready = ecc_grant;
+  assign notice_ready = notice_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (|notice_grant) begin
+      turn <= turn + 2'd1;
+    end
+  end
+
+  // Send each message as two beats, releasing it with the second
+  logic load;
+
+  assign load = !host_ntf_tvalid || host_ntf_tready;
+  assign pop = load && second_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_ntf_tvalid <= 1'b0;
+      host_ntf_tlast <= 1'b0;
+      second_beat <= 1'b0;
+    end else if (load) begin
+      host_ntf_tvalid <= second_beat || !empty;
+      host_ntf_tlast <= second_beat;
+      second_beat <= !second_beat && !empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      host_ntf_tdata <= second_beat ? head[127:64] : head[63:0];
+    end
+  end
+
+endmodule

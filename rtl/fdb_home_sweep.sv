@@ -1,0 +1,136 @@
+// Shard sweep scheduler
+
+module fdb_home_sweep
+  import fdb_pkg::*;
+  import fdb_home_pkg::*;
+#(
+  parameter logic [1:0] SHARD = 2'd0
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic aging_enable,
+  input  logic age_step,
+  input  logic age_tick,
+  input  logic flush_start,
+  output logic flush_done,
+
+  output logic op_valid,
+  output op_kind_t op_kind,
+  output logic [BUCKET_BITS-1:0] op_bucket,
+  input  logic op_issue,
+
+  input  logic done_valid,
+  input  logic done_more,
+  input  logic [BUCKET_BITS-1:0] done_bucket,
+  input  logic set_inv_done
+);
+
+  localparam int EXPIRE_DEPTH = 4;
+  localparam int SET_INVS = 16;
+  localparam int FLUSH_STEPS = (1 << BUCKET_BITS) + SET_INVS;
+
+  logic [3:0] owed_steps;
+  logic [BUCKET_BITS-1:0] age_pointer;
+  logic tick_pending;
+  logic flush_active;
+  logic [BUCKET_BITS:0] flush_pointer;
+  logic [2:0] in_flight;
+  logic expire_push;
+  logic expire_pop;
+  logic expire_empty;
+  logic [BUCKET_BITS-1:0] expire_head;
+  logic [2:0] expire_count;
+  logic issue_age;
+  logic issue_expire;
+  logic issue_tick;
+  logic issue_flush;
+  logic flush_issuing;
+
+  // Buckets still holding expired entries
+  fdb_home_fifo #(
+    .WIDTH(BUCKET_BITS),
+    .DEPTH(EXPIRE_DEPTH)
+  ) u_expire_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(expire_push),
+    .push_data(done_bucket),
+    .pop(expire_pop),
+    .head(expire_head),
+    .empty(expire_empty),
+    .count(expire_count)
+  );
+
+  assign expire_push = done_valid & done_more;
+  assign flush_issuing = flush_active && flush_pointer < (BUCKET_BITS + 1)'(FLUSH_STEPS);
+
+  // Pick the next sweep operation: flush, tick, expiry, then aging
+  always_comb begin
+    op_valid = 1'b1;
+    op_kind = OP_AGE;
+    op_bucket = age_pointer;
+    if (flush_issuing) begin
+      op_kind = flush_pointer[BUCKET_BITS] ? OP_SET_INV : OP_FLUSH;
+      op_bucket = flush_pointer[BUCKET_BITS-1:0];
+    end else if (tick_pending) begin
+      op_kind = OP_AGE_TICK;
+    end else if (!expire_empty) begin
+      op_kind = OP_EXPIRE;
+      op_bucket = expire_head;
+    end else if (owed_steps == 4'd0 || 32'(expire_count) + 32'(in_flight) >= EXPIRE_DEPTH) begin
+      op_valid = 1'b0;
+    end
+  end
+
+  assign issue_flush = op_issue & flush_issuing;
+  assign issue_tick = op_issue & ~flush_issuing & tick_pending;
+  assign issue_expire = op_issue & ~flush_issuing & ~tick_pending & ~expire_empty;
+  assign issue_age = op_issue & ~flush_issuing & ~tick_pending & expire_empty;
+  assign expire_pop = issue_expire;
+
+  // Sweep state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_steps <= '0;
+      age_pointer <= '0;
+      tick_pending <= 1'b0;
+      flush_active <= 1'b0;
+      flush_pointer <= '0;
+      flush_done <= 1'b0;
+      in_flight <= '0;
+    end else begin
+      if (!aging_enable) begin
+        owed_steps <= '0;
+      end else if (age_step && !issue_age && owed_steps != 4'hf) begin
+        owed_steps <= owed_steps + 4'd1;
+      end else if (issue_age && !age_step) begin
+        owed_steps <= owed_steps - 4'd1;
+      end
+      if (issue_age) begin
+        age_pointer <= age_pointer + 1'b1;
+      end
+
+      if (SHARD == 2'd0 && aging_enable && age_tick) begin
+        tick_pending <= 1'b1;
+      end else if (issue_tick) begin
+        tick_pending <= 1'b0;
+      end
+
+      in_flight <= in_flight + 3'(issue_age | issue_expire) - 3'(done_valid);
+
+      flush_done <= 1'b0;
+      if (flush_start) begin
+        flush_active <= 1'b1;
+        flush_pointer <= '0;
+      end else if (issue_flush) begin
+        flush_pointer <= flush_pointer + 1'b1;
+      end
+      if (flush_active && set_inv_done) begin
+        flush_active <= 1'b0;
+        flush_done <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// Behavioural model of fakeram_256x64
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // Store the word as written, read the word after the edge
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // The read port is unknown after a write or an idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
