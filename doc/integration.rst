@@ -96,7 +96,7 @@ func   0, 0                ``clk`` at 952 ps and ``ring_clk`` at 4 ns
 shift  1, 1                Both clocks at 10 ns (100 MHz)
 =====  ==================  ===================================================
 
-Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain and is at most about 1,000 cells long. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain and is at most about 1,000 cells long. Chains 11, 23, 35, 47, 59 and 63 shift the ``ring_clk`` flip-flops, and the others shift the ``clk`` flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----

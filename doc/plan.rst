@@ -52,18 +52,18 @@ An SA hit whose port differs from the ingress port returns ``moved``, and for a 
 Miss CAM
 ~~~~~~~~
 
-The miss CAM has ``MCAM_ENTRIES`` entries. In stage 5 it compares the four lookups, one fill and one invalidation with every entry, and allocation follows in stage 6.
+The miss CAM has ``MCAM_ENTRIES`` entries in four banks, one for each lane, so ``MCAM_ENTRIES`` must be a multiple of 4. In stage 5 it compares the four lookups, one fill and one invalidation with every entry, and allocation follows in stage 6, each lane from its own bank.
 
-=============  ====  ====================================================================
-Field          Bits  Meaning
-=============  ====  ====================================================================
-state          3     Free, pending, filled, poisoned or installing
-key            60    The full key
-source         1     Allocated by an SA lookup, which sent a ``REQ_SOURCE``
-ingress port   8     Ingress port of that SA lookup
-fill data      11    Found, port, static and moved, as the fill gave them
-waiters        8     Queued and in-flight result lanes that this entry answers
-=============  ====  ====================================================================
+=============  ====================================================================
+Field          Meaning
+=============  ====================================================================
+state          Free, pending, filled, poisoned or installing
+key            The full key
+source         Allocated by an SA lookup, which sent a ``REQ_SOURCE``
+ingress port   Ingress port of that SA lookup
+fill data      Found, port, static and moved, as the fill gave them
+waiters        Queued and in-flight result lanes that this entry answers
+=============  ====================================================================
 
 The rules for entries are these.
 
@@ -71,8 +71,9 @@ The rules for entries are these.
 * A miss sends one request to home: ``REQ_LOOKUP`` for a DA lookup, ``REQ_SOURCE`` with the ingress port for an SA lookup. The cache sends at most one request per cycle.
 * A filled entry whose fill found the key answers its key in stage 5 like a hit, until it is installed or given up.
 * A not-found fill answers only the lookups already waiting on its entry. From then on the entry matches no new lookup, so a station learned later is found by the next lookup.
-* Four entries are reserved for the beat at the head of the result queue, one for each lane, so that the head can always fetch all four of its lookups again. New misses use the other ``MCAM_ENTRIES - 4``.
-* When a new miss finds no free entry, the oldest filled entry whose waiters have left is given up without being installed. If none can be given up, the cache holds the lookup in stage 5 and keeps ``pipe_req_ready`` low until an entry frees. No lookup is dropped.
+* Four entries are reserved for the beat at the head of the result queue, one for each lane. A new miss allocates only while its lane's bank has at least two free entries, so the last one is always left for the head, which can then fetch all four of its lookups again. An entry taken for the head matches no other lookup.
+* When a bank is down to its last free entry, one idle filled entry of that bank (no waiters, not installing) is given up without being installed.
+* A new miss that finds no entry it may take is marked for refetch and is fetched when its beat reaches the head of the queue. No lookup is dropped, and the pipeline never stalls for an entry.
 
 Result queue
 ~~~~~~~~~~~~
@@ -450,8 +451,8 @@ Register to register                           922 ps after uncertainty, before 
 SRAM read to capture (cache stage 3)           240 ps read, capture flip-flops beside the pins
 SRAM read through bank mux (home H3)           240 ps read plus the mux in the pair's channel
 Pipe pin to first register (rev A and rev B)   About 400 ps, against the rev B budget of 55%
-Strip leg of a network                         Up to about 710 um in one cycle, about 360 ps at 50 ps per 100 um (estimate)
-Host streams                                   About 450 um of buffered top wire in either revision
+Strip leg of a network                         Up to about 720 um (cache 0 to shard 3) in one cycle, about 400 ps (estimate)
+Host streams                                   About 450 um of buffered top wire in either revision, about 140 ps (estimate)
 SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
 =============================================  ==================================================================
 
@@ -460,22 +461,23 @@ Closing the pipe paths inside the cache against 55% from rev A on leaves rev B w
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and kept in that partition's configuration, not locked. The shares below are the part of the period left outside the partition, and they are estimates until flat timing of the first routed top.
+The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and kept in that partition's constraints, not locked. The shares below are the part of the period left outside the partition in the functional mode, and they are estimates until flat timing of the first routed top.
 
-=========  =====================================================  ===============  =================================================
+=========  =====================================================  ===============  ================================================================================
 Level      Ports                                                  Outside share    Reason
-=========  =====================================================  ===============  =================================================
+=========  =====================================================  ===============  ================================================================================
 fdb_top    pipe request and result                                40% (rev B 55%)  The specification's limit
 fdb_top    host streams                                           50%              The specification's limit
 fdb_top    ring                                                   45% of 4 ns      The specification's limit
-fdb_cache  pipe request and result                                58%              55% plus the top's stub to the north pins
-fdb_cache  req_valid, req_data, req_ready                         70%              The strip leg runs to the register near the shard
-fdb_cache  fill_valid, fill_data, inv_valid, inv_data, inv_ready  35%              The top's register sits near the cache
-fdb_home   req_valid, req_data, req_ready                         35%              The top's register sits near the shard
-fdb_home   fill_*, inv_*                                          70%              The strip leg runs to the register near the cache
-fdb_home   host_cmd_*, host_ntf_*                                 75%              50% plus about 230 ps of top wire (estimate)
-both       ring ports                                             50% of 4 ns      Short hops between neighbours
-=========  =====================================================  ===============  =================================================
+fdb_cache  pipe request and result                                55%              The rev B budget, because the pins sit above the cache and the top adds no logic
+fdb_cache  req_valid, req_data, req_ready                         60%              Up to 720 um of strip wire to the register beside the shard
+fdb_cache  fill_valid, fill_data, inv_valid, inv_data, inv_ready  30%              The strip register sits beside the cache, under 50 um of wire
+fdb_home   req_valid, req_data, req_ready                         30%              The strip register sits beside the shard
+fdb_home   fill_*, inv_*                                          60%              Up to 720 um of strip wire to the register beside the cache
+fdb_home   host_cmd_*, host_ntf_*                                 65%              50% plus the top wire to the middle of home
+all        ring ports                                             45% of 4 ns      As at the top, with the hop to the next node in the other 10%
+all        scan_in, scan_out, scan_en, test_mode                  40%              As for a pipe port at the top
+=========  =====================================================  ===============  ================================================================================
 
 Power grid
 ----------
@@ -498,13 +500,14 @@ Scan
 
 Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, at most about 1,000 cells long, stitched by location after the first global placement, and a chain never ends on a synchronizer's first stage.
 
-==========  ======  ================================================
-Level       Chains  Ports
-==========  ======  ================================================
-fdb_cache   12      CACHE_SCAN_CHAINS in each cache
-fdb_home    12      HOME_SCAN_CHAINS
-fdb_top     4       TOP_SCAN_CHAINS, for the top's own cells
-Block       64      ``scan_in[63:0]``, ``scan_out[63:0]`` on the south edge
-==========  ======  ================================================
+==========  ======  ==================  ==================
+Level       Chains  Block chains        ring_clk chain
+==========  ======  ==================  ==================
+u_cache p   12      12p to 12p+11       12p+11
+u_home      12      48 to 59            59
+fdb_top     4       60 to 63            63
+==========  ======  ==================  ==================
+
+Each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]`` at the south edge.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
