@@ -38,7 +38,15 @@ module fdb_top_destination #(
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_queue
     assign head_valid[s] = count[s] != '0;
-    assign head_data[s] = entry[s][read_pointer[s]];
+    // Select the head without reading past the last entry
+    always_comb begin
+      head_data[s] = entry[s][0];
+      for (int e = 1; e < DEPTH; e++) begin
+        if (int'(read_pointer[s]) == e) begin
+          head_data[s] = entry[s][e];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

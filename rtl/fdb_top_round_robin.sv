@@ -16,15 +16,20 @@ module fdb_top_round_robin #(
   logic [INDEX_BITS-1:0] granted;
 
   // Search from the requester after the last winner
+  logic [2*REQUESTERS-1:0] doubled;
+
+  assign doubled = {request, request};
+
   always_comb begin
     grant = '0;
     granted = first;
     for (int step = REQUESTERS - 1; step >= 0; step--) begin
-      if (request[(int'(first) + step) % REQUESTERS]) begin
-        grant = '0;
-        grant[(int'(first) + step) % REQUESTERS] = 1'b1;
+      if (doubled[int'(first) + step]) begin
         granted = INDEX_BITS'((int'(first) + step) % REQUESTERS);
       end
+    end
+    if (request != '0) begin
+      grant[granted] = 1'b1;
     end
   end
 
