@@ -103,7 +103,7 @@ Once the cache accepts an invalidation for key K, no later result carries the ol
 #. Every held hit on a cleared way, every lookup of K still in stages 2 to 4 (compared by key) and every waiter on a miss-CAM entry for K is marked for refetch. A pending or installing entry for K is poisoned, so its fill is discarded and its install is cancelled.
 #. A marked lane requests K again when its beat reaches the head of the queue, from a reserved entry if no other is free. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
 
-Once a lane has sent a move, its result keeps ``moved`` at 1 through any refetch. The same holds for a lane whose source-lookup fill carried ``moved``. The fill of a poisoned entry is discarded except for its ``moved`` flag, which the waiting lanes keep. That fill always arrives before the fill of the refetch, because a shard answers the requests of one key in order and each network keeps the order of messages from one source to one destination.
+Once a lane has sent a move, its result keeps ``moved`` at 1 through any refetch. The same holds for a lane whose source-lookup fill carried ``moved``. A lane waiting on a poisoned entry therefore requests K again only after that entry's fill has arrived, and it keeps the fill's ``moved`` flag while the rest of the fill is discarded.
 
 A set invalidation (``INV_SET``, sent by home after an uncorrectable error) clears all eight valid bits of one set. Every hit and every miss-CAM entry on that set is then marked or poisoned as for a key.
 
