@@ -60,8 +60,9 @@ scan_out
 Pins on the north and south edges are on a vertical layer and pins on the west and east edges on a horizontal one. The LEF gives each pin's layer and location. These rules hold in both revisions.
 
 * A pipe's pins never leave the span of its own cache, because each cache captures them in registers just inside its north edge.
-* Each bus keeps its bits in order, bit 0 to the west on the north and south edges and bit 0 to the south on the west and east edges.
-* The two host streams stay together in one group, command stream first from the south.
+* Along the north edge the groups run from west to east as pipe 0, pipe 1, ``clk`` and ``rst_n``, pipe 2 and pipe 3.
+* Both host streams stay together in one group at the height of the network strip, in both revisions.
+* Within a group the pin placement sets the order of the bits. Take it from the LEF rather than assuming bit order.
 
 Port budgets
 ------------
