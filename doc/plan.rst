@@ -5,6 +5,8 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 This plan is the specification of the design, with its floorplan and clocking. What you see at the block's ports and registers is given in the Havre-FDB interface specification. Where either document differs from the Havre-FDB block implementation specification, the block implementation specification holds.
 
+Every figure in this plan is either derived from the specification and the kit's data (macro sizes, track pitches, SRAM timing) or marked as an estimate. Estimates rest on an assumed cell area or wire delay, or on the typical-only SRAM views.
+
 Levels and sizes
 ----------------
 
