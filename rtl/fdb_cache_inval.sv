@@ -1,0 +1,103 @@
+// Cache invalidation engine
+
+module fdb_cache_inval
+  import fdb_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Invalidation port
+  input  logic                      inv_valid,
+  input  inv_msg_t                  inv_data,
+  output logic                      inv_ready_q,
+  output logic                      accept_block,
+  output logic                      accepted,
+
+  // Miss CAM match
+  output logic                      match_valid,
+  output logic                      match_by_set,
+  output logic [KEY_BITS-1:0]       match_key,
+  output logic [CACHE_SET_BITS-1:0] match_set,
+
+  // Read of the set through lane 0
+  output logic                      steal,
+  input  logic [7:0]                compare_match,
+  input  logic [7:0]                compare_bad,
+
+  // Valid bits and held hits
+  output logic                      clear,
+  output logic [7:0]                clear_ways,
+  output logic                      hold,
+  output logic                      convert,
+  output logic [7:0]                convert_ways,
+  output logic                      age_tick
+);
+
+  logic [1:0] kind;
+  logic [KEY_BITS-1:0] key;
+  logic [CACHE_SET_BITS-1:0] set;
+  logic [2:0] step;
+  logic busy;
+  logic tick;
+  logic [CACHE_SET_BITS-1:0] key_set;
+
+  assign accepted = inv_valid && inv_ready_q;
+  assign accept_block = accepted && inv_data.kind != INV_AGE_TICK;
+  assign key_set = CACHE_SET_BITS'(key_index(key));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_ready_q <= 1'b0;
+      busy <= 1'b0;
+      tick <= 1'b0;
+      step <= 3'd0;
+    end else begin
+      tick <= accepted && inv_data.kind == INV_AGE_TICK;
+      if (accept_block) begin
+        inv_ready_q <= 1'b0;
+        busy <= inv_data.kind == INV_KEY || inv_data.kind == INV_SET;
+        step <= 3'd0;
+      end else if (busy) begin
+        step <= step + 3'd1;
+        if (step == 3'd5) begin
+          busy <= 1'b0;
+          inv_ready_q <= 1'b1;
+        end
+      end else begin
+        inv_ready_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      kind <= inv_data.kind;
+      key <= inv_data.key;
+    end
+  end
+
+  assign set = kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
+
+  // Step 0: poison matching miss-CAM entries
+  assign match_valid = busy && step == 3'd0;
+  assign match_by_set = kind == INV_SET;
+  assign match_key = key;
+  assign match_set = set;
+
+  // Step 1: read the set; step 4: clear the ways that hold the key
+  assign steal = busy && step == 3'd1 && kind == INV_KEY;
+  assign clear = busy && step == 3'd4;
+  assign clear_ways = kind == INV_SET ? 8'hff : compare_match | compare_bad;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      convert_ways <= clear_ways;
+    end
+  end
+
+  // Step 5: convert held hits on the cleared ways
+  assign convert = busy && step == 3'd5;
+  assign hold = busy;
+  assign age_tick = tick;
+
+endmodule

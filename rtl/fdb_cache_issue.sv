@@ -1,0 +1,88 @@
+// Cache request issue
+
+module fdb_cache_issue
+  import fdb_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+
+  // Miss requests
+  input  logic     send_valid,
+  input  req_msg_t send_msg,
+  output logic     send_take,
+
+  // Moves and refreshes
+  input  logic     side_valid,
+  input  req_msg_t side_msg,
+  output logic     side_ready,
+
+  // Request port
+  output logic     req_valid,
+  input  logic     req_ready,
+  output req_msg_t req_data
+);
+
+  localparam int DEPTH = 4;
+
+  // Side request queue
+  req_msg_t side_queue [DEPTH];
+  logic [1:0] side_head;
+  logic [1:0] side_tail;
+  logic [2:0] side_count;
+  logic side_push;
+  logic side_pop;
+
+  assign side_ready = side_count != 3'(DEPTH);
+  assign side_push = side_valid && side_ready;
+
+  always_ff @(posedge clk) begin
+    if (side_push) begin
+      side_queue[side_tail] <= side_msg;
+    end
+  end
+
+  // Alternate between misses and side requests
+  logic load;
+  logic prefer_side;
+  logic take_side;
+
+  assign load = !req_valid || req_ready;
+  assign take_side = side_count != 3'd0 && (prefer_side || !send_valid);
+  assign side_pop = load && take_side;
+  assign send_take = load && send_valid && !take_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_head <= 2'd0;
+      side_tail <= 2'd0;
+      side_count <= 3'd0;
+      prefer_side <= 1'b0;
+      req_valid <= 1'b0;
+    end else begin
+      if (side_push) begin
+        side_tail <= side_tail + 2'd1;
+      end
+      if (side_pop) begin
+        side_head <= side_head + 2'd1;
+      end
+      side_count <= side_count + 3'(side_push) - 3'(side_pop);
+      if (side_pop) begin
+        prefer_side <= 1'b0;
+      end else if (send_take) begin
+        prefer_side <= 1'b1;
+      end
+      if (load) begin
+        req_valid <= side_pop || send_take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_pop) begin
+      req_data <= side_queue[side_head];
+    end else if (send_take) begin
+      req_data <= send_msg;
+    end
+  end
+
+endmodule

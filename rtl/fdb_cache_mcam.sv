@@ -1,0 +1,712 @@
+// Cache miss CAM
+
+module fdb_cache_mcam
+  import fdb_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_mode,
+  input  logic                      refresh_enable,
+
+  // Stage 5 lookups from the lanes
+  input  logic [3:0]                lane_valid,
+  input  logic [KEY_BITS-1:0]       lane_key [4],
+  input  logic [CACHE_SET_BITS-1:0] lane_set [4],
+  input  logic [3:0]                lane_hit,
+  input  logic [2:0]                lane_way [4],
+  input  logic [PORT_BITS-1:0]      lane_port [4],
+  input  logic [3:0]                lane_static,
+  input  logic [3:0]                lane_seen,
+  input  logic [PORT_BITS-1:0]      lane_inport [2],
+
+  // Stage 6 result, written to the result queue
+  output logic                      write_valid,
+  output logic [1:0]                write_packets,
+  output logic [PORT_BITS-1:0]      write_inport [2],
+  output logic [1:0]                write_mode [4],
+  output logic [MCAM_TAG_BITS-1:0]  write_index [4],
+  output logic [3:0]                write_learned,
+  output logic [3:0]                write_moved,
+  output logic [KEY_BITS-1:0]       write_key [4],
+  output logic [CACHE_SET_BITS-1:0] write_set [4],
+  output logic [2:0]                write_way [4],
+  output logic [PORT_BITS-1:0]      write_port [4],
+  output logic [3:0]                lookup_miss,
+
+  // Ways named by stage 6 hits
+  input  logic [CACHE_SET_BITS-1:0] named_set,
+  output logic [7:0]                named_ways,
+
+  // Conversion of held hits after an invalidation
+  input  logic                      convert,
+  input  logic [CACHE_SET_BITS-1:0] convert_set,
+  input  logic [7:0]                convert_ways,
+
+  // Move and refresh requests
+  output logic                      side_valid,
+  output req_msg_t                  side_msg,
+  input  logic                      side_ready,
+  output logic                      seen_mark,
+  output logic [CACHE_SET_BITS-1:0] seen_set,
+  output logic [2:0]                seen_way,
+
+  // Result queue head
+  input  logic [3:0]                head_request,
+  input  logic [KEY_BITS-1:0]       head_key [4],
+  input  logic [3:0]                head_source,
+  input  logic [PORT_BITS-1:0]      head_inport [4],
+  output logic [3:0]                head_grant,
+  output logic [MCAM_TAG_BITS-1:0]  head_index [4],
+  input  logic [3:0]                head_release,
+  input  logic [MCAM_TAG_BITS-1:0]  head_release_index [4],
+  output logic [MCAM_ENTRIES-1:0]   entry_pending,
+  output logic [MCAM_ENTRIES-1:0]   entry_poison,
+  output logic [MCAM_ENTRIES-1:0]   entry_found,
+  output logic [MCAM_ENTRIES-1:0]   entry_moved,
+  output logic [MCAM_ENTRIES-1:0]   entry_source,
+  output logic [PORT_BITS-1:0]      entry_port [MCAM_ENTRIES],
+
+  // Fill and invalidation
+  input  logic                      fill_valid,
+  input  fill_msg_t                 fill_msg,
+  input  logic                      inv_valid,
+  input  logic                      inv_by_set,
+  input  logic [KEY_BITS-1:0]       inv_key,
+  input  logic [CACHE_SET_BITS-1:0] inv_set,
+
+  // Request issue
+  output logic                      send_valid,
+  output req_msg_t                  send_msg,
+  input  logic                      send_take,
+
+  // Install
+  input  logic                      install_enable,
+  output logic                      install_ready,
+  output logic [CACHE_TAG_BITS-1:0] install_tag,
+  output logic [CACHE_SET_BITS-1:0] install_set,
+  output logic [PORT_BITS-1:0]      install_port,
+  output logic                      install_static,
+  output logic                      install_poisoned,
+  input  logic                      install_begin,
+  input  logic                      install_done,
+  input  logic                      install_skip
+);
+
+  localparam int ENTRIES = MCAM_ENTRIES;
+  localparam int BANK = ENTRIES / 4;
+  localparam int INDEX = MCAM_TAG_BITS;
+
+  localparam logic [1:0] MODE_NONE = 2'd0;
+  localparam logic [1:0] MODE_TABLE = 2'd1;
+  localparam logic [1:0] MODE_ENTRY = 2'd2;
+  localparam logic [1:0] MODE_REFETCH = 2'd3;
+
+  localparam logic [2:0] PLAN_NONE = 3'd0;
+  localparam logic [2:0] PLAN_TABLE = 3'd1;
+  localparam logic [2:0] PLAN_ENTRY = 3'd2;
+  localparam logic [2:0] PLAN_PREVIOUS = 3'd3;
+  localparam logic [2:0] PLAN_LANE = 3'd4;
+  localparam logic [2:0] PLAN_NEW = 3'd5;
+
+  // Lowest set bit of a vector
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
+    return bits & (~bits + ENTRIES'(1));
+  endfunction
+
+  // Index of a one-hot vector
+  function automatic logic [INDEX-1:0] encode(input logic [ENTRIES-1:0] onehot);
+    logic [INDEX-1:0] index;
+    index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (onehot[entry]) begin
+        index = index | INDEX'(entry);
+      end
+    end
+    return index;
+  endfunction
+
+  // Entry state
+  logic [ENTRIES-1:0] used;
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] sent;
+  logic [ENTRIES-1:0] private_entry;
+  logic [ENTRIES-1:0] poison;
+  logic [ENTRIES-1:0] retired;
+  logic [ENTRIES-1:0] installing;
+  logic [ENTRIES-1:0] no_install;
+  logic [7:0] waiters [ENTRIES];
+  logic [ENTRIES-1:0] fill_found;
+  logic [ENTRIES-1:0] fill_static;
+  logic [ENTRIES-1:0] fill_moved;
+  logic [PORT_BITS-1:0] fill_port [ENTRIES];
+  logic [KEY_BITS-1:0] key [ENTRIES];
+  logic [CACHE_SET_BITS-1:0] set [ENTRIES];
+  logic [ENTRIES-1:0] source;
+  logic [PORT_BITS-1:0] inport [ENTRIES];
+
+  logic [ENTRIES-1:0] live_pending;
+  logic [ENTRIES-1:0] live_found;
+
+  assign live_pending = used & pending & ~poison & ~private_entry;
+  assign live_found = used & ~pending & fill_found & ~poison & ~private_entry & ~retired;
+
+  assign entry_pending = pending;
+  assign entry_poison = poison;
+  assign entry_found = fill_found;
+  assign entry_moved = fill_moved;
+  assign entry_source = source;
+  assign entry_port = fill_port;
+
+  // Stage 5: compare each lookup with every entry
+  logic [3:0] miss;
+  logic [ENTRIES-1:0] match [4];
+  logic [ENTRIES-1:0] match_first [4];
+  logic [3:0] match_any;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      miss[lane] = lane_valid[lane] && !lane_hit[lane];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic compatible;
+        if (lane[0]) begin
+          compatible = live_found[entry] || (live_pending[entry] && source[entry] && inport[entry] == lane_inport[lane/2]);
+        end else begin
+          compatible = live_found[entry] || live_pending[entry];
+        end
+        match[lane][entry] = miss[lane] && compatible && key[entry] == lane_key[lane];
+      end
+      match_first[lane] = lowest(match[lane]);
+      match_any[lane] = |match[lane];
+    end
+  end
+
+  // Stage 6 registers
+  logic [3:0] plan_valid;
+  logic [2:0] plan [4];
+  logic [INDEX-1:0] plan_index [4];
+  logic [1:0] plan_lane [4];
+  logic [3:0] plan_learned;
+  logic [KEY_BITS-1:0] plan_key [4];
+  logic [CACHE_SET_BITS-1:0] plan_set [4];
+  logic [2:0] plan_way [4];
+  logic [PORT_BITS-1:0] plan_port [4];
+  logic [3:0] plan_static;
+  logic [3:0] plan_seen;
+  logic [PORT_BITS-1:0] plan_inport [2];
+  logic [1:0] plan_packets;
+
+  // Merge with entries being allocated by the beat ahead
+  logic [3:0] previous_match [4];
+  logic [3:0] lane_match [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        logic compatible;
+        compatible = !lane[0] || (other[0] && plan_inport[other/2] == lane_inport[lane/2]);
+        previous_match[lane][other] = miss[lane] && !match_any[lane] && plan_valid[other]
+                                      && plan[other] == PLAN_NEW && compatible
+                                      && plan_key[other] == lane_key[lane];
+      end
+    end
+  end
+
+  // Merge with earlier lanes of the same beat
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_match[lane] = 4'b0000;
+      for (int other = 0; other < lane; other++) begin
+        logic compatible;
+        compatible = !lane[0] || (other[0] && lane_inport[other/2] == lane_inport[lane/2]);
+        lane_match[lane][other] = miss[lane] && !match_any[lane] && !(|previous_match[lane])
+                                  && miss[other] && !match_any[other] && !(|previous_match[other])
+                                  && compatible && lane_key[other] == lane_key[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_valid <= 4'b0000;
+    end else begin
+      plan_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] first_previous;
+      logic [1:0] first_lane;
+      first_previous = 2'd0;
+      first_lane = 2'd0;
+      for (int other = 3; other >= 0; other--) begin
+        if (previous_match[lane][other]) begin
+          first_previous = 2'(other);
+        end
+        if (lane_match[lane][other]) begin
+          first_lane = 2'(other);
+        end
+      end
+      if (!lane_valid[lane]) begin
+        plan[lane] <= PLAN_NONE;
+      end else if (lane_hit[lane]) begin
+        plan[lane] <= PLAN_TABLE;
+      end else if (match_any[lane]) begin
+        plan[lane] <= PLAN_ENTRY;
+      end else if (|previous_match[lane]) begin
+        plan[lane] <= PLAN_PREVIOUS;
+      end else if (|lane_match[lane]) begin
+        plan[lane] <= PLAN_LANE;
+      end else begin
+        plan[lane] <= PLAN_NEW;
+      end
+      plan_lane[lane] <= (|previous_match[lane]) ? first_previous : first_lane;
+      plan_index[lane] <= encode(match_first[lane]);
+      plan_learned[lane] <= lane[0] && |(match_first[lane] & live_pending);
+      plan_key[lane] <= lane_key[lane];
+      plan_set[lane] <= lane_set[lane];
+      plan_way[lane] <= lane_way[lane];
+      plan_port[lane] <= lane_port[lane];
+      plan_static[lane] <= lane_static[lane];
+      plan_seen[lane] <= lane_seen[lane];
+    end
+    plan_inport <= lane_inport;
+    plan_packets <= {lane_valid[2], lane_valid[0]};
+  end
+
+  // Stage 6: free entries per bank, one bank per lane
+  logic [ENTRIES-1:0] free;
+  logic [ENTRIES-1:0] bank_mask [4];
+  logic [ENTRIES-1:0] match_free [4];
+  logic [3:0] bank_has_one;
+  logic [3:0] bank_has_two;
+  logic [INDEX-1:0] free_index [4];
+
+  assign free = ~used;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [ENTRIES-1:0] bank_free;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        bank_mask[bank][entry] = entry / BANK == bank;
+      end
+      bank_free = free & bank_mask[bank];
+      match_free[bank] = lowest(bank_free);
+      bank_has_one[bank] = |bank_free;
+      bank_has_two[bank] = |(bank_free & ~match_free[bank]);
+      free_index[bank] = encode(match_free[bank]);
+    end
+  end
+
+  // The head takes its bank's entry first; a new miss keeps one entry spare
+  logic [3:0] head_take;
+  logic [3:0] allocate;
+
+  assign head_take = head_request & bank_has_one;
+  assign head_grant = head_take;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_index[lane] = free_index[lane];
+      allocate[lane] = plan_valid[lane] && plan[lane] == PLAN_NEW && bank_has_two[lane] && !head_take[lane];
+    end
+  end
+
+  // Entries allocated by the beat ahead
+  logic [3:0] previous_allocated;
+  logic [INDEX-1:0] previous_index [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_allocated <= 4'b0000;
+    end else begin
+      previous_allocated <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_index <= free_index;
+  end
+
+  // Target entry of each lane
+  logic [3:0] attach;
+  logic [INDEX-1:0] target [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      attach[lane] = 1'b0;
+      target[lane] = plan_index[lane];
+      if (plan_valid[lane]) begin
+        case (plan[lane])
+          PLAN_ENTRY: begin
+            attach[lane] = 1'b1;
+          end
+          PLAN_NEW: begin
+            attach[lane] = allocate[lane];
+            target[lane] = free_index[lane];
+          end
+          PLAN_LANE: begin
+            attach[lane] = allocate[plan_lane[lane]];
+            target[lane] = free_index[plan_lane[lane]];
+          end
+          PLAN_PREVIOUS: begin
+            attach[lane] = previous_allocated[plan_lane[lane]];
+            target[lane] = previous_index[plan_lane[lane]];
+          end
+          default: begin
+            attach[lane] = 1'b0;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Answer of a found entry
+  logic [3:0] answer_found;
+  logic [PORT_BITS-1:0] answer_port [4];
+  logic [3:0] answer_static;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      answer_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && fill_found[plan_index[lane]];
+      answer_port[lane] = fill_port[plan_index[lane]];
+      answer_static[lane] = fill_static[plan_index[lane]];
+    end
+  end
+
+  // Pick one move or refresh request per beat
+  logic [1:0] want_move;
+  logic [1:0] want_refresh;
+  logic [1:0] side_packet;
+  logic side_is_move;
+
+  always_comb begin
+    want_move = 2'b00;
+    want_refresh = 2'b00;
+    for (int packet = 0; packet < 2; packet++) begin
+      if (plan_valid[2*packet+1] && plan[2*packet+1] == PLAN_TABLE) begin
+        want_move[packet] = !plan_static[2*packet+1] && plan_port[2*packet+1] != plan_inport[packet];
+        want_refresh[packet] = refresh_enable && !plan_seen[2*packet+1];
+      end
+      if (plan_valid[2*packet+1] && answer_found[2*packet+1]) begin
+        want_move[packet] = !answer_static[2*packet+1] && answer_port[2*packet+1] != plan_inport[packet];
+      end
+    end
+    side_packet = 2'b00;
+    side_is_move = 1'b1;
+    if (want_move[0]) begin
+      side_packet[0] = 1'b1;
+    end else if (want_move[1]) begin
+      side_packet[1] = 1'b1;
+    end else if (want_refresh[0]) begin
+      side_packet[0] = 1'b1;
+      side_is_move = 1'b0;
+    end else if (want_refresh[1]) begin
+      side_packet[1] = 1'b1;
+      side_is_move = 1'b0;
+    end
+  end
+
+  always_comb begin
+    logic [1:0] lane;
+    lane = side_packet[1] ? 2'd3 : 2'd1;
+    side_valid = |side_packet;
+    side_msg.kind = side_is_move ? REQ_MOVE : REQ_REFRESH;
+    side_msg.key = plan_key[lane];
+    side_msg.port = plan_inport[lane/2];
+    side_msg.tag = '0;
+    seen_mark = side_valid && side_ready && !side_is_move;
+    seen_set = plan_set[lane];
+    seen_way = plan_way[lane];
+  end
+
+  // Result queue write, with held hits converted
+  assign write_valid = |plan_valid;
+  assign write_packets = plan_packets;
+  assign write_inport = plan_inport;
+  assign write_key = plan_key;
+  assign write_set = plan_set;
+  assign write_way = plan_way;
+  assign write_port = plan_port;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      logic moved_now;
+      moved_now = lane[0] && side_ready && side_packet[lane/2] && side_is_move;
+      write_index[lane] = target[lane];
+      write_moved[lane] = moved_now;
+      write_learned[lane] = moved_now || plan_learned[lane]
+                            || (lane[0] && attach[lane] && plan[lane] != PLAN_ENTRY);
+      lookup_miss[lane] = plan_valid[lane] && plan[lane] != PLAN_TABLE;
+      if (!plan_valid[lane]) begin
+        write_mode[lane] = MODE_NONE;
+      end else if (plan[lane] == PLAN_TABLE) begin
+        if (convert && plan_set[lane] == convert_set && convert_ways[plan_way[lane]]) begin
+          write_mode[lane] = MODE_REFETCH;
+        end else begin
+          write_mode[lane] = MODE_TABLE;
+        end
+      end else if (attach[lane]) begin
+        write_mode[lane] = MODE_ENTRY;
+      end else begin
+        write_mode[lane] = MODE_REFETCH;
+      end
+    end
+  end
+
+  always_comb begin
+    named_ways = 8'h00;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (plan_valid[lane] && plan[lane] == PLAN_TABLE && plan_set[lane] == named_set) begin
+        named_ways[plan_way[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // Entry references held by stage 6
+  logic [ENTRIES-1:0] stage_reference;
+
+  always_comb begin
+    stage_reference = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (plan_valid[lane] && plan[lane] == PLAN_ENTRY) begin
+        stage_reference[plan_index[lane]] = 1'b1;
+      end
+    end
+  end
+
+  // Give up an idle found entry when a bank runs short
+  logic [ENTRIES-1:0] give_up;
+
+  always_comb begin
+    give_up = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [ENTRIES-1:0] idle;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        idle[entry] = bank_mask[bank][entry] && live_found[entry] && waiters[entry] == 8'd0
+                      && !installing[entry] && !stage_reference[entry];
+      end
+      if (!bank_has_two[bank]) begin
+        give_up = give_up | lowest(idle);
+      end
+    end
+  end
+
+  // Request issue: head entries first, then a rotating pick
+  logic [ENTRIES-1:0] unsent;
+  logic [ENTRIES-1:0] unsent_private;
+  logic [ENTRIES-1:0] rotate_mask;
+  logic [ENTRIES-1:0] send_onehot;
+  logic [INDEX-1:0] send_index;
+  logic [INDEX-1:0] rotate_pointer;
+
+  assign unsent = used & pending & ~sent;
+  assign unsent_private = unsent & private_entry;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      rotate_mask[entry] = INDEX'(entry) >= rotate_pointer;
+    end
+    if (|unsent_private) begin
+      send_onehot = lowest(unsent_private);
+    end else if (|(unsent & rotate_mask)) begin
+      send_onehot = lowest(unsent & rotate_mask);
+    end else begin
+      send_onehot = lowest(unsent);
+    end
+  end
+
+  assign send_index = encode(send_onehot);
+  assign send_valid = |unsent;
+  assign send_msg.kind = source[send_index] ? REQ_SOURCE : REQ_LOOKUP;
+  assign send_msg.key = key[send_index];
+  assign send_msg.port = source[send_index] ? inport[send_index] : '0;
+  assign send_msg.tag = send_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_pointer <= '0;
+    end else if (send_take) begin
+      rotate_pointer <= send_index == INDEX'(ENTRIES - 1) ? '0 : send_index + INDEX'(1);
+    end
+  end
+
+  // Install candidate
+  logic [ENTRIES-1:0] installable;
+  logic [ENTRIES-1:0] install_onehot;
+  logic [INDEX-1:0] installing_index;
+  logic [INDEX-1:0] install_index;
+
+  assign installable = live_found & ~installing & ~no_install & ~give_up;
+  assign install_onehot = lowest(installable);
+  assign install_ready = install_enable && |installable;
+  assign install_index = encode(install_onehot);
+  assign install_tag = key[install_index][KEY_BITS-1:KEY_BITS-CACHE_TAG_BITS];
+  assign install_set = set[install_index];
+  assign install_port = fill_port[install_index];
+  assign install_static = fill_static[install_index];
+
+  always_ff @(posedge clk) begin
+    if (install_begin) begin
+      installing_index <= install_index;
+    end
+  end
+
+  assign install_poisoned = poison[installing_index];
+
+  // Invalidation match
+  logic [ENTRIES-1:0] inv_match;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic hit;
+      hit = inv_by_set ? set[entry] == inv_set : key[entry] == inv_key;
+      inv_match[entry] = inv_valid && used[entry] && hit && (sent[entry] || !pending[entry]);
+    end
+  end
+
+  // Entry updates
+  logic [ENTRIES-1:0] allocate_entry;
+  logic [ENTRIES-1:0] allocate_head;
+  logic [ENTRIES-1:0] release_entry;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      allocate_head[entry] = head_take[entry/BANK] && match_free[entry/BANK][entry];
+      allocate_entry[entry] = allocate_head[entry] || (allocate[entry/BANK] && match_free[entry/BANK][entry]);
+      release_entry[entry] = used[entry] && !pending[entry] && waiters[entry] == 8'd0
+                             && !stage_reference[entry] && !installing[entry]
+                             && (poison[entry] || private_entry[entry] || !fill_found[entry] || retired[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      pending <= '0;
+      sent <= '0;
+      private_entry <= '0;
+      poison <= '0;
+      retired <= '0;
+      installing <= '0;
+      no_install <= '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        waiters[entry] <= 8'd0;
+      end
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        logic [2:0] added;
+        logic [2:0] removed;
+        added = 3'd0;
+        removed = 3'd0;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (attach[lane] && target[lane] == INDEX'(entry)) begin
+            added = added + 3'd1;
+          end
+          if (head_release[lane] && head_release_index[lane] == INDEX'(entry)) begin
+            removed = removed + 3'd1;
+          end
+        end
+        if (allocate_head[entry]) begin
+          added = added + 3'd1;
+        end
+
+        if (allocate_entry[entry]) begin
+          used[entry] <= 1'b1;
+          pending[entry] <= 1'b1;
+          sent[entry] <= 1'b0;
+          private_entry[entry] <= allocate_head[entry];
+          poison[entry] <= 1'b0;
+          retired[entry] <= 1'b0;
+          installing[entry] <= 1'b0;
+          no_install[entry] <= 1'b0;
+          waiters[entry] <= 8'(added);
+        end else begin
+          waiters[entry] <= waiters[entry] + 8'(added) - 8'(removed);
+          if (release_entry[entry]) begin
+            used[entry] <= 1'b0;
+          end
+          if (fill_valid && fill_msg.tag == INDEX'(entry)) begin
+            pending[entry] <= 1'b0;
+          end
+          if (send_take && send_onehot[entry]) begin
+            sent[entry] <= 1'b1;
+          end
+          if (inv_match[entry]) begin
+            poison[entry] <= 1'b1;
+          end
+          if (give_up[entry]) begin
+            retired[entry] <= 1'b1;
+          end
+          if (install_begin && install_onehot[entry]) begin
+            installing[entry] <= 1'b1;
+          end
+          if ((install_done || install_skip) && installing_index == INDEX'(entry)) begin
+            installing[entry] <= 1'b0;
+          end
+          if (install_done && installing_index == INDEX'(entry)) begin
+            retired[entry] <= 1'b1;
+          end
+          if (install_skip && installing_index == INDEX'(entry)) begin
+            no_install[entry] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Fill data
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (allocate_entry[entry]) begin
+        fill_found[entry] <= 1'b0;
+        fill_moved[entry] <= 1'b0;
+      end else if (fill_valid && fill_msg.tag == INDEX'(entry) && pending[entry]) begin
+        fill_found[entry] <= fill_msg.found;
+        fill_port[entry] <= fill_msg.port;
+        fill_static[entry] <= fill_msg.is_static;
+        fill_moved[entry] <= fill_msg.moved;
+      end
+    end
+  end
+
+  // Key and request fields, each entry behind its own clock gate
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    localparam int LANE = entry / BANK;
+    logic gated_clk;
+    logic [KEY_BITS-1:0] stored_key;
+    logic [CACHE_SET_BITS-1:0] stored_set;
+    logic stored_source;
+    logic [PORT_BITS-1:0] stored_inport;
+    logic [CACHE_SET_BITS-1:0] head_set;
+
+    assign head_set = CACHE_SET_BITS'(key_index(head_key[LANE]));
+
+    fdb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (allocate_entry[entry]),
+      .test_mode (test_mode),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (allocate_head[entry]) begin
+        stored_key <= head_key[LANE];
+        stored_set <= head_set;
+        stored_source <= head_source[LANE];
+        stored_inport <= head_inport[LANE];
+      end else begin
+        stored_key <= plan_key[LANE];
+        stored_set <= plan_set[LANE];
+        stored_source <= LANE % 2 == 1;
+        stored_inport <= plan_inport[LANE/2];
+      end
+    end
+
+    assign key[entry] = stored_key;
+    assign set[entry] = stored_set;
+    assign source[entry] = stored_source;
+    assign inport[entry] = stored_inport;
+  end
+
+endmodule
