@@ -1,0 +1,122 @@
+# fdb_home functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+set clk_period 952
+set ring_period 4000
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Test pins
+# The layout flow sets flow_sdc and leaves scan_en and test_mode free, so that shift paths
+# through the scan muxes and clock gates get hold repair. Sign-off holds them here.
+if {![info exists ::flow_sdc]} {
+  # Functional mode: no shift, clock gates and reset synchronizers in use
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they take 10% in place of the cells' 5%
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [concat [all_inputs] [all_outputs]]
+
+# Port budgets count from the mean clock arrival at the registers
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Request network, from the strip registers above each shard
+# 30%: clock to output of the strip register and under 50 um of top wire.
+set network_in [get_ports {req_valid* req_data*}]
+set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $network_in
+set_input_delay {*}$core -min 0 $network_in
+set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports req_ready*]
+set_output_delay {*}$core -min 0 [get_ports req_ready*]
+
+# Fill and invalidate networks, toward the caches
+# 60%: up to 720 um of buffered top wire (shard 3 to cache 0, about 400 ps) and the setup of the
+# strip register beside the cache. The shards drive and sample these ports from flip-flops.
+set network_out [get_ports {fill_valid* fill_data* inv_valid* inv_data*}]
+set_output_delay {*}$core -max [expr {0.60 * $clk_period}] $network_out
+set_output_delay {*}$core -min 0 $network_out
+set_input_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
+set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
+
+# Host streams
+# 65%: the top's 50% and about 450 um of buffered top wire (140 ps) from the west edge, or from
+# the east edge's middle third in rev B, to the host pins in the middle of home's north edge.
+set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
+set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
+set_input_delay {*}$core -max [expr {0.65 * $clk_period}] $host_in
+set_input_delay {*}$core -min 0 $host_in
+set_output_delay {*}$core -max [expr {0.65 * $clk_period}] $host_out
+set_output_delay {*}$core -min 0 $host_out
+
+# Configuration ring
+# 45% of the ring period, as at the top's ring ports: the hop to the next node is under 250 um
+# of top wire and gets the remaining 10% (400 ps).
+set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
+set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# Scan and test ports
+# 40%, as for a pipe port at the top. Chains 0 to 10 shift the clk domain, chain 11 ring_clk.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $core_chains
+set_input_delay {*}$core -min 0 $core_chains
+set_output_delay {*}$core -max [expr {0.40 * $clk_period}] $core_outs
+set_output_delay {*}$core -min 0 $core_outs
+set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[11]}]
+set test_in [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $test_in
+set_input_delay {*}$core -min 0 $test_in
+if {[info exists ::flow_sdc]} {
+  # The layout flow's free test pins also reach the ring_clk domain, whose period shares no
+  # multiple with clk's within reach: bound those paths as a crossing
+  set_max_delay $clk_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
+  # Test pins to the ring_clk domain: no hold relation between the unrelated clocks
+  set_false_path -hold -from $test_in -to [get_clocks ring_clk]
+}
+
+# Crossings between clk and ring_clk
+# The ring node's commit and status handshakes cross through two-flop synchronizers. The
+# configuration copy, commit flag and counter copy that they qualify stay stable while the
+# handshake crosses.
+set ring_to_core [get_pins {*u_commit_request_sync.stage[0]*/D *u_status_acknowledge_sync.stage[0]*/D *.config_copy[*/D *.config_loaded$*/D *.automatic_pending$*/D}]
+set core_to_ring [get_pins {*u_commit_acknowledge_sync.stage[0]*/D *u_automatic_sync.stage[0]*/D *u_status_request_sync.stage[0]*/D *.count_copy[*/D}]
+# Ring to core: one clk period, which the two-flop handshake behind the data covers
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+# Ring to core: no hold relation between the unrelated clocks
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+# Core to ring: one clk period as well, well inside the ring side's two-flop handshake
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring
+# Core to ring: no hold relation between the unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to $core_to_ring
+
+# Resets
+# rst_n is asynchronous. It clears the reset synchronizer and, through its AND with each ready
+# flop, drops req_ready and host_cmd_tready without a clock edge: bound it to one period, less the
+# port's budget.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# The synchronizer releases on clk, so rst_n has no hold relation to any clock
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n likewise clears the ring reset synchronizer and drops ring_in_ready
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# The ring synchronizer releases on ring_clk, so ring_rst_n has no hold relation either
+set_false_path -hold -from [get_ports ring_rst_n]
