@@ -347,6 +347,7 @@ module fdb_top
   fdb_top_request_network u_request_network (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .cache_valid(cache_req_valid),
     .cache_ready(cache_req_ready),
     .cache_data(cache_req_data),
@@ -358,6 +359,7 @@ module fdb_top
   fdb_top_fill_network u_fill_network (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .shard_valid(shard_fill_valid),
     .shard_ready(shard_fill_ready),
     .shard_data(shard_fill_data),
@@ -368,6 +370,7 @@ module fdb_top
   fdb_top_invalidate_network u_invalidate_network (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .shard_valid(shard_inv_valid),
     .shard_ready(shard_inv_ready),
     .shard_data(shard_inv_data),

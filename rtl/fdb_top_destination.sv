@@ -8,6 +8,7 @@ module fdb_top_destination #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [SOURCES-1:0] link_valid,
   input  logic [SOURCES*WIDTH-1:0] link_data,
@@ -23,7 +24,7 @@ module fdb_top_destination #(
 
   // One queue per source, never full because the source holds a credit for
   // every free entry
-  logic [WIDTH-1:0] entry [SOURCES][DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry [SOURCES];
   logic [POINTER_BITS-1:0] write_pointer [SOURCES];
   logic [POINTER_BITS-1:0] read_pointer [SOURCES];
   logic [COUNT_BITS-1:0] count [SOURCES];
@@ -68,10 +69,24 @@ module fdb_top_destination #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (link_valid[s]) begin
-        entry[s][write_pointer[s]] <= link_data[WIDTH*s +: WIDTH];
+    // Clock an entry only when it is written, because the queues are idle
+    // in most cycles
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic entry_clk;
+      logic [WIDTH-1:0] value;
+
+      fdb_clock_gate u_gate (
+        .clk(clk),
+        .enable(link_valid[s] && int'(write_pointer[s]) == e),
+        .test_mode(test_mode),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= link_data[WIDTH*s +: WIDTH];
       end
+
+      assign entry[s][e] = value;
     end
   end
 

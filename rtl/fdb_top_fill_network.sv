@@ -5,6 +5,7 @@ module fdb_top_fill_network
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [SHARDS-1:0] shard_valid,
   output logic [SHARDS-1:0] shard_ready,
@@ -65,6 +66,7 @@ module fdb_top_fill_network
     ) u_destination (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .link_valid(arriving),
       .link_data(arriving_data),
       .credit_return(returning),

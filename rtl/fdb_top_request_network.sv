@@ -5,6 +5,7 @@ module fdb_top_request_network
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [CACHES-1:0] cache_valid,
   output logic [CACHES-1:0] cache_ready,
@@ -70,6 +71,7 @@ module fdb_top_request_network
     ) u_destination (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .link_valid(arriving),
       .link_data(arriving_data),
       .credit_return(returning),
