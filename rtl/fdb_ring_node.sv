@@ -30,11 +30,7 @@ module fdb_ring_node
   localparam logic [7:0] COMMITS_ADDR = 8'h0F;
   localparam logic [7:0] COUNT_BASE = 8'h10;
 
-  // ---------------------------------------------------------------
-  // Ring clock domain
-  // ---------------------------------------------------------------
-
-  // Input buffer
+  // Buffer the incoming beats
   logic [7:0] buffer_data [2];
   logic buffer_write_ptr;
   logic buffer_read_ptr;
@@ -76,8 +72,8 @@ module fdb_ring_node
     end
   end
 
-  // Frame assembly: hop, opcode and address wait here, the data beat stays
-  // at the buffer head until the whole frame moves on.
+  // Assemble the frame. Hop, opcode and address wait here, and the data beat
+  // stays at the buffer head until the whole frame moves on.
   logic [23:0] frame_head;
   logic [1:0] frame_beats;
   logic frame_complete;
@@ -123,7 +119,7 @@ module fdb_ring_node
   assign frame_commit = frame_taken && frame_op == RING_COMMIT;
   assign frame_needs_output = !frame_taken || frame_read;
 
-  // Registers
+  // Read and write the registers
   logic [7:0] scratch;
   logic [CONFIG_REGS*8-1:0] config_regs;
   logic [7:0] commits;
@@ -191,7 +187,7 @@ module fdb_ring_node
     end
   end
 
-  // Commit request
+  // Request a commit
   logic commit_request;
   logic commit_acknowledge;
   logic commit_acknowledge_ring;
@@ -268,7 +264,7 @@ module fdb_ring_node
     end
   end
 
-  // Output register
+  // Send frames and commit replies
   logic [31:0] out_frame;
   logic [1:0] out_beats_left;
   logic out_valid;
@@ -283,7 +279,7 @@ module fdb_ring_node
   assign out_free = !out_valid || (out_beats_left == 2'd0 && ring_out_ready);
   assign reply_load = commit_reply_ready & out_free;
 
-  // A second commit frame waits until the first one is answered
+  // Hold a second commit frame until the first one is answered
   always_comb begin
     frame_done = 1'b0;
     if (frame_complete) begin
@@ -325,7 +321,7 @@ module fdb_ring_node
     end
   end
 
-  // Counter copies
+  // Copy the counters into the ring domain
   logic status_request;
   logic status_request_ring;
   logic status_acknowledge;
@@ -350,10 +346,6 @@ module fdb_ring_node
       end
     end
   end
-
-  // ---------------------------------------------------------------
-  // Core clock domain
-  // ---------------------------------------------------------------
 
   // Load the copies on a rising request
   logic commit_request_clk;
@@ -388,7 +380,9 @@ module fdb_ring_node
     end
   end
 
-  // Offer the counters again after every handshake
+  // Offer the counters again after every handshake. The acknowledge
+  // synchronizer stays out of reset, as on the ring side, so that a core
+  // reset alone waits for the real acknowledge to fall.
   fdb_sync_bit u_status_acknowledge_sync (
     .clk(clk),
     .rst_n(1'b1),

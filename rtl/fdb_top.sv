@@ -83,7 +83,7 @@ module fdb_top
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  // Reset synchronizers
+  // Synchronize the resets
   logic core_rst_n;
   logic ring_core_rst_n;
 
@@ -101,7 +101,7 @@ module fdb_top
     .rst_n(ring_core_rst_n)
   );
 
-  // Ring links, from the ring input through home and caches 0 to 3
+  // Chain the ring through home and caches 0 to 3
   logic [5:0] ring_valid;
   logic [5:0] ring_ready;
   logic [7:0] ring_data [6];
@@ -135,7 +135,7 @@ module fdb_top
   assign ring_out_data = ring_data[5];
   assign ring_ready[5] = ring_out_ready;
 
-  // Network ports of the partitions
+  // Connect the partitions to the networks
   logic [CACHES-1:0] cache_req_valid;
   logic [CACHES-1:0] cache_req_ready;
   logic [CACHES*REQ_BITS-1:0] cache_req_data;
@@ -155,8 +155,7 @@ module fdb_top
   logic [SHARDS-1:0] shard_inv_ready;
   logic [SHARDS*HOME_INV_BITS-1:0] shard_inv_data;
 
-  // Caches
-  // Pipe 0
+  // Place cache 0 under pipe 0
   fdb_cache u_cache0 (
     .clk(clk),
     .rst_n(rst_n),
@@ -194,7 +193,7 @@ module fdb_top
     .ring_out_data(ring_data[2])
   );
 
-  // Pipe 1
+  // Place cache 1 under pipe 1
   fdb_cache u_cache1 (
     .clk(clk),
     .rst_n(rst_n),
@@ -232,7 +231,7 @@ module fdb_top
     .ring_out_data(ring_data[3])
   );
 
-  // Pipe 2
+  // Place cache 2 under pipe 2
   fdb_cache u_cache2 (
     .clk(clk),
     .rst_n(rst_n),
@@ -270,7 +269,7 @@ module fdb_top
     .ring_out_data(ring_data[4])
   );
 
-  // Pipe 3
+  // Place cache 3 under pipe 3
   fdb_cache u_cache3 (
     .clk(clk),
     .rst_n(rst_n),
@@ -308,7 +307,7 @@ module fdb_top
     .ring_out_data(ring_data[5])
   );
 
-  // Home
+  // Place home with the host streams
   fdb_home u_home (
     .clk(clk),
     .rst_n(rst_n),
@@ -343,7 +342,7 @@ module fdb_top
     .ring_out_data(ring_data[1])
   );
 
-  // Networks
+  // Carry requests, fills and invalidations
   fdb_top_request_network u_request_network (
     .clk(clk),
     .rst_n(core_rst_n),

@@ -22,8 +22,8 @@ module fdb_top_destination #(
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-  // One queue per source, never full because the source holds a credit for
-  // every free entry
+  // Queue each source apart. A queue never overflows, because its source
+  // holds one credit for every free entry.
   logic [DEPTH-1:0][WIDTH-1:0] entry [SOURCES];
   logic [POINTER_BITS-1:0] write_pointer [SOURCES];
   logic [POINTER_BITS-1:0] read_pointer [SOURCES];
@@ -109,7 +109,7 @@ module fdb_top_destination #(
     .grant(grant)
   );
 
-  // Output register
+  // Register the winner near the destination
   logic [SOURCE_BITS+WIDTH-1:0] selected;
 
   always_comb begin

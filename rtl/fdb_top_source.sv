@@ -20,7 +20,7 @@ module fdb_top_source #(
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
-  // Head and spare registers
+  // Register the message at the source
   logic head_valid;
   logic [WIDTH-1:0] head_data;
   logic [DESTINATIONS-1:0] head_destinations;
