@@ -478,7 +478,7 @@ fdb_home   req_valid, req_data, req_ready                         30%           
 fdb_home   fill_*, inv_*                                          60%              Up to 720 um of strip wire to the register beside the cache
 fdb_home   host_cmd_*, host_ntf_*                                 65%              50% plus the top wire to the middle of home
 all        ring ports                                             45% of 4 ns      As at the top, with the hop to the next node in the other 10%
-all        scan_in, scan_out, scan_en, test_mode                  40%              As for a pipe port at the top
+all        scan_in, scan_out, scan_en, test_mode                  40%              Of the period of the chain's clock, as for a pipe port at the top
 =========  =====================================================  ===============  ================================================================================
 
 Power grid
