@@ -79,13 +79,14 @@ set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports $ring_ins]
 set_input_delay {*}$ring -min 0 [get_ports $ring_ins]
 set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports $ring_outs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_outs]
+# The test pins are static in functional use, held by case analysis in sign-off and left free
+# in the layout flow. They change at the clock edge here, and shift mode gives them a budget.
 set test_in [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {0.40 * $clk_period}] $test_in
-set_input_delay {*}$core -min 0 $test_in
+set_input_delay {*}$core 0 $test_in
 if {[info exists ::flow_sdc]} {
   # The layout flow's free test pins also reach the ring_clk domain, whose period shares no
-  # multiple with clk's within reach: bound those paths as a crossing
-  set_max_delay $clk_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
+  # multiple with clk's within reach: bound those paths as a crossing, to one ring period
+  set_max_delay $ring_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
   # Test pins to the ring_clk domain: no hold relation between the unrelated clocks
   set_false_path -hold -from $test_in -to [get_clocks ring_clk]
 }
