@@ -55,6 +55,7 @@ module fdb_home
   // ------------------------------------------------------------------
 
   logic core_rst_n;
+  logic ready_rst_n;
   logic ring_core_rst_n;
 
   fdb_reset_sync u_reset_sync (
@@ -62,6 +63,15 @@ module fdb_home
     .arst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_rst_n)
+  );
+
+  // A second synchronizer gates only the ready outputs, so that its
+  // path to the ports carries no reset tree
+  fdb_reset_sync u_ready_reset_sync (
+    .clk(clk),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(ready_rst_n)
   );
 
   fdb_reset_sync u_ring_reset_sync (
@@ -189,6 +199,7 @@ module fdb_home
   logic [PORT_BITS-1:0] host_port;
   logic [SHARDS-1:0] host_accept;
   logic [SHARDS-1:0] reply_valid;
+  logic [SHARDS-1:0] reply_retry;
   logic [SHARDS-1:0][3:0] reply_status;
   logic [SHARDS-1:0][PORT_BITS-1:0] reply_port;
   logic [SHARDS-1:0] reply_static;
@@ -232,6 +243,7 @@ module fdb_home
       .host_port(host_port),
       .host_accept(host_accept[s]),
       .reply_valid(reply_valid[s]),
+      .reply_retry(reply_retry[s]),
       .reply_status(reply_status[s]),
       .reply_port(reply_port[s]),
       .reply_static(reply_static[s]),
@@ -252,7 +264,7 @@ module fdb_home
   end
 
   // Ready outputs fall with the reset, without waiting for an edge
-  assign req_ready = req_ready_q & {SHARDS{core_rst_n}};
+  assign req_ready = req_ready_q & {SHARDS{ready_rst_n}};
 
   // ------------------------------------------------------------------
   // Host streams, notifications and counters
@@ -289,6 +301,7 @@ module fdb_home
     .op_port(host_port),
     .op_accept(host_accept),
     .reply_valid(reply_valid),
+    .reply_retry(reply_retry),
     .reply_status(reply_status),
     .reply_port(reply_port),
     .reply_static(reply_static),
@@ -299,11 +312,12 @@ module fdb_home
     .message(reply_message)
   );
 
-  assign host_cmd_tready = host_cmd_tready_q & core_rst_n;
+  assign host_cmd_tready = host_cmd_tready_q & ready_rst_n;
 
   fdb_home_notify_queue u_notify_queue (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .notice_valid(notice_valid),
     .notice_ready(notice_ready),
     .notice_data(notice_data),

@@ -8,6 +8,7 @@ module fdb_home_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -20,7 +21,10 @@ module fdb_home_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
+  logic [COUNT_BITS-1:0] count_pushed;
+
   assign head = storage[read_pointer];
+  assign count_pushed = count + COUNT_BITS'(push);
   assign empty = count == '0;
 
   // Track occupancy
@@ -36,15 +40,31 @@ module fdb_home_fifo #(
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      count <= pop ? count_pushed - 1'b1 : count_pushed;
     end
   end
 
-  // Store entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_pointer] <= push_data;
+  // Store entries, each row behind its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_row
+    logic load;
+    logic [WIDTH-1:0] row;
+
+    assign load = push && write_pointer == POINTER_BITS'(i);
+
+    logic gated_clk;
+
+    fdb_clock_gate u_gate (
+      .clk(clk),
+      .enable(load),
+      .test_mode(test_mode),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      row <= push_data;
     end
+
+    assign storage[i] = row;
   end
 
 endmodule

@@ -24,6 +24,7 @@ module fdb_home_host
   output logic [PORT_BITS-1:0] op_port,
   input  logic [SHARDS-1:0] op_accept,
   input  logic [SHARDS-1:0] reply_valid,
+  input  logic [SHARDS-1:0] reply_retry,
   input  logic [SHARDS-1:0][3:0] reply_status,
   input  logic [SHARDS-1:0][PORT_BITS-1:0] reply_port,
   input  logic [SHARDS-1:0] reply_static,
@@ -48,6 +49,11 @@ module fdb_home_host
   state_t state;
   state_t state_next;
   logic beat;
+  logic beat_q;
+  logic last_q;
+  logic [63:0] data_q;
+  logic receiving;
+  logic receiving_next;
   logic [3:0] opcode;
   logic [KEY_BITS-1:0] key;
   logic [PORT_BITS-1:0] port;
@@ -58,20 +64,47 @@ module fdb_home_host
   logic [1:0] shard;
   logic [SHARDS-1:0] flush_pending;
 
+  // Register each beat at the port before it is decoded
   assign beat = host_cmd_tvalid & host_cmd_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_q <= 1'b0;
+    end else begin
+      beat_q <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= host_cmd_tdata;
+    last_q <= host_cmd_tlast;
+  end
+
+  // Take beats up to a last one, then none until the reply is queued
+  assign receiving_next = (receiving && !(beat && host_cmd_tlast)) || (state == REPLY && message_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b1;
+      host_cmd_tready <= 1'b0;
+    end else begin
+      receiving <= receiving_next;
+      host_cmd_tready <= table_ready && receiving_next;
+    end
+  end
 
   // Sequence each command
   always_comb begin
     state_next = state;
     case (state)
       RECEIVE_KEY: begin
-        if (beat) begin
-          state_next = host_cmd_tlast ? REPLY : RECEIVE_TAG;
+        if (beat_q) begin
+          state_next = last_q ? REPLY : RECEIVE_TAG;
         end
       end
       RECEIVE_TAG: begin
-        if (beat) begin
-          if (!host_cmd_tlast) begin
+        if (beat_q) begin
+          if (!last_q) begin
             state_next = DISCARD;
           end else if (opcode == CMD_FLUSH_DYNAMIC) begin
             state_next = FLUSH;
@@ -83,7 +116,7 @@ module fdb_home_host
         end
       end
       DISCARD: begin
-        if (beat && host_cmd_tlast) begin
+        if (beat_q && last_q) begin
           state_next = REPLY;
         end
       end
@@ -93,7 +126,9 @@ module fdb_home_host
         end
       end
       WAIT: begin
-        if (|reply_valid) begin
+        if ((reply_valid & reply_retry) != '0) begin
+          state_next = ISSUE;
+        end else if (|reply_valid) begin
           state_next = REPLY;
         end
       end
@@ -113,13 +148,10 @@ module fdb_home_host
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= RECEIVE_KEY;
-      host_cmd_tready <= 1'b0;
       flush_start <= 1'b0;
       flush_pending <= '0;
     end else begin
       state <= state_next;
-      host_cmd_tready <= table_ready
-          && (state_next == RECEIVE_KEY || state_next == RECEIVE_TAG || state_next == DISCARD);
       flush_start <= state == RECEIVE_TAG && state_next == FLUSH;
       if (state == RECEIVE_TAG && state_next == FLUSH) begin
         flush_pending <= '1;
@@ -131,19 +163,19 @@ module fdb_home_host
 
   // Hold the command and its outcome
   always_ff @(posedge clk) begin
-    if (state == RECEIVE_KEY && beat) begin
-      opcode <= host_cmd_tdata[63:60];
-      key <= host_cmd_tdata[KEY_BITS-1:0];
+    if (state == RECEIVE_KEY && beat_q) begin
+      opcode <= data_q[63:60];
+      key <= data_q[KEY_BITS-1:0];
       command_tag <= 8'd0;
       status <= 4'd3;
       result_port <= '0;
       result_static <= 1'b0;
     end
-    if (state == RECEIVE_TAG && beat) begin
-      port <= host_cmd_tdata[7:0];
-      command_tag <= host_cmd_tdata[15:8];
-      result_port <= host_cmd_tdata[7:0];
-      status <= (host_cmd_tlast && opcode == CMD_FLUSH_DYNAMIC) ? 4'd0 : 4'd3;
+    if (state == RECEIVE_TAG && beat_q) begin
+      port <= data_q[7:0];
+      command_tag <= data_q[15:8];
+      result_port <= data_q[7:0];
+      status <= (last_q && opcode == CMD_FLUSH_DYNAMIC) ? 4'd0 : 4'd3;
     end
     if (state == WAIT) begin
       for (int s = 0; s < SHARDS; s++) begin

@@ -10,6 +10,7 @@ module fdb_home_inv_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic push,
   input  home_inv_t push_data,
@@ -44,6 +45,7 @@ module fdb_home_inv_queue
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(push),
     .push_data(push_data),
     .pop(pop),
@@ -70,35 +72,68 @@ module fdb_home_inv_queue
     end
   end
 
-  // Alternate between queued invalidations and error set invalidations
+  // Stage the lowest pending set, away from the port
+  logic stage_valid;
+  logic stage_load;
+  logic [CACHES-1:0] stage_sharers;
+  logic [3:0] stage_set;
+
+  assign stage_load = !stage_valid && (|pending_any);
+
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage_sharers <= pending[pick_set];
+      stage_set <= pick_set;
+    end
+  end
+
+  // Alternate between queued and error invalidations; the port's ready
+  // only selects among values prepared without it
+  logic choose_set;
+  logic set_taken;
+  home_inv_t next_data;
+  logic data_gated_clk;
+
+  assign choose_set = stage_valid && (empty || prefer_set);
   assign load = !inv_valid || inv_ready;
-  assign take_set = load && (|pending_any) && (empty || prefer_set);
-  assign pop = load && !empty && !take_set;
+  assign take_set = load && choose_set;
+  assign set_taken = take_set;
+  assign pop = load && !empty && !choose_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_valid <= 1'b0;
       prefer_set <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      if (load) begin
-        inv_valid <= !empty || (|pending_any);
-      end
-      if (take_set) begin
+      inv_valid <= !load || !empty || stage_valid;
+      if (set_taken) begin
         prefer_set <= 1'b0;
       end else if (pop) begin
         prefer_set <= 1'b1;
       end
+      stage_valid <= (stage_valid && !set_taken) || stage_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_set) begin
-      inv_data.sharers <= pending[pick_set];
-      inv_data.msg.kind <= INV_SET;
-      inv_data.msg.key <= {{(KEY_BITS - CACHE_SET_BITS){1'b0}}, pick_set, SHARD};
-    end else if (pop) begin
-      inv_data <= head;
+  always_comb begin
+    next_data = head;
+    if (choose_set) begin
+      next_data.sharers = stage_sharers;
+      next_data.msg.kind = INV_SET;
+      next_data.msg.key = {{(KEY_BITS - CACHE_SET_BITS){1'b0}}, stage_set, SHARD};
     end
+  end
+
+  fdb_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(load),
+    .test_mode(test_mode),
+    .gated_clk(data_gated_clk)
+  );
+
+  always_ff @(posedge data_gated_clk) begin
+    inv_data <= next_data;
   end
 
   // Merge error invalidations per cache set
@@ -109,11 +144,10 @@ module fdb_home_inv_queue
       end
     end else begin
       for (int s = 0; s < SETS; s++) begin
-        if (take_set && pending_pick[s]) begin
-          pending[s] <= '0;
-        end
         if (ecc_valid && ecc_set == 4'(s)) begin
-          pending[s] <= (take_set && pending_pick[s] ? '0 : pending[s]) | ecc_sharers;
+          pending[s] <= (stage_load && pending_pick[s] ? '0 : pending[s]) | ecc_sharers;
+        end else if (stage_load && pending_pick[s]) begin
+          pending[s] <= '0;
         end
       end
     end

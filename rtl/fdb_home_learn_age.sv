@@ -1,4 +1,4 @@
-// Bucket update for learns, moves, aging and host commands
+// Learn, move, age and host command decisions
 
 module fdb_home_learn_age
   import fdb_pkg::*;
@@ -16,10 +16,17 @@ module fdb_home_learn_age
   input  logic move_enable,
   input  logic [2:0] age_limit,
   input  logic notice_room,
+  input  logic source_inv_room,
+  input  logic data_room,
 
-  output bucket_t result,
-  output logic [WORDS-1:0] word_write,
+  output logic [WAYS-1:0] way_clear,
+  output logic [WAYS-1:0] way_write,
+  output logic new_static,
+  output share_t [WAYS-1:0] new_shares,
   output logic share_write,
+  output logic data_write,
+  output logic [1:0] data_word,
+  output logic [WORDS-1:0] pending_error,
 
   output logic fill_valid,
   output home_fill_t fill,
@@ -30,40 +37,72 @@ module fdb_home_learn_age
   output logic ecc_valid,
   output logic [CACHES-1:0] ecc_sharers,
   output logic reply_valid,
+  output logic reply_retry,
   output logic [3:0] reply_status,
   output logic [PORT_BITS-1:0] reply_port,
   output logic reply_static,
   output events_t events,
   output logic sweep_done,
   output logic sweep_more,
-  output logic entry_write,
-  output logic [2:0] entry_way
+  output logic entry_write
 );
 
   logic [HOME_TAG_BITS-1:0] tag;
   logic [CACHES-1:0] requester;
+  logic [WORDS-1:0] errors;
+  logic [WORDS-1:0] handled;
+  logic [1:0] handled_word;
+  logic repair;
   logic [WAYS-1:0] bad_way;
   logic [WAYS-1:0] usable;
   logic [WAYS-1:0] dynamic;
   logic [WAYS-1:0] hit_vector;
   logic [WAYS-1:0] hit_way;
   logic [WAYS-1:0] free_way;
+  logic [WAYS-1:0] port_match;
   logic [CACHES-1:0] seen_sharers [WAYS];
   logic [2:0] seen_age [WAYS];
   logic hit;
   logic free;
-  entry_t hit_entry;
+  logic hit_static;
+  logic [PORT_BITS-1:0] hit_port;
+  logic port_differs;
   logic [CACHES-1:0] hit_sharers;
-  logic [WAYS-1:0] entry_changed;
+  logic [1:0] hit_word;
+  logic [1:0] free_word;
   logic [2:0] aged [WAYS];
   logic [WAYS-1:0] expired;
   logic [WAYS-1:0] expire_way;
-  entry_t expire_entry;
+  logic [1:0] expire_word;
+  logic [HOME_TAG_BITS-1:0] expire_tag;
+  logic [PORT_BITS-1:0] expire_port;
   logic [CACHES-1:0] expire_sharers;
-  logic port_differs;
+  logic [KEY_BITS-1:0] expire_key;
+  logic [1:0] corrected_word;
+  logic [1:0] flush_word;
+  logic [WAYS-1:0] flush_ways;
 
   assign tag = op.key[KEY_BITS-1:INDEX_BITS];
   assign requester = CACHES'(1) << op.cache;
+  assign flush_word = op.tag[1:0];
+
+  // A flush repairs only its own word, every other operation the lowest bad word
+  always_comb begin
+    errors = data_room ? word_error : '0;
+    if (op.kind == OP_FLUSH) begin
+      errors = word_error & (WORDS'(1) << flush_word);
+    end
+    handled = errors & (~errors + 1'b1);
+    handled_word = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (handled[w]) begin
+        handled_word = 2'(w);
+      end
+    end
+  end
+
+  assign repair = |errors;
+  assign pending_error = word_error & ~handled;
 
   // Classify ways
   always_comb begin
@@ -72,12 +111,14 @@ module fdb_home_learn_age
       usable[w] = image.entries[w].valid & ~bad_way[w];
       dynamic[w] = usable[w] & ~image.entries[w].is_static;
       hit_vector[w] = usable[w] & (image.entries[w].tag == tag);
+      port_match[w] = image.entries[w].port == op.port;
       seen_sharers[w] = share_error[w] ? {CACHES{1'b1}} : image.shares[w].sharers;
       seen_age[w] = share_error[w] ? 3'd0 : image.shares[w].age;
+      flush_ways[w] = dynamic[w] && (w / 2) == 32'(flush_word);
     end
   end
 
-  // Select the first hit and the first free way
+  // Select the hit and a free way, inside the repaired word when there is one
   always_comb begin
     logic hit_found;
     logic free_found;
@@ -90,7 +131,7 @@ module fdb_home_learn_age
         hit_way[w] = 1'b1;
         hit_found = 1'b1;
       end
-      if (!usable[w] && !free_found) begin
+      if ((repair ? handled[w / 2] : !usable[w]) && !free_found) begin
         free_way[w] = 1'b1;
         free_found = 1'b1;
       end
@@ -98,20 +139,30 @@ module fdb_home_learn_age
   end
 
   assign hit = |hit_vector;
-  assign free = ~&usable;
+  assign free = |free_way;
 
   always_comb begin
-    hit_entry = '0;
+    hit_static = 1'b0;
+    hit_port = '0;
     hit_sharers = '0;
+    port_differs = 1'b0;
+    hit_word = '0;
+    free_word = '0;
     for (int w = 0; w < WAYS; w++) begin
-      hit_entry = hit_entry | (image.entries[w] & {ENTRY_BITS{hit_way[w]}});
-      hit_sharers = hit_sharers | (seen_sharers[w] & {CACHES{hit_way[w]}});
+      if (hit_way[w]) begin
+        hit_static = image.entries[w].is_static;
+        hit_port = image.entries[w].port;
+        hit_sharers = seen_sharers[w];
+        port_differs = ~port_match[w];
+        hit_word = 2'(w / 2);
+      end
+      if (free_way[w]) begin
+        free_word = 2'(w / 2);
+      end
     end
   end
 
-  assign port_differs = hit_entry.port != op.port;
-
-  // Age every dynamic entry on a sweep visit
+  // Age dynamic entries on a sweep visit
   always_comb begin
     logic expire_found;
     expire_found = 1'b0;
@@ -131,25 +182,46 @@ module fdb_home_learn_age
   end
 
   always_comb begin
-    expire_entry = '0;
+    expire_tag = '0;
+    expire_port = '0;
     expire_sharers = '0;
+    expire_word = '0;
     for (int w = 0; w < WAYS; w++) begin
-      expire_entry = expire_entry | (image.entries[w] & {ENTRY_BITS{expire_way[w]}});
-      expire_sharers = expire_sharers | (seen_sharers[w] & {CACHES{expire_way[w]}});
+      if (expire_way[w]) begin
+        expire_tag = image.entries[w].tag;
+        expire_port = image.entries[w].port;
+        expire_sharers = seen_sharers[w];
+        expire_word = 2'(w / 2);
+      end
     end
   end
 
-  // Apply the operation
+  assign expire_key = entry_key(expire_tag, op.bucket, SHARD);
+
+  // Lowest corrected word, written back when nothing else is
   always_comb begin
-    logic is_sweep;
+    corrected_word = '0;
+    for (int w = WORDS - 1; w >= 0; w--) begin
+      if (word_corrected[w]) begin
+        corrected_word = 2'(w);
+      end
+    end
+  end
+
+  // Decide the operation
+  always_comb begin
     logic do_move;
     logic do_learn;
     logic do_insert;
-    logic do_remove_hit;
+    logic do_delete;
     logic do_expire;
+    logic can_move;
 
-    result = image;
-    entry_changed = '0;
+    way_clear = '0;
+    way_write = '0;
+    new_static = 1'b0;
+    data_write = 1'b0;
+    data_word = '0;
     fill_valid = 1'b0;
     fill = '0;
     inv_valid = 1'b0;
@@ -157,34 +229,22 @@ module fdb_home_learn_age
     notice_valid = 1'b0;
     notice = '0;
     reply_valid = 1'b0;
+    reply_retry = 1'b0;
     reply_status = 4'd0;
-    reply_port = '0;
+    reply_port = op.port;
     reply_static = 1'b0;
     events = '0;
     sweep_done = 1'b0;
     sweep_more = 1'b0;
     entry_write = 1'b0;
-    entry_way = '0;
     do_move = 1'b0;
     do_learn = 1'b0;
     do_insert = 1'b0;
-    do_remove_hit = 1'b0;
+    do_delete = 1'b0;
     do_expire = 1'b0;
-    is_sweep = op.kind == OP_AGE || op.kind == OP_EXPIRE;
 
-    // Clear uncorrectable words and repair bad sharer parity
-    ecc_valid = |word_error;
-    ecc_sharers = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      result.shares[w].sharers = seen_sharers[w];
-      result.shares[w].age = seen_age[w];
-      if (bad_way[w]) begin
-        ecc_sharers = ecc_sharers | seen_sharers[w];
-        result.entries[w] = '0;
-        result.shares[w] = '0;
-        entry_changed[w] = 1'b1;
-      end
-    end
+    // A move rewrites a dynamic entry, and not while another word is repaired
+    can_move = hit && port_differs && !hit_static && move_enable;
 
     fill.cache = op.cache;
     fill.msg.tag = op.tag;
@@ -192,31 +252,23 @@ module fdb_home_learn_age
     inv.msg.key = op.key;
     notice.key = op.key;
     notice.port = op.port;
-    reply_port = op.port;
 
     case (op.kind)
-      OP_LOOKUP: begin
+      OP_LOOKUP, OP_SOURCE: begin
         fill_valid = 1'b1;
         fill.msg.found = hit;
-        fill.msg.port = hit ? hit_entry.port : '0;
-        fill.msg.is_static = hit & hit_entry.is_static;
-      end
-
-      OP_SOURCE: begin
-        fill_valid = 1'b1;
-        fill.msg.found = hit;
-        fill.msg.port = hit ? hit_entry.port : '0;
-        fill.msg.is_static = hit & hit_entry.is_static;
-        fill.msg.moved = hit & port_differs;
-        if (hit && port_differs && !hit_entry.is_static && move_enable) begin
-          if (notice_room) begin
+        fill.msg.port = hit ? hit_port : '0;
+        fill.msg.is_static = hit & hit_static;
+        fill.msg.moved = op.kind == OP_SOURCE && hit && port_differs;
+        if (op.kind == OP_SOURCE && can_move) begin
+          if (notice_room && source_inv_room && !repair) begin
             do_move = 1'b1;
             fill.msg.port = op.port;
           end else begin
             events.move_dropped = 1'b1;
           end
         end
-        if (!hit && learn_enable) begin
+        if (op.kind == OP_SOURCE && !hit && learn_enable) begin
           if (!free) begin
             events.table_full = 1'b1;
             notice_valid = notice_room;
@@ -230,8 +282,8 @@ module fdb_home_learn_age
       end
 
       OP_MOVE: begin
-        if (hit && port_differs && !hit_entry.is_static && move_enable) begin
-          if (notice_room) begin
+        if (can_move) begin
+          if (notice_room && !repair) begin
             do_move = 1'b1;
           end else begin
             events.move_dropped = 1'b1;
@@ -241,7 +293,9 @@ module fdb_home_learn_age
 
       OP_INSERT: begin
         reply_valid = 1'b1;
-        if (hit || free) begin
+        if (hit && repair) begin
+          reply_retry = 1'b1;
+        end else if (hit || free) begin
           do_insert = 1'b1;
         end else begin
           reply_status = 4'd2;
@@ -250,8 +304,10 @@ module fdb_home_learn_age
 
       OP_DELETE: begin
         reply_valid = 1'b1;
-        if (hit) begin
-          do_remove_hit = 1'b1;
+        if (hit && repair) begin
+          reply_retry = 1'b1;
+        end else if (hit) begin
+          do_delete = 1'b1;
         end else begin
           reply_status = 4'd1;
         end
@@ -260,14 +316,14 @@ module fdb_home_learn_age
       OP_READ: begin
         reply_valid = 1'b1;
         reply_status = hit ? 4'd0 : 4'd1;
-        reply_port = hit ? hit_entry.port : '0;
-        reply_static = hit & hit_entry.is_static;
+        reply_port = hit ? hit_port : '0;
+        reply_static = hit & hit_static;
       end
 
       OP_AGE, OP_EXPIRE: begin
         sweep_done = 1'b1;
-        do_expire = (|expired) & notice_room;
-        sweep_more = (|(expired & ~expire_way)) | ((|expired) & ~notice_room);
+        do_expire = (|expired) && notice_room && !repair;
+        sweep_more = (|(expired & ~expire_way)) || ((|expired) && !do_expire);
       end
 
       OP_SET_INV: begin
@@ -288,26 +344,16 @@ module fdb_home_learn_age
       end
     endcase
 
-    // Sweep ages and flushes
-    for (int w = 0; w < WAYS; w++) begin
-      if (is_sweep && dynamic[w]) begin
-        result.shares[w].age = aged[w];
-      end
-      if (op.kind == OP_FLUSH && dynamic[w]) begin
-        result.entries[w] = '0;
-        result.shares[w] = '0;
-        entry_changed[w] = 1'b1;
-      end
-    end
-
-    // Lookups add their cache, source lookups and refreshes restart the age
-    for (int w = 0; w < WAYS; w++) begin
-      if (hit_way[w]) begin
-        if (op.kind == OP_LOOKUP || op.kind == OP_SOURCE) begin
-          result.shares[w].sharers = seen_sharers[w] | requester;
-        end
-        if (op.kind == OP_SOURCE || op.kind == OP_MOVE || op.kind == OP_REFRESH) begin
-          result.shares[w].age = 3'd0;
+    // Clear the repaired word, and send its sharers a set invalidation
+    ecc_valid = repair;
+    ecc_sharers = '0;
+    if (repair) begin
+      data_write = 1'b1;
+      data_word = handled_word;
+      for (int w = 0; w < WAYS; w++) begin
+        if (handled[w / 2]) begin
+          way_clear[w] = 1'b1;
+          ecc_sharers = ecc_sharers | seen_sharers[w];
         end
       end
     end
@@ -317,94 +363,102 @@ module fdb_home_learn_age
       events.move = 1'b1;
       notice_valid = 1'b1;
       notice.kind = NTF_MOVE;
-      notice.old_port = hit_entry.port;
+      notice.old_port = hit_port;
       inv_valid = 1'b1;
       inv.sharers = hit_sharers | requester;
       entry_write = 1'b1;
-      for (int w = 0; w < WAYS; w++) begin
-        if (hit_way[w]) begin
-          result.entries[w].port = op.port;
-          result.shares[w].sharers = op.kind == OP_SOURCE ? requester : '0;
-          entry_changed[w] = 1'b1;
-          entry_way = 3'(w);
-        end
-      end
+      way_write = hit_way;
+      data_write = 1'b1;
+      data_word = hit_word;
     end
 
-    // Learn into the first free way
+    // Learn into a free way
     if (do_learn) begin
       events.learn = 1'b1;
       notice_valid = 1'b1;
       notice.kind = NTF_LEARN;
       entry_write = 1'b1;
-      for (int w = 0; w < WAYS; w++) begin
-        if (free_way[w]) begin
-          result.entries[w] = '{valid: 1'b1, is_static: 1'b0, spare: 1'b0, port: op.port, tag: tag};
-          result.shares[w] = '0;
-          entry_changed[w] = 1'b1;
-          entry_way = 3'(w);
-        end
-      end
+      way_write = free_way;
+      data_write = 1'b1;
+      data_word = free_word;
     end
 
-    // Write a static entry over the key or into the first free way
+    // Write a static entry over the key or into a free way
     if (do_insert) begin
       inv_valid = hit && hit_sharers != '0;
       inv.sharers = hit_sharers;
       entry_write = 1'b1;
-      for (int w = 0; w < WAYS; w++) begin
-        if (hit ? hit_way[w] : free_way[w]) begin
-          result.entries[w] = '{valid: 1'b1, is_static: 1'b1, spare: 1'b0, port: op.port, tag: tag};
-          result.shares[w] = '0;
-          entry_changed[w] = 1'b1;
-          entry_way = 3'(w);
-        end
-      end
+      new_static = 1'b1;
+      way_write = hit ? hit_way : free_way;
+      data_write = 1'b1;
+      data_word = hit ? hit_word : free_word;
     end
 
-    // Delete the key
-    if (do_remove_hit) begin
+    if (do_delete) begin
       inv_valid = hit_sharers != '0;
       inv.sharers = hit_sharers;
-      for (int w = 0; w < WAYS; w++) begin
-        if (hit_way[w]) begin
-          result.entries[w] = '0;
-          result.shares[w] = '0;
-          entry_changed[w] = 1'b1;
-        end
-      end
+      way_clear = hit_way;
+      data_write = 1'b1;
+      data_word = hit_word;
     end
 
-    // Age out the first expired entry
     if (do_expire) begin
       events.age_out = 1'b1;
       notice_valid = 1'b1;
       notice.kind = NTF_AGE_OUT;
-      notice.key = entry_key(expire_entry.tag, op.bucket, SHARD);
-      notice.port = expire_entry.port;
+      notice.key = expire_key;
+      notice.port = expire_port;
       inv_valid = expire_sharers != '0;
       inv.sharers = expire_sharers;
-      inv.msg.key = notice.key;
-      for (int w = 0; w < WAYS; w++) begin
-        if (expire_way[w]) begin
-          result.entries[w] = '0;
-          result.shares[w] = '0;
-          entry_changed[w] = 1'b1;
-        end
-      end
+      inv.msg.key = expire_key;
+      way_clear = expire_way;
+      data_write = 1'b1;
+      data_word = expire_word;
     end
 
-    // Count corrected and uncorrectable words
+    if (op.kind == OP_FLUSH && !repair && flush_ways != '0) begin
+      way_clear = flush_ways;
+      data_write = 1'b1;
+      data_word = flush_word;
+    end
+
+    // Write back a corrected word when the operation writes no other
+    if (!data_write && word_corrected != '0 && data_room) begin
+      data_write = 1'b1;
+      data_word = corrected_word;
+    end
+
     events.corrected = 3'($countones(word_corrected));
-    events.uncorrectable = 3'($countones(word_error));
+    events.uncorrectable = 3'(repair);
   end
 
-  // Write back only what changed
+  // Skip a sharer word that did not change
+  assign share_write = (new_shares != image.shares) || share_error != '0;
+
+  // New sharer and age values
   always_comb begin
-    for (int w = 0; w < WORDS; w++) begin
-      word_write[w] = entry_changed[2 * w] | entry_changed[2 * w + 1] | word_corrected[w];
+    for (int w = 0; w < WAYS; w++) begin
+      new_shares[w].sharers = seen_sharers[w];
+      new_shares[w].age = seen_age[w];
+      if ((op.kind == OP_AGE || op.kind == OP_EXPIRE) && dynamic[w]) begin
+        new_shares[w].age = aged[w];
+      end
+      if (hit_way[w]) begin
+        if (op.kind == OP_LOOKUP || op.kind == OP_SOURCE) begin
+          new_shares[w].sharers = seen_sharers[w] | requester;
+        end
+        if (op.kind == OP_SOURCE || op.kind == OP_MOVE || op.kind == OP_REFRESH) begin
+          new_shares[w].age = 3'd0;
+        end
+      end
+      if (way_clear[w]) begin
+        new_shares[w] = '0;
+      end
+      if (way_write[w]) begin
+        new_shares[w].age = 3'd0;
+        new_shares[w].sharers = (op.kind == OP_SOURCE && hit) ? requester : '0;
+      end
     end
-    share_write = (result.shares != image.shares) | (|share_error);
   end
 
 endmodule

@@ -8,6 +8,7 @@ module fdb_home_notify_queue
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic [SHARDS-1:0] notice_valid,
   output logic [SHARDS-1:0] notice_ready,
@@ -47,6 +48,7 @@ module fdb_home_notify_queue
   ) u_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(push),
     .push_data(push_message),
     .pop(pop),
@@ -102,8 +104,10 @@ module fdb_home_notify_queue
     end
   end
 
-  // Send each message as two beats, releasing it with the second
+  // Send each message as two beats, releasing it with the second. The port's
+  // ready reaches only the control flops, the queue and a clock gate.
   logic load;
+  logic data_gated_clk;
 
   assign load = !host_ntf_tvalid || host_ntf_tready;
   assign pop = load && second_beat;
@@ -113,17 +117,22 @@ module fdb_home_notify_queue
       host_ntf_tvalid <= 1'b0;
       host_ntf_tlast <= 1'b0;
       second_beat <= 1'b0;
-    end else if (load) begin
-      host_ntf_tvalid <= second_beat || !empty;
-      host_ntf_tlast <= second_beat;
-      second_beat <= !second_beat && !empty;
+    end else begin
+      host_ntf_tvalid <= !load || second_beat || !empty;
+      host_ntf_tlast <= load ? second_beat : host_ntf_tlast;
+      second_beat <= load ? (!second_beat && !empty) : second_beat;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      host_ntf_tdata <= second_beat ? head[127:64] : head[63:0];
-    end
+  fdb_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(load),
+    .test_mode(test_mode),
+    .gated_clk(data_gated_clk)
+  );
+
+  always_ff @(posedge data_gated_clk) begin
+    host_ntf_tdata <= second_beat ? head[127:64] : head[63:0];
   end
 
 endmodule

@@ -82,8 +82,13 @@ package fdb_home_pkg;
   endfunction
 
   function automatic logic op_invalidates(input op_kind_t kind);
-    return kind == OP_SOURCE || kind == OP_MOVE || kind == OP_INSERT || kind == OP_DELETE
+    return kind == OP_MOVE || kind == OP_INSERT || kind == OP_DELETE
         || kind == OP_AGE || kind == OP_EXPIRE || kind == OP_SET_INV || kind == OP_AGE_TICK;
+  endfunction
+
+  // Lookups and refreshes write table words only to repair them, in spare room
+  function automatic logic op_reserves_data(input op_kind_t kind);
+    return op_reads_table(kind) && kind != OP_LOOKUP && kind != OP_REFRESH;
   endfunction
 
   function automatic logic op_fills(input op_kind_t kind);

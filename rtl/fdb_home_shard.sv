@@ -36,6 +36,7 @@ module fdb_home_shard
   input  logic [PORT_BITS-1:0] host_port,
   output logic host_accept,
   output logic reply_valid,
+  output logic reply_retry,
   output logic [3:0] reply_status,
   output logic [PORT_BITS-1:0] reply_port,
   output logic reply_static,
@@ -60,9 +61,10 @@ module fdb_home_shard
   localparam int BANKS = 2;
   localparam int REQUEST_DEPTH = 4;
   localparam int FILL_DEPTH = 8;
-  localparam int INV_DEPTH = 8;
-  localparam int NOTICE_DEPTH = 4;
-  localparam int BUFFER_ENTRIES = 4;
+  localparam int INV_DEPTH = 4;
+  localparam int NOTICE_DEPTH = 2;
+  localparam int SHARE_ENTRIES = 6;
+  localparam int DATA_ENTRIES = 4;
 
   // ------------------------------------------------------------------
   // Table clear after reset
@@ -114,9 +116,7 @@ module fdb_home_shard
   end
 
   always_ff @(posedge clk) begin
-    if (req_valid && req_ready) begin
-      in_request <= req_data;
-    end
+    in_request <= req_data;
   end
 
   // Hash to the bucket and queue by bank
@@ -140,6 +140,7 @@ module fdb_home_shard
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_mode(test_mode),
       .push(queue_push[b]),
       .push_data(in_op),
       .pop(queue_pop[b]),
@@ -174,10 +175,16 @@ module fdb_home_shard
   logic [WORDS-1:0] p5_word_corrected;
   logic [WAYS-1:0] p5_share_error;
 
-  // H6 inputs: the updated bucket and what the operation sends
-  bucket_t p6_image;
-  logic [WORDS-1:0] p6_word_write;
+  // H6 inputs: the bucket, the decided changes and what the operation sends
+  entry_t [WAYS-1:0] p6_entries;
+  logic [WAYS-1:0] p6_way_clear;
+  logic [WAYS-1:0] p6_way_write;
+  logic p6_new_static;
+  share_t [WAYS-1:0] p6_new_shares;
   logic p6_share_write;
+  logic p6_data_write;
+  logic [1:0] p6_data_word;
+  logic [WORDS-1:0] p6_pending_error;
   logic p6_fill_valid;
   home_fill_t p6_fill;
   logic p6_inv_valid;
@@ -187,6 +194,7 @@ module fdb_home_shard
   logic p6_ecc_valid;
   logic [CACHES-1:0] p6_ecc_sharers;
   logic p6_reply_valid;
+  logic p6_reply_retry;
   logic [3:0] p6_reply_status;
   logic [PORT_BITS-1:0] p6_reply_port;
   logic p6_reply_static;
@@ -194,7 +202,6 @@ module fdb_home_shard
   logic p6_sweep_done;
   logic p6_sweep_more;
   logic p6_entry_write;
-  logic [2:0] p6_entry_way;
 
   // ------------------------------------------------------------------
   // H1: admission and arbitration
@@ -204,13 +211,16 @@ module fdb_home_shard
 
   logic [STAGES-1:0] stage_valid;
   op_t stage_op [STAGES];
-  logic [2:0] bank_writers [BANKS];
+  logic [2:0] share_writers [BANKS];
+  logic [2:0] data_writers [BANKS];
   logic [3:0] inv_users;
   logic [3:0] fill_users;
-  logic [2:0] buffer_free [BANKS];
-  logic [3:0] inv_free;
+  logic [2:0] share_free [BANKS];
+  logic [2:0] data_free [BANKS];
+  logic [2:0] inv_free;
   logic [3:0] fill_free;
-  logic [BANKS-1:0] buffer_ok;
+  logic [BANKS-1:0] share_ok;
+  logic [BANKS-1:0] data_ok;
   logic inv_ok;
   logic fill_ok;
   logic notice_full;
@@ -218,6 +228,7 @@ module fdb_home_shard
   logic sweep_valid;
   op_kind_t sweep_kind;
   logic [BUCKET_BITS-1:0] sweep_bucket;
+  logic [1:0] sweep_word;
   logic sweep_issue;
   op_t sweep_op;
   op_t host_op;
@@ -239,35 +250,62 @@ module fdb_home_shard
   // Count reservations held by operations in H2 to H6
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_writers[b] = '0;
+      share_writers[b] = '0;
+      data_writers[b] = '0;
     end
     inv_users = '0;
     fill_users = '0;
     for (int s = 0; s < STAGES; s++) begin
       if (stage_valid[s]) begin
         if (op_reads_table(stage_op[s].kind)) begin
-          bank_writers[stage_op[s].bucket[BUCKET_BITS-1]] += 3'd1;
+          share_writers[stage_op[s].bucket[BUCKET_BITS-1]] += 3'd1;
+        end
+        if (op_reserves_data(stage_op[s].kind)) begin
+          data_writers[stage_op[s].bucket[BUCKET_BITS-1]] += 3'd1;
         end
         inv_users += 4'(op_invalidates(stage_op[s].kind));
         fill_users += 4'(op_fills(stage_op[s].kind));
       end
     end
-    for (int b = 0; b < BANKS; b++) begin
-      buffer_ok[b] = buffer_free[b] > bank_writers[b];
-    end
-    inv_ok = inv_free > inv_users;
-    fill_ok = fill_free > fill_users;
   end
 
-  function automatic logic admissible(input op_kind_t kind, input logic bank,
-                                      input logic [BANKS-1:0] buffer_room,
-                                      input logic inv_room, input logic fill_room);
-    return (!op_reads_table(kind) || buffer_room[bank])
+  // Decide room one cycle ahead. The operation now in H6 and the one now
+  // selected are both still counted, which can only refuse, never overfill.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      share_ok <= '0;
+      data_ok <= '0;
+      inv_ok <= 1'b0;
+      fill_ok <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic selected;
+        selected = select_valid && select_op.bucket[BUCKET_BITS-1] == 1'(b);
+        share_ok[b] <= share_free[b] > share_writers[b] + 3'(selected && op_reads_table(select_op.kind));
+        data_ok[b] <= data_free[b] > data_writers[b] + 3'(selected && op_reserves_data(select_op.kind));
+      end
+      inv_ok <= 4'(inv_free) > inv_users + 4'(select_valid && op_invalidates(select_op.kind));
+      fill_ok <= fill_free > fill_users + 4'(select_valid && op_fills(select_op.kind));
+    end
+  end
+
+  // Space one cycle between two operations on a bucket, so that H5 never
+  // needs the result of the operation in H6
+  function automatic logic admissible(input op_kind_t kind, input logic [BUCKET_BITS-1:0] bucket,
+                                      input logic [BANKS-1:0] share_room, input logic [BANKS-1:0] data_room,
+                                      input logic inv_room, input logic fill_room, input logic h2_busy,
+                                      input logic [BUCKET_BITS-1:0] h2_bucket);
+    return (!op_reads_table(kind) || (share_room[bucket[BUCKET_BITS-1]] && !(h2_busy && bucket == h2_bucket)))
+        && (!op_reserves_data(kind) || data_room[bucket[BUCKET_BITS-1]])
         && (!op_invalidates(kind) || inv_room)
         && (!op_fills(kind) || fill_room);
   endfunction
 
+  logic h2_busy;
+
+  assign h2_busy = p2_valid && op_reads_table(p2_op.kind);
   assign host_bucket = BUCKET_BITS'(key_index(host_key) >> 2);
+
   assign host_op = '{
     kind: host_kind,
     cache: 2'd0,
@@ -282,15 +320,18 @@ module fdb_home_shard
     cache: 2'd0,
     key: '0,
     port: '0,
-    tag: '0,
+    tag: MCAM_TAG_BITS'(sweep_word),
     bucket: sweep_bucket
   };
 
-  assign host_ok = host_valid && !clear_active && admissible(host_op.kind, host_op.bucket[BUCKET_BITS-1], buffer_ok, inv_ok, fill_ok);
-  assign sweep_ok = sweep_valid && !clear_active && admissible(sweep_kind, sweep_bucket[BUCKET_BITS-1], buffer_ok, inv_ok, fill_ok)
+  assign host_ok = host_valid && !clear_active
+      && admissible(host_kind, host_bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket);
+  assign sweep_ok = sweep_valid && !clear_active
+      && admissible(sweep_kind, sweep_bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket)
       && !(sweep_kind == OP_EXPIRE && notice_full);
   for (genvar b = 0; b < BANKS; b++) begin : g_queue_ok
-    assign queue_ok[b] = !queue_empty[b] && admissible(queue_head[b].kind, queue_head[b].bucket[BUCKET_BITS-1], buffer_ok, inv_ok, fill_ok);
+    assign queue_ok[b] = !queue_empty[b]
+        && admissible(queue_head[b].kind, queue_head[b].bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket);
   end
 
   // Host and sweep work first, then the bank queues in turn
@@ -329,9 +370,7 @@ module fdb_home_shard
   end
 
   always_ff @(posedge clk) begin
-    if (select_valid) begin
-      p2_op <= select_op;
-    end
+    p2_op <= select_op;
   end
 
   fdb_home_sweep #(
@@ -339,6 +378,7 @@ module fdb_home_shard
   ) u_sweep (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .aging_enable(aging_enable),
     .age_step(age_step),
     .age_tick(age_tick),
@@ -347,6 +387,7 @@ module fdb_home_shard
     .op_valid(sweep_valid),
     .op_kind(sweep_kind),
     .op_bucket(sweep_bucket),
+    .op_word(sweep_word),
     .op_issue(sweep_issue),
     .done_valid(p6_valid & p6_sweep_done),
     .done_more(p6_sweep_more),
@@ -360,18 +401,23 @@ module fdb_home_shard
 
   logic [BANKS-1:0] bank_read;
   logic [BANKS-1:0] bank_busy;
-  logic [BANKS-1:0] drain_valid;
-  logic [ADDRESS_BITS-1:0] drain_address [BANKS];
-  logic [WORDS:0] drain_mask [BANKS];
-  logic [WORDS-1:0][CODE_BITS-1:0] drain_words [BANKS];
-  logic [SHARE_WORD_BITS-1:0] drain_share [BANKS];
+  logic [BANKS-1:0] share_drain_valid;
+  logic [ADDRESS_BITS-1:0] share_drain_address [BANKS];
+  logic [SHARE_WORD_BITS-1:0] share_drain_data [BANKS];
+  logic [BANKS-1:0] data_drain_valid;
+  logic [ADDRESS_BITS-1:0] data_drain_address [BANKS];
+  logic [1:0] data_drain_word [BANKS];
+  logic [CODE_BITS-1:0] data_drain_code [BANKS];
   logic [WORDS-1:0][CODE_BITS-1:0] read_words [BANKS];
   logic [SHARE_WORD_BITS-1:0] read_share [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [ADDRESS_BITS-1:0] address;
-    logic [WORDS:0] enable;
-    logic write;
+    logic [ADDRESS_BITS-1:0] data_address;
+    logic [ADDRESS_BITS-1:0] share_address;
+    logic [WORDS-1:0] data_enable;
+    logic share_enable;
+    logic [CODE_BITS-1:0] data_write_code;
+    logic [SHARE_WORD_BITS-1:0] share_write_data;
 
     assign bank_read[b] = p2_valid && op_reads_table(p2_op.kind) && p2_op.bucket[BUCKET_BITS-1] == 1'(b);
     assign bank_busy[b] = bank_read[b] | clear_active;
@@ -379,37 +425,43 @@ module fdb_home_shard
     // Read for H2, else clear or drain the write buffer
     always_comb begin
       if (bank_read[b]) begin
-        address = p2_op.bucket[ADDRESS_BITS-1:0];
-        enable = '1;
-        write = 1'b0;
+        data_address = p2_op.bucket[ADDRESS_BITS-1:0];
+        share_address = p2_op.bucket[ADDRESS_BITS-1:0];
+        data_enable = '1;
+        share_enable = 1'b1;
       end else if (clear_active) begin
-        address = clear_address;
-        enable = '1;
-        write = 1'b1;
+        data_address = clear_address;
+        share_address = clear_address;
+        data_enable = '1;
+        share_enable = 1'b1;
       end else begin
-        address = drain_address[b];
-        enable = drain_valid[b] ? drain_mask[b] : '0;
-        write = 1'b1;
+        data_address = data_drain_address[b];
+        share_address = share_drain_address[b];
+        data_enable = data_drain_valid[b] ? WORDS'(1) << data_drain_word[b] : '0;
+        share_enable = share_drain_valid[b];
       end
     end
+
+    assign data_write_code = clear_active ? '0 : data_drain_code[b];
+    assign share_write_data = clear_active ? '0 : share_drain_data[b];
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       fdb_sram_256x128 u_sram (
         .clk(clk),
-        .enable(enable[w]),
-        .write(write),
-        .address(address),
-        .write_data(clear_active ? '0 : drain_words[b][w]),
+        .enable(data_enable[w]),
+        .write(!bank_read[b]),
+        .address(data_address),
+        .write_data(data_write_code),
         .read_data(read_words[b][w])
       );
     end
 
     fdb_sram_256x64 u_share_sram (
       .clk(clk),
-      .enable(enable[WORDS]),
-      .write(write),
-      .address(address),
-      .write_data(clear_active ? '0 : drain_share[b]),
+      .enable(share_enable),
+      .write(!bank_read[b]),
+      .address(share_address),
+      .write_data(share_write_data),
       .read_data(read_share[b])
     );
   end
@@ -457,54 +509,68 @@ module fdb_home_shard
   // H4: correction and forwarding of newer writes
   // ------------------------------------------------------------------
 
-  bucket_t read_image;
-  bucket_t buffer_image;
-  bucket_t h4_image;
+  bucket_t h6_image;
+  logic [DATA_BITS-1:0] read_data [WORDS];
   logic [WORDS-1:0] read_corrected;
   logic [WORDS-1:0] read_uncorrectable;
   logic [WAYS-1:0] read_share_error;
-  logic [BANKS-1:0] forward_hit;
-  logic [WORDS-1:0][CODE_BITS-1:0] forward_words [BANKS];
+  logic [BANKS-1:0] forward_share_hit;
   logic [SHARE_WORD_BITS-1:0] forward_share [BANKS];
+  logic [WORDS-1:0] forward_word_hit [BANKS];
+  logic [WORDS-1:0][CODE_BITS-1:0] forward_words [BANKS];
   logic h4_from_p6;
-  logic h4_from_buffer;
   logic h4_bank;
+  bucket_t h4_image;
+  logic [WORDS-1:0] h4_word_error;
+  logic [WORDS-1:0] h4_word_corrected;
+  logic [WAYS-1:0] h4_share_error;
 
   for (genvar w = 0; w < WORDS; w++) begin : g_decode
-    logic [DATA_BITS-1:0] data;
-
     fdb_home_secded_decode u_decode (
       .code(p4_words[w]),
-      .data(data),
+      .data(read_data[w]),
       .corrected(read_corrected[w]),
       .uncorrectable(read_uncorrectable[w])
     );
-
-    assign read_image.entries[2 * w] = data[ENTRY_BITS-1:0];
-    assign read_image.entries[2 * w + 1] = data[DATA_BITS-1:ENTRY_BITS];
   end
 
   // Check sharer and age parity
   for (genvar w = 0; w < WAYS; w++) begin : g_share
-    assign read_image.shares[w] = p4_share[8 * w +: 7];
     assign read_share_error[w] = ^p4_share[8 * w +: 8];
   end
 
   assign h4_bank = p4_op.bucket[BUCKET_BITS-1];
   assign h4_from_p6 = p6_valid && op_reads_table(p6_op.kind) && p6_op.bucket == p4_op.bucket;
-  assign h4_from_buffer = forward_hit[h4_bank];
 
+  // Take each word from H6, else the write buffer, else the macro
   always_comb begin
-    for (int w = 0; w < WORDS; w++) begin
-      buffer_image.entries[2 * w] = forward_words[h4_bank][w][ENTRY_BITS-1:0];
-      buffer_image.entries[2 * w + 1] = forward_words[h4_bank][w][DATA_BITS-1:ENTRY_BITS];
-    end
-    for (int w = 0; w < WAYS; w++) begin
-      buffer_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
+    h4_image = h6_image;
+    h4_word_error = p6_pending_error;
+    h4_word_corrected = '0;
+    h4_share_error = '0;
+    if (!h4_from_p6) begin
+      for (int w = 0; w < WORDS; w++) begin
+        if (forward_word_hit[h4_bank][w]) begin
+          h4_image.entries[2 * w] = forward_words[h4_bank][w][ENTRY_BITS-1:0];
+          h4_image.entries[2 * w + 1] = forward_words[h4_bank][w][DATA_BITS-1:ENTRY_BITS];
+          h4_word_error[w] = 1'b0;
+        end else begin
+          h4_image.entries[2 * w] = read_data[w][ENTRY_BITS-1:0];
+          h4_image.entries[2 * w + 1] = read_data[w][DATA_BITS-1:ENTRY_BITS];
+          h4_word_error[w] = read_uncorrectable[w];
+          h4_word_corrected[w] = read_corrected[w];
+        end
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        if (forward_share_hit[h4_bank]) begin
+          h4_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
+        end else begin
+          h4_image.shares[w] = p4_share[8 * w +: 7];
+          h4_share_error[w] = read_share_error[w];
+        end
+      end
     end
   end
-
-  assign h4_image = h4_from_p6 ? p6_image : (h4_from_buffer ? buffer_image : read_image);
 
   logic p5_gated_clk;
 
@@ -517,15 +583,9 @@ module fdb_home_shard
 
   always_ff @(posedge p5_gated_clk) begin
     p5_image <= h4_image;
-    if (h4_from_p6 || h4_from_buffer) begin
-      p5_word_error <= '0;
-      p5_word_corrected <= '0;
-      p5_share_error <= '0;
-    end else begin
-      p5_word_error <= read_uncorrectable;
-      p5_word_corrected <= read_corrected;
-      p5_share_error <= read_share_error;
-    end
+    p5_word_error <= h4_word_error;
+    p5_word_corrected <= h4_word_corrected;
+    p5_share_error <= h4_share_error;
   end
 
   always_ff @(posedge clk) begin
@@ -541,17 +601,21 @@ module fdb_home_shard
   end
 
   // ------------------------------------------------------------------
-  // H5: compare, way select and bucket update
+  // H5: compare, way select and decision
   // ------------------------------------------------------------------
 
-  logic h5_from_p6;
-  bucket_t h5_image;
-  logic [2:0] notice_count;
+  logic [1:0] notice_count;
   logic notice_room;
+  logic source_inv_room;
 
-  bucket_t h5_result;
-  logic [WORDS-1:0] h5_word_write;
+  logic [WAYS-1:0] h5_way_clear;
+  logic [WAYS-1:0] h5_way_write;
+  logic h5_new_static;
+  share_t [WAYS-1:0] h5_new_shares;
   logic h5_share_write;
+  logic h5_data_write;
+  logic [1:0] h5_data_word;
+  logic [WORDS-1:0] h5_pending_error;
   logic h5_fill_valid;
   home_fill_t h5_fill;
   logic h5_inv_valid;
@@ -561,6 +625,7 @@ module fdb_home_shard
   logic h5_ecc_valid;
   logic [CACHES-1:0] h5_ecc_sharers;
   logic h5_reply_valid;
+  logic h5_reply_retry;
   logic [3:0] h5_reply_status;
   logic [PORT_BITS-1:0] h5_reply_port;
   logic h5_reply_static;
@@ -568,28 +633,45 @@ module fdb_home_shard
   logic h5_sweep_done;
   logic h5_sweep_more;
   logic h5_entry_write;
-  logic [2:0] h5_entry_way;
 
-  assign h5_from_p6 = p6_valid && op_reads_table(p6_op.kind) && p6_op.bucket == p5_op.bucket;
-  assign h5_image = h5_from_p6 ? p6_image : p5_image;
   assign notice_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH;
   assign notice_full = 32'(notice_count) >= NOTICE_DEPTH;
+
+  // A lookup or refresh reserves no table word, so its repair takes only
+  // free room
+  logic h5_bank;
+  logic data_spare;
+
+  assign h5_bank = p5_op.bucket[BUCKET_BITS-1];
+  assign data_spare = !op_reserves_data(p5_op.kind)
+      && data_free[h5_bank] > data_writers[h5_bank]
+          + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_op.kind) && p6_op.bucket[BUCKET_BITS-1] == h5_bank);
+
+  // A source lookup reserves no invalidation, so its move takes only free room
+  assign source_inv_room = 4'(inv_free) > inv_users + 4'(p6_valid && p6_op.kind == OP_SOURCE && p6_inv_valid);
 
   fdb_home_learn_age #(
     .SHARD(SHARD)
   ) u_learn_age (
     .op(p5_op),
-    .image(h5_image),
-    .word_error(h5_from_p6 ? '0 : p5_word_error),
-    .word_corrected(h5_from_p6 ? '0 : p5_word_corrected),
-    .share_error(h5_from_p6 ? '0 : p5_share_error),
+    .image(p5_image),
+    .word_error(p5_word_error),
+    .word_corrected(p5_word_corrected),
+    .share_error(p5_share_error),
     .learn_enable(learn_enable),
     .move_enable(move_enable),
     .age_limit(age_limit),
     .notice_room(notice_room),
-    .result(h5_result),
-    .word_write(h5_word_write),
+    .source_inv_room(source_inv_room),
+    .data_room(op_reserves_data(p5_op.kind) || data_spare),
+    .way_clear(h5_way_clear),
+    .way_write(h5_way_write),
+    .new_static(h5_new_static),
+    .new_shares(h5_new_shares),
     .share_write(h5_share_write),
+    .data_write(h5_data_write),
+    .data_word(h5_data_word),
+    .pending_error(h5_pending_error),
     .fill_valid(h5_fill_valid),
     .fill(h5_fill),
     .inv_valid(h5_inv_valid),
@@ -599,14 +681,14 @@ module fdb_home_shard
     .ecc_valid(h5_ecc_valid),
     .ecc_sharers(h5_ecc_sharers),
     .reply_valid(h5_reply_valid),
+    .reply_retry(h5_reply_retry),
     .reply_status(h5_reply_status),
     .reply_port(h5_reply_port),
     .reply_static(h5_reply_static),
     .events(h5_events),
     .sweep_done(h5_sweep_done),
     .sweep_more(h5_sweep_more),
-    .entry_write(h5_entry_write),
-    .entry_way(h5_entry_way)
+    .entry_write(h5_entry_write)
   );
 
   logic p6_gated_clk;
@@ -619,24 +701,30 @@ module fdb_home_shard
   );
 
   always_ff @(posedge p6_gated_clk) begin
-    p6_image <= h5_result;
-    p6_word_write <= h5_word_write;
+    p6_entries <= p5_image.entries;
+    p6_way_clear <= h5_way_clear;
+    p6_way_write <= h5_way_write;
+    p6_new_static <= h5_new_static;
+    p6_new_shares <= h5_new_shares;
     p6_share_write <= h5_share_write;
+    p6_data_word <= h5_data_word;
+    p6_pending_error <= h5_pending_error;
     p6_fill <= h5_fill;
     p6_inv <= h5_inv;
     p6_notice <= h5_notice;
     p6_ecc_sharers <= h5_ecc_sharers;
+    p6_reply_retry <= h5_reply_retry;
     p6_reply_status <= h5_reply_status;
     p6_reply_port <= h5_reply_port;
     p6_reply_static <= h5_reply_static;
     p6_events <= h5_events;
     p6_sweep_more <= h5_sweep_more;
-    p6_entry_way <= h5_entry_way;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p6_valid <= 1'b0;
+      p6_data_write <= 1'b0;
       p6_fill_valid <= 1'b0;
       p6_inv_valid <= 1'b0;
       p6_notice_valid <= 1'b0;
@@ -646,6 +734,7 @@ module fdb_home_shard
       p6_entry_write <= 1'b0;
     end else begin
       p6_valid <= p5_valid;
+      p6_data_write <= p5_valid & h5_data_write;
       p6_fill_valid <= p5_valid & h5_fill_valid;
       p6_inv_valid <= p5_valid & h5_inv_valid;
       p6_notice_valid <= p5_valid & h5_notice_valid;
@@ -661,66 +750,95 @@ module fdb_home_shard
   end
 
   // ------------------------------------------------------------------
-  // H6: encode and write, fill, invalidate, notify
+  // H6: apply, encode and write, fill, invalidate, notify
   // ------------------------------------------------------------------
 
-  logic [WORDS-1:0][CODE_BITS-1:0] encoded_words;
-  logic [SHARE_WORD_BITS-1:0] encoded_share;
-  logic deposit_valid;
+  entry_t new_entry;
+  logic [DATA_BITS-1:0] write_word;
+  logic [CODE_BITS-1:0] write_code;
+  logic [SHARE_WORD_BITS-1:0] write_share;
   logic h6_bank;
 
-  for (genvar w = 0; w < WORDS; w++) begin : g_encode
-    fdb_home_secded_encode u_encode (
-      .data({p6_image.entries[2 * w + 1], p6_image.entries[2 * w]}),
-      .code(encoded_words[w])
-    );
+  assign new_entry = '{
+    valid: 1'b1,
+    is_static: p6_new_static,
+    spare: 1'b0,
+    port: p6_op.port,
+    tag: p6_op.key[KEY_BITS-1:INDEX_BITS]
+  };
+
+  // Apply the decided entry changes
+  always_comb begin
+    h6_image.shares = p6_new_shares;
+    for (int w = 0; w < WAYS; w++) begin
+      if (p6_way_write[w]) begin
+        h6_image.entries[w] = new_entry;
+      end else if (p6_way_clear[w]) begin
+        h6_image.entries[w] = '0;
+      end else begin
+        h6_image.entries[w] = p6_entries[w];
+      end
+    end
   end
 
+  assign write_word = {h6_image.entries[2 * p6_data_word + 1], h6_image.entries[2 * p6_data_word]};
+
+  fdb_home_secded_encode u_encode (
+    .data(write_word),
+    .code(write_code)
+  );
+
   for (genvar w = 0; w < WAYS; w++) begin : g_parity
-    assign encoded_share[8 * w +: 8] = {^p6_image.shares[w], p6_image.shares[w]};
+    assign write_share[8 * w +: 8] = {^p6_new_shares[w], p6_new_shares[w]};
   end
 
   assign h6_bank = p6_op.bucket[BUCKET_BITS-1];
-  assign deposit_valid = p6_valid && op_reads_table(p6_op.kind) && (p6_word_write != '0 || p6_share_write);
   assign inject_request = p6_entry_write;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
     logic [1:0] hold_valid;
     logic [1:0][ADDRESS_BITS-1:0] hold_address;
+    logic here;
 
-    // Keep a bucket's newest image here while a read of it is in H3 or H4
+    // Keep a bucket's newest words here while a read of it is in H3 or H4
     assign hold_valid[0] = p3_valid && op_reads_table(p3_op.kind) && p3_op.bucket[BUCKET_BITS-1] == 1'(b);
     assign hold_address[0] = p3_op.bucket[ADDRESS_BITS-1:0];
     assign hold_valid[1] = p4_valid && op_reads_table(p4_op.kind) && p4_op.bucket[BUCKET_BITS-1] == 1'(b);
     assign hold_address[1] = p4_op.bucket[ADDRESS_BITS-1:0];
+    assign here = p6_valid && op_reads_table(p6_op.kind) && h6_bank == 1'(b);
 
     fdb_home_write_buffer #(
-      .ENTRIES(BUFFER_ENTRIES)
+      .SHARE_ENTRIES(SHARE_ENTRIES),
+      .DATA_ENTRIES(DATA_ENTRIES)
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .deposit_valid(deposit_valid && h6_bank == 1'(b)),
       .deposit_address(p6_op.bucket[ADDRESS_BITS-1:0]),
-      .deposit_mask({p6_share_write, p6_word_write}),
-      .deposit_words(encoded_words),
-      .deposit_share(encoded_share),
+      .deposit_share_valid(here && p6_share_write),
+      .deposit_share(write_share),
+      .deposit_data_valid(here && p6_data_write),
+      .deposit_word(p6_data_word),
+      .deposit_code(write_code),
       .deposit_inject(inject_grant ? inject_mode : 2'd0),
-      .deposit_inject_word(p6_entry_way[2:1]),
-      .deposit_inject_half(p6_entry_way[0]),
+      .deposit_inject_half(p6_way_write[2 * p6_data_word + 1]),
       .hold_valid(hold_valid),
       .hold_address(hold_address),
       .busy(bank_busy[b]),
       .forward_address(p4_op.bucket[ADDRESS_BITS-1:0]),
-      .forward_hit(forward_hit[b]),
-      .forward_words(forward_words[b]),
+      .forward_share_hit(forward_share_hit[b]),
       .forward_share(forward_share[b]),
-      .drain_valid(drain_valid[b]),
-      .drain_address(drain_address[b]),
-      .drain_mask(drain_mask[b]),
-      .drain_words(drain_words[b]),
-      .drain_share(drain_share[b]),
-      .free_count(buffer_free[b])
+      .forward_word_hit(forward_word_hit[b]),
+      .forward_words(forward_words[b]),
+      .share_drain_valid(share_drain_valid[b]),
+      .share_drain_address(share_drain_address[b]),
+      .share_drain_data(share_drain_data[b]),
+      .data_drain_valid(data_drain_valid[b]),
+      .data_drain_address(data_drain_address[b]),
+      .data_drain_word(data_drain_word[b]),
+      .data_drain_code(data_drain_code[b]),
+      .share_free(share_free[b]),
+      .data_free(data_free[b])
     );
   end
 
@@ -736,6 +854,7 @@ module fdb_home_shard
   ) u_fill_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(p6_fill_valid),
     .push_data(p6_fill),
     .pop(fill_pop),
@@ -745,20 +864,31 @@ module fdb_home_shard
   );
 
   assign fill_free = 4'(FILL_DEPTH) - fill_count;
-  assign fill_pop = !fill_empty && (!fill_valid || fill_ready);
+  assign fill_pop = !fill_empty && fill_load;
+
+  // The port's ready reaches only the valid flop, the queue and a clock gate
+  logic fill_load;
+  logic fill_gated_clk;
+
+  assign fill_load = !fill_valid || fill_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
-    end else if (!fill_valid || fill_ready) begin
-      fill_valid <= !fill_empty;
+    end else begin
+      fill_valid <= !fill_load || !fill_empty;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_pop) begin
-      fill_data <= fill_head;
-    end
+  fdb_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_load),
+    .test_mode(test_mode),
+    .gated_clk(fill_gated_clk)
+  );
+
+  always_ff @(posedge fill_gated_clk) begin
+    fill_data <= fill_head;
   end
 
   // Invalidations
@@ -768,6 +898,7 @@ module fdb_home_shard
   ) u_inv_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(p6_inv_valid),
     .push_data(p6_inv),
     .free_count(inv_free),
@@ -788,6 +919,7 @@ module fdb_home_shard
   ) u_notice_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(p6_notice_valid),
     .push_data(p6_notice),
     .pop(notice_valid & notice_ready),
@@ -817,6 +949,7 @@ module fdb_home_shard
 
   // Replies and counter events
   assign reply_valid = p6_reply_valid;
+  assign reply_retry = p6_reply_retry;
   assign reply_status = p6_reply_status;
   assign reply_port = p6_reply_port;
   assign reply_static = p6_reply_static;

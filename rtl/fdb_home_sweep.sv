@@ -8,6 +8,7 @@ module fdb_home_sweep
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
 
   input  logic aging_enable,
   input  logic age_step,
@@ -18,6 +19,7 @@ module fdb_home_sweep
   output logic op_valid,
   output op_kind_t op_kind,
   output logic [BUCKET_BITS-1:0] op_bucket,
+  output logic [1:0] op_word,
   input  logic op_issue,
 
   input  logic done_valid,
@@ -28,13 +30,15 @@ module fdb_home_sweep
 
   localparam int EXPIRE_DEPTH = 4;
   localparam int SET_INVS = 16;
-  localparam int FLUSH_STEPS = (1 << BUCKET_BITS) + SET_INVS;
+  localparam int FLUSH_OPS = WORDS << BUCKET_BITS;
+  localparam int FLUSH_STEPS = FLUSH_OPS + SET_INVS;
+  localparam int FLUSH_BITS = $clog2(FLUSH_STEPS);
 
   logic [3:0] owed_steps;
   logic [BUCKET_BITS-1:0] age_pointer;
   logic tick_pending;
   logic flush_active;
-  logic [BUCKET_BITS:0] flush_pointer;
+  logic [FLUSH_BITS-1:0] flush_pointer;
   logic [2:0] in_flight;
   logic expire_push;
   logic expire_pop;
@@ -54,6 +58,7 @@ module fdb_home_sweep
   ) u_expire_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push(expire_push),
     .push_data(done_bucket),
     .pop(expire_pop),
@@ -63,15 +68,18 @@ module fdb_home_sweep
   );
 
   assign expire_push = done_valid & done_more;
-  assign flush_issuing = flush_active && flush_pointer < (BUCKET_BITS + 1)'(FLUSH_STEPS);
+  assign flush_issuing = flush_active && flush_pointer < FLUSH_BITS'(FLUSH_STEPS);
 
   // Pick the next sweep operation: flush, tick, expiry, then aging
   always_comb begin
     op_valid = 1'b1;
     op_kind = OP_AGE;
     op_bucket = age_pointer;
+    op_word = flush_pointer[BUCKET_BITS +: 2];
+
+    // Flush a bucket word by word, then invalidate every cache set of the shard
     if (flush_issuing) begin
-      op_kind = flush_pointer[BUCKET_BITS] ? OP_SET_INV : OP_FLUSH;
+      op_kind = flush_pointer >= FLUSH_BITS'(FLUSH_OPS) ? OP_SET_INV : OP_FLUSH;
       op_bucket = flush_pointer[BUCKET_BITS-1:0];
     end else if (tick_pending) begin
       op_kind = OP_AGE_TICK;
