@@ -186,6 +186,35 @@ module fdb_cache
     end
   end
 
+  // Compare the keys of each beat with each other and with the beat ahead
+  // here, where they are registered, so that stage 5 only reads the results
+  logic [KEY_BITS-1:0] stage_key [4];
+  logic [3:0] same_key [4][4];
+  logic same_port [4];
+  logic [3:0] previous_key [4][4];
+  logic [1:0] previous_port [4][2];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int other = 0; other < 4; other++) begin
+        same_key[0][lane][other] <= lookup_key[lane] == lookup_key[other];
+        previous_key[0][lane][other] <= lookup_key[lane] == stage_key[other];
+      end
+    end
+    same_port[0] <= input_port[PORT_BITS-1:0] == input_port[2*PORT_BITS-1:PORT_BITS];
+    for (int packet = 0; packet < 2; packet++) begin
+      for (int other = 0; other < 2; other++) begin
+        previous_port[0][packet][other] <= input_port[packet*PORT_BITS +: PORT_BITS] == inport_stage[0][other];
+      end
+    end
+    for (int stage = 1; stage < 4; stage++) begin
+      same_key[stage] <= same_key[stage-1];
+      same_port[stage] <= same_port[stage-1];
+      previous_key[stage] <= previous_key[stage-1];
+      previous_port[stage] <= previous_port[stage-1];
+    end
+  end
+
   // Invalidation engine
   inv_msg_t inv_msg;
   logic inv_ready_q;
@@ -293,6 +322,7 @@ module fdb_cache
       .steal_half    (steal_half[lane]),
       .steal_write   (steal_write[lane]),
       .write_data    (write_data),
+      .stage_key     (stage_key[lane]),
       .compare_owner (compare_owner[lane]),
       .compare_set   (compare_set[lane]),
       .valid_row     (valid_row[lane]),
@@ -377,6 +407,9 @@ module fdb_cache
   logic [KEY_BITS-1:0] head_key [4];
   logic [3:0] head_source;
   logic [PORT_BITS-1:0] head_inport [4];
+  logic [3:0] head_rearm;
+  logic [MCAM_TAG_BITS-1:0] head_current [4];
+  logic [MCAM_ENTRIES-1:0] entry_private;
   logic [3:0] head_grant;
   logic [MCAM_TAG_BITS-1:0] head_index [4];
   logic [3:0] head_release;
@@ -427,6 +460,10 @@ module fdb_cache
     .lane_static        (result_static),
     .lane_seen          (result_seen),
     .lane_inport        (inport_stage[3]),
+    .same_key           (same_key[3]),
+    .same_port          (same_port[3]),
+    .previous_key       (previous_key[3]),
+    .previous_port      (previous_port[3]),
     .write_valid        (write_valid),
     .write_packets      (write_packets),
     .write_inport       (write_inport),
@@ -454,6 +491,8 @@ module fdb_cache
     .head_key           (head_key),
     .head_source        (head_source),
     .head_inport        (head_inport),
+    .head_rearm         (head_rearm),
+    .head_current       (head_current),
     .head_grant         (head_grant),
     .head_index         (head_index),
     .head_release       (head_release),
@@ -463,6 +502,7 @@ module fdb_cache
     .entry_found        (entry_found),
     .entry_moved        (entry_moved),
     .entry_source       (entry_source),
+    .entry_private      (entry_private),
     .entry_port         (entry_port),
     .fill_valid         (fill_held),
     .fill_msg           (fill_msg),
@@ -511,6 +551,8 @@ module fdb_cache
     .head_key           (head_key),
     .head_source        (head_source),
     .head_inport        (head_inport),
+    .head_rearm         (head_rearm),
+    .head_current       (head_current),
     .head_grant         (head_grant),
     .head_index         (head_index),
     .head_release       (head_release),
@@ -520,6 +562,7 @@ module fdb_cache
     .entry_found        (entry_found),
     .entry_moved        (entry_moved),
     .entry_source       (entry_source),
+    .entry_private      (entry_private),
     .entry_port         (entry_port),
     .pop                (pop),
     .rsp_valid          (pipe_rsp_valid),
@@ -588,16 +631,23 @@ module fdb_cache
 
   assign req_data = req_msg;
 
-  // Status counters
+  // Status counters, one cycle behind their events
   logic [2:0] miss_count;
   logic [2:0] parity_count;
+  logic inv_counted;
+  logic install_counted;
 
-  always_comb begin
-    miss_count = 3'd0;
-    parity_count = 3'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      miss_count = miss_count + 3'(lookup_miss[lane]);
-      parity_count = parity_count + 3'(parity_error[lane]);
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      miss_count <= 3'd0;
+      parity_count <= 3'd0;
+      inv_counted <= 1'b0;
+      install_counted <= 1'b0;
+    end else begin
+      miss_count <= 3'(lookup_miss[0]) + 3'(lookup_miss[1]) + 3'(lookup_miss[2]) + 3'(lookup_miss[3]);
+      parity_count <= 3'(parity_error[0]) + 3'(parity_error[1]) + 3'(parity_error[2]) + 3'(parity_error[3]);
+      inv_counted <= inv_accepted;
+      install_counted <= installed;
     end
   end
 
@@ -606,8 +656,8 @@ module fdb_cache
     .rst_n         (core_rst_n),
     .misses        (miss_count),
     .parity_errors (parity_count),
-    .invalidation  (inv_accepted),
-    .install       (installed),
+    .invalidation  (inv_counted),
+    .install       (install_counted),
     .counters      (counters)
   );
 

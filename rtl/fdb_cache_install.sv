@@ -69,6 +69,8 @@ module fdb_cache_install
   logic [1:0] settle;
   logic inject;
   logic [7:0] named_held;
+  logic [7:0] valid_held;
+  logic [2:0] pointer_held;
 
   assign named_set = set;
   assign entry_begin = state == STATE_IDLE && entry_ready;
@@ -99,19 +101,19 @@ module fdb_cache_install
   logic [2:0] victim;
 
   assign open_ways = ~named_now;
-  assign empty_ways = open_ways & ~set_valid;
+  assign empty_ways = open_ways & ~valid_held;
 
   always_comb begin
-    victim = set_pointer;
+    victim = pointer_held;
     for (int step = 7; step >= 0; step--) begin
-      if (open_ways[set_pointer + 3'(step)]) begin
-        victim = set_pointer + 3'(step);
+      if (open_ways[pointer_held + 3'(step)]) begin
+        victim = pointer_held + 3'(step);
       end
     end
     if (|empty_ways) begin
       for (int step = 7; step >= 0; step--) begin
-        if (empty_ways[set_pointer + 3'(step)]) begin
-          victim = set_pointer + 3'(step);
+        if (empty_ways[pointer_held + 3'(step)]) begin
+          victim = pointer_held + 3'(step);
         end
       end
     end
@@ -225,6 +227,8 @@ module fdb_cache_install
     end
     if (state == STATE_NAME) begin
       named_held <= named_queue | named_stage | named_lanes;
+      valid_held <= set_valid;
+      pointer_held <= set_pointer;
     end
     if (start_ok) begin
       way <= victim;

@@ -41,15 +41,20 @@ module fdb_cache_issue
     end
   end
 
-  // Alternate between misses and side requests
-  logic load;
+  // Alternate between misses and side requests; a spare register takes the
+  // chosen request while the port is stalled, so req_ready drives no choice
+  logic issue;
   logic prefer_side;
   logic take_side;
+  logic spare_valid;
+  req_msg_t spare;
+  req_msg_t chosen;
 
-  assign load = !req_valid || req_ready;
+  assign issue = !spare_valid && (side_count != 3'd0 || send_valid);
   assign take_side = side_count != 3'd0 && (prefer_side || !send_valid);
-  assign side_pop = load && take_side;
-  assign send_take = load && send_valid && !take_side;
+  assign side_pop = issue && take_side;
+  assign send_take = issue && !take_side;
+  assign chosen = take_side ? side_queue[side_head] : send_msg;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,6 +63,7 @@ module fdb_cache_issue
       side_count <= 3'd0;
       prefer_side <= 1'b0;
       req_valid <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
       if (side_push) begin
         side_tail <= side_tail + 2'd1;
@@ -71,17 +77,21 @@ module fdb_cache_issue
       end else if (send_take) begin
         prefer_side <= 1'b1;
       end
-      if (load) begin
-        req_valid <= side_pop || send_take;
+      if (!req_valid || req_ready) begin
+        req_valid <= spare_valid || issue;
+        spare_valid <= 1'b0;
+      end else if (issue) begin
+        spare_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (side_pop) begin
-      req_data <= side_queue[side_head];
-    end else if (send_take) begin
-      req_data <= send_msg;
+    if (!req_valid || req_ready) begin
+      req_data <= spare_valid ? spare : chosen;
+    end
+    if (issue) begin
+      spare <= chosen;
     end
   end
 

@@ -16,6 +16,7 @@ module fdb_cache_lane
   input  logic [1:0]                steal_half,
   input  logic                      steal_write,
   input  logic [255:0]              write_data,
+  output logic [KEY_BITS-1:0]       stage_key,
 
   // Tag compare stage
   output logic [1:0]                compare_owner,
@@ -75,6 +76,8 @@ module fdb_cache_lane
       address_set <= steal_set;
     end
   end
+
+  assign stage_key = address_key;
 
   // Ways 0 to 3 and 4 to 7
   logic [255:0] read_low;

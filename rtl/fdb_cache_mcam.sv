@@ -18,6 +18,10 @@ module fdb_cache_mcam
   input  logic [3:0]                lane_static,
   input  logic [3:0]                lane_seen,
   input  logic [PORT_BITS-1:0]      lane_inport [2],
+  input  logic [3:0]                same_key [4],
+  input  logic                      same_port,
+  input  logic [3:0]                previous_key [4],
+  input  logic [1:0]                previous_port [2],
 
   // Stage 6 result, written to the result queue
   output logic                      write_valid,
@@ -55,6 +59,8 @@ module fdb_cache_mcam
   input  logic [KEY_BITS-1:0]       head_key [4],
   input  logic [3:0]                head_source,
   input  logic [PORT_BITS-1:0]      head_inport [4],
+  input  logic [3:0]                head_rearm,
+  input  logic [MCAM_TAG_BITS-1:0]  head_current [4],
   output logic [3:0]                head_grant,
   output logic [MCAM_TAG_BITS-1:0]  head_index [4],
   input  logic [3:0]                head_release,
@@ -64,6 +70,7 @@ module fdb_cache_mcam
   output logic [MCAM_ENTRIES-1:0]   entry_found,
   output logic [MCAM_ENTRIES-1:0]   entry_moved,
   output logic [MCAM_ENTRIES-1:0]   entry_source,
+  output logic [MCAM_ENTRIES-1:0]   entry_private,
   output logic [PORT_BITS-1:0]      entry_port [MCAM_ENTRIES],
 
   // Fill and invalidation
@@ -155,6 +162,7 @@ module fdb_cache_mcam
   assign entry_found = fill_found;
   assign entry_moved = fill_moved;
   assign entry_source = source;
+  assign entry_private = private_entry;
   assign entry_port = fill_port;
 
   // Stage 5: compare each lookup with every entry
@@ -184,6 +192,7 @@ module fdb_cache_mcam
   logic [3:0] plan_valid;
   logic [2:0] plan [4];
   logic [INDEX-1:0] plan_index [4];
+  logic [ENTRIES-1:0] plan_onehot [4];
   logic [1:0] plan_lane [4];
   logic [3:0] plan_learned;
   logic [KEY_BITS-1:0] plan_key [4];
@@ -203,10 +212,10 @@ module fdb_cache_mcam
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
         logic compatible;
-        compatible = !lane[0] || (other[0] && plan_inport[other/2] == lane_inport[lane/2]);
+        compatible = !lane[0] || (other[0] && previous_port[lane/2][other/2]);
         previous_match[lane][other] = miss[lane] && !match_any[lane] && plan_valid[other]
                                       && plan[other] == PLAN_NEW && compatible
-                                      && plan_key[other] == lane_key[lane];
+                                      && previous_key[lane][other];
       end
     end
   end
@@ -217,10 +226,10 @@ module fdb_cache_mcam
       lane_match[lane] = 4'b0000;
       for (int other = 0; other < lane; other++) begin
         logic compatible;
-        compatible = !lane[0] || (other[0] && lane_inport[other/2] == lane_inport[lane/2]);
+        compatible = !lane[0] || (other[0] && same_port);
         lane_match[lane][other] = miss[lane] && !match_any[lane] && !(|previous_match[lane])
                                   && miss[other] && !match_any[other] && !(|previous_match[other])
-                                  && compatible && lane_key[other] == lane_key[lane];
+                                  && compatible && same_key[lane][other];
       end
     end
   end
@@ -262,6 +271,7 @@ module fdb_cache_mcam
       end
       plan_lane[lane] <= (|previous_match[lane]) ? first_previous : first_lane;
       plan_index[lane] <= encode(match_first[lane]);
+      plan_onehot[lane] <= match_first[lane];
       plan_learned[lane] <= lane[0] && |(match_first[lane] & live_pending);
       plan_key[lane] <= lane_key[lane];
       plan_set[lane] <= lane_set[lane];
@@ -298,23 +308,32 @@ module fdb_cache_mcam
     end
   end
 
-  // The head takes its bank's entry first; a new miss keeps one entry spare
+  // The head takes its bank's entry first; a new miss keeps one entry spare.
+  // A head lane whose own head entry was poisoned arms that entry again, so
+  // the head never holds two entries of a bank.
   logic [3:0] head_take;
+  logic [3:0] head_new;
   logic [3:0] allocate;
+  logic [ENTRIES-1:0] head_target [4];
 
-  assign head_take = head_request & bank_has_one;
+  assign head_new = head_request & ~head_rearm & bank_has_one;
+  assign head_take = (head_request & head_rearm) | head_new;
   assign head_grant = head_take;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_index[lane] = free_index[lane];
-      allocate[lane] = plan_valid[lane] && plan[lane] == PLAN_NEW && bank_has_two[lane] && !head_take[lane];
+      head_index[lane] = head_rearm[lane] ? head_current[lane] : free_index[lane];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        head_target[lane][entry] = head_rearm[lane] ? head_current[lane] == INDEX'(entry) : match_free[lane][entry];
+      end
+      allocate[lane] = plan_valid[lane] && plan[lane] == PLAN_NEW && bank_has_two[lane] && !head_new[lane];
     end
   end
 
   // Entries allocated by the beat ahead
   logic [3:0] previous_allocated;
   logic [INDEX-1:0] previous_index [4];
+  logic [ENTRIES-1:0] previous_onehot [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -326,16 +345,19 @@ module fdb_cache_mcam
 
   always_ff @(posedge clk) begin
     previous_index <= free_index;
+    previous_onehot <= match_free;
   end
 
   // Target entry of each lane
   logic [3:0] attach;
   logic [INDEX-1:0] target [4];
+  logic [ENTRIES-1:0] target_onehot [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       attach[lane] = 1'b0;
       target[lane] = plan_index[lane];
+      target_onehot[lane] = plan_onehot[lane];
       if (plan_valid[lane]) begin
         case (plan[lane])
           PLAN_ENTRY: begin
@@ -344,14 +366,17 @@ module fdb_cache_mcam
           PLAN_NEW: begin
             attach[lane] = allocate[lane];
             target[lane] = free_index[lane];
+            target_onehot[lane] = match_free[lane];
           end
           PLAN_LANE: begin
             attach[lane] = allocate[plan_lane[lane]];
             target[lane] = free_index[plan_lane[lane]];
+            target_onehot[lane] = match_free[plan_lane[lane]];
           end
           PLAN_PREVIOUS: begin
             attach[lane] = previous_allocated[plan_lane[lane]];
             target[lane] = previous_index[plan_lane[lane]];
+            target_onehot[lane] = previous_onehot[plan_lane[lane]];
           end
           default: begin
             attach[lane] = 1'b0;
@@ -379,6 +404,7 @@ module fdb_cache_mcam
   logic [1:0] want_refresh;
   logic [1:0] side_packet;
   logic side_is_move;
+  logic side_refresh;
 
   always_comb begin
     want_move = 2'b00;
@@ -407,18 +433,28 @@ module fdb_cache_mcam
     end
   end
 
-  always_comb begin
+  // Register the request; it joins the side queue a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+    end else begin
+      side_valid <= |side_packet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [1:0] lane;
     lane = side_packet[1] ? 2'd3 : 2'd1;
-    side_valid = |side_packet;
-    side_msg.kind = side_is_move ? REQ_MOVE : REQ_REFRESH;
-    side_msg.key = plan_key[lane];
-    side_msg.port = plan_inport[lane/2];
-    side_msg.tag = '0;
-    seen_mark = side_valid && side_ready && !side_is_move;
-    seen_set = plan_set[lane];
-    seen_way = plan_way[lane];
+    side_msg.kind <= side_is_move ? REQ_MOVE : REQ_REFRESH;
+    side_msg.key <= plan_key[lane];
+    side_msg.port <= plan_inport[lane/2];
+    side_msg.tag <= '0;
+    seen_set <= plan_set[lane];
+    seen_way <= plan_way[lane];
+    side_refresh <= !side_is_move;
   end
+
+  assign seen_mark = side_valid && side_ready && side_refresh;
 
   // Result queue write, with held hits converted
   assign write_valid = |plan_valid;
@@ -432,7 +468,7 @@ module fdb_cache_mcam
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic moved_now;
-      moved_now = lane[0] && side_ready && side_packet[lane/2] && side_is_move;
+      moved_now = lane[0] && want_move[lane/2];
       write_index[lane] = target[lane];
       write_moved[lane] = moved_now;
       write_learned[lane] = moved_now || plan_learned[lane]
@@ -492,15 +528,17 @@ module fdb_cache_mcam
     end
   end
 
-  // Request issue: head entries first, then a rotating pick
+  // Request issue: head entries first, then a rotating pick, chosen a cycle
+  // ahead so that the message comes straight from registers
   logic [ENTRIES-1:0] unsent;
   logic [ENTRIES-1:0] unsent_private;
   logic [ENTRIES-1:0] rotate_mask;
+  logic [ENTRIES-1:0] send_next;
   logic [ENTRIES-1:0] send_onehot;
   logic [INDEX-1:0] send_index;
   logic [INDEX-1:0] rotate_pointer;
 
-  assign unsent = used & pending & ~sent;
+  assign unsent = used & pending & ~sent & ~(send_take ? send_onehot : '0);
   assign unsent_private = unsent & private_entry;
 
   always_comb begin
@@ -508,28 +546,33 @@ module fdb_cache_mcam
       rotate_mask[entry] = INDEX'(entry) >= rotate_pointer;
     end
     if (|unsent_private) begin
-      send_onehot = lowest(unsent_private);
+      send_next = lowest(unsent_private);
     end else if (|(unsent & rotate_mask)) begin
-      send_onehot = lowest(unsent & rotate_mask);
+      send_next = lowest(unsent & rotate_mask);
     end else begin
-      send_onehot = lowest(unsent);
+      send_next = lowest(unsent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+      send_onehot <= '0;
+      rotate_pointer <= '0;
+    end else begin
+      send_valid <= |unsent;
+      send_onehot <= send_next;
+      if (send_take) begin
+        rotate_pointer <= send_index == INDEX'(ENTRIES - 1) ? '0 : send_index + INDEX'(1);
+      end
     end
   end
 
   assign send_index = encode(send_onehot);
-  assign send_valid = |unsent;
   assign send_msg.kind = source[send_index] ? REQ_SOURCE : REQ_LOOKUP;
   assign send_msg.key = key[send_index];
   assign send_msg.port = source[send_index] ? inport[send_index] : '0;
   assign send_msg.tag = send_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotate_pointer <= '0;
-    end else if (send_take) begin
-      rotate_pointer <= send_index == INDEX'(ENTRIES - 1) ? '0 : send_index + INDEX'(1);
-    end
-  end
 
   // Install candidate
   logic [ENTRIES-1:0] installable;
@@ -537,7 +580,7 @@ module fdb_cache_mcam
   logic [INDEX-1:0] installing_index;
   logic [INDEX-1:0] install_index;
 
-  assign installable = live_found & ~installing & ~no_install & ~give_up;
+  assign installable = live_found & ~installing & ~no_install;
   assign install_onehot = lowest(installable);
   assign install_ready = install_enable && |installable;
   assign install_index = encode(install_onehot);
@@ -546,13 +589,15 @@ module fdb_cache_mcam
   assign install_port = fill_port[install_index];
   assign install_static = fill_static[install_index];
 
+  // The poison of the installing entry is seen one cycle late, which the
+  // invalidation read covers: an install made valid up to two cycles after
+  // the invalidation is accepted is still found by that read and cleared
   always_ff @(posedge clk) begin
     if (install_begin) begin
       installing_index <= install_index;
     end
+    install_poisoned <= poison[installing_index];
   end
-
-  assign install_poisoned = poison[installing_index];
 
   // Invalidation match
   logic [ENTRIES-1:0] inv_match;
@@ -572,7 +617,7 @@ module fdb_cache_mcam
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      allocate_head[entry] = head_take[entry/BANK] && match_free[entry/BANK][entry];
+      allocate_head[entry] = head_take[entry/BANK] && head_target[entry/BANK][entry];
       allocate_entry[entry] = allocate_head[entry] || (allocate[entry/BANK] && match_free[entry/BANK][entry]);
       release_entry[entry] = used[entry] && !pending[entry] && waiters[entry] == 8'd0
                              && !stage_reference[entry] && !installing[entry]
@@ -600,7 +645,7 @@ module fdb_cache_mcam
         added = 3'd0;
         removed = 3'd0;
         for (int lane = 0; lane < 4; lane++) begin
-          if (attach[lane] && target[lane] == INDEX'(entry)) begin
+          if (attach[lane] && target_onehot[lane][entry]) begin
             added = added + 3'd1;
           end
           if (head_release[lane] && head_release_index[lane] == INDEX'(entry)) begin

@@ -35,6 +35,8 @@ module fdb_cache_queue
   output logic [KEY_BITS-1:0]       head_key [4],
   output logic [3:0]                head_source,
   output logic [PORT_BITS-1:0]      head_inport [4],
+  output logic [3:0]                head_rearm,
+  output logic [MCAM_TAG_BITS-1:0]  head_current [4],
   input  logic [3:0]                head_grant,
   input  logic [MCAM_TAG_BITS-1:0]  head_index [4],
   output logic [3:0]                head_release,
@@ -44,6 +46,7 @@ module fdb_cache_queue
   input  logic [MCAM_ENTRIES-1:0]   entry_found,
   input  logic [MCAM_ENTRIES-1:0]   entry_moved,
   input  logic [MCAM_ENTRIES-1:0]   entry_source,
+  input  logic [MCAM_ENTRIES-1:0]   entry_private,
   input  logic [PORT_BITS-1:0]      entry_port [MCAM_ENTRIES],
 
   // Beats leaving the queue
@@ -58,7 +61,7 @@ module fdb_cache_queue
   output logic [1:0]                rsp_moved
 );
 
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 31;
   localparam int POINTER = 5;
 
   localparam logic [1:0] MODE_NONE = 2'd0;
@@ -66,11 +69,13 @@ module fdb_cache_queue
   localparam logic [1:0] MODE_ENTRY = 2'd2;
   localparam logic [1:0] MODE_REFETCH = 2'd3;
 
-  logic [POINTER-1:0] head;
+  // Beats behind the head, in a ring of 31; the head register makes the 32nd
+  logic [POINTER-1:0] first;
   logic [POINTER-1:0] tail;
-  logic [POINTER:0] count;
+  logic [POINTER-1:0] stored;
+  logic [DEPTH-1:0] occupied;
 
-  // Beat payload, written once
+  // Beat payload
   logic [1:0] packets [DEPTH];
   logic [PORT_BITS-1:0] inport [DEPTH][2];
   logic [KEY_BITS-1:0] key [DEPTH][4];
@@ -78,11 +83,44 @@ module fdb_cache_queue
   logic [2:0] way [DEPTH][4];
   logic [PORT_BITS-1:0] port [DEPTH][4];
 
-  // Lane state, changed at the head and by invalidations
+  // Lane state, changed by invalidations
   logic [1:0] mode [DEPTH][4];
   logic [MCAM_TAG_BITS-1:0] index [DEPTH][4];
   logic [3:0] learned [DEPTH];
   logic [3:0] moved [DEPTH];
+
+  // Head beat
+  logic head_valid;
+  logic [1:0] head_packets;
+  logic [PORT_BITS-1:0] head_packet_inport [2];
+  logic [CACHE_SET_BITS-1:0] head_set [4];
+  logic [2:0] head_way [4];
+  logic [PORT_BITS-1:0] head_port [4];
+  logic [1:0] head_mode [4];
+  logic [MCAM_TAG_BITS-1:0] head_entry [4];
+  logic [3:0] head_learned;
+  logic [3:0] head_moved;
+
+  // A beat goes to the head register when it is free, else to the ring.
+  // The ring slot at the tail is written in either case, so the result port
+  // ready only reaches the pointers and the load enables.
+  logic resolved;
+  logic output_busy;
+  logic load_early;
+  logic load_late;
+  logic head_load;
+  logic ring_source;
+  logic from_ring;
+  logic store;
+  logic [POINTER-1:0] first_next;
+  logic [POINTER-1:0] tail_next;
+
+  assign head_load = load_early || (load_late && rsp_ready);
+  assign ring_source = stored != '0;
+  assign from_ring = head_load && ring_source;
+  assign store = write_valid && !(head_load && !ring_source);
+  assign first_next = first == POINTER'(DEPTH - 1) ? '0 : first + POINTER'(1);
+  assign tail_next = tail == POINTER'(DEPTH - 1) ? '0 : tail + POINTER'(1);
 
   // Write the payload behind a clock gate per beat
   for (genvar beat = 0; beat < DEPTH; beat++) begin : g_beat
@@ -121,28 +159,10 @@ module fdb_cache_queue
     assign port[beat] = beat_port;
   end
 
-  // Head beat
-  logic [1:0] head_packets;
-  logic [PORT_BITS-1:0] head_packet_inport [2];
-  logic [PORT_BITS-1:0] head_port [4];
-  logic [1:0] head_mode [4];
-  logic [MCAM_TAG_BITS-1:0] head_entry [4];
-  logic [3:0] head_learned;
-  logic [3:0] head_moved;
-  logic head_valid;
-
-  assign head_valid = count != '0;
-  assign head_packets = packets[head];
-  assign head_packet_inport = inport[head];
-  assign head_key = key[head];
-  assign head_port = port[head];
-  assign head_mode = mode[head];
-  assign head_entry = index[head];
-  assign head_learned = learned[head];
-  assign head_moved = moved[head];
-
   // Resolve each lane of the head beat
   logic [3:0] lane_wait;
+  logic [3:0] refetch;
+  logic [3:0] rearm;
   logic [3:0] lane_found;
   logic [PORT_BITS-1:0] lane_port [4];
   logic [1:0] packet_moved;
@@ -154,7 +174,8 @@ module fdb_cache_queue
       entry = head_entry[lane];
       head_inport[lane] = head_packet_inport[lane/2];
       head_source[lane] = lane[0] && !head_learned[lane];
-      head_request[lane] = 1'b0;
+      refetch[lane] = 1'b0;
+      rearm[lane] = 1'b0;
       lane_wait[lane] = 1'b0;
       lane_found[lane] = 1'b0;
       lane_port[lane] = '0;
@@ -169,7 +190,8 @@ module fdb_cache_queue
             lane_wait[lane] = 1'b1;
           end else if (entry_poison[entry]) begin
             lane_wait[lane] = 1'b1;
-            head_request[lane] = head_valid;
+            refetch[lane] = head_valid;
+            rearm[lane] = entry_private[entry];
             carry_moved[lane] = lane[0] && head_learned[lane] && entry_source[entry] && entry_moved[entry];
           end else begin
             lane_found[lane] = entry_found[entry];
@@ -179,7 +201,7 @@ module fdb_cache_queue
         end
         MODE_REFETCH: begin
           lane_wait[lane] = 1'b1;
-          head_request[lane] = head_valid;
+          refetch[lane] = head_valid;
         end
         default: begin
           lane_found[lane] = 1'b0;
@@ -195,17 +217,12 @@ module fdb_cache_queue
   end
 
   // Release the beat into the output register
-  logic output_free;
-
-  assign output_free = rsp_valid == 2'b00 || rsp_ready;
-  assign pop = head_valid && lane_wait == 4'b0000 && !hold && output_free;
-
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      head_release[lane] = head_mode[lane] == MODE_ENTRY && (pop || (head_request[lane] && head_grant[lane]));
-      head_release_index[lane] = head_entry[lane];
-    end
-  end
+  // The result port ready comes late, so it enters last
+  assign resolved = head_valid && lane_wait == 4'b0000 && !hold;
+  assign output_busy = rsp_valid != 2'b00;
+  assign pop = resolved && (!output_busy || rsp_ready);
+  assign load_early = !head_valid || (resolved && !output_busy);
+  assign load_late = resolved && output_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,61 +243,162 @@ module fdb_cache_queue
     end
   end
 
+  // Ask for a head entry one cycle after the lane is seen to need one
+  logic [3:0] moved_carried;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_request <= 4'b0000;
+    end else begin
+      head_request <= refetch & ~(head_request & head_grant) & {4{!head_load}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_rearm <= rearm;
+  end
+
+  assign head_current = head_entry;
+
+  always_ff @(posedge clk) begin
+    moved_carried <= carry_moved;
+  end
+
+  // Entry references end one cycle after the beat leaves or refetches
+  logic [3:0] release_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      release_next[lane] = head_mode[lane] == MODE_ENTRY
+                           && (pop || (head_request[lane] && head_grant[lane] && !head_rearm[lane]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_release <= 4'b0000;
+    end else begin
+      head_release <= release_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_release_index <= head_entry;
+  end
+
   // Pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      first <= '0;
       tail <= '0;
-      count <= '0;
+      stored <= '0;
+      head_valid <= 1'b0;
+      occupied <= '0;
     end else begin
-      if (write_valid) begin
-        tail <= tail + POINTER'(1);
+      if (store) begin
+        tail <= tail_next;
       end
-      if (pop) begin
-        head <= head + POINTER'(1);
+      if (from_ring) begin
+        first <= first_next;
       end
-      count <= count + (POINTER+1)'(write_valid) - (POINTER+1)'(pop);
+      stored <= stored + POINTER'(store) - POINTER'(from_ring);
+      if (head_load) begin
+        head_valid <= write_valid || ring_source;
+      end
+      for (int beat = 0; beat < DEPTH; beat++) begin
+        if (store && tail == POINTER'(beat)) begin
+          occupied[beat] <= 1'b1;
+        end else if (from_ring && first == POINTER'(beat)) begin
+          occupied[beat] <= 1'b0;
+        end
+      end
     end
   end
 
-  // Lane state updates
+  // Head register: from the ring, or straight from stage 6
+  logic [1:0] load_mode [4];
+  logic [CACHE_SET_BITS-1:0] load_set [4];
+  logic [2:0] load_way [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      load_mode[lane] = ring_source ? mode[first][lane] : write_mode[lane];
+      load_set[lane] = ring_source ? set[first][lane] : write_set[lane];
+      load_way[lane] = ring_source ? way[first][lane] : write_way[lane];
+      if (convert && load_mode[lane] == MODE_TABLE && load_set[lane] == convert_set
+          && convert_ways[load_way[lane]]) begin
+        load_mode[lane] = MODE_REFETCH;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int beat = 0; beat < DEPTH; beat++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          mode[beat][lane] <= MODE_NONE;
-        end
+      for (int lane = 0; lane < 4; lane++) begin
+        head_mode[lane] <= MODE_NONE;
       end
     end else begin
-      for (int beat = 0; beat < DEPTH; beat++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          if (write_valid && tail == POINTER'(beat)) begin
-            mode[beat][lane] <= write_mode[lane];
-          end else if (convert && mode[beat][lane] == MODE_TABLE && set[beat][lane] == convert_set
-                       && convert_ways[way[beat][lane]]) begin
-            mode[beat][lane] <= MODE_REFETCH;
-          end else if (head == POINTER'(beat) && head_request[lane] && head_grant[lane]) begin
-            mode[beat][lane] <= MODE_ENTRY;
-          end else if (head == POINTER'(beat) && pop) begin
-            mode[beat][lane] <= MODE_NONE;
-          end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (head_load) begin
+          head_mode[lane] <= load_mode[lane];
+        end else if (convert && head_mode[lane] == MODE_TABLE && head_set[lane] == convert_set
+                     && convert_ways[head_way[lane]]) begin
+          head_mode[lane] <= MODE_REFETCH;
+        end else if (head_request[lane] && head_grant[lane]) begin
+          head_mode[lane] <= MODE_ENTRY;
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (head_load && ring_source) begin
+      head_packets <= packets[first];
+      head_packet_inport <= inport[first];
+      head_key <= key[first];
+      head_set <= set[first];
+      head_way <= way[first];
+      head_port <= port[first];
+      head_entry <= index[first];
+      head_learned <= learned[first];
+      head_moved <= moved[first];
+    end else if (head_load) begin
+      head_packets <= write_packets;
+      head_packet_inport <= write_inport;
+      head_key <= write_key;
+      head_set <= write_set;
+      head_way <= write_way;
+      head_port <= write_port;
+      head_entry <= write_index;
+      head_learned <= write_learned;
+      head_moved <= write_moved;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (head_request[lane] && head_grant[lane]) begin
+          head_entry[lane] <= head_index[lane];
+          head_learned[lane] <= head_learned[lane] || head_source[lane];
+          head_moved[lane] <= head_moved[lane] || moved_carried[lane];
+        end
+      end
+    end
+  end
+
+  // Lane state of the ring. Every stage 6 beat is written at the tail; a
+  // beat that went straight to the head leaves its slot unoccupied.
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (write_valid && tail == POINTER'(beat)) begin
-          index[beat][lane] <= write_index[lane];
-          learned[beat][lane] <= write_learned[lane];
-          moved[beat][lane] <= write_moved[lane];
-        end else if (head == POINTER'(beat) && head_request[lane] && head_grant[lane]) begin
-          index[beat][lane] <= head_index[lane];
-          learned[beat][lane] <= learned[beat][lane] || head_source[lane];
-          moved[beat][lane] <= moved[beat][lane] || carry_moved[lane];
+          mode[beat][lane] <= write_mode[lane];
+        end else if (convert && mode[beat][lane] == MODE_TABLE && set[beat][lane] == convert_set
+                     && convert_ways[way[beat][lane]]) begin
+          mode[beat][lane] <= MODE_REFETCH;
         end
+      end
+      if (write_valid && tail == POINTER'(beat)) begin
+        index[beat] <= write_index;
+        learned[beat] <= write_learned;
+        moved[beat] <= write_moved;
       end
     end
   end
@@ -288,9 +406,14 @@ module fdb_cache_queue
   // Ways named by queued hits
   always_comb begin
     named_ways = 8'h00;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (head_valid && head_mode[lane] == MODE_TABLE && head_set[lane] == named_set) begin
+        named_ways[head_way[lane]] = 1'b1;
+      end
+    end
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (mode[beat][lane] == MODE_TABLE && set[beat][lane] == named_set) begin
+        if (occupied[beat] && mode[beat][lane] == MODE_TABLE && set[beat][lane] == named_set) begin
           named_ways[way[beat][lane]] = 1'b1;
         end
       end
