@@ -542,33 +542,30 @@ module fdb_home_shard
   assign h4_bank = p4_op.bucket[BUCKET_BITS-1];
   assign h4_from_p6 = p6_valid && op_reads_table(p6_op.kind) && p6_op.bucket == p4_op.bucket;
 
-  // Take each word from H6, else the write buffer, else the macro
+  // Take each word from H6, else the write buffer, else the macro. The
+  // corrected macro word enters last because it arrives last.
   always_comb begin
-    h4_image = h6_image;
-    h4_word_error = p6_pending_error;
-    h4_word_corrected = '0;
-    h4_share_error = '0;
-    if (!h4_from_p6) begin
-      for (int w = 0; w < WORDS; w++) begin
-        if (forward_word_hit[h4_bank][w]) begin
-          h4_image.entries[2 * w] = forward_words[h4_bank][w][ENTRY_BITS-1:0];
-          h4_image.entries[2 * w + 1] = forward_words[h4_bank][w][DATA_BITS-1:ENTRY_BITS];
-          h4_word_error[w] = 1'b0;
-        end else begin
-          h4_image.entries[2 * w] = read_data[w][ENTRY_BITS-1:0];
-          h4_image.entries[2 * w + 1] = read_data[w][DATA_BITS-1:ENTRY_BITS];
-          h4_word_error[w] = read_uncorrectable[w];
-          h4_word_corrected[w] = read_corrected[w];
-        end
+    for (int w = 0; w < WORDS; w++) begin
+      logic use_read;
+      logic [DATA_BITS-1:0] newer;
+      use_read = !h4_from_p6 && !forward_word_hit[h4_bank][w];
+      newer = h4_from_p6 ? {h6_image.entries[2 * w + 1], h6_image.entries[2 * w]}
+                         : forward_words[h4_bank][w][DATA_BITS-1:0];
+      {h4_image.entries[2 * w + 1], h4_image.entries[2 * w]} = use_read ? read_data[w] : newer;
+      h4_word_error[w] = use_read ? read_uncorrectable[w] : h4_from_p6 && p6_pending_error[w];
+      h4_word_corrected[w] = use_read && read_corrected[w];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      logic use_read;
+      use_read = !h4_from_p6 && !forward_share_hit[h4_bank];
+      if (use_read) begin
+        h4_image.shares[w] = p4_share[8 * w +: 7];
+      end else if (h4_from_p6) begin
+        h4_image.shares[w] = h6_image.shares[w];
+      end else begin
+        h4_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
       end
-      for (int w = 0; w < WAYS; w++) begin
-        if (forward_share_hit[h4_bank]) begin
-          h4_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
-        end else begin
-          h4_image.shares[w] = p4_share[8 * w +: 7];
-          h4_share_error[w] = read_share_error[w];
-        end
-      end
+      h4_share_error[w] = use_read && read_share_error[w];
     end
   end
 
