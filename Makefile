@@ -1,0 +1,84 @@
+# Havre-FDB implementation
+
+BUILD := build
+include tools/tools.mk
+
+LEVELS := cache home top
+STAGES := floorplan pdn place cts groute route finish eco
+
+# Synthesis sources of each level; the SRAM models serve simulation only
+SHARED_RTL := rtl/fdb_pkg.sv rtl/fdb_clock_gate.sv rtl/fdb_reset_sync.sv rtl/fdb_sync_bit.sv rtl/fdb_ring_node.sv
+RTL_cache := $(SHARED_RTL) rtl/fdb_sram_64x256.sv $(sort $(wildcard rtl/fdb_cache*.sv))
+RTL_home := $(SHARED_RTL) rtl/fdb_home_pkg.sv rtl/fdb_sram_256x128.sv rtl/fdb_sram_256x64.sv \
+  $(filter-out rtl/fdb_home_pkg.sv,$(sort $(wildcard rtl/fdb_home*.sv)))
+RTL_top := $(RTL_cache) $(filter-out $(RTL_cache),$(RTL_home)) $(sort $(wildcard rtl/fdb_top*.sv))
+
+FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.tcl
+
+# Level scripts that each stage reads beside its own
+floorplan_READS := floorplan.tcl
+pdn_READS := pdn.tcl
+place_READS :=
+cts_READS := clock.tcl
+groute_READS :=
+route_READS :=
+finish_READS :=
+eco_READS := eco.tcl
+
+floorplan_EXTRA := flow/lib/scan_swap.tcl
+place_EXTRA := flow/lib/scan_stitch.tcl
+
+# Write a content stamp only when the sum of its inputs changes
+define stamp
+@mkdir -p $(@D)
+@md5sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $@ changed"; fi
+endef
+
+.PHONY: all clean-levels FORCE
+all: cache-place
+
+FORCE:
+
+# Targets of one level: LEVEL-synth, LEVEL-STAGE and LEVEL-picture
+define level_rules
+$(1)-synth: $(BUILD)/fdb_$(1)/synth.v
+.PHONY: $(1)-synth $(1)-picture $(addprefix $(1)-,$(STAGES))
+
+$(BUILD)/fdb_$(1)/synth.sum: FORCE
+	$$(call stamp,$(RTL_$(1)) $(SYNTH_SCRIPT) flow/lib/kit.tcl flow/fdb_$(1)/setup.tcl constraints/fdb_$(1).func.sdc)
+
+$(BUILD)/fdb_$(1)/synth.v: $(BUILD)/fdb_$(1)/synth.sum
+	$$(call synthesize,fdb_$(1),$(RTL_$(1)))
+
+$(1)-picture: $(BUILD)/fdb_$(1)/place.png
+
+$(BUILD)/fdb_$(1)/place.png: $(BUILD)/fdb_$(1)/place.odb flow/lib/picture.tcl
+	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/lib/picture.tcl
+endef
+
+# Targets of one stage: $(call stage_rules,LEVEL,STAGE,PREVIOUS)
+define stage_rules
+$(1)-$(2): $(BUILD)/fdb_$(1)/$(2).odb
+
+$(BUILD)/fdb_$(1)/$(2).sum: $(BUILD)/fdb_$(1)/$(3) FORCE
+	$$(call stamp,$(BUILD)/fdb_$(1)/$(3) flow/lib/$(2).tcl $($(2)_EXTRA) $(FLOW_COMMON) \
+	  flow/fdb_$(1)/setup.tcl $(addprefix flow/fdb_$(1)/,$($(2)_READS)) constraints/fdb_$(1).func.sdc)
+
+$(BUILD)/fdb_$(1)/$(2).odb: $(BUILD)/fdb_$(1)/$(2).sum
+	$$(call layout,fdb_$(1),$(2))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth.v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),groute,cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,groute.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,finish.odb)))
+
+clean-levels:
+	rm -rf $(addprefix $(BUILD)/fdb_,$(LEVELS))

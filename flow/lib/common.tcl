@@ -1,0 +1,104 @@
+# Stage set-up
+
+set level $::env(LEVEL)
+set build $::env(LEVEL_BUILD)
+set_thread_count $::env(THREADS)
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+
+# Read both corners, macros' typical views in each
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+foreach macro $macros {
+  read_liberty -corner slow $lib_dir/$macro.lib
+  read_liberty -corner fast $lib_dir/$macro.lib
+}
+set_dont_use $dont_use
+
+# Read the level's constraints, with the test pins left free, and the wire values
+# The platform's clock wire estimate is 51 ohm/um, where M5 has 19, so clock nets are taken on M5.
+proc read_constraints {} {
+  global level platform_dir
+  set ::flow_sdc 1
+  read_sdc constraints/$level.func.sdc
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Find the clock port that drives a clock pin, through gates and buffers
+proc clock_source {net} {
+  while {1} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set input ""
+    foreach name {CLK A} {
+      set pin [$inst findITerm $name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { set input $pin; break }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+}
+
+# Find the net ahead of a chain of buffers and inverters
+proc buffered_root {net} {
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Write a stage's database and DEF
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb.new
+  write_def $build/$stage.def
+  file rename -force $build/$stage.odb.new $build/$stage.odb
+  puts "flow: wrote $build/$stage.odb"
+}
+
+# Report size and timing after a stage
+proc report_stage {stage} {
+  global build
+  set block [ord::get_db_block]
+  foreach kind {cells flops scan_flops delay_cells slvt_cells} { set count($kind) 0 }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+    incr count(cells)
+    if {[string match *_SL $name]} { incr count(slvt_cells) }
+    if {[regexp {^(DFF|SDF)} $name]} { incr count(flops) }
+    if {[string match SDF* $name]} { incr count(scan_flops) }
+    if {[string match HB* $name]} { incr count(delay_cells) }
+  }
+  set summary {}
+  foreach kind {cells flops scan_flops delay_cells slvt_cells} { lappend summary "$kind $count($kind)" }
+  lappend summary "slvt_share [format %.1f%% [expr {100.0 * $count(slvt_cells) / max($count(cells), 1)}]]"
+  lappend summary "setup_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  lappend summary "setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  lappend summary "hold_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  puts "flow: $stage: [join $summary {, }]"
+
+  set report $build/$stage.rpt
+  set out [open $report w]
+  puts $out [join $summary "\n"]
+  close $out
+  sta::redirect_file_append_begin $report
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -format end
+  report_clock_skew
+  sta::redirect_file_end
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/$stage.paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/$stage.paths.rpt
+}

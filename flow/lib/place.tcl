@@ -1,0 +1,25 @@
+# Placement stage
+
+source flow/lib/common.tcl
+read_db $build/pdn.odb
+read_constraints
+
+# Place once for the scan order
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains by location, then place again with their wires
+source flow/lib/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair slew, capacitance and fanout, scan_en's tree among them
+estimate_parasitics -placement
+repair_design
+
+# Repair setup on ideal clocks and legalize
+repair_timing -setup
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage place
+save_stage place

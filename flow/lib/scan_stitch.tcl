@@ -1,0 +1,82 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Group scan flops by clock domain
+foreach {domain count} $scan_chains { set flops($domain) {} }
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  if {![info exists flops($domain)]} { error "scan: [$inst getName] is clocked from '$domain', which has no chain" }
+  lassign [$inst getLocation] x y
+  lappend flops($domain) [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Number the chains of each domain in port order
+set first 0
+foreach {domain count} $scan_chains {
+  set ports($domain) {}
+  for {set chain $first} {$chain < $first + $count} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set box [$port getBBox]
+    lappend ports($domain) [list $chain [$box xMin]]
+  }
+  set ports($domain) [lmap entry [lsort -integer -index 1 $ports($domain)] { lindex $entry 0 }]
+  incr first $count
+}
+
+# Cut each domain into columns, one chain each, in the x order of their scan_in pins. A chain
+# runs north on the west half of its column and back south on the east half, so both ends
+# lie near the south edge where its pins are.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach {domain count} $scan_chains {
+  set sorted [lsort -real -index 1 $flops($domain)]
+  set total [llength $sorted]
+  for {set column 0} {$column < $count} {incr column} {
+    set members [lrange $sorted [expr {$column * $total / $count}] [expr {($column + 1) * $total / $count - 1}]]
+    set half [expr {[llength $members] / 2}]
+    set order [concat \
+      [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 2 [lrange $members $half end]]]
+    set order [lmap entry $order { lindex $entry 0 }]
+
+    # End on no synchronizer's first stage
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [string match $sync_first_stage [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr last -1
+    }
+
+    # Wire scan_in, each flop's output to the next one's scan input, and the last to scan_out
+    set chain [lindex $ports($domain) $column]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+        $output connect $net
+      }
+    }
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach pin [$out_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set tie [$pin getInst]
+        $pin disconnect
+        set used 0
+        foreach other [$tie getITerms] { if {[$other getNet] ne "NULL"} { set used 1 } }
+        if {!$used} { odb::dbInst_destroy $tie }
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[[lindex $order end] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "flow: scan chain $chain on $domain: [llength $order] flops"
+    if {[llength $order] > 1000} { puts "flow: warning: scan chain $chain holds over 1000 flops" }
+  }
+}
