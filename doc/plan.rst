@@ -103,7 +103,7 @@ Once the cache accepts an invalidation for key K, no later result carries the ol
 #. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
 #. The cache takes one lane slot to read the set and clears the valid bit of every way that holds K. K can be present in two ways.
 #. Every held hit on a cleared way, every lookup of K still in stages 2 to 4 (compared by key) and every waiter on a miss-CAM entry for K is marked for refetch. A pending or installing entry for K is poisoned, so its fill is discarded and its install is cancelled.
-#. A marked lane requests K again when its beat reaches the head of the queue, from a reserved entry if no other is free. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
+#. A marked lane requests K again when its beat reaches the head of the queue, from its lane's reserved entry. If the entry that the head lane already holds for the refetch is poisoned in turn, the lane arms that same entry again rather than asking for a second one. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
 
 Once a lane has sent a move, its result keeps ``moved`` at 1 through any refetch. The same holds for a lane whose source-lookup fill carried ``moved``. A lane waiting on a poisoned entry therefore requests K again only after that entry's fill has arrived, and it keeps the fill's ``moved`` flag while the rest of the fill is discarded.
 
@@ -130,13 +130,14 @@ H6     Fill response and writes
 
 The eight 256x128 macros of a shard form two banks (bucket bit 8) of four. Requests wait in one queue per bank ahead of H1, and H1 alternates banks whenever both queues hold requests. With hashed keys the two banks share the traffic, and the shard sustains one request per cycle. A stream whose requests all fall in one bank and all change their sharer or age word reaches only one request every two cycles, because that bank's 256x64 macro then needs a read and a write for each request.
 
-Every write (sharer and age words, learned and moved entries, corrected words and sweep updates) goes through one write buffer per bank, with forwarding to reads. A write that changes nothing is skipped. The buffer drains in any cycle in which its bank is not read. H1 admits an operation that can write only while the buffer has a free entry reserved for it, counting every writing operation already in H1 to H6, so no write is lost. Reads and writes of a bucket that is still in the pipeline are forwarded.
+Every write (sharer and age words, learned and moved entries, corrected words and sweep updates) goes through the write buffer of its bank, which holds sharer words and single table words and forwards them to reads. An operation writes at most one table word and its bucket's sharer word, and a write that changes nothing is skipped. The buffer drains in any cycle in which its bank is not read. H1 admits an operation that can write only while the buffer has a free entry reserved for it, counting every writing operation already in H1 to H6, so no write is lost. H5 decides an operation's writes and H6 applies them. H1 leaves at least one cycle between two operations on one bucket, so that H5 never needs the result of the operation in H6, and writes still in H6 or in the buffer are forwarded to H4.
 
 Admission
 ~~~~~~~~~
 
 Lookups never wait on the invalidate network or on the notification stream.
 
+* An operation that answers with a fill is admitted only when the shard's fill queue has room for it.
 * A move, an age step or a host command is admitted only when the shard's invalidation queue has room for every invalidation that it can send.
 * An age step or a host command also waits for room in the notification queue.
 * A learn or a move that finds the notification queue full is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
@@ -478,7 +479,9 @@ fdb_home   req_valid, req_data, req_ready                         30%           
 fdb_home   fill_*, inv_*                                          60%              Up to 720 um of strip wire to the register beside the cache
 fdb_home   host_cmd_*, host_ntf_*                                 65%              50% plus the top wire to the middle of home
 all        ring ports                                             45% of 4 ns      As at the top, with the hop to the next node in the other 10%
-all        scan_in, scan_out, scan_en, test_mode                  40%              Of the period of the chain's clock, as for a pipe port at the top
+all        scan_in, scan_out                                      40%              Of the period of the chain's clock in both modes, as for a pipe port at the top
+all        scan_en, test_mode                                     0% in func       Static in functional use and held by case analysis in sign-off
+all        scan_en, test_mode                                     40% in shift     Of either clock's period
 =========  =====================================================  ===============  ================================================================================
 
 Power grid
