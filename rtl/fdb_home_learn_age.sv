@@ -44,7 +44,9 @@ module fdb_home_learn_age
   output events_t events,
   output logic sweep_done,
   output logic sweep_more,
-  output logic entry_write
+  output logic entry_write,
+  output logic age_out,
+  output logic [WAYS-1:0] age_out_way
 );
 
   logic [HOME_TAG_BITS-1:0] tag;
@@ -74,10 +76,7 @@ module fdb_home_learn_age
   logic [WAYS-1:0] expired;
   logic [WAYS-1:0] expire_way;
   logic [1:0] expire_word;
-  logic [HOME_TAG_BITS-1:0] expire_tag;
-  logic [PORT_BITS-1:0] expire_port;
   logic [CACHES-1:0] expire_sharers;
-  logic [KEY_BITS-1:0] expire_key;
   logic [1:0] corrected_word;
   logic [1:0] flush_word;
   logic [WAYS-1:0] flush_ways;
@@ -182,21 +181,15 @@ module fdb_home_learn_age
   end
 
   always_comb begin
-    expire_tag = '0;
-    expire_port = '0;
     expire_sharers = '0;
     expire_word = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (expire_way[w]) begin
-        expire_tag = image.entries[w].tag;
-        expire_port = image.entries[w].port;
         expire_sharers = seen_sharers[w];
         expire_word = 2'(w / 2);
       end
     end
   end
-
-  assign expire_key = entry_key(expire_tag, op.bucket, SHARD);
 
   // Lowest corrected word, written back when nothing else is
   always_comb begin
@@ -237,13 +230,15 @@ module fdb_home_learn_age
     sweep_done = 1'b0;
     sweep_more = 1'b0;
     entry_write = 1'b0;
+    age_out = 1'b0;
+    age_out_way = '0;
     do_move = 1'b0;
     do_learn = 1'b0;
     do_insert = 1'b0;
     do_delete = 1'b0;
     do_expire = 1'b0;
 
-    // A move rewrites a dynamic entry, and not while another word is repaired
+    // Only a dynamic entry at another port moves
     can_move = hit && port_differs && !hit_static && move_enable;
 
     fill.cache = op.cache;
@@ -402,15 +397,15 @@ module fdb_home_learn_age
       data_word = hit_word;
     end
 
+    // The removed key and port are filled in at H6 from the way
     if (do_expire) begin
+      age_out = 1'b1;
+      age_out_way = expire_way;
       events.age_out = 1'b1;
       notice_valid = 1'b1;
       notice.kind = NTF_AGE_OUT;
-      notice.key = expire_key;
-      notice.port = expire_port;
       inv_valid = expire_sharers != '0;
       inv.sharers = expire_sharers;
-      inv.msg.key = expire_key;
       way_clear = expire_way;
       data_write = 1'b1;
       data_word = expire_word;

@@ -202,6 +202,8 @@ module fdb_home_shard
   logic p6_sweep_done;
   logic p6_sweep_more;
   logic p6_entry_write;
+  logic p6_age_out;
+  logic [WAYS-1:0] p6_age_out_way;
 
   // ------------------------------------------------------------------
   // H1: admission and arbitration
@@ -578,11 +580,12 @@ module fdb_home_shard
     .gated_clk(p5_gated_clk)
   );
 
+  // Operations without a read carry no error flags
   always_ff @(posedge p5_gated_clk) begin
     p5_image <= h4_image;
-    p5_word_error <= h4_word_error;
-    p5_word_corrected <= h4_word_corrected;
-    p5_share_error <= h4_share_error;
+    p5_word_error <= op_reads_table(p4_op.kind) ? h4_word_error : '0;
+    p5_word_corrected <= op_reads_table(p4_op.kind) ? h4_word_corrected : '0;
+    p5_share_error <= op_reads_table(p4_op.kind) ? h4_share_error : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -603,7 +606,6 @@ module fdb_home_shard
 
   logic [1:0] notice_count;
   logic notice_room;
-  logic source_inv_room;
 
   logic [WAYS-1:0] h5_way_clear;
   logic [WAYS-1:0] h5_way_write;
@@ -630,22 +632,38 @@ module fdb_home_shard
   logic h5_sweep_done;
   logic h5_sweep_more;
   logic h5_entry_write;
+  logic h5_age_out;
+  logic [WAYS-1:0] h5_age_out_way;
 
   assign notice_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH;
   assign notice_full = 32'(notice_count) >= NOTICE_DEPTH;
 
-  // A lookup or refresh reserves no table word, so its repair takes only
-  // free room
-  logic h5_bank;
-  logic data_spare;
+  // A lookup or refresh reserves no table word and a source lookup no
+  // invalidation, so a repair or a move of theirs takes only spare room. The
+  // room is judged a cycle ahead, counting the operations now in H5 and H6
+  // and the one now selected as users.
+  logic [BANKS-1:0] data_spare;
+  logic source_inv_room;
 
-  assign h5_bank = p5_op.bucket[BUCKET_BITS-1];
-  assign data_spare = !op_reserves_data(p5_op.kind)
-      && data_free[h5_bank] > data_writers[h5_bank]
-          + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_op.kind) && p6_op.bucket[BUCKET_BITS-1] == h5_bank);
-
-  // A source lookup reserves no invalidation, so its move takes only free room
-  assign source_inv_room = 4'(inv_free) > inv_users + 4'(p6_valid && p6_op.kind == OP_SOURCE && p6_inv_valid);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      data_spare <= '0;
+      source_inv_room <= 1'b0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [2:0] users;
+        users = data_writers[b]
+            + 3'(select_valid && op_reserves_data(select_op.kind) && select_op.bucket[BUCKET_BITS-1] == 1'(b))
+            + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_op.kind) && p6_op.bucket[BUCKET_BITS-1] == 1'(b))
+            + 3'(p5_valid && op_reads_table(p5_op.kind) && !op_reserves_data(p5_op.kind)
+                 && p5_op.bucket[BUCKET_BITS-1] == 1'(b));
+        data_spare[b] <= data_free[b] > users;
+      end
+      source_inv_room <= 4'(inv_free) > inv_users + 4'(select_valid && op_invalidates(select_op.kind))
+          + 4'(p6_valid && p6_op.kind == OP_SOURCE && p6_inv_valid)
+          + 4'(p5_valid && p5_op.kind == OP_SOURCE);
+    end
+  end
 
   fdb_home_learn_age #(
     .SHARD(SHARD)
@@ -660,7 +678,7 @@ module fdb_home_shard
     .age_limit(age_limit),
     .notice_room(notice_room),
     .source_inv_room(source_inv_room),
-    .data_room(op_reserves_data(p5_op.kind) || data_spare),
+    .data_room(op_reserves_data(p5_op.kind) || data_spare[p5_op.bucket[BUCKET_BITS-1]]),
     .way_clear(h5_way_clear),
     .way_write(h5_way_write),
     .new_static(h5_new_static),
@@ -685,7 +703,9 @@ module fdb_home_shard
     .events(h5_events),
     .sweep_done(h5_sweep_done),
     .sweep_more(h5_sweep_more),
-    .entry_write(h5_entry_write)
+    .entry_write(h5_entry_write),
+    .age_out(h5_age_out),
+    .age_out_way(h5_age_out_way)
   );
 
   logic p6_gated_clk;
@@ -716,6 +736,8 @@ module fdb_home_shard
     p6_reply_static <= h5_reply_static;
     p6_events <= h5_events;
     p6_sweep_more <= h5_sweep_more;
+    p6_age_out <= h5_age_out;
+    p6_age_out_way <= h5_age_out_way;
   end
 
   always_ff @(posedge clk) begin
@@ -778,7 +800,24 @@ module fdb_home_shard
     end
   end
 
-  assign write_word = {h6_image.entries[2 * p6_data_word + 1], h6_image.entries[2 * p6_data_word]};
+  // Select the written word before applying its two halves
+  always_comb begin
+    entry_t old_low;
+    entry_t old_high;
+    entry_t low;
+    entry_t high;
+    old_low = p6_entries[2 * p6_data_word];
+    old_high = p6_entries[2 * p6_data_word + 1];
+    low = p6_way_clear[2 * p6_data_word] ? '0 : old_low;
+    high = p6_way_clear[2 * p6_data_word + 1] ? '0 : old_high;
+    if (p6_way_write[2 * p6_data_word]) begin
+      low = new_entry;
+    end
+    if (p6_way_write[2 * p6_data_word + 1]) begin
+      high = new_entry;
+    end
+    write_word = {high, low};
+  end
 
   fdb_home_secded_encode u_encode (
     .data(write_word),
@@ -839,6 +878,30 @@ module fdb_home_shard
     );
   end
 
+  // Recover the key of an aged-out entry from its tag and bucket
+  notice_t notice_push;
+  home_inv_t inv_push;
+
+  always_comb begin
+    logic [HOME_TAG_BITS-1:0] tag;
+    logic [PORT_BITS-1:0] port;
+    tag = '0;
+    port = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (p6_age_out_way[w]) begin
+        tag = p6_entries[w].tag;
+        port = p6_entries[w].port;
+      end
+    end
+    notice_push = p6_notice;
+    inv_push = p6_inv;
+    if (p6_age_out) begin
+      notice_push.key = entry_key(tag, p6_op.bucket, SHARD);
+      notice_push.port = port;
+      inv_push.msg.key = notice_push.key;
+    end
+  end
+
   // Fill queue and its port register
   home_fill_t fill_head;
   logic fill_empty;
@@ -897,7 +960,7 @@ module fdb_home_shard
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(p6_inv_valid),
-    .push_data(p6_inv),
+    .push_data(inv_push),
     .free_count(inv_free),
     .ecc_valid(p6_ecc_valid),
     .ecc_set(p6_op.bucket[3:0]),
@@ -918,7 +981,7 @@ module fdb_home_shard
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(p6_notice_valid),
-    .push_data(p6_notice),
+    .push_data(notice_push),
     .pop(notice_valid & notice_ready),
     .head(notice_data),
     .empty(notice_empty),
