@@ -330,7 +330,7 @@ module fdb_home_shard
       && admissible(host_kind, host_bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket);
   assign sweep_ok = sweep_valid && !clear_active
       && admissible(sweep_kind, sweep_bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket)
-      && !(sweep_kind == OP_EXPIRE && notice_full);
+      && !((sweep_kind == OP_AGE || sweep_kind == OP_EXPIRE) && notice_full);
   for (genvar b = 0; b < BANKS; b++) begin : g_queue_ok
     assign queue_ok[b] = !queue_empty[b]
         && admissible(queue_head[b].kind, queue_head[b].bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket);
