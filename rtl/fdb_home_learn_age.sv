@@ -23,7 +23,6 @@ module fdb_home_learn_age
   output logic [WAYS-1:0] way_write,
   output logic new_static,
   output share_t [WAYS-1:0] new_shares,
-  output logic share_write,
   output logic data_write,
   output logic [1:0] data_word,
   output logic [WORDS-1:0] pending_error,
@@ -426,9 +425,6 @@ module fdb_home_learn_age
     events.corrected = 3'($countones(word_corrected));
     events.uncorrectable = 3'(repair);
   end
-
-  // Skip a sharer word that did not change
-  assign share_write = (new_shares != image.shares) || share_error != '0;
 
   // New sharer and age values
   always_comb begin

@@ -181,7 +181,8 @@ module fdb_home_shard
   logic [WAYS-1:0] p6_way_write;
   logic p6_new_static;
   share_t [WAYS-1:0] p6_new_shares;
-  logic p6_share_write;
+  share_t [WAYS-1:0] p6_old_shares;
+  logic p6_share_repair;
   logic p6_data_write;
   logic [1:0] p6_data_word;
   logic [WORDS-1:0] p6_pending_error;
@@ -611,7 +612,6 @@ module fdb_home_shard
   logic [WAYS-1:0] h5_way_write;
   logic h5_new_static;
   share_t [WAYS-1:0] h5_new_shares;
-  logic h5_share_write;
   logic h5_data_write;
   logic [1:0] h5_data_word;
   logic [WORDS-1:0] h5_pending_error;
@@ -683,7 +683,6 @@ module fdb_home_shard
     .way_write(h5_way_write),
     .new_static(h5_new_static),
     .new_shares(h5_new_shares),
-    .share_write(h5_share_write),
     .data_write(h5_data_write),
     .data_word(h5_data_word),
     .pending_error(h5_pending_error),
@@ -723,7 +722,8 @@ module fdb_home_shard
     p6_way_write <= h5_way_write;
     p6_new_static <= h5_new_static;
     p6_new_shares <= h5_new_shares;
-    p6_share_write <= h5_share_write;
+    p6_old_shares <= p5_image.shares;
+    p6_share_repair <= p5_share_error != '0;
     p6_data_word <= h5_data_word;
     p6_pending_error <= h5_pending_error;
     p6_fill <= h5_fill;
@@ -776,6 +776,7 @@ module fdb_home_shard
   logic [DATA_BITS-1:0] write_word;
   logic [CODE_BITS-1:0] write_code;
   logic [SHARE_WORD_BITS-1:0] write_share;
+  logic share_write;
   logic h6_bank;
 
   assign new_entry = '{
@@ -828,6 +829,8 @@ module fdb_home_shard
     assign write_share[8 * w +: 8] = {^p6_new_shares[w], p6_new_shares[w]};
   end
 
+  // Skip a sharer word that did not change
+  assign share_write = p6_share_repair || p6_new_shares != p6_old_shares;
   assign h6_bank = p6_op.bucket[BUCKET_BITS-1];
   assign inject_request = p6_entry_write;
 
@@ -851,7 +854,7 @@ module fdb_home_shard
       .rst_n(rst_n),
       .test_mode(test_mode),
       .deposit_address(p6_op.bucket[ADDRESS_BITS-1:0]),
-      .deposit_share_valid(here && p6_share_write),
+      .deposit_share_valid(here && share_write),
       .deposit_share(write_share),
       .deposit_data_valid(here && p6_data_write),
       .deposit_word(p6_data_word),
