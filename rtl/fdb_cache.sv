@@ -147,21 +147,23 @@ module fdb_cache
     input_port <= pipe_req_port;
   end
 
-  // Admit a beat only while the result queue has room for every beat in flight
+  // Admit a beat only while the result queue has room for every beat in
+  // flight. The pop comes from the result port ready, so it selects last.
   logic [5:0] beats_held;
-  logic [5:0] beats_next;
+  logic [5:0] beats_added;
   logic pop;
   logic inv_block;
 
-  assign beats_next = beats_held + 6'(accept) - 6'(pop);
+  assign beats_added = beats_held + 6'(accept);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beats_held <= 6'd0;
       ready_q <= 1'b0;
     end else begin
-      beats_held <= beats_next;
-      ready_q <= config_loaded && !inv_block && beats_next < 6'(QUEUE_BEATS);
+      beats_held <= pop ? beats_added - 6'd1 : beats_added;
+      ready_q <= config_loaded && !inv_block
+                 && (beats_added < 6'(QUEUE_BEATS) || (pop && beats_added == 6'(QUEUE_BEATS)));
     end
   end
 

@@ -52,11 +52,12 @@ module fdb_cache_install
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
   localparam logic [2:0] STATE_NAME = 3'd1;
-  localparam logic [2:0] STATE_START = 3'd2;
-  localparam logic [2:0] STATE_READ = 3'd3;
-  localparam logic [2:0] STATE_DATA = 3'd4;
-  localparam logic [2:0] STATE_WRITE = 3'd5;
-  localparam logic [2:0] STATE_SETTLE = 3'd6;
+  localparam logic [2:0] STATE_PICK = 3'd2;
+  localparam logic [2:0] STATE_START = 3'd3;
+  localparam logic [2:0] STATE_READ = 3'd4;
+  localparam logic [2:0] STATE_DATA = 3'd5;
+  localparam logic [2:0] STATE_WRITE = 3'd6;
+  localparam logic [2:0] STATE_SETTLE = 3'd7;
 
   logic [2:0] state;
   logic [CACHE_TAG_BITS-1:0] tag;
@@ -119,14 +120,19 @@ module fdb_cache_install
     end
   end
 
+  // The victim is picked a cycle ahead; the start checks it against the
+  // hits and lookups of that cycle and picks again if it became named
   logic start_ok;
+  logic retry;
+  logic has_victim;
 
-  assign start_ok = state == STATE_START && !blocked && !entry_poisoned && |open_ways;
+  assign retry = blocked || named_lanes[way];
+  assign start_ok = state == STATE_START && !retry && !entry_poisoned && has_victim;
   assign victim_clear = start_ok;
-  assign victim_way = start_ok ? victim : way;
+  assign victim_way = way;
   assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !entry_poisoned;
   assign entry_done = victim_fill;
-  assign entry_skip = (state == STATE_START && !blocked && (entry_poisoned || !(|open_ways)))
+  assign entry_skip = (state == STATE_START && !retry && (entry_poisoned || !has_victim))
                       || (state == STATE_SETTLE && settle == 2'd0 && entry_poisoned);
   assign installed = victim_fill;
 
@@ -173,10 +179,13 @@ module fdb_cache_install
           end
         end
         STATE_NAME: begin
+          state <= STATE_PICK;
+        end
+        STATE_PICK: begin
           state <= STATE_START;
         end
         STATE_START: begin
-          if (blocked) begin
+          if (retry) begin
             state <= STATE_NAME;
           end else if (entry_skip) begin
             state <= STATE_IDLE;
@@ -230,8 +239,9 @@ module fdb_cache_install
       valid_held <= set_valid;
       pointer_held <= set_pointer;
     end
-    if (start_ok) begin
+    if (state == STATE_PICK) begin
       way <= victim;
+      has_victim <= |open_ways;
     end
     if (state == STATE_READ) begin
       read_lane <= first_free[3] ? 2'd3 : first_free[2] ? 2'd2 : first_free[1] ? 2'd1 : 2'd0;

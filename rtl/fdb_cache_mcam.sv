@@ -386,6 +386,24 @@ module fdb_cache_mcam
     end
   end
 
+  // Count new waiters a cycle later; until then the reference holds the entry
+  logic [ENTRIES-1:0] attach_held [4];
+  logic [ENTRIES-1:0] attach_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        attach_held[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        attach_held[lane] <= attach[lane] ? target_onehot[lane] : '0;
+      end
+    end
+  end
+
+  assign attach_pending = attach_held[0] | attach_held[1] | attach_held[2] | attach_held[3];
+
   // Answer of a found entry
   logic [3:0] answer_found;
   logic [PORT_BITS-1:0] answer_port [4];
@@ -520,7 +538,7 @@ module fdb_cache_mcam
       logic [ENTRIES-1:0] idle;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         idle[entry] = bank_mask[bank][entry] && live_found[entry] && waiters[entry] == 8'd0
-                      && !installing[entry] && !stage_reference[entry];
+                      && !installing[entry] && !stage_reference[entry] && !attach_pending[entry];
       end
       if (!bank_has_two[bank]) begin
         give_up = give_up | lowest(idle);
@@ -574,16 +592,24 @@ module fdb_cache_mcam
   assign send_msg.port = source[send_index] ? inport[send_index] : '0;
   assign send_msg.tag = send_index;
 
-  // Install candidate
+  // Install candidate, chosen a cycle ahead and taken only if still good
   logic [ENTRIES-1:0] installable;
   logic [ENTRIES-1:0] install_onehot;
   logic [INDEX-1:0] installing_index;
   logic [INDEX-1:0] install_index;
 
   assign installable = live_found & ~installing & ~no_install;
-  assign install_onehot = lowest(installable);
-  assign install_ready = install_enable && |installable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      install_onehot <= '0;
+    end else begin
+      install_onehot <= install_enable ? lowest(installable) : '0;
+    end
+  end
+
   assign install_index = encode(install_onehot);
+  assign install_ready = |(install_onehot & installable);
   assign install_tag = key[install_index][KEY_BITS-1:KEY_BITS-CACHE_TAG_BITS];
   assign install_set = set[install_index];
   assign install_port = fill_port[install_index];
@@ -620,7 +646,7 @@ module fdb_cache_mcam
       allocate_head[entry] = head_take[entry/BANK] && head_target[entry/BANK][entry];
       allocate_entry[entry] = allocate_head[entry] || (allocate[entry/BANK] && match_free[entry/BANK][entry]);
       release_entry[entry] = used[entry] && !pending[entry] && waiters[entry] == 8'd0
-                             && !stage_reference[entry] && !installing[entry]
+                             && !stage_reference[entry] && !attach_pending[entry] && !installing[entry]
                              && (poison[entry] || private_entry[entry] || !fill_found[entry] || retired[entry]);
     end
   end
@@ -645,17 +671,13 @@ module fdb_cache_mcam
         added = 3'd0;
         removed = 3'd0;
         for (int lane = 0; lane < 4; lane++) begin
-          if (attach[lane] && target_onehot[lane][entry]) begin
+          if (attach_held[lane][entry]) begin
             added = added + 3'd1;
           end
           if (head_release[lane] && head_release_index[lane] == INDEX'(entry)) begin
             removed = removed + 3'd1;
           end
         end
-        if (allocate_head[entry]) begin
-          added = added + 3'd1;
-        end
-
         if (allocate_entry[entry]) begin
           used[entry] <= 1'b1;
           pending[entry] <= 1'b1;
@@ -665,7 +687,7 @@ module fdb_cache_mcam
           retired[entry] <= 1'b0;
           installing[entry] <= 1'b0;
           no_install[entry] <= 1'b0;
-          waiters[entry] <= 8'(added);
+          waiters[entry] <= allocate_head[entry] ? 8'd1 : 8'd0;
         end else begin
           waiters[entry] <= waiters[entry] + 8'(added) - 8'(removed);
           if (release_entry[entry]) begin

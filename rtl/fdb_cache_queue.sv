@@ -61,7 +61,7 @@ module fdb_cache_queue
   output logic [1:0]                rsp_moved
 );
 
-  localparam int DEPTH = 31;
+  localparam int DEPTH = 30;
   localparam int POINTER = 5;
 
   localparam logic [1:0] MODE_NONE = 2'd0;
@@ -69,13 +69,16 @@ module fdb_cache_queue
   localparam logic [1:0] MODE_ENTRY = 2'd2;
   localparam logic [1:0] MODE_REFETCH = 2'd3;
 
-  // Beats behind the head, in a ring of 31; the head register makes the 32nd
+  // Two head slots take turns as the head, and a ring of 30 holds the
+  // beats behind them. A freed slot is refilled on the next edge from
+  // registered state, so the late result port ready only moves the turn
+  // and the output register.
   logic [POINTER-1:0] first;
   logic [POINTER-1:0] tail;
   logic [POINTER-1:0] stored;
   logic [DEPTH-1:0] occupied;
 
-  // Beat payload
+  // Ring payload
   logic [1:0] packets [DEPTH];
   logic [PORT_BITS-1:0] inport [DEPTH][2];
   logic [KEY_BITS-1:0] key [DEPTH][4];
@@ -83,46 +86,46 @@ module fdb_cache_queue
   logic [2:0] way [DEPTH][4];
   logic [PORT_BITS-1:0] port [DEPTH][4];
 
-  // Lane state, changed by invalidations
+  // Ring lane state, changed by invalidations
   logic [1:0] mode [DEPTH][4];
   logic [MCAM_TAG_BITS-1:0] index [DEPTH][4];
   logic [3:0] learned [DEPTH];
   logic [3:0] moved [DEPTH];
 
-  // Head beat
-  logic head_valid;
-  logic [1:0] head_packets;
-  logic [PORT_BITS-1:0] head_packet_inport [2];
-  logic [CACHE_SET_BITS-1:0] head_set [4];
-  logic [2:0] head_way [4];
-  logic [PORT_BITS-1:0] head_port [4];
-  logic [1:0] head_mode [4];
-  logic [MCAM_TAG_BITS-1:0] head_entry [4];
-  logic [3:0] head_learned;
-  logic [3:0] head_moved;
+  // Head slots
+  logic current;
+  logic [1:0] slot_valid;
+  logic [1:0] slot_packets [2];
+  logic [PORT_BITS-1:0] slot_inport [2][2];
+  logic [KEY_BITS-1:0] slot_key [2][4];
+  logic [CACHE_SET_BITS-1:0] slot_set [2][4];
+  logic [2:0] slot_way [2][4];
+  logic [PORT_BITS-1:0] slot_port [2][4];
+  logic [1:0] slot_mode [2][4];
+  logic [MCAM_TAG_BITS-1:0] slot_entry [2][4];
+  logic [3:0] slot_learned [2];
+  logic [3:0] slot_moved [2];
 
-  // A beat goes to the head register when it is free, else to the ring.
-  // The ring slot at the tail is written in either case, so the result port
-  // ready only reaches the pointers and the load enables.
-  logic resolved;
-  logic output_busy;
-  logic load_early;
-  logic load_late;
-  logic head_load;
+  // Fill a free slot from the ring, or from stage 6 when the ring is empty
   logic ring_source;
+  logic slot_free;
+  logic target;
   logic from_ring;
+  logic to_slot;
   logic store;
   logic [POINTER-1:0] first_next;
   logic [POINTER-1:0] tail_next;
 
-  assign head_load = load_early || (load_late && rsp_ready);
   assign ring_source = stored != '0;
-  assign from_ring = head_load && ring_source;
-  assign store = write_valid && !(head_load && !ring_source);
+  assign slot_free = !slot_valid[current] || !slot_valid[!current];
+  assign target = slot_valid[current] ? !current : current;
+  assign from_ring = ring_source && slot_free;
+  assign to_slot = write_valid && !ring_source && slot_free;
+  assign store = write_valid && !to_slot;
   assign first_next = first == POINTER'(DEPTH - 1) ? '0 : first + POINTER'(1);
   assign tail_next = tail == POINTER'(DEPTH - 1) ? '0 : tail + POINTER'(1);
 
-  // Write the payload behind a clock gate per beat
+  // Write the ring payload behind a clock gate per beat
   for (genvar beat = 0; beat < DEPTH; beat++) begin : g_beat
     logic gated_clk;
     logic enable;
@@ -158,6 +161,26 @@ module fdb_cache_queue
     assign way[beat] = beat_way;
     assign port[beat] = beat_port;
   end
+
+  // Head beat
+  logic head_valid;
+  logic [1:0] head_packets;
+  logic [PORT_BITS-1:0] head_packet_inport [2];
+  logic [1:0] head_mode [4];
+  logic [MCAM_TAG_BITS-1:0] head_entry [4];
+  logic [PORT_BITS-1:0] head_port [4];
+  logic [3:0] head_learned;
+  logic [3:0] head_moved;
+
+  assign head_valid = slot_valid[current];
+  assign head_packets = slot_packets[current];
+  assign head_packet_inport = slot_inport[current];
+  assign head_key = slot_key[current];
+  assign head_mode = slot_mode[current];
+  assign head_entry = slot_entry[current];
+  assign head_port = slot_port[current];
+  assign head_learned = slot_learned[current];
+  assign head_moved = slot_moved[current];
 
   // Resolve each lane of the head beat
   logic [3:0] lane_wait;
@@ -216,13 +239,11 @@ module fdb_cache_queue
     end
   end
 
-  // Release the beat into the output register
-  // The result port ready comes late, so it enters last
+  // Release the head into the output register
+  logic resolved;
+
   assign resolved = head_valid && lane_wait == 4'b0000 && !hold;
-  assign output_busy = rsp_valid != 2'b00;
-  assign pop = resolved && (!output_busy || rsp_ready);
-  assign load_early = !head_valid || (resolved && !output_busy);
-  assign load_late = resolved && output_busy;
+  assign pop = resolved && (rsp_valid == 2'b00 || rsp_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,17 +271,13 @@ module fdb_cache_queue
     if (!rst_n) begin
       head_request <= 4'b0000;
     end else begin
-      head_request <= refetch & ~(head_request & head_grant) & {4{!head_load}};
+      head_request <= refetch & ~(head_request & head_grant) & {4{!pop}};
     end
   end
 
   always_ff @(posedge clk) begin
     head_rearm <= rearm;
-  end
-
-  assign head_current = head_entry;
-
-  always_ff @(posedge clk) begin
+    head_current <= head_entry;
     moved_carried <= carry_moved;
   end
 
@@ -286,15 +303,26 @@ module fdb_cache_queue
     head_release_index <= head_entry;
   end
 
-  // Pointers
+  // Turn, slot and ring pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      current <= 1'b0;
+      slot_valid <= 2'b00;
       first <= '0;
       tail <= '0;
       stored <= '0;
-      head_valid <= 1'b0;
       occupied <= '0;
     end else begin
+      if (pop) begin
+        current <= !current;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if ((from_ring || to_slot) && target == slot[0]) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (pop && current == slot[0]) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
       if (store) begin
         tail <= tail_next;
       end
@@ -302,9 +330,6 @@ module fdb_cache_queue
         first <= first_next;
       end
       stored <= stored + POINTER'(store) - POINTER'(from_ring);
-      if (head_load) begin
-        head_valid <= write_valid || ring_source;
-      end
       for (int beat = 0; beat < DEPTH; beat++) begin
         if (store && tail == POINTER'(beat)) begin
           occupied[beat] <= 1'b1;
@@ -315,7 +340,7 @@ module fdb_cache_queue
     end
   end
 
-  // Head register: from the ring, or straight from stage 6
+  // Beat entering a slot, with held hits converted on the way
   logic [1:0] load_mode [4];
   logic [CACHE_SET_BITS-1:0] load_set [4];
   logic [2:0] load_way [4];
@@ -332,59 +357,55 @@ module fdb_cache_queue
     end
   end
 
+  // Slot contents
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      logic load;
+      load = (from_ring || to_slot) && target == slot[0];
       for (int lane = 0; lane < 4; lane++) begin
-        head_mode[lane] <= MODE_NONE;
+        if (load) begin
+          slot_mode[slot][lane] <= load_mode[lane];
+        end else if (convert && slot_mode[slot][lane] == MODE_TABLE && slot_set[slot][lane] == convert_set
+                     && convert_ways[slot_way[slot][lane]]) begin
+          slot_mode[slot][lane] <= MODE_REFETCH;
+        end else if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
+          slot_mode[slot][lane] <= MODE_ENTRY;
+        end
       end
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (head_load) begin
-          head_mode[lane] <= load_mode[lane];
-        end else if (convert && head_mode[lane] == MODE_TABLE && head_set[lane] == convert_set
-                     && convert_ways[head_way[lane]]) begin
-          head_mode[lane] <= MODE_REFETCH;
-        end else if (head_request[lane] && head_grant[lane]) begin
-          head_mode[lane] <= MODE_ENTRY;
+      if (load && ring_source) begin
+        slot_packets[slot] <= packets[first];
+        slot_inport[slot] <= inport[first];
+        slot_key[slot] <= key[first];
+        slot_set[slot] <= set[first];
+        slot_way[slot] <= way[first];
+        slot_port[slot] <= port[first];
+        slot_entry[slot] <= index[first];
+        slot_learned[slot] <= learned[first];
+        slot_moved[slot] <= moved[first];
+      end else if (load) begin
+        slot_packets[slot] <= write_packets;
+        slot_inport[slot] <= write_inport;
+        slot_key[slot] <= write_key;
+        slot_set[slot] <= write_set;
+        slot_way[slot] <= write_way;
+        slot_port[slot] <= write_port;
+        slot_entry[slot] <= write_index;
+        slot_learned[slot] <= write_learned;
+        slot_moved[slot] <= write_moved;
+      end else if (current == slot[0]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          if (head_request[lane] && head_grant[lane]) begin
+            slot_entry[slot][lane] <= head_index[lane];
+            slot_learned[slot][lane] <= slot_learned[slot][lane] || head_source[lane];
+            slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
+          end
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load && ring_source) begin
-      head_packets <= packets[first];
-      head_packet_inport <= inport[first];
-      head_key <= key[first];
-      head_set <= set[first];
-      head_way <= way[first];
-      head_port <= port[first];
-      head_entry <= index[first];
-      head_learned <= learned[first];
-      head_moved <= moved[first];
-    end else if (head_load) begin
-      head_packets <= write_packets;
-      head_packet_inport <= write_inport;
-      head_key <= write_key;
-      head_set <= write_set;
-      head_way <= write_way;
-      head_port <= write_port;
-      head_entry <= write_index;
-      head_learned <= write_learned;
-      head_moved <= write_moved;
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (head_request[lane] && head_grant[lane]) begin
-          head_entry[lane] <= head_index[lane];
-          head_learned[lane] <= head_learned[lane] || head_source[lane];
-          head_moved[lane] <= head_moved[lane] || moved_carried[lane];
-        end
-      end
-    end
-  end
-
-  // Lane state of the ring. Every stage 6 beat is written at the tail; a
-  // beat that went straight to the head leaves its slot unoccupied.
+  // Ring lane state. Every stage 6 beat is written at the tail; a beat that
+  // went straight to a slot leaves its ring slot unoccupied.
   always_ff @(posedge clk) begin
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -406,9 +427,11 @@ module fdb_cache_queue
   // Ways named by queued hits
   always_comb begin
     named_ways = 8'h00;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (head_valid && head_mode[lane] == MODE_TABLE && head_set[lane] == named_set) begin
-        named_ways[head_way[lane]] = 1'b1;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (slot_valid[slot] && slot_mode[slot][lane] == MODE_TABLE && slot_set[slot][lane] == named_set) begin
+          named_ways[slot_way[slot][lane]] = 1'b1;
+        end
       end
     end
     for (int beat = 0; beat < DEPTH; beat++) begin
