@@ -21,6 +21,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 
+# A level may clock its SRAMs its own way, and returns the pins that it leaves to the default
+if {[llength [info procs hang_sram_clocks]]} { set held [hang_sram_clocks $held] }
+
 # Hang each SRAM clock pin on the leaf net of the nearest register of its clock, which the tree
 # reaches through buffers alone, so the macro is clocked as its capture flops are
 foreach {pin root} $held {
