@@ -453,6 +453,7 @@ module fdb_cache
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
     .refresh_enable     (refresh_enable),
+    .age_tick           (age_tick),
     .lane_valid         (result_valid),
     .lane_key           (result_key),
     .lane_set           (result_set),

@@ -7,6 +7,7 @@ module fdb_cache_mcam
   input  logic                      rst_n,
   input  logic                      test_mode,
   input  logic                      refresh_enable,
+  input  logic                      age_tick,
 
   // Stage 5 lookups from the lanes
   input  logic [3:0]                lane_valid,
@@ -423,6 +424,9 @@ module fdb_cache_mcam
   logic [1:0] side_packet;
   logic side_is_move;
   logic side_refresh;
+  logic side_from_entry;
+  logic [INDEX-1:0] side_entry;
+  logic [ENTRIES-1:0] entry_seen;
 
   always_comb begin
     want_move = 2'b00;
@@ -430,10 +434,11 @@ module fdb_cache_mcam
     for (int packet = 0; packet < 2; packet++) begin
       if (plan_valid[2*packet+1] && plan[2*packet+1] == PLAN_TABLE) begin
         want_move[packet] = !plan_static[2*packet+1] && plan_port[2*packet+1] != plan_inport[packet];
-        want_refresh[packet] = refresh_enable && !plan_seen[2*packet+1];
+        want_refresh[packet] = refresh_enable && !plan_static[2*packet+1] && !plan_seen[2*packet+1];
       end
       if (plan_valid[2*packet+1] && answer_found[2*packet+1]) begin
         want_move[packet] = !answer_static[2*packet+1] && answer_port[2*packet+1] != plan_inport[packet];
+        want_refresh[packet] = refresh_enable && !answer_static[2*packet+1] && !entry_seen[plan_index[2*packet+1]];
       end
     end
     side_packet = 2'b00;
@@ -470,9 +475,26 @@ module fdb_cache_mcam
     seen_set <= plan_set[lane];
     seen_way <= plan_way[lane];
     side_refresh <= !side_is_move;
+    side_from_entry <= plan[lane] != PLAN_TABLE;
+    side_entry <= plan_index[lane];
   end
 
-  assign seen_mark = side_valid && side_ready && side_refresh;
+  assign seen_mark = side_valid && side_ready && side_refresh && !side_from_entry;
+
+  // Found entries that answer source lookups refresh once per age period too
+  always_ff @(posedge clk) begin
+    if (!rst_n || age_tick) begin
+      entry_seen <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (allocate_entry[entry]) begin
+          entry_seen[entry] <= allocate_head[entry] ? head_source[entry/BANK] : entry / BANK % 2 == 1;
+        end else if (side_valid && side_ready && side_refresh && side_from_entry && side_entry == INDEX'(entry)) begin
+          entry_seen[entry] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // Result queue write, with held hits converted
   assign write_valid = |plan_valid;
