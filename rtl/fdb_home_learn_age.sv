@@ -44,8 +44,8 @@ module fdb_home_learn_age
   output logic sweep_done,
   output logic sweep_more,
   output logic entry_write,
-  output logic age_out,
-  output logic [WAYS-1:0] age_out_way
+  output logic removed,
+  output logic [WAYS-1:0] removed_way
 );
 
   logic [HOME_TAG_BITS-1:0] tag;
@@ -78,11 +78,12 @@ module fdb_home_learn_age
   logic [CACHES-1:0] expire_sharers;
   logic [1:0] corrected_word;
   logic [1:0] flush_word;
-  logic [WAYS-1:0] flush_ways;
+  logic [WAYS-1:0] flush_way;
+  logic [CACHES-1:0] flush_sharers;
 
   assign tag = op.key[KEY_BITS-1:INDEX_BITS];
   assign requester = CACHES'(1) << op.cache;
-  assign flush_word = op.tag[1:0];
+  assign flush_word = op.tag[2:1];
 
   // A flush repairs only its own word, every other operation the lowest bad word
   always_comb begin
@@ -112,7 +113,7 @@ module fdb_home_learn_age
       port_match[w] = image.entries[w].port == op.port;
       seen_sharers[w] = share_error[w] ? {CACHES{1'b1}} : image.shares[w].sharers;
       seen_age[w] = share_error[w] ? 3'd0 : image.shares[w].age;
-      flush_ways[w] = dynamic[w] && (w / 2) == 32'(flush_word);
+      flush_way[w] = dynamic[w] && w == 32'(op.tag[2:0]);
     end
   end
 
@@ -190,6 +191,15 @@ module fdb_home_learn_age
     end
   end
 
+  always_comb begin
+    flush_sharers = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (flush_way[w]) begin
+        flush_sharers = seen_sharers[w];
+      end
+    end
+  end
+
   // Lowest corrected word, written back when nothing else is
   always_comb begin
     corrected_word = '0;
@@ -229,8 +239,8 @@ module fdb_home_learn_age
     sweep_done = 1'b0;
     sweep_more = 1'b0;
     entry_write = 1'b0;
-    age_out = 1'b0;
-    age_out_way = '0;
+    removed = 1'b0;
+    removed_way = '0;
     do_move = 1'b0;
     do_learn = 1'b0;
     do_insert = 1'b0;
@@ -398,8 +408,8 @@ module fdb_home_learn_age
 
     // The removed key and port are filled in at H6 from the way
     if (do_expire) begin
-      age_out = 1'b1;
-      age_out_way = expire_way;
+      removed = 1'b1;
+      removed_way = expire_way;
       events.age_out = 1'b1;
       notice_valid = 1'b1;
       notice.kind = NTF_AGE_OUT;
@@ -410,8 +420,14 @@ module fdb_home_learn_age
       data_word = expire_word;
     end
 
-    if (op.kind == OP_FLUSH && !repair && flush_ways != '0) begin
-      way_clear = flush_ways;
+    // Flush one dynamic way and invalidate its sharers at once, so that a
+    // key learned again before the flush ends has no stale holder
+    if (op.kind == OP_FLUSH && !repair && flush_way != '0) begin
+      removed = 1'b1;
+      removed_way = flush_way;
+      inv_valid = flush_sharers != '0;
+      inv.sharers = flush_sharers;
+      way_clear = flush_way;
       data_write = 1'b1;
       data_word = flush_word;
     end

@@ -82,8 +82,8 @@ package fdb_home_pkg;
   endfunction
 
   function automatic logic op_invalidates(input op_kind_t kind);
-    return kind == OP_MOVE || kind == OP_INSERT || kind == OP_DELETE
-        || kind == OP_AGE || kind == OP_EXPIRE || kind == OP_SET_INV || kind == OP_AGE_TICK;
+    return kind == OP_MOVE || kind == OP_INSERT || kind == OP_DELETE || kind == OP_AGE || kind == OP_EXPIRE
+        || kind == OP_FLUSH || kind == OP_SET_INV || kind == OP_AGE_TICK;
   endfunction
 
   // Lookups and refreshes write table words only to repair them, in spare room

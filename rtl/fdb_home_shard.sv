@@ -203,8 +203,8 @@ module fdb_home_shard
   logic p6_sweep_done;
   logic p6_sweep_more;
   logic p6_entry_write;
-  logic p6_age_out;
-  logic [WAYS-1:0] p6_age_out_way;
+  logic p6_removed;
+  logic [WAYS-1:0] p6_removed_way;
 
   // ------------------------------------------------------------------
   // H1: admission and arbitration
@@ -231,7 +231,7 @@ module fdb_home_shard
   logic sweep_valid;
   op_kind_t sweep_kind;
   logic [BUCKET_BITS-1:0] sweep_bucket;
-  logic [1:0] sweep_word;
+  logic [2:0] sweep_way;
   logic sweep_issue;
   op_t sweep_op;
   op_t host_op;
@@ -323,7 +323,7 @@ module fdb_home_shard
     cache: 2'd0,
     key: '0,
     port: '0,
-    tag: MCAM_TAG_BITS'(sweep_word),
+    tag: MCAM_TAG_BITS'(sweep_way),
     bucket: sweep_bucket
   };
 
@@ -337,7 +337,13 @@ module fdb_home_shard
         && admissible(queue_head[b].kind, queue_head[b].bucket, share_ok, data_ok, inv_ok, fill_ok, h2_busy, p2_op.bucket);
   end
 
-  // Host and sweep work first, then the bank queues in turn
+  // Host work first. Sweep work and requests take turns when both wait, so
+  // that neither a flush nor full-rate traffic holds the other off.
+  logic sweep_turn;
+  logic request_ok;
+
+  assign request_ok = |queue_ok;
+
   always_comb begin
     host_accept = 1'b0;
     sweep_issue = 1'b0;
@@ -346,7 +352,7 @@ module fdb_home_shard
     select_op = host_op;
     if (host_ok) begin
       host_accept = 1'b1;
-    end else if (sweep_ok) begin
+    end else if (sweep_ok && (sweep_turn || !request_ok)) begin
       sweep_issue = 1'b1;
       select_op = sweep_op;
     end else if (queue_ok[0] && (!queue_ok[1] || last_bank)) begin
@@ -363,9 +369,15 @@ module fdb_home_shard
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_bank <= 1'b0;
+      sweep_turn <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
       p2_valid <= select_valid;
+      if (sweep_issue) begin
+        sweep_turn <= 1'b0;
+      end else if (sweep_ok) begin
+        sweep_turn <= 1'b1;
+      end
       if (select_valid && op_reads_table(select_op.kind)) begin
         last_bank <= select_op.bucket[BUCKET_BITS-1];
       end
@@ -390,7 +402,7 @@ module fdb_home_shard
     .op_valid(sweep_valid),
     .op_kind(sweep_kind),
     .op_bucket(sweep_bucket),
-    .op_word(sweep_word),
+    .op_way(sweep_way),
     .op_issue(sweep_issue),
     .done_valid(p6_valid & p6_sweep_done),
     .done_more(p6_sweep_more),
@@ -632,8 +644,8 @@ module fdb_home_shard
   logic h5_sweep_done;
   logic h5_sweep_more;
   logic h5_entry_write;
-  logic h5_age_out;
-  logic [WAYS-1:0] h5_age_out_way;
+  logic h5_removed;
+  logic [WAYS-1:0] h5_removed_way;
 
   assign notice_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH;
   assign notice_full = 32'(notice_count) >= NOTICE_DEPTH;
@@ -703,8 +715,8 @@ module fdb_home_shard
     .sweep_done(h5_sweep_done),
     .sweep_more(h5_sweep_more),
     .entry_write(h5_entry_write),
-    .age_out(h5_age_out),
-    .age_out_way(h5_age_out_way)
+    .removed(h5_removed),
+    .removed_way(h5_removed_way)
   );
 
   logic p6_gated_clk;
@@ -736,8 +748,8 @@ module fdb_home_shard
     p6_reply_static <= h5_reply_static;
     p6_events <= h5_events;
     p6_sweep_more <= h5_sweep_more;
-    p6_age_out <= h5_age_out;
-    p6_age_out_way <= h5_age_out_way;
+    p6_removed <= h5_removed;
+    p6_removed_way <= h5_removed_way;
   end
 
   always_ff @(posedge clk) begin
@@ -881,7 +893,7 @@ module fdb_home_shard
     );
   end
 
-  // Recover the key of an aged-out entry from its tag and bucket
+  // Recover the key of a removed entry from its tag and bucket
   notice_t notice_push;
   home_inv_t inv_push;
 
@@ -891,14 +903,14 @@ module fdb_home_shard
     tag = '0;
     port = '0;
     for (int w = 0; w < WAYS; w++) begin
-      if (p6_age_out_way[w]) begin
+      if (p6_removed_way[w]) begin
         tag = p6_entries[w].tag;
         port = p6_entries[w].port;
       end
     end
     notice_push = p6_notice;
     inv_push = p6_inv;
-    if (p6_age_out) begin
+    if (p6_removed) begin
       notice_push.key = entry_key(tag, p6_op.bucket, SHARD);
       notice_push.port = port;
       inv_push.msg.key = notice_push.key;

@@ -19,7 +19,7 @@ module fdb_home_sweep
   output logic op_valid,
   output op_kind_t op_kind,
   output logic [BUCKET_BITS-1:0] op_bucket,
-  output logic [1:0] op_word,
+  output logic [2:0] op_way,
   input  logic op_issue,
 
   input  logic done_valid,
@@ -30,7 +30,7 @@ module fdb_home_sweep
 
   localparam int EXPIRE_DEPTH = 4;
   localparam int SET_INVS = 16;
-  localparam int FLUSH_OPS = WORDS << BUCKET_BITS;
+  localparam int FLUSH_OPS = WAYS << BUCKET_BITS;
   localparam int FLUSH_STEPS = FLUSH_OPS + SET_INVS;
   localparam int FLUSH_BITS = $clog2(FLUSH_STEPS);
 
@@ -75,12 +75,18 @@ module fdb_home_sweep
     op_valid = 1'b1;
     op_kind = OP_AGE;
     op_bucket = age_pointer;
-    op_word = flush_pointer[BUCKET_BITS +: 2];
+    op_way = flush_pointer[BUCKET_BITS +: 3];
 
-    // Flush a bucket word by word, then invalidate every cache set of the shard
+    // Flush one way of every bucket, banks in turn, then the next way, then
+    // invalidate every cache set of the shard
     if (flush_issuing) begin
-      op_kind = flush_pointer >= FLUSH_BITS'(FLUSH_OPS) ? OP_SET_INV : OP_FLUSH;
-      op_bucket = flush_pointer[BUCKET_BITS-1:0];
+      if (flush_pointer >= FLUSH_BITS'(FLUSH_OPS)) begin
+        op_kind = OP_SET_INV;
+        op_bucket = flush_pointer[BUCKET_BITS-1:0];
+      end else begin
+        op_kind = OP_FLUSH;
+        op_bucket = {flush_pointer[0], flush_pointer[BUCKET_BITS-1:1]};
+      end
     end else if (tick_pending) begin
       op_kind = OP_AGE_TICK;
     end else if (!expire_empty) begin
