@@ -49,7 +49,7 @@ Stage  Work
 
 A hit is offered on the result port 7 cycles after acceptance when no older result is waiting. With every lookup hitting, the four pipes together take 8,000 packets in 1,000 cycles. A parity error on any way clears that entry's valid bit, and the lookup is treated as a miss, so the entry is fetched again. A pipe that holds its result ready low stalls only its own cache.
 
-An SA hit whose port differs from the ingress port returns ``moved``, and for a dynamic entry the cache sends a ``REQ_MOVE``. Every cache entry has a seen bit. The first SA hit on an entry after each age period boundary sets it and sends a ``REQ_REFRESH``, so active stations do not age out while they are cached. ``INV_AGE_TICK`` clears every seen bit.
+An SA hit whose port differs from the ingress port returns ``moved``, and for a dynamic entry the cache sends a ``REQ_MOVE``. Every cache entry and every miss-CAM entry has a seen bit. The first SA hit on a dynamic entry after each age period boundary, or the first SA lookup answered by a found miss-CAM entry, sets it and sends a ``REQ_REFRESH``, so active stations do not age out while they are cached. A source lookup sent to home sets it as well, and static entries send no refresh. ``INV_AGE_TICK`` clears every seen bit.
 
 Miss CAM
 ~~~~~~~~
@@ -152,6 +152,8 @@ The learn and age work runs in every shard pipeline. A central unit handles the 
 * An age sweep visits every bucket once per age period. Each dynamic entry's age is incremented, saturating at 7. An entry whose age reaches ``AGE_LIMIT`` is removed, its sharers are invalidated and the host is notified. At each period boundary the shard sends ``INV_AGE_TICK`` to every cache.
 * A refresh, or any source lookup that reaches home, clears the entry's age. ``AGE_LIMIT`` is at least 3, because a refresh can arrive anywhere in a period.
 * Static entries come only from host commands and never age. Host commands and their replies are two-beat AXI4-Stream messages.
+* A flush of dynamic entries removes one way per operation, visiting the two banks in turn, and sends that entry's sharers a key invalidation at once.
+* When sweep work and requests both wait, they take turns in H1.
 
 After ``rst_n`` each shard clears all its macros in 256 cycles, and its request ready stays low until then.
 
