@@ -297,6 +297,8 @@ module fdb_cache
   end
 
   // Lookup lanes
+  logic [1:0] read_owner [4];
+  logic [CACHE_SET_BITS-1:0] read_set [4];
   logic [1:0] compare_owner [4];
   logic [CACHE_SET_BITS-1:0] compare_set [4];
   logic [511:0] compare_data [4];
@@ -325,6 +327,8 @@ module fdb_cache
       .steal_write   (steal_write[lane]),
       .write_data    (write_data),
       .stage_key     (stage_key[lane]),
+      .read_stage_owner (read_owner[lane]),
+      .read_stage_set   (read_set[lane]),
       .compare_owner (compare_owner[lane]),
       .compare_set   (compare_set[lane]),
       .valid_row     (valid_row[lane]),
@@ -599,6 +603,8 @@ module fdb_cache
     .result_hit     (result_hit),
     .result_set     (result_set),
     .result_way     (result_way),
+    .read_owner     (read_owner),
+    .read_set       (read_set),
     .compare_owner  (compare_owner),
     .compare_set    (compare_set),
     .compare_data   (compare_data),

@@ -26,6 +26,8 @@ module fdb_cache_install
   input  logic [3:0]                result_hit,
   input  logic [CACHE_SET_BITS-1:0] result_set [4],
   input  logic [2:0]                result_way [4],
+  input  logic [1:0]                read_owner [4],
+  input  logic [CACHE_SET_BITS-1:0] read_set [4],
   input  logic [1:0]                compare_owner [4],
   input  logic [CACHE_SET_BITS-1:0] compare_set [4],
   input  logic [511:0]              compare_data [4],
@@ -91,6 +93,9 @@ module fdb_cache_install
       if (compare_owner[lane] == OWNER_LOOKUP && compare_set[lane] == set) begin
         blocked = 1'b1;
       end
+      if (read_owner[lane] == OWNER_LOOKUP && read_set[lane] == set) begin
+        blocked = 1'b1;
+      end
     end
   end
 
@@ -121,14 +126,17 @@ module fdb_cache_install
   end
 
   // The victim is picked a cycle ahead; the start checks it against the
-  // hits and lookups of that cycle and picks again if it became named
+  // hits and lookups of that cycle and picks again if it became named. The
+  // valid bit is cleared in the next cycle, so the check also covers the
+  // lookups that reach tag compare in that cycle.
   logic start_ok;
+  logic clear_next;
   logic retry;
   logic has_victim;
 
   assign retry = blocked || named_lanes[way];
   assign start_ok = state == STATE_START && !retry && !entry_poisoned && has_victim;
-  assign victim_clear = start_ok;
+  assign victim_clear = clear_next;
   assign victim_way = way;
   assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !entry_poisoned;
   assign entry_done = victim_fill;
@@ -162,6 +170,14 @@ module fdb_cache_install
   assign new_entry = {(^entry_body) ^ inject, entry_body};
 
   // Sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_next <= 1'b0;
+    end else begin
+      clear_next <= start_ok;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;

@@ -18,7 +18,9 @@ module fdb_cache_lane
   input  logic [255:0]              write_data,
   output logic [KEY_BITS-1:0]       stage_key,
 
-  // Tag compare stage
+  // Read and tag compare stages
+  output logic [1:0]                read_stage_owner,
+  output logic [CACHE_SET_BITS-1:0] read_stage_set,
   output logic [1:0]                compare_owner,
   output logic [CACHE_SET_BITS-1:0] compare_set,
   input  logic [7:0]                valid_row,
@@ -121,6 +123,9 @@ module fdb_cache_lane
     read_key <= address_key;
     read_set <= address_set;
   end
+
+  assign read_stage_owner = read_owner;
+  assign read_stage_set = read_set;
 
   // Capture the macro outputs before any logic
   logic gated_clk_low;
