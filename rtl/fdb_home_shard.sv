@@ -163,7 +163,10 @@ module fdb_home_shard
   op_t p3_op;
   op_t p4_op;
   op_t p5_op;
-  op_t p6_op;
+  op_kind_t p6_kind;
+  logic [HOME_TAG_BITS-1:0] p6_tag;
+  logic [PORT_BITS-1:0] p6_port;
+  logic [BUCKET_BITS-1:0] p6_bucket;
 
   // H4 inputs: the bank-muxed macro words
   logic [WORDS-1:0][CODE_BITS-1:0] p4_words;
@@ -210,10 +213,6 @@ module fdb_home_shard
   // H1: admission and arbitration
   // ------------------------------------------------------------------
 
-  localparam int STAGES = 5;
-
-  logic [STAGES-1:0] stage_valid;
-  op_t stage_op [STAGES];
   logic [2:0] share_writers [BANKS];
   logic [2:0] data_writers [BANKS];
   logic [3:0] inv_users;
@@ -243,32 +242,31 @@ module fdb_home_shard
   logic select_valid;
   op_t select_op;
 
-  assign stage_valid = {p6_valid, p5_valid, p4_valid, p3_valid, p2_valid};
-  assign stage_op[0] = p2_op;
-  assign stage_op[1] = p3_op;
-  assign stage_op[2] = p4_op;
-  assign stage_op[3] = p5_op;
-  assign stage_op[4] = p6_op;
-
-  // Count reservations held by operations in H2 to H6
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      share_writers[b] = '0;
-      data_writers[b] = '0;
-    end
-    inv_users = '0;
-    fill_users = '0;
-    for (int s = 0; s < STAGES; s++) begin
-      if (stage_valid[s]) begin
-        if (op_reads_table(stage_op[s].kind)) begin
-          share_writers[stage_op[s].bucket[BUCKET_BITS-1]] += 3'd1;
-        end
-        if (op_reserves_data(stage_op[s].kind)) begin
-          data_writers[stage_op[s].bucket[BUCKET_BITS-1]] += 3'd1;
-        end
-        inv_users += 4'(op_invalidates(stage_op[s].kind));
-        fill_users += 4'(op_fills(stage_op[s].kind));
+  // Count reservations held by operations in H2 to H6, adding the one that
+  // enters H2 and dropping the one that leaves H6
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        share_writers[b] <= '0;
+        data_writers[b] <= '0;
       end
+      inv_users <= '0;
+      fill_users <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic enter;
+        logic leave;
+        enter = select_valid && select_op.bucket[BUCKET_BITS-1] == 1'(b);
+        leave = p6_valid && p6_bucket[BUCKET_BITS-1] == 1'(b);
+        share_writers[b] <= share_writers[b] + 3'(enter && op_reads_table(select_op.kind))
+            - 3'(leave && op_reads_table(p6_kind));
+        data_writers[b] <= data_writers[b] + 3'(enter && op_reserves_data(select_op.kind))
+            - 3'(leave && op_reserves_data(p6_kind));
+      end
+      inv_users <= inv_users + 4'(select_valid && op_invalidates(select_op.kind))
+          - 4'(p6_valid && op_invalidates(p6_kind));
+      fill_users <= fill_users + 4'(select_valid && op_fills(select_op.kind))
+          - 4'(p6_valid && op_fills(p6_kind));
     end
   end
 
@@ -406,8 +404,8 @@ module fdb_home_shard
     .op_issue(sweep_issue),
     .done_valid(p6_valid & p6_sweep_done),
     .done_more(p6_sweep_more),
-    .done_bucket(p6_op.bucket),
-    .set_inv_done(p6_valid && p6_op.kind == OP_SET_INV && p6_op.bucket[3:0] == 4'hf)
+    .done_bucket(p6_bucket),
+    .set_inv_done(p6_valid && p6_kind == OP_SET_INV && p6_bucket[3:0] == 4'hf)
   );
 
   // ------------------------------------------------------------------
@@ -555,7 +553,7 @@ module fdb_home_shard
   end
 
   assign h4_bank = p4_op.bucket[BUCKET_BITS-1];
-  assign h4_from_p6 = p6_valid && op_reads_table(p6_op.kind) && p6_op.bucket == p4_op.bucket;
+  assign h4_from_p6 = p6_valid && op_reads_table(p6_kind) && p6_bucket == p4_op.bucket;
 
   // Take each word from H6, else the write buffer, else the macro. The
   // corrected macro word enters last because it arrives last.
@@ -666,13 +664,13 @@ module fdb_home_shard
         logic [2:0] users;
         users = data_writers[b]
             + 3'(select_valid && op_reserves_data(select_op.kind) && select_op.bucket[BUCKET_BITS-1] == 1'(b))
-            + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_op.kind) && p6_op.bucket[BUCKET_BITS-1] == 1'(b))
+            + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_kind) && p6_bucket[BUCKET_BITS-1] == 1'(b))
             + 3'(p5_valid && op_reads_table(p5_op.kind) && !op_reserves_data(p5_op.kind)
                  && p5_op.bucket[BUCKET_BITS-1] == 1'(b));
         data_spare[b] <= data_free[b] > users;
       end
       source_inv_room <= 4'(inv_free) > inv_users + 4'(select_valid && op_invalidates(select_op.kind))
-          + 4'(p6_valid && p6_op.kind == OP_SOURCE && p6_inv_valid)
+          + 4'(p6_valid && p6_kind == OP_SOURCE && p6_inv_valid)
           + 4'(p5_valid && p5_op.kind == OP_SOURCE);
     end
   end
@@ -777,7 +775,10 @@ module fdb_home_shard
   end
 
   always_ff @(posedge clk) begin
-    p6_op <= p5_op;
+    p6_kind <= p5_op.kind;
+    p6_tag <= p5_op.key[KEY_BITS-1:INDEX_BITS];
+    p6_port <= p5_op.port;
+    p6_bucket <= p5_op.bucket;
   end
 
   // ------------------------------------------------------------------
@@ -795,8 +796,8 @@ module fdb_home_shard
     valid: 1'b1,
     is_static: p6_new_static,
     spare: 1'b0,
-    port: p6_op.port,
-    tag: p6_op.key[KEY_BITS-1:INDEX_BITS]
+    port: p6_port,
+    tag: p6_tag
   };
 
   // Apply the decided entry changes
@@ -843,7 +844,7 @@ module fdb_home_shard
 
   // Skip a sharer word that did not change
   assign share_write = p6_share_repair || p6_new_shares != p6_old_shares;
-  assign h6_bank = p6_op.bucket[BUCKET_BITS-1];
+  assign h6_bank = p6_bucket[BUCKET_BITS-1];
   assign inject_request = p6_entry_write;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_buffer
@@ -856,7 +857,7 @@ module fdb_home_shard
     assign hold_address[0] = p3_op.bucket[ADDRESS_BITS-1:0];
     assign hold_valid[1] = p4_valid && op_reads_table(p4_op.kind) && p4_op.bucket[BUCKET_BITS-1] == 1'(b);
     assign hold_address[1] = p4_op.bucket[ADDRESS_BITS-1:0];
-    assign here = p6_valid && op_reads_table(p6_op.kind) && h6_bank == 1'(b);
+    assign here = p6_valid && op_reads_table(p6_kind) && h6_bank == 1'(b);
 
     fdb_home_write_buffer #(
       .SHARE_ENTRIES(SHARE_ENTRIES),
@@ -865,7 +866,7 @@ module fdb_home_shard
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
-      .deposit_address(p6_op.bucket[ADDRESS_BITS-1:0]),
+      .deposit_address(p6_bucket[ADDRESS_BITS-1:0]),
       .deposit_share_valid(here && share_write),
       .deposit_share(write_share),
       .deposit_data_valid(here && p6_data_write),
@@ -911,7 +912,7 @@ module fdb_home_shard
     notice_push = p6_notice;
     inv_push = p6_inv;
     if (p6_removed) begin
-      notice_push.key = entry_key(tag, p6_op.bucket, SHARD);
+      notice_push.key = entry_key(tag, p6_bucket, SHARD);
       notice_push.port = port;
       inv_push.msg.key = notice_push.key;
     end
@@ -978,7 +979,7 @@ module fdb_home_shard
     .push_data(inv_push),
     .free_count(inv_free),
     .ecc_valid(p6_ecc_valid),
-    .ecc_set(p6_op.bucket[3:0]),
+    .ecc_set(p6_bucket[3:0]),
     .ecc_sharers(p6_ecc_sharers),
     .inv_valid(inv_valid),
     .inv_ready(inv_ready),
@@ -1018,7 +1019,7 @@ module fdb_home_shard
 
   always_ff @(posedge clk) begin
     if (p6_ecc_valid && (!ecc_notice_valid || ecc_notice_ready)) begin
-      ecc_notice_bucket <= p6_op.bucket;
+      ecc_notice_bucket <= p6_bucket;
     end
   end
 
