@@ -81,7 +81,8 @@ module fdb_cache_queue
   // Ring payload
   logic [1:0] packets [DEPTH];
   logic [PORT_BITS-1:0] inport [DEPTH][2];
-  logic [KEY_BITS-1:0] key [DEPTH][4];
+  logic [VLAN_BITS-1:0] vlan [DEPTH][2];
+  logic [MAC_BITS-1:0] mac [DEPTH][4];
   logic [CACHE_SET_BITS-1:0] set [DEPTH][4];
   logic [2:0] way [DEPTH][4];
   logic [PORT_BITS-1:0] port [DEPTH][4];
@@ -97,7 +98,8 @@ module fdb_cache_queue
   logic [1:0] slot_valid;
   logic [1:0] slot_packets [2];
   logic [PORT_BITS-1:0] slot_inport [2][2];
-  logic [KEY_BITS-1:0] slot_key [2][4];
+  logic [VLAN_BITS-1:0] slot_vlan [2][2];
+  logic [MAC_BITS-1:0] slot_mac [2][4];
   logic [CACHE_SET_BITS-1:0] slot_set [2][4];
   logic [2:0] slot_way [2][4];
   logic [PORT_BITS-1:0] slot_port [2][4];
@@ -131,7 +133,8 @@ module fdb_cache_queue
     logic enable;
     logic [1:0] beat_packets;
     logic [PORT_BITS-1:0] beat_inport [2];
-    logic [KEY_BITS-1:0] beat_key [4];
+    logic [VLAN_BITS-1:0] beat_vlan [2];
+    logic [MAC_BITS-1:0] beat_mac [4];
     logic [CACHE_SET_BITS-1:0] beat_set [4];
     logic [2:0] beat_way [4];
     logic [PORT_BITS-1:0] beat_port [4];
@@ -148,7 +151,11 @@ module fdb_cache_queue
     always_ff @(posedge gated_clk) begin
       beat_packets <= write_packets;
       beat_inport <= write_inport;
-      beat_key <= write_key;
+      beat_vlan[0] <= write_key[0][KEY_BITS-1:MAC_BITS];
+      beat_vlan[1] <= write_key[2][KEY_BITS-1:MAC_BITS];
+      for (int lane = 0; lane < 4; lane++) begin
+        beat_mac[lane] <= write_key[lane][MAC_BITS-1:0];
+      end
       beat_set <= write_set;
       beat_way <= write_way;
       beat_port <= write_port;
@@ -156,7 +163,8 @@ module fdb_cache_queue
 
     assign packets[beat] = beat_packets;
     assign inport[beat] = beat_inport;
-    assign key[beat] = beat_key;
+    assign vlan[beat] = beat_vlan;
+    assign mac[beat] = beat_mac;
     assign set[beat] = beat_set;
     assign way[beat] = beat_way;
     assign port[beat] = beat_port;
@@ -175,7 +183,12 @@ module fdb_cache_queue
   assign head_valid = slot_valid[current];
   assign head_packets = slot_packets[current];
   assign head_packet_inport = slot_inport[current];
-  assign head_key = slot_key[current];
+  // Both lookups of a packet share its VLAN
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_key[lane] = {slot_vlan[current][lane/2], slot_mac[current][lane]};
+    end
+  end
   assign head_mode = slot_mode[current];
   assign head_entry = slot_entry[current];
   assign head_port = slot_port[current];
@@ -375,7 +388,8 @@ module fdb_cache_queue
       if (load && ring_source) begin
         slot_packets[slot] <= packets[first];
         slot_inport[slot] <= inport[first];
-        slot_key[slot] <= key[first];
+        slot_vlan[slot] <= vlan[first];
+        slot_mac[slot] <= mac[first];
         slot_set[slot] <= set[first];
         slot_way[slot] <= way[first];
         slot_port[slot] <= port[first];
@@ -385,7 +399,11 @@ module fdb_cache_queue
       end else if (load) begin
         slot_packets[slot] <= write_packets;
         slot_inport[slot] <= write_inport;
-        slot_key[slot] <= write_key;
+        slot_vlan[slot][0] <= write_key[0][KEY_BITS-1:MAC_BITS];
+        slot_vlan[slot][1] <= write_key[2][KEY_BITS-1:MAC_BITS];
+        for (int lane = 0; lane < 4; lane++) begin
+          slot_mac[slot][lane] <= write_key[lane][MAC_BITS-1:0];
+        end
         slot_set[slot] <= write_set;
         slot_way[slot] <= write_way;
         slot_port[slot] <= write_port;
