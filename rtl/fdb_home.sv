@@ -273,7 +273,7 @@ module fdb_home
   logic host_cmd_tready_q;
   logic reply_message_valid;
   logic reply_message_ready;
-  logic [127:0] reply_message;
+  logic [MESSAGE_BITS-1:0] reply_message;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

@@ -33,7 +33,7 @@ module fdb_home_host
 
   output logic message_valid,
   input  logic message_ready,
-  output logic [127:0] message
+  output logic [MESSAGE_BITS-1:0] message
 );
 
   typedef enum logic [2:0] {
@@ -209,7 +209,7 @@ module fdb_home_host
   // Reply on the notification stream
   assign message_valid = state == REPLY;
   assign message = {
-    43'd0, result_static, status, command_tag, result_port,
+    result_static, status, command_tag, result_port,
     NTF_CMD_REPLY, key
   };
 

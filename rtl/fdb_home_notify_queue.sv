@@ -20,7 +20,7 @@ module fdb_home_notify_queue
 
   input  logic reply_valid,
   output logic reply_ready,
-  input  logic [127:0] reply,
+  input  logic [MESSAGE_BITS-1:0] reply,
 
   output logic host_ntf_tvalid,
   input  logic host_ntf_tready,
@@ -31,9 +31,9 @@ module fdb_home_notify_queue
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic push;
-  logic [127:0] push_message;
+  logic [MESSAGE_BITS-1:0] push_message;
   logic pop;
-  logic [127:0] head;
+  logic [MESSAGE_BITS-1:0] head;
   logic empty;
   logic [COUNT_BITS-1:0] count;
   logic room;
@@ -43,7 +43,7 @@ module fdb_home_notify_queue
   logic second_beat;
 
   fdb_home_fifo #(
-    .WIDTH(128),
+    .WIDTH(MESSAGE_BITS),
     .DEPTH(DEPTH)
   ) u_fifo (
     .clk(clk),
@@ -75,7 +75,7 @@ module fdb_home_notify_queue
       if (room && !found && ecc_valid[s]) begin
         ecc_grant[s] = 1'b1;
         found = 1'b1;
-        push_message = {64'd0, NTF_ECC_ERROR, {(KEY_BITS - INDEX_BITS){1'b0}}, ecc_bucket[s], 2'(s)};
+        push_message = {21'd0, NTF_ECC_ERROR, {(KEY_BITS - INDEX_BITS){1'b0}}, ecc_bucket[s], 2'(s)};
       end
     end
     for (int k = 0; k < SHARDS; k++) begin
@@ -85,7 +85,7 @@ module fdb_home_notify_queue
         notice_grant[s] = 1'b1;
         found = 1'b1;
         push_message = {
-          48'd0, notice_data[s].old_port, notice_data[s].port,
+          5'd0, notice_data[s].old_port, notice_data[s].port,
           notice_data[s].kind, notice_data[s].key
         };
       end
@@ -132,7 +132,7 @@ module fdb_home_notify_queue
   );
 
   always_ff @(posedge data_gated_clk) begin
-    host_ntf_tdata <= second_beat ? head[127:64] : head[63:0];
+    host_ntf_tdata <= second_beat ? 64'(head[MESSAGE_BITS-1:64]) : head[63:0];
   end
 
 endmodule

@@ -64,6 +64,9 @@ package fdb_home_pkg;
     logic [PORT_BITS-1:0] old_port;
   } notice_t;
 
+  // Notification message: the first beat and the used low bits of the second
+  localparam int MESSAGE_BITS = 64 + 21;
+
   // Per-shard counter events, one field per home counter
   typedef struct packed {
     logic age_out;

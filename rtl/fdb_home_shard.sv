@@ -94,7 +94,6 @@ module fdb_home_shard
   logic in_valid;
   home_req_t in_request;
   logic [BUCKET_BITS-1:0] in_bucket;
-  op_t in_op;
   logic [BANKS-1:0] queue_push;
   logic [BANKS-1:0] queue_pop;
   logic [BANKS-1:0] queue_empty;
@@ -119,35 +118,40 @@ module fdb_home_shard
     in_request <= req_data;
   end
 
-  // Hash to the bucket and queue by bank
+  // Hash to the bucket and queue by bank; a queue holds the request and its
+  // bucket
   assign in_bucket = BUCKET_BITS'(key_index(in_request.msg.key) >> 2);
-  assign in_op = '{
-    kind: {2'b00, in_request.msg.kind},
-    cache: in_request.cache,
-    key: in_request.msg.key,
-    port: in_request.msg.port,
-    tag: in_request.msg.tag,
-    bucket: in_bucket
-  };
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    home_req_t head;
+    logic [BUCKET_BITS-1:0] head_bucket;
+
     assign queue_push[b] = in_valid & (in_bucket[BUCKET_BITS-1] == 1'(b));
     assign queue_count_next[b] = queue_count[b] + 3'(queue_push[b]) - 3'(queue_pop[b]);
 
     fdb_home_fifo #(
-      .WIDTH($bits(op_t)),
+      .WIDTH(HOME_REQ_BITS + BUCKET_BITS),
       .DEPTH(REQUEST_DEPTH)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .push(queue_push[b]),
-      .push_data(in_op),
+      .push_data({in_request, in_bucket}),
       .pop(queue_pop[b]),
-      .head(queue_head[b]),
+      .head({head, head_bucket}),
       .empty(queue_empty[b]),
       .count(queue_count[b])
     );
+
+    assign queue_head[b] = '{
+      kind: {2'b00, head.msg.kind},
+      cache: head.cache,
+      key: head.msg.key,
+      port: head.msg.port,
+      tag: head.msg.tag,
+      bucket: head_bucket
+    };
   end
 
   // ------------------------------------------------------------------
