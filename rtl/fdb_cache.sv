@@ -226,6 +226,7 @@ module fdb_cache
   logic [KEY_BITS-1:0] inv_match_key;
   logic [CACHE_SET_BITS-1:0] inv_match_set;
   logic inv_steal;
+  logic install_wait;
   logic inv_clear;
   logic [7:0] inv_clear_ways;
   logic hold;
@@ -250,6 +251,7 @@ module fdb_cache
     .match_by_set  (inv_match_by_set),
     .match_key     (inv_match_key),
     .match_set     (inv_match_set),
+    .install_wait  (install_wait),
     .steal         (inv_steal),
     .compare_match (compare_match[0]),
     .compare_bad   (compare_bad[0]),
@@ -515,7 +517,6 @@ module fdb_cache
     .fill_msg           (fill_msg),
     .inv_valid          (inv_match_valid),
     .inv_by_set         (inv_match_by_set),
-    .inv_key            (inv_match_key),
     .inv_set            (inv_match_set),
     .send_valid         (send_valid),
     .send_msg           (send_msg),
@@ -587,6 +588,7 @@ module fdb_cache
     .clk            (clk),
     .rst_n          (core_rst_n),
     .inject_arm     (inject_arm),
+    .fill_wait      (install_wait),
     .entry_ready    (install_ready),
     .entry_tag      (install_tag),
     .entry_set      (install_set),

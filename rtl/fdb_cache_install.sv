@@ -6,6 +6,7 @@ module fdb_cache_install
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      inject_arm,
+  input  logic                      fill_wait,
 
   // Entry from the miss CAM
   input  logic                      entry_ready,
@@ -138,10 +139,10 @@ module fdb_cache_install
   assign start_ok = state == STATE_START && !retry && !entry_poisoned && has_victim;
   assign victim_clear = clear_next;
   assign victim_way = way;
-  assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !entry_poisoned;
+  assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !fill_wait && !entry_poisoned;
   assign entry_done = victim_fill;
   assign entry_skip = (state == STATE_START && !retry && (entry_poisoned || !has_victim))
-                      || (state == STATE_SETTLE && settle == 2'd0 && entry_poisoned);
+                      || (state == STATE_SETTLE && settle == 2'd0 && !fill_wait && entry_poisoned);
   assign installed = victim_fill;
 
   // Lane slots for the read and the four writes
@@ -231,8 +232,9 @@ module fdb_cache_install
           end
         end
         STATE_SETTLE: begin
-          settle <= settle - 2'd1;
-          if (settle == 2'd0) begin
+          if (settle != 2'd0) begin
+            settle <= settle - 2'd1;
+          end else if (!fill_wait) begin
             state <= STATE_IDLE;
           end
         end

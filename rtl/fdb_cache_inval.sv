@@ -18,6 +18,7 @@ module fdb_cache_inval
   output logic                      match_by_set,
   output logic [KEY_BITS-1:0]       match_key,
   output logic [CACHE_SET_BITS-1:0] match_set,
+  output logic                      install_wait,
 
   // Read of the set through lane 0
   output logic                      steal,
@@ -78,16 +79,12 @@ module fdb_cache_inval
 
   assign set = kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
 
-  // Step 0: poison matching miss-CAM entries
-  assign match_valid = busy && step == 3'd0;
-  assign match_by_set = kind == INV_SET;
-  assign match_key = key;
-  assign match_set = set;
-
-  // Step 1: read the set; step 4: clear the ways that hold the key
+  // Step 1: read the set through lane 0; step 4: clear the ways that hold the key
   assign steal = busy && step == 3'd1 && kind == INV_KEY;
   assign clear = busy && step == 3'd4;
   assign clear_ways = kind == INV_SET ? 8'hff : compare_match | compare_bad;
+  assign match_key = key;
+  assign match_set = set;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -95,9 +92,26 @@ module fdb_cache_inval
     end
   end
 
-  // Step 5: convert held hits on the cleared ways
+  // Step 5: convert held hits on the cleared ways, and poison the matching
+  // miss-CAM entries while the key passes lane 0's stage 5
   assign convert = busy && step == 3'd5;
+  assign match_valid = convert;
+  assign match_by_set = kind == INV_SET;
   assign hold = busy;
   assign age_tick = tick;
+
+  // An install must not make a way valid until its entry's poison can be
+  // seen, two cycles after the match
+  logic [1:0] after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after <= 2'b00;
+    end else begin
+      after <= {after[0], convert};
+    end
+  end
+
+  assign install_wait = busy || |after;
 
 endmodule

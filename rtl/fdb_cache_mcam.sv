@@ -79,7 +79,6 @@ module fdb_cache_mcam
   input  fill_msg_t                 fill_msg,
   input  logic                      inv_valid,
   input  logic                      inv_by_set,
-  input  logic [KEY_BITS-1:0]       inv_key,
   input  logic [CACHE_SET_BITS-1:0] inv_set,
 
   // Request issue
@@ -168,6 +167,7 @@ module fdb_cache_mcam
 
   // Stage 5: compare each lookup with every entry
   logic [3:0] miss;
+  logic [ENTRIES-1:0] equal [4];
   logic [ENTRIES-1:0] match [4];
   logic [ENTRIES-1:0] match_first [4];
   logic [3:0] match_any;
@@ -182,7 +182,8 @@ module fdb_cache_mcam
         end else begin
           compatible = live_found[entry] || live_pending[entry];
         end
-        match[lane][entry] = miss[lane] && compatible && key[entry] == lane_key[lane];
+        equal[lane][entry] = key[entry] == lane_key[lane];
+        match[lane][entry] = miss[lane] && compatible && equal[lane][entry];
       end
       match_first[lane] = lowest(match[lane]);
       match_any[lane] = |match[lane];
@@ -647,13 +648,14 @@ module fdb_cache_mcam
     install_poisoned <= poison[installing_index];
   end
 
-  // Invalidation match
+  // Invalidation match. The key arrives through lane 0, which carries it
+  // in the slot read for the invalidation, so its comparators serve both.
   logic [ENTRIES-1:0] inv_match;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       logic hit;
-      hit = inv_by_set ? set[entry] == inv_set : key[entry] == inv_key;
+      hit = inv_by_set ? set[entry] == inv_set : equal[0][entry];
       inv_match[entry] = inv_valid && used[entry] && hit && (sent[entry] || !pending[entry]);
     end
   end
