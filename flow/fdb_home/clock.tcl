@@ -1,0 +1,75 @@
+# fdb_home clock tree
+
+set sram_clock_pin clk
+
+# BUFx12 tree
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+set clock_max_skew 40
+
+# Target latency
+# The top's budget is 640 ps from the block pin, with about 250 ps for its trunk. Home's tree is
+# the longest partition tree, from the middle of the north edge to both ends of the 936 um row,
+# so it takes the whole 350 ps.
+set clock_target_latency 350
+
+# Hold margin against the fast corner's 4 to 6 ps loss in flat timing
+set hold_margin 6
+
+# SRAM clock pins
+# Each macro gets a buffer of its own beside its clock pin, fed from the net ahead of the nearest
+# leaf buffer of the register tree. Most registers near the macro pins sit behind clock gates, so
+# the nearest register on an ungated leaf can lie over 100 um away, and a leaf net stretched that
+# far clocked the macros up to 440 ps after their registers.
+proc hang_sram_clocks {held} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect the leaf buffers of ungated registers with their roots
+  set leaves {}
+  foreach flop [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
+    set leaf [[$flop findITerm CLK] getNet]
+    set name [$leaf getName]
+    if {[info exists seen($name)]} continue
+    set seen($name) 1
+    foreach pin [$leaf getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set buffer [$pin getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      lassign [$buffer getLocation] x y
+      lappend leaves [list $buffer [buffered_root $leaf] $x $y]
+    }
+  }
+
+  # Feed a new buffer at each macro's clock pin from the nearest leaf buffer's input net
+  set count 0
+  foreach {pin root} $held {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 1e30
+    foreach entry $leaves {
+      lassign $entry buffer leaf_root bx by
+      if {$leaf_root ne $root} continue
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} { set best $buffer; set best_distance $distance }
+    }
+    if {$best eq ""} { error "fdb_home clock: no leaf buffer for [[$pin getInst] getName]" }
+    set feed [[$best findITerm A] getNet]
+    set name "sram_clock_buffer_$count"
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "flow: %s clocked by %s from %s, %.1f um away" [[$pin getInst] getName] $name \
+      [$feed getName] [expr {$best_distance / double($dbu)}]]
+    incr count
+  }
+  return {}
+}

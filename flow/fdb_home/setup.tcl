@@ -1,0 +1,23 @@
+# fdb_home settings
+
+set macros {fakeram_256x128 fakeram_256x64}
+
+# Outline
+# Home fills the south row of the 950 um die under the caches, less the 7 um end margins, so it
+# is 936 um wide. The height gives 62% utilization once the synthesized cells have grown by
+# scan, hold repair, the clock tree and timing repair.
+set die_width 936.0
+set utilization 0.62
+set area_growth 1.25
+set core_margin 2.16
+
+# Scan chains by clock domain, in port order: scan_in[0] to [10] on clk, [11] on ring_clk
+set scan_chains {clk 11 ring_clk 1}
+set sync_first_stage {*sync*.stage[0]*}
+
+# Placement
+set place_density 0.70
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
