@@ -13,10 +13,15 @@ set core_margin 2.16
 
 # Scan chains by clock domain, in port order: scan_in[0] to [10] on clk, [11] on ring_clk
 set scan_chains {clk 11 ring_clk 1}
-set sync_first_stage {*sync*.stage[0]*}
+
+# Synchronizer first stages, on which no chain may end
+set sync_first_stage {_sync\.stage\\?\[0\\?\]}
 
 # Placement
 set place_density 0.70
+
+# Hold margin against the 4 to 6 ps that hold inside a block loses in flat timing
+set hold_margin 6
 
 # Routing
 set signal_layers M2-M6
