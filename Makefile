@@ -7,11 +7,12 @@ LEVELS := cache home top
 STAGES := floorplan pdn place cts groute route finish eco
 
 # Synthesis sources of each level; the SRAM models serve simulation only
-SHARED_RTL := rtl/fdb_pkg.sv rtl/fdb_clock_gate.sv rtl/fdb_reset_sync.sv rtl/fdb_sync_bit.sv rtl/fdb_ring_node.sv
-RTL_cache := $(SHARED_RTL) rtl/fdb_sram_64x256.sv $(sort $(wildcard rtl/fdb_cache*.sv))
-RTL_home := $(SHARED_RTL) rtl/fdb_home_pkg.sv rtl/fdb_sram_256x128.sv rtl/fdb_sram_256x64.sv \
-  $(filter-out rtl/fdb_home_pkg.sv,$(sort $(wildcard rtl/fdb_home*.sv)))
-RTL_top := $(RTL_cache) $(filter-out $(RTL_cache),$(RTL_home)) $(sort $(wildcard rtl/fdb_top*.sv))
+RTL_DIR ?= rtl
+SHARED_RTL := $(addprefix $(RTL_DIR)/,fdb_pkg.sv fdb_clock_gate.sv fdb_reset_sync.sv fdb_sync_bit.sv fdb_ring_node.sv)
+RTL_cache := $(SHARED_RTL) $(RTL_DIR)/fdb_sram_64x256.sv $(sort $(wildcard $(RTL_DIR)/fdb_cache*.sv))
+RTL_home := $(SHARED_RTL) $(addprefix $(RTL_DIR)/,fdb_home_pkg.sv fdb_sram_256x128.sv fdb_sram_256x64.sv) \
+  $(filter-out $(RTL_DIR)/fdb_home_pkg.sv,$(sort $(wildcard $(RTL_DIR)/fdb_home*.sv)))
+RTL_top := $(RTL_cache) $(filter-out $(RTL_cache),$(RTL_home)) $(sort $(wildcard $(RTL_DIR)/fdb_top*.sv))
 
 FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.tcl
 
@@ -56,6 +57,7 @@ $(1)-picture: $(BUILD)/fdb_$(1)/place.png
 $(BUILD)/fdb_$(1)/place.png: $(BUILD)/fdb_$(1)/place.odb flow/lib/picture.tcl
 	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/lib/picture.tcl
+	convert $(BUILD)/fdb_$(1)/place.full.png -resize 500x -colors 32 $$@
 endef
 
 # Targets of one stage: $(call stage_rules,LEVEL,STAGE,PREVIOUS)

@@ -11,8 +11,8 @@ foreach lef $cell_lefs { read_lef $lef }
 foreach macro $macros { read_lef $lef_dir/$macro.lef }
 read_def $build/$stage.def
 
-# Show cells and macros without the supply straps
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 900 $build/$stage.png
-puts "flow: wrote $build/$stage.png"
+# Show cells, macros and pins without the supply rails and straps over them
+set hidden {}
+foreach layer {M1 M2 M5 M6} { lappend hidden -display_option [list Layers/$layer false] }
+save_image -width 1000 {*}$hidden $build/$stage.full.png
+puts "flow: wrote $build/$stage.full.png"
