@@ -13,3 +13,6 @@ set clock_max_skew 40
 # The top's budget is 640 ps from the block pin, with about 250 ps for its trunk, so the
 # partition's tree must stay near 350 ps. The cache aims lower, since it is 225 um wide.
 set clock_target_latency 300
+
+# Hold margin against the 4 to 6 ps that hold inside a block loses in flat timing
+set hold_margin 6

@@ -15,13 +15,11 @@ set core_margin 2.16
 set scan_chains {clk 11 ring_clk 1}
 
 # Synchronizer first stages, on which no chain may end
-set sync_first_stage {_sync\.stage\\?\[0\\?\]}
+# The database escapes the brackets of flattened names.
+set sync_first_stage {*_sync.stage\\\[0\\\]*}
 
 # Placement
 set place_density 0.70
-
-# Hold margin against the 4 to 6 ps that hold inside a block loses in flat timing
-set hold_margin 6
 
 # Routing
 set signal_layers M2-M6

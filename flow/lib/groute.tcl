@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_constraints
+source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 
 # Read the level's hold margin for the repair after routing

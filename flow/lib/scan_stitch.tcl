@@ -44,7 +44,7 @@ foreach {domain count} $scan_chains {
 
     # End on no synchronizer's first stage
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [regexp $sync_first_stage [[lindex $order end] getName]]} {
+    while {$last > 0 && [string match $sync_first_stage [[lindex $order end] getName]]} {
       set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
       incr last -1
     }
