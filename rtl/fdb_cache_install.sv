@@ -110,21 +110,26 @@ module fdb_cache_install
   assign open_ways = ~named_now;
   assign empty_ways = open_ways & ~valid_held;
 
+  // Rotate the candidates to start at the pointer, take the lowest, rotate back
+  logic [7:0] candidates;
+  logic [7:0] rotated;
+  logic [7:0] first_open;
+  logic [2:0] offset;
+
+  assign candidates = |empty_ways ? empty_ways : open_ways;
+  assign rotated = 8'({candidates, candidates} >> pointer_held);
+  assign first_open = rotated & (~rotated + 8'd1);
+
   always_comb begin
-    victim = pointer_held;
-    for (int step = 7; step >= 0; step--) begin
-      if (open_ways[pointer_held + 3'(step)]) begin
-        victim = pointer_held + 3'(step);
-      end
-    end
-    if (|empty_ways) begin
-      for (int step = 7; step >= 0; step--) begin
-        if (empty_ways[pointer_held + 3'(step)]) begin
-          victim = pointer_held + 3'(step);
-        end
+    offset = 3'd0;
+    for (int step = 0; step < 8; step++) begin
+      if (first_open[step]) begin
+        offset = 3'(step);
       end
     end
   end
+
+  assign victim = pointer_held + offset;
 
   // The victim is picked a cycle ahead; the start checks it against the
   // hits and lookups of that cycle and picks again if it became named. The
@@ -140,9 +145,22 @@ module fdb_cache_install
   assign victim_clear = clear_next;
   assign victim_way = way;
   assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !fill_wait && !entry_poisoned;
-  assign entry_done = victim_fill;
-  assign entry_skip = (state == STATE_START && !retry && (entry_poisoned || !has_victim))
-                      || (state == STATE_SETTLE && settle == 2'd0 && !fill_wait && entry_poisoned);
+  // The miss CAM hears of the end one cycle later
+  logic skip;
+
+  assign skip = (state == STATE_START && !retry && (entry_poisoned || !has_victim))
+                || (state == STATE_SETTLE && settle == 2'd0 && !fill_wait && entry_poisoned);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_done <= 1'b0;
+      entry_skip <= 1'b0;
+    end else begin
+      entry_done <= victim_fill;
+      entry_skip <= skip;
+    end
+  end
+
   assign installed = victim_fill;
 
   // Lane slots for the read and the four writes
@@ -204,7 +222,7 @@ module fdb_cache_install
         STATE_START: begin
           if (retry) begin
             state <= STATE_NAME;
-          end else if (entry_skip) begin
+          end else if (skip) begin
             state <= STATE_IDLE;
           end else begin
             state <= STATE_READ;

@@ -108,7 +108,9 @@ module fdb_cache_queue
   logic [3:0] slot_learned [2];
   logic [3:0] slot_moved [2];
 
-  // Fill a free slot from the ring, or from stage 6 when the ring is empty
+  // Fill a free slot from the ring, or from stage 6 when the ring is empty.
+  // ring_source is a registered copy of stored != 0, since it steers every
+  // slot input.
   logic ring_source;
   logic slot_free;
   logic target;
@@ -118,7 +120,6 @@ module fdb_cache_queue
   logic [POINTER-1:0] first_next;
   logic [POINTER-1:0] tail_next;
 
-  assign ring_source = stored != '0;
   assign slot_free = !slot_valid[current] || !slot_valid[!current];
   assign target = slot_valid[current] ? !current : current;
   assign from_ring = ring_source && slot_free;
@@ -324,6 +325,7 @@ module fdb_cache_queue
       first <= '0;
       tail <= '0;
       stored <= '0;
+      ring_source <= 1'b0;
       occupied <= '0;
     end else begin
       if (pop) begin
@@ -343,6 +345,7 @@ module fdb_cache_queue
         first <= first_next;
       end
       stored <= stored + POINTER'(store) - POINTER'(from_ring);
+      ring_source <= store || stored > POINTER'(from_ring);
       for (int beat = 0; beat < DEPTH; beat++) begin
         if (store && tail == POINTER'(beat)) begin
           occupied[beat] <= 1'b1;
