@@ -373,11 +373,11 @@ Sizes are derived at 62% utilization, counted as cells and macros over the core.
 Level       Cells   Cell area um²   Macro area um²  Area at 62%   Outline (um)         Utilization
 ==========  ======  ==============  ==============  ============  ===================  ===========
 fdb_cache   58,000  7,540           12,449          32,240        225 x 143            62.1%
-fdb_home    62,000  8,060           50,561          94,550        950 x 100            61.7%
+fdb_home    62,000  8,060           50,561          94,550        936 x 101            62.0%
 fdb_top     31,000  4,030                                         band in the strip
 ==========  ======  ==============  ==============  ============  ===================  ===========
 
-The die height is the sum of a 12 um north margin for the clock trunk, the 143 um cache row, the 45 um strip, the 100 um home row and a 10 um south margin for the ring and scan nets, which is 310 um. Its width is four caches, three channels and the two end margins (4 x 225 + 3 x 12 + 2 x 7 = 950 um). The ratio is 3.06 to 1. The layout flow sizes each partition's height from its synthesized cells, grown by a quarter for scan, hold repair, the clock tree and timing repair, at the same utilization.
+The die height is the sum of a 12 um north margin for the clock trunk, the 143 um cache row, the 45 um strip, the 101 um home row and a 9 um south margin for the ring and scan nets, which is 310 um. Its width is four caches, three channels and the two end margins (4 x 225 + 3 x 12 + 2 x 7 = 950 um), and home spans the same 936 um between the end margins. The ratio is 3.06 to 1. The layout flow sizes each partition's height from its synthesized cells, grown by a quarter for scan, hold repair, the clock tree and timing repair, at the same utilization.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ Every macro stays in R0 or MY, so its pins (left edge, M4) stay on a vertical ed
 
 In a cache, each lane's two macros are stacked (ways 0 to 3 north of ways 4 to 7), 93.6 um tall. From west to east the columns are lane 0 (MY), a 24 um datapath channel, lane 1 (R0), the central logic (miss CAM, result queue, install and invalidation control) of about 44 um, lane 2 (MY), a second 24 um channel and lane 3 (R0). Each channel holds the capture registers, tag compare and write data of the two lanes whose pins face it, beside 2 x 512 macro pins. Every macro has a halo of 2.16 um. The stacks stand in the middle of the cache's height, with the pipe registers in a band of about 22 um to the north and the network logic in one of about 22 um to the south.
 
-In home, each shard is about 237 um wide. The bank-0 and bank-1 macros of each word column are placed as a mirrored pair (bank 0 in MY on the west, bank 1 in R0 on the east) with their pin edges facing a 14 um channel, which holds the bank mux and the capture register. A pair is 47.4 um wide, and four pairs take 190 um. The two 256x64 macros are stacked in one column with their pins facing the shard's control logic. The macros stand on the south side of the 100 um row, and a north band of about 16 um holds the request queues and network ports. The learn and host unit sits in that band at the middle, between shards 1 and 2, with the host stream pins at the middle of home's north edge.
+In home, each shard is about 233 um wide. The bank-0 and bank-1 macros of each word column are placed as a mirrored pair (bank 0 in MY on the west, bank 1 in R0 on the east) with their pin edges facing a 14 um channel, which holds the bank mux and the capture register. A pair is 47.4 um wide, and four pairs take 190 um. The two 256x64 macros are stacked in the middle of the shard in MY, with their pins facing a control channel of about 18 um that holds the shard's pipeline control. From west to east a shard reads pair 0, pair 1, the sharer stack, the control channel, pair 2 and pair 3. Where the pin-free edges of two macros meet, they stand one halo (2.16 um) apart and the gap is blocked, so that no row is left there without a tap. The macros stand on the south side of the row, and a north band of about 17 um holds the request queues and network ports. The learn and host unit sits in that band at the middle, between shards 1 and 2, with the host stream pins at the middle of home's north edge.
 
 Pins
 ~~~~
@@ -435,7 +435,7 @@ The ``clk`` pin is at the middle of the north edge. The top's trunk runs along t
 Item                              Budget (ps)   Basis
 ================================  ============  ===============================================
 Top trunk, pin to partition       250           Estimate for 356 um to caches 0 and 3
-Longest partition tree (home)     350           Estimate for 475 um each way across home
+Longest partition tree (home)     350           Estimate for 468 um each way across home
 Margin                            40            Derived (640 - 250 - 350)
 Insertion, pin to any register    640           The specification's limit
 Skew across the block             120           The specification's limit
