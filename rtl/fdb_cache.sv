@@ -148,22 +148,32 @@ module fdb_cache
   end
 
   // Admit a beat only while the result queue has room for every beat in
-  // flight. The pop comes from the result port ready, so it selects last.
+  // flight. The accept and the pop come late from the pipe ports, so both
+  // only select among counts worked out ahead.
   logic [5:0] beats_held;
-  logic [5:0] beats_added;
+  logic [5:0] beats_more;
+  logic [5:0] beats_fewer;
+  logic room_held;
+  logic room_more;
   logic pop;
   logic inv_block;
 
-  assign beats_added = beats_held + 6'(accept);
+  assign beats_more = beats_held + 6'd1;
+  assign beats_fewer = beats_held - 6'd1;
+  assign room_held = beats_held < 6'(QUEUE_BEATS);
+  assign room_more = beats_held < 6'(QUEUE_BEATS - 1);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beats_held <= 6'd0;
       ready_q <= 1'b0;
     end else begin
-      beats_held <= pop ? beats_added - 6'd1 : beats_added;
-      ready_q <= config_loaded && !inv_block
-                 && (beats_added < 6'(QUEUE_BEATS) || (pop && beats_added == 6'(QUEUE_BEATS)));
+      if (accept && !pop) begin
+        beats_held <= beats_more;
+      end else if (pop && !accept) begin
+        beats_held <= beats_fewer;
+      end
+      ready_q <= config_loaded && !inv_block && (accept == pop ? room_held : accept ? room_more : 1'b1);
     end
   end
 

@@ -609,11 +609,28 @@ module fdb_cache_mcam
     end
   end
 
+  // Select by the one-hot choice, which is shallower than by its index
   assign send_index = encode(send_onehot);
-  assign send_msg.kind = source[send_index] ? REQ_SOURCE : REQ_LOOKUP;
-  assign send_msg.key = key[send_index];
-  assign send_msg.port = source[send_index] ? inport[send_index] : '0;
-  assign send_msg.tag = send_index;
+
+  always_comb begin
+    logic is_source;
+    logic [KEY_BITS-1:0] send_key;
+    logic [PORT_BITS-1:0] send_port;
+    is_source = 1'b0;
+    send_key = '0;
+    send_port = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (send_onehot[entry]) begin
+        is_source = is_source | source[entry];
+        send_key = send_key | key[entry];
+        send_port = send_port | inport[entry];
+      end
+    end
+    send_msg.kind = is_source ? REQ_SOURCE : REQ_LOOKUP;
+    send_msg.key = send_key;
+    send_msg.port = is_source ? send_port : '0;
+    send_msg.tag = send_index;
+  end
 
   // Install candidate, chosen a cycle ahead and taken only if still good
   logic [ENTRIES-1:0] installable;
@@ -633,10 +650,21 @@ module fdb_cache_mcam
 
   assign install_index = encode(install_onehot);
   assign install_ready = |(install_onehot & installable);
-  assign install_tag = key[install_index][KEY_BITS-1:KEY_BITS-CACHE_TAG_BITS];
-  assign install_set = set[install_index];
-  assign install_port = fill_port[install_index];
-  assign install_static = fill_static[install_index];
+
+  always_comb begin
+    install_tag = '0;
+    install_set = '0;
+    install_port = '0;
+    install_static = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (install_onehot[entry]) begin
+        install_tag = install_tag | key[entry][KEY_BITS-1:KEY_BITS-CACHE_TAG_BITS];
+        install_set = install_set | set[entry];
+        install_port = install_port | fill_port[entry];
+        install_static = install_static | fill_static[entry];
+      end
+    end
+  end
 
   // The poison of the installing entry is seen one cycle late, which the
   // invalidation read covers: an install made valid up to two cycles after
