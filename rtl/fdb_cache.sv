@@ -209,7 +209,7 @@ module fdb_cache
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        same_key[0][lane][other] <= lookup_key[lane] == lookup_key[other];
+        same_key[0][lane][other] <= other < lane && lookup_key[lane] == lookup_key[other];
         previous_key[0][lane][other] <= lookup_key[lane] == stage_key[other];
       end
     end
@@ -327,35 +327,35 @@ module fdb_cache
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     fdb_cache_lane u_lane (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .test_mode     (test_mode),
-      .lookup_valid  (lookup_valid[lane]),
-      .lookup_key    (lookup_key[lane]),
-      .steal_owner   (steal_owner[lane]),
-      .steal_key     (steal_key[lane]),
-      .steal_set     (steal_set[lane]),
-      .steal_half    (steal_half[lane]),
-      .steal_write   (steal_write[lane]),
-      .write_data    (write_data),
-      .stage_key     (stage_key[lane]),
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .test_mode        (test_mode),
+      .lookup_valid     (lookup_valid[lane]),
+      .lookup_key       (lookup_key[lane]),
+      .steal_owner      (steal_owner[lane]),
+      .steal_key        (steal_key[lane]),
+      .steal_set        (steal_set[lane]),
+      .steal_half       (steal_half[lane]),
+      .steal_write      (steal_write[lane]),
+      .write_data       (write_data),
+      .stage_key        (stage_key[lane]),
       .read_stage_owner (read_owner[lane]),
       .read_stage_set   (read_set[lane]),
-      .compare_owner (compare_owner[lane]),
-      .compare_set   (compare_set[lane]),
-      .valid_row     (valid_row[lane]),
-      .seen_row      (seen_row[lane]),
-      .compare_match (compare_match[lane]),
-      .compare_bad   (compare_bad[lane]),
-      .compare_data  (compare_data[lane]),
-      .result_valid  (result_valid[lane]),
-      .result_key    (result_key[lane]),
-      .result_set    (result_set[lane]),
-      .result_hit    (result_hit[lane]),
-      .result_way    (result_way[lane]),
-      .result_port   (result_port[lane]),
-      .result_static (result_static[lane]),
-      .result_seen   (result_seen[lane])
+      .compare_owner    (compare_owner[lane]),
+      .compare_set      (compare_set[lane]),
+      .valid_row        (valid_row[lane]),
+      .seen_row         (seen_row[lane]),
+      .compare_match    (compare_match[lane]),
+      .compare_bad      (compare_bad[lane]),
+      .compare_data     (compare_data[lane]),
+      .result_valid     (result_valid[lane]),
+      .result_key       (result_key[lane]),
+      .result_set       (result_set[lane]),
+      .result_hit       (result_hit[lane]),
+      .result_way       (result_way[lane]),
+      .result_port      (result_port[lane]),
+      .result_static    (result_static[lane]),
+      .result_seen      (result_seen[lane])
     );
   end
 

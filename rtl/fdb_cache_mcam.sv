@@ -407,15 +407,24 @@ module fdb_cache_mcam
   assign attach_pending = attach_held[0] | attach_held[1] | attach_held[2] | attach_held[3];
 
   // Answer of a found entry
+  logic [ENTRIES-1:0] entry_seen;
   logic [3:0] answer_found;
   logic [PORT_BITS-1:0] answer_port [4];
   logic [3:0] answer_static;
 
+  logic [3:0] answer_seen;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      answer_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && fill_found[plan_index[lane]];
-      answer_port[lane] = fill_port[plan_index[lane]];
-      answer_static[lane] = fill_static[plan_index[lane]];
+      answer_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && |(plan_onehot[lane] & fill_found);
+      answer_static[lane] = |(plan_onehot[lane] & fill_static);
+      answer_seen[lane] = |(plan_onehot[lane] & entry_seen);
+      answer_port[lane] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (plan_onehot[lane][entry]) begin
+          answer_port[lane] = answer_port[lane] | fill_port[entry];
+        end
+      end
     end
   end
 
@@ -427,7 +436,6 @@ module fdb_cache_mcam
   logic side_refresh;
   logic side_from_entry;
   logic [INDEX-1:0] side_entry;
-  logic [ENTRIES-1:0] entry_seen;
 
   always_comb begin
     want_move = 2'b00;
@@ -439,7 +447,7 @@ module fdb_cache_mcam
       end
       if (plan_valid[2*packet+1] && answer_found[2*packet+1]) begin
         want_move[packet] = !answer_static[2*packet+1] && answer_port[2*packet+1] != plan_inport[packet];
-        want_refresh[packet] = refresh_enable && !answer_static[2*packet+1] && !entry_seen[plan_index[2*packet+1]];
+        want_refresh[packet] = refresh_enable && !answer_static[2*packet+1] && !answer_seen[2*packet+1];
       end
     end
     side_packet = 2'b00;
@@ -547,7 +555,7 @@ module fdb_cache_mcam
     stage_reference = '0;
     for (int lane = 0; lane < 4; lane++) begin
       if (plan_valid[lane] && plan[lane] == PLAN_ENTRY) begin
-        stage_reference[plan_index[lane]] = 1'b1;
+        stage_reference = stage_reference | plan_onehot[lane];
       end
     end
   end
@@ -666,9 +674,8 @@ module fdb_cache_mcam
     end
   end
 
-  // The poison of the installing entry is seen one cycle late, which the
-  // invalidation read covers: an install made valid up to two cycles after
-  // the invalidation is accepted is still found by that read and cleared
+  // The poison of the installing entry is seen one cycle late; the install
+  // waits out each invalidation and two cycles more before its way is made valid
   always_ff @(posedge clk) begin
     if (install_begin) begin
       installing_index <= install_index;
