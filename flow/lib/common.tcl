@@ -11,8 +11,8 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 foreach macro $macros {
-  read_liberty -corner slow $lib_dir/$macro.lib
-  read_liberty -corner fast $lib_dir/$macro.lib
+  read_liberty -corner slow [macro_liberty $macro slow]
+  read_liberty -corner fast [macro_liberty $macro fast]
 }
 set_dont_use $dont_use
 

@@ -5,7 +5,7 @@ source flow/lib/common.tcl
 # Read the netlist
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach macro $macros { read_lef $lef_dir/$macro.lef }
+foreach macro $macros { read_lef [macro_lef $macro] }
 read_verilog $build/synth.v
 link_design $level
 read_constraints

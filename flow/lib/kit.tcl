@@ -46,3 +46,14 @@ set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DEC
 
 # Scan flop for each plain flop
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Liberty of a macro at one corner, and its LEF
+# A level whose macros are hardened partitions redefines both to read the partitions' own views.
+proc macro_liberty {macro corner} {
+  global lib_dir
+  return $lib_dir/$macro.lib
+}
+proc macro_lef {macro} {
+  global lef_dir
+  return $lef_dir/$macro.lef
+}

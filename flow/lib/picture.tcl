@@ -8,7 +8,7 @@ source flow/$level/setup.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
-foreach macro $macros { read_lef $lef_dir/$macro.lef }
+foreach macro $macros { read_lef [macro_lef $macro] }
 read_def $build/$stage.def
 
 # Show cells, macros and pins without the supply rails and straps over them
