@@ -12,9 +12,9 @@ foreach {tag vt} $vt_names {
   if {$tag in $synthesis_vt} { lappend slow_synthesis {*}[kit_libs SS $vt] }
 }
 read_liberty -dont_use $dont_use {*}$slow_synthesis
-foreach macro $macros { read_liberty $lib_dir/$macro.lib }
+foreach macro $macros { read_liberty [macro_liberty $macro slow] }
 read_lef $tech_lef {*}$cell_lefs
-foreach macro $macros { read_lef $lef_dir/$macro.lef }
+foreach macro $macros { read_lef [macro_lef $macro] }
 
 # Keep registers by name and stored polarity so that the RTL check can pair them
 set_register_policy keep
@@ -22,8 +22,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {rst_n ring_rst_n}
 
-# Read the sources
-read_rtl -top $level {*}$env(RTL_FILES)
+# Read the sources, with the hardened partitions that a level names kept as black boxes
+set boxes {}
+if {[info exists black_boxes]} {
+  foreach module $black_boxes { lappend boxes -blackbox $module }
+}
+read_rtl -top $level {*}$boxes {*}$env(RTL_FILES)
 link_design
 
 # Keep the instantiated clock gates, also those that are always enabled
