@@ -10,7 +10,7 @@ read_verilog $build/synth.v
 link_design $level
 read_constraints
 
-# Size the core for the target utilization
+# Size the core for the target utilization, unless the level fixes its die height
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -27,9 +27,11 @@ foreach inst [$block getInsts] {
 set row_height 0.270
 set site_width 0.054
 set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {($cell_area * $area_growth + $macro_area) / $utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {![info exists die_height]} {
+  set core_height [expr {($cell_area * $area_growth + $macro_area) / $utilization / $core_width}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2 * $core_margin}]
+}
 puts [format "flow: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site \
