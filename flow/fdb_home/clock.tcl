@@ -2,9 +2,11 @@
 
 set sram_clock_pin clk
 
-# BUFx12 tree
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
+# SLVT buffers up to BUFx24
+# With LVT BUFx12 alone the registers' latency was about 500 ps. SLVT buffers of three sizes took
+# about 80 ps off it, and the tree's 1,500 cells are a small part of the SLVT share.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 40
 set clock_cluster_diameter 60
 set clock_max_skew 40
