@@ -2,3 +2,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 fdb_cache-r1,fdb_cache,place,-181.2,-56491.8,-3.1,,,29816,112075
 fdb_cache-r2,fdb_cache,cts,-183.4,-86986.5,8.5,,,31253,124219
 fdb_cache-r3,fdb_cache,cts,19.3,0.0,6.3,,,31162,120512
+fdb_home-r1,fdb_home,place,-34.3,-330.6,-3.2,,,68910,106233
+fdb_home-r1,fdb_home,cts,0.1,0.0,-20.7,,,70055,118558
+fdb_home-r1,fdb_home,groute,-9.8,-16.4,1.7,924,,,127233
+fdb_home-r2,fdb_home,place,18.0,0.0,-3.1,,,68738,105029
+fdb_home-r2,fdb_home,cts,0.1,0.0,6.1,,,69812,115573
+fdb_home-r2,fdb_home,groute,-38.7,-141.8,1.0,551,,70717,126363
