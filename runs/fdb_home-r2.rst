@@ -65,6 +65,29 @@ planned, and the SRAMs up to about 80 ps later than their registers.
 Global routing ended with 551 overflowing edges (M2 250, M6 172, M4 128), against 924 in r1.
 The tightest spot is in shard 0's control channel at (128, 57 um).
 
+Capture flops
+-------------
+
+Without a fence, the capture flops (``p4_words``) of 10 of the 16 word columns stand in their
+own pair channel. Those of the outer columns (word 0 of shards 0 and 1, words 2 and 3 of shard 3,
+word 3 of shards 0 and 2) were pulled 40 to 70 um inward, toward the SEC-DED decode, so their
+256 read wires cross a macro on M6. A trial that fenced every column's capture flops into its
+own channel, on this run's floorplan, placed all of them there but lost 271 ps of setup at
+placement:
+
+::
+
+    Startpoint: g_shard[2].u_shard.p3_op[8]$_DFF_P_
+    Endpoint: g_shard[2].u_shard.p4_words[397]$_DFF_P_
+     147.9  418.6 v rebuffer27778/Y (BUFx3_ASAP7_75t_R)
+     224.7  643.3 ^ rebuffer10974/Y (INVx1_ASAP7_75t_L)
+     164.0 1062.3 ^ _125712_/Y (AO32x1_ASAP7_75t_L)
+                           -271.4   slack (VIOLATED)
+
+The bank bit ``p3_op.bucket[8]`` selects the bank mux of all four word columns of a shard and
+of its sharer word, over 576 pins spread across 230 um, from one register. The fence is left
+out until the RTL keeps a copy of that bit beside each word column.
+
 Not checked
 -----------
 
