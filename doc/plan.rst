@@ -72,7 +72,7 @@ The rules for entries are these.
 * Lookups of one key in the same cycle, or in the cycle of its allocation, merge into one entry. A DA lookup can merge into any pending entry of its key. An SA lookup merges only into a pending source lookup with the same ingress port, because only a source lookup makes home learn or move the station. Otherwise it allocates an entry of its own.
 * A miss sends one request to home: ``REQ_LOOKUP`` for a DA lookup, ``REQ_SOURCE`` with the ingress port for an SA lookup. The cache sends at most one request per cycle.
 * A filled entry whose fill found the key answers its key in stage 5 like a hit, until it is installed or given up.
-* A not-found fill answers only the lookups already waiting on its entry. From then on the entry matches no new lookup, so a station learned later is found by the next lookup.
+* A not-found fill answers only the lookups already waiting on its entry. From then on the entry matches no new lookup, so a station learned later is found by the next lookup. A lookup that merged into the entry before the fill arrived can still report not found for a station learned meanwhile, because a learn sends no invalidation.
 * Four entries are reserved for the beat at the head of the result queue, one for each lane. A new miss allocates only while its lane's bank has at least two free entries, so the last one is always left for the head, which can then fetch all four of its lookups again. An entry taken for the head matches no other lookup.
 * When a bank is down to its last free entry, one idle filled entry of that bank (no waiters, not installing) is given up without being installed.
 * A new miss that finds no entry it may take is marked for refetch and is fetched when its beat reaches the head of the queue. No lookup is dropped, and the pipeline never stalls for an entry.
@@ -80,7 +80,7 @@ The rules for entries are these.
 Result queue
 ~~~~~~~~~~~~
 
-The result queue holds 32 beats and releases them in order. Every queued or in-flight result lane carries either the set and way of its hit or the index of the miss-CAM entry that answers it. A miss-CAM entry is kept until the last result that it answers has left the queue. A miss round trip of about 20 cycles is covered by the 32 beats at full rate.
+The result queue holds 32 beats and releases them in order. Every queued or in-flight result lane carries either the set and way of its hit or the index of the miss-CAM entry that answers it. A miss-CAM entry is kept until the last result that it answers has left the queue. ``pipe_req_ready`` is low when the queue cannot take every beat in stages 1 to 6. A miss round trip of about 20 cycles is covered by the 32 beats at full rate.
 
 Fills and installs
 ~~~~~~~~~~~~~~~~~~
@@ -100,10 +100,13 @@ Invalidation
 
 Once the cache accepts an invalidation for key K, no later result carries the old entry and no older fill installs. A result beat that is already offered on the result port at acceptance is ordered before the invalidation. Acceptance allocates nothing and never waits for a fill or for the result port, so it completes within a fixed number of cycles.
 
+#. In the cycle of acceptance the miss CAM compares K with every entry. It poisons pending and installing entries of K, so that their fills are discarded and an install of K is cancelled, and it stops filled entries of K from matching new lookups. The waiters of all of them are marked for refetch. An invalidation takes priority over a fill of the same cycle.
 #. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
 #. The cache takes one lane slot to read the set and clears the valid bit of every way that holds K. K can be present in two ways.
-#. Every held hit on a cleared way, every lookup of K still in stages 2 to 4 (compared by key) and every waiter on a miss-CAM entry for K is marked for refetch. A pending or installing entry for K is poisoned, so its fill is discarded and its install is cancelled.
+#. Every held hit on a cleared way and every lookup of K still in stages 2 to 4 (compared by key) is marked for refetch.
 #. A marked lane requests K again when its beat reaches the head of the queue, from its lane's reserved entry. If the entry that the head lane already holds for the refetch is poisoned in turn, the lane arms that same entry again rather than asking for a second one. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
+
+A poisoned entry stays allocated until its fill arrives, so a tag is never reused while a fill for it is outstanding.
 
 Once a lane has sent a move, its result keeps ``moved`` at 1 through any refetch. The same holds for a lane whose source-lookup fill carried ``moved``. A lane waiting on a poisoned entry therefore requests K again only after that entry's fill has arrived, and it keeps the fill's ``moved`` flag while the rest of the fill is discarded.
 
@@ -141,6 +144,7 @@ Lookups never wait on the invalidate network or on the notification stream.
 * A move, an age step or a host command is admitted only when the shard's invalidation queue has room for every invalidation that it can send.
 * An age step or a host command also waits for room in the notification queue.
 * A learn or a move that finds the notification queue full is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
+* A source lookup moves a station only when the invalidation queue also has room for its invalidations. Otherwise its move is dropped and counted in the same way.
 
 Learning and aging
 ~~~~~~~~~~~~~~~~~~
@@ -165,7 +169,7 @@ A corrected single-bit error is written back and counted. An uncorrectable error
 Top level and networks
 ----------------------
 
-The top contains three separate networks. Each has round-robin arbitration for every destination, small queues and one register stage in the network strip near the destination. Each network delivers the messages from one source to one destination in order.
+The top contains three separate networks. Each has round-robin arbitration for every destination, small queues and one register stage in the network strip near the destination. Each network delivers the messages from one source to one destination in order, and the three networks are not ordered with respect to each other.
 
 =============  ===========================  ==========================================  ==========================================================================
 Network        Direction                    Payload                                     Flow control
