@@ -126,7 +126,7 @@ A second review of the revised plan worked six more cases through it, and each o
      - With one reserved miss-CAM entry, a head beat with two invalidated lanes could refetch only one, and the pipe hung.
      - blocking
      - Four entries are reserved for the head beat, one for each lane.
-     - Murphi pipeline model, testbench scenario S1
+     - Testbench scenario S1 (the pipeline model has one lane)
      - planned
    * - S2
      - A not-found answer stayed in the miss CAM and kept answering its key after the station had been learned.
@@ -150,7 +150,7 @@ A second review of the revised plan worked six more cases through it, and each o
      - The invalidation that a move causes made the lane refetch, and the refetched result lost its moved flag.
      - serious
      - Moved stays 1 through refetch once a lane has sent a move, and source-lookup fills carry a moved flag.
-     - Murphi pipeline model, testbench scenario S5
+     - Murphi message model, testbench scenario S5
      - planned
    * - S6
      - A source lookup that merged into a pending destination miss never reached home as a source lookup, so the station was never learned.
