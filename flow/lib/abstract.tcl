@@ -1,0 +1,55 @@
+# Abstract views of a placed partition
+
+set level $::env(LEVEL)
+set build $::env(LEVEL_BUILD)
+set corner $::env(VIEW_CORNER)
+set_thread_count $::env(THREADS)
+source flow/lib/kit.tcl
+source flow/$level/setup.tcl
+set views $build/views
+file mkdir $views
+
+# Read one corner alone
+# With several corners in one session, every view takes the slow corner's clock-to-output,
+# which hides hold misses at the top.
+set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+define_corners $corner
+foreach {tag vt} $vt_names { foreach lib [kit_libs $kit_corner $vt] { read_liberty -corner $corner $lib } }
+foreach macro $macros { read_liberty -corner $corner [macro_liberty $macro $corner] }
+
+# Take the clock-tree database when it is the latest, else the placed one
+set source $build/place.odb
+if {[file exists $build/cts.odb] && [file mtime $build/cts.odb] >= [file mtime $build/place.odb]} {
+  set source $build/cts.odb
+}
+read_db $source
+puts "flow: $level $corner views from $source"
+
+# Drop the port drivers from the constraints
+# write_timing_model counts a clock port's driving cell into every arc (25 ps), so the top would
+# read hold from the block 23 ps better than flat timing does.
+set in [open constraints/$level.func.sdc]
+set text [read $in]
+close $in
+set out [open $views/$level.view.sdc w]
+foreach line [split $text "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} { puts $out $line }
+}
+close $out
+
+# Time the partition with the test pins free, so that the model keeps the scan and test arcs
+if {[string match *cts.odb $source]} { set ::clock_tree_built 1 }
+set ::flow_sdc 1
+read_sdc $views/$level.view.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[string match *cts.odb $source]} { set_propagated_clock [all_clocks] }
+estimate_parasitics -placement
+
+# Write the timing model and, once, the outline and pins
+write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
+puts "flow: wrote $views/${level}_$corner.lib"
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  puts "flow: wrote $views/$level.lef"
+}
