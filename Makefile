@@ -46,8 +46,8 @@ define level_rules
 $(1)-synth: $(BUILD)/fdb_$(1)/synth.v
 .PHONY: $(1)-synth $(1)-picture $(addprefix $(1)-,$(STAGES))
 
-$(BUILD)/fdb_$(1)/synth.sum: FORCE
-	$$(call stamp,$(RTL_$(1)) $(SYNTH_SCRIPT) flow/lib/kit.tcl flow/fdb_$(1)/setup.tcl constraints/fdb_$(1).func.sdc)
+$(BUILD)/fdb_$(1)/synth.sum: FORCE $(VIEWS_$(1))
+	$$(call stamp,$(RTL_$(1)) $(SYNTH_SCRIPT) flow/lib/kit.tcl flow/fdb_$(1)/setup.tcl constraints/fdb_$(1).func.sdc $(VIEWS_$(1)))
 
 $(BUILD)/fdb_$(1)/synth.v: $(BUILD)/fdb_$(1)/synth.sum
 	$$(call synthesize,fdb_$(1),$(RTL_$(1)))
@@ -66,11 +66,39 @@ $(1)-$(2): $(BUILD)/fdb_$(1)/$(2).odb
 
 $(BUILD)/fdb_$(1)/$(2).sum: $(BUILD)/fdb_$(1)/$(3) FORCE
 	$$(call stamp,$(BUILD)/fdb_$(1)/$(3) flow/lib/$(2).tcl $($(2)_EXTRA) $(FLOW_COMMON) \
-	  flow/fdb_$(1)/setup.tcl $(addprefix flow/fdb_$(1)/,$($(2)_READS)) constraints/fdb_$(1).func.sdc)
+	  flow/fdb_$(1)/setup.tcl $(addprefix flow/fdb_$(1)/,$($(2)_READS)) constraints/fdb_$(1).func.sdc $(VIEWS_$(1)))
 
 $(BUILD)/fdb_$(1)/$(2).odb: $(BUILD)/fdb_$(1)/$(2).sum
 	$$(call layout,fdb_$(1),$(2))
 endef
+
+# Abstract views of a partition, written from its latest placed or clock-tree database, which
+# this never rebuilds. LEVEL-views writes them again; the top's stages read them.
+PARTITIONS := cache home
+VIEW_CORNERS := slow fast typical
+partition_views = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(corner).lib) \
+  $(BUILD)/fdb_$(1)/views/fdb_$(1).lef
+VIEWS_top := $(foreach level,$(PARTITIONS),$(call partition_views,$(level)))
+
+# Targets of one partition's views: $(call view_rules,LEVEL)
+define view_rules
+$(1)-views:
+	rm -f $(call partition_views,$(1))
+	$$(MAKE) --no-print-directory $(call partition_views,$(1))
+.PHONY: $(1)-views
+
+$(BUILD)/fdb_$(1)/views/fdb_$(1).lef: $(BUILD)/fdb_$(1)/views/fdb_$(1)_slow.lib ;
+endef
+
+# One corner a session: $(call view_corner_rules,LEVEL,CORNER)
+define view_corner_rules
+$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib: export VIEW_CORNER := $(2)
+$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib:
+	$$(call layout,fdb_$(1),abstract)
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(level),$(corner)))))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth.v)))
