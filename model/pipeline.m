@@ -23,7 +23,6 @@ const
   PLAN_ENTRIES_AT_WAY_SEARCH: false;
   PLAN_VICTIM_ANY_WAY: false;
   PLAN_INSTALL_IGNORES_LOOKUPS: false;
-  PLAN_COMPARE_STAGES_2_TO_4: false;
   PLAN_NO_RESERVED_ENTRY: false;
   PLAN_NO_WRITE_RESERVATION: false;
 
@@ -289,7 +288,7 @@ begin
     end;
     for s: 2..6 do
       if stage[s].valid then
-        if (s <= 4 | (s = 5 & !PLAN_COMPARE_STAGES_2_TO_4)) & stage[s].key = inv_key then
+        if s <= 4 & stage[s].key = inv_key then
           Mark(stage[s]);
         elsif stage[s].hit & s >= 5 & cleared[stage[s].way] then
           Mark(stage[s]);
