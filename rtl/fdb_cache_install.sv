@@ -145,6 +145,7 @@ module fdb_cache_install
   assign victim_clear = clear_next;
   assign victim_way = way;
   assign victim_fill = state == STATE_SETTLE && settle == 2'd0 && !fill_wait && !entry_poisoned;
+
   // The miss CAM hears of the end one cycle later
   logic skip;
 
