@@ -100,7 +100,7 @@ module fdb_cache_install
     end
   end
 
-  assign named_now = named_held | named_lanes;
+  assign named_now = named_held;
 
   // Victim: an invalid way first, else the next unnamed way from the pointer
   logic [7:0] open_ways;
@@ -131,16 +131,17 @@ module fdb_cache_install
 
   assign victim = pointer_held + offset;
 
-  // The victim is picked a cycle ahead; the start checks it against the
-  // hits and lookups of that cycle and picks again if it became named. The
-  // valid bit is cleared in the next cycle, so the check also covers the
-  // lookups that reach tag compare in that cycle.
+  // The victim is picked from the ways named at NAME; the start checks it
+  // against the hits that reached stages 5 and 6 since then and the lookups
+  // of that cycle, and picks again if it became named. The valid bit is
+  // cleared in the next cycle, so the check also covers the lookups that
+  // reach tag compare in that cycle.
   logic start_ok;
   logic clear_next;
   logic retry;
   logic has_victim;
 
-  assign retry = blocked || named_lanes[way];
+  assign retry = blocked || named_lanes[way] || named_stage[way];
   assign start_ok = state == STATE_START && !retry && !entry_poisoned && has_victim;
   assign victim_clear = clear_next;
   assign victim_way = way;
