@@ -112,3 +112,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,finish.odb)))
 
 clean-levels:
 	rm -rf $(addprefix $(BUILD)/fdb_,$(LEVELS))
+
+# Floorplan and scan targets of every placed level
+check-floorplan:
+	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_floorplan.tcl
+.PHONY: check-floorplan
