@@ -1,0 +1,33 @@
+# fdb_top power grid
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5, M6 and M7, supply pins on M7
+# M7 straps cross the whole die and land on the partitions' M6 supply pins. M5 and M7 both run
+# north to south, so M6 straps join them: three in the cell band and one in each of the north
+# and south margins, where the M5 straps would otherwise float. The rest of the strip keeps M4
+# and M6 free for the buses.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set band_pitch [expr {($band_y1 - $band_y0) / 3}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $band_pitch \
+  -offset [expr {$band_y0 - $core_margin + $band_pitch / 2 - 0.3}] -number_of_straps 3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {($home_y - $macro_halo - $core_margin) / 2 - 0.3}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
+  -offset [expr {($cache_y + $cache_height + $macro_halo + $die_height - $core_margin) / 2 - $core_margin - 0.3}] -number_of_straps 1
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at pdngen's pitch stand 34 nm apart, and the deck wants 45
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Partitions: join their M6 supply pins to the M7 straps
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {fdb_cache fdb_home}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,92 @@
+# fdb_top settings
+
+# Partitions as hardened blocks
+# The cache and home RTL are not built again at the top. Their timing and outlines come from the
+# views written from each partition's latest placed or clock-tree database.
+set macros {fdb_cache fdb_home}
+set black_boxes $macros
+set views_root [file dirname $::env(LEVEL_BUILD)]
+
+proc macro_liberty {macro corner} {
+  global views_root
+  return $views_root/$macro/views/${macro}_$corner.lib
+}
+proc macro_lef {macro} {
+  global views_root
+  return $views_root/$macro/views/$macro.lef
+}
+
+# Read a partition's outline from its LEF
+proc macro_size {macro} {
+  set in [open [macro_lef $macro]]
+  set text [read $in]
+  close $in
+  if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> width height]} {
+    error "fdb_top setup: no SIZE in [macro_lef $macro]"
+  }
+  return [list $width $height]
+}
+lassign [macro_size fdb_cache] cache_width cache_height
+lassign [macro_size fdb_home] home_width home_height
+
+# Grids
+# Partition origins stay on a multiple of 0.192 um in x, the common pitch of M5 and M7, so the
+# partitions' M5 pins lie on the top's M5 tracks. Their y stays on the top's row grid.
+set row_height 0.270
+set track_step 0.192
+set core_margin 2.16
+proc snap_up {value origin pitch} { expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch} }
+proc snap_down {value origin pitch} { expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch} }
+
+# Outline
+# The caches stand in a row under the north margin, with channels of at most 12 um, and home
+# spans the same width along the south edge. The network strip lies between them. The south
+# margin carries the ring and scan nets, and the north margin the clock trunk; the north edge
+# clears the 0.2 um by which the partitions' north pins stand out of their outlines.
+set end_margin 7.0
+set channel_limit 12.0
+set south_margin 9.0
+set strip_target 45.0
+set north_limit 12.0
+set pin_overhang 0.2
+
+set cache_step [snap_down [expr {$cache_width + $channel_limit}] 0 $track_step]
+set channel [expr {$cache_step - $cache_width}]
+set row_width [expr {max(3 * $cache_step + $cache_width, $home_width)}]
+set die_width [expr {ceil($row_width + 2 * $end_margin)}]
+set partition_x [snap_down [expr {($die_width - $row_width) / 2}] 0 $track_step]
+set home_y [snap_up $south_margin $core_margin $row_height]
+set strip_y0 [expr {$home_y + $home_height}]
+set cache_y [snap_up [expr {$strip_y0 + $strip_target}] $core_margin $row_height]
+set strip_y1 $cache_y
+set core_top [snap_down [expr {$cache_y + $cache_height + $north_limit - $core_margin}] $core_margin $row_height]
+set die_height [expr {$core_top + $core_margin}]
+if {$die_height - $cache_y - $cache_height < $pin_overhang + 1.0} {
+  error "fdb_top setup: north margin too small for the partitions' pins"
+}
+
+# Cell band
+# The top's own cells stand in one band in the middle of the strip, clear of the partitions'
+# pin rows above and below it, where the network buses enter and leave the partitions.
+set band_clearance 8.1
+set band_y0 [snap_up [expr {$strip_y0 + $band_clearance}] $core_margin $row_height]
+set band_y1 [snap_down [expr {$strip_y1 - $band_clearance}] $core_margin $row_height]
+
+set utilization 0.62
+set area_growth 1.25
+set macro_halo 2.16
+
+# Scan chains
+# The top's own four chains take scan_in[60] to [63]: three on clk and the last on ring_clk.
+# The lower ports belong to the partitions.
+set scan_chains {clk 3 ring_clk 1}
+set scan_first_chain 60
+set sync_first_stage {*_sync.stage\\\[0\\\]*}
+
+# Placement
+set place_density 0.60
+
+# Routing
+# Over the partitions only M7 is free, so every horizontal bus stays in the strip on M4 and M6.
+set signal_layers M2-M7
+set clock_layers M4-M7
