@@ -174,7 +174,6 @@ module fdb_cache_lane
 
   // Stage 4: tag compare and parity
   logic [63:0] entry [8];
-  logic [7:0] usable;
   logic [7:0] hit_ways;
   logic hit_any;
   logic [2:0] hit_way;
@@ -191,9 +190,10 @@ module fdb_cache_lane
     end
   end
 
-  assign usable = valid_row & ~compare_bad;
-  assign hit_ways = compare_match & usable;
-  assign hit_any = |hit_ways;
+  // A parity error on any valid way makes the lookup a miss. It only
+  // enters the hit bit, so the way and port choice need not wait for it.
+  assign hit_ways = compare_match & valid_row;
+  assign hit_any = |hit_ways && !(|(valid_row & compare_bad));
 
   always_comb begin
     hit_way = 3'd0;
