@@ -8,3 +8,6 @@ fdb_home-r1,fdb_home,groute,-9.8,-16.4,1.7,924,,,127233
 fdb_home-r2,fdb_home,place,18.0,0.0,-3.1,,,68738,105029
 fdb_home-r2,fdb_home,cts,0.1,0.0,6.1,,,69812,115573
 fdb_home-r2,fdb_home,groute,-38.7,-141.8,1.0,551,,70717,126363
+fdb_home-r3,fdb_home,place,46.6,0.0,-3.2,,,68749,105296
+fdb_home-r3,fdb_home,cts,0.8,0.0,-8.5,,,69888,116890
+fdb_home-r3,fdb_home,groute,-0.1,-0.1,5.9,419,,70475,125346
