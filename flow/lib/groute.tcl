@@ -7,9 +7,6 @@ read_constraints
 source flow/$level/clock.tcl
 set_propagated_clock [all_clocks]
 
-# Read the level's hold margin for the repair after routing
-source flow/$level/clock.tcl
-
 # Route on M2 to M6, with the lower layers kept partly free for pin access
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2 0.5
