@@ -3,7 +3,7 @@
 package fdb_pkg;
 
   // Sizing parameter
-  localparam int MCAM_ENTRIES = 40;
+  localparam int MCAM_ENTRIES = 8;
   localparam int MCAM_TAG_BITS = 6;
 
   // Keys, ports and hash
