@@ -9,7 +9,7 @@ CFLAGS := -O2 -mcx16 -pthread
 
 # Rules as the plan first gave them; each variant must fail
 MESSAGE_VARIANTS := PLAN_FILLED_KEEPS_ANSWERING PLAN_POISONED_FILL_DISCARDED \
-  PLAN_MOVED_FROM_RESULT_ONLY STRICT_NOT_FOUND
+  PLAN_MOVED_FROM_RESULT_ONLY STRICT_NOT_FOUND PLAN_NO_RESERVED_ENTRY
 CACHE_VARIANTS := PLAN_NO_HOLD PLAN_VICTIM_ANY_WAY PLAN_INSTALL_IGNORES_LOOKUPS \
   PLAN_ENTRIES_AT_WAY_SEARCH PLAN_NO_RESERVED_ENTRY
 SHARD_VARIANTS := PLAN_NO_WRITE_RESERVATION

@@ -15,6 +15,7 @@ const
   PLAN_POISONED_FILL_DISCARDED: false;
   PLAN_MOVED_FROM_RESULT_ONLY: false;
   STRICT_NOT_FOUND: false;
+  PLAN_NO_RESERVED_ENTRY: false;
 
   -- Entry 0 is the one kept for the head of the result queue
   RESERVED: 0;
@@ -293,7 +294,7 @@ end;
 function FreeEntryFor(c: Cache; head: boolean): 0..ENTRIES;
 begin
   for e: Entry do
-    if cache[c].entry[e].state = FREE & (head | e != RESERVED) then
+    if cache[c].entry[e].state = FREE & ((head & !PLAN_NO_RESERVED_ENTRY) | e != RESERVED) then
       return e;
     end;
   end;
@@ -322,6 +323,20 @@ begin
     end;
   end;
   return ENTRIES;
+end;
+
+function CanPlace(c: Cache; i: Slot): boolean;
+var source: boolean;
+begin
+  source := cache[c].lane[i].source & !cache[c].lane[i].plain;
+  if source then
+    if MergeEntry(c, cache[c].lane[i].key, true, cache[c].lane[i].ingress) != ENTRIES then
+      return true;
+    end;
+  elsif MergeEntry(c, cache[c].lane[i].key, false, 1) != ENTRIES then
+    return true;
+  end;
+  return request[c].count < CHANNEL & FreeEntryFor(c, i = 0) != ENTRIES;
 end;
 
 -- Try to give lane i an entry: merge, or allocate and send a request.
@@ -529,7 +544,7 @@ end;
 
 ruleset c: Cache do
   rule "head requests again"
-    cache[c].count > 0 & cache[c].lane[0].state = REFETCH
+    cache[c].count > 0 & cache[c].lane[0].state = REFETCH & CanPlace(c, 0)
   ==>
     Place(c, 0);
   end;
