@@ -45,7 +45,7 @@ A deadlock shows in both parts as a state, reached before everything has drained
 ================  ==============================================================================
 Review finding    Where it is checked
 ================  ==============================================================================
-R1                Cache part: a marked head finds the only general entry held by a filled entry whose waiter stands behind it, and takes entry 0 (``PLAN_NO_RESERVED_ENTRY`` deadlocks).
+R1                Cache part: a marked head finds the only general entry held for the lookup behind it, and takes entry 0 (``PLAN_NO_RESERVED_ENTRY`` deadlocks in both models).
 R2                Cache part: hits are held while an invalidation is being searched (``PLAN_NO_HOLD`` fails ownership).
 R2 (entries)      Cache part: entries of the key are handled at acceptance (``PLAN_ENTRIES_AT_WAY_SEARCH`` fails ownership).
 R3                Cache part: the victim skips named ways, and the search clears every way of the key (``PLAN_VICTIM_ANY_WAY`` fails ownership).
@@ -56,17 +56,17 @@ R6                Cache part: install in idle slots, valid set last, cancelled b
 Results
 -------
 
-The run below was made on 20 December 2026 with four threads, from a checkout at ``6bd23ff`` whose model sources are those of ``bdaecca``.
+The runs below were made on 20 December 2026 with four threads. The cache and shard runs are of ``pipeline.m`` as of commit ``bdaecca``, and the message run is of ``messages.m`` as of commit ``21c6a9e``.
 
 =========  ==========  ==========  ========  ======
 Run        States      Rules       Time      Result
 =========  ==========  ==========  ========  ======
-messages   10,226,512  43,862,646  89 s      pass
+messages   10,226,512  43,520,191  91 s      pass
 cache      368,997     26,568,984  38 s      pass
 shard      91,633      549,858     1 s       pass
 =========  ==========  ==========  ========  ======
 
-Right after it, ``make -C model counterexamples`` found a counterexample for each of the ten plan variants named below, in 2 minutes 39 seconds for all ten.
+``make -C model counterexamples`` found a counterexample for each of the eleven plan variants named below. Ten of them took 2 minutes 39 seconds together, and the message model without the reserved entry deadlocked within a second.
 
 Findings
 --------
@@ -87,7 +87,7 @@ A lookup merged into an answered request reports not found after a learn (``STRI
 
 ``moved`` through a refetch (``PLAN_MOVED_FROM_RESULT_ONLY``) confirms the rule that ``moved`` stays 1 once a lane has reported a move: without it, a lane that found K1 at another port (its move dropped on a full notification queue) reported ``moved`` 0 after the host deleted K1 and the lane was refetched.
 
-The other variants confirm the review's fixes. ``PLAN_NO_HOLD``: a hit on K1 stands behind another result, the invalidation of K1 is accepted and the hit reaches the output register with the old port before the way is known. ``PLAN_VICTIM_ANY_WAY``: a queued hit on K1 in way 0, an install of K0 clears way 0 as its victim, and the invalidation of K1 then finds no way to clear, so the hit leaves with the old port. ``PLAN_INSTALL_IGNORES_LOOKUPS``: a lookup of K0 reads way 0 in stage 2, an install of K1 takes way 0 while the lookup is in stage 3, the invalidation of K0 finds K0 nowhere, and the hit leaves with the old port. ``PLAN_NO_RESERVED_ENTRY``: a marked head waits for the one general entry, which a filled entry of the lookup behind it holds, and neither moves. ``PLAN_NO_WRITE_RESERVATION``: three writing requests to bank 0 followed by reads of bank 0 in every cycle keep the buffer from draining, and the third write finds both entries full.
+The other variants confirm the review's fixes. ``PLAN_NO_HOLD``: a hit on K1 stands behind another result, the invalidation of K1 is accepted and the hit reaches the output register with the old port before the way is known. ``PLAN_VICTIM_ANY_WAY``: a queued hit on K1 in way 0, an install of K0 clears way 0 as its victim, and the invalidation of K1 then finds no way to clear, so the hit leaves with the old port. ``PLAN_INSTALL_IGNORES_LOOKUPS``: a lookup of K0 reads way 0 in stage 2, an install of K1 takes way 0 while the lookup is in stage 3, the invalidation of K0 finds K0 nowhere, and the hit leaves with the old port. ``PLAN_NO_RESERVED_ENTRY``: a lookup of K0 is marked by an invalidation while in stage 4, the lookup of K0 behind it takes the one general entry, and the marked head can never get an entry. In the message model the same happens to a miss that found no free entry when it was accepted. ``PLAN_NO_WRITE_RESERVATION``: three writing requests to bank 0 followed by reads of bank 0 in every cycle keep the buffer from draining, and the third write finds both entries full.
 
 Decisions
 ---------
@@ -107,6 +107,6 @@ Writing the models needed the following rules, which the plan left open. They ar
 What the models leave out
 -------------------------
 
-The message model has no refresh, age tick, set invalidation, static entry or host insert. A table-full learn is not modelled. Its channel queues hold one message, so reordering within a network never arises, and it was cut to four lookups and two rewrites per key to stay under five minutes (at three lookups per cache and two-message queues it passed 330 million states without finishing).
+In the message model a pipe offers a lookup only while its cache's request queue is empty, so a hit that sends a move always finds room. The model has no refresh, age tick, set invalidation, static entry or host insert. A table-full learn is not modelled. Its channel queues hold one message, so reordering within a network never arises, and it was cut to four lookups and two rewrites per key to stay under five minutes (at three lookups per cache and two-message queues it passed 330 million states without finishing).
 
 The cache part has one lane, so collisions of the four lanes in one cycle, merges across lanes and the four copies of an install are not covered, and the four reserved entries become one. It has no source lookups, moves or not-found fills (the message model covers them), one rewrite per key and three lookups. Home answers requests at once. The install is started whenever it can be, not at a free choice. The shard part has one bucket word per bank and no ECC, sweep, learn or notification path, and it checks lost and stale writes but not throughput.
