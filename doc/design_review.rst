@@ -1,7 +1,7 @@
 Havre-FDB design review
 =======================
 
-Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan. A row's status is planned until its test or run has been run on the design, and then passing or failing. Testbench scenarios are named with the run (its ``test`` plusarg) that contains them.
+Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan. A row's status is planned until its test or run has been run on the design, and then passing or failing. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named with the run (its ``test`` plusarg) that contains them.
 
 First review
 ------------
@@ -21,25 +21,25 @@ First review
      - blocking
      - Acceptance allocates nothing and only marks lanes for refetch. The head beat refetches from reserved entries. Shards admit invalidating work only when their queue has room.
      - Murphi message model (deadlock), testbench scenario R1 (run test=misses)
-     - planned
+     - model passing, testbench planned
    * - R2
      - The invalidated key's way was known three cycles after acceptance, so a hit on it in stage 5, 6 or at the queue head could still leave with the old port.
      - blocking
      - The set is known at acceptance and every hit on it is held until the way is known. Lookups in stages 2 to 4 are compared by key. A beat already offered is ordered before the invalidation.
      - Murphi pipeline model, testbench scenario R2 (run test=learn)
-     - planned
+     - model passing, testbench planned
    * - R3
      - A queued hit named only its set and way. A fill that reused the way made a later invalidation convert the wrong result or miss the old port.
      - blocking
      - The victim pointer skips ways that a result names, filled results name their miss-CAM entry, and an invalidation clears every way holding the key.
      - Murphi pipeline model with eviction, testbench scenario R3 (run test=misses)
-     - planned
+     - model passing, testbench planned
    * - R4
      - Back-to-back requests filled the home sharer buffer while others were still in H2 to H6, and their sharer writes were lost. A lost sharer bit let a cache keep a moved station's old port.
      - blocking
      - Every write goes through a per-bank write buffer with forwarding, and H1 reserves an entry for each writing operation in H1 to H6.
      - Murphi pipeline model of the shard, testbench scenario R4 (run test=misses)
-     - planned
+     - model passing, testbench planned
    * - R5
      - Requests that all hit one bank and all change a sharer or age word need a read and a write of one single-port macro each, so the shard takes only one every two cycles.
      - serious
@@ -51,7 +51,7 @@ First review
      - serious
      - Installs are optional and use idle lane slots only. A filled entry answers its key until it is installed or given up.
      - Testbench scenario R6 (run test=misses, throughput with misses), Murphi pipeline model
-     - planned
+     - model passing, testbench planned
    * - R7
      - A ring reset alone flipped the ring side of the commit toggle, which the core side took as a commit and loaded defaults.
      - serious
@@ -133,25 +133,25 @@ A second review of the revised plan worked six more cases through it, and each o
      - serious
      - A not-found fill answers only the lookups waiting on it, and its entry then stops matching.
      - Murphi message model, testbench scenario S2
-     - planned
+     - model passing, testbench planned
    * - S3
      - With the host no longer reading notifications, a move at the head of a bank queue waited forever, and lookups in every pipe stopped behind it.
      - blocking
      - A move that finds the notification queue full is dropped and counted, as a learn is.
      - Murphi message model (deadlock), testbench scenario S3
-     - planned
+     - model passing, testbench planned
    * - S4
      - An install replaced a way that a lookup in stages 2 to 4 was about to hit. A later invalidation found nothing, and the old port left the cache.
      - blocking
      - A victim is cleared and its install started only when no lookup of the set is in stages 2 to 4 and no result names the way.
      - Murphi pipeline model, testbench scenario S4
-     - planned
+     - model passing, testbench planned
    * - S5
      - The invalidation that a move causes made the lane refetch, and the refetched result lost its moved flag.
      - serious
      - Moved stays 1 through refetch once a lane has sent a move, and source-lookup fills carry a moved flag.
      - Murphi message model, testbench scenario S5
-     - planned
+     - model passing, testbench planned
    * - S6
      - A source lookup that merged into a pending destination miss never reached home as a source lookup, so the station was never learned.
      - serious

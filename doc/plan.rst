@@ -522,3 +522,9 @@ fdb_top     4       60 to 63            63
 Each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]`` at the south edge.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
+
+Protocol models
+---------------
+
+.. include:: protocol_models.rst
+   :start-line: 3
