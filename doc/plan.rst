@@ -399,7 +399,7 @@ Ready and ring lines                   about 15
 Total                                  about 780
 =====================================  =========
 
-At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. No M6 strap runs in the strip, and the cell band shares M4 with its own local nets. A 25 um strip would give only about 683 tracks (114%).
+At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. No M6 strap runs in the strip, and the cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -423,7 +423,7 @@ Ring, ring_clk, ring_rst_n    South edge
 Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
 ============================  =====================================================================
 
-The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Their buffering is planned so that the move adds at most about 600 cells, inside the 930 (3% of 31,000) that the top may add or move in the ECO.
+The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net is buffered once in the band above home's host pins, and these buffers stay in both revisions, so the move rebuilds only the wire and repeaters between them and the edge pins. The move is planned to add at most about 600 cells, inside the 930 (3% of 31,000) that the top may add or move in the ECO.
 
 Rev B
 ~~~~~
