@@ -399,7 +399,7 @@ Ready and ring lines                   about 15
 Total                                  about 780
 =====================================  =========
 
-At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. No M6 strap runs in the strip, and the cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
+At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. Only three M6 straps run in the strip, all in the cell band, and they take about 36 of the tracks. The cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -493,7 +493,7 @@ all        scan_en, test_mode                                     40% in shift  
 Power grid
 ----------
 
-Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top's M7 straps land on them. In the strip, the top's cell band is strapped on M5 and M7, so M4 and M6 stay free for the buses.
+Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top has M1 and M2 rails under M5 straps at a 5.4 um pitch and M7 straps at a 10.8 um pitch, all running north to south, and its supply pins are on M7. The M7 straps cross the whole die and land on the partitions' M6 supply pins. Three M6 straps in the cell band and one in each of the north and south margins join the M5 straps to M7, and the rest of the strip keeps M4 and M6 free for the buses.
 
 The specification's 3% static IR-drop limit is shared out because the drops of the levels add.
 
