@@ -62,7 +62,7 @@ A lane's result means the following.
 * ``src_known`` is 1 when the source key is in the table.
 * ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation.
 
-The result reflects the table at some moment between acceptance of the request and delivery of the result. An invalidation sets a later bound (see Ordering).
+The result reflects the table at some moment between acceptance of the request and delivery of the result, with one exception for not-found results given under Ordering. An invalidation sets a later bound.
 
 Learning, moves and static entries
 ----------------------------------
@@ -220,7 +220,7 @@ Source lookups of one unknown key
    Two source lookups of the same key with the same ingress port, close together in one cache, may be merged and give one learn. With different ingress ports, each goes to the home partition, the first learns and the second is a move. Between pipes, the order of learns is free, and exactly one learn and possibly moves result.
 
 Lookup against fill
-   A lookup of a key whose fill arrives in the same cycle is answered by that fill. A not-found fill answers only lookups already waiting for it; a later lookup of the key asks the home partition again.
+   A lookup of a key whose fill arrives in the same cycle is answered by that fill. A not-found fill answers only lookups already waiting for it, and a later lookup of the key asks the home partition again. A learn invalidates no cache, so a lookup that joins a pending request for a key that is then learned elsewhere can still report not found. This is the one exception to the rule that a result reflects the table at some moment between acceptance and delivery.
 
 Lookup against invalidation
    Once a cache has accepted an invalidation of key K, no result leaves it carrying the old entry of K. A result already offered on the result port when the invalidation is accepted is ordered before it and may carry the old entry.
