@@ -89,6 +89,10 @@ if {[info exists ::flow_sdc]} {
   set_max_delay $ring_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
   # Test pins to the ring_clk domain: no hold relation between the unrelated clocks
   set_false_path -hold -from $test_in -to [get_clocks ring_clk]
+  # The free test pins change no faster than the 10 ns shift clock, and functional sign-off holds
+  # them by case analysis: bound their paths to clk registers and partitions by the shift period,
+  # so that the flow keeps their hold repair without buffering them for 952 ps
+  set_max_delay 10000 -from $test_in
 }
 
 # Resets
