@@ -109,44 +109,97 @@ set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" 1
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins and [llength $test_pins] test pins south"
 
-# Buffer each host net once at the middle of the strip
-# The buffers stand in a region of the band above home's host pins and stay in both revisions,
-# so the rev B move to the east edge rebuilds only the wire and repeaters between them and the
-# edge pins.
-set buffer_master BUFx4_ASAP7_75t_R
-set hub_row ""
-foreach row [$block getRows] {
-  if {$hub_row eq "" || abs([[$row getBBox] yMin] - ($band_y0 + $band_y1) / 2 * $dbu) < abs([[$hub_row getBBox] yMin] - ($band_y0 + $band_y1) / 2 * $dbu)} {
-    set hub_row $row
-  }
+# Buffer the host nets
+# Each host net gets a buffer in a region of the band above home's host pins and a repeater in
+# each of three regions along the strip toward its edge, all held from repair. In rev B the
+# buffers above home stay and only the repeaters move to the east side, 402 cells against the
+# 930 that the ECO may add or move.
+set buffer_master BUFx6f_ASAP7_75t_SL
+set repeaters 3
+proc add_region {name x0 x1} {
+  global block dbu band_y0 band_y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+  return [odb::dbGroup_create $region $name]
 }
-set hub_y [expr {[[$hub_row getBBox] yMin] / double($dbu)}]
+proc hold_buffer {buffer group} {
+  global block held
+  set inst [$block findInst [get_name $buffer]]
+  $group addInst $inst
+  lappend held $inst
+}
+set held {}
+
+# Find home's host pins
 set hub_x0 $die_x1
 set hub_x1 0
-set hubs {}
 foreach name [lsort -dictionary $host_pins] {
   set net [[$block findBTerm $name] getNet]
-  set home_pin ""
-  foreach pin [$net getITerms] { if {[$pin getInst] eq $home} { set home_pin $pin } }
-  if {$home_pin eq ""} { error "fdb_top floorplan: host port $name does not reach home" }
-  set box [$home_pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set hub_x0 [expr {min($hub_x0, $x)}]
-  set hub_x1 [expr {max($hub_x1, $x)}]
+  set home_pin($name) ""
+  foreach pin [$net getITerms] { if {[$pin getInst] eq $home} { set home_pin($name) $pin } }
+  if {$home_pin($name) eq ""} { error "fdb_top floorplan: host port $name does not reach home" }
+  set box [$home_pin($name) getBBox]
+  set hub_x0 [expr {min($hub_x0, [$box xMin] / double($dbu))}]
+  set hub_x1 [expr {max($hub_x1, [$box xMax] / double($dbu))}]
+}
+set hub_group [add_region host_hub [expr {$hub_x0 - 10}] [expr {$hub_x1 + 10}]]
+set spacing [expr {($hub_x0 - $core_x0) / ($repeaters + 1)}]
+for {set stage 1} {$stage <= $repeaters} {incr stage} {
+  set repeater_x($stage) [expr {$hub_x0 - $stage * $spacing}]
+  set group($stage) [add_region host_repeater_$stage [expr {$repeater_x($stage) - 8}] [expr {$repeater_x($stage) + 8}]]
+}
+
+# Chain each net from its pin to home: hub first, then repeaters outward
+set hub_y [expr {($band_y0 + $band_y1) / 2}]
+foreach name [lsort -dictionary $host_pins] {
+  set port [$block findBTerm $name]
   set safe [string map {[ _ ] {}} $name]
-  lappend hubs [insert_buffer -buffer_cell $buffer_master -net [$net getName] \
-    -location [list $x $hub_y] -buffer_name host_hub_$safe -net_name host_hub_$safe]
+  set box [$home_pin($name) getBBox]
+  set hub_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {[$port getIoType] eq "INPUT"} {
+    # Insert ahead of home's pin, then ahead of each new buffer, walking toward the port
+    set load "[$home getName]/[[$home_pin($name) getMTerm] getName]"
+    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list [get_pins [string map {[ \\[ ] \\]} $load]]] \
+      -location [list $hub_x $hub_y] -buffer_name host_hub_$safe -net_name host_hub_$safe]
+    hold_buffer $buffer $hub_group
+    for {set stage 1} {$stage <= $repeaters} {incr stage} {
+      set load [get_pins -of_objects $buffer -filter "direction == input"]
+      set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $load] \
+        -location [list $repeater_x($stage) $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
+      hold_buffer $buffer $group($stage)
+    }
+  } else {
+    # Insert after home's pin, then after each new buffer, walking toward the port
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [[$home_pin($name) getNet] getName] \
+      -location [list $hub_x $hub_y] -buffer_name host_hub_$safe -net_name host_hub_$safe]
+    hold_buffer $buffer $hub_group
+    for {set stage 1} {$stage <= $repeaters} {incr stage} {
+      set driven [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      set buffer [insert_buffer -buffer_cell $buffer_master -net [get_name $driven] \
+        -location [list $repeater_x($stage) $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
+      hold_buffer $buffer $group($stage)
+    }
+  }
 }
-set region [odb::dbRegion_create $block host_hub]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($hub_x0 - 10) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-  [expr {round(($hub_x1 + 10) * $dbu)}] [expr {round($band_y1 * $dbu)}]
-set group [odb::dbGroup_create $region host_hub]
-foreach buffer $hubs {
-  set inst [$block findInst [get_name $buffer]]
-  lassign [$inst getLocation] x y
-  $inst setOrient [$hub_row getOrient]
-  $inst setLocation $x [[$hub_row getBBox] yMin]
-  $group addInst $inst
+foreach inst $held {
+  $inst setDoNotTouch 1
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { [$pin getNet] setDoNotTouch 1 }
+  }
 }
-puts [format "flow: %d host nets buffered between x %.1f and %.1f um" [llength $hubs] $hub_x0 $hub_x1]
+puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each" \
+  [llength $host_pins] $hub_x0 $hub_x1 $repeaters]
+
+# Put the new buffers on the rows, so that they reach the rails before placement
+set mid_row ""
+foreach row [$block getRows] {
+  if {$mid_row eq "" || abs([[$row getBBox] yMin] - $hub_y * $dbu) < abs([[$mid_row getBBox] yMin] - $hub_y * $dbu)} { set mid_row $row }
+}
+foreach inst [$block getInsts] {
+  if {![string match host_hub_* [$inst getName]] && ![string match host_repeater_* [$inst getName]]} continue
+  lassign [$inst getLocation] bx by
+  $inst setOrient [$mid_row getOrient]
+  $inst setLocation $bx [[$mid_row getBBox] yMin]
+}
