@@ -1,0 +1,2142 @@
+// Havre-FDB top-level testbench
+
+`timescale 1ns/1ps
+
+module fdb_tb;
+  import fdb_pkg::*;
+  import fdb_model_pkg::*;
+
+  localparam bit [11:0] VLAN = 12'h05A;
+  localparam int PIPES = 4;
+  localparam int CHECK_DELAY = 64;
+  localparam int RETRY_CYCLES = 4000;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.952;
+  real ring_period_ns = 4.0;
+  longint watchdog_cycles = 150000;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(ring_period_ns / 3.0);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // Pipe ports
+  logic [1:0] req_valid [PIPES] = '{default: 2'b00};
+  logic req_ready [PIPES];
+  logic [23:0] req_vlan [PIPES];
+  logic [95:0] req_da [PIPES];
+  logic [95:0] req_sa [PIPES];
+  logic [15:0] req_port [PIPES];
+  logic [1:0] rsp_valid [PIPES];
+  logic rsp_ready [PIPES] = '{default: 1'b1};
+  logic [15:0] rsp_port [PIPES];
+  logic [1:0] rsp_hit [PIPES];
+  logic [1:0] rsp_src_known [PIPES];
+  logic [1:0] rsp_moved [PIPES];
+
+  // Host, ring and test ports
+  logic host_cmd_tvalid = 1'b0;
+  logic host_cmd_tready;
+  logic [63:0] host_cmd_tdata;
+  logic host_cmd_tlast;
+  logic host_ntf_tvalid;
+  logic host_ntf_tready = 1'b1;
+  logic [63:0] host_ntf_tdata;
+  logic host_ntf_tlast;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_ready;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic ring_out_ready = 1'b1;
+  logic [7:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  fdb_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pipe0_req_valid(req_valid[0]),
+    .pipe0_req_ready(req_ready[0]),
+    .pipe0_req_vlan(req_vlan[0]),
+    .pipe0_req_da(req_da[0]),
+    .pipe0_req_sa(req_sa[0]),
+    .pipe0_req_port(req_port[0]),
+    .pipe0_rsp_valid(rsp_valid[0]),
+    .pipe0_rsp_ready(rsp_ready[0]),
+    .pipe0_rsp_port(rsp_port[0]),
+    .pipe0_rsp_hit(rsp_hit[0]),
+    .pipe0_rsp_src_known(rsp_src_known[0]),
+    .pipe0_rsp_moved(rsp_moved[0]),
+    .pipe1_req_valid(req_valid[1]),
+    .pipe1_req_ready(req_ready[1]),
+    .pipe1_req_vlan(req_vlan[1]),
+    .pipe1_req_da(req_da[1]),
+    .pipe1_req_sa(req_sa[1]),
+    .pipe1_req_port(req_port[1]),
+    .pipe1_rsp_valid(rsp_valid[1]),
+    .pipe1_rsp_ready(rsp_ready[1]),
+    .pipe1_rsp_port(rsp_port[1]),
+    .pipe1_rsp_hit(rsp_hit[1]),
+    .pipe1_rsp_src_known(rsp_src_known[1]),
+    .pipe1_rsp_moved(rsp_moved[1]),
+    .pipe2_req_valid(req_valid[2]),
+    .pipe2_req_ready(req_ready[2]),
+    .pipe2_req_vlan(req_vlan[2]),
+    .pipe2_req_da(req_da[2]),
+    .pipe2_req_sa(req_sa[2]),
+    .pipe2_req_port(req_port[2]),
+    .pipe2_rsp_valid(rsp_valid[2]),
+    .pipe2_rsp_ready(rsp_ready[2]),
+    .pipe2_rsp_port(rsp_port[2]),
+    .pipe2_rsp_hit(rsp_hit[2]),
+    .pipe2_rsp_src_known(rsp_src_known[2]),
+    .pipe2_rsp_moved(rsp_moved[2]),
+    .pipe3_req_valid(req_valid[3]),
+    .pipe3_req_ready(req_ready[3]),
+    .pipe3_req_vlan(req_vlan[3]),
+    .pipe3_req_da(req_da[3]),
+    .pipe3_req_sa(req_sa[3]),
+    .pipe3_req_port(req_port[3]),
+    .pipe3_rsp_valid(rsp_valid[3]),
+    .pipe3_rsp_ready(rsp_ready[3]),
+    .pipe3_rsp_port(rsp_port[3]),
+    .pipe3_rsp_hit(rsp_hit[3]),
+    .pipe3_rsp_src_known(rsp_src_known[3]),
+    .pipe3_rsp_moved(rsp_moved[3]),
+    .host_cmd_tvalid(host_cmd_tvalid),
+    .host_cmd_tready(host_cmd_tready),
+    .host_cmd_tdata(host_cmd_tdata),
+    .host_cmd_tlast(host_cmd_tlast),
+    .host_ntf_tvalid(host_ntf_tvalid),
+    .host_ntf_tready(host_ntf_tready),
+    .host_ntf_tdata(host_ntf_tdata),
+    .host_ntf_tlast(host_ntf_tlast),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Error reporting
+  longint cycle = 0;
+  int errors = 0;
+
+  // Beats and result checks
+  typedef struct {
+    bit [1:0] valid;
+    bit [1:0][59:0] da;
+    bit [1:0][59:0] sa;
+    bit [1:0][7:0] port;
+    bit [1:0] expect_moved;
+    longint accepted;
+    longint offered;
+  } beat_t;
+
+  typedef struct {
+    int pipe;
+    int lane;
+    bit [59:0] da;
+    bit [59:0] sa;
+    bit [7:0] ingress;
+    longint accepted;
+    longint offered;
+    longint taken;
+    bit hit;
+    bit [7:0] port;
+    bit known;
+    bit moved;
+    bit expect_moved;
+  } lane_check_t;
+
+  beat_t current_beat [PIPES];
+  bit holding [PIPES];
+  beat_t script_q [PIPES][$];
+  beat_t expect_q [PIPES][$];
+  lane_check_t check_q [$];
+  lane_check_t retry_q [$];
+
+  // Traffic settings per pipe
+  int duty [PIPES];
+  int pair_percent [PIPES];
+  int miss_percent [PIPES];
+  int learn_percent [PIPES];
+  int rsp_mode [PIPES];
+  int rsp_percent [PIPES];
+  bit [59:0] da_pool [PIPES][$];
+  bit [59:0] station_pool [PIPES][$];
+  bit [7:0] station_port [bit [59:0]];
+
+  // Statistics
+  longint accepted_packets [PIPES];
+  longint accepted_beats [PIPES];
+  longint results_taken [PIPES];
+  bit measure_latency = 0;
+  int latency_max = 0;
+  int latency_beats = 0;
+  longint lanes_hit_taken = 0;
+  longint lanes_taken = 0;
+
+  // Source lookups seen, for learn and move checks
+  longint last_sa_cycle [bit [59:0]];
+  int sa_credit [bit [67:0]];
+
+  // Notification stream state
+  int ntf_mode = 0;
+  int ntf_percent = 100;
+  longint ntf_ready_run = 0;
+  bit ntf_have_first = 0;
+  bit [63:0] ntf_first;
+  int learns_seen = 0;
+  int moves_seen = 0;
+  int age_outs_seen = 0;
+  int table_full_seen = 0;
+  int ecc_seen = 0;
+  int ecc_expected = 0;
+  bit [59:0] ecc_expected_key;
+  int replies_seen = 0;
+  bit ntf_was_held = 0;
+  bit [59:0] learned_keys [$];
+  longint last_refresh [bit [59:0]];
+
+  // Host command stream state
+  typedef struct {
+    bit [3:0] opcode;
+    bit [59:0] key;
+    bit [7:0] port;
+    bit [7:0] tag;
+    int shape;
+    longint accepted;
+  } command_t;
+
+  command_t command_q [$];
+  command_t current_command;
+  bit command_active = 0;
+  int command_beat = 0;
+  command_t pending_command [int];
+  int malformed_outstanding = 0;
+  int next_tag = 0;
+  int reply_status [int];
+  bit [7:0] reply_port [int];
+  bit reply_static [int];
+
+  // Ring state
+  bit [7:0] ring_tx_q [$];
+  int ring_tx_sent = 0;
+  bit [7:0] ring_rx_bytes [$];
+  bit [31:0] ring_rx_q [$];
+  int ring_out_percent = 100;
+  bit commits_known = 1;
+  int commit_offset [NODES];
+  bit grow_pool = 1;
+
+  // Values for the next drive edge
+  logic [1:0] next_valid [PIPES] = '{default: 2'b00};
+  logic [23:0] next_vlan [PIPES];
+  logic [95:0] next_da [PIPES];
+  logic [95:0] next_sa [PIPES];
+  logic [15:0] next_port [PIPES];
+  logic next_rsp_ready [PIPES] = '{default: 1'b1};
+  logic next_cmd_valid = 1'b0;
+  logic [63:0] next_cmd_data = '0;
+  logic next_cmd_last = 1'b0;
+  logic next_ntf_ready = 1'b1;
+  logic next_ring_valid = 1'b0;
+  logic [7:0] next_ring_data = '0;
+  logic next_ring_out_ready = 1'b1;
+
+  // Bench procedures, kept in a class so that the simulator compiles each once
+  class bench;
+
+    static function automatic void fail(string message);
+        errors++;
+      if (errors <= 40) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+      if (errors == 40) begin
+        $display("BENCH FAIL: stopping after %0d errors", errors);
+        $finish;
+      end
+    endfunction
+
+    static function automatic int lanes_of(bit [1:0] valid);
+        return int'(valid[0]) + int'(valid[1]);
+    endfunction
+
+    static function automatic bit [59:0] junk_key();
+        return rng_next()[59:0];
+    endfunction
+
+    static function automatic beat_t empty_beat();
+        beat_t beat;
+      beat.valid = 2'b00;
+      for (int l = 0; l < 2; l++) begin
+        beat.da[l] = junk_key();
+        beat.sa[l] = {beat.da[l][59:48], rng_next()[47:0]};
+        beat.port[l] = rng_next()[7:0];
+      end
+      beat.expect_moved = 2'b00;
+      beat.accepted = -1;
+      beat.offered = -1;
+      return beat;
+    endfunction
+
+    static function automatic void set_lane(ref beat_t beat, input int lane, input bit [59:0] da, input bit [59:0] sa,
+                                     input bit [7:0] port);
+        beat.valid[lane] = 1'b1;
+      beat.da[lane] = da;
+      beat.sa[lane] = sa;
+      beat.port[lane] = port;
+      if (da[59:48] != sa[59:48]) fail("testbench built a lane whose keys differ in VLAN");
+    endfunction
+
+    static function automatic bit [59:0] pick_da(int p);
+        return da_pool[p][rng_below(da_pool[p].size())];
+    endfunction
+
+    static function automatic bit [59:0] pick_station(int p);
+        return station_pool[p][rng_below(station_pool[p].size())];
+    endfunction
+
+    static function automatic bit [59:0] pick(bit [59:0] keys [$]);
+        return keys[rng_below(keys.size())];
+    endfunction
+
+    // Random beat from the pipe's pools
+    static function automatic beat_t pool_beat(int p);
+        beat_t beat = empty_beat();
+      bit [1:0] lanes;
+      lanes = rng_percent(pair_percent[p]) ? 2'b11 : (rng_next()[0] ? 2'b01 : 2'b10);
+      for (int l = 0; l < 2; l++) begin
+        bit [59:0] da;
+        bit [59:0] sa;
+        if (!lanes[l]) continue;
+        if (rng_percent(miss_percent[p]) || da_pool[p].size() == 0) da = fresh_key(VLAN, 0, 0);
+        else da = pick_da(p);
+        if (rng_percent(learn_percent[p]) || station_pool[p].size() == 0) begin
+          sa = fresh_key(VLAN, 0, 0);
+          station_port[sa] = 8'd1 + rng_below(250);
+          if (grow_pool) station_pool[p].push_back(sa);
+        end else begin
+          sa = pick_station(p);
+        end
+        set_lane(beat, l, da, sa, station_port[sa]);
+      end
+      return beat;
+    endfunction
+
+    // Model bookkeeping when a beat is accepted
+    static function automatic void note_accepted(beat_t beat);
+        for (int l = 0; l < 2; l++) begin
+        key_state_t state;
+        bit [59:0] sa;
+        if (!beat.valid[l]) continue;
+        sa = beat.sa[l];
+        last_sa_cycle[sa] = cycle;
+        state = state_now(sa);
+        if (!(state.present_ok && !state.absent_ok && state.port == beat.port[l] &&
+              state.cycle + 200 < cycle && !ntf_was_held))
+          sa_credit[{sa, beat.port[l]}] = sa_credit.exists({sa, beat.port[l]}) ? sa_credit[{sa, beat.port[l]}] + 1 : 1;
+      end
+    endfunction
+
+    // Result lanes against the model
+    static function automatic bit lane_ok(lane_check_t check, longint now, output string reason);
+        reason = "";
+      if (!destination_ok(check.da, check.accepted, check.offered, now, check.hit, check.port)) begin
+        key_state_t state = state_now(check.da);
+        reason = $sformatf("destination %h gave hit %0d port %0d, table now present %0d port %0d",
+                           check.da, check.hit, check.port, state.present_ok, state.port);
+        return 0;
+      end
+      if (!source_ok(check.sa, check.accepted, now, check.ingress, check.known, check.moved)) begin
+        key_state_t state = state_now(check.sa);
+        reason = $sformatf("source %h from port %0d gave known %0d moved %0d, table now present %0d port %0d",
+                           check.sa, check.ingress, check.known, check.moved, state.present_ok, state.port);
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    static function automatic void check_lane(lane_check_t check, bit final_pass);
+        string reason;
+      if (lane_ok(check, cycle, reason)) return;
+      if (!final_pass && cycle < check.taken + RETRY_CYCLES) begin
+        retry_q.push_back(check);
+        return;
+      end
+      fail($sformatf("pipe %0d lane %0d accepted %0d taken %0d: %s", check.pipe, check.lane, check.accepted,
+                     check.taken, reason));
+    endfunction
+
+    static function automatic void run_checks(bit final_pass);
+        int retries;
+      while (check_q.size() > 0 && (final_pass || (check_q[0].taken + CHECK_DELAY <= cycle &&
+                                                     ntf_ready_run >= CHECK_DELAY)))
+        check_lane(check_q.pop_front(), final_pass);
+      if (final_pass || (cycle % CHECK_DELAY == 0 && ntf_ready_run >= CHECK_DELAY)) begin
+        retries = retry_q.size();
+        for (int i = 0; i < retries; i++) check_lane(retry_q.pop_front(), final_pass);
+      end
+    endfunction
+
+    // Result beat taken from a pipe
+    static function automatic void take_result(int p);
+        beat_t beat = expect_q[p].pop_front();
+      int latency = int'(cycle - beat.accepted);
+      results_taken[p]++;
+      if (rsp_valid[p] !== beat.valid) begin
+        fail($sformatf("pipe %0d result valid %b for a beat of valid %b accepted at %0d", p, rsp_valid[p],
+                       beat.valid, beat.accepted));
+        return;
+      end
+      if (measure_latency && latency > latency_max) latency_max = latency;
+      if (measure_latency) latency_beats++;
+      for (int l = 0; l < 2; l++) begin
+        lane_check_t check;
+        if (!beat.valid[l]) continue;
+        if ($isunknown({rsp_hit[p][l], rsp_port[p][8*l+:8], rsp_src_known[p][l], rsp_moved[p][l]})) begin
+          fail($sformatf("pipe %0d lane %0d result has unknown bits", p, l));
+          continue;
+        end
+        check.pipe = p;
+        check.lane = l;
+        check.da = beat.da[l];
+        check.sa = beat.sa[l];
+        check.ingress = beat.port[l];
+        check.accepted = beat.accepted;
+        check.offered = beat.offered < 0 ? cycle : beat.offered;
+        check.taken = cycle;
+        check.hit = rsp_hit[p][l];
+        check.port = rsp_port[p][8*l+:8];
+        check.known = rsp_src_known[p][l];
+        check.moved = rsp_moved[p][l];
+        check.expect_moved = beat.expect_moved[l];
+        lanes_taken++;
+        if (check.hit) lanes_hit_taken++;
+        if (!check.hit && check.port != 0) fail($sformatf("pipe %0d lane %0d: port %0d without hit", p, l, check.port));
+        if (check.moved && !check.known) fail($sformatf("pipe %0d lane %0d: moved without src_known", p, l));
+        if (check.expect_moved && !check.moved)
+          fail($sformatf("pipe %0d lane %0d: station %h from port %0d must report moved", p, l, check.sa,
+                         check.ingress));
+        check_q.push_back(check);
+      end
+    endfunction
+
+    // One clock of a pipe's driver and monitor
+    static task automatic pipe_step(int p);
+        beat_t beat;
+      if (rst_n && req_valid[p] != 2'b00 && req_ready[p] === 1'b1) begin
+        beat = current_beat[p];
+        beat.accepted = cycle;
+        beat.offered = -1;
+        note_accepted(beat);
+        expect_q[p].push_back(beat);
+        holding[p] = 0;
+        accepted_packets[p] += lanes_of(beat.valid);
+        accepted_beats[p]++;
+      end
+      if (rst_n && $isunknown(req_ready[p])) fail($sformatf("pipe %0d req_ready unknown", p));
+      if (rst_n && $isunknown(rsp_valid[p])) fail($sformatf("pipe %0d rsp_valid unknown", p));
+      if (rst_n && rsp_valid[p] != 2'b00 && !$isunknown(rsp_valid[p])) begin
+        if (expect_q[p].size() == 0) begin
+          if (rsp_ready[p]) fail($sformatf("pipe %0d result %b with no request outstanding", p, rsp_valid[p]));
+        end else begin
+          if (expect_q[p][0].offered < 0) expect_q[p][0].offered = cycle;
+          if (rsp_ready[p]) take_result(p);
+        end
+      end
+      if (!holding[p]) begin
+        if (script_q[p].size() > 0) begin
+          current_beat[p] = script_q[p].pop_front();
+          holding[p] = current_beat[p].valid != 2'b00;
+        end else if (duty[p] > 0 && rng_percent(duty[p])) begin
+          current_beat[p] = pool_beat(p);
+          holding[p] = 1;
+        end
+      end
+      beat = holding[p] ? current_beat[p] : empty_beat();
+      next_valid[p] = beat.valid;
+      next_vlan[p] = {beat.da[1][59:48], beat.da[0][59:48]};
+      next_da[p] = {beat.da[1][47:0], beat.da[0][47:0]};
+      next_sa[p] = {beat.sa[1][47:0], beat.sa[0][47:0]};
+      next_port[p] = {beat.port[1], beat.port[0]};
+      case (rsp_mode[p])
+        1: next_rsp_ready[p] = rng_percent(rsp_percent[p]);
+        2: next_rsp_ready[p] = 1'b0;
+        default: next_rsp_ready[p] = 1'b1;
+      endcase
+    endtask
+
+    // Host command beats
+    static function automatic int command_beats(command_t command);
+        return command.shape == 1 ? 1 : (command.shape == 2 ? 3 : 2);
+    endfunction
+
+    static task automatic host_step();
+        if (rst_n && host_cmd_tvalid && host_cmd_tready === 1'b1) begin
+        command_beat++;
+        if (command_beat == command_beats(current_command)) begin
+          current_command.accepted = cycle;
+          if (current_command.shape == 0) pending_command[current_command.tag] = current_command;
+          else malformed_outstanding++;
+          command_active = 0;
+          command_beat = 0;
+        end
+      end
+      if (rst_n && $isunknown(host_cmd_tready)) fail("host_cmd_tready unknown");
+      if (!command_active && command_q.size() > 0) begin
+        current_command = command_q.pop_front();
+        command_active = 1;
+        command_beat = 0;
+      end
+      next_cmd_valid = command_active;
+      if (command_beat == 0) next_cmd_data = {current_command.opcode, current_command.key};
+      else next_cmd_data = {48'd0, current_command.tag, current_command.port};
+      next_cmd_last = command_active && command_beat == command_beats(current_command) - 1;
+    endtask
+
+    // Replies to host commands
+    static function automatic bit presence_ok(bit [59:0] key, longint accepted, longint now, bit present, bit [7:0] port,
+                                       bit is_static, bit check_port);
+        key_state_t states[$];
+      int first = 0;
+      states_of(key, states);
+      foreach (states[i]) if (states[i].cycle <= accepted) first = i;
+      for (int i = first; i < states.size(); i++) begin
+        if (states[i].cycle > now) break;
+        if (!present && states[i].absent_ok) return 1;
+        if (present && states[i].present_ok &&
+            (!check_port || (states[i].port == port && states[i].is_static == is_static)))
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic void handle_reply(bit [63:0] first, bit [63:0] second);
+        int tag = second[15:8];
+      int status = second[19:16];
+      command_t command;
+      key_state_t state;
+      replies_seen++;
+      if (!pending_command.exists(tag)) begin
+        if (status == 3 && malformed_outstanding > 0) begin
+          malformed_outstanding--;
+          reply_status[-1] = status;
+        end else begin
+          fail($sformatf("reply with tag %0d status %0d matches no command", tag, status));
+        end
+        return;
+      end
+      command = pending_command[tag];
+      pending_command.delete(tag);
+      state = state_now(command.key);
+      reply_status[tag] = status;
+      reply_port[tag] = second[7:0];
+      reply_static[tag] = second[20];
+      if (command.opcode inside {CMD_INSERT_STATIC, CMD_DELETE, CMD_READ} && first[59:0] != command.key)
+        fail($sformatf("reply to tag %0d carries key %h, command key %h", tag, first[59:0], command.key));
+      case (command.opcode)
+        CMD_INSERT_STATIC: begin
+          if (status == 0) begin
+            set_present(command.key, cycle, command.port, 1, 1);
+          end else if (status == 2) begin
+            if (bucket_occupancy(command.key) < 8 || state.present_ok)
+              fail($sformatf("insert static of %h reported a full bucket holding %0d keys", command.key,
+                             bucket_occupancy(command.key)));
+          end else begin
+            fail($sformatf("insert static of %h replied status %0d", command.key, status));
+          end
+        end
+        CMD_DELETE: begin
+          if (status == 0) begin
+            if (!presence_ok(command.key, command.accepted, cycle, 1, 0, 0, 0))
+              fail($sformatf("delete of absent key %h replied done", command.key));
+            set_absent(command.key, cycle, 1);
+          end else if (status == 1) begin
+            if (!presence_ok(command.key, command.accepted, cycle, 0, 0, 0, 0))
+              fail($sformatf("delete of present key %h replied not found", command.key));
+          end else begin
+            fail($sformatf("delete of %h replied status %0d", command.key, status));
+          end
+        end
+        CMD_READ: begin
+          if (status == 0) begin
+            if (!presence_ok(command.key, command.accepted, cycle, 1, second[7:0], second[20], 1))
+              fail($sformatf("read of %h gave port %0d static %0d, table now present %0d port %0d static %0d",
+                             command.key, second[7:0], second[20], state.present_ok,
+                             state.port, state.is_static));
+            if (state.absent_ok)
+              set_present(command.key, cycle, second[7:0], second[20], 0);
+          end else if (status == 1) begin
+            if (!presence_ok(command.key, command.accepted, cycle, 0, 0, 0, 0))
+              fail($sformatf("read of present key %h replied not found", command.key));
+            if (state.present_ok) set_absent(command.key, cycle, 0);
+          end else begin
+            fail($sformatf("read of %h replied status %0d", command.key, status));
+          end
+        end
+        CMD_FLUSH_DYNAMIC: begin
+          if (status != 0) fail($sformatf("flush replied status %0d", status));
+          foreach (history[key]) begin
+            key_state_t state = state_now(key);
+            if (!state.present_ok || state.is_static) continue;
+            if (state.cycle >= command.accepted) set_state(key, cycle, 1, 1, state.port, 0, 1);
+            else set_absent(key, cycle, 1);
+          end
+        end
+        default: begin
+          if (status != 3) fail($sformatf("opcode %0d replied status %0d", command.opcode, status));
+        end
+      endcase
+    endfunction
+
+    // Notifications against the model
+    static function automatic void handle_notification(bit [63:0] first, bit [63:0] second);
+        bit [3:0] kind = first[63:60];
+      bit [59:0] key = first[59:0];
+      bit [7:0] port = second[7:0];
+      bit [7:0] old_port = second[15:8];
+      key_state_t state = state_now(key);
+      if (second[63:21] != 0) fail($sformatf("notification %0d has reserved bits set: %h", kind, second));
+      case (kind)
+        NTF_LEARN: begin
+          learns_seen++;
+          if (!learning_enabled()) fail($sformatf("learn of %h while learning is disabled", key));
+          if (state.present_ok && !state.absent_ok)
+            fail($sformatf("learn of %h port %0d, already present at port %0d", key, port, state.port));
+          if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0)
+            fail($sformatf("learn of %h port %0d with no source lookup outstanding", key, port));
+          sa_credit[{key, port}] = 0;
+          set_present(key, cycle, port, 0, 0);
+          last_refresh[key] = cycle;
+          learned_keys.push_back(key);
+        end
+        NTF_MOVE: begin
+          moves_seen++;
+          if (!moves_enabled()) fail($sformatf("move of %h while moves are disabled", key));
+          if (!state.present_ok || state.is_static || state.port != old_port || old_port == port)
+            fail($sformatf("move of %h from %0d to %0d, table has present %0d port %0d static %0d", key, old_port,
+                           port, state.present_ok, state.port, state.is_static));
+          if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0)
+            fail($sformatf("move of %h to port %0d with no source lookup outstanding", key, port));
+          sa_credit[{key, port}] = 0;
+          set_present(key, cycle, port, 0, 1);
+          last_refresh[key] = cycle;
+        end
+        NTF_AGE_OUT: begin
+          longint period = longint'(1) << age_period_log2();
+          age_outs_seen++;
+          if (!aging_enabled()) fail($sformatf("age-out of %h while aging is disabled", key));
+          if (!state.present_ok || state.is_static)
+            fail($sformatf("age-out of %h, table has present %0d static %0d", key, state.present_ok,
+                           state.is_static));
+          if (last_sa_cycle.exists(key) && cycle - last_sa_cycle[key] <= longint'(age_limit() - 2) * period)
+            fail($sformatf("age-out of %h only %0d cycles after its last packet", key, cycle - last_sa_cycle[key]));
+          if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
+              cycle - last_refresh[key] < longint'(age_limit() - 1) * period - 64)
+            fail($sformatf("age-out of %h only %0d cycles after its learn", key, cycle - last_refresh[key]));
+          set_absent(key, cycle, 1);
+        end
+        NTF_TABLE_FULL: begin
+          table_full_seen++;
+          if (state.present_ok && !state.absent_ok)
+            fail($sformatf("table full for %h, which is present", key));
+          if (bucket_occupancy(key) < 8)
+            fail($sformatf("table full for %h with %0d keys in its bucket", key, bucket_occupancy(key)));
+        end
+        NTF_ECC_ERROR: begin
+          bit [10:0] index = {key[10:2], key[1:0]};
+          ecc_seen++;
+          if (key[59:11] != 0) fail($sformatf("ECC notification with key bits above the index: %h", key));
+          if (ecc_expected == 0) begin
+            fail($sformatf("unexpected ECC error notification for index %h", index));
+          end else begin
+            ecc_expected--;
+            if (key_index(ecc_expected_key) != index)
+              fail($sformatf("ECC error for index %h, injected into the word of %h (index %h)", index,
+                             ecc_expected_key, key_index(ecc_expected_key)));
+          end
+          foreach (history[other]) begin
+            key_state_t other_state = state_now(other);
+            if (key_index(other) != index || !other_state.present_ok) continue;
+            if (other == ecc_expected_key) set_absent(other, cycle, 1);
+            else set_state(other, cycle, 1, 1, other_state.port, other_state.is_static, 1);
+          end
+        end
+        NTF_CMD_REPLY: handle_reply(first, second);
+        default: fail($sformatf("notification of unknown type %0d", kind));
+      endcase
+    endfunction
+
+    static task automatic notification_step();
+        if (rst_n && $isunknown(host_ntf_tvalid)) fail("host_ntf_tvalid unknown");
+      if (rst_n && host_ntf_tvalid === 1'b1 && host_ntf_tready) begin
+        if ($isunknown({host_ntf_tdata, host_ntf_tlast})) fail("notification beat has unknown bits");
+        if (!ntf_have_first) begin
+          if (host_ntf_tlast) fail("notification with tlast on its first beat");
+          ntf_first = host_ntf_tdata;
+          ntf_have_first = 1;
+        end else begin
+          if (!host_ntf_tlast) fail("notification without tlast on its second beat");
+          ntf_have_first = 0;
+          handle_notification(ntf_first, host_ntf_tdata);
+        end
+      end
+      ntf_ready_run = host_ntf_tready ? ntf_ready_run + 1 : 0;
+      case (ntf_mode)
+        1: next_ntf_ready = rng_percent(ntf_percent);
+        2: next_ntf_ready = 1'b0;
+        default: next_ntf_ready = 1'b1;
+      endcase
+      if (ntf_mode != 0) ntf_was_held = 1;
+    endtask
+
+    // Waits
+    static task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    // Ring transactions
+    static task automatic ring_send(bit [31:0] frame);
+        ring_tx_q.push_back(frame[31:24]);
+      ring_tx_q.push_back(frame[23:16]);
+      ring_tx_q.push_back(frame[15:8]);
+      ring_tx_q.push_back(frame[7:0]);
+    endtask
+
+    static task automatic ring_receive(output bit [31:0] frame, input string what);
+        int waited = 0;
+      while (ring_rx_q.size() == 0 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (ring_rx_q.size() == 0) begin
+        fail($sformatf("no ring frame came back for %s", what));
+        frame = 0;
+      end else begin
+        frame = ring_rx_q.pop_front();
+      end
+    endtask
+
+    static task automatic ring_write(int node, int address, bit [7:0] data);
+        ring_send({8'(node), RING_WRITE, 8'(address), data});
+      fdb_model_pkg::ring_write(node, address, data);
+    endtask
+
+    static task automatic ring_read(int node, int address, output bit [7:0] data);
+        bit [31:0] frame;
+      ring_send({8'(node), RING_READ, 8'(address), 8'h00});
+      ring_receive(frame, $sformatf("a read of node %0d address %h", node, address));
+      if (frame[23:16] != RING_READ_REPLY || frame[15:8] != 8'(address))
+        fail($sformatf("read of node %0d address %h came back as %h", node, address, frame));
+      data = frame[7:0];
+    endtask
+
+    static task automatic ring_read_check(int node, int address);
+        bit [7:0] data;
+      bit [7:0] expected;
+      ring_read(node, address, data);
+      expected = address < 16 ? ring_register[node][address] : 8'h00;
+      if (address == 8'h0F) expected = 8'(commits[node] + commit_offset[node]);
+      if (address == 8'h0F && !commits_known) return;
+      if (data != expected)
+        fail($sformatf("node %0d register %h reads %h, expected %h", node, address, data, expected));
+    endtask
+
+    static task automatic ring_commit(int node);
+        bit [31:0] frame;
+      ring_send({8'(node), RING_COMMIT, 8'h00, 8'h00});
+      ring_receive(frame, $sformatf("a commit of node %0d", node));
+      if (frame[23:16] != RING_COMMIT_DONE) fail($sformatf("commit of node %0d came back as %h", node, frame));
+      fdb_model_pkg::ring_commit(node);
+    endtask
+
+    static task automatic read_counter(int node, int number, output int value);
+        bit [7:0] low;
+      bit [7:0] high;
+      ring_read(node, 8'h10 + 2 * number, low);
+      ring_read(node, 8'h11 + 2 * number, high);
+      value = {high, low};
+    endtask
+
+    // Host commands
+    static task automatic host_command(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int tag);
+        command_t command;
+      tag = next_tag;
+      next_tag = (next_tag + 1) % 256;
+      command.opcode = opcode;
+      command.key = key;
+      command.port = port;
+      command.tag = 8'(tag);
+      command.shape = 0;
+      command.accepted = -1;
+      command_q.push_back(command);
+    endtask
+
+    static task automatic host_wait_idle(int limit);
+        int waited = 0;
+      while ((command_q.size() > 0 || command_active || pending_command.size() > 0 || malformed_outstanding > 0) &&
+             waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) fail($sformatf("%0d host commands not answered", pending_command.size() + malformed_outstanding));
+    endtask
+
+    static task automatic host_do(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int status);
+        int tag;
+      host_command(opcode, key, port, tag);
+      host_wait_idle(5000);
+      status = reply_status.exists(tag) ? reply_status[tag] : -1;
+      reply_status.delete(tag);
+    endtask
+
+    // Pipe scripts
+    static task automatic push_beat(int p, beat_t beat);
+        script_q[p].push_back(beat);
+    endtask
+
+    static task automatic push_idle(int p, int count);
+        repeat (count) script_q[p].push_back(empty_beat());
+    endtask
+
+    static task automatic push_lookup(int p, bit [59:0] da0, bit [59:0] da1, bit [59:0] sa0, bit [59:0] sa1);
+        beat_t beat = empty_beat();
+      set_lane(beat, 0, da0, sa0, station_port[sa0]);
+      set_lane(beat, 1, da1, sa1, station_port[sa1]);
+      script_q[p].push_back(beat);
+    endtask
+
+    static task automatic wait_scripts(int limit);
+        int waited = 0;
+      bit busy = 1;
+      while (busy && waited < limit) begin
+        busy = 0;
+        for (int p = 0; p < PIPES; p++) if (script_q[p].size() > 0 || holding[p]) busy = 1;
+        @(posedge clk);
+        waited++;
+      end
+      if (busy) fail("pipe scripts did not drain");
+    endtask
+
+    static task automatic wait_results(int limit);
+        int waited = 0;
+      bit busy = 1;
+      while (busy && waited < limit) begin
+        busy = 0;
+        for (int p = 0; p < PIPES; p++) if (script_q[p].size() > 0 || holding[p] || expect_q[p].size() > 0) busy = 1;
+        @(posedge clk);
+        waited++;
+      end
+      if (busy) begin
+        for (int p = 0; p < PIPES; p++)
+          if (expect_q[p].size() > 0)
+            fail($sformatf("pipe %0d has %0d results outstanding, oldest accepted at %0d", p, expect_q[p].size(),
+                           expect_q[p][0].accepted));
+      end
+    endtask
+
+    static task automatic stop_traffic();
+        for (int p = 0; p < PIPES; p++) duty[p] = 0;
+    endtask
+
+    static task automatic wait_present(bit [59:0] key, int limit, string what);
+        int waited = 0;
+      while (!is_present(key) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!is_present(key)) fail($sformatf("%s: key %h never entered the table", what, key));
+    endtask
+
+    // Learn stations from one pipe, repeating until every learn is notified
+    static task automatic learn_stations(int p, bit [59:0] keys [$]);
+        for (int round = 0; round < 8; round++) begin
+        bit [59:0] missing [$];
+        foreach (keys[i]) if (!is_present(keys[i])) missing.push_back(keys[i]);
+        if (missing.size() == 0) return;
+        for (int i = 0; i < missing.size(); i += 2) begin
+          bit [59:0] second = missing[(i + 1) % missing.size()];
+          push_lookup(p, missing[i], second, missing[i], second);
+          push_idle(p, 3);
+        end
+        wait_results(20000);
+        wait_cycles(200);
+      end
+      foreach (keys[i]) if (!is_present(keys[i])) fail($sformatf("station %h was never learned", keys[i]));
+    endtask
+
+    // Look keys up with idle gaps so that every cache installs them
+    static task automatic warm_caches(bit [59:0] keys [$], int passes);
+        for (int pass = 0; pass < passes; pass++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          for (int i = 0; i < keys.size(); i += 2) begin
+            bit [59:0] second = keys[(i + 1) % keys.size()];
+            push_lookup(p, keys[i], second, keys[i], second);
+            push_idle(p, 2);
+          end
+        end
+        wait_results(40000);
+        wait_cycles(50);
+      end
+    endtask
+
+    static function automatic void clear_pools();
+        for (int p = 0; p < PIPES; p++) begin
+        da_pool[p].delete();
+        station_pool[p].delete();
+        duty[p] = 0;
+        pair_percent[p] = 100;
+        miss_percent[p] = 0;
+        learn_percent[p] = 0;
+        rsp_mode[p] = 0;
+        rsp_percent[p] = 100;
+      end
+    endfunction
+
+    static function automatic void use_pools(int p, bit [59:0] da_keys [$], bit [59:0] stations [$]);
+        da_pool[p] = da_keys;
+      station_pool[p] = stations;
+    endfunction
+
+    // Stations with fixed cache sets, two per set
+    static function automatic void make_stations(int count, output bit [59:0] keys [$]);
+        keys.delete();
+      for (int i = 0; i < count; i++) begin
+        bit [59:0] key = fresh_key(VLAN, 11'(i % 64), 11'h03F);
+        station_port[key] = 8'd1 + rng_below(250);
+        keys.push_back(key);
+      end
+    endfunction
+
+    // Resets
+    static task automatic reset_model_core();
+        for (int p = 0; p < PIPES; p++) expect_q[p].delete();
+      pending_command.delete();
+      malformed_outstanding = 0;
+      command_beat = 0;
+      ntf_have_first = 0;
+      sa_credit.delete();
+      clear_table(cycle);
+      core_reset_loads_ring();
+      learns_seen = 0;
+      moves_seen = 0;
+      age_outs_seen = 0;
+      table_full_seen = 0;
+      ecc_seen = 0;
+      ntf_was_held = 0;
+    endtask
+
+    static task automatic start_up();
+        int waited = 0;
+      bit ready_all;
+      ring_reset();
+      core_reset_loads_ring();
+      for (int p = 0; p < PIPES; p++) holding[p] = 0;
+      clear_pools();
+      repeat (4) @(negedge ring_clk);
+      repeat (3) @(negedge clk);
+      ring_rst_n = 1'b1;
+      rst_n = 1'b1;
+      do begin
+        @(posedge clk);
+        waited++;
+        ready_all = host_cmd_tready === 1'b1 && ring_in_ready === 1'b1;
+        for (int p = 0; p < PIPES; p++) if (req_ready[p] !== 1'b1) ready_all = 0;
+      end while (!ready_all && waited < 5000);
+      if (!ready_all) fail("ports did not become ready after reset");
+      $display("[%0d] reset done, ready after %0d cycles", cycle, waited);
+    endtask
+
+    // Drain traffic and check what is left
+    static task automatic finish_test();
+        int value;
+      stop_traffic();
+      for (int p = 0; p < PIPES; p++) rsp_mode[p] = 0;
+      ntf_mode = 0;
+      ring_out_percent = 100;
+      wait_results(20000);
+      host_wait_idle(20000);
+      wait_cycles(600);
+      run_checks(1);
+      if (!ntf_was_held) begin
+        read_counter(0, 0, value);
+        if (value != learns_seen) fail($sformatf("home learn counter %0d, %0d learn notifications", value, learns_seen));
+        read_counter(0, 3, value);
+        if (value != moves_seen) fail($sformatf("home move counter %0d, %0d move notifications", value, moves_seen));
+        read_counter(0, 7, value);
+        if (value != age_outs_seen)
+          fail($sformatf("home age-out counter %0d, %0d age-out notifications", value, age_outs_seen));
+        read_counter(0, 6, value);
+        if (value != ecc_seen) fail($sformatf("home ECC error counter %0d, %0d notifications", value, ecc_seen));
+        read_counter(0, 2, value);
+        if (value != table_full_seen)
+          fail($sformatf("home table-full counter %0d, %0d notifications", value, table_full_seen));
+      end
+      if (ecc_expected != 0) fail($sformatf("%0d injected ECC errors never notified", ecc_expected));
+      run_checks(1);
+      $display("[%0d] %0d lanes checked (%0d hits), %0d learns, %0d moves, %0d age-outs, %0d table-full, %0d ECC, %0d replies",
+               cycle, lanes_taken, lanes_hit_taken, learns_seen, moves_seen, age_outs_seen, table_full_seen, ecc_seen,
+               replies_seen);
+    endtask
+
+    // All-hit workload at full rate
+    static task automatic test_workload();
+        bit [59:0] stations [$];
+      int misses_before [PIPES];
+      int misses_after [PIPES];
+      longint packets_before;
+      longint packets_after;
+      longint window_start;
+      $display("[%0d] workload: learning 128 stations", cycle);
+      make_stations(128, stations);
+      learn_stations(0, stations);
+      $display("[%0d] workload: warming the caches", cycle);
+      warm_caches(stations, 2);
+      for (int p = 0; p < PIPES; p++) begin
+        int installs;
+        read_counter(p + 1, 0, misses_before[p]);
+        read_counter(p + 1, 3, installs);
+        $display("[%0d] workload: cache %0d has %0d misses and %0d installs after warm-up", cycle, p,
+                 misses_before[p], installs);
+      end
+
+      // Measure the uncontended latency with single beats
+      measure_latency = 1;
+      for (int p = 0; p < PIPES; p++) begin
+        for (int i = 0; i < 8; i++) begin
+          push_lookup(p, pick(stations), pick(stations), stations[i], stations[i + 8]);
+          push_idle(p, 12);
+        end
+      end
+      wait_results(5000);
+
+      // Run every pipe at two packets per cycle
+      $display("[%0d] workload: full rate on four pipes", cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, stations, stations);
+        pair_percent[p] = 100;
+        duty[p] = 100;
+      end
+      wait_cycles(200);
+      packets_before = 0;
+      for (int p = 0; p < PIPES; p++) packets_before += accepted_packets[p];
+      window_start = cycle;
+      wait_cycles(1000);
+      packets_after = 0;
+      for (int p = 0; p < PIPES; p++) packets_after += accepted_packets[p];
+      wait_cycles(200);
+      stop_traffic();
+      wait_results(5000);
+      measure_latency = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        read_counter(p + 1, 0, misses_after[p]);
+        if (misses_after[p] != misses_before[p])
+          fail($sformatf("cache %0d missed %0d times in the all-hit workload", p, misses_after[p] - misses_before[p]));
+      end
+      $display("FIGURE hit_packets_per_kcycle %0d", packets_after - packets_before);
+      $display("FIGURE hit_latency_cycles %0d", latency_max);
+      if (packets_after - packets_before < 8000)
+        fail($sformatf("workload accepted %0d packets in 1000 cycles", packets_after - packets_before));
+      if (latency_max > 7) fail($sformatf("hit latency %0d cycles", latency_max));
+    endtask
+
+    // Single packets and small helpers
+    static task automatic push_packet(int p, bit [59:0] da, bit [59:0] sa, bit [7:0] port, bit expect_moved);
+        beat_t beat = empty_beat();
+      set_lane(beat, 0, da, sa, port);
+      beat.expect_moved[0] = expect_moved;
+      script_q[p].push_back(beat);
+    endtask
+
+    static task automatic wait_port(bit [59:0] key, bit [7:0] port, int limit, string what);
+        int waited = 0;
+      key_state_t state;
+      do begin
+        @(posedge clk);
+        waited++;
+        state = state_now(key);
+      end while (!(state.present_ok && !state.absent_ok && state.port == port) && waited < limit);
+      if (!(state.present_ok && !state.absent_ok && state.port == port))
+        fail($sformatf("%s: key %h never reached port %0d (present %0d port %0d)", what, key, port, state.present_ok,
+                       state.port));
+    endtask
+
+    static function automatic bit [7:0] other_port(bit [7:0] port);
+        bit [7:0] next;
+      do next = 8'd1 + rng_below(250); while (next == port);
+      return next;
+    endfunction
+
+    static task automatic fresh_stations(int count, bit [10:0] index, bit [10:0] mask, output bit [59:0] keys [$]);
+        keys.delete();
+      for (int i = 0; i < count; i++) begin
+        bit [59:0] key = fresh_key(VLAN, index, mask);
+        station_port[key] = 8'd1 + rng_below(250);
+        keys.push_back(key);
+      end
+    endtask
+
+    // Move stations by sending one packet from each at a new port
+    static task automatic move_stations(int p, bit [59:0] keys [$], bit [59:0] destination, bit wait_done);
+        foreach (keys[i]) begin
+        station_port[keys[i]] = other_port(station_port[keys[i]]);
+        push_packet(p, {keys[i][59:48], destination[47:0]}, keys[i], station_port[keys[i]], 0);
+      end
+      if (wait_done) foreach (keys[i]) wait_port(keys[i], station_port[keys[i]], 4000, "move");
+    endtask
+
+    static function automatic longint total_lanes();
+        return lanes_taken;
+    endfunction
+
+    static function automatic longint total_packets();
+        longint sum = 0;
+      for (int p = 0; p < PIPES; p++) sum += accepted_packets[p];
+      return sum;
+    endfunction
+
+    // Misses, fills, miss-CAM pressure and shard rates
+    static task automatic test_misses();
+        bit [59:0] sources [$];
+      bit [59:0] bank_keys [$];
+      bit [59:0] queued [$];
+      bit [59:0] conflict [$];
+      bit [59:0] random_keys [$];
+      bit [59:0] one_bank [$];
+      bit [59:0] moved_keys [$];
+      bit [59:0] a_key;
+      bit [59:0] b_key;
+      longint start;
+      longint lanes_before;
+
+      $display("[%0d] misses: source stations", cycle);
+      make_stations(16, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 2);
+
+      $display("[%0d] misses: R4 back-to-back misses to one home bank", cycle);
+      fresh_stations(64, 11'h000, 11'h403, bank_keys);
+      learn_stations(1, bank_keys);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 64; i += 2)
+          push_lookup(p, bank_keys[(i + 16 * p) % 64], bank_keys[(i + 1 + 16 * p) % 64], sources[i % 16],
+                      sources[(i + 1) % 16]);
+      wait_results(20000);
+      move_stations(2, bank_keys, sources[0], 1);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 64; i += 2)
+          push_lookup(p, bank_keys[(i + 8 * p) % 64], bank_keys[(i + 1 + 8 * p) % 64], sources[i % 16],
+                      sources[(i + 1) % 16]);
+      wait_results(20000);
+
+      $display("[%0d] misses: R1 miss bursts wider than the miss CAM with rsp_ready held", cycle);
+      fresh_stations(96, 0, 0, queued);
+      learn_stations(3, queued);
+      rsp_mode[0] = 2;
+      for (int i = 0; i < 96; i += 2) push_lookup(0, queued[i], queued[i + 1], sources[i % 16], sources[(i + 1) % 16]);
+      wait_cycles(300);
+      moved_keys.delete();
+      for (int i = 0; i < 96; i += 5) moved_keys.push_back(queued[i]);
+      move_stations(1, moved_keys, sources[1], 1);
+      wait_cycles(50);
+      rsp_mode[0] = 0;
+      wait_results(20000);
+      for (int p = 2; p < PIPES; p++) begin
+        rsp_mode[p] = 2;
+        for (int i = 0; i < 48; i++) push_lookup(p, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[i % 16],
+                                                  sources[(i + 3) % 16]);
+      end
+      for (int p = 0; p < 2; p++) begin
+        use_pools(p, sources, sources);
+        duty[p] = 100;
+      end
+      wait_cycles(400);
+      rsp_mode[2] = 0;
+      wait_cycles(100);
+      rsp_mode[3] = 0;
+      stop_traffic();
+      wait_results(20000);
+
+      $display("[%0d] misses: review case 1, held beat, hits on A and B, 39 misses, then A and B move", cycle);
+      a_key = queued[1];
+      b_key = queued[2];
+      warm_caches({a_key, b_key}, 2);
+      rsp_mode[0] = 2;
+      push_lookup(0, sources[0], sources[1], sources[2], sources[3]);
+      push_lookup(0, a_key, b_key, sources[4], sources[5]);
+      for (int i = 0; i < 39; i++) push_lookup(0, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[i % 16],
+                                               sources[(i + 1) % 16]);
+      wait_cycles(150);
+      move_stations(1, {a_key, b_key}, sources[2], 1);
+      wait_cycles(20);
+      rsp_mode[0] = 0;
+      wait_results(20000);
+
+      $display("[%0d] misses: R3 set-conflicting keys under moves", cycle);
+      fresh_stations(12, 11'h015, 11'h03F, conflict);
+      learn_stations(3, conflict);
+      for (int i = 0; i < 300; i++) begin
+        push_lookup(0, pick(conflict), pick(conflict), sources[i % 16], sources[(i + 5) % 16]);
+        if (i % 7 == 0) push_idle(0, 2);
+      end
+      for (int i = 0; i < 12; i++) begin
+        push_idle(1, 25);
+        move_stations(1, {conflict[i]}, sources[3], 0);
+        push_lookup(2, conflict[i], pick(conflict), sources[i], sources[i + 1]);
+      end
+      wait_results(30000);
+      foreach (conflict[i]) wait_port(conflict[i], station_port[conflict[i]], 4000, "set conflict move");
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 12; i++) push_lookup(p, conflict[i], conflict[(i + 1) % 12], sources[i], sources[i + 2]);
+      wait_results(20000);
+
+      $display("[%0d] misses: R5 shard acceptance under random and one-bank keys", cycle);
+      fresh_stations(256, 11'h001, 11'h003, random_keys);
+      fresh_stations(256, 11'h402, 11'h403, one_bank);
+      learn_stations(1, random_keys);
+      learn_stations(2, one_bank);
+      for (int variant = 0; variant < 2; variant++) begin
+        bit [59:0] keys [$];
+        keys = variant == 0 ? random_keys : one_bank;
+        for (int p = 0; p < PIPES; p++)
+          for (int i = 0; i < 256; i += 2)
+            push_lookup(p, keys[(i + 64 * p) % 256], keys[(i + 1 + 64 * p) % 256], sources[i % 16],
+                        sources[(i + 1) % 16]);
+        wait_cycles(150);
+        lanes_before = total_lanes();
+        wait_cycles(500);
+        $display("FIGURE %s %0d", variant == 0 ? "shard_lookups_per_kcycle_random" : "shard_lookups_per_kcycle_one_bank",
+                 2 * (total_lanes() - lanes_before));
+        wait_results(20000);
+      end
+
+      $display("[%0d] misses: R6 workload with a 5%% miss mix", cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        miss_percent[p] = 5;
+        duty[p] = 100;
+      end
+      wait_cycles(200);
+      start = total_packets();
+      wait_cycles(1000);
+      $display("FIGURE miss_mix_packets_per_kcycle %0d", total_packets() - start);
+      stop_traffic();
+      wait_results(20000);
+    endtask
+
+    // Learning, moves and their races
+    static task automatic test_learn();
+        bit [59:0] sources [$];
+      bit [59:0] burst [$];
+      bit [59:0] key;
+      bit [7:0] first_port;
+      longint start;
+
+      $display("[%0d] learn: source stations", cycle);
+      make_stations(16, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 2);
+
+      $display("[%0d] learn: R14 four learns per cycle", cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        for (int i = 0; i < 16; i++) begin
+          bit [59:0] first;
+          bit [59:0] second;
+          first = fresh_key(VLAN, 0, 0);
+          second = fresh_key(VLAN, 0, 0);
+          station_port[first] = 8'd1 + rng_below(250);
+          station_port[second] = 8'd1 + rng_below(250);
+          burst.push_back(first);
+          burst.push_back(second);
+          push_lookup(p, sources[i], sources[15 - i], first, second);
+        end
+      end
+      wait_results(20000);
+      learn_stations(2, burst);
+
+      $display("[%0d] learn: R2 station moved under continuous hits", cycle);
+      key = sources[5];
+      for (int p = 0; p < 3; p++) begin
+        use_pools(p, {key, key, key, sources[6]}, sources);
+        duty[p] = 100;
+      end
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(150);
+        move_stations(3, {key}, sources[7], 1);
+      end
+      wait_cycles(100);
+      stop_traffic();
+      wait_results(20000);
+
+      $display("[%0d] learn: review case 2, not-found answer then a learn elsewhere", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      station_port[key] = 8'd77;
+      push_lookup(0, key, key, sources[0], sources[1]);
+      wait_results(5000);
+      push_packet(1, sources[2], key, 8'd77, 0);
+      wait_present(key, 4000, "review case 2");
+      use_pools(0, {key, sources[3], sources[4]}, sources);
+      duty[0] = 100;
+      wait_cycles(300);
+      stop_traffic();
+      for (int i = 0; i < 8; i++) push_lookup(0, key, key, sources[i], sources[i + 1]);
+      wait_results(5000);
+
+      $display("[%0d] learn: review case 5, moved packets queued behind a miss", cycle);
+      rsp_mode[0] = 2;
+      push_lookup(0, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[0], sources[1]);
+      station_port[sources[8]] = other_port(station_port[sources[8]]);
+      push_packet(0, sources[9], sources[8], station_port[sources[8]], 1);
+      key = burst[3];
+      station_port[key] = other_port(station_port[key]);
+      push_packet(0, sources[9], key, station_port[key], 1);
+      wait_cycles(150);
+      rsp_mode[0] = 0;
+      wait_results(5000);
+      wait_port(sources[8], station_port[sources[8]], 4000, "review case 5");
+      wait_port(key, station_port[key], 4000, "review case 5");
+
+      $display("[%0d] learn: review case 6, source lookup right after a destination miss", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      station_port[key] = 8'd91;
+      push_packet(0, key, sources[0], station_port[sources[0]], 0);
+      push_packet(0, sources[1], key, 8'd91, 0);
+      wait_present(key, 4000, "review case 6, next beat");
+      key = fresh_key(VLAN, 0, 0);
+      station_port[key] = 8'd92;
+      push_lookup(0, key, sources[2], sources[3], key);
+      wait_present(key, 4000, "review case 6, same beat");
+      wait_results(5000);
+
+      $display("[%0d] learn: poisoned source lookups racing a delete", cycle);
+      for (int delay = 2; delay < 40; delay += 3) begin
+        int tag;
+        key = fresh_key(VLAN, 0, 0);
+        station_port[key] = 8'd1 + rng_below(250);
+        push_packet(delay % 4, sources[delay % 16], key, station_port[key], 0);
+        wait_cycles(delay);
+        host_command(CMD_DELETE, key, 0, tag);
+        wait_results(5000);
+        host_wait_idle(5000);
+        wait_cycles(100);
+      end
+
+      $display("[%0d] learn: one unknown station from two pipes and two ports", cycle);
+      for (int i = 0; i < 8; i++) begin
+        key = fresh_key(VLAN, 0, 0);
+        first_port = 8'd1 + rng_below(250);
+        station_port[key] = other_port(first_port);
+        push_packet(i % 4, sources[i], key, first_port, 0);
+        push_packet((i + 1) % 4, sources[i + 1], key, station_port[key], 0);
+        push_lookup((i + 2) % 4, key, key, sources[i + 2], sources[i + 3]);
+      end
+      wait_results(5000);
+      wait_cycles(300);
+
+      $display("[%0d] learn: random traffic with new stations and moves", cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 2;
+        pair_percent[p] = 80;
+        duty[p] = 80;
+      end
+      start = cycle;
+      while (cycle < start + 1500) begin
+        wait_cycles(100);
+        station_port[sources[rng_below(16)]] = 8'd1 + rng_below(250);
+      end
+      stop_traffic();
+      wait_results(20000);
+    endtask
+
+    // Aging with a short period
+    static task automatic test_aging();
+        bit [59:0] active [$];
+      bit [59:0] silent [$];
+      bit [59:0] fixed;
+      int status;
+      int value;
+      longint start;
+
+      $display("[%0d] aging: period 2^10, limit 3", cycle);
+      ring_write(0, 4, 8'd10);
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+      ring_read_check(0, 4);
+      ring_read_check(0, 5);
+      fresh_stations(8, 0, 0, active);
+      fresh_stations(16, 0, 0, silent);
+      learn_stations(0, active);
+      learn_stations(1, silent);
+      fixed = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, fixed, 8'd55, status);
+      if (status != 0) fail($sformatf("insert static replied %0d", status));
+
+      $display("[%0d] aging: active stations keep sending, silent ones stop", cycle);
+      use_pools(0, active, active);
+      use_pools(1, active, active);
+      use_pools(2, {silent, fixed}, active);
+      duty[0] = 6;
+      duty[1] = 3;
+      duty[2] = 4;
+      start = cycle;
+      wait_cycles(5 * 1024 + 600);
+      stop_traffic();
+      wait_results(5000);
+      foreach (silent[i]) if (!is_absent(silent[i])) fail($sformatf("silent station %h did not age out", silent[i]));
+      foreach (active[i]) if (!is_present(active[i])) fail($sformatf("active station %h aged out", active[i]));
+      if (!is_present(fixed)) fail("static entry aged out");
+      host_do(CMD_READ, fixed, 0, status);
+      if (status != 0) fail("static entry is gone after aging");
+
+      $display("[%0d] aging: aged-out stations learn again", cycle);
+      for (int i = 0; i < 4; i++) push_packet(3, active[i], silent[i], station_port[silent[i]], 0);
+      for (int i = 0; i < 4; i++) wait_present(silent[i], 4000, "relearn after age-out");
+      wait_results(5000);
+
+      $display("[%0d] aging: aging disabled", cycle);
+      ring_write(0, 2, 8'h05);
+      ring_commit(0);
+      wait_cycles(3 * 1024);
+      for (int i = 0; i < 4; i++) if (!is_present(silent[i])) fail("entry aged out with aging disabled");
+      ring_write(0, 2, 8'h07);
+      ring_write(0, 4, 8'd20);
+      ring_commit(0);
+      read_counter(0, 7, value);
+      $display("[%0d] aging: %0d age-outs counted", cycle, value);
+    endtask
+
+    // Host commands
+    static task automatic test_host();
+        bit [59:0] sources [$];
+      bit [59:0] full_bucket [$];
+      bit [59:0] key;
+      bit [59:0] extra;
+      command_t command;
+      int status;
+      int tag;
+      longint start;
+      longint accepted_before [PIPES];
+      int value;
+
+      $display("[%0d] host: stations", cycle);
+      make_stations(16, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] host: insert static, read", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h21, status);
+      if (status != 0) fail($sformatf("insert static replied %0d", status));
+      host_do(CMD_READ, key, 0, status);
+      if (status != 0) fail($sformatf("read of a static entry replied %0d", status));
+      push_lookup(1, key, key, sources[0], sources[1]);
+      wait_results(5000);
+
+      $display("[%0d] host: insert static over a cached dynamic station", cycle);
+      host_do(CMD_INSERT_STATIC, sources[3], 8'h22, status);
+      if (status != 0) fail($sformatf("insert static replied %0d", status));
+      for (int p = 0; p < PIPES; p++) push_lookup(p, sources[3], sources[3], sources[4], sources[5]);
+      wait_results(5000);
+
+      $display("[%0d] host: packets from a static station at another port", cycle);
+      push_packet(2, sources[4], sources[3], 8'h99, 1);
+      push_packet(2, sources[4], sources[3], 8'h98, 1);
+      wait_results(5000);
+      wait_cycles(200);
+      host_do(CMD_READ, sources[3], 0, status);
+      station_port[sources[3]] = 8'h22;
+
+      $display("[%0d] host: delete a cached station", cycle);
+      host_do(CMD_DELETE, sources[6], 0, status);
+      if (status != 0) fail($sformatf("delete replied %0d", status));
+      for (int p = 0; p < PIPES; p++) push_lookup(p, sources[6], sources[7], sources[7], sources[8]);
+      wait_results(5000);
+      host_do(CMD_DELETE, sources[6], 0, status);
+      if (status != 1) fail($sformatf("second delete replied %0d", status));
+      host_do(CMD_READ, sources[6], 0, status);
+      if (status != 1) fail($sformatf("read of a deleted key replied %0d", status));
+      host_do(CMD_READ, fresh_key(VLAN, 0, 0), 0, status);
+      if (status != 1) fail($sformatf("read of an unknown key replied %0d", status));
+
+      $display("[%0d] host: unknown opcodes and malformed messages", cycle);
+      host_do(4'd0, key, 0, status);
+      if (status != 3) fail($sformatf("opcode 0 replied %0d", status));
+      host_do(4'd9, key, 0, status);
+      if (status != 3) fail($sformatf("opcode 9 replied %0d", status));
+      command.opcode = CMD_READ;
+      command.key = key;
+      command.port = 0;
+      command.tag = 8'hEE;
+      command.shape = 1;
+      command_q.push_back(command);
+      host_wait_idle(5000);
+      command.shape = 2;
+      command_q.push_back(command);
+      host_wait_idle(5000);
+      host_do(CMD_READ, key, 0, status);
+      if (status != 0) fail($sformatf("read after malformed messages replied %0d", status));
+
+      $display("[%0d] host: table full", cycle);
+      fresh_stations(10, 11'h2A5, 11'h7FF, full_bucket);
+      learn_stations(0, full_bucket[0:7]);
+      push_packet(0, sources[0], full_bucket[8], station_port[full_bucket[8]], 0);
+      wait_results(5000);
+      wait_cycles(200);
+      if (table_full_seen == 0) fail("a learn into a full bucket sent no table-full notification");
+      if (is_present(full_bucket[8])) fail("a learn into a full bucket was inserted");
+      host_do(CMD_INSERT_STATIC, full_bucket[9], 8'h31, status);
+      if (status != 2) fail($sformatf("insert static into a full bucket replied %0d", status));
+      host_do(CMD_DELETE, full_bucket[0], 0, status);
+      host_do(CMD_INSERT_STATIC, full_bucket[9], 8'h31, status);
+      if (status != 0) fail($sformatf("insert static after a delete replied %0d", status));
+
+      $display("[%0d] host: flush dynamic", cycle);
+      host_do(CMD_FLUSH_DYNAMIC, 0, 0, status);
+      if (status != 0) fail($sformatf("flush replied %0d", status));
+      foreach (sources[i]) if (i != 3 && !is_absent(sources[i])) fail("a dynamic entry survived the flush");
+      if (!is_present(key) || !is_present(sources[3])) fail("a static entry was flushed");
+      for (int p = 0; p < PIPES; p++) push_lookup(p, sources[1], sources[3], sources[2], sources[4]);
+      wait_results(5000);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] host: review case 3, notifications held until the queue fills, then a move", cycle);
+      ntf_mode = 2;
+      grow_pool = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 3;
+        duty[p] = 100;
+      end
+      wait_cycles(600);
+      move_stations(0, {sources[9]}, sources[1], 0);
+      for (int p = 0; p < PIPES; p++) accepted_before[p] = accepted_beats[p];
+      start = cycle;
+      wait_cycles(1000);
+      for (int p = 0; p < PIPES; p++)
+        if (accepted_beats[p] - accepted_before[p] < 700)
+          fail($sformatf("pipe %0d accepted %0d beats in 1000 cycles with notifications held", p,
+                         accepted_beats[p] - accepted_before[p]));
+      stop_traffic();
+      grow_pool = 1;
+      wait_results(20000);
+      ntf_mode = 0;
+      wait_cycles(1000);
+      read_counter(0, 1, value);
+      if (value == 0) fail("no learn was dropped with notifications held");
+      push_packet(0, sources[1], sources[9], station_port[sources[9]], 0);
+      wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
+      wait_results(5000);
+    endtask
+
+    // Configuration ring
+    static task automatic test_ring();
+        bit [59:0] sources [$];
+      bit [59:0] key;
+      bit [31:0] frame;
+      int count_before;
+      int count_after;
+      int installs_before;
+      int installs_after;
+      int status;
+      bit [7:0] addresses [10] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h0E, 8'h0F, 8'hFF};
+      bit [7:0] hops [4] = '{8'd5, 8'd6, 8'd9, 8'd255};
+
+      $display("[%0d] ring: reset values of every node", cycle);
+      sync_commit_count("after start-up");
+      for (int node = 0; node < NODES; node++)
+        foreach (addresses[i]) ring_read_check(node, addresses[i]);
+
+      $display("[%0d] ring: writes, read-only registers and unused addresses", cycle);
+      for (int node = 0; node < NODES; node++) begin
+        ring_write(node, 1, 8'hA0 + node);
+        ring_write(node, 0, 8'h77);
+        ring_write(node, 8'h0F, 8'h55);
+        ring_write(node, 8'h44, 8'h66);
+      end
+      for (int node = 0; node < NODES; node++) begin
+        ring_read_check(node, 1);
+        ring_read_check(node, 0);
+        ring_read_check(node, 8'h0F);
+        ring_read_check(node, 8'h44);
+      end
+
+      $display("[%0d] ring: commits", cycle);
+      for (int node = 0; node < NODES; node++) ring_commit(node);
+      ring_commit(0);
+      ring_commit(3);
+      for (int node = 0; node < NODES; node++) ring_read_check(node, 8'h0F);
+
+      $display("[%0d] ring: frames for hops that no node takes, and reply frames", cycle);
+      foreach (hops[i]) begin
+        ring_send({hops[i], RING_WRITE, 8'h01, 8'h3C});
+        ring_receive(frame, "a frame past the last node");
+        if (frame != {hops[i] - 8'd5, RING_WRITE, 8'h01, 8'h3C})
+          fail($sformatf("frame for hop %0d came out as %h", hops[i], frame));
+      end
+      ring_send({8'd0, RING_READ_REPLY, 8'h01, 8'h5A});
+      ring_receive(frame, "a reply frame");
+      if (frame != {8'd0, RING_READ_REPLY, 8'h01, 8'h5A}) fail($sformatf("reply frame came out as %h", frame));
+      ring_send({8'd3, RING_COMMIT_DONE, 8'h00, 8'h00});
+      ring_receive(frame, "a commit reply frame");
+      if (frame != {8'd3, RING_COMMIT_DONE, 8'h00, 8'h00}) fail($sformatf("commit reply came out as %h", frame));
+      for (int node = 0; node < NODES; node++) ring_read_check(node, 1);
+
+      $display("[%0d] ring: back-pressure on ring_out", cycle);
+      ring_out_percent = 40;
+      for (int node = 0; node < NODES; node++) begin
+        ring_read_check(node, 0);
+        ring_read_check(node, 1);
+      end
+      ring_out_percent = 100;
+
+      $display("[%0d] ring: learning disabled by a commit", cycle);
+      make_stations(16, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+      ring_write(0, 2, 8'h06);
+      ring_commit(0);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 5;
+        duty[p] = 50;
+      end
+      wait_cycles(800);
+      stop_traffic();
+      wait_results(5000);
+      ring_write(0, 2, 8'h07);
+      ring_commit(0);
+      key = fresh_key(VLAN, 0, 0);
+      station_port[key] = 8'd17;
+      push_packet(1, sources[0], key, 8'd17, 0);
+      wait_present(key, 4000, "learning enabled again");
+
+      $display("[%0d] ring: moves disabled by a commit", cycle);
+      ring_write(0, 2, 8'h03);
+      ring_commit(0);
+      push_packet(2, sources[1], sources[2], other_port(station_port[sources[2]]), 1);
+      wait_results(5000);
+      wait_cycles(300);
+      ring_write(0, 2, 8'h07);
+      ring_commit(0);
+
+      $display("[%0d] ring: installs disabled in cache 0", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h44, status);
+      ring_write(1, 2, 8'h02);
+      ring_commit(1);
+      read_counter(1, 0, count_before);
+      read_counter(1, 3, installs_before);
+      for (int i = 0; i < 6; i++) begin
+        push_packet(0, key, sources[3], station_port[sources[3]], 0);
+        push_idle(0, 60);
+      end
+      wait_results(5000);
+      wait_cycles(600);
+      read_counter(1, 0, count_after);
+      read_counter(1, 3, installs_after);
+      if (count_after == count_before) fail("cache 0 counted no miss for a key it cannot install");
+      if (installs_after != installs_before) fail("cache 0 installed with installs disabled");
+      ring_write(1, 2, 8'h03);
+      ring_commit(1);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h45, status);
+      for (int i = 0; i < 4; i++) begin
+        push_packet(0, key, sources[3], station_port[sources[3]], 0);
+        push_idle(0, 60);
+      end
+      wait_results(5000);
+      wait_cycles(600);
+      read_counter(1, 3, installs_after);
+      if (installs_after == installs_before) fail("cache 0 did not install with installs enabled again");
+      read_counter(1, 0, count_before);
+      for (int i = 0; i < 4; i++) begin
+        push_packet(0, key, sources[3], station_port[sources[3]], 0);
+        push_idle(0, 20);
+      end
+      wait_results(5000);
+      wait_cycles(600);
+      read_counter(1, 0, count_after);
+      if (count_after != count_before) fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
+
+      $display("[%0d] ring: counters of every node", cycle);
+      for (int node = 1; node < NODES; node++)
+        for (int n = 0; n < 4; n++) begin
+          int value;
+          read_counter(node, n, value);
+          $display("[%0d] ring: node %0d counter %0d = %0d", cycle, node, n, value);
+        end
+    endtask
+
+    // Error injection
+    static task automatic test_ecc();
+        bit [59:0] sources [$];
+      bit [59:0] neighbours [$];
+      bit [59:0] key;
+      int status;
+      int count_before;
+      int count_after;
+
+      $display("[%0d] ecc: stations", cycle);
+      make_stations(16, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] ecc: single-bit error", cycle);
+      ring_write(0, 3, 8'h01);
+      ring_commit(0);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h33, status);
+      ring_write(0, 3, 8'h00);
+      for (int p = 0; p < PIPES; p++) push_lookup(p, key, key, sources[p], sources[p + 1]);
+      wait_results(5000);
+      host_do(CMD_READ, key, 0, status);
+      if (status != 0) fail($sformatf("read after a corrected error replied %0d", status));
+      wait_cycles(600);
+      read_counter(0, 5, count_after);
+      if (count_after == 0) fail("no corrected error counted");
+
+      $display("[%0d] ecc: double-bit error", cycle);
+      ring_commit(0);
+      ring_write(0, 3, 8'h02);
+      ring_commit(0);
+      key = fresh_key(VLAN, 0, 0);
+      ecc_expected_key = key;
+      ecc_expected = 1;
+      host_do(CMD_INSERT_STATIC, key, 8'h44, status);
+      ring_write(0, 3, 8'h00);
+      ring_commit(0);
+      push_lookup(1, key, key, sources[2], sources[3]);
+      wait_results(5000);
+      wait_cycles(300);
+      host_do(CMD_READ, key, 0, status);
+      if (status != 1) fail($sformatf("read of an entry with a double-bit error replied %0d", status));
+      if (ecc_expected != 0) fail("no ECC error notification after a double-bit error");
+
+      $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      fresh_stations(6, key_index(key), 11'h7FF, neighbours);
+      learn_stations(2, neighbours);
+      warm_caches(neighbours, 1);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, {neighbours, sources}, {neighbours, sources});
+        duty[p] = 70;
+      end
+      wait_cycles(200);
+      ring_write(0, 3, 8'h02);
+      ring_commit(0);
+      ecc_expected_key = key;
+      ecc_expected = 1;
+      host_do(CMD_INSERT_STATIC, key, 8'h45, status);
+      ring_write(0, 3, 8'h00);
+      ring_commit(0);
+      push_lookup(3, key, neighbours[0], sources[4], sources[5]);
+      wait_cycles(800);
+      stop_traffic();
+      wait_results(5000);
+      if (ecc_expected != 0) fail("no ECC error notification under traffic");
+      foreach (neighbours[i]) host_do(CMD_READ, neighbours[i], 0, status);
+      learn_stations(2, neighbours);
+      for (int p = 0; p < PIPES; p++) push_lookup(p, neighbours[p], neighbours[p + 1], sources[p], sources[p + 1]);
+      wait_results(5000);
+
+      $display("[%0d] ecc: cache parity error", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h46, status);
+      read_counter(1, 1, count_before);
+      ring_write(1, 3, 8'h01);
+      ring_commit(1);
+      ring_write(1, 3, 8'h00);
+      ring_commit(1);
+      for (int i = 0; i < 8; i++) begin
+        push_packet(0, key, sources[i], station_port[sources[i]], 0);
+        push_idle(0, 40);
+      end
+      wait_results(5000);
+      wait_cycles(600);
+      read_counter(1, 1, count_after);
+      if (count_after == count_before) fail("cache 0 counted no parity error after the injection");
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, {key, sources}, sources);
+        duty[p] = 60;
+      end
+      wait_cycles(400);
+      stop_traffic();
+      wait_results(5000);
+    endtask
+
+    // Resets alone and together
+    static task automatic sync_commit_count(string when);
+        bit [7:0] data;
+      for (int node = 0; node < NODES; node++) begin
+        ring_read(node, 8'h0F, data);
+        if (data != 8'(commits[node] + commit_offset[node]) && data != 8'(commits[node] + commit_offset[node] + 1))
+          fail($sformatf("node %0d counts %0d commits %s, expected %0d", node, data, when,
+                         commits[node] + commit_offset[node]));
+        commit_offset[node] = int'(data) - commits[node];
+      end
+      commits_known = 1;
+    endtask
+
+    static task automatic core_reset(int low_cycles, bit use_ring);
+        bit [7:0] data;
+      longint released;
+      longint host_ready_at;
+      longint beats_before [PIPES];
+      bit pipe_seen [PIPES];
+      bit all_seen;
+      @(negedge clk);
+      rst_n = 1'b0;
+      #(period_ns / 10.0);
+      for (int p = 0; p < PIPES; p++)
+        if (req_ready[p] !== 1'b0) fail($sformatf("pipe %0d req_ready still high after rst_n fell", p));
+      if (host_cmd_tready !== 1'b0) fail("host_cmd_tready still high after rst_n fell");
+      reset_model_core();
+      commits_known = 0;
+      released = cycle;
+      if (use_ring) begin
+        ring_read(0, 1, data);
+        if (data != ring_register[0][1]) fail("ring read during rst_n returned the wrong value");
+      end
+      while (cycle < released + low_cycles) @(negedge clk);
+      for (int p = 0; p < PIPES; p++) begin
+        beats_before[p] = accepted_beats[p];
+        pipe_seen[p] = 0;
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      released = cycle;
+      host_ready_at = -1;
+      do begin
+        @(posedge clk);
+        #(period_ns / 10.0);
+        if (host_ready_at < 0 && host_cmd_tready === 1'b1) host_ready_at = cycle;
+        all_seen = host_ready_at >= 0;
+        for (int p = 0; p < PIPES; p++) begin
+          if (!pipe_seen[p] && req_ready[p] === 1'b1) begin
+            pipe_seen[p] = 1;
+            if (holding[p] && accepted_beats[p] != beats_before[p])
+              fail($sformatf("pipe %0d accepted a beat before its ready rose", p));
+          end
+          if (!pipe_seen[p]) all_seen = 0;
+        end
+      end while (!all_seen && cycle < released + 5000);
+      if (!all_seen) fail("ready did not return after rst_n");
+      if (host_ready_at >= 0 && host_ready_at - released < 256)
+        fail($sformatf("host_cmd_tready rose %0d cycles after rst_n, before the table was cleared",
+                       host_ready_at - released));
+      wait_cycles(2);
+      for (int p = 0; p < PIPES; p++)
+        if (holding[p] && accepted_beats[p] == beats_before[p])
+          fail($sformatf("pipe %0d did not take the beat offered in its first ready cycle", p));
+      $display("[%0d] rst_n released at %0d, host ready after %0d cycles", cycle, released, host_ready_at - released);
+    endtask
+
+    static task automatic ring_reset_pulse(int low_cycles);
+        bit [31:0] frame;
+      int count;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      #(ring_period_ns / 10.0);
+      if (ring_in_ready !== 1'b0) fail("ring_in_ready still high after ring_rst_n fell");
+      fdb_model_pkg::ring_reset();
+      for (int node = 0; node < NODES; node++) commit_offset[node] = 0;
+      commits_known = 1;
+      repeat (low_cycles) @(negedge ring_clk);
+      ring_rx_q.delete();
+      ring_send({8'd2, RING_READ, 8'h01, 8'h00});
+      ring_rst_n = 1'b1;
+      count = 0;
+      do begin
+        @(posedge ring_clk);
+        #(ring_period_ns / 10.0);
+        count++;
+      end while (ring_in_ready !== 1'b1 && count < 100);
+      if (count < 4 || count > 16) fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n", count));
+      ring_receive(frame, "the frame offered in the first ready cycle");
+      if (frame[23:0] != {RING_READ_REPLY, 8'h01, 8'h00})
+        fail($sformatf("first frame after ring reset came back as %h", frame));
+      $display("[%0d] ring_rst_n released, ring_in_ready after %0d ring cycles", cycle, count);
+    endtask
+
+    static task automatic test_resets();
+        bit [59:0] sources [$];
+      longint beats_before [PIPES];
+      int learns_before;
+      int tag;
+
+      $display("[%0d] resets: stations and traffic", cycle);
+      make_stations(24, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+      sync_commit_count("after start-up");
+
+      $display("[%0d] resets: R8 rst_n alone in mid-traffic, with an uncommitted ring write", cycle);
+      ring_write(0, 2, 8'h06);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 1;
+        duty[p] = 90;
+      end
+      wait_cycles(300);
+      host_command(CMD_READ, sources[0], 0, tag);
+      core_reset(300, 1);
+      wait_cycles(800);
+      if (learns_seen != 0) fail("learned after rst_n although the ring registers disable learning");
+      stop_traffic();
+      wait_results(10000);
+      host_wait_idle(5000);
+      sync_commit_count("after rst_n");
+      ring_write(0, 2, 8'h07);
+      ring_commit(0);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] resets: R7 three commits, then ring_rst_n alone in mid-traffic", cycle);
+      ring_write(0, 2, 8'h06);
+      ring_commit(0);
+      ring_write(0, 1, 8'h11);
+      ring_commit(0);
+      ring_commit(0);
+      ring_read_check(0, 8'h0F);
+      for (int p = 0; p < PIPES; p++) begin
+        learn_percent[p] = 1;
+        duty[p] = 90;
+        beats_before[p] = accepted_beats[p];
+      end
+      learns_before = learns_seen;
+      wait_cycles(200);
+      ring_reset_pulse(10);
+      ring_read_check(0, 2);
+      ring_read_check(0, 1);
+      ring_read_check(0, 8'h0F);
+      ring_read_check(3, 1);
+      wait_cycles(600);
+      for (int p = 0; p < PIPES; p++)
+        if (accepted_beats[p] - beats_before[p] < 600)
+          fail($sformatf("pipe %0d accepted only %0d beats across ring_rst_n", p, accepted_beats[p] - beats_before[p]));
+      if (learns_seen != learns_before) fail("learning came back after ring_rst_n alone");
+      ring_commit(0);
+      wait_cycles(1500);
+      if (learns_seen == learns_before) fail("no learn after committing the default control register");
+      stop_traffic();
+      wait_results(10000);
+
+      $display("[%0d] resets: rsp_ready held low on pipe 2 while the others run", cycle);
+      learn_stations(0, sources);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 0;
+        duty[p] = 100;
+      end
+      rsp_mode[2] = 2;
+      wait_cycles(100);
+      for (int p = 0; p < PIPES; p++) beats_before[p] = accepted_beats[p];
+      wait_cycles(600);
+      for (int p = 0; p < PIPES; p++)
+        if (p != 2 && accepted_beats[p] - beats_before[p] < 570)
+          fail($sformatf("pipe %0d accepted %0d beats in 600 cycles while pipe 2 was held", p,
+                         accepted_beats[p] - beats_before[p]));
+      if (accepted_beats[2] - beats_before[2] > 0) fail("pipe 2 kept accepting with its results held for 700 cycles");
+      rsp_mode[2] = 0;
+      stop_traffic();
+      wait_results(10000);
+
+      $display("[%0d] resets: both resets together", cycle);
+      ring_write(0, 2, 8'h06);
+      ring_commit(0);
+      for (int p = 0; p < PIPES; p++) begin
+        learn_percent[p] = 2;
+        duty[p] = 90;
+      end
+      wait_cycles(200);
+      @(negedge ring_clk);
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      fdb_model_pkg::ring_reset();
+      reset_model_core();
+      for (int node = 0; node < NODES; node++) commit_offset[node] = 0;
+      wait_cycles(300);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(2000);
+      if (learns_seen == 0) fail("no learn after both resets, which load the default control register");
+      stop_traffic();
+      wait_results(10000);
+      sync_commit_count("after both resets");
+    endtask
+
+    // Random traffic with everything mixed
+    static task automatic test_random();
+        bit [59:0] sources [$];
+      bit [59:0] statics [$];
+      longint start;
+      int tag;
+      bit [7:0] data;
+
+      $display("[%0d] random: stations", cycle);
+      make_stations(48, sources);
+      learn_stations(0, sources);
+      warm_caches(sources, 1);
+      $display("[%0d] random: mixed traffic", cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        miss_percent[p] = 3;
+        learn_percent[p] = 1;
+        pair_percent[p] = 80;
+        duty[p] = 85;
+        rsp_mode[p] = 1;
+        rsp_percent[p] = 85;
+      end
+      ntf_mode = 1;
+      ntf_percent = 90;
+      ring_out_percent = 70;
+      start = cycle;
+      while (cycle < start + 6000) begin
+        wait_cycles(150);
+        case (rng_below(6))
+          0: station_port[sources[rng_below(sources.size())]] = 8'd1 + rng_below(250);
+          1: host_command(CMD_READ, sources[rng_below(sources.size())], 0, tag);
+          2: begin
+            statics.push_back(fresh_key(VLAN, 0, 0));
+            host_command(CMD_INSERT_STATIC, statics[statics.size() - 1], 8'd1 + rng_below(250), tag);
+            for (int p = 0; p < PIPES; p++) da_pool[p].push_back(statics[statics.size() - 1]);
+          end
+          3: if (statics.size() > 0) host_command(CMD_DELETE, statics[rng_below(statics.size())], 0, tag);
+          4: ring_read(rng_below(NODES), 1, data);
+          default: begin
+            int p = rng_below(PIPES);
+            rsp_mode[p] = 2;
+            wait_cycles(80);
+            rsp_mode[p] = 1;
+          end
+        endcase
+      end
+      stop_traffic();
+      wait_results(20000);
+      host_wait_idle(10000);
+    endtask
+
+  endclass
+
+  // Core clock
+  always @(posedge clk) begin
+    cycle++;
+    for (int p = 0; p < PIPES; p++) bench::pipe_step(p);
+    bench::host_step();
+    bench::notification_step();
+    bench::run_checks(0);
+  end
+
+  // Drive inputs half a cycle after the sampling edge, so that clock-gated registers never race them
+  always @(negedge clk) begin
+    for (int p = 0; p < PIPES; p++) begin
+      req_valid[p] <= next_valid[p];
+      req_vlan[p] <= next_vlan[p];
+      req_da[p] <= next_da[p];
+      req_sa[p] <= next_sa[p];
+      req_port[p] <= next_port[p];
+      rsp_ready[p] <= next_rsp_ready[p];
+    end
+    host_cmd_tvalid <= next_cmd_valid;
+    host_cmd_tdata <= next_cmd_data;
+    host_cmd_tlast <= next_cmd_last;
+    host_ntf_tready <= next_ntf_ready;
+  end
+
+  // Ring driver and monitor
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_rx_bytes.delete();
+      while (ring_tx_sent != 0 && ring_tx_q.size() > 0) begin
+        void'(ring_tx_q.pop_front());
+        ring_tx_sent = (ring_tx_sent + 1) % 4;
+      end
+      ring_tx_sent = 0;
+    end else begin
+      if (ring_in_valid && ring_in_ready === 1'b1) begin
+        void'(ring_tx_q.pop_front());
+        ring_tx_sent = (ring_tx_sent + 1) % 4;
+      end
+      if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) bench::fail("ring handshake unknown");
+      if (ring_out_valid === 1'b1 && ring_out_ready) begin
+        ring_rx_bytes.push_back(ring_out_data);
+        if (ring_rx_bytes.size() == 4) begin
+          ring_rx_q.push_back({ring_rx_bytes[0], ring_rx_bytes[1], ring_rx_bytes[2], ring_rx_bytes[3]});
+          ring_rx_bytes.delete();
+        end
+      end
+    end
+    next_ring_valid = ring_tx_q.size() > 0;
+    next_ring_data = ring_tx_q.size() > 0 ? ring_tx_q[0] : 8'h00;
+    next_ring_out_ready = rng_percent(ring_out_percent);
+  end
+
+  // Drive ring inputs half a cycle after the sampling edge
+  always @(negedge ring_clk) begin
+    ring_in_valid <= next_ring_valid;
+    ring_in_data <= next_ring_data;
+    ring_out_ready <= next_ring_out_ready;
+  end
+
+  // Watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (cycle >= watchdog_cycles);
+    bench::fail("watchdog expired");
+    $display("BENCH FAIL watchdog after %0d cycles", cycle);
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(seed);
+    $display("[0] test %s seed %0d clk %0.3f ns ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
+    bench::start_up();
+    case (test_name)
+      "workload": bench::test_workload();
+      "misses": bench::test_misses();
+      "learn": bench::test_learn();
+      "aging": bench::test_aging();
+      "host": bench::test_host();
+      "ring": bench::test_ring();
+      "ecc": bench::test_ecc();
+      "resets": bench::test_resets();
+      "random": bench::test_random();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::finish_test();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
