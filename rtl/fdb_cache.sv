@@ -64,7 +64,7 @@ module fdb_cache
   // Scan chains are stitched in layout
   assign scan_out = '0;
 
-  // Reset synchronizers
+  // Synchronize the resets
   logic core_rst_n;
   logic ring_sync_rst_n;
 
@@ -82,7 +82,7 @@ module fdb_cache
     .rst_n     (ring_sync_rst_n)
   );
 
-  // Ring node and configuration
+  // Attach the ring node
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] config_value;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -120,7 +120,7 @@ module fdb_cache
   assign refresh_enable = config_value[1];
   assign inject_arm = config_commit && config_value[8];
 
-  // Stage 1: input register at the pipe pins
+  // Register the beat at the pipe pins
   logic ready_q;
   logic accept;
   logic [1:0] input_valid;
@@ -177,7 +177,7 @@ module fdb_cache
     end
   end
 
-  // Lookup keys: packet 0 DA and SA, packet 1 DA and SA
+  // Form the keys of packet 0 DA and SA, then packet 1 DA and SA
   logic [3:0] lookup_valid;
   logic [KEY_BITS-1:0] lookup_key [4];
 
@@ -187,7 +187,7 @@ module fdb_cache
   assign lookup_key[2] = {input_vlan[2*VLAN_BITS-1:VLAN_BITS], input_da[2*MAC_BITS-1:MAC_BITS]};
   assign lookup_key[3] = {input_vlan[2*VLAN_BITS-1:VLAN_BITS], input_sa[2*MAC_BITS-1:MAC_BITS]};
 
-  // Ingress ports follow the beat to stage 5
+  // Carry the ingress ports to stage 5
   logic [PORT_BITS-1:0] inport_stage [4][2];
 
   always_ff @(posedge clk) begin
@@ -227,7 +227,7 @@ module fdb_cache
     end
   end
 
-  // Invalidation engine
+  // Accept invalidations
   inv_msg_t inv_msg;
   logic inv_ready_q;
   logic inv_accepted;
@@ -308,7 +308,7 @@ module fdb_cache
     end
   end
 
-  // Lookup lanes
+  // Look up in four lanes
   logic [1:0] read_owner [4];
   logic [CACHE_SET_BITS-1:0] read_set [4];
   logic [1:0] compare_owner [4];
@@ -359,7 +359,7 @@ module fdb_cache
     );
   end
 
-  // Valid, seen and victim state
+  // Keep valid, seen and victim state
   logic [3:0] compare_lookup;
   logic [3:0] parity_error;
   logic seen_mark;
@@ -401,7 +401,7 @@ module fdb_cache
     .install_way       (victim_way)
   );
 
-  // Miss CAM, stages 5 and 6
+  // Merge misses in the miss CAM
   fill_msg_t fill_msg;
   logic fill_held;
   logic write_valid;
@@ -543,7 +543,7 @@ module fdb_cache
     .install_skip       (install_skip)
   );
 
-  // Result queue and result port
+  // Queue results in order
   fdb_cache_queue u_queue (
     .clk                (clk),
     .rst_n              (core_rst_n),
@@ -591,7 +591,7 @@ module fdb_cache
     .rsp_moved          (pipe_rsp_moved)
   );
 
-  // Install engine
+  // Install filled entries
   logic installed;
 
   fdb_cache_install u_install (
@@ -633,7 +633,7 @@ module fdb_cache
     .installed      (installed)
   );
 
-  // Request issue
+  // Issue requests
   req_msg_t req_msg;
 
   fdb_cache_issue u_issue (

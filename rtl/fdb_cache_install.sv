@@ -79,7 +79,7 @@ module fdb_cache_install
   assign named_set = set;
   assign entry_begin = state == STATE_IDLE && entry_ready;
 
-  // Ways named by hits in stage 5 and by lookups in tag compare
+  // Find ways named by stage 5 hits and lookups of the set
   logic [7:0] named_lanes;
   logic [7:0] named_now;
   logic blocked;
@@ -102,7 +102,7 @@ module fdb_cache_install
 
   assign named_now = named_held;
 
-  // Victim: an invalid way first, else the next unnamed way from the pointer
+  // Prefer an invalid way, else the next unnamed way from the pointer
   logic [7:0] open_ways;
   logic [7:0] empty_ways;
   logic [2:0] victim;
@@ -165,7 +165,7 @@ module fdb_cache_install
 
   assign installed = victim_fill;
 
-  // Lane slots for the read and the four writes
+  // Take lane slots for the read and the four writes
   logic [3:0] first_free;
 
   assign first_free = slot_free & (~slot_free + 4'd1);
@@ -183,14 +183,14 @@ module fdb_cache_install
 
   assign slot_half = way[2] ? 2'b10 : 2'b01;
 
-  // New entry with even parity
+  // Build the entry with even parity
   logic [63:0] new_entry;
   logic [62:0] entry_body;
 
   assign entry_body = {is_static, port, tag};
   assign new_entry = {(^entry_body) ^ inject, entry_body};
 
-  // Sequence
+  // Step through the install
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_next <= 1'b0;

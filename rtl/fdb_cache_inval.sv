@@ -79,7 +79,7 @@ module fdb_cache_inval
 
   assign set = kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
 
-  // Step 1: read the set through lane 0; step 4: clear the ways that hold the key
+  // Read the set through lane 0, then clear the ways that hold the key
   assign steal = busy && step == 3'd1 && kind == INV_KEY;
   assign clear = busy && step == 3'd4;
   assign clear_ways = kind == INV_SET ? 8'hff : compare_match | compare_bad;
@@ -92,8 +92,8 @@ module fdb_cache_inval
     end
   end
 
-  // Step 5: convert held hits on the cleared ways, and poison the matching
-  // miss-CAM entries while the key passes lane 0's stage 5
+  // Convert held hits on the cleared ways, and poison the matching miss-CAM
+  // entries while the key passes lane 0's stage 5
   assign convert = busy && step == 3'd5;
   assign match_valid = convert;
   assign match_by_set = kind == INV_SET;

@@ -24,7 +24,7 @@ module fdb_cache_issue
 
   localparam int DEPTH = 4;
 
-  // Side request queue
+  // Queue moves and refreshes
   req_msg_t side_queue [DEPTH];
   logic [1:0] side_head;
   logic [1:0] side_tail;

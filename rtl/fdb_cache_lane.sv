@@ -43,7 +43,7 @@ module fdb_cache_lane
   localparam logic [1:0] OWNER_NONE = 2'd0;
   localparam logic [1:0] OWNER_LOOKUP = 2'd1;
 
-  // Stage 2: hash and SRAM address
+  // Hash the key and register the SRAM address
   logic [CACHE_SET_BITS-1:0] lookup_set;
   logic [1:0] address_owner;
   logic [KEY_BITS-1:0] address_key;
@@ -81,7 +81,7 @@ module fdb_cache_lane
 
   assign stage_key = address_key;
 
-  // Ways 0 to 3 and 4 to 7
+  // Hold ways 0 to 3 and ways 4 to 7
   logic [255:0] read_low;
   logic [255:0] read_high;
 
@@ -103,7 +103,7 @@ module fdb_cache_lane
     .read_data  (read_high)
   );
 
-  // Stage 3: SRAM read
+  // Read the SRAM
   logic [1:0] read_owner;
   logic [KEY_BITS-1:0] read_key;
   logic [CACHE_SET_BITS-1:0] read_set;
@@ -172,7 +172,7 @@ module fdb_cache_lane
     capture_set <= read_set;
   end
 
-  // Stage 4: tag compare and parity
+  // Compare tags and check parity
   logic [63:0] entry [8];
   logic [7:0] hit_ways;
   logic hit_any;

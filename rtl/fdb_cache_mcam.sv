@@ -102,6 +102,7 @@ module fdb_cache_mcam
   localparam int ENTRIES = MCAM_ENTRIES;
   localparam int BANK = ENTRIES / 4;
   localparam int INDEX = MCAM_TAG_BITS;
+  localparam int ENTRY_BITS = $clog2(MCAM_ENTRIES);
 
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_TABLE = 2'd1;
@@ -115,12 +116,12 @@ module fdb_cache_mcam
   localparam logic [2:0] PLAN_LANE = 3'd4;
   localparam logic [2:0] PLAN_NEW = 3'd5;
 
-  // Lowest set bit of a vector
+  // Keep the lowest set bit
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] bits);
     return bits & (~bits + ENTRIES'(1));
   endfunction
 
-  // Index of a one-hot vector
+  // Encode a one-hot vector
   function automatic logic [INDEX-1:0] encode(input logic [ENTRIES-1:0] onehot);
     logic [INDEX-1:0] index;
     index = '0;
@@ -132,7 +133,7 @@ module fdb_cache_mcam
     return index;
   endfunction
 
-  // Entry state
+  // Hold the entry state
   logic [ENTRIES-1:0] used;
   logic [ENTRIES-1:0] pending;
   logic [ENTRIES-1:0] sent;
@@ -165,7 +166,7 @@ module fdb_cache_mcam
   assign entry_private = private_entry;
   assign entry_port = fill_port;
 
-  // Stage 5: compare each lookup with every entry
+  // Compare each lookup with every entry
   logic [3:0] miss;
   logic [ENTRIES-1:0] equal [4];
   logic [ENTRIES-1:0] match [4];
@@ -190,7 +191,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Stage 6 registers
+  // Register the plan of each lane
   logic [3:0] plan_valid;
   logic [2:0] plan [4];
   logic [INDEX-1:0] plan_index [4];
@@ -206,7 +207,7 @@ module fdb_cache_mcam
   logic [PORT_BITS-1:0] plan_inport [2];
   logic [1:0] plan_packets;
 
-  // Merge with entries being allocated by the beat ahead
+  // Merge with entries that the beat ahead allocates
   logic [3:0] previous_match [4];
   logic [3:0] lane_match [4];
 
@@ -222,7 +223,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Merge with earlier lanes of the same beat
+  // Merge with earlier lanes of the beat
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_match[lane] = 4'b0000;
@@ -286,7 +287,7 @@ module fdb_cache_mcam
     plan_packets <= {lane_valid[2], lane_valid[0]};
   end
 
-  // Stage 6: free entries per bank, one bank per lane
+  // Find free entries, one bank per lane
   logic [ENTRIES-1:0] free;
   logic [ENTRIES-1:0] bank_mask [4];
   logic [ENTRIES-1:0] match_free [4];
@@ -332,7 +333,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Entries allocated by the beat ahead
+  // Remember the entries of the beat ahead
   logic [3:0] previous_allocated;
   logic [INDEX-1:0] previous_index [4];
   logic [ENTRIES-1:0] previous_onehot [4];
@@ -350,7 +351,7 @@ module fdb_cache_mcam
     previous_onehot <= match_free;
   end
 
-  // Target entry of each lane
+  // Choose the entry of each lane
   logic [3:0] attach;
   logic [INDEX-1:0] target [4];
   logic [ENTRIES-1:0] target_onehot [4];
@@ -406,7 +407,7 @@ module fdb_cache_mcam
 
   assign attach_pending = attach_held[0] | attach_held[1] | attach_held[2] | attach_held[3];
 
-  // Answer of a found entry
+  // Read the answer of a found entry
   logic [ENTRIES-1:0] entry_seen;
   logic [3:0] answer_found;
   logic [PORT_BITS-1:0] answer_port [4];
@@ -505,7 +506,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Result queue write, with held hits converted
+  // Write the result queue, converting held hits
   assign write_valid = |plan_valid;
   assign write_packets = plan_packets;
   assign write_inport = plan_inport;
@@ -548,7 +549,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Entry references held by stage 6
+  // Collect the references of stage 6
   logic [ENTRIES-1:0] stage_reference;
 
   always_comb begin
@@ -560,7 +561,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Give up an idle found entry when a bank runs short
+  // Give up an idle found entry when a new miss finds its bank short
   logic [ENTRIES-1:0] give_up;
 
   always_comb begin
@@ -571,14 +572,14 @@ module fdb_cache_mcam
         idle[entry] = bank_mask[bank][entry] && live_found[entry] && waiters[entry] == 8'd0
                       && !installing[entry] && !stage_reference[entry] && !attach_pending[entry];
       end
-      if (!bank_has_two[bank]) begin
+      if (plan_valid[bank] && plan[bank] == PLAN_NEW && !allocate[bank]) begin
         give_up = give_up | lowest(idle);
       end
     end
   end
 
-  // Request issue: head entries first, then a rotating pick, chosen a cycle
-  // ahead so that the message comes straight from registers
+  // Send head entries first, then take turns among the others. The choice
+  // is made a cycle ahead so that the message comes from registers.
   logic [ENTRIES-1:0] unsent;
   logic [ENTRIES-1:0] unsent_private;
   logic [ENTRIES-1:0] rotate_mask;
@@ -680,11 +681,11 @@ module fdb_cache_mcam
     if (install_begin) begin
       installing_index <= install_index;
     end
-    install_poisoned <= poison[installing_index];
+    install_poisoned <= poison[ENTRY_BITS'(installing_index)];
   end
 
-  // Invalidation match. The key arrives through lane 0, which carries it
-  // in the slot read for the invalidation, so its comparators serve both.
+  // Match the invalidation. Its key passes lane 0 in the slot that reads its
+  // set, so the lookup comparators serve it too.
   logic [ENTRIES-1:0] inv_match;
 
   always_comb begin
@@ -695,7 +696,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Entry updates
+  // Update the entries
   logic [ENTRIES-1:0] allocate_entry;
   logic [ENTRIES-1:0] allocate_head;
   logic [ENTRIES-1:0] release_entry;
@@ -781,7 +782,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Fill data
+  // Store the fill
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate_entry[entry]) begin
@@ -796,7 +797,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Key and request fields, each entry behind its own clock gate
+  // Store key and request fields behind a clock gate per entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     localparam int LANE = entry / BANK;
     logic gated_clk;

@@ -63,6 +63,7 @@ module fdb_cache_queue
 
   localparam int DEPTH = 30;
   localparam int POINTER = 5;
+  localparam int ENTRY_BITS = $clog2(MCAM_ENTRIES);
 
   localparam logic [1:0] MODE_NONE = 2'd0;
   localparam logic [1:0] MODE_TABLE = 2'd1;
@@ -78,7 +79,7 @@ module fdb_cache_queue
   logic [POINTER-1:0] stored;
   logic [DEPTH-1:0] occupied;
 
-  // Ring payload
+  // Hold the ring payload
   logic [1:0] packets [DEPTH];
   logic [PORT_BITS-1:0] inport [DEPTH][2];
   logic [VLAN_BITS-1:0] vlan [DEPTH][2];
@@ -93,7 +94,7 @@ module fdb_cache_queue
   logic [3:0] learned [DEPTH];
   logic [3:0] moved [DEPTH];
 
-  // Head slots
+  // Hold the head slots
   logic current;
   logic [1:0] slot_valid;
   logic [1:0] slot_packets [2];
@@ -171,7 +172,7 @@ module fdb_cache_queue
     assign port[beat] = beat_port;
   end
 
-  // Head beat
+  // Select the head beat
   logic head_valid;
   logic [1:0] head_packets;
   logic [PORT_BITS-1:0] head_packet_inport [2];
@@ -207,8 +208,8 @@ module fdb_cache_queue
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [MCAM_TAG_BITS-1:0] entry;
-      entry = head_entry[lane];
+      logic [ENTRY_BITS-1:0] entry;
+      entry = ENTRY_BITS'(head_entry[lane]);
       head_inport[lane] = head_packet_inport[lane/2];
       head_source[lane] = lane[0] && !head_learned[lane];
       refetch[lane] = 1'b0;
@@ -317,7 +318,7 @@ module fdb_cache_queue
     head_release_index <= head_entry;
   end
 
-  // Turn, slot and ring pointers
+  // Move the turn and the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= 1'b0;
@@ -356,7 +357,7 @@ module fdb_cache_queue
     end
   end
 
-  // Beat entering a slot, with held hits converted on the way
+  // Convert held hits in the beat entering a slot
   logic [1:0] load_mode [4];
   logic [CACHE_SET_BITS-1:0] load_set [4];
   logic [2:0] load_way [4];
@@ -373,7 +374,7 @@ module fdb_cache_queue
     end
   end
 
-  // Slot contents
+  // Load and update the slots
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 2; slot++) begin
       logic load;
@@ -445,7 +446,7 @@ module fdb_cache_queue
     end
   end
 
-  // Ways named by queued hits
+  // Find the ways named by queued hits
   always_comb begin
     named_ways = 8'h00;
     for (int slot = 0; slot < 2; slot++) begin

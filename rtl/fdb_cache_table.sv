@@ -52,7 +52,7 @@ module fdb_cache_table
   assign install_valid = valid[install_set];
   assign install_pointer = victim[install_set];
 
-  // Update valid bits; clears win over an install fill
+  // Update valid bits, clears first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int set = 0; set < SETS; set++) begin
