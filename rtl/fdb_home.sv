@@ -97,6 +97,44 @@ module fdb_home
   logic config_commit;
   logic [COUNTERS*16-1:0] counters;
 
+  logic node_in_valid;
+  logic node_in_ready;
+  logic [7:0] node_in_data;
+  logic node_out_valid;
+  logic node_out_ready;
+  logic [7:0] node_out_data;
+
+  // Register the ring at the pins on both sides of the node
+  fdb_home_stream_in #(
+    .WIDTH(8)
+  ) u_ring_in_port (
+    .clk(ring_clk),
+    .rst_n(ring_core_rst_n),
+    .ready_rst_n(ring_core_rst_n),
+    .test_mode(test_mode),
+    .enable(1'b1),
+    .in_valid(ring_in_valid),
+    .in_ready(ring_in_ready),
+    .in_data(ring_in_data),
+    .out_valid(node_in_valid),
+    .out_ready(node_in_ready),
+    .out_data(node_in_data)
+  );
+
+  fdb_home_stream_out #(
+    .WIDTH(8)
+  ) u_ring_out_port (
+    .clk(ring_clk),
+    .rst_n(ring_core_rst_n),
+    .test_mode(test_mode),
+    .in_valid(node_out_valid),
+    .in_ready(node_out_ready),
+    .in_data(node_out_data),
+    .out_valid(ring_out_valid),
+    .out_ready(ring_out_ready),
+    .out_data(ring_out_data)
+  );
+
   fdb_ring_node #(
     .NODE_TYPE(NODE_HOME),
     .CONFIG_REGS(CONFIG_REGS),
@@ -107,12 +145,12 @@ module fdb_home
     .ring_rst_n(ring_core_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_ready(ring_in_ready),
-    .ring_in_data(ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_ready(ring_out_ready),
-    .ring_out_data(ring_out_data),
+    .ring_in_valid(node_in_valid),
+    .ring_in_ready(node_in_ready),
+    .ring_in_data(node_in_data),
+    .ring_out_valid(node_out_valid),
+    .ring_out_ready(node_out_ready),
+    .ring_out_data(node_out_data),
     .config_copy(config_copy),
     .config_loaded(config_loaded),
     .config_commit(config_commit),
@@ -270,7 +308,10 @@ module fdb_home
   // Host streams, notifications and counters
   // ------------------------------------------------------------------
 
-  logic host_cmd_tready_q;
+  logic command_valid;
+  logic command_ready;
+  logic [63:0] command_data;
+  logic command_last;
   logic reply_message_valid;
   logic reply_message_ready;
   logic [MESSAGE_BITS-1:0] reply_message;
@@ -283,14 +324,30 @@ module fdb_home
     end
   end
 
+  // Take commands only once the table is clear
+  fdb_home_stream_in #(
+    .WIDTH(65)
+  ) u_host_cmd_port (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .ready_rst_n(ready_rst_n),
+    .test_mode(test_mode),
+    .enable(table_ready),
+    .in_valid(host_cmd_tvalid),
+    .in_ready(host_cmd_tready),
+    .in_data({host_cmd_tlast, host_cmd_tdata}),
+    .out_valid(command_valid),
+    .out_ready(command_ready),
+    .out_data({command_last, command_data})
+  );
+
   fdb_home_host u_host (
     .clk(clk),
     .rst_n(core_rst_n),
-    .table_ready(table_ready),
-    .host_cmd_tvalid(host_cmd_tvalid),
-    .host_cmd_tready(host_cmd_tready_q),
-    .host_cmd_tdata(host_cmd_tdata),
-    .host_cmd_tlast(host_cmd_tlast),
+    .command_valid(command_valid),
+    .command_ready(command_ready),
+    .command_data(command_data),
+    .command_last(command_last),
     .aging_enable(aging_enable),
     .age_period_log2(age_period_log2),
     .age_step(age_step),
@@ -311,8 +368,6 @@ module fdb_home
     .message_ready(reply_message_ready),
     .message(reply_message)
   );
-
-  assign host_cmd_tready = host_cmd_tready_q & ready_rst_n;
 
   fdb_home_notify_queue u_notify_queue (
     .clk(clk),

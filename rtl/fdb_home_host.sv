@@ -6,12 +6,10 @@ module fdb_home_host
 (
   input  logic clk,
   input  logic rst_n,
-  input  logic table_ready,
-
-  input  logic host_cmd_tvalid,
-  output logic host_cmd_tready,
-  input  logic [63:0] host_cmd_tdata,
-  input  logic host_cmd_tlast,
+  input  logic command_valid,
+  output logic command_ready,
+  input  logic [63:0] command_data,
+  input  logic command_last,
 
   input  logic aging_enable,
   input  logic [4:0] age_period_log2,
@@ -49,10 +47,6 @@ module fdb_home_host
   state_t state;
   state_t state_next;
   logic beat;
-  logic beat_q;
-  logic last_q;
-  logic [63:0] data_q;
-  logic receiving;
   logic receiving_next;
   logic [3:0] opcode;
   logic [KEY_BITS-1:0] key;
@@ -64,32 +58,15 @@ module fdb_home_host
   logic [1:0] shard;
   logic [SHARDS-1:0] flush_pending;
 
-  // Register each beat at the port before it is decoded
-  assign beat = host_cmd_tvalid & host_cmd_tready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_q <= 1'b0;
-    end else begin
-      beat_q <= beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_q <= host_cmd_tdata;
-    last_q <= host_cmd_tlast;
-  end
-
   // Take beats up to a last one, then none until the reply is queued
-  assign receiving_next = (receiving && !(beat && host_cmd_tlast)) || (state == REPLY && message_ready);
+  assign beat = command_valid & command_ready;
+  assign receiving_next = (command_ready && !(beat && command_last)) || (state == REPLY && message_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      receiving <= 1'b1;
-      host_cmd_tready <= 1'b0;
+      command_ready <= 1'b1;
     end else begin
-      receiving <= receiving_next;
-      host_cmd_tready <= table_ready && receiving_next;
+      command_ready <= receiving_next;
     end
   end
 
@@ -98,13 +75,13 @@ module fdb_home_host
     state_next = state;
     case (state)
       RECEIVE_KEY: begin
-        if (beat_q) begin
-          state_next = last_q ? REPLY : RECEIVE_TAG;
+        if (beat) begin
+          state_next = command_last ? REPLY : RECEIVE_TAG;
         end
       end
       RECEIVE_TAG: begin
-        if (beat_q) begin
-          if (!last_q) begin
+        if (beat) begin
+          if (!command_last) begin
             state_next = DISCARD;
           end else if (opcode == CMD_FLUSH_DYNAMIC) begin
             state_next = FLUSH;
@@ -116,7 +93,7 @@ module fdb_home_host
         end
       end
       DISCARD: begin
-        if (beat_q && last_q) begin
+        if (beat && command_last) begin
           state_next = REPLY;
         end
       end
@@ -163,19 +140,19 @@ module fdb_home_host
 
   // Hold the command and its outcome
   always_ff @(posedge clk) begin
-    if (state == RECEIVE_KEY && beat_q) begin
-      opcode <= data_q[63:60];
-      key <= data_q[KEY_BITS-1:0];
+    if (state == RECEIVE_KEY && beat) begin
+      opcode <= command_data[63:60];
+      key <= command_data[KEY_BITS-1:0];
       command_tag <= 8'd0;
       status <= 4'd3;
       result_port <= '0;
       result_static <= 1'b0;
     end
-    if (state == RECEIVE_TAG && beat_q) begin
-      port <= data_q[7:0];
-      command_tag <= data_q[15:8];
-      result_port <= data_q[7:0];
-      status <= (last_q && opcode == CMD_FLUSH_DYNAMIC) ? 4'd0 : 4'd3;
+    if (state == RECEIVE_TAG && beat) begin
+      port <= command_data[7:0];
+      command_tag <= command_data[15:8];
+      result_port <= command_data[7:0];
+      status <= (command_last && opcode == CMD_FLUSH_DYNAMIC) ? 4'd0 : 4'd3;
     end
     if (state == WAIT) begin
       for (int s = 0; s < SHARDS; s++) begin

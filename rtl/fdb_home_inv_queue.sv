@@ -35,8 +35,6 @@ module fdb_home_inv_queue
   logic [SETS-1:0] pending_any;
   logic [SETS-1:0] pending_pick;
   logic [3:0] pick_set;
-  logic load;
-  logic take_set;
   logic prefer_set;
 
   fdb_home_fifo #(
@@ -87,26 +85,23 @@ module fdb_home_inv_queue
     end
   end
 
-  // Alternate between queued and error invalidations; the port's ready
-  // only selects among values prepared without it
+  // Alternate between queued and error invalidations
+  logic offer;
+  logic port_ready;
   logic choose_set;
   logic set_taken;
   home_inv_t next_data;
-  logic data_gated_clk;
 
+  assign offer = !empty || stage_valid;
   assign choose_set = stage_valid && (empty || prefer_set);
-  assign load = !inv_valid || inv_ready;
-  assign take_set = load && choose_set;
-  assign set_taken = take_set;
-  assign pop = load && !empty && !choose_set;
+  assign set_taken = port_ready && choose_set;
+  assign pop = port_ready && !empty && !choose_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inv_valid <= 1'b0;
       prefer_set <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      inv_valid <= !load || !empty || stage_valid;
       if (set_taken) begin
         prefer_set <= 1'b0;
       end else if (pop) begin
@@ -125,16 +120,19 @@ module fdb_home_inv_queue
     end
   end
 
-  fdb_clock_gate u_data_gate (
+  fdb_home_stream_out #(
+    .WIDTH(HOME_INV_BITS)
+  ) u_port (
     .clk(clk),
-    .enable(load),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(data_gated_clk)
+    .in_valid(offer),
+    .in_ready(port_ready),
+    .in_data(next_data),
+    .out_valid(inv_valid),
+    .out_ready(inv_ready),
+    .out_data(inv_data)
   );
-
-  always_ff @(posedge data_gated_clk) begin
-    inv_data <= next_data;
-  end
 
   // Merge error invalidations per cache set
   always_ff @(posedge clk) begin

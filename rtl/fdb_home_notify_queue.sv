@@ -104,35 +104,39 @@ module fdb_home_notify_queue
     end
   end
 
-  // Send each message as two beats, releasing it with the second. The port's
-  // ready reaches only the control flops, the queue and a clock gate.
-  logic load;
-  logic data_gated_clk;
+  // Send each message as two beats, releasing it with the second
+  logic beat_valid;
+  logic beat_ready;
+  logic beat_take;
+  logic beat_last;
+  logic [63:0] beat_data;
 
-  assign load = !host_ntf_tvalid || host_ntf_tready;
-  assign pop = load && second_beat;
+  assign beat_valid = !empty;
+  assign beat_take = beat_valid && beat_ready;
+  assign beat_last = second_beat;
+  assign beat_data = second_beat ? 64'(head[MESSAGE_BITS-1:64]) : head[63:0];
+  assign pop = beat_take && second_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      host_ntf_tvalid <= 1'b0;
-      host_ntf_tlast <= 1'b0;
       second_beat <= 1'b0;
-    end else begin
-      host_ntf_tvalid <= !load || second_beat || !empty;
-      host_ntf_tlast <= load ? second_beat : host_ntf_tlast;
-      second_beat <= load ? (!second_beat && !empty) : second_beat;
+    end else if (beat_take) begin
+      second_beat <= !second_beat;
     end
   end
 
-  fdb_clock_gate u_data_gate (
+  fdb_home_stream_out #(
+    .WIDTH(65)
+  ) u_port (
     .clk(clk),
-    .enable(load),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(data_gated_clk)
+    .in_valid(beat_valid),
+    .in_ready(beat_ready),
+    .in_data({beat_last, beat_data}),
+    .out_valid(host_ntf_tvalid),
+    .out_ready(host_ntf_tready),
+    .out_data({host_ntf_tlast, host_ntf_tdata})
   );
-
-  always_ff @(posedge data_gated_clk) begin
-    host_ntf_tdata <= second_beat ? 64'(head[MESSAGE_BITS-1:64]) : head[63:0];
-  end
 
 endmodule

@@ -101,22 +101,29 @@ module fdb_home_shard
   logic [2:0] queue_count [BANKS];
   logic [2:0] queue_count_next [BANKS];
 
-  // Capture the request at the port
+  // Capture the request pins as they are, and count the beat only if ready
+  // was offered at that edge
+  logic req_captured;
+  logic ready_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
       req_ready <= 1'b0;
+      ready_seen <= 1'b0;
     end else begin
-      in_valid <= req_valid & req_ready;
       req_ready <= cleared && config_loaded
           && queue_count_next[0] <= 3'(REQUEST_DEPTH - 2)
           && queue_count_next[1] <= 3'(REQUEST_DEPTH - 2);
+      ready_seen <= req_ready;
     end
   end
 
   always_ff @(posedge clk) begin
+    req_captured <= req_valid;
     in_request <= req_data;
   end
+
+  assign in_valid = req_captured & ready_seen;
 
   // Hash to the bucket and queue by bank; a queue holds the request and its
   // bucket
@@ -927,6 +934,7 @@ module fdb_home_shard
   logic fill_empty;
   logic fill_pop;
   logic [3:0] fill_count;
+  logic fill_port_ready;
 
   fdb_home_fifo #(
     .WIDTH(HOME_FILL_BITS),
@@ -944,32 +952,21 @@ module fdb_home_shard
   );
 
   assign fill_free = 4'(FILL_DEPTH) - fill_count;
-  assign fill_pop = !fill_empty && fill_load;
+  assign fill_pop = !fill_empty && fill_port_ready;
 
-  // The port's ready reaches only the valid flop, the queue and a clock gate
-  logic fill_load;
-  logic fill_gated_clk;
-
-  assign fill_load = !fill_valid || fill_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_valid <= 1'b0;
-    end else begin
-      fill_valid <= !fill_load || !fill_empty;
-    end
-  end
-
-  fdb_clock_gate u_fill_gate (
+  fdb_home_stream_out #(
+    .WIDTH(HOME_FILL_BITS)
+  ) u_fill_port (
     .clk(clk),
-    .enable(fill_load),
+    .rst_n(rst_n),
     .test_mode(test_mode),
-    .gated_clk(fill_gated_clk)
+    .in_valid(!fill_empty),
+    .in_ready(fill_port_ready),
+    .in_data(fill_head),
+    .out_valid(fill_valid),
+    .out_ready(fill_ready),
+    .out_data(fill_data)
   );
-
-  always_ff @(posedge fill_gated_clk) begin
-    fill_data <= fill_head;
-  end
 
   // Invalidations
   fdb_home_inv_queue #(
