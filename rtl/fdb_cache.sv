@@ -450,6 +450,9 @@ module fdb_cache
   logic install_begin;
   logic install_done;
   logic install_skip;
+  logic answer_valid;
+  logic answer_moved;
+  logic [7:0] answer_count;
 
   // Capture fills at the pins
   always_ff @(posedge clk) begin
@@ -525,6 +528,10 @@ module fdb_cache
     .entry_port         (entry_port),
     .fill_valid         (fill_held),
     .fill_msg           (fill_msg),
+    .answer_block       (hold),
+    .answer_valid       (answer_valid),
+    .answer_moved       (answer_moved),
+    .answer_count       (answer_count),
     .inv_valid          (inv_match_valid),
     .inv_by_set         (inv_match_by_set),
     .inv_set            (inv_match_set),
@@ -582,6 +589,12 @@ module fdb_cache
     .entry_source       (entry_source),
     .entry_private      (entry_private),
     .entry_port         (entry_port),
+    .answer_valid       (answer_valid),
+    .answer_entry       (fill_msg.tag),
+    .answer_found       (fill_msg.found),
+    .answer_port        (fill_msg.port),
+    .answer_moved       (answer_moved),
+    .answer_count       (answer_count),
     .pop                (pop),
     .rsp_valid          (pipe_rsp_valid),
     .rsp_ready          (pipe_rsp_ready),

@@ -77,6 +77,10 @@ module fdb_cache_mcam
   // Fill and invalidation
   input  logic                      fill_valid,
   input  fill_msg_t                 fill_msg,
+  input  logic                      answer_block,
+  output logic                      answer_valid,
+  output logic                      answer_moved,
+  input  logic [7:0]                answer_count,
   input  logic                      inv_valid,
   input  logic                      inv_by_set,
   input  logic [CACHE_SET_BITS-1:0] inv_set,
@@ -727,15 +731,15 @@ module fdb_cache_mcam
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         logic [2:0] added;
-        logic [2:0] removed;
+        logic [7:0] removed;
         added = 3'd0;
-        removed = 3'd0;
+        removed = answer_valid && fill_onehot[entry] ? answer_count : 8'd0;
         for (int lane = 0; lane < 4; lane++) begin
           if (attach_held[lane][entry]) begin
             added = added + 3'd1;
           end
           if (head_release[lane] && head_release_index[lane] == INDEX'(entry)) begin
-            removed = removed + 3'd1;
+            removed = removed + 8'd1;
           end
         end
         if (allocate_entry[entry]) begin
@@ -749,7 +753,7 @@ module fdb_cache_mcam
           no_install[entry] <= 1'b0;
           waiters[entry] <= allocate_head[entry] ? 8'd1 : 8'd0;
         end else begin
-          waiters[entry] <= waiters[entry] + 8'(added) - 8'(removed);
+          waiters[entry] <= waiters[entry] + 8'(added) - removed;
           if (release_entry[entry]) begin
             used[entry] <= 1'b0;
           end
@@ -781,6 +785,19 @@ module fdb_cache_mcam
       end
     end
   end
+
+  // Let a fill answer its queued waiters, unless the entry is poisoned or an
+  // invalidation is in progress, whose conversion would miss them
+  logic [ENTRIES-1:0] fill_onehot;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fill_onehot[entry] = fill_valid && fill_msg.tag == INDEX'(entry);
+    end
+  end
+
+  assign answer_valid = |(fill_onehot & used & pending & ~poison) && !answer_block;
+  assign answer_moved = |(fill_onehot & source) && fill_msg.moved;
 
   // Store the fill
   always_ff @(posedge clk) begin

@@ -49,6 +49,14 @@ module fdb_cache_queue
   input  logic [MCAM_ENTRIES-1:0]   entry_private,
   input  logic [PORT_BITS-1:0]      entry_port [MCAM_ENTRIES],
 
+  // Fill answering the lanes that wait on its entry
+  input  logic                      answer_valid,
+  input  logic [MCAM_TAG_BITS-1:0]  answer_entry,
+  input  logic                      answer_found,
+  input  logic [PORT_BITS-1:0]      answer_port,
+  input  logic                      answer_moved,
+  output logic [7:0]                answer_count,
+
   // Beats leaving the queue
   output logic                      pop,
 
@@ -86,9 +94,12 @@ module fdb_cache_queue
   logic [MAC_BITS-1:0] mac [DEPTH][4];
   logic [CACHE_SET_BITS-1:0] set [DEPTH][4];
   logic [2:0] way [DEPTH][4];
-  logic [PORT_BITS-1:0] port [DEPTH][4];
 
-  // Ring lane state, changed by invalidations
+  // Ring lane state, changed by invalidations and answers. A lane in table
+  // mode holds its answer; exact marks a table hit whose way is known.
+  logic [PORT_BITS-1:0] port [DEPTH][4];
+  logic [3:0] found [DEPTH];
+  logic [3:0] exact [DEPTH];
   logic [1:0] mode [DEPTH][4];
   logic [MCAM_TAG_BITS-1:0] index [DEPTH][4];
   logic [3:0] learned [DEPTH];
@@ -104,6 +115,8 @@ module fdb_cache_queue
   logic [CACHE_SET_BITS-1:0] slot_set [2][4];
   logic [2:0] slot_way [2][4];
   logic [PORT_BITS-1:0] slot_port [2][4];
+  logic [3:0] slot_found [2];
+  logic [3:0] slot_exact [2];
   logic [1:0] slot_mode [2][4];
   logic [MCAM_TAG_BITS-1:0] slot_entry [2][4];
   logic [3:0] slot_learned [2];
@@ -139,7 +152,6 @@ module fdb_cache_queue
     logic [MAC_BITS-1:0] beat_mac [4];
     logic [CACHE_SET_BITS-1:0] beat_set [4];
     logic [2:0] beat_way [4];
-    logic [PORT_BITS-1:0] beat_port [4];
 
     assign enable = write_valid && tail == POINTER'(beat);
 
@@ -160,7 +172,6 @@ module fdb_cache_queue
       end
       beat_set <= write_set;
       beat_way <= write_way;
-      beat_port <= write_port;
     end
 
     assign packets[beat] = beat_packets;
@@ -169,7 +180,6 @@ module fdb_cache_queue
     assign mac[beat] = beat_mac;
     assign set[beat] = beat_set;
     assign way[beat] = beat_way;
-    assign port[beat] = beat_port;
   end
 
   // Select the head beat
@@ -179,6 +189,7 @@ module fdb_cache_queue
   logic [1:0] head_mode [4];
   logic [MCAM_TAG_BITS-1:0] head_entry [4];
   logic [PORT_BITS-1:0] head_port [4];
+  logic [3:0] head_found;
   logic [3:0] head_learned;
   logic [3:0] head_moved;
 
@@ -194,6 +205,7 @@ module fdb_cache_queue
   assign head_mode = slot_mode[current];
   assign head_entry = slot_entry[current];
   assign head_port = slot_port[current];
+  assign head_found = slot_found[current];
   assign head_learned = slot_learned[current];
   assign head_moved = slot_moved[current];
 
@@ -220,7 +232,7 @@ module fdb_cache_queue
       carry_moved[lane] = 1'b0;
       case (head_mode[lane])
         MODE_TABLE: begin
-          lane_found[lane] = 1'b1;
+          lane_found[lane] = head_found[lane];
           lane_port[lane] = head_port[lane];
         end
         MODE_ENTRY: begin
@@ -318,6 +330,30 @@ module fdb_cache_queue
     head_release_index <= head_entry;
   end
 
+  // Answer the lanes that wait on a filled entry, so that the entry need not
+  // wait for their beats to leave. Such a lane converts by set alone. A beat
+  // moving to a slot in this cycle keeps its reference and is answered there.
+  logic [3:0] answer_ring [DEPTH];
+  logic [3:0] answer_slot [2];
+
+  always_comb begin
+    answer_count = 8'd0;
+    for (int beat = 0; beat < DEPTH; beat++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        answer_ring[beat][lane] = answer_valid && occupied[beat] && !(from_ring && first == POINTER'(beat))
+                                  && mode[beat][lane] == MODE_ENTRY && index[beat][lane] == answer_entry;
+        answer_count = answer_count + 8'(answer_ring[beat][lane]);
+      end
+    end
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        answer_slot[slot][lane] = answer_valid && slot_valid[slot] && slot_mode[slot][lane] == MODE_ENTRY
+                                  && slot_entry[slot][lane] == answer_entry;
+        answer_count = answer_count + 8'(answer_slot[slot][lane]);
+      end
+    end
+  end
+
   // Move the turn and the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -361,14 +397,16 @@ module fdb_cache_queue
   logic [1:0] load_mode [4];
   logic [CACHE_SET_BITS-1:0] load_set [4];
   logic [2:0] load_way [4];
+  logic [3:0] load_exact;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       load_mode[lane] = ring_source ? mode[first][lane] : write_mode[lane];
       load_set[lane] = ring_source ? set[first][lane] : write_set[lane];
       load_way[lane] = ring_source ? way[first][lane] : write_way[lane];
+      load_exact[lane] = ring_source ? exact[first][lane] : 1'b1;
       if (convert && load_mode[lane] == MODE_TABLE && load_set[lane] == convert_set
-          && convert_ways[load_way[lane]]) begin
+          && (!load_exact[lane] || convert_ways[load_way[lane]])) begin
         load_mode[lane] = MODE_REFETCH;
       end
     end
@@ -383,10 +421,12 @@ module fdb_cache_queue
         if (load) begin
           slot_mode[slot][lane] <= load_mode[lane];
         end else if (convert && slot_mode[slot][lane] == MODE_TABLE && slot_set[slot][lane] == convert_set
-                     && convert_ways[slot_way[slot][lane]]) begin
+                     && (!slot_exact[slot][lane] || convert_ways[slot_way[slot][lane]])) begin
           slot_mode[slot][lane] <= MODE_REFETCH;
         end else if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
           slot_mode[slot][lane] <= MODE_ENTRY;
+        end else if (answer_slot[slot][lane]) begin
+          slot_mode[slot][lane] <= MODE_TABLE;
         end
       end
       if (load && ring_source) begin
@@ -397,6 +437,8 @@ module fdb_cache_queue
         slot_set[slot] <= set[first];
         slot_way[slot] <= way[first];
         slot_port[slot] <= port[first];
+        slot_found[slot] <= found[first];
+        slot_exact[slot] <= exact[first];
         slot_entry[slot] <= index[first];
         slot_learned[slot] <= learned[first];
         slot_moved[slot] <= moved[first];
@@ -411,15 +453,22 @@ module fdb_cache_queue
         slot_set[slot] <= write_set;
         slot_way[slot] <= write_way;
         slot_port[slot] <= write_port;
+        slot_found[slot] <= 4'b1111;
+        slot_exact[slot] <= 4'b1111;
         slot_entry[slot] <= write_index;
         slot_learned[slot] <= write_learned;
         slot_moved[slot] <= write_moved;
-      end else if (current == slot[0]) begin
+      end else begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (head_request[lane] && head_grant[lane]) begin
+          if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
             slot_entry[slot][lane] <= head_index[lane];
             slot_learned[slot][lane] <= slot_learned[slot][lane] || head_source[lane];
             slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
+          end else if (answer_slot[slot][lane]) begin
+            slot_found[slot][lane] <= answer_found;
+            slot_port[slot][lane] <= answer_found ? answer_port : '0;
+            slot_exact[slot][lane] <= 1'b0;
+            slot_moved[slot][lane] <= slot_moved[slot][lane] || (lane[0] && slot_learned[slot][lane] && answer_moved);
           end
         end
       end
@@ -433,15 +482,24 @@ module fdb_cache_queue
       for (int lane = 0; lane < 4; lane++) begin
         if (write_valid && tail == POINTER'(beat)) begin
           mode[beat][lane] <= write_mode[lane];
+          port[beat][lane] <= write_port[lane];
+          found[beat][lane] <= 1'b1;
+          exact[beat][lane] <= 1'b1;
+          moved[beat][lane] <= write_moved[lane];
         end else if (convert && mode[beat][lane] == MODE_TABLE && set[beat][lane] == convert_set
-                     && convert_ways[way[beat][lane]]) begin
+                     && (!exact[beat][lane] || convert_ways[way[beat][lane]])) begin
           mode[beat][lane] <= MODE_REFETCH;
+        end else if (answer_ring[beat][lane]) begin
+          mode[beat][lane] <= MODE_TABLE;
+          port[beat][lane] <= answer_found ? answer_port : '0;
+          found[beat][lane] <= answer_found;
+          exact[beat][lane] <= 1'b0;
+          moved[beat][lane] <= moved[beat][lane] || (lane[0] && learned[beat][lane] && answer_moved);
         end
       end
       if (write_valid && tail == POINTER'(beat)) begin
         index[beat] <= write_index;
         learned[beat] <= write_learned;
-        moved[beat] <= write_moved;
       end
     end
   end
@@ -451,14 +509,16 @@ module fdb_cache_queue
     named_ways = 8'h00;
     for (int slot = 0; slot < 2; slot++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (slot_valid[slot] && slot_mode[slot][lane] == MODE_TABLE && slot_set[slot][lane] == named_set) begin
+        if (slot_valid[slot] && slot_mode[slot][lane] == MODE_TABLE && slot_exact[slot][lane]
+            && slot_set[slot][lane] == named_set) begin
           named_ways[slot_way[slot][lane]] = 1'b1;
         end
       end
     end
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (occupied[beat] && mode[beat][lane] == MODE_TABLE && set[beat][lane] == named_set) begin
+        if (occupied[beat] && mode[beat][lane] == MODE_TABLE && exact[beat][lane]
+            && set[beat][lane] == named_set) begin
           named_ways[way[beat][lane]] = 1'b1;
         end
       end
