@@ -512,9 +512,31 @@ module fdb_home_shard
     .gated_clk(p4_gated_clk)
   );
 
+  // Give each macro pair its own copy of the bank bit. The copies are equal
+  // and must stay apart, each placed in the channel of the mux it drives.
+  for (genvar w = 0; w < WORDS; w++) begin : g_column
+    logic bank;
+    logic [CODE_BITS-1:0] word;
+
+    always_ff @(posedge clk) begin
+      bank <= p2_op.bucket[BUCKET_BITS-1];
+    end
+
+    always_ff @(posedge p4_gated_clk) begin
+      word <= bank ? read_words[1][w] : read_words[0][w];
+    end
+
+    assign p4_words[w] = word;
+  end
+
+  logic share_bank;
+
+  always_ff @(posedge clk) begin
+    share_bank <= p2_op.bucket[BUCKET_BITS-1];
+  end
+
   always_ff @(posedge p4_gated_clk) begin
-    p4_words <= p3_op.bucket[BUCKET_BITS-1] ? read_words[1] : read_words[0];
-    p4_share <= p3_op.bucket[BUCKET_BITS-1] ? read_share[1] : read_share[0];
+    p4_share <= share_bank ? read_share[1] : read_share[0];
   end
 
   always_ff @(posedge clk) begin
