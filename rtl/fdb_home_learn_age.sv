@@ -3,10 +3,11 @@
 module fdb_home_learn_age
   import fdb_pkg::*;
   import fdb_home_pkg::*;
-#(
-  parameter logic [1:0] SHARD = 2'd0
-) (
+(
+  // The decision needs neither the bucket nor the hashed key bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  op_t op,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  bucket_t image,
   input  logic [WORDS-1:0] word_error,
   input  logic [WORDS-1:0] word_corrected,
@@ -30,9 +31,11 @@ module fdb_home_learn_age
   output logic fill_valid,
   output home_fill_t fill,
   output logic inv_valid,
-  output home_inv_t inv,
+  output logic [CACHES-1:0] inv_sharers,
+  output logic [1:0] inv_kind,
   output logic notice_valid,
-  output notice_t notice,
+  output logic [3:0] notice_kind,
+  output logic [PORT_BITS-1:0] notice_old_port,
   output logic ecc_valid,
   output logic [CACHES-1:0] ecc_sharers,
   output logic reply_valid,
@@ -227,9 +230,11 @@ module fdb_home_learn_age
     fill_valid = 1'b0;
     fill = '0;
     inv_valid = 1'b0;
-    inv = '0;
+    inv_sharers = '0;
+    inv_kind = INV_KEY;
     notice_valid = 1'b0;
-    notice = '0;
+    notice_kind = '0;
+    notice_old_port = '0;
     reply_valid = 1'b0;
     reply_retry = 1'b0;
     reply_status = 4'd0;
@@ -252,10 +257,6 @@ module fdb_home_learn_age
 
     fill.cache = op.cache;
     fill.msg.tag = op.tag;
-    inv.msg.kind = INV_KEY;
-    inv.msg.key = op.key;
-    notice.key = op.key;
-    notice.port = op.port;
 
     case (op.kind)
       OP_LOOKUP, OP_SOURCE: begin
@@ -276,7 +277,7 @@ module fdb_home_learn_age
           if (!free) begin
             events.table_full = 1'b1;
             notice_valid = notice_room;
-            notice.kind = NTF_TABLE_FULL;
+            notice_kind = NTF_TABLE_FULL;
           end else if (notice_room) begin
             do_learn = 1'b1;
           end else begin
@@ -332,16 +333,14 @@ module fdb_home_learn_age
 
       OP_SET_INV: begin
         inv_valid = 1'b1;
-        inv.sharers = {CACHES{1'b1}};
-        inv.msg.kind = INV_SET;
-        inv.msg.key = {{(KEY_BITS - CACHE_SET_BITS){1'b0}}, op.bucket[3:0], SHARD};
+        inv_sharers = {CACHES{1'b1}};
+        inv_kind = INV_SET;
       end
 
       OP_AGE_TICK: begin
         inv_valid = 1'b1;
-        inv.sharers = {CACHES{1'b1}};
-        inv.msg.kind = INV_AGE_TICK;
-        inv.msg.key = '0;
+        inv_sharers = {CACHES{1'b1}};
+        inv_kind = INV_AGE_TICK;
       end
 
       default: begin
@@ -366,10 +365,10 @@ module fdb_home_learn_age
     if (do_move) begin
       events.move = 1'b1;
       notice_valid = 1'b1;
-      notice.kind = NTF_MOVE;
-      notice.old_port = hit_port;
+      notice_kind = NTF_MOVE;
+      notice_old_port = hit_port;
       inv_valid = 1'b1;
-      inv.sharers = hit_sharers | requester;
+      inv_sharers = hit_sharers | requester;
       entry_write = 1'b1;
       way_write = hit_way;
       data_write = 1'b1;
@@ -380,7 +379,7 @@ module fdb_home_learn_age
     if (do_learn) begin
       events.learn = 1'b1;
       notice_valid = 1'b1;
-      notice.kind = NTF_LEARN;
+      notice_kind = NTF_LEARN;
       entry_write = 1'b1;
       way_write = free_way;
       data_write = 1'b1;
@@ -390,7 +389,7 @@ module fdb_home_learn_age
     // Write a static entry over the key or into a free way
     if (do_insert) begin
       inv_valid = hit && hit_sharers != '0;
-      inv.sharers = hit_sharers;
+      inv_sharers = hit_sharers;
       entry_write = 1'b1;
       new_static = 1'b1;
       way_write = hit ? hit_way : free_way;
@@ -400,7 +399,7 @@ module fdb_home_learn_age
 
     if (do_delete) begin
       inv_valid = hit_sharers != '0;
-      inv.sharers = hit_sharers;
+      inv_sharers = hit_sharers;
       way_clear = hit_way;
       data_write = 1'b1;
       data_word = hit_word;
@@ -412,9 +411,9 @@ module fdb_home_learn_age
       removed_way = expire_way;
       events.age_out = 1'b1;
       notice_valid = 1'b1;
-      notice.kind = NTF_AGE_OUT;
+      notice_kind = NTF_AGE_OUT;
       inv_valid = expire_sharers != '0;
-      inv.sharers = expire_sharers;
+      inv_sharers = expire_sharers;
       way_clear = expire_way;
       data_write = 1'b1;
       data_word = expire_word;
@@ -426,7 +425,7 @@ module fdb_home_learn_age
       removed = 1'b1;
       removed_way = flush_way;
       inv_valid = flush_sharers != '0;
-      inv.sharers = flush_sharers;
+      inv_sharers = flush_sharers;
       way_clear = flush_way;
       data_write = 1'b1;
       data_word = flush_word;

@@ -175,7 +175,7 @@ module fdb_home_shard
   op_t p4_op;
   op_t p5_op;
   op_kind_t p6_kind;
-  logic [HOME_TAG_BITS-1:0] p6_tag;
+  logic [KEY_BITS-1:0] p6_key;
   logic [PORT_BITS-1:0] p6_port;
   logic [BUCKET_BITS-1:0] p6_bucket;
 
@@ -195,17 +195,18 @@ module fdb_home_shard
   logic [WAYS-1:0] p6_way_write;
   logic p6_new_static;
   share_t [WAYS-1:0] p6_new_shares;
-  share_t [WAYS-1:0] p6_old_shares;
-  logic p6_share_repair;
+  logic p6_share_write;
   logic p6_data_write;
   logic [1:0] p6_data_word;
   logic [WORDS-1:0] p6_pending_error;
   logic p6_fill_valid;
   home_fill_t p6_fill;
   logic p6_inv_valid;
-  home_inv_t p6_inv;
+  logic [CACHES-1:0] p6_inv_sharers;
+  logic [1:0] p6_inv_kind;
   logic p6_notice_valid;
-  notice_t p6_notice;
+  logic [3:0] p6_notice_kind;
+  logic [PORT_BITS-1:0] p6_notice_old_port;
   logic p6_ecc_valid;
   logic [CACHES-1:0] p6_ecc_sharers;
   logic p6_reply_valid;
@@ -661,9 +662,11 @@ module fdb_home_shard
   logic h5_fill_valid;
   home_fill_t h5_fill;
   logic h5_inv_valid;
-  home_inv_t h5_inv;
+  logic [CACHES-1:0] h5_inv_sharers;
+  logic [1:0] h5_inv_kind;
   logic h5_notice_valid;
-  notice_t h5_notice;
+  logic [3:0] h5_notice_kind;
+  logic [PORT_BITS-1:0] h5_notice_old_port;
   logic h5_ecc_valid;
   logic [CACHES-1:0] h5_ecc_sharers;
   logic h5_reply_valid;
@@ -708,9 +711,7 @@ module fdb_home_shard
     end
   end
 
-  fdb_home_learn_age #(
-    .SHARD(SHARD)
-  ) u_learn_age (
+  fdb_home_learn_age u_learn_age (
     .op(p5_op),
     .image(p5_image),
     .word_error(p5_word_error),
@@ -732,9 +733,11 @@ module fdb_home_shard
     .fill_valid(h5_fill_valid),
     .fill(h5_fill),
     .inv_valid(h5_inv_valid),
-    .inv(h5_inv),
+    .inv_sharers(h5_inv_sharers),
+    .inv_kind(h5_inv_kind),
     .notice_valid(h5_notice_valid),
-    .notice(h5_notice),
+    .notice_kind(h5_notice_kind),
+    .notice_old_port(h5_notice_old_port),
     .ecc_valid(h5_ecc_valid),
     .ecc_sharers(h5_ecc_sharers),
     .reply_valid(h5_reply_valid),
@@ -765,13 +768,15 @@ module fdb_home_shard
     p6_way_write <= h5_way_write;
     p6_new_static <= h5_new_static;
     p6_new_shares <= h5_new_shares;
-    p6_old_shares <= p5_image.shares;
-    p6_share_repair <= p5_share_error != '0;
+    // Skip a sharer word that does not change
+    p6_share_write <= p5_share_error != '0 || h5_new_shares != p5_image.shares;
     p6_data_word <= h5_data_word;
     p6_pending_error <= h5_pending_error;
     p6_fill <= h5_fill;
-    p6_inv <= h5_inv;
-    p6_notice <= h5_notice;
+    p6_inv_sharers <= h5_inv_sharers;
+    p6_inv_kind <= h5_inv_kind;
+    p6_notice_kind <= h5_notice_kind;
+    p6_notice_old_port <= h5_notice_old_port;
     p6_ecc_sharers <= h5_ecc_sharers;
     p6_reply_retry <= h5_reply_retry;
     p6_reply_status <= h5_reply_status;
@@ -809,7 +814,7 @@ module fdb_home_shard
 
   always_ff @(posedge clk) begin
     p6_kind <= p5_op.kind;
-    p6_tag <= p5_op.key[KEY_BITS-1:INDEX_BITS];
+    p6_key <= p5_op.key;
     p6_port <= p5_op.port;
     p6_bucket <= p5_op.bucket;
   end
@@ -822,7 +827,6 @@ module fdb_home_shard
   logic [DATA_BITS-1:0] write_word;
   logic [CODE_BITS-1:0] write_code;
   logic [SHARE_WORD_BITS-1:0] write_share;
-  logic share_write;
   logic h6_bank;
 
   assign new_entry = '{
@@ -830,7 +834,7 @@ module fdb_home_shard
     is_static: p6_new_static,
     spare: 1'b0,
     port: p6_port,
-    tag: p6_tag
+    tag: p6_key[KEY_BITS-1:INDEX_BITS]
   };
 
   // Apply the decided entry changes
@@ -875,8 +879,6 @@ module fdb_home_shard
     assign write_share[8 * w +: 8] = {^p6_new_shares[w], p6_new_shares[w]};
   end
 
-  // Skip a sharer word that did not change
-  assign share_write = p6_share_repair || p6_new_shares != p6_old_shares;
   assign h6_bank = p6_bucket[BUCKET_BITS-1];
   assign inject_request = p6_entry_write;
 
@@ -900,7 +902,7 @@ module fdb_home_shard
       .rst_n(rst_n),
       .test_mode(test_mode),
       .deposit_address(p6_bucket[ADDRESS_BITS-1:0]),
-      .deposit_share_valid(here && share_write),
+      .deposit_share_valid(here && p6_share_write),
       .deposit_share(write_share),
       .deposit_data_valid(here && p6_data_write),
       .deposit_word(p6_data_word),
@@ -927,13 +929,15 @@ module fdb_home_shard
     );
   end
 
-  // Recover the key of a removed entry from its tag and bucket
+  // Build the key of a message: the removed entry's from its tag and
+  // bucket, else the operation's, else the cache set of a set invalidation
   notice_t notice_push;
   home_inv_t inv_push;
 
   always_comb begin
     logic [HOME_TAG_BITS-1:0] tag;
     logic [PORT_BITS-1:0] port;
+    logic [KEY_BITS-1:0] key;
     tag = '0;
     port = '0;
     for (int w = 0; w < WAYS; w++) begin
@@ -942,13 +946,20 @@ module fdb_home_shard
         port = p6_entries[w].port;
       end
     end
-    notice_push = p6_notice;
-    inv_push = p6_inv;
-    if (p6_removed) begin
-      notice_push.key = entry_key(tag, p6_bucket, SHARD);
-      notice_push.port = port;
-      inv_push.msg.key = notice_push.key;
-    end
+    key = p6_removed ? entry_key(tag, p6_bucket, SHARD) : p6_key;
+    notice_push = '{
+      kind: p6_notice_kind,
+      key: key,
+      port: p6_removed ? port : p6_port,
+      old_port: p6_notice_old_port
+    };
+    inv_push.sharers = p6_inv_sharers;
+    inv_push.msg.kind = p6_inv_kind;
+    case (p6_inv_kind)
+      INV_SET: inv_push.msg.key = {{(KEY_BITS - CACHE_SET_BITS){1'b0}}, p6_bucket[3:0], SHARD};
+      INV_AGE_TICK: inv_push.msg.key = '0;
+      default: inv_push.msg.key = key;
+    endcase
   end
 
   // Fill queue and its port register
