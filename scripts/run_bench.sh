@@ -20,8 +20,22 @@ runs=(
 if [ $# -gt 0 ]; then runs=("$@"); fi
 
 mkdir -p "$out"
+
+# List the RTL packages first, then every other RTL file, the macro models and the bench
+list="$out/fdb_tb.f"
+{
+  echo rtl/fdb_pkg.sv
+  ls rtl/*_pkg.sv | grep -v '^rtl/fdb_pkg.sv$'
+  ls rtl/*.sv | grep -v '_pkg.sv$'
+  ls rtl/macros/*.sv
+  echo "\$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo tb/fdb_model_pkg.sv
+  echo tb/fdb_tb.sv
+} > "$list"
+if ! cmp -s "$list" tb/fdb_tb.f; then echo "note: tb/fdb_tb.f differs from the RTL now in rtl/"; fi
+
 echo "building the testbench in $out"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fdb_tb -f tb/fdb_tb.f \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module fdb_tb -f "$list" \
     --Mdir "$out/obj" -o fdb_tb_sim -j 4 > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -20
   echo "0 passed, ${#runs[@]} failed"

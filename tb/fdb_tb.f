@@ -20,6 +20,8 @@ rtl/fdb_home_notify_queue.sv
 rtl/fdb_home_secded_decode.sv
 rtl/fdb_home_secded_encode.sv
 rtl/fdb_home_shard.sv
+rtl/fdb_home_stream_in.sv
+rtl/fdb_home_stream_out.sv
 rtl/fdb_home_sweep.sv
 rtl/fdb_home_write_buffer.sv
 rtl/fdb_reset_sync.sv

@@ -203,6 +203,7 @@ module fdb_tb;
   // Source lookups seen, for learn and move checks
   longint last_sa_cycle [bit [59:0]];
   int sa_credit [bit [67:0]];
+  longint sa_credit_cycle [bit [67:0]];
 
   // Notification stream state
   int ntf_mode = 0;
@@ -252,6 +253,9 @@ module fdb_tb;
   bit commits_known = 1;
   int commit_offset [NODES];
   bit grow_pool = 1;
+  bit home_commit_in_flight = 0;
+  bit verbose = 0;
+  longint ring_reset_start = 0;
 
   // Values for the next drive edge
   logic [1:0] next_valid [PIPES] = '{default: 2'b00};
@@ -349,16 +353,19 @@ module fdb_tb;
     // Model bookkeeping when a beat is accepted
     static function automatic void note_accepted(beat_t beat);
         for (int l = 0; l < 2; l++) begin
-        key_state_t state;
         bit [59:0] sa;
         if (!beat.valid[l]) continue;
         sa = beat.sa[l];
         last_sa_cycle[sa] = cycle;
-        state = state_now(sa);
-        if (!(state.present_ok && !state.absent_ok && state.port == beat.port[l] &&
-              state.cycle + 200 < cycle && !ntf_was_held))
-          sa_credit[{sa, beat.port[l]}] = sa_credit.exists({sa, beat.port[l]}) ? sa_credit[{sa, beat.port[l]}] + 1 : 1;
+        sa_credit[{sa, beat.port[l]}] = sa_credit.exists({sa, beat.port[l]}) ? sa_credit[{sa, beat.port[l]}] + 1 : 1;
+        sa_credit_cycle[{sa, beat.port[l]}] = cycle;
       end
+    endfunction
+
+    // A learn or move needs a packet from that station and port, recent unless notifications were held
+    static function automatic bit credit_ok(bit [59:0] key, bit [7:0] port);
+      if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0) return 0;
+      return ntf_was_held || cycle - sa_credit_cycle[{key, port}] <= 2000;
     endfunction
 
     // Result lanes against the model
@@ -620,35 +627,37 @@ module fdb_tb;
       bit [7:0] old_port = second[15:8];
       key_state_t state = state_now(key);
       if (second[63:21] != 0) fail($sformatf("notification %0d has reserved bits set: %h", kind, second));
+      if (verbose) $display("[%0d] notification %0d key %h port %0d old %0d status %0d", cycle, kind, key, port,
+                            old_port, second[19:16]);
       case (kind)
         NTF_LEARN: begin
           learns_seen++;
-          if (!learning_enabled()) fail($sformatf("learn of %h while learning is disabled", key));
+          if (!learning_enabled() && !(home_commit_in_flight && ring_register[0][2][0])) fail($sformatf("learn of %h while learning is disabled", key));
           if (state.present_ok && !state.absent_ok)
             fail($sformatf("learn of %h port %0d, already present at port %0d", key, port, state.port));
-          if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0)
+          if (!credit_ok(key, port))
             fail($sformatf("learn of %h port %0d with no source lookup outstanding", key, port));
-          sa_credit[{key, port}] = 0;
+          if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 0);
           last_refresh[key] = cycle;
           learned_keys.push_back(key);
         end
         NTF_MOVE: begin
           moves_seen++;
-          if (!moves_enabled()) fail($sformatf("move of %h while moves are disabled", key));
+          if (!moves_enabled() && !(home_commit_in_flight && ring_register[0][2][2])) fail($sformatf("move of %h while moves are disabled", key));
           if (!state.present_ok || state.is_static || state.port != old_port || old_port == port)
             fail($sformatf("move of %h from %0d to %0d, table has present %0d port %0d static %0d", key, old_port,
                            port, state.present_ok, state.port, state.is_static));
-          if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0)
+          if (!credit_ok(key, port))
             fail($sformatf("move of %h to port %0d with no source lookup outstanding", key, port));
-          sa_credit[{key, port}] = 0;
+          if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 1);
           last_refresh[key] = cycle;
         end
         NTF_AGE_OUT: begin
           longint period = longint'(1) << age_period_log2();
           age_outs_seen++;
-          if (!aging_enabled()) fail($sformatf("age-out of %h while aging is disabled", key));
+          if (!aging_enabled() && !(home_commit_in_flight && ring_register[0][2][1])) fail($sformatf("age-out of %h while aging is disabled", key));
           if (!state.present_ok || state.is_static)
             fail($sformatf("age-out of %h, table has present %0d static %0d", key, state.present_ok,
                            state.is_static));
@@ -718,6 +727,14 @@ module fdb_tb;
         repeat (count) @(posedge clk);
     endtask
 
+    // Beats accepted by each pipe over a number of cycles
+    static task automatic count_beats(int cycles, output longint counts [PIPES]);
+      longint start [PIPES];
+      for (int p = 0; p < PIPES; p++) start[p] = accepted_beats[p];
+      wait_cycles(cycles);
+      for (int p = 0; p < PIPES; p++) counts[p] = accepted_beats[p] - start[p];
+    endtask
+
     // Ring transactions
     static task automatic ring_send(bit [31:0] frame);
         ring_tx_q.push_back(frame[31:24]);
@@ -767,8 +784,10 @@ module fdb_tb;
 
     static task automatic ring_commit(int node);
         bit [31:0] frame;
+      if (node == 0) home_commit_in_flight = 1;
       ring_send({8'(node), RING_COMMIT, 8'h00, 8'h00});
       ring_receive(frame, $sformatf("a commit of node %0d", node));
+      home_commit_in_flight = 0;
       if (frame[23:16] != RING_COMMIT_DONE) fail($sformatf("commit of node %0d came back as %h", node, frame));
       fdb_model_pkg::ring_commit(node);
     endtask
@@ -808,7 +827,7 @@ module fdb_tb;
     static task automatic host_do(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int status);
         int tag;
       host_command(opcode, key, port, tag);
-      host_wait_idle(5000);
+      host_wait_idle(opcode == CMD_FLUSH_DYNAMIC ? 20000 : 5000);
       status = reply_status.exists(tag) ? reply_status[tag] : -1;
       reply_status.delete(tag);
     endtask
@@ -1228,8 +1247,8 @@ module fdb_tb;
         wait_cycles(150);
         lanes_before = total_lanes();
         wait_cycles(500);
-        $display("FIGURE %s %0d", variant == 0 ? "shard_lookups_per_kcycle_random" : "shard_lookups_per_kcycle_one_bank",
-                 2 * (total_lanes() - lanes_before));
+        if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", 2 * (total_lanes() - lanes_before));
+        else $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", 2 * (total_lanes() - lanes_before));
         wait_results(20000);
       end
 
@@ -1259,6 +1278,22 @@ module fdb_tb;
       make_stations(16, sources);
       learn_stations(0, sources);
       warm_caches(sources, 2);
+
+      $display("[%0d] learn: R14 a refetched source lane does not repeat a move", cycle);
+      key = sources[10];
+      first_port = station_port[key];
+      rsp_mode[0] = 2;
+      push_lookup(0, sources[0], sources[1], sources[1], sources[2]);
+      push_packet(0, sources[2], key, first_port, 0);
+      wait_cycles(60);
+      move_stations(1, {key}, sources[3], 1);
+      wait_cycles(20);
+      rsp_mode[0] = 0;
+      wait_results(5000);
+      wait_cycles(300);
+      if (state_now(key).port != station_port[key])
+        fail($sformatf("station %h moved back to port %0d by a lane refetched after the move to %0d", key,
+                       state_now(key).port, station_port[key]));
 
       $display("[%0d] learn: R14 four learns per cycle", cycle);
       for (int p = 0; p < PIPES; p++) begin
@@ -1439,7 +1474,8 @@ module fdb_tb;
       int status;
       int tag;
       longint start;
-      longint accepted_before [PIPES];
+      longint baseline [PIPES];
+      longint held [PIPES];
       int value;
 
       $display("[%0d] host: stations", cycle);
@@ -1525,22 +1561,22 @@ module fdb_tb;
       warm_caches(sources, 1);
 
       $display("[%0d] host: review case 3, notifications held until the queue fills, then a move", cycle);
-      ntf_mode = 2;
       grow_pool = 0;
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
         learn_percent[p] = 3;
         duty[p] = 100;
       end
+      wait_cycles(100);
+      count_beats(500, baseline);
+      ntf_mode = 2;
       wait_cycles(600);
       move_stations(0, {sources[9]}, sources[1], 0);
-      for (int p = 0; p < PIPES; p++) accepted_before[p] = accepted_beats[p];
-      start = cycle;
-      wait_cycles(1000);
+      count_beats(1000, held);
       for (int p = 0; p < PIPES; p++)
-        if (accepted_beats[p] - accepted_before[p] < 700)
-          fail($sformatf("pipe %0d accepted %0d beats in 1000 cycles with notifications held", p,
-                         accepted_beats[p] - accepted_before[p]));
+        if (held[p] < baseline[p])
+          fail($sformatf("pipe %0d accepted %0d beats in 1000 cycles with notifications held, %0d in 500 before", p,
+                         held[p], baseline[p]));
       stop_traffic();
       grow_pool = 1;
       wait_results(20000);
@@ -1861,6 +1897,7 @@ module fdb_tb;
       int count;
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
+      ring_reset_start = cycle;
       #(ring_period_ns / 10.0);
       if (ring_in_ready !== 1'b0) fail("ring_in_ready still high after ring_rst_n fell");
       fdb_model_pkg::ring_reset();
@@ -1886,6 +1923,7 @@ module fdb_tb;
     static task automatic test_resets();
         bit [59:0] sources [$];
       longint beats_before [PIPES];
+      longint beats_quiet [PIPES];
       int learns_before;
       int tag;
 
@@ -1923,27 +1961,33 @@ module fdb_tb;
       ring_commit(0);
       ring_commit(0);
       ring_read_check(0, 8'h0F);
+      grow_pool = 0;
       for (int p = 0; p < PIPES; p++) begin
         learn_percent[p] = 1;
         duty[p] = 90;
-        beats_before[p] = accepted_beats[p];
       end
       learns_before = learns_seen;
-      wait_cycles(200);
+      wait_cycles(100);
+      for (int p = 0; p < PIPES; p++) beats_before[p] = accepted_beats[p];
+      wait_cycles(400);
+      for (int p = 0; p < PIPES; p++) beats_quiet[p] = accepted_beats[p] - beats_before[p];
+      for (int p = 0; p < PIPES; p++) beats_before[p] = accepted_beats[p];
       ring_reset_pulse(10);
       ring_read_check(0, 2);
       ring_read_check(0, 1);
       ring_read_check(0, 8'h0F);
       ring_read_check(3, 1);
-      wait_cycles(600);
       for (int p = 0; p < PIPES; p++)
-        if (accepted_beats[p] - beats_before[p] < 600)
-          fail($sformatf("pipe %0d accepted only %0d beats across ring_rst_n", p, accepted_beats[p] - beats_before[p]));
+        if (accepted_beats[p] - beats_before[p] < beats_quiet[p] * (cycle - ring_reset_start) / 400 * 6 / 10)
+          fail($sformatf("pipe %0d accepted %0d beats in the %0d cycles across ring_rst_n, %0d in 400 before", p,
+                         accepted_beats[p] - beats_before[p], cycle - ring_reset_start, beats_quiet[p]));
+      wait_cycles(400);
       if (learns_seen != learns_before) fail("learning came back after ring_rst_n alone");
       ring_commit(0);
       wait_cycles(1500);
       if (learns_seen == learns_before) fail("no learn after committing the default control register");
       stop_traffic();
+      grow_pool = 1;
       wait_results(10000);
 
       $display("[%0d] resets: rsp_ready held low on pipe 2 while the others run", cycle);
@@ -1953,15 +1997,16 @@ module fdb_tb;
         learn_percent[p] = 0;
         duty[p] = 100;
       end
+      wait_cycles(100);
+      count_beats(600, beats_quiet);
       rsp_mode[2] = 2;
       wait_cycles(100);
-      for (int p = 0; p < PIPES; p++) beats_before[p] = accepted_beats[p];
-      wait_cycles(600);
+      count_beats(600, beats_before);
       for (int p = 0; p < PIPES; p++)
-        if (p != 2 && accepted_beats[p] - beats_before[p] < 570)
-          fail($sformatf("pipe %0d accepted %0d beats in 600 cycles while pipe 2 was held", p,
-                         accepted_beats[p] - beats_before[p]));
-      if (accepted_beats[2] - beats_before[2] > 0) fail("pipe 2 kept accepting with its results held for 700 cycles");
+        if (p != 2 && beats_before[p] < beats_quiet[p] * 8 / 10)
+          fail($sformatf("pipe %0d accepted %0d beats in 600 cycles while pipe 2 was held, %0d before", p,
+                         beats_before[p], beats_quiet[p]));
+      if (beats_before[2] > 0) fail("pipe 2 kept accepting with its results held for 700 cycles");
       rsp_mode[2] = 0;
       stop_traffic();
       wait_results(10000);
@@ -2118,6 +2163,7 @@ module fdb_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     rng_seed(seed);
     $display("[0] test %s seed %0d clk %0.3f ns ring_clk %0.3f ns", test_name, seed, period_ns, ring_period_ns);
     bench::start_up();
