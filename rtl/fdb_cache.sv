@@ -451,6 +451,9 @@ module fdb_cache
   logic install_done;
   logic install_skip;
   logic answer_valid;
+  logic [MCAM_TAG_BITS-1:0] answer_entry;
+  logic answer_found;
+  logic [PORT_BITS-1:0] answer_port;
   logic answer_moved;
   logic [7:0] answer_count;
 
@@ -530,6 +533,9 @@ module fdb_cache
     .fill_msg           (fill_msg),
     .answer_block       (hold),
     .answer_valid       (answer_valid),
+    .answer_entry       (answer_entry),
+    .answer_found       (answer_found),
+    .answer_port        (answer_port),
     .answer_moved       (answer_moved),
     .answer_count       (answer_count),
     .inv_valid          (inv_match_valid),
@@ -590,9 +596,9 @@ module fdb_cache
     .entry_private      (entry_private),
     .entry_port         (entry_port),
     .answer_valid       (answer_valid),
-    .answer_entry       (fill_msg.tag),
-    .answer_found       (fill_msg.found),
-    .answer_port        (fill_msg.port),
+    .answer_entry       (answer_entry),
+    .answer_found       (answer_found),
+    .answer_port        (answer_port),
     .answer_moved       (answer_moved),
     .answer_count       (answer_count),
     .pop                (pop),

@@ -79,6 +79,9 @@ module fdb_cache_mcam
   input  fill_msg_t                 fill_msg,
   input  logic                      answer_block,
   output logic                      answer_valid,
+  output logic [MCAM_TAG_BITS-1:0]  answer_entry,
+  output logic                      answer_found,
+  output logic [PORT_BITS-1:0]      answer_port,
   output logic                      answer_moved,
   input  logic [7:0]                answer_count,
   input  logic                      inv_valid,
@@ -411,23 +414,23 @@ module fdb_cache_mcam
 
   assign attach_pending = attach_held[0] | attach_held[1] | attach_held[2] | attach_held[3];
 
-  // Read the answer of a found entry
+  // Read the reply of a found entry
   logic [ENTRIES-1:0] entry_seen;
-  logic [3:0] answer_found;
-  logic [PORT_BITS-1:0] answer_port [4];
-  logic [3:0] answer_static;
+  logic [3:0] reply_found;
+  logic [PORT_BITS-1:0] reply_port [4];
+  logic [3:0] reply_static;
 
-  logic [3:0] answer_seen;
+  logic [3:0] reply_seen;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      answer_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && |(plan_onehot[lane] & fill_found);
-      answer_static[lane] = |(plan_onehot[lane] & fill_static);
-      answer_seen[lane] = |(plan_onehot[lane] & entry_seen);
-      answer_port[lane] = '0;
+      reply_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && |(plan_onehot[lane] & fill_found);
+      reply_static[lane] = |(plan_onehot[lane] & fill_static);
+      reply_seen[lane] = |(plan_onehot[lane] & entry_seen);
+      reply_port[lane] = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (plan_onehot[lane][entry]) begin
-          answer_port[lane] = answer_port[lane] | fill_port[entry];
+          reply_port[lane] = reply_port[lane] | fill_port[entry];
         end
       end
     end
@@ -450,9 +453,9 @@ module fdb_cache_mcam
         want_move[packet] = !plan_static[2*packet+1] && plan_port[2*packet+1] != plan_inport[packet];
         want_refresh[packet] = refresh_enable && !plan_static[2*packet+1] && !plan_seen[2*packet+1];
       end
-      if (plan_valid[2*packet+1] && answer_found[2*packet+1]) begin
-        want_move[packet] = !answer_static[2*packet+1] && answer_port[2*packet+1] != plan_inport[packet];
-        want_refresh[packet] = refresh_enable && !answer_static[2*packet+1] && !answer_seen[2*packet+1];
+      if (plan_valid[2*packet+1] && reply_found[2*packet+1]) begin
+        want_move[packet] = !reply_static[2*packet+1] && reply_port[2*packet+1] != plan_inport[packet];
+        want_refresh[packet] = refresh_enable && !reply_static[2*packet+1] && !reply_seen[2*packet+1];
       end
     end
     side_packet = 2'b00;
@@ -733,7 +736,7 @@ module fdb_cache_mcam
         logic [2:0] added;
         logic [7:0] removed;
         added = 3'd0;
-        removed = answer_valid && fill_onehot[entry] ? answer_count : 8'd0;
+        removed = answered_onehot[entry] ? answered_count : 8'd0;
         for (int lane = 0; lane < 4; lane++) begin
           if (attach_held[lane][entry]) begin
             added = added + 3'd1;
@@ -786,9 +789,14 @@ module fdb_cache_mcam
     end
   end
 
-  // Let a fill answer its queued waiters, unless the entry is poisoned or an
-  // invalidation is in progress, whose conversion would miss them
+  // Let a fill answer its queued waiters in the next cycle, unless the entry
+  // is poisoned or an invalidation is in progress, whose conversion would
+  // miss them. The count of answered lanes comes back another cycle later.
   logic [ENTRIES-1:0] fill_onehot;
+  logic answer_ready;
+  logic [ENTRIES-1:0] answer_onehot;
+  logic [ENTRIES-1:0] answered_onehot;
+  logic [7:0] answered_count;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -796,8 +804,26 @@ module fdb_cache_mcam
     end
   end
 
-  assign answer_valid = |(fill_onehot & used & pending & ~poison) && !answer_block;
-  assign answer_moved = |(fill_onehot & source) && fill_msg.moved;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_ready <= 1'b0;
+      answered_onehot <= '0;
+    end else begin
+      answer_ready <= |(fill_onehot & used & pending & ~poison);
+      answered_onehot <= answer_valid ? answer_onehot : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_onehot <= fill_onehot;
+    answer_entry <= fill_msg.tag;
+    answer_found <= fill_msg.found;
+    answer_port <= fill_msg.port;
+    answer_moved <= |(fill_onehot & source) && fill_msg.moved;
+    answered_count <= answer_count;
+  end
+
+  assign answer_valid = answer_ready && !(|(answer_onehot & poison)) && !answer_block;
 
   // Store the fill
   always_ff @(posedge clk) begin

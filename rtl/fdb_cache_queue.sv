@@ -330,11 +330,10 @@ module fdb_cache_queue
     head_release_index <= head_entry;
   end
 
-  // Answer the lanes that wait on a filled entry, so that the entry need not
-  // wait for their beats to leave. Such a lane converts by set alone. A beat
-  // moving to a slot in this cycle keeps its reference and is answered there.
+  // Answer the ring lanes that wait on a filled entry, so that the entry need
+  // not wait for their beats to leave. Such a lane converts by set alone. The
+  // head slots and a beat moving to one in this cycle keep their references.
   logic [3:0] answer_ring [DEPTH];
-  logic [3:0] answer_slot [2];
 
   always_comb begin
     answer_count = 8'd0;
@@ -343,13 +342,6 @@ module fdb_cache_queue
         answer_ring[beat][lane] = answer_valid && occupied[beat] && !(from_ring && first == POINTER'(beat))
                                   && mode[beat][lane] == MODE_ENTRY && index[beat][lane] == answer_entry;
         answer_count = answer_count + 8'(answer_ring[beat][lane]);
-      end
-    end
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        answer_slot[slot][lane] = answer_valid && slot_valid[slot] && slot_mode[slot][lane] == MODE_ENTRY
-                                  && slot_entry[slot][lane] == answer_entry;
-        answer_count = answer_count + 8'(answer_slot[slot][lane]);
       end
     end
   end
@@ -425,8 +417,6 @@ module fdb_cache_queue
           slot_mode[slot][lane] <= MODE_REFETCH;
         end else if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
           slot_mode[slot][lane] <= MODE_ENTRY;
-        end else if (answer_slot[slot][lane]) begin
-          slot_mode[slot][lane] <= MODE_TABLE;
         end
       end
       if (load && ring_source) begin
@@ -464,11 +454,6 @@ module fdb_cache_queue
             slot_entry[slot][lane] <= head_index[lane];
             slot_learned[slot][lane] <= slot_learned[slot][lane] || head_source[lane];
             slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
-          end else if (answer_slot[slot][lane]) begin
-            slot_found[slot][lane] <= answer_found;
-            slot_port[slot][lane] <= answer_found ? answer_port : '0;
-            slot_exact[slot][lane] <= 1'b0;
-            slot_moved[slot][lane] <= slot_moved[slot][lane] || (lane[0] && slot_learned[slot][lane] && answer_moved);
           end
         end
       end
