@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
 }
 
 # Number the chains of each domain in port order
-set first 0
+# A level whose lower scan ports belong to its partitions names its own first chain.
+set first [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
 foreach {domain count} $scan_chains {
   set ports($domain) {}
   for {set chain $first} {$chain < $first + $count} {incr chain} {
