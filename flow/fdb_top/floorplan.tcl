@@ -38,28 +38,36 @@ $home setPlacementStatus FIRM
 puts [format "flow: u_home at %.3f %.3f" $partition_x $home_y]
 
 # Keep the top's cells in the band
-# Rows outside the band go, so the margins, the channels between caches and the strip's edges
-# beside the partitions' pin rows hold no cells, rails or taps. Hard blockages cover the same
-# area for the placer.
+# Rows outside the band go, so the channels between caches, the south margin and the strip's
+# edges beside the partitions' pin rows hold no cells, rails or taps. The north margin keeps
+# its rows above the caches' halos for the clock trunk's buffers. Hard blockages cover all but
+# the band for the placer.
 set kept_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y0 [expr {[$box yMin] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
-  if {$y0 >= $band_y0 - 1e-6 && $y1 <= $band_y1 + 1e-6} {
+  if {($y0 >= $band_y0 - 1e-6 && $y1 <= $band_y1 + 1e-6) || $y0 >= $trunk_y0 - 1e-6} {
     incr kept_rows
   } else {
     odb::dbRow_destroy $row
   }
 }
-puts "flow: $kept_rows rows in the band"
+puts "flow: $kept_rows rows in the band and the north margin"
 proc block_area {x0 y0 x1 y1} {
   global block dbu
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 block_area $core_x0 $core_y0 $core_x1 $band_y0
-block_area $core_x0 $band_y1 $core_x1 $core_y1
+block_area $core_x0 $band_y1 $core_x1 $trunk_y0
+
+# Keep the north margin's rows to the clock trunk, whose buffers are placed by script
+set trunk_region [odb::dbRegion_create $block clock_trunk]
+$trunk_region setRegionType EXCLUSIVE
+odb::dbBox_create $trunk_region [expr {round($core_x0 * $dbu)}] [expr {round($trunk_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set trunk_group [odb::dbGroup_create $trunk_region clock_trunk]
 
 # Clock and core reset at the middle of the north edge, over the channel between caches 1 and 2
 proc on_track {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
@@ -203,3 +211,26 @@ foreach inst [$block getInsts] {
   $inst setOrient [$mid_row getOrient]
   $inst setLocation $bx [[$mid_row getBBox] yMin]
 }
+
+# Buffer the core reset along the north margin
+# The caches take rst_n beside their clock pins on their north edges. Its buffers stand in the
+# margin above them and are held from repair, which would otherwise route the reset down to
+# the band and back up, about 840 um to cache 3.
+set margin_y [expr {($trunk_y0 + $core_y1) / 2}]
+set reset_buffers {}
+set spine [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [get_pins u_cache*/rst_n] \
+  -location [list $middle $margin_y] -buffer_name reset_spine -net_name reset_spine]
+lappend reset_buffers $spine
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+  set pin [$cache($pipe) findITerm rst_n]
+  lassign [$pin getAvgXY] found x y
+  lappend reset_buffers [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins u_cache$pipe/rst_n] \
+    -location [list [expr {$x / double($dbu)}] $margin_y] -buffer_name reset_cache$pipe -net_name reset_cache$pipe]
+}
+foreach buffer $reset_buffers {
+  set inst [$block findInst [get_name $buffer]]
+  $trunk_group addInst $inst
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+puts "flow: [llength $reset_buffers] reset buffers in the north margin"

@@ -72,9 +72,12 @@ set band_clearance 8.1
 set band_y0 [snap_up [expr {$strip_y0 + $band_clearance}] $core_margin $row_height]
 set band_y1 [snap_down [expr {$strip_y1 - $band_clearance}] $core_margin $row_height]
 
+# Rows of the north margin above the caches' halos, for the clock trunk
+set macro_halo 2.16
+set trunk_y0 [snap_up [expr {$cache_y + $cache_height + $macro_halo}] $core_margin $row_height]
+
 set utilization 0.62
 set area_growth 1.25
-set macro_halo 2.16
 
 # Scan chains
 # The top's own four chains take scan_in[60] to [63]: three on clk and the last on ring_clk.
