@@ -1,0 +1,192 @@
+# fdb_top clock tree
+
+set sram_clock_pin clk
+
+# Tree of the top's own registers in the band
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 60
+set clock_max_skew 40
+
+# Target latency
+# The specification's 640 ps from the block pin to any register, partitions' trees included
+set clock_target_latency 640
+
+# Hold margin against the 4 to 6 ps that hold loses in flat timing
+set hold_margin 6
+
+# Balance of the branches
+# Every branch is delayed until its registers' mean arrival, the partition's own tree from its
+# view included, lies within this much of the latest branch.
+set balance_tolerance 20
+set delay_buffer BUFx4_ASAP7_75t_SL
+
+# Clock tree path of a partition from its slow view, the mean of the earliest and latest
+proc partition_tree {macro} {
+  set in [open [macro_liberty $macro slow]]
+  set text [read $in]
+  close $in
+  set start [string first {pin("clk")} $text]
+  if {$start < 0} { error "fdb_top clock: no clk pin in the view of $macro" }
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    regexp -start $at {values\("([^"]+)"\)} $text -> values
+    lappend paths [lindex [split $values ,] 3]
+  }
+  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+}
+
+# Place a trunk buffer on the nearest free sites of a row, and fix it
+proc place_trunk_buffer {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$best eq "" || abs([$box yMin] - $y * $dbu) < abs([[$best getBBox] yMin] - $y * $dbu)} { set best $row }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set row_y [$box yMin]
+  set start [expr {[$box xMin] + round(($x * $dbu - [$box xMin]) / $site) * $site}]
+  for {set step 0} {$step < 400} {incr step} {
+    set left [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![$other isPlaced]} continue
+      set obox [$other getBBox]
+      if {[$obox yMin] < $row_y + [$box dy] && [$obox yMax] > $row_y
+          && [$obox xMin] < $left + $width && [$obox xMax] > $left} { set free 0; break }
+    }
+    if {$free} break
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $left $row_y
+  $inst setPlacementStatus FIRM
+}
+
+# Location of a pin in um
+proc pin_x {pin} {
+  lassign [$pin getAvgXY] found x y
+  return [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Add a buffer that drives a new net from a given net
+proc trunk_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  place_trunk_buffer $inst $x $y
+  return $net
+}
+
+# Put a chain of delay buffers ahead of a trunk buffer or partition pin
+proc delay_branch {pin count tag} {
+  global delay_buffer
+  set block [ord::get_db_block]
+  lassign [$pin getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [$pin getNet]
+    set name "clock_delay_${tag}_[llength [$block getInsts]]"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] $name]
+    set net [odb::dbNet_create $block "${name}_out"]
+    $net setSigType CLOCK
+    $pin disconnect
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
+    $pin connect $net
+    place_trunk_buffer $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    set pin [$inst findITerm A]
+  }
+}
+
+# Build the trunk to the partitions and balance it against the top's own tree
+# The trunk runs from the clk pin along the north margin. Past a root buffer at the pin, a
+# repeater halfway out feeds one buffer above the channel between caches 0 and 1, which clocks
+# both over equal wires, and likewise for caches 2 and 3. A second driver at the pin takes the
+# branch down the channel between caches 1 and 2 to a buffer at its foot, which clocks home
+# and the root of the top's own tree. Home's tree is the longest, so its branch skips the root.
+proc hang_sram_clocks {held} {
+  global band_y0 band_y1 trunk_y0 die_height core_margin balance_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm clk] getNet]
+  set margin_y [expr {($trunk_y0 + $die_height - $core_margin) / 2}]
+
+  # Partition clock pins by name
+  foreach {pin root} $held {
+    set pins([[$pin getInst] getName]) $pin
+    if {$root ne $port_net} { error "fdb_top clock: [[$pin getInst] getName]/clk was not on the clk pin's net" }
+  }
+
+  # Root buffer at the pin
+  set middle [expr {[[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin] / double($dbu)}]
+  set own_root ""
+  foreach pin [$port_net getITerms] { set own_root $pin }
+  if {$own_root eq ""} { error "fdb_top clock: no tree of the top's own registers on the clk pin" }
+  set root [trunk_buffer clock_trunk_root BUFx24_ASAP7_75t_SL $port_net $middle $margin_y]
+
+  # Cache branches, each end buffer between two caches' clock pins
+  foreach side {west east} pair {{0 1} {2 3}} {
+    lassign $pair first second
+    set x [expr {([pin_x $pins(u_cache$first)] + [pin_x $pins(u_cache$second)]) / 2}]
+    set half [trunk_buffer clock_trunk_${side}_half BUFx24_ASAP7_75t_SL $root [expr {($x + $middle) / 2}] $margin_y]
+    set net [trunk_buffer clock_trunk_$side BUFx24_ASAP7_75t_SL $half $x $margin_y]
+    $pins(u_cache$first) connect $net
+    $pins(u_cache$second) connect $net
+  }
+
+  # Home and the top's own tree from the foot of the channel
+  set down [trunk_buffer clock_trunk_down BUFx24_ASAP7_75t_SL $port_net $middle $margin_y]
+  set foot [trunk_buffer clock_trunk_foot BUFx24_ASAP7_75t_SL $down $middle [expr {$band_y1 - 0.5}]]
+  $pins(u_home) connect $foot
+  $own_root disconnect
+  $own_root connect $foot
+  puts "flow: trunk built, the top's own tree hangs from [[$own_root getInst] getName]"
+
+  # Time the trunk and delay the early branches
+  set tree(cache) [partition_tree fdb_cache]
+  set tree(home) [partition_tree fdb_home]
+  puts [format "flow: partition trees from their views: cache %.1f ps, home %.1f ps" $tree(cache) $tree(home)]
+  set own_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" [all_registers -clock clk -edge_triggered]] -filter "name == CLK"]
+  for {set round 0} {$round < 6} {incr round} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach name {u_cache0 u_cache1 u_cache2 u_cache3 u_home} {
+      set kind [expr {$name eq "u_home" ? "home" : "cache"}]
+      set arrival($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $tree($kind)}]
+    }
+    set sum 0.0
+    set latest 0.0
+    foreach pin $own_pins {
+      set value [get_property $pin arrival_max_rise]
+      set sum [expr {$sum + $value}]
+      set latest [expr {max($latest, $value)}]
+    }
+    set arrival(own) [expr {$sum / [llength $own_pins]}]
+    set target [tcl::mathfunc::max {*}[lmap name [array names arrival] { set arrival($name) }]]
+    puts [format "flow: round %d: caches %.0f %.0f %.0f %.0f, home %.0f, own registers %.0f (latest %.0f), in ps" $round \
+      $arrival(u_cache0) $arrival(u_cache1) $arrival(u_cache2) $arrival(u_cache3) $arrival(u_home) $arrival(own) $latest]
+    set added 0
+    foreach name [array names arrival] {
+      set short [expr {$target - $arrival($name)}]
+      if {$short <= $balance_tolerance} continue
+      set count [expr {max(1, round($short / 30.0))}]
+      switch $name {
+        own { set pin $own_root }
+        default { set pin $pins($name) }
+      }
+      delay_branch $pin $count [string map {u_ {}} $name]
+      incr added $count
+    }
+    if {$added == 0} break
+  }
+  return {}
+}
