@@ -791,10 +791,11 @@ module fdb_cache_mcam
 
   // Let a fill answer its queued waiters in the next cycle, unless the entry
   // is poisoned or an invalidation is in progress, whose conversion would
-  // miss them. The count of answered lanes comes back another cycle later.
+  // miss them. The count of answered lanes comes back two cycles later.
   logic [ENTRIES-1:0] fill_onehot;
   logic answer_ready;
   logic [ENTRIES-1:0] answer_onehot;
+  logic [ENTRIES-1:0] answering_onehot;
   logic [ENTRIES-1:0] answered_onehot;
   logic [7:0] answered_count;
 
@@ -807,10 +808,12 @@ module fdb_cache_mcam
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_ready <= 1'b0;
+      answering_onehot <= '0;
       answered_onehot <= '0;
     end else begin
       answer_ready <= |(fill_onehot & used & pending & ~poison);
-      answered_onehot <= answer_valid ? answer_onehot : '0;
+      answering_onehot <= answer_valid ? answer_onehot : '0;
+      answered_onehot <= answering_onehot;
     end
   end
 

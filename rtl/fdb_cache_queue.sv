@@ -333,16 +333,30 @@ module fdb_cache_queue
   // Answer the ring lanes that wait on a filled entry, so that the entry need
   // not wait for their beats to leave. Such a lane converts by set alone. The
   // head slots and a beat moving to one in this cycle keep their references.
+  // The count is summed from per-beat counts a cycle later.
   logic [3:0] answer_ring [DEPTH];
+  logic [2:0] answer_beat [DEPTH];
 
   always_comb begin
-    answer_count = 8'd0;
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
         answer_ring[beat][lane] = answer_valid && occupied[beat] && !(from_ring && first == POINTER'(beat))
                                   && mode[beat][lane] == MODE_ENTRY && index[beat][lane] == answer_entry;
-        answer_count = answer_count + 8'(answer_ring[beat][lane]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int beat = 0; beat < DEPTH; beat++) begin
+      answer_beat[beat] <= 3'(answer_ring[beat][0]) + 3'(answer_ring[beat][1])
+                           + 3'(answer_ring[beat][2]) + 3'(answer_ring[beat][3]);
+    end
+  end
+
+  always_comb begin
+    answer_count = 8'd0;
+    for (int beat = 0; beat < DEPTH; beat++) begin
+      answer_count = answer_count + 8'(answer_beat[beat]);
     end
   end
 
