@@ -26,7 +26,6 @@ module fdb_home_learn_age
   output share_t [WAYS-1:0] new_shares,
   output logic data_write,
   output logic [1:0] data_word,
-  output logic [WORDS-1:0] pending_error,
 
   output logic fill_valid,
   output home_fill_t fill,
@@ -104,7 +103,6 @@ module fdb_home_learn_age
   end
 
   assign repair = |errors;
-  assign pending_error = word_error & ~handled;
 
   // Classify ways
   always_comb begin

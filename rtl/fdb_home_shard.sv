@@ -190,15 +190,14 @@ module fdb_home_shard
   logic [WAYS-1:0] p5_share_error;
 
   // H6 inputs: the bucket, the decided changes and what the operation sends
-  entry_t [WAYS-1:0] p6_entries;
-  logic [WAYS-1:0] p6_way_clear;
-  logic [WAYS-1:0] p6_way_write;
+  entry_t [1:0] p6_pair;
+  logic [1:0] p6_pair_clear;
+  logic [1:0] p6_pair_write;
   logic p6_new_static;
   share_t [WAYS-1:0] p6_new_shares;
   logic p6_share_write;
   logic p6_data_write;
   logic [1:0] p6_data_word;
-  logic [WORDS-1:0] p6_pending_error;
   logic p6_fill_valid;
   home_fill_t p6_fill;
   logic p6_inv_valid;
@@ -219,7 +218,7 @@ module fdb_home_shard
   logic p6_sweep_more;
   logic p6_entry_write;
   logic p6_removed;
-  logic [WAYS-1:0] p6_removed_way;
+  logic p6_removed_high;
 
   // ------------------------------------------------------------------
   // H1: admission and arbitration
@@ -556,7 +555,7 @@ module fdb_home_shard
   // H4: correction and forwarding of newer writes
   // ------------------------------------------------------------------
 
-  bucket_t h6_image;
+  logic [DATA_BITS-1:0] write_word;
   logic [DATA_BITS-1:0] read_data [WORDS];
   logic [WORDS-1:0] read_corrected;
   logic [WORDS-1:0] read_uncorrectable;
@@ -589,17 +588,20 @@ module fdb_home_shard
   assign h4_bank = p4_op.bucket[BUCKET_BITS-1];
   assign h4_from_p6 = p6_valid && op_reads_table(p6_kind) && p6_bucket == p4_op.bucket;
 
-  // Take each word from H6, else the write buffer, else the macro. The
-  // corrected macro word enters last because it arrives last.
+  // Take each word from H6 if H6 writes it, else the write buffer, else the
+  // macro. The words that H6 leaves alone equal what the buffer or the macro
+  // holds, because an operation writes one table word at most. The corrected
+  // macro word enters last because it arrives last.
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
+      logic from_p6;
       logic use_read;
       logic [DATA_BITS-1:0] newer;
-      use_read = !h4_from_p6 && !forward_word_hit[h4_bank][w];
-      newer = h4_from_p6 ? {h6_image.entries[2 * w + 1], h6_image.entries[2 * w]}
-                         : forward_words[h4_bank][w][DATA_BITS-1:0];
+      from_p6 = h4_from_p6 && p6_data_write && p6_data_word == 2'(w);
+      use_read = !from_p6 && !forward_word_hit[h4_bank][w];
+      newer = from_p6 ? write_word : forward_words[h4_bank][w][DATA_BITS-1:0];
       {h4_image.entries[2 * w + 1], h4_image.entries[2 * w]} = use_read ? read_data[w] : newer;
-      h4_word_error[w] = use_read ? read_uncorrectable[w] : h4_from_p6 && p6_pending_error[w];
+      h4_word_error[w] = use_read && read_uncorrectable[w];
       h4_word_corrected[w] = use_read && read_corrected[w];
     end
     for (int w = 0; w < WAYS; w++) begin
@@ -608,7 +610,7 @@ module fdb_home_shard
       if (use_read) begin
         h4_image.shares[w] = p4_share[8 * w +: 7];
       end else if (h4_from_p6) begin
-        h4_image.shares[w] = h6_image.shares[w];
+        h4_image.shares[w] = p6_new_shares[w];
       end else begin
         h4_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
       end
@@ -658,7 +660,6 @@ module fdb_home_shard
   share_t [WAYS-1:0] h5_new_shares;
   logic h5_data_write;
   logic [1:0] h5_data_word;
-  logic [WORDS-1:0] h5_pending_error;
   logic h5_fill_valid;
   home_fill_t h5_fill;
   logic h5_inv_valid;
@@ -729,7 +730,6 @@ module fdb_home_shard
     .new_shares(h5_new_shares),
     .data_write(h5_data_write),
     .data_word(h5_data_word),
-    .pending_error(h5_pending_error),
     .fill_valid(h5_fill_valid),
     .fill(h5_fill),
     .inv_valid(h5_inv_valid),
@@ -763,15 +763,14 @@ module fdb_home_shard
   );
 
   always_ff @(posedge p6_gated_clk) begin
-    p6_entries <= p5_image.entries;
-    p6_way_clear <= h5_way_clear;
-    p6_way_write <= h5_way_write;
+    p6_pair <= p5_image.entries[2 * h5_data_word +: 2];
+    p6_pair_clear <= h5_way_clear[2 * h5_data_word +: 2];
+    p6_pair_write <= h5_way_write[2 * h5_data_word +: 2];
     p6_new_static <= h5_new_static;
     p6_new_shares <= h5_new_shares;
     // Skip a sharer word that does not change
     p6_share_write <= p5_share_error != '0 || h5_new_shares != p5_image.shares;
     p6_data_word <= h5_data_word;
-    p6_pending_error <= h5_pending_error;
     p6_fill <= h5_fill;
     p6_inv_sharers <= h5_inv_sharers;
     p6_inv_kind <= h5_inv_kind;
@@ -785,7 +784,7 @@ module fdb_home_shard
     p6_events <= h5_events;
     p6_sweep_more <= h5_sweep_more;
     p6_removed <= h5_removed;
-    p6_removed_way <= h5_removed_way;
+    p6_removed_high <= h5_removed_way[2 * h5_data_word + 1];
   end
 
   always_ff @(posedge clk) begin
@@ -824,7 +823,6 @@ module fdb_home_shard
   // ------------------------------------------------------------------
 
   entry_t new_entry;
-  logic [DATA_BITS-1:0] write_word;
   logic [CODE_BITS-1:0] write_code;
   logic [SHARE_WORD_BITS-1:0] write_share;
   logic h6_bank;
@@ -837,34 +835,17 @@ module fdb_home_shard
     tag: p6_key[KEY_BITS-1:INDEX_BITS]
   };
 
-  // Apply the decided entry changes
+  // Apply the decided changes to the two entries of the written word. An
+  // operation changes no way outside the word that it writes.
   always_comb begin
-    h6_image.shares = p6_new_shares;
-    for (int w = 0; w < WAYS; w++) begin
-      if (p6_way_write[w]) begin
-        h6_image.entries[w] = new_entry;
-      end else if (p6_way_clear[w]) begin
-        h6_image.entries[w] = '0;
-      end else begin
-        h6_image.entries[w] = p6_entries[w];
-      end
-    end
-  end
-
-  // Select the written word before applying its two halves
-  always_comb begin
-    entry_t old_low;
-    entry_t old_high;
     entry_t low;
     entry_t high;
-    old_low = p6_entries[2 * p6_data_word];
-    old_high = p6_entries[2 * p6_data_word + 1];
-    low = p6_way_clear[2 * p6_data_word] ? '0 : old_low;
-    high = p6_way_clear[2 * p6_data_word + 1] ? '0 : old_high;
-    if (p6_way_write[2 * p6_data_word]) begin
+    low = p6_pair_clear[0] ? '0 : p6_pair[0];
+    high = p6_pair_clear[1] ? '0 : p6_pair[1];
+    if (p6_pair_write[0]) begin
       low = new_entry;
     end
-    if (p6_way_write[2 * p6_data_word + 1]) begin
+    if (p6_pair_write[1]) begin
       high = new_entry;
     end
     write_word = {high, low};
@@ -908,7 +889,7 @@ module fdb_home_shard
       .deposit_word(p6_data_word),
       .deposit_code(write_code),
       .deposit_inject(inject_grant ? inject_mode : 2'd0),
-      .deposit_inject_half(p6_way_write[2 * p6_data_word + 1]),
+      .deposit_inject_half(p6_pair_write[1]),
       .hold_valid(hold_valid),
       .hold_address(hold_address),
       .busy(bank_busy[b]),
@@ -935,22 +916,12 @@ module fdb_home_shard
   home_inv_t inv_push;
 
   always_comb begin
-    logic [HOME_TAG_BITS-1:0] tag;
-    logic [PORT_BITS-1:0] port;
     logic [KEY_BITS-1:0] key;
-    tag = '0;
-    port = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (p6_removed_way[w]) begin
-        tag = p6_entries[w].tag;
-        port = p6_entries[w].port;
-      end
-    end
-    key = p6_removed ? entry_key(tag, p6_bucket, SHARD) : p6_key;
+    key = p6_removed ? entry_key(p6_pair[p6_removed_high].tag, p6_bucket, SHARD) : p6_key;
     notice_push = '{
       kind: p6_notice_kind,
       key: key,
-      port: p6_removed ? port : p6_port,
+      port: p6_removed ? p6_pair[p6_removed_high].port : p6_port,
       old_port: p6_notice_old_port
     };
     inv_push.sharers = p6_inv_sharers;
