@@ -233,7 +233,8 @@ module fdb_home
 
   logic [SHARDS-1:0] host_valid;
   op_kind_t host_kind;
-  logic [KEY_BITS-1:0] host_key;
+  logic [HOME_TAG_BITS-1:0] host_key_tag;
+  logic [BUCKET_BITS-1:0] host_bucket;
   logic [PORT_BITS-1:0] host_port;
   logic [SHARDS-1:0] host_accept;
   logic [SHARDS-1:0] reply_valid;
@@ -277,7 +278,8 @@ module fdb_home
       .age_tick(age_tick),
       .host_valid(host_valid[s]),
       .host_kind(host_kind),
-      .host_key(host_key),
+      .host_key_tag(host_key_tag),
+      .host_bucket(host_bucket),
       .host_port(host_port),
       .host_accept(host_accept[s]),
       .reply_valid(reply_valid[s]),
@@ -354,7 +356,8 @@ module fdb_home
     .age_tick(age_tick),
     .op_valid(host_valid),
     .op_kind(host_kind),
-    .op_key(host_key),
+    .op_key_tag(host_key_tag),
+    .op_bucket(host_bucket),
     .op_port(host_port),
     .op_accept(host_accept),
     .reply_valid(reply_valid),

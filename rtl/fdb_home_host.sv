@@ -18,7 +18,8 @@ module fdb_home_host
 
   output logic [SHARDS-1:0] op_valid,
   output op_kind_t op_kind,
-  output logic [KEY_BITS-1:0] op_key,
+  output logic [HOME_TAG_BITS-1:0] op_key_tag,
+  output logic [BUCKET_BITS-1:0] op_bucket,
   output logic [PORT_BITS-1:0] op_port,
   input  logic [SHARDS-1:0] op_accept,
   input  logic [SHARDS-1:0] reply_valid,
@@ -56,6 +57,7 @@ module fdb_home_host
   logic [PORT_BITS-1:0] result_port;
   logic result_static;
   logic [1:0] shard;
+  logic [INDEX_BITS-1:0] index;
   logic [SHARDS-1:0] flush_pending;
 
   // Take beats up to a last one, then none until the reply is queued
@@ -165,8 +167,10 @@ module fdb_home_host
     end
   end
 
-  // Send the command to the shard of its key
-  assign shard = 2'(key_index(key));
+  // Send the command to the shard of its key, with its bucket
+  assign index = key_index(key);
+  assign shard = index[1:0];
+  assign op_bucket = index[INDEX_BITS-1:2];
 
   always_comb begin
     op_valid = '0;
@@ -180,7 +184,7 @@ module fdb_home_host
     endcase
   end
 
-  assign op_key = key;
+  assign op_key_tag = key[KEY_BITS-1:INDEX_BITS];
   assign op_port = port;
 
   // Reply on the notification stream

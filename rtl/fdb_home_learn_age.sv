@@ -4,7 +4,7 @@ module fdb_home_learn_age
   import fdb_pkg::*;
   import fdb_home_pkg::*;
 (
-  // The decision needs neither the bucket nor the hashed key bits
+  // The decision needs no bucket
   /* verilator lint_off UNUSEDSIGNAL */
   input  op_t op,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -83,7 +83,7 @@ module fdb_home_learn_age
   logic [WAYS-1:0] flush_way;
   logic [CACHES-1:0] flush_sharers;
 
-  assign tag = op.key[KEY_BITS-1:INDEX_BITS];
+  assign tag = op.key_tag;
   assign requester = CACHES'(1) << op.cache;
   assign flush_word = op.tag[2:1];
 

@@ -47,10 +47,12 @@ package fdb_home_pkg;
   localparam op_kind_t OP_SET_INV = 4'd10;
   localparam op_kind_t OP_AGE_TICK = 4'd11;
 
+  // An operation keeps only the key's tag, because the bucket and the shard
+  // give the rest
   typedef struct packed {
     op_kind_t kind;
     logic [1:0] cache;
-    logic [KEY_BITS-1:0] key;
+    logic [HOME_TAG_BITS-1:0] key_tag;
     logic [PORT_BITS-1:0] port;
     logic [MCAM_TAG_BITS-1:0] tag;
     logic [BUCKET_BITS-1:0] bucket;

@@ -32,7 +32,8 @@ module fdb_home_shard
 
   input  logic host_valid,
   input  op_kind_t host_kind,
-  input  logic [KEY_BITS-1:0] host_key,
+  input  logic [HOME_TAG_BITS-1:0] host_key_tag,
+  input  logic [BUCKET_BITS-1:0] host_bucket,
   input  logic [PORT_BITS-1:0] host_port,
   output logic host_accept,
   output logic reply_valid,
@@ -125,39 +126,57 @@ module fdb_home_shard
 
   assign in_valid = req_captured & ready_seen;
 
-  // Hash to the bucket and queue by bank; a queue holds the request and its
-  // bucket
+  // Hash to the bucket and queue by bank. A queue holds the request with its
+  // bucket in place of the key's low bits.
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] cache;
+    logic [HOME_TAG_BITS-1:0] key_tag;
+    logic [PORT_BITS-1:0] port;
+    logic [MCAM_TAG_BITS-1:0] tag;
+    logic [BUCKET_BITS-1:0] bucket;
+  } queued_t;
+
+  queued_t in_queued;
+
   assign in_bucket = BUCKET_BITS'(key_index(in_request.msg.key) >> 2);
+  assign in_queued = '{
+    kind: in_request.msg.kind,
+    cache: in_request.cache,
+    key_tag: in_request.msg.key[KEY_BITS-1:INDEX_BITS],
+    port: in_request.msg.port,
+    tag: in_request.msg.tag,
+    bucket: in_bucket
+  };
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    home_req_t head;
-    logic [BUCKET_BITS-1:0] head_bucket;
+    queued_t head;
 
     assign queue_push[b] = in_valid & (in_bucket[BUCKET_BITS-1] == 1'(b));
     assign queue_count_next[b] = queue_count[b] + 3'(queue_push[b]) - 3'(queue_pop[b]);
 
     fdb_home_fifo #(
-      .WIDTH(HOME_REQ_BITS + BUCKET_BITS),
+      .WIDTH($bits(queued_t)),
       .DEPTH(REQUEST_DEPTH)
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
       .test_mode(test_mode),
       .push(queue_push[b]),
-      .push_data({in_request, in_bucket}),
+      .push_data(in_queued),
       .pop(queue_pop[b]),
-      .head({head, head_bucket}),
+      .head(head),
       .empty(queue_empty[b]),
       .count(queue_count[b])
     );
 
     assign queue_head[b] = '{
-      kind: {2'b00, head.msg.kind},
+      kind: {2'b00, head.kind},
       cache: head.cache,
-      key: head.msg.key,
-      port: head.msg.port,
-      tag: head.msg.tag,
-      bucket: head_bucket
+      key_tag: head.key_tag,
+      port: head.port,
+      tag: head.tag,
+      bucket: head.bucket
     };
   end
 
@@ -175,7 +194,7 @@ module fdb_home_shard
   op_t p4_op;
   op_t p5_op;
   op_kind_t p6_kind;
-  logic [KEY_BITS-1:0] p6_key;
+  logic [HOME_TAG_BITS-1:0] p6_key_tag;
   logic [PORT_BITS-1:0] p6_port;
   logic [BUCKET_BITS-1:0] p6_bucket;
 
@@ -245,7 +264,6 @@ module fdb_home_shard
   logic sweep_issue;
   op_t sweep_op;
   op_t host_op;
-  logic [BUCKET_BITS-1:0] host_bucket;
   logic host_ok;
   logic sweep_ok;
   logic [BANKS-1:0] queue_ok;
@@ -316,12 +334,11 @@ module fdb_home_shard
   logic h2_busy;
 
   assign h2_busy = p2_valid && op_reads_table(p2_op.kind);
-  assign host_bucket = BUCKET_BITS'(key_index(host_key) >> 2);
 
   assign host_op = '{
     kind: host_kind,
     cache: 2'd0,
-    key: host_key,
+    key_tag: host_key_tag,
     port: host_port,
     tag: '0,
     bucket: host_bucket
@@ -330,7 +347,7 @@ module fdb_home_shard
   assign sweep_op = '{
     kind: sweep_kind,
     cache: 2'd0,
-    key: '0,
+    key_tag: '0,
     port: '0,
     tag: MCAM_TAG_BITS'(sweep_way),
     bucket: sweep_bucket
@@ -813,7 +830,7 @@ module fdb_home_shard
 
   always_ff @(posedge clk) begin
     p6_kind <= p5_op.kind;
-    p6_key <= p5_op.key;
+    p6_key_tag <= p5_op.key_tag;
     p6_port <= p5_op.port;
     p6_bucket <= p5_op.bucket;
   end
@@ -832,7 +849,7 @@ module fdb_home_shard
     is_static: p6_new_static,
     spare: 1'b0,
     port: p6_port,
-    tag: p6_key[KEY_BITS-1:INDEX_BITS]
+    tag: p6_key_tag
   };
 
   // Apply the decided changes to the two entries of the written word. An
@@ -910,14 +927,14 @@ module fdb_home_shard
     );
   end
 
-  // Build the key of a message: the removed entry's from its tag and
-  // bucket, else the operation's, else the cache set of a set invalidation
+  // Build the key of a message from the removed entry's tag or the
+  // operation's and the bucket, or else the cache set of a set invalidation
   notice_t notice_push;
   home_inv_t inv_push;
 
   always_comb begin
     logic [KEY_BITS-1:0] key;
-    key = p6_removed ? entry_key(p6_pair[p6_removed_high].tag, p6_bucket, SHARD) : p6_key;
+    key = entry_key(p6_removed ? p6_pair[p6_removed_high].tag : p6_key_tag, p6_bucket, SHARD);
     notice_push = '{
       kind: p6_notice_kind,
       key: key,
