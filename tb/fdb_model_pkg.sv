@@ -44,24 +44,24 @@ package fdb_model_pkg;
   endfunction
 
   // Hash of a key
-  function automatic bit [10:0] key_index(bit [59:0] key);
+  function automatic bit [10:0] hash_index(bit [59:0] key);
     bit [10:0] fold;
     fold = key[21:11] ^ key[32:22] ^ key[43:33] ^ key[54:44] ^ {6'd0, key[59:55]};
     return key[10:0] ^ fold;
   endfunction
 
   function automatic bit [1:0] key_shard(bit [59:0] key);
-    bit [10:0] index = key_index(key);
+    bit [10:0] index = hash_index(key);
     return index[1:0];
   endfunction
 
   function automatic bit [8:0] key_bucket(bit [59:0] key);
-    bit [10:0] index = key_index(key);
+    bit [10:0] index = hash_index(key);
     return index[10:2];
   endfunction
 
   function automatic bit [5:0] key_cache_set(bit [59:0] key);
-    bit [10:0] index = key_index(key);
+    bit [10:0] index = hash_index(key);
     return index[5:0];
   endfunction
 
@@ -146,10 +146,10 @@ package fdb_model_pkg;
   // Keys of one home bucket that may be present
   function automatic int bucket_occupancy(bit [59:0] key);
     int count = 0;
-    bit [10:0] index = key_index(key);
+    bit [10:0] index = hash_index(key);
     foreach (history[other]) begin
       key_state_t state = state_now(other);
-      if (key_index(other) == index && state.present_ok) count++;
+      if (hash_index(other) == index && state.present_ok) count++;
     end
     return count;
   endfunction

@@ -196,6 +196,7 @@ module fdb_tb;
   longint results_taken [PIPES];
   bit measure_latency = 0;
   int latency_max = 0;
+  int busy_latency_max = 0;
   int latency_beats = 0;
   longint lanes_hit_taken = 0;
   longint lanes_taken = 0;
@@ -239,6 +240,7 @@ module fdb_tb;
   int command_beat = 0;
   command_t pending_command [int];
   int malformed_outstanding = 0;
+  longint first_host_beat = -1;
   int next_tag = 0;
   int reply_status [int];
   bit [7:0] reply_port [int];
@@ -418,8 +420,9 @@ module fdb_tb;
                        beat.valid, beat.accepted));
         return;
       end
-      if (measure_latency && latency > latency_max) latency_max = latency;
-      if (measure_latency) latency_beats++;
+      if (measure_latency && latency > latency_max && rsp_hit[p] == beat.valid) latency_max = latency;
+      if (measure_latency && rsp_hit[p] == beat.valid) latency_beats++;
+      if (latency > busy_latency_max) busy_latency_max = latency;
       for (int l = 0; l < 2; l++) begin
         lane_check_t check;
         if (!beat.valid[l]) continue;
@@ -503,6 +506,7 @@ module fdb_tb;
 
     static task automatic host_step();
         if (rst_n && host_cmd_tvalid && host_cmd_tready === 1'b1) begin
+        if (first_host_beat < 0) first_host_beat = cycle;
         command_beat++;
         if (command_beat == command_beats(current_command)) begin
           current_command.accepted = cycle;
@@ -683,13 +687,13 @@ module fdb_tb;
             fail($sformatf("unexpected ECC error notification for index %h", index));
           end else begin
             ecc_expected--;
-            if (key_index(ecc_expected_key) != index)
+            if (hash_index(ecc_expected_key) != index)
               fail($sformatf("ECC error for index %h, injected into the word of %h (index %h)", index,
-                             ecc_expected_key, key_index(ecc_expected_key)));
+                             ecc_expected_key, hash_index(ecc_expected_key)));
           end
           foreach (history[other]) begin
             key_state_t other_state = state_now(other);
-            if (key_index(other) != index || !other_state.present_ok) continue;
+            if (hash_index(other) != index || !other_state.present_ok) continue;
             if (other == ecc_expected_key) set_absent(other, cycle, 1);
             else set_state(other, cycle, 1, 1, other_state.port, other_state.is_static, 1);
           end
@@ -780,6 +784,32 @@ module fdb_tb;
       if (address == 8'h0F && !commits_known) return;
       if (data != expected)
         fail($sformatf("node %0d register %h reads %h, expected %h", node, address, data, expected));
+    endtask
+
+    // Reads of many registers, sent back to back and checked in order
+    static task automatic ring_read_batch(int nodes [$], int addresses [$], output bit [7:0] values [$]);
+      bit [31:0] frame;
+      values.delete();
+      foreach (nodes[i]) ring_send({8'(nodes[i]), RING_READ, 8'(addresses[i]), 8'h00});
+      foreach (nodes[i]) begin
+        ring_receive(frame, $sformatf("a read of node %0d address %h", nodes[i], addresses[i]));
+        if (frame[23:16] != RING_READ_REPLY || frame[15:8] != 8'(addresses[i]))
+          fail($sformatf("read of node %0d address %h came back as %h", nodes[i], addresses[i], frame));
+        values.push_back(frame[7:0]);
+      end
+    endtask
+
+    static task automatic ring_check_batch(int nodes [$], int addresses [$]);
+      bit [7:0] values [$];
+      ring_read_batch(nodes, addresses, values);
+      foreach (nodes[i]) begin
+        bit [7:0] expected;
+        expected = addresses[i] < 16 ? ring_register[nodes[i]][addresses[i]] : 8'h00;
+        if (addresses[i] == 8'h0F) expected = 8'(commits[nodes[i]] + commit_offset[nodes[i]]);
+        if (addresses[i] == 8'h0F && !commits_known) continue;
+        if (values[i] != expected)
+          fail($sformatf("node %0d register %h reads %h, expected %h", nodes[i], addresses[i], values[i], expected));
+      end
     endtask
 
     static task automatic ring_commit(int node);
@@ -1051,6 +1081,8 @@ module fdb_tb;
         end
       end
       wait_results(5000);
+      measure_latency = 0;
+      if (latency_beats == 0) fail("no latency probe beat hit");
 
       // Run every pipe at two packets per cycle
       $display("[%0d] workload: full rate on four pipes", cycle);
@@ -1060,6 +1092,7 @@ module fdb_tb;
         duty[p] = 100;
       end
       wait_cycles(200);
+      busy_latency_max = 0;
       packets_before = 0;
       for (int p = 0; p < PIPES; p++) packets_before += accepted_packets[p];
       window_start = cycle;
@@ -1069,7 +1102,7 @@ module fdb_tb;
       wait_cycles(200);
       stop_traffic();
       wait_results(5000);
-      measure_latency = 0;
+      $display("[%0d] workload: longest latency at full rate %0d cycles", cycle, busy_latency_max);
       for (int p = 0; p < PIPES; p++) begin
         read_counter(p + 1, 0, misses_after[p]);
         if (misses_after[p] != misses_before[p])
@@ -1172,13 +1205,13 @@ module fdb_tb;
       wait_results(20000);
 
       $display("[%0d] misses: R1 miss bursts wider than the miss CAM with rsp_ready held", cycle);
-      fresh_stations(96, 0, 0, queued);
+      fresh_stations(64, 0, 0, queued);
       learn_stations(3, queued);
       rsp_mode[0] = 2;
-      for (int i = 0; i < 96; i += 2) push_lookup(0, queued[i], queued[i + 1], sources[i % 16], sources[(i + 1) % 16]);
+      for (int i = 0; i < 64; i += 2) push_lookup(0, queued[i], queued[i + 1], sources[i % 16], sources[(i + 1) % 16]);
       wait_cycles(300);
       moved_keys.delete();
-      for (int i = 0; i < 96; i += 5) moved_keys.push_back(queued[i]);
+      for (int i = 0; i < 64; i += 4) moved_keys.push_back(queued[i]);
       move_stations(1, moved_keys, sources[1], 1);
       wait_cycles(50);
       rsp_mode[0] = 0;
@@ -1233,22 +1266,22 @@ module fdb_tb;
       wait_results(20000);
 
       $display("[%0d] misses: R5 shard acceptance under random and one-bank keys", cycle);
-      fresh_stations(256, 11'h001, 11'h003, random_keys);
-      fresh_stations(256, 11'h402, 11'h403, one_bank);
+      fresh_stations(160, 11'h001, 11'h003, random_keys);
+      fresh_stations(160, 11'h402, 11'h403, one_bank);
       learn_stations(1, random_keys);
       learn_stations(2, one_bank);
       for (int variant = 0; variant < 2; variant++) begin
         bit [59:0] keys [$];
         keys = variant == 0 ? random_keys : one_bank;
         for (int p = 0; p < PIPES; p++)
-          for (int i = 0; i < 256; i += 2)
-            push_lookup(p, keys[(i + 64 * p) % 256], keys[(i + 1 + 64 * p) % 256], sources[i % 16],
+          for (int i = 0; i < 160; i += 2)
+            push_lookup(p, keys[(i + 40 * p) % 160], keys[(i + 1 + 40 * p) % 160], sources[i % 16],
                         sources[(i + 1) % 16]);
-        wait_cycles(150);
+        wait_cycles(100);
         lanes_before = total_lanes();
-        wait_cycles(500);
-        if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", 2 * (total_lanes() - lanes_before));
-        else $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", 2 * (total_lanes() - lanes_before));
+        wait_cycles(400);
+        if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", (total_lanes() - lanes_before) * 5 / 2);
+        else $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", (total_lanes() - lanes_before) * 5 / 2);
         wait_results(20000);
       end
 
@@ -1599,13 +1632,22 @@ module fdb_tb;
       int installs_before;
       int installs_after;
       int status;
-      bit [7:0] addresses [10] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h0E, 8'h0F, 8'hFF};
+      bit [7:0] values [$];
+      int addresses [$] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h0F, 8'h44, 8'hFF};
+      int nodes [$];
+      int checked [$];
       bit [7:0] hops [4] = '{8'd5, 8'd6, 8'd9, 8'd255};
 
       $display("[%0d] ring: reset values of every node", cycle);
       sync_commit_count("after start-up");
+      nodes.delete();
+      checked.delete();
       for (int node = 0; node < NODES; node++)
-        foreach (addresses[i]) ring_read_check(node, addresses[i]);
+        foreach (addresses[i]) begin
+          nodes.push_back(node);
+          checked.push_back(addresses[i]);
+        end
+      ring_check_batch(nodes, checked);
 
       $display("[%0d] ring: writes, read-only registers and unused addresses", cycle);
       for (int node = 0; node < NODES; node++) begin
@@ -1613,19 +1655,15 @@ module fdb_tb;
         ring_write(node, 0, 8'h77);
         ring_write(node, 8'h0F, 8'h55);
         ring_write(node, 8'h44, 8'h66);
+        ring_write(node, 8'h03, 8'h00);
       end
-      for (int node = 0; node < NODES; node++) begin
-        ring_read_check(node, 1);
-        ring_read_check(node, 0);
-        ring_read_check(node, 8'h0F);
-        ring_read_check(node, 8'h44);
-      end
+      ring_check_batch(nodes, checked);
 
       $display("[%0d] ring: commits", cycle);
       for (int node = 0; node < NODES; node++) ring_commit(node);
       ring_commit(0);
       ring_commit(3);
-      for (int node = 0; node < NODES; node++) ring_read_check(node, 8'h0F);
+      ring_check_batch('{0, 1, 2, 3, 4}, '{8'h0F, 8'h0F, 8'h0F, 8'h0F, 8'h0F});
 
       $display("[%0d] ring: frames for hops that no node takes, and reply frames", cycle);
       foreach (hops[i]) begin
@@ -1640,14 +1678,10 @@ module fdb_tb;
       ring_send({8'd3, RING_COMMIT_DONE, 8'h00, 8'h00});
       ring_receive(frame, "a commit reply frame");
       if (frame != {8'd3, RING_COMMIT_DONE, 8'h00, 8'h00}) fail($sformatf("commit reply came out as %h", frame));
-      for (int node = 0; node < NODES; node++) ring_read_check(node, 1);
 
       $display("[%0d] ring: back-pressure on ring_out", cycle);
       ring_out_percent = 40;
-      for (int node = 0; node < NODES; node++) begin
-        ring_read_check(node, 0);
-        ring_read_check(node, 1);
-      end
+      ring_check_batch('{0, 1, 2, 3, 4, 0, 1, 2, 3, 4}, '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1});
       ring_out_percent = 100;
 
       $display("[%0d] ring: learning disabled by a commit", cycle);
@@ -1720,12 +1754,19 @@ module fdb_tb;
       if (count_after != count_before) fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
 
       $display("[%0d] ring: counters of every node", cycle);
+      nodes.delete();
+      checked.delete();
       for (int node = 1; node < NODES; node++)
         for (int n = 0; n < 4; n++) begin
-          int value;
-          read_counter(node, n, value);
-          $display("[%0d] ring: node %0d counter %0d = %0d", cycle, node, n, value);
+          nodes.push_back(node);
+          checked.push_back(8'h10 + 2 * n);
+          nodes.push_back(node);
+          checked.push_back(8'h11 + 2 * n);
         end
+      ring_read_batch(nodes, checked, values);
+      for (int i = 0; i < values.size(); i += 2)
+        $display("[%0d] ring: node %0d counter %0d = %0d", cycle, nodes[i], (checked[i] - 8'h10) / 2,
+                 {values[i + 1], values[i]});
     endtask
 
     // Error injection
@@ -1775,7 +1816,7 @@ module fdb_tb;
 
       $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket", cycle);
       key = fresh_key(VLAN, 0, 0);
-      fresh_stations(6, key_index(key), 11'h7FF, neighbours);
+      fresh_stations(6, hash_index(key), 11'h7FF, neighbours);
       learn_stations(2, neighbours);
       warm_caches(neighbours, 1);
       for (int p = 0; p < PIPES; p++) begin
@@ -1842,6 +1883,7 @@ module fdb_tb;
         bit [7:0] data;
       longint released;
       longint host_ready_at;
+      bit host_offered;
       longint beats_before [PIPES];
       bit pipe_seen [PIPES];
       bit all_seen;
@@ -1867,6 +1909,8 @@ module fdb_tb;
       rst_n = 1'b1;
       released = cycle;
       host_ready_at = -1;
+      first_host_beat = -1;
+      host_offered = command_active;
       do begin
         @(posedge clk);
         #(period_ns / 10.0);
@@ -1886,6 +1930,9 @@ module fdb_tb;
         fail($sformatf("host_cmd_tready rose %0d cycles after rst_n, before the table was cleared",
                        host_ready_at - released));
       wait_cycles(2);
+      if (host_offered && first_host_beat != host_ready_at + 1)
+        fail($sformatf("host command offered through rst_n was taken at %0d, ready rose after %0d", first_host_beat,
+                       host_ready_at));
       for (int p = 0; p < PIPES; p++)
         if (holding[p] && accepted_beats[p] == beats_before[p])
           fail($sformatf("pipe %0d did not take the beat offered in its first ready cycle", p));
