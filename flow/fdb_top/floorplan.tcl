@@ -69,6 +69,13 @@ odb::dbBox_create $trunk_region [expr {round($core_x0 * $dbu)}] [expr {round($tr
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 set trunk_group [odb::dbGroup_create $trunk_region clock_trunk]
 
+# Leave the pipe nets to the caches
+# A pipe pin wires straight down to its cache's pin, and the cache closes the path alone. A
+# hold buffer that repair put on one was legalized in the band, 240 um away, and broke setup.
+foreach port [$block getBTerms] {
+  if {[string match pipe* [$port getName]]} { [$port getNet] setDoNotTouch 1 }
+}
+
 # Clock and core reset at the middle of the north edge, over the channel between caches 1 and 2
 proc on_track {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
 set pin_depth 0.4
