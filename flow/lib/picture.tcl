@@ -13,6 +13,6 @@ read_def $build/$stage.def
 
 # Show cells, macros and pins without the supply rails and straps over them
 set hidden {}
-foreach layer {M1 M2 M5 M6} { lappend hidden -display_option [list Layers/$layer false] }
+foreach layer {M1 M2 M5 M6 M7} { lappend hidden -display_option [list Layers/$layer false] }
 save_image -width 1000 {*}$hidden $build/$stage.full.png
 puts "flow: wrote $build/$stage.full.png"
