@@ -483,8 +483,10 @@ module fdb_home_shard
       end
     end
 
-    assign data_write_code = clear_active ? '0 : data_drain_code[b];
-    assign share_write_data = clear_active ? '0 : share_drain_data[b];
+    // The buffer drains nothing while the table is cleared, so its drain
+    // words are then zero and need no gating
+    assign data_write_code = data_drain_code[b];
+    assign share_write_data = share_drain_data[b];
 
     for (genvar w = 0; w < WORDS; w++) begin : g_word
       fdb_sram_256x128 u_sram (
