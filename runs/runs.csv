@@ -11,3 +11,7 @@ fdb_home-r2,fdb_home,groute,-38.7,-141.8,1.0,551,,70717,126363
 fdb_home-r3,fdb_home,place,46.6,0.0,-3.2,,,68749,105296
 fdb_home-r3,fdb_home,cts,0.8,0.0,-8.5,,,69888,116890
 fdb_home-r3,fdb_home,groute,-0.1,-0.1,5.9,419,,70475,125346
+fdb_top-r1,fdb_top,synth,-118.8,-50258.0,,,,3682,19165
+fdb_top-r1,fdb_top,place,-120.7,-7896.7,19.4,,,5046,26015
+fdb_top-r1,fdb_top,cts,-177.9,-25720.6,-64.5,,,5415,29149
+fdb_top-r1,fdb_top,groute,-175.8,-15772.3,-31.4,727,,5701,33993
