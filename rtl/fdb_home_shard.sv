@@ -617,21 +617,21 @@ module fdb_home_shard
       logic use_read;
       logic [DATA_BITS-1:0] newer;
       from_p6 = h4_from_p6 && p6_data_write && p6_data_word == 2'(w);
-      use_read = !from_p6 && !forward_word_hit[h4_bank][w];
-      newer = from_p6 ? write_word : forward_words[h4_bank][w][DATA_BITS-1:0];
+      use_read = !from_p6 && !forward_word_hit[0][w] && !forward_word_hit[1][w];
+      newer = from_p6 ? write_word : forward_words[0][w][DATA_BITS-1:0] | forward_words[1][w][DATA_BITS-1:0];
       {h4_image.entries[2 * w + 1], h4_image.entries[2 * w]} = use_read ? read_data[w] : newer;
       h4_word_error[w] = use_read && read_uncorrectable[w];
       h4_word_corrected[w] = use_read && read_corrected[w];
     end
     for (int w = 0; w < WAYS; w++) begin
       logic use_read;
-      use_read = !h4_from_p6 && !forward_share_hit[h4_bank];
+      use_read = !h4_from_p6 && forward_share_hit == '0;
       if (use_read) begin
         h4_image.shares[w] = p4_share[8 * w +: 7];
       end else if (h4_from_p6) begin
         h4_image.shares[w] = p6_new_shares[w];
       end else begin
-        h4_image.shares[w] = forward_share[h4_bank][8 * w +: 7];
+        h4_image.shares[w] = forward_share[0][8 * w +: 7] | forward_share[1][8 * w +: 7];
       end
       h4_share_error[w] = use_read && read_share_error[w];
     end
@@ -912,6 +912,7 @@ module fdb_home_shard
       .hold_valid(hold_valid),
       .hold_address(hold_address),
       .busy(bank_busy[b]),
+      .forward_valid(h4_bank == 1'(b)),
       .forward_address(p4_op.bucket[ADDRESS_BITS-1:0]),
       .forward_share_hit(forward_share_hit[b]),
       .forward_share(forward_share[b]),

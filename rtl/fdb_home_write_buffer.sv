@@ -24,6 +24,7 @@ module fdb_home_write_buffer
   input  logic [1:0][ADDRESS_BITS-1:0] hold_address,
   input  logic busy,
 
+  input  logic forward_valid,
   input  logic [ADDRESS_BITS-1:0] forward_address,
   output logic forward_share_hit,
   output logic [SHARE_WORD_BITS-1:0] forward_share,
@@ -184,21 +185,22 @@ module fdb_home_write_buffer
     assign data_inject_half[i] = inject_half_q;
   end
 
-  // Forward the newest words of a bucket
+  // Forward the newest words of a bucket. A buffer that is not asked gives
+  // zeros, so that the two banks' answers can simply be ORed.
   always_comb begin
     forward_share_hit = 1'b0;
     forward_share = '0;
     forward_word_hit = '0;
     forward_words = '0;
     for (int i = 0; i < SHARE_ENTRIES; i++) begin
-      if (share_valid[i] && share_address[i] == forward_address) begin
+      if (forward_valid && share_valid[i] && share_address[i] == forward_address) begin
         forward_share_hit = 1'b1;
         forward_share = forward_share | share_data[i];
       end
     end
     for (int i = 0; i < DATA_ENTRIES; i++) begin
       for (int w = 0; w < WORDS; w++) begin
-        if (data_valid[i] && data_address[i] == forward_address && data_word[i] == 2'(w)) begin
+        if (forward_valid && data_valid[i] && data_address[i] == forward_address && data_word[i] == 2'(w)) begin
           forward_word_hit[w] = 1'b1;
           forward_words[w] = forward_words[w] | data_code[i];
         end
