@@ -11,6 +11,10 @@ module fdb_tb;
   localparam int CHECK_DELAY = 64;
   localparam int RETRY_CYCLES = 4000;
 
+  // A change is notified a few cycles before every cache has taken its invalidation or fill, so a
+  // result may still show the table as it was this many cycles before the request was accepted.
+  localparam int ACCEPT_SLACK = 32;
+
   // Run options
   string test_name = "workload";
   int unsigned seed = 1;
@@ -278,7 +282,7 @@ module fdb_tb;
   class bench;
 
     static function automatic void fail(string message);
-        errors++;
+      errors++;
       if (errors <= 40) $display("BENCH FAIL at cycle %0d: %s", cycle, message);
       if (errors == 40) begin
         $display("BENCH FAIL: stopping after %0d errors", errors);
@@ -287,15 +291,15 @@ module fdb_tb;
     endfunction
 
     static function automatic int lanes_of(bit [1:0] valid);
-        return int'(valid[0]) + int'(valid[1]);
+      return int'(valid[0]) + int'(valid[1]);
     endfunction
 
     static function automatic bit [59:0] junk_key();
-        return rng_next()[59:0];
+      return rng_next()[59:0];
     endfunction
 
     static function automatic beat_t empty_beat();
-        beat_t beat;
+      beat_t beat;
       beat.valid = 2'b00;
       for (int l = 0; l < 2; l++) begin
         beat.da[l] = junk_key();
@@ -310,7 +314,7 @@ module fdb_tb;
 
     static function automatic void set_lane(ref beat_t beat, input int lane, input bit [59:0] da, input bit [59:0] sa,
                                      input bit [7:0] port);
-        beat.valid[lane] = 1'b1;
+      beat.valid[lane] = 1'b1;
       beat.da[lane] = da;
       beat.sa[lane] = sa;
       beat.port[lane] = port;
@@ -318,20 +322,20 @@ module fdb_tb;
     endfunction
 
     static function automatic bit [59:0] pick_da(int p);
-        return da_pool[p][rng_below(da_pool[p].size())];
+      return da_pool[p][rng_below(da_pool[p].size())];
     endfunction
 
     static function automatic bit [59:0] pick_station(int p);
-        return station_pool[p][rng_below(station_pool[p].size())];
+      return station_pool[p][rng_below(station_pool[p].size())];
     endfunction
 
     static function automatic bit [59:0] pick(bit [59:0] keys [$]);
-        return keys[rng_below(keys.size())];
+      return keys[rng_below(keys.size())];
     endfunction
 
     // Random beat from the pipe's pools
     static function automatic beat_t pool_beat(int p);
-        beat_t beat = empty_beat();
+      beat_t beat = empty_beat();
       bit [1:0] lanes;
       lanes = rng_percent(pair_percent[p]) ? 2'b11 : (rng_next()[0] ? 2'b01 : 2'b10);
       for (int l = 0; l < 2; l++) begin
@@ -354,7 +358,7 @@ module fdb_tb;
 
     // Model bookkeeping when a beat is accepted
     static function automatic void note_accepted(beat_t beat);
-        for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < 2; l++) begin
         bit [59:0] sa;
         if (!beat.valid[l]) continue;
         sa = beat.sa[l];
@@ -372,14 +376,14 @@ module fdb_tb;
 
     // Result lanes against the model
     static function automatic bit lane_ok(lane_check_t check, longint now, output string reason);
-        reason = "";
-      if (!destination_ok(check.da, check.accepted, check.offered, now, check.hit, check.port)) begin
+      reason = "";
+      if (!destination_ok(check.da, check.accepted - ACCEPT_SLACK, check.offered, now, check.hit, check.port)) begin
         key_state_t state = state_now(check.da);
         reason = $sformatf("destination %h gave hit %0d port %0d, table now present %0d port %0d",
                            check.da, check.hit, check.port, state.present_ok, state.port);
         return 0;
       end
-      if (!source_ok(check.sa, check.accepted, now, check.ingress, check.known, check.moved)) begin
+      if (!source_ok(check.sa, check.accepted - ACCEPT_SLACK, now, check.ingress, check.known, check.moved)) begin
         key_state_t state = state_now(check.sa);
         reason = $sformatf("source %h from port %0d gave known %0d moved %0d, table now present %0d port %0d",
                            check.sa, check.ingress, check.known, check.moved, state.present_ok, state.port);
@@ -389,7 +393,7 @@ module fdb_tb;
     endfunction
 
     static function automatic void check_lane(lane_check_t check, bit final_pass);
-        string reason;
+      string reason;
       if (lane_ok(check, cycle, reason)) return;
       if (!final_pass && cycle < check.taken + RETRY_CYCLES) begin
         retry_q.push_back(check);
@@ -400,7 +404,7 @@ module fdb_tb;
     endfunction
 
     static function automatic void run_checks(bit final_pass);
-        int retries;
+      int retries;
       while (check_q.size() > 0 && (final_pass || (check_q[0].taken + CHECK_DELAY <= cycle &&
                                                      ntf_ready_run >= CHECK_DELAY)))
         check_lane(check_q.pop_front(), final_pass);
@@ -412,7 +416,7 @@ module fdb_tb;
 
     // Result beat taken from a pipe
     static function automatic void take_result(int p);
-        beat_t beat = expect_q[p].pop_front();
+      beat_t beat = expect_q[p].pop_front();
       int latency = int'(cycle - beat.accepted);
       results_taken[p]++;
       if (rsp_valid[p] !== beat.valid) begin
@@ -456,7 +460,7 @@ module fdb_tb;
 
     // One clock of a pipe's driver and monitor
     static task automatic pipe_step(int p);
-        beat_t beat;
+      beat_t beat;
       if (rst_n && req_valid[p] != 2'b00 && req_ready[p] === 1'b1) begin
         beat = current_beat[p];
         beat.accepted = cycle;
@@ -501,11 +505,11 @@ module fdb_tb;
 
     // Host command beats
     static function automatic int command_beats(command_t command);
-        return command.shape == 1 ? 1 : (command.shape == 2 ? 3 : 2);
+      return command.shape == 1 ? 1 : (command.shape == 2 ? 3 : 2);
     endfunction
 
     static task automatic host_step();
-        if (rst_n && host_cmd_tvalid && host_cmd_tready === 1'b1) begin
+      if (rst_n && host_cmd_tvalid && host_cmd_tready === 1'b1) begin
         if (first_host_beat < 0) first_host_beat = cycle;
         command_beat++;
         if (command_beat == command_beats(current_command)) begin
@@ -531,7 +535,7 @@ module fdb_tb;
     // Replies to host commands
     static function automatic bit presence_ok(bit [59:0] key, longint accepted, longint now, bit present, bit [7:0] port,
                                        bit is_static, bit check_port);
-        key_state_t states[$];
+      key_state_t states[$];
       int first = 0;
       states_of(key, states);
       foreach (states[i]) if (states[i].cycle <= accepted) first = i;
@@ -546,7 +550,7 @@ module fdb_tb;
     endfunction
 
     static function automatic void handle_reply(bit [63:0] first, bit [63:0] second);
-        int tag = second[15:8];
+      int tag = second[15:8];
       int status = second[19:16];
       command_t command;
       key_state_t state;
@@ -625,7 +629,7 @@ module fdb_tb;
 
     // Notifications against the model
     static function automatic void handle_notification(bit [63:0] first, bit [63:0] second);
-        bit [3:0] kind = first[63:60];
+      bit [3:0] kind = first[63:60];
       bit [59:0] key = first[59:0];
       bit [7:0] port = second[7:0];
       bit [7:0] old_port = second[15:8];
@@ -704,7 +708,7 @@ module fdb_tb;
     endfunction
 
     static task automatic notification_step();
-        if (rst_n && $isunknown(host_ntf_tvalid)) fail("host_ntf_tvalid unknown");
+      if (rst_n && $isunknown(host_ntf_tvalid)) fail("host_ntf_tvalid unknown");
       if (rst_n && host_ntf_tvalid === 1'b1 && host_ntf_tready) begin
         if ($isunknown({host_ntf_tdata, host_ntf_tlast})) fail("notification beat has unknown bits");
         if (!ntf_have_first) begin
@@ -728,7 +732,7 @@ module fdb_tb;
 
     // Waits
     static task automatic wait_cycles(int count);
-        repeat (count) @(posedge clk);
+      repeat (count) @(posedge clk);
     endtask
 
     // Beats accepted by each pipe over a number of cycles
@@ -741,14 +745,14 @@ module fdb_tb;
 
     // Ring transactions
     static task automatic ring_send(bit [31:0] frame);
-        ring_tx_q.push_back(frame[31:24]);
+      ring_tx_q.push_back(frame[31:24]);
       ring_tx_q.push_back(frame[23:16]);
       ring_tx_q.push_back(frame[15:8]);
       ring_tx_q.push_back(frame[7:0]);
     endtask
 
     static task automatic ring_receive(output bit [31:0] frame, input string what);
-        int waited = 0;
+      int waited = 0;
       while (ring_rx_q.size() == 0 && waited < 20000) begin
         @(posedge clk);
         waited++;
@@ -762,12 +766,12 @@ module fdb_tb;
     endtask
 
     static task automatic ring_write(int node, int address, bit [7:0] data);
-        ring_send({8'(node), RING_WRITE, 8'(address), data});
+      ring_send({8'(node), RING_WRITE, 8'(address), data});
       fdb_model_pkg::ring_write(node, address, data);
     endtask
 
     static task automatic ring_read(int node, int address, output bit [7:0] data);
-        bit [31:0] frame;
+      bit [31:0] frame;
       ring_send({8'(node), RING_READ, 8'(address), 8'h00});
       ring_receive(frame, $sformatf("a read of node %0d address %h", node, address));
       if (frame[23:16] != RING_READ_REPLY || frame[15:8] != 8'(address))
@@ -776,7 +780,7 @@ module fdb_tb;
     endtask
 
     static task automatic ring_read_check(int node, int address);
-        bit [7:0] data;
+      bit [7:0] data;
       bit [7:0] expected;
       ring_read(node, address, data);
       expected = address < 16 ? ring_register[node][address] : 8'h00;
@@ -813,7 +817,7 @@ module fdb_tb;
     endtask
 
     static task automatic ring_commit(int node);
-        bit [31:0] frame;
+      bit [31:0] frame;
       if (node == 0) home_commit_in_flight = 1;
       ring_send({8'(node), RING_COMMIT, 8'h00, 8'h00});
       ring_receive(frame, $sformatf("a commit of node %0d", node));
@@ -823,7 +827,7 @@ module fdb_tb;
     endtask
 
     static task automatic read_counter(int node, int number, output int value);
-        bit [7:0] low;
+      bit [7:0] low;
       bit [7:0] high;
       ring_read(node, 8'h10 + 2 * number, low);
       ring_read(node, 8'h11 + 2 * number, high);
@@ -832,7 +836,7 @@ module fdb_tb;
 
     // Host commands
     static task automatic host_command(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int tag);
-        command_t command;
+      command_t command;
       tag = next_tag;
       next_tag = (next_tag + 1) % 256;
       command.opcode = opcode;
@@ -845,7 +849,7 @@ module fdb_tb;
     endtask
 
     static task automatic host_wait_idle(int limit);
-        int waited = 0;
+      int waited = 0;
       while ((command_q.size() > 0 || command_active || pending_command.size() > 0 || malformed_outstanding > 0) &&
              waited < limit) begin
         @(posedge clk);
@@ -855,7 +859,7 @@ module fdb_tb;
     endtask
 
     static task automatic host_do(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int status);
-        int tag;
+      int tag;
       host_command(opcode, key, port, tag);
       host_wait_idle(opcode == CMD_FLUSH_DYNAMIC ? 20000 : 5000);
       status = reply_status.exists(tag) ? reply_status[tag] : -1;
@@ -864,22 +868,22 @@ module fdb_tb;
 
     // Pipe scripts
     static task automatic push_beat(int p, beat_t beat);
-        script_q[p].push_back(beat);
+      script_q[p].push_back(beat);
     endtask
 
     static task automatic push_idle(int p, int count);
-        repeat (count) script_q[p].push_back(empty_beat());
+      repeat (count) script_q[p].push_back(empty_beat());
     endtask
 
     static task automatic push_lookup(int p, bit [59:0] da0, bit [59:0] da1, bit [59:0] sa0, bit [59:0] sa1);
-        beat_t beat = empty_beat();
+      beat_t beat = empty_beat();
       set_lane(beat, 0, da0, sa0, station_port[sa0]);
       set_lane(beat, 1, da1, sa1, station_port[sa1]);
       script_q[p].push_back(beat);
     endtask
 
     static task automatic wait_scripts(int limit);
-        int waited = 0;
+      int waited = 0;
       bit busy = 1;
       while (busy && waited < limit) begin
         busy = 0;
@@ -891,7 +895,7 @@ module fdb_tb;
     endtask
 
     static task automatic wait_results(int limit);
-        int waited = 0;
+      int waited = 0;
       bit busy = 1;
       while (busy && waited < limit) begin
         busy = 0;
@@ -907,12 +911,21 @@ module fdb_tb;
       end
     endtask
 
+    static task automatic wait_pipe(int p, int limit);
+      int waited = 0;
+      while ((script_q[p].size() > 0 || holding[p] || expect_q[p].size() > 0) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) fail($sformatf("pipe %0d did not drain its script", p));
+    endtask
+
     static task automatic stop_traffic();
-        for (int p = 0; p < PIPES; p++) duty[p] = 0;
+      for (int p = 0; p < PIPES; p++) duty[p] = 0;
     endtask
 
     static task automatic wait_present(bit [59:0] key, int limit, string what);
-        int waited = 0;
+      int waited = 0;
       while (!is_present(key) && waited < limit) begin
         @(posedge clk);
         waited++;
@@ -922,7 +935,7 @@ module fdb_tb;
 
     // Learn stations from one pipe, repeating until every learn is notified
     static task automatic learn_stations(int p, bit [59:0] keys [$]);
-        for (int round = 0; round < 8; round++) begin
+      for (int round = 0; round < 8; round++) begin
         bit [59:0] missing [$];
         foreach (keys[i]) if (!is_present(keys[i])) missing.push_back(keys[i]);
         if (missing.size() == 0) return;
@@ -939,7 +952,7 @@ module fdb_tb;
 
     // Look keys up with idle gaps so that every cache installs them
     static task automatic warm_caches(bit [59:0] keys [$], int passes);
-        for (int pass = 0; pass < passes; pass++) begin
+      for (int pass = 0; pass < passes; pass++) begin
         for (int p = 0; p < PIPES; p++) begin
           for (int i = 0; i < keys.size(); i += 2) begin
             bit [59:0] second = keys[(i + 1) % keys.size()];
@@ -953,7 +966,7 @@ module fdb_tb;
     endtask
 
     static function automatic void clear_pools();
-        for (int p = 0; p < PIPES; p++) begin
+      for (int p = 0; p < PIPES; p++) begin
         da_pool[p].delete();
         station_pool[p].delete();
         duty[p] = 0;
@@ -966,13 +979,13 @@ module fdb_tb;
     endfunction
 
     static function automatic void use_pools(int p, bit [59:0] da_keys [$], bit [59:0] stations [$]);
-        da_pool[p] = da_keys;
+      da_pool[p] = da_keys;
       station_pool[p] = stations;
     endfunction
 
     // Stations with fixed cache sets, two per set
     static function automatic void make_stations(int count, output bit [59:0] keys [$]);
-        keys.delete();
+      keys.delete();
       for (int i = 0; i < count; i++) begin
         bit [59:0] key = fresh_key(VLAN, 11'(i % 64), 11'h03F);
         station_port[key] = 8'd1 + rng_below(250);
@@ -982,7 +995,7 @@ module fdb_tb;
 
     // Resets
     static task automatic reset_model_core();
-        for (int p = 0; p < PIPES; p++) expect_q[p].delete();
+      for (int p = 0; p < PIPES; p++) expect_q[p].delete();
       pending_command.delete();
       malformed_outstanding = 0;
       command_beat = 0;
@@ -999,7 +1012,7 @@ module fdb_tb;
     endtask
 
     static task automatic start_up();
-        int waited = 0;
+      int waited = 0;
       bit ready_all;
       ring_reset();
       core_reset_loads_ring();
@@ -1021,7 +1034,7 @@ module fdb_tb;
 
     // Drain traffic and check what is left
     static task automatic finish_test();
-        int value;
+      int value;
       stop_traffic();
       for (int p = 0; p < PIPES; p++) rsp_mode[p] = 0;
       ntf_mode = 0;
@@ -1053,7 +1066,7 @@ module fdb_tb;
 
     // All-hit workload at full rate
     static task automatic test_workload();
-        bit [59:0] stations [$];
+      bit [59:0] stations [$];
       int misses_before [PIPES];
       int misses_after [PIPES];
       longint packets_before;
@@ -1117,14 +1130,14 @@ module fdb_tb;
 
     // Single packets and small helpers
     static task automatic push_packet(int p, bit [59:0] da, bit [59:0] sa, bit [7:0] port, bit expect_moved);
-        beat_t beat = empty_beat();
+      beat_t beat = empty_beat();
       set_lane(beat, 0, da, sa, port);
       beat.expect_moved[0] = expect_moved;
       script_q[p].push_back(beat);
     endtask
 
     static task automatic wait_port(bit [59:0] key, bit [7:0] port, int limit, string what);
-        int waited = 0;
+      int waited = 0;
       key_state_t state;
       do begin
         @(posedge clk);
@@ -1137,13 +1150,13 @@ module fdb_tb;
     endtask
 
     static function automatic bit [7:0] other_port(bit [7:0] port);
-        bit [7:0] next;
+      bit [7:0] next;
       do next = 8'd1 + rng_below(250); while (next == port);
       return next;
     endfunction
 
     static task automatic fresh_stations(int count, bit [10:0] index, bit [10:0] mask, output bit [59:0] keys [$]);
-        keys.delete();
+      keys.delete();
       for (int i = 0; i < count; i++) begin
         bit [59:0] key = fresh_key(VLAN, index, mask);
         station_port[key] = 8'd1 + rng_below(250);
@@ -1153,26 +1166,41 @@ module fdb_tb;
 
     // Move stations by sending one packet from each at a new port
     static task automatic move_stations(int p, bit [59:0] keys [$], bit [59:0] destination, bit wait_done);
-        foreach (keys[i]) begin
+      foreach (keys[i]) begin
         station_port[keys[i]] = other_port(station_port[keys[i]]);
         push_packet(p, {keys[i][59:48], destination[47:0]}, keys[i], station_port[keys[i]], 0);
+        push_idle(p, 3);
       end
-      if (wait_done) foreach (keys[i]) wait_port(keys[i], station_port[keys[i]], 4000, "move");
+      if (!wait_done) return;
+
+      // Send again for moves dropped on a full notification queue
+      for (int round = 0; round < 4; round++) begin
+        bit [59:0] pending [$];
+        wait_pipe(p, 5000);
+        wait_cycles(300);
+        foreach (keys[i]) if (state_now(keys[i]).port != station_port[keys[i]]) pending.push_back(keys[i]);
+        if (pending.size() == 0) return;
+        foreach (pending[i]) begin
+          push_packet(p, {pending[i][59:48], destination[47:0]}, pending[i], station_port[pending[i]], 0);
+          push_idle(p, 3);
+        end
+      end
+      foreach (keys[i]) wait_port(keys[i], station_port[keys[i]], 100, "move");
     endtask
 
     static function automatic longint total_lanes();
-        return lanes_taken;
+      return lanes_taken;
     endfunction
 
     static function automatic longint total_packets();
-        longint sum = 0;
+      longint sum = 0;
       for (int p = 0; p < PIPES; p++) sum += accepted_packets[p];
       return sum;
     endfunction
 
     // Misses, fills, miss-CAM pressure and shard rates
     static task automatic test_misses();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] bank_keys [$];
       bit [59:0] queued [$];
       bit [59:0] conflict [$];
@@ -1301,7 +1329,7 @@ module fdb_tb;
 
     // Learning, moves and their races
     static task automatic test_learn();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] burst [$];
       bit [59:0] key;
       bit [7:0] first_port;
@@ -1442,7 +1470,7 @@ module fdb_tb;
 
     // Aging with a short period
     static task automatic test_aging();
-        bit [59:0] active [$];
+      bit [59:0] active [$];
       bit [59:0] silent [$];
       bit [59:0] fixed;
       int status;
@@ -1499,7 +1527,7 @@ module fdb_tb;
 
     // Host commands
     static task automatic test_host();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] full_bucket [$];
       bit [59:0] key;
       bit [59:0] extra;
@@ -1624,7 +1652,7 @@ module fdb_tb;
 
     // Configuration ring
     static task automatic test_ring();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] key;
       bit [31:0] frame;
       int count_before;
@@ -1771,7 +1799,7 @@ module fdb_tb;
 
     // Error injection
     static task automatic test_ecc();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] neighbours [$];
       bit [59:0] key;
       int status;
@@ -1868,7 +1896,7 @@ module fdb_tb;
 
     // Resets alone and together
     static task automatic sync_commit_count(string when);
-        bit [7:0] data;
+      bit [7:0] data;
       for (int node = 0; node < NODES; node++) begin
         ring_read(node, 8'h0F, data);
         if (data != 8'(commits[node] + commit_offset[node]) && data != 8'(commits[node] + commit_offset[node] + 1))
@@ -1880,7 +1908,7 @@ module fdb_tb;
     endtask
 
     static task automatic core_reset(int low_cycles, bit use_ring);
-        bit [7:0] data;
+      bit [7:0] data;
       longint released;
       longint host_ready_at;
       bit host_offered;
@@ -1940,7 +1968,7 @@ module fdb_tb;
     endtask
 
     static task automatic ring_reset_pulse(int low_cycles);
-        bit [31:0] frame;
+      bit [31:0] frame;
       int count;
       @(negedge ring_clk);
       ring_rst_n = 1'b0;
@@ -1968,7 +1996,7 @@ module fdb_tb;
     endtask
 
     static task automatic test_resets();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       longint beats_before [PIPES];
       longint beats_quiet [PIPES];
       int learns_before;
@@ -2086,7 +2114,7 @@ module fdb_tb;
 
     // Random traffic with everything mixed
     static task automatic test_random();
-        bit [59:0] sources [$];
+      bit [59:0] sources [$];
       bit [59:0] statics [$];
       longint start;
       int tag;
