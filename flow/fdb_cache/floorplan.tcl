@@ -26,21 +26,28 @@ set ram_width 33.25
 set ram_height 46.8
 
 # Lane columns
-# Lanes 0 and 1 face each other across a shared channel on the west side, lanes 2 and 3 on the
-# east side. Mirrored (MY) macros have their pins on the east edge. Each channel holds both
-# lanes' read capture flops and tag compares, beside the 2 x 512 pins on M4.
+# Every lane's pins face east on the west half (mirrored, MY) and west on the east half, so
+# lanes 0 and 3 each have a channel of their own beside the die edge and lanes 1 and 2 share
+# the middle with the miss CAM. A channel holds its lane's read capture flops and tag
+# compares beside 512 pins on M4 in each macro. Facing pairs across a 24 um channel left
+# 29% of the die over its routing capacity. The outer channels are 20 um, which leaves the
+# middle, with its two pin edges, about 48 um.
 set macro_halo 2.16
-set lane_channel 24.0
+set lane_channel 20.0
 set column_x [list \
   $core_x0 \
   [expr {$core_x0 + $ram_width + $lane_channel}] \
   [expr {$core_x1 - 2 * $ram_width - $lane_channel}] \
   [expr {$core_x1 - $ram_width}]]
-set column_orient {MY R0 MY R0}
+set column_orient {MY MY R0 R0}
 
 # Stack each lane's two macros in the middle of the core height, ways 0 to 3 on top, leaving
 # the pipe registers a band to the north and the network logic a band to the south
-set stack_height [expr {2 * $ram_height + 2 * $macro_halo}]
+# Over a macro only M5 and M6 are free, so a 16 um channel between the two rows carries the
+# wires between the lanes and the middle on M2 to M6. Without it they crossed the macros on M6
+# and shorted there.
+set row_channel 16.0
+set stack_height [expr {2 * $ram_height + $row_channel}]
 set stack_y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2}]
 
 # Place on the site and row grid
@@ -50,19 +57,20 @@ proc on_grid {value origin pitch} {
 foreach lane {0 1 2 3} {
   set x [on_grid [lindex $column_x $lane] $core_x0 $site_width]
   foreach half {low high} row {1 0} {
-    set y [on_grid [expr {$stack_y + $row * ($ram_height + 2 * $macro_halo)}] $core_y0 $row_height]
+    set y [on_grid [expr {$stack_y + $row * ($ram_height + $row_channel)}] $core_y0 $row_height]
     place_macro -macro_name $ram($lane,$half) -location [list $x $y] -orientation [lindex $column_orient $lane]
     puts "flow: lane $lane $half ways at $x $y [lindex $column_orient $lane]"
   }
 }
 
-# Pins
+# Pins, on the M5 tracks
 # Pipe ports in the middle of the north edge above the pipe registers, the clock and core reset
 # at its centre. Network ports in the middle of the south edge, the ring from the west and to
 # the east as it runs between caches, scan and test pins beside them.
 set pin_depth 0.4
-place_pin -pin_name clk -layer M5 -location [list $middle $die_y1] -pin_size [list 0.024 $pin_depth]
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 1.008}] $die_y1] -pin_size [list 0.024 $pin_depth]
+set track [on_grid $middle 0.012 0.048]
+place_pin -pin_name clk -layer M5 -location [list $track $die_y1] -pin_size [list 0.024 $pin_depth]
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$track + 0.96}] $die_y1] -pin_size [list 0.024 $pin_depth]
 
 set pipe_pins {}
 set network_pins {}

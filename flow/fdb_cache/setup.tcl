@@ -19,7 +19,9 @@ set scan_chains {clk 11 ring_clk 1}
 set sync_first_stage {*_sync.stage\\\[0\\\]*}
 
 # Placement
-set place_density 0.70
+# Spread the cells over the whole core, since a density above the utilization left the
+# corners empty and crowded the middle for routing.
+set place_density 0.64
 
 # Routing
 set signal_layers M2-M6

@@ -5,7 +5,7 @@ read_db $build/pdn.odb
 read_constraints
 
 # Place once for the scan order
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location, then place again with their wires
 source flow/lib/scan_stitch.tcl
