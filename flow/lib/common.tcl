@@ -17,6 +17,8 @@ foreach macro $macros {
 set_dont_use $dont_use
 
 # Read the level's constraints, with the test pins left free, and the wire values
+# Behind the tree, read them again whenever the wires change, since the port budgets count
+# from the register nearest the mean clock arrival, which the SDC finds as it is read.
 # The platform's clock wire estimate is 51 ohm/um, where M5 has 19, so clock nets are taken on M5.
 proc read_constraints {} {
   global level platform_dir

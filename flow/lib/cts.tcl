@@ -24,30 +24,37 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # A level may clock its SRAMs its own way, and returns the pins that it leaves to the default
 if {[llength [info procs hang_sram_clocks]]} { set held [hang_sram_clocks $held] }
 
-# Hang each SRAM clock pin on the leaf net of the nearest register of its clock, which the tree
-# reaches through buffers alone, so the macro is clocked as its capture flops are
+# Hang each SRAM clock pin on the register tree's leaf net whose buffer stands nearest, so the
+# macro is clocked as the registers around it are
+set leaves {}
+foreach flop [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
+  set leaf [[$flop findITerm CLK] getNet]
+  if {[dict exists $leaves [$leaf getName]]} continue
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} { dict set leaves [$leaf getName] [list $leaf [$pin getInst]] }
+  }
+}
 foreach {pin root} $held {
   lassign [$pin getAvgXY] found x y
-  set best ""
+  set best $root
   set best_distance 1e30
-  foreach flop [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$flop getMaster] getName]]} continue
-    set leaf [[$flop findITerm CLK] getNet]
+  dict for {name entry} $leaves {
+    lassign $entry leaf driver
     if {[buffered_root $leaf] ne $root} continue
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
   }
-  if {$best eq ""} { set best $root }
   $pin connect $best
-  puts "flow: [[$pin getInst] getName] clocked from [$best getName]"
+  puts "flow: [[$pin getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
 
-# Time on the built tree; port budgets now count from the mean arrival
+# Time on the built tree; port budgets now count from the mean arrival, found on wires
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Check the slow corner's insertion against the level's target
 foreach clock [all_clocks] {

@@ -13,6 +13,7 @@ check_placement
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
 write_spef $build/finish.spef
 
 write_verilog $build/finish.v

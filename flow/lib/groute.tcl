@@ -14,8 +14,9 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 global_route -congestion_report_file $build/groute.congestion.rpt -verbose
 
-# Repair on routed wires
+# Repair on routed wires, with the port budgets' reference found again on them
 estimate_parasitics -global_routing
+read_constraints
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -25,6 +26,7 @@ check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/groute.congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
 
 report_stage groute
 save_stage groute
