@@ -14,9 +14,13 @@ foreach inst [$block getInsts] {
   lappend flops($domain) [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Number the chains of each domain in port order
-# A level whose lower scan ports belong to its partitions names its own first chain.
+# Number the chains of each domain in port order, one for each scan_in bit
+set chains 0
+foreach {domain count} $scan_chains { incr chains $count }
+set ports_found [llength [lsearch -all -glob [lmap port [$block getBTerms] { $port getName }] {scan_in*}]]
+# A level whose lower scan ports belong to its partitions names its own first chain
 set first [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]
+if {$first + $chains != $ports_found} { error "scan: chains $first to [expr {$first + $chains - 1}] planned for $ports_found scan_in ports" }
 foreach {domain count} $scan_chains {
   set ports($domain) {}
   for {set chain $first} {$chain < $first + $count} {incr chain} {
