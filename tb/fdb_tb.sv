@@ -1206,6 +1206,8 @@ module fdb_tb;
       bit [59:0] conflict [$];
       bit [59:0] random_keys [$];
       bit [59:0] one_bank [$];
+      bit [59:0] all_shards [$];
+      longint rate;
       bit [59:0] moved_keys [$];
       bit [59:0] a_key;
       bit [59:0] b_key;
@@ -1296,11 +1298,13 @@ module fdb_tb;
       $display("[%0d] misses: R5 shard acceptance under random and one-bank keys", cycle);
       fresh_stations(160, 11'h001, 11'h003, random_keys);
       fresh_stations(160, 11'h402, 11'h403, one_bank);
+      fresh_stations(160, 11'h000, 11'h000, all_shards);
       learn_stations(1, random_keys);
       learn_stations(2, one_bank);
-      for (int variant = 0; variant < 2; variant++) begin
+      learn_stations(3, all_shards);
+      for (int variant = 0; variant < 3; variant++) begin
         bit [59:0] keys [$];
-        keys = variant == 0 ? random_keys : one_bank;
+        keys = variant == 0 ? random_keys : (variant == 1 ? one_bank : all_shards);
         for (int p = 0; p < PIPES; p++)
           for (int i = 0; i < 160; i += 2)
             push_lookup(p, keys[(i + 40 * p) % 160], keys[(i + 1 + 40 * p) % 160], sources[i % 16],
@@ -1308,8 +1312,10 @@ module fdb_tb;
         wait_cycles(100);
         lanes_before = total_lanes();
         wait_cycles(400);
-        if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", (total_lanes() - lanes_before) * 5 / 2);
-        else $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", (total_lanes() - lanes_before) * 5 / 2);
+        rate = (total_lanes() - lanes_before) * 5 / 2;
+        if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", rate);
+        else if (variant == 1) $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", rate);
+        else $display("FIGURE miss_lookups_per_kcycle_all_shards %0d", rate);
         wait_results(20000);
       end
 
