@@ -188,12 +188,12 @@ module fdb_cache
   assign lookup_key[3] = {input_vlan[2*VLAN_BITS-1:VLAN_BITS], input_sa[2*MAC_BITS-1:MAC_BITS]};
 
   // Carry the ingress ports to stage 5
-  logic [PORT_BITS-1:0] inport_stage [4][2];
+  logic [PORT_BITS-1:0] inport_stage [3][2];
 
   always_ff @(posedge clk) begin
     inport_stage[0][0] <= input_port[PORT_BITS-1:0];
     inport_stage[0][1] <= input_port[2*PORT_BITS-1:PORT_BITS];
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       inport_stage[stage] <= inport_stage[stage-1];
     end
   end
@@ -201,15 +201,15 @@ module fdb_cache
   // Compare the keys of each beat with each other and with the beat ahead
   // here, where they are registered, so that stage 5 only reads the results
   logic [KEY_BITS-1:0] stage_key [4];
-  logic [3:0] same_key [4][4];
-  logic same_port [4];
-  logic [3:0] previous_key [4][4];
-  logic [1:0] previous_port [4][2];
+  logic [3:0] same_key [3][4];
+  logic same_port [3];
+  logic [3:0] previous_key [3][4];
+  logic [1:0] previous_port [3][2];
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int other = 0; other < 4; other++) begin
-        same_key[0][lane][other] <= other < lane && lookup_key[lane] == lookup_key[other];
+        same_key[0][lane][other] <= other != lane && lookup_key[lane] == lookup_key[other];
         previous_key[0][lane][other] <= lookup_key[lane] == stage_key[other];
       end
     end
@@ -219,7 +219,7 @@ module fdb_cache
         previous_port[0][packet][other] <= input_port[packet*PORT_BITS +: PORT_BITS] == inport_stage[0][other];
       end
     end
-    for (int stage = 1; stage < 4; stage++) begin
+    for (int stage = 1; stage < 3; stage++) begin
       same_key[stage] <= same_key[stage-1];
       same_port[stage] <= same_port[stage-1];
       previous_key[stage] <= previous_key[stage-1];
@@ -484,11 +484,11 @@ module fdb_cache
     .lane_port          (result_port),
     .lane_static        (result_static),
     .lane_seen          (result_seen),
-    .lane_inport        (inport_stage[3]),
-    .same_key           (same_key[3]),
-    .same_port          (same_port[3]),
-    .previous_key       (previous_key[3]),
-    .previous_port      (previous_port[3]),
+    .lane_inport        (inport_stage[2]),
+    .same_key           (same_key[2]),
+    .same_port          (same_port[2]),
+    .previous_key       (previous_key[2]),
+    .previous_port      (previous_port[2]),
     .write_valid        (write_valid),
     .write_packets      (write_packets),
     .write_inport       (write_inport),

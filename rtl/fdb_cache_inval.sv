@@ -60,7 +60,7 @@ module fdb_cache_inval
         step <= 3'd0;
       end else if (busy) begin
         step <= step + 3'd1;
-        if (step == 3'd5) begin
+        if (step == 3'd4) begin
           busy <= 1'b0;
           inv_ready_q <= 1'b1;
         end
@@ -81,7 +81,7 @@ module fdb_cache_inval
 
   // Read the set through lane 0, then clear the ways that hold the key
   assign steal = busy && step == 3'd1 && kind == INV_KEY;
-  assign clear = busy && step == 3'd4;
+  assign clear = busy && step == 3'd3;
   assign clear_ways = kind == INV_SET ? 8'hff : compare_match | compare_bad;
   assign match_key = key;
   assign match_set = set;
@@ -94,7 +94,7 @@ module fdb_cache_inval
 
   // Convert held hits on the cleared ways, and poison the matching miss-CAM
   // entries while the key passes lane 0's stage 5
-  assign convert = busy && step == 3'd5;
+  assign convert = busy && step == 3'd4;
   assign match_valid = convert;
   assign match_by_set = kind == INV_SET;
   assign hold = busy;

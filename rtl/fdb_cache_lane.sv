@@ -43,7 +43,7 @@ module fdb_cache_lane
   localparam logic [1:0] OWNER_NONE = 2'd0;
   localparam logic [1:0] OWNER_LOOKUP = 2'd1;
 
-  // Hash the key and register the SRAM address
+  // Hash the key and address the SRAM
   logic [CACHE_SET_BITS-1:0] lookup_set;
   logic [1:0] address_owner;
   logic [KEY_BITS-1:0] address_key;
@@ -53,33 +53,21 @@ module fdb_cache_lane
 
   assign lookup_set = CACHE_SET_BITS'(key_index(lookup_key));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      address_owner <= OWNER_NONE;
-      address_enable <= 2'b00;
-      address_write <= 1'b0;
-    end else if (lookup_valid) begin
-      address_owner <= OWNER_LOOKUP;
-      address_enable <= 2'b11;
-      address_write <= 1'b0;
-    end else begin
-      address_owner <= steal_owner;
-      address_enable <= steal_half;
-      address_write <= steal_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (lookup_valid) begin
-      address_key <= lookup_key;
-      address_set <= lookup_set;
+      address_owner = OWNER_LOOKUP;
+      address_enable = 2'b11;
+      address_write = 1'b0;
+      address_key = lookup_key;
+      address_set = lookup_set;
     end else begin
-      address_key <= steal_key;
-      address_set <= steal_set;
+      address_owner = steal_owner;
+      address_enable = steal_half;
+      address_write = steal_write;
+      address_key = steal_key;
+      address_set = steal_set;
     end
   end
-
-  assign stage_key = address_key;
 
   // Hold ways 0 to 3 and ways 4 to 7
   logic [255:0] read_low;
@@ -126,6 +114,7 @@ module fdb_cache_lane
 
   assign read_stage_owner = read_owner;
   assign read_stage_set = read_set;
+  assign stage_key = read_key;
 
   // Capture the macro outputs before any logic
   logic gated_clk_low;

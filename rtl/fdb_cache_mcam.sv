@@ -161,6 +161,7 @@ module fdb_cache_mcam
 
   logic [ENTRIES-1:0] live_pending;
   logic [ENTRIES-1:0] live_found;
+  logic [ENTRIES-1:0] release_entry;
 
   assign live_pending = used & pending & ~poison & ~private_entry;
   assign live_found = used & ~pending & fill_found & ~poison & ~private_entry & ~retired;
@@ -230,14 +231,17 @@ module fdb_cache_mcam
     end
   end
 
-  // Merge with earlier lanes of the beat
+  // Merge with other lanes of the beat. Source lookups lead, in the order
+  // SA0, SA1, DA0, so that a destination lookup of the same key joins the
+  // source lookup; a lane merges only into a lane ahead of it in that order.
+  localparam logic [3:0] AHEAD [4] = '{4'b1010, 4'b0000, 4'b1011, 4'b0010};
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_match[lane] = 4'b0000;
-      for (int other = 0; other < lane; other++) begin
+      for (int other = 0; other < 4; other++) begin
         logic compatible;
         compatible = !lane[0] || (other[0] && same_port);
-        lane_match[lane][other] = miss[lane] && !match_any[lane] && !(|previous_match[lane])
+        lane_match[lane][other] = AHEAD[lane][other] && miss[lane] && !match_any[lane] && !(|previous_match[lane])
                                   && miss[other] && !match_any[other] && !(|previous_match[other])
                                   && compatible && same_key[lane][other];
       end
@@ -262,9 +266,13 @@ module fdb_cache_mcam
         if (previous_match[lane][other]) begin
           first_previous = 2'(other);
         end
-        if (lane_match[lane][other]) begin
-          first_lane = 2'(other);
-        end
+      end
+      if (lane_match[lane][1]) begin
+        first_lane = 2'd1;
+      end else if (lane_match[lane][3]) begin
+        first_lane = 2'd3;
+      end else begin
+        first_lane = 2'd0;
       end
       if (!lane_valid[lane]) begin
         plan[lane] <= PLAN_NONE;
@@ -326,12 +334,17 @@ module fdb_cache_mcam
   logic [3:0] allocate;
   logic [ENTRIES-1:0] head_target [4];
 
+  // An entry that is being installed is armed only once the install has
+  // seen its poison and let it go
+  logic [3:0] rearm_ready;
+
   assign head_new = head_request & ~head_rearm & bank_has_one;
-  assign head_take = (head_request & head_rearm) | head_new;
+  assign head_take = (head_request & head_rearm & rearm_ready) | head_new;
   assign head_grant = head_take;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
+      rearm_ready[lane] = !installing[ENTRY_BITS'(head_current[lane])];
       head_index[lane] = head_rearm[lane] ? head_current[lane] : free_index[lane];
       for (int entry = 0; entry < ENTRIES; entry++) begin
         head_target[lane][entry] = head_rearm[lane] ? head_current[lane] == INDEX'(entry) : match_free[lane][entry];
@@ -568,7 +581,8 @@ module fdb_cache_mcam
     end
   end
 
-  // Give up an idle found entry when a new miss finds its bank short
+  // Give up an idle found entry that will not be installed when a new miss
+  // finds its bank short
   logic [ENTRIES-1:0] give_up;
 
   always_comb begin
@@ -577,6 +591,7 @@ module fdb_cache_mcam
       logic [ENTRIES-1:0] idle;
       for (int entry = 0; entry < ENTRIES; entry++) begin
         idle[entry] = bank_mask[bank][entry] && live_found[entry] && waiters[entry] == 8'd0
+                      && (no_install[entry] || !install_enable)
                       && !installing[entry] && !stage_reference[entry] && !attach_pending[entry];
       end
       if (plan_valid[bank] && plan[bank] == PLAN_NEW && !allocate[bank]) begin
@@ -654,7 +669,9 @@ module fdb_cache_mcam
   logic [INDEX-1:0] installing_index;
   logic [INDEX-1:0] install_index;
 
-  assign installable = live_found & ~installing & ~no_install;
+  // Head entries are installed too, since the lookups that could not get an
+  // entry of their own are the ones that reach the head
+  assign installable = used & ~pending & fill_found & ~poison & ~retired & ~installing & ~no_install;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -665,7 +682,8 @@ module fdb_cache_mcam
   end
 
   assign install_index = encode(install_onehot);
-  assign install_ready = |(install_onehot & installable);
+  // A head entry may be released in the very cycle it would be taken
+  assign install_ready = |(install_onehot & installable & ~release_entry);
 
   always_comb begin
     install_tag = '0;
@@ -706,7 +724,6 @@ module fdb_cache_mcam
   // Update the entries
   logic [ENTRIES-1:0] allocate_entry;
   logic [ENTRIES-1:0] allocate_head;
-  logic [ENTRIES-1:0] release_entry;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
