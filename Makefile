@@ -22,7 +22,7 @@ pdn_READS := pdn.tcl
 place_READS :=
 cts_READS := clock.tcl
 groute_READS := clock.tcl
-route_READS :=
+route_READS := clock.tcl
 finish_READS :=
 eco_READS := eco.tcl
 
