@@ -19,6 +19,8 @@
     "rtl/fdb_home_secded_decode.sv",
     "rtl/fdb_home_secded_encode.sv",
     "rtl/fdb_home_shard.sv",
+    "rtl/fdb_home_stream_in.sv",
+    "rtl/fdb_home_stream_out.sv",
     "rtl/fdb_home_sweep.sv",
     "rtl/fdb_home_write_buffer.sv"
   ],
@@ -74,7 +76,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=learn",
+      "+test=aging",
+      "+test=host",
+      "+test=ring",
+      "+test=ecc",
+      "+test=resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_home"
   },
