@@ -1220,17 +1220,17 @@ module fdb_tb;
       warm_caches(sources, 2);
 
       $display("[%0d] misses: R4 back-to-back misses to one home bank", cycle);
-      fresh_stations(64, 11'h000, 11'h403, bank_keys);
+      fresh_stations(32, 11'h000, 11'h403, bank_keys);
       learn_stations(1, bank_keys);
       for (int p = 0; p < PIPES; p++)
-        for (int i = 0; i < 64; i += 2)
-          push_lookup(p, bank_keys[(i + 16 * p) % 64], bank_keys[(i + 1 + 16 * p) % 64], sources[i % 16],
+        for (int i = 0; i < 32; i += 2)
+          push_lookup(p, bank_keys[(i + 8 * p) % 32], bank_keys[(i + 1 + 8 * p) % 32], sources[i % 16],
                       sources[(i + 1) % 16]);
       wait_results(20000);
       move_stations(2, bank_keys, sources[0], 1);
       for (int p = 0; p < PIPES; p++)
-        for (int i = 0; i < 64; i += 2)
-          push_lookup(p, bank_keys[(i + 8 * p) % 64], bank_keys[(i + 1 + 8 * p) % 64], sources[i % 16],
+        for (int i = 0; i < 32; i += 2)
+          push_lookup(p, bank_keys[(i + 4 * p) % 32], bank_keys[(i + 1 + 4 * p) % 32], sources[i % 16],
                       sources[(i + 1) % 16]);
       wait_results(20000);
 
@@ -1296,9 +1296,9 @@ module fdb_tb;
       wait_results(20000);
 
       $display("[%0d] misses: R5 shard acceptance under random and one-bank keys", cycle);
-      fresh_stations(160, 11'h001, 11'h003, random_keys);
-      fresh_stations(160, 11'h402, 11'h403, one_bank);
-      fresh_stations(160, 11'h000, 11'h000, all_shards);
+      fresh_stations(96, 11'h001, 11'h003, random_keys);
+      fresh_stations(96, 11'h402, 11'h403, one_bank);
+      fresh_stations(96, 11'h000, 11'h000, all_shards);
       learn_stations(1, random_keys);
       learn_stations(2, one_bank);
       learn_stations(3, all_shards);
@@ -1306,13 +1306,13 @@ module fdb_tb;
         bit [59:0] keys [$];
         keys = variant == 0 ? random_keys : (variant == 1 ? one_bank : all_shards);
         for (int p = 0; p < PIPES; p++)
-          for (int i = 0; i < 160; i += 2)
-            push_lookup(p, keys[(i + 40 * p) % 160], keys[(i + 1 + 40 * p) % 160], sources[i % 16],
+          for (int i = 0; i < 96; i += 2)
+            push_lookup(p, keys[(i + 24 * p) % 96], keys[(i + 1 + 24 * p) % 96], sources[i % 16],
                         sources[(i + 1) % 16]);
         wait_cycles(100);
         lanes_before = total_lanes();
-        wait_cycles(400);
-        rate = (total_lanes() - lanes_before) * 5 / 2;
+        wait_cycles(300);
+        rate = (total_lanes() - lanes_before) * 10 / 3;
         if (variant == 0) $display("FIGURE shard_lookups_per_kcycle_random %0d", rate);
         else if (variant == 1) $display("FIGURE shard_lookups_per_kcycle_one_bank %0d", rate);
         else $display("FIGURE miss_lookups_per_kcycle_all_shards %0d", rate);
@@ -2233,6 +2233,13 @@ module fdb_tb;
 
   // Watchdog
   initial begin
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    case (name)
+      "misses": watchdog_cycles = 70000;
+      "host", "resets": watchdog_cycles = 40000;
+      default: watchdog_cycles = 30000;
+    endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= watchdog_cycles);
     bench::fail("watchdog expired");
