@@ -117,3 +117,18 @@ clean-levels:
 check-floorplan:
 	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_floorplan.tcl
 .PHONY: check-floorplan
+
+# Tests
+# The test command that CI runs
+ci:
+	bash scripts/ci.sh
+
+# Every run of the top-level testbench in the simulator
+bench:
+	bash scripts/run_bench.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+.PHONY: ci bench model
