@@ -60,6 +60,15 @@ proc buffered_root {net} {
   }
 }
 
+# Extract the routed wires and time on them
+# Extraction alone leaves the timer on its estimates, so the wires go through a SPEF file.
+proc extract_wires {stage} {
+  global build platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/$stage.spef
+  read_spef $build/$stage.spef
+}
+
 # Write a stage's database and DEF
 proc save_stage {stage} {
   global build

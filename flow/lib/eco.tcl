@@ -14,7 +14,8 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 set start_cells [dict size $before]
 
 # Time on extracted wires and make the level's edits
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires eco
+read_constraints
 global_route -start_incremental
 source flow/$level/eco.tcl
 

@@ -12,9 +12,8 @@ global_connect
 check_placement
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_wires finish
 read_constraints
-write_spef $build/finish.spef
 
 write_verilog $build/finish.v
 report_stage finish

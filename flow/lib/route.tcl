@@ -26,7 +26,7 @@ proc net_pins {} {
 
 # Repair hold on extracted wires, where the global routes had hidden it, and route the
 # touched nets again
-if {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}]} {
+if {![catch {extract_wires route}]} {
   read_constraints
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts "flow: hold on extracted wires [format %.1f $hold] ps"
@@ -55,7 +55,7 @@ if {![catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 # Save before extraction, which drops the router's patches, then time on extracted wires
 # Extraction refuses a layout with shorts, so the report then falls back on the global routes.
 save_stage route
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_wires route} message]} {
   puts "flow: warning: no extraction ($message), timing on global routes"
   estimate_parasitics -global_routing
 }
