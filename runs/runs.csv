@@ -2,6 +2,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 fdb_cache-r1,fdb_cache,place,-181.2,-56491.8,-3.1,,,29816,112075
 fdb_cache-r2,fdb_cache,cts,-183.4,-86986.5,8.5,,,31253,124219
 fdb_cache-r3,fdb_cache,cts,19.3,0.0,6.3,,,31162,120512
+fdb_cache-r3,fdb_cache,groute,-281.1,-4107.4,6.2,6676,,31745,129317
+fdb_cache-r4,fdb_cache,groute,-22.2,-94.9,-7.6,6989,,31745,127808
+fdb_cache-r4,fdb_cache,route,,,,,209,,127808
+fdb_cache-r5,fdb_cache,groute,-28.8,-329.7,6.2,7027,,31722,128722
+fdb_cache-r5,fdb_cache,route,,,,,187,,128722
+fdb_cache-r6,fdb_cache,groute,-10.9,-62.9,6.4,4995,,31634,127924
+fdb_cache-r6,fdb_cache,route,,,,,4,,127924
+fdb_cache-r7,fdb_cache,place,36.9,0.0,-6.3,,,29927,108327
+fdb_cache-r7,fdb_cache,cts,3.0,0.0,7.0,,,31209,122048
+fdb_cache-r7,fdb_cache,groute,-14.3,-83.4,5.7,3175,,31559,127274
+fdb_cache-r7,fdb_cache,finish,24.5,0.0,3.4,3175,0,31559,127274
 fdb_home-r1,fdb_home,place,-34.3,-330.6,-3.2,,,68910,106233
 fdb_home-r1,fdb_home,cts,0.1,0.0,-20.7,,,70055,118558
 fdb_home-r1,fdb_home,groute,-9.8,-16.4,1.7,924,,,127233
