@@ -107,6 +107,83 @@ proc delay_branch {pin count tag} {
   }
 }
 
+# Registers below a clock gate, through the buffers of its own tree
+proc gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master]} {
+          lappend found [get_pins [get_name [sta::find_instance [$inst getName]]]/CLK]
+        } elseif {[string match BUF* $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Move late clock gates up the tree
+# The tree builder balances each clock gate as a leaf, so the registers behind a gate arrive
+# after the others by the gate and its own small tree, up to 140 ps. Each gate whose registers
+# are late is taken from a net of the ungated tree that leads them by about that much, near
+# the gate, so its registers meet the median of the top's registers.
+proc retap_clock_gates {} {
+  global balance_tolerance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [lsort -real [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" \
+    [all_registers -clock clk -edge_triggered]] -filter "name == CLK"] { get_property $pin arrival_max_rise }]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  # Taps: outputs of the ungated clk tree's buffers
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_.*_clk$} [$inst getName]] || [string match *ring_clk [$inst getName]]} continue
+    set pin [get_pins [$inst getName]/Y]
+    lassign [$inst getLocation] x y
+    lappend taps [list [$inst findITerm Y] [get_property $pin arrival_max_rise] $x $y]
+  }
+
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers [gated_registers $gate]
+    if {[llength $registers] == 0} continue
+    set late 0.0
+    foreach pin $registers { set late [expr {$late + [get_property $pin arrival_max_rise]}] }
+    set late [expr {$late / [llength $registers]}]
+    if {$late - $median <= $balance_tolerance} continue
+    set input [get_property [get_pins [get_name [sta::find_instance [$gate getName]]]/CLK] arrival_max_rise]
+    set wanted [expr {$input - ($late - $median)}]
+    lassign [$gate getLocation] gx gy
+    set best ""
+    set best_cost 1e30
+    foreach tap $taps {
+      lassign $tap pin arrival x y
+      set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}]
+      # Count 0.3 ps a micron for the wire that the new tap adds
+      set cost [expr {abs($arrival + 0.3 * $distance - $wanted)}]
+      if {$cost < $best_cost} { set best $pin; set best_cost $cost }
+    }
+    if {$best eq ""} continue
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [$best getNet]
+    incr moved
+  }
+  puts [format "flow: %d clock gates moved up the tree, median register arrival %.0f ps" $moved $median]
+}
+
 # Build the trunk to the partitions and balance it against the top's own tree
 # The trunk runs from the clk pin along the north margin. Past a root buffer at the pin, a
 # repeater halfway out feeds one buffer above the channel between caches 0 and 1, which clocks
@@ -125,6 +202,9 @@ proc hang_sram_clocks {held} {
     set pins([[$pin getInst] getName]) $pin
     if {$root ne $port_net} { error "fdb_top clock: [[$pin getInst] getName]/clk was not on the clk pin's net" }
   }
+
+  # Even out the top's own tree first
+  retap_clock_gates
 
   # Root buffer at the pin
   set middle [expr {[[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin] / double($dbu)}]
@@ -151,14 +231,23 @@ proc hang_sram_clocks {held} {
   $own_root connect $foot
   puts "flow: trunk built, the top's own tree hangs from [[$own_root getInst] getName]"
 
-  # Time the trunk and delay the early branches
+  # Time the trunk and delay the early branches on globally routed wires
+  # Estimated on M5, as in the rest of the flow, the trunk's long wires read 50 ps slower than
+  # after global routing, while the short wires of the top's own tree read the same, so the
+  # branches are balanced on a global route of the whole design, redone for each round's edits.
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-M6 0.15
+  global_route
   set tree(cache) [partition_tree fdb_cache]
   set tree(home) [partition_tree fdb_home]
   puts [format "flow: partition trees from their views: cache %.1f ps, home %.1f ps" $tree(cache) $tree(home)]
   set own_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" [all_registers -clock clk -edge_triggered]] -filter "name == CLK"]
   for {set round 0} {$round < 6} {incr round} {
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     foreach name {u_cache0 u_cache1 u_cache2 u_cache3 u_home} {
       set kind [expr {$name eq "u_home" ? "home" : "cache"}]
       set arrival($name) [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $tree($kind)}]
@@ -175,6 +264,7 @@ proc hang_sram_clocks {held} {
     puts [format "flow: round %d: caches %.0f %.0f %.0f %.0f, home %.0f, own registers %.0f (latest %.0f), in ps" $round \
       $arrival(u_cache0) $arrival(u_cache1) $arrival(u_cache2) $arrival(u_cache3) $arrival(u_home) $arrival(own) $latest]
     set added 0
+    global_route -start_incremental
     foreach name [array names arrival] {
       set short [expr {$target - $arrival($name)}]
       if {$short <= $balance_tolerance} continue
@@ -186,6 +276,7 @@ proc hang_sram_clocks {held} {
       delay_branch $pin $count [string map {u_ {}} $name]
       incr added $count
     }
+    global_route -end_incremental
     if {$added == 0} break
   }
   return {}
