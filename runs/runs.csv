@@ -26,3 +26,7 @@ fdb_top-r1,fdb_top,synth,-118.8,-50258.0,,,,3682,19165
 fdb_top-r1,fdb_top,place,-120.7,-7896.7,19.4,,,5046,26015
 fdb_top-r1,fdb_top,cts,-177.9,-25720.6,-64.5,,,5415,29149
 fdb_top-r1,fdb_top,groute,-175.8,-15772.3,-31.4,727,,5701,33993
+fdb_top-r2,fdb_top,synth,-195.7,-75144.9,,,,3685,19351
+fdb_top-r2,fdb_top,place,-120.8,-7782.4,19.4,,,5052,26122
+fdb_top-r2,fdb_top,cts,-205.3,-35382.8,-76.4,,,5446,29363
+fdb_top-r2,fdb_top,groute,-182.6,-20998.8,-31.2,1530,,5895,36135
