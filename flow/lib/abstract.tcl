@@ -19,6 +19,7 @@ foreach macro $macros { read_liberty -corner $corner [macro_liberty $macro $corn
 
 # Take the clock-tree database when it is the latest, else the placed one
 set source $build/place.odb
+if {![file exists $source]} { error "no placed database of $level: run its placement first" }
 if {[file exists $build/cts.odb] && [file mtime $build/cts.odb] >= [file mtime $build/place.odb]} {
   set source $build/cts.odb
 }
