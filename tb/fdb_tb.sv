@@ -1335,6 +1335,7 @@ module fdb_tb;
 
     // Learning, moves and their races
     static task automatic test_learn();
+      bit [7:0] values [$];
       bit [59:0] sources [$];
       bit [59:0] burst [$];
       bit [59:0] key;
@@ -1472,6 +1473,14 @@ module fdb_tb;
       end
       stop_traffic();
       wait_results(20000);
+
+      // Check that every cache counted the invalidations of the moves
+      wait_cycles(600);
+      ring_read_batch('{1, 1, 2, 2, 3, 3, 4, 4}, '{8'h14, 8'h15, 8'h14, 8'h15, 8'h14, 8'h15, 8'h14, 8'h15}, values);
+      for (int c = 0; c < 4; c++) begin
+        $display("[%0d] learn: cache %0d accepted %0d invalidations", cycle, c, {values[2 * c + 1], values[2 * c]});
+        if ({values[2 * c + 1], values[2 * c]} == 0) fail($sformatf("cache %0d counted no invalidation", c));
+      end
     endtask
 
     // Aging with a short period
