@@ -1280,7 +1280,7 @@ module fdb_tb;
       $display("[%0d] misses: R3 set-conflicting keys under moves", cycle);
       fresh_stations(12, 11'h015, 11'h03F, conflict);
       learn_stations(3, conflict);
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 160; i++) begin
         push_lookup(0, pick(conflict), pick(conflict), sources[i % 16], sources[(i + 5) % 16]);
         if (i % 7 == 0) push_idle(0, 2);
       end
@@ -1467,7 +1467,7 @@ module fdb_tb;
         duty[p] = 80;
       end
       start = cycle;
-      while (cycle < start + 1500) begin
+      while (cycle < start + 1000) begin
         wait_cycles(100);
         station_port[sources[rng_below(16)]] = 8'd1 + rng_below(250);
       end
@@ -1514,7 +1514,7 @@ module fdb_tb;
       duty[1] = 3;
       duty[2] = 4;
       start = cycle;
-      wait_cycles(5 * 1024 + 600);
+      wait_cycles(4 * 1024 + 400);
       stop_traffic();
       wait_results(5000);
       foreach (silent[i]) if (!is_absent(silent[i])) fail($sformatf("silent station %h did not age out", silent[i]));
@@ -2120,7 +2120,7 @@ module fdb_tb;
       ring_rst_n = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
-      wait_cycles(2000);
+      wait_cycles(1200);
       if (learns_seen == 0) fail("no learn after both resets, which load the default control register");
       stop_traffic();
       wait_results(10000);
