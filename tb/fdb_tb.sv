@@ -640,7 +640,8 @@ module fdb_tb;
       case (kind)
         NTF_LEARN: begin
           learns_seen++;
-          if (!learning_enabled() && !(home_commit_in_flight && ring_register[0][2][0])) fail($sformatf("learn of %h while learning is disabled", key));
+          if (!learning_enabled() && !(home_commit_in_flight && ring_register[0][2][0]))
+            fail($sformatf("learn of %h while learning is disabled", key));
           if (state.present_ok && !state.absent_ok)
             fail($sformatf("learn of %h port %0d, already present at port %0d", key, port, state.port));
           if (!credit_ok(key, port))
@@ -652,7 +653,8 @@ module fdb_tb;
         end
         NTF_MOVE: begin
           moves_seen++;
-          if (!moves_enabled() && !(home_commit_in_flight && ring_register[0][2][2])) fail($sformatf("move of %h while moves are disabled", key));
+          if (!moves_enabled() && !(home_commit_in_flight && ring_register[0][2][2]))
+            fail($sformatf("move of %h while moves are disabled", key));
           if (!state.present_ok || state.is_static || state.port != old_port || old_port == port)
             fail($sformatf("move of %h from %0d to %0d, table has present %0d port %0d static %0d", key, old_port,
                            port, state.present_ok, state.port, state.is_static));
@@ -665,7 +667,8 @@ module fdb_tb;
         NTF_AGE_OUT: begin
           longint period = longint'(1) << age_period_log2();
           age_outs_seen++;
-          if (!aging_enabled() && !(home_commit_in_flight && ring_register[0][2][1])) fail($sformatf("age-out of %h while aging is disabled", key));
+          if (!aging_enabled() && !(home_commit_in_flight && ring_register[0][2][1]))
+            fail($sformatf("age-out of %h while aging is disabled", key));
           if (!state.present_ok || state.is_static)
             fail($sformatf("age-out of %h, table has present %0d static %0d", key, state.present_ok,
                            state.is_static));
@@ -855,7 +858,8 @@ module fdb_tb;
         @(posedge clk);
         waited++;
       end
-      if (waited >= limit) fail($sformatf("%0d host commands not answered", pending_command.size() + malformed_outstanding));
+      if (waited >= limit)
+        fail($sformatf("%0d host commands not answered", pending_command.size() + malformed_outstanding));
     endtask
 
     static task automatic host_do(bit [3:0] opcode, bit [59:0] key, bit [7:0] port, output int status);
@@ -1045,7 +1049,8 @@ module fdb_tb;
       run_checks(1);
       if (!ntf_was_held) begin
         read_counter(0, 0, value);
-        if (value != learns_seen) fail($sformatf("home learn counter %0d, %0d learn notifications", value, learns_seen));
+        if (value != learns_seen)
+          fail($sformatf("home learn counter %0d, %0d learn notifications", value, learns_seen));
         read_counter(0, 3, value);
         if (value != moves_seen) fail($sformatf("home move counter %0d, %0d move notifications", value, moves_seen));
         read_counter(0, 7, value);
@@ -1794,7 +1799,8 @@ module fdb_tb;
       wait_results(5000);
       wait_cycles(600);
       read_counter(1, 0, count_after);
-      if (count_after != count_before) fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
+      if (count_after != count_before)
+        fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
 
       $display("[%0d] ring: counters of every node", cycle);
       nodes.delete();
