@@ -229,7 +229,7 @@ module fdb_cache
 
   // Accept invalidations
   inv_msg_t inv_msg;
-  logic inv_ready_q;
+  logic inv_ready_pin;
   logic inv_accepted;
   logic inv_match_valid;
   logic inv_match_by_set;
@@ -247,14 +247,15 @@ module fdb_cache
   logic [7:0] compare_bad [4];
 
   assign inv_msg = inv_msg_t'(inv_data);
-  assign inv_ready = inv_ready_q && core_rst_n;
+  assign inv_ready = inv_ready_pin && core_rst_n;
 
   fdb_cache_inval u_inval (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .inv_valid     (inv_valid),
     .inv_data      (inv_msg),
-    .inv_ready_q   (inv_ready_q),
+    .inv_ready_pin (inv_ready_pin),
     .accept_block  (inv_block),
     .accepted      (inv_accepted),
     .match_valid   (inv_match_valid),

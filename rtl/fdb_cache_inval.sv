@@ -5,11 +5,12 @@ module fdb_cache_inval
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   // Invalidation port
   input  logic                      inv_valid,
   input  inv_msg_t                  inv_data,
-  output logic                      inv_ready_q,
+  output logic                      inv_ready_pin,
   output logic                      accept_block,
   output logic                      accepted,
 
@@ -42,38 +43,60 @@ module fdb_cache_inval
   logic tick;
   logic [CACHE_SET_BITS-1:0] key_set;
 
-  assign accepted = inv_valid && inv_ready_q;
-  assign accept_block = accepted && inv_data.kind != INV_AGE_TICK;
+  // Capture the port. Ready is raised for one cycle once a message has been
+  // seen waiting, so the edge that takes it is known a cycle ahead and the
+  // result port can skip that edge.
+  logic inv_ready_q;
+  logic ready_next;
+  logic valid_seen;
+  logic ready_seen;
+  logic gated_clk;
+  inv_msg_t message;
+
+  always_ff @(posedge clk) begin
+    valid_seen <= inv_valid;
+  end
+
+  fdb_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (inv_ready_q),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    message <= inv_data;
+  end
+
+  assign kind = message.kind;
+  assign key = message.key;
+  assign accepted = valid_seen && ready_seen;
+  assign accept_block = accepted && kind != INV_AGE_TICK;
   assign key_set = CACHE_SET_BITS'(key_index(key));
+  assign ready_next = valid_seen && !inv_ready_q && !accepted && (!busy || step == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inv_ready_q <= 1'b0;
+      inv_ready_pin <= 1'b0;
+      ready_seen <= 1'b0;
       busy <= 1'b0;
       tick <= 1'b0;
       step <= 3'd0;
     end else begin
-      tick <= accepted && inv_data.kind == INV_AGE_TICK;
+      ready_seen <= inv_ready_q;
+      inv_ready_q <= ready_next;
+      inv_ready_pin <= ready_next;
+      tick <= accepted && kind == INV_AGE_TICK;
       if (accept_block) begin
-        inv_ready_q <= 1'b0;
-        busy <= inv_data.kind == INV_KEY || inv_data.kind == INV_SET;
+        busy <= kind == INV_KEY || kind == INV_SET;
         step <= 3'd0;
       end else if (busy) begin
         step <= step + 3'd1;
         if (step == 3'd4) begin
           busy <= 1'b0;
-          inv_ready_q <= 1'b1;
         end
-      end else begin
-        inv_ready_q <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      kind <= inv_data.kind;
-      key <= inv_data.key;
     end
   end
 
@@ -97,7 +120,7 @@ module fdb_cache_inval
   assign convert = busy && step == 3'd4;
   assign match_valid = convert;
   assign match_by_set = kind == INV_SET;
-  assign hold = busy;
+  assign hold = busy || accept_block || inv_ready_q;
   assign age_tick = tick;
 
   // An install must not make a way valid until its entry's poison can be
@@ -112,6 +135,6 @@ module fdb_cache_inval
     end
   end
 
-  assign install_wait = busy || |after;
+  assign install_wait = busy || accept_block || |after;
 
 endmodule
