@@ -13,6 +13,11 @@ fdb_cache-r7,fdb_cache,place,36.9,0.0,-6.3,,,29927,108327
 fdb_cache-r7,fdb_cache,cts,3.0,0.0,7.0,,,31209,122048
 fdb_cache-r7,fdb_cache,groute,-14.3,-83.4,5.7,3175,,31559,127274
 fdb_cache-r7,fdb_cache,finish,24.5,0.0,3.4,3175,0,31559,127274
+fdb_cache-r9,fdb_cache,synth,,,,,,22733,65956
+fdb_cache-r9,fdb_cache,place,16.4,0.0,1.0,,,25167,74370
+fdb_cache-r9,fdb_cache,cts,18.0,0.0,6.8,,,26033,83920
+fdb_cache-r9,fdb_cache,groute,-35.2,-252.9,8.3,3869,,26336,88365
+fdb_cache-r9,fdb_cache,finish,19.1,0.0,4.6,3869,0,26336,88365
 fdb_home-r1,fdb_home,place,-34.3,-330.6,-3.2,,,68910,106233
 fdb_home-r1,fdb_home,cts,0.1,0.0,-20.7,,,70055,118558
 fdb_home-r1,fdb_home,groute,-9.8,-16.4,1.7,924,,,127233
