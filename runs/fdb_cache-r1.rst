@@ -9,7 +9,8 @@ Size
 ----
 
 Synthesis gave 96,137 cells with 22,064 registers, against the 58,000 cells planned for the
-cache, and 26,639 um2 of Liberty area, of which the eight SRAMs take 12,139. The placed netlist
+cache, and 26,639 um2 of Liberty area, of which the eight SRAMs take 12,139. Its own estimate
+of the layout missed the period by 197 ps. The placed netlist
 held 112,075 standard cells after scan swap and repair (no hold repair yet). The outline came out
 at 225 x 228 um for 62% utilization, far from the 130 um of height that a 310 um die leaves
 each cache row. The 22,060 scan flops fill the eleven clk chains with about 1,984 flops each,
@@ -17,8 +18,6 @@ against the plan's 1,000.
 
 ::
 
-    Note: [FLOW-040] 96137 cells, 22064 of them registers, area 26638.9; the clock of 952 ps is
-    missed by 197 ps, by an estimate of the layout
     flow: cells 14500 um2, macros 12449 um2, die 225.00 x 227.88 um
     flow: scan chain 0 on clk: 1983 flops
 

@@ -29,14 +29,19 @@ SLVT share after global route            8.9%                  10.3%
 =======================================  ====================  ====================
 
 Detailed routing then stopped after 8 rounds with 209 violations, because their count no
-longer fell:
+longer fell. The router named ``g_lane[2].u_lane.u_sram_low`` as the macro under most of them.
 
-::
-
-    Violations left: 109 Short on M6, 45 Cut Spacing on V5, 12 Lef58EolKeepOut on M6,
-      7 Lef58SpacingEndOfLine on M6, 6 Lef58EolKeepOut on M5, 6 Metal Spacing on M6, ...
-    [INFO DRT-9984] Why: the count no longer falls. Cure: fewer wires over blocks (most over
-      g_lane\[2\].u_lane.u_sram_low.u_macro)
+================================  =======
+Violation, layer                  Count
+================================  =======
+Short, M6                         109
+Cut spacing, V5                   45
+End-of-line keep-out, M6          12
+End-of-line spacing, M6           7
+End-of-line keep-out, M5          6
+Metal spacing, M6                 6
+Others (V4, M3, M5)               24
+================================  =======
 
 All of them lie between x = 80 and 140 um and y = 80 and 160 um, over the inner SRAM columns,
 where the wires that leave lanes 1 and 2's pins cross the macros on M5 and M6 between supply

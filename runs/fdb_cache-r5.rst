@@ -9,22 +9,15 @@ on M6 between supply straps placed every 5.4 um.
 r5 put the M5 and M6 straps every 10.8 um (three pairs still cross each macro's M4 supply
 pins) and narrowed the outer channels to 20 um, which widened the middle to about 48 um. The
 global route improved, but 187 violations were left, again on M6 over
-``g_lane[1].u_lane.u_sram_high``, and extraction refused the layout:
-
-::
-
-    Violations left: 70 Short on M6, 26 Cut Spacing on V5, 24 Lef58EolKeepOut on M6, ...
-    [ERROR RCX-0577] 140 faults of the layout; no parasitics are kept.
+``g_lane[1].u_lane.u_sram_high`` (70 shorts on M6, 26 cut spacing faults on V5, 24
+end-of-line keep-out faults on M6 and 67 others), and extraction refused the layout because
+of its 140 shorted places.
 
 r6 opened a 16 um channel between the upper and lower SRAM rows, so that those wires can
 cross the columns on M2 to M6 between the macros. The router then closed all but four markers,
 which lay on the clk and rst_n pins: these had been placed at the middle of the north edge,
-half a track off the M5 grid.
-
-::
-
-    Violations left: 2 RightWayOnGridOnly on M5, 2 Tie.
-      4 at ( 112.49 230.11 ) - ( 113.52 230.51 ): more nets than tracks
+half a track off the M5 grid (two off-track pin shapes on M5 at x = 112.49 and 113.50 um, each
+with a tie marker).
 
 ========================================  =============  =============  =============
 Figure                                    r4             r5             r6

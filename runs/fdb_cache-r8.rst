@@ -1,18 +1,13 @@
 fdb_cache r8: timing on extracted wires
 =======================================
 
-The router's extraction does not reach its timer: after ``extract_parasitics`` the log says
-that timing sees no wires until ``write_spef`` and ``read_spef`` bring them. The route and
+The router's extraction does not reach its timer: after ``extract_parasitics`` the timer sees
+no wires until ``write_spef`` and ``read_spef`` bring them. The route and
 finishing stages of r4 to r7 therefore reported slacks without wire delay, at both ends of
 every clock and data net. On r7's layout that showed 1,213 hold misses of up to 27.8 ps on SRAM
 inputs, which a hold repair after routing then treated on global-route estimates (433 delay
 cells added, commit 05aba65). The stages now write the extraction to a SPEF file and read it
-back before they time.
-
-::
-
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring
-      them this extraction; -for_timing brings it at once.
+back before they time. The router's notes in the tools folder quote the message.
 
 ==========================================  ================  ==============
 r7's routed layout                          Without wires     Extracted

@@ -49,7 +49,6 @@ clk insertion, slow corner, derated, ps         450
 
     flow: route: cells 88365, flops 18609, scan_flops 18605, delay_cells 11326,
       slvt_cells 3239, slvt_share 3.7%, setup_wns 19.3, setup_tns 0.0, hold_wns 4.5
-    [INFO DRT-0199]   Number of violations = 0.
 
 The worst setup endpoints after finishing are the miss-CAM plan (``u_mcam.plan_lane[2][1]``,
 +19.1 ps) and the table's valid bits (``u_table.valid[8][0]``, +23.8 ps). Global routing read
