@@ -829,6 +829,22 @@ module fdb_tb;
       fdb_model_pkg::ring_commit(node);
     endtask
 
+    // Several counters read back to back
+    static task automatic read_counters(int nodes [$], int numbers [$], output int counts [$]);
+      int frame_nodes [$];
+      int addresses [$];
+      bit [7:0] values [$];
+      foreach (nodes[i]) begin
+        frame_nodes.push_back(nodes[i]);
+        addresses.push_back(8'h10 + 2 * numbers[i]);
+        frame_nodes.push_back(nodes[i]);
+        addresses.push_back(8'h11 + 2 * numbers[i]);
+      end
+      ring_read_batch(frame_nodes, addresses, values);
+      counts.delete();
+      foreach (nodes[i]) counts.push_back({values[2 * i + 1], values[2 * i]});
+    endtask
+
     static task automatic read_counter(int node, int number, output int value);
       bit [7:0] low;
       bit [7:0] high;
@@ -1038,7 +1054,7 @@ module fdb_tb;
 
     // Drain traffic and check what is left
     static task automatic finish_test();
-      int value;
+      int counts [$];
       stop_traffic();
       for (int p = 0; p < PIPES; p++) rsp_mode[p] = 0;
       ntf_mode = 0;
@@ -1048,19 +1064,17 @@ module fdb_tb;
       wait_cycles(600);
       run_checks(1);
       if (!ntf_was_held) begin
-        read_counter(0, 0, value);
-        if (value != learns_seen)
-          fail($sformatf("home learn counter %0d, %0d learn notifications", value, learns_seen));
-        read_counter(0, 3, value);
-        if (value != moves_seen) fail($sformatf("home move counter %0d, %0d move notifications", value, moves_seen));
-        read_counter(0, 7, value);
-        if (value != age_outs_seen)
-          fail($sformatf("home age-out counter %0d, %0d age-out notifications", value, age_outs_seen));
-        read_counter(0, 6, value);
-        if (value != ecc_seen) fail($sformatf("home ECC error counter %0d, %0d notifications", value, ecc_seen));
-        read_counter(0, 2, value);
-        if (value != table_full_seen)
-          fail($sformatf("home table-full counter %0d, %0d notifications", value, table_full_seen));
+        read_counters('{0, 0, 0, 0, 0}, '{0, 3, 7, 6, 2}, counts);
+        if (counts[0] != learns_seen)
+          fail($sformatf("home learn counter %0d, %0d learn notifications", counts[0], learns_seen));
+        if (counts[1] != moves_seen)
+          fail($sformatf("home move counter %0d, %0d move notifications", counts[1], moves_seen));
+        if (counts[2] != age_outs_seen)
+          fail($sformatf("home age-out counter %0d, %0d age-out notifications", counts[2], age_outs_seen));
+        if (counts[3] != ecc_seen)
+          fail($sformatf("home ECC error counter %0d, %0d notifications", counts[3], ecc_seen));
+        if (counts[4] != table_full_seen)
+          fail($sformatf("home table-full counter %0d, %0d notifications", counts[4], table_full_seen));
       end
       if (ecc_expected != 0) fail($sformatf("%0d injected ECC errors never notified", ecc_expected));
       run_checks(1);
@@ -1071,6 +1085,7 @@ module fdb_tb;
 
     // All-hit workload at full rate
     static task automatic test_workload();
+      int counts [$];
       bit [59:0] stations [$];
       int misses_before [PIPES];
       int misses_after [PIPES];
@@ -1082,12 +1097,11 @@ module fdb_tb;
       learn_stations(0, stations);
       $display("[%0d] workload: warming the caches", cycle);
       warm_caches(stations, 2);
+      read_counters('{1, 1, 2, 2, 3, 3, 4, 4}, '{0, 3, 0, 3, 0, 3, 0, 3}, counts);
       for (int p = 0; p < PIPES; p++) begin
-        int installs;
-        read_counter(p + 1, 0, misses_before[p]);
-        read_counter(p + 1, 3, installs);
+        misses_before[p] = counts[2 * p];
         $display("[%0d] workload: cache %0d has %0d misses and %0d installs after warm-up", cycle, p,
-                 misses_before[p], installs);
+                 counts[2 * p], counts[2 * p + 1]);
       end
 
       // Measure the uncontended latency with single beats
@@ -1121,8 +1135,9 @@ module fdb_tb;
       stop_traffic();
       wait_results(5000);
       $display("[%0d] workload: longest latency at full rate %0d cycles", cycle, busy_latency_max);
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, counts);
       for (int p = 0; p < PIPES; p++) begin
-        read_counter(p + 1, 0, misses_after[p]);
+        misses_after[p] = counts[p];
         if (misses_after[p] != misses_before[p])
           fail($sformatf("cache %0d missed %0d times in the all-hit workload", p, misses_after[p] - misses_before[p]));
       end
@@ -1774,7 +1789,7 @@ module fdb_tb;
         push_idle(0, 60);
       end
       wait_results(5000);
-      wait_cycles(600);
+      wait_cycles(400);
       read_counter(1, 0, count_after);
       read_counter(1, 3, installs_after);
       if (count_after == count_before) fail("cache 0 counted no miss for a key it cannot install");
@@ -1788,7 +1803,7 @@ module fdb_tb;
         push_idle(0, 60);
       end
       wait_results(5000);
-      wait_cycles(600);
+      wait_cycles(400);
       read_counter(1, 3, installs_after);
       if (installs_after == installs_before) fail("cache 0 did not install with installs enabled again");
       read_counter(1, 0, count_before);
@@ -1797,7 +1812,7 @@ module fdb_tb;
         push_idle(0, 20);
       end
       wait_results(5000);
-      wait_cycles(600);
+      wait_cycles(400);
       read_counter(1, 0, count_after);
       if (count_after != count_before)
         fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
