@@ -214,6 +214,8 @@ module fdb_cache_mcam
   logic [3:0] plan_seen;
   logic [PORT_BITS-1:0] plan_inport [2];
   logic [1:0] plan_packets;
+  logic [1:0] plan_table_differs;
+  logic [ENTRIES-1:0] plan_entry_differs [2];
 
   // Merge with entries that the beat ahead allocates
   logic [3:0] previous_match [4];
@@ -300,6 +302,18 @@ module fdb_cache_mcam
     end
     plan_inport <= lane_inport;
     plan_packets <= {lane_valid[2], lane_valid[0]};
+  end
+
+  // Compare the source ports with the ingress ports here, so that stage 6
+  // only chooses between the move and the refresh. A found entry's port
+  // holds still into stage 6, because fills write only pending entries.
+  always_ff @(posedge clk) begin
+    for (int packet = 0; packet < 2; packet++) begin
+      plan_table_differs[packet] <= lane_port[2*packet+1] != lane_inport[packet];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        plan_entry_differs[packet][entry] <= fill_port[entry] != lane_inport[packet];
+      end
+    end
   end
 
   // Find free entries, one bank per lane
@@ -430,9 +444,7 @@ module fdb_cache_mcam
   // Read the reply of a found entry
   logic [ENTRIES-1:0] entry_seen;
   logic [3:0] reply_found;
-  logic [PORT_BITS-1:0] reply_port [4];
   logic [3:0] reply_static;
-
   logic [3:0] reply_seen;
 
   always_comb begin
@@ -440,12 +452,6 @@ module fdb_cache_mcam
       reply_found[lane] = plan[lane] == PLAN_ENTRY && !plan_learned[lane] && |(plan_onehot[lane] & fill_found);
       reply_static[lane] = |(plan_onehot[lane] & fill_static);
       reply_seen[lane] = |(plan_onehot[lane] & entry_seen);
-      reply_port[lane] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (plan_onehot[lane][entry]) begin
-          reply_port[lane] = reply_port[lane] | fill_port[entry];
-        end
-      end
     end
   end
 
@@ -463,11 +469,11 @@ module fdb_cache_mcam
     want_refresh = 2'b00;
     for (int packet = 0; packet < 2; packet++) begin
       if (plan_valid[2*packet+1] && plan[2*packet+1] == PLAN_TABLE) begin
-        want_move[packet] = !plan_static[2*packet+1] && plan_port[2*packet+1] != plan_inport[packet];
+        want_move[packet] = !plan_static[2*packet+1] && plan_table_differs[packet];
         want_refresh[packet] = refresh_enable && !plan_static[2*packet+1] && !plan_seen[2*packet+1];
       end
       if (plan_valid[2*packet+1] && reply_found[2*packet+1]) begin
-        want_move[packet] = !reply_static[2*packet+1] && reply_port[2*packet+1] != plan_inport[packet];
+        want_move[packet] = !reply_static[2*packet+1] && |(plan_onehot[2*packet+1] & plan_entry_differs[packet]);
         want_refresh[packet] = refresh_enable && !reply_static[2*packet+1] && !reply_seen[2*packet+1];
       end
     end
