@@ -659,6 +659,7 @@ module fdb_cache
   fdb_cache_issue u_issue (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
     .send_valid (send_valid),
     .send_msg   (send_msg),
     .send_take  (send_take),

@@ -5,6 +5,7 @@ module fdb_cache_issue
 (
   input  logic     clk,
   input  logic     rst_n,
+  input  logic     test_mode,
 
   // Miss requests
   input  logic     send_valid,
@@ -77,7 +78,7 @@ module fdb_cache_issue
       end else if (send_take) begin
         prefer_side <= 1'b1;
       end
-      if (!req_valid || req_ready) begin
+      if (load) begin
         req_valid <= spare_valid || issue;
         spare_valid <= 1'b0;
       end else if (issue) begin
@@ -86,10 +87,25 @@ module fdb_cache_issue
     end
   end
 
+  // Load the port register through a clock gate, so that the late
+  // req_ready reaches one enable rather than every data bit
+  logic load;
+  logic gated_clk;
+
+  assign load = !req_valid || req_ready;
+
+  fdb_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (load),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    req_data <= spare_valid ? spare : chosen;
+  end
+
   always_ff @(posedge clk) begin
-    if (!req_valid || req_ready) begin
-      req_data <= spare_valid ? spare : chosen;
-    end
     if (issue) begin
       spare <= chosen;
     end
