@@ -14,16 +14,41 @@ Levels and sizes
 Level       Instances               Planned cells       Macros
 ==========  ======================  ==================  ==========================================
 fdb_cache   u_cache0 to u_cache3    58,000 each         8 fakeram7_64x256
-fdb_home    u_home                  62,000              32 fakeram_256x128, 8 fakeram_256x64
-fdb_top     the block               31,000 of its own   the four caches and home as hardened blocks
-Block                               325,000             72
+fdb_home    u_home                  about 95,500        32 fakeram_256x128, 8 fakeram_256x64
+fdb_top     the block               about 26,000        the four caches and home as hardened blocks
+                                    of its own
+Block                               about 353,500       72
 ==========  ======================  ==================  ==========================================
 
 The cache is hardened once and placed four times without mirroring. It has no instance parameter and cannot tell which pipe it serves. Rev B uses the configuration names ``fdb_top_revb``, ``fdb_cache_revb`` and ``fdb_home_revb``.
 
-The planned sizes are estimates taken from the specification. They count cells as placed, with scan flip-flops and hold repair included, and they are the targets that the run records hold each level to. The ``cells`` value in each level's locked limits is a ceiling of twice the planned size. Sign-off fits this machine up to about 110,000 synthesized cells in one level, which every level stays below.
+Planned sizes count cells as placed, which in this plan means after placement with scan flip-flops and repair, before the clock tree and its hold repair. The specification estimates 58,000 cells per cache, 62,000 in home and 31,000 in the top's own logic. The cache keeps its estimate as its target. The home and top figures above are corrected from their synthesis, as described below, because no logic is added or removed to reach a size. The ``cells`` value in each level's locked limits stays at twice the specification's estimate (116,000, 124,000 and 62,000). Sign-off fits this machine up to about 110,000 synthesized cells in one level, and every level's latest synthesis is below that. The block as planned comes to about 353,500 placed cells against the specification's 325,000, and with the cache as placed in fdb_cache-r9 (74,370 cells) to about 419,000.
 
-The sizing parameter is ``MCAM_ENTRIES``, the miss-CAM depth of each cache, a constant in ``fdb_pkg``. It is planned at 40, and any value from 8 to 48 is accepted. It moves the cache's size more than anything else (at 8, about a third of the cache's cells come off), and it limits only the miss rate that the pipes sustain at full rate. You count cells at the first synthesis and again at the first placement, and set ``MCAM_ENTRIES`` from the placed count so that ``fdb_cache`` comes nearest to 58,000 cells. If home or top synthesis lands far from its estimate, the planned size in this plan is corrected. No logic is added or removed to reach a size.
+=========================  ==============  ===========  =========  ===================================
+Netlist                    RTL             Synthesized  Placed     Run
+=========================  ==============  ===========  =========  ===================================
+fdb_cache, 40 entries      commit e55471d  96,740       107,196    fdb_cache-r3
+fdb_cache, 8 entries       commit 9048349  65,956       74,370     fdb_cache-r9
+fdb_home                   commit 247f7d0  91,869       105,296    fdb_home-r2 (synthesis), fdb_home-r3
+fdb_home                   commit 12c91fa  83,349                  Synthesis only, no run record yet
+fdb_top, own logic         as in the run   19,351       26,122     fdb_top-r2
+=========================  ==============  ===========  =========  ===================================
+
+The clock tree and hold repair then add about 10,000 cells to a cache (83,920 in fdb_cache-r9) and about 11,600 to home (116,890 in fdb_home-r3). After routing the cache holds 88,365 cells (fdb_cache-r9). Home's count after global routing in fdb_home-r3 (125,346) was over its ceiling of 124,000. The second RTL pass is expected to bring it below, and no run has shown that yet.
+
+Miss-CAM depth
+~~~~~~~~~~~~~~
+
+The sizing parameter is ``MCAM_ENTRIES``, the miss-CAM depth of each cache, a constant in ``fdb_pkg``. The specification plans 40 and accepts 8 to 48. The depth must also be a multiple of 4, because the miss CAM has one bank of entries for each lane and each bank holds one entry for the head beat, so the accepted values are 8, 12 and so on up to 48. The depth limits only the miss rate that the pipes sustain at full rate.
+
+The rule is that ``MCAM_ENTRIES`` takes the accepted value whose placed cache comes nearest 58,000 cells. With 40 entries the cache placed at 107,196 cells (fdb_cache-r3). With 8 entries it synthesized at 65,956, placed at 74,370 and routed at 88,365 (fdb_cache-r9). Eight is the least accepted value and still above the target, so ``MCAM_ENTRIES`` is 8. Note that the RTL also changed between the two runs, so the drop of about 31% is not due to the depth alone. Most of the cache's 18,609 registers (fdb_cache-r9) lie outside the miss CAM, so the cache stays above 58,000 at any accepted depth.
+
+Home and top corrections
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Home synthesized at 91,869 cells (fdb_home-r2, commit 247f7d0), far above the estimate of 62,000. A second RTL pass took it to 83,349 cells with 23,468 registers (commit 12c91fa) without a change at the ports. The estimate did not allow for the per-bank write buffers, the pipeline registers of H1 to H6 and the SEC-DED encoders and decoders, all four times over. In addition, every ASAP7 scan flip-flop has only an inverted output, so a register whose polarity synthesis keeps carries an inverter. The plan is therefore corrected to about 95,500 placed cells, an estimate that applies fdb_home-r3's growth from synthesis to placement (105,296 over 91,869) to the 83,349 synthesized cells.
+
+The top's own logic synthesized at 19,351 cells and placed at 26,122 (fdb_top-r2), under the 31,000 estimated. Its plan is corrected to about 26,000 placed cells.
 
 Cache partition
 ---------------
@@ -74,13 +99,13 @@ The rules for entries are these.
 * A filled entry whose fill found the key answers its key in stage 5 like a hit, until it is installed or given up.
 * A not-found fill answers only the lookups already waiting on its entry. From then on the entry matches no new lookup, so a station learned later is found by the next lookup. A lookup that merged into the entry before the fill arrived can still report not found for a station learned meanwhile, because a learn sends no invalidation.
 * Four entries are reserved for the beat at the head of the result queue, one for each lane. A new miss allocates only while its lane's bank has at least two free entries, so the last one is always left for the head, which can then fetch all four of its lookups again. An entry taken for the head matches no other lookup.
-* When a bank is down to its last free entry, one idle filled entry of that bank (no waiters, not installing) is given up without being installed.
+* When a new miss finds its bank with no entry to spare, one idle found entry of that bank is given up without being installed. An entry is idle when it has no waiters, is not being installed and will not be installed (installs are off, or its install was skipped).
 * A new miss that finds no entry it may take is marked for refetch and is fetched when its beat reaches the head of the queue. No lookup is dropped, and the pipeline never stalls for an entry.
 
 Result queue
 ~~~~~~~~~~~~
 
-The result queue holds 32 beats and releases them in order. Every queued or in-flight result lane carries either the set and way of its hit or the index of the miss-CAM entry that answers it. A miss-CAM entry is kept until the last result that it answers has left the queue. ``pipe_req_ready`` is low when the queue cannot take every beat in stages 1 to 6. A miss round trip of about 20 cycles is covered by the 32 beats at full rate.
+The result queue holds 32 beats and releases them in order. Every queued or in-flight result lane carries either the set and way of its hit or the index of the miss-CAM entry that answers it. One cycle after a fill, its answer is written into every queued lane that waits on the entry, and the entry's waiter count drops by that number. An answered lane then holds its port and found bit like a table hit, and an invalidation of its set converts it by set alone. Lanes in the head slots are not answered this way and read the entry when they leave. An answer is not written while its entry is poisoned or while an invalidation is being searched. A miss-CAM entry is kept until no queued or in-flight lane waits on it, so a not-found entry is freed about one round trip after allocation. ``pipe_req_ready`` is low when the queue cannot take every beat in stages 1 to 6. A miss round trip of about 20 cycles is covered by the 32 beats at full rate.
 
 Fills and installs
 ~~~~~~~~~~~~~~~~~~
@@ -99,6 +124,8 @@ Invalidation
 ~~~~~~~~~~~~
 
 Once the cache accepts an invalidation for key K, no later result carries the old entry and no older fill installs. A result beat that is already offered on the result port at acceptance is ordered before the invalidation. Acceptance allocates nothing and never waits for a fill or for the result port, so it completes within a fixed number of cycles.
+
+The invalidation port is captured in flip-flops, and ``inv_ready`` is raised for one cycle only after a waiting message has been seen, so the cache knows the accepting edge one cycle ahead. The output register loads no beat on that edge, and the hold below covers the cycle after it, so every beat first offered after acceptance is checked. This costs one result cycle for each invalidation.
 
 #. In the cycle of acceptance the miss CAM compares K with every entry. It poisons pending and installing entries of K, so that their fills are discarded and an install of K is cancelled, and it stops filled entries of K from matching new lookups. The waiters of all of them are marked for refetch. An invalidation takes priority over a fill of the same cycle.
 #. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
@@ -144,7 +171,7 @@ Lookups never wait on the invalidate network or on the notification stream.
 * A move, an age step or a host command is admitted only when the shard's invalidation queue has room for every invalidation that it can send.
 * An age step or a host command also waits for room in the notification queue.
 * A learn or a move that finds the notification queue full is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
-* A source lookup moves a station only when the invalidation queue also has room for its invalidations. Otherwise its move is dropped and counted in the same way.
+* H1 admits a source lookup without waiting for the invalidation queue, as it does a plain lookup. A source lookup that finds the station at another port moves it only when H5 finds room in the invalidation queue for its invalidations, counting those of the operations in H5 and H6. Otherwise the move is dropped and counted (home counter 4), the station keeps its old port, and the fill returns the old port with ``moved`` set and makes the requester a sharer. The station's next packet from the new port moves it again.
 
 Learning and aging
 ~~~~~~~~~~~~~~~~~~
@@ -330,13 +357,13 @@ Every partition uses the same wrappers and ring node.
    clk, rst_n                  1                 in         Core clock and its synchronized reset
    ring_in_valid/ready/data    1, 1, 8           in/out     Upstream ring beats
    ring_out_valid/ready/data   1, 1, 8           out/in     Downstream ring beats
-   config                      CONFIG_REGS*8     out        clk-domain copies, register 0x02 in bits [7:0]
+   config_copy                 CONFIG_REGS*8     out        clk-domain copies, register 0x02 in bits [7:0]
    config_loaded               1                 out        1 from the end of the first commit after ``rst_n``
    config_commit               1                 out        One clk cycle when the copies load
    counters                    COUNTERS*16       in         The partition's saturating clk-domain counters, counter n in bits [16n+15:16n]
    ==========================  ================  =========  =============================================================
 
-   The node holds ``ring_in_ready`` low while ``ring_rst_n`` is asserted, through an AND with the reset so that it falls without a clock edge. After ``rst_n`` it requests the automatic commit itself. Register 0x03 (INJECT) is one of the config registers, and a partition uses it once for each ``config_commit`` that finds it non-zero.
+   The copies are named ``config_copy`` because ``config`` is a SystemVerilog keyword. The node holds ``ring_in_ready`` low while ``ring_rst_n`` is asserted, through an AND with the reset so that it falls without a clock edge. After ``rst_n`` it requests the automatic commit itself. Register 0x03 (INJECT) is one of the config registers, and a partition uses it once for each ``config_commit`` that finds it non-zero.
 
 Clocks, resets and modes
 ------------------------
@@ -366,12 +393,12 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 Floorplan
 ---------
 
-The die is a rectangle near 3:1, first sized at about 950 x 310 um. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of about 45 um holds the top's own cells in one band and its horizontal buses. The die is resized from the first placed databases, with scan, hold repair and the clock tree allowed for.
+The die is a rectangle, first sized at about 950 x 310 um for the specification's ratio near 3:1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of about 45 um holds the top's own cells in one band and its horizontal buses. The die is resized from the first placed databases, with scan, hold repair and the clock tree allowed for.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Sizes are derived at 62% utilization, counted as cells and macros over the core. Standard-cell area is an estimate at an average of 0.13 um² per placed cell, with about a fifth of the cells being scan flip-flops (0.36 um² each).
+The first sizing below used the specification's cell estimates at 62% utilization, counted as cells and macros over the core. Standard-cell area is an estimate at an average of 0.13 um² per placed cell, with about a fifth of the cells being scan flip-flops (0.36 um² each).
 
 ==========  ======  ==============  ==============  ============  ===================  ===========
 Level       Cells   Cell area um²   Macro area um²  Area at 62%   Outline (um)         Utilization
@@ -382,6 +409,18 @@ fdb_top     31,000  4,030                                         band in the st
 ==========  ======  ==============  ==============  ============  ===================  ===========
 
 The die height is the sum of a 12 um north margin for the clock trunk, the 143 um cache row, the 45 um strip, the 101 um home row and a 9 um south margin for the ring and scan nets, which is 310 um. Its width is four caches, three channels and the two end margins (4 x 225 + 3 x 12 + 2 x 7 = 950 um), and home spans the same 936 um between the end margins. The ratio is 3.06 to 1. The layout flow sizes each partition's height from its synthesized cells, grown by a quarter for scan, hold repair, the clock tree and timing repair, at the same utilization.
+
+The outlines as built are larger, because the caches and home synthesized far above their estimates.
+
+==========  ===================  ================================  ==========================
+Level       Outline (um)         Utilization                       Run
+==========  ===================  ================================  ==========================
+fdb_cache   225 x 192            62% target, 64% after routing     fdb_cache-r9
+fdb_home    936 x 124.2          62% at placement                  fdb_home-r2, fdb_home-r3
+fdb_top     950 x 420.66                                           fdb_top-r2
+==========  ===================  ================================  ==========================
+
+The top's die height follows from the partitions' views as a 9.18 um south margin, home, a 45.09 um strip, the cache row and an 11.88 um north margin. fdb_top-r2 still read the 225 x 230.31 um views of the 40-entry cache, which gave a ratio of 2.26 to 1. With the 192 um cache of fdb_cache-r9 the die comes to about 950 x 382 um, about 2.5 to 1. Home will shrink with the second RTL pass, which has not been placed yet. The ratio near 3:1 is therefore not met and stays open.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -423,30 +462,34 @@ Ring, ring_clk, ring_rst_n    South edge
 Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
 ============================  =====================================================================
 
-The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net is buffered once in the band above home's host pins, and these buffers stay in both revisions, so the move rebuilds only the wire and repeaters between them and the edge pins. The move is planned to add at most about 600 cells, inside the 930 (3% of 31,000) that the top may add or move in the ECO.
+The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net is buffered once in the band above home's host pins, and these buffers stay in both revisions, so the move rebuilds only the wire and repeaters between them and the edge pins. The layout of fdb_top-r1 leaves the move 402 repeaters to remove and 402 to add, inside the 3% of the top's cells that the ECO may add or move.
 
 Rev B
 ~~~~~
 
-Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, which is 1,740 cells in a cache, 1,860 in home and 930 in the top. Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. That is about 2,650 cells in a cache (88,365 routed cells in fdb_cache-r9). Home and the top have not been routed yet, and at their latest global routes (125,346 cells in fdb_home-r3, 36,135 in fdb_top-r2) 3% is about 3,760 and 1,080 cells. Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
 
 Clock tree
 ----------
 
 The ``clk`` pin is at the middle of the north edge. The top's trunk runs along the north margin to a clock pin at the middle of each cache's north edge, and down the channel between caches 1 and 2 to home's clock pin at the middle of its north edge and to the top's own registers in the strip. No useful skew is used. Each partition gets a target latency, and the top adds delay on the shorter branches.
 
-================================  ============  ===============================================
-Item                              Budget (ps)   Basis
-================================  ============  ===============================================
-Top trunk, pin to partition       250           Estimate for 356 um to caches 0 and 3
-Longest partition tree (home)     350           Estimate for 468 um each way across home
-Margin                            40            Derived (640 - 250 - 350)
-Insertion, pin to any register    640           The specification's limit
-Skew across the block             120           The specification's limit
-Skew within a partition           60            The specification's limit
-================================  ============  ===============================================
+======================================  ===========  ==========================================  ==============================
+Item                                    Budget (ps)  Measured (ps)                               Run
+======================================  ===========  ==========================================  ==============================
+Top trunk, pin to partition clock pin   250          175 (home), 205 to 207 (caches)             fdb_top-r2
+Cache tree                              350          341 to 380 by the tree builder, 450         fdb_cache-r9
+Home tree                               350          366 to 400 by the tree builder              fdb_home-r3
+Home SRAM clock pins                    350          up to 505 and 507                           fdb_home-r2, fdb_home-r3
+Margin                                  40           Derived (640 - 250 - 350)
+Insertion, pin to any register          640          523 to 611 through the partitions' views    fdb_top-r2
+Skew across the block                   120          88 through the partitions' views            fdb_top-r2
+Skew within a partition                 60           34 in home by the tree builder              fdb_home-r3
+======================================  ===========  ==========================================  ==============================
 
-The estimates are measured at the first clock build. A cache tree spans only about 113 um each way, so the top delays the cache branches to match home.
+The budget rows are estimates for 356 um of trunk to caches 0 and 3 and for 468 um of tree each way across home, and the last four rows are the specification's limits. Measured figures are at the slow corner with derates, except where the tree builder's own figure is given. They come from the flow's timing of each level, and the top's figures rest on the partitions' views, because sign-off and flat timing across the partitions have not been run. They are therefore measurements and not yet results against the limits.
+
+At the slow corner the partition trees came out 100 ps or more over their budget and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
 Timing budgets
 --------------
@@ -464,6 +507,8 @@ Strip leg of a network                         Up to about 720 um (cache 0 to sh
 Host streams                                   About 450 um of buffered top wire in either revision, about 140 ps (estimate)
 SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
 =============================================  ==================================================================
+
+The top's global routes show that two of these estimates do not hold. The host streams need about 280 ps for their 470 um of buffered wire, where home's 65% leaves the top about 105 ps, so the ``host_cmd_*`` ends miss by up to 175.9 ps and the ``host_ntf_*`` ends by up to 112.4 ps (fdb_top-r1, fdb_top-r2). The strip legs miss by up to 144.7 ps in the invalidate network and 55.1 ps in the request network (fdb_top-r2). Both are open. The host paths need either a larger outside share at home's host ports or registers near the edge pins, which changes the RTL.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
@@ -509,17 +554,19 @@ The macro power is assumed at 3 mW per 64x256 or 256x128 and 2 mW per 256x64. Th
 Scan
 ----
 
-Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, at most about 1,000 cells long, stitched by location after the first global placement, and a chain never ends on a synchronizer's first stage.
+Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, stitched by location after global placement, and a chain never ends on a synchronizer's first stage. The plan aims at about 1,000 cells a chain.
 
-==========  ======  ==================  ==================
-Level       Chains  Block chains        ring_clk chain
-==========  ======  ==================  ==================
-u_cache p   12      12p to 12p+11       12p+11
-u_home      12      48 to 59            59
-fdb_top     4       60 to 63            63
-==========  ======  ==================  ==================
+The chain map as built is below. ``fdb_pkg`` fixes 12, 12 and 4 chains per level (``CACHE_SCAN_CHAINS``, ``HOME_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), and each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]`` at the south edge.
 
-Each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]`` at the south edge.
+==========  ======  =============  ==============  =====================  ===================  ==============
+Level       Chains  Block chains   ring_clk chain  clk chain length       ring_clk length      Run
+==========  ======  =============  ==============  =====================  ===================  ==============
+u_cache p   12      12p to 12p+11  12p+11          about 1,670            240                  fdb_cache-r9
+u_home      12      48 to 59       59              2,297 or 2,298         376                  fdb_home-r3, r1
+fdb_top     4       60 to 63       63              2,977 or 2,978         3                    fdb_top-r1
+==========  ======  =============  ==============  =====================  ===================  ==============
+
+The ``clk`` chains are therefore 1.7 to 3 times the aim, which stays open. Chains of about 1,000 cells would need about 20 chains per cache, 25 in home and 10 in the top, about 115 in all in place of 64, and so a change to ``fdb_pkg`` and to the top's scan ports. The home figures come from the netlist of commit 247f7d0 (fdb_home-r3, and the ring chain from fdb_home-r1). No shift simulation through the chains has been run yet.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
 
