@@ -1,7 +1,7 @@
 Havre-FDB integration notes
 ===========================
 
-Havre-FDB is delivered as one hard block, ``fdb_top``, of about 950 x 310 um in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
+Havre-FDB is delivered as one hard block, ``fdb_top``, 950 um wide, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
 
 Placement in the chip
 ---------------------
@@ -9,12 +9,14 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             About 950 x 310 um, a rectangle, the exact size in the LEF
+Outline             A rectangle 950 um wide, about 382 um tall (see below)
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
 Supply pins         VDD and VSS on M7 straps across the whole block
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
+
+The height follows from the partitions. The top's latest run placed the block at 950 x 420.66 um with cache views of 225 x 230.31 um (fdb_top-r2). The caches now place at 225 x 192 um (fdb_cache-r9), which brings the block to about 950 x 382 um, and home will shrink a little further. Plan for that height until the top is run again.
 
 The block's own M7 straps run north to south. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
@@ -28,7 +30,7 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival.
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. The top's latest run measured 523 to 611 ps from the pin to every register at the slow corner with derates, through the partitions' views (fdb_top-r2). Sign-off has not measured the insertion yet.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 
@@ -97,7 +99,7 @@ func   0, 0                ``clk`` at 952 ps and ``ring_clk`` at 4 ns
 shift  1, 1                Both clocks at 10 ns (100 MHz)
 =====  ==================  ===================================================
 
-Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain and is at most about 1,000 cells long. Chains 11, 23, 35, 47, 59 and 63 shift the ``ring_clk`` flip-flops, and the others shift the ``clk`` flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain. The plan aims at about 1,000 cells a chain, which is not met yet. As built, a cache's eleven ``clk`` chains hold about 1,670 flip-flops each (fdb_cache-r9), home's 2,297 or 2,298 (fdb_home-r3) and the top's three 2,977 or 2,978 (fdb_top-r1), so allow for shift times of up to about 3,000 cycles. Chains 11, 23, 35, 47, 59 and 63 shift the ``ring_clk`` flip-flops, and the others shift the ``clk`` flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----
@@ -126,7 +128,7 @@ You can therefore plan the block's outline, macros and clock pin once. Only the 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both revisions under ``build/handoff/``, one folder per revision, from that revision's last routed database.
+The hand-off views of the block are not built yet, and the Makefile has no target for them. What exists today are the partitions' own views, which the top's layout reads: ``make cache-views home-views`` writes a LEF and Liberty views at the slow, fast and typical corners of each partition under ``build/fdb_cache/views/`` and ``build/fdb_home/views/``, from that partition's latest placed or clock-tree database. Once built, the block's views contain the following.
 
 =========  ====================================================================
 View       Content
