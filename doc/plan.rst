@@ -420,7 +420,7 @@ fdb_home    936 x 124.2          62% at placement                  fdb_home-r2, 
 fdb_top     950 x 420.66                                           fdb_top-r2
 ==========  ===================  ================================  ==========================
 
-The top's die height follows from the partitions' views as a 9.18 um south margin, home, a 45.09 um strip, the cache row and an 11.88 um north margin. fdb_top-r2 still read the 225 x 230.31 um views of the 40-entry cache, which gave a ratio of 2.26 to 1. With the 192 um cache of fdb_cache-r9 the die comes to about 950 x 382 um, about 2.5 to 1. Home will shrink with the second RTL pass, which has not been placed yet. The ratio near 3:1 is therefore not met and stays open.
+The top's die height follows from the partitions' views as a 9.18 um south margin, home, a 45.09 um strip, the cache row and an 11.88 um north margin. fdb_top-r2 still read cache views of 225 x 230.31 um, which gave a ratio of 2.26 to 1. With the 192 um cache of fdb_cache-r9 the die comes to about 950 x 382 um, about 2.5 to 1. Home will shrink with the second RTL pass, which has not been placed yet. The ratio near 3:1 is therefore not met and stays open.
 
 Network strip
 ~~~~~~~~~~~~~
