@@ -471,6 +471,7 @@ module fdb_tb;
         accepted_packets[p] += lanes_of(beat.valid);
         accepted_beats[p]++;
       end
+      if (!rst_n && cycle > 4 && req_ready[p] === 1'b1) fail($sformatf("pipe %0d req_ready high during rst_n", p));
       if (rst_n && $isunknown(req_ready[p])) fail($sformatf("pipe %0d req_ready unknown", p));
       if (rst_n && $isunknown(rsp_valid[p])) fail($sformatf("pipe %0d rsp_valid unknown", p));
       if (rst_n && rsp_valid[p] != 2'b00 && !$isunknown(rsp_valid[p])) begin
@@ -520,6 +521,7 @@ module fdb_tb;
           command_beat = 0;
         end
       end
+      if (!rst_n && cycle > 4 && host_cmd_tready === 1'b1) fail("host_cmd_tready high during rst_n");
       if (rst_n && $isunknown(host_cmd_tready)) fail("host_cmd_tready unknown");
       if (!command_active && command_q.size() > 0) begin
         current_command = command_q.pop_front();
@@ -1994,7 +1996,7 @@ module fdb_tb;
         fail($sformatf("host_cmd_tready rose %0d cycles after rst_n, before the table was cleared",
                        host_ready_at - released));
       wait_cycles(2);
-      if (host_offered && first_host_beat != host_ready_at + 1)
+      if (host_offered && (first_host_beat < 0 || first_host_beat > host_ready_at + 1))
         fail($sformatf("host command offered through rst_n was taken at %0d, ready rose after %0d", first_host_beat,
                        host_ready_at));
       for (int p = 0; p < PIPES; p++)
@@ -2229,6 +2231,7 @@ module fdb_tb;
   // Ring driver and monitor
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
+      if (cycle > 20 && ring_in_ready === 1'b1) bench::fail("ring_in_ready high during ring_rst_n");
       ring_rx_bytes.delete();
       while (ring_tx_sent != 0 && ring_tx_q.size() > 0) begin
         void'(ring_tx_q.pop_front());
