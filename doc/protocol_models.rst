@@ -73,17 +73,17 @@ Findings
 
 The models found three faults in the rules as planned and one statement of the interface that the design cannot meet. Each fix below is part of the specification, and the checked models contain it.
 
-Filled entry keeps answering after an invalidation (``PLAN_FILLED_KEEPS_ANSWERING``)
+M1, a filled entry keeps answering after an invalidation (``PLAN_FILLED_KEEPS_ANSWERING``)
    The plan poisons pending and installing entries of K. A filled entry of K answers later lookups like a hit, so after the invalidation it still returned the deleted or old entry. Trace: cache 1 learns K0 at port 1 by a source lookup, cache 0 looks up K0 and its entry is filled with port 1, the host deletes K0 and cache 0 accepts the invalidation. The filled entry still holds port 1 with no invalidation left on its way. Fix: an invalidation of K also stops every filled entry of K from matching new lookups. The entry is freed when its waiters have been marked.
 
-``moved`` lost when a source lookup's own invalidation overtakes it (``PLAN_POISONED_FILL_DISCARDED``)
+M2, ``moved`` lost when a source lookup's own invalidation overtakes it (``PLAN_POISONED_FILL_DISCARDED``)
    A source lookup that moves a station makes home invalidate every sharer, which can include the requesting cache. The invalidation and the fill travel on different networks. Trace: cache 1 looks up K1 (found at port 1, cache 1 becomes a sharer), then a source lookup of K1 from port 2 misses in cache 1 and home moves K1 to port 2. The fill (moved) arrives, then the invalidation, which marks the waiting lane for refetch. The refetch finds K1 at port 2, the ingress port, so ``moved`` came out 0. If the invalidation arrives first, the entry is poisoned and the discarded fill carried the only record of the move. Fix: a lane marked while waiting on an entry whose fill had ``moved`` set, or on a poisoned source lookup whose discarded fill has ``moved`` set, keeps ``moved`` through its refetch. A poisoned entry therefore keeps the lanes that waited on it until its fill arrives.
 
-Waiters and installs between acceptance and the way search (``PLAN_ENTRIES_AT_WAY_SEARCH``)
+M3, waiters and installs between acceptance and the way search (``PLAN_ENTRIES_AT_WAY_SEARCH``)
    The plan marks waiters and poisons entries when the set read ends, three cycles after acceptance. Two traces fail. A lookup of K1 waits at the queue head, home rewrites K1, and the invalidation and the older fill of K1 arrive in the same cycle, so the lane left with the old port in the cycle the invalidation was accepted. Or an install of K0's older fill writes its copies and sets the valid bit at n+1 after an invalidation of K0 was accepted at n. Fix: the miss CAM compares the invalidation's key in the cycle of acceptance. It poisons pending and installing entries of K, stops filled ones, cancels an install of K and marks their waiters in that cycle. An invalidation takes priority over a fill of the same cycle.
 
-A lookup merged into an answered request reports not found after a learn (``STRICT_NOT_FOUND``)
-   Trace: cache 1 looks up K1, home answers not found, cache 0's source lookup learns K1, then cache 1 looks up K1 again before the fill arrives. The second lookup merges into the pending entry and reports K1 not found, although K1 was in the table for the whole of its life. This is accepted behaviour, not a fault, because learns send no invalidation. The specification must say that a not-found result can be older than the lookup by a learn. The checked model allows exactly this case.
+M4, a lookup merged into an answered request reports not found after a learn (``STRICT_NOT_FOUND``)
+   Trace: cache 1 looks up K1, home answers not found, cache 0's source lookup learns K1, then cache 1 looks up K1 again before the fill arrives. The second lookup merges into the pending entry and reports K1 not found, although K1 was in the table for the whole of its life. This is accepted behaviour, not a fault, because learns send no invalidation. The Havre-FDB interface specification states it in section Ordering (lookup against fill), and the checked model allows exactly this case.
 
 ``moved`` through a refetch (``PLAN_MOVED_FROM_RESULT_ONLY``) confirms the rule that ``moved`` stays 1 once a lane has reported a move: without it, a lane that found K1 at another port (its move dropped on a full notification queue) reported ``moved`` 0 after the host deleted K1 and the lane was refetched.
 
@@ -96,13 +96,26 @@ Writing the models needed the following rules, which the plan left open. They ar
 
 * Each network delivers in order between one shard and one cache. The three networks are not ordered with respect to each other.
 * A rewrite (move, source lookup that moves, delete, age-out) invalidates every sharer, including the cache that caused it. After a source lookup that moves, the requester is the only sharer. After a move request, no cache is.
-* A source lookup can turn into a move, so H1 admits it only when the invalidation queue has room, as for a move. Plain lookups never wait for the invalidation queue.
+* In the message model a source lookup can turn into a move, so home takes it only when the invalidation queue has room, as for a move. Plain lookups never wait for the invalidation queue. The RTL decides this differently, as the next section says.
 * A lookup that misses and finds no free miss-CAM entry other than the head's is queued marked, and requests at the head. The pipe is not stalled.
 * A destination lookup merges into any pending entry of its key, a source lookup's included.
 * A poisoned entry stays allocated until its fill arrives, so a tag is never reused while a fill for it is outstanding.
-* Every queued hit is held while an invalidation is being searched, because the model has one set. The RTL holds only hits on the invalidation's set.
 * The pipe's ready is low when the result queue cannot take every beat in stages 1 to 6.
 * In the shard, a bank is read in the cycle its operation leaves H2, and its buffer drains only in a cycle without such a read. H3 captures the newest buffered word, and a write in H6 is forwarded to H3 to H5.
+
+Where the models differ from the RTL
+------------------------------------
+
+The models were written from the plan before the RTL, and the RTL differs from them in three places. In each case the specification follows the RTL.
+
+Admission of a source lookup
+   The message model lets home take a source lookup only when the invalidation queue has room for the invalidations of a move. The RTL admits a source lookup in H1 like a plain lookup and decides in H5. When the invalidation queue has no room then, the move is dropped and counted, the station keeps its old port, and the fill returns the old port with ``moved`` set. The model reaches the same outcome only through a full notification queue, which drops the move in the same way. The messages of a dropped move are therefore checked, but a drop caused by a full invalidation queue is not.
+
+Answers to queued waiters
+   The RTL writes a fill's answer into every queued lane that waits on its entry one cycle after the fill, frees the entry once no lane waits on it, and converts answered lanes by their set when an invalidation of that set is accepted. In the pipeline model a queued lane keeps its entry until it leaves, and the entry is not reused before then. The models do not check this path. The testbench runs ``test=learn``, ``test=misses`` and ``test=random`` cover it.
+
+Held hits
+   The pipeline model has one set, so every queued hit is held while an invalidation is being searched. The RTL holds only hits on the invalidation's set. The RTL also captures the invalidation port in flip-flops and loads no beat into the output register on the edge that accepts an invalidation, which the model, with its hold on every hit, does not need.
 
 What the models leave out
 -------------------------
