@@ -1,7 +1,9 @@
 Havre-FDB design review
 =======================
 
-Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan. A row's status is planned until its test or run has been run on the design, and then passing or failing. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named with the run (its ``test`` plusarg) that contains them.
+Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan. A row's status is planned until its test or run has been made on the design. It is passing only where the named run exists and passes, failing where the run misses, and open where the run passes its checks but its figure falls short of the aim. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named with the run (its ``test`` plusarg) that contains them.
+
+The testbench statuses are those of ``scripts/run_bench.sh`` on commit 65f1d81, which ended with ``10 passed, 0 failed``. The model statuses are those of the runs in the protocol models section of the Havre-FDB implementation plan, and layout statuses name their run in ``runs/``.
 
 First review
 ------------
@@ -21,73 +23,73 @@ First review
      - blocking
      - Acceptance allocates nothing and only marks lanes for refetch. The head beat refetches from reserved entries. Shards admit invalidating work only when their queue has room.
      - Murphi message model (deadlock), testbench scenario R1 (run test=misses)
-     - model passing, testbench planned
+     - model passing, testbench passing
    * - R2
      - The invalidated key's way was known three cycles after acceptance, so a hit on it in stage 5, 6 or at the queue head could still leave with the old port.
      - blocking
      - The set is known at acceptance and every hit on it is held until the way is known. Lookups in stages 2 to 4 are compared by key. A beat already offered is ordered before the invalidation.
      - Murphi pipeline model, testbench scenario R2 (run test=learn)
-     - model passing, testbench planned
+     - model passing, testbench passing
    * - R3
      - A queued hit named only its set and way. A fill that reused the way made a later invalidation convert the wrong result or miss the old port.
      - blocking
      - The victim pointer skips ways that a result names, filled results name their miss-CAM entry, and an invalidation clears every way holding the key.
      - Murphi pipeline model with eviction, testbench scenario R3 (run test=misses)
-     - model passing, testbench planned
+     - model passing, testbench passing
    * - R4
      - Back-to-back requests filled the home sharer buffer while others were still in H2 to H6, and their sharer writes were lost. A lost sharer bit let a cache keep a moved station's old port.
      - blocking
      - Every write goes through a per-bank write buffer with forwarding, and H1 reserves an entry for each writing operation in H1 to H6.
      - Murphi pipeline model of the shard, testbench scenario R4 (run test=misses)
-     - model passing, testbench planned
+     - model passing, testbench passing
    * - R5
      - Requests that all hit one bank and all change a sharer or age word need a read and a write of one single-port macro each, so the shard takes only one every two cycles.
      - serious
      - Bank alternation keeps hashed traffic at one request per cycle. The one-bank limit is a stated property of the single-port macros.
      - Testbench scenario R5 (run test=misses, shard rate for random keys and for one bank)
-     - planned
+     - open: 326 lookups per kcycle for random keys, 340 for one bank and 340 across all shards (run test=misses). The three are alike, which points to the caches' eight-entry miss CAMs rather than the shard as the limit, so the shard's own rate is not measured yet
    * - R6
      - Installing a fill took five lane slots over two cycles on the single-port 64x256, so at 5% misses the pipes reached about 6,000 packets per kcycle instead of 8,000.
      - serious
      - Installs are optional and use idle lane slots only. A filled entry answers its key until it is installed or given up.
      - Testbench scenario R6 (run test=misses, throughput with misses), Murphi pipeline model
-     - model passing, testbench planned
+     - model passing, testbench open: 3,850 packets per kcycle with 5% misses (run test=misses), against 8,000 at full rate. A depth of 8 limits the miss rate sustained at full rate, and the figure has not been broken down further
    * - R7
      - A ring reset alone flipped the ring side of the commit toggle, which the core side took as a commit and loaded defaults.
      - serious
      - The commit is a four-phase handshake and the copies load only on a rising request.
      - Testbench scenario R7 (run test=resets)
-     - planned
+     - passing
    * - R8
      - A ready from a synchronously reset register stayed high until the next edge after reset, so a beat was taken by logic in reset. The ring had no ready, so frames near a ring reset were lost.
      - serious
      - Each ready is ANDed with the asynchronously asserted reset. The ring has ready in both directions, and the top holds its input ready low for four ring cycles after reset.
      - Testbench scenario R8 (run test=resets, each reset alone in traffic, access in the first cycle after)
-     - planned
+     - passing
    * - R9
      - A double-bit error in a two-entry word was written back as clean data, and no cache sharing either entry was invalidated.
      - serious
      - Both entries are cleared and a set invalidation goes to the union of their sharers (all caches if the sharer word is bad). The error is counted and notified.
      - Testbench scenario R9 (run test=ecc)
-     - planned
+     - passing
    * - R10
      - A 25 um strip gave about 683 tracks for about 770 wires across its busiest cut.
      - blocking
      - The strip is about 45 um, about 1,230 tracks, and the die about 950 x 310 um.
      - Global route of fdb_top without overflow, with its congestion map in the run records
-     - planned
+     - failing: 727 tracks of overflow in fdb_top-r1 and 1,530 in fdb_top-r2, most of it in the cell band rather than the bus rows
    * - R11
      - Sizes are placed counts, and hold repair on about 2,100 SRAM inputs per cache and 5,000 in home could add 15 to 21% to a block sized at synthesis.
      - serious
      - Cells are counted at synthesis and again at placement, MCAM_ENTRIES is set from the placed count, and SRAM hold uses HB delay cells.
      - Run record of the first synthesis and placement of each level
-     - planned
+     - passing: fdb_cache-r1, fdb_home-r1 and fdb_top-r1 give both counts, and SRAM hold is repaired with HB cells
    * - R12
      - A clock path from the north pin down to the strip and back up to the caches' north registers needed about 600 to 655 ps against 640.
      - serious
      - The trunk runs along a north margin to a pin on each cache's north edge and down one channel to home, budgeted at 250 ps and 350 ps.
      - Insertion and skew script on flat timing at the first clock build
-     - planned
+     - planned: flat timing has not been run. Through the partitions' views the flow measured 523 to 611 ps (fdb_top-r2)
    * - R13
      - Moving the rev B host pins removed and added about 540 buffers in a top whose 3% is 930 cells.
      - minor
@@ -99,13 +101,13 @@ First review
      - minor
      - Every matching way is cleared, poisoned source lookups are resent as lookups, learns are dropped and counted, the age limit is at least 3, and the flow's SDC leaves the test pins free.
      - Testbench scenario R14 (run test=learn), shift-mode sign-off run
-     - planned
+     - testbench passing, sign-off planned
    * - R15
      - The cells ceiling in the limits is twice the plan, so a level could pass its size check above the machine's capacity.
      - not changed
      - Synthesis settings alone move the count by half. The run records hold each level to its planned size and to the machine's capacity.
      - Run records of synthesized and placed counts of each level
-     - planned
+     - open: the cache places at 74,370 against 58,000 (fdb_cache-r9), and home's count after global routing was 125,346 against its ceiling of 124,000 (fdb_home-r3). Every level synthesizes below 110,000
 
 Second review
 -------------
@@ -126,35 +128,75 @@ A second review of the revised plan worked six more cases through it, and each o
      - With one reserved miss-CAM entry, a head beat with two invalidated lanes could refetch only one, and the pipe hung.
      - blocking
      - Four entries are reserved for the head beat, one for each lane.
-     - Testbench scenario S1 (the pipeline model has one lane)
-     - planned
+     - Testbench scenario review case 1 (run test=misses). The pipeline model has one lane
+     - passing
    * - S2
      - A not-found answer stayed in the miss CAM and kept answering its key after the station had been learned.
      - serious
      - A not-found fill answers only the lookups waiting on it, and its entry then stops matching.
-     - Murphi message model, testbench scenario S2
-     - model passing, testbench planned
+     - Murphi message model, testbench scenario review case 2 (run test=learn)
+     - model passing, testbench passing
    * - S3
      - With the host no longer reading notifications, a move at the head of a bank queue waited forever, and lookups in every pipe stopped behind it.
      - blocking
      - A move that finds the notification queue full is dropped and counted, as a learn is.
-     - Murphi message model (deadlock), testbench scenario S3
-     - model passing, testbench planned
+     - Murphi message model (deadlock), testbench scenario review case 3 (run test=host)
+     - model passing, testbench passing
    * - S4
      - An install replaced a way that a lookup in stages 2 to 4 was about to hit. A later invalidation found nothing, and the old port left the cache.
      - blocking
      - A victim is cleared and its install started only when no lookup of the set is in stages 2 to 4 and no result names the way.
      - Murphi pipeline model, testbench scenario S4
-     - model passing, testbench planned
+     - model passing, testbench scenario not written yet
    * - S5
      - The invalidation that a move causes made the lane refetch, and the refetched result lost its moved flag.
      - serious
      - Moved stays 1 through refetch once a lane has sent a move, and source-lookup fills carry a moved flag.
-     - Murphi message model, testbench scenario S5
-     - model passing, testbench planned
+     - Murphi message model, testbench scenario review case 5 (run test=learn)
+     - model passing, testbench passing
    * - S6
      - A source lookup that merged into a pending destination miss never reached home as a source lookup, so the station was never learned.
      - serious
      - An SA lookup merges only into a pending source lookup with the same ingress port.
-     - Testbench scenario S6
-     - planned
+     - Testbench scenario review case 6 (run test=learn)
+     - passing
+
+Later changes
+-------------
+
+Before the RTL was written, the cache-home protocol and the two pipelines were model-checked in Murphi. The models found three faults in the reviewed rules and one promise of the interface that the design cannot keep. The same review applies to these changes, and the rows below give each finding with its fix, which is now part of the plan and, for M4, of the Havre-FDB interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 14 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - M1
+     - An invalidation poisoned only pending and installing miss-CAM entries of its key. A filled entry of the key went on answering later lookups like a hit, so a deleted or moved station's old port left the cache with no invalidation left on its way.
+     - blocking
+     - An invalidation of K also stops every filled entry of K from matching new lookups and marks its waiters for refetch. The entry is freed once no lane waits on it.
+     - Murphi message model (``PLAN_FILLED_KEEPS_ANSWERING`` finds the trace), testbench scenarios R2 (run test=learn) and delete a cached station (run test=host)
+     - model passing, testbench passing
+   * - M2
+     - A source lookup that moved a station made home invalidate the requester too. When that invalidation overtook the fill, the entry was poisoned and the discarded fill carried the only record of the move. When it came after the fill, the refetch found the station at its ingress port. Either way ``moved`` came out 0.
+     - serious
+     - A lane waiting on an entry whose fill had ``moved`` set, or on a poisoned source lookup whose discarded fill has it set, keeps ``moved`` through its refetch. A poisoned entry therefore keeps its lanes until its fill arrives.
+     - Murphi message model (``PLAN_POISONED_FILL_DISCARDED``), testbench scenarios review case 5 and one unknown station from two pipes and two ports (run test=learn)
+     - model passing, testbench passing
+   * - M3
+     - Waiters were marked and entries poisoned only when the set read ended, three cycles after acceptance. A lane at the queue head left with the old port when the invalidation and an older fill of its key arrived together, and an install of an older fill set its valid bit one cycle after the invalidation was accepted.
+     - blocking
+     - The miss CAM acts on an invalidation in the cycle of acceptance. It poisons pending and installing entries of K, stops filled ones, cancels an install of K and marks their waiters, and the invalidation takes priority over a fill of the same cycle.
+     - Murphi pipeline model, cache part (``PLAN_ENTRIES_AT_WAY_SEARCH``), testbench scenarios R2 and poisoned source lookups racing a delete (run test=learn)
+     - model passing, testbench passing
+   * - M4
+     - A lookup that merged into a pending request reported a key not found, although a learn in another cache had put the key in the table before the lookup was accepted. The interface promised that every result reflects the table at some moment between acceptance and delivery.
+     - minor
+     - Not a fault of the design, because a learn sends no invalidation. The Havre-FDB interface specification, section Ordering, states the case as the one exception to that rule.
+     - Murphi message model (``STRICT_NOT_FOUND`` finds the case, and the checked model allows it), testbench scenario review case 2 (run test=learn)
+     - model passing, testbench passing
