@@ -54,13 +54,13 @@ pipe{p}_rsp_moved          2      out        The source was found at a port othe
 
 A request beat with ``req_valid`` of ``2'b00`` is never accepted. A beat with only lane 1 valid is accepted and answered with only lane 1 valid. Each result beat answers exactly one request beat, in the order of the requests, with the same lane valid bits.
 
-Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is offered 7 cycles after the request was accepted: if the request is accepted at rising edge ``t``, ``rsp_valid`` is high after edge ``t+7`` and the result is taken at edge ``t+7`` at the earliest counted as the cycle in which both are sampled. A miss adds the round trip to the home partition, about 20 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle.
+Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle.
 
 A lane's result means the following.
 
 * ``hit`` is 1 when the destination key is in the table, and ``port`` is then its port. ``port`` is 0 when ``hit`` is 0.
 * ``src_known`` is 1 when the source key is in the table.
-* ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation.
+* ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation. A lane that is looked up again after an invalidation never moves a station itself, so a held result cannot move a station back to an older port.
 
 The result reflects the table at some moment between acceptance of the request and delivery of the result, with one exception for not-found results given under Ordering. An invalidation sets a later bound.
 
@@ -102,7 +102,7 @@ Opcode    Command             Effect
 4         Flush dynamic       Removes every dynamic entry of every shard and invalidates every cache. The key is ignored
 ========  ==================  ===========================================================================
 
-Every command gets exactly one reply on the notification stream. A message whose ``tlast`` is not on its second beat is discarded up to and including the next beat with ``tlast``, and replied to with status 3. Other opcodes are replied to with status 3.
+Every command gets exactly one reply on the notification stream. A message whose ``tlast`` is not on its second beat is discarded up to and including the next beat with ``tlast``, and replied to with status 3. Other opcodes are replied to with status 3. A reply to a malformed message of one beat carries tag 0.
 
 Host notification stream
 ------------------------
@@ -137,7 +137,7 @@ Reply status: 0 done, 1 key not found (delete, read), 2 bucket full (insert stat
 Configuration ring
 ------------------
 
-The ring carries 8-bit beats on ``ring_in_valid``, ``ring_in_ready`` and ``ring_in_data``, and returns them on ``ring_out_valid``, ``ring_out_ready`` and ``ring_out_data``, all on ``ring_clk``. A frame is four beats: hop count, opcode, address, data. The nodes lie in this order: home (hop 0), cache 0 (hop 1), cache 1, cache 2 and cache 3 (hop 4). Each node passes a request frame on with its hop count decremented, and takes a frame whose hop count is 0. A frame that no node takes leaves ``ring_out`` with its hop count decremented by 5. Reply frames (opcode bit 7 set) pass every node unchanged.
+The ring carries 8-bit beats on ``ring_in_valid``, ``ring_in_ready`` and ``ring_in_data``, and returns them on ``ring_out_valid``, ``ring_out_ready`` and ``ring_out_data``, all on ``ring_clk``. A frame is four beats: hop count, opcode, address, data. The nodes lie in this order: home (hop 0), cache 0 (hop 1), cache 1, cache 2 and cache 3 (hop 4). Each node passes a request frame on with its hop count decremented, and takes a frame whose hop count is 0. A frame that no node takes leaves ``ring_out`` with its hop count decremented by 5. Reply frames (opcode bit 7 set) pass every node unchanged. A reply frame carries hop count 0, the request's address, and the register value (read) or the request's data byte (commit).
 
 =======  ============  ===================================================================
 Opcode   Name          Action of the addressed node
@@ -159,7 +159,7 @@ Address    Name            Access  Reset      Meaning
 0x01       SCRATCH         RW      0x00       No effect
 0x02       CONTROL         RW, C   see below  Enables, by node
 0x03       INJECT          RW, C   0x00       Error injection for test
-0x0F       COMMITS         RO      0x00       Number of commits completed since ring reset, modulo 256
+0x0F       COMMITS         RO      0x00       Commits completed since ring reset, modulo 256, the automatic commit after ``rst_n`` included
 0x10+2n    COUNTn_LO       RO      0x00       Status counter n, bits [7:0]; reading it captures bits [15:8]
 0x11+2n    COUNTn_HI       RO      0x00       Bits [15:8] captured at the last read of COUNTn_LO
 =========  ==============  ======  =========  ===================================================
@@ -223,7 +223,7 @@ Lookup against fill
    A lookup of a key whose fill arrives in the same cycle is answered by that fill. A not-found fill answers only lookups already waiting for it, and a later lookup of the key asks the home partition again. A learn invalidates no cache, so a lookup that joins a pending request for a key that is then learned elsewhere can still report not found. This is the one exception to the rule that a result reflects the table at some moment between acceptance and delivery.
 
 Lookup against invalidation
-   Once a cache has accepted an invalidation of key K, no result leaves it carrying the old entry of K. A result already offered on the result port when the invalidation is accepted is ordered before it and may carry the old entry.
+   Once a cache has accepted an invalidation of key K, no result leaves it carrying the old entry of K. A result already offered on the result port when the invalidation is accepted is ordered before it and may carry the old entry. The home partition sends a move or age-out notification in the cycle it sends the invalidations, which then cross the invalidate network, so the caches accept them up to about 32 cycles after the notification. A result whose request was accepted in that window, or that was first offered less than 48 cycles after the notification, may still carry the old entry.
 
 Install against invalidation
    A fill that the home partition sent before an invalidation of its key never installs after the cache accepted that invalidation.
