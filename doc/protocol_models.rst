@@ -68,6 +68,17 @@ shard      91,633      549,858     1 s       pass
 
 ``make -C model counterexamples`` found a counterexample for each of the eleven plan variants named below. Ten of them took 2 minutes 39 seconds together, and the message model without the reserved entry deadlocked within a second.
 
+The four variants behind the findings below were run again with one thread on commit 65f1d81, where the models are unchanged, and each failed as recorded.
+
+========================================  ===============================================================
+Variant                                   Property that failed
+========================================  ===============================================================
+``PLAN_FILLED_KEEPS_ANSWERING`` (M1)      Copies tracked
+``PLAN_POISONED_FILL_DISCARDED`` (M2)     Order (``moved`` lost after the lane caused a move)
+``PLAN_ENTRIES_AT_WAY_SEARCH`` (M3)       Ownership, in the cache part
+``STRICT_NOT_FOUND`` (M4)                 Data (a result older than the lookup with no invalidation on its way)
+========================================  ===============================================================
+
 Findings
 --------
 
