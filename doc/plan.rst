@@ -72,7 +72,7 @@ Stage  Work
 7      Output register
 =====  ==================================================================
 
-A hit is offered on the result port 7 cycles after acceptance when no older result is waiting. With every lookup hitting, the four pipes together take 8,000 packets in 1,000 cycles. A parity error on any way clears that entry's valid bit, and the lookup is treated as a miss, so the entry is fetched again. A pipe that holds its result ready low stalls only its own cache.
+When no older result is waiting, a hit accepted at edge t is offered on the result port after edge t+6 and taken at edge t+7, so it returns in 7 cycles. With every lookup hitting, the four pipes together take 8,000 packets in 1,000 cycles. A parity error on any way clears that entry's valid bit, and the lookup is treated as a miss, so the entry is fetched again. A pipe that holds its result ready low stalls only its own cache.
 
 An SA hit whose port differs from the ingress port returns ``moved``, and for a dynamic entry the cache sends a ``REQ_MOVE``. Every cache entry and every miss-CAM entry has a seen bit. The first SA hit on a dynamic entry after each age period boundary, or the first SA lookup answered by a found miss-CAM entry, sets it and sends a ``REQ_REFRESH``, so active stations do not age out while they are cached. A source lookup sent to home sets it as well, and static entries send no refresh. ``INV_AGE_TICK`` clears every seen bit.
 
