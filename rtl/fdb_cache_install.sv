@@ -291,7 +291,13 @@ module fdb_cache_install
     if (state == STATE_DATA && compare_owner[read_lane] == OWNER_INSTALL) begin
       logic [255:0] word;
       word = way[2] ? compare_data[read_lane][511:256] : compare_data[read_lane][255:0];
-      word[way[1:0]*64 +: 64] = new_entry;
+      // Place the entry with constant part-selects. The variable one is read back
+      // as a select at a negative offset, which the bench simulator fills with zeros.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (way[1:0] == 2'(slot)) begin
+          word[slot*64 +: 64] = new_entry;
+        end
+      end
       write_data <= word;
     end
   end
