@@ -71,7 +71,7 @@ Learning, moves and static entries
 * A dynamic source key found at another port is rewritten to the ingress port, caches that hold it are invalidated and a move notification is sent. The packet's result gives ``src_known`` 1 and ``moved`` 1.
 * Static entries are written only by host commands. They never age and are never rewritten by a move, although ``moved`` is still reported for a packet from another port.
 * When a bucket's eight ways are all valid, a learn is dropped, counted and a table-full notification is sent.
-* When the notification queue is full, a learn or a move is dropped and counted. The station's next packet will learn or move it again. Lookups never wait for the notification stream.
+* When the notification queue is full, a learn or a move is dropped and counted. A move is also dropped and counted when the shard's invalidation queue has no room for it. The packet's result still reports ``moved`` 1, and the station's next packet will learn or move it again. Lookups never wait for the notification stream.
 
 Aging
 -----
