@@ -75,6 +75,25 @@ module fdb_cache
     .rst_n     (core_rst_n)
   );
 
+  // Give each ready output a synchronizer of its own, so that its release
+  // reaches the ready AND without the buffer tree of the core reset
+  logic ready_rst_n;
+  logic inv_ready_rst_n;
+
+  fdb_reset_sync u_reset_ready (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (ready_rst_n)
+  );
+
+  fdb_reset_sync u_reset_inv_ready (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_n     (inv_ready_rst_n)
+  );
+
   fdb_reset_sync u_reset_ring (
     .clk       (ring_clk),
     .arst_n    (ring_rst_n),
@@ -120,60 +139,68 @@ module fdb_cache
   assign refresh_enable = config_value[1];
   assign inject_arm = config_commit && config_value[8];
 
-  // Register the beat at the pipe pins
+  // Register the beat at the pipe pins. The valid bits are qualified after
+  // the pins by the ready that was offered, so no logic sits before them.
   logic ready_q;
-  logic accept;
+  logic ready_pin;
+  logic ready_seen;
+  logic accepted_beat;
   logic [1:0] input_valid;
+  logic [1:0] beat_valid;
   logic [2*VLAN_BITS-1:0] input_vlan;
   logic [2*MAC_BITS-1:0] input_da;
   logic [2*MAC_BITS-1:0] input_sa;
   logic [2*PORT_BITS-1:0] input_port;
 
-  assign pipe_req_ready = ready_q && core_rst_n;
-  assign accept = ready_q && |pipe_req_valid;
+  assign pipe_req_ready = ready_pin && ready_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      input_valid <= 2'b00;
+      ready_seen <= 1'b0;
     end else begin
-      input_valid <= ready_q ? pipe_req_valid : 2'b00;
+      ready_seen <= ready_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    input_valid <= pipe_req_valid;
     input_vlan <= pipe_req_vlan;
     input_da <= pipe_req_da;
     input_sa <= pipe_req_sa;
     input_port <= pipe_req_port;
   end
 
+  assign beat_valid = input_valid & {2{ready_seen}};
+  assign accepted_beat = |beat_valid;
+
   // Admit a beat only while the result queue has room for every beat in
-  // flight. The accept and the pop come late from the pipe ports, so both
-  // only select among counts worked out ahead.
+  // flight. Accepts and pops are both counted a cycle late, from flops, so
+  // neither port's late valid or ready reaches the count. A beat that may be
+  // accepted at the coming edge is counted as taken.
   logic [5:0] beats_held;
-  logic [5:0] beats_more;
-  logic [5:0] beats_fewer;
-  logic room_held;
-  logic room_more;
+  logic [5:0] beats_next;
   logic pop;
+  logic popped;
   logic inv_block;
 
-  assign beats_more = beats_held + 6'd1;
-  assign beats_fewer = beats_held - 6'd1;
-  assign room_held = beats_held < 6'(QUEUE_BEATS);
-  assign room_more = beats_held < 6'(QUEUE_BEATS - 1);
+  assign beats_next = beats_held + 6'(accepted_beat) - 6'(popped);
+
+  // Keep a copy of ready for the pin alone
+  logic ready_next;
+
+  assign ready_next = config_loaded && !inv_block && beats_next + 6'(ready_q) < 6'(QUEUE_BEATS);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       beats_held <= 6'd0;
+      popped <= 1'b0;
       ready_q <= 1'b0;
+      ready_pin <= 1'b0;
     end else begin
-      if (accept && !pop) begin
-        beats_held <= beats_more;
-      end else if (pop && !accept) begin
-        beats_held <= beats_fewer;
-      end
-      ready_q <= config_loaded && !inv_block && (accept == pop ? room_held : accept ? room_more : 1'b1);
+      beats_held <= beats_next;
+      popped <= pop;
+      ready_q <= ready_next;
+      ready_pin <= ready_next;
     end
   end
 
@@ -181,7 +208,7 @@ module fdb_cache
   logic [3:0] lookup_valid;
   logic [KEY_BITS-1:0] lookup_key [4];
 
-  assign lookup_valid = {input_valid[1], input_valid[1], input_valid[0], input_valid[0]};
+  assign lookup_valid = {beat_valid[1], beat_valid[1], beat_valid[0], beat_valid[0]};
   assign lookup_key[0] = {input_vlan[VLAN_BITS-1:0], input_da[MAC_BITS-1:0]};
   assign lookup_key[1] = {input_vlan[VLAN_BITS-1:0], input_sa[MAC_BITS-1:0]};
   assign lookup_key[2] = {input_vlan[2*VLAN_BITS-1:VLAN_BITS], input_da[2*MAC_BITS-1:MAC_BITS]};
@@ -247,7 +274,7 @@ module fdb_cache
   logic [7:0] compare_bad [4];
 
   assign inv_msg = inv_msg_t'(inv_data);
-  assign inv_ready = inv_ready_pin && core_rst_n;
+  assign inv_ready = inv_ready_pin && inv_ready_rst_n;
 
   fdb_cache_inval u_inval (
     .clk           (clk),
@@ -458,16 +485,10 @@ module fdb_cache
   logic answer_moved;
   logic [7:0] answer_count;
 
-  // Capture fills at the pins
+  // Capture fills at the pins. The fill network is reset with this
+  // partition, so the valid needs no reset of its own.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      fill_held <= 1'b0;
-    end else begin
-      fill_held <= fill_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    fill_held <= fill_valid;
     fill_msg <= fill_msg_t'(fill_data);
   end
 
@@ -673,7 +694,10 @@ module fdb_cache
 
   assign req_data = req_msg;
 
-  // Status counters, one cycle behind their events
+  // Status counters. Each lane's miss and parity bit is registered before
+  // the lanes are summed, because the parity bits come late from stage 4.
+  logic [3:0] miss_seen;
+  logic [3:0] parity_seen;
   logic [2:0] miss_count;
   logic [2:0] parity_count;
   logic inv_counted;
@@ -681,13 +705,17 @@ module fdb_cache
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      miss_seen <= 4'b0000;
+      parity_seen <= 4'b0000;
       miss_count <= 3'd0;
       parity_count <= 3'd0;
       inv_counted <= 1'b0;
       install_counted <= 1'b0;
     end else begin
-      miss_count <= 3'(lookup_miss[0]) + 3'(lookup_miss[1]) + 3'(lookup_miss[2]) + 3'(lookup_miss[3]);
-      parity_count <= 3'(parity_error[0]) + 3'(parity_error[1]) + 3'(parity_error[2]) + 3'(parity_error[3]);
+      miss_seen <= lookup_miss;
+      parity_seen <= parity_error;
+      miss_count <= 3'(miss_seen[0]) + 3'(miss_seen[1]) + 3'(miss_seen[2]) + 3'(miss_seen[3]);
+      parity_count <= 3'(parity_seen[0]) + 3'(parity_seen[1]) + 3'(parity_seen[2]) + 3'(parity_seen[3]);
       inv_counted <= inv_accepted;
       install_counted <= installed;
     end

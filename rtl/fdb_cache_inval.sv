@@ -100,7 +100,12 @@ module fdb_cache_inval
     end
   end
 
-  assign set = kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
+  // Hash the key once, while the first step waits
+  always_ff @(posedge clk) begin
+    if (accept_block) begin
+      set <= kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
+    end
+  end
 
   // Read the set through lane 0, then clear the ways that hold the key
   assign steal = busy && step == 3'd1 && kind == INV_KEY;

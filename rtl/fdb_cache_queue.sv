@@ -282,23 +282,33 @@ module fdb_cache_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      rsp_port <= {lane_port[2], lane_port[0]};
-      rsp_hit <= {lane_found[2], lane_found[0]};
-      rsp_src_known <= {lane_found[3], lane_found[1]};
-      rsp_moved <= packet_moved;
-    end
+  // Load the port fields through a clock gate, so that the late result
+  // ready reaches one enable rather than every field
+  logic rsp_clk;
+
+  fdb_clock_gate u_rsp_gate (
+    .clk       (clk),
+    .enable    (pop),
+    .test_mode (test_mode),
+    .gated_clk (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_port <= {lane_port[2], lane_port[0]};
+    rsp_hit <= {lane_found[2], lane_found[0]};
+    rsp_src_known <= {lane_found[3], lane_found[1]};
+    rsp_moved <= packet_moved;
   end
 
-  // Ask for a head entry one cycle after the lane is seen to need one
+  // Ask for a head entry one cycle after the lane is seen to need one. A
+  // lane that refetches keeps its beat from leaving, so pop needs no say.
   logic [3:0] moved_carried;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_request <= 4'b0000;
     end else begin
-      head_request <= refetch & ~(head_request & head_grant) & {4{!pop}};
+      head_request <= refetch & ~(head_request & head_grant);
     end
   end
 
