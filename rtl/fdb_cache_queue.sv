@@ -91,7 +91,7 @@ module fdb_cache_queue
   logic [1:0] packets [DEPTH];
   logic [PORT_BITS-1:0] inport [DEPTH][2];
   logic [VLAN_BITS-1:0] vlan [DEPTH][2];
-  logic [MAC_BITS-1:0] mac [DEPTH][4];
+  logic [MAC_BITS-1:CACHE_SET_BITS] mac [DEPTH][4];
   logic [CACHE_SET_BITS-1:0] set [DEPTH][4];
   logic [2:0] way [DEPTH][4];
 
@@ -111,7 +111,7 @@ module fdb_cache_queue
   logic [1:0] slot_packets [2];
   logic [PORT_BITS-1:0] slot_inport [2][2];
   logic [VLAN_BITS-1:0] slot_vlan [2][2];
-  logic [MAC_BITS-1:0] slot_mac [2][4];
+  logic [MAC_BITS-1:CACHE_SET_BITS] slot_mac [2][4];
   logic [CACHE_SET_BITS-1:0] slot_set [2][4];
   logic [2:0] slot_way [2][4];
   logic [PORT_BITS-1:0] slot_port [2][4];
@@ -149,7 +149,7 @@ module fdb_cache_queue
     logic [1:0] beat_packets;
     logic [PORT_BITS-1:0] beat_inport [2];
     logic [VLAN_BITS-1:0] beat_vlan [2];
-    logic [MAC_BITS-1:0] beat_mac [4];
+    logic [MAC_BITS-1:CACHE_SET_BITS] beat_mac [4];
     logic [CACHE_SET_BITS-1:0] beat_set [4];
     logic [2:0] beat_way [4];
 
@@ -168,7 +168,7 @@ module fdb_cache_queue
       beat_vlan[0] <= write_key[0][KEY_BITS-1:MAC_BITS];
       beat_vlan[1] <= write_key[2][KEY_BITS-1:MAC_BITS];
       for (int lane = 0; lane < 4; lane++) begin
-        beat_mac[lane] <= write_key[lane][MAC_BITS-1:0];
+        beat_mac[lane] <= write_key[lane][MAC_BITS-1:CACHE_SET_BITS];
       end
       beat_set <= write_set;
       beat_way <= write_way;
@@ -196,10 +196,16 @@ module fdb_cache_queue
   assign head_valid = slot_valid[current];
   assign head_packets = slot_packets[current];
   assign head_packet_inport = slot_inport[current];
-  // Both lookups of a packet share its VLAN
+  // Rebuild the head keys. Both lookups of a packet share its VLAN, and the
+  // low six key bits are not stored, because the set is the same bits
+  // XORed with the fold of the upper bits, which are stored.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_key[lane] = {slot_vlan[current][lane/2], slot_mac[current][lane]};
+      logic [CACHE_TAG_BITS-1:0] tag;
+      logic [CACHE_SET_BITS-1:0] fold;
+      tag = {slot_vlan[current][lane/2], slot_mac[current][lane]};
+      fold = CACHE_SET_BITS'(key_index({tag, CACHE_SET_BITS'(0)}));
+      head_key[lane] = {tag, slot_set[current][lane] ^ fold};
     end
   end
   assign head_mode = slot_mode[current];
@@ -462,7 +468,7 @@ module fdb_cache_queue
         slot_vlan[slot][0] <= write_key[0][KEY_BITS-1:MAC_BITS];
         slot_vlan[slot][1] <= write_key[2][KEY_BITS-1:MAC_BITS];
         for (int lane = 0; lane < 4; lane++) begin
-          slot_mac[slot][lane] <= write_key[lane][MAC_BITS-1:0];
+          slot_mac[slot][lane] <= write_key[lane][MAC_BITS-1:CACHE_SET_BITS];
         end
         slot_set[slot] <= write_set;
         slot_way[slot] <= write_way;
