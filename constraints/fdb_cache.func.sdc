@@ -40,34 +40,46 @@ set ring [at_mean_arrival ring_clk]
 set pipe_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port* pipe_rsp_ready}]
 set pipe_out [get_ports {pipe_req_ready pipe_rsp_valid* pipe_rsp_port* pipe_rsp_hit* pipe_rsp_src_known* pipe_rsp_moved*}]
 set_input_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_in
-set_input_delay {*}$core -min 0 $pipe_in
+# The top wires a pipe pin straight to this cache's pin with no cell, and balances the branch
+# means to within 20 ps of the latest, so a pipe input can change 20 ps before this cache's mean
+set_input_delay {*}$core -min -20 $pipe_in
 set_output_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_out
 set_output_delay {*}$core -min 0 $pipe_out
 
-# Request network, toward the shards
-# 60%: up to 720 um of buffered top wire (cache 0 to shard 3, about 400 ps) and the setup of the
-# strip register beside the shard. The cache drives and samples these ports from flip-flops.
-set_output_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports {req_valid req_data*}]
+# Request network, toward the top's source register
+# 80%: the cache drives req_valid and req_data from flops at its pins, which need about 20% for
+# clock to output and local wire, so the top gets 762 ps for the shard hash and load enables.
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] [get_ports {req_valid req_data*}]
 set_output_delay {*}$core -min 0 [get_ports {req_valid req_data*}]
-set_input_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports req_ready]
+# 65%: req_ready comes from the source register's ready flop and reset AND, well inside the
+# top's 619 ps. In the cache it reaches the load enable of the request register. Behind a clock
+# gate, whose clock pin sits ahead of its own subtree, up to 150 ps before the reference
+# register, and whose enable setup is about 70 ps, that takes 35%.
+set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports req_ready]
 set_input_delay {*}$core -min 0 [get_ports req_ready]
 
-# Fill and invalidate networks, from the strip registers beside this cache
-# 30%: clock to output of the strip register and under 50 um of top wire.
+# Fill and invalidate networks, from the top's destination registers
+# 70%: the cache captures fills and invalidations in flops at its pins. Their setup and local
+# wire, the 5% derate between the reference register and the flop (about 40 ps) and the hold
+# delay cells that the same derate calls for at the fast corner (up to 150 ps at the slow one)
+# need 30%, and the top gets 666 ps from its destination register through the strip.
 set network_in [get_ports {fill_valid fill_data* inv_valid inv_data*}]
-set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $network_in
+set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
 set_input_delay {*}$core -min 0 $network_in
-set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports inv_ready]
+# 80%: inv_ready is a flop ANDed with the reset, about 20% inside, and the top needs the rest
+# for the destination's pop, count and arbiter logic behind it.
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] [get_ports inv_ready]
 set_output_delay {*}$core -min 0 [get_ports inv_ready]
 
 # Configuration ring
-# 45% of the ring period, as at the top's ring ports: the hop to the next node is under 250 um
-# of top wire and gets the remaining 10% (400 ps).
+# 70% of the ring period: ring_in_ready falls with ring_rst_n through an AND, a path of up to
+# 860 ps across home, so a node keeps 30% (1.2 ns) and a hop between nodes gets 40% for the
+# top's wire.
 set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
+set_input_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+set_output_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
@@ -92,6 +104,10 @@ if {[info exists ::flow_sdc]} {
   set_max_delay $ring_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
   # Test pins to the ring_clk domain: no hold relation between the unrelated clocks
   set_false_path -hold -from $test_in -to [get_clocks ring_clk]
+  # The free test pins change no faster than the 10 ns shift clock, and functional sign-off holds
+  # them by case analysis: bound their paths to clk registers and ready outputs by the shift
+  # period, so that the flow keeps their hold repair without buffering them for 952 ps
+  set_max_delay 10000 -from $test_in
 }
 
 # Crossings between clk and ring_clk

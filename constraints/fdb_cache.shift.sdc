@@ -32,33 +32,33 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Pipe interface
-# Shares of the period as in functional mode
+# Shares of the period and hold margins as in functional mode
 set pipe_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port* pipe_rsp_ready}]
 set pipe_out [get_ports {pipe_req_ready pipe_rsp_valid* pipe_rsp_port* pipe_rsp_hit* pipe_rsp_src_known* pipe_rsp_moved*}]
 set_input_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_in
-set_input_delay {*}$core -min 0 $pipe_in
+set_input_delay {*}$core -min -20 $pipe_in
 set_output_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_out
 set_output_delay {*}$core -min 0 $pipe_out
 
-# Request network, toward the shards
-set_output_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports {req_valid req_data*}]
+# Request network, toward the top's source register
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] [get_ports {req_valid req_data*}]
 set_output_delay {*}$core -min 0 [get_ports {req_valid req_data*}]
-set_input_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports req_ready]
+set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports req_ready]
 set_input_delay {*}$core -min 0 [get_ports req_ready]
 
-# Fill and invalidate networks, from the strip registers beside this cache
+# Fill and invalidate networks, from the top's destination registers
 set network_in [get_ports {fill_valid fill_data* inv_valid inv_data*}]
-set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $network_in
+set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
 set_input_delay {*}$core -min 0 $network_in
-set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports inv_ready]
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] [get_ports inv_ready]
 set_output_delay {*}$core -min 0 [get_ports inv_ready]
 
 # Configuration ring
 set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
+set_input_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+set_output_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports

@@ -34,41 +34,59 @@ set_load 5 [concat [all_inputs] [all_outputs]]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Request network, from the strip registers above each shard
-# 30%: clock to output of the strip register and under 50 um of top wire.
+# Request network, from the top's destination registers above each shard
+# 70%: each shard captures its request in flops at its pins. Their setup and local wire, the 5%
+# derate between the reference register and the flop (about 40 ps) and the hold delay cells that
+# the same derate calls for at the fast corner (up to 150 ps at the slow one) need 30%, and the
+# top gets 666 ps from its destination register.
 set network_in [get_ports {req_valid* req_data*}]
-set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $network_in
+set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
 set_input_delay {*}$core -min 0 $network_in
-set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports req_ready*]
+# 70%: req_ready is a flop ANDed with the output of one ready reset synchronizer, which reaches
+# the four shards' pins over up to 470 um (about 260 ps), so home keeps 30% and the top gets
+# 666 ps for the destination's pop, count and arbiter logic behind it.
+set_output_delay {*}$core -max [expr {0.70 * $clk_period}] [get_ports req_ready*]
 set_output_delay {*}$core -min 0 [get_ports req_ready*]
 
-# Fill and invalidate networks, toward the caches
-# 60%: up to 720 um of buffered top wire (shard 3 to cache 0, about 400 ps) and the setup of the
-# strip register beside the cache. The shards drive and sample these ports from flip-flops.
+# Fill and invalidate networks, toward the top's source registers
+# 70%: the shards drive fills and invalidations from flops at their pins, which sit up to 100 ps
+# after the reference register in home's tree, so home keeps 30% with clock to output and the
+# top gets 666 ps for the routing logic and load enables of its source register.
 set network_out [get_ports {fill_valid* fill_data* inv_valid* inv_data*}]
-set_output_delay {*}$core -max [expr {0.60 * $clk_period}] $network_out
+set_output_delay {*}$core -max [expr {0.70 * $clk_period}] $network_out
 set_output_delay {*}$core -min 0 $network_out
-set_input_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
+# 65%: the ready comes from the source register's ready flop and reset AND, well inside the
+# top's 619 ps. In a shard it loads the output register through a clock gate, whose clock pin
+# sits ahead of its own subtree, up to 150 ps before the reference register, and whose enable
+# setup is about 70 ps, so home keeps 35%.
+set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
 set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
 
 # Host streams
-# 65%: the top's 50% and about 450 um of buffered top wire (140 ps) from the west edge, or from
-# the east edge's middle third in rev B, to the host pins in the middle of home's north edge.
+# 80%: the top's 50% leaves 476 ps inside the block, and home's pin flops need about 20%, so the
+# top's wire gets about 285 ps for the 470 um from the west edge (rev B: the east edge's middle
+# third) to the host pins in the middle of home's north edge. host_ntf_tready alone reaches a
+# clock gate's enable, which needs about 30% in home, so it misses this by up to 100 ps until a
+# register takes the ready at home's pin or at the top's host pins.
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
 set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
-set_input_delay {*}$core -max [expr {0.65 * $clk_period}] $host_in
-set_input_delay {*}$core -min 0 $host_in
-set_output_delay {*}$core -max [expr {0.65 * $clk_period}] $host_out
+set_input_delay {*}$core -max [expr {0.80 * $clk_period}] $host_in
+# The top's four repeaters on each host input take at least 130 ps at the fast corner. Counting
+# 100 ps of them keeps home's hold repair from adding delay cells that the slow corner pays
+# 2.5 times over.
+set_input_delay {*}$core -min 100 $host_in
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] $host_out
 set_output_delay {*}$core -min 0 $host_out
 
 # Configuration ring
-# 45% of the ring period, as at the top's ring ports: the hop to the next node is under 250 um
-# of top wire and gets the remaining 10% (400 ps).
+# 70% of the ring period: ring_in_ready falls with ring_rst_n through an AND, a path of up to
+# 860 ps across home, so home keeps 30% (1.2 ns) and the top's 45% at ring_in leaves 25%
+# (1 ns) for its wire to home.
 set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
+set_input_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+set_output_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
@@ -93,6 +111,10 @@ if {[info exists ::flow_sdc]} {
   set_max_delay $ring_period -ignore_clock_latency -from $test_in -to [get_clocks ring_clk]
   # Test pins to the ring_clk domain: no hold relation between the unrelated clocks
   set_false_path -hold -from $test_in -to [get_clocks ring_clk]
+  # The free test pins change no faster than the 10 ns shift clock, and functional sign-off holds
+  # them by case analysis: bound their paths to clk registers and ready outputs by the shift
+  # period, so that the flow keeps their hold repair without buffering them for 952 ps
+  set_max_delay 10000 -from $test_in
 }
 
 # Crossings between clk and ring_clk

@@ -31,34 +31,35 @@ set_load 5 [concat [all_inputs] [all_outputs]]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Request network, from the strip registers above each shard
+# Request network, from the top's destination registers above each shard
+# Shares of the period and hold margins as in functional mode
 set network_in [get_ports {req_valid* req_data*}]
-set_input_delay {*}$core -max [expr {0.30 * $clk_period}] $network_in
+set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
 set_input_delay {*}$core -min 0 $network_in
-set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports req_ready*]
+set_output_delay {*}$core -max [expr {0.70 * $clk_period}] [get_ports req_ready*]
 set_output_delay {*}$core -min 0 [get_ports req_ready*]
 
-# Fill and invalidate networks, toward the caches
+# Fill and invalidate networks, toward the top's source registers
 set network_out [get_ports {fill_valid* fill_data* inv_valid* inv_data*}]
-set_output_delay {*}$core -max [expr {0.60 * $clk_period}] $network_out
+set_output_delay {*}$core -max [expr {0.70 * $clk_period}] $network_out
 set_output_delay {*}$core -min 0 $network_out
-set_input_delay {*}$core -max [expr {0.60 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
+set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
 set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
 
 # Host streams
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
 set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
-set_input_delay {*}$core -max [expr {0.65 * $clk_period}] $host_in
-set_input_delay {*}$core -min 0 $host_in
-set_output_delay {*}$core -max [expr {0.65 * $clk_period}] $host_out
+set_input_delay {*}$core -max [expr {0.80 * $clk_period}] $host_in
+set_input_delay {*}$core -min 100 $host_in
+set_output_delay {*}$core -max [expr {0.80 * $clk_period}] $host_out
 set_output_delay {*}$core -min 0 $host_out
 
 # Configuration ring
 set ring_in [get_ports {ring_in_valid ring_in_data* ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
-set_input_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_in
+set_input_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
+set_output_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
