@@ -131,12 +131,19 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 # 930 that the ECO may add or move.
 set buffer_master BUFx6f_ASAP7_75t_SL
 set repeaters 3
+
+# Keep the host regions to the band's 15 south rows
+# The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
+# across it, and the network logic piled up against the hub region's west side, where global
+# routing overflowed most.
+set host_y0 $band_y0
+set host_y1 [expr {$band_y0 + 15 * $row_height}]
 proc add_region {name x0 x1} {
-  global block dbu band_y0 band_y1
+  global block dbu host_y0 host_y1
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($band_y1 * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($host_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($host_y1 * $dbu)}]
   return [odb::dbGroup_create $region $name]
 }
 proc hold_buffer {buffer group} {
@@ -163,11 +170,11 @@ set hub_group [add_region host_hub [expr {$hub_x0 - 10}] [expr {$hub_x1 + 10}]]
 set spacing [expr {($hub_x0 - $core_x0) / ($repeaters + 1)}]
 for {set stage 1} {$stage <= $repeaters} {incr stage} {
   set repeater_x($stage) [expr {$hub_x0 - $stage * $spacing}]
-  set group($stage) [add_region host_repeater_$stage [expr {$repeater_x($stage) - 8}] [expr {$repeater_x($stage) + 8}]]
+  set group($stage) [add_region host_repeater_$stage [expr {$repeater_x($stage) - 20}] [expr {$repeater_x($stage) + 20}]]
 }
 
 # Chain each net from its pin to home: hub first, then repeaters outward
-set hub_y [expr {($band_y0 + $band_y1) / 2}]
+set hub_y [expr {($host_y0 + $host_y1) / 2}]
 foreach name [lsort -dictionary $host_pins] {
   set port [$block findBTerm $name]
   set safe [string map {[ _ ] {}} $name]
