@@ -541,19 +541,31 @@ module fdb_cache_mcam
   assign write_way = plan_way;
   assign write_port = plan_port;
 
+  logic [3:0] converted;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      converted[lane] = convert && plan_set[lane] == convert_set && convert_ways[plan_way[lane]];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       logic moved_now;
       moved_now = lane[0] && want_move[lane/2];
       write_index[lane] = target[lane];
       write_moved[lane] = moved_now;
+      // A hit that an invalidation turns into a refetch asks again as a
+      // plain lookup, so that a packet taken before a move never moves the
+      // station back
       write_learned[lane] = moved_now || plan_learned[lane]
-                            || (lane[0] && attach[lane] && plan[lane] != PLAN_ENTRY);
+                            || (lane[0] && attach[lane] && plan[lane] != PLAN_ENTRY)
+                            || (plan[lane] == PLAN_TABLE && converted[lane]);
       lookup_miss[lane] = plan_valid[lane] && plan[lane] != PLAN_TABLE;
       if (!plan_valid[lane]) begin
         write_mode[lane] = MODE_NONE;
       end else if (plan[lane] == PLAN_TABLE) begin
-        if (convert && plan_set[lane] == convert_set && convert_ways[plan_way[lane]]) begin
+        if (converted[lane]) begin
           write_mode[lane] = MODE_REFETCH;
         end else begin
           write_mode[lane] = MODE_TABLE;

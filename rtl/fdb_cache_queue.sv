@@ -420,6 +420,7 @@ module fdb_cache_queue
   logic [CACHE_SET_BITS-1:0] load_set [4];
   logic [2:0] load_way [4];
   logic [3:0] load_exact;
+  logic [3:0] load_learned;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -427,9 +428,11 @@ module fdb_cache_queue
       load_set[lane] = ring_source ? set[first][lane] : write_set[lane];
       load_way[lane] = ring_source ? way[first][lane] : write_way[lane];
       load_exact[lane] = ring_source ? exact[first][lane] : 1'b1;
+      load_learned[lane] = ring_source ? learned[first][lane] : write_learned[lane];
       if (convert && load_mode[lane] == MODE_TABLE && load_set[lane] == convert_set
           && (!load_exact[lane] || convert_ways[load_way[lane]])) begin
         load_mode[lane] = MODE_REFETCH;
+        load_learned[lane] = 1'b1;
       end
     end
   end
@@ -442,11 +445,14 @@ module fdb_cache_queue
       for (int lane = 0; lane < 4; lane++) begin
         if (load) begin
           slot_mode[slot][lane] <= load_mode[lane];
+          slot_learned[slot][lane] <= load_learned[lane];
         end else if (convert && slot_mode[slot][lane] == MODE_TABLE && slot_set[slot][lane] == convert_set
                      && (!slot_exact[slot][lane] || convert_ways[slot_way[slot][lane]])) begin
           slot_mode[slot][lane] <= MODE_REFETCH;
+          slot_learned[slot][lane] <= 1'b1;
         end else if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
           slot_mode[slot][lane] <= MODE_ENTRY;
+          slot_learned[slot][lane] <= slot_learned[slot][lane] || head_source[lane];
         end
       end
       if (load && ring_source) begin
@@ -460,7 +466,6 @@ module fdb_cache_queue
         slot_found[slot] <= found[first];
         slot_exact[slot] <= exact[first];
         slot_entry[slot] <= index[first];
-        slot_learned[slot] <= learned[first];
         slot_moved[slot] <= moved[first];
       end else if (load) begin
         slot_packets[slot] <= write_packets;
@@ -476,13 +481,11 @@ module fdb_cache_queue
         slot_found[slot] <= 4'b1111;
         slot_exact[slot] <= 4'b1111;
         slot_entry[slot] <= write_index;
-        slot_learned[slot] <= write_learned;
         slot_moved[slot] <= write_moved;
       end else begin
         for (int lane = 0; lane < 4; lane++) begin
           if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
             slot_entry[slot][lane] <= head_index[lane];
-            slot_learned[slot][lane] <= slot_learned[slot][lane] || head_source[lane];
             slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
           end
         end
@@ -501,9 +504,11 @@ module fdb_cache_queue
           found[beat][lane] <= 1'b1;
           exact[beat][lane] <= 1'b1;
           moved[beat][lane] <= write_moved[lane];
+          learned[beat][lane] <= write_learned[lane];
         end else if (convert && mode[beat][lane] == MODE_TABLE && set[beat][lane] == convert_set
                      && (!exact[beat][lane] || convert_ways[way[beat][lane]])) begin
           mode[beat][lane] <= MODE_REFETCH;
+          learned[beat][lane] <= 1'b1;
         end else if (answer_ring[beat][lane]) begin
           mode[beat][lane] <= MODE_TABLE;
           port[beat][lane] <= answer_found ? answer_port : '0;
@@ -514,7 +519,6 @@ module fdb_cache_queue
       end
       if (write_valid && tail == POINTER'(beat)) begin
         index[beat] <= write_index;
-        learned[beat] <= write_learned;
       end
     end
   end
