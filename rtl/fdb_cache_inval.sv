@@ -44,17 +44,20 @@ module fdb_cache_inval
   logic [CACHE_SET_BITS-1:0] key_set;
 
   // Capture the port. Ready is raised for one cycle once a message has been
-  // seen waiting, so the edge that takes it is known a cycle ahead and the
-  // result port can skip that edge.
+  // seen waiting, and the sender holds a message until it is taken, so the
+  // edge that takes it is known a cycle ahead. The engine starts on that
+  // edge, and the result port skips it.
   logic inv_ready_q;
   logic ready_next;
   logic valid_seen;
   logic ready_seen;
+  logic [1:0] kind_seen;
   logic gated_clk;
   inv_msg_t message;
 
   always_ff @(posedge clk) begin
     valid_seen <= inv_valid;
+    kind_seen <= inv_data.kind;
   end
 
   fdb_clock_gate u_gate (
@@ -70,10 +73,13 @@ module fdb_cache_inval
 
   assign kind = message.kind;
   assign key = message.key;
-  assign accepted = valid_seen && ready_seen;
-  assign accept_block = accepted && kind != INV_AGE_TICK;
+  assign accepted = inv_ready_q && valid_seen;
+  assign accept_block = accepted && kind_seen != INV_AGE_TICK;
   assign key_set = CACHE_SET_BITS'(key_index(key));
-  assign ready_next = valid_seen && !inv_ready_q && !accepted && (!busy || step == 3'd4);
+
+  // A message seen just after a taking edge may be the one taken, so ready
+  // waits a cycle after each pulse
+  assign ready_next = valid_seen && !inv_ready_q && !ready_seen && (!busy || step == 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,9 +93,9 @@ module fdb_cache_inval
       ready_seen <= inv_ready_q;
       inv_ready_q <= ready_next;
       inv_ready_pin <= ready_next;
-      tick <= accepted && kind == INV_AGE_TICK;
+      tick <= accepted && kind_seen == INV_AGE_TICK;
       if (accept_block) begin
-        busy <= kind == INV_KEY || kind == INV_SET;
+        busy <= kind_seen == INV_KEY || kind_seen == INV_SET;
         step <= 3'd0;
       end else if (busy) begin
         step <= step + 3'd1;
@@ -100,9 +106,9 @@ module fdb_cache_inval
     end
   end
 
-  // Hash the key once, while the first step waits
+  // Hash the key in step 0, once the message is held
   always_ff @(posedge clk) begin
-    if (accept_block) begin
+    if (busy && step == 3'd0) begin
       set <= kind == INV_SET ? key[CACHE_SET_BITS-1:0] : key_set;
     end
   end
@@ -125,7 +131,7 @@ module fdb_cache_inval
   assign convert = busy && step == 3'd4;
   assign match_valid = convert;
   assign match_by_set = kind == INV_SET;
-  assign hold = busy || accept_block || inv_ready_q;
+  assign hold = busy || inv_ready_q;
   assign age_tick = tick;
 
   // An install must not make a way valid until its entry's poison can be
