@@ -35,3 +35,9 @@ fdb_top-r2,fdb_top,synth,-195.7,-75144.9,,,,3685,19351
 fdb_top-r2,fdb_top,place,-120.8,-7782.4,19.4,,,5052,26122
 fdb_top-r2,fdb_top,cts,-205.3,-35382.8,-76.4,,,5446,29363
 fdb_top-r2,fdb_top,groute,-182.6,-20998.8,-31.2,1530,,5895,36135
+fdb_top-r3,fdb_cache,cts,3.7,0.0,6.3,,,25990,83363
+fdb_top-r3,fdb_home,cts,-70.9,-2948.4,0.8,,,68353,105818
+fdb_top-r3,fdb_top,synth,-198.4,-140635.0,,,,3710,19380
+fdb_top-r3,fdb_top,place,-45.8,-45.8,14.2,,,5013,25488
+fdb_top-r3,fdb_top,cts,-140.1,-7710.8,-50.7,,,5287,28116
+fdb_top-r3,fdb_top,groute,-82.4,-2525.8,0.8,193,,5677,33778
