@@ -101,7 +101,7 @@ module fdb_cache_queue
   logic [3:0] found [DEPTH];
   logic [3:0] exact [DEPTH];
   logic [1:0] mode [DEPTH][4];
-  logic [MCAM_TAG_BITS-1:0] index [DEPTH][4];
+  logic [ENTRY_BITS-1:0] index [DEPTH][4];
   logic [3:0] learned [DEPTH];
   logic [3:0] moved [DEPTH];
 
@@ -118,7 +118,7 @@ module fdb_cache_queue
   logic [3:0] slot_found [2];
   logic [3:0] slot_exact [2];
   logic [1:0] slot_mode [2][4];
-  logic [MCAM_TAG_BITS-1:0] slot_entry [2][4];
+  logic [ENTRY_BITS-1:0] slot_entry [2][4];
   logic [3:0] slot_learned [2];
   logic [3:0] slot_moved [2];
 
@@ -209,7 +209,12 @@ module fdb_cache_queue
     end
   end
   assign head_mode = slot_mode[current];
-  assign head_entry = slot_entry[current];
+  // Entry indexes are held at the width of the miss-CAM depth
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      head_entry[lane] = MCAM_TAG_BITS'(slot_entry[current][lane]);
+    end
+  end
   assign head_port = slot_port[current];
   assign head_found = slot_found[current];
   assign head_learned = slot_learned[current];
@@ -357,7 +362,7 @@ module fdb_cache_queue
     for (int beat = 0; beat < DEPTH; beat++) begin
       for (int lane = 0; lane < 4; lane++) begin
         answer_ring[beat][lane] = answer_valid && occupied[beat] && !(from_ring && first == POINTER'(beat))
-                                  && mode[beat][lane] == MODE_ENTRY && index[beat][lane] == answer_entry;
+                                  && mode[beat][lane] == MODE_ENTRY && MCAM_TAG_BITS'(index[beat][lane]) == answer_entry;
       end
     end
   end
@@ -480,12 +485,14 @@ module fdb_cache_queue
         slot_port[slot] <= write_port;
         slot_found[slot] <= 4'b1111;
         slot_exact[slot] <= 4'b1111;
-        slot_entry[slot] <= write_index;
+        for (int lane = 0; lane < 4; lane++) begin
+          slot_entry[slot][lane] <= ENTRY_BITS'(write_index[lane]);
+        end
         slot_moved[slot] <= write_moved;
       end else begin
         for (int lane = 0; lane < 4; lane++) begin
           if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
-            slot_entry[slot][lane] <= head_index[lane];
+            slot_entry[slot][lane] <= ENTRY_BITS'(head_index[lane]);
             slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
           end
         end
@@ -518,7 +525,9 @@ module fdb_cache_queue
         end
       end
       if (write_valid && tail == POINTER'(beat)) begin
-        index[beat] <= write_index;
+        for (int lane = 0; lane < 4; lane++) begin
+          index[beat][lane] <= ENTRY_BITS'(write_index[lane]);
+        end
       end
     end
   end
