@@ -52,5 +52,33 @@ write_timing_model -corner $corner -library_name ${level}_$corner $views/${level
 puts "flow: wrote $views/${level}_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  puts "flow: wrote $views/$level.lef"
+
+  # Set the obstructions back from the pin edges
+  # The bloated obstruction of a layer covers the whole outline, the block's own pins included,
+  # and the top's router shorted every partition pin to it. On each layer that holds pins it
+  # now stops 0.5 um inside the outline, clear of the pins, which reach 0.4 um in.
+  set in [open $views/$level.lef]
+  set text [read $in]
+  close $in
+  set obstructions [string first "\n  OBS" $text]
+  set pin_layers {}
+  foreach {match layer} [regexp -all -inline {LAYER (M\d) ;} [string range $text 0 $obstructions]] {
+    lappend pin_layers $layer
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  set head [string range $text 0 $obstructions]
+  set tail [string range $text [expr {$obstructions + 1}] end]
+  set inset 0.5
+  foreach layer $pin_layers {
+    set pattern "(LAYER $layer ;\\s+RECT\\s+)(\\S+) (\\S+) (\\S+) (\\S+) ;"
+    if {[regexp $pattern $tail -> lead x0 y0 x1 y1]} {
+      set box [format "%s%.3f %.3f %.3f %.3f ;" $lead [expr {$x0 + $inset}] [expr {$y0 + $inset}] \
+        [expr {$x1 - $inset}] [expr {$y1 - $inset}]]
+      regsub $pattern $tail [string map {\\ \\\\ & \\&} $box] tail
+    }
+  }
+  set out [open $views/$level.lef w]
+  puts -nonewline $out "$head$tail"
+  close $out
+  puts "flow: wrote $views/$level.lef, pins open on [join $pin_layers {, }]"
 }
