@@ -160,15 +160,10 @@ Not run or not checked
 Extraction, sign-off and flat timing across the partitions were not run. ``make
 check-floorplan`` reads only the shared build folder, so it did not see this run.
 
-Detailed routing of the top stopped at once: the router found no access point for
+Detailed routing of the top stopped at once, because the router found no access point for
 ``u_home/clk`` and ``u_home/rst_n``. Home's floorplan places them at x 468.000 and 469.008 um,
-half a track off the M5 grid (0.012 um plus multiples of 0.048 um), where the cache's
-floorplan snaps its own.
-
-::
-
-    [ERROR DRT-0073] No access point for u_home/rst_n (fdb_home). 2 pins have none
-    (fdb_home/clk N: 1, fdb_home/rst_n N: 1).
+a quarter of the pitch off the M5 tracks (0.012 um plus multiples of 0.048 um), where the
+cache's floorplan snaps its own. r4 routes the top.
 
 ``signoff run --early`` on the cache's placed layout with these constraints passed lock,
 placement, exceptions and constrained, and failed sdc only because no ``[[timing.port]]``

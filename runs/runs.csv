@@ -41,3 +41,9 @@ fdb_top-r3,fdb_top,synth,-198.4,-140635.0,,,,3710,19380
 fdb_top-r3,fdb_top,place,-45.8,-45.8,14.2,,,5013,25488
 fdb_top-r3,fdb_top,cts,-140.1,-7710.8,-50.7,,,5287,28116
 fdb_top-r3,fdb_top,groute,-82.4,-2525.8,0.8,193,,5677,33778
+fdb_top-r4,fdb_home,cts,-88.9,-5662.5,0.8,,,68455,107195
+fdb_top-r4,fdb_top,synth,-256.8,-197028.2,,,,3714,19496
+fdb_top-r4,fdb_top,place,-65.2,-142.0,19.4,,,5005,25476
+fdb_top-r4,fdb_top,cts,-159.9,-7155.3,-48.5,,,5265,27814
+fdb_top-r4,fdb_top,groute,-97.1,-1879.7,-5.5,797,,5511,31842
+fdb_top-r4,fdb_top,route,-70.0,-1355.9,-25.1,,0,5595,33284
