@@ -177,3 +177,6 @@ entry of the cache's limits covers its ports:
     BUFx4_ASAP7_75t_R, and no [[timing.port]] gives its driver
     fail load/func: inv_ready, pipe_req_ready, pipe_rsp_hit[0] and 122 more: no
     [[timing.port]] gives load_ff (the SDC has 5)
+
+Home's run failed in the same way and on the same four kinds of item, in both modes. The same
+check on the top's placed layout passed all five of its groups (sdc 21 of 21).
