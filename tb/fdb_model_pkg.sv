@@ -205,6 +205,10 @@ package fdb_model_pkg;
       if (known && states[i].present_ok && (moved == (states[i].port != ingress))) return 1;
       // A lane that reported the move keeps moved after its refetch
       if (known && moved && states[i].present_ok && states[i].port == ingress && i > first) return 1;
+      if (!known && moved && states[i].absent_ok && i > first) begin
+        for (int j = first; j < i; j++)
+          if (states[j].present_ok && states[j].port != ingress) return 1;
+      end
     end
     return 0;
   endfunction

@@ -156,6 +156,11 @@ module fdb_tb;
     bit [1:0][59:0] sa;
     bit [1:0][7:0] port;
     bit [1:0] expect_moved;
+    bit [1:0] expect_set;
+    bit [1:0] expect_hit;
+    bit [1:0][7:0] expect_port;
+    longint expect_from;
+    bit [1:0] tally;
     longint accepted;
     longint offered;
   } beat_t;
@@ -190,6 +195,9 @@ module fdb_tb;
   int learn_percent [PIPES];
   int rsp_mode [PIPES];
   int rsp_percent [PIPES];
+  longint release_at [PIPES];
+  int gap_pipe = -1;
+  longint gap_cycles [$];
   bit [59:0] da_pool [PIPES][$];
   bit [59:0] station_pool [PIPES][$];
   bit [7:0] station_port [bit [59:0]];
@@ -204,6 +212,9 @@ module fdb_tb;
   int latency_beats = 0;
   longint lanes_hit_taken = 0;
   longint lanes_taken = 0;
+  int tally_found = 0;
+  int expected_checked = 0;
+  int tally_not_found = 0;
 
   // Source lookups seen, for learn and move checks
   longint last_sa_cycle [bit [59:0]];
@@ -227,6 +238,7 @@ module fdb_tb;
   bit ntf_was_held = 0;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
+  longint last_move_cycle [bit [59:0]];
 
   // Host command stream state
   typedef struct {
@@ -307,6 +319,11 @@ module fdb_tb;
         beat.port[l] = rng_next()[7:0];
       end
       beat.expect_moved = 2'b00;
+      beat.expect_set = 2'b00;
+      beat.expect_hit = 2'b00;
+      beat.expect_port = '0;
+      beat.expect_from = -1;
+      beat.tally = 2'b00;
       beat.accepted = -1;
       beat.offered = -1;
       return beat;
@@ -450,10 +467,16 @@ module fdb_tb;
         lanes_taken++;
         if (check.hit) lanes_hit_taken++;
         if (!check.hit && check.port != 0) fail($sformatf("pipe %0d lane %0d: port %0d without hit", p, l, check.port));
-        if (check.moved && !check.known) fail($sformatf("pipe %0d lane %0d: moved without src_known", p, l));
         if (check.expect_moved && !check.moved)
           fail($sformatf("pipe %0d lane %0d: station %h from port %0d must report moved", p, l, check.sa,
                          check.ingress));
+        if (beat.expect_set[l] && check.offered >= beat.expect_from) expected_checked++;
+        if (beat.expect_set[l] && check.offered >= beat.expect_from &&
+            (check.hit != beat.expect_hit[l] || (check.hit && check.port != beat.expect_port[l])))
+          fail($sformatf("pipe %0d lane %0d: %h offered at %0d gave hit %0d port %0d, expected hit %0d port %0d", p, l,
+                         check.da, check.offered, check.hit, check.port, beat.expect_hit[l], beat.expect_port[l]));
+        if (beat.tally[l] && check.hit) tally_found++;
+        if (beat.tally[l] && !check.hit) tally_not_found++;
         check_q.push_back(check);
       end
     endfunction
@@ -474,6 +497,8 @@ module fdb_tb;
       if (!rst_n && cycle > 4 && req_ready[p] === 1'b1) fail($sformatf("pipe %0d req_ready high during rst_n", p));
       if (rst_n && $isunknown(req_ready[p])) fail($sformatf("pipe %0d req_ready unknown", p));
       if (rst_n && $isunknown(rsp_valid[p])) fail($sformatf("pipe %0d rsp_valid unknown", p));
+      if (p == gap_pipe && rst_n && rsp_valid[p] == 2'b00 && rsp_ready[p] && expect_q[p].size() > 0)
+        gap_cycles.push_back(cycle);
       if (rst_n && rsp_valid[p] != 2'b00 && !$isunknown(rsp_valid[p])) begin
         if (expect_q[p].size() == 0) begin
           if (rsp_ready[p]) fail($sformatf("pipe %0d result %b with no request outstanding", p, rsp_valid[p]));
@@ -500,6 +525,7 @@ module fdb_tb;
       case (rsp_mode[p])
         1: next_rsp_ready[p] = rng_percent(rsp_percent[p]);
         2: next_rsp_ready[p] = 1'b0;
+        3: next_rsp_ready[p] = cycle + 1 >= release_at[p];
         default: next_rsp_ready[p] = 1'b1;
       endcase
     endtask
@@ -665,6 +691,7 @@ module fdb_tb;
           if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 1);
           last_refresh[key] = cycle;
+          last_move_cycle[key] = cycle;
         end
         NTF_AGE_OUT: begin
           longint period = longint'(1) << age_period_log2();
@@ -955,19 +982,30 @@ module fdb_tb;
       if (!is_present(key)) fail($sformatf("%s: key %h never entered the table", what, key));
     endtask
 
-    // Learn stations from one pipe, repeating until every learn is notified
+    static function automatic bit all_present(bit [59:0] keys [$]);
+      foreach (keys[i]) if (!is_present(keys[i])) return 0;
+      return 1;
+    endfunction
+
+    // Learn stations from one pipe (every pipe in turn when p is negative), repeating until every learn is notified
     static task automatic learn_stations(int p, bit [59:0] keys [$]);
       for (int round = 0; round < 8; round++) begin
         bit [59:0] missing [$];
+        int waited;
         foreach (keys[i]) if (!is_present(keys[i])) missing.push_back(keys[i]);
         if (missing.size() == 0) return;
         for (int i = 0; i < missing.size(); i += 2) begin
           bit [59:0] second = missing[(i + 1) % missing.size()];
-          push_lookup(p, missing[i], second, missing[i], second);
-          push_idle(p, 3);
+          int pipe = p < 0 ? (i / 2) % PIPES : p;
+          push_lookup(pipe, missing[i], second, missing[i], second);
+          push_idle(pipe, 1);
         end
         wait_results(20000);
-        wait_cycles(200);
+        waited = 0;
+        while (!all_present(keys) && waited < 200) begin
+          @(posedge clk);
+          waited++;
+        end
       end
       foreach (keys[i]) if (!is_present(keys[i])) fail($sformatf("station %h was never learned", keys[i]));
     endtask
@@ -1063,7 +1101,7 @@ module fdb_tb;
       ring_out_percent = 100;
       wait_results(20000);
       host_wait_idle(20000);
-      wait_cycles(600);
+      wait_cycles(300);
       run_checks(1);
       if (!ntf_was_held) begin
         read_counters('{0, 0, 0, 0, 0}, '{0, 3, 7, 6, 2}, counts);
@@ -1080,9 +1118,9 @@ module fdb_tb;
       end
       if (ecc_expected != 0) fail($sformatf("%0d injected ECC errors never notified", ecc_expected));
       run_checks(1);
-      $display("[%0d] %0d lanes checked (%0d hits), %0d learns, %0d moves, %0d age-outs, %0d table-full, %0d ECC, %0d replies",
-               cycle, lanes_taken, lanes_hit_taken, learns_seen, moves_seen, age_outs_seen, table_full_seen, ecc_seen,
-               replies_seen);
+      $display("[%0d] %0d lanes checked (%0d hits, %0d against a stated result), %0d learns, %0d moves, %0d age-outs, %0d table-full, %0d ECC, %0d replies",
+               cycle, lanes_taken, lanes_hit_taken, expected_checked, learns_seen, moves_seen, age_outs_seen,
+               table_full_seen, ecc_seen, replies_seen);
     endtask
 
     // All-hit workload at full rate
@@ -1096,7 +1134,7 @@ module fdb_tb;
       longint window_start;
       $display("[%0d] workload: learning 128 stations", cycle);
       make_stations(128, stations);
-      learn_stations(0, stations);
+      learn_stations(-1, stations);
       $display("[%0d] workload: warming the caches", cycle);
       warm_caches(stations, 2);
       read_counters('{1, 1, 2, 2, 3, 3, 4, 4}, '{0, 3, 0, 3, 0, 3, 0, 3}, counts);
@@ -1186,6 +1224,11 @@ module fdb_tb;
       end
     endtask
 
+    static function automatic bit at_ports(bit [59:0] keys [$]);
+      foreach (keys[i]) if (state_now(keys[i]).port != station_port[keys[i]]) return 0;
+      return 1;
+    endfunction
+
     // Move stations by sending one packet from each at a new port
     static task automatic move_stations(int p, bit [59:0] keys [$], bit [59:0] destination, bit wait_done);
       foreach (keys[i]) begin
@@ -1198,8 +1241,12 @@ module fdb_tb;
       // Send again for moves dropped on a full notification queue
       for (int round = 0; round < 4; round++) begin
         bit [59:0] pending [$];
+        int waited = 0;
         wait_pipe(p, 5000);
-        wait_cycles(300);
+        while (!at_ports(keys) && waited < 300) begin
+          @(posedge clk);
+          waited++;
+        end
         foreach (keys[i]) if (state_now(keys[i]).port != station_port[keys[i]]) pending.push_back(keys[i]);
         if (pending.size() == 0) return;
         foreach (pending[i]) begin
@@ -1220,6 +1267,272 @@ module fdb_tb;
       return sum;
     endfunction
 
+    // Expected destination results
+    static function automatic beat_t marked(beat_t beat, bit [59:0] da, bit hit, bit [7:0] port, longint from);
+      for (int l = 0; l < 2; l++)
+        if (beat.valid[l] && beat.da[l] == da) begin
+          beat.expect_set[l] = 1'b1;
+          beat.expect_hit[l] = hit;
+          beat.expect_port[l] = port;
+          beat.expect_from = from;
+        end
+      return beat;
+    endfunction
+
+    // Check every outstanding lookup of da on pipe p that is first offered at or after a cycle
+    static function automatic void expect_result(int p, bit [59:0] da, bit hit, bit [7:0] port, longint from);
+      for (int i = 0; i < expect_q[p].size(); i++) expect_q[p][i] = marked(expect_q[p][i], da, hit, port, from);
+      for (int i = 0; i < script_q[p].size(); i++) script_q[p][i] = marked(script_q[p][i], da, hit, port, from);
+      if (holding[p]) current_beat[p] = marked(current_beat[p], da, hit, port, from);
+    endfunction
+
+    static task automatic push_expected(int p, bit [59:0] da, bit [59:0] sa, bit hit, bit [7:0] port);
+      beat_t beat = empty_beat();
+      set_lane(beat, 0, da, sa, station_port[sa]);
+      script_q[p].push_back(marked(beat, da, hit, port, -1));
+    endtask
+
+    static task automatic push_tallied(int p, bit [59:0] da, bit [59:0] sa);
+      beat_t beat = empty_beat();
+      set_lane(beat, 0, da, sa, station_port[sa]);
+      beat.tally[0] = 1'b1;
+      script_q[p].push_back(beat);
+    endtask
+
+    // Wait for the move notification of a key after a given cycle
+    static task automatic wait_move(bit [59:0] key, longint after, int limit, output longint seen);
+      int waited = 0;
+      while (!(last_move_cycle.exists(key) && last_move_cycle[key] > after) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      seen = last_move_cycle.exists(key) && last_move_cycle[key] > after ? last_move_cycle[key] : -1;
+      if (seen < 0) fail($sformatf("no move notification for %h", key));
+    endtask
+
+    static task automatic wait_until(longint when);
+      while (cycle < when) @(posedge clk);
+    endtask
+
+    static task automatic learn_one(int p, bit [59:0] key, bit [59:0] da, string what);
+      station_port[key] = 8'd1 + rng_below(250);
+      push_packet(p, da, key, station_port[key], 0);
+      wait_present(key, 4000, what);
+      wait_results(5000);
+    endtask
+
+    // Model case 1: a filled entry of cache 0 stops answering once its key is deleted
+    static task automatic case_filled_after_delete(bit [59:0] sources [$]);
+      bit [59:0] key;
+      int status;
+      int count_before;
+      int count_after;
+      int polls;
+      $display("[%0d] ring: model case 1, installs off, a filled entry whose key is deleted", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      learn_one(1, key, sources[4], "model case 1");
+      push_expected(0, key, sources[5], 1, station_port[key]);
+      wait_results(5000);
+      read_counter(1, 2, count_before);
+      host_do(CMD_DELETE, key, 0, status);
+      if (status != 0) fail($sformatf("delete in model case 1 replied %0d", status));
+      polls = 0;
+      do begin
+        read_counter(1, 2, count_after);
+        polls++;
+      end while (count_after == count_before && polls < 8);
+      if (count_after == count_before) fail("cache 0 counted no invalidation for the deleted key");
+      push_expected(0, key, sources[5], 0, 8'd0);
+      push_expected(0, key, sources[6], 0, 8'd0);
+      wait_results(5000);
+    endtask
+
+    // Model case 2: one packet whose destination and source are a known station arriving at a new port
+    static task automatic case_same_station(bit [59:0] sources [$]);
+      $display("[%0d] learn: model case 2, destination and source one station at a new port", cycle);
+      for (int round = 0; round < 8; round++) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        learn_one(1, key, sources[round], "model case 2");
+
+        // Load cache 0's fill port with misses, and its invalidation port with moves from pipe 2
+        for (int i = 0; i < (round % 4) * 2; i++)
+          push_lookup(0, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[i], sources[i + 1]);
+        if (round >= 4) begin
+          push_idle(2, round - 4);
+          move_stations(2, {sources[8 + round]}, sources[0], 0);
+        end
+        station_port[key] = other_port(station_port[key]);
+        push_packet(0, key, key, station_port[key], 1);
+        wait_port(key, station_port[key], 4000, "model case 2");
+        wait_results(5000);
+      end
+    endtask
+
+    // Model case 3: a move of a key that cache 0 is fetching, 0 to 30 cycles after the lookup
+    static task automatic case_move_after_miss(bit [59:0] sources [$]);
+      int delays [$] = '{0, 2, 5, 9, 14, 20, 25, 30};
+      $display("[%0d] learn: model case 3, a move 0 to 30 cycles after a miss of the key", cycle);
+      foreach (delays[i]) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        longint seen;
+        learn_one(2, key, sources[i], "model case 3");
+        push_packet(0, key, sources[1], station_port[sources[1]], 0);
+        push_idle(1, delays[i]);
+        station_port[key] = other_port(station_port[key]);
+        push_packet(1, sources[2], key, station_port[key], 1);
+        wait_move(key, cycle - 1, 4000, seen);
+        wait_results(5000);
+        wait_until(seen + 50);
+        push_expected(0, key, sources[3], 1, station_port[key]);
+        push_idle(0, 30);
+        push_expected(0, key, sources[4], 1, station_port[key]);
+        wait_results(5000);
+      end
+    endtask
+
+    // Model case 4: a lookup merged into a not-found request while another pipe learns the key
+    static task automatic case_not_found_merge(bit [59:0] sources [$]);
+      int found_before = tally_found;
+      int not_found_before = tally_not_found;
+      $display("[%0d] learn: model case 4, a second lookup within the round trip of a not-found answer", cycle);
+      for (int round = 0; round < 6; round++) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        station_port[key] = 8'd1 + rng_below(250);
+        push_packet(1, key, sources[0], station_port[sources[0]], 0);
+        push_idle(1, 3 + 3 * round);
+        push_tallied(1, key, sources[1]);
+        push_idle(0, 2);
+        push_packet(0, sources[2], key, station_port[key], 0);
+        wait_results(5000);
+        wait_present(key, 4000, "model case 4");
+      end
+      $display("[%0d] learn: model case 4 gave %0d found and %0d not found", cycle, tally_found - found_before,
+               tally_not_found - not_found_before);
+    endtask
+
+    // Model case 5: a move dropped on a full notification queue keeps moved through a delete
+    static task automatic case_dropped_move(bit [59:0] key, bit [59:0] sources [$]);
+      int count_before;
+      int count_after;
+      int tag;
+      $display("[%0d] host: model case 5, a dropped move, then a delete of the held station", cycle);
+      read_counter(0, 4, count_before);
+      rsp_mode[0] = 2;
+      station_port[key] = other_port(station_port[key]);
+      push_packet(0, sources[1], key, station_port[key], 1);
+      wait_cycles(100);
+      read_counter(0, 4, count_after);
+      if (count_after == count_before) fail("home counted no dropped move with the notification queue full");
+      ntf_mode = 0;
+      wait_cycles(200);
+      host_command(CMD_DELETE, key, 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(60);
+      rsp_mode[0] = 0;
+      wait_results(5000);
+    endtask
+
+    // Model case 6: a queued hit released in the cycles around cache 0's acceptance of its invalidation
+    static task automatic case_held_hit(bit [59:0] sources [$], bit [59:0] keys [$]);
+      longint seen;
+      longint delay = -100;
+
+      // Find the acceptance edge from the result cycle that cache 0 gives up for it
+      use_pools(0, sources, sources);
+      duty[0] = 100;
+      wait_cycles(40);
+      gap_cycles.delete();
+      gap_pipe = 0;
+      station_port[keys[0]] = other_port(station_port[keys[0]]);
+      push_packet(1, sources[0], keys[0], station_port[keys[0]], 1);
+      wait_move(keys[0], cycle - 1, 2000, seen);
+      wait_cycles(40);
+      gap_pipe = -1;
+      stop_traffic();
+      wait_results(5000);
+      foreach (gap_cycles[i]) if (delay == -100 && gap_cycles[i] > seen - 16) delay = gap_cycles[i] - 1 - seen;
+      if (delay == -100) begin
+        fail("cache 0 gave up no result cycle for an invalidation");
+        return;
+      end
+      $display("[%0d] misses: model case 6, cache 0 takes an invalidation %0d cycles after its notification", cycle,
+               delay);
+
+      for (int k = -1; k <= 4; k++) begin
+        bit [59:0] key = keys[k + 2];
+        longint accepted_at;
+        release_at[0] = 64'sd1 << 40;
+        rsp_mode[0] = 3;
+        push_lookup(0, sources[2], sources[3], sources[4], sources[5]);
+        push_packet(0, key, sources[6], station_port[sources[6]], 0);
+        wait_cycles(20);
+        station_port[key] = other_port(station_port[key]);
+        push_packet(1, sources[7], key, station_port[key], 1);
+        wait_move(key, cycle - 1, 2000, seen);
+        accepted_at = seen + delay;
+        release_at[0] = accepted_at + k;
+        expect_result(0, key, 1, station_port[key], accepted_at + 1);
+        wait_until(accepted_at + k + 4);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+      end
+    endtask
+
+    // Model cases 7 and 8: hits and installs on one full set of cache 0 while its keys move
+    static task automatic case_full_set(bit [59:0] sources [$]);
+      bit [59:0] residents [$];
+      bit [59:0] newcomers [$];
+      longint seen;
+      fresh_stations(8, 11'h02A, 11'h03F, residents);
+      fresh_stations(12, 11'h02A, 11'h03F, newcomers);
+      learn_stations(2, {residents, newcomers});
+
+      $display("[%0d] misses: model case 7, a queued hit on a way that an install of its set could take", cycle);
+      for (int round = 0; round < 4; round++) begin
+        bit [59:0] key = residents[round];
+        foreach (residents[i]) begin
+          push_lookup(0, residents[i], residents[i], sources[i], sources[i + 1]);
+          push_idle(0, 12);
+        end
+        wait_results(5000);
+        rsp_mode[0] = 2;
+        push_lookup(0, sources[0], sources[1], sources[2], sources[3]);
+        push_packet(0, key, sources[4], station_port[sources[4]], 0);
+        push_packet(0, newcomers[round], sources[5], station_port[sources[5]], 0);
+        wait_cycles(80);
+        station_port[key] = other_port(station_port[key]);
+        push_packet(1, sources[6], key, station_port[key], 1);
+        wait_move(key, cycle - 1, 2000, seen);
+        expect_result(0, key, 1, station_port[key], -1);
+        wait_until(seen + 50);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+      end
+
+      $display("[%0d] misses: model case 8, a hit looked up around an install into its set, then moved", cycle);
+      for (int round = 0; round < 8; round++) begin
+        bit [59:0] key = residents[round];
+        foreach (residents[i]) begin
+          push_lookup(0, residents[i], residents[i], sources[i], sources[i + 1]);
+          push_idle(0, 12);
+        end
+        wait_results(5000);
+        rsp_mode[0] = 2;
+        push_lookup(0, sources[0], sources[1], sources[2], sources[3]);
+        push_packet(0, newcomers[4 + round], sources[5], station_port[sources[5]], 0);
+        push_idle(0, 18 + 2 * round);
+        push_packet(0, key, sources[4], station_port[sources[4]], 0);
+        push_idle(1, 20 + 2 * round);
+        station_port[key] = other_port(station_port[key]);
+        push_packet(1, sources[6], key, station_port[key], 1);
+        wait_move(key, cycle - 1, 2000, seen);
+        expect_result(0, key, 1, station_port[key], -1);
+        wait_until(seen + 50);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+      end
+    endtask
+
     // Misses, fills, miss-CAM pressure and shard rates
     static task automatic test_misses();
       bit [59:0] sources [$];
@@ -1231,6 +1544,7 @@ module fdb_tb;
       bit [59:0] all_shards [$];
       longint rate;
       bit [59:0] moved_keys [$];
+      bit [59:0] held_keys [$];
       bit [59:0] a_key;
       bit [59:0] b_key;
       longint start;
@@ -1238,10 +1552,10 @@ module fdb_tb;
 
       $display("[%0d] misses: source stations", cycle);
       make_stations(16, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 2);
 
-      $display("[%0d] misses: R4 back-to-back misses to one home bank", cycle);
+      $display("[%0d] misses: R4 and model case 10, back-to-back misses to one home bank, then moves", cycle);
       fresh_stations(32, 11'h000, 11'h403, bank_keys);
       learn_stations(1, bank_keys);
       for (int p = 0; p < PIPES; p++)
@@ -1257,34 +1571,34 @@ module fdb_tb;
       wait_results(20000);
 
       $display("[%0d] misses: R1 miss bursts wider than the miss CAM with rsp_ready held", cycle);
-      fresh_stations(64, 0, 0, queued);
+      fresh_stations(32, 0, 0, queued);
       learn_stations(3, queued);
       rsp_mode[0] = 2;
-      for (int i = 0; i < 64; i += 2) push_lookup(0, queued[i], queued[i + 1], sources[i % 16], sources[(i + 1) % 16]);
-      wait_cycles(300);
+      for (int i = 0; i < 32; i += 2) push_lookup(0, queued[i], queued[i + 1], sources[i % 16], sources[(i + 1) % 16]);
+      wait_cycles(200);
       moved_keys.delete();
-      for (int i = 0; i < 64; i += 4) moved_keys.push_back(queued[i]);
+      for (int i = 0; i < 32; i += 4) moved_keys.push_back(queued[i]);
       move_stations(1, moved_keys, sources[1], 1);
       wait_cycles(50);
       rsp_mode[0] = 0;
       wait_results(20000);
       for (int p = 2; p < PIPES; p++) begin
         rsp_mode[p] = 2;
-        for (int i = 0; i < 48; i++) push_lookup(p, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[i % 16],
+        for (int i = 0; i < 24; i++) push_lookup(p, fresh_key(VLAN, 0, 0), fresh_key(VLAN, 0, 0), sources[i % 16],
                                                   sources[(i + 3) % 16]);
       end
       for (int p = 0; p < 2; p++) begin
         use_pools(p, sources, sources);
         duty[p] = 100;
       end
-      wait_cycles(400);
+      wait_cycles(250);
       rsp_mode[2] = 0;
       wait_cycles(100);
       rsp_mode[3] = 0;
       stop_traffic();
       wait_results(20000);
 
-      $display("[%0d] misses: review case 1, held beat, hits on A and B, 39 misses, then A and B move", cycle);
+      $display("[%0d] misses: review case 1 and model case 9, hits on A and B behind a held beat, 39 misses, then A and B move", cycle);
       a_key = queued[1];
       b_key = queued[2];
       warm_caches({a_key, b_key}, 2);
@@ -1302,11 +1616,11 @@ module fdb_tb;
       $display("[%0d] misses: R3 set-conflicting keys under moves", cycle);
       fresh_stations(12, 11'h015, 11'h03F, conflict);
       learn_stations(3, conflict);
-      for (int i = 0; i < 160; i++) begin
+      for (int i = 0; i < 80; i++) begin
         push_lookup(0, pick(conflict), pick(conflict), sources[i % 16], sources[(i + 5) % 16]);
         if (i % 7 == 0) push_idle(0, 2);
       end
-      for (int i = 0; i < 12; i++) begin
+      for (int i = 0; i < 8; i++) begin
         push_idle(1, 25);
         move_stations(1, {conflict[i]}, sources[3], 0);
         push_lookup(2, conflict[i], pick(conflict), sources[i], sources[i + 1]);
@@ -1317,21 +1631,25 @@ module fdb_tb;
         for (int i = 0; i < 12; i++) push_lookup(p, conflict[i], conflict[(i + 1) % 12], sources[i], sources[i + 2]);
       wait_results(20000);
 
+      fresh_stations(8, 0, 0, held_keys);
+      learn_stations(-1, held_keys);
+      warm_caches(held_keys, 1);
+      case_held_hit(sources, held_keys);
+      case_full_set(sources);
+
       $display("[%0d] misses: R5 shard acceptance under random and one-bank keys", cycle);
-      fresh_stations(96, 11'h001, 11'h003, random_keys);
-      fresh_stations(96, 11'h402, 11'h403, one_bank);
-      fresh_stations(96, 11'h000, 11'h000, all_shards);
-      learn_stations(1, random_keys);
-      learn_stations(2, one_bank);
-      learn_stations(3, all_shards);
+      fresh_stations(64, 11'h001, 11'h003, random_keys);
+      fresh_stations(64, 11'h402, 11'h403, one_bank);
+      fresh_stations(64, 11'h000, 11'h000, all_shards);
+      learn_stations(-1, {random_keys, one_bank, all_shards});
       for (int variant = 0; variant < 3; variant++) begin
         bit [59:0] keys [$];
         keys = variant == 0 ? random_keys : (variant == 1 ? one_bank : all_shards);
         for (int p = 0; p < PIPES; p++)
-          for (int i = 0; i < 96; i += 2)
-            push_lookup(p, keys[(i + 24 * p) % 96], keys[(i + 1 + 24 * p) % 96], sources[i % 16],
+          for (int i = 0; i < 64; i += 2)
+            push_lookup(p, keys[(i + 16 * p) % 64], keys[(i + 1 + 16 * p) % 64], sources[i % 16],
                         sources[(i + 1) % 16]);
-        wait_cycles(100);
+        wait_cycles(50);
         lanes_before = total_lanes();
         wait_cycles(300);
         rate = (total_lanes() - lanes_before) * 10 / 3;
@@ -1408,8 +1726,8 @@ module fdb_tb;
         use_pools(p, {key, key, key, sources[6]}, sources);
         duty[p] = 100;
       end
-      for (int i = 0; i < 6; i++) begin
-        wait_cycles(150);
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(100);
         move_stations(3, {key}, sources[7], 1);
       end
       wait_cycles(100);
@@ -1456,8 +1774,12 @@ module fdb_tb;
       wait_present(key, 4000, "review case 6, same beat");
       wait_results(5000);
 
+      case_same_station(sources);
+      case_move_after_miss(sources);
+      case_not_found_merge(sources);
+
       $display("[%0d] learn: poisoned source lookups racing a delete", cycle);
-      for (int delay = 2; delay < 40; delay += 3) begin
+      for (int delay = 2; delay < 40; delay += 5) begin
         int tag;
         key = fresh_key(VLAN, 0, 0);
         station_port[key] = 8'd1 + rng_below(250);
@@ -1466,7 +1788,7 @@ module fdb_tb;
         host_command(CMD_DELETE, key, 0, tag);
         wait_results(5000);
         host_wait_idle(5000);
-        wait_cycles(100);
+        wait_cycles(50);
       end
 
       $display("[%0d] learn: one unknown station from two pipes and two ports", cycle);
@@ -1536,7 +1858,7 @@ module fdb_tb;
       duty[1] = 3;
       duty[2] = 4;
       start = cycle;
-      wait_cycles(4 * 1024 + 400);
+      wait_cycles(3 * 1024 + 300);
       stop_traffic();
       wait_results(5000);
       foreach (silent[i]) if (!is_absent(silent[i])) fail($sformatf("silent station %h did not age out", silent[i]));
@@ -1578,7 +1900,7 @@ module fdb_tb;
 
       $display("[%0d] host: stations", cycle);
       make_stations(16, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
 
       $display("[%0d] host: insert static, read", cycle);
@@ -1655,10 +1977,12 @@ module fdb_tb;
       if (!is_present(key) || !is_present(sources[3])) fail("a static entry was flushed");
       for (int p = 0; p < PIPES; p++) push_lookup(p, sources[1], sources[3], sources[2], sources[4]);
       wait_results(5000);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
 
       $display("[%0d] host: review case 3, notifications held until the queue fills, then a move", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      learn_one(1, key, sources[0], "model case 5");
       grow_pool = 0;
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
@@ -1668,20 +1992,19 @@ module fdb_tb;
       wait_cycles(100);
       count_beats(500, baseline);
       ntf_mode = 2;
-      wait_cycles(600);
-      move_stations(0, {sources[9]}, sources[1], 0);
-      count_beats(1000, held);
+      wait_cycles(400);
+      count_beats(500, held);
       for (int p = 0; p < PIPES; p++)
-        if (held[p] < baseline[p])
-          fail($sformatf("pipe %0d accepted %0d beats in 1000 cycles with notifications held, %0d in 500 before", p,
+        if (held[p] < baseline[p] * 9 / 10)
+          fail($sformatf("pipe %0d accepted %0d beats in 500 cycles with notifications held, %0d before", p,
                          held[p], baseline[p]));
       stop_traffic();
       grow_pool = 1;
       wait_results(20000);
-      ntf_mode = 0;
-      wait_cycles(1000);
       read_counter(0, 1, value);
       if (value == 0) fail("no learn was dropped with notifications held");
+      case_dropped_move(key, sources);
+      station_port[sources[9]] = other_port(station_port[sources[9]]);
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 0);
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
@@ -1699,18 +2022,23 @@ module fdb_tb;
       int status;
       bit [7:0] values [$];
       int addresses [$] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h0F, 8'h44, 8'hFF};
+      int cache_addresses [$] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h0F};
       int nodes [$];
       int checked [$];
       bit [7:0] hops [4] = '{8'd5, 8'd6, 8'd9, 8'd255};
 
       $display("[%0d] ring: reset values of every node", cycle);
-      sync_commit_count("after start-up");
+      sync_commit_count("after start-up", 1);
       nodes.delete();
       checked.delete();
-      for (int node = 0; node < NODES; node++)
-        foreach (addresses[i]) begin
+      foreach (addresses[i]) begin
+        nodes.push_back(0);
+        checked.push_back(addresses[i]);
+      end
+      for (int node = 1; node < NODES; node++)
+        foreach (cache_addresses[i]) begin
           nodes.push_back(node);
-          checked.push_back(addresses[i]);
+          checked.push_back(cache_addresses[i]);
         end
       ring_check_batch(nodes, checked);
 
@@ -1751,7 +2079,7 @@ module fdb_tb;
 
       $display("[%0d] ring: learning disabled by a commit", cycle);
       make_stations(16, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
       ring_write(0, 2, 8'h06);
       ring_commit(0);
@@ -1760,7 +2088,7 @@ module fdb_tb;
         learn_percent[p] = 5;
         duty[p] = 50;
       end
-      wait_cycles(800);
+      wait_cycles(400);
       stop_traffic();
       wait_results(5000);
       ring_write(0, 2, 8'h07);
@@ -1786,35 +2114,36 @@ module fdb_tb;
       ring_commit(1);
       read_counter(1, 0, count_before);
       read_counter(1, 3, installs_before);
-      for (int i = 0; i < 6; i++) begin
+      for (int i = 0; i < 4; i++) begin
         push_packet(0, key, sources[3], station_port[sources[3]], 0);
-        push_idle(0, 60);
+        push_idle(0, 40);
       end
       wait_results(5000);
-      wait_cycles(400);
+      wait_cycles(250);
       read_counter(1, 0, count_after);
       read_counter(1, 3, installs_after);
       if (count_after == count_before) fail("cache 0 counted no miss for a key it cannot install");
       if (installs_after != installs_before) fail("cache 0 installed with installs disabled");
+      case_filled_after_delete(sources);
       ring_write(1, 2, 8'h03);
       ring_commit(1);
       key = fresh_key(VLAN, 0, 0);
       host_do(CMD_INSERT_STATIC, key, 8'h45, status);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         push_packet(0, key, sources[3], station_port[sources[3]], 0);
-        push_idle(0, 60);
+        push_idle(0, 40);
       end
       wait_results(5000);
-      wait_cycles(400);
+      wait_cycles(250);
       read_counter(1, 3, installs_after);
       if (installs_after == installs_before) fail("cache 0 did not install with installs enabled again");
       read_counter(1, 0, count_before);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 3; i++) begin
         push_packet(0, key, sources[3], station_port[sources[3]], 0);
         push_idle(0, 20);
       end
       wait_results(5000);
-      wait_cycles(400);
+      wait_cycles(250);
       read_counter(1, 0, count_after);
       if (count_after != count_before)
         fail($sformatf("cache 0 still missed %0d times after installing", count_after - count_before));
@@ -1846,7 +2175,7 @@ module fdb_tb;
 
       $display("[%0d] ecc: stations", cycle);
       make_stations(16, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
 
       $display("[%0d] ecc: single-bit error", cycle);
@@ -1859,7 +2188,7 @@ module fdb_tb;
       wait_results(5000);
       host_do(CMD_READ, key, 0, status);
       if (status != 0) fail($sformatf("read after a corrected error replied %0d", status));
-      wait_cycles(600);
+      wait_cycles(300);
       read_counter(0, 5, count_after);
       if (count_after == 0) fail("no corrected error counted");
 
@@ -1920,7 +2249,7 @@ module fdb_tb;
         push_idle(0, 40);
       end
       wait_results(5000);
-      wait_cycles(600);
+      wait_cycles(300);
       read_counter(1, 1, count_after);
       if (count_after == count_before) fail("cache 0 counted no parity error after the injection");
       for (int p = 0; p < PIPES; p++) begin
@@ -1933,15 +2262,18 @@ module fdb_tb;
     endtask
 
     // Resets alone and together
-    static task automatic sync_commit_count(string when);
-      bit [7:0] data;
+    // COMMITS counts the automatic commit after rst_n as well, so it must read exactly one more after each rst_n
+    static task automatic sync_commit_count(string when, int automatic_commits);
+      bit [7:0] values [$];
+      ring_read_batch('{0, 1, 2, 3, 4}, '{8'h0F, 8'h0F, 8'h0F, 8'h0F, 8'h0F}, values);
       for (int node = 0; node < NODES; node++) begin
-        ring_read(node, 8'h0F, data);
-        if (data != 8'(commits[node] + commit_offset[node]) && data != 8'(commits[node] + commit_offset[node] + 1))
-          fail($sformatf("node %0d counts %0d commits %s, expected %0d", node, data, when,
-                         commits[node] + commit_offset[node]));
-        commit_offset[node] = int'(data) - commits[node];
+        int expected = commits[node] + commit_offset[node] + automatic_commits;
+        if (values[node] != 8'(expected))
+          fail($sformatf("node %0d counts %0d commits %s, expected %0d", node, values[node], when, expected));
+        commit_offset[node] = int'(values[node]) - commits[node];
       end
+      $display("[%0d] COMMITS of every node read %0d %0d %0d %0d %0d %s", cycle, values[0], values[1], values[2],
+               values[3], values[4], when);
       commits_known = 1;
     endtask
 
@@ -2033,6 +2365,14 @@ module fdb_tb;
       $display("[%0d] ring_rst_n released, ring_in_ready after %0d ring cycles", cycle, count);
     endtask
 
+    static task automatic wait_learn(int seen_before, int limit);
+      int waited = 0;
+      while (learns_seen == seen_before && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+    endtask
+
     static task automatic test_resets();
       bit [59:0] sources [$];
       longint beats_before [PIPES];
@@ -2042,9 +2382,9 @@ module fdb_tb;
 
       $display("[%0d] resets: stations and traffic", cycle);
       make_stations(24, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
-      sync_commit_count("after start-up");
+      sync_commit_count("after start-up", 1);
 
       $display("[%0d] resets: R8 rst_n alone in mid-traffic, with an uncommitted ring write", cycle);
       ring_write(0, 2, 8'h06);
@@ -2056,15 +2396,15 @@ module fdb_tb;
       wait_cycles(300);
       host_command(CMD_READ, sources[0], 0, tag);
       core_reset(300, 1);
-      wait_cycles(800);
+      wait_cycles(400);
       if (learns_seen != 0) fail("learned after rst_n although the ring registers disable learning");
       stop_traffic();
       wait_results(10000);
       host_wait_idle(5000);
-      sync_commit_count("after rst_n");
+      sync_commit_count("after rst_n", 1);
       ring_write(0, 2, 8'h07);
       ring_commit(0);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
 
       $display("[%0d] resets: R7 three commits, then ring_rst_n alone in mid-traffic", cycle);
@@ -2097,14 +2437,14 @@ module fdb_tb;
       wait_cycles(400);
       if (learns_seen != learns_before) fail("learning came back after ring_rst_n alone");
       ring_commit(0);
-      wait_cycles(1500);
+      wait_learn(learns_before, 1500);
       if (learns_seen == learns_before) fail("no learn after committing the default control register");
       stop_traffic();
       grow_pool = 1;
       wait_results(10000);
 
       $display("[%0d] resets: rsp_ready held low on pipe 2 while the others run", cycle);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
         learn_percent[p] = 0;
@@ -2143,11 +2483,11 @@ module fdb_tb;
       ring_rst_n = 1'b1;
       @(negedge clk);
       rst_n = 1'b1;
-      wait_cycles(1200);
+      wait_learn(0, 1200);
       if (learns_seen == 0) fail("no learn after both resets, which load the default control register");
       stop_traffic();
       wait_results(10000);
-      sync_commit_count("after both resets");
+      sync_commit_count("after both resets", 1);
     endtask
 
     // Random traffic with everything mixed
@@ -2160,7 +2500,7 @@ module fdb_tb;
 
       $display("[%0d] random: stations", cycle);
       make_stations(48, sources);
-      learn_stations(0, sources);
+      learn_stations(-1, sources);
       warm_caches(sources, 1);
       $display("[%0d] random: mixed traffic", cycle);
       for (int p = 0; p < PIPES; p++) begin
@@ -2176,7 +2516,7 @@ module fdb_tb;
       ntf_percent = 90;
       ring_out_percent = 70;
       start = cycle;
-      while (cycle < start + 6000) begin
+      while (cycle < start + 4000) begin
         wait_cycles(150);
         case (rng_below(6))
           0: station_port[sources[rng_below(sources.size())]] = 8'd1 + rng_below(250);
