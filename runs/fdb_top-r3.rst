@@ -179,4 +179,5 @@ entry of the cache's limits covers its ports:
     [[timing.port]] gives load_ff (the SDC has 5)
 
 Home's run failed in the same way and on the same four kinds of item, in both modes. The same
-check on the top's placed layout passed all five of its groups (sdc 21 of 21).
+check on the top's placed layout passed all five of its groups (sdc 21 of 21). Both
+partitions' sign-off configurations have since been given port entries with these budgets.
