@@ -54,12 +54,12 @@ set_output_delay {*}$ring -min 0 $ring_out
 # Scan and test ports
 # Each level shifts its ring_clk domain on its last chain: chains 11, 23, 35 and 47 (caches),
 # 59 (home) and 63 (the top's own). The others shift clk.
-set ring_chains {11 23 35 47 59 63}
+set ring_chains {19 39 59 79 105 115}
 set core_chains {}
 set core_outs {}
 set ring_ins {}
 set ring_outs {}
-for {set chain 0} {$chain < 64} {incr chain} {
+for {set chain 0} {$chain < 116} {incr chain} {
   if {$chain in $ring_chains} {
     lappend ring_ins "scan_in\[$chain\]"
     lappend ring_outs "scan_out\[$chain\]"

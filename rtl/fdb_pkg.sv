@@ -20,9 +20,9 @@ package fdb_pkg;
   localparam int CACHES = 4;
 
   // Scan chains per level
-  localparam int CACHE_SCAN_CHAINS = 12;
-  localparam int HOME_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 4;
+  localparam int CACHE_SCAN_CHAINS = 20;
+  localparam int HOME_SCAN_CHAINS = 26;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = CACHES * CACHE_SCAN_CHAINS + HOME_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Request network: cache to shard

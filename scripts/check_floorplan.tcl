@@ -285,7 +285,7 @@ if {$level eq "fdb_top"} {
 # Scan chains
 # fdb_pkg and the plan fix the number of chains of each level and keep each chain to one clock
 # domain. The plan aims at about 1,000 cells a chain, which the lengths are reported against.
-set planned [expr {$level eq "fdb_top" ? 4 : 12}]
+set planned [dict get {fdb_cache 20 fdb_home 26 fdb_top 10} $level]
 set configured 0
 foreach {domain count} $scan_chains { incr configured $count }
 result [expr {$configured == $planned}] "$configured chains configured, $planned planned"

@@ -11,8 +11,8 @@ set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
 
-# Scan chains by clock domain, in port order: scan_in[0] to [10] on clk, [11] on ring_clk
-set scan_chains {clk 11 ring_clk 1}
+# Scan chains by clock domain, in port order: scan_in[0] to [18] on clk, [19] on ring_clk
+set scan_chains {clk 19 ring_clk 1}
 
 # Synchronizer first stages, on which no chain may end
 # The database escapes the brackets of flattened names.

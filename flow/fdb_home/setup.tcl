@@ -11,8 +11,8 @@ set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
 
-# Scan chains by clock domain, in port order: scan_in[0] to [10] on clk, [11] on ring_clk
-set scan_chains {clk 11 ring_clk 1}
+# Scan chains by clock domain, in port order: scan_in[0] to [24] on clk, [25] on ring_clk
+set scan_chains {clk 25 ring_clk 1}
 # Instance names keep the netlist's escaped brackets, so the pattern matches them literally
 set sync_first_stage {*_sync.stage\\\[0\\\]*}
 

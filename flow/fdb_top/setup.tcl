@@ -80,10 +80,10 @@ set utilization 0.62
 set area_growth 1.25
 
 # Scan chains
-# The top's own four chains take scan_in[60] to [63]: three on clk and the last on ring_clk.
+# The top's own ten chains take scan_in[106] to [115]: nine on clk and the last on ring_clk.
 # The lower ports belong to the partitions.
-set scan_chains {clk 3 ring_clk 1}
-set scan_first_chain 60
+set scan_chains {clk 9 ring_clk 1}
+set scan_first_chain 106
 set sync_first_stage {*_sync.stage\\\[0\\\]*}
 
 # Placement
