@@ -8,46 +8,73 @@ passed=0
 failed=0
 failures=()
 
-# Run one named step and count it
-step() {
+# Count a finished step from its exit status
+count() {
   local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "ci: $name: $*"
-  if "$@" > "$log" 2>&1; then
+  local status=$2
+  local seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
+    echo "ci: $name passed in $seconds s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -15 "$log" | sed 's/^/    /'
+    echo "ci: $name FAILED in $seconds s, last lines of build/ci/$name.log:"
+    tail -15 "build/ci/$name.log" | sed 's/^/    /'
   fi
 }
 
-# Check a sign-off run's verdict; PARTIAL and OPEN pass, FAIL and ERROR do not
-signoff_step() {
+# Run one named step in the foreground
+step() {
   local name=$1
   shift
-  step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' signoff "$@" --out "build/signoff/ci-$name"
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  "$@" > "build/ci/$name.log" 2>&1
+  count "$name" $? $((SECONDS - start))
+}
+
+# Start one named step in the background; wait_steps collects it
+declare -A running
+start_step() {
+  local name=$1
+  shift
+  echo "ci: $name started: $*"
+  ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+  running[$name]=$SECONDS
+}
+
+wait_steps() {
+  wait
+  local name
+  for name in "${!running[@]}"; do
+    count "$name" "$(cat "build/ci/$name.status" 2>/dev/null || echo 1)" $((SECONDS - running[$name]))
+  done
+  running=()
 }
 
 levels=(fdb_cache fdb_home fdb_top)
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
 
-# Check the lock, design and bench at each level
+# Check the lock, design, bench and mutants at each level, four cores each
 for level in "${levels[@]}"; do
-  signoff_step "function-$level" "signoff/$level.toml" --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}"
+  start_step "function-$level" signoff run "signoff/$level.toml" --only "$checks" -j 4 \
+    --out "build/signoff/ci-function-$level"
 done
+wait_steps
 
-# Run the flow at full size, partitions first
-step flow-partitions make -j 2 cache-route home-route
-step flow-top make top-route
+# Run the flow at full size through detailed routing, partitions first
+start_step flow-fdb_cache make cache-route cache-views
+start_step flow-fdb_home make home-route home-views
+wait_steps
+step flow-fdb_top make top-route
 
 # Check constraints and taps on each placed level
 for level in "${levels[@]}"; do
-  signoff_step "early-$level" "signoff/$level.toml" --early "build/$level/place.def"
+  start_step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/place.def" -j 4 \
+    --out "build/signoff/ci-early-$level"
 done
+wait_steps
 
 # Hold the placed levels to the floorplan and scan targets
 step floorplan make check-floorplan
