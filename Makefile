@@ -118,6 +118,9 @@ check-floorplan:
 	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_floorplan.tcl
 .PHONY: check-floorplan
 
+# Equivalence of each level's last netlist with its RTL: equiv-cache, equiv-home, equiv-top
+include tools/equiv.mk
+
 # Tests
 # The test command that CI runs
 ci:
