@@ -99,6 +99,47 @@ proc report_stage {stage} {
   lappend summary "setup_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
   lappend summary "setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
   lappend summary "hold_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+  # Count unconstrained endpoints
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints
+  set unconstrained 0
+  regexp {There (?:is|are) (\d+) unconstrained endpoint} [sta::redirect_string_end] -> unconstrained
+  lappend summary "unconstrained_endpoints $unconstrained"
+
+  # Count macros that are unplaced, outside the core or over another macro
+  set core [$block getCoreArea]
+  set placed {}
+  set illegal 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+      [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || !$inside} { incr illegal; continue }
+    foreach other $placed {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+          [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} { incr illegal; break }
+    }
+    lappend placed $box
+  }
+  lappend summary "illegal_macros $illegal"
+
+  # Count supply pins without a net and signal nets without wires
+  set open_supply 0
+  foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] eq "NULL" && [[$pin getMTerm] getSigType] in {POWER GROUND}} { incr open_supply }
+    }
+  }
+  lappend summary "open_supply_pins $open_supply"
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  lappend summary "nets_without_wires $unrouted"
   puts "flow: $stage: [join $summary {, }]"
 
   set report $build/$stage.rpt
