@@ -107,9 +107,20 @@ for {set shard 0} {$shard < 4} {incr shard} {
 # invalidation ports on the north edge above its own shard, clear of the middle, where the host
 # streams of the learn and host unit stand. Ring, ring clock and reset, scan and test pins along
 # the south edge.
+
+# Snap the clock and core reset onto the M5 tracks
+# The middle of the 936 um edge lies a quarter pitch off them, and the router finds no access
+# point for a pin between tracks.
 set pin_depth 0.4
-place_pin -pin_name clk -layer M5 -location [list $middle $die_y1] -pin_size [list 0.024 $pin_depth]
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 1.008}] $die_y1] -pin_size [list 0.024 $pin_depth]
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+set m5_origin [expr {$m5_origin / double($dbu)}]
+set m5_pitch [expr {$m5_pitch / double($dbu)}]
+set clock_x [on_grid $middle $m5_origin $m5_pitch]
+set reset_x [expr {$clock_x + 21 * $m5_pitch}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y1] -pin_size [list 0.024 $pin_depth]
+place_pin -pin_name rst_n -layer M5 -location [list $reset_x $die_y1] -pin_size [list 0.024 $pin_depth]
+puts [format "flow: clk at x %.3f um and rst_n at x %.3f um on the M5 tracks" $clock_x $reset_x]
 
 # Find each shard's slice of the network buses by bit index
 foreach bus {req_valid req_ready req_data fill_valid fill_ready fill_data inv_valid inv_ready inv_data} {
