@@ -21,7 +21,6 @@ module fdb_home_stream_out #(
   logic take;
   logic load;
   logic skid_gated_clk;
-  logic out_gated_clk;
 
   // The inside sees only the skid flop, so the port's ready reaches no
   // further than this stage
@@ -53,15 +52,12 @@ module fdb_home_stream_out #(
     skid_data <= in_data;
   end
 
-  fdb_clock_gate u_out_gate (
-    .clk(clk),
-    .enable(load),
-    .test_mode(test_mode),
-    .gated_clk(out_gated_clk)
-  );
-
-  always_ff @(posedge out_gated_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  // Hold the port with a mux into plain flops. The ready comes from outside the partition,
+  // late in the cycle, and a clock gate's enable would need it well ahead of the edge.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
 endmodule
