@@ -55,7 +55,7 @@ module fdb_home
   // ------------------------------------------------------------------
 
   logic core_rst_n;
-  logic ready_rst_n;
+  logic host_ready_rst_n;
   logic ring_core_rst_n;
 
   fdb_reset_sync u_reset_sync (
@@ -65,13 +65,13 @@ module fdb_home
     .rst_n(core_rst_n)
   );
 
-  // A second synchronizer gates only the ready outputs, so that its
-  // path to the ports carries no reset tree
-  fdb_reset_sync u_ready_reset_sync (
+  // Each ready output has a synchronizer of its own beside its pin, so that
+  // no reset net runs across the partition to a port
+  fdb_reset_sync u_host_ready_reset_sync (
     .clk(clk),
     .arst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(ready_rst_n)
+    .rst_n(host_ready_rst_n)
   );
 
   fdb_reset_sync u_ring_reset_sync (
@@ -254,6 +254,18 @@ module fdb_home
   events_t [SHARDS-1:0] events;
 
   for (genvar s = 0; s < SHARDS; s++) begin : g_shard
+    logic ready_rst_n;
+
+    fdb_reset_sync u_ready_reset_sync (
+      .clk(clk),
+      .arst_n(rst_n),
+      .test_mode(test_mode),
+      .rst_n(ready_rst_n)
+    );
+
+    // Ready falls with the reset, without waiting for an edge
+    assign req_ready[s] = req_ready_q[s] & ready_rst_n;
+
     fdb_home_shard #(
       .SHARD(2'(s))
     ) u_shard (
@@ -303,9 +315,6 @@ module fdb_home
     );
   end
 
-  // Ready outputs fall with the reset, without waiting for an edge
-  assign req_ready = req_ready_q & {SHARDS{ready_rst_n}};
-
   // ------------------------------------------------------------------
   // Host streams, notifications and counters
   // ------------------------------------------------------------------
@@ -332,7 +341,7 @@ module fdb_home
   ) u_host_cmd_port (
     .clk(clk),
     .rst_n(core_rst_n),
-    .ready_rst_n(ready_rst_n),
+    .ready_rst_n(host_ready_rst_n),
     .test_mode(test_mode),
     .enable(table_ready),
     .in_valid(host_cmd_tvalid),
