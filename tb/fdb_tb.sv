@@ -212,6 +212,9 @@ module fdb_tb;
   int latency_beats = 0;
   longint lanes_hit_taken = 0;
   longint lanes_taken = 0;
+  longint control_cycles = 0;
+  longint control_unknown = 0;
+  longint ring_control_cycles = 0;
   int tally_found = 0;
   int expected_checked = 0;
   int tally_not_found = 0;
@@ -254,8 +257,10 @@ module fdb_tb;
   command_t current_command;
   bit command_active = 0;
   int command_beat = 0;
+  bit command_gap = 0;
   command_t pending_command [int];
   int malformed_outstanding = 0;
+  int malformed_tags [$];
   longint first_host_beat = -1;
   int next_tag = 0;
   int reply_status [int];
@@ -531,8 +536,14 @@ module fdb_tb;
     endtask
 
     // Host command beats
+    // Shapes: 0 two beats, 1 one beat, 2 three beats, 3 two beats with a gap, 4 four beats with a gap
     static function automatic int command_beats(command_t command);
-      return command.shape == 1 ? 1 : (command.shape == 2 ? 3 : 2);
+      case (command.shape)
+        1: return 1;
+        2: return 3;
+        4: return 4;
+        default: return 2;
+      endcase
     endfunction
 
     static task automatic host_step();
@@ -541,8 +552,11 @@ module fdb_tb;
         command_beat++;
         if (command_beat == command_beats(current_command)) begin
           current_command.accepted = cycle;
-          if (current_command.shape == 0) pending_command[current_command.tag] = current_command;
-          else malformed_outstanding++;
+          if (current_command.shape inside {0, 3}) pending_command[current_command.tag] = current_command;
+          else begin
+            malformed_outstanding++;
+            malformed_tags.push_back(current_command.shape == 1 ? 0 : -1);
+          end
           command_active = 0;
           command_beat = 0;
         end
@@ -553,8 +567,13 @@ module fdb_tb;
         current_command = command_q.pop_front();
         command_active = 1;
         command_beat = 0;
+        command_gap = current_command.shape inside {3, 4};
       end
       next_cmd_valid = command_active;
+      if (command_active && command_gap && command_beat == (current_command.shape == 4 ? 2 : 1)) begin
+        next_cmd_valid = 1'b0;
+        command_gap = 0;
+      end
       if (command_beat == 0) next_cmd_data = {current_command.opcode, current_command.key};
       else next_cmd_data = {48'd0, current_command.tag, current_command.port};
       next_cmd_last = command_active && command_beat == command_beats(current_command) - 1;
@@ -586,6 +605,9 @@ module fdb_tb;
       if (!pending_command.exists(tag)) begin
         if (status == 3 && malformed_outstanding > 0) begin
           malformed_outstanding--;
+          if (malformed_tags.size() > 0 && malformed_tags[0] >= 0 && tag != malformed_tags[0])
+            fail($sformatf("reply to a one-beat message carries tag %0d", tag));
+          if (malformed_tags.size() > 0) void'(malformed_tags.pop_front());
           reply_status[-1] = status;
         end else begin
           fail($sformatf("reply with tag %0d status %0d matches no command", tag, status));
@@ -739,6 +761,26 @@ module fdb_tb;
       endcase
     endfunction
 
+    // Control outputs must be known in every cycle once reset has acted
+    static function automatic void control_step();
+      bit [1:0] unknown = 2'b00;
+      if (cycle < 8) return;
+      for (int p = 0; p < PIPES; p++) begin
+        if ($isunknown(req_ready[p]) || $isunknown(rsp_valid[p])) begin
+          unknown = 2'b01;
+          if (control_unknown < 4) fail($sformatf("pipe %0d req_ready %b rsp_valid %b", p, req_ready[p], rsp_valid[p]));
+        end
+      end
+      if ($isunknown({host_cmd_tready, host_ntf_tvalid, host_ntf_tlast})) begin
+        unknown = 2'b01;
+        if (control_unknown < 4)
+          fail($sformatf("host_cmd_tready %b host_ntf_tvalid %b host_ntf_tlast %b", host_cmd_tready, host_ntf_tvalid,
+                         host_ntf_tlast));
+      end
+      control_cycles++;
+      if (unknown != 0) control_unknown++;
+    endfunction
+
     static task automatic notification_step();
       if (rst_n && $isunknown(host_ntf_tvalid)) fail("host_ntf_tvalid unknown");
       if (rst_n && host_ntf_tvalid === 1'b1 && host_ntf_tready) begin
@@ -806,7 +848,7 @@ module fdb_tb;
       bit [31:0] frame;
       ring_send({8'(node), RING_READ, 8'(address), 8'h00});
       ring_receive(frame, $sformatf("a read of node %0d address %h", node, address));
-      if (frame[23:16] != RING_READ_REPLY || frame[15:8] != 8'(address))
+      if (frame[31:16] != {8'h00, RING_READ_REPLY} || frame[15:8] != 8'(address))
         fail($sformatf("read of node %0d address %h came back as %h", node, address, frame));
       data = frame[7:0];
     endtask
@@ -829,7 +871,7 @@ module fdb_tb;
       foreach (nodes[i]) ring_send({8'(nodes[i]), RING_READ, 8'(addresses[i]), 8'h00});
       foreach (nodes[i]) begin
         ring_receive(frame, $sformatf("a read of node %0d address %h", nodes[i], addresses[i]));
-        if (frame[23:16] != RING_READ_REPLY || frame[15:8] != 8'(addresses[i]))
+        if (frame[31:16] != {8'h00, RING_READ_REPLY} || frame[15:8] != 8'(addresses[i]))
           fail($sformatf("read of node %0d address %h came back as %h", nodes[i], addresses[i], frame));
         values.push_back(frame[7:0]);
       end
@@ -851,10 +893,11 @@ module fdb_tb;
     static task automatic ring_commit(int node);
       bit [31:0] frame;
       if (node == 0) home_commit_in_flight = 1;
-      ring_send({8'(node), RING_COMMIT, 8'h00, 8'h00});
+      ring_send({8'(node), RING_COMMIT, 8'h5C, 8'hA3});
       ring_receive(frame, $sformatf("a commit of node %0d", node));
       home_commit_in_flight = 0;
-      if (frame[23:16] != RING_COMMIT_DONE) fail($sformatf("commit of node %0d came back as %h", node, frame));
+      if (frame != {8'h00, RING_COMMIT_DONE, 8'h5C, 8'hA3})
+        fail($sformatf("commit of node %0d came back as %h", node, frame));
       fdb_model_pkg::ring_commit(node);
     endtask
 
@@ -1058,6 +1101,7 @@ module fdb_tb;
       for (int p = 0; p < PIPES; p++) expect_q[p].delete();
       pending_command.delete();
       malformed_outstanding = 0;
+      malformed_tags.delete();
       command_beat = 0;
       ntf_have_first = 0;
       sa_credit.delete();
@@ -1118,6 +1162,8 @@ module fdb_tb;
       end
       if (ecc_expected != 0) fail($sformatf("%0d injected ECC errors never notified", ecc_expected));
       run_checks(1);
+      $display("[%0d] control outputs: every valid, ready and tlast known in %0d of %0d clk cycles and %0d ring_clk cycles",
+               cycle, control_cycles - control_unknown, control_cycles, ring_control_cycles);
       $display("[%0d] %0d lanes checked (%0d hits, %0d against a stated result), %0d learns, %0d moves, %0d age-outs, %0d table-full, %0d ECC, %0d replies",
                cycle, lanes_taken, lanes_hit_taken, expected_checked, learns_seen, moves_seen, age_outs_seen,
                table_full_seen, ecc_seen, replies_seen);
@@ -1676,6 +1722,7 @@ module fdb_tb;
     // Learning, moves and their races
     static task automatic test_learn();
       bit [7:0] values [$];
+      bit [59:0] crowd [$];
       bit [59:0] sources [$];
       bit [59:0] burst [$];
       bit [59:0] key;
@@ -1719,6 +1766,12 @@ module fdb_tb;
       end
       wait_results(20000);
       learn_stations(2, burst);
+
+      $display("[%0d] learn: eight learns into one bucket from four pipes at once", cycle);
+      fresh_stations(8, 11'h2D3, 11'h7FF, crowd);
+      for (int p = 0; p < PIPES; p++) push_lookup(p, sources[p], sources[p + 4], crowd[2 * p], crowd[2 * p + 1]);
+      wait_results(5000);
+      learn_stations(1, crowd);
 
       $display("[%0d] learn: R2 station moved under continuous hits", cycle);
       key = sources[5];
@@ -1831,19 +1884,22 @@ module fdb_tb;
     static task automatic test_aging();
       bit [59:0] active [$];
       bit [59:0] silent [$];
+      bit [59:0] crowd [$];
       bit [59:0] fixed;
       int status;
       int value;
       longint start;
 
-      $display("[%0d] aging: period 2^10, limit 3", cycle);
-      ring_write(0, 4, 8'd10);
-      ring_write(0, 5, 8'd3);
+      // Write values below the ranges, which home clamps to a period of 2^10 and a limit of 3
+      $display("[%0d] aging: period 2^4 and limit 1 written, clamped to 2^10 and 3", cycle);
+      ring_write(0, 4, 8'd4);
+      ring_write(0, 5, 8'd1);
       ring_commit(0);
-      ring_read_check(0, 4);
-      ring_read_check(0, 5);
+      ring_check_batch('{0, 0}, '{4, 5});
       fresh_stations(8, 0, 0, active);
-      fresh_stations(16, 0, 0, silent);
+      fresh_stations(12, 0, 0, silent);
+      fresh_stations(4, 11'h155, 11'h7FF, crowd);
+      silent = {silent, crowd};
       learn_stations(0, active);
       learn_stations(1, silent);
       fixed = fresh_key(VLAN, 0, 0);
@@ -1877,9 +1933,14 @@ module fdb_tb;
       ring_commit(0);
       wait_cycles(3 * 1024);
       for (int i = 0; i < 4; i++) if (!is_present(silent[i])) fail("entry aged out with aging disabled");
+      // Write values above the ranges, clamped to 2^30 and 7, so nothing more ages out
       ring_write(0, 2, 8'h07);
-      ring_write(0, 4, 8'd20);
+      ring_write(0, 4, 8'd200);
+      ring_write(0, 5, 8'd9);
       ring_commit(0);
+      ring_check_batch('{0, 0, 0}, '{2, 4, 5});
+      wait_cycles(300);
+      for (int i = 0; i < 4; i++) if (!is_present(silent[i])) fail("entry aged out with a period of 2^30");
       read_counter(0, 7, value);
       $display("[%0d] aging: %0d age-outs counted", cycle, value);
     endtask
@@ -1955,6 +2016,21 @@ module fdb_tb;
       host_wait_idle(5000);
       host_do(CMD_READ, key, 0, status);
       if (status != 0) fail($sformatf("read after malformed messages replied %0d", status));
+      command.shape = 4;
+      command_q.push_back(command);
+      host_wait_idle(5000);
+      host_command(CMD_READ, key, 0, tag);
+      command_q[0].shape = 3;
+      host_wait_idle(5000);
+      if (reply_status[tag] != 0) fail($sformatf("read sent with a gap between its beats replied %0d", reply_status[tag]));
+
+      $display("[%0d] host: a reply held by notification back-pressure", cycle);
+      ntf_mode = 2;
+      host_command(CMD_READ, key, 0, tag);
+      wait_cycles(40);
+      ntf_mode = 0;
+      host_wait_idle(5000);
+      ntf_was_held = 0;
 
       $display("[%0d] host: table full", cycle);
       fresh_stations(10, 11'h2A5, 11'h7FF, full_bucket);
@@ -1993,6 +2069,9 @@ module fdb_tb;
       count_beats(500, baseline);
       ntf_mode = 2;
       wait_cycles(400);
+      station_port[sources[9]] = other_port(station_port[sources[9]]);
+      push_packet(0, sources[1], sources[9], station_port[sources[9]], 1);
+      host_command(CMD_READ, sources[2], 0, tag);
       count_beats(500, held);
       for (int p = 0; p < PIPES; p++)
         if (held[p] < baseline[p] * 9 / 10)
@@ -2004,7 +2083,6 @@ module fdb_tb;
       read_counter(0, 1, value);
       if (value == 0) fail("no learn was dropped with notifications held");
       case_dropped_move(key, sources);
-      station_port[sources[9]] = other_port(station_port[sources[9]]);
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 0);
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
@@ -2168,6 +2246,7 @@ module fdb_tb;
     static task automatic test_ecc();
       bit [59:0] sources [$];
       bit [59:0] neighbours [$];
+      bit [59:0] trio [$];
       bit [59:0] key;
       int status;
       int count_before;
@@ -2192,6 +2271,25 @@ module fdb_tb;
       read_counter(0, 5, count_after);
       if (count_after == 0) fail("no corrected error counted");
 
+      // A command that hits one word of a bucket while another word of it holds a corrected error is retried
+      $display("[%0d] ecc: insert static and delete beside a word with a single-bit error", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      fresh_stations(4, hash_index(key), 11'h7FF, trio);
+      host_do(CMD_INSERT_STATIC, trio[0], 8'h34, status);
+      host_do(CMD_INSERT_STATIC, trio[1], 8'h35, status);
+      ring_write(0, 3, 8'h01);
+      ring_commit(0);
+      host_do(CMD_INSERT_STATIC, trio[2], 8'h36, status);
+      host_do(CMD_INSERT_STATIC, trio[0], 8'h37, status);
+      if (status != 0) fail($sformatf("insert static beside a corrected error replied %0d", status));
+      ring_commit(0);
+      host_do(CMD_INSERT_STATIC, trio[3], 8'h38, status);
+      host_do(CMD_DELETE, trio[1], 0, status);
+      if (status != 0) fail($sformatf("delete beside a corrected error replied %0d", status));
+      ring_write(0, 3, 8'h00);
+      ring_commit(0);
+      foreach (trio[i]) host_do(CMD_READ, trio[i], 0, status);
+
       $display("[%0d] ecc: double-bit error", cycle);
       ring_commit(0);
       ring_write(0, 3, 8'h02);
@@ -2210,8 +2308,9 @@ module fdb_tb;
       if (ecc_expected != 0) fail("no ECC error notification after a double-bit error");
 
       $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket", cycle);
+      // Seven neighbours leave one free way, so the key shares its word with a cached neighbour
       key = fresh_key(VLAN, 0, 0);
-      fresh_stations(6, hash_index(key), 11'h7FF, neighbours);
+      fresh_stations(7, hash_index(key), 11'h7FF, neighbours);
       learn_stations(2, neighbours);
       warm_caches(neighbours, 1);
       for (int p = 0; p < PIPES; p++) begin
@@ -2242,13 +2341,13 @@ module fdb_tb;
       read_counter(1, 1, count_before);
       ring_write(1, 3, 8'h01);
       ring_commit(1);
-      ring_write(1, 3, 8'h00);
-      ring_commit(1);
       for (int i = 0; i < 8; i++) begin
         push_packet(0, key, sources[i], station_port[sources[i]], 0);
         push_idle(0, 40);
       end
       wait_results(5000);
+      ring_write(1, 3, 8'h00);
+      ring_commit(1);
       wait_cycles(300);
       read_counter(1, 1, count_after);
       if (count_after == count_before) fail("cache 0 counted no parity error after the injection");
@@ -2360,7 +2459,7 @@ module fdb_tb;
       end while (ring_in_ready !== 1'b1 && count < 100);
       if (count < 4 || count > 16) fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n", count));
       ring_receive(frame, "the frame offered in the first ready cycle");
-      if (frame[23:0] != {RING_READ_REPLY, 8'h01, 8'h00})
+      if (frame != {8'h00, RING_READ_REPLY, 8'h01, 8'h00})
         fail($sformatf("first frame after ring reset came back as %h", frame));
       $display("[%0d] ring_rst_n released, ring_in_ready after %0d ring cycles", cycle, count);
     endtask
@@ -2490,6 +2589,20 @@ module fdb_tb;
       sync_commit_count("after both resets", 1);
     endtask
 
+    // Short run for the four-state simulator: every port moves once
+    static task automatic test_controls();
+      bit [59:0] sources [$];
+      int status;
+      bit [7:0] data;
+      $display("[%0d] controls: learn, look up, command and read a register", cycle);
+      make_stations(8, sources);
+      learn_stations(-1, sources);
+      for (int p = 0; p < PIPES; p++) push_lookup(p, sources[p], sources[p + 1], sources[p + 2], sources[p + 3]);
+      host_do(CMD_READ, sources[0], 0, status);
+      ring_read(1, 1, data);
+      wait_results(5000);
+    endtask
+
     // Random traffic with everything mixed
     static task automatic test_random();
       bit [59:0] sources [$];
@@ -2550,6 +2663,7 @@ module fdb_tb;
     bench::host_step();
     bench::notification_step();
     bench::run_checks(0);
+    bench::control_step();
   end
 
   // Drive inputs half a cycle after the sampling edge, so that clock-gated registers never race them
@@ -2572,6 +2686,7 @@ module fdb_tb;
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       if (cycle > 20 && ring_in_ready === 1'b1) bench::fail("ring_in_ready high during ring_rst_n");
+      if (cycle > 8 && $isunknown({ring_in_ready, ring_out_valid})) bench::fail("ring handshake unknown in ring reset");
       ring_rx_bytes.delete();
       while (ring_tx_sent != 0 && ring_tx_q.size() > 0) begin
         void'(ring_tx_q.pop_front());
@@ -2584,6 +2699,7 @@ module fdb_tb;
         ring_tx_sent = (ring_tx_sent + 1) % 4;
       end
       if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) bench::fail("ring handshake unknown");
+      ring_control_cycles++;
       if (ring_out_valid === 1'b1 && ring_out_ready) begin
         ring_rx_bytes.push_back(ring_out_data);
         if (ring_rx_bytes.size() == 4) begin
@@ -2638,6 +2754,7 @@ module fdb_tb;
       "ecc": bench::test_ecc();
       "resets": bench::test_resets();
       "random": bench::test_random();
+      "controls": bench::test_controls();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
