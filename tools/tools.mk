@@ -33,3 +33,6 @@ LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) THREADS=$(THREADS) \
   | grep --line-buffered -E "^flow:|ERROR" \
   || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
+
+# Simulation targets
+include tools/sim.mk
