@@ -129,5 +129,12 @@ cd $root
 
 set seconds [expr {[clock seconds] - $start}]
 if {$verdict eq ""} { set verdict "no verdict, see $work/eqcheck.out" }
+
+# Name the first difference or the reason there is no answer
+if {$status != 0 && ![catch {open $work/report.json} in]} {
+  set report [json::json2dict [read $in]]
+  close $in
+  if {[dict exists $report why]} { puts "equivalence: [dict get $report why]" }
+}
 if {$status != 0} { fail "$level $stage, exit $status after $seconds s: $verdict" }
 puts "equivalence: pass: $level $stage equal to its RTL in $seconds s"
