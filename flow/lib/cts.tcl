@@ -79,4 +79,6 @@ check_placement
 estimate_parasitics -placement
 
 report_stage cts
+# Connect the supplies of the clock buffers made by the level's own procedure
+global_connect
 save_stage cts

@@ -9,6 +9,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains by location, then place again with their wires
 source flow/lib/scan_stitch.tcl
+
+# Connect the supplies of the scan output buffers, made after the power grid
+global_connect
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair slew, capacitance and fanout, scan_en's tree among them
