@@ -278,6 +278,7 @@ module fdb_tb;
   bit grow_pool = 1;
   bit home_commit_in_flight = 0;
   bit verbose = 0;
+  bit injected [NODES];
   longint ring_reset_start = 0;
 
   // Values for the next drive edge
@@ -840,6 +841,7 @@ module fdb_tb;
     endtask
 
     static task automatic ring_write(int node, int address, bit [7:0] data);
+      if (address == 3 && data != 0) injected[node] = 1;
       ring_send({8'(node), RING_WRITE, 8'(address), data});
       fdb_model_pkg::ring_write(node, address, data);
     endtask
@@ -1096,6 +1098,27 @@ module fdb_tb;
       end
     endfunction
 
+    // Pairs of stations in one cache set whose tags differ in one bit, bits 6 to 47 in turn
+    static function automatic void alias_stations(int pairs, output bit [59:0] keys [$]);
+      keys.delete();
+      for (int i = 0; i < pairs; i++) begin
+        int bit_index = 6 + i % 42;
+        bit [59:0] key = fresh_key(VLAN, 11'(i % 64), 11'h03F);
+        bit [59:0] twin = key;
+        twin[bit_index] = ~twin[bit_index];
+
+        // Flip the low key bit that cancels the fold bit, so the index stays in the set
+        if (bit_index >= 11 && (bit_index - 11) % 11 <= 5) twin[(bit_index - 11) % 11] = ~twin[(bit_index - 11) % 11];
+        if (key_cache_set(twin) != key_cache_set(key) || used_keys.exists(twin))
+          fail($sformatf("testbench built a twin of %h outside its set", key));
+        used_keys[twin] = 1;
+        station_port[key] = 8'd1 + rng_below(250);
+        station_port[twin] = other_port(station_port[key]);
+        keys.push_back(key);
+        keys.push_back(twin);
+      end
+    endfunction
+
     // Resets
     static task automatic reset_model_core();
       for (int p = 0; p < PIPES; p++) expect_q[p].delete();
@@ -1147,8 +1170,13 @@ module fdb_tb;
       host_wait_idle(20000);
       wait_cycles(300);
       run_checks(1);
+      // Read the notification counters, the corrected errors and the caches' parity errors
+      read_counters('{0, 0, 0, 0, 0, 0, 1, 2, 3, 4}, '{0, 3, 7, 6, 2, 5, 1, 1, 1, 1}, counts);
+      for (int node = 0; node < NODES; node++)
+        if (!injected[node] && counts[5 + node] != 0)
+          fail($sformatf("node %0d counted %0d %s errors with no injection", node, counts[5 + node],
+                         node == 0 ? "corrected ECC" : "parity"));
       if (!ntf_was_held) begin
-        read_counters('{0, 0, 0, 0, 0}, '{0, 3, 7, 6, 2}, counts);
         if (counts[0] != learns_seen)
           fail($sformatf("home learn counter %0d, %0d learn notifications", counts[0], learns_seen));
         if (counts[1] != moves_seen)
@@ -1178,8 +1206,8 @@ module fdb_tb;
       longint packets_before;
       longint packets_after;
       longint window_start;
-      $display("[%0d] workload: learning 128 stations", cycle);
-      make_stations(128, stations);
+      $display("[%0d] workload: learning 64 pairs of stations whose tags differ in one bit", cycle);
+      alias_stations(64, stations);
       learn_stations(-1, stations);
       $display("[%0d] workload: warming the caches", cycle);
       warm_caches(stations, 2);
@@ -2032,6 +2060,14 @@ module fdb_tb;
       host_wait_idle(5000);
       ntf_was_held = 0;
 
+      $display("[%0d] host: eight commands back to back", cycle);
+      extra = fresh_key(VLAN, 0, 0);
+      for (int i = 0; i < 6; i++) host_command(CMD_READ, sources[i], 0, tag);
+      host_command(CMD_INSERT_STATIC, extra, 8'h5B, tag);
+      host_command(CMD_READ, extra, 0, tag);
+      host_wait_idle(5000);
+      if (reply_status[tag] != 0) fail($sformatf("read of a static entry inserted just before replied %0d", reply_status[tag]));
+
       $display("[%0d] host: table full", cycle);
       fresh_stations(10, 11'h2A5, 11'h7FF, full_bucket);
       learn_stations(0, full_bucket[0:7]);
@@ -2271,23 +2307,30 @@ module fdb_tb;
       read_counter(0, 5, count_after);
       if (count_after == 0) fail("no corrected error counted");
 
-      // A command that hits one word of a bucket while another word of it holds a corrected error is retried
-      $display("[%0d] ecc: insert static and delete beside a word with a single-bit error", cycle);
+      // A command that hits one word of a bucket while another word of it has an uncorrectable error waits for the
+      // repair and is retried
+      $display("[%0d] ecc: insert static and delete beside a word with a double-bit error", cycle);
       key = fresh_key(VLAN, 0, 0);
       fresh_stations(4, hash_index(key), 11'h7FF, trio);
       host_do(CMD_INSERT_STATIC, trio[0], 8'h34, status);
       host_do(CMD_INSERT_STATIC, trio[1], 8'h35, status);
-      ring_write(0, 3, 8'h01);
+      ring_write(0, 3, 8'h02);
       ring_commit(0);
+      ecc_expected_key = trio[2];
+      ecc_expected = 1;
       host_do(CMD_INSERT_STATIC, trio[2], 8'h36, status);
       host_do(CMD_INSERT_STATIC, trio[0], 8'h37, status);
-      if (status != 0) fail($sformatf("insert static beside a corrected error replied %0d", status));
+      if (status != 0) fail($sformatf("insert static beside an uncorrectable error replied %0d", status));
       ring_commit(0);
+      ecc_expected_key = trio[3];
+      ecc_expected = 1;
       host_do(CMD_INSERT_STATIC, trio[3], 8'h38, status);
       host_do(CMD_DELETE, trio[1], 0, status);
-      if (status != 0) fail($sformatf("delete beside a corrected error replied %0d", status));
+      if (status != 0) fail($sformatf("delete beside an uncorrectable error replied %0d", status));
       ring_write(0, 3, 8'h00);
       ring_commit(0);
+      wait_cycles(100);
+      if (ecc_expected != 0) fail("no ECC error notification for a word beside a host command");
       foreach (trio[i]) host_do(CMD_READ, trio[i], 0, status);
 
       $display("[%0d] ecc: double-bit error", cycle);
