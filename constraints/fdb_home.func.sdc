@@ -42,6 +42,15 @@ set ring [at_mean_arrival ring_clk]
 set network_in [get_ports {req_valid* req_data*}]
 set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
 set_input_delay {*}$core -min 0 $network_in
+# Bits 14 and 15 of each shard's slice carry key[1:0], which the shard's own index already gives,
+# so these eight pins have no load. Counted from the reference register, a pin without a load
+# becomes an endpoint that nothing checks, so these count from the clock alone.
+set unloaded_bits {}
+for {set shard 0} {$shard < 4} {incr shard} {
+  foreach bit {14 15} { lappend unloaded_bits "req_data\[[expr {$shard * 78 + $bit}]\]" }
+}
+set_input_delay -clock clk -max [expr {0.70 * $clk_period}] [get_ports $unloaded_bits]
+set_input_delay -clock clk -min 0 [get_ports $unloaded_bits]
 # 70%: req_ready is a flop ANDed with the output of one ready reset synchronizer, which reaches
 # the four shards' pins over up to 470 um (about 260 ps), so home keeps 30% and the top gets
 # 666 ps for the destination's pop, count and arbiter logic behind it.
