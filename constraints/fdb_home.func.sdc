@@ -124,6 +124,11 @@ if {[info exists ::flow_sdc]} {
   # them by case analysis: bound their paths to clk registers and ready outputs by the shift
   # period, so that the flow keeps their hold repair without buffering them for 952 ps
   set_max_delay 10000 -from $test_in
+  # The top wires each scan_in pin straight to home's pin. Its branch balance of 20 ps does not
+  # bound the chain inputs' hold: in the top's routed fdb_top-r4 the data reached home's pins about
+  # 52 ps before home's budget allows at the fast corner (-25.1 ps at the top where home kept
+  # +26.7 ps). The flow repairs the chain inputs' hold against 60 ps early, and sign-off keeps 0.
+  set_input_delay {*}$core -min -60 $core_chains
 }
 
 # Crossings between clk and ring_clk
