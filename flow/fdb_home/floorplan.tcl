@@ -145,6 +145,7 @@ foreach port [$block getBTerms] {
     clk - rst_n {}
     host_* { lappend host_pins $name }
     ring_* { lappend ring_pins $name }
+    scan_in* - scan_out* {}
     default { lappend test_pins $name }
   }
 }
@@ -162,9 +163,21 @@ set_io_pin_constraint -pin_names $host_pins \
   -region [format "top:%.2f-%.2f" [expr {$middle - $host_half}] [expr {$middle + $host_half}]]
 
 # The ring enters home from the top's ring_in and leaves for cache 0, so its pins stay in the
-# west half; scan and test pins spread along the whole south edge, one chain column each
+# west half; scan_en and test_mode anywhere along the south edge
 set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" 5 [expr {$middle - 10}]]
 set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" 5 [expr {$die_x1 - 5}]]
+
+# Keep each chain's scan_in and scan_out together in a column of the south edge
+# Chains are stitched in columns ordered by their scan_in pins and end near the south edge, so a
+# scan_out placed apart from its scan_in left up to 480 um of wire after the last flop.
+set chains [llength [lsearch -all -glob [lmap port [$block getBTerms] { $port getName }] {scan_in*}]]
+set column [expr {($die_x1 - 10) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set west [expr {5 + $chain * $column}]
+  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+    -region [format "bottom:%.2f-%.2f" $west [expr {$west + $column}]]
+}
+puts [format "flow: %d scan chains with their pins in columns of %.1f um" $chains $column]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 # Size the host output drivers
