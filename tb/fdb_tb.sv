@@ -2189,6 +2189,18 @@ module fdb_tb;
       $display("[%0d] ring: back-pressure on ring_out", cycle);
       ring_out_percent = 40;
       ring_check_batch('{0, 1, 2, 3, 4, 0, 1, 2, 3, 4}, '{0, 0, 0, 0, 0, 1, 1, 1, 1, 1});
+
+      // Stop ring_out until the frames back up to ring_in, then drain them
+      ring_out_percent = 0;
+      for (int i = 0; i < 12; i++) ring_send({8'(i % NODES), RING_READ, 8'h00, 8'h00});
+      wait_cycles(400);
+      if (ring_tx_q.size() == 0) fail("ring_in took every frame with ring_out stopped");
+      ring_out_percent = 40;
+      for (int i = 0; i < 12; i++) begin
+        ring_receive(frame, "a frame held by ring_out");
+        if (frame != {8'h00, RING_READ_REPLY, 8'h00, register_reset(i % NODES, 0)})
+          fail($sformatf("frame %0d held by ring_out came back as %h", i, frame));
+      end
       ring_out_percent = 100;
 
       $display("[%0d] ring: learning disabled by a commit", cycle);
@@ -2500,7 +2512,8 @@ module fdb_tb;
         #(ring_period_ns / 10.0);
         count++;
       end while (ring_in_ready !== 1'b1 && count < 100);
-      if (count < 4 || count > 16) fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n", count));
+      // Two cycles of the top's ring reset synchronizer, then the four stated ring cycles
+      if (count != 6) fail($sformatf("ring_in_ready rose %0d ring cycles after ring_rst_n, not 6", count));
       ring_receive(frame, "the frame offered in the first ready cycle");
       if (frame != {8'h00, RING_READ_REPLY, 8'h01, 8'h00})
         fail($sformatf("first frame after ring reset came back as %h", frame));
