@@ -51,9 +51,9 @@ for {set shard 0} {$shard < 4} {incr shard} {
 }
 set_input_delay -clock clk -max [expr {0.70 * $clk_period}] [get_ports $unloaded_bits]
 set_input_delay -clock clk -min 0 [get_ports $unloaded_bits]
-# 70%: req_ready is a flop ANDed with the output of one ready reset synchronizer, which reaches
-# the four shards' pins over up to 470 um (about 260 ps), so home keeps 30% and the top gets
-# 666 ps for the destination's pop, count and arbiter logic behind it.
+# 70%: req_ready is a flop ANDed with its shard's own ready reset synchronizer beside the pin,
+# well inside the 30% that home keeps, and the top gets 666 ps for the destination's pop, count
+# and arbiter logic behind it.
 set_output_delay {*}$core -max [expr {0.70 * $clk_period}] [get_ports req_ready*]
 set_output_delay {*}$core -min 0 [get_ports req_ready*]
 
@@ -74,9 +74,8 @@ set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
 # Host streams
 # 80%: the top's 50% leaves 476 ps inside the block, and home's pin flops need about 20%, so the
 # top's wire gets about 285 ps for the 470 um from the west edge (rev B: the east edge's middle
-# third) to the host pins in the middle of home's north edge. host_ntf_tready alone reaches a
-# clock gate's enable, which needs about 30% in home, so it misses this by up to 100 ps until a
-# register takes the ready at home's pin or at the top's host pins.
+# third) to the host pins in the middle of home's north edge. host_ntf_tready only selects
+# between holding and loading the 65 notification output flops, which fits in home's 20%.
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
 set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
 set_input_delay {*}$core -max [expr {0.80 * $clk_period}] $host_in
