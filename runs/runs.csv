@@ -47,3 +47,20 @@ fdb_top-r4,fdb_top,place,-65.2,-142.0,19.4,,,5005,25476
 fdb_top-r4,fdb_top,cts,-159.9,-7155.3,-48.5,,,5265,27814
 fdb_top-r4,fdb_top,groute,-97.1,-1879.7,-5.5,797,,5511,31842
 fdb_top-r4,fdb_top,route,-70.0,-1355.9,-25.1,,0,5595,33284
+fdb_home-r4,fdb_home,synth,,,,,,63365,85226
+fdb_home-r4,fdb_home,place,18.0,0.0,-3.1,,,67573,98382
+fdb_home-r4,fdb_home,cts,-17.9,-1135.9,1.0,,,68293,105163
+fdb_home-r4,fdb_home,groute,-27.5,-2510.7,-9.4,,,68962,114366
+fdb_home-r4,fdb_home,route,-28.1,-1279.6,0.8,,0,69209,118657
+fdb_home-r5,fdb_home,place,22.4,0.0,-31.6,,,67525,98394
+fdb_home-r5,fdb_home,cts,-19.6,-1650.7,-0.3,,,68570,105963
+fdb_home-r5,fdb_home,groute,-24.7,-4508.1,-7.5,,,69251,116650
+fdb_home-r5,fdb_home,route,-25.9,-3436.9,4.6,,0,69435,119816
+fdb_home-r6,fdb_home,place,16.8,0.0,-64.2,,,67558,98220
+fdb_home-r6,fdb_home,cts,-9.4,-1048.7,-4.0,,,68364,106152
+fdb_home-r6,fdb_home,groute,-14.8,-1202.0,-0.3,257,,68997,115504
+fdb_home-r6,fdb_home,route,-12.3,-167.9,5.5,,0,69192,118868
+fdb_cache-r10,fdb_cache,place,34.6,0.0,-23.1,,,24519,70472
+fdb_cache-r10,fdb_cache,cts,3.0,0.0,7.1,,,25261,78831
+fdb_cache-r10,fdb_cache,groute,-40.3,-713.8,5.1,1726,,,82414
+fdb_cache-r10,fdb_cache,route,4.7,0.0,0.1,,0,25483,82414
