@@ -4,6 +4,10 @@
 # The cache and home RTL are not built again at the top. Their timing and outlines come from the
 # views written from each partition's latest placed or clock-tree database.
 set macros {fdb_cache fdb_home}
+
+# The pipe pins stand straight above the caches' own pins and the host nets carry fixed
+# repeaters, so the top places no port buffers of its own
+set port_buffers 0
 set black_boxes $macros
 set views_root [file dirname $::env(LEVEL_BUILD)]
 

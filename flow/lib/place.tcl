@@ -4,6 +4,9 @@ source flow/lib/common.tcl
 read_db $build/pdn.odb
 read_constraints
 
+# Buffer the signal ports, so that none meets logic directly; a level may leave its ports bare
+if {![info exists port_buffers] || $port_buffers} { buffer_ports -inputs -outputs }
+
 # Place once for the scan order
 global_placement -timing_driven -routability_driven -density $place_density
 
