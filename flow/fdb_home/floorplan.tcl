@@ -179,38 +179,3 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts [format "flow: %d scan chains with their pins in columns of %.1f um" $chains $column]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
-
-# Size the host output drivers
-# Each host output leaves its port flop through one inverter or gate, which synthesis sizes for
-# the 5 fF port load alone. The top's view then drives its wire to the host hub buffers from a
-# weak cell and sees slews of up to 167 ps, so every driver gets at least x4 here. Timing repair
-# took an x4 back to x1 on the same 5 fF, so the sized drivers are kept from it.
-set host_drive 4
-set db [ord::get_db]
-foreach port [$block getBTerms] {
-  if {![string match host_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
-  foreach pin [[$port getNet] getITerms] {
-    if {![$pin isOutputSignal]} continue
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^([A-Z]+\d*)x(\d+)(f?)(_ASAP7_75t_\w+)$} $master -> family size fast suffix]} continue
-    if {$size >= $host_drive} continue
-    # Take the first size from x4 up, or else the largest above the present one (x3 for a flop)
-    set stronger ""
-    foreach candidate {2 3 4 5 6 8 10 12} {
-      if {$candidate <= $size} continue
-      set found [$db findMaster "${family}x${candidate}${fast}${suffix}"]
-      if {$found eq "NULL"} { set found [$db findMaster "${family}x${candidate}f${suffix}"] }
-      if {$found eq "NULL"} continue
-      set stronger $found
-      if {$candidate >= $host_drive} break
-    }
-    if {$stronger eq ""} {
-      puts "flow: [$port getName] stays on $master, which has no larger size"
-      continue
-    }
-    $inst swapMaster $stronger
-    $inst setDoNotTouch 1
-    puts "flow: [$port getName] driven by [$stronger getName] in place of $master"
-  }
-}
