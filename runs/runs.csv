@@ -64,3 +64,11 @@ fdb_cache-r10,fdb_cache,place,34.6,0.0,-23.1,,,24519,70472
 fdb_cache-r10,fdb_cache,cts,3.0,0.0,7.1,,,25261,78831
 fdb_cache-r10,fdb_cache,groute,-40.3,-713.8,5.1,1726,,,82414
 fdb_cache-r10,fdb_cache,route,4.7,0.0,0.1,,0,25483,82414
+fdb_home-r7,fdb_home,place,-24.6,-26.7,-64.4,,,67584,98934
+fdb_home-r7,fdb_home,cts,-15.6,-1597.6,-1.3,,,68478,107658
+fdb_home-r7,fdb_home,groute,-21.0,-2352.7,0.3,247,,69161,116443
+fdb_home-r7,fdb_home,route,-25.1,-1983.0,0.0,,0,69161,116443
+fdb_home-r8,fdb_home,place,27.6,0.0,-64.8,,,67594,99056
+fdb_home-r8,fdb_home,cts,-22.0,-1875.7,0.7,,,68435,107226
+fdb_home-r8,fdb_home,groute,-26.9,-4822.7,0.3,306,,69131,116209
+fdb_home-r8,fdb_home,route,-24.9,-3851.4,2.5,,0,69131,116209
