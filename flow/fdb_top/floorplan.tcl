@@ -241,8 +241,16 @@ for {set pipe 0} {$pipe < 4} {incr pipe} {
   lappend reset_buffers [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins [get_pins u_cache$pipe/rst_n] \
     -location [list [expr {$x / double($dbu)}] $margin_y] -buffer_name reset_cache$pipe -net_name reset_cache$pipe]
 }
+# Put them on the margin row nearest their level, so that they reach its rails
+set margin_row ""
+foreach row [$block getRows] {
+  if {$margin_row eq "" || abs([[$row getBBox] yMin] - $margin_y * $dbu) < abs([[$margin_row getBBox] yMin] - $margin_y * $dbu)} { set margin_row $row }
+}
 foreach buffer $reset_buffers {
   set inst [$block findInst [get_name $buffer]]
+  lassign [$inst getLocation] bx by
+  $inst setOrient [$margin_row getOrient]
+  $inst setLocation $bx [[$margin_row getBBox] yMin]
   $trunk_group addInst $inst
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
