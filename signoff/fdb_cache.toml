@@ -58,3 +58,28 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The bench builds the whole top, so it also needs home's SRAM models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+# Coverage exclusions: branches no port reaches within the bench's time
+[[coverage.exclude]]
+module = "fdb_cache_counters"
+text = ["count[index] <= sum[16] ? 16'hffff : sum[15:0];"]
+reason = "saturation needs 65,536 events of one counter, more than 16,000 cycles at four a cycle, beyond the bench's time budget"
+
+[[coverage.exclude]]
+module = "fdb_cache_install"
+text = ["read_lane <= first_free[3] ?"]
+reason = "lanes 2 and 3 are packet 1's destination and source lookups, so lane 3 is never free while lane 2 is busy"
+
+[[coverage.exclude]]
+module = "fdb_cache_install"
+text = ["if (!inject_arm) begin"]
+reason = "inject_arm is the one-cycle commit pulse, which would have to land in the one cycle an install spends in its data state; the asynchronous ring commit cannot aim at it"

@@ -62,3 +62,20 @@ output_pct = [0, 40]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+# The bench builds the whole top, so it also needs the caches' SRAM model
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# Coverage exclusions: branches no port reaches within the bench's time
+[[coverage.exclude]]
+module = "fdb_home_counters"
+text = ["count[n] <= sum[16] ? 16'hffff : sum[15:0];"]
+reason = "saturation needs 65,536 events of one counter, more than 16,000 cycles at four a cycle, beyond the bench's time budget"
+
+[[coverage.exclude]]
+module = "fdb_home_learn_age"
+text = ["seen_sharers[w] = share_error[w] ?", "seen_age[w] = share_error[w] ?"]
+reason = "no port can corrupt a sharer and age word: INJECT flips bits of entry words only"
+

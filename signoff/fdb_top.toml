@@ -75,3 +75,29 @@ name = ["ring_in_*", "ring_out_*"]
 modes = ["shift"]
 input_pct = [0, 45]
 output_pct = [0, 45]
+
+# Coverage exclusions: branches no port reaches within the bench's time
+[[coverage.exclude]]
+module = "fdb_cache_counters"
+text = ["count[index] <= sum[16] ? 16'hffff : sum[15:0];"]
+reason = "saturation needs 65,536 events of one counter, more than 16,000 cycles at four a cycle, beyond the bench's time budget"
+
+[[coverage.exclude]]
+module = "fdb_home_counters"
+text = ["count[n] <= sum[16] ? 16'hffff : sum[15:0];"]
+reason = "saturation needs 65,536 events of one counter, more than 16,000 cycles at four a cycle, beyond the bench's time budget"
+
+[[coverage.exclude]]
+module = "fdb_home_learn_age"
+text = ["seen_sharers[w] = share_error[w] ?", "seen_age[w] = share_error[w] ?"]
+reason = "no port can corrupt a sharer and age word: INJECT flips bits of entry words only"
+
+[[coverage.exclude]]
+module = "fdb_cache_install"
+text = ["read_lane <= first_free[3] ?"]
+reason = "lanes 2 and 3 are packet 1's destination and source lookups, so lane 3 is never free while lane 2 is busy"
+
+[[coverage.exclude]]
+module = "fdb_cache_install"
+text = ["if (!inject_arm) begin"]
+reason = "inject_arm is the one-cycle commit pulse, which would have to land in the one cycle an install spends in its data state; the asynchronous ring commit cannot aim at it"
