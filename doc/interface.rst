@@ -60,7 +60,7 @@ A lane's result means the following.
 
 * ``hit`` is 1 when the destination key is in the table, and ``port`` is then its port. ``port`` is 0 when ``hit`` is 0.
 * ``src_known`` is 1 when the source key is in the table.
-* ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation. A lane that is looked up again after an invalidation never moves a station itself, so a held result cannot move a station back to an older port.
+* ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation. A lane that is looked up again after an invalidation never moves a station itself, so a held result cannot move a station back to an older port. If that lookup finds the station deleted, the lane reports ``moved`` 1 with ``src_known`` 0.
 
 The result reflects the table at some moment between acceptance of the request and delivery of the result, with one exception for not-found results given under Ordering. An invalidation sets a later bound.
 
@@ -147,7 +147,7 @@ Opcode   Name          Action of the addressed node
 0x03     Commit        Starts a commit; replaced by 0x83 once the clk-domain copies are loaded
 =======  ============  ===================================================================
 
-Framing starts at beat 0 after ``ring_rst_n``. ``ring_in_ready`` stays low for four ``ring_clk`` cycles after the top's ring reset is released.
+Framing starts at beat 0 after ``ring_rst_n``. ``ring_in_ready`` stays low while ``ring_rst_n`` is asserted and rises six ``ring_clk`` cycles after it is released: two in the top's reset synchronizer and four more, so that every node is out of reset first.
 
 Registers of every node
 ~~~~~~~~~~~~~~~~~~~~~~~
