@@ -72,7 +72,7 @@ fdb_home-r8,fdb_home,place,27.6,0.0,-64.8,,,67594,99056
 fdb_home-r8,fdb_home,cts,-22.0,-1875.7,0.7,,,68435,107226
 fdb_home-r8,fdb_home,groute,-26.9,-4822.7,0.3,306,,69131,116209
 fdb_home-r8,fdb_home,route,-24.9,-3851.4,2.5,,0,69131,116209
-fdb_top-r5,fdb_top,place,-18.4,-18.4,19.2,,,287844,24864
-fdb_top-r5,fdb_top,cts,-107.6,-5777.9,-44.0,,,288075,26982
-fdb_top-r5,fdb_top,groute,-57.2,-626.9,-1.1,103,,288290,30184
-fdb_top-r5,fdb_top,route,-28.5,-123.5,-1.4,,0,288431,32598
+fdb_top-r5,fdb_top,place,-18.4,-18.4,19.2,,,,24864
+fdb_top-r5,fdb_top,cts,-107.6,-5777.9,-44.0,,,,26982
+fdb_top-r5,fdb_top,groute,-57.2,-626.9,-1.1,103,,,30184
+fdb_top-r5,fdb_top,route,-28.5,-123.5,-1.4,,0,,32598
