@@ -55,3 +55,29 @@ parasitics. The electrical check fails on three input ports that reach logic gat
 inserts no port buffers of its own. The slack figures rest on the SRAMs' typical-only views and are
 estimates on every path that touches a macro. The clocks check and every other sign-off check
 were not part of this run.
+
+Repeat with port buffers (r11)
+------------------------------
+
+Commit d6b9e7a buffers every signal port in placement, to clear the electrical check. The cache
+was run again from placement and its slack and electrical checks repeated.
+
+=========================================  ========  ==========  =========
+Stage (flow's own timer)                   Cells     Setup WNS   Hold WNS
+=========================================  ========  ==========  =========
+Placement with scan and port buffers       70,882    +36.2 ps    -10.6 ps
+Clock tree and hold repair                 79,023    +3.3 ps     +8.6 ps
+Detailed route, extracted                  82,769    -2.2 ps     +4.5 ps
+=========================================  ========  ==========  =========
+
+::
+
+    PASS  slack        42 of 42 items passed, 793 s
+    figures: period_ns=0.952 setup_slack_ns=0.005791 hold_slack_ns=0.003704
+    FAIL  electrical   12 of 13 items passed, 791 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_valid
+
+Sign-off's own timer finds +5.8 ps of setup and +3.7 ps of hold, where the flow's timer reads
+-2.2 ps of setup on the same database, so the flow's figure is the more pessimistic one here.
+ring_in_valid still reaches logic directly, because the port buffer that placement put on it
+was taken out again by the repair that follows.

@@ -76,3 +76,6 @@ fdb_top-r5,fdb_top,place,-18.4,-18.4,19.2,,,,24864
 fdb_top-r5,fdb_top,cts,-107.6,-5777.9,-44.0,,,,26982
 fdb_top-r5,fdb_top,groute,-57.2,-626.9,-1.1,103,,,30184
 fdb_top-r5,fdb_top,route,-28.5,-123.5,-1.4,,0,,32598
+fdb_cache-r11,fdb_cache,place,36.2,0.0,-10.6,,,,70882
+fdb_cache-r11,fdb_cache,cts,3.3,0.0,8.6,,,,79023
+fdb_cache-r11,fdb_cache,route,-2.2,-17.0,4.5,,0,,82769
