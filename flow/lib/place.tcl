@@ -5,7 +5,14 @@ read_db $build/pdn.odb
 read_constraints
 
 # Buffer the signal ports, so that none meets logic directly; a level may leave its ports bare
-if {![info exists port_buffers] || $port_buffers} { buffer_ports -inputs -outputs }
+if {![info exists port_buffers] || $port_buffers} {
+  buffer_ports -inputs -outputs
+
+  # Keep them through timing repair, which otherwise removes some as needless buffers
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+}
 
 # Place once for the scan order
 global_placement -timing_driven -routability_driven -density $place_density
