@@ -79,5 +79,6 @@ Detailed route, extracted                  82,769    -2.2 ps     +4.5 ps
 
 Sign-off's own timer finds +5.8 ps of setup and +3.7 ps of hold, where the flow's timer reads
 -2.2 ps of setup on the same database, so the flow's figure is the more pessimistic one here.
-ring_in_valid still reaches logic directly, because the port buffer that placement put on it
-was taken out again by the repair that follows.
+ring_in_valid still reaches logic directly: the placement log shows the setup repair removing
+235 buffers, and this port's buffer is no longer in the routed database. Commit 2ec046b keeps
+the port buffers from repair.
