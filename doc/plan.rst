@@ -22,19 +22,24 @@ Block                               about 353,500       72
 
 The cache is hardened once and placed four times without mirroring. It has no instance parameter and cannot tell which pipe it serves. Rev B uses the configuration names ``fdb_top_revb``, ``fdb_cache_revb`` and ``fdb_home_revb``.
 
-Planned sizes count cells as placed, which in this plan means after placement with scan flip-flops and repair, before the clock tree and its hold repair. The specification estimates 58,000 cells per cache, 62,000 in home and 31,000 in the top's own logic. The cache keeps its estimate as its target. The home and top figures above are corrected from their synthesis, as described below, because no logic is added or removed to reach a size. The ``cells`` value in each level's locked limits stays at twice the specification's estimate (116,000, 124,000 and 62,000). Sign-off fits this machine up to about 110,000 synthesized cells in one level, and every level's latest synthesis is below that. The block as planned comes to about 353,500 placed cells against the specification's 325,000, and with the cache as placed in fdb_cache-r9 (74,370 cells) to about 419,000.
+Planned sizes count cells as placed, which in this plan means after placement with scan flip-flops and repair, before the clock tree and its hold repair. The specification estimates 58,000 cells per cache, 62,000 in home and 31,000 in the top's own logic. The cache keeps its estimate as its target. The home and top figures above are corrected from their synthesis, as described below, because no logic is added or removed to reach a size. The ``cells`` value in each level's locked limits stays at twice the specification's estimate (116,000, 124,000 and 62,000). Sign-off fits this machine up to about 110,000 synthesized cells in one level, and every level's latest synthesis is below that. The block as planned comes to about 353,500 placed cells against the specification's 325,000. As placed in fdb_cache-r11 (70,882 cells a cache), fdb_home-r8 (99,056) and fdb_top-r5 (24,864 of the top's own) it comes to about 407,400.
 
 =========================  ==============  ===========  =========  ===================================
 Netlist                    RTL             Synthesized  Placed     Run
 =========================  ==============  ===========  =========  ===================================
 fdb_cache, 40 entries      commit e55471d  96,740       107,196    fdb_cache-r3
 fdb_cache, 8 entries       commit 9048349  65,956       74,370     fdb_cache-r9
+fdb_cache, 20 chains       commit 3645d96               70,472     fdb_cache-r10
+fdb_cache, port buffers    commit 3645d96               70,882     fdb_cache-r11
 fdb_home                   commit 247f7d0  91,869       105,296    fdb_home-r2 (synthesis), fdb_home-r3
-fdb_home                   commit 12c91fa  83,349                  Synthesis only, no run record yet
+fdb_home                   commit 12c91fa  83,349                  Synthesis only, no run record
+fdb_home, 26 chains        as in the run   85,226       98,382     fdb_home-r4
+fdb_home, port buffers     as in the run                99,056     fdb_home-r8
 fdb_top, own logic         as in the run   19,351       26,122     fdb_top-r2
+fdb_top, own logic         commit 1705781               24,864     fdb_top-r5
 =========================  ==============  ===========  =========  ===================================
 
-The clock tree and hold repair then add about 10,000 cells to a cache (83,920 in fdb_cache-r9) and about 11,600 to home (116,890 in fdb_home-r3). After routing the cache holds 88,365 cells (fdb_cache-r9). Home's count after global routing in fdb_home-r3 (125,346) was over its ceiling of 124,000. The second RTL pass is expected to bring it below, and no run has shown that yet.
+The clock tree and hold repair then add about 8,000 cells to a cache (79,023 in fdb_cache-r11) and about 8,200 to home (107,226 in fdb_home-r8). After detailed routing the cache holds 82,414 cells in fdb_cache-r10 and 82,769 in fdb_cache-r11, home 116,209 (fdb_home-r8) and the top's own logic 32,598 (fdb_top-r5). Home is now below its ceiling of 124,000, which its global route in fdb_home-r3 (125,346) had passed.
 
 Miss-CAM depth
 ~~~~~~~~~~~~~~
@@ -131,7 +136,7 @@ The invalidation port is captured in flip-flops, and ``inv_ready`` is raised for
 #. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
 #. The cache takes one lane slot to read the set and clears the valid bit of every way that holds K. K can be present in two ways.
 #. Every held hit on a cleared way and every lookup of K still in stages 2 to 4 (compared by key) is marked for refetch.
-#. A marked lane requests K again when its beat reaches the head of the queue, from its lane's reserved entry. If the entry that the head lane already holds for the refetch is poisoned in turn, the lane arms that same entry again rather than asking for a second one. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated.
+#. A marked lane requests K again when its beat reaches the head of the queue, from its lane's reserved entry. If the entry that the head lane already holds for the refetch is poisoned in turn, the lane arms that same entry again rather than asking for a second one. A poisoned source lookup is sent again as a plain ``REQ_LOOKUP``, so its learn or move is not repeated. A hit that the invalidation converted is also requested again as a plain ``REQ_LOOKUP`` and never sends a move, because a packet taken before the move must not move the station back to the port that it left.
 
 A poisoned entry stays allocated until its fill arrives, so a tag is never reused while a fill for it is outstanding.
 
@@ -289,7 +294,7 @@ Bits      Field    Meaning
 Partition boundaries
 --------------------
 
-The message formats are the packed structures of ``fdb_pkg``. Every partition port below is driven by or captured in a flip-flop of the partition that owns it.
+The message formats are the packed structures of ``fdb_pkg``. Every partition port below is driven by or captured in a flip-flop of the partition that owns it, and placement buffers every signal port. Home's fill, invalidation, notification and ``ring_out`` output registers hold their beat with a mux into plain flip-flops, with no clock gate, and their ready only selects between hold and load.
 
 fdb_cache (four copies, no instance identity)
 
@@ -388,7 +393,7 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 
 * ``rst_n`` alone clears all lookup state and the ``clk``-domain copies. The copies then reload from the ring registers by an automatic commit, and only then does each port raise its ready.
 * ``ring_rst_n`` alone returns the ring registers to their defaults and drops ring traffic in flight. The copies keep their last committed values, so lookups continue.
-* No port accepts a transfer while the logic behind it is in reset. Each ready output is its flip-flop ANDed with the partition's synchronized reset, which asserts asynchronously, so ready falls with the reset and not at the next edge. The path from reset to ready is bounded by ``set_max_delay`` as an asynchronous path.
+* No port accepts a transfer while the logic behind it is in reset. Each ready output is its flip-flop ANDed with the partition's synchronized reset, which asserts asynchronously, so ready falls with the reset and not at the next edge. The path from reset to ready is bounded by ``set_max_delay`` as an asynchronous path. In home each shard's ``req_ready`` and the ``host_cmd_tready`` output have a ready reset synchronizer of their own, placed near their pins, because a single one had to reach all five over up to 470 um.
 
 Floorplan
 ---------
@@ -415,12 +420,12 @@ The outlines as built are larger, because the caches and home synthesized far ab
 ==========  ===================  ================================  ==========================
 Level       Outline (um)         Utilization                       Run
 ==========  ===================  ================================  ==========================
-fdb_cache   225 x 192            62% target, 64% after routing     fdb_cache-r9
-fdb_home    936 x 124.2          62% at placement                  fdb_home-r2, fdb_home-r3
-fdb_top     950 x 420.66                                           fdb_top-r2
+fdb_cache   225 x 187.38         62% target                        fdb_cache-r10
+fdb_home    936 x 122.04         62% target                        fdb_home-r8
+fdb_top     950 x 375.57                                           fdb_top-r5
 ==========  ===================  ================================  ==========================
 
-The top's die height follows from the partitions' views as a 9.18 um south margin, home, a 45.09 um strip, the cache row and an 11.88 um north margin. fdb_top-r2 still read cache views of 225 x 230.31 um, which gave a ratio of 2.26 to 1. With the 192 um cache of fdb_cache-r9 the die comes to about 950 x 382 um, about 2.5 to 1. Home will shrink with the second RTL pass, which has not been placed yet. The ratio near 3:1 is therefore not met and stays open.
+The top's die height follows from the partitions' views as a 9.18 um south margin, home (122.04 um), a 45.09 um strip, the cache row (187.38 um) and an 11.88 um north margin, which is 375.57 um in fdb_top-r5. The ratio is 2.53 to 1, where fdb_top-r2 gave 2.26 to 1 on its taller cache views. The ratio near 3:1 is not met and stays open, because the caches synthesized far above their estimate and set the die's height.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -439,6 +444,8 @@ Total                                  about 780
 =====================================  =========
 
 At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. Only three M6 straps run in the strip, all in the cell band, and they take about 36 of the tracks. The cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
+
+In fdb_top-r5 the global route left 103 tracks of overflow on 98 gcell edges, every one of them with free tracks, and the detailed route closed with no violation and no unrouted net. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -467,7 +474,7 @@ The host stream pins of rev A and rev B lie about equally far from the learn and
 Rev B
 ~~~~~
 
-Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. That is about 2,650 cells in a cache (88,365 routed cells in fdb_cache-r9). Home and the top have not been routed yet, and at their latest global routes (125,346 cells in fdb_home-r3, 36,135 in fdb_top-r2) 3% is about 3,760 and 1,080 cells. Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. At the latest detailed routes that is about 2,480 cells in a cache (82,769 in fdb_cache-r11), 3,490 in home (116,209 in fdb_home-r8) and 980 in the top (32,598 in fdb_top-r5). Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
 
 Clock tree
 ----------
@@ -478,7 +485,9 @@ The ``clk`` pin is at the middle of the north edge. The top's trunk runs along t
 Item                                    Budget (ps)  Measured (ps)                               Run
 ======================================  ===========  ==========================================  ==============================
 Top trunk, pin to partition clock pin   250          175 (home), 205 to 207 (caches)             fdb_top-r2
-Cache tree                              350          341 to 380 by the tree builder, 450         fdb_cache-r9
+Top's own registers                     640          384 to 399 by the tree builder              fdb_top-r5
+Cache tree                              350          up to 427                                   fdb_cache-r10
+Cache tree                              350          up to 422                                   fdb_cache-r11
 Home tree                               350          366 to 400 by the tree builder              fdb_home-r3
 Home SRAM clock pins                    350          up to 505 and 507                           fdb_home-r2, fdb_home-r3
 Margin                                  40           Derived (640 - 250 - 350)
@@ -487,7 +496,7 @@ Skew across the block                   120          88 through the partitions' 
 Skew within a partition                 60           34 in home by the tree builder              fdb_home-r3
 ======================================  ===========  ==========================================  ==============================
 
-The budget rows are estimates for 356 um of trunk to caches 0 and 3 and for 468 um of tree each way across home, and the last four rows are the specification's limits. Measured figures are at the slow corner with derates, except where the tree builder's own figure is given. They come from the flow's timing of each level, and the top's figures rest on the partitions' views, because sign-off and flat timing across the partitions have not been run. They are therefore measurements and not yet results against the limits.
+The budget rows are estimates for 356 um of trunk to caches 0 and 3 and for 468 um of tree each way across home, and the last four rows are the specification's limits. Measured figures are at the slow corner with derates, except where the tree builder's own figure is given. Every one of them is the flow's own measure of a level, and the top's figures rest on the partitions' views, because sign-off and flat timing across the partitions have not measured the insertion. They are therefore measurements and not yet results against the limits. The cache's tree stays about 75 ps over the 350 ps that the plan leaves a partition (fdb_cache-r10, fdb_cache-r11), and home's tree has not been measured since fdb_home-r3.
 
 At the slow corner the partition trees came out 100 ps or more over their budget and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
@@ -508,32 +517,42 @@ Host streams                                   About 450 um of buffered top wire
 SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
 =============================================  ==================================================================
 
-The top's global routes show that two of these estimates do not hold. The host streams need about 280 ps for their 470 um of buffered wire, where home's 65% leaves the top about 105 ps, so the ``host_cmd_*`` ends miss by up to 175.9 ps and the ``host_ntf_*`` ends by up to 112.4 ps (fdb_top-r1, fdb_top-r2). The strip legs miss by up to 144.7 ps in the invalidate network and 55.1 ps in the request network (fdb_top-r2). Both are open. The host paths need either a larger outside share at home's host ports or registers near the edge pins, which changes the RTL.
+The first global routes of the top showed that two of these estimates did not hold. The host streams need about 280 ps for their 470 um of buffered wire, so against home's old 65% the ``host_cmd_*`` ends missed by up to 175.9 ps and the ``host_ntf_*`` ends by up to 112.4 ps (fdb_top-r1, fdb_top-r2). Home now captures and drives its host streams in flops at its pins and keeps 20% of the period, which leaves the top's wire about 285 ps. The late network ends of fdb_top-r2 (up to 144.7 ps) lay inside one destination's arbiter and data mux rather than on strip wire, and they passed at placement and global routing in fdb_top-r3.
+
+The top placed at -18.4 ps and routed at -28.5 ps of setup and -1.4 ps of hold in fdb_top-r5, on the partitions' views. Those misses are open, and flat timing across the levels has not been run.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and kept in that partition's constraints, not locked. The shares below are the part of the period left outside the partition in the functional mode, and they are estimates until flat timing of the first routed top.
+The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and from what the flop at its pin needs, and they are kept with their derivation in that partition's constraints, not locked. The shares below are the part of the period left outside the partition in the functional mode. They are estimates until flat timing of a routed top has been run.
+
+Every partition port that carries a signal is driven by or captured in a flip-flop at the pin, and placement puts a buffer between the pin and that flop or its logic. A pin flop needs about 20% of the period for clock to output and local wire. A capture flop needs about 30% for its setup, the 5% derate between its clock and the reference register's (about 40 ps) and the hold delay cells that the same derate calls for at the fast corner.
 
 =========  =====================================================  ===============  ================================================================================
 Level      Ports                                                  Outside share    Reason
 =========  =====================================================  ===============  ================================================================================
 fdb_top    pipe request and result                                40% (rev B 55%)  The specification's limit
-fdb_top    host streams                                           50%              The specification's limit
+fdb_top    host streams                                           50%              The specification's limit, which leaves 476 ps inside the block
 fdb_top    ring                                                   45% of 4 ns      The specification's limit
 fdb_cache  pipe request and result                                55%              The rev B budget, because the pins sit above the cache and the top adds no logic
-fdb_cache  req_valid, req_data, req_ready                         60%              Up to 720 um of strip wire to the register beside the shard
-fdb_cache  fill_valid, fill_data, inv_valid, inv_data, inv_ready  30%              The strip register sits beside the cache, under 50 um of wire
-fdb_home   req_valid, req_data, req_ready                         30%              The strip register sits beside the shard
-fdb_home   fill_*, inv_*                                          60%              Up to 720 um of strip wire to the register beside the cache
-fdb_home   host_cmd_*, host_ntf_*                                 65%              50% plus the top wire to the middle of home
-all        ring ports                                             45% of 4 ns      As at the top, with the hop to the next node in the other 10%
+fdb_cache  req_valid, req_data                                    80%              Pin flops, so the top gets 762 ps for the shard hash and load enables
+fdb_cache  req_ready                                              65%              It loads the request register through a clock gate up to 150 ps ahead of the reference
+fdb_cache  fill_valid, fill_data, inv_valid, inv_data             70%              Capture flops, so the top gets 666 ps from its destination register
+fdb_cache  inv_ready                                              80%              A flop ANDed with the reset, and the top's destination logic takes the rest
+fdb_home   req_valid, req_data                                    70%              Capture flops at each shard's pins, as for the cache's fills
+fdb_home   req_ready                                              70%              A flop ANDed with the shard's own ready reset synchronizer beside the pin
+fdb_home   fill_valid, fill_data, inv_valid, inv_data             70%              Pin flops up to 100 ps late in home's tree
+fdb_home   fill_ready, inv_ready                                  65%              The ready selects hold or load for the output flops of its port
+fdb_home   host_cmd_*, host_ntf_*                                 80%              Pin flops keep 20% of the 476 ps, and the top's wire gets about 285 ps
+all        ring ports                                             70% of 4 ns      ``ring_rst_n`` reaches ``ring_in_ready`` across home in up to 860 ps
 all        scan_in, scan_out                                      40%              Of the period of the chain's clock in both modes, as for a pipe port at the top
 all        scan_en, test_mode                                     0% in func       Static in functional use and held by case analysis in sign-off
 all        scan_en, test_mode                                     40% in shift     Of either clock's period
 =========  =====================================================  ===============  ================================================================================
+
+Eight ``req_data`` pins of home (bits 14 and 15 of each shard's slice, which carry ``key[1:0]``) have no load, so their budget counts from the clock alone. Home's host inputs count 100 ps of the top's repeaters as their minimum delay, so that home's hold repair adds no delay cells there. A cache's pipe inputs may change 20 ps before the cache's mean arrival, the balance that the top's trunk allows. The flow repairs home's chain inputs against data 60 ps early, because the top's routed fdb_top-r4 delivered them about 52 ps before home's budget, and sign-off keeps 0.
 
 Power grid
 ----------
@@ -556,17 +575,17 @@ Scan
 
 Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, stitched by location after global placement, and a chain never ends on a synchronizer's first stage. The plan aims at about 1,000 cells a chain.
 
-The chain map as built is below. ``fdb_pkg`` fixes 12, 12 and 4 chains per level (``CACHE_SCAN_CHAINS``, ``HOME_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), and each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 64 chains on ``scan_in[63:0]`` and ``scan_out[63:0]`` at the south edge.
+The chain map as built is below. ``fdb_pkg`` fixes 20, 26 and 10 chains per level (``CACHE_SCAN_CHAINS``, ``HOME_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), and each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 116 chains on ``scan_in[115:0]`` and ``scan_out[115:0]`` at the south edge.
 
 ==========  ======  =============  ==============  =====================  ===================  ==============
 Level       Chains  Block chains   ring_clk chain  clk chain length       ring_clk length      Run
 ==========  ======  =============  ==============  =====================  ===================  ==============
-u_cache p   12      12p to 12p+11  12p+11          about 1,670            240                  fdb_cache-r9
-u_home      12      48 to 59       59              2,297 or 2,298         376                  fdb_home-r3, r1
-fdb_top     4       60 to 63       63              2,977 or 2,978         3                    fdb_top-r1
+u_cache p   20      20p to 20p+19  20p+19          907 or 908             240                  fdb_cache-r10
+u_home      26      80 to 105      105             921 or 922             425                  fdb_home-r6
+fdb_top     10      106 to 115     115             Not recorded           Not recorded         fdb_top-r5
 ==========  ======  =============  ==============  =====================  ===================  ==============
 
-The ``clk`` chains are therefore 1.7 to 3 times the aim, which stays open. Chains of about 1,000 cells would need about 20 chains per cache, 25 in home and 10 in the top, about 115 in all in place of 64, and so a change to ``fdb_pkg`` and to the top's scan ports. The home figures come from the netlist of commit 247f7d0 (fdb_home-r3, and the ring chain from fdb_home-r1). No shift simulation through the chains has been run yet.
+The ring chains are therefore 19, 39, 59 and 79 in the caches, 105 in home and 115 in the top. The aim of about 1,000 cells a chain is met in the caches (fdb_cache-r10) and in home (fdb_home-r6). The top's run record gives 8,935 scan flip-flops (fdb_top-r5) but not the length of each chain, so the aim is not yet shown there. No shift simulation through the chains has been run yet.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
 
