@@ -9,14 +9,14 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             A rectangle 950 um wide, about 382 um tall (see below)
+Outline             A rectangle 950 um wide, about 376 um tall (see below)
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
 Supply pins         VDD and VSS on M7 straps across the whole block
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The height follows from the partitions. The top's latest run placed the block at 950 x 420.66 um with cache views of 225 x 230.31 um (fdb_top-r2). The caches now place at 225 x 192 um (fdb_cache-r9), which brings the block to about 950 x 382 um, and home will shrink a little further. Plan for that height until the top is run again.
+The height follows from the partitions. The top's latest run placed the block at 950 x 375.57 um (fdb_top-r5), with caches of 225 x 187.38 um and home at 936 x 122.04 um, a ratio of 2.53 to 1. The top has been routed on the partitions' views without a router violation, but it is not signed off, so you should plan for this outline and expect small changes.
 
 The block's own M7 straps run north to south. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
@@ -30,7 +30,7 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. The top's latest run measured 523 to 611 ps from the pin to every register at the slow corner with derates, through the partitions' views (fdb_top-r2). Sign-off has not measured the insertion yet.
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. The flow, at the slow corner with derates, measured 523 to 611 ps from the pin to every register through the partitions' views in fdb_top-r2. In later runs it measured 384 to 399 ps to the top's own registers (fdb_top-r5, by the tree builder) and up to 422 ps inside a cache's own tree (fdb_cache-r11). These are the flow's figures. Sign-off and flat timing across the partitions have not measured the insertion yet.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 
@@ -41,7 +41,7 @@ Resets
 
 * Every ready output falls as soon as its reset is asserted, without waiting for a clock edge, so no transfer is accepted by logic in reset.
 * After ``rst_n`` the home partition clears its table for 256 cycles and the partitions reload their configuration. Each ready rises only when that has ended.
-* ``ring_in_ready`` stays low for four ``ring_clk`` cycles after the block's ring reset is released.
+* ``ring_in_ready`` rises six ``ring_clk`` cycles after ``ring_rst_n`` is released, two in the block's own reset synchronizer and four more so that every node is out of reset first.
 * Either reset can be applied alone. ``ring_rst_n`` alone leaves lookups running with their last committed configuration.
 
 Pins
@@ -89,7 +89,7 @@ Port                   Width   Use
 =====================  ======  ===========================================================
 scan_en                1       Shift enable
 test_mode              1       Opens the clock gates and holds the internal resets off
-scan_in, scan_out      64      48 chains in the caches (12 each), 12 in home and 4 in the top
+scan_in, scan_out      116     80 chains in the caches (20 each), 26 in home and 10 in the top
 =====================  ======  ===========================================================
 
 =====  ==================  ===================================================
@@ -99,7 +99,17 @@ func   0, 0                ``clk`` at 952 ps and ``ring_clk`` at 4 ns
 shift  1, 1                Both clocks at 10 ns (100 MHz)
 =====  ==================  ===================================================
 
-Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain. The plan aims at about 1,000 cells a chain, which is not met yet. As built, a cache's eleven ``clk`` chains hold about 1,670 flip-flops each (fdb_cache-r9), home's 2,297 or 2,298 (fdb_home-r3) and the top's three 2,977 or 2,978 (fdb_top-r1), so allow for shift times of up to about 3,000 cycles. Chains 11, 23, 35, 47, 59 and 63 shift the ``ring_clk`` flip-flops, and the others shift the ``clk`` flip-flops. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+Capture is timed in the functional mode. Each chain holds the flip-flops of one clock domain. Chains 19, 39, 59 and 79 (the caches), 105 (home) and 115 (the top) shift the ``ring_clk`` flip-flops, and the others shift the ``clk`` flip-flops.
+
+===================  ==============  ==================  ==================  ==============
+Chains               Level           clk chain length    ring_clk length     Run
+===================  ==============  ==================  ==================  ==============
+20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r10
+80 to 105            Home            921 or 922          425                 fdb_home-r6
+106 to 115           Top             Not recorded        Not recorded        fdb_top-r5
+===================  ==============  ==================  ==================  ==============
+
+The top's run record gives 8,935 scan flip-flops over its ten chains (fdb_top-r5) but not the length of each. Allow for shift times of about 1,000 cycles, which the top's chains have not yet been shown to meet. No shift simulation through the chains has been run. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----
