@@ -77,19 +77,19 @@ First review
      - blocking
      - The strip is about 45 um, about 1,230 tracks, and the die about 950 x 310 um.
      - Global route of fdb_top without overflow, with its congestion map in the run records
-     - failing: 727 tracks of overflow in fdb_top-r1 and 1,530 in fdb_top-r2, most of it in the cell band rather than the bus rows
+     - open: the global route of fdb_top-r5 left 103 tracks of overflow on 98 gcell edges, every one with free tracks, and its detailed route closed with no violation. The row stays open until a global route shows no overflow. The earlier 727 tracks (fdb_top-r1) and 1,530 (fdb_top-r2) lay mostly in the cell band rather than the bus rows
    * - R11
      - Sizes are placed counts, and hold repair on about 2,100 SRAM inputs per cache and 5,000 in home could add 15 to 21% to a block sized at synthesis.
      - serious
      - Cells are counted at synthesis and again at placement, MCAM_ENTRIES is set from the placed count, and SRAM hold uses HB delay cells.
      - Run record of the first synthesis and placement of each level
-     - passing: fdb_cache-r1, fdb_home-r1 and fdb_top-r1 give both counts, and SRAM hold is repaired with HB cells
+     - passing: fdb_cache-r1, fdb_home-r1 and fdb_top-r1 give both counts, and SRAM hold is repaired with HB cells. The latest placed counts are 70,882 in a cache (fdb_cache-r11), 99,056 in home (fdb_home-r8, synthesized at 85,226 in fdb_home-r4) and 24,864 in the top's own logic (fdb_top-r5)
    * - R12
      - A clock path from the north pin down to the strip and back up to the caches' north registers needed about 600 to 655 ps against 640.
      - serious
      - The trunk runs along a north margin to a pin on each cache's north edge and down one channel to home, budgeted at 250 ps and 350 ps.
      - Insertion and skew script on flat timing at the first clock build
-     - planned: flat timing has not been run. Through the partitions' views the flow measured 523 to 611 ps (fdb_top-r2)
+     - planned: flat timing has not been run. The flow alone has measured the insertion, at 523 to 611 ps through the partitions' views (fdb_top-r2), up to 422 ps inside a cache's tree (fdb_cache-r11) and 384 to 399 ps to the top's own registers (fdb_top-r5). These are not sign-off's figures
    * - R13
      - Moving the rev B host pins removed and added about 540 buffers in a top whose 3% is 930 cells.
      - minor
@@ -101,13 +101,13 @@ First review
      - minor
      - Every matching way is cleared, poisoned source lookups are resent as lookups, learns are dropped and counted, the age limit is at least 3, and the flow's SDC leaves the test pins free.
      - Testbench scenario R14 (run test=learn), shift-mode sign-off run
-     - testbench passing, sign-off planned
+     - testbench passing. Sign-off's slack check passes in shift mode at every corner for the cache (fdb_cache-r11) and is planned for home and the top
    * - R15
      - The cells ceiling in the limits is twice the plan, so a level could pass its size check above the machine's capacity.
      - not changed
      - Synthesis settings alone move the count by half. The run records hold each level to its planned size and to the machine's capacity.
      - Run records of synthesized and placed counts of each level
-     - open: the cache places at 74,370 against 58,000 (fdb_cache-r9), and home's count after global routing was 125,346 against its ceiling of 124,000 (fdb_home-r3). Every level synthesizes below 110,000
+     - open: the cache places at 70,882 against 58,000 (fdb_cache-r11). Home routes at 116,209 cells (fdb_home-r8), below its ceiling of 124,000, which its global route in fdb_home-r3 (125,346) had passed. Every level synthesizes below 110,000
 
 Second review
 -------------
