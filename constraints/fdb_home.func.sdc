@@ -65,9 +65,8 @@ set network_out [get_ports {fill_valid* fill_data* inv_valid* inv_data*}]
 set_output_delay {*}$core -max [expr {0.70 * $clk_period}] $network_out
 set_output_delay {*}$core -min 0 $network_out
 # 65%: the ready comes from the source register's ready flop and reset AND, well inside the
-# top's 619 ps. In a shard it loads the output register through a clock gate, whose clock pin
-# sits ahead of its own subtree, up to 150 ps before the reference register, and whose enable
-# setup is about 70 ps, so home keeps 35%.
+# top's 619 ps. In a shard it selects between holding and loading the output register's plain
+# flops, which sit up to 100 ps late in home's tree behind the port buffer, so home keeps 35%.
 set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
 set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
 
