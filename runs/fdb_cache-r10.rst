@@ -77,7 +77,8 @@ Detailed route, extracted                  82,769    -2.2 ps     +4.5 ps
     FAIL  electrical   12 of 13 items passed, 791 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in_valid
 
-Sign-off's own timer finds +5.8 ps of setup and +3.7 ps of hold, where the flow's timer reads
+The clk tree reaches its registers at up to 422.2 ps by the flow's own measure (ring_clk
+241.6 ps). Sign-off's own timer finds +5.8 ps of setup and +3.7 ps of hold, where the flow's timer reads
 -2.2 ps of setup on the same database, so the flow's figure is the more pessimistic one here.
 ring_in_valid still reaches logic directly: the placement log shows the setup repair removing
 235 buffers, and this port's buffer is no longer in the routed database. Commit 2ec046b keeps

@@ -33,7 +33,7 @@ Setup is the flow's own, at the slow corner with derates, on the views and on ex
 after routing, so every path into or out of a partition is an estimate. Placement now meets the
 milestone's -48 ps. The die is 950 x 375.57 um (2.53:1), with caches of 225 x 187.38 um and home
 of 936 x 122.04 um. The clk tree reaches the top's own registers at 384 to 399 ps by the tree
-builder. Global routing left 103 tracks of overflow on 98 edges, all with free tracks, and
+builder. The top's nine clk chains hold 992 or 993 flops each and its ring_clk chain 3. Global routing left 103 tracks of overflow on 98 edges, all with free tracks, and
 detailed routing closed with no violation and no unrouted net.
 
 ::
