@@ -79,3 +79,15 @@ fdb_top-r5,fdb_top,route,-28.5,-123.5,-1.4,,0,,32598
 fdb_cache-r11,fdb_cache,place,36.2,0.0,-10.6,,,,70882
 fdb_cache-r11,fdb_cache,cts,3.3,0.0,8.6,,,,79023
 fdb_cache-r11,fdb_cache,route,-2.2,-17.0,4.5,,0,,82769
+fdb_cache-r12,fdb_cache,place,41.5,0.0,-14.7,,,,70939
+fdb_cache-r12,fdb_cache,cts,1.9,0.0,7.5,,,,79316
+fdb_cache-r12,fdb_cache,groute,-72.3,-488.4,6.3,1641,,,83077
+fdb_cache-r12,fdb_cache,route,7.7,0.0,7.9,,0,25527,83077
+fdb_home-r9,fdb_home,place,-11.7,-31.1,-64.6,,,,99161
+fdb_home-r9,fdb_home,cts,-37.4,-4261.9,1.0,,,,107210
+fdb_home-r9,fdb_home,groute,-51.7,-10118.0,2.3,281,,,116296
+fdb_home-r9,fdb_home,route,-42.8,-7288.1,1.4,,0,69124,116296
+fdb_top-r6,fdb_top,place,-32.0,-32.0,19.3,,,,24511
+fdb_top-r6,fdb_top,cts,-116.2,-7181.2,-58.4,,,,26821
+fdb_top-r6,fdb_top,groute,-47.2,-823.6,-8.3,76,,,30160
+fdb_top-r6,fdb_top,route,-36.8,-753.3,-5.8,,0,,32270
