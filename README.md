@@ -6,32 +6,34 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows one cache as placed in run fdb_cache-r10: eight 64x256 SRAMs in four columns with their pins facing the lane datapaths, the pipe register along the north edge and the network ports along the south edge. The top's own picture is in [runs/fdb_top-r3-place.png](runs/fdb_top-r3-place.png).
 
-**Status: not signed off.** Rev A is implemented at full size at every level. The cache routes with no router violation and sign-off's slack check passes on it in both modes at both corners. Home and the top are placed and routed in trial runs, but neither meets timing after routing yet, no level has a GDS, and no whole sign-off run has been made. Rev B (the ECO) has not been started. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** Rev A is implemented at full size at every level, placed within 5% of the period and routed with no router violation, and every level's routed netlist is proved equal to its RTL. The cache meets timing after routing, and sign-off's slack check passes on it in both modes at every corner. Home and the top still miss setup after routing, no level has a GDS, and no whole sign-off run has been made. Rev B (the ECO) has not been started. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the commit that this README lands in, unless the run names another. Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record for each run that decided something.
+Figures come from the commit that this README lands in, unless the run names another. Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record for each run that decided something; the latest rebuild of all three levels is [runs/fdb_final-r1.rst](runs/fdb_final-r1.rst) (cache r12, home r9, top r6). Setup and hold below are the flow's own timer at the slow corner with derates unless sign-off is named.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Hit packets per 1,000 cycles, four pipes, all hits: at least 8,000 | 8,000 | testbench run test=workload, sign-off bench check | met |
-| Hit latency without contention: at most 7 cycles | 7 | testbench run test=workload | met |
-| Core clock 952 ps at SS, setup and hold in func and shift at slow and fast corners | cache: every slack item passes (42 of 42) | sign-off slack on fdb_cache-r10 | cache met, home and top open |
-| Placed setup within 5% of the period (milestone) | cache +34.6 ps, home +16.8 ps, top -45.8 ps | fdb_cache-r10, fdb_home (shared build at 19:30), fdb_top-r3 | met at placement; top varies with home's views (fdb_top-r4: -65.2 ps) |
-| Routed setup and hold (flow's own timer, extracted) | cache +4.7 / +0.1 ps, top -70.0 / -25.1 ps | fdb_cache-r10, fdb_top-r4 | cache met, top open |
-| Router violations after detailed routing | cache 0, top 0 | fdb_cache-r10, fdb_top-r4 | met where routed |
-| Cells per cache about 58,000 (as placed) | 70,472 placed, 82,414 routed, MCAM_ENTRIES 8 | fdb_cache-r10 | over: 8 is the least accepted depth |
-| Cells in home about 62,000 | about 105,000 placed (corrected plan about 95,500) | fdb_home-r3 | plan corrected, see doc/plan.rst |
-| Cells of the top's own logic about 31,000 | 25,488 placed | fdb_top-r3 | plan corrected |
-| 72 SRAMs | 32 + 40 as placed | all levels | met |
-| Clock insertion at most 640 ps, skew 120 ps block, 60 ps partition | top r2: 523 to 611 ps, 88 ps, on partition views | fdb_top-r2 | measured by the flow only, not by sign-off |
-| Utilization 62% per partition | cache 64% after routing | fdb_cache-r10 | measured |
-| Outline near 3:1 | 950 x 420.66 um (2.26:1) | fdb_top-r2 | open: the cache is taller than planned |
-| SLVT at most 25% of cells | cache 4.1% | fdb_cache-r10 | met at the cache |
+| Hit packets per 1,000 cycles, four pipes, all hits: at least 8,000 | 8,000 | sign-off bench check, run test=workload | met |
+| Hit latency without contention: at most 7 cycles | 7 | sign-off bench check, run test=workload | met |
+| Placed setup within 5% of the period (-48 ps) | cache +41.5 ps, home -11.7 ps, top -32.0 ps | fdb_cache-r12, fdb_home-r9, fdb_top-r6 | met at every level |
+| Setup and hold after detailed routing | cache +7.7 / +7.9 ps, home -42.8 / +1.4 ps, top -36.8 / -5.8 ps | fdb_cache-r12, fdb_home-r9, fdb_top-r6 | cache met, home and top open |
+| Sign-off slack, func and shift, slow, typical and fast corners | cache: 42 of 42 items, setup +5.8 ps, hold +3.7 ps | sign-off on fdb_cache-r11 | cache met; home and top not run |
+| Router violations after detailed routing | 0 at every level | fdb_cache-r12, fdb_home-r9, fdb_top-r6 | met |
+| Cells per cache about 58,000 (as placed) | 70,939 placed, 83,077 routed, MCAM_ENTRIES 8 | fdb_cache-r12 | over: 8 is the least accepted depth |
+| Cells in home about 62,000 | 99,161 placed, 116,296 routed | fdb_home-r9 | over; plan corrected in doc/plan.rst |
+| Cells of the top's own logic about 31,000 | 24,511 placed, 32,270 routed | fdb_top-r6 | under; plan corrected |
+| 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
+| Clock insertion at most 640 ps from the pin | partition trees up to 437 ps (cache) and 535 ps (home) by the flow | fdb_cache-r12, fdb_home-r9 | open: the partitions alone leave the top's trunk no room; not measured by sign-off |
+| Skew 120 ps across the block, 60 ps in a partition | not measured across levels | | open |
+| Utilization 62% per partition | cache 63%, home 63% after routing | fdb_cache-r12, fdb_home-r9 | near target |
+| Outline near 3:1, channels at most 12 um | 950 x 375.57 um (2.53:1), channels 11.928 um | fdb_top-r6 | channels met, aspect open |
+| SLVT at most 25% of cells | cache 5.4%, home 19.7%, top 6.2% | fdb_cache-r12, fdb_home-r9, fdb_top-r6 | met |
+| Scan chains of about 1,000 cells | 907/908 (cache), 921/922 (home), 992/993 (top) | make check-floorplan on the r12, r9, r6 databases | met |
 | Static IR drop 3% per rail | not measured | | open |
-| Scan chains about 1,000 cells | cache 907 or 908 per clk chain | fdb_cache-r10 | met at the cache |
-| Equivalence of the last netlist with the RTL | cache, home and top proved | runs/equiv-r1.rst | met on those builds |
-| Protocol models | both pass, 11 plan variants fail as expected | doc/protocol_models.rst | met |
+| Mutants: 26 of 30 and 14 of 20 caught | cache 23 of 30, home 20 of 30 | sign-off mutants check on commit 4370a09 | open |
+| Equivalence of the last netlist with the RTL | proved at every level | fdb_final-r1 | met |
+| Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
 
 ## Repository
 
@@ -71,9 +73,10 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,mutant
 
 The full list, with figures, is `signoff/pending`. The main ones:
 
-- Home and the top do not meet timing after routing. The host stream ports between home's pins and the top's west edge are the worst paths, because 470 um of top wire takes about 300 ps against the plan's 140 ps estimate.
+- Home (-42.8 ps) and the top (-36.8 ps setup, -5.8 ps hold) do not meet timing after routing. Home's worst paths run from its pins through the kept port buffers into capture flops, and the top's cross the strip into the partitions, where 470 um of host wire takes about 300 ps against the plan's 140 ps estimate.
+- The partitions' clock trees take 437 ps (cache) and 535 ps (home) by the flow's measure, which leaves the top's trunk too little of the 640 ps insertion limit. Insertion and skew across the levels have not been measured on flat timing.
 - The cache is above its planned size at the least accepted miss-CAM depth, and home and the top were far from their estimates; the plan is corrected with the reasons.
-- The mutant check catches 15 of 30 mutants (85% needed) on the first draw; the testbench is being strengthened.
-- The electrical check fails at the cache on three ports that reach logic without a buffer (`req_ready`, `ring_in_valid`, `ring_out_ready`).
+- The mutant check catches 23 of 30 at the cache and 20 of 30 at home on the first draw (26 needed); the survivors need better tests.
+- Sign-off's electrical check last ran on the cache before the port buffers were kept through repair (run fdb_cache-r11), where one port, `ring_in_valid`, still reached logic directly; it has not been run on the rebuilt levels.
 - No GDS, DRC, LVS, power, IR drop, flat timing, scan shift simulation or hand-off views have been built yet, and rev B has not been started.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge now uses constant part-selects; any new variable part-select write can bring the fault back.
