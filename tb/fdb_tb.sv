@@ -1159,6 +1159,30 @@ module fdb_tb;
       $display("[%0d] reset done, ready after %0d cycles", cycle, waited);
     endtask
 
+    // Counters count events, so with no traffic every reading must repeat the first
+    static task automatic check_idle_counters();
+      int nodes [$];
+      int numbers [$];
+      int first [$];
+      int again [$];
+      for (int node = 0; node < NODES; node++) begin
+        for (int number = 0; number < (node == 0 ? 8 : 4); number++) begin
+          nodes.push_back(node);
+          numbers.push_back(number);
+        end
+      end
+      read_counters(nodes, numbers, first);
+      for (int pass = 0; pass < 3; pass++) begin
+        wait_cycles(37 + 11 * pass);
+        read_counters(nodes, numbers, again);
+        foreach (nodes[i])
+          if (again[i] != first[i])
+            fail($sformatf("node %0d counter %0d went from %0d to %0d with no traffic", nodes[i], numbers[i],
+                           first[i], again[i]));
+      end
+      $display("[%0d] %0d counters held still over four idle readings", cycle, nodes.size());
+    endtask
+
     // Drain traffic and check what is left
     static task automatic finish_test();
       int counts [$];
@@ -1189,6 +1213,7 @@ module fdb_tb;
           fail($sformatf("home table-full counter %0d, %0d notifications", counts[4], table_full_seen));
       end
       if (ecc_expected != 0) fail($sformatf("%0d injected ECC errors never notified", ecc_expected));
+      check_idle_counters();
       run_checks(1);
       $display("[%0d] control outputs: every valid, ready and tlast known in %0d of %0d clk cycles and %0d ring_clk cycles",
                cycle, control_cycles - control_unknown, control_cycles, ring_control_cycles);
@@ -2082,9 +2107,19 @@ module fdb_tb;
       host_do(CMD_INSERT_STATIC, full_bucket[9], 8'h31, status);
       if (status != 0) fail($sformatf("insert static after a delete replied %0d", status));
 
+      // Give shard 1 a station that only cache 1 holds, so the flush must reach one lone sharer
+      extra = fresh_key(VLAN, 11'h001, 11'h003);
+      learn_one(1, extra, sources[5], "lone sharer before the flush");
+      for (int i = 0; i < 3; i++) push_lookup(1, extra, extra, sources[6], sources[7]);
+      wait_results(5000);
+
       $display("[%0d] host: flush dynamic", cycle);
       host_do(CMD_FLUSH_DYNAMIC, 0, 0, status);
       if (status != 0) fail($sformatf("flush replied %0d", status));
+      if (!is_absent(extra)) fail("the lone sharer's station survived the flush");
+      wait_cycles(100);
+      push_expected(1, extra, sources[3], 0, 0);
+      wait_results(5000);
       foreach (sources[i]) if (i != 3 && !is_absent(sources[i])) fail("a dynamic entry survived the flush");
       if (!is_present(key) || !is_present(sources[3])) fail("a static entry was flushed");
       for (int p = 0; p < PIPES; p++) push_lookup(p, sources[1], sources[3], sources[2], sources[4]);
@@ -2362,33 +2397,40 @@ module fdb_tb;
       if (status != 1) fail($sformatf("read of an entry with a double-bit error replied %0d", status));
       if (ecc_expected != 0) fail("no ECC error notification after a double-bit error");
 
-      $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket", cycle);
       // Seven neighbours leave one free way, so the key shares its word with a cached neighbour
-      key = fresh_key(VLAN, 0, 0);
-      fresh_stations(7, hash_index(key), 11'h7FF, neighbours);
-      learn_stations(2, neighbours);
-      warm_caches(neighbours, 1);
-      for (int p = 0; p < PIPES; p++) begin
-        use_pools(p, {neighbours, sources}, {neighbours, sources});
-        duty[p] = 70;
+      for (int shard = 0; shard < 4; shard++) begin
+        $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket in shard %0d", cycle, shard);
+        key = fresh_key(VLAN, 11'(shard), 11'h003);
+        fresh_stations(7, hash_index(key), 11'h7FF, neighbours);
+        learn_stations(2, neighbours);
+        warm_caches(neighbours, 1);
+        for (int p = 0; p < PIPES; p++) begin
+          use_pools(p, {neighbours, sources}, {neighbours, sources});
+          duty[p] = 70;
+        end
+        wait_cycles(200);
+        ring_write(0, 3, 8'h02);
+        ring_commit(0);
+        ecc_expected_key = key;
+        ecc_expected = 1;
+        host_do(CMD_INSERT_STATIC, key, 8'h45, status);
+        ring_write(0, 3, 8'h00);
+        ring_commit(0);
+        push_lookup(3, key, neighbours[0], sources[4], sources[5]);
+        wait_cycles(800);
+        stop_traffic();
+        wait_results(5000);
+        if (ecc_expected != 0) fail("no ECC error notification under traffic");
+        foreach (neighbours[i]) host_do(CMD_READ, neighbours[i], 0, status);
+
+        // Look the neighbours up in every cache, so a cleared one still held by a cache is seen
+        for (int p = 0; p < PIPES; p++)
+          for (int i = 0; i < 7; i += 2) push_lookup(p, neighbours[i], neighbours[(i + 1) % 7], sources[p], sources[p + 1]);
+        wait_results(5000);
+        learn_stations(2, neighbours);
+        for (int p = 0; p < PIPES; p++) push_lookup(p, neighbours[p], neighbours[p + 1], sources[p], sources[p + 1]);
+        wait_results(5000);
       end
-      wait_cycles(200);
-      ring_write(0, 3, 8'h02);
-      ring_commit(0);
-      ecc_expected_key = key;
-      ecc_expected = 1;
-      host_do(CMD_INSERT_STATIC, key, 8'h45, status);
-      ring_write(0, 3, 8'h00);
-      ring_commit(0);
-      push_lookup(3, key, neighbours[0], sources[4], sources[5]);
-      wait_cycles(800);
-      stop_traffic();
-      wait_results(5000);
-      if (ecc_expected != 0) fail("no ECC error notification under traffic");
-      foreach (neighbours[i]) host_do(CMD_READ, neighbours[i], 0, status);
-      learn_stations(2, neighbours);
-      for (int p = 0; p < PIPES; p++) push_lookup(p, neighbours[p], neighbours[p + 1], sources[p], sources[p + 1]);
-      wait_results(5000);
 
       $display("[%0d] ecc: cache parity error", cycle);
       key = fresh_key(VLAN, 0, 0);
