@@ -4,7 +4,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 ![The placed cache partition, run fdb_cache-r10](runs/fdb_cache-r10-place.png)
 
-The picture shows one cache as placed in run fdb_cache-r10: eight 64x256 SRAMs in four columns with their pins facing the lane datapaths, the pipe register along the north edge and the network ports along the south edge. The top's own picture is in [runs/fdb_top-r3-place.png](runs/fdb_top-r3-place.png).
+The picture shows one cache as placed in run fdb_cache-r10: eight 64x256 SRAMs in four columns with their pins facing the lane datapaths, the pipe register along the north edge and the network ports along the south edge. The whole block as placed in run fdb_top-r6 is in [runs/fdb_top-r6-place.png](runs/fdb_top-r6-place.png).
 
 **Status: not signed off.** Rev A is implemented at full size at every level, placed within 5% of the period and routed with no router violation, and every level's routed netlist is proved equal to its RTL. The cache meets timing after routing, and sign-off's slack check passes on it in both modes at every corner. Home and the top still miss setup after routing, no level has a GDS, and no whole sign-off run has been made. Rev B (the ECO) has not been started. Every open item stands in `signoff/pending` with its figure.
 
@@ -67,7 +67,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make equiv-cache` (`-home`, `-top`) | Proves the level's last netlist equal to its RTL |
 | `signoff run signoff/NAME.toml` | Sign-off of one level; only SIGNOFF PASS is signed off |
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,mutants` at each level, the flow at full size through detailed routing at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level. It takes about an hour on this machine.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,mutants` at each level, the flow at full size through detailed routing at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level. It takes about an hour and a half on this machine, most of it in the top's mutant check, against the specification's aim of 30 minutes.
 
 ## Open items
 
