@@ -2017,6 +2017,24 @@ module fdb_tb;
       learn_stations(-1, sources);
       warm_caches(sources, 1);
 
+      // Fill one bucket of each shard at once: seven learns from all pipes and a static insert
+      for (int shard = 0; shard < 4; shard++) begin
+        bit [59:0] crowd [$];
+        bit [10:0] index = 11'h0C4 | 11'(shard);
+        $display("[%0d] host: seven learns and an insert static into bucket %0h of shard %0d together", cycle,
+                 index[10:2], shard);
+        fresh_stations(8, index, 11'h7FF, crowd);
+        for (int p = 0; p < 3; p++) push_lookup(p, sources[p], sources[p + 4], crowd[2 * p], crowd[2 * p + 1]);
+        push_lookup(3, sources[3], sources[7], crowd[6], sources[8]);
+        host_command(CMD_INSERT_STATIC, crowd[7], 8'h60 + 8'(shard), tag);
+        wait_results(5000);
+        host_wait_idle(5000);
+        wait_cycles(200);
+
+        // Learns may be dropped when their notifications cannot be queued, so the reads are held to the notifications
+        foreach (crowd[i]) host_do(CMD_READ, crowd[i], 0, status);
+      end
+
       $display("[%0d] host: insert static, read", cycle);
       key = fresh_key(VLAN, 0, 0);
       host_do(CMD_INSERT_STATIC, key, 8'h21, status);
