@@ -31,7 +31,7 @@ Figures come from the commit that this README lands in, unless the run names ano
 | SLVT at most 25% of cells | cache 5.4%, home 19.7%, top 6.2% | fdb_cache-r12, fdb_home-r9, fdb_top-r6 | met |
 | Scan chains of about 1,000 cells | 907/908 (cache), 921/922 (home), 992/993 (top) | make check-floorplan on the r12, r9, r6 databases | met |
 | Static IR drop 3% per rail | not measured | | open |
-| Mutants: 26 of 30 and 14 of 20 caught | cache 23 of 30, home 20 of 30 | sign-off mutants check on commit 4370a09 | open |
+| Mutants: 26 of 30 and 14 of 20 caught | cache 24 of 30, home 20 of 30, top 19 of 30 and 12 of 20 | runs/function-r1.rst | open |
 | Equivalence of the last netlist with the RTL | proved at every level | fdb_final-r1 | met |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
 
@@ -76,7 +76,7 @@ The full list, with figures, is `signoff/pending`. The main ones:
 - Home (-42.8 ps) and the top (-36.8 ps setup, -5.8 ps hold) do not meet timing after routing. Home's worst paths run from its pins through the kept port buffers into capture flops, and the top's cross the strip into the partitions, where 470 um of host wire takes about 300 ps against the plan's 140 ps estimate.
 - The partitions' clock trees take 437 ps (cache) and 535 ps (home) by the flow's measure, which leaves the top's trunk too little of the 640 ps insertion limit. Insertion and skew across the levels have not been measured on flat timing.
 - The cache is above its planned size at the least accepted miss-CAM depth, and home and the top were far from their estimates; the plan is corrected with the reasons.
-- The mutant check catches 23 of 30 at the cache and 20 of 30 at home on the first draw (26 needed); the survivors need better tests.
+- The mutant check catches 24 of 30 at the cache, 20 of 30 at home and 19 of 30 at the top on the first draw (26 needed); the survivors need better tests (runs/function-r1.rst).
 - Sign-off's electrical check last ran on the cache before the port buffers were kept through repair (run fdb_cache-r11), where one port, `ring_in_valid`, still reached logic directly; it has not been run on the rebuilt levels.
 - No GDS, DRC, LVS, power, IR drop, flat timing, scan shift simulation or hand-off views have been built yet, and rev B has not been started.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge now uses constant part-selects; any new variable part-select write can bring the fault back.
