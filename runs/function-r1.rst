@@ -11,14 +11,13 @@ Level      lock, design, bench    Mutants, all (85% needed)   Control logic (70%
 =========  =====================  ==========================  ==========================
 fdb_cache  pass                   24 of 30 (23 on 4370a09)    passing
 fdb_home   pass                   20 of 30, 1 proved equal    passing
-fdb_top    pass                   19 of 30 on 4370a09         12 of 20 on 4370a09
+fdb_top    pass                   19 of 30                    12 of 20
 =========  =====================  ==========================  ==========================
 
 The bench's ten runs pass, with the workload at 8,000 packets per kcycle and a hit latency of 7
 cycles. The new idle-counter check (every status counter must hold still over four reads with no
 traffic) caught the cache's counter mutant, the one gain between the two commits. The top's
-check on 7ad5b4c was still running when this record was written, so its row gives the earlier
-commit's figures.
+figures are the same on both commits, and its check took about 50 minutes.
 
 ::
 
