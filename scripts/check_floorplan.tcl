@@ -7,39 +7,17 @@
 
 set levels {fdb_cache fdb_home fdb_top}
 
+source [file join [file dirname [info script]] layout_rules.tcl]
+
 # Run every level and add up
 if {[info commands read_db] eq ""} {
-  set passed 0
-  set failed 0
-  foreach level $levels {
-    puts "check: $level"
-    set ::env(CHECK_LEVEL) $level
-    set log [open "| $::env(ROUTER) [info script] 2>@1"]
-    set result ""
-    while {[gets $log line] >= 0} {
-      if {[regexp {^(pass|FAIL|note): } $line -> result]} { puts "  $line" }
-      if {$result eq "pass"} { incr passed }
-      if {$result eq "FAIL"} { incr failed }
-      set result ""
-      if {[regexp {^Error} $line]} { puts "  FAIL: $line"; incr failed }
-    }
-    if {[catch {close $log} message]} {
-      if {![string match *exited* $::errorCode] && ![string match CHILDSTATUS* $::errorCode]} {
-        puts "  FAIL: $level check did not finish: $message"
-        incr failed
-      }
-    }
-  }
+  run_levels [info script] $levels
   puts "$passed passed, $failed failed"
   exit [expr {$failed > 0}]
 }
 
 set level $::env(CHECK_LEVEL)
 set build [file join [file dirname [file normalize [info script]]] .. build $level]
-proc pass {text} { puts "pass: $text" }
-proc fail {text} { puts "FAIL: $text" }
-proc result {ok text} { if {$ok} { pass $text } else { fail $text } }
-proc um {value} { expr {$value / 1000.0} }
 
 # Follow a flop's clock through buffers and clock gates to its port
 proc clock_of {inst} {
@@ -82,16 +60,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # Sort the instances
-set macros {}
-set cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
-    lappend cells $inst
-  }
-}
+sort_instances $block
 
 # Routing layers
 # Partitions route on M1 to M6 and the top on M1 to M7, with supply pins on the top layer.
@@ -117,26 +86,11 @@ foreach port [$block getBTerms] {
 }
 result [expr {[llength $high] == 0}] "[llength $high] signal or supply pins above $planned_top"
 
-# Utilization of a partition, counting cells, taps and macros over the core
-# The core is sized for 62% from the synthesized cells grown by a quarter. Above 68% a block of
-# this kind no longer routed clean, and below 56% the outline is more than a tenth too large,
-# so both bounds fail.
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-foreach inst $cells {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-set macro_area 0.0
-foreach inst $macros {
-  set master [$inst getMaster]
-  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
+# Utilization, or the fill of the top's band
 if {$level ne "fdb_top"} {
-  set share [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  result [expr {$share >= 56.0 && $share <= 68.0}] \
-    [format "utilization %.1f%% (target %.0f%%, 56%% to 68%%)" $share [expr {100 * $utilization}]]
+  check_utilization $block $cells $macros $utilization
 } else {
+  set cell_area [area_of $cells]
   set row_area 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -169,54 +123,7 @@ foreach inst $cells {
 result [expr {$intruders == 0}] "$intruders cells within the halo of [llength $macros] macros"
 
 # Pin sides
-proc edge_of {port} {
-  global die
-  set box [$port getBBox]
-  if {[$box yMax] >= [$die yMax]} { return north }
-  if {[$box yMin] <= [$die yMin]} { return south }
-  if {[$box xMin] <= [$die xMin]} { return west }
-  if {[$box xMax] >= [$die xMax]} { return east }
-  return inside
-}
-proc check_side {pattern side} {
-  global block
-  set wrong {}
-  set count 0
-  foreach port [$block getBTerms] {
-    if {![string match $pattern [$port getName]]} continue
-    incr count
-    if {[edge_of $port] ne $side} { lappend wrong [$port getName] }
-  }
-  result [expr {$count > 0 && [llength $wrong] == 0}] "$count $pattern pins on the $side edge, [llength $wrong] elsewhere"
-}
-switch $level {
-  fdb_cache {
-    check_side pipe_* north
-    foreach group {req_* fill_* inv_* ring_* scan_*} { check_side $group south }
-  }
-  fdb_home {
-    foreach group {req_* fill_* inv_* host_*} { check_side $group north }
-    foreach group {ring_* scan_*} { check_side $group south }
-  }
-  fdb_top {
-    set host_side [expr {[info exists ::env(CHECK_HOST_EDGE)] ? $::env(CHECK_HOST_EDGE) : "west"}]
-    check_side host_* $host_side
-    foreach group {ring_* scan_* test_mode} { check_side $group south }
-    foreach group {clk rst_n} { check_side $group north }
-    # Each pipe's pins within the span of its own cache
-    for {set pipe 0} {$pipe < 4} {incr pipe} {
-      check_side pipe${pipe}_* north
-      set cache [[$block findInst u_cache$pipe] getBBox]
-      set outside 0
-      foreach port [$block getBTerms] {
-        if {![string match pipe${pipe}_* [$port getName]]} continue
-        set box [$port getBBox]
-        if {[$box xMin] < [$cache xMin] || [$box xMax] > [$cache xMax]} { incr outside }
-      }
-      result [expr {$outside == 0}] "$outside pipe$pipe pins outside the span of u_cache$pipe"
-    }
-  }
-}
+check_pin_sides $level
 
 # Macro orientation
 # SRAM pins lie on the west edge in R0 and on the east edge in MY. Each pin edge must face at
