@@ -72,8 +72,9 @@ $(BUILD)/fdb_$(1)/$(2).odb: $(BUILD)/fdb_$(1)/$(2).sum
 	$$(call layout,fdb_$(1),$(2))
 endef
 
-# Abstract views of a partition, written from its latest placed or clock-tree database, which
-# this never rebuilds. LEVEL-views writes them again; the top's stages read them.
+# Abstract views of a partition, written from its finished database with its extracted wires.
+# LEVEL-views writes them again from the latest database, however far it got; the top's stages
+# read them.
 PARTITIONS := cache home
 VIEW_CORNERS := slow fast typical
 partition_views = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(corner).lib) \
@@ -93,7 +94,7 @@ endef
 # One corner a session: $(call view_corner_rules,LEVEL,CORNER)
 define view_corner_rules
 $(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib: export VIEW_CORNER := $(2)
-$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib:
+$(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib: $(BUILD)/fdb_$(1)/finish.odb flow/lib/abstract.tcl
 	$$(call layout,fdb_$(1),abstract)
 endef
 
@@ -118,6 +119,17 @@ check-floorplan:
 	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_floorplan.tcl
 .PHONY: check-floorplan
 
+# Targets that sign-off does not measure, on each level's finished database, and the static
+# IR drop of the levels added along each path; check-targets-bad shows every check failing
+IR_REPORTS ?= $(BUILD)/signoff
+check-targets:
+	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_targets.tcl
+ir-sum:
+	python3 scripts/ir_sum.py --report-dir $(IR_REPORTS)
+check-targets-bad:
+	ROUTER="$(PNR) $(PNR_FLAGS)" IR_REPORTS=$(IR_REPORTS) BUILD=$(BUILD) bash scripts/targets_bad_inputs.sh
+.PHONY: check-targets ir-sum check-targets-bad
+
 # Equivalence of each level's last netlist with its RTL: equiv-cache, equiv-home, equiv-top
 include tools/equiv.mk
 
@@ -135,3 +147,27 @@ model:
 	$(MAKE) -C model
 
 .PHONY: ci bench model
+
+
+
+# GDS of each level, streamed from its finished DEF
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The SRAMs ship no layout and stay empty black boxes; the top takes the partitions' own GDS.
+KIT_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS_cache := $(KIT_DIR)/lef/fakeram7_64x256.lef
+MACRO_LEFS_home := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef
+MACRO_LEFS_top := $(BUILD)/fdb_cache/views/fdb_cache.lef $(BUILD)/fdb_home/views/fdb_home.lef
+BLOCKS_top := $(BUILD)/fdb_cache/final.gds $(BUILD)/fdb_home/final.gds
+
+define gds_rules
+$(1)-gds: $(BUILD)/fdb_$(1)/final.gds
+.PHONY: $(1)-gds
+$(BUILD)/fdb_$(1)/final.gds: $(BUILD)/fdb_$(1)/finish.odb flow/lib/stream.py $(BLOCKS_$(1))
+	$(PYTHON) flow/lib/stream.py --def $(BUILD)/fdb_$(1)/finish.def --out $$@.part --top fdb_$(1) \
+	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --lefs $(KIT_LEFS) $(MACRO_LEFS_$(1)) --cells $(KIT_GDS) \
+	  $(if $(BLOCKS_$(1)),--blocks $(BLOCKS_$(1))) --empty 'fakeram*'
+	mv $$@.part $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))

@@ -1,4 +1,4 @@
-# Abstract views of a placed partition
+# Abstract views of a partition
 
 set level $::env(LEVEL)
 set build $::env(LEVEL_BUILD)
@@ -17,11 +17,13 @@ define_corners $corner
 foreach {tag vt} $vt_names { foreach lib [kit_libs $kit_corner $vt] { read_liberty -corner $corner $lib } }
 foreach macro $macros { read_liberty -corner $corner [macro_liberty $macro $corner] }
 
-# Take the clock-tree database when it is the latest, else the placed one
+# Take the latest of the finished, clock-tree and placed databases
 set source $build/place.odb
 if {![file exists $source]} { error "no placed database of $level: run its placement first" }
-if {[file exists $build/cts.odb] && [file mtime $build/cts.odb] >= [file mtime $build/place.odb]} {
-  set source $build/cts.odb
+foreach stage {cts finish} {
+  if {[file exists $build/$stage.odb] && [file mtime $build/$stage.odb] >= [file mtime $source]} {
+    set source $build/$stage.odb
+  }
 }
 read_db $source
 puts "flow: $level $corner views from $source"
@@ -39,13 +41,20 @@ foreach line [split $text "\n"] {
 close $out
 
 # Time the partition with the test pins free, so that the model keeps the scan and test arcs
-if {[string match *cts.odb $source]} { set ::clock_tree_built 1 }
+set built [expr {![string match *place.odb $source]}]
+if {$built} { set ::clock_tree_built 1 }
 set ::flow_sdc 1
 read_sdc $views/$level.view.sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
-if {[string match *cts.odb $source]} { set_propagated_clock [all_clocks] }
-estimate_parasitics -placement
+if {$built} { set_propagated_clock [all_clocks] }
+
+# Time on the extracted wires of a finished block, else on estimates
+if {[string match *finish.odb $source]} {
+  read_spef $build/finish.spef
+} else {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # Write the timing model and, once, the outline and pins
 write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
