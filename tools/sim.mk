@@ -20,4 +20,17 @@ sim-fourstate:
 
 .PHONY: sim-fourstate
 
+# Scan shift simulation of one level's netlist, from the file list and into the log that
+# scripts/scan_shift.sh gives: make sim-scan SCAN_SIM_DIR=build/scan/fdb_cache
+SCAN_SIM_DIR ?= $(BUILD)/scan/fdb_cache
+SCAN_SIM_THREADS ?= 2
+
+sim-scan:
+	$(SIM) $(SIM_FLAGS) --top-module scan_shift_tb --threads $(SCAN_SIM_THREADS) \
+	  --build-threads $(SCAN_SIM_THREADS) --timescale 1ns/1ps --cache $(SCAN_SIM_DIR)/cache \
+	  -f $(SCAN_SIM_DIR)/files.f > $(SCAN_SIM_DIR)/sim.log 2>&1 \
+	  || { tail -20 $(SCAN_SIM_DIR)/sim.log; exit 1; }
+
+.PHONY: sim-scan
+
 .DEFAULT_GOAL := $(sim_default_goal)
