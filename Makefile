@@ -171,3 +171,8 @@ $(BUILD)/fdb_$(1)/final.gds: $(BUILD)/fdb_$(1)/finish.odb flow/lib/stream.py $(B
 	mv $$@.part $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Shift simulation through every scan chain of each level's final netlist
+scan-shift:
+	bash scripts/scan_shift.sh
+.PHONY: scan-shift
