@@ -291,7 +291,6 @@ class Design:
                 chain["buffers"] += 1
             elif kind["kind"] == "latch":
                 chain["latches"] += 1
-                clock, inverted = self.trace_clock(where, module.bits[number][kind["clock"]][0], clock_memo)
             elif kind["kind"] == "scan_flop" and pin == kind["output"]:
                 if (where, number) in seen:
                     chain["fault"] = f"{name} is reached twice"
