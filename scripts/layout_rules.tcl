@@ -61,12 +61,13 @@ proc area_of {insts} {
 # The core is sized for 62% from the synthesized cells grown by a quarter. Above 68% a block of
 # this kind no longer routed clean, and below 56% the outline is more than a tenth too large,
 # so both bounds fail.
-proc check_utilization {block cells macros target} {
+proc check_utilization {block cells macros target {bounds {56 68}}} {
+  lassign $bounds low high
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set share [expr {100.0 * ([area_of $cells] + [area_of $macros]) / $core_area}]
-  result [expr {$share >= 56.0 && $share <= 68.0}] \
-    [format "utilization %.1f%% (target %.0f%%, 56%% to 68%%)" $share [expr {100 * $target}]]
+  result [expr {$share >= $low && $share <= $high}] \
+    [format "utilization %.1f%% (target %.0f%%, %g%% to %g%%)" $share [expr {100 * $target}] $low $high]
 }
 
 # Pin sides
