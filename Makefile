@@ -176,3 +176,38 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 scan-shift:
 	bash scripts/scan_shift.sh
 .PHONY: scan-shift
+
+# Flat timing of the whole block on every level's final netlist and parasitics: one session for
+# each corner and mode, then the clock insertion and skew at each corner
+FLAT := $(BUILD)/flat
+FLAT_THREADS := 2
+FLAT_INPUTS := $(FLAT)/inputs
+FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT) FLAT_THREADS=$(FLAT_THREADS) \
+  $(foreach level,$(LEVELS),FLAT_NETLIST_fdb_$(level)=$(FLAT_INPUTS)/fdb_$(level).v \
+  FLAT_SPEF_fdb_$(level)=$(FLAT_INPUTS)/fdb_$(level).spef)
+
+# Copy the final netlists and parasitics first, so that every session reads the same ones while
+# a level is being rebuilt
+flat-inputs:
+	@mkdir -p $(FLAT_INPUTS)
+	@ls -l --time-style=full-iso $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/finish.v $(BUILD)/fdb_$(level)/finish.spef) \
+	  > $(FLAT_INPUTS)/sources.txt
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/fdb_$$level/finish.v $(FLAT_INPUTS)/fdb_$$level.v && \
+	  cp $(BUILD)/fdb_$$level/finish.spef $(FLAT_INPUTS)/fdb_$$level.spef || exit 1; \
+	done
+
+flat-timing: flat-inputs
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(PNR) $(PNR_FLAGS) \
+	    -log $(FLAT)/timing.$$corner.$$mode.log scripts/flat_timing.tcl \
+	    | grep --line-buffered -E "^flat:|Error" || status=1; \
+	done; done; exit $$status
+
+clock-tree: flat-inputs
+	@status=0; for corner in slow fast; do \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+	    -log $(FLAT)/clock_tree.$$corner.log scripts/clock_tree.tcl \
+	    | grep --line-buffered -E "^flat:|Error" || status=1; \
+	done; exit $$status
+.PHONY: flat-inputs flat-timing clock-tree
