@@ -24,8 +24,25 @@ proc net_pins {} {
   return $pins
 }
 
-# Repair hold on extracted wires, where the global routes had hidden it, and route the
-# touched nets again
+# Route again the nets whose pins a repair changed or moved
+proc reroute_touched {before what} {
+  global build bottom top
+  detailed_placement
+  set touched 0
+  dict for {name entry} [net_pins] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr touched
+    }
+  }
+  puts "flow: $what touched $touched nets"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Repair hold on extracted wires, where the global routes had hidden it
 if {![catch {extract_wires route}]} {
   read_constraints
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -36,19 +53,37 @@ if {![catch {extract_wires route}]} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
-    detailed_placement
-    set touched 0
-    dict for {name entry} [net_pins] {
-      if {![dict exists $before $name] || [dict get $before $name] ne $entry} {
-        set wire [[[ord::get_db_block] findNet $name] getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        incr touched
-      }
+    reroute_touched $before "hold repair"
+  }
+}
+
+# Take back hold buffers that cost setup
+# Hold repair ahead of routing works on estimated wires. At ports whose registers sit early in the
+# tree at the slow corner and late at the fast one, it stacked two to four buffers where the
+# extracted wires need one, and those paths then missed setup by up to 43 ps. The hold buffers on
+# failing setup paths go, and hold is repaired again on extracted wires, which leaves setup alone.
+if {![catch {extract_wires route}]} {
+  read_constraints
+  set names {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
+                  -endpoint_path_count 1 -slack_max 0 -corner slow] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $name]} { lappend names $name }
     }
-    puts "flow: hold repair touched $touched nets"
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-      -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set names [lsort -unique $names]
+  puts "flow: [llength $names] hold buffers on failing setup paths"
+  if {[llength $names]} {
+    set before [net_pins]
+    global_route -start_incremental
+    remove_buffers {*}$names
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    repair_timing -setup -skip_pin_swap
+    reroute_touched $before "hold buffer rework"
   }
 }
 

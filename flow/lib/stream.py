@@ -83,6 +83,7 @@ if missing:
 
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 layout.write(params["out"], save_options)
 print("stream: wrote %s, top %s, %d cells, %d left empty, %d partitions merged"
       % (params["out"], params["top"], layout.cells(), emptied, len(blocks)))
