@@ -73,11 +73,15 @@ set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
 # Host streams
 # 80%: the top's 50% leaves 476 ps inside the block, and home's pin flops need about 20%, so the
 # top's wire gets about 285 ps for the 470 um from the west edge (rev B: the east edge's middle
-# third) to the host pins in the middle of home's north edge. host_ntf_tready only selects
-# between holding and loading the 65 notification output flops, which fits in home's 20%.
+# third) to the host pins in the middle of home's north edge.
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
 set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
 set_input_delay {*}$core -max [expr {0.80 * $clk_period}] $host_in
+# 75%: host_ntf_tready selects between holding and loading the 65 notification output flops.
+# With the 5% derate on both clock paths, 30 ps of uncertainty and the flops' setup, that took
+# 226 ps after routing (run fdb_home-r10), so home keeps 25% and the top's double-width
+# repeaters get 238 ps.
+set_input_delay {*}$core -max [expr {0.75 * $clk_period}] [get_ports host_ntf_tready]
 # The top's four repeaters on each host input take at least 130 ps at the fast corner. Counting
 # 100 ps of them keeps home's hold repair from adding delay cells that the slow corner pays
 # 2.5 times over.

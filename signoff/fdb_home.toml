@@ -44,9 +44,13 @@ input_pct = [0, 65]
 output_pct = [0, 70]
 
 [[timing.port]]
-name = ["host_*"]
+name = ["host_cmd_*", "host_ntf_tvalid", "host_ntf_tdata*", "host_ntf_tlast"]
 input_pct = [10.5, 80]
 output_pct = [0, 80]
+
+[[timing.port]]
+name = ["host_ntf_tready"]
+input_pct = [10.5, 75]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
