@@ -211,6 +211,22 @@ foreach inst $held {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { [$pin getNet] setDoNotTouch 1 }
   }
 }
+# Widen the host wires
+# Each repeater stage spans about 115 um, and on single-width wires its delay was mostly the
+# wire's own (73 to 94 ps a stage), which left the notification outputs 15 ps short of their
+# budget. Double width and spacing halve the wire resistance.
+create_ndr -name host_wide -width {M2:M7 *2} -spacing {M2:M7 *2}
+set wide 0
+foreach inst $held {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      assign_ndr -ndr host_wide -net [$net getName]
+      incr wide
+    }
+  }
+}
+puts "flow: $wide host net ends on double-width wires"
 puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each" \
   [llength $host_pins] $hub_x0 $hub_x1 $repeaters]
 
