@@ -14,8 +14,6 @@ foreach {name variable} {insertion FLAT_INSERTION_LIMIT block_skew FLAT_BLOCK_SK
 }
 
 # Read the functional constraints on the built clock tree
-# Shift mode holds test_mode at 1, which opens every clock gate, so the functional mode's tree
-# is the one that the limits judge.
 set ::clock_tree_built 1
 read_sdc constraints/fdb_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -56,10 +54,9 @@ dict for {name pin} $sinks {
   if {![dict size $arrivals]} { lappend unreached $name; continue }
   dict for {clock late} $arrivals {
     if {$clock ni $clocks} { stop "sink $name is reached by unknown clock $clock" }
+    set scope fdb_top
     regexp {^(u_cache\d|u_home)/} $name -> scope
-    if {![info exists scope]} { set scope fdb_top }
     lappend delay($clock,$scope) [list [expr {$late - [dict get $source $clock]}] $name]
-    unset scope
   }
 }
 if {[llength $unreached]} {
