@@ -41,7 +41,10 @@ set ring [at_mean_arrival ring_clk]
 # top gets 666 ps from its destination register.
 set network_in [get_ports {req_valid* req_data*}]
 set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
-set_input_delay {*}$core -min 0 $network_in
+# The top drives these pins from its destination registers, whose clock to output takes more
+# than 20 ps at the fast corner. Counting 20 ps of it spares home's port flops, which sit late in
+# the tree at the fast corner, one or two delay cells that the slow corner pays twice over.
+set_input_delay {*}$core -min 20 $network_in
 # Bits 14 and 15 of each shard's slice carry key[1:0], which the shard's own index already gives,
 # so these eight pins have no load. Counted from the reference register, a pin without a load
 # becomes an endpoint that nothing checks, so these count from the clock alone.
@@ -68,7 +71,9 @@ set_output_delay {*}$core -min 0 $network_out
 # top's 619 ps. In a shard it selects between holding and loading the output register's plain
 # flops, which sit up to 100 ps late in home's tree behind the port buffer, so home keeps 35%.
 set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
-set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
+# The ready leaves the top's source register through a flop and an AND, over 20 ps at the fast
+# corner, as for the request pins.
+set_input_delay {*}$core -min 20 [get_ports {fill_ready* inv_ready*}]
 
 # Host streams
 # 80%: the top's 50% leaves 476 ps inside the block, and home's pin flops need about 20%, so the

@@ -35,12 +35,12 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # Port budgets, derived from the top's timing (the derivation stands above each budget in the SDC)
 [[timing.port]]
 name = ["req_*"]
-input_pct = [0, 70]
+input_pct = [2.2, 70]
 output_pct = [0, 70]
 
 [[timing.port]]
 name = ["fill_*", "inv_*"]
-input_pct = [0, 65]
+input_pct = [2.2, 65]
 output_pct = [0, 70]
 
 [[timing.port]]
