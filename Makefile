@@ -122,12 +122,13 @@ check-floorplan:
 # Targets that sign-off does not measure, on each level's finished database, and the static
 # IR drop of the levels added along each path; check-targets-bad shows every check failing
 IR_REPORTS ?= $(BUILD)/signoff
+IR_REPORT ?= $(BUILD)/signoff/fdb_cache/report.json
 check-targets:
 	ROUTER="$(PNR) $(PNR_FLAGS)" tclsh scripts/check_targets.tcl
 ir-sum:
-	python3 scripts/ir_sum.py --report-dir $(IR_REPORTS)
+	python3 scripts/ir_sum.py $(addprefix --report-dir ,$(IR_REPORTS))
 check-targets-bad:
-	ROUTER="$(PNR) $(PNR_FLAGS)" IR_REPORTS=$(IR_REPORTS) BUILD=$(BUILD) bash scripts/targets_bad_inputs.sh
+	ROUTER="$(PNR) $(PNR_FLAGS)" BUILD=$(BUILD) IR_REPORT=$(IR_REPORT) bash scripts/targets_bad_inputs.sh
 .PHONY: check-targets ir-sum check-targets-bad
 
 # Equivalence of each level's last netlist with its RTL: equiv-cache, equiv-home, equiv-top
@@ -211,3 +212,24 @@ clock-tree: flat-inputs
 	    | grep --line-buffered -E "^flat:|Error" || status=1; \
 	done; exit $$status
 .PHONY: flat-inputs flat-timing clock-tree
+
+# Hand-off views of every level: GDS, netlist, parasitics and constraints, and each partition's
+# LEF and Liberty at every corner
+HANDOFF := $(BUILD)/handoff
+handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(foreach level,$(PARTITIONS),$(call partition_views,$(level)))
+	rm -rf $(HANDOFF)
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/fdb_$$level && \
+	  cp $(BUILD)/fdb_$$level/final.gds $(HANDOFF)/fdb_$$level/fdb_$$level.gds && \
+	  cp $(BUILD)/fdb_$$level/finish.v $(HANDOFF)/fdb_$$level/fdb_$$level.v && \
+	  cp $(BUILD)/fdb_$$level/finish.spef $(HANDOFF)/fdb_$$level/fdb_$$level.spef && \
+	  cp constraints/fdb_$$level.func.sdc constraints/fdb_$$level.shift.sdc $(HANDOFF)/fdb_$$level/ || exit 1; \
+	done
+	for level in $(PARTITIONS); do \
+	  cp $(BUILD)/fdb_$$level/views/fdb_$$level.lef $(BUILD)/fdb_$$level/views/fdb_$$level.view.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$$level/views/fdb_$$level\_$(corner).lib) \
+	    $(HANDOFF)/fdb_$$level/ || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+.PHONY: handoff

@@ -54,9 +54,9 @@ wait_steps() {
 }
 
 levels=(fdb_cache fdb_home fdb_top)
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Check the lock, design, bench and mutants at each level, four cores each
+# Check the lock, design, bench, coverage and mutants at each level, four cores each
 for level in "${levels[@]}"; do
   start_step "function-$level" signoff run "signoff/$level.toml" --only "$checks" -j 4 \
     --out "build/signoff/ci-function-$level"
@@ -64,10 +64,10 @@ done
 wait_steps
 
 # Run the flow at full size through detailed routing, partitions first
-start_step flow-fdb_cache make cache-route cache-views
-start_step flow-fdb_home make home-route home-views
+start_step flow-fdb_cache make cache-finish cache-views
+start_step flow-fdb_home make home-finish home-views
 wait_steps
-step flow-fdb_top make top-route
+step flow-fdb_top make top-finish
 
 # Check constraints and taps on each placed level
 for level in "${levels[@]}"; do
