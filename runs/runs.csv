@@ -93,3 +93,5 @@ fdb_top-r6,fdb_top,groute,-47.2,-823.6,-8.3,76,,,30160
 fdb_top-r6,fdb_top,route,-36.8,-753.3,-5.8,,0,,32270
 flat_timing-r1,fdb_top,flat-slow,-2.3,-3.5,22.0,,,,482688
 flat_timing-r1,fdb_top,flat-fast,122.3,0.0,-15.6,,,,482688
+flat_timing-r2,fdb_top,flat-slow,-1.6,-2.0,28.6,,,,478819
+flat_timing-r2,fdb_top,flat-fast,149.6,0.0,-10.3,,,,478819
