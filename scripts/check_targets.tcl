@@ -51,19 +51,23 @@ if {[info exists ::env(CHECK_BUILD)]} {
 }
 set build [file join $root $level]
 
-# Read the finished database, or the routed one before finishing
-set database ""
-foreach stage {finish route} {
-  if {[file exists $build/$stage.odb]} {
-    set database $build/$stage.odb
-    break
-  }
-}
-if {$database eq ""} {
+# Read the finished database, or the routed one where finishing has not run since routing
+set finished $build/finish.odb
+set routed $build/route.odb
+if {[file exists $finished] && (![file exists $routed] || [file mtime $finished] >= [file mtime $routed])} {
+  set database $finished
+} elseif {[file exists $routed]} {
+  set database $routed
+} else {
   fail "$level has neither finish.odb nor route.odb in $build"
   exit 1
 }
-puts "note: read [file tail $database] of [clock format [file mtime $database] -format {%Y-%m-%d %H:%M UTC} -gmt 1]"
+set written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M UTC} -gmt 1]
+if {$database eq $finished} {
+  puts "note: read finish.odb of $written"
+} else {
+  puts "note: read route.odb of $written, since no finish.odb is as new"
+}
 read_db $database
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -111,7 +115,7 @@ if {[info exists ::env(CHECK_DIE_UM)]} {
   lassign $::env(CHECK_DIE_UM) width height
   puts "note: die taken as $width x $height um from CHECK_DIE_UM"
 }
-set ratio [expr {$width / $height}]
+set ratio [expr {double($width) / $height}]
 result [expr {$ratio >= 2.83 && $ratio <= 3.29}] \
   [format "die %.2f x %.2f um, ratio %.2f to 1, 2.83 to 3.29 allowed" $width $height $ratio]
 
