@@ -83,3 +83,33 @@ reason = "lanes 2 and 3 are packet 1's destination and source lookups, so lane 3
 module = "fdb_cache_install"
 text = ["if (!inject_arm) begin"]
 reason = "inject_arm is the one-cycle commit pulse, which would have to land in the one cycle an install spends in its data state; the asynchronous ring commit cannot aim at it"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.automatic_pending", "u_ring.commit_acknowledge", "u_ring.commit_request", "u_ring.status_acknowledge", "u_ring.status_request"]
+reason = "request and acknowledge bits of the ring node's four-phase handshakes, each through a two-flop fdb_sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.stage"]
+reason = "asserted asynchronously, released through the ring clock's fdb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage", "u_reset_inv_ready.stage", "u_reset_ready.stage"]
+reason = "asserted asynchronously, released through the core clock's fdb_reset_sync copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+to = ["u_ring.count_copy"]
+reason = "counter snapshot held still while the status request is up; the ring side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_snapshot", "u_ring.commit_automatic"]
+to = ["u_ring.config_copy", "u_ring.automatic_pending", "u_ring.config_loaded"]
+reason = "configuration snapshot and its automatic flag, held still while the commit request is up; the core side loads them only on the synchronized request"

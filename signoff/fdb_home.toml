@@ -83,3 +83,33 @@ module = "fdb_home_learn_age"
 text = ["seen_sharers[w] = share_error[w] ?", "seen_age[w] = share_error[w] ?"]
 reason = "no port can corrupt a sharer and age word: INJECT flips bits of entry words only"
 
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.automatic_pending", "u_ring_node.commit_acknowledge", "u_ring_node.commit_request", "u_ring_node.status_acknowledge", "u_ring_node.status_request"]
+reason = "request and acknowledge bits of the ring node's four-phase handshakes, each through a two-flop fdb_sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+reason = "asserted asynchronously, released through the ring clock's fdb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["g_shard[*].u_ready_reset_sync.stage", "u_host_ready_reset_sync.stage", "u_reset_sync.stage"]
+reason = "asserted asynchronously, released through the core clock's fdb_reset_sync copies, one for each shard's request ready and one for the host command ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.status_hold"]
+to = ["u_ring_node.count_copy"]
+reason = "counter snapshot held still while the status request is up; the ring side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_snapshot", "u_ring_node.commit_automatic"]
+to = ["u_ring_node.config_copy", "u_ring_node.automatic_pending", "u_ring_node.config_loaded"]
+reason = "configuration snapshot and its automatic flag, held still while the commit request is up; the core side loads them only on the synchronized request"

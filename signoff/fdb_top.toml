@@ -101,3 +101,22 @@ reason = "lanes 2 and 3 are packet 1's destination and source lookups, so lane 3
 module = "fdb_cache_install"
 text = ["if (!inject_arm) begin"]
 reason = "inject_arm is the one-cycle commit pulse, which would have to land in the one cycle an install spends in its data state; the asynchronous ring commit cannot aim at it"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage"]
+reason = "asserted asynchronously, released through the ring clock's fdb_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+reason = "asserted asynchronously, released through the core clock's fdb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_cache*.rst_n", "u_home.rst_n", "u_cache*.ring_rst_n", "u_home.ring_rst_n"]
+reason = "the raw resets go on to the partitions, each of which releases them through its own fdb_reset_sync copies, listed and checked in the partition's own configuration"
