@@ -136,6 +136,10 @@ if {[info exists ::flow_sdc]} {
   # 52 ps before home's budget allows at the fast corner (-25.1 ps at the top where home kept
   # +26.7 ps). The flow repairs the chain inputs' hold against 60 ps early, and sign-off keeps 0.
   set_input_delay {*}$core -min -60 $core_chains
+  # The ring inputs' hold read -10.3 ps at the fast corner in flat timing (run flat_timing-r2),
+  # where home alone kept +8.8 ps and the top on home's views +4.0 ps. The flow repairs them
+  # against data 20 ps early, and sign-off keeps 0.
+  set_input_delay {*}$ring -min -20 $ring_in
 }
 
 # Crossings between clk and ring_clk

@@ -57,7 +57,7 @@ if {![catch {extract_wires route}]} {
   }
 }
 
-# Take back hold buffers that cost setup
+# Take back hold buffers that cost setup, and repair setup on extracted wires
 # Hold repair ahead of routing works on estimated wires. At ports whose registers sit early in the
 # tree at the slow corner and late at the fast one, it stacked two to four buffers where the
 # extracted wires need one, and those paths then missed setup by up to 43 ps. The hold buffers on
@@ -74,16 +74,19 @@ if {![catch {extract_wires route}]} {
     }
   }
   set names [lsort -unique $names]
-  puts "flow: [llength $names] hold buffers on failing setup paths"
-  if {[llength $names]} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts "flow: [llength $names] hold buffers on failing setup paths, setup [format %.1f $setup] ps"
+  if {[llength $names] || $setup < 0} {
     set before [net_pins]
     global_route -start_incremental
-    remove_buffers {*}$names
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_margin
-    set_dont_use $hold_cells
+    if {[llength $names]} {
+      remove_buffers {*}$names
+      unset_dont_use $hold_cells
+      repair_timing -hold -hold_margin $hold_margin
+      set_dont_use $hold_cells
+    }
     repair_timing -setup -skip_pin_swap
-    reroute_touched $before "hold buffer rework"
+    reroute_touched $before "hold buffer rework and setup repair"
   }
 }
 
