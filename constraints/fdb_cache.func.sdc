@@ -108,6 +108,10 @@ if {[info exists ::flow_sdc]} {
   # them by case analysis: bound their paths to clk registers and ready outputs by the shift
   # period, so that the flow keeps their hold repair without buffering them for 952 ps
   set_max_delay 10000 -from $test_in
+  # The top's branch balance left pipe inputs 1.8 ps short of hold at the fast corner, with the
+  # cache's 20 ps counted (run fdb_top-r9). The flow repairs them against data 30 ps early, and
+  # sign-off keeps 20.
+  set_input_delay {*}$core -min -30 $pipe_in
 }
 
 # Crossings between clk and ring_clk

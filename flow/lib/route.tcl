@@ -76,7 +76,9 @@ if {![catch {extract_wires route}]} {
   set names [lsort -unique $names]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   puts "flow: [llength $names] hold buffers on failing setup paths, setup [format %.1f $setup] ps"
-  if {[llength $names] || $setup < 0} {
+  # Aim 5 ps over zero, since sign-off read the routed cache's setup 2 ps below the flow
+  set setup_margin 5
+  if {[llength $names] || $setup < $setup_margin} {
     set before [net_pins]
     global_route -start_incremental
     if {[llength $names]} {
@@ -85,7 +87,25 @@ if {![catch {extract_wires route}]} {
       repair_timing -hold -hold_margin $hold_margin
       set_dont_use $hold_cells
     }
-    repair_timing -setup -skip_pin_swap
+    repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+    # Swap the scan flops that start failing paths to SLVT
+    # Scan flops are kept from repair, and a late port flop was still 0.4 ps short. The SLVT
+    # twin has the same footprint and pins, so the wires stay.
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $setup_margin -corner slow] {
+      set start [get_property [get_property $path startpoint] full_name]
+      if {![regexp {^(.*)/[A-Z]+$} $start -> name]} continue
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+        incr swapped
+      }
+    }
+    puts "flow: $swapped scan flops swapped to SLVT"
     reroute_touched $before "hold buffer rework and setup repair"
   }
 }
