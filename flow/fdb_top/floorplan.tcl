@@ -126,11 +126,13 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 
 # Buffer the host nets
 # Each host net gets a buffer in a region of the band above home's host pins and a repeater in
-# each of three regions along the strip toward its edge, all held from repair. In rev B the
-# buffers above home stay and only the repeaters move to the east side, 402 cells against the
-# 930 that the ECO may add or move.
-set buffer_master BUFx6f_ASAP7_75t_SL
-set repeaters 3
+# each of four regions along the strip toward its edge, all held from repair. Three BUFx6f
+# repeaters 115 um apart left the notification outputs 33 ps short once the top's registers
+# were balanced to the partitions (run fdb_top-r10); four BUFx12f at 92 um shorten each stage's
+# wire. In rev B the buffers above home stay and only the repeaters move to the east side,
+# 536 cells against the 930 that the ECO may add or move.
+set buffer_master BUFx12f_ASAP7_75t_SL
+set repeaters 4
 
 # Keep the host regions to the band's 15 south rows
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
