@@ -52,12 +52,12 @@ $(BUILD)/fdb_$(1)/synth.sum: FORCE $(VIEWS_$(1))
 $(BUILD)/fdb_$(1)/synth.v: $(BUILD)/fdb_$(1)/synth.sum
 	$$(call synthesize,fdb_$(1),$(RTL_$(1)))
 
-$(1)-picture: $(BUILD)/fdb_$(1)/place.png
+$(1)-picture: $(BUILD)/fdb_$(1)/place.png $(BUILD)/fdb_$(1)/finish.png
 
-$(BUILD)/fdb_$(1)/place.png: $(BUILD)/fdb_$(1)/place.odb flow/lib/picture.tcl
-	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) STAGE=place QT_QPA_PLATFORM=offscreen \
+$(BUILD)/fdb_$(1)/%.png: $(BUILD)/fdb_$(1)/%.odb flow/lib/picture.tcl
+	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) STAGE=$$* QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/lib/picture.tcl
-	convert $(BUILD)/fdb_$(1)/place.full.png -resize 500x -colors 32 $$@
+	convert $(BUILD)/fdb_$(1)/$$*.full.png -resize 500x -colors 32 $$@
 endef
 
 # Targets of one stage: $(call stage_rules,LEVEL,STAGE,PREVIOUS)

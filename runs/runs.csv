@@ -95,3 +95,19 @@ flat_timing-r1,fdb_top,flat-slow,-2.3,-3.5,22.0,,,,482688
 flat_timing-r1,fdb_top,flat-fast,122.3,0.0,-15.6,,,,482688
 flat_timing-r2,fdb_top,flat-slow,-1.6,-2.0,28.6,,,,478819
 flat_timing-r2,fdb_top,flat-fast,149.6,0.0,-10.3,,,,478819
+fdb_top-r7,fdb_top,route,-15.1,-127.1,-0.4,,0,,30980
+fdb_home-r10,fdb_home,route,-36.1,-2454.2,0.5,,0,,119328
+fdb_top-r8,fdb_top,route,11.5,0.0,6.2,,0,,28893
+fdb_home-r11,fdb_home,route,-14.6,-63.7,2.5,,0,,119734
+fdb_home-r12,fdb_home,route,-1.6,-2.0,8.8,,0,,117118
+fdb_top-r9,fdb_top,route,19.9,0.0,4.0,,0,,29321
+fdb_home-r13,fdb_home,route,-0.2,-0.2,9.4,,0,,115780
+fdb_top-r10,fdb_top,route,4.5,0.0,-1.8,,0,,34268
+fdb_cache-r13,fdb_cache,route,-0.4,-0.4,2.0,,0,,82884
+fdb_cache-r14,fdb_cache,groute,-16.0,-90.1,6.8,1895,,,82884
+fdb_cache-r14,fdb_cache,route,1.0,0.0,2.0,,0,,82884
+fdb_home-r14,fdb_home,groute,-13.8,-316.3,8.7,154,,,112655
+fdb_home-r14,fdb_home,route,4.8,0.0,6.7,,0,,115780
+fdb_top-r11,fdb_top,route,-32.7,-58.0,4.6,,0,,30928
+fdb_top-r12,fdb_top,groute,13.3,0.0,8.8,1659,,,30073
+fdb_top-r12,fdb_top,route,27.8,0.0,2.7,,0,,30073
