@@ -39,7 +39,7 @@ fdb_top, own logic         as in the run   19,351       26,122     fdb_top-r2
 fdb_top, own logic         commit 1705781               24,864     fdb_top-r5
 =========================  ==============  ===========  =========  ===================================
 
-The clock tree and hold repair then add about 8,000 cells to a cache (79,023 in fdb_cache-r11) and about 8,200 to home (107,226 in fdb_home-r8). After detailed routing the cache holds 82,414 cells in fdb_cache-r10 and 82,769 in fdb_cache-r11, home 116,209 (fdb_home-r8) and the top's own logic 32,598 (fdb_top-r5). Home is now below its ceiling of 124,000, which its global route in fdb_home-r3 (125,346) had passed.
+The clock tree and hold repair then add about 8,000 cells to a cache (79,023 in fdb_cache-r11) and about 8,200 to home (107,226 in fdb_home-r8). After the finishing stage the cache holds 82,884 cells (fdb_cache-r14), home 115,780 (fdb_home-r14) and the top's own logic 30,073 (fdb_top-r12). Home is now below its ceiling of 124,000, which its global route in fdb_home-r3 (125,346) had passed.
 
 Miss-CAM depth
 ~~~~~~~~~~~~~~
@@ -420,12 +420,12 @@ The outlines as built are larger, because the caches and home synthesized far ab
 ==========  ===================  ================================  ==========================
 Level       Outline (um)         Utilization                       Run
 ==========  ===================  ================================  ==========================
-fdb_cache   225 x 187.38         62% target                        fdb_cache-r10
-fdb_home    936 x 122.04         62% target                        fdb_home-r8
-fdb_top     950 x 375.57                                           fdb_top-r5
+fdb_cache   225 x 187.38         63% (62% target)                  fdb_cache-r14
+fdb_home    936 x 121.77         63% (62% target)                  fdb_home-r14
+fdb_top     950 x 375.30                                           fdb_top-r12
 ==========  ===================  ================================  ==========================
 
-The top's die height follows from the partitions' views as a 9.18 um south margin, home (122.04 um), a 45.09 um strip, the cache row (187.38 um) and an 11.88 um north margin, which is 375.57 um in fdb_top-r5. The ratio is 2.53 to 1, where fdb_top-r2 gave 2.26 to 1 on its taller cache views. The ratio near 3:1 is not met and stays open, because the caches synthesized far above their estimate and set the die's height.
+The top's die height follows from the partitions' views as a 9.18 um south margin, home (121.77 um), a 45.09 um strip, the cache row (187.38 um) and an 11.88 um north margin, which is 375.30 um in fdb_top-r12. The ratio is 2.53 to 1, where fdb_top-r2 gave 2.26 to 1 on its taller cache views. ``make check-targets`` allows 2.83 to 3.29, the ratios that the 950 x 310 um die reaches when its two partition rows grow or shrink within the utilization bounds, and it fails the die (run targets-r1). The die would have to lose about 40 um of height. The ratio stays open, because the caches synthesized far above their estimate and set the die's height. Utilization, the channels (11.928 um at most) and the margins (11.880 um at most) pass the same check.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -445,7 +445,7 @@ Total                                  about 780
 
 At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. Only three M6 straps run in the strip, all in the cell band, and they take about 36 of the tracks. The cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
 
-In fdb_top-r5 the global route left 103 tracks of overflow on 98 gcell edges, every one of them with free tracks, and the detailed route closed with no violation and no unrouted net. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
+In fdb_top-r12 the global route left 1,659 tracks of overflow against the adjusted capacity, all on edges with free tracks, and the detailed route closed with no violation (fdb_final-r2). Of the 935 congested gcell edges in its report, 916 are horizontal and 704 carry host stream nets, whose double-width wires take two tracks each. In fdb_top-r5, before those wires were widened, the overflow was 103 tracks on 98 edges. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -469,36 +469,34 @@ Ring, ring_clk, ring_rst_n    South edge
 Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
 ============================  =====================================================================
 
-The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net is buffered once in the band above home's host pins, and these buffers stay in both revisions, so the move rebuilds only the wire and repeaters between them and the edge pins. The layout of fdb_top-r1 leaves the move 402 repeaters to remove and 402 to add, inside the 3% of the top's cells that the ECO may add or move.
+The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net has a hub buffer in the band above home's host pins and four BUFx12f repeaters 92 um apart along the strip toward its edge, all held from repair, on double-width wires with double spacing (non-default rule ``host_wide``). Three BUFx6f repeaters on single-width wires had left the notification outputs 32.7 ps short once the top's registers were balanced to the partitions' trees (fdb_top-r11), because most of each stage's delay was in the wire. The hub buffers stay in both revisions, so the move rebuilds only the wire and the repeaters between them and the edge pins. That is 536 repeater cells (134 nets with four each) to move, against 902 cells, which is 3% of the top as routed in fdb_top-r12. The review's estimate of the allowance was 930, on the 31,000 cells of the specification.
 
 Rev B
 ~~~~~
 
-Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. At the latest detailed routes that is about 2,480 cells in a cache (82,769 in fdb_cache-r11), 3,490 in home (116,209 in fdb_home-r8) and 980 in the top (32,598 in fdb_top-r5). Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. At the latest routes that is 2,486 cells in a cache (82,884 in fdb_cache-r14), 3,473 in home (115,780 in fdb_home-r14) and 902 in the top (30,073 in fdb_top-r12). Because the caches already close their pipe paths at 55%, the ECO is expected to touch only the top.
 
 Clock tree
 ----------
 
 The ``clk`` pin is at the middle of the north edge. The top's trunk runs along the north margin to a clock pin at the middle of each cache's north edge, and down the channel between caches 1 and 2 to home's clock pin at the middle of its north edge and to the top's own registers in the strip. No useful skew is used. Each partition gets a target latency, and the top adds delay on the shorter branches.
 
-======================================  ===========  ==========================================  ==============================
-Item                                    Budget (ps)  Measured (ps)                               Run
-======================================  ===========  ==========================================  ==============================
-Top trunk, pin to partition clock pin   250          175 (home), 205 to 207 (caches)             fdb_top-r2
-Top's own registers                     640          384 to 399 by the tree builder              fdb_top-r5
-Cache tree                              350          up to 427                                   fdb_cache-r10
-Cache tree                              350          up to 422                                   fdb_cache-r11
-Home tree                               350          366 to 400 by the tree builder              fdb_home-r3
-Home SRAM clock pins                    350          up to 505 and 507                           fdb_home-r2, fdb_home-r3
-Margin                                  40           Derived (640 - 250 - 350)
-Insertion, pin to any register          640          523 to 611 through the partitions' views    fdb_top-r2
-Skew across the block                   120          88 through the partitions' views            fdb_top-r2
-Skew within a partition                 60           34 in home by the tree builder              fdb_home-r3
-======================================  ===========  ==========================================  ==============================
+The limits are measured by ``make clock-tree`` on flat timing of the whole block, from the clock pin to every register and SRAM clock pin at the slow corner with the 5% derate.
 
-The budget rows are estimates for 356 um of trunk to caches 0 and 3 and for 468 um of tree each way across home, and the last four rows are the specification's limits. Measured figures are at the slow corner with derates, except where the tree builder's own figure is given. Every one of them is the flow's own measure of a level, and the top's figures rest on the partitions' views, because sign-off and flat timing across the partitions have not measured the insertion. They are therefore measurements and not yet results against the limits. The cache's tree stays about 75 ps over the 350 ps that the plan leaves a partition (fdb_cache-r10, fdb_cache-r11), and home's tree has not been measured since fdb_home-r3.
+=====================================  ==========  ===========================  ===================
+Item                                   Limit (ps)  Measured (ps)                Run
+=====================================  ==========  ===========================  ===================
+``clk`` insertion, pin to any sink     640         469.3 to 549.7               flat_timing-r2
+``clk`` skew across the block          120         80.5                         flat_timing-r2
+``clk`` skew within a cache            60          49.1                         flat_timing-r2
+``clk`` skew within home               60          53.2                         flat_timing-r2
+``ring_clk`` insertion                 640         505.4 to 553.3               flat_timing-r2
+``ring_clk`` skew across the block     120         48.0                         flat_timing-r2
+=====================================  ==========  ===========================  ===================
 
-At the slow corner the partition trees came out 100 ps or more over their budget and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
+Every limit is met. At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps, the block's skew 74.3 ps and home's 49.1 ps. The run read the finished databases of fdb_cache-r12, fdb_home-r12 and fdb_top-r9. The clock trees have been kept since, but the clock tree check has not been re-run on the new databases (fdb_cache-r14, fdb_home-r14, fdb_top-r12), where the flow alone reports up to 497.6 ps of ``clk`` and 631.2 ps of ``ring_clk`` insertion at the top.
+
+The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3) and 350 ps for the longest partition tree (468 um each way across home), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
 Timing budgets
 --------------
@@ -517,42 +515,74 @@ Host streams                                   About 450 um of buffered top wire
 SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
 =============================================  ==================================================================
 
-The first global routes of the top showed that two of these estimates did not hold. The host streams need about 280 ps for their 470 um of buffered wire, so against home's old 65% the ``host_cmd_*`` ends missed by up to 175.9 ps and the ``host_ntf_*`` ends by up to 112.4 ps (fdb_top-r1, fdb_top-r2). Home now captures and drives its host streams in flops at its pins and keeps 20% of the period, which leaves the top's wire about 285 ps. The late network ends of fdb_top-r2 (up to 144.7 ps) lay inside one destination's arbiter and data mux rather than on strip wire, and they passed at placement and global routing in fdb_top-r3.
+The first global routes of the top showed that two of these estimates did not hold. The host streams need about 280 ps for their 470 um of buffered wire, so against home's old 65% the ``host_cmd_*`` ends missed by up to 175.9 ps and the ``host_ntf_*`` ends by up to 112.4 ps (fdb_top-r1, fdb_top-r2). Home now captures and drives its host streams in flops at its pins and keeps 20% of the period (25% behind ``host_ntf_tready``), which leaves the top's buffered wire about 285 ps (238 ps). The late network ends of fdb_top-r2 (up to 144.7 ps) lay inside one destination's arbiter and data mux rather than on strip wire, and they passed at placement and global routing in fdb_top-r3.
 
-The top placed at -18.4 ps and routed at -28.5 ps of setup and -1.4 ps of hold in fdb_top-r5, on the partitions' views. Those misses are open, and flat timing across the levels has not been run.
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+After detailed routing the flow repairs timing again on extracted wires. Hold repair before routing works on estimated wires, and at ports whose flops sit early in the tree at the slow corner and late at the fast one it stacked two to five buffers where one was needed. The hold buffers on failing setup paths are therefore taken back and hold is repaired again on the extracted wires. Setup is then repaired to an aim of 5 ps, because sign-off read the routed cache's setup 2 ps below the flow. Scan flip-flops are kept from repair, so a scan flip-flop that still starts a path under 5 ps is swapped to its SLVT twin, which has the same footprint and pins and keeps the wires. The changed nets are then routed again.
+
+The table gives the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The top's figures rest on the partitions' views.
+
+=========  =============  =======  =========  ========  =================
+Level      Run            Cells    Setup WNS  Hold WNS  Router violations
+=========  =============  =======  =========  ========  =================
+fdb_cache  fdb_cache-r14  82,884   +1.0 ps    +2.0 ps   0
+fdb_home   fdb_home-r14   115,780  +4.8 ps    +6.7 ps   0
+fdb_top    fdb_top-r12    30,073   +27.8 ps   +2.7 ps   0
+=========  =============  =======  =========  ========  =================
+
+The steps from the misses of fdb_final-r1 (home -42.8 ps, top -36.8 ps) to these figures are recorded in run fdb_final-r2. Sign-off runs of these databases are in progress, and no result of them is recorded yet.
+
+Flat timing of the whole block (``make flat-timing``, run flat_timing-r2) missed setup by 1.6 ps inside home, at the write data of shard 3's bank 1 sharer SRAM, and hold by 10.3 ps at home's ring inputs, which neither level shows alone. Home's setup now closes in its own flow, and the flow repairs the ring inputs against data 20 ps early (see below), but flat timing has not been re-run on the new databases.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and from what the flop at its pin needs, and they are kept with their derivation in that partition's constraints, not locked. The shares below are the part of the period left outside the partition in the functional mode. They are estimates until flat timing of a routed top has been run.
+The top's budgets are locked and count from the mean clock arrival at the port registers. Each partition's own budgets are derived from the top's timing and from what the flop at its pin needs, and they are kept with their derivation in that partition's constraints, not locked. The shares below are the part of the period left outside the partition in the functional mode. The earliest input is the minimum input delay that sign-off counts, so a negative figure lets the data change before the mean arrival.
 
 Every partition port that carries a signal is driven by or captured in a flip-flop at the pin, and placement puts a buffer between the pin and that flop or its logic. A pin flop needs about 20% of the period for clock to output and local wire. A capture flop needs about 30% for its setup, the 5% derate between its clock and the reference register's (about 40 ps) and the hold delay cells that the same derate calls for at the fast corner.
 
-=========  =====================================================  ===============  ================================================================================
-Level      Ports                                                  Outside share    Reason
-=========  =====================================================  ===============  ================================================================================
-fdb_top    pipe request and result                                40% (rev B 55%)  The specification's limit
-fdb_top    host streams                                           50%              The specification's limit, which leaves 476 ps inside the block
-fdb_top    ring                                                   45% of 4 ns      The specification's limit
-fdb_cache  pipe request and result                                55%              The rev B budget, because the pins sit above the cache and the top adds no logic
-fdb_cache  req_valid, req_data                                    80%              Pin flops, so the top gets 762 ps for the shard hash and load enables
-fdb_cache  req_ready                                              65%              It loads the request register through a clock gate up to 150 ps ahead of the reference
-fdb_cache  fill_valid, fill_data, inv_valid, inv_data             70%              Capture flops, so the top gets 666 ps from its destination register
-fdb_cache  inv_ready                                              80%              A flop ANDed with the reset, and the top's destination logic takes the rest
-fdb_home   req_valid, req_data                                    70%              Capture flops at each shard's pins, as for the cache's fills
-fdb_home   req_ready                                              70%              A flop ANDed with the shard's own ready reset synchronizer beside the pin
-fdb_home   fill_valid, fill_data, inv_valid, inv_data             70%              Pin flops up to 100 ps late in home's tree
-fdb_home   fill_ready, inv_ready                                  65%              The ready selects hold or load for the output flops of its port
-fdb_home   host_cmd_*, host_ntf_*                                 80%              Pin flops keep 20% of the 476 ps, and the top's wire gets about 285 ps
-all        ring ports                                             70% of 4 ns      ``ring_rst_n`` reaches ``ring_in_ready`` across home in up to 860 ps
-all        scan_in, scan_out                                      40%              Of the period of the chain's clock in both modes, as for a pipe port at the top
-all        scan_en, test_mode                                     0% in func       Static in functional use and held by case analysis in sign-off
-all        scan_en, test_mode                                     40% in shift     Of either clock's period
-=========  =====================================================  ===============  ================================================================================
+=========  ==========================================  ===============  ==============  ================================================================================
+Level      Ports                                       Outside share    Earliest input  Reason
+=========  ==========================================  ===============  ==============  ================================================================================
+fdb_top    pipe request and result                     40% (rev B 55%)  0               The specification's limit
+fdb_top    host streams                                50%              0               The specification's limit, which leaves 476 ps inside the block
+fdb_top    ring                                        45% of 4 ns      0               The specification's limit
+fdb_cache  pipe request and result                     55%              -20 ps          The rev B budget, because the pins sit above the cache and the top adds no logic
+fdb_cache  req_valid, req_data                         80%                              Pin flops, so the top gets 762 ps for the shard hash and load enables
+fdb_cache  req_ready                                   65%              0               It loads the request register through a clock gate up to 150 ps ahead of the reference
+fdb_cache  fill_valid, fill_data, inv_valid, inv_data  70%              0               Capture flops, so the top gets 666 ps from its destination register
+fdb_cache  inv_ready                                   80%                              A flop ANDed with the reset, and the top's destination logic takes the rest
+fdb_home   req_valid, req_data                         70%              20 ps           Capture flops at each shard's pins, as for the cache's fills
+fdb_home   req_ready                                   70%                              A flop ANDed with the shard's own ready reset synchronizer beside the pin
+fdb_home   fill_valid, fill_data, inv_valid, inv_data  70%                              Pin flops up to 100 ps late in home's tree
+fdb_home   fill_ready, inv_ready                       65%              20 ps           The ready selects hold or load for the output flops of its port
+fdb_home   host streams except host_ntf_tready         80%              100 ps          Pin flops keep 20% of the 476 ps, and the top's wire gets about 285 ps
+fdb_home   host_ntf_tready                             75%              100 ps          It selects hold or load for the 65 notification output flops
+all        ring ports                                  70% of 4 ns      0               ``ring_rst_n`` reaches ``ring_in_ready`` across home in up to 860 ps
+all        scan_in, scan_out                           40%              0               Of the period of the chain's clock in both modes, as for a pipe port at the top
+all        scan_en, test_mode                          0% in func       0               Static in functional use and held by case analysis in sign-off
+all        scan_en, test_mode                          40% in shift     0               Of either clock's period
+=========  ==========================================  ===============  ==============  ================================================================================
 
-Eight ``req_data`` pins of home (bits 14 and 15 of each shard's slice, which carry ``key[1:0]``) have no load, so their budget counts from the clock alone. Home's host inputs count 100 ps of the top's repeaters as their minimum delay, so that home's hold repair adds no delay cells there. A cache's pipe inputs may change 20 ps before the cache's mean arrival, the balance that the top's trunk allows. The flow repairs home's chain inputs against data 60 ps early, because the top's routed fdb_top-r4 delivered them about 52 ps before home's budget, and sign-off keeps 0.
+A cache's pipe inputs may change 20 ps before the cache's mean arrival, because the top wires each pipe pin straight to its cache and balances the branch means to within 20 ps of the latest. The top drives home's request and ready inputs from registers whose clock to output is more than 20 ps at the fast corner, so home counts 20 ps there and its hold repair spares the port flops, which sit late in home's tree at the fast corner. The top's four repeaters on each host input take at least 130 ps at the fast corner, and home counts 100 ps of them.
+
+``host_ntf_tready`` selects between holding and loading the 65 notification output flops. With the 5% derate on both clock paths, the uncertainty and the flops' setup, that took 226 ps after routing (fdb_home-r10), more than the 190 ps that 20% gives. Home therefore keeps 25% (238 ps), and the top's repeaters get the other 238 ps of the 476 ps.
+
+Eight ``req_data`` pins of home (bits 14 and 15 of each shard's slice, which carry ``key[1:0]``) have no load, so their budget counts from the clock alone.
+
+The flow's own constraints repair hold at three groups of inputs against data earlier than sign-off counts, because flat timing or the top saw less hold there than the level alone.
+
+=========  ==============================  ========  ======  ================================================================================
+Level      Inputs                          Sign-off  Flow    Reason
+=========  ==============================  ========  ======  ================================================================================
+fdb_cache  pipe inputs                     -20 ps    -30 ps  The top's routed fdb_top-r10 left them 1.8 ps short of hold
+fdb_home   ring inputs                     0         -20 ps  Flat timing read -10.3 ps of hold where home alone kept +8.8 ps (flat_timing-r2)
+fdb_home   ``clk`` chain inputs (scan_in)  0         -60 ps  The top's routed fdb_top-r4 delivered them about 52 ps early
+=========  ==============================  ========  ======  ================================================================================
 
 Power grid
 ----------
@@ -582,12 +612,38 @@ Level       Chains  Block chains   ring_clk chain  clk chain length       ring_c
 ==========  ======  =============  ==============  =====================  ===================  ==============
 u_cache p   20      20p to 20p+19  20p+19          907 or 908             240                  fdb_cache-r10
 u_home      26      80 to 105      105             921 or 922             425                  fdb_home-r6
-fdb_top     10      106 to 115     115             Not recorded           Not recorded         fdb_top-r5
+fdb_top     10      106 to 115     115             992 or 993             3                    scan_shift-r1
 ==========  ======  =============  ==============  =====================  ===================  ==============
 
-The ring chains are therefore 19, 39, 59 and 79 in the caches, 105 in home and 115 in the top. The aim of about 1,000 cells a chain is met in the caches (fdb_cache-r10) and in home (fdb_home-r6). The top's run record gives 8,935 scan flip-flops (fdb_top-r5) but not the length of each chain, so the aim is not yet shown there. No shift simulation through the chains has been run yet.
+The ring chains are therefore 19, 39, 59 and 79 in the caches, 105 in home and 115 in the top. The aim of about 1,000 cells a chain is met in the caches (fdb_cache-r10) and in home (fdb_home-r6). The top's own ``clk`` chains hold 992 flip-flops, and 993 on chains 108, 110, 112 and 114, and its ``ring_clk`` chain holds its three ``ring_clk`` flip-flops, 8,935 in all. The longest chain of the block is therefore 993.
+
+``make scan-shift`` traces every chain of each level's final netlist from its ``scan_out`` bit and shifts all ones, all zeros and a walking one through it in the simulator. Every chain of the three levels passed, with the traced lengths above and no extra inverter or lock-up latch, so a chain inverts exactly when its length is odd (run scan_shift-r1). A cut link and two swapped links fail it. The run read netlists older than fdb_cache-r14, fdb_home-r14 and fdb_top-r12 and has not been repeated on them. It checks connectivity and logic only, not shift timing.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so that shift paths through the clock gates get hold repair. The sign-off modes then set them by case analysis.
+
+Project checks
+--------------
+
+Sign-off checks each level on its own. The checks below cover what it does not measure, and ``make signoff`` runs them after sign-off of every level. Every level's GDS is streamed from its finished DEF by ``make cache-gds``, ``make home-gds`` and ``make top-gds``, which ``make signoff`` builds first.
+
+====================================  ========================  ==============================================================================================  ==============
+Check                                 Command                   Latest result                                                                                   Run
+====================================  ========================  ==============================================================================================  ==============
+Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes                                                          scan_shift-r1
+Flat timing, both corners and modes   ``make flat-timing``      Setup -1.6 ps (slow) inside home, hold -10.3 ps (fast) at home's ring inputs                    flat_timing-r2
+Clock insertion and skew              ``make clock-tree``       Every limit met                                                                                 flat_timing-r2
+Outline and layout targets            ``make check-targets``    Die ratio 2.53 to 1 fails. Utilization 63.2%, channels 11.9 um, SLVT shares and pin sides pass  targets-r1
+Static IR drop along each level path  ``make ir-sum``           Fails, because it needs the sign-off reports of all three levels                                targets-r1
+Four-state simulation after reset     ``make sim-fourstate``    No run record yet
+Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             fdb_final-r1
+====================================  ========================  ==============================================================================================  ==============
+
+The flat timing misses were fixed in the flow afterwards (see Timing after routing), but flat timing and the clock tree check have not been re-run on the new databases. The static IR sum has only the cache's figures so far, from a partial sign-off run on an older database (1.33% on VDD and 1.35% on VSS, an estimate because the SRAM power is only what the views state). Home's and the top's drops are not known.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 23f557f, the last commit that changed ``rtl/``. From then on a change to the RTL needs a reason from a run record, a review or a failing test, and its commit message must cite that reason. CI's function checks include coverage from the freeze on.
 
 Protocol models
 ---------------
