@@ -445,7 +445,7 @@ Total                                  about 780
 
 At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. Only three M6 straps run in the strip, all in the cell band, and they take about 36 of the tracks. The cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
 
-In fdb_top-r12 the global route left 1,659 tracks of overflow against the adjusted capacity, all on edges with free tracks, and the detailed route closed with no violation (fdb_final-r2). Of the 935 congested gcell edges in its report, 916 are horizontal and 704 carry host stream nets, whose double-width wires take two tracks each. In fdb_top-r5, before those wires were widened, the overflow was 103 tracks on 98 edges. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
+In fdb_top-r12 the global route left 1,659 tracks of overflow against the adjusted capacity, all on edges with free tracks, and the detailed route closed with no violation (fdb_final-r2). Of the 935 congested gcell edges in its report, 916 are horizontal and 704 carry host stream nets, whose double-width, double-spaced wires take more than one track each. In fdb_top-r5, before those wires were widened, the overflow was 103 tracks on 98 edges. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
 
 Macro placement
 ~~~~~~~~~~~~~~~
