@@ -9,14 +9,14 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             A rectangle 950 um wide, about 376 um tall (see below)
+Outline             A rectangle 950 um wide, about 375 um tall (see below)
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
 Supply pins         VDD and VSS on M7 straps across the whole block
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The height follows from the partitions. The top's latest run placed the block at 950 x 375.57 um (fdb_top-r5), with caches of 225 x 187.38 um and home at 936 x 122.04 um, a ratio of 2.53 to 1. The top has been routed on the partitions' views without a router violation, but it is not signed off, so you should plan for this outline and expect small changes.
+The height follows from the partitions. The top's latest run placed the block at 950 x 375.30 um (fdb_top-r12), with caches of 225 x 187.38 um and home at 936 x 121.77 um, a ratio of 2.53 to 1. That misses the specification's ratio near 3:1 (run targets-r1), and the outline stays at this size unless the caches shrink. Every level is routed without a router violation and meets setup and hold in the flow, but the block is not signed off, so you should plan for this outline and expect small changes.
 
 The block's own M7 straps run north to south. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
@@ -30,7 +30,16 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. The flow, at the slow corner with derates, measured 523 to 611 ps from the pin to every register through the partitions' views in fdb_top-r2. In later runs it measured 384 to 399 ps to the top's own registers (fdb_top-r5, by the tree builder) and up to 422 ps inside a cache's own tree (fdb_cache-r11). These are the flow's figures. Sign-off and flat timing across the partitions have not measured the insertion yet.
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (run flat_timing-r2).
+
+========  ==============  ==========================  ================================
+Clock     Insertion (ps)  Skew across the block (ps)  Largest skew in a partition (ps)
+========  ==============  ==========================  ================================
+clk       469.3 to 549.7  80.5                        53.2 (home)
+ring_clk  505.4 to 553.3  48.0                        11.3 (home)
+========  ==============  ==========================  ================================
+
+At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps. The levels have been rebuilt since, and the check has not been re-run on the new databases.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 
@@ -79,7 +88,9 @@ Host command and notification     50% (476 ps)    50% (476 ps)
 Configuration ring                45% of 4 ns     45% of 4 ns
 ================================  ==============  ==============
 
-Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
+Every input budget has a minimum input delay of 0, so your inputs must not change before the mean clock arrival at the block's port registers. Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
+
+Inside the block the host streams cross about 470 um of wire between the edge pins and home. Each of the 134 host nets has a hub buffer above home and four BUFx12f repeaters 92 um apart, on double-width wires, and this takes up to about 285 ps of the 476 ps that the block keeps (238 ps for ``host_ntf_tready``). In rev B only the repeaters move, 536 cells, so the host streams keep the same budget on the east edge.
 
 Scan
 ----
@@ -106,15 +117,17 @@ Chains               Level           clk chain length    ring_clk length     Run
 ===================  ==============  ==================  ==================  ==============
 20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r10
 80 to 105            Home            921 or 922          425                 fdb_home-r6
-106 to 115           Top             Not recorded        Not recorded        fdb_top-r5
+106 to 115           Top             992 or 993          3                   scan_shift-r1
 ===================  ==============  ==================  ==================  ==============
 
-The top's run record gives 8,935 scan flip-flops over its ten chains (fdb_top-r5) but not the length of each. Allow for shift times of about 1,000 cycles, which the top's chains have not yet been shown to meet. No shift simulation through the chains has been run. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (run scan_shift-r1). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----
 
 The block's static IR drop is at most 3% of the supply, shared out as 2.0% inside each partition and 1.0% in the top's own grid. Your grid must therefore deliver the supply to the block's M7 straps within the chip's own budget. The 72 SRAMs are assumed at 3 mW for each 64x256 or 256x128 and 2 mW for each 256x64, which is 208 mW for the block.
+
+The block's drop has not been measured yet. Only the cache has a figure, 1.35% on VSS from a partial sign-off run on an older database, which is an estimate because the SRAM power is only what their views state (run targets-r1).
 
 Rev A and rev B
 ---------------
@@ -138,18 +151,20 @@ You can therefore plan the block's outline, macros and clock pin once. Only the 
 Hand-off views
 --------------
 
-The hand-off views of the block are not built yet, and the Makefile has no target for them. What exists today are the partitions' own views, which the top's layout reads: ``make cache-views home-views`` writes a LEF and Liberty views at the slow, fast and typical corners of each partition under ``build/fdb_cache/views/`` and ``build/fdb_home/views/``, from that partition's latest placed or clock-tree database. Once built, the block's views contain the following.
+``make handoff`` collects the views below under ``build/handoff/``, one folder for each level, with a checksum manifest. It builds each level's GDS first (``make cache-gds``, ``make home-gds`` and ``make top-gds``), streamed from the level's finished DEF. The top's GDS has the partitions' GDS merged in. The kit's SRAMs ship no layout, so they stay empty cells in every GDS, to be merged from the SRAM layouts in the chip.
 
-=========  ====================================================================
-View       Content
-=========  ====================================================================
-GDS        The whole block with the partitions and SRAMs merged in
-LEF        Abstract with the outline, pins and routing obstructions on M1 to M7
-Liberty    Timing model of the block, one file for each corner below
-Netlist    Verilog of the routed top and of each partition
-SPEF       Parasitics of the routed top and of each partition
-SDC        The block's constraints, one file for each mode (func and shift)
-=========  ====================================================================
+=======  ============================  ================================================================
+View     Levels                        Content
+=======  ============================  ================================================================
+GDS      fdb_top, fdb_cache, fdb_home  Layout streamed from the finished database
+Netlist  fdb_top, fdb_cache, fdb_home  Verilog of the finished level
+SPEF     fdb_top, fdb_cache, fdb_home  Parasitics of the finished level
+SDC      fdb_top, fdb_cache, fdb_home  The level's constraints, one file for each mode (func and shift)
+LEF      fdb_cache, fdb_home           Abstract with the outline, pins and obstructions
+Liberty  fdb_cache, fdb_home           Timing model at the slow, fast and typical corners
+=======  ============================  ================================================================
+
+The block's own LEF and Liberty (``fdb_top``) are not written yet, so today you read the top through its netlist and parasitics. The views come from the finished databases of fdb_cache-r14, fdb_home-r14 and fdb_top-r12, which sign-off has not yet passed.
 
 =======  ============================  =================================
 Corner   Conditions                    Use
