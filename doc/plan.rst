@@ -494,7 +494,7 @@ Item                                   Limit (ps)  Measured (ps)                
 ``ring_clk`` skew across the block     120         48.0                         flat_timing-r2
 =====================================  ==========  ===========================  ===================
 
-Every limit is met. At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps, the block's skew 74.3 ps and home's 49.1 ps. The run read the finished databases of fdb_cache-r12, fdb_home-r12 and fdb_top-r9. The clock trees have been kept since, but the clock tree check has not been re-run on the new databases (fdb_cache-r14, fdb_home-r14, fdb_top-r12), where the flow alone reports up to 497.6 ps of ``clk`` and 631.2 ps of ``ring_clk`` insertion at the top.
+Every limit is met. At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps, the block's skew 74.3 ps and home's 49.1 ps. The run read the finished databases of fdb_cache-r12, fdb_home-r12 and fdb_top-r9. The clock tree check has not been re-run on the new databases (fdb_cache-r14, fdb_home-r14, fdb_top-r12), where the flow alone reports up to 497.6 ps of ``clk`` and 631.2 ps of ``ring_clk`` insertion at the top.
 
 The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3) and 350 ps for the longest partition tree (468 um each way across home), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
