@@ -1,9 +1,11 @@
 Havre-FDB design review
 =======================
 
-Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan. A row's status is planned until its test or run has been made on the design. It is passing only where the named run exists and passes, failing where the run misses, and open where the run passes its checks but its figure falls short of the aim. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named with the run (its ``test`` plusarg) that contains them.
+Before design work, the plan was reviewed by reviewers who had no part in it and who read only the block implementation specification and the plan. They worked concrete cases through it and recomputed its budgets, and each row below is a fault that they could show. Every fix is now part of the Havre-FDB implementation plan.
 
-The testbench statuses are those of ``scripts/run_bench.sh`` on commit 65f1d81, which ended with ``10 passed, 0 failed``. The model statuses are those of the runs in the protocol models section of the Havre-FDB implementation plan, and layout statuses name their run in ``runs/``.
+The Covered by column names a test or run only where it exists and passes. Where nothing covers a row yet, the column says so. A row's status is planned until its test or run has been made on the design. It is passing where the named run passes, failing where the latest attempt misses, and open where the run passes its checks but its figure falls short of the aim. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named as the testbench prints them, with the run (its ``test`` plusarg) that contains them.
+
+The testbench statuses are those of the testbench's ten runs in the function check of run function-r1, on commit 7ad5b4c, where all ten passed. Neither the top-level testbench nor the RTL has changed since, and the RTL is frozen at commit 23f557f. The model statuses are those of the runs in the protocol models section of the Havre-FDB implementation plan, and layout statuses name their run in ``runs/``.
 
 First review
 ------------
@@ -22,7 +24,7 @@ First review
      - An invalidation of a key with a queued hit needed a free miss-CAM entry. With every entry filled and waiting behind that hit, the cache refused the invalidation, the shard stalled on its full invalidation queue and no fill came, so every pipe stopped.
      - blocking
      - Acceptance allocates nothing and only marks lanes for refetch. The head beat refetches from reserved entries. Shards admit invalidating work only when their queue has room.
-     - Murphi message model (deadlock), testbench scenario R1 (run test=misses)
+     - Murphi message model (deadlock), testbench scenarios R1 and review case 1 (run test=misses)
      - model passing, testbench passing
    * - R2
      - The invalidated key's way was known three cycles after acceptance, so a hit on it in stage 5, 6 or at the queue head could still leave with the old port.
@@ -40,20 +42,20 @@ First review
      - Back-to-back requests filled the home sharer buffer while others were still in H2 to H6, and their sharer writes were lost. A lost sharer bit let a cache keep a moved station's old port.
      - blocking
      - Every write goes through a per-bank write buffer with forwarding, and H1 reserves an entry for each writing operation in H1 to H6.
-     - Murphi pipeline model of the shard, testbench scenario R4 (run test=misses)
+     - Murphi pipeline model of the shard, testbench scenario R4 and model case 10 (run test=misses)
      - model passing, testbench passing
    * - R5
      - Requests that all hit one bank and all change a sharer or age word need a read and a write of one single-port macro each, so the shard takes only one every two cycles.
      - serious
      - Bank alternation keeps hashed traffic at one request per cycle. The one-bank limit is a stated property of the single-port macros.
      - Testbench scenario R5 (run test=misses, shard rate for random keys and for one bank)
-     - open: 326 lookups per kcycle for random keys, 340 for one bank and 340 across all shards (run test=misses). The three are alike, which points to the caches' eight-entry miss CAMs rather than the shard as the limit, so the shard's own rate is not measured yet
+     - open: 320 lookups per kcycle for random keys, 340 for one bank and 346 across all shards (run test=misses in function-r1). The three are alike, which points to the caches' eight-entry miss CAMs rather than the shard as the limit, so the shard's own rate is not measured yet
    * - R6
      - Installing a fill took five lane slots over two cycles on the single-port 64x256, so at 5% misses the pipes reached about 6,000 packets per kcycle instead of 8,000.
      - serious
      - Installs are optional and use idle lane slots only. A filled entry answers its key until it is installed or given up.
-     - Testbench scenario R6 (run test=misses, throughput with misses), Murphi pipeline model
-     - model passing, testbench open: 3,850 packets per kcycle with 5% misses (run test=misses), against 8,000 at full rate. A depth of 8 limits the miss rate sustained at full rate, and the figure has not been broken down further
+     - Murphi pipeline model (cache part), testbench scenario R6 (run test=misses, throughput with misses)
+     - model passing, testbench open: 4,234 packets per kcycle with 5% misses (run test=misses in function-r1), against 8,000 at full rate. A depth of 8 limits the miss rate sustained at full rate, and the figure has not been broken down further
    * - R7
      - A ring reset alone flipped the ring side of the commit toggle, which the core side took as a commit and loaded defaults.
      - serious
@@ -76,38 +78,38 @@ First review
      - A 25 um strip gave about 683 tracks for about 770 wires across its busiest cut.
      - blocking
      - The strip is about 45 um, about 1,230 tracks, and the die about 950 x 310 um.
-     - Global route of fdb_top without overflow, with its congestion map in the run records
-     - open: the global route of fdb_top-r5 left 103 tracks of overflow on 98 gcell edges, every one with free tracks, and its detailed route closed with no violation. The row stays open until a global route shows no overflow. The earlier 727 tracks (fdb_top-r1) and 1,530 (fdb_top-r2) lay mostly in the cell band rather than the bus rows
+     - Not covered yet. No global route of fdb_top has been free of overflow
+     - failing: the global route of fdb_top-r12 left 1,659 tracks of overflow, all on edges with free tracks, and its detailed route closed with no violation (fdb_final-r2). Of the 935 congested edges, 704 carry the double-width host nets. No congestion map is kept in the run records yet
    * - R11
      - Sizes are placed counts, and hold repair on about 2,100 SRAM inputs per cache and 5,000 in home could add 15 to 21% to a block sized at synthesis.
      - serious
      - Cells are counted at synthesis and again at placement, MCAM_ENTRIES is set from the placed count, and SRAM hold uses HB delay cells.
-     - Run record of the first synthesis and placement of each level
-     - passing: fdb_cache-r1, fdb_home-r1 and fdb_top-r1 give both counts, and SRAM hold is repaired with HB cells. The latest placed counts are 70,882 in a cache (fdb_cache-r11), 99,056 in home (fdb_home-r8, synthesized at 85,226 in fdb_home-r4) and 24,864 in the top's own logic (fdb_top-r5)
+     - Run records of the first synthesis and placement, fdb_cache-r1, fdb_home-r1 and fdb_top-r1
+     - passing: each gives both counts, and SRAM hold is repaired with HB cells. The latest placed counts are 70,939 in a cache (fdb_cache-r12), 99,161 in home (fdb_home-r9) and 24,511 in the top's own logic (fdb_top-r6)
    * - R12
      - A clock path from the north pin down to the strip and back up to the caches' north registers needed about 600 to 655 ps against 640.
      - serious
      - The trunk runs along a north margin to a pin on each cache's north edge and down one channel to home, budgeted at 250 ps and 350 ps.
-     - Insertion and skew script on flat timing at the first clock build
-     - planned: flat timing has not been run. The flow alone has measured the insertion, at 523 to 611 ps through the partitions' views (fdb_top-r2), up to 422 ps inside a cache's tree (fdb_cache-r11) and 384 to 399 ps to the top's own registers (fdb_top-r5). These are not sign-off's figures
+     - Insertion and skew check on flat timing, ``make clock-tree`` (flat_timing-r2)
+     - passing: ``clk`` insertion 469.3 to 549.7 ps against 640, skew 80.5 ps across the block and at most 53.2 ps in a partition. Not re-run on the new databases of fdb_cache-r14, fdb_home-r14 and fdb_top-r12
    * - R13
      - Moving the rev B host pins removed and added about 540 buffers in a top whose 3% is 930 cells.
      - minor
      - The host nets are buffered so that the move adds at most about 600 cells.
-     - Rev B run record with the cells added and moved
-     - planned
+     - Not covered yet. Rev B has not been run
+     - planned: the layout now gives each host net a hub buffer that stays and four repeaters that move, so the move touches 536 cells against 902, which is 3% of the 30,073 cells of fdb_top-r12
    * - R14
      - Lesser cases: a key in two ways, a resent source lookup learning twice, learn notifications outrunning the stream, active stations aging out below three periods, and shift hold left unrepaired by case analysis on test_mode.
      - minor
      - Every matching way is cleared, poisoned source lookups are resent as lookups, learns are dropped and counted, the age limit is at least 3, and the flow's SDC leaves the test pins free.
-     - Testbench scenario R14 (run test=learn), shift-mode sign-off run
-     - testbench passing. Sign-off's slack check passes in shift mode at every corner for the cache (fdb_cache-r11) and is planned for home and the top
+     - Testbench scenarios R14 (run test=learn), sign-off's shift-mode slack check on the cache (fdb_cache-r11)
+     - testbench passing, shift-mode sign-off passing for the cache. Home and the top have no shift-mode sign-off result yet
    * - R15
      - The cells ceiling in the limits is twice the plan, so a level could pass its size check above the machine's capacity.
      - not changed
      - Synthesis settings alone move the count by half. The run records hold each level to its planned size and to the machine's capacity.
-     - Run records of synthesized and placed counts of each level
-     - open: the cache places at 70,882 against 58,000 (fdb_cache-r11). Home routes at 116,209 cells (fdb_home-r8), below its ceiling of 124,000, which its global route in fdb_home-r3 (125,346) had passed. Every level synthesizes below 110,000
+     - Run records of the synthesized and placed counts of each level, from fdb_cache-r1, fdb_home-r1 and fdb_top-r1 on
+     - open: the cache places at 70,939 against 58,000 (fdb_cache-r12). Home holds 115,780 cells after routing (fdb_home-r14), below its ceiling of 124,000. Every level synthesizes below 110,000
 
 Second review
 -------------
@@ -146,8 +148,8 @@ A second review of the revised plan worked six more cases through it, and each o
      - An install replaced a way that a lookup in stages 2 to 4 was about to hit. A later invalidation found nothing, and the old port left the cache.
      - blocking
      - A victim is cleared and its install started only when no lookup of the set is in stages 2 to 4 and no result names the way.
-     - Murphi pipeline model, testbench scenario S4
-     - model passing, testbench scenario not written yet
+     - Murphi pipeline model (``PLAN_INSTALL_IGNORES_LOOKUPS`` finds the trace), testbench scenario model case 8 (run test=misses), a hit looked up in the cycles around an install into its full set and then moved
+     - model passing, testbench passing
    * - S5
      - The invalidation that a move causes made the lane refetch, and the refetched result lost its moved flag.
      - serious
