@@ -22,7 +22,7 @@ Block                               about 353,500       72
 
 The cache is hardened once and placed four times without mirroring. It has no instance parameter and cannot tell which pipe it serves. Rev B uses the configuration names ``fdb_top_revb``, ``fdb_cache_revb`` and ``fdb_home_revb``.
 
-Planned sizes count cells as placed, which in this plan means after placement with scan flip-flops and repair, before the clock tree and its hold repair. The specification estimates 58,000 cells per cache, 62,000 in home and 31,000 in the top's own logic. The cache keeps its estimate as its target. The home and top figures above are corrected from their synthesis, as described below, because no logic is added or removed to reach a size. The ``cells`` value in each level's locked limits stays at twice the specification's estimate (116,000, 124,000 and 62,000). Sign-off fits this machine up to about 110,000 synthesized cells in one level, and every level's latest synthesis is below that. The block as planned comes to about 353,500 placed cells against the specification's 325,000. As placed in fdb_cache-r11 (70,882 cells a cache), fdb_home-r8 (99,056) and fdb_top-r5 (24,864 of the top's own) it comes to about 407,400.
+Planned sizes count cells as placed, which in this plan means after placement with scan flip-flops and repair, before the clock tree and its hold repair. The specification estimates 58,000 cells per cache, 62,000 in home and 31,000 in the top's own logic. The cache keeps its estimate as its target. The home and top figures above are corrected from their synthesis, as described below, because no logic is added or removed to reach a size. The ``cells`` value in each level's locked limits stays at twice the specification's estimate (116,000, 124,000 and 62,000). Sign-off fits this machine up to about 110,000 synthesized cells in one level, and every level's latest synthesis is below that. The block as planned comes to about 353,500 placed cells against the specification's 325,000. As placed in fdb_cache-r12 (70,939 cells a cache), fdb_home-r9 (99,161) and fdb_top-r6 (24,511 of the top's own) it comes to about 407,400, and after the finishing stage of fdb_cache-r14, fdb_home-r14 and fdb_top-r12 to 477,389.
 
 =========================  ==============  ===========  =========  ===================================
 Netlist                    RTL             Synthesized  Placed     Run
