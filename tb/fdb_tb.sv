@@ -658,7 +658,8 @@ module fdb_tb;
           end else if (status == 1) begin
             if (!presence_ok(command.key, command.accepted, cycle, 0, 0, 0, 0))
               fail($sformatf("read of present key %h replied not found", command.key));
-            if (state.present_ok) set_absent(command.key, cycle, 0);
+            // A key left uncertain by an uncorrectable error or a flush was removed with its caches invalidated
+            if (state.present_ok) set_absent(command.key, cycle, state.absent_ok);
           end else begin
             fail($sformatf("read of %h replied status %0d", command.key, status));
           end
@@ -678,6 +679,11 @@ module fdb_tb;
       endcase
     endfunction
 
+    static function automatic bit flush_pending();
+      foreach (pending_command[tag]) if (pending_command[tag].opcode == CMD_FLUSH_DYNAMIC) return 1;
+      return 0;
+    endfunction
+
     // Notifications against the model
     static function automatic void handle_notification(bit [63:0] first, bit [63:0] second);
       bit [3:0] kind = first[63:60];
@@ -693,7 +699,10 @@ module fdb_tb;
           learns_seen++;
           if (!learning_enabled() && !(home_commit_in_flight && ring_register[0][2][0]))
             fail($sformatf("learn of %h while learning is disabled", key));
-          if (state.present_ok && !state.absent_ok)
+          // A flush in progress removes dynamic entries without notice and invalidates their caches
+          if (state.present_ok && !state.absent_ok && !state.is_static && flush_pending())
+            set_absent(key, cycle, 1);
+          else if (state.present_ok && !state.absent_ok)
             fail($sformatf("learn of %h port %0d, already present at port %0d", key, port, state.port));
           if (!credit_ok(key, port))
             fail($sformatf("learn of %h port %0d with no source lookup outstanding", key, port));
@@ -1775,6 +1784,7 @@ module fdb_tb;
     // Learning, moves and their races
     static task automatic test_learn();
       bit [7:0] values [$];
+      bit [59:0] movers [$];
       bit [59:0] crowd [$];
       bit [59:0] sources [$];
       bit [59:0] burst [$];
@@ -1839,6 +1849,34 @@ module fdb_tb;
       wait_cycles(100);
       stop_traffic();
       wait_results(20000);
+
+      // Eight moves a cycle from all pipes load every cache's invalidation port and the invalidate network
+      $display("[%0d] learn: bursts of moves from every pipe, then lookups of the moved stations everywhere", cycle);
+      fresh_stations(32, 0, 0, movers);
+      learn_stations(-1, movers);
+      warm_caches(movers, 2);
+      for (int round = 0; round < 3; round++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          for (int i = 0; i < 8; i += 2) begin
+            beat_t beat = empty_beat();
+            bit [59:0] first = movers[(8 * p + i + 5 * round) % 32];
+            bit [59:0] second = movers[(8 * p + i + 1 + 5 * round) % 32];
+            station_port[first] = other_port(station_port[first]);
+            station_port[second] = other_port(station_port[second]);
+            set_lane(beat, 0, sources[i], first, station_port[first]);
+            set_lane(beat, 1, sources[i + 1], second, station_port[second]);
+            beat.expect_moved = 2'b11;
+            push_beat(p, beat);
+          end
+        end
+        wait_results(5000);
+        wait_cycles(150);
+        for (int p = 0; p < PIPES; p++)
+          for (int i = 0; i < 32; i += 2)
+            push_lookup(p, movers[(i + 6 * p) % 32], movers[(i + 1 + 6 * p) % 32], sources[i % 16],
+                        sources[(i + 1) % 16]);
+        wait_results(5000);
+      end
 
       $display("[%0d] learn: review case 2, not-found answer then a learn elsewhere", cycle);
       key = fresh_key(VLAN, 0, 0);
@@ -1938,6 +1976,7 @@ module fdb_tb;
       bit [59:0] active [$];
       bit [59:0] silent [$];
       bit [59:0] crowd [$];
+      bit [59:0] spread [$];
       bit [59:0] fixed;
       int status;
       int value;
@@ -1951,8 +1990,10 @@ module fdb_tb;
       ring_check_batch('{0, 0}, '{4, 5});
       fresh_stations(8, 0, 0, active);
       fresh_stations(12, 0, 0, silent);
-      fresh_stations(4, 11'h155, 11'h7FF, crowd);
-      silent = {silent, crowd};
+      for (int shard = 0; shard < 4; shard++) begin
+        fresh_stations(4, 11'h154 | 11'(shard), 11'h7FF, crowd);
+        silent = {silent, crowd};
+      end
       learn_stations(0, active);
       learn_stations(1, silent);
       fixed = fresh_key(VLAN, 0, 0);
@@ -1975,6 +2016,24 @@ module fdb_tb;
       if (!is_present(fixed)) fail("static entry aged out");
       host_do(CMD_READ, fixed, 0, status);
       if (status != 0) fail("static entry is gone after aging");
+
+      // Send each station from one cache only, sets in rising order, so that a refresh mark kept for the wrong set
+      // would let a busy station age out
+      $display("[%0d] aging: one station in every cache set, each sent through one cache only", cycle);
+      make_stations(64, spread);
+      learn_stations(-1, spread);
+      start = cycle;
+      while (cycle < start + 4 * 1024) begin
+        for (int i = 0; i < 64; i++) begin
+          bit [5:0] set = key_cache_set(spread[i]);
+          int p = set[3:2];
+          push_packet(p, spread[i], spread[i], station_port[spread[i]], 0);
+          push_idle(p, 16);
+        end
+        wait_scripts(5000);
+      end
+      wait_results(5000);
+      foreach (spread[i]) if (!is_present(spread[i])) fail($sformatf("busy station %h aged out", spread[i]));
 
       $display("[%0d] aging: aged-out stations learn again", cycle);
       for (int i = 0; i < 4; i++) push_packet(3, active[i], silent[i], station_port[silent[i]], 0);
@@ -2001,6 +2060,10 @@ module fdb_tb;
     // Host commands
     static task automatic test_host();
       bit [59:0] sources [$];
+      bit [59:0] lone;
+      bit [59:0] first_keys [$];
+      bit [59:0] odd_keys [$];
+      bit [59:0] even_keys [$];
       bit [59:0] full_bucket [$];
       bit [59:0] key;
       bit [59:0] extra;
@@ -2012,21 +2075,50 @@ module fdb_tb;
       longint held [PIPES];
       int value;
 
+      // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
+      // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
+      // even sets, which must not bring back way 1 of the odd set beside them.
+      $display("[%0d] host: installs into the even sets after deletes in the odd sets", cycle);
+      make_stations(64, first_keys);
+      learn_stations(-1, first_keys);
+      warm_caches(first_keys, 2);
+      make_stations(64, odd_keys);
+      make_stations(64, even_keys);
+      for (int i = 63; i >= 0; i--) begin
+        if (i % 2 == 1) even_keys.delete(i);
+        else odd_keys.delete(i);
+      end
+      learn_stations(-1, odd_keys);
+      warm_caches(odd_keys, 2);
+      foreach (first_keys[i]) if (i % 2 == 1) host_command(CMD_DELETE, first_keys[i], 0, tag);
+      foreach (odd_keys[i]) host_command(CMD_DELETE, odd_keys[i], 0, tag);
+      host_wait_idle(20000);
+      learn_stations(-1, even_keys);
+      warm_caches(even_keys, 2);
+      wait_cycles(60);
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 32; i += 2)
+          push_lookup(p, odd_keys[i], odd_keys[i + 1], first_keys[2 * i], first_keys[2 * i + 2]);
+      wait_results(5000);
+
       $display("[%0d] host: stations", cycle);
       make_stations(16, sources);
       learn_stations(-1, sources);
       warm_caches(sources, 1);
 
-      // Fill one bucket of each shard at once: seven learns from all pipes and a static insert
-      for (int shard = 0; shard < 4; shard++) begin
+      // Fill two buckets of each shard at once: seven learns from all pipes and a static insert. The ports of the
+      // first bucket have most bits set and those of the second few, so every way's port bits read back both ways.
+      for (int bucket = 0; bucket < 8; bucket++) begin
         bit [59:0] crowd [$];
-        bit [10:0] index = 11'h0C4 | 11'(shard);
+        int shard = bucket % 4;
+        bit [10:0] index = (bucket < 4 ? 11'h0C4 : 11'h1C4) | 11'(shard);
         $display("[%0d] host: seven learns and an insert static into bucket %0h of shard %0d together", cycle,
                  index[10:2], shard);
         fresh_stations(8, index, 11'h7FF, crowd);
+        foreach (crowd[i]) station_port[crowd[i]] = (bucket < 4 ? 8'hE8 : 8'h10) + 8'(i);
         for (int p = 0; p < 3; p++) push_lookup(p, sources[p], sources[p + 4], crowd[2 * p], crowd[2 * p + 1]);
         push_lookup(3, sources[3], sources[7], crowd[6], sources[8]);
-        host_command(CMD_INSERT_STATIC, crowd[7], 8'h60 + 8'(shard), tag);
+        host_command(CMD_INSERT_STATIC, crowd[7], station_port[crowd[7]], tag);
         wait_results(5000);
         host_wait_idle(5000);
         wait_cycles(200);
@@ -2111,6 +2203,19 @@ module fdb_tb;
       host_wait_idle(5000);
       if (reply_status[tag] != 0) fail($sformatf("read of a static entry inserted just before replied %0d", reply_status[tag]));
 
+      // Every delete passes the shard's invalidation bookkeeping even when the key is unknown, so a shard that
+      // lost count of them would stop taking the insert and delete behind
+      $display("[%0d] host: six deletes of unknown keys in each shard, then an insert static and a delete", cycle);
+      for (int shard = 0; shard < 4; shard++) begin
+        for (int i = 0; i < 6; i++) host_command(CMD_DELETE, fresh_key(VLAN, 11'(shard), 11'h003), 0, tag);
+        host_wait_idle(5000);
+        extra = fresh_key(VLAN, 11'(shard), 11'h003);
+        host_do(CMD_INSERT_STATIC, extra, 8'h70 + 8'(shard), status);
+        if (status != 0) fail($sformatf("insert static after deletes in shard %0d replied %0d", shard, status));
+        host_do(CMD_DELETE, extra, 0, status);
+        if (status != 0) fail($sformatf("delete after deletes in shard %0d replied %0d", shard, status));
+      end
+
       $display("[%0d] host: table full", cycle);
       fresh_stations(10, 11'h2A5, 11'h7FF, full_bucket);
       learn_stations(0, full_bucket[0:7]);
@@ -2128,12 +2233,24 @@ module fdb_tb;
       // Give shard 1 a station that only cache 1 holds, so the flush must reach one lone sharer
       extra = fresh_key(VLAN, 11'h001, 11'h003);
       learn_one(1, extra, sources[5], "lone sharer before the flush");
-      for (int i = 0; i < 3; i++) push_lookup(1, extra, extra, sources[6], sources[7]);
+      lone = fresh_key(VLAN, 11'h001, 11'h003);
+      learn_one(1, lone, sources[8], "second lone sharer before the flush");
+      for (int i = 0; i < 3; i++) push_lookup(1, extra, lone, sources[6], sources[7]);
       wait_results(5000);
 
-      $display("[%0d] host: flush dynamic", cycle);
-      host_do(CMD_FLUSH_DYNAMIC, 0, 0, status);
-      if (status != 0) fail($sformatf("flush replied %0d", status));
+      // The flush passes way 0 of every bucket first, so the second station is gone from cache 1 well before it is
+      // learned again at a new port. Only the static key and the second station are looked up during the flush.
+      $display("[%0d] host: flush dynamic, with a lone sharer's station learned again at a new port during it", cycle);
+      host_command(CMD_FLUSH_DYNAMIC, 0, 0, tag);
+      wait_cycles(1200);
+      station_port[lone] = other_port(station_port[lone]);
+      push_packet(2, key, lone, station_port[lone], 0);
+      wait_port(lone, station_port[lone], 2000, "learned again during the flush");
+      wait_cycles(60);
+      push_packet(1, lone, key, 8'h21, 0);
+      wait_results(5000);
+      host_wait_idle(20000);
+      if (reply_status[tag] != 0) fail($sformatf("flush replied %0d", reply_status[tag]));
       if (!is_absent(extra)) fail("the lone sharer's station survived the flush");
       wait_cycles(100);
       push_expected(1, extra, sources[3], 0, 0);
@@ -2348,6 +2465,7 @@ module fdb_tb;
       bit [59:0] sources [$];
       bit [59:0] neighbours [$];
       bit [59:0] trio [$];
+      bit [59:0] spread [$];
       bit [59:0] key;
       int status;
       int count_before;
@@ -2449,6 +2567,36 @@ module fdb_tb;
         for (int p = 0; p < PIPES; p++) push_lookup(p, neighbours[p], neighbours[p + 1], sources[p], sources[p + 1]);
         wait_results(5000);
       end
+
+      // One pair of keys in every cache set: the cached one shares a home word with a static key stored with a
+      // double-bit error, so the repair must invalidate that set in every cache
+      $display("[%0d] ecc: a double-bit error in every cache set, beside an entry that every cache holds", cycle);
+      for (int set = 0; set < 64; set++) spread.push_back(fresh_key(VLAN, 11'(set), 11'h03F));
+      foreach (spread[i]) station_port[spread[i]] = 8'd1 + rng_below(250);
+      learn_stations(-1, spread);
+      ring_write(0, 3, 8'h02);
+      foreach (spread[i]) begin
+        for (int p = 0; p < PIPES; p++) push_lookup(p, spread[i], sources[p], sources[p + 1], sources[p + 2]);
+        wait_results(5000);
+        wait_cycles(20);
+        key = fresh_key(VLAN, hash_index(spread[i]), 11'h7FF);
+        ring_commit(0);
+        ecc_expected_key = key;
+        ecc_expected = 1;
+        host_do(CMD_INSERT_STATIC, key, 8'h47, status);
+        push_lookup(i % PIPES, key, sources[0], sources[1], sources[2]);
+        wait_results(5000);
+        for (int waited = 0; waited < 500 && ecc_expected != 0; waited++) @(posedge clk);
+        if (ecc_expected != 0) fail($sformatf("no ECC error notification for the word of %h", key));
+
+        // Check before the next error, whose set invalidation could hide a missing one
+        host_do(CMD_READ, spread[i], 0, status);
+        wait_cycles(50);
+        for (int p = 0; p < PIPES; p++) push_lookup(p, spread[i], sources[p], sources[p + 1], sources[p + 2]);
+        wait_results(5000);
+      end
+      ring_write(0, 3, 8'h00);
+      ring_commit(0);
 
       $display("[%0d] ecc: cache parity error", cycle);
       key = fresh_key(VLAN, 0, 0);
@@ -2590,6 +2738,7 @@ module fdb_tb;
 
     static task automatic test_resets();
       bit [59:0] sources [$];
+      bit [59:0] fresh [$];
       longint beats_before [PIPES];
       longint beats_quiet [PIPES];
       int learns_before;
@@ -2703,6 +2852,18 @@ module fdb_tb;
       stop_traffic();
       wait_results(10000);
       sync_commit_count("after both resets", 1);
+
+      // rst_n must also forget the miss CAM's last found fill, or the key would still be answered from it
+      $display("[%0d] resets: rst_n just after a found miss on every pipe", cycle);
+      fresh_stations(4, 0, 0, fresh);
+      for (int p = 0; p < PIPES; p++) learn_one((p + 1) % PIPES, fresh[p], sources[p], "found miss before rst_n");
+      for (int p = 0; p < PIPES; p++) push_packet(p, fresh[p], sources[p + 4], station_port[sources[p + 4]], 0);
+      wait_results(5000);
+      wait_cycles(40);
+      core_reset(40, 0);
+      for (int p = 0; p < PIPES; p++) push_expected(p, fresh[p], sources[p + 8], 0, 8'd0);
+      wait_results(5000);
+      sync_commit_count("after the last rst_n", 1);
     endtask
 
     // Short run for the four-state simulator: every port moves once
@@ -2842,6 +3003,7 @@ module fdb_tb;
     void'($value$plusargs("test=%s", name));
     case (name)
       "misses": watchdog_cycles = 70000;
+      "ecc": watchdog_cycles = 60000;
       "host", "resets": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
