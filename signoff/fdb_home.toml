@@ -113,3 +113,9 @@ scheme = "qualified"
 from = ["u_ring_node.config_snapshot", "u_ring_node.commit_automatic"]
 to = ["u_ring_node.config_copy", "u_ring_node.automatic_pending", "u_ring_node.config_loaded"]
 reason = "configuration snapshot and its automatic flag, held still while the commit request is up; the core side loads them only on the synchronized request"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["req_data[14]", "req_data[15]", "req_data[92]", "req_data[93]", "req_data[170]", "req_data[171]", "req_data[248]", "req_data[249]"]
+reason = "bits 14 and 15 of each shard's 78-bit request slice carry key[1:0], which the shard's own index already gives"
