@@ -2,7 +2,7 @@
 
 # Partitions as hardened blocks
 # The cache and home RTL are not built again at the top. Their timing and outlines come from the
-# views written from each partition's latest placed or clock-tree database.
+# views written from each partition's finished database and its extracted wires.
 set macros {fdb_cache fdb_home}
 
 # The pipe pins stand straight above the caches' own pins and the host nets carry fixed

@@ -110,6 +110,22 @@ if {![catch {extract_wires route}]} {
   }
 }
 
+# Repair slew and capacitance on extracted wires
+# Hold repair left a delay cell driving two SRAM pins 54 um apart at a 514 ps slew in the cache,
+# which sign-off's electrical check failed (limit 320 ps).
+if {![catch {extract_wires route}]} {
+  read_constraints
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  puts "flow: $slew_violations slew and $cap_violations capacitance violations on extracted wires"
+  if {$slew_violations + $cap_violations > 0} {
+    set before [net_pins]
+    global_route -start_incremental
+    repair_design
+    reroute_touched $before "slew repair"
+  }
+}
+
 # Save before extraction, which drops the router's patches, then time on extracted wires
 # Extraction refuses a layout with shorts, so the report then falls back on the global routes.
 save_stage route
