@@ -169,10 +169,18 @@ foreach name [lsort -dictionary $host_pins] {
   set hub_x1 [expr {max($hub_x1, [$box xMax] / double($dbu))}]
 }
 set hub_group [add_region host_hub [expr {$hub_x0 - 10}] [expr {$hub_x1 + 10}]]
-set spacing [expr {($hub_x0 - $core_x0) / ($repeaters + 1)}]
+
+# Space each net's repeaters evenly between its own hub and the west edge
+# Regions on one grid made the first stage 135 um long for the hubs at the east end of home's
+# host pins, and 50 um for others. Each stage's region now spans the even positions of every
+# hub, and placement moves each repeater to its own even position (space_host_repeaters).
+proc repeater_x {hub_x stage} {
+  global core_x0 repeaters
+  expr {$hub_x - $stage * ($hub_x - $core_x0) / ($repeaters + 1)}
+}
 for {set stage 1} {$stage <= $repeaters} {incr stage} {
-  set repeater_x($stage) [expr {$hub_x0 - $stage * $spacing}]
-  set group($stage) [add_region host_repeater_$stage [expr {$repeater_x($stage) - 20}] [expr {$repeater_x($stage) + 20}]]
+  set group($stage) [add_region host_repeater_$stage [expr {[repeater_x $hub_x0 $stage] - 10}] \
+    [expr {[repeater_x $hub_x1 $stage] + 10}]]
 }
 
 # Chain each net from its pin to home: hub first, then repeaters outward
@@ -191,7 +199,7 @@ foreach name [lsort -dictionary $host_pins] {
     for {set stage 1} {$stage <= $repeaters} {incr stage} {
       set load [get_pins -of_objects $buffer -filter "direction == input"]
       set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $load] \
-        -location [list $repeater_x($stage) $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
+        -location [list [repeater_x $hub_x $stage] $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
       hold_buffer $buffer $group($stage)
     }
   } else {
@@ -202,7 +210,7 @@ foreach name [lsort -dictionary $host_pins] {
     for {set stage 1} {$stage <= $repeaters} {incr stage} {
       set driven [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
       set buffer [insert_buffer -buffer_cell $buffer_master -net [get_name $driven] \
-        -location [list $repeater_x($stage) $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
+        -location [list [repeater_x $hub_x $stage] $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
       hold_buffer $buffer $group($stage)
     }
   }

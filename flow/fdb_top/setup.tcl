@@ -97,3 +97,48 @@ set place_density 0.60
 # Over the partitions only M7 is free, so every horizontal bus stays in the strip on M4 and M6.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Space the host repeaters evenly after placement
+# Along a chain of buffers the wire length is the same wherever a repeater stands between its
+# neighbours, so the placer left them at the ends of their regions. Each chain's repeaters go to
+# even steps between its hub buffer and its port, and legalization then moves them the least.
+proc space_host_repeaters {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {![string match host_* [$port getName]]} continue
+
+    # Walk from the port through the repeaters to the hub buffer
+    set chain {}
+    set net [$port getNet]
+    while {1} {
+      set next ""
+      foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {$inst in $chain} continue
+        if {[regexp {^host_(hub|repeater)_} [$inst getName]]} { set next $inst }
+      }
+      if {$next eq ""} { error "fdb_top: the host chain of [$port getName] ends before its hub buffer" }
+      lappend chain $next
+      if {[string match host_hub_* [$next getName]]} break
+      set other ""
+      foreach pin [$next getITerms] {
+        set pin_net [$pin getNet]
+        if {$pin_net ne "NULL" && $pin_net ne $net && [$pin_net getSigType] eq "SIGNAL"} { set other $pin_net }
+      }
+      set net $other
+    }
+
+    # Move each repeater to its even step, counted from the hub
+    set hub_x [lindex [[lindex $chain end] getLocation] 0]
+    set port_x [[$port getBBox] xMin]
+    set count [expr {[llength $chain] - 1}]
+    for {set stage 1} {$stage <= $count} {incr stage} {
+      set repeater [lindex $chain end-$stage]
+      set x [expr {round($hub_x - $stage * ($hub_x - $port_x) / double($count + 1))}]
+      $repeater setLocation $x [lindex [$repeater getLocation] 1]
+      incr moved
+    }
+  }
+  puts "flow: $moved host repeaters spaced evenly"
+}

@@ -28,8 +28,9 @@ global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 
-# Repair setup on ideal clocks and legalize
+# Repair setup on ideal clocks and legalize, after any placement edits of the level's own
 repair_timing -setup
+if {[llength [info procs space_host_repeaters]]} { space_host_repeaters }
 detailed_placement
 check_placement
 estimate_parasitics -placement
