@@ -98,8 +98,9 @@ $(BUILD)/fdb_$(1)/views/fdb_$(1)_$(2).lib: $(BUILD)/fdb_$(1)/finish.odb flow/lib
 	$$(call layout,fdb_$(1),abstract)
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(level),$(corner)))))
+# The top's own views are for hand-off only
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rules,$(level),$(corner)))))
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,synth.v)))
@@ -213,10 +214,10 @@ clock-tree: flat-inputs
 	done; exit $$status
 .PHONY: flat-inputs flat-timing clock-tree
 
-# Hand-off views of every level: GDS, netlist, parasitics and constraints, and each partition's
-# LEF and Liberty at every corner
+# Hand-off views of every level: GDS, LEF, Liberty at every corner, netlist, parasitics and
+# constraints
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(foreach level,$(PARTITIONS),$(call partition_views,$(level)))
+handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partition_views,$(level)))
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/fdb_$$level && \
@@ -225,7 +226,7 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(foreach le
 	  cp $(BUILD)/fdb_$$level/finish.spef $(HANDOFF)/fdb_$$level/fdb_$$level.spef && \
 	  cp constraints/fdb_$$level.func.sdc constraints/fdb_$$level.shift.sdc $(HANDOFF)/fdb_$$level/ || exit 1; \
 	done
-	for level in $(PARTITIONS); do \
+	for level in $(LEVELS); do \
 	  cp $(BUILD)/fdb_$$level/views/fdb_$$level.lef $(BUILD)/fdb_$$level/views/fdb_$$level.view.sdc \
 	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$$level/views/fdb_$$level\_$(corner).lib) \
 	    $(HANDOFF)/fdb_$$level/ || exit 1; \
