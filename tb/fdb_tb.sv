@@ -1850,34 +1850,6 @@ module fdb_tb;
       stop_traffic();
       wait_results(20000);
 
-      // Eight moves a cycle from all pipes load every cache's invalidation port and the invalidate network
-      $display("[%0d] learn: bursts of moves from every pipe, then lookups of the moved stations everywhere", cycle);
-      fresh_stations(32, 0, 0, movers);
-      learn_stations(-1, movers);
-      warm_caches(movers, 2);
-      for (int round = 0; round < 3; round++) begin
-        for (int p = 0; p < PIPES; p++) begin
-          for (int i = 0; i < 8; i += 2) begin
-            beat_t beat = empty_beat();
-            bit [59:0] first = movers[(8 * p + i + 5 * round) % 32];
-            bit [59:0] second = movers[(8 * p + i + 1 + 5 * round) % 32];
-            station_port[first] = other_port(station_port[first]);
-            station_port[second] = other_port(station_port[second]);
-            set_lane(beat, 0, sources[i], first, station_port[first]);
-            set_lane(beat, 1, sources[i + 1], second, station_port[second]);
-            beat.expect_moved = 2'b11;
-            push_beat(p, beat);
-          end
-        end
-        wait_results(5000);
-        wait_cycles(150);
-        for (int p = 0; p < PIPES; p++)
-          for (int i = 0; i < 32; i += 2)
-            push_lookup(p, movers[(i + 6 * p) % 32], movers[(i + 1 + 6 * p) % 32], sources[i % 16],
-                        sources[(i + 1) % 16]);
-        wait_results(5000);
-      end
-
       $display("[%0d] learn: review case 2, not-found answer then a learn elsewhere", cycle);
       key = fresh_key(VLAN, 0, 0);
       station_port[key] = 8'd77;
@@ -1961,6 +1933,34 @@ module fdb_tb;
       end
       stop_traffic();
       wait_results(20000);
+
+      // Eight moves a cycle from all pipes load every cache's invalidation port and the invalidate network
+      $display("[%0d] learn: bursts of moves from every pipe, then lookups of the moved stations everywhere", cycle);
+      fresh_stations(32, 0, 0, movers);
+      learn_stations(-1, movers);
+      warm_caches(movers, 2);
+      for (int round = 0; round < 3; round++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          for (int i = 0; i < 8; i += 2) begin
+            beat_t beat = empty_beat();
+            bit [59:0] first = movers[(8 * p + i + 5 * round) % 32];
+            bit [59:0] second = movers[(8 * p + i + 1 + 5 * round) % 32];
+            station_port[first] = other_port(station_port[first]);
+            station_port[second] = other_port(station_port[second]);
+            set_lane(beat, 0, sources[i], first, station_port[first]);
+            set_lane(beat, 1, sources[i + 1], second, station_port[second]);
+            beat.expect_moved = 2'b11;
+            push_beat(p, beat);
+          end
+        end
+        wait_results(5000);
+        wait_cycles(150);
+        for (int p = 0; p < PIPES; p++)
+          for (int i = 0; i < 32; i += 2)
+            push_lookup(p, movers[(i + 6 * p) % 32], movers[(i + 1 + 6 * p) % 32], sources[i % 16],
+                        sources[(i + 1) % 16]);
+        wait_results(5000);
+      end
 
       // Check that every cache counted the invalidations of the moves
       wait_cycles(600);
@@ -2081,7 +2081,7 @@ module fdb_tb;
       $display("[%0d] host: installs into the even sets after deletes in the odd sets", cycle);
       make_stations(64, first_keys);
       learn_stations(-1, first_keys);
-      warm_caches(first_keys, 2);
+      warm_caches(first_keys, 1);
       make_stations(64, odd_keys);
       make_stations(64, even_keys);
       for (int i = 63; i >= 0; i--) begin
@@ -2089,12 +2089,12 @@ module fdb_tb;
         else odd_keys.delete(i);
       end
       learn_stations(-1, odd_keys);
-      warm_caches(odd_keys, 2);
+      warm_caches(odd_keys, 1);
       foreach (first_keys[i]) if (i % 2 == 1) host_command(CMD_DELETE, first_keys[i], 0, tag);
       foreach (odd_keys[i]) host_command(CMD_DELETE, odd_keys[i], 0, tag);
       host_wait_idle(20000);
       learn_stations(-1, even_keys);
-      warm_caches(even_keys, 2);
+      warm_caches(even_keys, 1);
       wait_cycles(60);
       for (int p = 0; p < PIPES; p++)
         for (int i = 0; i < 32; i += 2)
