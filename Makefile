@@ -245,3 +245,19 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 .PHONY: signoff
+
+# Placement legality of every finished level, with its placement regions dropped from the copy
+check-legal:
+	@status=0; for level in $(LEVELS); do \
+	  CHECK_LEVEL=fdb_$$level $(PNR) $(PNR_FLAGS) scripts/check_legal.tcl > $(BUILD)/fdb_$$level/legal.log 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL)" $(BUILD)/fdb_$$level/legal.log || { echo "FAIL: fdb_$$level check gave no verdict"; status=1; }; \
+	done; exit $$status
+
+# Show the legality check failing once, on a copy of the cache with one cell moved onto another
+check-legal-bad:
+	@mkdir -p $(BUILD)/legal
+	@CHECK_LEVEL=fdb_cache $(PNR) $(PNR_FLAGS) tests/cases/legal_overlap.tcl > $(BUILD)/legal/overlap.log 2>&1
+	@if CHECK_LEVEL=fdb_cache CHECK_DATABASE=$(BUILD)/legal/overlap.odb $(PNR) $(PNR_FLAGS) scripts/check_legal.tcl \
+	  > $(BUILD)/legal/check.log 2>&1; then echo "check-legal-bad: the overlap was missed"; exit 1; \
+	else grep -E "^FAIL" $(BUILD)/legal/check.log; echo "check-legal-bad: the overlap failed the check, as it must"; fi
+.PHONY: check-legal check-legal-bad
