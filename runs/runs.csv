@@ -111,3 +111,9 @@ fdb_home-r14,fdb_home,route,4.8,0.0,6.7,,0,,115780
 fdb_top-r11,fdb_top,route,-32.7,-58.0,4.6,,0,,30928
 fdb_top-r12,fdb_top,groute,13.3,0.0,8.8,1659,,,30073
 fdb_top-r12,fdb_top,route,27.8,0.0,2.7,,0,,30073
+fdb_cache-r15,fdb_cache,route,1.0,0.0,2.0,,0,,82884
+fdb_home-r15,fdb_home,route,4.7,0.0,2.8,,0,,115780
+fdb_top-r13,fdb_top,place,-13.2,-13.2,19.3,,,,24761
+fdb_top-r13,fdb_top,route,-5.4,-5.4,7.9,,0,,31359
+flat_timing-r3,fdb_top,flat-slow,-1.9,-2.0,28.1,,,,477461
+flat_timing-r3,fdb_top,flat-fast,115.5,0.0,2.0,,,,477461
