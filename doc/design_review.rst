@@ -90,8 +90,8 @@ First review
      - A clock path from the north pin down to the strip and back up to the caches' north registers needed about 600 to 655 ps against 640.
      - serious
      - The trunk runs along a north margin to a pin on each cache's north edge and down one channel to home, budgeted at 250 ps and 350 ps.
-     - Insertion and skew check on flat timing, ``make clock-tree`` (flat_timing-r2)
-     - passing: ``clk`` insertion 469.3 to 549.7 ps against 640, skew 80.5 ps across the block and at most 53.2 ps in a partition. Not re-run on the new databases of fdb_cache-r14, fdb_home-r14 and fdb_top-r12
+     - Insertion and skew check on flat timing, ``make clock-tree`` (flat_timing-r3)
+     - passing: ``clk`` insertion 457.9 to 550.9 ps against 640, skew 93.0 ps across the block and at most 54.2 ps in a partition, on cache r15, home r15 and top r13
    * - R13
      - Moving the rev B host pins removed and added about 540 buffers in a top whose 3% is 930 cells.
      - minor

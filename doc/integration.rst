@@ -127,7 +127,7 @@ Power
 
 The block's static IR drop is at most 3% of the supply, shared out as 2.0% inside each partition and 1.0% in the top's own grid. Your grid must therefore deliver the supply to the block's M7 straps within the chip's own budget. The 72 SRAMs are assumed at 3 mW for each 64x256 or 256x128 and 2 mW for each 256x64, which is 208 mW for the block.
 
-The block's drop has not been measured yet. Only the cache has a figure, 1.35% on VSS from a partial sign-off run on an older database, which is an estimate because the SRAM power is only what their views state (run targets-r1).
+The whole sign-off runs (signoff-r1) measured 1.41% in a cache, 0.71% in home and 8.36% in the top's own grid over home, so the block misses its 3% by far in the top's grid, which feeds home's 243 mW from the die's edges. Plan for supply pins or bumps over home. The figures are estimates, because the SRAM power is what their typical views state.
 
 Rev A and rev B
 ---------------

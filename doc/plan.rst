@@ -527,14 +527,14 @@ The table gives the flow's own timer at the slow corner with derates on extracte
 =========  =============  =======  =========  ========  =================
 Level      Run            Cells    Setup WNS  Hold WNS  Router violations
 =========  =============  =======  =========  ========  =================
-fdb_cache  fdb_cache-r14  82,884   +1.0 ps    +2.0 ps   0
-fdb_home   fdb_home-r14   115,780  +4.8 ps    +6.7 ps   0
-fdb_top    fdb_top-r12    30,073   +27.8 ps   +2.7 ps   0
+fdb_cache  fdb_cache-r15  82,884   +1.0 ps    +2.0 ps   0
+fdb_home   fdb_home-r15   115,780  +4.7 ps    +2.8 ps   0
+fdb_top    fdb_top-r13    31,359   -5.4 ps    +7.9 ps   0
 =========  =============  =======  =========  ========  =================
 
-The steps from the misses of fdb_final-r1 (home -42.8 ps, top -36.8 ps) to these figures are recorded in run fdb_final-r2. Sign-off runs of these databases are in progress, and no result of them is recorded yet.
+The steps from the misses of fdb_final-r1 (home -42.8 ps, top -36.8 ps) to these figures are recorded in run fdb_final-r2. The r15 partitions add a slew repair at the end of the route stage, and top r13 spaces each host net's repeaters evenly between its hub and its port. The top's one miss is a notification output, where home's clock to output and four repeater stages take 5.4 ps more than the port budget leaves. The whole sign-off runs of these databases are recorded in run signoff-r1.
 
-Flat timing of the whole block (``make flat-timing``, run flat_timing-r2) missed setup by 1.6 ps inside home, at the write data of shard 3's bank 1 sharer SRAM, and hold by 10.3 ps at home's ring inputs, which neither level shows alone. Home's setup now closes in its own flow, and the flow repairs the ring inputs against data 20 ps early (see below), but flat timing has not been re-run on the new databases.
+Flat timing of the whole block (``make flat-timing``) on these databases (run flat_timing-r3) meets hold at both corners (+2.0 ps at the fast one) and misses setup by 1.9 ps at two of home's chain inputs from the top's scan ports, in functional mode. The earlier misses of flat_timing-r2, inside home and at home's ring inputs, are gone.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
@@ -630,15 +630,15 @@ Sign-off checks each level on its own. The checks below cover what it does not m
 Check                                 Command                   Latest result                                                                                   Run
 ====================================  ========================  ==============================================================================================  ==============
 Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes                                                          scan_shift-r1
-Flat timing, both corners and modes   ``make flat-timing``      Setup -1.6 ps (slow) inside home, hold -10.3 ps (fast) at home's ring inputs                    flat_timing-r2
-Clock insertion and skew              ``make clock-tree``       Every limit met                                                                                 flat_timing-r2
+Flat timing, both corners and modes   ``make flat-timing``      Setup -1.9 ps (slow, func) at two of home's chain inputs; hold +2.0 ps (fast)                   flat_timing-r3
+Clock insertion and skew              ``make clock-tree``       Every limit met: insertion 457.9 to 550.9 ps, skew 93.0 ps, 54.2 ps in home                     flat_timing-r3
 Outline and layout targets            ``make check-targets``    Die ratio 2.53 to 1 fails. Utilization 63.2%, channels 11.9 um, SLVT shares and pin sides pass  targets-r1
 Static IR drop along each level path  ``make ir-sum``           Fails, because it needs the sign-off reports of all three levels                                targets-r1
 Four-state simulation after reset     ``make sim-fourstate``    No run record yet
 Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             fdb_final-r1
 ====================================  ========================  ==============================================================================================  ==============
 
-The flat timing misses were fixed in the flow afterwards (see Timing after routing), but flat timing and the clock tree check have not been re-run on the new databases. The static IR sum has only the cache's figures so far, from a partial sign-off run on an older database (1.33% on VDD and 1.35% on VSS, an estimate because the SRAM power is only what the views state). Home's and the top's drops are not known.
+The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. Home's 243 mW reaches it through the top's grid from the pins at the die's edges. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.
 
 RTL freeze
 ----------
