@@ -14,7 +14,8 @@ Level       Verdict       Failed or open                                        
 ==========  ============  ==========================================================  ==========
 fdb_cache   OPEN          mutants (24 of 30)                                          80 min
 fdb_home    FAIL          slack (hold, shift, FF), exceptions; mutants open (25/30)   104 min
-fdb_top     see below
+fdb_top     FAIL          placement (tool), electrical, slack (stale row), ir, drc,   86 min
+                          lvs; mutants (22/30) and levels open
 ==========  ============  ==========================================================  ==========
 
 The cache passed 26 checks and home 24, among them bench, coverage, gatesim, equiv, rtl,
@@ -76,3 +77,56 @@ way an install evicts or whether two source lookups merge. The top's mutant chec
 
 The testbench gained cases after these runs started (commits 76b946f and ef98300), so the
 partitions' runs read the bench of about commit 76b946f, and the top's the bench of ef98300.
+
+The top's run
+-------------
+
+The top ran on the partitions' views and GDS, from a clean checkout, so that its testbench was
+the committed one. It passed size, structure, design, grid, parasitics, corners, equiv,
+crossings, bench, macros, power, routing, gatesim, exceptions, clocks, constrained, sdc, coverage
+(9 of 9), rtl and goals (8,000 packets per kcycle, 7 cycles). Its mutant check caught 22 of 30,
+with the control-logic draw passing, and levels is open because home's run failed. The top's
+power is 512.7 mW, counting each cache at 65.9 mW and home at 243 mW from their own runs.
+
+::
+
+    ERROR placement    3 of 4 items passed, 41 s
+            error legal: check_placement gave no verdict
+    FAIL  electrical   6 of 13 items passed, 145 s
+            fail slew/func/SS: 2 pins over; worst wire13405/A 0.4867 ns (at most 0.32), u_home/scan_out[25] 0.4855 ns
+            fail port_buffers: 1101 ports meet logic with no buffer or pad between: pipe0_req_da[0], ...
+    FAIL  slack        42 of 43 items passed, 147 s
+            fail pending/setup/func/SS: nothing fails under the pending row fdb_top:slack:setup/func/SS: remove the row
+    FAIL  ir           0 of 2 items passed, 1293 s
+            fail drop/VDD: 8.3563 % (at most 1), 58.5 mV at u_home (474.903, 68.937)
+    FAIL  lvs          6 of 7 items passed, 1850 s
+            fail shorts: 27 shorts: host_hub_host_ntf_tdata_52597 to ring_out_data[5], net13406 to scan_in[105], ...
+    FAIL  drc          3 of 6 items passed, 5035 s
+            fail rule/M6.AUX.3: 51 of 'M6 may not bend' at (360.04, 130.85) in fdb_top, ...
+            fail rule/M6.S.1: 204 of 'Min. vertical spacing between M6 : 32nm' at (363.76, 130.88) in fdb_top, ...
+            fail rule/V5.S.1-2-3: 6 of 'Min. spacing between V5 : 33nm' at (725.56, 130.88) in fdb_top, ...
+
+- **placement**: OpenROAD's ``check_placement`` stops with ``vector::_M_range_check: __n (which is
+  866) >= this->size() (which is 137)`` on the top's database, which holds six placement regions.
+  On a copy with the regions dropped it passes, and the router's own check passes on the
+  database as it is. This is listed as a fault of the installed tool, and ``make check-legal``
+  (which drops the regions first) stands in; it passes at every level and fails on a cache copy
+  with one flop moved onto an inverter (``make check-legal-bad``).
+- **slack**: every timing item passes on the partitions' views; the only failure is a pending
+  row for a setup miss that the flow's timer shows (-5.4 ps) and sign-off does not. The row has
+  been removed.
+- **electrical**: the long wire from home's ``scan_out[25]`` to the top's port misses the slew
+  limit, and 1,101 ports (pipe, scan and test) meet partition pins directly. A trial with port
+  buffers placed them in the strip, up to 240 um from their pins, at -206 ps of setup, and was
+  not kept.
+- **ir**: 8.36% on VDD and 8.12% on VSS at the middle of home, against the top's 1.0% share,
+  because home's 243 mW comes through the top's grid from the pin shapes at the die's edges.
+- **lvs**: 27 shorts in the merged GDS, which the top's routing check on the LEF views does not
+  see. They were not located in this session.
+- **drc**: 261 markers in three rules that stock blocks do not break, all in the strip at
+  y 130.9 um, along the host nets' double-width wires. The routing check notes that nets with a
+  non-default rule were held to the LEF's spacing, not to that rule's.
+
+``make ir-sum`` on the three reports adds the drops along the top and each partition: 9.64% on
+VDD and 9.53% on VSS along the top and a cache, against 3% per rail. These misses stand in
+``signoff/pending``.
