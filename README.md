@@ -22,16 +22,16 @@ Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record
 | Clock insertion at most 640 ps from the pin | 457.9 to 550.9 ps (SS, clk), 505.0 to 562.9 ps (ring_clk) | make clock-tree on r15, r15, r13 | met |
 | Skew at most 120 ps across the block, 60 ps in a partition | 93.0 ps; 47.6 ps (caches), 54.2 ps (home) | make clock-tree | met |
 | Router violations | 0 at every level; sign-off's routing check passes | r15, r15, r13; signoff-r1 | met |
-| DRC and LVS | cache and home pass (drc on a sample of windows, as the command runs it); top: see signoff-r1 | signoff-r1 | see record |
-| Static IR drop 3% per rail, summed over the levels | cache 1.41%, home 0.71%, top 8.36% (VDD) | signoff-r1 | open: the top's grid feeds home poorly |
-| Power (workload, typical corner) | cache 65.9 mW, home 243.0 mW (SRAMs 47.8 and 230.3 mW by their Liberty) | signoff-r1 | estimate: typical-only SRAM views |
+| DRC and LVS | cache and home pass (drc on a fifth of the windows, as the command runs it); top: 261 DRC markers along the wide host wires and 27 LVS shorts | signoff-r1 | top open |
+| Static IR drop 3% per rail, summed over the levels | cache 1.41%, home 0.71%, top 8.36%; 9.64% along the top and a cache | signoff-r1, make ir-sum | open: the top's grid feeds home poorly |
+| Power (workload, typical corner) | block 512.7 mW: cache 65.9 mW each, home 243.0 mW (SRAMs 47.8 and 230.3 mW by their Liberty) | signoff-r1 | estimate: typical-only SRAM views |
 | Utilization 62% per partition | cache 63.2%, home 63.0% | make check-targets | met |
 | Outline near 3:1, channels at most 12 um | 950 x 375.30 um (2.53:1); channels 11.928 um | make check-targets | channels met, outline open |
 | SLVT at most 25% of cells | cache 5.1%, home 13.8%, top 7.7%, block 7.3% | make check-targets | met |
 | Scan chains of about 1,000 cells, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan, make scan-shift | met |
 | No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate | met |
 | Coverage 90% of lines and branches | passes at every level | signoff-r1 | met |
-| Mutants: 26 of 30 and 14 of 20 caught | cache 24 of 30, home 25 of 30, top 22 of 30 and 14 of 20 | signoff-r1; top on commit 76b946f | open |
+| Mutants: 26 of 30 and 14 of 20 caught | cache 26 of 30 on commit ef98300 (24 in signoff-r1), home 25 of 30, top 22 of 30; every control draw passes | mut-cache-r2, signoff-r1 | cache met, home and top open |
 | Equivalence of the final netlist with the RTL | proved at every level by sign-off's equiv and rtl checks | signoff-r1 | met |
 | Cells per cache about 58,000 | 63,056 synthesized, 82,884 routed, MCAM_ENTRIES 8 | cache r15 | over: 8 is the least accepted depth |
 | Cells in home about 62,000 | 83,613 synthesized, 115,780 routed | home r15 | over; plan corrected in doc/plan.rst |
@@ -90,7 +90,7 @@ The full list, with figures, is `signoff/pending`. The main ones:
 
 - Home's shift-mode hold misses by 6.1 ps at 11 request inputs. Counting the top's 20 ps of clock to output there, as functional mode does, is the fix; it was taken back because the whole runs had been made before it, and it needs a new run of home and the top.
 - Eight crossing and reset exceptions of home's shift constraints match no path, while the cache's identical ones do. The cause is not found.
-- The top's sign-off: 1,101 ports meet a partition pin with no buffer (the top has rows only in the network strip), two nets miss the slew limit, and the static drop over home reaches 8.36% against the top's 1.0% share, because home's 243 mW comes through the top's grid from its edges.
+- The top's sign-off: 1,101 ports meet a partition pin with no buffer (the top has rows only in the network strip), two nets miss the slew limit, the static drop over home reaches 8.36% against the top's 1.0% share, because home's 243 mW comes through the top's grid from its edges, the host nets' double-width wires break three M6 and V5 rules in 261 places, and the merged GDS shows 27 shorts that were not located.
 - The placement check of the sign-off command stops with a vector range error on the top's database, which holds placement regions. This is a fault of the installed OpenROAD, listed with a 'tool:' reason; `make check-legal` stands in and passes at every level.
 - The top misses setup by 5.4 ps at one notification output in the flow's timer, and flat timing by 1.9 ps at two of home's chain inputs.
 - The die is 2.53:1 against near 3:1, because the caches came out far above their planned size.
