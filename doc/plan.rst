@@ -629,13 +629,14 @@ Sign-off checks each level on its own. The checks below cover what it does not m
 ====================================  ========================  ==============================================================================================  ==============
 Check                                 Command                   Latest result                                                                                   Run
 ====================================  ========================  ==============================================================================================  ==============
-Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes                                                          scan_shift-r1
+Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes, on cache r15, home r15 and top r13                      signoff-r1
 Flat timing, both corners and modes   ``make flat-timing``      Setup -1.9 ps (slow, func) at two of home's chain inputs; hold +2.0 ps (fast)                   flat_timing-r3
 Clock insertion and skew              ``make clock-tree``       Every limit met: insertion 457.9 to 550.9 ps, skew 93.0 ps, 54.2 ps in home                     flat_timing-r3
-Outline and layout targets            ``make check-targets``    Die ratio 2.53 to 1 fails. Utilization 63.2%, channels 11.9 um, SLVT shares and pin sides pass  targets-r1
-Static IR drop along each level path  ``make ir-sum``           Fails, because it needs the sign-off reports of all three levels                                targets-r1
-Four-state simulation after reset     ``make sim-fourstate``    No run record yet
-Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             fdb_final-r1
+Outline and layout targets            ``make check-targets``    Die ratio 2.53 to 1 fails. Utilization 63.2%, channels 11.9 um, SLVT shares and pin sides pass  signoff-r1
+Placement legality without regions    ``make check-legal``      Every level legal; stands in for the sign-off placement check at the top                        signoff-r1
+Static IR drop along each level path  ``make ir-sum``           Fails: 9.64% along the top and a cache; the top alone drops 8.36% over home                     signoff-r1
+Four-state simulation after reset     ``make sim-fourstate``    Every control output known in 5,051 clk cycles                                                  signoff-r1
+Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             signoff-r1
 ====================================  ========================  ==============================================================================================  ==============
 
 The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. Home's 243 mW reaches it through the top's grid from the pins at the die's edges. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.

@@ -130,3 +130,21 @@ power is 512.7 mW, counting each cache at 65.9 mW and home at 243 mW from their 
 ``make ir-sum`` on the three reports adds the drops along the top and each partition: 9.64% on
 VDD and 9.53% on VSS along the top and a cache, against 3% per rail. These misses stand in
 ``signoff/pending``.
+
+Project checks on the same databases
+------------------------------------
+
+The project's own checks ran on cache r15, home r15 and top r13 beside the sign-off runs:
+
+==========================  ==========================================================================
+Check                       Result
+==========================  ==========================================================================
+``make scan-shift``         every chain passes: 20 (longest 908 flops), 26 (922) and 116 (993)
+``make flat-timing``        setup -1.9 ps at SS in func (2 ends), hold +2.0 ps at FF (flat_timing-r3)
+``make clock-tree``         every limit met (flat_timing-r3)
+``make check-targets``      35 pass, die ratio 2.53 to 1 fails
+``make check-legal``        every level legal with its regions dropped
+``make check-floorplan``    66 of 66 pass
+``make sim-fourstate``      every control output known in 5,051 of 5,051 clk cycles
+``make ir-sum``             fails: 9.64% on VDD and 9.53% on VSS along the top and a cache
+==========================  ==========================================================================
