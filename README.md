@@ -6,17 +6,18 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r13: the four caches in the north row, home in the south row, and the network strip between them with the host repeater chains running west. The placed cache of run fdb_cache-r10 is in [runs/fdb_cache-r10-place.png](runs/fdb_cache-r10-place.png).
 
-**Status: not signed off.** Rev A is implemented at full size at every level and taken to GDS, with hand-off views. Each level has had a whole sign-off run in both modes (run signoff-r1): the cache is OPEN on its mutant score alone, home FAILS on a 6.1 ps shift-mode hold miss and on eight shift exceptions that match no path, and the top FAILS on the items listed below. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (below). Rev B (the ECO) has not been started.
+**Status: not signed off.** Rev A is implemented at full size at every level and taken to GDS, with hand-off views. Each level has had a whole sign-off run in both modes. The cache gives **SIGNOFF PASS** (run signoff-r2, on the final testbench); home FAILS on a 6.1 ps shift-mode hold miss and on eight shift exceptions that match no path, and the top FAILS on the items listed below. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (below). Rev B (the ECO) has not been started.
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record for each run that decided something. The routed databases are cache r15, home r15 and top r13 ([runs/fdb_final-r2.rst](runs/fdb_final-r2.rst), whose r14 and r12 differ from them by the slew repair and the repeater spacing); the whole sign-off runs are in [runs/signoff-r1.rst](runs/signoff-r1.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record for each run that decided something. The routed databases are cache r15, home r15 and top r13 ([runs/fdb_final-r2.rst](runs/fdb_final-r2.rst), whose r14 and r12 differ from them by the slew repair and the repeater spacing); the whole sign-off runs are in [runs/signoff-r1.rst](runs/signoff-r1.rst) and, for the cache's passing run, [runs/signoff-r2.rst](runs/signoff-r2.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Hit packets per 1,000 cycles, four pipes, all hits: at least 8,000 | 8,000 | signoff-r1, bench test=workload | met |
 | Hit latency without contention: at most 7 cycles | 7 | signoff-r1, bench test=workload | met |
 | Setup and hold after routing (flow) | cache +1.0 / +2.0 ps, home +4.7 / +2.8 ps, top -5.4 / +7.9 ps | cache r15, home r15, top r13 | top open by 5.4 ps (one output) |
+| Whole sign-off run | cache SIGNOFF PASS; home and top FAIL (listed below) | signoff-r2, signoff-r1 | cache met |
 | Sign-off slack, func and shift, SS, TT and FF | cache: 42 of 42, setup +1.9 ps, hold +2.1 ps; home: 41 of 42, hold -6.1 ps (shift, FF); top: passes on the partitions' views | signoff-r1 | cache met, home open |
 | Flat timing across the levels, both modes, SS and FF | setup -1.9 ps (SS func, 2 ends at home's chain inputs), hold +2.0 ps (FF) | make flat-timing on r15, r15, r13 | open |
 | Clock insertion at most 640 ps from the pin | 457.9 to 550.9 ps (SS, clk), 505.0 to 562.9 ps (ring_clk) | make clock-tree on r15, r15, r13 | met |
@@ -31,7 +32,7 @@ Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record
 | Scan chains of about 1,000 cells, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan, make scan-shift | met |
 | No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate | met |
 | Coverage 90% of lines and branches | passes at every level | signoff-r1 | met |
-| Mutants: 26 of 30 and 14 of 20 caught | cache 26 of 30 on commit ef98300 (24 in signoff-r1), home 25 of 30, top 22 of 30; every control draw passes | mut-cache-r2, signoff-r1 | cache met, home and top open |
+| Mutants: 26 of 30 and 14 of 20 caught | cache 26 of 30 (24 in signoff-r1), home 25 of 30, top 22 of 30; every control draw passes | signoff-r2, signoff-r1 | cache met, home and top open |
 | Equivalence of the final netlist with the RTL | proved at every level by sign-off's equiv and rtl checks | signoff-r1 | met |
 | Cells per cache about 58,000 | 63,056 synthesized, 82,884 routed, MCAM_ENTRIES 8 | cache r15 | over: 8 is the least accepted depth |
 | Cells in home about 62,000 | 83,613 synthesized, 115,780 routed | home r15 | over; plan corrected in doc/plan.rst |
