@@ -5,7 +5,7 @@ Before design work, the plan was reviewed by reviewers who had no part in it and
 
 The Covered by column names a test or run only where it exists and passes. Where nothing covers a row yet, the column says so. A row's status is planned until its test or run has been made on the design. It is passing where the named run passes, failing where the latest attempt misses, and open where the run passes its checks but its figure falls short of the aim. Where a Murphi model and a testbench scenario share a row, each has its own status. Testbench scenarios are named as the testbench prints them, with the run (its ``test`` plusarg) that contains them.
 
-The testbench statuses are those of the testbench's ten runs in the function check of run function-r1, on commit 7ad5b4c, where all ten passed. Neither the top-level testbench nor the RTL has changed since, and the RTL is frozen at commit 23f557f. The model statuses are those of the runs in the protocol models section of the Havre-FDB implementation plan, and layout statuses name their run in ``runs/``.
+The testbench statuses are those of the testbench's ten runs in the function check of run function-r1, on commit 7ad5b4c, where all ten passed. The testbench has since gained cases for mutant survivors (commits 76b946f and ef98300), and all ten runs passed again in the bench checks of the whole sign-off runs (signoff-r1 and signoff-r2), with the same throughput figures. The RTL has not changed and is frozen at commit 23f557f. The model statuses are those of the runs in the protocol models section of the Havre-FDB implementation plan, and layout statuses name their run in ``runs/``.
 
 First review
 ------------
