@@ -14,10 +14,12 @@ ir_drop_pct = 2.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Assumed SRAM power
+# SRAM power
+# Added to each SRAM's own Liberty power, which gives about 2.8 mW at 1.05 GHz from its clock
+# pin alone, so that every 256x128 counts at no less than the specification's 3 mW. The
+# 256x64's own figure already exceeds the specification's 2 mW, so nothing is added to it.
 [power]
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 0.2
 
 # Core clock, 1.05 GHz at SS 0.63 V 100 C
 [[timing.clock]]
@@ -39,3 +41,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at the specification's 62% utilization of the routed cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 116500
