@@ -398,34 +398,32 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 Floorplan
 ---------
 
-The die is a rectangle, first sized at about 950 x 310 um for the specification's ratio near 3:1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of about 45 um holds the top's own cells in one band and its horizontal buses. The die is resized from the first placed databases, with scan, hold repair and the clock tree allowed for.
+The die is a rectangle of about 1,050 x 345 um, near 3:1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-The first sizing below used the specification's cell estimates at 62% utilization, counted as cells and macros over the core. Standard-cell area is an estimate at an average of 0.13 um² per placed cell, with about a fifth of the cells being scan flip-flops (0.36 um² each).
+The first sizing used the specification's cell estimates at 62% utilization, counted as cells and macros over the core, and gave a die of 950 x 310 um with caches of 225 x 143 um and home at 936 x 101 um. The caches and home synthesized far above their estimates (see Levels and sizes), and with the cache width fixed at 225 um their rows grew to 187.38 and 121.77 um, so the die came to 950 x 375.30 um, 2.53 to 1 (fdb_top-r12).
 
-==========  ======  ==============  ==============  ============  ===================  ===========
-Level       Cells   Cell area um²   Macro area um²  Area at 62%   Outline (um)         Utilization
-==========  ======  ==============  ==============  ============  ===================  ===========
-fdb_cache   58,000  7,540           12,449          32,240        225 x 143            62.1%
-fdb_home    62,000  8,060           50,561          94,550        936 x 101            62.0%
-fdb_top     31,000  4,030                                         band in the strip
-==========  ======  ==============  ==============  ============  ===================  ===========
+The outline is therefore derived from the areas as built, with the widths chosen for the ratio. The layout flow sizes each partition's core from its synthesized cell area, grown by a quarter for scan, hold repair, the clock tree and timing repair, plus its macros, at 62% utilization. For the cache that is 40,398 um² of core and for home 109,425 um² (the cores of fdb_cache-r15 and fdb_home-r15, 220.68 x 183.06 and 931.68 x 117.45 um). Each partition keeps a 2.16 um margin between core and outline.
 
-The die height is the sum of a 12 um north margin for the clock trunk, the 143 um cache row, the 45 um strip, the 101 um home row and a 9 um south margin for the ring and scan nets, which is 310 um. Its width is four caches, three channels and the two end margins (4 x 225 + 3 x 12 + 2 x 7 = 950 um), and home spans the same 936 um between the end margins. The ratio is 3.06 to 1. The layout flow sizes each partition's height from its synthesized cells, grown by a quarter for scan, hold repair, the clock tree and timing repair, at the same utilization.
+==========  ===================  ===========================  ============  ==================
+Level       Outline (um)         Core (um)                    Area (um²)    Specification
+==========  ===================  ===========================  ============  ==================
+fdb_cache   250 x 169.0          245.68 x 164.7               42,250        at most 43,000
+fdb_home    1,036 x 110.4        1,031.68 x 106.1             114,370       at most 116,500
+fdb_top     1,050 x 345.4                                     362,670       at most 368,000
+==========  ===================  ===========================  ============  ==================
 
-The outlines as built are larger, because the caches and home synthesized far above their estimates.
+The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9 um south margin, home (110.4 um), the 45 um strip, the cache row (169.0 um) and a 12 um north margin, which is 345.4 um. The ratio is 3.04 to 1. The heights come out of the flow on the row grid, so the last digit can move by a row (0.27 um).
 
-==========  ===================  ================================  ==========================
-Level       Outline (um)         Utilization                       Run
-==========  ===================  ================================  ==========================
-fdb_cache   225 x 187.38         63% (62% target)                  fdb_cache-r14
-fdb_home    936 x 121.77         63% (62% target)                  fdb_home-r14
-fdb_top     950 x 375.30                                           fdb_top-r12
-==========  ===================  ================================  ==========================
+The caches keep their macro columns. Each lane's two macros are stacked 109.6 um tall (two 46.8 um macros and a 16 um channel between them), which leaves about 27 um north of the stack for the pipe registers under the pipe pins and 27 um south of it for the network logic. The extra 25 um of width goes to the three channels between the columns, 24 um each beside lanes 0 and 3 and about 65 um in the middle for the miss CAM, result queue and control.
 
-The top's die height follows from the partitions' views as a 9.18 um south margin, home (121.77 um), a 45.09 um strip, the cache row (187.38 um) and an 11.88 um north margin, which is 375.30 um in fdb_top-r12. The ratio is 2.53 to 1, where fdb_top-r2 gave 2.26 to 1 on its taller cache views. ``make check-targets`` allows 2.83 to 3.29, the ratios that the 950 x 310 um die reaches when its two partition rows grow or shrink within the utilization bounds, and it fails the die (run targets-r1). The die would have to lose about 40 um of height. The ratio stays open, because the caches synthesized far above their estimate and set the die's height. Utilization, the channels (11.928 um at most) and the margins (11.880 um at most) pass the same check.
+Home keeps its four shards side by side, now about 258 um each. The 84 um data macros stand on the south side of its 106 um core, so the north band for the request queues, the network ports and the learn and host unit is about 22 um tall, 11 um less than before. The control channel of each shard grows from about 18 to 43 um and takes the logic that the north band loses.
+
+The network strip stays 45 um tall, because its height is set by the buses and not by the cells. The busiest cut needs about 780 wires (see Network strip), and 45 um gives about 1,230 tracks on M4 and M6 after the router's layer adjustment. The top's own cells, about 31,000 with the port buffers, need about 7,000 um² and take a band of about 28 um along the strip's length at 25%, which leaves 8 um clear of the partitions' pin rows on each side.
+
+The 12 um north margin carries the clock trunk, the core reset buffers and a buffer beside every pipe pin, about 1,000 small cells in 40 rows. The 9 um south margin carries a buffer beside every ring, scan and test pin. Both margins keep their rows and are fenced, so the placer puts nothing else there.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -452,9 +450,9 @@ Macro placement
 
 Every macro stays in R0 or MY, so its pins (left edge, M4) stay on a vertical edge, and every pin edge faces a channel of at least 14 um. Narrower rows beside a macro get no tap cells.
 
-In a cache, each lane's two macros are stacked (ways 0 to 3 north of ways 4 to 7), 93.6 um tall. From west to east the columns are lane 0 (MY), a 24 um datapath channel, lane 1 (R0), the central logic (miss CAM, result queue, install and invalidation control) of about 44 um, lane 2 (MY), a second 24 um channel and lane 3 (R0). Each channel holds the capture registers, tag compare and write data of the two lanes whose pins face it, beside 2 x 512 macro pins. Every macro has a halo of 2.16 um. The stacks stand in the middle of the cache's height, with the pipe registers in a band of about 22 um to the north and the network logic in one of about 22 um to the south.
+In a cache, each lane's two macros are stacked (ways 0 to 3 north of ways 4 to 7) with a 16 um channel between them, 109.6 um tall. From west to east the columns are lane 0 (MY), a 24 um datapath channel, lane 1 (R0), the central logic (miss CAM, result queue, install and invalidation control) of about 65 um, lane 2 (MY), a second 24 um channel and lane 3 (R0). Each channel holds the capture registers, tag compare and write data of the two lanes whose pins face it, beside 2 x 512 macro pins. Every macro has a halo of 2.16 um. The stacks stand in the middle of the cache's height, with the pipe registers in a band of about 27 um to the north and the network logic in one of about 27 um to the south.
 
-In home, each shard is about 233 um wide. The bank-0 and bank-1 macros of each word column are placed as a mirrored pair (bank 0 in MY on the west, bank 1 in R0 on the east) with their pin edges facing a 14 um channel, which holds the bank mux and the capture register. A pair is 47.4 um wide, and four pairs take 190 um. The two 256x64 macros are stacked in the middle of the shard in MY, with their pins facing a control channel of about 18 um that holds the shard's pipeline control. From west to east a shard reads pair 0, pair 1, the sharer stack, the control channel, pair 2 and pair 3. Where the pin-free edges of two macros meet, they stand one halo (2.16 um) apart and the gap is blocked, so that no row is left there without a tap. The macros stand on the south side of the row, and a north band of about 17 um holds the request queues and network ports. The learn and host unit sits in that band at the middle, between shards 1 and 2, with the host stream pins at the middle of home's north edge.
+In home, each shard is about 258 um wide. The bank-0 and bank-1 macros of each word column are placed as a mirrored pair (bank 0 in MY on the west, bank 1 in R0 on the east) with their pin edges facing a 14 um channel, which holds the bank mux and the capture register. A pair is 47.4 um wide, and four pairs take 190 um. The two 256x64 macros are stacked in the middle of the shard in MY, with their pins facing a control channel of about 43 um that holds the shard's pipeline control. From west to east a shard reads pair 0, pair 1, the sharer stack, the control channel, pair 2 and pair 3. Where the pin-free edges of two macros meet, they stand one halo (2.16 um) apart and the gap is blocked, so that no row is left there without a tap. The macros stand on the south side of the row, and a north band of about 22 um holds the request queues and network ports. The learn and host unit sits in that band at the middle, between shards 1 and 2, with the host stream pins at the middle of home's north edge.
 
 Pins
 ~~~~
@@ -588,6 +586,8 @@ Power grid
 ----------
 
 Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top has M1 and M2 rails under M5 straps at a 5.4 um pitch and M7 straps at a 10.8 um pitch, all running north to south, and its supply pins are on M7. The M7 straps cross the whole die and land on the partitions' M6 supply pins. Three M6 straps in the cell band and one in each of the north and south margins join the M5 straps to M7, and the rest of the strip keeps M4 and M6 free for the buses.
+
+Sign-off's drop analysis sees each partition as one instance and feeds its whole current into each of its M6 supply pins at the partition's centre. With the M7 straps 10.8 um apart, home's 16 mA on each pin then crossed up to 5.4 um of 0.288 um M6 to the nearest via, 56 mV or 8.4% (fdb_top-r13, run signoff-r1). The top therefore places a pair of 2 um M7 straps, VDD west and VSS east, 0.32 um apart, over the centre of each partition, so that every pin meets a wide via array within 0.16 um of that point. The regular M7 straps run at 10.912 um, one 24th of the 261.888 um cache step, so that the five pairs fall in the same gap between regular straps. The chip's M8 grid joins every M7 strap, as the integration notes ask, and the block's supply pins are the M7 straps along their whole length.
 
 The specification's 3% static IR-drop limit is shared out because the drops of the levels add.
 
