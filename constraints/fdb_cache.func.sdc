@@ -35,15 +35,16 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Pipe interface
-# 55%: the cache meets the rev B pipe budget from rev A on. The pipe pins sit above the cache,
-# so the top adds no logic and the cache keeps 45% (428 ps) for its own register paths.
+# 58%: the cache meets the rev B pipe budget of 55% from rev A on, and leaves 3% (29 ps) to the
+# top's buffer beside each pipe pin and its wire across the north margin. The cache keeps 42%
+# (400 ps) for its own register paths.
 set pipe_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port* pipe_rsp_ready}]
 set pipe_out [get_ports {pipe_req_ready pipe_rsp_valid* pipe_rsp_port* pipe_rsp_hit* pipe_rsp_src_known* pipe_rsp_moved*}]
-set_input_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_in
-# The top wires a pipe pin straight to this cache's pin with no cell, and balances the branch
-# means to within 20 ps of the latest, so a pipe input can change 20 ps before this cache's mean
+set_input_delay {*}$core -max [expr {0.58 * $clk_period}] $pipe_in
+# The top balances the branch means to within 20 ps of the latest, so a pipe input can change
+# 20 ps before this cache's mean; its port buffer is not counted
 set_input_delay {*}$core -min -20 $pipe_in
-set_output_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_out
+set_output_delay {*}$core -max [expr {0.58 * $clk_period}] $pipe_out
 set_output_delay {*}$core -min 0 $pipe_out
 
 # Request network, toward the top's source register

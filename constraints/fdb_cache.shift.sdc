@@ -35,9 +35,9 @@ set ring [at_mean_arrival ring_clk]
 # Shares of the period and hold margins as in functional mode
 set pipe_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port* pipe_rsp_ready}]
 set pipe_out [get_ports {pipe_req_ready pipe_rsp_valid* pipe_rsp_port* pipe_rsp_hit* pipe_rsp_src_known* pipe_rsp_moved*}]
-set_input_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_in
+set_input_delay {*}$core -max [expr {0.58 * $clk_period}] $pipe_in
 set_input_delay {*}$core -min -20 $pipe_in
-set_output_delay {*}$core -max [expr {0.55 * $clk_period}] $pipe_out
+set_output_delay {*}$core -max [expr {0.58 * $clk_period}] $pipe_out
 set_output_delay {*}$core -min 0 $pipe_out
 
 # Request network, toward the top's source register

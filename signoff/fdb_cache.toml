@@ -31,8 +31,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 # Port budgets, derived from the top's timing (the derivation stands above each budget in the SDC)
 [[timing.port]]
 name = ["pipe*"]
-input_pct = [0, 55]
-output_pct = [0, 55]
+input_pct = [0, 58]
+output_pct = [0, 58]
 
 [[timing.port]]
 name = ["req_*"]

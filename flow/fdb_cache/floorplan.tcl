@@ -30,10 +30,10 @@ set ram_height 46.8
 # lanes 0 and 3 each have a channel of their own beside the die edge and lanes 1 and 2 share
 # the middle with the miss CAM. A channel holds its lane's read capture flops and tag
 # compares beside 512 pins on M4 in each macro. Facing pairs across a 24 um channel left
-# 29% of the die over its routing capacity. The outer channels are 20 um, which leaves the
-# middle, with its two pin edges, about 48 um.
+# 29% of the die over its routing capacity. The outer channels are 24 um, which leaves the
+# middle, with its two pin edges, about 65 um.
 set macro_halo 2.16
-set lane_channel 20.0
+set lane_channel 24.0
 set column_x [list \
   $core_x0 \
   [expr {$core_x0 + $ram_width + $lane_channel}] \

@@ -3,10 +3,10 @@
 set macros {fakeram7_64x256}
 
 # Outline
-# Four caches and three channels of at most 12 um share the 950 um north row of the die,
-# so a cache is 225 um wide. The height gives 62% utilization once the synthesized cells have
-# grown by scan, hold repair, the clock tree and timing repair.
-set die_width 225.0
+# Four caches and three channels of 12 um make the 1,036 um north row of a die near 3:1, so a
+# cache is 250 um wide. The height gives 62% utilization once the synthesized cells have grown
+# by scan, hold repair, the clock tree and timing repair.
+set die_width 250.0
 set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
