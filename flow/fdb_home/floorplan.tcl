@@ -109,7 +109,7 @@ for {set shard 0} {$shard < 4} {incr shard} {
 # the south edge.
 
 # Snap the clock and core reset onto the M5 tracks
-# The middle of the 936 um edge lies a quarter pitch off them, and the router finds no access
+# The middle of the edge need not lie on them, and the router finds no access
 # point for a pin between tracks.
 set pin_depth 0.4
 set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]

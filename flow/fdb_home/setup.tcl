@@ -3,10 +3,10 @@
 set macros {fakeram_256x128 fakeram_256x64}
 
 # Outline
-# Home fills the south row of the 950 um die under the caches, less the 7 um end margins, so it
-# is 936 um wide. The height gives 62% utilization once the synthesized cells have grown by
+# Home fills the south row of the 1,050 um die under the caches, less the 7 um end margins, so
+# it is 1,036 um wide. The height gives 62% utilization once the synthesized cells have grown by
 # scan, hold repair, the clock tree and timing repair.
-set die_width 936.0
+set die_width 1036.0
 set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
