@@ -105,10 +105,10 @@ check_pin_sides $level
 if {$level ne "fdb_top"} { exit 0 }
 
 # Die aspect
-# The plan's die of 950 x 310 um (3.06 to 1) stacks 66 um of margins and strip on two
-# partition rows of 244 um. Within the utilization bounds of 56% to 68% those rows can grow by
-# 62/56 or shrink by 62/68 at the plan's widths, to a die of 950 x 336.1 or 950 x 288.5 um.
-# A ratio from 2.83 to 3.29 is therefore taken as near 3:1.
+# The plan's die of 1,050 x 345.4 um (3.04 to 1) stacks 66 um of margins and strip on two
+# partition rows of 279.4 um. Within the utilization bounds of 56% to 68% those rows can grow by
+# 62/56 or shrink by 62/68 at the plan's widths, to a die of 1,050 x 375.3 or 1,050 x 320.7 um.
+# A ratio from 2.80 to 3.27 is therefore taken as near 3:1.
 set width [um [$die dx]]
 set height [um [$die dy]]
 if {[info exists ::env(CHECK_DIE_UM)]} {
@@ -116,8 +116,8 @@ if {[info exists ::env(CHECK_DIE_UM)]} {
   puts "note: die taken as $width x $height um from CHECK_DIE_UM"
 }
 set ratio [expr {double($width) / $height}]
-result [expr {$ratio >= 2.83 && $ratio <= 3.29}] \
-  [format "die %.2f x %.2f um, ratio %.2f to 1, 2.83 to 3.29 allowed" $width $height $ratio]
+result [expr {$ratio >= 2.80 && $ratio <= 3.27}] \
+  [format "die %.2f x %.2f um, ratio %.2f to 1, 2.80 to 3.27 allowed" $width $height $ratio]
 
 # Find the partitions by their masters
 set partitions {}
