@@ -51,8 +51,8 @@ output_pct = [0, 70]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 60]
+output_pct = [0, 60]
 
 [[timing.port]]
 name = ["*"]
