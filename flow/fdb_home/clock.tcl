@@ -13,7 +13,7 @@ set clock_max_skew 40
 
 # Target latency
 # The top's budget is 640 ps from the block pin, with about 250 ps for its trunk. Home's tree is
-# the longest partition tree, from the middle of the north edge to both ends of the 936 um row,
+# the longest partition tree, from the middle of the north edge to both ends of the 1,036 um row,
 # so it takes the whole 350 ps.
 set clock_target_latency 350
 
@@ -74,4 +74,69 @@ proc hang_sram_clocks {held} {
     incr count
   }
   return {}
+}
+
+# Host output registers, one stage ahead of the tree's leaves
+# The notification output flops stand at the middle of home's north edge, and the top's repeater
+# chain from there to the block's edge takes about 280 ps of the 476 ps that the specification's
+# 50% leaves. Their leaves clocked them about 40 ps after the mean of home's registers (run
+# fdb_home-r16), which the top's path missed by up to 37 ps (fdb_top-r14). A buffer of their own,
+# fed from the net two buffers above their leaf, clocks them a stage earlier. Their data comes
+# from the notification queue beside them, with room to spare, and the top's hold at its host
+# outputs counts the whole repeater chain.
+set host_clock_stages 2
+proc adjust_clock_sinks {} {
+  global host_clock_stages
+  set block [ord::get_db_block]
+
+  # Find the flops behind the host outputs, through buffers and inverters
+  set flops {}
+  foreach port [$block getBTerms] {
+    if {![string match host_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver $pin } }
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend flops $inst
+        break
+      }
+      if {![regexp {^(BUF|INV)} $master]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {![llength $flops]} { error "fdb_home clock: no flops behind the host outputs" }
+
+  # Walk up the tree from the first flop's leaf
+  set net [[[lindex $flops 0] findITerm CLK] getNet]
+  set leaf [$net getName]
+  for {set stage 0} {$stage < $host_clock_stages} {incr stage} {
+    set driver ""
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "fdb_home clock: the tree above $leaf ends after $stage buffers"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  # Clock the flops from a buffer of their own at their centre
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] host_clock_buffer]
+  set clock [odb::dbNet_create $block host_clock]
+  $clock setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $clock
+  foreach flop $flops { [$flop findITerm CLK] connect $clock }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  puts "flow: [llength $flops] host output flops clocked by host_clock_buffer from [$net getName], $host_clock_stages stages above their leaf $leaf"
 }
