@@ -10,6 +10,7 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set die_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set middle [expr {$die_x1 / 2}]
+set middle_y [expr {$die_y1 / 2}]
 puts [format "flow: die %.3f x %.3f um, strip %.2f to %.2f um, band %.2f to %.2f um, channels %.3f um" \
   $die_x1 $die_y1 $strip_y0 $strip_y1 $band_y0 $band_y1 $channel]
 
@@ -37,44 +38,43 @@ place_macro -macro_name [$home getName] -location [list $partition_x $home_y] -o
 $home setPlacementStatus FIRM
 puts [format "flow: u_home at %.3f %.3f" $partition_x $home_y]
 
-# Keep the top's cells in the band
-# Rows outside the band go, so the channels between caches, the south margin and the strip's
-# edges beside the partitions' pin rows hold no cells, rails or taps. The north margin keeps
-# its rows above the caches' halos for the clock trunk's buffers. Hard blockages cover all but
-# the band for the placer.
+# Keep the top's cells in the band and the port buffers in the margins
+# Rows outside the band and the two margins go, so the channels between caches and the strip's
+# edges beside the partitions' pin rows hold no cells, rails or taps. The north margin keeps its
+# rows above the caches' halos for the clock trunk, the reset buffers and the pipe port buffers,
+# and the south margin its rows below home's halo for the other port buffers. Hard blockages
+# cover the rest for the placer, and each margin is fenced for its own cells.
+set south_y1 [snap_down [expr {$home_y - $macro_halo}] $core_margin $row_height]
 set kept_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y0 [expr {[$box yMin] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
-  if {($y0 >= $band_y0 - 1e-6 && $y1 <= $band_y1 + 1e-6) || $y0 >= $trunk_y0 - 1e-6} {
+  if {($y0 >= $band_y0 - 1e-6 && $y1 <= $band_y1 + 1e-6) || $y0 >= $trunk_y0 - 1e-6 || $y1 <= $south_y1 + 1e-6} {
     incr kept_rows
   } else {
     odb::dbRow_destroy $row
   }
 }
-puts "flow: $kept_rows rows in the band and the north margin"
+puts "flow: $kept_rows rows in the band and the margins"
 proc block_area {x0 y0 x1 y1} {
   global block dbu
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
-block_area $core_x0 $core_y0 $core_x1 $band_y0
+block_area $core_x0 $south_y1 $core_x1 $band_y0
 block_area $core_x0 $band_y1 $core_x1 $trunk_y0
 
-# Keep the north margin's rows to the clock trunk, whose buffers are placed by script
-set trunk_region [odb::dbRegion_create $block clock_trunk]
-$trunk_region setRegionType EXCLUSIVE
-odb::dbBox_create $trunk_region [expr {round($core_x0 * $dbu)}] [expr {round($trunk_y0 * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set trunk_group [odb::dbGroup_create $trunk_region clock_trunk]
-
-# Leave the pipe nets to the caches
-# A pipe pin wires straight down to its cache's pin, and the cache closes the path alone. A
-# hold buffer that repair put on one was legalized in the band, 240 um away, and broke setup.
-foreach port [$block getBTerms] {
-  if {[string match pipe* [$port getName]]} { [$port getNet] setDoNotTouch 1 }
+proc fence {name y0 y1} {
+  global block dbu core_x0 core_x1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  return [odb::dbGroup_create $region $name]
 }
+set trunk_group [fence clock_trunk $trunk_y0 $core_y1]
+set south_group [fence south_ports $core_y0 $south_y1]
 
 # Clock and core reset at the middle of the north edge, over the channel between caches 1 and 2
 proc on_track {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
@@ -116,23 +116,46 @@ foreach port [$block getBTerms] {
   }
 }
 
+# South pins straight below the partition pin that each one alone reaches
+# A scan or ring port wired to one partition pin stands at that pin's x, so its port buffer and
+# wire stay short. An output of home's ring-clock chain placed 300 um away broke the slew limit.
+set south_pin_y [expr {$pin_depth / 2}]
+set taken {}
+set direct 0
+foreach name [concat $ring_pins $test_pins] {
+  set net [[$block findBTerm $name] getNet]
+  set pins [$net getITerms]
+  if {[llength $pins] != 1 || ![[[[lindex $pins 0] getInst] getMaster] isBlock]} continue
+  set box [[lindex $pins 0] getBBox]
+  set x [on_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+  while {[dict exists $taken $x]} { set x [on_track [expr {$x + 0.048}]] }
+  dict set taken $x 1
+  place_pin -pin_name $name -layer M5 -location [list $x $south_pin_y] -pin_size [list 0.024 $pin_depth]
+  set ring_pins [lsearch -all -inline -exact -not $ring_pins $name]
+  set test_pins [lsearch -all -inline -exact -not $test_pins $name]
+  incr direct
+}
+puts "flow: $direct south pins below their partition pins"
+
 # Host streams on the west edge at the height of the strip
-# Ring and test ports along the south edge, the ring in the west half where home's ring pins are
+# Other ring and test ports along the south edge, the ring in the west half where home's ring
+# pins are
 set_io_pin_constraint -pin_names $host_pins -region [format "left:%.2f-%.2f" [expr {$strip_y0 + 1}] [expr {$strip_y1 - 1}]]
-set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" 10 [expr {$middle - 10}]]
+if {[llength $ring_pins]} {
+  set_io_pin_constraint -pin_names $ring_pins -region [format "bottom:%.2f-%.2f" 10 [expr {$middle - 10}]]
+}
 set_io_pin_constraint -pin_names $test_pins -region [format "bottom:%.2f-%.2f" 10 [expr {$die_x1 - 10}]]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
-puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins and [llength $test_pins] test pins south"
+puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins and [llength $test_pins] test pins south by the pin placer"
 
 # Buffer the host nets
-# Each host net gets a buffer in a region of the band above home's host pins and a repeater in
-# each of four regions along the strip toward its edge, all held from repair. Three BUFx6f
-# repeaters 115 um apart left the notification outputs 33 ps short once the top's registers
-# were balanced to the partitions (run fdb_top-r10); four BUFx12f at 92 um shorten each stage's
-# wire. In rev B the buffers above home stay and only the repeaters move to the east side,
-# 536 cells against the 930 that the ECO may add or move.
+# Each host net gets a buffer in a region of the band above home's host pins and a chain of
+# repeaters along the strip toward its edge, the last beside the host pin as its port buffer, all
+# held from repair. The wires stay at single width: double width and spacing on M6 broke the
+# deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). In rev B
+# the buffers above home stay and only the repeaters move to the east side.
 set buffer_master BUFx12f_ASAP7_75t_SL
-set repeaters 4
+set repeaters 6
 
 # Keep the host regions to the band's 15 south rows
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
@@ -172,16 +195,23 @@ set hub_group [add_region host_hub [expr {$hub_x0 - 10}] [expr {$hub_x1 + 10}]]
 
 # Space each net's repeaters evenly between its own hub and the west edge
 # Regions on one grid made the first stage 135 um long for the hubs at the east end of home's
-# host pins, and 50 um for others. Each stage's region now spans the even positions of every
-# hub, and placement moves each repeater to its own even position (space_host_repeaters).
+# host pins, and 50 um for others. Each stage's region spans the even positions of every hub,
+# and placement moves each repeater to its own even position (space_host_repeaters). The last
+# stage stands beside the pins, in a region as tall as the band, since the pins spread over the
+# strip's height.
 proc repeater_x {hub_x stage} {
   global core_x0 repeaters
-  expr {$hub_x - $stage * ($hub_x - $core_x0) / ($repeaters + 1)}
+  expr {$hub_x - $stage * ($hub_x - $core_x0) / $repeaters}
 }
-for {set stage 1} {$stage <= $repeaters} {incr stage} {
+for {set stage 1} {$stage < $repeaters} {incr stage} {
   set group($stage) [add_region host_repeater_$stage [expr {[repeater_x $hub_x0 $stage] - 10}] \
     [expr {[repeater_x $hub_x1 $stage] + 10}]]
 }
+set port_region [odb::dbRegion_create $block host_repeater_$repeaters]
+$port_region setRegionType INCLUSIVE
+odb::dbBox_create $port_region [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round(($core_x0 + 12) * $dbu)}] [expr {round($band_y1 * $dbu)}]
+set group($repeaters) [odb::dbGroup_create $port_region host_repeater_$repeaters]
 
 # Chain each net from its pin to home: hub first, then repeaters outward
 set hub_y [expr {($host_y0 + $host_y1) / 2}]
@@ -221,22 +251,6 @@ foreach inst $held {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { [$pin getNet] setDoNotTouch 1 }
   }
 }
-# Widen the host wires
-# Each repeater stage spans about 115 um, and on single-width wires its delay was mostly the
-# wire's own (73 to 94 ps a stage), which left the notification outputs 15 ps short of their
-# budget. Double width and spacing halve the wire resistance.
-create_ndr -name host_wide -width {M2:M7 *2} -spacing {M2:M7 *2}
-set wide 0
-foreach inst $held {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      assign_ndr -ndr host_wide -net [$net getName]
-      incr wide
-    }
-  }
-}
-puts "flow: $wide host net ends on double-width wires"
 puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each" \
   [llength $host_pins] $hub_x0 $hub_x1 $repeaters]
 
@@ -282,3 +296,76 @@ foreach buffer $reset_buffers {
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 puts "flow: [llength $reset_buffers] reset buffers in the north margin"
+
+# Buffer every other port beside its pin
+# Each buffer starts at its pin's x on the margin next to the pin, inside that margin's fence.
+# Host ports have theirs at the end of their repeater chains, and clock ports none.
+set port_master BUFx4_ASAP7_75t_R
+set north_y [expr {($trunk_y0 + $core_y1) / 2}]
+set south_y [expr {($core_y0 + $south_y1) / 2}]
+set edge_buffers {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] ne "SIGNAL" || $name in {clk ring_clk} || [string match host_* $name]} continue
+  set box [$port getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set north [expr {[$box yMin] / double($dbu) > $middle_y}]
+  set safe [string map {[ _ ] {}} $name]
+  set buffer [insert_buffer -buffer_cell $port_master -net [$port getNet] -location [list $x [expr {$north ? $north_y : $south_y}]] \
+    -buffer_name port_$safe -net_name port_$safe]
+  set inst [$block findInst [get_name $buffer]]
+  if {$north} { $trunk_group addInst $inst } else { $south_group addInst $inst }
+  $inst setDoNotTouch 1
+  lappend edge_buffers $inst
+}
+
+# Put them on their margin's middle row, so that they reach the rails before placement
+foreach inst $edge_buffers {
+  lassign [$inst getLocation] bx by
+  set best ""
+  foreach row [$block getRows] {
+    if {$best eq "" || abs([[$row getBBox] yMin] - $by) < abs([[$best getBBox] yMin] - $by)} { set best $row }
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $bx [[$best getBBox] yMin]
+}
+
+# Hold the port nets that reach one partition pin
+# A pipe pin's buffer wires straight down to its cache's pin, and the cache closes the path
+# alone. A hold buffer that repair put on such a net was legalized in the band, 240 um away,
+# and broke setup. A south port of a cache crosses home's row on M7, so its net gets a repeater
+# in the band's top row below the cache's pin, and is held too. Left to repair, such a net was
+# buffered back and forth between the band and the south margin.
+set held_nets 0
+set band_repeaters 0
+set band_row ""
+foreach row [$block getRows] {
+  set row_y [[$row getBBox] yMin]
+  if {$row_y < $band_y1 * $dbu && ($band_row eq "" || $row_y > [[$band_row getBBox] yMin])} { set band_row $row }
+}
+foreach inst $edge_buffers {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set others [lsearch -all -inline -exact -not [$net getITerms] $pin]
+    if {[llength $others] != 1 || ![[[[lindex $others 0] getInst] getMaster] isBlock]} continue
+    lassign [[lindex $others 0] getAvgXY] found px py
+    lassign [$inst getLocation] bx by
+    if {abs($py - $by) >= 20 * $dbu} {
+      set repeater [insert_buffer -buffer_cell $port_master -net [$net getName] \
+        -location [list [expr {$px / double($dbu)}] [expr {[[$band_row getBBox] yMin] / double($dbu)}]] \
+        -buffer_name band_[$inst getName] -net_name band_[$inst getName]]
+      set repeater [$block findInst [get_name $repeater]]
+      $repeater setOrient [$band_row getOrient]
+      $repeater setLocation [lindex [$repeater getLocation] 0] [[$band_row getBBox] yMin]
+      $repeater setDoNotTouch 1
+      foreach end [$repeater getITerms] {
+        if {[$end getNet] ne "NULL" && [[$end getNet] getSigType] eq "SIGNAL"} { [$end getNet] setDoNotTouch 1 }
+      }
+      incr band_repeaters
+    }
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "flow: [llength $edge_buffers] port buffers in the margins, $held_nets of their nets held from repair, $band_repeaters with a repeater in the band"

@@ -5,8 +5,8 @@
 # views written from each partition's finished database and its extracted wires.
 set macros {fdb_cache fdb_home}
 
-# The pipe pins stand straight above the caches' own pins and the host nets carry fixed
-# repeaters, so the top places no port buffers of its own
+# The floorplan puts a buffer beside every port in the margins, and the host chains end in one,
+# so placement adds none
 set port_buffers 0
 set black_boxes $macros
 set views_root [file dirname $::env(LEVEL_BUILD)]
@@ -129,14 +129,18 @@ proc space_host_repeaters {} {
       set net $other
     }
 
-    # Move each repeater to its even step, counted from the hub
+    # Move each repeater to its even step, counted from the hub, the last to the port's own x
+    # and y, where legalization puts it on the nearest free sites
     set hub_x [lindex [[lindex $chain end] getLocation] 0]
-    set port_x [[$port getBBox] xMin]
+    set port_box [$port getBBox]
+    set port_x [$port_box xMin]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
     set count [expr {[llength $chain] - 1}]
     for {set stage 1} {$stage <= $count} {incr stage} {
       set repeater [lindex $chain end-$stage]
-      set x [expr {round($hub_x - $stage * ($hub_x - $port_x) / double($count + 1))}]
-      $repeater setLocation $x [lindex [$repeater getLocation] 1]
+      set x [expr {round($hub_x - $stage * ($hub_x - $port_x) / double($count))}]
+      set y [expr {$stage == $count ? $port_y : [lindex [$repeater getLocation] 1]}]
+      $repeater setLocation $x $y
       incr moved
     }
   }

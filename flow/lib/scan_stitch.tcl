@@ -32,6 +32,17 @@ foreach {domain count} $scan_chains {
   incr first $count
 }
 
+# Step from a port's net through its port buffer, where the level placed one beside the pin
+proc past_port_buffer {net near far} {
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[string match port_* [$inst getName]] && [[$pin getMTerm] getName] eq $near} {
+      return [[$inst findITerm $far] getNet]
+    }
+  }
+  return $net
+}
+
 # Cut each domain into columns, one chain each, in the x order of their scan_in pins. A chain
 # runs north on the west half of its column and back south on the east half, so both ends
 # lie near the south edge where its pins are.
@@ -56,7 +67,7 @@ foreach {domain count} $scan_chains {
 
     # Wire scan_in, each flop's output to the next one's scan input, and the last to scan_out
     set chain [lindex $ports($domain) $column]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [past_port_buffer [[$block findBTerm "scan_in\[$chain\]"] getNet] A Y]
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
@@ -66,7 +77,7 @@ foreach {domain count} $scan_chains {
         $output connect $net
       }
     }
-    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_net [past_port_buffer [[$block findBTerm "scan_out\[$chain\]"] getNet] Y A]
     foreach pin [$out_net getITerms] {
       if {[$pin isOutputSignal]} {
         set tie [$pin getInst]
