@@ -423,7 +423,7 @@ Home keeps its four shards side by side, now about 258 um each. The 84 um data m
 
 The network strip stays 45 um tall, because its height is set by the buses and not by the cells. The busiest cut needs about 780 wires (see Network strip), and 45 um gives about 1,230 tracks on M4 and M6 after the router's layer adjustment. The top's own cells, about 31,000 with the port buffers, need about 7,000 um² and take a band of about 28 um along the strip's length at 25%, which leaves 8 um clear of the partitions' pin rows on each side.
 
-The 12 um north margin carries the clock trunk, the core reset buffers and a buffer beside every pipe pin, about 1,000 small cells in 40 rows. The 9 um south margin carries a buffer beside every ring, scan and test pin. Both margins keep their rows and are fenced, so the placer puts nothing else there.
+The 12 um north margin carries the clock trunk, the core reset buffers and a buffer beside every pipe pin, about 1,150 small cells in 28 rows above the caches' halos. The 9 um south margin carries a buffer beside every ring, scan and test pin. Both margins keep their rows and are fenced, so the placer puts nothing else there.
 
 Network strip
 ~~~~~~~~~~~~~
@@ -494,7 +494,7 @@ Item                                   Limit (ps)  Measured (ps)                
 
 Every limit is met. At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps, the block's skew 74.3 ps and home's 49.1 ps. The run read the finished databases of fdb_cache-r12, fdb_home-r12 and fdb_top-r9. The clock tree check has not been re-run on the new databases (fdb_cache-r14, fdb_home-r14, fdb_top-r12), where the flow alone reports up to 497.6 ps of ``clk`` and 631.2 ps of ``ring_clk`` insertion at the top.
 
-The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3) and 350 ps for the longest partition tree (468 um each way across home), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
+The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3 on the first 950 um die, 393 um on the 1,050 um die) and 350 ps for the longest partition tree (468 um each way across home, now 516 um), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
 Timing budgets
 --------------
@@ -508,8 +508,8 @@ Register to register                           922 ps after uncertainty, before 
 SRAM read to capture (cache stage 3)           240 ps read, capture flip-flops beside the pins
 SRAM read through bank mux (home H3)           240 ps read plus the mux in the pair's channel
 Pipe pin to first register (rev A and rev B)   About 400 ps, against the rev B budget of 55%
-Strip leg of a network                         Up to about 720 um (cache 0 to shard 3) in one cycle, about 400 ps (estimate)
-Host streams                                   About 450 um of buffered top wire in either revision, about 140 ps (estimate)
+Strip leg of a network                         Up to about 780 um (cache 0 to shard 3) in one cycle, about 435 ps (estimate)
+Host streams                                   About 520 um of buffered top wire in either revision, about 285 ps (see below)
 SRAM input hold                                About 50 ps on every SRAM input, repaired with the kit's HB delay cells
 =============================================  ==================================================================
 
@@ -558,7 +558,7 @@ fdb_home   req_valid, req_data                         70%              20 ps   
 fdb_home   req_ready                                   70%                              A flop ANDed with the shard's own ready reset synchronizer beside the pin
 fdb_home   fill_valid, fill_data, inv_valid, inv_data  70%                              Pin flops up to 100 ps late in home's tree
 fdb_home   fill_ready, inv_ready                       65%              20 ps           The ready selects hold or load for the output flops of its port
-fdb_home   host streams except host_ntf_tready         80%              100 ps          Pin flops keep 20% of the 476 ps, and the top's wire gets about 285 ps
+fdb_home   host streams except host_ntf_tready         80%              100 ps          Pin flops keep 20% of the period (190 ps), and the top's wire gets about 285 ps
 fdb_home   host_ntf_tready                             75%              100 ps          It selects hold or load for the 65 notification output flops
 all        ring ports                                  70% of 4 ns      0               ``ring_rst_n`` reaches ``ring_in_ready`` across home in up to 860 ps
 all        scan_in, scan_out                           40%              0               Of the period of the chain's clock in both modes, as for a pipe port at the top
@@ -585,9 +585,9 @@ fdb_home   ``clk`` chain inputs (scan_in)  0         -60 ps  The top's routed fd
 Power grid
 ----------
 
-Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top has M1 and M2 rails under M5 straps at a 5.4 um pitch and M7 straps at a 10.8 um pitch, all running north to south, and its supply pins are on M7. The M7 straps cross the whole die and land on the partitions' M6 supply pins. Three M6 straps in the cell band and one in each of the north and south margins join the M5 straps to M7, and the rest of the strip keeps M4 and M6 free for the buses.
+Partitions route on M1 to M6 and the top on M1 to M7. Each partition has M1 and M2 rails with M5 and M6 straps, which cross its macros' M4 supply pins, and its supply pins are on M6. The top has M1 and M2 rails under M5 straps at a 5.4 um pitch and M7 straps at a 10.912 um pitch, all running north to south, and its supply pins are on M7. The M7 straps cross the whole die and land on the partitions' M6 supply pins. Three M6 straps in the cell band and one in each of the north and south margins join the M5 straps to M7, and the rest of the strip keeps M4 and M6 free for the buses.
 
-Sign-off's drop analysis sees each partition as one instance and feeds its whole current into each of its M6 supply pins at the partition's centre. With the M7 straps 10.8 um apart, home's 16 mA on each pin then crossed up to 5.4 um of 0.288 um M6 to the nearest via, 56 mV or 8.4% (fdb_top-r13, run signoff-r1). The top therefore places a pair of 2 um M7 straps, VDD west and VSS east, 0.32 um apart, over the centre of each partition, so that every pin meets a wide via array within 0.16 um of that point. The regular M7 straps run at 10.912 um, one 24th of the 261.888 um cache step, so that the five pairs fall in the same gap between regular straps. The chip's M8 grid joins every M7 strap, as the integration notes ask, and the block's supply pins are the M7 straps along their whole length.
+Sign-off's drop analysis sees each partition as one instance and feeds its whole current into each of its M6 supply pins at the partition's centre. With the M7 straps 10.8 um apart, home's 8 mA each way on each pin then crossed up to 5.3 um of 0.288 um M6 to the nearest via, 58.5 mV or 8.36% of 0.7 V (fdb_top-r13, run signoff-r1, where the analysis reports the current of 8.0 mA in each of those M6 segments). The top therefore places a pair of M7 straps, VSS west and VDD east, 0.096 um apart, over the centre of each partition, so that every pin meets a via array within 0.048 um of that point. They are 0.608 um wide, the widest odd multiple of the minimum width under the deck's 0.64 um limit. The regular M7 straps run at 10.912 um, one 24th of the 261.888 um cache step, so that the five pairs fall in the same gap between regular straps. The cache step is 250 um plus a channel of 11.888 um, the widest that keeps every cache's x on the 0.192 um grid common to M5 and M7. The chip's M8 grid joins every M7 strap, as the integration notes ask, and the block's supply pins are the M7 straps along their whole length.
 
 The specification's 3% static IR-drop limit is shared out because the drops of the levels add.
 
@@ -639,7 +639,7 @@ Four-state simulation after reset     ``make sim-fourstate``    Every control ou
 Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             signoff-r1
 ====================================  ========================  ==============================================================================================  ==============
 
-The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. Home's 243 mW reaches it through the top's grid from the pins at the die's edges. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.
+The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. The drop lay in home's M6 pins next to its centre, as the Power grid section explains. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.
 
 RTL freeze
 ----------
