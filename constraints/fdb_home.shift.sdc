@@ -35,7 +35,10 @@ set ring [at_mean_arrival ring_clk]
 # Shares of the period and hold margins as in functional mode
 set network_in [get_ports {req_valid* req_data*}]
 set_input_delay {*}$core -max [expr {0.70 * $clk_period}] $network_in
-set_input_delay {*}$core -min 0 $network_in
+# The top's destination registers drive these pins in shift mode too, with over 20 ps of clock to
+# output at the fast corner. The scan flops behind the pins keep their D hold check while they
+# shift, so they count the same 20 ps as in functional mode.
+set_input_delay {*}$core -min 20 $network_in
 # key[1:0] in bits 14 and 15 of each shard's slice have no load and count from the clock alone,
 # as in functional mode
 set unloaded_bits {}
@@ -52,7 +55,8 @@ set network_out [get_ports {fill_valid* fill_data* inv_valid* inv_data*}]
 set_output_delay {*}$core -max [expr {0.70 * $clk_period}] $network_out
 set_output_delay {*}$core -min 0 $network_out
 set_input_delay {*}$core -max [expr {0.65 * $clk_period}] [get_ports {fill_ready* inv_ready*}]
-set_input_delay {*}$core -min 0 [get_ports {fill_ready* inv_ready*}]
+# The ready leaves the top's source register through a flop and an AND in shift mode too
+set_input_delay {*}$core -min 20 [get_ports {fill_ready* inv_ready*}]
 
 # Host streams
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
