@@ -34,58 +34,68 @@ step() {
   count "$name" $? $((SECONDS - start))
 }
 
-# Start one named step in the background; wait_steps collects it
+# Start one named step in the background; wait_for or wait_steps collects it
 declare -A running
+declare -A pids
 start_step() {
   local name=$1
   shift
   echo "ci: $name started: $*"
   ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+  pids[$name]=$!
   running[$name]=$SECONDS
 }
 
-wait_steps() {
-  wait
+# Collect the named background steps
+wait_for() {
   local name
-  for name in "${!running[@]}"; do
+  for name in "$@"; do
+    wait "${pids[$name]}"
     count "$name" "$(cat "build/ci/$name.status" 2>/dev/null || echo 1)" $((SECONDS - running[$name]))
+    unset "running[$name]" "pids[$name]"
   done
-  running=()
+}
+
+# Collect every background step still running
+wait_steps() {
+  wait_for "${!running[@]}"
 }
 
 levels=(fdb_cache fdb_home fdb_top)
 checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Check the lock, design, bench, coverage and mutants at each level, four cores each
+# Check the lock, design, bench, coverage and mutants at each level, four cores each, while the
+# partitions' flows run on four threads each
 for level in "${levels[@]}"; do
   start_step "function-$level" signoff run "signoff/$level.toml" --only "$checks" -j 4 \
     --out "build/signoff/ci-function-$level"
 done
-wait_steps
+start_step flow-fdb_cache make THREADS=4 cache-finish cache-views
+start_step flow-fdb_home make THREADS=4 home-finish home-views
 
-# Run the flow at full size through detailed routing, partitions first
-start_step flow-fdb_cache make cache-finish cache-views
-start_step flow-fdb_home make home-finish home-views
-wait_steps
-step flow-fdb_top make top-finish
+# Run the top's flow once both partitions' views are written
+wait_for flow-fdb_cache flow-fdb_home
+start_step flow-fdb_top make THREADS=4 top-finish
 
-# Check constraints and taps on each placed level
-for level in "${levels[@]}"; do
-  start_step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/place.def" -j 4 \
+# Check constraints and taps on each placed partition meanwhile, and on the top after its flow
+for level in fdb_cache fdb_home; do
+  start_step "early-$level" signoff run "signoff/$level.toml" --early "build/$level/place.def" -j 2 \
     --out "build/signoff/ci-early-$level"
 done
-wait_steps
+wait_for flow-fdb_top
+start_step early-fdb_top signoff run signoff/fdb_top.toml --early build/fdb_top/place.def -j 2 \
+  --out build/signoff/ci-early-fdb_top
 
-# Hold the placed levels to the floorplan and scan targets
-step floorplan make check-floorplan
-
-# Hold the flow's results to the pending list
-step flow-results python3 scripts/flow_results.py
-
-# Prove the last netlist of each level equal to its RTL
+# Prove the last netlist of each level equal to its RTL, side by side
 for level in "${levels[@]}"; do
-  step "equivalence-$level" make "equiv-${level#fdb_}"
+  start_step "equivalence-$level" make THREADS=4 "equiv-${level#fdb_}"
 done
+
+# Hold the placed levels to the floorplan and scan targets, and the flow's results to the
+# pending list
+step floorplan make check-floorplan
+step flow-results python3 scripts/flow_results.py
+wait_steps
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
