@@ -315,7 +315,6 @@ foreach port [$block getBTerms] {
     -buffer_name port_$safe -net_name port_$safe]
   set inst [$block findInst [get_name $buffer]]
   if {$north} { $trunk_group addInst $inst } else { $south_group addInst $inst }
-  $inst setDoNotTouch 1
   lappend edge_buffers $inst
 }
 
@@ -368,4 +367,5 @@ foreach inst $edge_buffers {
     incr held_nets
   }
 }
+foreach inst $edge_buffers { $inst setDoNotTouch 1 }
 puts "flow: [llength $edge_buffers] port buffers in the margins, $held_nets of their nets held from repair, $band_repeaters with a repeater in the band"
