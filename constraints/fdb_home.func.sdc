@@ -112,11 +112,13 @@ set_output_delay {*}$ring -min 0 $ring_out
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]}]
 set core_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
 set_input_delay {*}$core -max [expr {0.60 * $clk_period}] $core_chains
-set_input_delay {*}$core -min 0 $core_chains
+# The top's buffer beside each south pin takes at least 15 ps at the fast corner (19 ps in
+# fdb_top-r14), so a scan input changes no earlier than that
+set_input_delay {*}$core -min 15 $core_chains
 set_output_delay {*}$core -max [expr {0.60 * $clk_period}] $core_outs
 set_output_delay {*}$core -min 0 $core_outs
 set_input_delay {*}$ring -max [expr {0.60 * $ring_period}] [get_ports {scan_in[25]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[25]}]
+set_input_delay {*}$ring -min 15 [get_ports {scan_in[25]}]
 set_output_delay {*}$ring -max [expr {0.60 * $ring_period}] [get_ports {scan_out[25]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[25]}]
 # The test pins are static in functional use, held by case analysis in sign-off and left free
