@@ -82,12 +82,13 @@ set_input_delay {*}$core -min 20 [get_ports {fill_ready* inv_ready*}]
 set host_in [get_ports {host_cmd_tvalid host_cmd_tdata* host_cmd_tlast host_ntf_tready}]
 set host_out [get_ports {host_cmd_tready host_ntf_tvalid host_ntf_tdata* host_ntf_tlast}]
 set_input_delay {*}$core -max [expr {0.80 * $clk_period}] $host_in
-# 75%: host_ntf_tready selects between holding and loading the 65 notification output flops.
+# 72%: host_ntf_tready selects between holding and loading the 65 notification output flops.
 # With the 5% derate on both clock paths, 30 ps of uncertainty and the flops' setup, that took
-# 226 ps after routing (run fdb_home-r10), so home keeps 25% and the top's double-width
-# repeaters get 238 ps.
-set_input_delay {*}$core -max [expr {0.75 * $clk_period}] [get_ports host_ntf_tready]
-# The top's four repeaters on each host input take at least 130 ps at the fast corner. Counting
+# 226 ps after routing (run fdb_home-r10). Those flops are clocked a tree stage early for the
+# notification outputs, which took another 20 ps from this path (fdb_home-r17), so home keeps
+# 28% and the top's repeaters get 209 ps.
+set_input_delay {*}$core -max [expr {0.72 * $clk_period}] [get_ports host_ntf_tready]
+# The top's repeaters on each host input take at least 130 ps at the fast corner. Counting
 # 100 ps of them keeps home's hold repair from adding delay cells that the slow corner pays
 # 2.5 times over.
 set_input_delay {*}$core -min 100 $host_in

@@ -50,7 +50,7 @@ output_pct = [0, 80]
 
 [[timing.port]]
 name = ["host_ntf_tready"]
-input_pct = [10.5, 75]
+input_pct = [10.5, 72]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
