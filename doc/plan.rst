@@ -398,7 +398,7 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 Floorplan
 ---------
 
-The die is a rectangle of about 1,050 x 345 um, near 3:1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
+The die is a rectangle of 1,050 x 345.33 um, 3.04 to 1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
@@ -410,16 +410,16 @@ The outline is therefore derived from the areas as built, with the widths chosen
 ==========  ===================  ===========================  ============  ==================
 Level       Outline (um)         Core (um)                    Area (um²)    Specification
 ==========  ===================  ===========================  ============  ==================
-fdb_cache   250 x 169.0          245.68 x 164.7               42,250        at most 43,000
-fdb_home    1,036 x 110.4        1,031.68 x 106.1             114,370       at most 116,500
-fdb_top     1,050 x 345.4                                     362,670       at most 368,000
+fdb_cache   250 x 168.75         245.68 x 164.43              42,188        at most 43,000
+fdb_home    1,036 x 110.43       1,031.68 x 106.11            114,405       at most 116,500
+fdb_top     1,050 x 345.33                                    362,597       at most 368,000
 ==========  ===================  ===========================  ============  ==================
 
-The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9 um south margin, home (110.4 um), the 45 um strip, the cache row (169.0 um) and a 12 um north margin, which is 345.4 um. The ratio is 3.04 to 1. The heights come out of the flow on the row grid, so the last digit can move by a row (0.27 um).
+The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9.18 um south margin, home (110.43 um), the 45.09 um strip, the cache row (168.75 um) and an 11.88 um north margin, which is 345.33 um in fdb_top-r14. The ratio is 3.04 to 1. Every height is a whole number of 0.27 um rows, so home's core holds 393 rows and the cache's 609.
 
-The caches keep their macro columns. Each lane's two macros are stacked 109.6 um tall (two 46.8 um macros and a 16 um channel between them), which leaves about 27 um north of the stack for the pipe registers under the pipe pins and 27 um south of it for the network logic. The extra 25 um of width goes to the three channels between the columns, 24 um each beside lanes 0 and 3 and about 65 um in the middle for the miss CAM, result queue and control.
+The caches keep their macro columns. Each lane's two macros are stacked 109.6 um tall (two 46.8 um macros and a 16 um channel between them), which leaves about 27 um north of the stack for the pipe registers under the pipe pins and 27 um south of it for the network logic, 25 um each once the 2.16 um macro halo is taken off. The extra 25 um of width goes to the three channels between the columns, 24 um each beside lanes 0 and 3 and about 65 um in the middle for the miss CAM, result queue and control.
 
-Home keeps its four shards side by side, now about 258 um each. The 84 um data macros stand on the south side of its 106 um core, so the north band for the request queues, the network ports and the learn and host unit is about 22 um tall, 11 um less than before. The control channel of each shard grows from about 18 to 43 um and takes the logic that the north band loses.
+Home keeps its four shards side by side, now about 258 um each. The 84 um data macros stand on the south side of its 106 um core, so the north band for the request queues, the network ports and the learn and host unit is about 22 um tall, or 20 um beyond the macros' halo, 11 um less than before. The control channel of each shard grows from about 18 to 43 um and takes the logic that the north band loses.
 
 The network strip stays 45 um tall, because its height is set by the buses and not by the cells. The busiest cut needs about 780 wires (see Network strip), and 45 um gives about 1,230 tracks on M4 and M6 after the router's layer adjustment. The top's own cells, about 31,000 with the port buffers, need about 7,000 um² and take a band of about 28 um along the strip's length at 25%, which leaves 8 um clear of the partitions' pin rows on each side.
 
@@ -456,6 +456,8 @@ In home, each shard is about 258 um wide. The bank-0 and bank-1 macros of each w
 
 Pins
 ~~~~
+
+Pins on the north and south edges are on M5 and those on the west and east edges on M4, at the 0.048 um track pitch with at least four tracks between pins.
 
 ============================  =====================================================================
 Pins                          Place
