@@ -136,11 +136,12 @@ if {[info exists ::flow_sdc]} {
   # them by case analysis: bound their paths to clk registers and ready outputs by the shift
   # period, so that the flow keeps their hold repair without buffering them for 952 ps
   set_max_delay 10000 -from $test_in
-  # The top wires each scan_in pin straight to home's pin. Its branch balance of 20 ps does not
-  # bound the chain inputs' hold: in the top's routed fdb_top-r4 the data reached home's pins about
-  # 52 ps before home's budget allows at the fast corner (-25.1 ps at the top where home kept
-  # +26.7 ps). The flow repairs the chain inputs' hold against 60 ps early, and sign-off keeps 0.
-  set_input_delay {*}$core -min -60 $core_chains
+  # The top's branch balance of 20 ps can bring a chain input up to 20 ps before home's own
+  # reference, and sign-off counts 15 ps of the top's port buffer, so the flow repairs the chain
+  # inputs' hold against data 10 ps early. Against 60 ps early, as when the top wired its pins
+  # straight to home's (fdb_top-r4), the repair put up to four HB cells on each input and setup
+  # then missed at 60% by up to 22.6 ps (fdb_home-r17).
+  set_input_delay {*}$core -min -10 $core_chains
   # The ring inputs' hold read -10.3 ps at the fast corner in flat timing (run flat_timing-r2),
   # where home alone kept +8.8 ps and the top on home's views +4.0 ps. The flow repairs them
   # against data 20 ps early, and sign-off keeps 0.

@@ -152,10 +152,13 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 # Each host net gets a buffer in a region of the band above home's host pins and a chain of
 # repeaters along the strip toward its edge, the last beside the host pin as its port buffer, all
 # held from repair. The wires stay at single width: double width and spacing on M6 broke the
-# deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). In rev B
-# the buffers above home stay and only the repeaters move to the east side.
+# deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). Over the
+# 520 um from home's pins to the edge, four repeaters 130 um apart left the notification outputs
+# and host_ntf_tready 16 ps better in sum than six at 87 um, and three 52 ps worse than four
+# (trial routes beside fdb_top-r14). In rev B the buffers above home stay and only the
+# repeaters move to the east side.
 set buffer_master BUFx12f_ASAP7_75t_SL
-set repeaters 6
+set repeaters 4
 
 # Keep the host regions to the band's 15 south rows
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
