@@ -28,6 +28,7 @@ eco_READS := eco.tcl
 
 floorplan_EXTRA := flow/lib/scan_swap.tcl
 place_EXTRA := flow/lib/scan_stitch.tcl
+cts_EXTRA := flow/lib/scan_order.tcl
 
 # Write a content stamp only when the sum of its inputs changes
 define stamp

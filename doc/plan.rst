@@ -603,7 +603,7 @@ The macro power is assumed at 3 mW per 64x256 or 256x128 and 2 mW per 256x64. Th
 Scan
 ----
 
-Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, stitched by location after global placement, and a chain never ends on a synchronizer's first stage. The plan aims at about 1,000 cells a chain.
+Every flip-flop except those of the reset synchronizers is a scan cell. ASAP7's scan flip-flop has only QN, so the chains invert. Chains are separate for each clock domain, stitched by location after global placement and ordered again along the clock tree once it is built, so that neighbours in a chain share a leaf net of the tree. A chain never ends on a synchronizer's first stage. The plan aims at about 1,000 cells a chain.
 
 The chain map as built is below. ``fdb_pkg`` fixes 20, 26 and 10 chains per level (``CACHE_SCAN_CHAINS``, ``HOME_SCAN_CHAINS`` and ``TOP_SCAN_CHAINS``), and each level shifts its ``ring_clk`` flip-flops on its last chain and its ``clk`` flip-flops on the others. The block has 116 chains on ``scan_in[115:0]`` and ``scan_out[115:0]`` at the south edge.
 

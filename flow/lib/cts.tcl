@@ -50,6 +50,9 @@ foreach {pin root} $held {
   puts "flow: [[$pin getInst] getName] clocked from [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
 }
 
+# Order the scan chains along the tree, so that neighbours share a leaf
+source flow/lib/scan_order.tcl
+
 # Time on the built tree; port budgets now count from the mean arrival, found on wires
 set ::clock_tree_built 1
 estimate_parasitics -placement
