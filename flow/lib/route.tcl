@@ -9,8 +9,59 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 lassign [split $signal_layers -] bottom top
+
+# Route again the signal nets around the markers that the router leaves
+# An incremental route of the cache left one short in a crowded spot, and routing its two nets
+# again met the same knot. Routing every signal net of the cells within 3 um of it closed it.
+proc route_around_markers {} {
+  global build bottom top
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {3 * $dbu}]
+  for {set round 0} {$round < 2} {incr round} {
+    set in [open $build/route.drc.rpt]
+    set text [read $in]
+    close $in
+    set boxes {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    }
+    if {[llength $boxes] == 0} return
+    if {[llength $boxes] > 100} {
+      puts "flow: [llength $boxes] markers left, too many to route around"
+      return
+    }
+
+    # Collect the signal nets of the cells near each marker
+    set names {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach marker $boxes {
+        lassign $marker x0 y0 x1 y1
+        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach ||
+            [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} continue
+        foreach pin [$inst getITerms] {
+          set net [$pin getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set names [$net getName] 1 }
+        }
+        break
+      }
+    }
+    puts "flow: routing [dict size $names] nets again around [llength $boxes] markers"
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
+
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+route_around_markers
 
 # Note each net's pins and their places, to find the nets that a repair touches
 proc net_pins {} {
@@ -40,6 +91,7 @@ proc reroute_touched {before what} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $build/route.drc.rpt -droute_end_iter 64 -verbose 1
+  route_around_markers
 }
 
 # Repair hold on extracted wires, where the global routes had hidden it
