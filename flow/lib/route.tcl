@@ -114,7 +114,9 @@ if {![catch {extract_wires route}]} {
 # tree at the slow corner and late at the fast one, it stacked two to four buffers where the
 # extracted wires need one, and those paths then missed setup by up to 43 ps. The hold buffers on
 # failing setup paths go, and hold is repaired again on extracted wires, which leaves setup alone.
-if {![catch {extract_wires route}]} {
+# A second round runs only on a miss: in the cache, the first round aimed at 5 ps and its
+# reroute left -3.2 ps.
+for {set round 0} {$round < 2 && ![catch {extract_wires route}]} {incr round} {
   read_constraints
   set names {}
   foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
@@ -130,6 +132,7 @@ if {![catch {extract_wires route}]} {
   puts "flow: [llength $names] hold buffers on failing setup paths, setup [format %.1f $setup] ps"
   # Aim 5 ps over zero, since sign-off read the routed cache's setup 2 ps below the flow
   set setup_margin 5
+  if {$round > 0 && $setup >= 0} break
   if {[llength $names] || $setup < $setup_margin} {
     set before [net_pins]
     global_route -start_incremental
@@ -159,6 +162,8 @@ if {![catch {extract_wires route}]} {
     }
     puts "flow: $swapped scan flops swapped to SLVT"
     reroute_touched $before "hold buffer rework and setup repair"
+  } else {
+    break
   }
 }
 
