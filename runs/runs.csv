@@ -117,3 +117,9 @@ fdb_top-r13,fdb_top,place,-13.2,-13.2,19.3,,,,24761
 fdb_top-r13,fdb_top,route,-5.4,-5.4,7.9,,0,,31359
 flat_timing-r3,fdb_top,flat-slow,-1.9,-2.0,28.1,,,,477461
 flat_timing-r3,fdb_top,flat-fast,115.5,0.0,2.0,,,,477461
+scan-order-r1,fdb_cache,cts,6.3,0.0,9.6,,,,72817
+scan-order-r1,fdb_cache,route,0.5,0.0,11.7,,0,24982,74273
+scan-order-r1,fdb_home,cts,0.4,0.0,6.5,,,,101694
+scan-order-r1,fdb_home,route,0.5,0.0,7.5,,0,68415,106716
+scan-order-r1,fdb_top,cts,-61.9,-2913.1,-13.3,,,,25049
+scan-order-r1,fdb_top,route,3.1,0.0,9.9,,0,287875,26007
