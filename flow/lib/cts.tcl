@@ -53,6 +53,9 @@ foreach {pin root} $held {
 # A level may move some sinks within its tree
 if {[llength [info procs adjust_clock_sinks]]} { adjust_clock_sinks }
 
+# Order the scan chains along the tree, so that neighbours share a leaf
+source flow/lib/scan_order.tcl
+
 # Time on the built tree; port budgets now count from the mean arrival, found on wires
 set ::clock_tree_built 1
 estimate_parasitics -placement
