@@ -202,3 +202,79 @@ Before the RTL was written, the cache-home protocol and the two pipelines were m
      - Not a fault of the design, because a learn sends no invalidation. The Havre-FDB interface specification, section Ordering, states the case as the one exception to that rule.
      - Murphi message model (``STRICT_NOT_FOUND`` finds the case, and the checked model allows it), testbench scenario review case 2 (run test=learn)
      - model passing, testbench passing
+
+Outline review
+--------------
+
+The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewed before the levels were reflowed, by a reviewer who read only the specification and the revised plan. The rows give what that review showed and what was done. Statuses name the run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 14 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - O1
+     - Home's host pins stand at the middle of the wider die, so each host net needs about 520 um of top wire. The double-width chain already missed by 5.4 ps over 470 um, and scaling gave a miss of about 34 ps.
+     - high
+     - The wide wires broke the deck's rules and go. Four BUFx12f repeaters 130 um apart, the last beside the pin, beat six and three in trial routes. Home clocks its 66 host output flops one tree stage early, and keeps 28% behind ``host_ntf_tready``.
+     - Flow runs of the top on the new outline (``runs/runs.csv``)
+     - open
+   * - O2
+     - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
+     - medium
+     - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire.
+     - Cache flow runs from fdb_cache-r16, rev B sign-off
+     - open
+   * - O3
+     - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.
+     - medium
+     - The ring and scan pins that reach one partition pin stand straight below it. The flow reads 495.9 ps of ``ring_clk`` insertion in fdb_top-r14.
+     - fdb_top-r14 flow, ``make clock-tree`` still to run on the new outline
+     - open
+   * - O4
+     - The strip's track count left out the host nets' double width and spacing, about 915 tracks rather than 780 at the middle cut.
+     - medium
+     - The host nets are single width again, so the count of about 780 stands.
+     - fdb_top-r14 global route
+     - passing
+   * - O5
+     - Home's core of 106.08 um is not a whole number of rows, and the band heights ignored the macro halo.
+     - low
+     - The plan states 393 rows (110.43 um) and the bands net of the halo.
+     - fdb_home-r16 floorplan
+     - passing
+   * - O6
+     - The north margin holds more than the 1,000 cells the plan gave: the pipe pins alone need about 1,100 buffers.
+     - low
+     - The plan states about 1,150. The top placed 1,296 port buffers in both margins.
+     - fdb_top-r14 floorplan
+     - passing
+   * - O7
+     - Lengths in the revised sections came from the 950 um die (trunk 356 um, home's tree 468 um, strip leg 720 um, host wire 450 um).
+     - low
+     - Updated to 393, 516, 780 and 520 um.
+     - The plan
+     - passing
+   * - O8
+     - The power grid section gave two M7 pitches, a 12 um channel that the 10.912 um pitch does not divide, and 8.4% where 56 mV is 8.9% of 0.63 V.
+     - low
+     - One pitch of 10.912 um, the channel of 11.888 um that the 0.192 um grid gives, and the measured 58.5 mV, 8.36% of the analysis's 0.7 V.
+     - The plan
+     - passing
+   * - O9
+     - The rev B allowance was counted on an old database and four repeaters a net.
+     - low
+     - Counted again on the rev A database that rev B starts from, in rev B's record.
+     - Rev B record
+     - open
+   * - O10
+     - The plan gave no pin layer or pitch, so pin fit could not be checked from it.
+     - low
+     - The plan states M5 on the north and south edges, M4 on the west and east, 0.048 um tracks, four tracks apart.
+     - The plan
+     - passing
