@@ -469,7 +469,7 @@ Ring, ring_clk, ring_rst_n    South edge
 Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
 ============================  =====================================================================
 
-The host stream pins of rev A and rev B lie about equally far from the learn and host unit, so the rev B move needs only new buffers on the 134 host nets. Each host net has a hub buffer in the band above home's host pins and four BUFx12f repeaters 92 um apart along the strip toward its edge, all held from repair, on double-width wires with double spacing (non-default rule ``host_wide``). Three BUFx6f repeaters on single-width wires had left the notification outputs 32.7 ps short once the top's registers were balanced to the partitions' trees (fdb_top-r11), because most of each stage's delay was in the wire. The hub buffers stay in both revisions, so the move rebuilds only the wire and the repeaters between them and the edge pins. That is 536 repeater cells (134 nets with four each) to move, against 902 cells, which is 3% of the top as routed in fdb_top-r12. The review's estimate of the allowance was 930, on the 31,000 cells of the specification.
+The host stream pins of rev A and rev B lie equally far from the learn and host unit, about 520 um, so the rev B move needs only new buffers on the 134 host nets. Each host net has a hub buffer in the band above home's host pins and four BUFx12f repeaters 130 um apart along the strip toward its edge, the last beside the pin as its port buffer, all held from repair. The wires are single width. Double width and spacing gained about 10 ps in fdb_top-r13 but broke the deck's M6 spacing and bend rules, and in trial routes on the new outline four repeaters beat six and three. Home clocks the 66 host output flops one stage ahead of their leaves, which moves about 20 ps from the ``host_ntf_tready`` input path to the notification outputs, whose sum is what the chain's length fixes. The hub buffers stay in both revisions, so the move rebuilds only the wire and the repeaters between them and the edge pins, 536 repeaters (134 nets with four each), against 3% of the top's cells.
 
 Rev B
 ~~~~~
