@@ -76,14 +76,15 @@ proc hang_sram_clocks {held} {
   return {}
 }
 
-# Host output registers, one stage ahead of the tree's leaves
+# Host output registers on a branch of their own
 # The notification output flops stand at the middle of home's north edge, and the top's repeater
-# chain from there to the block's edge takes about 280 ps of the 476 ps that the specification's
-# 50% leaves. Their leaves clocked them about 40 ps after the mean of home's registers (run
-# fdb_home-r16), which the top's path missed by up to 37 ps (fdb_top-r14). A buffer of their own,
-# fed from the net two buffers above their leaf, clocks them a stage earlier. Their data comes
-# from the notification queue beside them, with room to spare, and the top's hold at its host
-# outputs counts the whole repeater chain.
+# chain from there to the block's edge takes most of the 476 ps that the specification's 50%
+# leaves. Their leaves clocked them about 40 ps after the mean of home's registers (run
+# fdb_home-r16), which the top's path missed by up to 37 ps (fdb_top-r14). A branch of two
+# buffers of their own, fed from the net two buffers above their leaf, keeps the tree's depth
+# but drives only them. Fed through one buffer they came about 45 ps early (fdb_home-r20), and
+# host_ntf_tready, which loads the same flops across the same repeater chain, then missed by
+# 18.6 ps, so the sum of the two paths, which the chain's length fixes, is shared between them.
 set host_clock_stages 2
 proc adjust_clock_sinks {} {
   global host_clock_stages
@@ -122,7 +123,7 @@ proc adjust_clock_sinks {} {
     set net [[$driver findITerm A] getNet]
   }
 
-  # Clock the flops from a buffer of their own at their centre
+  # Clock the flops through two buffers of their own at their centre
   set sum_x 0
   set sum_y 0
   foreach flop $flops {
@@ -130,13 +131,18 @@ proc adjust_clock_sinks {} {
     incr sum_x $x
     incr sum_y $y
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] host_clock_buffer]
-  set clock [odb::dbNet_create $block host_clock]
-  $clock setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $clock
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  foreach stage {1 2} master {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] host_clock_buffer_$stage]
+    set clock [odb::dbNet_create $block host_clock_$stage]
+    $clock setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $clock
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $clock
+  }
   foreach flop $flops { [$flop findITerm CLK] connect $clock }
-  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-  $buffer setPlacementStatus PLACED
-  puts "flow: [llength $flops] host output flops clocked by host_clock_buffer from [$net getName], $host_clock_stages stages above their leaf $leaf"
+  puts "flow: [llength $flops] host output flops clocked through host_clock_buffer_1 and _2, from the net $host_clock_stages buffers above their leaf $leaf"
 }
