@@ -149,16 +149,17 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins and [llength $test_pins] test pins south by the pin placer"
 
 # Buffer the host nets
-# Each host net gets a buffer in a region of the band above home's host pins and a chain of
+# Each host net gets a cell in a region of the band above home's host pins and a chain of
 # repeaters along the strip toward its edge, the last beside the host pin as its port buffer, all
 # held from repair. The wires stay at single width: double width and spacing on M6 broke the
 # deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). Over the
-# 520 um from home's pins to the edge, four repeaters 130 um apart left the notification outputs
-# and host_ntf_tready 16 ps better in sum than six at 87 um, and three 52 ps worse than four
-# (trial routes beside fdb_top-r14). In rev B the buffers above home stay and only the
-# repeaters move to the east side.
-set buffer_master BUFx12f_ASAP7_75t_SL
-set repeaters 4
+# 520 um from home's pins to the edge, the sum of the notification outputs' and host_ntf_tready's
+# slacks, which the chain's length fixes, came to -21.7 ps with six BUFx12f repeaters, +15.5 and
+# -31.7 ps with four (on home's views of r16 and r21), -11.6 ps with three, and -22.9 ps with
+# six INVx8 stages, five repeaters and the hub (trial routes beside fdb_top-r14 and r15). The
+# inverters are kept. In rev B the cells above home stay and only the repeaters move east.
+set buffer_master INVx8_ASAP7_75t_SL
+set repeaters 5
 
 # Keep the host regions to the band's 15 south rows
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
@@ -173,12 +174,6 @@ proc add_region {name x0 x1} {
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($host_y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($host_y1 * $dbu)}]
   return [odb::dbGroup_create $region $name]
-}
-proc hold_buffer {buffer group} {
-  global block held
-  set inst [$block findInst [get_name $buffer]]
-  $group addInst $inst
-  lappend held $inst
 }
 set held {}
 
@@ -216,36 +211,53 @@ odb::dbBox_create $port_region [expr {round($core_x0 * $dbu)}] [expr {round($ban
   [expr {round(($core_x0 + 12) * $dbu)}] [expr {round($band_y1 * $dbu)}]
 set group($repeaters) [odb::dbGroup_create $port_region host_repeater_$repeaters]
 
-# Chain each net from its pin to home: hub first, then repeaters outward
+# Chain each net from home's pin to its port: the hub, then the repeaters outward
+# The chain is built cell by cell, since it may invert, and it must then invert an even number
+# of times.
+if {[string match INV* $buffer_master] && $repeaters % 2 == 0} {
+  error "fdb_top floorplan: a chain of [expr {$repeaters + 1}] inverters would invert the host nets"
+}
+proc chain_cell {name x y group} {
+  global block buffer_master held
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+  $inst setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $inst setPlacementStatus PLACED
+  $group addInst $inst
+  lappend held $inst
+  return $inst
+}
 set hub_y [expr {($host_y0 + $host_y1) / 2}]
 foreach name [lsort -dictionary $host_pins] {
   set port [$block findBTerm $name]
   set safe [string map {[ _ ] {}} $name]
   set box [$home_pin($name) getBBox]
   set hub_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+
+  # Cells from home outward, home's pin on a net of its own
+  set cells [list [chain_cell host_hub_$safe $hub_x $hub_y $hub_group]]
+  for {set stage 1} {$stage <= $repeaters} {incr stage} {
+    lappend cells [chain_cell host_repeater_${stage}_$safe [repeater_x $hub_x $stage] $hub_y $group($stage)]
+  }
+  set port_net [$port getNet]
+  $home_pin($name) disconnect
+  set net [odb::dbNet_create $block host_home_$safe]
+  $home_pin($name) connect $net
+
+  # Wire them in the signal's direction, the port keeping its own net at the far end
   if {[$port getIoType] eq "INPUT"} {
-    # Insert ahead of home's pin, then ahead of each new buffer, walking toward the port
-    set load "[$home getName]/[[$home_pin($name) getMTerm] getName]"
-    set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list [get_pins [string map {[ \\[ ] \\]} $load]]] \
-      -location [list $hub_x $hub_y] -buffer_name host_hub_$safe -net_name host_hub_$safe]
-    hold_buffer $buffer $hub_group
-    for {set stage 1} {$stage <= $repeaters} {incr stage} {
-      set load [get_pins -of_objects $buffer -filter "direction == input"]
-      set buffer [insert_buffer -buffer_cell $buffer_master -load_pins [list $load] \
-        -location [list [repeater_x $hub_x $stage] $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
-      hold_buffer $buffer $group($stage)
-    }
+    set order [lreverse $cells]
+    set nets [list $port_net]
+    for {set stage $repeaters} {$stage > 0} {incr stage -1} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
+    lappend nets $net
   } else {
-    # Insert after home's pin, then after each new buffer, walking toward the port
-    set buffer [insert_buffer -buffer_cell $buffer_master -net [[$home_pin($name) getNet] getName] \
-      -location [list $hub_x $hub_y] -buffer_name host_hub_$safe -net_name host_hub_$safe]
-    hold_buffer $buffer $hub_group
-    for {set stage 1} {$stage <= $repeaters} {incr stage} {
-      set driven [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-      set buffer [insert_buffer -buffer_cell $buffer_master -net [get_name $driven] \
-        -location [list [repeater_x $hub_x $stage] $hub_y] -buffer_name host_repeater_${stage}_$safe -net_name host_repeater_${stage}_$safe]
-      hold_buffer $buffer $group($stage)
-    }
+    set order $cells
+    set nets [list $net]
+    for {set stage 1} {$stage <= $repeaters} {incr stage} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
+    lappend nets $port_net
+  }
+  foreach cell $order input [lrange $nets 0 end-1] output [lrange $nets 1 end] {
+    [$cell findITerm A] connect $input
+    [$cell findITerm Y] connect $output
   }
 }
 foreach inst $held {
