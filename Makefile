@@ -4,7 +4,7 @@ BUILD := build
 include tools/tools.mk
 
 LEVELS := cache home top
-STAGES := floorplan pdn place cts groute route finish eco
+STAGES := floorplan pdn place cts groute route finish
 
 # Synthesis sources of each level; the SRAM models serve simulation only
 RTL_DIR ?= rtl
@@ -24,7 +24,6 @@ cts_READS := clock.tcl
 groute_READS := clock.tcl
 route_READS := clock.tcl
 finish_READS :=
-eco_READS := eco.tcl
 
 floorplan_EXTRA := flow/lib/scan_swap.tcl
 place_EXTRA := flow/lib/scan_stitch.tcl
@@ -110,7 +109,6 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),groute,cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,groute.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,finish.odb)))
 
 clean-levels:
 	rm -rf $(addprefix $(BUILD)/fdb_,$(LEVELS))
@@ -173,6 +171,29 @@ $(BUILD)/fdb_$(1)/final.gds: $(BUILD)/fdb_$(1)/finish.odb flow/lib/stream.py $(B
 	mv $$@.part $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Rev B: an ECO on rev A's finished top, written under the name revb beside rev A's stages.
+# The partitions ship as they are in rev A, since neither their pins nor their budgets change.
+REVB := $(BUILD)/fdb_top/revb
+top-revb: $(REVB).odb
+top-revb-gds: $(REVB).gds
+.PHONY: top-revb top-revb-gds
+
+$(REVB).sum: $(BUILD)/fdb_top/finish.odb FORCE
+	$(call stamp,$(BUILD)/fdb_top/finish.odb flow/lib/eco.tcl $(FLOW_COMMON) flow/fdb_top/setup.tcl \
+	  flow/fdb_top/clock.tcl flow/fdb_top/eco_revb.tcl constraints/fdb_top_revb.func.sdc $(VIEWS_top))
+
+$(REVB).odb: $(REVB).sum
+	LEVEL=fdb_top LEVEL_BUILD=$(BUILD)/fdb_top THREADS=$(THREADS) REVISION=revb \
+	  $(PNR) $(PNR_FLAGS) -log $(REVB).log flow/lib/eco.tcl \
+	  | grep --line-buffered -E "^flow:|ERROR" \
+	  || { tail -30 $(REVB).log; exit 1; }
+
+$(REVB).gds: $(REVB).odb flow/lib/stream.py $(BLOCKS_top)
+	$(PYTHON) flow/lib/stream.py --def $(REVB).def --out $@.part --top fdb_top \
+	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --lefs $(KIT_LEFS) $(MACRO_LEFS_top) --cells $(KIT_GDS) \
+	  --blocks $(BLOCKS_top) --empty 'fakeram*'
+	mv $@.part $@
 
 # Shift simulation through every scan chain of each level's final netlist
 scan-shift:
