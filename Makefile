@@ -195,6 +195,39 @@ $(REVB).gds: $(REVB).odb flow/lib/stream.py $(BLOCKS_top)
 	  --blocks $(BLOCKS_top) --empty 'fakeram*'
 	mv $@.part $@
 
+# Rev B's port budgets in its functional constraints, which sign-off holds only to rev A's
+# locked 40% at the pipe ports
+check-revb-budgets:
+	$(PNR) $(PNR_FLAGS) scripts/port_budgets.tcl | grep --line-buffered -E "^budgets:"
+.PHONY: check-revb-budgets
+
+# Rev B's clock tree against rev A's: every clock buffer, inverter and gate with its master,
+# place and sinks, the disturbance of every level, and flat insertion and skew of both revisions
+# at both corners. The partitions ship rev A's databases in rev B.
+COMPARE := $(BUILD)/compare
+REVB_DATABASE_cache := $(BUILD)/fdb_cache/finish.odb
+REVB_DATABASE_home := $(BUILD)/fdb_home/finish.odb
+REVB_DATABASE_top := $(REVB).odb
+REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_SDC=constraints/fdb_top_revb.func.sdc
+clock-compare: $(REVB).odb
+	@mkdir -p $(COMPARE)/a $(COMPARE)/b
+	@status=0; \
+	$(foreach level,$(LEVELS),for revision in a b; do \
+	  database=$(BUILD)/fdb_$(level)/finish.odb; [ $$revision = b ] && database=$(REVB_DATABASE_$(level)); \
+	  CLOCK_DATABASE=$$database CLOCK_OUT=$(COMPARE)/$$revision/fdb_$(level).cells \
+	    $(PNR) $(PNR_FLAGS) scripts/clock_cells.tcl | grep -E "^cells:" || status=1; \
+	done;) \
+	for corner in slow fast; do for revision in a b; do \
+	  flat=; [ $$revision = b ] && flat="$(REVB_FLAT)"; \
+	  env $$flat FLAT_BUILD=$(BUILD) FLAT_OUT=$(COMPARE)/$$revision FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) -log $(COMPARE)/$$revision/clock_tree.$$corner.log scripts/clock_tree.tcl \
+	    | grep -E "^flat: .*(clock tree|ERROR)" | sed "s/^/rev $$revision /"; \
+	done; done; \
+	tclsh scripts/clock_compare.tcl || status=1; exit $$status
+clock-compare-bad:
+	BUILD=$(BUILD) PNR="$(PNR) $(PNR_FLAGS)" bash scripts/revb_bad_inputs.sh
+.PHONY: clock-compare clock-compare-bad
+
 # Shift simulation through every scan chain of each level's final netlist
 scan-shift:
 	bash scripts/scan_shift.sh

@@ -13,9 +13,9 @@ foreach {name variable} {insertion FLAT_INSERTION_LIMIT block_skew FLAT_BLOCK_SK
   }
 }
 
-# Read the functional constraints on the built clock tree
+# Read the functional constraints on the built clock tree; FLAT_SDC names another revision's
 set ::clock_tree_built 1
-read_sdc constraints/fdb_top.func.sdc
+read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/fdb_top.func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Late arrival of each clock's rising edge at a pin
