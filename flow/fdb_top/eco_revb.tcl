@@ -87,7 +87,6 @@ puts [format "flow: revb: %d host pins on the east edge from %.3f to %.3f um" [l
 # and a port buffer beside its pin. Each keeps its row; legalization then moves it the least.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set moved 0
-set emptied {}
 dict for {name entry} $chains {
   lassign $entry hub chain
   set port [$block findBTerm $name]
@@ -106,11 +105,6 @@ dict for {name entry} $chains {
     } else {
       set x [expr {$core_x1 - $width}]
       set y $pin_y
-    }
-    set group [$inst getGroup]
-    if {$group ne "NULL"} {
-      $group removeInst $inst
-      dict set emptied [$group getName] $group
     }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -140,12 +134,15 @@ foreach net [$block getNets] {
 }
 puts [format "flow: revb: %d strip nets east of x %.1f um to be routed again" $ripped [expr {$hub_x0 / double($dbu)}]]
 
-# Drop the placement regions that the move left empty
-dict for {name group} $emptied {
-  if {[llength [$group getInsts]]} continue
+# Drop the placement regions
+# They only steered rev A's placement of the hub, repeater and clock trunk cells, and nothing is
+# placed by them after this ECO, while OpenROAD's check_placement stops with a vector range
+# error on a database that holds them. Unchanged cells stay locked through legalization.
+foreach group [$block getGroups] {
+  set name [$group getName]
   set region [$group getRegion]
+  foreach inst [$group getInsts] { $group removeInst $inst }
   odb::dbGroup_destroy $group
   if {$region ne "NULL"} { odb::dbRegion_destroy $region }
-  puts "flow: revb: region $name dropped"
+  puts "flow: revb: placement region $name dropped"
 }
-
