@@ -289,13 +289,14 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
-# Sign-off of every level, one level at a time since each run takes most of the memory, then the
-# project's own checks. A level's run reads the GDS and views that this builds.
+# Sign-off of every level and of rev B's top, one run at a time since each takes most of the
+# memory, then the project's own checks. A run reads the GDS and views that this builds.
 SIGNOFF_JOBS := 4
-OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum
-signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds)
+OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
+  check-revb-budgets clock-compare
+signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(REVB).gds
 	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/fdb_$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for config in $(LEVELS) top_revb; do signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 .PHONY: signoff
