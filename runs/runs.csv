@@ -117,3 +117,4 @@ fdb_top-r13,fdb_top,place,-13.2,-13.2,19.3,,,,24761
 fdb_top-r13,fdb_top,route,-5.4,-5.4,7.9,,0,,31359
 flat_timing-r3,fdb_top,flat-slow,-1.9,-2.0,28.1,,,,477461
 flat_timing-r3,fdb_top,flat-fast,115.5,0.0,2.0,,,,477461
+revb-r1,fdb_top,eco,5.8,0.0,7.7,,0,,31359
