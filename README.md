@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r13: the four caches in the north row, home in the south row, and the network strip between them with the host repeater chains running west. The placed cache of run fdb_cache-r10 is in [runs/fdb_cache-r10-place.png](runs/fdb_cache-r10-place.png).
 
-**Status: not signed off.** Rev A is implemented at full size at every level and taken to GDS, with hand-off views. Each level has had a whole sign-off run in both modes. The cache gives **SIGNOFF PASS** (run signoff-r2, on the final testbench); home FAILS on a 6.1 ps shift-mode hold miss and on eight shift exceptions that match no path, and the top FAILS on the items listed below. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (below). Rev B (the ECO) has not been started.
+**Status: not signed off.** Rev A is implemented at full size at every level and taken to GDS, with hand-off views. Each level has had a whole sign-off run in both modes. The cache gives **SIGNOFF PASS** (run signoff-r2, on the final testbench); home FAILS on a 6.1 ps shift-mode hold miss and on eight shift exceptions that match no path, and the top FAILS on the items listed below. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (below). Rev B is built by ECO on rev A's routed top (run [revb-r1](runs/revb-r1.rst)): its host pins are on the east edge, its clock tree matches rev A's cell by cell, it moves 1.71% of the top's cells, and its partial sign-off passes lock, placement, frozen, slack and routing and fails on rev A's two electrical misses. Its whole sign-off has not been run.
 
 ## Targets and results
 
@@ -38,6 +38,9 @@ Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record
 | Cells in home about 62,000 | 83,613 synthesized, 115,780 routed | home r15 | over; plan corrected in doc/plan.rst |
 | 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
+| Rev B: at most 3% of each level's standard cells added or moved | top 536 moved of 31,359 (1.71%), partitions unchanged | revb-r1, make clock-compare | met |
+| Rev B: clock tree cells and places frozen | 708, 1,645 and 1,200 clock cells and ports of top, home and cache unchanged with their sinks; insertion within 2.9 ps of rev A's | revb-r1, make clock-compare | met |
+| Rev B: pipe budgets 55% | top setup +26.7 ps, hold +7.4 ps in sign-off's slack check on the partitions' views | revb-r1 | met at the top |
 
 ## RTL freeze
 
@@ -71,6 +74,8 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make signoff` | GDS of every level, `signoff run` at each level in turn, then the project's own checks |
 | `make cache-finish`, `make home-finish`, `make top-finish` | A level through its finishing stage; any stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`) works the same way |
 | `make cache-gds` (`-home`, `-top`) | The level's GDS, streamed from its finished DEF; the top's holds the partitions' |
+| `make top-revb`, `make top-revb-gds` | Rev B's top by ECO on rev A's finished top, and its GDS |
+| `make clock-compare`, `make check-revb-budgets` | Rev B's clock tree and disturbance against rev A's; rev B's port budgets in its constraints |
 | `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of every level in `build/handoff`, with a checksum manifest |
 | `make bench` | Every run of the top-level testbench, ending with "N passed, N failed" |
 | `make check-floorplan`, `make check-targets`, `make check-legal` | Floorplan and scan targets of the placed levels; outline, utilization, channels, SLVT and pin sides of the finished ones; placement legality |
@@ -81,7 +86,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make model` | The Murphi models (needs the Debian package rumur), outside CI |
 | `signoff run signoff/NAME.toml` | Sign-off of one level; only SIGNOFF PASS is signed off |
 
-Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
+Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
 CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level. It takes over an hour on this machine, most of it in the top's mutant check, against the specification's aim of 30 minutes.
 
