@@ -83,8 +83,9 @@ puts [format "flow: revb: %d host pins on the east edge from %.3f to %.3f um" [l
   [expr {$first + $shift}] [expr {$first + $shift + $scale * ($last - $first)}]]
 
 # Move each chain east of its hub
-# Repeaters stand at even steps between the hub and the pin, counted from the hub as in rev A,
-# and a port buffer beside its pin. Each keeps its row; legalization then moves it the least.
+# The cells from the hub out to the outermost repeater stand at even steps between the hub and
+# the pin, counted from the hub as in rev A, and any port buffers beyond them beside the pin.
+# Each repeater keeps its row; legalization then moves it the least.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set moved 0
 dict for {name entry} $chains {
@@ -93,20 +94,21 @@ dict for {name entry} $chains {
   set pin_x [expr {[[$port getBBox] xMin] / double($dbu)}]
   set pin_y [expr {([[$port getBBox] yMin] + [[$port getBBox] yMax]) / 2.0 / $dbu}]
   set hub_x [expr {[lindex [$hub getLocation] 0] / double($dbu)}]
-  set repeaters [lsearch -all -inline -glob [lmap inst $chain { $inst getName }] host_repeater_*]
-  set count [llength $repeaters]
-  set stage 0
-  foreach inst [lreverse $chain] {
-    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-    if {[string match host_repeater_* [$inst getName]]} {
-      incr stage
-      set x [expr {$hub_x + $stage * ($pin_x - $hub_x) / ($count + 1)}]
-      set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
-    } else {
-      set x [expr {$core_x1 - $width}]
-      set y $pin_y
-    }
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set port_side 0
+  while {$port_side < [llength $chain] && ![string match host_repeater_* [[lindex $chain $port_side] getName]]} {
+    incr port_side
+  }
+  set spaced [lreverse [lrange $chain $port_side end]]
+  for {set stage 1} {$stage <= [llength $spaced]} {incr stage} {
+    set inst [lindex $spaced $stage-1]
+    set x [expr {$hub_x + $stage * ($pin_x - $hub_x) / ([llength $spaced] + 1)}]
+    $inst setLocation [expr {round($x * $dbu)}] [lindex [$inst getLocation] 1]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  foreach inst [lrange $chain 0 [expr {$port_side - 1}]] {
+    set x [expr {$core_x1 - [[$inst getMaster] getWidth] / double($dbu)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($pin_y * $dbu)}]
     $inst setPlacementStatus PLACED
     incr moved
   }
