@@ -197,7 +197,7 @@ $(REVB).gds: $(REVB).odb flow/lib/stream.py $(BLOCKS_top)
 
 # Rev B's port budgets in its functional constraints, which sign-off holds only to rev A's
 # locked 40% at the pipe ports
-check-revb-budgets:
+check-revb-budgets: $(REVB).odb
 	$(PNR) $(PNR_FLAGS) scripts/port_budgets.tcl | grep --line-buffered -E "^budgets:"
 .PHONY: check-revb-budgets
 
