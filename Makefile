@@ -4,7 +4,7 @@ BUILD := build
 include tools/tools.mk
 
 LEVELS := cache home top
-STAGES := floorplan pdn place cts groute route finish eco
+STAGES := floorplan pdn place cts groute route finish
 
 # Synthesis sources of each level; the SRAM models serve simulation only
 RTL_DIR ?= rtl
@@ -24,7 +24,6 @@ cts_READS := clock.tcl
 groute_READS := clock.tcl
 route_READS := clock.tcl
 finish_READS :=
-eco_READS := eco.tcl
 
 floorplan_EXTRA := flow/lib/scan_swap.tcl
 place_EXTRA := flow/lib/scan_stitch.tcl
@@ -111,7 +110,6 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),groute,cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,groute.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route.odb)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),eco,finish.odb)))
 
 clean-levels:
 	rm -rf $(addprefix $(BUILD)/fdb_,$(LEVELS))
@@ -175,6 +173,62 @@ $(BUILD)/fdb_$(1)/final.gds: $(BUILD)/fdb_$(1)/finish.odb flow/lib/stream.py $(B
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
+# Rev B: an ECO on rev A's finished top, written under the name revb beside rev A's stages.
+# The partitions ship as they are in rev A, since neither their pins nor their budgets change.
+REVB := $(BUILD)/fdb_top/revb
+top-revb: $(REVB).odb
+top-revb-gds: $(REVB).gds
+.PHONY: top-revb top-revb-gds
+
+$(REVB).sum: $(BUILD)/fdb_top/finish.odb FORCE
+	$(call stamp,$(BUILD)/fdb_top/finish.odb flow/lib/eco.tcl $(FLOW_COMMON) flow/fdb_top/setup.tcl \
+	  flow/fdb_top/clock.tcl flow/fdb_top/eco_revb.tcl constraints/fdb_top_revb.func.sdc $(VIEWS_top))
+
+$(REVB).odb: $(REVB).sum
+	LEVEL=fdb_top LEVEL_BUILD=$(BUILD)/fdb_top THREADS=$(THREADS) REVISION=revb \
+	  $(PNR) $(PNR_FLAGS) -log $(REVB).log flow/lib/eco.tcl \
+	  | grep --line-buffered -E "^flow:|ERROR" \
+	  || { tail -30 $(REVB).log; exit 1; }
+
+$(REVB).gds: $(REVB).odb flow/lib/stream.py $(BLOCKS_top)
+	$(PYTHON) flow/lib/stream.py --def $(REVB).def --out $@.part --top fdb_top \
+	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --lefs $(KIT_LEFS) $(MACRO_LEFS_top) --cells $(KIT_GDS) \
+	  --blocks $(BLOCKS_top) --empty 'fakeram*'
+	mv $@.part $@
+
+# Rev B's port budgets in its functional constraints, which sign-off holds only to rev A's
+# locked 40% at the pipe ports
+check-revb-budgets: $(REVB).odb
+	$(PNR) $(PNR_FLAGS) scripts/port_budgets.tcl | grep --line-buffered -E "^budgets:"
+.PHONY: check-revb-budgets
+
+# Rev B's clock tree against rev A's: every clock buffer, inverter and gate with its master,
+# place and sinks, the disturbance of every level, and flat insertion and skew of both revisions
+# at both corners. The partitions ship rev A's databases in rev B.
+COMPARE := $(BUILD)/compare
+REVB_DATABASE_cache := $(BUILD)/fdb_cache/finish.odb
+REVB_DATABASE_home := $(BUILD)/fdb_home/finish.odb
+REVB_DATABASE_top := $(REVB).odb
+REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_SDC=constraints/fdb_top_revb.func.sdc
+clock-compare: $(REVB).odb
+	@mkdir -p $(COMPARE)/a $(COMPARE)/b
+	@status=0; \
+	$(foreach level,$(LEVELS),for revision in a b; do \
+	  database=$(BUILD)/fdb_$(level)/finish.odb; [ $$revision = b ] && database=$(REVB_DATABASE_$(level)); \
+	  CLOCK_DATABASE=$$database CLOCK_OUT=$(COMPARE)/$$revision/fdb_$(level).cells \
+	    $(PNR) $(PNR_FLAGS) scripts/clock_cells.tcl | grep -E "^cells:" || status=1; \
+	done;) \
+	for corner in slow fast; do for revision in a b; do \
+	  flat=; [ $$revision = b ] && flat="$(REVB_FLAT)"; \
+	  env $$flat FLAT_BUILD=$(BUILD) FLAT_OUT=$(COMPARE)/$$revision FLAT_THREADS=$(FLAT_THREADS) FLAT_CORNER=$$corner \
+	    $(PNR) $(PNR_FLAGS) -log $(COMPARE)/$$revision/clock_tree.$$corner.log scripts/clock_tree.tcl \
+	    | grep -E "^flat: .*(clock tree|ERROR)" | sed "s/^/rev $$revision /"; \
+	done; done; \
+	tclsh scripts/clock_compare.tcl || status=1; exit $$status
+clock-compare-bad:
+	BUILD=$(BUILD) PNR="$(PNR) $(PNR_FLAGS)" bash scripts/revb_bad_inputs.sh
+.PHONY: clock-compare clock-compare-bad
+
 # Shift simulation through every scan chain of each level's final netlist
 scan-shift:
 	bash scripts/scan_shift.sh
@@ -236,13 +290,14 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
-# Sign-off of every level, one level at a time since each run takes most of the memory, then the
-# project's own checks. A level's run reads the GDS and views that this builds.
+# Sign-off of every level and of rev B's top, one run at a time since each takes most of the
+# memory, then the project's own checks. A run reads the GDS and views that this builds.
 SIGNOFF_JOBS := 4
-OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum
-signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds)
+OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
+  check-revb-budgets clock-compare
+signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(REVB).gds
 	@status=0; \
-	for level in $(LEVELS); do signoff run signoff/fdb_$$level.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for config in $(LEVELS) top_revb; do signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 .PHONY: signoff

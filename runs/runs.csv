@@ -123,3 +123,4 @@ scan-order-r1,fdb_home,cts,0.4,0.0,6.5,,,,101694
 scan-order-r1,fdb_home,route,0.5,0.0,7.5,,0,68415,106716
 scan-order-r1,fdb_top,cts,-61.9,-2913.1,-13.3,,,,25049
 scan-order-r1,fdb_top,route,3.1,0.0,9.9,,0,287875,26007
+revb-r1,fdb_top,eco,5.8,0.0,7.7,,0,,31359
