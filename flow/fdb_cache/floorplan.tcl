@@ -50,6 +50,28 @@ set row_channel 16.0
 set stack_height [expr {2 * $ram_height + $row_channel}]
 set stack_y [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2}]
 
+# Thin the cells in the row channels
+# The wires between the outer lanes and the middle cross the inner lanes in the channel between
+# their macro rows, where global routing overflowed most: 685 tracks over 586 gcell edges in
+# fdb_cache-r19, 360 with the row channels held to 30% and 43 with the middle at 50% as well.
+set row_channel_y0 [expr {$stack_y + $ram_height}]
+foreach lane {0 1 2 3} {
+  set x [lindex $column_x $lane]
+  set thin [odb::dbBlockage_create $block [expr {round(($x - $macro_halo) * $dbu)}] [expr {round($row_channel_y0 * $dbu)}] \
+    [expr {round(($x + $ram_width + $macro_halo) * $dbu)}] [expr {round(($row_channel_y0 + $row_channel) * $dbu)}]]
+  $thin setSoft
+  $thin setMaxDensity 30
+}
+
+# Thin the cells in the middle channel
+# Lanes 1 and 2 bring 1,024 pins each to the middle, beside the miss CAM and the result queue,
+# and global routing overflowed along lane 1's edge and in the middle once the row channels
+# were thinned.
+set thin [odb::dbBlockage_create $block [expr {round(([lindex $column_x 1] + $ram_width) * $dbu)}] [expr {round($stack_y * $dbu)}] \
+  [expr {round([lindex $column_x 2] * $dbu)}] [expr {round(($stack_y + $stack_height) * $dbu)}]]
+$thin setSoft
+$thin setMaxDensity 50
+
 # Place on the site and row grid
 proc on_grid {value origin pitch} {
   expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
