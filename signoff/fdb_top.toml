@@ -55,8 +55,8 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 30]
+output_pct = [0, 30]
 
 [[timing.port]]
 name = ["pipe*", "scan_in*", "scan_out*"]
