@@ -3,6 +3,20 @@
 source flow/lib/common.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
+
+# Drop the placement regions, keeping every cell where it stands
+# The regions only steer placement, and OpenROAD's check_placement stops with a vector range
+# error on a database that holds them, so the finished database and its DEF leave them out.
+set block [ord::get_db_block]
+set regions [llength [$block getRegions]]
+foreach group [$block getGroups] {
+  if {[$group getRegion] eq "NULL"} continue
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+puts "flow: $regions placement regions dropped"
+
 read_constraints
 set_propagated_clock [all_clocks]
 
