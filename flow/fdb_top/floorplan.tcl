@@ -155,10 +155,11 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 # deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). Over the
 # 520 um from home's pins to the edge, the sum of the notification outputs' and host_ntf_tready's
 # slacks, which the chain's length fixes, came to -21.7 ps with six BUFx12f repeaters, +15.5 and
-# -31.7 ps with four (on home's views of r16 and r21), -11.6 ps with three, and -22.9 ps with
-# six INVx8 stages, five repeaters and the hub (trial routes beside fdb_top-r14 and r15). The
-# inverters are kept. In rev B the cells above home stay and only the repeaters move east.
-set buffer_master INVx8_ASAP7_75t_SL
+# -31.7 ps with four (on home's views of r16 and r21), -11.6 ps with three, -22.9 ps with six
+# INVx8 stages, five repeaters and the hub, and -13.6 ps with six INVx13 stages (trial routes
+# beside fdb_top-r14 to r16). In rev B the cells above home stay and only the repeaters move
+# east.
+set buffer_master INVx13_ASAP7_75t_SL
 set repeaters 5
 
 # Keep the host regions to the band's 15 south rows
