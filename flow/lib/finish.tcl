@@ -17,6 +17,18 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 puts "flow: $regions placement regions dropped"
 
+# Drop the soft blockages that thinned the cells
+# A soft blockage with a density limit has no form in DEF that OpenROAD reads back (DEFPARS-6543),
+# and once the cells are placed it has done its work.
+set thinned 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr thinned
+  }
+}
+puts "flow: $thinned soft blockages dropped"
+
 read_constraints
 set_propagated_clock [all_clocks]
 
