@@ -124,3 +124,22 @@ scan-order-r1,fdb_home,route,0.5,0.0,7.5,,0,68415,106716
 scan-order-r1,fdb_top,cts,-61.9,-2913.1,-13.3,,,,25049
 scan-order-r1,fdb_top,route,3.1,0.0,9.9,,0,287875,26007
 revb-r1,fdb_top,eco,5.8,0.0,7.7,,0,,31359
+fdb_cache-r16,fdb_cache,groute,-42.2,-736.0,6.6,,,,84052
+fdb_cache-r16,fdb_cache,finish,3.6,0.0,2.1,,0,42188,86686
+fdb_cache-r17,fdb_cache,finish,1.9,0.0,5.3,,0,42188,86884
+fdb_cache-r18,fdb_cache,finish,-2.1,-2.1,4.1,,0,42188,86424
+fdb_cache-r19,fdb_cache,groute,-34.0,-582.8,7.1,685,,,74816
+fdb_cache-r19,fdb_cache,finish,1.7,0.0,8.0,,0,42188,74816
+fdb_cache-r20,fdb_cache,groute,-4.0,-7.6,10.2,43,,,75194
+fdb_cache-r20,fdb_cache,finish,0.1,0.0,12.0,,0,42188,75183
+fdb_home-r16,fdb_home,finish,-0.6,-0.6,5.5,,0,114405,118725
+fdb_home-r17,fdb_home,finish,-20.0,-783.4,-15.3,,0,114405,120876
+fdb_home-r20,fdb_home,finish,-18.6,-356.0,3.6,,0,114405,106959
+fdb_home-r21,fdb_home,groute,-25.9,-851.0,2.4,75,,,107014
+fdb_home-r21,fdb_home,finish,0.5,0.0,3.2,,0,114405,107497
+fdb_top-r14,fdb_top,groute,-62.4,-1863.8,9.2,332,,,32808
+fdb_top-r14,fdb_top,route,-37.2,-889.5,4.3,,0,362597,32847
+fdb_top-r15,fdb_top,finish,-33.5,-1041.0,9.0,,0,362597,28521
+fdb_top-r16,fdb_top,finish,-38.8,-1118.8,10.8,,0,362597,29202
+fdb_top-r17,fdb_top,groute,-96.4,-1920.9,12.2,638,,,28690
+fdb_top-r17,fdb_top,finish,-20.3,-160.2,10.2,,0,362597,28690
