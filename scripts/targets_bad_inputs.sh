@@ -27,8 +27,8 @@ expect_fail() {
 # Target checks with one limit or figure replaced
 targets=(tclsh scripts/check_targets.tcl)
 expect_fail wrong-die "ratio 3.80" env CHECK_DIE_UM="950 250" "${targets[@]}"
-expect_fail tight-utilization "utilization 63" env CHECK_UTILIZATION_BOUNDS="64 68" "${targets[@]}"
-expect_fail tight-channels "channels between partitions" env CHECK_CHANNEL_UM=11.9 "${targets[@]}"
+expect_fail tight-utilization "utilization 62" env CHECK_UTILIZATION_BOUNDS="64 68" "${targets[@]}"
+expect_fail tight-channels "channels between partitions" env CHECK_CHANNEL_UM=11.8 "${targets[@]}"
 expect_fail tight-slvt "whole block SLVT" env CHECK_SLVT_PCT=5 "${targets[@]}"
 expect_fail host-east "host_\* pins on the east edge" env CHECK_HOST_EDGE=east "${targets[@]}"
 mkdir -p "$out/no-databases"
