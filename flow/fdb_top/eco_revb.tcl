@@ -48,11 +48,11 @@ foreach port $hosts {
     set master [[$next getMaster] getName]
     if {[string match host_hub_* [$next getName]]} {
       set hub $next
-    } elseif {[string match BUF* $master]} {
+    } elseif {[regexp {^(BUF|INV)} $master]} {
       lappend chain $next
       set net [[$next findITerm [expr {$input ? "Y" : "A"}]] getNet]
     } else {
-      error "eco_revb: [$next getName] ($master) on the chain of [$port getName] is no buffer"
+      error "eco_revb: [$next getName] ($master) on the chain of [$port getName] is no buffer or inverter"
     }
   }
   dict set chains [$port getName] [list $hub $chain]
@@ -84,7 +84,8 @@ puts [format "flow: revb: %d host pins on the east edge from %.3f to %.3f um" [l
 
 # Move each chain east of its hub
 # The cells from the hub out to the outermost repeater stand at even steps between the hub and
-# the pin, counted from the hub as in rev A, and any port buffers beyond them beside the pin.
+# the pin, counted from the hub as in rev A, the outermost beside the pin as its port buffer,
+# and any other port buffers beside the pin too.
 # Each repeater keeps its row; legalization then moves it the least.
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set moved 0
@@ -101,7 +102,7 @@ dict for {name entry} $chains {
   set spaced [lreverse [lrange $chain $port_side end]]
   for {set stage 1} {$stage <= [llength $spaced]} {incr stage} {
     set inst [lindex $spaced $stage-1]
-    set x [expr {$hub_x + $stage * ($pin_x - $hub_x) / ([llength $spaced] + 1)}]
+    set x [expr {$hub_x + $stage * ($pin_x - $hub_x) / [llength $spaced]}]
     $inst setLocation [expr {round($x * $dbu)}] [lindex [$inst getLocation] 1]
     $inst setPlacementStatus PLACED
     incr moved
