@@ -1,7 +1,7 @@
 Havre-FDB integration notes
 ===========================
 
-Havre-FDB is delivered as one hard block, ``fdb_top``, 950 um wide, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
+Havre-FDB is delivered as one hard block, ``fdb_top``, 1,050 x 345.33 um, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
 
 Placement in the chip
 ---------------------
@@ -9,16 +9,16 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             A rectangle 950 um wide, about 375 um tall (see below)
+Outline             A rectangle 1,050 x 345.33 um, 3.04 to 1
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
-Supply pins         VDD and VSS on M7 straps across the whole block
+Supply pins         VDD and VSS on M7 straps across the whole block, each a pin along its length
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The height follows from the partitions. The top's latest run placed the block at 950 x 375.30 um (fdb_top-r12), with caches of 225 x 187.38 um and home at 936 x 121.77 um, a ratio of 2.53 to 1. That misses the specification's ratio near 3:1 (run targets-r1), and the outline stays at this size unless the caches shrink. Every level is routed without a router violation and meets setup and hold in the flow, but the block is not signed off, so you should plan for this outline and expect small changes.
+The caches are 250 x 168.75 um and home 1,036 x 110.43 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r20, fdb_home-r21, fdb_top-r17). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
 
-The block's own M7 straps run north to south. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
+The block's own M7 straps run north to south every 10.912 um, with a VSS and VDD pair of 0.608 um straps over the centre of each partition, and each strap is a supply pin along its whole length. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
 Clocks
 ------
@@ -90,7 +90,7 @@ Configuration ring                45% of 4 ns     45% of 4 ns
 
 Every input budget has a minimum input delay of 0, so your inputs must not change before the mean clock arrival at the block's port registers. Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
 
-Inside the block the host streams cross about 470 um of wire between the edge pins and home. Each of the 134 host nets has a hub buffer above home and four BUFx12f repeaters 92 um apart, on double-width wires, and this takes up to about 285 ps of the 476 ps that the block keeps (238 ps for ``host_ntf_tready``). In rev B only the repeaters move, 536 cells, so the host streams keep the same budget on the east edge.
+Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip, the last beside the pin, on single-width wires. This misses the block's 50% budget by up to about 20 ps at the notification outputs in the block's own timing (run host-streams-r1), which is an open item. In rev B the five outer cells move to the east side, so the host streams have the same length of wire on the east edge.
 
 Scan
 ----
@@ -115,19 +115,19 @@ Capture is timed in the functional mode. Each chain holds the flip-flops of one 
 ===================  ==============  ==================  ==================  ==============
 Chains               Level           clk chain length    ring_clk length     Run
 ===================  ==============  ==================  ==================  ==============
-20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r10
+20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r20
 80 to 105            Home            921 or 922          425                 fdb_home-r6
-106 to 115           Top             992 or 993          3                   scan_shift-r1
+106 to 115           Top             992 or 993          3                   fdb_top-r17  
 ===================  ==============  ==================  ==================  ==============
 
-The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (run scan_shift-r1). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (on cache r20, home r21 and top r17, where the chains follow each clock tree rather than location). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----
 
-The block's static IR drop is at most 3% of the supply, shared out as 2.0% inside each partition and 1.0% in the top's own grid. Your grid must therefore deliver the supply to the block's M7 straps within the chip's own budget. The 72 SRAMs are assumed at 3 mW for each 64x256 or 256x128 and 2 mW for each 256x64, which is 208 mW for the block.
+The block's static IR drop is at most 3% of the supply, shared out as 2.0% inside each partition and 1.0% in the top's own grid. Your grid must therefore deliver the supply to the block's M7 straps within the chip's own budget. The specification assumes 3 mW for each 64x256 or 256x128 SRAM and 2 mW for each 256x64, 208 mW for the 72 SRAMs.
 
-The whole sign-off runs (signoff-r1) measured 1.41% in a cache, 0.71% in home and 8.36% in the top's own grid over home, so the block misses its 3% by far in the top's grid, which feeds home's 243 mW from the die's edges. Plan for supply pins or bumps over home. The figures are estimates, because the SRAM power is what their typical views state.
+The first pass's sign-off runs (signoff-r1) read 8.36% in the top's grid over home, because the drop analysis feeds each partition's current into its supply pins at the partition's centre, up to 5.4 um from the nearest via on 0.288 um M6. The supply pairs over each partition's centre answer that; the figures of the final runs are in the README. The SRAMs count at their Liberty power plus 0.2 mW for each 64x256 and 256x128, and the figures are estimates, because the SRAM views are typical only.
 
 Rev A and rev B
 ---------------
