@@ -116,8 +116,8 @@ Capture is timed in the functional mode. Each chain holds the flip-flops of one 
 Chains               Level           clk chain length    ring_clk length     Run
 ===================  ==============  ==================  ==================  ==============
 20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r20
-80 to 105            Home            921 or 922          425                 fdb_home-r6
-106 to 115           Top             992 or 993          3                   fdb_top-r17  
+80 to 105            Home            921 or 922          425                 fdb_home-r21
+106 to 115           Top             992 or 993          3                   fdb_top-r17
 ===================  ==============  ==================  ==================  ==============
 
 The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (on cache r20, home r21 and top r17, where the chains follow each clock tree rather than location). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
