@@ -272,7 +272,21 @@ clock-tree: flat-inputs
 # Hand-off views of every level: GDS, LEF, Liberty at every corner, netlist, parasitics and
 # constraints
 HANDOFF := $(BUILD)/handoff
-handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partition_views,$(level)))
+# Rev B's own views, one corner a session like rev A's
+REVB_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(corner).lib) \
+  $(BUILD)/fdb_top/views_revb/fdb_top.lef $(BUILD)/fdb_top/views_revb/fdb_top_revb.view.sdc
+define revb_view_rules
+$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: export VIEW_CORNER := $(1)
+$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: export REVISION := revb
+$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: $(REVB).odb flow/lib/abstract.tcl
+	$$(call layout,fdb_top,abstract)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call revb_view_rules,$(corner))))
+$(BUILD)/fdb_top/views_revb/fdb_top.lef $(BUILD)/fdb_top/views_revb/fdb_top_revb.view.sdc: $(BUILD)/fdb_top/views_revb/fdb_top_revb_slow.lib ;
+top-revb-views: $(REVB_VIEWS)
+.PHONY: top-revb-views
+
+handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partition_views,$(level))) $(REVB).gds $(REVB_VIEWS)
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/fdb_$$level && \
@@ -286,6 +300,12 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$$level/views/fdb_$$level\_$(corner).lib) \
 	    $(HANDOFF)/fdb_$$level/ || exit 1; \
 	done
+	mkdir -p $(HANDOFF)/fdb_top_revb
+	cp $(REVB).gds $(HANDOFF)/fdb_top_revb/fdb_top.gds
+	cp $(REVB).v $(HANDOFF)/fdb_top_revb/fdb_top.v
+	cp $(REVB).spef $(HANDOFF)/fdb_top_revb/fdb_top.spef
+	cp constraints/fdb_top_revb.func.sdc constraints/fdb_top_revb.shift.sdc $(HANDOFF)/fdb_top_revb/
+	cp $(REVB_VIEWS) $(HANDOFF)/fdb_top_revb/
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff

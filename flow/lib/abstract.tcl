@@ -6,7 +6,11 @@ set corner $::env(VIEW_CORNER)
 set_thread_count $::env(THREADS)
 source flow/lib/kit.tcl
 source flow/$level/setup.tcl
-set views $build/views
+
+# A revision made by ECO has views of its own, from its own database, wires and constraints
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]
+set view_name [expr {$revision eq "" ? $level : "${level}_$revision"}]
+set views [expr {$revision eq "" ? "$build/views" : "$build/views_$revision"}]
 file mkdir $views
 
 # Read one corner alone
@@ -25,16 +29,17 @@ foreach stage {cts finish} {
     set source $build/$stage.odb
   }
 }
+if {$revision ne ""} { set source $build/$revision.odb }
 read_db $source
-puts "flow: $level $corner views from $source"
+puts "flow: $view_name $corner views from $source"
 
 # Drop the port drivers from the constraints
 # write_timing_model counts a clock port's driving cell into every arc (25 ps), so the top would
 # read hold from the block 23 ps better than flat timing does.
-set in [open constraints/$level.func.sdc]
+set in [open constraints/$view_name.func.sdc]
 set text [read $in]
 close $in
-set out [open $views/$level.view.sdc w]
+set out [open $views/$view_name.view.sdc w]
 foreach line [split $text "\n"] {
   if {![string match "set_driving_cell*" [string trim $line]]} { puts $out $line }
 }
@@ -44,11 +49,13 @@ close $out
 set built [expr {![string match *place.odb $source]}]
 if {$built} { set ::clock_tree_built 1 }
 set ::flow_sdc 1
-read_sdc $views/$level.view.sdc
+read_sdc $views/$view_name.view.sdc
 if {$built} { set_propagated_clock [all_clocks] }
 
 # Time on the extracted wires of a finished block, else on estimates
-if {[string match *finish.odb $source]} {
+if {$revision ne ""} {
+  read_spef $build/$revision.spef
+} elseif {[string match *finish.odb $source]} {
   read_spef $build/finish.spef
 } else {
   source $platform_dir/setRC.tcl
@@ -57,8 +64,8 @@ if {[string match *finish.odb $source]} {
 }
 
 # Write the timing model and, once, the outline and pins
-write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
-puts "flow: wrote $views/${level}_$corner.lib"
+write_timing_model -corner $corner -library_name ${view_name}_$corner $views/${view_name}_$corner.lib
+puts "flow: wrote $views/${view_name}_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 
