@@ -132,7 +132,7 @@ clock trunk's and the host repeaters' cells stay where placement left them.
 
 Both partitions' views were written again from their finished databases, and their Liberty files
 came out byte for byte the same. The top was built again from its floorplan on its r13 netlist
-(top r14). The finishing stage's change also ran the partitions' finishing stage again, which
+(called top r14 in this record only; it is not fdb_top-r14 of the run table, which is the first top on the new outline). The finishing stage's change also ran the partitions' finishing stage again, which
 dropped no region and wrote the same DEF, netlist and parasitics byte for byte, so their GDS
 files and sign-off reports still stand.
 
