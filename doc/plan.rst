@@ -488,15 +488,15 @@ The limits are measured by ``make clock-tree`` on flat timing of the whole block
 =====================================  ==========  ===========================  ===================
 Item                                   Limit (ps)  Measured (ps)                Run
 =====================================  ==========  ===========================  ===================
-``clk`` insertion, pin to any sink     640         469.3 to 549.7               flat_timing-r2
-``clk`` skew across the block          120         80.5                         flat_timing-r2
-``clk`` skew within a cache            60          49.1                         flat_timing-r2
-``clk`` skew within home               60          53.2                         flat_timing-r2
-``ring_clk`` insertion                 640         505.4 to 553.3               flat_timing-r2
-``ring_clk`` skew across the block     120         48.0                         flat_timing-r2
+``clk`` insertion, pin to any sink     640         479.9 to 572.1               make clock-tree
+``clk`` skew across the block          120         92.2                         make clock-tree
+``clk`` skew within a cache            60          55.3                         make clock-tree
+``clk`` skew within home               60          60.4                         make clock-tree
+``ring_clk`` insertion                 640         474.9 to 510.6               make clock-tree
+``ring_clk`` skew across the block     120         35.7                         make clock-tree
 =====================================  ==========  ===========================  ===================
 
-Every limit is met. At the fast corner the ``clk`` insertion is 305.1 to 379.4 ps, the block's skew 74.3 ps and home's 49.1 ps. The run read the finished databases of fdb_cache-r12, fdb_home-r12 and fdb_top-r9. The clock tree check has not been re-run on the new databases (fdb_cache-r14, fdb_home-r14, fdb_top-r12), where the flow alone reports up to 497.6 ps of ``clk`` and 631.2 ps of ``ring_clk`` insertion at the top.
+The run read the finished databases of fdb_cache-r20, fdb_home-r21 and fdb_top-r17. Every limit is met except home's skew, which is 0.4 ps over at the slow corner and 0.2 ps at the fast one. Its latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs from the net ahead of the nearest register leaf. At the fast corner the ``clk`` insertion is 310.7 to 402.0 ps and the block's skew 91.2 ps.
 
 The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3 on the first 950 um die, 393 um on the 1,050 um die) and 350 ps for the longest partition tree (468 um each way across home, now 516 um), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
@@ -529,14 +529,14 @@ The table gives the flow's own timer at the slow corner with derates on extracte
 =========  =============  =======  =========  ========  =================
 Level      Run            Cells    Setup WNS  Hold WNS  Router violations
 =========  =============  =======  =========  ========  =================
-fdb_cache  fdb_cache-r15  82,884   +1.0 ps    +2.0 ps   0
-fdb_home   fdb_home-r15   115,780  +4.7 ps    +2.8 ps   0
-fdb_top    fdb_top-r13    31,359   -5.4 ps    +7.9 ps   0
+fdb_cache  fdb_cache-r20  75,183   +0.1 ps    +12.0 ps  0
+fdb_home   fdb_home-r21   107,497  +0.5 ps    +3.2 ps   0
+fdb_top    fdb_top-r17    28,690   -20.3 ps   +10.2 ps  0
 =========  =============  =======  =========  ========  =================
 
-The steps from the misses of fdb_final-r1 (home -42.8 ps, top -36.8 ps) to these figures are recorded in run fdb_final-r2. The r15 partitions add a slew repair at the end of the route stage, and top r13 spaces each host net's repeaters evenly between its hub and its port. The top's one miss is a notification output, where home's clock to output and four repeater stages take 5.4 ps more than the port budget leaves. The whole sign-off runs of these databases are recorded in run signoff-r1.
+These are the databases on the outline near 3:1 (run outline-r1). The scan chains follow each clock tree, so hold repair adds 1,545 delay cells to a cache, 5,538 to home and 1,048 to the top, against 10,154, 15,289 and 7,272 before (run scan-order-r1). The top's one miss is the host streams: over the 520 um from home's pins to the edge, the notification outputs and ``host_ntf_tready`` together come about 16 ps short, whichever of the two takes the slack (run host-streams-r1).
 
-Flat timing of the whole block (``make flat-timing``) on these databases (run flat_timing-r3) meets hold at both corners (+2.0 ps at the fast one) and misses setup by 1.9 ps at two of home's chain inputs from the top's scan ports, in functional mode. The earlier misses of flat_timing-r2, inside home and at home's ring inputs, are gone.
+Flat timing of the whole block (``make flat-timing``) on these databases meets hold at both corners (+6.2 ps at the fast one) and passes shift mode, and misses functional setup by 25.2 ps at 48 host stream ends, the same shortfall seen from the whole block's mean arrival.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
