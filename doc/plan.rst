@@ -633,14 +633,14 @@ Sign-off checks each level on its own. The checks below cover what it does not m
 ====================================  ========================  ==============================================================================================  ==============
 Check                                 Command                   Latest result                                                                                   Run
 ====================================  ========================  ==============================================================================================  ==============
-Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes, on cache r15, home r15 and top r13                      signoff-r1
-Flat timing, both corners and modes   ``make flat-timing``      Setup -1.9 ps (slow, func) at two of home's chain inputs; hold +2.0 ps (fast)                   flat_timing-r3
-Clock insertion and skew              ``make clock-tree``       Every limit met: insertion 457.9 to 550.9 ps, skew 93.0 ps, 54.2 ps in home                     flat_timing-r3
-Outline and layout targets            ``make check-targets``    Die ratio 2.53 to 1 fails. Utilization 63.2%, channels 11.9 um, SLVT shares and pin sides pass  signoff-r1
-Placement legality without regions    ``make check-legal``      Every level legal; stands in for the sign-off placement check at the top                        signoff-r1
+Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes, on cache r20, home r21 and top r17                      outline-r1
+Flat timing, both corners and modes   ``make flat-timing``      Setup -25.2 ps (slow, func) at 48 host stream ends; hold +6.2 ps (fast); shift passes           outline-r1
+Clock insertion and skew              ``make clock-tree``       Insertion 479.9 to 572.1 ps, skew 92.2 ps; home's skew 60.4 ps fails by 0.4 ps                  outline-r1
+Outline and layout targets            ``make check-targets``    36 of 36 pass: die 3.04 to 1, utilization 62.1% and 62.7%, channels 11.888 um, SLVT, pin sides  outline-r1
+Placement legality without regions    ``make check-legal``      Every level legal; sign-off's own placement check now runs at the top too                       outline-r1
 Static IR drop along each level path  ``make ir-sum``           Fails: 9.64% along the top and a cache; the top alone drops 8.36% over home                     signoff-r1
-Four-state simulation after reset     ``make sim-fourstate``    Every control output known in 5,051 clk cycles                                                  signoff-r1
-Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             signoff-r1
+Four-state simulation after reset     ``make sim-fourstate``    Every control output known after reset                                                          outline-r1
+Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             outline-r1
 ====================================  ========================  ==============================================================================================  ==============
 
 The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. The drop lay in home's M6 pins next to its centre, as the Power grid section explains. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.
