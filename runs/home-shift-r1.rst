@@ -97,4 +97,7 @@ top's ``levels`` check still is that of signoff-r1, and a new whole run of home 
 top is needed. The hand-off views were not built again, so their copy of home's shift constraints
 is the old one. The layout flow and home's views read only the functional constraints, and flat
 timing takes from home's shift constraints only the crossing pins, which did not change, so the
-database and flat_timing-r3 stand.
+database and flat_timing-r3 stand. A run of the ``sdc`` and ``constrained`` checks, which the new
+minimum input delays also reach, was ended by the kernel's out-of-memory killer after 60 minutes
+while other runs held most of the memory, and was not repeated. The new delays of 20 ps lie within
+the port budgets' minimum of 2.2% of the period in either mode.
