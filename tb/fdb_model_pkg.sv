@@ -44,10 +44,12 @@ package fdb_model_pkg;
   endfunction
 
   // Hash of a key
+  function automatic bit [10:0] fold_of(bit [59:0] key);
+    return key[21:11] ^ key[32:22] ^ key[43:33] ^ key[54:44] ^ {6'd0, key[59:55]};
+  endfunction
+
   function automatic bit [10:0] hash_index(bit [59:0] key);
-    bit [10:0] fold;
-    fold = key[21:11] ^ key[32:22] ^ key[43:33] ^ key[54:44] ^ {6'd0, key[59:55]};
-    return key[10:0] ^ fold;
+    return key[10:0] ^ fold_of(key);
   endfunction
 
   function automatic bit [1:0] key_shard(bit [59:0] key);
@@ -70,7 +72,7 @@ package fdb_model_pkg;
     bit [59:0] key;
     bit [10:0] fold;
     key = {vlan, rng_next()[47:0]};
-    fold = key[21:11] ^ key[32:22] ^ key[43:33] ^ key[54:44] ^ {6'd0, key[59:55]};
+    fold = fold_of(key);
     key[10:0] = index ^ fold;
     return key;
   endfunction

@@ -1041,6 +1041,12 @@ module fdb_tb;
       return 1;
     endfunction
 
+    // A bucket whose keys the model holds all absent
+    static function automatic bit bucket_free(bit [10:0] index);
+      foreach (history[key]) if (hash_index(key) == index && !is_absent(key)) return 0;
+      return 1;
+    endfunction
+
     // Learn stations from one pipe (every pipe in turn when p is negative), repeating until every learn is notified
     static task automatic learn_stations(int p, bit [59:0] keys [$]);
       for (int round = 0; round < 8; round++) begin
@@ -1231,6 +1237,74 @@ module fdb_tb;
                table_full_seen, ecc_seen, replies_seen);
     endtask
 
+    // Four cache sets filled in every way, then each station looked up alone in every lane. The sets come in two
+    // complementary pairs, so every tag bit of every way holds a 0 in one set and a 1 in the other. Three key
+    // bits vary within a set: bits 6 to 8 in the first pair and 9 to 11 in the second, which the other pair holds
+    // constant.
+    static task automatic case_every_way();
+      bit [59:0] residents [$];
+      bit [59:0] anchors [$];
+      int misses_before [$];
+      int misses_after [$];
+      $display("[%0d] workload: four cache sets filled in every way, each tag bit of each way both 0 and 1", cycle);
+      for (int family = 0; family < 4; family++) begin
+        bit [59:0] base = family % 2 == 1 ? ~residents[8 * (family - 1)] : rng_next()[59:0];
+        int shift = family < 2 ? 6 : 9;
+        bit [5:0] set = 6'h10 + 6'(family);
+        bit [59:0] anchor;
+        bit [10:0] fold;
+        for (int i = 0; i < 8; i++) begin
+          bit [59:0] key = base ^ (60'(i) << shift);
+          fold = fold_of(key);
+          key[5:0] = set ^ fold[5:0];
+          if (used_keys.exists(key)) fail($sformatf("testbench built station %h twice", key));
+          used_keys[key] = 1;
+          station_port[key] = 8'd1 + rng_below(250);
+          residents.push_back(key);
+        end
+
+        // Give each set a source station of its VLAN in another set, so that each resident is fetched by one lane
+        anchor = {base[59:48], rng_next()[47:0]};
+        fold = fold_of(anchor);
+        anchor[5:0] = (set + 6'h10) ^ fold[5:0];
+        used_keys[anchor] = 1;
+        station_port[anchor] = 8'd1 + rng_below(250);
+        anchors.push_back(anchor);
+      end
+      learn_stations(-1, {residents, anchors});
+      warm_caches(anchors, 2);
+
+      // Install the residents, repeating until a pass adds no miss
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_before);
+      for (int pass = 0; pass < 4; pass++) begin
+        for (int p = 0; p < PIPES; p++)
+          foreach (residents[i]) push_packet(p, residents[i], anchors[i / 8], station_port[anchors[i / 8]], 0);
+        wait_results(5000);
+        wait_cycles(50);
+        read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
+        if (pass > 0 && misses_after == misses_before) break;
+        misses_before = misses_after;
+      end
+
+      // Look each resident up in all four lanes, alone, so that every hit is uncontended
+      latency_max = 0;
+      latency_beats = 0;
+      measure_latency = 1;
+      for (int p = 0; p < PIPES; p++)
+        foreach (residents[i]) begin
+          push_lookup(p, residents[i], residents[i], residents[i], residents[i]);
+          push_idle(p, 10);
+        end
+      wait_results(5000);
+      measure_latency = 0;
+      $display("[%0d] workload: longest hit on the full sets %0d cycles over %0d beats", cycle, latency_max, latency_beats);
+      if (latency_max > 7) fail($sformatf("a station of a full set took %0d cycles to hit", latency_max));
+      if (latency_beats != PIPES * residents.size()) fail($sformatf("%0d of %0d lookups of full sets hit", latency_beats,
+                                                               PIPES * residents.size()));
+      latency_max = 0;
+      latency_beats = 0;
+    endtask
+
     // All-hit workload at full rate
     static task automatic test_workload();
       int counts [$];
@@ -1240,6 +1314,7 @@ module fdb_tb;
       longint packets_before;
       longint packets_after;
       longint window_start;
+      case_every_way();
       $display("[%0d] workload: learning 64 pairs of stations whose tags differ in one bit", cycle);
       alias_stations(64, stations);
       learn_stations(-1, stations);
@@ -1641,6 +1716,48 @@ module fdb_tb;
       end
     endtask
 
+    // A beat whose not-found lookup reaches a head slot before its answer, with the result port stopped behind it
+    // until a later miss of a present key has taken a miss-CAM entry and been answered. Eleven beats are queued per
+    // round, so over 30 rounds the beat passes every place of each cache's 32-beat result queue.
+    static task automatic case_head_answers(bit [59:0] sources [$]);
+      bit [59:0] later [PIPES][$];
+      $display("[%0d] misses: a not-found lookup answered at the head with results held, in every place of the queue",
+               cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        fresh_stations(30, 0, 0, later[p]);
+        learn_stations((p + 1) % PIPES, later[p]);
+      end
+      for (int round = 0; round < 30; round++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          release_at[p] = 64'sd1 << 40;
+          rsp_mode[p] = 3;
+          for (int i = 0; i < 3; i++) push_lookup(p, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+          push_lookup(p, fresh_key(VLAN, 0, 0), sources[4], sources[5], sources[6]);
+          for (int i = 0; i < 3; i++) push_lookup(p, sources[i + 7], sources[i + 8], sources[i + 9], sources[i + 10]);
+        end
+        wait_scripts(200);
+        wait_cycles(4);
+
+        // Let two results out, so that the not-found beat moves into a head slot with the output register full
+        for (int p = 0; p < PIPES; p++) release_at[p] = cycle;
+        wait_cycles(2);
+        for (int p = 0; p < PIPES; p++) begin
+          release_at[p] = 64'sd1 << 40;
+          for (int i = 0; i < 5; i++) push_lookup(p, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PIPES; p++) push_lookup(p, later[p][round], sources[4], sources[5], sources[6]);
+        wait_cycles(40);
+        for (int p = 0; p < PIPES; p++) begin
+          push_lookup(p, sources[7], sources[4], sources[5], sources[6]);
+          release_at[p] = cycle;
+        end
+        wait_results(5000);
+        wait_cycles(30);
+      end
+      for (int p = 0; p < PIPES; p++) rsp_mode[p] = 0;
+    endtask
+
     // Misses, fills, miss-CAM pressure and shard rates
     static task automatic test_misses();
       bit [59:0] sources [$];
@@ -1739,6 +1856,8 @@ module fdb_tb;
         for (int i = 0; i < 12; i++) push_lookup(p, conflict[i], conflict[(i + 1) % 12], sources[i], sources[i + 2]);
       wait_results(20000);
 
+      case_head_answers(sources);
+
       fresh_stations(8, 0, 0, held_keys);
       learn_stations(-1, held_keys);
       warm_caches(held_keys, 1);
@@ -1779,6 +1898,48 @@ module fdb_tb;
       $display("FIGURE miss_mix_packets_per_kcycle %0d", total_packets() - start);
       stop_traffic();
       wait_results(20000);
+    endtask
+
+    // Four full buckets in one bank of each shard, their stations moved from every pipe while the destination lanes
+    // miss into the same bank, so that the bank's write buffer fills. The first two rounds go back to back with no
+    // cache holding the stations; the last finds them in every cache, so each move invalidates all four.
+    static task automatic case_full_buckets(bit [59:0] sources [$]);
+      for (int shard = 0; shard < 4; shard++) begin
+        bit [59:0] residents [$];
+        bit [10:0] bank_index = 11'(shard) | (shard % 2 == 1 ? 11'h400 : 11'h000);
+        bit [10:0] taken [$];
+        $display("[%0d] learn: four full buckets in bank %0d of shard %0d, moved among misses to that bank", cycle,
+                 shard % 2, shard);
+        for (int b = 0; b < 4; b++) begin
+          bit [59:0] crowd [$];
+          bit [10:0] index;
+          do index = bank_index | (11'(rng_next()) & 11'h3FC); while (!bucket_free(index) || index inside {taken});
+          taken.push_back(index);
+          fresh_stations(8, index, 11'h7FF, crowd);
+          residents = {residents, crowd};
+        end
+        learn_stations(-1, residents);
+        for (int round = 0; round < 3; round++) begin
+          for (int i = 0; i < 32; i += 2) begin
+            beat_t beat = empty_beat();
+            bit [59:0] first = residents[i];
+            bit [59:0] second = residents[i + 1];
+            station_port[first] = other_port(station_port[first]);
+            station_port[second] = other_port(station_port[second]);
+            set_lane(beat, 0, fresh_key(VLAN, bank_index, 11'h403), first, station_port[first]);
+            set_lane(beat, 1, fresh_key(VLAN, bank_index, 11'h403), second, station_port[second]);
+            push_beat((i / 2) % PIPES, beat);
+          end
+          if (round == 0) continue;
+          wait_results(5000);
+          wait_cycles(200);
+          for (int p = 0; p < PIPES; p++)
+            for (int i = 0; i < 32; i += 2)
+              push_lookup(p, residents[(i + 8 * p) % 32], residents[(i + 1 + 8 * p) % 32], sources[i % 16],
+                          sources[(i + 1) % 16]);
+          wait_results(5000);
+        end
+      end
     endtask
 
     // Learning, moves and their races
@@ -1962,6 +2123,8 @@ module fdb_tb;
         wait_results(5000);
       end
 
+      case_full_buckets(sources);
+
       // Check that every cache counted the invalidations of the moves
       wait_cycles(600);
       ring_read_batch('{1, 1, 2, 2, 3, 3, 4, 4}, '{8'h14, 8'h15, 8'h14, 8'h15, 8'h14, 8'h15, 8'h14, 8'h15}, values);
@@ -2065,6 +2228,7 @@ module fdb_tb;
       bit [59:0] odd_keys [$];
       bit [59:0] even_keys [$];
       bit [59:0] full_bucket [$];
+      bit [59:0] fixed [$];
       bit [59:0] key;
       bit [59:0] extra;
       command_t command;
@@ -2074,6 +2238,8 @@ module fdb_tb;
       longint baseline [PIPES];
       longint held [PIPES];
       int value;
+      int misses_before [$];
+      int misses_after [$];
 
       // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
       // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
@@ -2238,6 +2404,16 @@ module fdb_tb;
       for (int i = 0; i < 3; i++) push_lookup(1, extra, lone, sources[6], sources[7]);
       wait_results(5000);
 
+      // Cache a static station in a set of every shard in all four caches. The flush invalidates every cache, so
+      // each of them must be fetched again afterwards.
+      for (int shard = 0; shard < 4; shard++) begin
+        fixed.push_back(fresh_key(VLAN, 11'h030 | 11'(shard), 11'h03F));
+        station_port[fixed[shard]] = 8'h2C + 8'(shard);
+        host_do(CMD_INSERT_STATIC, fixed[shard], station_port[fixed[shard]], status);
+        if (status != 0) fail($sformatf("insert static before the flush replied %0d", status));
+      end
+      warm_caches(fixed, 2);
+
       // The flush passes way 0 of every bucket first, so the second station is gone from cache 1 well before it is
       // learned again at a new port. Only the static key and the second station are looked up during the flush.
       $display("[%0d] host: flush dynamic, with a lone sharer's station learned again at a new port during it", cycle);
@@ -2257,6 +2433,15 @@ module fdb_tb;
       wait_results(5000);
       foreach (sources[i]) if (i != 3 && !is_absent(sources[i])) fail("a dynamic entry survived the flush");
       if (!is_present(key) || !is_present(sources[3])) fail("a static entry was flushed");
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_before);
+      for (int p = 0; p < PIPES; p++) foreach (fixed[i]) push_lookup(p, fixed[i], fixed[i], fixed[i], fixed[i]);
+      wait_results(5000);
+      wait_cycles(250);
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
+      for (int c = 0; c < 4; c++)
+        if (misses_after[c] - misses_before[c] < 4 * fixed.size())
+          fail($sformatf("cache %0d missed %0d lanes on %0d static stations after the flush, not every lane", c,
+                         misses_after[c] - misses_before[c], fixed.size()));
       for (int p = 0; p < PIPES; p++) push_lookup(p, sources[1], sources[3], sources[2], sources[4]);
       wait_results(5000);
       learn_stations(-1, sources);
@@ -2736,6 +2921,48 @@ module fdb_tb;
       end
     endtask
 
+    // rst_n pulsed low 48 times, high for 3 to 8 cycles between pulses, while a commit to every node crosses the ring,
+    // so that a pulse lands in every phase of each node's commit handshake
+    static task automatic case_commits_across_pulses();
+      bit [31:0] frame;
+      int waited = 0;
+      bit ready_all;
+      bit [7:0] values [$];
+      $display("[%0d] resets: rst_n pulsed through a commit of every node", cycle);
+      for (int node = 0; node < NODES; node++) ring_send({8'(node), RING_COMMIT, 8'h5C, 8'hA3});
+      reset_model_core();
+      commits_known = 0;
+      for (int pulse = 0; pulse < 48; pulse++) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (3 + pulse % 6) @(negedge clk);
+      end
+
+      // Ring traffic goes on through rst_n, so every commit is answered
+      for (int node = 0; node < NODES; node++) begin
+        ring_receive(frame, $sformatf("a commit of node %0d across rst_n pulses", node));
+        if (frame != {8'h00, RING_COMMIT_DONE, 8'h5C, 8'hA3})
+          fail($sformatf("commit across rst_n pulses came back as %h", frame));
+        fdb_model_pkg::ring_commit(node);
+      end
+      do begin
+        @(posedge clk);
+        waited++;
+        ready_all = host_cmd_tready === 1'b1;
+        for (int p = 0; p < PIPES; p++) if (req_ready[p] !== 1'b1) ready_all = 0;
+      end while (!ready_all && waited < 5000);
+      if (!ready_all) fail("ports did not become ready after rst_n pulses during commits");
+
+      // Count the automatic commits that the pulses caused, then commit every node again
+      ring_read_batch('{0, 1, 2, 3, 4}, '{8'h0F, 8'h0F, 8'h0F, 8'h0F, 8'h0F}, values);
+      for (int node = 0; node < NODES; node++) commit_offset[node] = int'(values[node]) - commits[node];
+      commits_known = 1;
+      for (int node = 0; node < NODES; node++) ring_commit(node);
+      ring_check_batch('{0, 1, 2, 3, 4}, '{8'h0F, 8'h0F, 8'h0F, 8'h0F, 8'h0F});
+    endtask
+
     static task automatic test_resets();
       bit [59:0] sources [$];
       bit [59:0] fresh [$];
@@ -2864,6 +3091,7 @@ module fdb_tb;
       for (int p = 0; p < PIPES; p++) push_expected(p, fresh[p], sources[p + 8], 0, 8'd0);
       wait_results(5000);
       sync_commit_count("after the last rst_n", 1);
+      case_commits_across_pulses();
     endtask
 
     // Short run for the four-state simulator: every port moves once
