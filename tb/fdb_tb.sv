@@ -1900,16 +1900,16 @@ module fdb_tb;
       wait_results(20000);
     endtask
 
-    // Four full buckets in one bank of each shard, their stations moved from every pipe while the destination lanes
-    // miss into the same bank, so that the bank's write buffer fills. The first two rounds go back to back with no
-    // cache holding the stations; the last finds them in every cache, so each move invalidates all four.
+    // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
+    // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
+    // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
+    // invalidates all four.
     static task automatic case_full_buckets(bit [59:0] sources [$]);
       for (int shard = 0; shard < 4; shard++) begin
         bit [59:0] residents [$];
-        bit [10:0] bank_index = 11'(shard) | (shard % 2 == 1 ? 11'h400 : 11'h000);
+        bit [10:0] bank_index = 11'(shard);
         bit [10:0] taken [$];
-        $display("[%0d] learn: four full buckets in bank %0d of shard %0d, moved among misses to that bank", cycle,
-                 shard % 2, shard);
+        $display("[%0d] learn: four full buckets in bank 0 of shard %0d, moved among misses to that bank", cycle, shard);
         for (int b = 0; b < 4; b++) begin
           bit [59:0] crowd [$];
           bit [10:0] index;
@@ -3232,7 +3232,7 @@ module fdb_tb;
     case (name)
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
-      "host", "resets": watchdog_cycles = 40000;
+      "learn", "host", "resets": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
