@@ -56,9 +56,9 @@ set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
-# 40%, as in rev A, since the ECO leaves the chains alone. Each level shifts its ring_clk
-# domain on its last chain: chains 19, 39, 59 and 79 (caches), 105 (home) and 115 (the top's
-# own). The others shift clk.
+# 30% in functional mode, as in rev A, since the ECO leaves the chains alone. Each level shifts
+# its ring_clk domain on its last chain: chains 19, 39, 59 and 79 (caches), 105 (home) and 115
+# (the top's own). The others shift clk.
 set ring_chains {19 39 59 79 105 115}
 set core_chains {}
 set core_outs {}
@@ -73,13 +73,13 @@ for {set chain 0} {$chain < 116} {incr chain} {
     lappend core_outs "scan_out\[$chain\]"
   }
 }
-set_input_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports $core_chains]
+set_input_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports $core_chains]
 set_input_delay {*}$core -min 0 [get_ports $core_chains]
-set_output_delay {*}$core -max [expr {0.40 * $clk_period}] [get_ports $core_outs]
+set_output_delay {*}$core -max [expr {0.30 * $clk_period}] [get_ports $core_outs]
 set_output_delay {*}$core -min 0 [get_ports $core_outs]
-set_input_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports $ring_ins]
+set_input_delay {*}$ring -max [expr {0.30 * $ring_period}] [get_ports $ring_ins]
 set_input_delay {*}$ring -min 0 [get_ports $ring_ins]
-set_output_delay {*}$ring -max [expr {0.40 * $ring_period}] [get_ports $ring_outs]
+set_output_delay {*}$ring -max [expr {0.30 * $ring_period}] [get_ports $ring_outs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_outs]
 # The test pins are static in functional use, held by case analysis in sign-off and left free
 # in the layout flow. They change at the clock edge here, and shift mode gives them a budget.

@@ -53,8 +53,9 @@ set_output_delay {*}$ring -max [expr {0.45 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
-# 40%, as in rev A. Each level shifts its ring_clk domain on its last chain: chains 19, 39, 59
-# and 79 (caches), 105 (home) and 115 (the top's own). The others shift clk.
+# 40%, as in the functional mode before the chains were ordered along the tree. Each level
+# shifts its ring_clk domain on its last chain: chains 19, 39, 59 and 79 (caches), 105 (home) and
+# 115 (the top's own). The others shift clk.
 set ring_chains {19 39 59 79 105 115}
 set core_chains {}
 set core_outs {}
