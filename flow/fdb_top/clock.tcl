@@ -281,3 +281,38 @@ proc hang_sram_clocks {held} {
   }
   return {}
 }
+
+# Pipe inputs: SLVT port buffers and no delay cells
+# Each cache takes its pipe inputs changing up to 20 ps (30 ps at the fast corner) before its
+# registers' mean clock at its pins, so a pipe input needs no delay cell at the top. The tree
+# stage's repair, on wires estimated from placement and with the budgets' reference register
+# taken for both corners at once, saw misses of up to 0.6 ps there and put delay cells on 313
+# pipe port nets (fdb_top-r17). On extracted wires the pipe inputs without one kept 50 ps of hold
+# at the fast corner, and each cell cost up to 37 ps of setup, which rev B's 55% does not leave:
+# it leaves the top 3% of the period (28.6 ps) from the pipe pin to the cache's pin, where the
+# RVT port buffer alone took 48 to 57 ps (run revb-r2). So the port nets are held from repair
+# like the nets behind their buffers, the buffers take the SLVT cell of the same size, and hold
+# at these inputs is judged on extracted wires by sign-off.
+proc keep_pipe_inputs {} {
+  set block [ord::get_db_block]
+  set slvt [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+  set nets 0
+  set swapped 0
+  foreach port [$block getBTerms] {
+    if {![string match pipe* [$port getName]] || [$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    $net setDoNotTouch 1
+    incr nets
+    foreach pin [$net getITerms] {
+      set buffer [$pin getInst]
+      if {[[$buffer getMaster] getName] eq "BUFx4_ASAP7_75t_R"} {
+        $buffer setDoNotTouch 0
+        $buffer swapMaster $slvt
+        $buffer setDoNotTouch 1
+        incr swapped
+      }
+    }
+  }
+  puts "flow: $nets pipe input port nets held from repair, $swapped port buffers made SLVT"
+}
+if {[ord::get_db_block] ne "NULL"} { keep_pipe_inputs }
