@@ -49,9 +49,12 @@ name = ["ring_in_*", "ring_out_*"]
 input_pct = [0, 70]
 output_pct = [0, 70]
 
+# A scan input changes no earlier than 30 ps after the mean clock arrival, since the top's port
+# buffer, band repeater and 167 um of wire take at least that at the fast corner (the SDC's scan
+# budgets give the derivation)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0, 60]
+input_pct = [3.2, 60]
 output_pct = [0, 60]
 
 [[timing.port]]

@@ -57,9 +57,12 @@ name = ["ring_in_*", "ring_out_*"]
 input_pct = [0, 70]
 output_pct = [0, 70]
 
+# A scan input changes no earlier than 15 ps after the mean clock arrival, since the top's buffer
+# beside each south pin takes at least that at the fast corner (the SDC's scan budgets give the
+# derivation)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-input_pct = [0, 60]
+input_pct = [1.6, 60]
 output_pct = [0, 60]
 
 [[timing.port]]
