@@ -143,3 +143,5 @@ fdb_top-r15,fdb_top,finish,-33.5,-1041.0,9.0,,0,362597,28521
 fdb_top-r16,fdb_top,finish,-38.8,-1118.8,10.8,,0,362597,29202
 fdb_top-r17,fdb_top,groute,-96.4,-1920.9,12.2,638,,,28690
 fdb_top-r17,fdb_top,finish,-20.3,-160.2,10.2,,0,362597,28690
+fdb_top-r18,fdb_top,groute,-83.2,-2402.9,12.0,1427,,,28308
+fdb_top-r18,fdb_top,finish,-17.4,-180.3,9.8,,0,362597,28308
