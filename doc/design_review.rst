@@ -233,9 +233,9 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.
      - medium
-     - The ring and scan pins that reach one partition pin stand straight below it. The flow reads 495.9 ps of ``ring_clk`` insertion in fdb_top-r14.
-     - fdb_top-r14 flow, ``make clock-tree`` still to run on the new outline
-     - open
+     - The ring and scan pins that reach one partition pin stand straight below it. Flat timing reads 477.0 to 511.7 ps of ``ring_clk`` insertion on the new outline.
+     - ``make clock-tree`` on fdb_cache-r20, fdb_home-r21 and fdb_top-r18
+     - passing
    * - O4
      - The strip's track count left out the host nets' double width and spacing, about 915 tracks rather than 780 at the middle cut.
      - medium
@@ -269,9 +269,9 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
    * - O9
      - The rev B allowance was counted on an old database and four repeaters a net.
      - low
-     - Counted again on the rev A database that rev B starts from, in rev B's record.
-     - Rev B record
-     - open
+     - Counted again on the rev A database that rev B starts from: 849 of 28,308 cells on fdb_top-r18, of which the ECO uses 670.
+     - Runs revb-r2 and pipe-inputs-r1, ``make clock-compare``
+     - passing
    * - O10
      - The plan gave no pin layer or pitch, so pin fit could not be checked from it.
      - low

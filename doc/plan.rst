@@ -474,9 +474,9 @@ The host stream pins of rev A and rev B lie equally far from the learn and host 
 Rev B
 ~~~~~
 
-Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. On the final routes that is 2,255 cells in a cache (75,183 in fdb_cache-r20), 3,224 in home (107,497 in fdb_home-r21) and 860 in the top (28,690 in fdb_top-r17). The caches close their pipe paths at 58%, so that the ECO was expected to touch only the top.
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. On the final routes that is 2,255 cells in a cache (75,183 in fdb_cache-r20), 3,224 in home (107,497 in fdb_home-r21) and 849 in the top (28,308 in fdb_top-r18). The caches close their pipe paths at 58%, so that the ECO was expected to touch only the top.
 
-``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moves 670 and adds one (2.34%), and setup then misses by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets take (run revb-r2). ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
+``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup, which leaves the host streams as rev B's only miss. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
 
 Clock tree
 ----------
@@ -488,15 +488,15 @@ The limits are measured by ``make clock-tree`` on flat timing of the whole block
 =====================================  ==========  ===========================  ===================
 Item                                   Limit (ps)  Measured (ps)                Run
 =====================================  ==========  ===========================  ===================
-``clk`` insertion, pin to any sink     640         479.9 to 572.1               make clock-tree
-``clk`` skew across the block          120         92.2                         make clock-tree
+``clk`` insertion, pin to any sink     640         482.1 to 573.6               make clock-tree
+``clk`` skew across the block          120         91.5                         make clock-tree
 ``clk`` skew within a cache            60          55.3                         make clock-tree
 ``clk`` skew within home               60          60.4                         make clock-tree
-``ring_clk`` insertion                 640         474.9 to 510.6               make clock-tree
-``ring_clk`` skew across the block     120         35.7                         make clock-tree
+``ring_clk`` insertion                 640         477.0 to 511.7               make clock-tree
+``ring_clk`` skew across the block     120         34.7                         make clock-tree
 =====================================  ==========  ===========================  ===================
 
-The run read the finished databases of fdb_cache-r20, fdb_home-r21 and fdb_top-r17. Every limit is met except home's skew, which is 0.4 ps over at the slow corner and 0.2 ps at the fast one. Its latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs from the net ahead of the nearest register leaf. At the fast corner the ``clk`` insertion is 310.7 to 402.0 ps and the block's skew 91.2 ps.
+The run read the finished databases of fdb_cache-r20, fdb_home-r21 and fdb_top-r18. Every limit is met except home's skew, which is 0.4 ps over at the slow corner and 0.2 ps at the fast one. Its latest sink is the clock pin of one SRAM in shard 0, whose own buffer stands at its pin, 90.9 um from the leaf buffer whose input net feeds it. Putting each SRAM's buffer halfway between the two raised the tree stage's latest insertion in home from 566.7 to 598.9 ps and was not kept (run pipe-inputs-r1). At the fast corner the ``clk`` insertion is 312.4 to 403.3 ps and the block's skew 90.9 ps.
 
 The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3 on the first 950 um die, 393 um on the 1,050 um die) and 350 ps for the longest partition tree (468 um each way across home, now 516 um), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
@@ -531,12 +531,12 @@ Level      Run            Cells    Setup WNS  Hold WNS  Router violations
 =========  =============  =======  =========  ========  =================
 fdb_cache  fdb_cache-r20  75,183   +0.1 ps    +12.0 ps  0
 fdb_home   fdb_home-r21   107,497  +0.5 ps    +3.2 ps   0
-fdb_top    fdb_top-r17    28,690   -20.3 ps   +10.2 ps  0
+fdb_top    fdb_top-r18    28,308   -17.4 ps   +9.8 ps   0
 =========  =============  =======  =========  ========  =================
 
-These are the databases on the outline near 3:1 (run outline-r1). The scan chains follow each clock tree, so hold repair adds 1,545 delay cells to a cache, 5,538 to home and 1,048 to the top, against 10,154, 15,289 and 7,272 before (run scan-order-r1). The top's one miss is the host streams: over the 520 um from home's pins to the edge, the notification outputs and ``host_ntf_tready`` together come about 16 ps short, whichever of the two takes the slack (run host-streams-r1).
+These are the databases on the outline near 3:1 (run outline-r1). The scan chains follow each clock tree, so hold repair adds 1,545 delay cells to a cache, 5,538 to home and 846 to the top, against 10,154, 15,289 and 7,272 before (runs scan-order-r1 and pipe-inputs-r1). The top's one miss is the host streams: over the 520 um from home's pins to the edge, the notification outputs and ``host_ntf_tready`` together come about 16 ps short, whichever of the two takes the slack (run host-streams-r1). fdb_top-r18 misses by 17.4 ps at home's ``host_ntf_tready`` input.
 
-Flat timing of the whole block (``make flat-timing``) on these databases meets hold at both corners (+6.2 ps at the fast one) and passes shift mode, and misses functional setup by 25.2 ps at 48 host stream ends, the same shortfall seen from the whole block's mean arrival.
+Flat timing of the whole block (``make flat-timing``) on these databases meets hold at both corners (+6.2 ps at the fast one) and passes shift mode, and misses functional setup by 43.2 ps at 78 host stream ends, the same shortfall seen from the whole block's mean arrival. The worst, ``host_cmd_tdata[44]``, has one 130 um leg of its chain at 85.7 ps where the others take 45 to 66 ps; on fdb_top-r17 the worst was 25.2 ps.
 
 Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
