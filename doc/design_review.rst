@@ -221,15 +221,15 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
    * - O1
      - Home's host pins stand at the middle of the wider die, so each host net needs about 520 um of top wire. The double-width chain already missed by 5.4 ps over 470 um, and scaling gave a miss of about 34 ps.
      - high
-     - The wide wires broke the deck's rules and go. Four BUFx12f repeaters 130 um apart, the last beside the pin, beat six and three in trial routes. Home clocks its 66 host output flops one tree stage early, and keeps 28% behind ``host_ntf_tready``.
-     - Flow runs of the top on the new outline (``runs/runs.csv``)
-     - open
+     - The wide wires broke the deck's rules and go. A chain of six INVx13 stages (a cell above home's pins, four repeaters and the port buffer beside the pin) came closest of the chains tried in trial routes (six BUFx12f, four, three, six INVx8). Home clocks its 66 host output flops one tree stage early, and keeps 28% behind ``host_ntf_tready``. The notification outputs and ``host_ntf_tready`` together still come about 16 ps short of 50%.
+     - Flow runs of the top on the new outline (``runs/runs.csv``, fdb_top-r18: -17.4 ps), ``make flat-timing`` (-43.2 ps)
+     - failing
    * - O2
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
      - medium
-     - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire.
-     - Cache flow runs from fdb_cache-r16, rev B sign-off
-     - open
+     - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``).
+     - Cache flow runs from fdb_cache-r16; rev B's ECO on fdb_top-r18 (every pipe input at least 11.7 ps of setup and 30.7 ps of hold in the flow's timer); rev B sign-off
+     - passing in the flow; rev B sign-off below
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.
      - medium
