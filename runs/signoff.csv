@@ -2,41 +2,41 @@ name,figure,value
 fdb_cache,bench_hit_latency_cycles,7
 fdb_cache,bench_hit_packets_per_kcycle,8000
 fdb_cache,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_cache,bench_miss_mix_packets_per_kcycle,4234
-fdb_cache,bench_shard_lookups_per_kcycle_one_bank,340
+fdb_cache,bench_miss_mix_packets_per_kcycle,3576
+fdb_cache,bench_shard_lookups_per_kcycle_one_bank,333
 fdb_cache,bench_shard_lookups_per_kcycle_random,320
-fdb_cache,cell_area_um2,12946.6
-fdb_cache,core_area_um2,40391.1
-fdb_cache,die_area_um2,42160.5
+fdb_cache,cell_area_um2,12520.4
+fdb_cache,core_area_um2,40391.6
+fdb_cache,die_area_um2,42187.5
 fdb_cache,excepted_endpoints,328
 fdb_cache,exceptions,18
-fdb_cache,hold_slack_ns,0.002103
+fdb_cache,hold_slack_ns,0.011391
 fdb_cache,max_delays_ns,14.952
 fdb_cache,period_ns,0.952
-fdb_cache,power_mw,65.9005
-fdb_cache,setup_slack_ns,0.001948
-fdb_cache,synth_cells,63056
+fdb_cache,power_mw,43.0127
+fdb_cache,setup_slack_ns,0.001792
+fdb_cache,synth_cells,62710
 fdb_cache,timed_endpoints,74372
-fdb_cache,wire_length_um,923387
+fdb_cache,wire_length_um,1.03713e+06
 fdb_home,bench_hit_latency_cycles,7
 fdb_home,bench_hit_packets_per_kcycle,8000
 fdb_home,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_home,bench_miss_mix_packets_per_kcycle,4234
-fdb_home,bench_shard_lookups_per_kcycle_one_bank,340
+fdb_home,bench_miss_mix_packets_per_kcycle,3576
+fdb_home,bench_shard_lookups_per_kcycle_one_bank,333
 fdb_home,bench_shard_lookups_per_kcycle_random,320
-fdb_home,cell_area_um2,17979.8
-fdb_home,core_area_um2,109424
-fdb_home,die_area_um2,113977
+fdb_home,cell_area_um2,17582.7
+fdb_home,core_area_um2,109471
+fdb_home,die_area_um2,114405
 fdb_home,excepted_endpoints,704
 fdb_home,exceptions,18
-fdb_home,hold_slack_ns,-0.006086
+fdb_home,hold_slack_ns,0.006127
 fdb_home,max_delays_ns,14.952
 fdb_home,period_ns,0.952
-fdb_home,power_mw,243.049
-fdb_home,setup_slack_ns,0.007645
-fdb_home,synth_cells,83613
+fdb_home,power_mw,137.396
+fdb_home,setup_slack_ns,0.00161
+fdb_home,synth_cells,83907
 fdb_home,timed_endpoints,105204
-fdb_home,wire_length_um,1.48106e+06
+fdb_home,wire_length_um,1.43742e+06
 fdb_top,bench_hit_latency_cycles,7
 fdb_top,bench_hit_packets_per_kcycle,8000
 fdb_top,bench_miss_lookups_per_kcycle_all_shards,346
