@@ -58,12 +58,15 @@ EOF
 }
 
 # Static IR sums on missing, incomplete and doctored reports
+# The figures that the sums must print follow from the worse rail in the cache's report
+worst=$(python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["ir"]["items"]; print(max(float(i["text"].split()[0]) for i in items if i["name"].startswith("drop/")))' "$report")
+percent() { python3 -c "print(f'{$1 * $worst:.2f}')"; }
 expect_fail no-reports "no report" python3 scripts/ir_sum.py --report-dir "$out/no-reports"
-expect_fail tight-limit "already give 1.35%, over 1%" python3 scripts/ir_sum.py --report-dir fdb_cache="$(dirname "$report")" --limit 1
+expect_fail tight-limit "already give $(percent 1)%, over 1%" python3 scripts/ir_sum.py --report-dir fdb_cache="$(dirname "$report")" --limit 1
 doctor fdb_cache none "$out/no-figure"
 expect_fail no-figure "no ir figure per net" python3 scripts/ir_sum.py --report-dir "$out/no-figure"
 doctor fdb_cache 3 "$out/high-drop"
-expect_fail high-drop "already give 4.04%, over 3%" python3 scripts/ir_sum.py --report-dir "$out/high-drop"
+expect_fail high-drop "already give $(percent 3)%, over 3%" python3 scripts/ir_sum.py --report-dir "$out/high-drop"
 
 # A full set made from the cache's report: the top's copy at half and then at twice its drop
 for level in fdb_cache fdb_home; do doctor $level 1 "$out/full-set"; done
@@ -72,12 +75,12 @@ echo "case full-set: python3 scripts/ir_sum.py --report-dir $out/full-set"
 if python3 scripts/ir_sum.py --report-dir "$out/full-set" > "$out/full-set.log" 2>&1; then
   grep -E "^(pass|FAIL)" "$out/full-set.log" | sed 's/^/  /'
 else
-  echo "  MISSED: the full set at 2.02% did not pass"
+  echo "  MISSED: the full set at $(percent 1.5)% did not pass"
   missed=$((missed + 1))
 fi
 doctor fdb_top 2 "$out/full-set-high"
 for level in fdb_cache fdb_home; do doctor $level 1 "$out/full-set-high"; done
-expect_fail full-set-high "4.04% along top and home, the worse path, over 3%" python3 scripts/ir_sum.py --report-dir "$out/full-set-high"
+expect_fail full-set-high "$(percent 3)% along top and home, the worse path, over 3%" python3 scripts/ir_sum.py --report-dir "$out/full-set-high"
 
 echo "$missed cases missed"
 exit $((missed > 0))
