@@ -228,8 +228,8 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
      - medium
      - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``).
-     - Cache flow runs from fdb_cache-r16; rev B's ECO on fdb_top-r18 (every pipe input at least 11.7 ps of setup and 30.7 ps of hold in the flow's timer); rev B sign-off
-     - passing in the flow; rev B sign-off below
+     - Cache flow runs from fdb_cache-r16; rev B's ECO on fdb_top-r18 (every pipe input at least 11.7 ps of setup and 30.7 ps of hold in the flow's timer); rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps)
+     - failing in sign-off
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.
      - medium
