@@ -476,7 +476,7 @@ Rev B
 
 Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. On the final routes that is 2,255 cells in a cache (75,183 in fdb_cache-r20), 3,224 in home (107,497 in fdb_home-r21) and 849 in the top (28,308 in fdb_top-r18). The caches close their pipe paths at 58%, so that the ECO was expected to touch only the top.
 
-``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup, which leaves the host streams as rev B's only miss. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
+``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup. Sign-off reads the same database differently: 327 pipe request inputs miss 55% by up to 10.0 ps (run signoff-r3), so the two timers differ by about 21.7 ps at these ends, which has not been traced. Closing them in sign-off needs the caches' pipe inputs at about 62%, a cache ECO not made. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
 
 Clock tree
 ----------
@@ -633,17 +633,22 @@ Sign-off checks each level on its own. The checks below cover what it does not m
 ====================================  ========================  ==============================================================================================  ==============
 Check                                 Command                   Latest result                                                                                   Run
 ====================================  ========================  ==============================================================================================  ==============
-Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes, on cache r20, home r21 and top r17                      outline-r1
-Flat timing, both corners and modes   ``make flat-timing``      Setup -25.2 ps (slow, func) at 48 host stream ends; hold +6.2 ps (fast); shift passes           outline-r1
-Clock insertion and skew              ``make clock-tree``       Insertion 479.9 to 572.1 ps, skew 92.2 ps; home's skew 60.4 ps fails by 0.4 ps                  outline-r1
-Outline and layout targets            ``make check-targets``    36 of 36 pass: die 3.04 to 1, utilization 62.1% and 62.7%, channels 11.888 um, SLVT, pin sides  outline-r1
-Placement legality without regions    ``make check-legal``      Every level legal; sign-off's own placement check now runs at the top too                       outline-r1
-Static IR drop along each level path  ``make ir-sum``           Fails: 9.64% along the top and a cache; the top alone drops 8.36% over home                     signoff-r1
-Four-state simulation after reset     ``make sim-fourstate``    Every control output known after reset                                                          outline-r1
-Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             outline-r1
+Shift through every scan chain        ``make scan-shift``       Every chain of the three levels passes, on cache r20, home r21 and top r18                      signoff-r3
+Flat timing, both corners and modes   ``make flat-timing``      Setup -43.2 ps (slow, func) at 78 host stream ends; hold +6.2 ps (fast); shift passes           signoff-r3
+Clock insertion and skew              ``make clock-tree``       Insertion 482.1 to 573.6 ps, skew 91.5 ps; home's skew 60.4 ps fails by 0.4 ps                  signoff-r3
+Outline and layout targets            ``make check-targets``    36 of 36 pass: die 3.04 to 1, utilization 62.1% and 62.7%, channels 11.888 um, SLVT, pin sides  signoff-r3
+Placement legality without regions    ``make check-legal``      Every level legal; sign-off's own placement check now runs at the top too                       signoff-r3
+Static IR drop along each level path  ``make ir-sum``           Fails: 9.64% along the top and a cache on r13; the top alone drops 8.36% over home              signoff-r1
+Four-state simulation after reset     ``make sim-fourstate``    Every control output known after reset                                                          signoff-r3
+Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             signoff-r3
 ====================================  ========================  ==============================================================================================  ==============
 
-The whole sign-off runs (signoff-r1) give static drops of 1.41% in the cache and 0.71% in home, within their 2.0% shares, and 8.36% in the top's own grid over home, against its 1.0% share. The drop lay in home's M6 pins next to its centre, as the Power grid section explains. The SRAM power in these figures is what the SRAMs' typical Liberty states, about twice the specification's assumption, so they are estimates.
+The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache and 0.70% in home, within their 2.0% shares, with each SRAM counted at its typical Liberty power plus the locked allowance (0.2 mW for a 64x256 or 256x128). The top's own grid dropped 8.36% over home on r13 (signoff-r1), against its 1.0% share, in home's M6 pins next to its centre, as the Power grid section explains; the top's figure on r18, with its straps over the partitions' centres, and so ``make ir-sum``, wait for the top's IR check, which its signoff-r3 run had not reached when this was written. The figures are estimates, since the SRAM views are typical only.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 the cache and home pass; the top misses setup at the host streams, rev B also misses its 55% pipe budget in sign-off, and flat timing, home's skew in ``make clock-tree`` and the IR sum stay open (``signoff/pending``).
 
 RTL freeze
 ----------
