@@ -2,45 +2,42 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r13](runs/fdb_top-r13-finish.png)
+![The finished top level, run fdb_top-r18](runs/fdb_top-r18-finish.png)
 
-The picture shows the finished top level of run fdb_top-r13: the four caches in the north row, home in the south row, and the network strip between them with the host repeater chains running west. The placed cache of run fdb_cache-r10 is in [runs/fdb_cache-r10-place.png](runs/fdb_cache-r10-place.png).
+The picture shows the finished top level of run fdb_top-r18, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level and taken to GDS, with hand-off views. Each level has had a whole sign-off run in both modes. The cache gives **SIGNOFF PASS** (run signoff-r2, on the final testbench); home FAILS on a 6.1 ps shift-mode hold miss and on eight shift exceptions that match no path, and the top FAILS on the items listed below. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (below). Rev B is built by ECO on rev A's routed top (run [revb-r1](runs/revb-r1.rst)): its host pins are on the east edge, its clock tree matches rev A's cell by cell, it moves 1.71% of the top's cells, and its partial sign-off passes lock, placement, frozen, slack and routing and fails on rev A's two electrical misses. Its whole sign-off has not been run.
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its power, IR, DRC, mutant and levels checks had not finished when this landing was made (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/), one table in `runs/runs.csv` and one record for each run that decided something. The routed databases are cache r15, home r15 and top r13 ([runs/fdb_final-r2.rst](runs/fdb_final-r2.rst), whose r14 and r12 differ from them by the slew repair and the repeater spacing); the whole sign-off runs are in [runs/signoff-r1.rst](runs/signoff-r1.rst) and, for the cache's passing run, [runs/signoff-r2.rst](runs/signoff-r2.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. The databases are cache r20, home r21 and top r18, all rebuilt from commit `c894590` on a machine that had lost the earlier builds; cache r20 and home r21 came out with the same cells and slack as before ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)). The sign-off runs are in [runs/signoff-r3.rst](runs/signoff-r3.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Hit packets per 1,000 cycles, four pipes, all hits: at least 8,000 | 8,000 | signoff-r1, bench test=workload | met |
-| Hit latency without contention: at most 7 cycles | 7 | signoff-r1, bench test=workload | met |
-| Setup and hold after routing (flow) | cache +1.0 / +2.0 ps, home +4.7 / +2.8 ps, top -5.4 / +7.9 ps | cache r15, home r15, top r13 | top open by 5.4 ps (one output) |
-| Whole sign-off run | cache SIGNOFF PASS; home and top FAIL (listed below) | signoff-r2, signoff-r1 | cache met |
-| Sign-off slack, func and shift, SS, TT and FF | cache: 42 of 42, setup +1.9 ps, hold +2.1 ps; home: 41 of 42, hold -6.1 ps (shift, FF); top: passes on the partitions' views | signoff-r1 | cache met, home open |
-| Flat timing across the levels, both modes, SS and FF | setup -1.9 ps (SS func, 2 ends at home's chain inputs), hold +2.0 ps (FF) | make flat-timing on r15, r15, r13 | open |
-| Clock insertion at most 640 ps from the pin | 457.9 to 550.9 ps (SS, clk), 505.0 to 562.9 ps (ring_clk) | make clock-tree on r15, r15, r13 | met |
-| Skew at most 120 ps across the block, 60 ps in a partition | 93.0 ps; 47.6 ps (caches), 54.2 ps (home) | make clock-tree | met |
-| Router violations | 0 at every level; sign-off's routing check passes | r15, r15, r13; signoff-r1 | met |
-| DRC and LVS | cache and home pass (drc on a fifth of the windows, as the command runs it); top: 261 DRC markers along the wide host wires and 27 LVS shorts | signoff-r1 | top open |
-| Static IR drop 3% per rail, summed over the levels | cache 1.41%, home 0.71%, top 8.36%; 9.64% along the top and a cache | signoff-r1, make ir-sum | open: the top's grid feeds home poorly |
-| Power (workload, typical corner) | block 512.7 mW: cache 65.9 mW each, home 243.0 mW (SRAMs 47.8 and 230.3 mW by their Liberty) | signoff-r1 | estimate: typical-only SRAM views |
-| Utilization 62% per partition | cache 63.2%, home 63.0% | make check-targets | met |
-| Outline near 3:1, channels at most 12 um | 950 x 375.30 um (2.53:1); channels 11.928 um | make check-targets | channels met, outline open |
-| SLVT at most 25% of cells | cache 5.1%, home 13.8%, top 7.7%, block 7.3% | make check-targets | met |
-| Scan chains of about 1,000 cells, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan, make scan-shift | met |
+| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks); fdb_top: slack fails, 22 checks pass, 6 not finished; rev B: slack open, 16 checks pass, the rest not run | signoff-r3 | cache and home signed off; top and rev B open |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps | signoff-r3 | top open: host streams |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW; top not finished | signoff-r3 | within the locked limits at cache and home; estimates, since the SRAM views are typical only |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%; top and the sum not measured on r18 (8.36% over home and 9.64% summed on r13 in signoff-r1, before the straps over the partitions' centres) | signoff-r3, signoff-r1 | partitions met; top and sum open |
+| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top not finished | signoff-r3 | met at cache and home |
+| DRC and LVS | cache and home: no marker outside the rules that stock blocks break too, LVS passes; top: LVS passes, DRC not finished | signoff-r3 | met at cache and home |
+| Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
+| Flat timing across the levels, both modes, SS and FF | setup -43.2 ps (SS func, 78 host stream ends), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r18 | open: host streams |
+| Clock insertion at most 640 ps from the pin | 482.1 to 573.6 ps (SS, clk), 477.0 to 511.7 ps (ring_clk) | make clock-tree on r20, r21, r18 | met |
+| Skew at most 120 ps across the block, 60 ps in a partition | 91.5 ps; 55.3 ps (caches), 60.4 ps (home, one SRAM clock pin) | make clock-tree | block met, home open by 0.4 ps |
+| Outline near 3:1, 62% utilization per partition, channels at most 12 um | 1,050 x 345.33 um (3.04:1); cache 62.1%, home 62.7%; channels 11.888 um | make check-targets (36 of 36) | met |
+| Outline area (locked goals) | cache 42,188 um², home 114,405 um², top 362,597 um² | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | met |
+| Edges: pipes north above their caches, ring south, host west (rev B east) | every pin group on its edge | make check-targets, rev B's ECO | met |
+| SLVT at most 25% of cells | cache 6.8%, home 13.0%, top 11.4%, block 8.6% | make check-targets | met |
+| Scan chains, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan (66 of 66), make scan-shift | met |
+| Hold cells from repair | 1,545 per cache, 5,538 in home, 846 in the top (from 10,154, 15,289 and 7,272) | fdb_cache-r20, fdb_home-r21, fdb_top-r18 ([runs/scan-order-r1.rst](runs/scan-order-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)) | chains ordered along the tree; no delay cell on a pipe input |
 | No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate | met |
-| Coverage 90% of lines and branches | passes at every level | signoff-r1 | met |
-| Mutants: 26 of 30 and 14 of 20 caught | cache 26 of 30 (24 in signoff-r1), home 25 of 30, top 22 of 30; every control draw passes | signoff-r2, signoff-r1 | cache met, home and top open |
-| Equivalence of the final netlist with the RTL | proved at every level by sign-off's equiv and rtl checks | signoff-r1 | met |
-| Cells per cache about 58,000 | 63,056 synthesized, 82,884 routed, MCAM_ENTRIES 8 | cache r15 | over: 8 is the least accepted depth |
-| Cells in home about 62,000 | 83,613 synthesized, 115,780 routed | home r15 | over; plan corrected in doc/plan.rst |
+| Cells per cache about 58,000 | 75,183 routed, MCAM_ENTRIES 8 | fdb_cache-r20 | over: 8 is the least accepted depth |
+| Cells in home about 62,000 | 107,497 routed | fdb_home-r21 | over; plan corrected in doc/plan.rst |
 | 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
+| Rev B: at most 3% of each level's standard cells added or moved | top 670 of 28,308 (2.37%: 670 moved, 8 of them also resized), partitions unchanged | make top-revb, make clock-compare | met |
+| Rev B: clock tree cells and places frozen | 713, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; insertion within 3.7 ps of rev A's | make clock-compare | met |
+| Rev B: pipe budgets 55% | 327 pipe request inputs miss 55% by up to 10.0 ps in sign-off (pipe3_req_vlan[7]); the flow's timer gave at least +11.7 ps; `make check-revb-budgets` passes on the constraints | signoff-r3 (rev B's run ended by the out-of-memory killer after its slack check), make check-revb-budgets | open: the cache's 58% leaves the top 28.6 ps for a 45 ps port buffer and wire |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
-| Rev B: at most 3% of each level's standard cells added or moved | top 536 moved of 31,359 (1.71%), partitions unchanged | revb-r1, make clock-compare | met |
-| Rev B: clock tree cells and places frozen | 708, 1,645 and 1,200 clock cells and ports of top, home and cache unchanged with their sinks; insertion within 2.9 ps of rev A's | revb-r1, make clock-compare | met |
-| Rev B: pipe budgets 55% | top setup +26.7 ps, hold +7.4 ps in sign-off's slack check on the partitions' views | revb-r1 | met at the top |
 
 ## RTL freeze
 
@@ -88,18 +85,17 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level. It takes over an hour on this machine, most of it in the top's mutant check, against the specification's aim of 30 minutes.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The last landing's CI took 3,661 s, with the function checks and the flows one after the other, against the specification's aim of 30 minutes. CI was not run or timed in this round, because the sign-off runs needed the machine's cores and memory, so whether CI with its steps side by side meets the 30 minutes is not known. The same memory figures suggest that three function-check runs beside two flows may not fit in 47 GB; this has not been tried.
 
 ## Open items
 
-The full list, with figures, is `signoff/pending`. The main ones:
+The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Home's shift-mode hold misses by 6.1 ps at 11 request inputs. Counting the top's 20 ps of clock to output there, as functional mode does, is the fix; it was taken back because the whole runs had been made before it, and it needs a new run of home and the top.
-- Eight crossing and reset exceptions of home's shift constraints match no path, while the cache's identical ones do. The cause is not found.
-- The top's sign-off: 1,101 ports meet a partition pin with no buffer (the top has rows only in the network strip), two nets miss the slew limit, the static drop over home reaches 8.36% against the top's 1.0% share, because home's 243 mW comes through the top's grid from its edges, the host nets' double-width wires break three M6 and V5 rules in 261 places, and the merged GDS shows 27 shorts that were not located.
-- The placement check of the sign-off command stops with a vector range error on the top's database, which holds placement regions. This is a fault of the installed OpenROAD, listed with a 'tool:' reason; `make check-legal` stands in and passes at every level.
-- The top misses setup by 5.4 ps at one notification output in the flow's timer, and flat timing by 1.9 ps at two of home's chain inputs.
-- The die is 2.53:1 against near 3:1, because the caches came out far above their planned size.
-- Mutant scores are under 85% at every level; the survivors and the reasons are in runs/signoff-r1.rst.
-- Global routing leaves overflow against the adjusted capacity at every level (on edges with free tracks), so detailed routing starts with overflow, and still ends with no violation.
-- The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge now uses constant part-selects; any new variable part-select write can bring the fault back.
+- Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50%, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r3), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins.
+- Rev B's pipe inputs. In sign-off, 327 request inputs of the four pipes miss 55% by up to 10.0 ps (pipes 2 and 3 worst), because the caches close their pipe ports at 58% and the top's input wire and port buffer take about 45 ps of the 28.6 ps left. The flow's timer gave the same inputs at least +11.7 ps; the 21.7 ps between the two timers has not been traced. A cache ECO to about 62% has not been made ([runs/signoff-r3.rst](runs/signoff-r3.rst)).
+- Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
+- Mutant survivors: the cache (26 of 30) and home (27 of 30) pass their 85%, but the survivors listed in runs/signoff-r3.rst have no catching test yet; the top's mutant check had not finished at this landing, and its open row still gives signoff-r1's 22 of 30.
+- Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,427 at the top (638 on r17), mostly where the top's network logic meets the host chains' first cells in the middle of the band. Detailed routing ends with no violation at every level.
+- The sign-off figures come from whole runs made level by level from the working tree after a rebuild from commit `c894590`'s flow (runs/signoff-r3.rst), not from one `make signoff` of a clean checkout, which has not been run. Three runs side by side, or two beside the flat timing check, exhaust the machine's 47 GB: the out-of-memory killer ended the top's run twice and rev B's once in this round. Rev B's whole sign-off has not been made. The top's rows in `runs/signoff.csv` are still those of signoff-r1 on top r13, since its run on r18 had not finished.
+- The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
+- The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
