@@ -638,17 +638,17 @@ Flat timing, both corners and modes   ``make flat-timing``      Setup -43.2 ps (
 Clock insertion and skew              ``make clock-tree``       Insertion 482.1 to 573.6 ps, skew 91.5 ps; home's skew 60.4 ps fails by 0.4 ps                  signoff-r3
 Outline and layout targets            ``make check-targets``    36 of 36 pass: die 3.04 to 1, utilization 62.1% and 62.7%, channels 11.888 um, SLVT, pin sides  signoff-r3
 Placement legality without regions    ``make check-legal``      Every level legal; sign-off's own placement check now runs at the top too                       signoff-r3
-Static IR drop along each level path  ``make ir-sum``           Fails: 9.64% along the top and a cache on r13; the top alone drops 8.36% over home              signoff-r1
+Static IR drop along each level path  ``make ir-sum``           Passes: 2.20% on VDD along the top and a cache; the top alone drops 0.92% over home             signoff-r3
 Four-state simulation after reset     ``make sim-fourstate``    Every control output known after reset                                                          signoff-r3
 Floorplan and scan targets (CI)       ``make check-floorplan``  66 of 66 items pass                                                                             signoff-r3
 ====================================  ========================  ==============================================================================================  ==============
 
-The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache and 0.70% in home, within their 2.0% shares, with each SRAM counted at its typical Liberty power plus the locked allowance (0.2 mW for a 64x256 or 256x128). The top's own grid dropped 8.36% over home on r13 (signoff-r1), against its 1.0% share, in home's M6 pins next to its centre, as the Power grid section explains; the top's figure on r18, with its straps over the partitions' centres, and so ``make ir-sum``, wait for the top's IR check, which its signoff-r3 run had not reached when this was written. The figures are estimates, since the SRAM views are typical only.
+The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache and 0.70% in home, within their 2.0% shares, with each SRAM counted at its typical Liberty power plus the locked allowance (0.2 mW for a 64x256 or 256x128). The top's own grid dropped 8.36% over home on r13 (signoff-r1), against its 1.0% share, in home's M6 pins next to its centre, as the Power grid section explains. On r18, with its straps over the partitions' centres and its M7 straps as supply pins, the top's IR check, run alone on the whole run's database, gives 0.92% on VDD and 0.90% on VSS, and ``make ir-sum`` reads 2.20% and 2.09% along the top and a cache, within 3%. The figures are estimates, since the SRAM views are typical only.
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 the cache and home pass; the top misses setup at the host streams, rev B also misses its 55% pipe budget in sign-off, and flat timing, home's skew in ``make clock-tree`` and the IR sum stay open (``signoff/pending``).
+Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 the cache and home pass; the top misses setup at the host streams, rev B also misses its 55% pipe budget in sign-off, and flat timing and home's skew in ``make clock-tree`` stay open (``signoff/pending``).
 
 RTL freeze
 ----------

@@ -104,6 +104,15 @@ bench, coverage, clocks and constrained passing too. The electrical check now pa
 has its buffer beside the pin, and the slew misses at home's scan output are gone. LVS passes, so the
 27 shorts of signoff-r1 over the partitions' edges (runs/top-lvs-r1.rst) are gone. The placement check passes on the top's database as written for sign-off.
 
+To have the top's IR figure before the whole run ends, its ir check ran alone on the same
+database (``signoff run signoff/fdb_top.toml --only ir --out build/signoff/ir-top``)::
+
+    PASS  ir           2 of 2 items passed, 589 s
+            note: static, with ideal supplies: VDD over its 101 pin shapes on M7; VSS over its 101 pin shapes on M7
+
+It reads 0.92% (6.42 mV) on VDD and 0.90% on VSS, at u_home, within the top's 1.0%, where
+signoff-r1 read 8.36% on r13. ``make ir-sum`` on the three reports then passes.
+
 Both setup misses are the host streams of runs/host-streams-r1.rst. Sign-off counts the host
 budget from the mean clock arrival at the top's port registers. The worst input,
 ``host_cmd_tdata[44]``, takes 342 ps from the pin to home's pin through six INVx13 stages, one of
@@ -207,5 +216,6 @@ clock-compare         0 differences in the clock trees of the three levels; dist
                       top; FAIL only on home's skew, 60.4 ps in both revisions
 clock-compare-bad     0 cases missed
 check-revb-budgets    PASS, 0 of 4 interfaces short of their budget
-ir-sum                not run: the top's sign-off report had no IR figure yet
+ir-sum                pass: 2.20% on VDD and 2.09% on VSS along the top and a cache, at most 3%, reading
+                      the partitions' whole runs and a run of the top's ir check alone on r18
 ====================  ================================================================================

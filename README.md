@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r18, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its power, IR, DRC, mutant and levels checks had not finished when this landing was made (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its power, DRC, mutant and levels checks had not finished when this landing was made, and its IR check, run alone on the same database, passes at 0.92% (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 | Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks); fdb_top: slack fails, 22 checks pass, 6 not finished; rev B: slack open, 16 checks pass, the rest not run | signoff-r3 | cache and home signed off; top and rev B open |
 | Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps | signoff-r3 | top open: host streams |
 | Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW; top not finished | signoff-r3 | within the locked limits at cache and home; estimates, since the SRAM views are typical only |
-| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%; top and the sum not measured on r18 (8.36% over home and 9.64% summed on r13 in signoff-r1, before the straps over the partitions' centres) | signoff-r3, signoff-r1 | partitions met; top and sum open |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home); summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3 (the top's figure from a run of its ir check alone), make ir-sum | met |
 | Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top not finished | signoff-r3 | met at cache and home |
 | DRC and LVS | cache and home: no marker outside the rules that stock blocks break too, LVS passes; top: LVS passes, DRC not finished | signoff-r3 | met at cache and home |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
