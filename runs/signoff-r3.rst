@@ -20,8 +20,8 @@ Level       Verdict             Failed, open or not finished                    
 ==========  ==================  =====================================================  ==========
 fdb_cache   SIGNOFF PASS        none (28 passed)                                       71 min
 fdb_home    SIGNOFF PASS        none (28 passed), on its second run                    111 min
-fdb_top     not finished        slack failed; power, ir, drc, mutants, levels and      over 100
-                                goals still running at this record                     min
+fdb_top     not finished        slack failed; mutants failed on a stale open row;      over 120
+                                drc, ir, power, levels and goals still running         min
 rev B       not finished        slack open; ended by the out-of-memory killer after    24 min
                                 16 checks had passed
 ==========  ==================  =====================================================  ==========
@@ -110,7 +110,26 @@ database (``signoff run signoff/fdb_top.toml --only ir --out build/signoff/ir-to
     PASS  ir           2 of 2 items passed, 589 s
             note: static, with ideal supplies: VDD over its 101 pin shapes on M7; VSS over its 101 pin shapes on M7
 
-It reads 0.92% (6.42 mV) on VDD and 0.90% on VSS, at u_home, within the top's 1.0%, where
+Its power check ran alone the same way (``--only power --out build/signoff/power-top``)::
+
+    PASS  power        4 of 4 items passed, 214 s
+            note: each fdb_cache counts with the 43.01 mW of its own run
+            note: each fdb_home counts with the 137.4 mW of its own run
+    figures: power_mw=316.37
+
+The whole run's mutant check then ended::
+
+    FAIL  mutants      2 of 3 items passed, 6866 s
+            fail pending/*: nothing fails under the pending row fdb_top:mutants: remove the row
+
+It caught 26 of 30 (86.7%) and 14 of 20 of the control draw (70%), so both limits are met with
+the bench cases written since signoff-r1, and the row was removed. The survivors have no
+catching test yet: home's p6 kind bit 0 in the flush compare, bit 1 of a round-robin pointer's
+increment in the invalidate network, home's host command ready stuck at 1, and a clock gate's
+test_mode stuck at 0; in the control draw a result queue constant, the miss CAM's attach_held
+reset, the sweep's age and expire terms, the queue's answer ring compare and a flush compare.
+
+The IR check reads 0.92% (6.42 mV) on VDD and 0.90% on VSS, at u_home, within the top's 1.0%, where
 signoff-r1 read 8.36% on r13. ``make ir-sum`` on the three reports then passes.
 
 Both setup misses are the host streams of runs/host-streams-r1.rst. Sign-off counts the host

@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r18, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its power, DRC, mutant and levels checks had not finished when this landing was made, and its IR check, run alone on the same database, passes at 0.92% (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its DRC and levels checks had not finished when this landing was made; its mutant check meets 85% and failed only on an open row that said it did not, and its IR and power checks, run alone on the same database, pass at 0.92% and 316.4 mW (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -14,11 +14,11 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks); fdb_top: slack fails, 22 checks pass, 6 not finished; rev B: slack open, 16 checks pass, the rest not run | signoff-r3 | cache and home signed off; top and rev B open |
+| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks); fdb_top: slack fails, mutants fails on a stale open row, 22 checks pass, drc, ir, power, levels and goals not finished; rev B: slack open, 16 checks pass, the rest not run | signoff-r3 | cache and home signed off; top and rev B open |
 | Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps | signoff-r3 | top open: host streams |
-| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW; top not finished | signoff-r3 | within the locked limits at cache and home; estimates, since the SRAM views are typical only |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW, top 316.4 mW with each partition at its own run's figure | signoff-r3 (the top's figure from a run of its power check alone) | within the locked limits; estimates, since the SRAM views are typical only |
 | Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home); summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3 (the top's figure from a run of its ir check alone), make ir-sum | met |
-| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top not finished | signoff-r3 | met at cache and home |
+| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 14 of 20 (70%) | signoff-r3 | met at every level; the top's run failed only on its open row, which said it missed and is now removed |
 | DRC and LVS | cache and home: no marker outside the rules that stock blocks break too, LVS passes; top: LVS passes, DRC not finished | signoff-r3 | met at cache and home |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
 | Flat timing across the levels, both modes, SS and FF | setup -43.2 ps (SS func, 78 host stream ends), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r18 | open: host streams |
@@ -94,7 +94,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50%, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r3), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins.
 - Rev B's pipe inputs. In sign-off, 327 request inputs of the four pipes miss 55% by up to 10.0 ps (pipes 2 and 3 worst), because the caches close their pipe ports at 58% and the top's input wire and port buffer take about 45 ps of the 28.6 ps left. The flow's timer gave the same inputs at least +11.7 ps; the 21.7 ps between the two timers has not been traced. A cache ECO to about 62% has not been made ([runs/signoff-r3.rst](runs/signoff-r3.rst)).
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
-- Mutant survivors: the cache (26 of 30) and home (27 of 30) pass their 85%, but the survivors listed in runs/signoff-r3.rst have no catching test yet; the top's mutant check had not finished at this landing, and its open row still gives signoff-r1's 22 of 30.
+- Mutant survivors: every level meets 85% (cache 26, home 27, top 26 of 30), but the survivors listed in runs/signoff-r3.rst have no catching test yet.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,427 at the top (638 on r17), mostly where the top's network logic meets the host chains' first cells in the middle of the band. Detailed routing ends with no violation at every level.
 - The sign-off figures come from whole runs made level by level from the working tree after a rebuild from commit `c894590`'s flow (runs/signoff-r3.rst), not from one `make signoff` of a clean checkout, which has not been run. Three runs side by side, or two beside the flat timing check, exhaust the machine's 47 GB: the out-of-memory killer ended the top's run twice and rev B's once in this round. Rev B's whole sign-off has not been made. The top's rows in `runs/signoff.csv` are still those of signoff-r1 on top r13, since its run on r18 had not finished.
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
