@@ -132,6 +132,10 @@ reset, the sweep's age and expire terms, the queue's answer ring compare and a f
 The IR check reads 0.92% (6.42 mV) on VDD and 0.90% on VSS, at u_home, within the top's 1.0%, where
 signoff-r1 read 8.36% on r13. ``make ir-sum`` on the three reports then passes.
 
+The whole run was stopped at the end of the session, after 145 minutes, in its DRC check with
+about 562 of its 735 windows done and its levels and goals checks not reached, so it wrote no
+report and no figures to runs/signoff.csv. The top's DRC on r18 is therefore not known.
+
 Both setup misses are the host streams of runs/host-streams-r1.rst. Sign-off counts the host
 budget from the mean clock arrival at the top's port registers. The worst input,
 ``host_cmd_tdata[44]``, takes 342 ps from the pin to home's pin through six INVx13 stages, one of
