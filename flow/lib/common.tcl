@@ -70,10 +70,29 @@ proc extract_wires {stage} {
 }
 
 # Write a stage's database and DEF
+# A soft blockage with a density limit has no form in DEF that OpenROAD reads back (DEFPARS-6543:
+# SOFT and PARTIAL together), so the DEF goes without the blockages that thin the cells, which only
+# guide global placement; the database keeps them, and they are put back for the rest of the stage.
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb.new
+  set block [ord::get_db_block]
+  set thinning {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      set box [$blockage getBBox]
+      lappend thinning [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$blockage isSoft] [$blockage getMaxDensity]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   write_def $build/$stage.def
+  foreach entry $thinning {
+    lassign $entry x0 y0 x1 y1 soft density
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    if {$soft} { $blockage setSoft }
+    if {$density > 0} { $blockage setMaxDensity $density }
+  }
   file rename -force $build/$stage.odb.new $build/$stage.odb
   puts "flow: wrote $build/$stage.odb"
 }
