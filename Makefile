@@ -173,28 +173,46 @@ $(BUILD)/fdb_$(1)/final.gds: $(BUILD)/fdb_$(1)/finish.odb flow/lib/stream.py $(B
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
-# Rev B: an ECO on rev A's finished top, written under the name revb beside rev A's stages.
-# The partitions ship as they are in rev A, since neither their pins nor their budgets change.
+# Rev B: ECOs on rev A's finished databases, written under the name revb beside rev A's stages.
+# The top moves its host stream pins to the east edge. The cache takes the hold buffers off its
+# pipe request inputs, so that the top can meet 55% at them, and ships views of its own; home
+# ships as it is in rev A, since neither its pins nor its budgets change.
 REVB := $(BUILD)/fdb_top/revb
+CACHE_REVB := $(BUILD)/fdb_cache/revb
+# Views of a revision, one corner a session like rev A's: LEVEL's Liberty, LEF and view SDC
+revb_views = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$(1)/views_revb/fdb_$(1)_revb_$(corner).lib) \
+  $(BUILD)/fdb_$(1)/views_revb/fdb_$(1).lef $(BUILD)/fdb_$(1)/views_revb/fdb_$(1)_revb.view.sdc
+CACHE_REVB_VIEWS := $(call revb_views,cache)
+VIEWS_top_revb := $(CACHE_REVB_VIEWS) $(call partition_views,home)
+MACRO_LEFS_top_revb := $(BUILD)/fdb_cache/views_revb/fdb_cache.lef $(BUILD)/fdb_home/views/fdb_home.lef
+BLOCKS_top_revb := $(CACHE_REVB).gds $(BUILD)/fdb_home/final.gds
 top-revb: $(REVB).odb
 top-revb-gds: $(REVB).gds
-.PHONY: top-revb top-revb-gds
+cache-revb: $(CACHE_REVB).odb
+cache-revb-gds: $(CACHE_REVB).gds
+.PHONY: top-revb top-revb-gds cache-revb cache-revb-gds
 
-$(REVB).sum: $(BUILD)/fdb_top/finish.odb FORCE
-	$(call stamp,$(BUILD)/fdb_top/finish.odb flow/lib/eco.tcl $(FLOW_COMMON) flow/fdb_top/setup.tcl \
-	  flow/fdb_top/clock.tcl flow/fdb_top/eco_revb.tcl constraints/fdb_top_revb.func.sdc $(VIEWS_top))
+# The ECO stage of a level: $(call eco_rules,LEVEL,VIEWS)
+define eco_rules
+$(BUILD)/fdb_$(1)/revb.sum: $(BUILD)/fdb_$(1)/finish.odb $(2) FORCE
+	$$(call stamp,$(BUILD)/fdb_$(1)/finish.odb flow/lib/eco.tcl $(FLOW_COMMON) flow/fdb_$(1)/setup.tcl \
+	  flow/fdb_$(1)/clock.tcl flow/fdb_$(1)/eco_revb.tcl constraints/fdb_$(1)_revb.func.sdc $(2))
 
-$(REVB).odb: $(REVB).sum
-	LEVEL=fdb_top LEVEL_BUILD=$(BUILD)/fdb_top THREADS=$(THREADS) REVISION=revb \
-	  $(PNR) $(PNR_FLAGS) -log $(REVB).log flow/lib/eco.tcl \
+$(BUILD)/fdb_$(1)/revb.odb: $(BUILD)/fdb_$(1)/revb.sum
+	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) THREADS=$(THREADS) REVISION=revb \
+	  $(PNR) $(PNR_FLAGS) -log $(BUILD)/fdb_$(1)/revb.log flow/lib/eco.tcl \
 	  | grep --line-buffered -E "^flow:|ERROR" \
-	  || { tail -30 $(REVB).log; exit 1; }
+	  || { tail -30 $(BUILD)/fdb_$(1)/revb.log; exit 1; }
 
-$(REVB).gds: $(REVB).odb flow/lib/stream.py $(BLOCKS_top)
-	$(PYTHON) flow/lib/stream.py --def $(REVB).def --out $@.part --top fdb_top \
-	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --lefs $(KIT_LEFS) $(MACRO_LEFS_top) --cells $(KIT_GDS) \
-	  --blocks $(BLOCKS_top) --empty 'fakeram*'
-	mv $@.part $@
+$(BUILD)/fdb_$(1)/revb.gds: $(BUILD)/fdb_$(1)/revb.odb flow/lib/stream.py $(BLOCKS_$(1)_revb)
+	$(PYTHON) flow/lib/stream.py --def $(BUILD)/fdb_$(1)/revb.def --out $$@.part --top fdb_$(1) \
+	  --lyt $(KIT_DIR)/KLayout/asap7.lyt --lefs $(KIT_LEFS) $(MACRO_LEFS_$(1)_revb) --cells $(KIT_GDS) \
+	  $(if $(BLOCKS_$(1)_revb),--blocks $(BLOCKS_$(1)_revb)) --empty 'fakeram*'
+	mv $$@.part $$@
+endef
+MACRO_LEFS_cache_revb := $(MACRO_LEFS_cache)
+$(eval $(call eco_rules,cache,))
+$(eval $(call eco_rules,top,$(VIEWS_top_revb)))
 
 # Rev B's port budgets in its functional constraints, which sign-off holds only to rev A's
 # locked 40% at the pipe ports
@@ -206,11 +224,12 @@ check-revb-budgets: $(REVB).odb
 # place and sinks, the disturbance of every level, and flat insertion and skew of both revisions
 # at both corners. The partitions ship rev A's databases in rev B.
 COMPARE := $(BUILD)/compare
-REVB_DATABASE_cache := $(BUILD)/fdb_cache/finish.odb
+REVB_DATABASE_cache := $(CACHE_REVB).odb
 REVB_DATABASE_home := $(BUILD)/fdb_home/finish.odb
 REVB_DATABASE_top := $(REVB).odb
-REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_SDC=constraints/fdb_top_revb.func.sdc
-clock-compare: $(REVB).odb
+REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_SDC=constraints/fdb_top_revb.func.sdc \
+  FLAT_NETLIST_fdb_cache=$(CACHE_REVB).v FLAT_SPEF_fdb_cache=$(CACHE_REVB).spef
+clock-compare: $(REVB).odb $(CACHE_REVB).odb
 	@mkdir -p $(COMPARE)/a $(COMPARE)/b
 	@status=0; \
 	$(foreach level,$(LEVELS),for revision in a b; do \
@@ -272,21 +291,24 @@ clock-tree: flat-inputs
 # Hand-off views of every level: GDS, LEF, Liberty at every corner, netlist, parasitics and
 # constraints
 HANDOFF := $(BUILD)/handoff
-# Rev B's own views, one corner a session like rev A's
-REVB_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(corner).lib) \
-  $(BUILD)/fdb_top/views_revb/fdb_top.lef $(BUILD)/fdb_top/views_revb/fdb_top_revb.view.sdc
+# Rev B's own views of the top and the cache
+REVB_VIEWS := $(call revb_views,top)
 define revb_view_rules
-$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: export VIEW_CORNER := $(1)
-$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: export REVISION := revb
-$(BUILD)/fdb_top/views_revb/fdb_top_revb_$(1).lib: $(REVB).odb flow/lib/abstract.tcl
-	$$(call layout,fdb_top,abstract)
+$(BUILD)/fdb_$(1)/views_revb/fdb_$(1)_revb_$(2).lib: export VIEW_CORNER := $(2)
+$(BUILD)/fdb_$(1)/views_revb/fdb_$(1)_revb_$(2).lib: export REVISION := revb
+$(BUILD)/fdb_$(1)/views_revb/fdb_$(1)_revb_$(2).lib: $(BUILD)/fdb_$(1)/revb.odb flow/lib/abstract.tcl $(3)
+	$$(call layout,fdb_$(1),abstract)
 endef
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call revb_view_rules,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call revb_view_rules,top,$(corner),$(VIEWS_top_revb))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call revb_view_rules,cache,$(corner),)))
 $(BUILD)/fdb_top/views_revb/fdb_top.lef $(BUILD)/fdb_top/views_revb/fdb_top_revb.view.sdc: $(BUILD)/fdb_top/views_revb/fdb_top_revb_slow.lib ;
+$(BUILD)/fdb_cache/views_revb/fdb_cache.lef $(BUILD)/fdb_cache/views_revb/fdb_cache_revb.view.sdc: $(BUILD)/fdb_cache/views_revb/fdb_cache_revb_slow.lib ;
+cache-revb-views: $(CACHE_REVB_VIEWS)
 top-revb-views: $(REVB_VIEWS)
-.PHONY: top-revb-views
+.PHONY: top-revb-views cache-revb-views
 
-handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partition_views,$(level))) $(REVB).gds $(REVB_VIEWS)
+handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partition_views,$(level))) $(REVB).gds $(REVB_VIEWS) \
+  $(CACHE_REVB).gds $(CACHE_REVB_VIEWS)
 	rm -rf $(HANDOFF)
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/fdb_$$level && \
@@ -306,18 +328,24 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	cp $(REVB).spef $(HANDOFF)/fdb_top_revb/fdb_top.spef
 	cp constraints/fdb_top_revb.func.sdc constraints/fdb_top_revb.shift.sdc $(HANDOFF)/fdb_top_revb/
 	cp $(REVB_VIEWS) $(HANDOFF)/fdb_top_revb/
+	mkdir -p $(HANDOFF)/fdb_cache_revb
+	cp $(CACHE_REVB).gds $(HANDOFF)/fdb_cache_revb/fdb_cache.gds
+	cp $(CACHE_REVB).v $(HANDOFF)/fdb_cache_revb/fdb_cache.v
+	cp $(CACHE_REVB).spef $(HANDOFF)/fdb_cache_revb/fdb_cache.spef
+	cp constraints/fdb_cache_revb.func.sdc constraints/fdb_cache.shift.sdc $(HANDOFF)/fdb_cache_revb/
+	cp $(CACHE_REVB_VIEWS) $(HANDOFF)/fdb_cache_revb/
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
-# Sign-off of every level and of rev B's top, one run at a time since each takes most of the
+# Sign-off of every level and of rev B's cache and top, one run at a time since each takes most of the
 # memory, then the project's own checks. A run reads the GDS and views that this builds.
 SIGNOFF_JOBS := 4
 OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
   check-revb-budgets clock-compare
-signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(REVB).gds
+signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB).gds $(CACHE_REVB_VIEWS) $(REVB).gds
 	@status=0; \
-	for config in $(LEVELS) top_revb; do signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
+	for config in $(LEVELS) cache_revb top_revb; do signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 .PHONY: signoff

@@ -30,12 +30,13 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+# The cache of rev B, by its own ECO; home ships as it is in rev A
 [[macro]]
 name = "fdb_cache"
-lef = "build/fdb_cache/views/fdb_cache.lef"
-gds = "build/fdb_cache/final.gds"
-lib = { slow = "build/fdb_cache/views/fdb_cache_slow.lib", fast = "build/fdb_cache/views/fdb_cache_fast.lib", typical = "build/fdb_cache/views/fdb_cache_typical.lib" }
-report = "build/signoff/fdb_cache/report.json"
+lef = "build/fdb_cache/views_revb/fdb_cache.lef"
+gds = "build/fdb_cache/revb.gds"
+lib = { slow = "build/fdb_cache/views_revb/fdb_cache_revb_slow.lib", fast = "build/fdb_cache/views_revb/fdb_cache_revb_fast.lib", typical = "build/fdb_cache/views_revb/fdb_cache_revb_typical.lib" }
+report = "build/signoff/fdb_cache_revb/report.json"
 
 [[macro]]
 name = "fdb_home"

@@ -11,8 +11,13 @@ set port_buffers 0
 set black_boxes $macros
 set views_root [file dirname $::env(LEVEL_BUILD)]
 
+# Rev B's top reads the rev B views of the partitions that rev B changes by ECO
+set revb_partitions {fdb_cache}
 proc macro_liberty {macro corner} {
-  global views_root
+  global views_root revb_partitions
+  if {[info exists ::env(REVISION)] && $::env(REVISION) eq "revb" && $macro in $revb_partitions} {
+    return $views_root/$macro/views_revb/${macro}_revb_$corner.lib
+  }
   return $views_root/$macro/views/${macro}_$corner.lib
 }
 proc macro_lef {macro} {
