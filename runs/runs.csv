@@ -145,3 +145,5 @@ fdb_top-r17,fdb_top,groute,-96.4,-1920.9,12.2,638,,,28690
 fdb_top-r17,fdb_top,finish,-20.3,-160.2,10.2,,0,362597,28690
 fdb_top-r18,fdb_top,groute,-83.2,-2402.9,12.0,1427,,,28308
 fdb_top-r18,fdb_top,finish,-17.4,-180.3,9.8,,0,362597,28308
+revb-r3,fdb_cache,eco,5.3,0.0,12.0,,0,42188,75051
+revb-r3,fdb_top,eco,-15.7,-57.6,9.8,,0,362597,28308
