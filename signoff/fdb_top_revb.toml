@@ -66,8 +66,8 @@ output_pct = [0, 55]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 30]
+output_pct = [0, 30]
 
 [[timing.port]]
 name = ["pipe*"]
