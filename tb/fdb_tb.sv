@@ -1303,6 +1303,54 @@ module fdb_tb;
                                                                PIPES * residents.size()));
       latency_max = 0;
       latency_beats = 0;
+      case_refill_hole(anchors[0]);
+    endtask
+
+    // An unused set of cache 0 filled one station at a time, so that station i takes way i and the victim pointer
+    // wraps to way 0. Deleting the station of way 3 leaves the only invalid way three past the pointer, and the next
+    // install must take it rather than a valid way.
+    static task automatic case_refill_hole(bit [59:0] anchor);
+      bit [59:0] residents [$];
+      bit [59:0] newcomer [$];
+      int status;
+      $display("[%0d] workload: a set of cache 0 refilled through a hole three ways past the victim pointer", cycle);
+      for (int i = 0; i < 9; i++) begin
+        bit [59:0] key = fresh_key(anchor[59:48], 11'h014, 11'h03F);
+        station_port[key] = 8'd1 + rng_below(250);
+        if (i < 8) residents.push_back(key);
+        else newcomer.push_back(key);
+      end
+      learn_stations(1, {residents, newcomer});
+      foreach (residents[i]) begin
+        push_packet(0, residents[i], anchor, station_port[anchor], 0);
+        push_idle(0, 60);
+      end
+      wait_results(5000);
+      host_do(CMD_DELETE, residents[3], 0, status);
+      if (status != 0) fail($sformatf("delete of the station in way 3 replied %0d", status));
+      wait_cycles(100);
+      push_packet(0, newcomer[0], anchor, station_port[anchor], 0);
+      push_idle(0, 60);
+      wait_results(5000);
+
+      // Every station left in the set, the newcomer included, must hit without contention
+      residents[3] = newcomer[0];
+      latency_max = 0;
+      latency_beats = 0;
+      measure_latency = 1;
+      foreach (residents[i]) begin
+        push_lookup(0, residents[i], residents[i], anchor, anchor);
+        push_idle(0, 10);
+      end
+      wait_results(5000);
+      measure_latency = 0;
+      $display("[%0d] workload: longest hit after the refill %0d cycles over %0d beats", cycle, latency_max,
+               latency_beats);
+      if (latency_max > 7) fail($sformatf("a station of the refilled set took %0d cycles to hit", latency_max));
+      if (latency_beats != residents.size())
+        fail($sformatf("%0d of %0d lookups of the refilled set hit", latency_beats, residents.size()));
+      latency_max = 0;
+      latency_beats = 0;
     endtask
 
     // All-hit workload at full rate
