@@ -1578,6 +1578,41 @@ module fdb_tb;
       wait_results(5000);
     endtask
 
+    // With installs off in cache 0, a filled entry answers later lookups of its key like a hit. The entry is
+    // allocated by the destination of lane 1, then looked up from lane 0 and from both lanes.
+    static task automatic case_filled_answers(bit [59:0] sources [$]);
+      bit [59:0] key;
+      beat_t beat;
+      int status;
+      $display("[%0d] ring: installs off, a filled entry of lane 1 answers lane 0 like a hit", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h46, status);
+      if (status != 0) fail($sformatf("insert static replied %0d", status));
+      beat = empty_beat();
+      set_lane(beat, 1, key, sources[3], station_port[sources[3]]);
+      push_beat(0, beat);
+      push_idle(0, 40);
+      wait_results(5000);
+      latency_max = 0;
+      latency_beats = 0;
+      measure_latency = 1;
+      beat = empty_beat();
+      set_lane(beat, 0, key, sources[3], station_port[sources[3]]);
+      push_beat(0, beat);
+      push_idle(0, 12);
+      push_lookup(0, key, key, sources[3], sources[3]);
+      push_idle(0, 12);
+      wait_results(5000);
+      measure_latency = 0;
+      $display("[%0d] ring: filled entry answered in at most %0d cycles over %0d beats", cycle, latency_max,
+               latency_beats);
+      if (latency_max > 7 || latency_beats != 2)
+        fail($sformatf("a filled entry answered %0d of 2 beats, the slowest in %0d cycles", latency_beats,
+                       latency_max));
+      latency_max = 0;
+      latency_beats = 0;
+    endtask
+
     // Model case 2: one packet whose destination and source are a known station arriving at a new port
     static task automatic case_same_station(bit [59:0] sources [$]);
       $display("[%0d] learn: model case 2, destination and source one station at a new port", cycle);
@@ -2654,6 +2689,7 @@ module fdb_tb;
       if (count_after == count_before) fail("cache 0 counted no miss for a key it cannot install");
       if (installs_after != installs_before) fail("cache 0 installed with installs disabled");
       case_filled_after_delete(sources);
+      case_filled_answers(sources);
       ring_write(1, 2, 8'h03);
       ring_commit(1);
       key = fresh_key(VLAN, 0, 0);
