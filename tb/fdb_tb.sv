@@ -1983,6 +1983,42 @@ module fdb_tb;
       wait_results(20000);
     endtask
 
+    // R14 with a source hit held in each way of one set of cache 0. Eight stations are installed in the set, then
+    // held in the head slots four at a time while pipe 1 moves them. The refetched lanes must not move them back.
+    static task automatic case_held_refetch(bit [59:0] sources [$]);
+      bit [59:0] residents [$];
+      $display("[%0d] learn: R14 held source hits in every way of a set, refetched after their moves", cycle);
+      fresh_stations(8, 11'h02A, 11'h03F, residents);
+      learn_stations(2, residents);
+      foreach (residents[i]) begin
+        push_packet(0, sources[i], residents[i], station_port[residents[i]], 0);
+        push_idle(0, 30);
+      end
+      wait_results(5000);
+      for (int round = 0; round < 2; round++) begin
+        bit [59:0] held [$] = residents[4 * round : 4 * round + 3];
+        beat_t beat;
+        rsp_mode[0] = 2;
+        push_lookup(0, sources[0], sources[1], sources[1], sources[2]);
+        for (int i = 0; i < 4; i += 2) begin
+          beat = empty_beat();
+          set_lane(beat, 0, sources[i + 3], held[i], station_port[held[i]]);
+          set_lane(beat, 1, sources[i + 4], held[i + 1], station_port[held[i + 1]]);
+          push_beat(0, beat);
+        end
+        wait_cycles(60);
+        move_stations(1, held, sources[7], 1);
+        wait_cycles(20);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+        wait_cycles(200);
+        foreach (held[i])
+          if (state_now(held[i]).port != station_port[held[i]])
+            fail($sformatf("station %h moved back to port %0d by a lane refetched after the move to %0d", held[i],
+                           state_now(held[i]).port, station_port[held[i]]));
+      end
+    endtask
+
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
     // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
     // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
@@ -2027,6 +2063,10 @@ module fdb_tb;
 
     // Learning, moves and their races
     static task automatic test_learn();
+      bit [59:0] pair_stations [$];
+      int drops_before;
+      int drops_after;
+      int moved_count;
       bit [7:0] values [$];
       bit [59:0] movers [$];
       bit [59:0] crowd [$];
@@ -2162,6 +2202,34 @@ module fdb_tb;
       end
       wait_results(5000);
       wait_cycles(300);
+
+      // Both lookups reach home, so each station is learned and then moved, or the move is dropped and counted
+      $display("[%0d] learn: one unknown station in both lanes of a beat, from two ports", cycle);
+      read_counter(0, 4, drops_before);
+      for (int p = 0; p < PIPES; p++) begin
+        beat_t beat = empty_beat();
+        key = fresh_key(VLAN, 0, 0);
+        first_port = 8'd1 + rng_below(250);
+        station_port[key] = other_port(first_port);
+        set_lane(beat, 0, sources[p], key, first_port);
+        set_lane(beat, 1, sources[p + 1], key, station_port[key]);
+        push_beat(p, beat);
+        pair_stations.push_back(key);
+      end
+      start = cycle;
+      wait_results(5000);
+      wait_cycles(100);
+      read_counter(0, 4, drops_after);
+      moved_count = 0;
+      foreach (pair_stations[i])
+        if (last_move_cycle.exists(pair_stations[i]) && last_move_cycle[pair_stations[i]] >= start) moved_count++;
+      $display("[%0d] learn: %0d of %0d stations moved, %0d moves dropped", cycle, moved_count, pair_stations.size(),
+               drops_after - drops_before);
+      if (moved_count + drops_after - drops_before != pair_stations.size())
+        fail($sformatf("%0d moves and %0d dropped moves for %0d stations sent from two ports", moved_count,
+                       drops_after - drops_before, pair_stations.size()));
+
+      case_held_refetch(sources);
 
       $display("[%0d] learn: random traffic with new stations and moves", cycle);
       for (int p = 0; p < PIPES; p++) begin
