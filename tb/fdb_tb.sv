@@ -276,6 +276,7 @@ module fdb_tb;
   bit commits_known = 1;
   int commit_offset [NODES];
   bit grow_pool = 1;
+  bit [59:0] unpooled_stations [$];
   bit home_commit_in_flight = 0;
   bit verbose = 0;
   bit injected [NODES];
@@ -371,6 +372,7 @@ module fdb_tb;
           sa = fresh_key(VLAN, 0, 0);
           station_port[sa] = 8'd1 + rng_below(250);
           if (grow_pool) station_pool[p].push_back(sa);
+          else unpooled_stations.push_back(sa);
         end else begin
           sa = pick_station(p);
         end
@@ -2391,6 +2393,8 @@ module fdb_tb;
       int value;
       int misses_before [$];
       int misses_after [$];
+      int dropped_before;
+      int dropped;
 
       // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
       // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
@@ -2598,17 +2602,21 @@ module fdb_tb;
       learn_stations(-1, sources);
       warm_caches(sources, 1);
 
+      case_insert_among_learns(sources);
+
       $display("[%0d] host: review case 3, notifications held until the queue fills, then a move", cycle);
       key = fresh_key(VLAN, 0, 0);
       learn_one(1, key, sources[0], "model case 5");
       grow_pool = 0;
+      unpooled_stations.delete();
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
-        learn_percent[p] = 3;
+        learn_percent[p] = 20;
         duty[p] = 100;
       end
       wait_cycles(100);
       count_beats(500, baseline);
+      read_counter(0, 1, dropped_before);
       ntf_mode = 2;
       wait_cycles(400);
       station_port[sources[9]] = other_port(station_port[sources[9]]);
@@ -2628,6 +2636,44 @@ module fdb_tb;
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 0);
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
+
+      // Each new station sent once is either notified or dropped, and the count must pass 255 to reach the high byte
+      dropped = 0;
+      foreach (unpooled_stations[i]) if (is_absent(unpooled_stations[i])) dropped++;
+      read_counter(0, 1, value);
+      $display("[%0d] host: %0d of %0d new stations dropped, learns-dropped counter went from %0d to %0d", cycle,
+               dropped, unpooled_stations.size(), dropped_before, value);
+      if (value < 256) fail($sformatf("testbench left the learns-dropped counter at %0d, below its high byte", value));
+      if (value - dropped_before != dropped)
+        fail($sformatf("home counted %0d dropped learns, %0d new stations were never learned", value - dropped_before,
+                       dropped));
+    endtask
+
+    // Six learns and a host insert of one empty bucket of shard 1. The learns reach the shard every other cycle,
+    // and the insert is sent 0 to 21 cycles after them so that it lands between two of them.
+    static task automatic case_insert_among_learns(bit [59:0] sources [$]);
+      $display("[%0d] host: insert static into a bucket of shard 1 while six learns fill it", cycle);
+      for (int trial = 0; trial < 8; trial++) begin
+        bit [59:0] crowd [$];
+        bit [59:0] fixed;
+        bit [10:0] index;
+        int tag;
+        do index = (11'(rng_next()) & 11'h7FC) | 11'h001; while (!bucket_free(index));
+        fresh_stations(6, index, 11'h7FF, crowd);
+        fixed = fresh_key(VLAN, index, 11'h7FF);
+        for (int p = 0; p < 3; p++) push_lookup(p, sources[2 * p], sources[2 * p + 1], crowd[2 * p], crowd[2 * p + 1]);
+        wait_cycles(3 * trial);
+        host_command(CMD_INSERT_STATIC, fixed, 8'd60 + 8'(trial), tag);
+        wait_results(5000);
+        host_wait_idle(5000);
+        foreach (crowd[i]) wait_present(crowd[i], 2000, "learn beside an insert");
+
+        // Look the keys up only once no result may show the table from before the learns
+        wait_cycles(ACCEPT_SLACK + 8);
+        crowd.push_back(fixed);
+        for (int i = 0; i < 7; i += 2) push_lookup(3, crowd[i], crowd[(i + 1) % 7], sources[i], sources[i + 1]);
+        wait_results(5000);
+      end
     endtask
 
     // Configuration ring
