@@ -242,6 +242,9 @@ module fdb_tb;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
   longint last_move_cycle [bit [59:0]];
+  longint refresh_due [bit [59:0]];
+  longint visit_seen [bit [10:0]];
+  int visit_period_log2 [bit [10:0]];
 
   // Host command stream state
   typedef struct {
@@ -740,6 +743,27 @@ module fdb_tb;
           if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
               cycle - last_refresh[key] < longint'(age_limit() - 1) * period - 64)
             fail($sformatf("age-out of %h only %0d cycles after its learn", key, cycle - last_refresh[key]));
+          if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
+              cycle - last_refresh[key] > longint'(age_limit()) * period + 256)
+            fail($sformatf("age-out of %h %0d cycles after its learn, past the age limit", key,
+                           cycle - last_refresh[key]));
+          if (refresh_due.exists(key) && cycle - refresh_due[key] < longint'(age_limit() - 1) * period - 64)
+            fail($sformatf("age-out of %h only %0d cycles after a source hit that had to refresh it", key,
+                           cycle - refresh_due[key]));
+
+          // A bucket is visited once a period at a fixed point, taken from its last age-out. An entry is removed
+          // at the visit AGE_LIMIT - 1 periods after the first visit that follows its learn or move.
+          if (visit_seen.exists(hash_index(key)) && visit_period_log2[hash_index(key)] == age_period_log2() &&
+              last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key])) begin
+            longint visit = visit_seen[hash_index(key)];
+            while (visit > last_refresh[key]) visit -= period;
+            while (visit <= last_refresh[key]) visit += period;
+            if (cycle > visit + longint'(age_limit() - 1) * period + 192)
+              fail($sformatf("age-out of %h %0d cycles after the visit at which it reached the age limit", key,
+                             cycle - visit - longint'(age_limit() - 1) * period));
+          end
+          visit_seen[hash_index(key)] = cycle;
+          visit_period_log2[hash_index(key)] = age_period_log2();
           set_absent(key, cycle, 1);
         end
         NTF_TABLE_FULL: begin
@@ -2288,7 +2312,29 @@ module fdb_tb;
     endtask
 
     // Aging with a short period
+    // Set 44 of cache 3 holds eight stations, each refreshed by a source hit in this period. A station installed
+    // over one of them must still send a refresh for its own first source hit, so it cannot age out earlier than
+    // AGE_LIMIT - 1 periods after that packet. It is learned 1.2 to 1.8 periods before, and sends nothing else.
+    static task automatic case_refresh_after_install(bit [59:0] residents [$], bit [59:0] station);
+      $display("[%0d] aging: station %h installed over a refreshed way of cache 3, then sent once", cycle, station);
+      foreach (residents[i]) begin
+        push_packet(3, residents[i], residents[i], station_port[residents[i]], 0);
+        push_idle(3, 3);
+      end
+      push_idle(3, 20);
+      push_packet(3, station, residents[7], station_port[residents[7]], 0);
+      push_idle(3, 80);
+      wait_pipe(3, 2000);
+      if (cycle > last_refresh[station] + 2 * 1024 - 100)
+        fail($sformatf("testbench sent station %h %0d cycles after its learn", station, cycle - last_refresh[station]));
+      refresh_due[station] = cycle;
+      push_packet(3, residents[6], station, station_port[station], 0);
+      wait_pipe(3, 2000);
+    endtask
+
     static task automatic test_aging();
+      bit [59:0] set_residents [$];
+      bit [59:0] set_newcomers [$];
       bit [59:0] active [$];
       bit [59:0] silent [$];
       bit [59:0] crowd [$];
@@ -2310,6 +2356,13 @@ module fdb_tb;
         fresh_stations(4, 11'h154 | 11'(shard), 11'h7FF, crowd);
         silent = {silent, crowd};
       end
+      fresh_stations(8, 11'h02C, 11'h03F, set_residents);
+      fresh_stations(2, 11'h02C, 11'h03F, set_newcomers);
+      learn_stations(2, {set_residents, set_newcomers});
+      foreach (set_residents[i]) begin
+        push_packet(3, set_residents[i], set_residents[i], station_port[set_residents[i]], 0);
+        push_idle(3, 40);
+      end
       learn_stations(0, active);
       learn_stations(1, silent);
       fixed = fresh_key(VLAN, 0, 0);
@@ -2324,7 +2377,13 @@ module fdb_tb;
       duty[1] = 3;
       duty[2] = 4;
       start = cycle;
-      wait_cycles(3 * 1024 + 300);
+
+      // The two checks lie 450 cycles apart, so that an age tick can fall inside only one of them
+      foreach (set_newcomers[i]) begin
+        wait_until(last_refresh[set_newcomers[i]] + 1229 + 450 * i);
+        case_refresh_after_install(set_residents, set_newcomers[i]);
+      end
+      wait_until(start + 3 * 1024 + 300);
       stop_traffic();
       wait_results(5000);
       foreach (silent[i]) if (!is_absent(silent[i])) fail($sformatf("silent station %h did not age out", silent[i]));
