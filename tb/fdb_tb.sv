@@ -242,6 +242,9 @@ module fdb_tb;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
   longint last_move_cycle [bit [59:0]];
+  longint refresh_due [bit [59:0]];
+  longint visit_seen [bit [10:0]];
+  int visit_period_log2 [bit [10:0]];
 
   // Host command stream state
   typedef struct {
@@ -276,6 +279,7 @@ module fdb_tb;
   bit commits_known = 1;
   int commit_offset [NODES];
   bit grow_pool = 1;
+  bit [59:0] unpooled_stations [$];
   bit home_commit_in_flight = 0;
   bit verbose = 0;
   bit injected [NODES];
@@ -371,6 +375,7 @@ module fdb_tb;
           sa = fresh_key(VLAN, 0, 0);
           station_port[sa] = 8'd1 + rng_below(250);
           if (grow_pool) station_pool[p].push_back(sa);
+          else unpooled_stations.push_back(sa);
         end else begin
           sa = pick_station(p);
         end
@@ -738,6 +743,27 @@ module fdb_tb;
           if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
               cycle - last_refresh[key] < longint'(age_limit() - 1) * period - 64)
             fail($sformatf("age-out of %h only %0d cycles after its learn", key, cycle - last_refresh[key]));
+          if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
+              cycle - last_refresh[key] > longint'(age_limit()) * period + 256)
+            fail($sformatf("age-out of %h %0d cycles after its learn, past the age limit", key,
+                           cycle - last_refresh[key]));
+          if (refresh_due.exists(key) && cycle - refresh_due[key] < longint'(age_limit() - 1) * period - 64)
+            fail($sformatf("age-out of %h only %0d cycles after a source hit that had to refresh it", key,
+                           cycle - refresh_due[key]));
+
+          // A bucket is visited once a period at a fixed point, taken from its last age-out. An entry is removed
+          // at the visit AGE_LIMIT - 1 periods after the first visit that follows its learn or move.
+          if (visit_seen.exists(hash_index(key)) && visit_period_log2[hash_index(key)] == age_period_log2() &&
+              last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key])) begin
+            longint visit = visit_seen[hash_index(key)];
+            while (visit > last_refresh[key]) visit -= period;
+            while (visit <= last_refresh[key]) visit += period;
+            if (cycle > visit + longint'(age_limit() - 1) * period + 192)
+              fail($sformatf("age-out of %h %0d cycles after the visit at which it reached the age limit", key,
+                             cycle - visit - longint'(age_limit() - 1) * period));
+          end
+          visit_seen[hash_index(key)] = cycle;
+          visit_period_log2[hash_index(key)] = age_period_log2();
           set_absent(key, cycle, 1);
         end
         NTF_TABLE_FULL: begin
@@ -1303,6 +1329,54 @@ module fdb_tb;
                                                                PIPES * residents.size()));
       latency_max = 0;
       latency_beats = 0;
+      case_refill_hole(anchors[0]);
+    endtask
+
+    // An unused set of cache 0 filled one station at a time, so that station i takes way i and the victim pointer
+    // wraps to way 0. Deleting the station of way 3 leaves the only invalid way three past the pointer, and the next
+    // install must take it rather than a valid way.
+    static task automatic case_refill_hole(bit [59:0] anchor);
+      bit [59:0] residents [$];
+      bit [59:0] newcomer [$];
+      int status;
+      $display("[%0d] workload: a set of cache 0 refilled through a hole three ways past the victim pointer", cycle);
+      for (int i = 0; i < 9; i++) begin
+        bit [59:0] key = fresh_key(anchor[59:48], 11'h014, 11'h03F);
+        station_port[key] = 8'd1 + rng_below(250);
+        if (i < 8) residents.push_back(key);
+        else newcomer.push_back(key);
+      end
+      learn_stations(1, {residents, newcomer});
+      foreach (residents[i]) begin
+        push_packet(0, residents[i], anchor, station_port[anchor], 0);
+        push_idle(0, 60);
+      end
+      wait_results(5000);
+      host_do(CMD_DELETE, residents[3], 0, status);
+      if (status != 0) fail($sformatf("delete of the station in way 3 replied %0d", status));
+      wait_cycles(100);
+      push_packet(0, newcomer[0], anchor, station_port[anchor], 0);
+      push_idle(0, 60);
+      wait_results(5000);
+
+      // Every station left in the set, the newcomer included, must hit without contention
+      residents[3] = newcomer[0];
+      latency_max = 0;
+      latency_beats = 0;
+      measure_latency = 1;
+      foreach (residents[i]) begin
+        push_lookup(0, residents[i], residents[i], anchor, anchor);
+        push_idle(0, 10);
+      end
+      wait_results(5000);
+      measure_latency = 0;
+      $display("[%0d] workload: longest hit after the refill %0d cycles over %0d beats", cycle, latency_max,
+               latency_beats);
+      if (latency_max > 7) fail($sformatf("a station of the refilled set took %0d cycles to hit", latency_max));
+      if (latency_beats != residents.size())
+        fail($sformatf("%0d of %0d lookups of the refilled set hit", latency_beats, residents.size()));
+      latency_max = 0;
+      latency_beats = 0;
     endtask
 
     // All-hit workload at full rate
@@ -1528,6 +1602,41 @@ module fdb_tb;
       push_expected(0, key, sources[5], 0, 8'd0);
       push_expected(0, key, sources[6], 0, 8'd0);
       wait_results(5000);
+    endtask
+
+    // With installs off in cache 0, a filled entry answers later lookups of its key like a hit. The entry is
+    // allocated by the destination of lane 1, then looked up from lane 0 and from both lanes.
+    static task automatic case_filled_answers(bit [59:0] sources [$]);
+      bit [59:0] key;
+      beat_t beat;
+      int status;
+      $display("[%0d] ring: installs off, a filled entry of lane 1 answers lane 0 like a hit", cycle);
+      key = fresh_key(VLAN, 0, 0);
+      host_do(CMD_INSERT_STATIC, key, 8'h46, status);
+      if (status != 0) fail($sformatf("insert static replied %0d", status));
+      beat = empty_beat();
+      set_lane(beat, 1, key, sources[3], station_port[sources[3]]);
+      push_beat(0, beat);
+      push_idle(0, 40);
+      wait_results(5000);
+      latency_max = 0;
+      latency_beats = 0;
+      measure_latency = 1;
+      beat = empty_beat();
+      set_lane(beat, 0, key, sources[3], station_port[sources[3]]);
+      push_beat(0, beat);
+      push_idle(0, 12);
+      push_lookup(0, key, key, sources[3], sources[3]);
+      push_idle(0, 12);
+      wait_results(5000);
+      measure_latency = 0;
+      $display("[%0d] ring: filled entry answered in at most %0d cycles over %0d beats", cycle, latency_max,
+               latency_beats);
+      if (latency_max > 7 || latency_beats != 2)
+        fail($sformatf("a filled entry answered %0d of 2 beats, the slowest in %0d cycles", latency_beats,
+                       latency_max));
+      latency_max = 0;
+      latency_beats = 0;
     endtask
 
     // Model case 2: one packet whose destination and source are a known station arriving at a new port
@@ -1900,6 +2009,42 @@ module fdb_tb;
       wait_results(20000);
     endtask
 
+    // R14 with a source hit held in each way of one set of cache 0. Eight stations are installed in the set, then
+    // held in the head slots four at a time while pipe 1 moves them. The refetched lanes must not move them back.
+    static task automatic case_held_refetch(bit [59:0] sources [$]);
+      bit [59:0] residents [$];
+      $display("[%0d] learn: R14 held source hits in every way of a set, refetched after their moves", cycle);
+      fresh_stations(8, 11'h02A, 11'h03F, residents);
+      learn_stations(2, residents);
+      foreach (residents[i]) begin
+        push_packet(0, sources[i], residents[i], station_port[residents[i]], 0);
+        push_idle(0, 30);
+      end
+      wait_results(5000);
+      for (int round = 0; round < 2; round++) begin
+        bit [59:0] held [$] = residents[4 * round : 4 * round + 3];
+        beat_t beat;
+        rsp_mode[0] = 2;
+        push_lookup(0, sources[0], sources[1], sources[1], sources[2]);
+        for (int i = 0; i < 4; i += 2) begin
+          beat = empty_beat();
+          set_lane(beat, 0, sources[i + 3], held[i], station_port[held[i]]);
+          set_lane(beat, 1, sources[i + 4], held[i + 1], station_port[held[i + 1]]);
+          push_beat(0, beat);
+        end
+        wait_cycles(60);
+        move_stations(1, held, sources[7], 1);
+        wait_cycles(20);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+        wait_cycles(200);
+        foreach (held[i])
+          if (state_now(held[i]).port != station_port[held[i]])
+            fail($sformatf("station %h moved back to port %0d by a lane refetched after the move to %0d", held[i],
+                           state_now(held[i]).port, station_port[held[i]]));
+      end
+    endtask
+
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
     // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
     // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
@@ -1944,6 +2089,10 @@ module fdb_tb;
 
     // Learning, moves and their races
     static task automatic test_learn();
+      bit [59:0] pair_stations [$];
+      int drops_before;
+      int drops_after;
+      int moved_count;
       bit [7:0] values [$];
       bit [59:0] movers [$];
       bit [59:0] crowd [$];
@@ -2080,6 +2229,34 @@ module fdb_tb;
       wait_results(5000);
       wait_cycles(300);
 
+      // Both lookups reach home, so each station is learned and then moved, or the move is dropped and counted
+      $display("[%0d] learn: one unknown station in both lanes of a beat, from two ports", cycle);
+      read_counter(0, 4, drops_before);
+      for (int p = 0; p < PIPES; p++) begin
+        beat_t beat = empty_beat();
+        key = fresh_key(VLAN, 0, 0);
+        first_port = 8'd1 + rng_below(250);
+        station_port[key] = other_port(first_port);
+        set_lane(beat, 0, sources[p], key, first_port);
+        set_lane(beat, 1, sources[p + 1], key, station_port[key]);
+        push_beat(p, beat);
+        pair_stations.push_back(key);
+      end
+      start = cycle;
+      wait_results(5000);
+      wait_cycles(100);
+      read_counter(0, 4, drops_after);
+      moved_count = 0;
+      foreach (pair_stations[i])
+        if (last_move_cycle.exists(pair_stations[i]) && last_move_cycle[pair_stations[i]] >= start) moved_count++;
+      $display("[%0d] learn: %0d of %0d stations moved, %0d moves dropped", cycle, moved_count, pair_stations.size(),
+               drops_after - drops_before);
+      if (moved_count + drops_after - drops_before != pair_stations.size())
+        fail($sformatf("%0d moves and %0d dropped moves for %0d stations sent from two ports", moved_count,
+                       drops_after - drops_before, pair_stations.size()));
+
+      case_held_refetch(sources);
+
       $display("[%0d] learn: random traffic with new stations and moves", cycle);
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
@@ -2135,7 +2312,29 @@ module fdb_tb;
     endtask
 
     // Aging with a short period
+    // Set 44 of cache 3 holds eight stations, each refreshed by a source hit in this period. A station installed
+    // over one of them must still send a refresh for its own first source hit, so it cannot age out earlier than
+    // AGE_LIMIT - 1 periods after that packet. It is learned 1.2 to 1.8 periods before, and sends nothing else.
+    static task automatic case_refresh_after_install(bit [59:0] residents [$], bit [59:0] station);
+      $display("[%0d] aging: station %h installed over a refreshed way of cache 3, then sent once", cycle, station);
+      foreach (residents[i]) begin
+        push_packet(3, residents[i], residents[i], station_port[residents[i]], 0);
+        push_idle(3, 3);
+      end
+      push_idle(3, 20);
+      push_packet(3, station, residents[7], station_port[residents[7]], 0);
+      push_idle(3, 80);
+      wait_pipe(3, 2000);
+      if (cycle > last_refresh[station] + 2 * 1024 - 100)
+        fail($sformatf("testbench sent station %h %0d cycles after its learn", station, cycle - last_refresh[station]));
+      refresh_due[station] = cycle;
+      push_packet(3, residents[6], station, station_port[station], 0);
+      wait_pipe(3, 2000);
+    endtask
+
     static task automatic test_aging();
+      bit [59:0] set_residents [$];
+      bit [59:0] set_newcomers [$];
       bit [59:0] active [$];
       bit [59:0] silent [$];
       bit [59:0] crowd [$];
@@ -2157,6 +2356,13 @@ module fdb_tb;
         fresh_stations(4, 11'h154 | 11'(shard), 11'h7FF, crowd);
         silent = {silent, crowd};
       end
+      fresh_stations(8, 11'h02C, 11'h03F, set_residents);
+      fresh_stations(2, 11'h02C, 11'h03F, set_newcomers);
+      learn_stations(2, {set_residents, set_newcomers});
+      foreach (set_residents[i]) begin
+        push_packet(3, set_residents[i], set_residents[i], station_port[set_residents[i]], 0);
+        push_idle(3, 40);
+      end
       learn_stations(0, active);
       learn_stations(1, silent);
       fixed = fresh_key(VLAN, 0, 0);
@@ -2171,7 +2377,13 @@ module fdb_tb;
       duty[1] = 3;
       duty[2] = 4;
       start = cycle;
-      wait_cycles(3 * 1024 + 300);
+
+      // The two checks lie 450 cycles apart, so that an age tick can fall inside only one of them
+      foreach (set_newcomers[i]) begin
+        wait_until(last_refresh[set_newcomers[i]] + 1229 + 450 * i);
+        case_refresh_after_install(set_residents, set_newcomers[i]);
+      end
+      wait_until(start + 3 * 1024 + 300);
       stop_traffic();
       wait_results(5000);
       foreach (silent[i]) if (!is_absent(silent[i])) fail($sformatf("silent station %h did not age out", silent[i]));
@@ -2240,6 +2452,8 @@ module fdb_tb;
       int value;
       int misses_before [$];
       int misses_after [$];
+      int dropped_before;
+      int dropped;
 
       // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
       // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
@@ -2447,17 +2661,21 @@ module fdb_tb;
       learn_stations(-1, sources);
       warm_caches(sources, 1);
 
+      case_insert_among_learns(sources);
+
       $display("[%0d] host: review case 3, notifications held until the queue fills, then a move", cycle);
       key = fresh_key(VLAN, 0, 0);
       learn_one(1, key, sources[0], "model case 5");
       grow_pool = 0;
+      unpooled_stations.delete();
       for (int p = 0; p < PIPES; p++) begin
         use_pools(p, sources, sources);
-        learn_percent[p] = 3;
+        learn_percent[p] = 20;
         duty[p] = 100;
       end
       wait_cycles(100);
       count_beats(500, baseline);
+      read_counter(0, 1, dropped_before);
       ntf_mode = 2;
       wait_cycles(400);
       station_port[sources[9]] = other_port(station_port[sources[9]]);
@@ -2477,6 +2695,44 @@ module fdb_tb;
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 0);
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
+
+      // Each new station sent once is either notified or dropped, and the count must pass 255 to reach the high byte
+      dropped = 0;
+      foreach (unpooled_stations[i]) if (is_absent(unpooled_stations[i])) dropped++;
+      read_counter(0, 1, value);
+      $display("[%0d] host: %0d of %0d new stations dropped, learns-dropped counter went from %0d to %0d", cycle,
+               dropped, unpooled_stations.size(), dropped_before, value);
+      if (value < 256) fail($sformatf("testbench left the learns-dropped counter at %0d, below its high byte", value));
+      if (value - dropped_before != dropped)
+        fail($sformatf("home counted %0d dropped learns, %0d new stations were never learned", value - dropped_before,
+                       dropped));
+    endtask
+
+    // Six learns and a host insert of one empty bucket of shard 1. The learns reach the shard every other cycle,
+    // and the insert is sent 0 to 21 cycles after them so that it lands between two of them.
+    static task automatic case_insert_among_learns(bit [59:0] sources [$]);
+      $display("[%0d] host: insert static into a bucket of shard 1 while six learns fill it", cycle);
+      for (int trial = 0; trial < 8; trial++) begin
+        bit [59:0] crowd [$];
+        bit [59:0] fixed;
+        bit [10:0] index;
+        int tag;
+        do index = (11'(rng_next()) & 11'h7FC) | 11'h001; while (!bucket_free(index));
+        fresh_stations(6, index, 11'h7FF, crowd);
+        fixed = fresh_key(VLAN, index, 11'h7FF);
+        for (int p = 0; p < 3; p++) push_lookup(p, sources[2 * p], sources[2 * p + 1], crowd[2 * p], crowd[2 * p + 1]);
+        wait_cycles(3 * trial);
+        host_command(CMD_INSERT_STATIC, fixed, 8'd60 + 8'(trial), tag);
+        wait_results(5000);
+        host_wait_idle(5000);
+        foreach (crowd[i]) wait_present(crowd[i], 2000, "learn beside an insert");
+
+        // Look the keys up only once no result may show the table from before the learns
+        wait_cycles(ACCEPT_SLACK + 8);
+        crowd.push_back(fixed);
+        for (int i = 0; i < 7; i += 2) push_lookup(3, crowd[i], crowd[(i + 1) % 7], sources[i], sources[i + 1]);
+        wait_results(5000);
+      end
     endtask
 
     // Configuration ring
@@ -2606,6 +2862,7 @@ module fdb_tb;
       if (count_after == count_before) fail("cache 0 counted no miss for a key it cannot install");
       if (installs_after != installs_before) fail("cache 0 installed with installs disabled");
       case_filled_after_delete(sources);
+      case_filled_answers(sources);
       ring_write(1, 2, 8'h03);
       ring_commit(1);
       key = fresh_key(VLAN, 0, 0);
