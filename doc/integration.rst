@@ -143,10 +143,10 @@ Logic and function          As specified                              Unchanged
 Clock tree                  Built                                     Frozen, same cells and locations
 Macros, outline             As placed                                 Unchanged
 Standard cells              As placed                                 At most 3% of each level added or moved
-Configuration names         fdb_top, fdb_cache, fdb_home              fdb_top_revb, fdb_cache_revb, fdb_home_revb
+Configuration names         fdb_top, fdb_cache, fdb_home              fdb_top_revb, fdb_cache_revb, fdb_home
 ==========================  ========================================  ========================================
 
-You can therefore plan the block's outline, macros and clock pin once. Only the host stream pins and your budget on the pipe interfaces differ between the two. Rev B comes with a comparison showing that its clock tree matches rev A's and that its changes stay within 3%.
+You can therefore plan the block's outline, macros and clock pin once. Only the host stream pins and your budget on the pipe interfaces differ between the two. Inside the block, rev B's caches have fewer hold buffers on their pipe request inputs, with the same pins and outline, and home is rev A's. The hand-off folder holds rev B's top and cache under ``fdb_top_revb`` and ``fdb_cache_revb``. Rev B comes with a comparison showing that its clock tree matches rev A's and that its changes stay within 3%.
 
 Hand-off views
 --------------

@@ -474,9 +474,11 @@ The host stream pins of rev A and rev B lie equally far from the learn and host 
 Rev B
 ~~~~~
 
-Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. On the final routes that is 2,255 cells in a cache (75,183 in fdb_cache-r20), 3,224 in home (107,497 in fdb_home-r21) and 849 in the top (28,308 in fdb_top-r18). The caches close their pipe paths at 58%, so that the ECO was expected to touch only the top.
+Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves the host stream pins to the middle third of the east edge and meets the pipe budgets of 55%. Clock-tree cells and their locations stay frozen, and macros and partition outlines stay fixed. At most 3% of each level's standard cells may be added or moved, counted on rev A's routed database. On the final routes that is 2,255 cells in a cache (75,183 in fdb_cache-r20), 3,224 in home (107,497 in fdb_home-r21) and 849 in the top (28,308 in fdb_top-r18). The caches close their pipe paths at 58%, so that the ECO was expected to touch only the top. It touches the cache too, as the next paragraphs explain.
 
-``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup. Sign-off reads the same database differently: 327 pipe request inputs miss 55% by up to 10.0 ps (run signoff-r3), so the two timers differ by about 21.7 ps at these ends, which has not been traced. Closing them in sign-off needs the caches' pipe inputs at about 62%, a cache ECO not made. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
+``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup. Sign-off reads the same database differently: 327 pipe request inputs miss 55% by up to 10.0 ps (run signoff-r3). Sign-off's extraction of the layout gives the top's clock pins 5 to 11 ps more insertion than the flow's own, which moves the reference register of every port budget (run revb-r3).
+
+The cause of the miss lies in the caches. Each pipe request input passes three or four hold buffers between its pin and its input register, about 0.25 ns at the slow corner, and still keeps 47 ps of hold slack at the fast corner. ``make cache-revb`` is therefore a cache ECO under rev B's rules. It takes the 797 hold buffers off the 234 request inputs and repairs hold again on extracted wires on those nets alone, against rev B's cache constraints, which close the request inputs at 62% and keep ``pipe_rsp_ready`` and the outputs at 58%. It adds 635 cells and removes 767 (1.86% of the cache's cells), and the clock tree keeps every cell and place. Rev B's top reads the cache's rev B views, and its pipe inputs then keep at least 0.7 ps in sign-off (``pipe3_rsp_ready``), the request inputs far more (run signoff-r4). Home ships as it is in rev A. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
 
 Clock tree
 ----------
@@ -538,7 +540,7 @@ These are the databases on the outline near 3:1 (run outline-r1). The scan chain
 
 Flat timing of the whole block (``make flat-timing``) on these databases meets hold at both corners (+6.2 ps at the fast one) and passes shift mode, and misses functional setup by 43.2 ps at 78 host stream ends, the same shortfall seen from the whole block's mean arrival. The worst, ``host_cmd_tdata[44]``, has one 130 um leg of its chain at 85.7 ps where the others take 45 to 66 ps; on fdb_top-r17 the worst was 25.2 ps.
 
-Closing the pipe paths inside the cache against 55% from rev A on leaves rev B with no change to the caches. Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
+Hold repair at SRAM inputs uses HB cells rather than buffer chains, because about 2,100 inputs per cache and 5,000 in home need it. At most 25% of cells may be SLVT.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -553,7 +555,7 @@ Level      Ports                                       Outside share    Earliest
 fdb_top    pipe request and result                     40% (rev B 55%)  0               The specification's limit
 fdb_top    host streams                                50%              0               The specification's limit, which leaves 476 ps inside the block
 fdb_top    ring                                        45% of 4 ns      0               The specification's limit
-fdb_cache  pipe request and result                     55%              -20 ps          The rev B budget, because the pins sit above the cache and the top adds no logic
+fdb_cache  pipe request and result                     58%              -20 ps          Rev B's 55% and 3% for the top's port buffer; rev B's cache takes the requests at 62%
 fdb_cache  req_valid, req_data                         80%                              Pin flops, so the top gets 762 ps for the shard hash and load enables
 fdb_cache  req_ready                                   65%              0               It loads the request register through a clock gate up to 150 ps ahead of the reference
 fdb_cache  fill_valid, fill_data, inv_valid, inv_data  70%              0               Capture flops, so the top gets 666 ps from its destination register
