@@ -96,8 +96,8 @@ First review
      - Moving the rev B host pins removed and added about 540 buffers in a top whose 3% is 930 cells.
      - minor
      - The host nets are buffered so that the move adds at most about 600 cells.
-     - Not covered yet. Rev B has not been run
-     - planned: the layout now gives each host net a hub buffer that stays and four repeaters that move, so the move touches 536 cells against 902, which is 3% of the 30,073 cells of fdb_top-r12
+     - ``make top-revb`` and ``make clock-compare`` on fdb_top-r18, and the goal on cells added and moved in rev B's sign-off (signoff-r4)
+     - passing: 670 of 28,308 cells moved (2.37%) and none added
    * - R14
      - Lesser cases: a key in two ways, a resent source lookup learning twice, learn notifications outrunning the stream, active stations aging out below three periods, and shift hold left unrepaired by case analysis on test_mode.
      - minor
@@ -227,9 +227,9 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
    * - O2
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
      - medium
-     - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``).
-     - Cache flow runs from fdb_cache-r16; rev B's ECO on fdb_top-r18 (every pipe input at least 11.7 ps of setup and 30.7 ps of hold in the flow's timer); rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps)
-     - failing in sign-off
+     - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``). Rev B's cache ECO takes the 797 spare hold buffers off the cache's pipe request inputs and closes them at 62% (``runs/revb-r3.rst``).
+     - Rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps on rev A's caches); ``fdb_cache_revb`` SIGNOFF PASS and rev B's top slack check in signoff-r4 (every pipe input met, the closest at +0.7 ps)
+     - passing
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.
      - medium

@@ -650,7 +650,7 @@ The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache an
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 the cache and home pass; the top misses setup at the host streams, rev B also misses its 55% pipe budget in sign-off, and flat timing and home's skew in ``make clock-tree`` stay open (``signoff/pending``).
+Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 and signoff-r4 the cache, home and rev B's cache pass. Both revisions of the top miss setup at the host streams, rev B's top has no finished whole run, and flat timing and home's skew in ``make clock-tree`` stay open (``signoff/pending``). Rev B's pipe budgets of 55% are met since the cache's rev B ECO.
 
 RTL freeze
 ----------
