@@ -289,7 +289,7 @@ clock-tree: flat-inputs
 .PHONY: flat-inputs flat-timing clock-tree
 
 # Hand-off views of every level: GDS, LEF, Liberty at every corner, netlist, parasitics and
-# constraints
+# constraints. Rev B's cache keeps rev A's shift constraints, since its ECO leaves the chains alone.
 HANDOFF := $(BUILD)/handoff
 # Rev B's own views of the top and the cache
 REVB_VIEWS := $(call revb_views,top)
@@ -322,17 +322,13 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fdb_$$level/views/fdb_$$level\_$(corner).lib) \
 	    $(HANDOFF)/fdb_$$level/ || exit 1; \
 	done
-	mkdir -p $(HANDOFF)/fdb_top_revb
-	cp $(REVB).gds $(HANDOFF)/fdb_top_revb/fdb_top.gds
-	cp $(REVB).v $(HANDOFF)/fdb_top_revb/fdb_top.v
-	cp $(REVB).spef $(HANDOFF)/fdb_top_revb/fdb_top.spef
-	cp constraints/fdb_top_revb.func.sdc constraints/fdb_top_revb.shift.sdc $(HANDOFF)/fdb_top_revb/
+	for level in top cache; do \
+	  folder=$(HANDOFF)/fdb_$${level}_revb; mkdir -p $$folder && \
+	  for kind in gds v spef; do cp $(BUILD)/fdb_$$level/revb.$$kind $$folder/fdb_$$level.$$kind || exit 1; done; \
+	  shift=constraints/fdb_$${level}_revb.shift.sdc; [ -f $$shift ] || shift=constraints/fdb_$$level.shift.sdc; \
+	  cp constraints/fdb_$${level}_revb.func.sdc $$shift $$folder/ || exit 1; \
+	done
 	cp $(REVB_VIEWS) $(HANDOFF)/fdb_top_revb/
-	mkdir -p $(HANDOFF)/fdb_cache_revb
-	cp $(CACHE_REVB).gds $(HANDOFF)/fdb_cache_revb/fdb_cache.gds
-	cp $(CACHE_REVB).v $(HANDOFF)/fdb_cache_revb/fdb_cache.v
-	cp $(CACHE_REVB).spef $(HANDOFF)/fdb_cache_revb/fdb_cache.spef
-	cp constraints/fdb_cache_revb.func.sdc constraints/fdb_cache.shift.sdc $(HANDOFF)/fdb_cache_revb/
 	cp $(CACHE_REVB_VIEWS) $(HANDOFF)/fdb_cache_revb/
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
