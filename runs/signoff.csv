@@ -60,19 +60,19 @@ fdb_home,wire_length_um,1.43742e+06
 fdb_top,bench_hit_latency_cycles,7
 fdb_top,bench_hit_packets_per_kcycle,8000
 fdb_top,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_top,bench_miss_mix_packets_per_kcycle,4234
-fdb_top,bench_shard_lookups_per_kcycle_one_bank,340
+fdb_top,bench_miss_mix_packets_per_kcycle,3576
+fdb_top,bench_shard_lookups_per_kcycle_one_bank,333
 fdb_top,bench_shard_lookups_per_kcycle_random,320
-fdb_top,cell_area_um2,5509.53
-fdb_top,core_area_um2,221367
-fdb_top,die_area_um2,356535
+fdb_top,cell_area_um2,5358.19
+fdb_top,core_area_um2,356579
+fdb_top,die_area_um2,362596
 fdb_top,excepted_endpoints,56
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.007458
+fdb_top,hold_slack_ns,0.009449
 fdb_top,max_delays_ns,14.952
 fdb_top,period_ns,0.952
-fdb_top,power_mw,512.733
-fdb_top,setup_slack_ns,0.027652
-fdb_top,synth_cells,19458
+fdb_top,power_mw,316.339
+fdb_top,setup_slack_ns,-0.037253
+fdb_top,synth_cells,19393
 fdb_top,timed_endpoints,40228
-fdb_top,wire_length_um,614267
+fdb_top,wire_length_um,664090

@@ -6,20 +6,20 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r18, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams, -37.3 ps at a host command input and -1.8 ps at one notification output, with 22 other checks passing; its DRC and levels checks had not finished when this landing was made; its mutant check meets 85% and failed only on an open row that said it did not, and its IR and power checks, run alone on the same database, pass at 0.92% and 316.4 mW (runs/signoff-r3.rst). Rev B is made by ECO on rev A's finished top (`make top-revb`): its clock tree matches rev A's cell by cell, it moves 2.37% of the top's cells, and its pipe inputs fit the 55% budgets in the flow's timer, but sign-off reads 327 of them up to 10.0 ps short; like rev A it misses the host stream budget. Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams only, -37.3 ps at a host command input and -1.8 ps at one notification output, with every other check passing (run signoff-r4, in which its DRC and LVS pass and its levels check failed only on an open row that the run itself made stale, passing alone once the row was removed). Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.37% of its cells moved), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's cache gives SIGNOFF PASS (`fdb_cache_revb`), and rev B's top now meets the 55% pipe budgets in sign-off and misses only the host stream budget, at two ends; its whole run was ended by the out-of-memory killer before its DRC finished, and its DRC, levels and goals checks then passed in runs of their own (signoff-r4). Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. The databases are cache r20, home r21 and top r18, all rebuilt from commit `c894590` on a machine that had lost the earlier builds; cache r20 and home r21 came out with the same cells and slack as before ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)). The sign-off runs are in [runs/signoff-r3.rst](runs/signoff-r3.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20, home r21 and top r18, rebuilt from commit `7eac6a6` with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); rev B's are those of run revb-r3 (commit `8968281`). The partitions' sign-off runs are in [runs/signoff-r3.rst](runs/signoff-r3.rst), the top's and rev B's in [runs/signoff-r4.rst](runs/signoff-r4.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks); fdb_top: slack fails, mutants fails on a stale open row, 22 checks pass, drc, ir, power, levels and goals not finished; rev B: slack open, 16 checks pass, the rest not run | signoff-r3 | cache and home signed off; top and rev B open |
-| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps | signoff-r3 | top open: host streams |
-| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW, top 316.4 mW with each partition at its own run's figure | signoff-r3 (the top's figure from a run of its power check alone) | within the locked limits; estimates, since the SRAM views are typical only |
-| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home); summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3 (the top's figure from a run of its ir check alone), make ir-sum | met |
-| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 14 of 20 (70%) | signoff-r3 | met at every level; the top's run failed only on its open row, which said it missed and is now removed |
-| DRC and LVS | cache and home: no marker outside the rules that stock blocks break too, LVS passes; top: LVS passes, DRC not finished | signoff-r3 | met at cache and home |
+| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks), fdb_top: slack fails at the host streams, 27 checks pass, DRC and LVS included, and levels failed only on its stale open row and passes alone; rev B: fdb_cache_revb SIGNOFF PASS (29 checks), fdb_top_revb: slack fails at two host ends, 27 checks pass, sdc failed on a stale entry since corrected, the run was killed before drc, levels and goals, which pass alone | signoff-r3 (cache, home), signoff-r4 (top, rev B) | cache, home and rev B's cache signed off; top and rev B's top open |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps; rev B: cache +6.2 / +11.4 ps, top -33.5 ps (host_ntf_tready) and -9.8 ps (host_cmd_tdata[4]) | signoff-r3, signoff-r4 | top open: host streams |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW, top 316.3 mW with each partition at its own run's figure; rev B's cache 42.99 mW | signoff-r3, signoff-r4 | within the locked limits; estimates, since the SRAM views are typical only |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's cache 1.28% and top 0.92%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3, signoff-r4, make ir-sum | met |
+| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%, with the survivors' cases of commit `3e99cb2`); rev B's cache 26 and 15, rev B's top 26 and 14 | signoff-r3, signoff-r4 | met at every level |
+| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes; top: no marker outside the rules that stock blocks break too, on 735 of its 3,675 windows, LVS passes; rev B's top: the same, in a run of its DRC check alone | signoff-r3, signoff-r4 | met at every level |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
 | Flat timing across the levels, both modes, SS and FF | setup -43.2 ps (SS func, 78 host stream ends), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r18 | open: host streams |
 | Clock insertion at most 640 ps from the pin | 482.1 to 573.6 ps (SS, clk), 477.0 to 511.7 ps (ring_clk) | make clock-tree on r20, r21, r18 | met |
@@ -34,9 +34,9 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 | Cells per cache about 58,000 | 75,183 routed, MCAM_ENTRIES 8 | fdb_cache-r20 | over: 8 is the least accepted depth |
 | Cells in home about 62,000 | 107,497 routed | fdb_home-r21 | over; plan corrected in doc/plan.rst |
 | 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
-| Rev B: at most 3% of each level's standard cells added or moved | top 670 of 28,308 (2.37%: 670 moved, 8 of them also resized), partitions unchanged | make top-revb, make clock-compare | met |
-| Rev B: clock tree cells and places frozen | 713, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; insertion within 3.7 ps of rev A's | make clock-compare | met |
-| Rev B: pipe budgets 55% | 327 pipe request inputs miss 55% by up to 10.0 ps in sign-off (pipe3_req_vlan[7]); the flow's timer gave at least +11.7 ps; `make check-revb-budgets` passes on the constraints | signoff-r3 (rev B's run ended by the out-of-memory killer after its slack check), make check-revb-budgets | open: the cache's 58% leaves the top 28.6 ps for a 45 ps port buffer and wire |
+| Rev B: at most 3% of each level's standard cells added or moved | top 670 of 28,308 (2.37%: 670 moved, 7 of them also resized); cache 1,402 of 75,183 (1.86%: 635 added, 767 removed); home unchanged | make top-revb, make cache-revb, make clock-compare; sign-off goals 2.37% and 0.84% (added and moved only) | met |
+| Rev B: clock tree cells and places frozen | 713, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; latest insertion within 3.7 ps of rev A's at every scope | make clock-compare (fails only on home's skew, as rev A does) | met |
+| Rev B: pipe budgets 55% | every pipe input and output meets 55% in sign-off, the closest pipe3_rsp_ready at +0.7 ps; `make check-revb-budgets` passes on the constraints | signoff-r4, make check-revb-budgets ([runs/revb-r3.rst](runs/revb-r3.rst)) | met |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
 
 ## RTL freeze
@@ -68,10 +68,11 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: everything CI runs (below) |
-| `make signoff` | GDS of every level, `signoff run` at each level in turn, then the project's own checks |
+| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top in turn, then the project's own checks |
 | `make cache-finish`, `make home-finish`, `make top-finish` | A level through its finishing stage; any stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`) works the same way |
 | `make cache-gds` (`-home`, `-top`) | The level's GDS, streamed from its finished DEF; the top's holds the partitions' |
-| `make top-revb`, `make top-revb-gds` | Rev B's top by ECO on rev A's finished top, and its GDS |
+| `make top-revb`, `make top-revb-gds`, `make top-revb-views` | Rev B's top by ECO on rev A's finished top, its GDS and its views |
+| `make cache-revb`, `make cache-revb-gds`, `make cache-revb-views` | Rev B's cache by ECO on rev A's finished cache, its GDS and its views, which rev B's top reads |
 | `make clock-compare`, `make check-revb-budgets` | Rev B's clock tree and disturbance against rev A's; rev B's port budgets in its constraints |
 | `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of every level in `build/handoff`, with a checksum manifest |
 | `make bench` | Every run of the top-level testbench, ending with "N passed, N failed" |
@@ -85,17 +86,17 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The last landing's CI took 3,661 s, with the function checks and the flows one after the other, against the specification's aim of 30 minutes. CI was not run or timed in this round, because the sign-off runs needed the machine's cores and memory, so whether CI with its steps side by side meets the 30 minutes is not known. The same memory figures suggest that three function-check runs beside two flows may not fit in 47 GB; this has not been tried.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The last CI run on record ran these steps side by side and took 2,200 s, against the specification's aim of 30 minutes, and failed one step: the cache's early check could not read its placement DEF, which held the soft, density-limited blockages of the cache's channels in a form that the DEF reader rejects. The flow now writes every stage's DEF without them (commit `7eac6a6`), and the same early check on the rebuilt placement passes. In that run the longest step was the top's function checks, lock to mutants, at 2,190 s, more than 30 minutes on their own; the mutant check's share of that step is not reported apart from it. CI has not been run again since, and the survivors' bench cases of commit `3e99cb2` add 2.6% to the bench's cycles.
 
 ## Open items
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50%, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r3), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins.
-- Rev B's pipe inputs. In sign-off, 327 request inputs of the four pipes miss 55% by up to 10.0 ps (pipes 2 and 3 worst), because the caches close their pipe ports at 58% and the top's input wire and port buffer take about 45 ps of the 28.6 ps left. The flow's timer gave the same inputs at least +11.7 ps; the 21.7 ps between the two timers has not been traced. A cache ECO to about 62% has not been made ([runs/signoff-r3.rst](runs/signoff-r3.rst)).
+- Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50% in the flow's timer, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r4), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins, -33.5 ps at `host_ntf_tready` and -9.8 ps at `host_cmd_tdata[4]`.
+- The flow's timer reads the top about 8 ps more optimistic than sign-off. Every register clock pin of the top arrives 5.3 to 10.6 ps later in sign-off, which moves the reference of every port budget; with sign-off's parasitics read in, the flow's timer gives sign-off's figures, so the two extractions of the same layout differ (7.1% less capacitance and 1.3% more resistance in sign-off's), for a reason not yet traced ([runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
-- Mutant survivors: every level meets 85% (cache 26, home 27, top 26 of 30), but the survivors listed in runs/signoff-r3.rst have no catching test yet.
+- Mutant survivors: every level meets 85%. The bench now catches eight of the cache's and home's survivors and four more are argued equivalent (runs/signoff-r4.rst); four of theirs and the top's survivors listed in runs/signoff-r3.rst have no catching test yet. The partitions' and rev B's mutant checks ran before these cases and were not run again.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,427 at the top (638 on r17), mostly where the top's network logic meets the host chains' first cells in the middle of the band. Detailed routing ends with no violation at every level.
-- The sign-off figures come from whole runs made level by level from the working tree after a rebuild from commit `c894590`'s flow (runs/signoff-r3.rst), not from one `make signoff` of a clean checkout, which has not been run. Three runs side by side, or two beside the flat timing check, exhaust the machine's 47 GB: the out-of-memory killer ended the top's run twice and rev B's once in this round. Rev B's whole sign-off has not been made. The top's rows in `runs/signoff.csv` are still those of signoff-r1 on top r13, since its run on r18 had not finished.
+- The sign-off figures come from whole runs made level by level from the working tree (runs/signoff-r3.rst, runs/signoff-r4.rst), not from one `make signoff` of a clean checkout, which has not been run. Two top-level runs side by side exhaust the machine's 47 GB: the out-of-memory killer ended rev A's top once and rev B's top once in this round, so rev B's top has no whole-run record: its checks passed in that run or in runs of single checks, apart from the host stream slack.
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
