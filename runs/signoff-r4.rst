@@ -127,3 +127,36 @@ held, and no case reached the fourth slot of home's write buffer for 102. The be
 2.6% more cycles, and its bench and coverage checks pass at every level (``--only bench,coverage``
 at cache, home and top). The cache's, home's and rev B's mutant checks above ran before these
 cases and were not run again; the figures above are theirs.
+
+A local run of CI on commit ``a6a4c4c`` (run ci-r1, below) ran the mutant checks of the cache and
+home with the new cases, at the same draw:
+
+=========  ===============  ===============  ===================================================
+Level      All (signoff-r3) All (ci-r1)      Survivors in ci-r1
+=========  ===============  ===============  ===================================================
+fdb_cache  26 of 30         28 of 30         4, 18; control 93, 105, 109, 111 (16 of 20)
+fdb_home   27 of 30         28 of 30         15, 23; control 92, 93, 102 (17 of 20)
+=========  ===============  ===============  ===================================================
+
+Cache mutant 4 (a queue conversion condition stuck at 1), which signoff-r3 caught, now survives,
+so one of the changed runs no longer reaches it; cache control mutant 93 survives although the
+learn run's case failed on the hand-made copy of it, so the copy and the check's mutant differ.
+Home mutant 23 (bit 11 of the sweep's flush pointer reset value) has no case. These three have
+no catching test yet.
+
+CI (ci-r1)
+----------
+
+``.ci/run`` ran on a fresh clone of commit ``a6a4c4c`` in a folder of its own, with ``HOME``
+unset, on this machine with nothing else running. Every step passed, the cache's early check on
+the placement DEF included, in 29 minutes 58 seconds of wall time (1,798 s)::
+
+    ci: early-fdb_cache passed in 561 s
+    ci: function-fdb_top passed in 1796 s
+    ci: failed steps: none
+    14 passed, 0 failed
+
+The top's function checks, lock to mutants at four cores, are the longest step and set the total,
+2 seconds inside the specification's aim of 30 minutes. The top's mutant check caught 26 of 30
+and 16 of 20, as in its whole run above. The step times that the script prints count from the
+moment each step is waited for, not from its own start.

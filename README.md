@@ -18,7 +18,7 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 | Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps; rev B: cache +6.2 / +11.4 ps, top -33.5 ps (host_ntf_tready) and -9.8 ps (host_cmd_tdata[4]) | signoff-r3, signoff-r4 | top open: host streams |
 | Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW, top 316.3 mW with each partition at its own run's figure; rev B's cache 42.99 mW | signoff-r3, signoff-r4 | within the locked limits; estimates, since the SRAM views are typical only |
 | Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's cache 1.28% and top 0.92%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3, signoff-r4, make ir-sum | met |
-| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%, with the survivors' cases of commit `3e99cb2`); rev B's cache 26 and 15, rev B's top 26 and 14 | signoff-r3, signoff-r4 | met at every level |
+| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%, with the survivors' cases of commit `3e99cb2`); rev B's cache 26 and 15, rev B's top 26 and 14; with the survivors' cases in CI, cache 28 of 30 and 16 of 20, home 28 of 30 and 17 of 20 | signoff-r3, signoff-r4, ci-r1 | met at every level |
 | DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes; top: no marker outside the rules that stock blocks break too, on 735 of its 3,675 windows, LVS passes; rev B's top: the same, in a run of its DRC check alone | signoff-r3, signoff-r4 | met at every level |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
 | Flat timing across the levels, both modes, SS and FF | setup -43.2 ps (SS func, 78 host stream ends), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r18 | open: host streams |
@@ -86,7 +86,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The last CI run on record ran these steps side by side and took 2,200 s, against the specification's aim of 30 minutes, and failed one step: the cache's early check could not read its placement DEF, which held the soft, density-limited blockages of the cache's channels in a form that the DEF reader rejects. The flow now writes every stage's DEF without them (commit `7eac6a6`), and the same early check on the rebuilt placement passes. In that run the longest step was the top's function checks, lock to mutants, at 2,190 s, more than 30 minutes on their own; the mutant check's share of that step is not reported apart from it. CI has not been run again since, and the survivors' bench cases of commit `3e99cb2` add 2.6% to the bench's cycles.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The CI run before this round took 2,200 s and failed one step: the cache's early check could not read its placement DEF, which held the soft, density-limited blockages of the cache's channels in a form that the DEF reader rejects. The flow now writes every stage's DEF without them (commit `7eac6a6`). A local run of `.ci/run` on a fresh clone of commit `a6a4c4c`, with `HOME` unset and the machine otherwise idle, passed all 14 steps in 1,798 s, inside the specification's aim of 30 minutes by 2 s; the top's function checks, lock to mutants, took 1,796 s of it and set the total (run ci-r1 in [runs/signoff-r4.rst](runs/signoff-r4.rst)). On a loaded machine the same steps took 2,190 s, so the margin is thin.
 
 ## Open items
 
@@ -95,7 +95,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50% in the flow's timer, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r4), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins, -33.5 ps at `host_ntf_tready` and -9.8 ps at `host_cmd_tdata[4]`.
 - The flow's timer reads the top about 8 ps more optimistic than sign-off. Every register clock pin of the top arrives 5.3 to 10.6 ps later in sign-off, which moves the reference of every port budget; with sign-off's parasitics read in, the flow's timer gives sign-off's figures, so the two extractions of the same layout differ (7.1% less capacitance and 1.3% more resistance in sign-off's), for a reason not yet traced ([runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
-- Mutant survivors: every level meets 85%. The bench now catches eight of the cache's and home's survivors and four more are argued equivalent (runs/signoff-r4.rst); four of theirs and the top's survivors listed in runs/signoff-r3.rst have no catching test yet. The partitions' and rev B's mutant checks ran before these cases and were not run again.
+- Mutant survivors: every level meets 85%. The bench now catches eight of the cache's and home's survivors and four more are argued equivalent, but cache mutant 4, which was caught before, survives the changed runs, cache control mutant 93 survives its new case, and home mutant 23 and the top's eight survivors have no catching test yet (runs/signoff-r4.rst). The partitions' and rev B's whole-run mutant checks ran before these cases.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,427 at the top (638 on r17), mostly where the top's network logic meets the host chains' first cells in the middle of the band. Detailed routing ends with no violation at every level.
 - The sign-off figures come from whole runs made level by level from the working tree (runs/signoff-r3.rst, runs/signoff-r4.rst), not from one `make signoff` of a clean checkout, which has not been run. Two top-level runs side by side exhaust the machine's 47 GB: the out-of-memory killer ended rev A's top once and rev B's top once in this round, so rev B's top has no whole-run record: its checks passed in that run or in runs of single checks, apart from the host stream slack.
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
