@@ -147,3 +147,13 @@ fdb_top-r18,fdb_top,groute,-83.2,-2402.9,12.0,1427,,,28308
 fdb_top-r18,fdb_top,finish,-17.4,-180.3,9.8,,0,362597,28308
 revb-r3,fdb_cache,eco,5.3,0.0,12.0,,0,42188,75051
 revb-r3,fdb_top,eco,-15.7,-57.6,9.8,,0,362597,28308
+fdb_top-t1,fdb_top,groute,-275.2,-22374.9,11.8,15,,,28602
+fdb_top-t1,fdb_top,finish,-69.4,-563.9,9.9,,0,,28602
+fdb_top-t2,fdb_top,groute,-276.7,-20800.7,12.1,24,,,28282
+fdb_top-t2,fdb_top,finish,-161.2,-5189.5,10.7,,0,,28282
+fdb_top-t3,fdb_top,groute,-91.4,-2190.1,12.0,1762,,,28209
+fdb_top-t3,fdb_top,finish,-52.2,-1499.8,12.7,,0,,28209
+fdb_top-t4,fdb_top,groute,-83.2,-2402.9,12.0,1427,,,28308
+fdb_top-t4,fdb_top,finish,-17.4,-180.3,9.8,,0,,28308
+fdb_top-t5,fdb_top,groute,-62.8,-2167.0,11.6,1713,,,27737
+fdb_top-t5,fdb_top,finish,-35.4,-812.3,8.8,,0,,27737
