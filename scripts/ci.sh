@@ -64,10 +64,13 @@ wait_steps() {
 levels=(fdb_cache fdb_home fdb_top)
 checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 
-# Check the lock, design, bench, coverage and mutants at each level, four cores each, while the
-# partitions' flows run on four threads each
+# Check the lock, design, bench, coverage and mutants at each level while the partitions' flows
+# run on four threads each
+# The top's mutant check is the longest step (1,794 s on four cores in run ci-r1), and the
+# partitions' checks end in about 10 minutes, so the top gets eight cores and the partitions three.
+declare -A function_cores=([fdb_cache]=3 [fdb_home]=3 [fdb_top]=8)
 for level in "${levels[@]}"; do
-  start_step "function-$level" signoff run "signoff/$level.toml" --only "$checks" -j 4 \
+  start_step "function-$level" signoff run "signoff/$level.toml" --only "$checks" -j "${function_cores[$level]}" \
     --out "build/signoff/ci-function-$level"
 done
 start_step flow-fdb_cache make THREADS=4 cache-finish cache-views
