@@ -78,8 +78,8 @@ First review
      - A 25 um strip gave about 683 tracks for about 770 wires across its busiest cut.
      - blocking
      - The strip is about 45 um, about 1,230 tracks, and the die about 950 x 310 um.
-     - Not covered yet. No global route of fdb_top has been free of overflow
-     - failing: the global route of fdb_top-r12 left 1,659 tracks of overflow, all on edges with free tracks, and its detailed route closed with no violation (fdb_final-r2). Of the 935 congested edges, 704 carry the double-width host nets. No congestion map is kept in the run records yet
+     - Global route of fdb_top-r18 and trials t4 and t5 (``runs/top-groute-r1.rst``)
+     - failing: the global route of fdb_top-r18 leaves 1,427 tracks of overflow against the adjusted capacity, all on horizontal edges in the band that still have free tracks, most of them between x = 400 and 550 um, and its detailed route closes with no violation. More congestion rounds changed nothing, and a lower placement density raised it to 1,713
    * - R11
      - Sizes are placed counts, and hold repair on about 2,100 SRAM inputs per cache and 5,000 in home could add 15 to 21% to a block sized at synthesis.
      - serious
@@ -222,7 +222,7 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
      - Home's host pins stand at the middle of the wider die, so each host net needs about 520 um of top wire. The double-width chain already missed by 5.4 ps over 470 um, and scaling gave a miss of about 34 ps.
      - high
      - The wide wires broke the deck's rules and go. A chain of six INVx13 stages (a cell above home's pins, four repeaters and the port buffer beside the pin) came closest of the chains tried in trial routes (six BUFx12f, four, three, six INVx8). Home clocks its 66 host output flops one tree stage early, and keeps 28% behind ``host_ntf_tready``. The notification outputs and ``host_ntf_tready`` together still come about 16 ps short of 50%.
-     - Flow runs of the top on the new outline (``runs/runs.csv``, fdb_top-r18: -17.4 ps), ``make flat-timing`` (-43.2 ps)
+     - Flow runs of the top on the new outline (``runs/runs.csv``, fdb_top-r18: -17.4 ps), ``make flat-timing`` (-43.2 ps), sign-off run signoff-r4 (-37.3 ps), trials t1 to t3 of wider spacing and M6 and M7 alone on the host nets (``runs/host-streams-r2.rst``: -52.2 to -161.2 ps)
      - failing
    * - O2
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
