@@ -1472,6 +1472,13 @@ module fdb_tb;
       return next;
     endfunction
 
+    // A moved station's next port must differ from the table's too, because an earlier move may have been dropped
+    static function automatic bit [7:0] move_port(bit [59:0] key);
+      bit [7:0] next;
+      do next = other_port(station_port[key]); while (next == state_now(key).port);
+      return next;
+    endfunction
+
     static task automatic fresh_stations(int count, bit [10:0] index, bit [10:0] mask, output bit [59:0] keys [$]);
       keys.delete();
       for (int i = 0; i < count; i++) begin
@@ -1867,6 +1874,96 @@ module fdb_tb;
       for (int p = 0; p < PIPES; p++) rsp_mode[p] = 0;
     endtask
 
+    // A source miss of a known station answered by its fill while its beat waits behind a stopped result port.
+    // Once its miss-CAM entry is installed and freed, a new station's miss takes the same entry, and the waiting
+    // beat must still report its station known. Seven beats are stored per round, so over 30 rounds the answered
+    // beat passes every place of cache 0's result queue.
+    static task automatic case_answered_in_queue(bit [59:0] sources [$]);
+      bit [59:0] known [$];
+      $display("[%0d] misses: a source lookup answered in the queue outlives its miss-CAM entry, in every place",
+               cycle);
+      fresh_stations(30, 0, 0, known);
+      learn_stations(1, known);
+      for (int round = 0; round < 30; round++) begin
+        bit [59:0] newcomer = fresh_key(VLAN, 0, 0);
+        station_port[newcomer] = 8'd1 + rng_below(250);
+        release_at[0] = 64'sd1 << 40;
+        rsp_mode[0] = 3;
+        for (int i = 0; i < 8; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        push_lookup(0, sources[8], sources[9], sources[10], known[round]);
+        wait_cycles(55);
+        push_lookup(0, sources[11], sources[12], sources[13], newcomer);
+        wait_cycles(40);
+        release_at[0] = cycle;
+        wait_results(5000);
+      end
+      rsp_mode[0] = 0;
+    endtask
+
+    // Eight stations fill one set of caches 0 and 1. Each is then named by one queued hit, a destination lane in
+    // cache 0 and a source lane in cache 1, while a ninth station of the set is fetched behind them. With every
+    // way named, the ninth must not be installed, so all eight still hit without contention. Eight beats are stored
+    // per round, so over four rounds the naming lanes pass every place of both result queues.
+    static task automatic case_named_ways(bit [59:0] sources [$]);
+      bit [59:0] residents [$];
+      int status;
+      $display("[%0d] misses: a fetch into a set whose every way a queued hit names, in every place", cycle);
+      fresh_stations(8, 11'h035, 11'h03F, residents);
+      learn_stations(2, residents);
+      foreach (residents[i]) begin
+        push_packet(0, residents[i], sources[0], station_port[sources[0]], 0);
+        push_packet(1, residents[i], sources[0], station_port[sources[0]], 0);
+        push_idle(0, 60);
+        push_idle(1, 60);
+      end
+      wait_results(5000);
+
+      for (int round = 0; round < 4; round++) begin
+        bit [59:0] newcomer = fresh_key(VLAN, 11'h035, 11'h03F);
+        learn_one(2, newcomer, sources[1], "named ways");
+
+        // Queue one naming beat per resident, the last also fetching the newcomer
+        for (int p = 0; p < 2; p++) begin
+          release_at[p] = 64'sd1 << 40;
+          rsp_mode[p] = 3;
+          for (int i = 0; i < 3; i++) push_lookup(p, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        end
+        for (int i = 0; i < 8; i++) begin
+          bit [59:0] other = i == 7 ? newcomer : sources[i + 4];
+          push_lookup(0, other, residents[i], sources[i + 5], sources[i + 6]);
+          push_lookup(1, other, sources[i + 5], sources[i + 6], residents[i]);
+        end
+        wait_cycles(100);
+        for (int p = 0; p < 2; p++) release_at[p] = cycle;
+        wait_results(5000);
+
+        // Delete the newcomer, so that its miss-CAM entries are freed for the next round
+        host_do(CMD_DELETE, newcomer, 0, status);
+        wait_cycles(60);
+
+        // Every resident must still hit in both caches
+        latency_max = 0;
+        latency_beats = 0;
+        measure_latency = 1;
+        foreach (residents[i]) begin
+          push_lookup(0, residents[i], residents[i], sources[0], sources[0]);
+          push_lookup(1, residents[i], residents[i], sources[0], sources[0]);
+          push_idle(0, 10);
+          push_idle(1, 10);
+        end
+        wait_results(5000);
+        measure_latency = 0;
+        $display("[%0d] misses: round %0d, longest resident hit %0d cycles over %0d beats", cycle, round, latency_max,
+                 latency_beats);
+        if (latency_max > 7 || latency_beats != 2 * residents.size())
+          fail($sformatf("%0d of %0d resident lookups hit, the longest in %0d cycles", latency_beats,
+                         2 * residents.size(), latency_max));
+      end
+      for (int p = 0; p < 2; p++) rsp_mode[p] = 0;
+      latency_max = 0;
+      latency_beats = 0;
+    endtask
+
     // Misses, fills, miss-CAM pressure and shard rates
     static task automatic test_misses();
       bit [59:0] sources [$];
@@ -1966,6 +2063,8 @@ module fdb_tb;
       wait_results(20000);
 
       case_head_answers(sources);
+      case_answered_in_queue(sources);
+      case_named_ways(sources);
 
       fresh_stations(8, 0, 0, held_keys);
       learn_stations(-1, held_keys);
@@ -2009,11 +2108,14 @@ module fdb_tb;
       wait_results(20000);
     endtask
 
-    // R14 with a source hit held in each way of one set of cache 0. Eight stations are installed in the set, then
-    // held in the head slots four at a time while pipe 1 moves them. The refetched lanes must not move them back.
+    // R14 with source hits held in the head slots of cache 0 while pipe 1 moves their stations. Eight stations are
+    // installed in one set, and installs are then turned off, so that no refetch brings a station back into another
+    // way. Each round holds one station in packet 1's source lane of both head slots, and in the first three rounds
+    // another in packet 0's. Five rounds put five stations in packet 1's lane, at least one of them in ways 4 to 7.
+    // The held lanes must report the moves, and their refetches must not move the stations back.
     static task automatic case_held_refetch(bit [59:0] sources [$]);
       bit [59:0] residents [$];
-      $display("[%0d] learn: R14 held source hits in every way of a set, refetched after their moves", cycle);
+      $display("[%0d] learn: R14 held source hits in both head slots, refetched after their moves", cycle);
       fresh_stations(8, 11'h02A, 11'h03F, residents);
       learn_stations(2, residents);
       foreach (residents[i]) begin
@@ -2021,28 +2123,36 @@ module fdb_tb;
         push_idle(0, 30);
       end
       wait_results(5000);
-      for (int round = 0; round < 2; round++) begin
-        bit [59:0] held [$] = residents[4 * round : 4 * round + 3];
-        beat_t beat;
+      ring_write(1, 2, 8'h02);
+      ring_commit(1);
+
+      for (int round = 0; round < 5; round++) begin
+        bit [59:0] held [$] = '{round < 3 ? residents[round + 5] : sources[round], residents[round]};
         rsp_mode[0] = 2;
         push_lookup(0, sources[0], sources[1], sources[1], sources[2]);
-        for (int i = 0; i < 4; i += 2) begin
-          beat = empty_beat();
-          set_lane(beat, 0, sources[i + 3], held[i], station_port[held[i]]);
-          set_lane(beat, 1, sources[i + 4], held[i + 1], station_port[held[i + 1]]);
+        for (int i = 0; i < 2; i++) begin
+          beat_t beat = empty_beat();
+          set_lane(beat, 0, sources[i + 3], held[0], station_port[held[0]]);
+          set_lane(beat, 1, sources[i + 4], held[1], station_port[held[1]]);
+          beat.expect_moved = round < 3 ? 2'b11 : 2'b10;
           push_beat(0, beat);
         end
         wait_cycles(60);
+        if (round >= 3) held.delete(0);
         move_stations(1, held, sources[7], 1);
-        wait_cycles(20);
+
+        // Release the held beats only once they may no longer carry the old entries
+        wait_cycles(invalidate_slack + 12);
         rsp_mode[0] = 0;
         wait_results(5000);
-        wait_cycles(200);
+        wait_cycles(120);
         foreach (held[i])
           if (state_now(held[i]).port != station_port[held[i]])
             fail($sformatf("station %h moved back to port %0d by a lane refetched after the move to %0d", held[i],
                            state_now(held[i]).port, station_port[held[i]]));
       end
+      ring_write(1, 2, 8'h03);
+      ring_commit(1);
     endtask
 
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
@@ -2283,8 +2393,8 @@ module fdb_tb;
             beat_t beat = empty_beat();
             bit [59:0] first = movers[(8 * p + i + 5 * round) % 32];
             bit [59:0] second = movers[(8 * p + i + 1 + 5 * round) % 32];
-            station_port[first] = other_port(station_port[first]);
-            station_port[second] = other_port(station_port[second]);
+            station_port[first] = move_port(first);
+            station_port[second] = move_port(second);
             set_lane(beat, 0, sources[i], first, station_port[first]);
             set_lane(beat, 1, sources[i + 1], second, station_port[second]);
             beat.expect_moved = 2'b11;
