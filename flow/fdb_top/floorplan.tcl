@@ -162,12 +162,15 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 set buffer_master INVx13_ASAP7_75t_SL
 set repeaters 5
 
-# Keep the host regions to the band's 15 south rows
+# Keep the host regions to the band's south rows, as many as the host wires need on M6
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
 # across it, and the network logic piled up against the hub region's west side, where global
-# routing overflowed most.
+# routing overflowed most. In 15 rows the chains' wires ran in 4 um of height, where M6 has 63
+# tracks, and the router put a third of their length on M4, which has 1.7 times the resistance.
+set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
+set host_rows [expr {int(ceil([llength $host_pins] * $m6_pitch / $row_height))}]
 set host_y0 $band_y0
-set host_y1 [expr {$band_y0 + 15 * $row_height}]
+set host_y1 [expr {$band_y0 + $host_rows * $row_height}]
 proc add_region {name x0 x1} {
   global block dbu host_y0 host_y1
   set region [odb::dbRegion_create $block $name]
@@ -267,8 +270,8 @@ foreach inst $held {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { [$pin getNet] setDoNotTouch 1 }
   }
 }
-puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each" \
-  [llength $host_pins] $hub_x0 $hub_x1 $repeaters]
+puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each, in %d rows" \
+  [llength $host_pins] $hub_x0 $hub_x1 $repeaters $host_rows]
 
 # Put the new buffers on the rows, so that they reach the rails before placement
 set mid_row ""
