@@ -157,3 +157,12 @@ fdb_top-t4,fdb_top,groute,-83.2,-2402.9,12.0,1427,,,28308
 fdb_top-t4,fdb_top,finish,-17.4,-180.3,9.8,,0,,28308
 fdb_top-t5,fdb_top,groute,-62.8,-2167.0,11.6,1713,,,27737
 fdb_top-t5,fdb_top,finish,-35.4,-812.3,8.8,,0,,27737
+fdb_top-t6,fdb_top,groute,-38.5,-641.2,10.7,1970,,,27809
+fdb_top-t6,fdb_top,finish,-15.2,-58.9,7.6,,0,,27809
+fdb_top-t7,fdb_top,groute,-54.4,-890.4,10.7,329,,,27990
+fdb_top-t7,fdb_top,finish,10.1,0.0,10.3,,0,,27990
+fdb_top-t8,fdb_top,groute,-42.2,-749.7,11.2,1529,,,27840
+fdb_top-t8,fdb_top,finish,-11.7,-53.4,11.2,,0,,27840
+fdb_top-r19,fdb_top,groute,-38.5,-641.2,10.7,1970,,,27809
+fdb_top-r19,fdb_top,finish,-15.2,-58.9,7.6,,0,362597,27809
+revb-r4,fdb_top,eco,5.2,0.0,7.6,,0,362597,27811

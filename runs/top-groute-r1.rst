@@ -38,6 +38,10 @@ spread cells grew longer across the same cut. The trials of host-streams-r2, whi
 the host nets' spacing or layers, ended with 15, 24 and 1,762 tracks, the first two only because
 their rules left edges short of tracks and the router went on for 50 rounds.
 
+The taller host regions of fdb_top-r19 (host-streams-r2) take 32 of the band's rows instead of
+15, and the overflow rose to 1,970 tracks on the same kind of edges, with the detailed route again
+closing without a violation.
+
 Result
 ------
 
