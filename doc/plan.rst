@@ -443,7 +443,9 @@ Total                                  about 780
 
 At pitches of 48 nm on M4 and 64 nm on M6, 45 um gives 937 and 703 tracks. After the router's layer adjustment of 0.25 that is about 1,230 tracks, so the buses take about 63%. Only three M6 straps run in the strip, all in the cell band, and they take about 36 of the tracks. The cell band shares M4 with its own local nets. The band stands in the middle of the strip, about 8 um clear of the partitions' pin rows above and below it, where the buses enter and leave the partitions. A 25 um strip would give only about 683 tracks (114%).
 
-In fdb_top-r12 the global route left 1,659 tracks of overflow against the adjusted capacity, all on edges with free tracks, and the detailed route closed with no violation (fdb_final-r2). Of the 935 congested gcell edges in its report, 916 are horizontal and 704 carry host stream nets, whose double-width, double-spaced wires take more than one track each. In fdb_top-r5, before those wires were widened, the overflow was 103 tracks on 98 edges. The earlier overflow (727 tracks in fdb_top-r1, 1,530 in fdb_top-r2) lay mostly in the cell band, where the host regions had crowded the network logic, and not in the bus rows.
+The host chains' cells stand in the band's south rows, as many rows as the host wires need on M6: 134 wires at the 64 nm pitch take 8.6 um, which is 32 rows. Each chain's legs run straight along those rows, so with the 15 rows first used (4 um, 63 M6 tracks) the router put a third of the command chains' wire on M4, which has 1.7 times the resistance of M6, and sign-off missed the host budget by 37.3 ps (runs/host-streams-r2.rst).
+
+The global route leaves overflow against the adjusted capacity, all on horizontal edges in the cell band that still have free tracks: 1,970 tracks in fdb_top-r19, most between x = 400 and 550 um, where home's host pins, the host cells and the network logic meet. The detailed route closes with no violation (runs/top-groute-r1.rst).
 
 Macro placement
 ~~~~~~~~~~~~~~~
