@@ -334,24 +334,20 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
-# Sign-off of every level and of rev B's cache and top, then the project's own checks. The
-# partitions run side by side, and each top alone after them, since a top's run takes most of the
-# memory and its levels check reads the partitions' runs. A run reads the GDS and views that this
-# builds. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
-SIGNOFF_JOBS := 4
-TOP_SIGNOFF_JOBS := 6
+# Sign-off of every level and of rev B's cache and top, one run at a time, then the project's own
+# checks. A partition's run holds 8 to 10 GB in its main process and a top's 13 to 15 GB, with
+# their jobs on top, and three partition runs side by side at five cores each ran out of this
+# machine's 47 GB. A run reads the GDS and views that this builds. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv.
+SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS :=
 OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
   check-revb-budgets clock-compare
 signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB).gds $(CACHE_REVB_VIEWS) $(REVB).gds
-	@status=0; mkdir -p $(BUILD)/signoff; pids=""; \
-	for config in cache home cache_revb; do \
-	  signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/fdb_$$config.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	@status=0; \
+	for config in cache home cache_revb top top_revb; do \
+	  signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in cache home cache_revb; do tail -1 $(BUILD)/signoff/fdb_$$config.log; done; \
-	for config in top top_revb; do signoff run signoff/fdb_$$config.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 .PHONY: signoff
