@@ -343,13 +343,16 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS :=
 OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
   check-revb-budgets clock-compare
+# The runs and the checks stand on lines of their own, since make -n runs every line that calls
+# make, and the runs would otherwise start.
 signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB).gds $(CACHE_REVB_VIEWS) $(REVB).gds
-	@status=0; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
 	for config in cache home cache_revb top top_revb; do \
 	  signoff run signoff/fdb_$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; done; \
-	exit $$status
+	echo $$status > $(BUILD)/signoff/runs.status
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo 1 > $(BUILD)/signoff/runs.status
+	@exit $$(cat $(BUILD)/signoff/runs.status)
 .PHONY: signoff
 
 # Placement legality of every finished level, with its placement regions dropped from the copy
