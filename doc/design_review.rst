@@ -78,8 +78,8 @@ First review
      - A 25 um strip gave about 683 tracks for about 770 wires across its busiest cut.
      - blocking
      - The strip is about 45 um, about 1,230 tracks, and the die about 950 x 310 um.
-     - Global route of fdb_top-r18 and trials t4 and t5 (``runs/top-groute-r1.rst``)
-     - failing: the global route of fdb_top-r18 leaves 1,427 tracks of overflow against the adjusted capacity, all on horizontal edges in the band that still have free tracks, most of them between x = 400 and 550 um, and its detailed route closes with no violation. More congestion rounds changed nothing, and a lower placement density raised it to 1,713
+     - Global routes of fdb_top-r18 and r19 and trials t4 and t5 (``runs/top-groute-r1.rst``)
+     - failing: the global route of fdb_top-r19 leaves 1,970 tracks of overflow against the adjusted capacity (1,427 on r18), all on horizontal edges in the band that still have free tracks, most of them between x = 400 and 550 um, and its detailed route closes with no violation. More congestion rounds changed nothing, and a lower placement density raised it
    * - R11
      - Sizes are placed counts, and hold repair on about 2,100 SRAM inputs per cache and 5,000 in home could add 15 to 21% to a block sized at synthesis.
      - serious
@@ -221,14 +221,14 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
    * - O1
      - Home's host pins stand at the middle of the wider die, so each host net needs about 520 um of top wire. The double-width chain already missed by 5.4 ps over 470 um, and scaling gave a miss of about 34 ps.
      - high
-     - The wide wires broke the deck's rules and go. A chain of six INVx13 stages (a cell above home's pins, four repeaters and the port buffer beside the pin) came closest of the chains tried in trial routes (six BUFx12f, four, three, six INVx8). Home clocks its 66 host output flops one tree stage early, and keeps 28% behind ``host_ntf_tready``. The notification outputs and ``host_ntf_tready`` together still come about 16 ps short of 50%.
-     - Flow runs of the top on the new outline (``runs/runs.csv``, fdb_top-r18: -17.4 ps), ``make flat-timing`` (-43.2 ps), sign-off run signoff-r4 (-37.3 ps), trials t1 to t3 of wider spacing and M6 and M7 alone on the host nets (``runs/host-streams-r2.rst``: -52.2 to -161.2 ps)
-     - failing
+     - The wide wires broke the deck's rules and go. A chain of six INVx13 stages (a cell above home's pins, four repeaters and the port buffer beside the pin) came closest of the chains tried in trial routes (six BUFx12f, four, three, six INVx8). Home clocks its 66 host output flops at its mean arrival through buffers of their own, and keeps 28% behind ``host_ntf_tready``. The chains' cells stand in as many of the band's rows as the host wires need on M6, 32, so that the wires are not pushed onto M4.
+     - Sign-off runs of fdb_top-r19 and revb-r4 in signoff-r5 (slack passes, +8.8 and +6.6 ps), ``make flat-timing`` on r19 (+4.3 ps), trials t1 to t8 (``runs/host-streams-r2.rst``)
+     - passing: with the host regions as tall as the host wires need on M6 (32 rows instead of 15), the chains run 76 to 81% of their length on M6. Before, sign-off missed by 37.3 ps (signoff-r4). The flow's own timer still reads -15.2 ps at the outputs
    * - O2
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
      - medium
      - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``). Rev B's cache ECO takes the 797 spare hold buffers off the cache's pipe request inputs and closes them at 62% (``runs/revb-r3.rst``).
-     - Rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps on rev A's caches); ``fdb_cache_revb`` SIGNOFF PASS and rev B's top slack check in signoff-r4 (every pipe input met, the closest at +0.7 ps)
+     - Rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps on rev A's caches); ``fdb_cache_revb`` SIGNOFF PASS and rev B's top slack check in signoff-r4 (every pipe input met, the closest at +0.7 ps), and again on revb-r4 in signoff-r5 (the closest, pipe3_rsp_ready, at +15.1 ps)
      - passing
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.

@@ -16,7 +16,7 @@ Supply pins         VDD and VSS on M7 straps across the whole block, each a pin 
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The caches are 250 x 168.75 um and home 1,036 x 110.43 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r20, fdb_home-r21, fdb_top-r18). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
+The caches are 250 x 168.75 um and home 1,036 x 110.43 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r20, fdb_home-r21, fdb_top-r19). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
 
 The block's own M7 straps run north to south every 10.912 um, with a VSS and VDD pair of 0.608 um straps over the centre of each partition, and each strap is a supply pin along its whole length. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
@@ -30,16 +30,16 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r20, fdb_home-r21 and fdb_top-r18).
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r20, fdb_home-r21 and fdb_top-r19).
 
 ========  ==============  ==========================  ================================
 Clock     Insertion (ps)  Skew across the block (ps)  Largest skew in a partition (ps)
 ========  ==============  ==========================  ================================
-clk       482.1 to 573.6  91.5                        60.4 (home, over its 60 ps)
-ring_clk  477.0 to 511.7  34.7                        8.7 (home)
+clk       465.5 to 569.4  103.9                       60.4 (home, over its 60 ps)
+ring_clk  472.1 to 535.8  63.7                        8.7 (home)
 ========  ==============  ==========================  ================================
 
-At the fast corner the ``clk`` insertion is 312.4 to 403.3 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is one SRAM clock pin in home.
+At the fast corner the ``clk`` insertion is 298.7 to 399.9 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is one SRAM clock pin in home.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 
@@ -117,10 +117,10 @@ Chains               Level           clk chain length    ring_clk length     Run
 ===================  ==============  ==================  ==================  ==============
 20p to 20p+19        Cache p         907 or 908          240                 fdb_cache-r20
 80 to 105            Home            921 or 922          425                 fdb_home-r21
-106 to 115           Top             992 or 993          3                   fdb_top-r18
+106 to 115           Top             992 or 993          3                   fdb_top-r19
 ===================  ==============  ==================  ==================  ==============
 
-The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (on cache r20, home r21 and top r18, where the chains follow each clock tree rather than location). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
+The longest chain holds 993 flip-flops, so allow about 1,000 shift cycles for a load. ``make scan-shift`` shifted all ones, all zeros and a walking one through every chain of every level's final netlist, and every chain passed (on cache r20, home r21 and top r19, where the chains follow each clock tree rather than location). That simulation checks the chains' connections and inversion, not their timing, which sign-off checks in the shift mode. ASAP7's scan flip-flop has only an inverted output, so a chain with an odd number of cells inverts the data that you shift through it. The reset synchronizers are not scan cells.
 
 Power
 -----

@@ -2,9 +2,9 @@ name,figure,value
 fdb_cache,bench_hit_latency_cycles,7
 fdb_cache,bench_hit_packets_per_kcycle,8000
 fdb_cache,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_cache,bench_miss_mix_packets_per_kcycle,3576
+fdb_cache,bench_miss_mix_packets_per_kcycle,3556
 fdb_cache,bench_shard_lookups_per_kcycle_one_bank,333
-fdb_cache,bench_shard_lookups_per_kcycle_random,320
+fdb_cache,bench_shard_lookups_per_kcycle_random,346
 fdb_cache,cell_area_um2,12520.4
 fdb_cache,core_area_um2,40391.6
 fdb_cache,die_area_um2,42187.5
@@ -13,7 +13,7 @@ fdb_cache,exceptions,18
 fdb_cache,hold_slack_ns,0.011391
 fdb_cache,max_delays_ns,14.952
 fdb_cache,period_ns,0.952
-fdb_cache,power_mw,43.0127
+fdb_cache,power_mw,42.8396
 fdb_cache,setup_slack_ns,0.001792
 fdb_cache,synth_cells,62710
 fdb_cache,timed_endpoints,74372
@@ -60,19 +60,37 @@ fdb_home,wire_length_um,1.43742e+06
 fdb_top,bench_hit_latency_cycles,7
 fdb_top,bench_hit_packets_per_kcycle,8000
 fdb_top,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_top,bench_miss_mix_packets_per_kcycle,3576
+fdb_top,bench_miss_mix_packets_per_kcycle,3556
 fdb_top,bench_shard_lookups_per_kcycle_one_bank,333
-fdb_top,bench_shard_lookups_per_kcycle_random,320
-fdb_top,cell_area_um2,5358.19
+fdb_top,bench_shard_lookups_per_kcycle_random,346
+fdb_top,cell_area_um2,5362.41
 fdb_top,core_area_um2,356579
 fdb_top,die_area_um2,362596
 fdb_top,excepted_endpoints,56
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.009449
+fdb_top,hold_slack_ns,0.007916
 fdb_top,max_delays_ns,14.952
 fdb_top,period_ns,0.952
-fdb_top,power_mw,316.339
-fdb_top,setup_slack_ns,-0.037253
+fdb_top,setup_slack_ns,0.008757
 fdb_top,synth_cells,19393
 fdb_top,timed_endpoints,40228
-fdb_top,wire_length_um,664090
+fdb_top,wire_length_um,678051
+fdb_top_revb,bench_hit_latency_cycles,7
+fdb_top_revb,bench_hit_packets_per_kcycle,8000
+fdb_top_revb,bench_miss_lookups_per_kcycle_all_shards,346
+fdb_top_revb,bench_miss_mix_packets_per_kcycle,3556
+fdb_top_revb,bench_shard_lookups_per_kcycle_one_bank,333
+fdb_top_revb,bench_shard_lookups_per_kcycle_random,346
+fdb_top_revb,cell_area_um2,5362.63
+fdb_top_revb,core_area_um2,356579
+fdb_top_revb,die_area_um2,362596
+fdb_top_revb,eco_added_moved_pct,2.41648
+fdb_top_revb,excepted_endpoints,56
+fdb_top_revb,exceptions,10
+fdb_top_revb,hold_slack_ns,0.007768
+fdb_top_revb,max_delays_ns,14.952
+fdb_top_revb,period_ns,0.952
+fdb_top_revb,setup_slack_ns,0.006598
+fdb_top_revb,synth_cells,19393
+fdb_top_revb,timed_endpoints,40228
+fdb_top_revb,wire_length_um,682100

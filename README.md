@@ -4,39 +4,39 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 ![The finished top level, run fdb_top-r19](runs/fdb_top-r19-finish.png)
 
-The picture shows the finished top level of run fdb_top-r18, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The partitions are signed off: `fdb_cache` and `fdb_home` each give SIGNOFF PASS in a whole sign-off run on cache r20 and home r21 (run signoff-r3). The top is not: its whole run on top r18 fails setup at the host streams only, -37.3 ps at a host command input and -1.8 ps at one notification output, with every other check passing (run signoff-r4, in which its DRC and LVS pass and its levels check failed only on an open row that the run itself made stale, passing alone once the row was removed). Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.37% of its cells moved), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's cache gives SIGNOFF PASS (`fdb_cache_revb`), and rev B's top now meets the 55% pipe budgets in sign-off and misses only the host stream budget, at two ends; its whole run was ended by the out-of-memory killer before its DRC finished, and its DRC, levels and goals checks then passed in runs of their own (signoff-r4). Every miss stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made, because not every level passes. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's run of this round gives SIGNOFF PASS again, and home's is not yet run again: home's and rev B's cache's runs of this round were started after the tops', and until they end, their SIGNOFF PASS of signoff-r3 and signoff-r4 on the same databases stands. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made. The RTL is frozen (below).
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20, home r21 and top r18, rebuilt from commit `7eac6a6` with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); rev B's are those of run revb-r3 (commit `8968281`). The partitions' sign-off runs are in [runs/signoff-r3.rst](runs/signoff-r3.rst), the top's and rev B's in [runs/signoff-r4.rst](runs/signoff-r4.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20 and home r21, rebuilt in this round with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)), and top r19 (commit `3c275ba`, [runs/host-streams-r2.rst](runs/host-streams-r2.rst)); rev B's are the cache of run revb-r3 and the top of run revb-r4. This round's sign-off runs are in [runs/signoff-r5.rst](runs/signoff-r5.rst), from commit `88a4ce9`; the earlier whole runs of the same partitions are in [runs/signoff-r3.rst](runs/signoff-r3.rst) and [runs/signoff-r4.rst](runs/signoff-r4.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28 checks), fdb_top: slack fails at the host streams, 27 checks pass, DRC and LVS included, and levels failed only on its stale open row and passes alone; rev B: fdb_cache_revb SIGNOFF PASS (29 checks), fdb_top_revb: slack fails at two host ends, 27 checks pass, sdc failed on a stale entry since corrected, the run was killed before drc, levels and goals, which pass alone | signoff-r3 (cache, home), signoff-r4 (top, rev B) | cache, home and rev B's cache signed off; top and rev B's top open |
-| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top -37.3 ps (host_cmd_tdata[44], 4 ends) and -1.8 ps at host_ntf_tdata[50] / +9.4 ps; rev B: cache +6.2 / +11.4 ps, top -33.5 ps (host_ntf_tready) and -9.8 ps (host_cmd_tdata[4]) | signoff-r3, signoff-r4 | top open: host streams |
-| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 43.0 mW, home 137.4 mW, top 316.3 mW with each partition at its own run's figure; rev B's cache 42.99 mW | signoff-r3, signoff-r4 | within the locked limits; estimates, since the SRAM views are typical only |
-| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's cache 1.28% and top 0.92%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache (9.64% on r13 in signoff-r1) | signoff-r3, signoff-r4, make ir-sum | met |
-| Mutants caught, at least 85% (control draw 70%) | cache 26 of 30 (86.7%) and 15 of 20; home 27 of 30 (90%) and 15 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%, with the survivors' cases of commit `3e99cb2`); rev B's cache 26 and 15, rev B's top 26 and 14; with the survivors' cases in CI, cache 28 of 30 and 16 of 20, home 28 of 30 and 17 of 20 | signoff-r3, signoff-r4, ci-r1 | met at every level |
-| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes; top: no marker outside the rules that stock blocks break too, on 735 of its 3,675 windows, LVS passes; rev B's top: the same, in a run of its DRC check alone | signoff-r3, signoff-r4 | met at every level |
-| Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -17.4 / +9.8 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | top open: host streams ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)) |
-| Flat timing across the levels, both modes, SS and FF | setup -43.2 ps (SS func, 78 host stream ends), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r18 | open: host streams |
-| Clock insertion at most 640 ps from the pin | 482.1 to 573.6 ps (SS, clk), 477.0 to 511.7 ps (ring_clk) | make clock-tree on r20, r21, r18 | met |
-| Skew at most 120 ps across the block, 60 ps in a partition | 91.5 ps; 55.3 ps (caches), 60.4 ps (home, one SRAM clock pin) | make clock-tree | block met, home open by 0.4 ps |
+| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks); fdb_home SIGNOFF PASS (28 checks, signoff-r3, same database); fdb_top: every check of its own passes (26), DRC, LVS, slack and mutants included, and power, IR and levels failed because no partition run was on disk; rev B: fdb_cache_revb SIGNOFF PASS (29 checks, signoff-r4, same database); fdb_top_revb every check of its own passes (27), frozen, DRC, LVS, slack, mutants and goals included, and power, IR and levels failed as at rev A | signoff-r5 (signoff-r3 and signoff-r4 before) | cache signed off; the rest open |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps (signoff-r3), top +8.8 ps (host_ntf_tdata[0]) / +7.9 ps; rev B: cache +6.2 / +11.4 ps (signoff-r4), top +6.6 ps (at home's host_ntf_tready) / +7.8 ps | signoff-r5 | met at every level |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 42.8 mW, home 137.4 mW (signoff-r3), top 316.3 mW on r18 (signoff-r4), r19 not yet judged; rev B's cache 42.99 mW (signoff-r4) | signoff-r5 | within the locked limits; estimates, since the SRAM views are typical only |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70% (signoff-r3), top 0.92% (VDD, at home) on r18 (signoff-r4), r19 not yet judged, rev B's cache 1.28% (signoff-r4); summed 2.20% on VDD and 2.09% on VSS along the top and a cache on r18 (9.64% on r13 in signoff-r1) | signoff-r5, make ir-sum | met on r18; r19 not yet judged |
+| Mutants caught, at least 85% (control draw 70%) | cache 29 of 30 (96.7%) and 18 of 20; home 28 of 30 and 17 of 20 (mutants-r2); top 26 of 30 (86.7%) and 16 of 20 (80%); rev B's cache 26 and 15 and rev B's top 26 and 16 (signoff-r5), the bench of commit `c1f6e53` apart from rev B's cache | signoff-r5, [runs/mutants-r2.rst](runs/mutants-r2.rst), signoff-r4 | met at every level |
+| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes (signoff-r3, signoff-r4, and the cache's again in signoff-r5); top r19: the same, on 735 of its 3,675 windows; rev B's top: the same (signoff-r5) | signoff-r5 | met at every level |
+| Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -15.2 / +7.6 ps, rev B's top +5.2 / +7.6 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r19, revb-r4 | top: the flow's timer reads the host outputs about 20 ps worse than sign-off, which meets them ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)) |
+| Flat timing across the levels, both modes, SS and FF | setup +4.3 ps (SS func), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r19 | met |
+| Clock insertion at most 640 ps from the pin | 465.5 to 569.4 ps (SS, clk), 472.1 to 535.8 ps (ring_clk) | make clock-tree on r20, r21, r19 | met |
+| Skew at most 120 ps across the block, 60 ps in a partition | 103.9 ps; 55.3 ps (caches), 60.4 ps (home, one SRAM clock pin) | make clock-tree | block met, home open by 0.4 ps |
 | Outline near 3:1, 62% utilization per partition, channels at most 12 um | 1,050 x 345.33 um (3.04:1); cache 62.1%, home 62.7%; channels 11.888 um | make check-targets (36 of 36) | met |
-| Outline area (locked goals) | cache 42,188 um², home 114,405 um², top 362,597 um² | fdb_cache-r20, fdb_home-r21, fdb_top-r18 | met |
+| Outline area (locked goals) | cache 42,188 um², home 114,405 um², top 362,597 um² | fdb_cache-r20, fdb_home-r21, fdb_top-r19 | met |
 | Edges: pipes north above their caches, ring south, host west (rev B east) | every pin group on its edge | make check-targets, rev B's ECO | met |
-| SLVT at most 25% of cells | cache 6.8%, home 13.0%, top 11.4%, block 8.6% | make check-targets | met |
+| SLVT at most 25% of cells | cache 6.8%, home 13.0%, top 11.7%, block 8.6% | make check-targets on r20, r21, r19 | met |
 | Scan chains, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan (66 of 66), make scan-shift | met |
-| Hold cells from repair | 1,545 per cache, 5,538 in home, 846 in the top (from 10,154, 15,289 and 7,272) | fdb_cache-r20, fdb_home-r21, fdb_top-r18 ([runs/scan-order-r1.rst](runs/scan-order-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)) | chains ordered along the tree; no delay cell on a pipe input |
+| Hold cells from repair | 1,545 per cache, 5,538 in home, 274 in the top (from 10,154, 15,289 and 7,272) | fdb_cache-r20, fdb_home-r21, fdb_top-r19 ([runs/scan-order-r1.rst](runs/scan-order-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)) | chains ordered along the tree; no delay cell on a pipe input |
 | No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate | met |
 | Cells per cache about 58,000 | 75,183 routed, MCAM_ENTRIES 8 | fdb_cache-r20 | over: 8 is the least accepted depth |
 | Cells in home about 62,000 | 107,497 routed | fdb_home-r21 | over; plan corrected in doc/plan.rst |
 | 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
-| Rev B: at most 3% of each level's standard cells added or moved | top 670 of 28,308 (2.37%: 670 moved, 7 of them also resized); cache 1,402 of 75,183 (1.86%: 635 added, 767 removed); home unchanged | make top-revb, make cache-revb, make clock-compare; sign-off goals 2.37% and 0.84% (added and moved only) | met |
-| Rev B: clock tree cells and places frozen | 713, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; latest insertion within 3.7 ps of rev A's at every scope | make clock-compare (fails only on home's skew, as rev A does) | met |
-| Rev B: pipe budgets 55% | every pipe input and output meets 55% in sign-off, the closest pipe3_rsp_ready at +0.7 ps; `make check-revb-budgets` passes on the constraints | signoff-r4, make check-revb-budgets ([runs/revb-r3.rst](runs/revb-r3.rst)) | met |
+| Rev B: at most 3% of each level's standard cells added or moved | top 672 of 27,809 (2.42%: 2 added, 670 moved, 1 resized); cache 1,402 of 75,183 (1.86%: 635 added, 767 removed); home unchanged | make top-revb, make cache-revb, make clock-compare | met |
+| Rev B: clock tree cells and places frozen | 739, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; latest insertion within 1.8 ps of rev A's at every scope | make clock-compare (fails only on home's skew, as rev A does) | met |
+| Rev B: pipe budgets 55% | every pipe input and output meets 55% in sign-off, the closest pipe3_rsp_ready at +15.1 ps; `make check-revb-budgets` passes on the constraints | signoff-r5, make check-revb-budgets | met |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
 
 ## RTL freeze
@@ -86,17 +86,17 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level, each on four cores. The CI run before this round took 2,200 s and failed one step: the cache's early check could not read its placement DEF, which held the soft, density-limited blockages of the cache's channels in a form that the DEF reader rejects. The flow now writes every stage's DEF without them (commit `7eac6a6`). A local run of `.ci/run` on a fresh clone of commit `a6a4c4c`, with `HOME` unset and the machine otherwise idle, passed all 14 steps in 1,798 s, inside the specification's aim of 30 minutes by 2 s; the top's function checks, lock to mutants, took 1,796 s of it and set the total (run ci-r1 in [runs/signoff-r4.rst](runs/signoff-r4.rst)). On a loaded machine the same steps took 2,190 s, so the margin is thin.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list) and the equivalence check of every level. The CI run of the last landing passed in 1,858 s, against the specification's aim of 30 minutes (1,800 s). In the local run ci-r1 ([runs/signoff-r4.rst](runs/signoff-r4.rst)) the top's mutant check alone took 1,794 s on four cores and ran by itself for its last 14 minutes, so CI now gives the top's function checks eight cores and the partitions' three (commit `cd1ca8a`); that split has not been timed yet.
 
 ## Open items
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Host streams at the top. Over the 520 um from home's pins to either edge, the notification outputs and `host_ntf_tready` together come about 16 ps short of the specification's 50% in the flow's timer, whichever of the two takes the slack: -17.4 ps at home's `host_ntf_tready` pin in the flow (fdb_top-r18), -37.3 ps at `host_cmd_tdata[44]` and -1.8 ps at `host_ntf_tdata[50]` in sign-off (signoff-r4), and -43.2 ps at a host command input in flat timing. Seven chains and two clockings of home's output flops were tried; the wide wires that came closest break the deck's M6 rules ([runs/host-streams-r1.rst](runs/host-streams-r1.rst)). Rev B misses the same budget at its east pins, -33.5 ps at `host_ntf_tready` and -9.8 ps at `host_cmd_tdata[4]`.
-- The flow's timer reads the top about 8 ps more optimistic than sign-off. Every register clock pin of the top arrives 5.3 to 10.6 ps later in sign-off, which moves the reference of every port budget; with sign-off's parasitics read in, the flow's timer gives sign-off's figures, so the two extractions of the same layout differ (7.1% less capacitance and 1.3% more resistance in sign-off's), for a reason not yet traced ([runs/revb-r3.rst](runs/revb-r3.rst)).
+- No sign-off run of the top of this round has read the partitions' runs. Top r19's whole run passes every check of its own, and its power, IR and levels checks failed only because no partition run was on disk (signoff-r5). Rev B's top is in the same state. Home's and rev B's cache's runs were started again after the tops', and the tops' power, IR and levels checks are then to be run again on them (`signoff run --only power,ir,levels`).
+- No `make signoff` from a clean checkout has finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
-- Mutant survivors: every level meets 85%. The bench now catches eight of the cache's and home's survivors and four more are argued equivalent, but cache mutant 4, which was caught before, survives the changed runs, cache control mutant 93 survives its new case, and home mutant 23 and the top's eight survivors have no catching test yet (runs/signoff-r4.rst). The partitions' and rev B's whole-run mutant checks ran before these cases.
-- Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,427 at the top (638 on r17), mostly where the top's network logic meets the host chains' first cells in the middle of the band. Detailed routing ends with no violation at every level.
-- The sign-off figures come from whole runs made level by level from the working tree (runs/signoff-r3.rst, runs/signoff-r4.rst), not from one `make signoff` of a clean checkout, which has not been run. Two top-level runs side by side exhaust the machine's 47 GB: the out-of-memory killer ended rev A's top once and rev B's top once in this round, so rev B's top has no whole-run record: its checks passed in that run or in runs of single checks, apart from the host stream slack.
+- The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. The database read into OpenROAD, extracted with the kit's rules and the sign-off via resistances and timed with the sign-off SDC procedures gives sign-off's figures exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)); which of the two differences, extraction or the port budgets' reference, makes the gap is not traced.
+- Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit; this was not simulated.
+- Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,970 at the top (r19), on edges with free tracks, mostly in the band where home's host pins, the host cells and the network logic meet. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
