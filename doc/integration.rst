@@ -90,7 +90,7 @@ Configuration ring                45% of 4 ns     45% of 4 ns
 
 Every input budget has a minimum input delay of 0, so your inputs must not change before the mean clock arrival at the block's port registers. Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
 
-Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip, the last beside the pin, on single-width wires. This misses the block's 50% budget by up to about 17 ps in the block's own timing (fdb_top-r18, run host-streams-r1 for the cause), which is an open item. In rev B the five outer cells move to the east side, so the host streams have the same length of wire on the east edge.
+Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip, the last beside the pin, on single-width wires. Their cells stand in 32 rows of the strip's cell band, as many as the host wires need on M6. This meets the block's 50% budget in sign-off, by +8.8 ps in rev A and +6.6 ps in rev B (fdb_top-r19 and revb-r4, run signoff-r5). In rev B the five outer cells move to the east side, so the host streams have the same length of wire on the east edge.
 
 Scan
 ----
