@@ -652,7 +652,7 @@ The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache an
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r3 and signoff-r4 the cache, home and rev B's cache pass. Both revisions of the top miss setup at the host streams, rev B's top has no finished whole run, and flat timing and home's skew in ``make clock-tree`` stay open (``signoff/pending``). Rev B's pipe budgets of 55% are met since the cache's rev B ECO.
+Release 1.0 has not been made. It needs one ``make signoff`` of a clean checkout with SIGNOFF PASS for both revisions at every level and the project checks passing. In signoff-r5 both revisions of the top pass every check of their own, the host streams included since the host regions were made as tall as the host wires need on M6, and the cache passes again. The tops' power, IR and levels checks still have to read the partitions' runs of the same round, no ``make signoff`` of a clean checkout has finished (the two started ran out of memory with three partition runs side by side), and home's skew in ``make clock-tree`` stays 0.4 ps over its 60 ps (``signoff/pending``).
 
 RTL freeze
 ----------

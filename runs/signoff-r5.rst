@@ -98,6 +98,8 @@ every sign-off alone at eight cores (commit ``6d5c617``).
 Partitions run again
 --------------------
 
-Home's run (``-j 3``) and rev B's cache's run (``-j 4``) were started beside the tops' runs, with
+Home's run (``-j 3``) and rev B's cache's run (``-j 4``) were started beside rev B's top's run, with
 their out-of-memory scores raised, to give the tops' power, IR and levels checks the partitions'
-runs that they read. Their results and those checks follow in this record once they have run.
+runs that they read. The kernel ended home's run after five minutes, and it was started again at
+``-j 6`` once rev B's top had finished. Their results and those checks follow in this record once
+they have run.
