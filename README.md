@@ -95,7 +95,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - No sign-off run of the top of this round has read the partitions' runs. Top r19's whole run passes every check of its own, and its power, IR and levels checks failed only because no partition run was on disk (signoff-r5). Rev B's top is in the same state. Home's and rev B's cache's runs were started again after the tops', and the tops' power, IR and levels checks are then to be run again on them (`signoff run --only power,ir,levels`).
 - No `make signoff` from a clean checkout has finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
-- The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. The database read into OpenROAD, extracted with the kit's rules and the sign-off via resistances and timed with the sign-off SDC procedures gives sign-off's figures exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)); which of the two differences, extraction or the port budgets' reference, makes the gap is not traced.
+- The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
 - Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit; this was not simulated.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,970 at the top (r19), on edges with free tracks, mostly in the band where home's host pins, the host cells and the network logic meet. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
