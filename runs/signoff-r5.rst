@@ -101,5 +101,13 @@ Partitions run again
 Home's run (``-j 3``) and rev B's cache's run (``-j 4``) were started beside rev B's top's run, with
 their out-of-memory scores raised, to give the tops' power, IR and levels checks the partitions'
 runs that they read. The kernel ended home's run after five minutes, and it was started again at
-``-j 6`` once rev B's top had finished. Their results and those checks follow in this record once
-they have run.
+``-j 6`` once rev B's top had finished. Rev B's cache gives SIGNOFF PASS in 54 minutes::
+
+    PASS  frozen       6 of 6 items passed, 245 s
+    PASS  drc          3 of 3 items passed, 2842 s
+    PASS  mutants      2 of 2 items passed, 3192 s
+    SIGNOFF PASS fdb_cache_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +6.2 ps, hold +11.4 ps, power 42.81 mW and the IR drop 1.28%; cells added and moved come
+to 0.84%, and the mutant check caught 29 of 30 and 18 of 20. Home's result and the tops' power, IR
+and levels checks follow in this record once they have run.
