@@ -5,7 +5,7 @@ The top was rebuilt as fdb_top-r19 with host regions as tall as the host wires n
 (commit ``3c275ba``, runs/host-streams-r2.rst), and rev B's ECO was made again on it as revb-r4.
 The cache (r20), home (r21) and rev B's cache (revb-r3) are unchanged: rebuilt from the commits
 of this round, their GDS files keep the checksums of signoff-r3 and signoff-r4. Each run below is
-``signoff run signoff/NAME.toml -j 8 --record`` (the partitions at ``-j 4``) from the working
+``signoff run signoff/NAME.toml -j 8 --record`` (the cache and rev B's cache at ``-j 4``, home at ``-j 6``) from the working
 tree at commit ``88a4ce9``, whose flow, constraints, bench and configurations are those of every
 later commit of this round.
 
@@ -13,10 +13,12 @@ later commit of this round.
 Level           Verdict                                     Failed or not finished                  Time
 ==============  ==========================================  ======================================  =======
 fdb_top         SIGNOFF FAIL, every check of its own        power, ir and levels found no run of    59 min
-                passing                                     the cache to read (below)
+                passing                                     the cache to read, and pass alone
 fdb_top_revb    SIGNOFF FAIL, every check of its own        power, ir and levels found no run of    63 min
-                passing                                     rev B's cache to read
+                passing                                     rev B's cache to read, and pass alone
 fdb_cache       SIGNOFF PASS (28 checks)                    none                                    56 min
+fdb_home        SIGNOFF PASS (28 checks)                    none                                    62 min
+fdb_cache_revb  SIGNOFF PASS (29 checks)                    none                                    54 min
 ==============  ==========================================  ======================================  =======
 
 The top of rev A
@@ -109,5 +111,35 @@ runs that they read. The kernel ended home's run after five minutes, and it was 
     SIGNOFF PASS fdb_cache_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Setup is +6.2 ps, hold +11.4 ps, power 42.81 mW and the IR drop 1.28%; cells added and moved come
-to 0.84%, and the mutant check caught 29 of 30 and 18 of 20. Home's result and the tops' power, IR
-and levels checks follow in this record once they have run.
+to 0.84%, and the mutant check caught 29 of 30 and 18 of 20. Home gives SIGNOFF PASS in 62 minutes at ``-j 6``::
+
+    PASS  drc          3 of 3 items passed, 3490 s
+    SIGNOFF PASS fdb_home: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +1.6 ps, hold +6.1 ps, power 137.15 mW and the IR drop 0.70%, and the mutant check caught
+28 of 30 and 17 of 20 (survivors 15 and 23, control 92, 93 and 102).
+
+The tops' power, IR and levels checks
+-------------------------------------
+
+Once the three partition runs had ended, the tops' three failed checks ran again on them, each
+revision with an output folder of its own (``signoff run signoff/NAME.toml --only
+power,ir,levels -j 6 --out ...``)::
+
+    fdb_top        PASS  power  4 of 4    PASS  ir  2 of 2    PASS  levels  2 of 2    power_mw=315.64
+    fdb_top_revb   PASS  power  4 of 4    PASS  ir  2 of 2    PASS  levels  2 of 2    power_mw=315.53
+
+The top's IR drop is 0.92% on VDD and 0.90% on VSS in both revisions, and ``scripts/ir_sum.py``
+on these reports gives 2.20% and 2.09% along the top and a cache for each revision. Every check of
+every level of both revisions has so passed in this round, but each top in two runs, not one.
+
+Project checks
+--------------
+
+On cache r20, home r21 and top r19 (and revb-r4 where rev B is compared), from the working tree:
+``make check-floorplan`` (66 of 66), ``make check-targets`` (36 of 36), ``make check-revb-budgets``,
+``make flat-timing`` (setup +4.3 ps at SS in functional mode, hold +6.2 ps at FF, shift passes),
+``make scan-shift``, ``make sim-fourstate`` and the IR sum pass. ``make clock-tree`` fails only on
+home's skew, 60.4 ps at SS and 60.3 ps at FF against 60 ps, and ``make clock-compare`` fails only on
+the same skew in both revisions, with no clock cell changed and rev B's top disturbed by 2.42%.
+

@@ -21,9 +21,9 @@ fdb_cache,wire_length_um,1.03713e+06
 fdb_cache_revb,bench_hit_latency_cycles,7
 fdb_cache_revb,bench_hit_packets_per_kcycle,8000
 fdb_cache_revb,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_cache_revb,bench_miss_mix_packets_per_kcycle,3576
+fdb_cache_revb,bench_miss_mix_packets_per_kcycle,3556
 fdb_cache_revb,bench_shard_lookups_per_kcycle_one_bank,333
-fdb_cache_revb,bench_shard_lookups_per_kcycle_random,320
+fdb_cache_revb,bench_shard_lookups_per_kcycle_random,346
 fdb_cache_revb,cell_area_um2,12509.9
 fdb_cache_revb,core_area_um2,40391.6
 fdb_cache_revb,die_area_um2,42187.5
@@ -33,7 +33,7 @@ fdb_cache_revb,exceptions,18
 fdb_cache_revb,hold_slack_ns,0.011391
 fdb_cache_revb,max_delays_ns,14.952
 fdb_cache_revb,period_ns,0.952
-fdb_cache_revb,power_mw,42.9864
+fdb_cache_revb,power_mw,42.8131
 fdb_cache_revb,setup_slack_ns,0.006162
 fdb_cache_revb,synth_cells,62710
 fdb_cache_revb,timed_endpoints,74372
@@ -41,9 +41,9 @@ fdb_cache_revb,wire_length_um,1.03691e+06
 fdb_home,bench_hit_latency_cycles,7
 fdb_home,bench_hit_packets_per_kcycle,8000
 fdb_home,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_home,bench_miss_mix_packets_per_kcycle,3576
+fdb_home,bench_miss_mix_packets_per_kcycle,3556
 fdb_home,bench_shard_lookups_per_kcycle_one_bank,333
-fdb_home,bench_shard_lookups_per_kcycle_random,320
+fdb_home,bench_shard_lookups_per_kcycle_random,346
 fdb_home,cell_area_um2,17582.7
 fdb_home,core_area_um2,109471
 fdb_home,die_area_um2,114405
@@ -52,7 +52,7 @@ fdb_home,exceptions,18
 fdb_home,hold_slack_ns,0.006127
 fdb_home,max_delays_ns,14.952
 fdb_home,period_ns,0.952
-fdb_home,power_mw,137.396
+fdb_home,power_mw,137.148
 fdb_home,setup_slack_ns,0.00161
 fdb_home,synth_cells,83907
 fdb_home,timed_endpoints,105204

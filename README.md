@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's run of this round gives SIGNOFF PASS again, and home's is not yet run again: home's run of this round was started after the tops', and until it ends, its SIGNOFF PASS of signoff-r3 on the same database stands. Rev B's cache's run of this round gives SIGNOFF PASS. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's, home's and rev B's cache's runs of this round, made after the tops', each give SIGNOFF PASS, and the tops' three checks, run again on them alone, pass at both revisions (`signoff run --only power,ir,levels`). Every check of every level of both revisions has therefore passed in this round, but not in one whole run per level. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -14,12 +14,12 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks); fdb_home SIGNOFF PASS (28 checks, signoff-r3, same database); fdb_top: every check of its own passes (26), DRC, LVS, slack and mutants included, and power, IR and levels failed because no partition run was on disk; rev B: fdb_cache_revb SIGNOFF PASS (29 checks); fdb_top_revb every check of its own passes (27), frozen, DRC, LVS, slack, mutants and goals included, and power, IR and levels failed as at rev A | signoff-r5 (signoff-r3 and signoff-r4 before) | cache signed off; the rest open |
-| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps (signoff-r3), top +8.8 ps (host_ntf_tdata[0]) / +7.9 ps; rev B: cache +6.2 / +11.4 ps, top +6.6 ps (at home's host_ntf_tready) / +7.8 ps | signoff-r5 | met at every level |
-| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 42.8 mW, home 137.4 mW (signoff-r3), top 316.3 mW on r18 (signoff-r4), r19 not yet judged; rev B's cache 42.8 mW | signoff-r5 | within the locked limits; estimates, since the SRAM views are typical only |
-| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70% (signoff-r3), top 0.92% (VDD, at home) on r18 (signoff-r4), r19 not yet judged, rev B's cache 1.28%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache on r18 (9.64% on r13 in signoff-r1) | signoff-r5, make ir-sum | met on r18; r19 not yet judged |
-| Mutants caught, at least 85% (control draw 70%) | cache 29 of 30 (96.7%) and 18 of 20; home 28 of 30 and 17 of 20 (mutants-r2); top 26 of 30 (86.7%) and 16 of 20 (80%); rev B's cache 29 and 18 and rev B's top 26 and 16, all with the bench of commit `c1f6e53` | signoff-r5, [runs/mutants-r2.rst](runs/mutants-r2.rst), signoff-r4 | met at every level |
-| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes (signoff-r3, and the cache's and rev B's cache's again in signoff-r5); top r19: the same, on 735 of its 3,675 windows; rev B's top: the same (signoff-r5) | signoff-r5 | met at every level |
+| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks); fdb_home SIGNOFF PASS (28 checks); fdb_top: every check of its own passes (26), DRC, LVS, slack and mutants included, and power, IR and levels, which failed because no partition run was on disk, pass when run again on the partitions' runs; rev B: fdb_cache_revb SIGNOFF PASS (29 checks); fdb_top_revb every check of its own passes (27), frozen, DRC, LVS, slack, mutants and goals included, and power, IR and levels failed and then passed as at rev A | signoff-r5 (signoff-r3 and signoff-r4 before) | cache, home and rev B's cache signed off; both tops pass every check, in two runs each |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top +8.8 ps (host_ntf_tdata[0]) / +7.9 ps; rev B: cache +6.2 / +11.4 ps, top +6.6 ps (at home's host_ntf_tready) / +7.8 ps | signoff-r5 | met at every level |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 42.8 mW, home 137.1 mW, top 315.6 mW (rev B 315.5 mW) with each partition at its own run's figure; rev B's cache 42.8 mW | signoff-r5 | within the locked limits; estimates, since the SRAM views are typical only |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's top 0.92%, rev B's cache 1.28%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache, in both revisions (9.64% on r13 in signoff-r1) | signoff-r5, make ir-sum | met |
+| Mutants caught, at least 85% (control draw 70%) | cache 29 of 30 (96.7%) and 18 of 20; home 28 of 30 and 17 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%); rev B's cache 29 and 18 and rev B's top 26 and 16, all with the bench of commit `c1f6e53` | signoff-r5, [runs/mutants-r2.rst](runs/mutants-r2.rst), signoff-r4 | met at every level |
+| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes (signoff-r5); top r19: the same, on 735 of its 3,675 windows; rev B's top: the same (signoff-r5) | signoff-r5 | met at every level |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -15.2 / +7.6 ps, rev B's top +5.2 / +7.6 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r19, revb-r4 | top: the flow's timer reads the host outputs about 20 ps worse than sign-off, which meets them ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)) |
 | Flat timing across the levels, both modes, SS and FF | setup +4.3 ps (SS func), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r19 | met |
 | Clock insertion at most 640 ps from the pin | 465.5 to 569.4 ps (SS, clk), 472.1 to 535.8 ps (ring_clk) | make clock-tree on r20, r21, r19 | met |
@@ -92,7 +92,7 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- No sign-off run of the top of this round has read the partitions' runs. Top r19's whole run passes every check of its own, and its power, IR and levels checks failed only because no partition run was on disk (signoff-r5). Rev B's top is in the same state. Home's and rev B's cache's runs were started again after the tops', and the tops' power, IR and levels checks are then to be run again on them (`signoff run --only power,ir,levels`).
+- Neither top has one whole sign-off run that passes: each whole run failed power, IR and levels only because no partition run was on disk, and those three checks passed when run again once the partitions' runs of the same round had ended (signoff-r5).
 - No `make signoff` from a clean checkout has finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
 - Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
 - The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
