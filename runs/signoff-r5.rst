@@ -143,3 +143,16 @@ On cache r20, home r21 and top r19 (and revb-r4 where rev B is compared), from t
 home's skew, 60.4 ps at SS and 60.3 ps at FF against 60 ps, and ``make clock-compare`` fails only on
 the same skew in both revisions, with no clock cell changed and rev B's top disturbed by 2.42%.
 
+
+The top of rev A in one whole run
+---------------------------------
+
+Once the partitions' runs of the round were on disk, the top of rev A was run again in full,
+alone on the machine: ``signoff run signoff/fdb_top.toml -j 10 --record`` on r19 from commit
+``6b6be6b``. It ended in SIGNOFF PASS after about 46 minutes, every check passing, power, IR drop
+and levels on the partitions' runs of this round among them. Its figures equal the two runs'
+above (setup +8.8 ps, hold +7.9 ps, 26 of 30 and 16 of 20 mutants caught) and it recorded the
+power, 315.64 mW, in runs/signoff.csv. The machine was shut down before its log and report were
+copied into this record, and they were lost with the build folder; the figures above are the ones
+that ``--record`` wrote and the run's last line. Rev B's top has no single whole passing run from
+this round.

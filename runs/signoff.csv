@@ -71,6 +71,7 @@ fdb_top,exceptions,10
 fdb_top,hold_slack_ns,0.007916
 fdb_top,max_delays_ns,14.952
 fdb_top,period_ns,0.952
+fdb_top,power_mw,315.64
 fdb_top,setup_slack_ns,0.008757
 fdb_top,synth_cells,19393
 fdb_top,timed_endpoints,40228
