@@ -93,8 +93,8 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
 - Neither top has one whole sign-off run that passes: each whole run failed power, IR and levels only because no partition run was on disk, and those three checks passed when run again once the partitions' runs of the same round had ended (signoff-r5).
-- No `make signoff` from a clean checkout has finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
-- Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept.
+- A `make signoff` from a clean checkout of commit `bd09cd8` ([runs/signoff-r6.rst](runs/signoff-r6.rst)) gave SIGNOFF PASS for the cache and rev B's cache; home failed four timing checks because the command's functional slow-corner timing run did not finish within its 60-minute time-out, the top then failed levels alone, and rev B's top had not finished when the session ended. Before that, the top of rev A had passed in one whole run on the round's partition runs (signoff-r5). Earlier: no `make signoff` from a clean checkout had finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
+- Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept. Sizing the feed nets' drivers to BUFx24 gave 50.2 ps on home alone in a trial (runs/signoff-r6.rst), not yet landed.
 - The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
 - Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit; this was not simulated.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,970 at the top (r19), on edges with free tracks, mostly in the band where home's host pins, the host cells and the network logic meet. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
