@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's, home's and rev B's cache's runs of this round, made after the tops', each give SIGNOFF PASS, and the tops' three checks, run again on them alone, pass at both revisions (`signoff run --only power,ir,levels`). Every check of every level of both revisions has therefore passed in this round, but not in one whole run per level. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 has not been made. The RTL is frozen (below).
+**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's, home's and rev B's cache's runs of this round, made after the tops', each give SIGNOFF PASS, and the tops' three checks, run again on them alone, pass at both revisions (`signoff run --only power,ir,levels`). Every check of every level of both revisions has therefore passed in this round, but not in one whole run per level. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. A `make signoff` from a clean checkout of commit `bd09cd8` (signoff-r6) gave SIGNOFF PASS for the cache and rev B's cache, and home's run failed only because its slow functional timing run timed out, which failed the top's levels check. Release 1.0 has not been made. The RTL is frozen (below).
 
 ## Targets and results
 
