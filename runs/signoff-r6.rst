@@ -50,3 +50,9 @@ skew 50.2 ps (400.6 to 450.8 ps), flow setup -0.2 ps and hold +7.2 ps after the 
 5,807 delay cells. This is the second attempt at the item; it was not landed, since it changes
 home, the top and rev B, which then need flat timing, the clock-tree check and new sign-off runs,
 and the session had no time left for them.
+
+Home's four timing checks were then started again alone from the same clone (``signoff run
+signoff/fdb_home.toml --only sdc,clocks,constrained,exceptions -j 4``), beside rev B's top's run
+and with nothing else on the machine, at 17:10. They had not finished at 17:35, when the session
+had to end, so load from the trial is not a sufficient cause. The slow functional timing run of
+home is open: its cause was not found.
