@@ -1,6 +1,9 @@
 # Havre-FDB fdb_home sign-off configuration
 include = "signoff/fdb_home.limits.toml"
 design = "designs/fdb_home.json"
+# Twice the command's time-outs: home's functional timing run at the slow corner, the longest of
+# its runs, passed its 60 minutes in the clean-checkout run signoff-r6
+patience = 2
 
 [files]
 synth = "build/fdb_home/synth.v"
