@@ -334,15 +334,16 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
-# Sign-off of every level and of rev B's cache and top, two runs side by side, then the project's
-# own checks. A partition's run holds 8 to 10 GB in its main process and a top's 13 to 15 GB, with
-# their jobs on top, and three partition runs side by side at five cores each ran out of this
-# machine's 47 GB, so at most two runs go at once and the two tops never together. The top's run
-# reads the partitions' reports for its levels, power and IR checks, so it starts after them. A
-# run reads the GDS and views that this builds. SIGNOFF_FLAGS=--record writes the figures to
+# Sign-off of every level and of rev B's cache and top, then the project's own checks. A
+# partition's run holds 8 to 10 GB in its main process and about 3 GB in each timing job, and a
+# top's 13 to 15 GB, with its jobs on top. Three partition runs side by side at five jobs each,
+# and then two at seven jobs each, ran out of this machine's 47 GB. So the partitions' runs go
+# two at a time at four jobs each, and each top's alone at ten jobs. The top's run reads the
+# partitions' reports for its levels, power and IR checks, so it starts after them. A run reads
+# the GDS and views that this builds. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv.
-SIGNOFF_JOBS := 7
-SIGNOFF_PARALLEL := 2
+SIGNOFF_JOBS_PARTITION := 4
+SIGNOFF_JOBS_TOP := 10
 SIGNOFF_FLAGS :=
 SIGNOFF_CONFIGS := cache home cache_revb top top_revb
 OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
@@ -351,23 +352,24 @@ OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree si
 # make, and the runs would otherwise start.
 signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB).gds $(CACHE_REVB_VIEWS) $(REVB).gds
 	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/failed
-	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) || echo "own checks" >> $(BUILD)/signoff/failed
 	@if [ -s $(BUILD)/signoff/failed ]; then echo "signoff: failed: $$(paste -sd, $(BUILD)/signoff/failed)"; exit 1; fi
 .PHONY: signoff
 
-# One sign-off run, which notes a failure and lets the others go on: $(call signoff_run_rules,CONFIG,AFTER)
+# One sign-off run, which notes a failure and lets the others go on:
+# $(call signoff_run_rules,CONFIG,JOBS,RUNS BEFORE IT)
 define signoff_run_rules
-signoff-run-$(1): $(addprefix signoff-run-,$(2))
+signoff-run-$(1): $(addprefix signoff-run-,$(3))
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/fdb_$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo fdb_$(1) >> $(BUILD)/signoff/failed
+	signoff run signoff/fdb_$(1).toml -j $(2) $(SIGNOFF_FLAGS) || echo fdb_$(1) >> $(BUILD)/signoff/failed
 .PHONY: signoff-run-$(1)
 endef
-$(eval $(call signoff_run_rules,cache,))
-$(eval $(call signoff_run_rules,home,))
-$(eval $(call signoff_run_rules,cache_revb,))
-$(eval $(call signoff_run_rules,top,cache home))
-$(eval $(call signoff_run_rules,top_revb,top cache_revb home))
+$(eval $(call signoff_run_rules,cache,$(SIGNOFF_JOBS_PARTITION),))
+$(eval $(call signoff_run_rules,home,$(SIGNOFF_JOBS_PARTITION),))
+$(eval $(call signoff_run_rules,cache_revb,$(SIGNOFF_JOBS_PARTITION),cache))
+$(eval $(call signoff_run_rules,top,$(SIGNOFF_JOBS_TOP),cache home cache_revb))
+$(eval $(call signoff_run_rules,top_revb,$(SIGNOFF_JOBS_TOP),top cache_revb home))
 
 # Placement legality of every finished level, with its placement regions dropped from the copy
 check-legal:
