@@ -48,7 +48,6 @@ proc hang_sram_clocks {held} {
 
   # Feed a new buffer at each macro's clock pin from the nearest leaf buffer's input net
   set count 0
-  set feeds {}
   foreach {pin root} $held {
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -61,7 +60,6 @@ proc hang_sram_clocks {held} {
     }
     if {$best eq ""} { error "fdb_home clock: no leaf buffer for [[$pin getInst] getName]" }
     set feed [[$best findITerm A] getNet]
-    if {[lsearch -exact $feeds $feed] < 0} { lappend feeds $feed }
     set name "sram_clock_buffer_$count"
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set net [odb::dbNet_create $block "sram_clock_$count"]
@@ -75,26 +73,6 @@ proc hang_sram_clocks {held} {
       [$feed getName] [expr {$best_distance / double($dbu)}]]
     incr count
   }
-
-  # Size up the drivers of the feed nets
-  # The tree builder sized each feed net's driver for its own leaf buffers only. With the macro
-  # buffers added, the worst feed net (15 loads, 59.3 fF) had a 65.8 ps slew behind a BUFx12, and
-  # shard 0's SRAMs were clocked 443 to 454 ps from the pin against 394 to 440 ps for its
-  # registers, 60.3 ps of skew in home (make clock-tree). BUFx24 drivers took it to 50.2 ps.
-  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-  set sized 0
-  foreach feed $feeds {
-    foreach pin [$feed getITerms] {
-      if {![$pin isOutputSignal]} continue
-      set driver [$pin getInst]
-      set master [[$driver getMaster] getName]
-      if {![string match BUF* $master] || $master eq [$strong getName]} continue
-      $driver swapMaster $strong
-      puts "flow: feed net [$feed getName] driver [$driver getName] sized from $master to [$strong getName]"
-      incr sized
-    }
-  }
-  puts "flow: $sized of [llength $feeds] feed net drivers sized up"
   return {}
 }
 
