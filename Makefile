@@ -330,7 +330,8 @@ handoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds $(call partit
 	done
 	cp $(REVB_VIEWS) $(HANDOFF)/fdb_top_revb/
 	cp $(CACHE_REVB_VIEWS) $(HANDOFF)/fdb_cache_revb/
-	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
+	# The shell creates MANIFEST before find runs, so it would list itself as an empty file
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs md5sum > MANIFEST
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 .PHONY: handoff
 
