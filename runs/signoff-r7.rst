@@ -84,3 +84,13 @@ Result: the feed-net sizing is taken back, and home's skew stays open at 60.4 ps
 attempts (the buffer halfway to the SRAM in runs/pipe-inputs-r1.rst, and attempts 2 and 3 here).
 A fix must delay the SRAMs' clocks less without moving the registers on the same nets, for example
 by feeding the SRAM buffers from a net of their own; that was not tried.
+
+The clean-checkout ``make signoff`` of commit ``cdfbbf9``
+---------------------------------------------------------
+
+The third clone (commit ``cdfbbf9``, feed-net sizing taken back) rebuilt every level with the
+figures of cache r20, home r21 and top r19, and gave SIGNOFF PASS for the cache (28 checks, setup
++1.8 ps, hold +11.4 ps), home (28 checks, +1.6 and +6.1 ps) and rev B's cache (29 checks). Home's
+four timing checks passed within ``patience = 2``. The machine was restarted during the top's
+run, which ended it, and rev B's top and the project's checks were not reached. The whole run was
+repeated on commit ``a2942c8`` as signoff-r8, whose only changes to the files are the records.

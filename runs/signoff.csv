@@ -91,6 +91,7 @@ fdb_top_revb,exceptions,10
 fdb_top_revb,hold_slack_ns,0.007768
 fdb_top_revb,max_delays_ns,14.952
 fdb_top_revb,period_ns,0.952
+fdb_top_revb,power_mw,315.535
 fdb_top_revb,setup_slack_ns,0.006598
 fdb_top_revb,synth_cells,19393
 fdb_top_revb,timed_endpoints,40228

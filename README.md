@@ -6,37 +6,37 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** Rev A is implemented at full size at every level on an outline of 3.04 to 1 and taken to GDS, with hand-off views of both revisions. The top was rebuilt in this round with its host regions as tall as the host wires need on M6 (top r19), and its whole sign-off run now passes every check that judges the top itself, slack, DRC, LVS and mutants included, with +8.8 ps of setup at the host streams that had missed by 37.3 ps (run signoff-r5). Its power, IR and levels checks read the partitions' own runs, and failed because none was on disk when it ran: the cache's, home's and rev B's cache's runs of this round, made after the tops', each give SIGNOFF PASS, and the tops' three checks, run again on them alone, pass at both revisions (`signoff run --only power,ir,levels`). Every check of every level of both revisions has therefore passed in this round, but not in one whole run per level. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged (`make clock-compare`). Rev B's top meets every budget in sign-off, the 55% pipe budgets and the host streams included (+6.6 ps), and its whole run passes every check of its own, the frozen check and the 3% goal included, and fails power, IR and levels for the same reason (signoff-r5). No `make signoff` from a clean checkout has finished: two were started, and three partition runs side by side ran out of memory; `make signoff` now runs every sign-off alone. Every open item stands in `signoff/pending` with its figure and cause. A `make signoff` from a clean checkout of commit `bd09cd8` (signoff-r6) gave SIGNOFF PASS for the cache and rev B's cache, and home's run failed only because its slow functional timing run timed out, which failed the top's levels check. Release 1.0 has not been made. The RTL is frozen (below).
+**Status: not signed off.** One `make signoff` from a clean checkout of commit `a2942c8` (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) rebuilt every level and revision to GDS and gave SIGNOFF PASS at every level of both revisions: `fdb_cache`, `fdb_home` and `fdb_top`, and rev B's `fdb_cache_revb` and `fdb_top_revb`. Of the project's own checks in the same run, the floorplan and layout targets, scan shift, flat timing, the four-state simulation, the summed IR drop and rev B's budgets pass. The clock-tree check fails, and the clock-tree comparison fails on the same figure: home's skew is 60.4 ps against the specification's 60 ps, set by the clock pin of one SRAM, and three attempts have not brought it within the limit. Release 1.0 is commit `a2942c8`, with that item open. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (below).
 
 ## Targets and results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20 and home r21, rebuilt in this round with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)), and top r19 (commit `3c275ba`, [runs/host-streams-r2.rst](runs/host-streams-r2.rst)); rev B's are the cache of run revb-r3 and the top of run revb-r4. This round's sign-off runs are in [runs/signoff-r5.rst](runs/signoff-r5.rst), from commit `88a4ce9`; the earlier whole runs of the same partitions are in [runs/signoff-r3.rst](runs/signoff-r3.rst) and [runs/signoff-r4.rst](runs/signoff-r4.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20 and home r21, rebuilt in this round with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)), and top r19 (commit `3c275ba`, [runs/host-streams-r2.rst](runs/host-streams-r2.rst)); rev B's are the cache of run revb-r3 and the top of run revb-r4. The clean-checkout run signoff-r8 of commit `a2942c8` rebuilt all of them with the same cell counts and flow figures, and every sign-off figure below comes from it unless the row names another run; earlier whole runs of the same databases are in [runs/signoff-r5.rst](runs/signoff-r5.rst) and [runs/signoff-r7.rst](runs/signoff-r7.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Sign-off (`signoff run --record`, whole runs) | fdb_cache SIGNOFF PASS (28 checks); fdb_home SIGNOFF PASS (28 checks); fdb_top: every check of its own passes (26), DRC, LVS, slack and mutants included, and power, IR and levels, which failed because no partition run was on disk, pass when run again on the partitions' runs; rev B: fdb_cache_revb SIGNOFF PASS (29 checks); fdb_top_revb every check of its own passes (27), frozen, DRC, LVS, slack, mutants and goals included, and power, IR and levels failed and then passed as at rev A | signoff-r5 (signoff-r3 and signoff-r4 before) | cache, home and rev B's cache signed off; both tops pass every check, in two runs each |
-| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top +8.8 ps (host_ntf_tdata[0]) / +7.9 ps; rev B: cache +6.2 / +11.4 ps, top +6.6 ps (at home's host_ntf_tready) / +7.8 ps | signoff-r5 | met at every level |
-| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 42.8 mW, home 137.1 mW, top 315.6 mW (rev B 315.5 mW) with each partition at its own run's figure; rev B's cache 42.8 mW | signoff-r5 | within the locked limits; estimates, since the SRAM views are typical only |
-| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's top 0.92%, rev B's cache 1.28%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache, in both revisions (9.64% on r13 in signoff-r1) | signoff-r5, make ir-sum | met |
-| Mutants caught, at least 85% (control draw 70%) | cache 29 of 30 (96.7%) and 18 of 20; home 28 of 30 and 17 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%); rev B's cache 29 and 18 and rev B's top 26 and 16, all with the bench of commit `c1f6e53` | signoff-r5, [runs/mutants-r2.rst](runs/mutants-r2.rst), signoff-r4 | met at every level |
-| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes (signoff-r5); top r19: the same, on 735 of its 3,675 windows; rev B's top: the same (signoff-r5) | signoff-r5 | met at every level |
+| Sign-off (`make signoff`, `signoff run --record` at each level, one clean checkout) | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28), fdb_top SIGNOFF PASS (29, levels included); rev B: fdb_cache_revb SIGNOFF PASS (29), fdb_top_revb SIGNOFF PASS (30, frozen and goals included) | signoff-r8, commit `a2942c8` | every level of both revisions passes |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +1.8 / +11.4 ps, home +1.6 / +6.1 ps, top +8.8 ps (host_ntf_tdata[0]) / +7.9 ps; rev B: cache +6.2 / +11.4 ps, top +6.6 ps (at home's host_ntf_tready) / +7.8 ps | signoff-r8 | met at every level |
+| Power at the typical corner (SRAMs by their Liberty plus the locked allowance) | cache 42.8 mW, home 137.1 mW, top 315.6 mW (rev B 315.5 mW) with each partition at its own run's figure; rev B's cache 42.8 mW | signoff-r8 | within the locked limits; estimates, since the SRAM views are typical only |
+| Static IR drop: 2% in a partition, 1% in the top, 3% per rail summed along a path | cache 1.28%, home 0.70%, top 0.92% (VDD, at home), rev B's top 0.92%, rev B's cache 1.28%; summed 2.20% on VDD and 2.09% on VSS along the top and a cache, in both revisions (9.64% on r13 in signoff-r1) | signoff-r8, make ir-sum in signoff-r8 | met |
+| Mutants caught, at least 85% (control draw 70%) | cache 29 of 30 (96.7%) and 18 of 20; home 28 of 30 and 17 of 20; top 26 of 30 (86.7%) and 16 of 20 (80%); rev B's cache 29 and 18 and rev B's top 26 and 16, all with the bench of commit `c1f6e53` | signoff-r8, [runs/mutants-r2.rst](runs/mutants-r2.rst) | met at every level |
+| DRC and LVS | cache, home and rev B's cache: no marker outside the rules that stock blocks break too, LVS passes; top r19: the same, on 735 of its 3,675 windows; rev B's top: the same | signoff-r8 | met at every level |
 | Setup and hold after routing (flow) | cache +0.1 / +12.0 ps, home +0.5 / +3.2 ps, top -15.2 / +7.6 ps, rev B's top +5.2 / +7.6 ps | fdb_cache-r20, fdb_home-r21, fdb_top-r19, revb-r4 | top: the flow's timer reads the host outputs about 20 ps worse than sign-off, which meets them ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)) |
-| Flat timing across the levels, both modes, SS and FF | setup +4.3 ps (SS func), hold +6.2 ps (FF); shift passes | make flat-timing on r20, r21, r19 | met |
-| Clock insertion at most 640 ps from the pin | 465.5 to 569.4 ps (SS, clk), 472.1 to 535.8 ps (ring_clk) | make clock-tree on r20, r21, r19 | met |
-| Skew at most 120 ps across the block, 60 ps in a partition | 103.9 ps; 55.3 ps (caches), 60.4 ps (home, one SRAM clock pin) | make clock-tree | block met, home open by 0.4 ps |
-| Outline near 3:1, 62% utilization per partition, channels at most 12 um | 1,050 x 345.33 um (3.04:1); cache 62.1%, home 62.7%; channels 11.888 um | make check-targets (36 of 36) | met |
+| Flat timing across the levels, both modes, SS and FF | setup +4.3 ps (SS func), hold +6.2 ps (FF); shift passes | make flat-timing in signoff-r8 | met |
+| Clock insertion at most 640 ps from the pin | 465.5 to 569.4 ps (SS, clk), 472.1 to 535.8 ps (ring_clk) | make clock-tree in signoff-r8 | met |
+| Skew at most 120 ps across the block, 60 ps in a partition | 103.9 ps; 55.3 ps (caches), 60.4 ps (home, one SRAM clock pin) | make clock-tree in signoff-r8 | block met; home open by 0.4 ps after three attempts |
+| Outline near 3:1, 62% utilization per partition, channels at most 12 um | 1,050 x 345.33 um (3.04:1); cache 62.1%, home 62.7%; channels 11.888 um | make check-targets in signoff-r8 (36 of 36) | met |
 | Outline area (locked goals) | cache 42,188 um², home 114,405 um², top 362,597 um² | fdb_cache-r20, fdb_home-r21, fdb_top-r19 | met |
 | Edges: pipes north above their caches, ring south, host west (rev B east) | every pin group on its edge | make check-targets, rev B's ECO | met |
-| SLVT at most 25% of cells | cache 6.8%, home 13.0%, top 11.7%, block 8.6% | make check-targets on r20, r21, r19 | met |
-| Scan chains, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan (66 of 66), make scan-shift | met |
+| SLVT at most 25% of cells | cache 6.8%, home 13.0%, top 11.7%, block 8.6% | make check-targets in signoff-r8 | met |
+| Scan chains, each shifting | 907/908, 921/922 and 992/993 flops; every chain passes all ones, all zeros and a walking one | make check-floorplan (66 of 66), make scan-shift, both in signoff-r8 | met |
 | Hold cells from repair | 1,545 per cache, 5,538 in home, 274 in the top (from 10,154, 15,289 and 7,272) | fdb_cache-r20, fdb_home-r21, fdb_top-r19 ([runs/scan-order-r1.rst](runs/scan-order-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)) | chains ordered along the tree; no delay cell on a pipe input |
-| No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate | met |
+| No control output unknown after reset | every valid, ready and tlast known in 5,051 clk cycles | make sim-fourstate in signoff-r8 | met |
 | Cells per cache about 58,000 | 75,183 routed, MCAM_ENTRIES 8 | fdb_cache-r20 | over: 8 is the least accepted depth |
 | Cells in home about 62,000 | 107,497 routed | fdb_home-r21 | over; plan corrected in doc/plan.rst |
 | 72 SRAMs | 4 x 8 + 40 as placed | all levels | met |
-| Rev B: at most 3% of each level's standard cells added or moved | top 672 of 27,809 (2.42%: 2 added, 670 moved, 1 resized); cache 1,402 of 75,183 (1.86%: 635 added, 767 removed); home unchanged | make top-revb, make cache-revb, make clock-compare | met |
-| Rev B: clock tree cells and places frozen | 739, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; latest insertion within 1.8 ps of rev A's at every scope | make clock-compare (fails only on home's skew, as rev A does) | met |
-| Rev B: pipe budgets 55% | every pipe input and output meets 55% in sign-off, the closest pipe3_rsp_ready at +15.1 ps; `make check-revb-budgets` passes on the constraints | signoff-r5, make check-revb-budgets | met |
+| Rev B: at most 3% of each level's standard cells added or moved | top 672 of 27,809 (2.42%: 2 added, 670 moved, 1 resized); cache 1,402 of 75,183 (1.86%: 635 added, 767 removed); home unchanged | make top-revb, make cache-revb, make clock-compare in signoff-r8 | met |
+| Rev B: clock tree cells and places frozen | 739, 1,768 and 1,420 clock cells and ports of top, home and cache unchanged with their sinks; latest insertion within 1.8 ps of rev A's at every scope | make clock-compare in signoff-r8 (fails only on home's skew, as rev A does) | met |
+| Rev B: pipe budgets 55% | every pipe input and output meets 55% in sign-off, the closest pipe3_rsp_ready at +15.1 ps (signoff-r5, on the same database); `make check-revb-budgets` passes on the constraints | signoff-r8 (slack passes), make check-revb-budgets in signoff-r8 | met |
 | Protocol models | both pass; 11 plan variants fail as expected | doc/protocol_models.rst | met |
 
 ## RTL freeze
@@ -68,7 +68,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: everything CI runs (below) |
-| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks |
+| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks; signoff-r8 took 3 hours 46 minutes |
 | `make cache-finish`, `make home-finish`, `make top-finish` | A level through its finishing stage; any stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`) works the same way |
 | `make cache-gds` (`-home`, `-top`) | The level's GDS, streamed from its finished DEF; the top's holds the partitions' |
 | `make top-revb`, `make top-revb-gds`, `make top-revb-views` | Rev B's top by ECO on rev A's finished top, its GDS and its views |
@@ -92,11 +92,11 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Neither top has one whole sign-off run that passes: each whole run failed power, IR and levels only because no partition run was on disk, and those three checks passed when run again once the partitions' runs of the same round had ended (signoff-r5).
-- A `make signoff` from a clean checkout of commit `bd09cd8` ([runs/signoff-r6.rst](runs/signoff-r6.rst)) gave SIGNOFF PASS for the cache and rev B's cache; home failed four timing checks because the command's functional slow-corner timing run did not finish within its 60-minute time-out, the top then failed levels alone, and rev B's top had not finished when the session ended. Before that, the top of rev A had passed in one whole run on the round's partition runs (signoff-r5). Earlier: no `make signoff` from a clean checkout had finished. Two were started in this round (commits `b7733db` and `3c275ba`): both rebuilt every level and revision to GDS files with the same checksums as the working tree's, and in both the kernel ended the cache's run when three partition runs side by side ran out of the machine's 47 GB. `make signoff` now runs every sign-off alone, which takes about five hours.
-- Home's clock skew in flat timing is 60.4 ps against 60 ps, set by the clock pin of one SRAM in shard 0 (`make clock-tree`); moving that SRAM's clock buffer halfway to its feed made home's tree later and was not kept. Sizing the feed nets' drivers to BUFx24 gave 50.2 ps on home alone in a trial (runs/signoff-r6.rst), not yet landed.
+- Home's clock skew in flat timing is 60.4 ps at the slow corner and 60.3 ps at the fast one, against the specification's 60 ps (`make clock-tree` in signoff-r8). The latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs on a feed net whose driver the tree builder sized for its leaves only. Three attempts missed: a buffer halfway to the SRAM made home's tree later ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); the feed drivers sized to BUFx24 gave 50.2 ps but clocked shard 1's request input registers early, so home's sign-off missed setup there by 1.4 ps; with the host branch's buffers sized as well, 53.6 ps, and home still missed by 0.8 ps ([runs/signoff-r7.rst](runs/signoff-r7.rst)). The block's skew (103.9 ps) and every insertion are met. `make clock-compare` fails on the same figure, and rev B changes it by at most 0.3 ps.
+- `signoff run --release` has not been run, since the release bars admit no open item.
 - The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
-- Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit; this was not simulated.
+- Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit. This was not simulated.
 - Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,970 at the top (r19), on edges with free tracks, mostly in the band where home's host pins, the host cells and the network logic meet. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
+- CI passed in 2,247 s on the last landing, over the specification's aim of 30 minutes (see Using it).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
