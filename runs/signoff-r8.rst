@@ -85,7 +85,47 @@ Hand-off
 GDS, netlist, SPEF and both modes' SDC of every level and of rev B's cache and top, and each
 level's LEF and Liberty views at the slow, typical and fast corners. ``md5sum -c`` failed on one
 line, the manifest's own, which held the checksum of an empty file because the shell created the
-manifest before the list was made. The manifest now leaves itself out (commit ``9c8ed5f``).
+manifest before the list was made. The manifest now leaves itself out (commit ``9c8ed5f``), and ``md5sum -c`` passed on all 50
+lines of a hand-off written with that commit from a copy of the build.
+
+Attempt 4 at home's skew (trial, not landed)
+--------------------------------------------
+
+After the run, a copy of its build tried the fourth approach that signoff-r7 named: each feed net
+that carries SRAM clock buffers got a twin of its driver, of the same master and at the same
+place, fed from the driver's own input, and the SRAM buffers hang on the twin's net (13 twins).
+The register leaves stay on the original feed nets, so the tree's depth is unchanged. Home was
+rebuilt from the clock tree stage at eight threads, and the top from its floorplan on home's new
+views.
+
+======================================  ===============  ==================
+Figure                                  signoff-r8       Attempt 4
+======================================  ===============  ==================
+Home's skew, flat timing, SS / FF       60.4 / 60.3 ps   56.5 / 46.0 ps
+Home's latest insertion, tree stage     566.7 ps         544.5 ps
+Home's cells / delay cells (finish)     107,497 / 5,538  103,750 / 3,698
+Home's flow setup / hold (finish)       +0.5 / +3.2 ps   +0.1 / +4.8 ps
+Top's flow setup (finish)               -15.2 ps         -12.1 ps
+Flat timing, slow func setup            +4.3 ps          -4.3 ps
+Home's sign-off slack (``--only``)      +1.6 ps          -2.9 ps
+======================================  ===============  ==================
+
+The skew is met, and about 1,800 fewer delay cells are needed, since the SRAMs' clocks no longer
+lag the registers that drive their inputs. Home's sign-off slack check fails in the same place as
+attempts 2 and 3::
+
+    fail setup/func/SS: -0.00288 ns (at least 0), req_data[155] to
+        g_shard[1].u_shard.in_request[77]$_DFF_P_/D; 4 of 52133 endpoints miss, by 0.006208 ns in all
+
+The capturing register is clocked at 368.7 ps through ``clkbuf_11_0__f_clk``, one of the feed
+drivers, now loaded by 10 pins instead of its SRAM buffers as well, against the reference register
+at 426.5 ps. Flat timing misses by 4.3 ps at ``host_ntf_tdata[36]``, the host output flops' branch
+hanging on a net two buffers above their leaf. Lightening the feed nets makes every register on
+them earlier, as sizing their drivers did. A fix that holds must keep those register leaves at
+the latency that the tree builder balanced, for example by building the register tree after the
+SRAM buffers and their twins are in place. The change was not landed, since it needs every
+sign-off run again and the session had less time left than the 3 hours 46 minutes of a
+``make signoff``.
 
 Not run
 -------

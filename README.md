@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit `a2942c8` (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) rebuilt every level and revision to GDS and gave SIGNOFF PASS at every level of both revisions: `fdb_cache`, `fdb_home` and `fdb_top`, and rev B's `fdb_cache_revb` and `fdb_top_revb`. Of the project's own checks in the same run, the floorplan and layout targets, scan shift, flat timing, the four-state simulation, the summed IR drop and rev B's budgets pass. The clock-tree check fails, and the clock-tree comparison fails on the same figure: home's skew is 60.4 ps against the specification's 60 ps, set by the clock pin of one SRAM, and three attempts have not brought it within the limit. Release 1.0 is commit `a2942c8`, with that item open. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (below).
+**Status: not signed off.** One `make signoff` from a clean checkout of commit `a2942c8` (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) rebuilt every level and revision to GDS and gave SIGNOFF PASS at every level of both revisions: `fdb_cache`, `fdb_home` and `fdb_top`, and rev B's `fdb_cache_revb` and `fdb_top_revb`. Of the project's own checks in the same run, the floorplan and layout targets, scan shift, flat timing, the four-state simulation, the summed IR drop and rev B's budgets pass. The clock-tree check fails, and the clock-tree comparison fails on the same figure: home's skew is 60.4 ps against the specification's 60 ps, set by the clock pin of one SRAM, and three attempts, and a fourth tried after the run, have not brought it within the limit. Release 1.0 is commit `a2942c8`, with that item open. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (below).
 
 ## Targets and results
 
@@ -92,7 +92,7 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Home's clock skew in flat timing is 60.4 ps at the slow corner and 60.3 ps at the fast one, against the specification's 60 ps (`make clock-tree` in signoff-r8). The latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs on a feed net whose driver the tree builder sized for its leaves only. Three attempts missed: a buffer halfway to the SRAM made home's tree later ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); the feed drivers sized to BUFx24 gave 50.2 ps but clocked shard 1's request input registers early, so home's sign-off missed setup there by 1.4 ps; with the host branch's buffers sized as well, 53.6 ps, and home still missed by 0.8 ps ([runs/signoff-r7.rst](runs/signoff-r7.rst)). The block's skew (103.9 ps) and every insertion are met. `make clock-compare` fails on the same figure, and rev B changes it by at most 0.3 ps.
+- Home's clock skew in flat timing is 60.4 ps at the slow corner and 60.3 ps at the fast one, against the specification's 60 ps (`make clock-tree` in signoff-r8). The latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs on a feed net whose driver the tree builder sized for its leaves only. Three attempts missed: a buffer halfway to the SRAM made home's tree later ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); the feed drivers sized to BUFx24 gave 50.2 ps but clocked shard 1's request input registers early, so home's sign-off missed setup there by 1.4 ps; with the host branch's buffers sized as well, 53.6 ps, and home still missed by 0.8 ps ([runs/signoff-r7.rst](runs/signoff-r7.rst)). A fourth attempt, tried on a copy of the release build and not landed, hung the SRAM buffers on twins of their feed drivers: skew 56.5 ps, but home's sign-off missed setup by 2.9 ps at the same inputs and flat timing by 4.3 ps at the host outputs ([runs/signoff-r8.rst](runs/signoff-r8.rst)). The block's skew (103.9 ps) and every insertion are met. `make clock-compare` fails on the same figure, and rev B changes it by at most 0.3 ps.
 - `signoff run --release` has not been run, since the release bars admit no open item.
 - The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
 - Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit. This was not simulated.
