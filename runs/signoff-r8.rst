@@ -123,9 +123,8 @@ at 426.5 ps. Flat timing misses by 4.3 ps at ``host_ntf_tdata[36]``, the host ou
 hanging on a net two buffers above their leaf. Lightening the feed nets makes every register on
 them earlier, as sizing their drivers did. A fix that holds must keep those register leaves at
 the latency that the tree builder balanced, for example by building the register tree after the
-SRAM buffers and their twins are in place. The change was not landed, since it needs every
-sign-off run again and the session had less time left than the 3 hours 46 minutes of a
-``make signoff``.
+SRAM buffers and their twins are in place. The change was not landed: it fails home's sign-off, and
+any change to home's tree needs every sign-off run again (3 hours 46 minutes in this run).
 
 Not run
 -------
