@@ -49,7 +49,7 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` resets the ``ring_clk`` domain. Both are active low. You can assert and release them asynchronously, because the block releases them through its own synchronizers.
 
 * Every ready output falls as soon as its reset is asserted, without waiting for a clock edge, so no transfer is accepted by logic in reset.
-* After ``rst_n`` the home partition clears its table for 256 cycles and the partitions reload their configuration. Each ready rises only when that has ended.
+* After ``rst_n`` the home partition clears its table for 256 cycles and the partitions reload their configuration. The pipe request ports rise after the automatic commit, before the clear ends, and their misses wait for the home partition. The host command port rises after the clear. While ``ring_rst_n`` is held, the automatic commit waits, and the pipe request ports with it.
 * ``ring_in_ready`` rises six ``ring_clk`` cycles after ``ring_rst_n`` is released, two in the block's own reset synchronizer and four more so that every node is out of reset first.
 * Either reset can be applied alone. ``ring_rst_n`` alone leaves lookups running with their last committed configuration.
 

@@ -52,7 +52,7 @@ pipe{p}_rsp_src_known      2      out        The source key {vlan, sa} was found
 pipe{p}_rsp_moved          2      out        The source was found at a port other than the ingress port
 =========================  =====  =========  ====================================================
 
-A request beat with ``req_valid`` of ``2'b00`` is never accepted. A beat with only lane 1 valid is accepted and answered with only lane 1 valid. Each result beat answers exactly one request beat, in the order of the requests, with the same lane valid bits.
+A request beat with ``req_valid`` of ``2'b00`` is never accepted. A beat with only lane 1 valid is accepted and answered with only lane 1 valid. Each result beat answers exactly one request beat, in the order of the requests, with the same lane valid bits. A result beat stays unchanged until it is taken.
 
 Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle.
 
@@ -70,7 +70,7 @@ Learning, moves and static entries
 * A source key that is not in the table is learned with the lane's ingress port as a dynamic entry, and a learn notification is sent. The packet's own result still gives ``src_known`` 0.
 * A dynamic source key found at another port is rewritten to the ingress port, caches that hold it are invalidated and a move notification is sent. The packet's result gives ``src_known`` 1 and ``moved`` 1.
 * Static entries are written only by host commands. They never age and are never rewritten by a move, although ``moved`` is still reported for a packet from another port.
-* When a bucket's eight ways are all valid, a learn is dropped, counted and a table-full notification is sent.
+* When a bucket's eight ways are all valid, a learn is dropped, counted and a table-full notification is sent. A table-full event is counted even when the notification queue is full, and its notification is then dropped.
 * When the notification queue is full, a learn or a move is dropped and counted. A move is also dropped and counted when the shard's invalidation queue has no room for it. The packet's result still reports ``moved`` 1, and the station's next packet will learn or move it again. Lookups never wait for the notification stream.
 
 Aging
@@ -102,7 +102,7 @@ Opcode    Command             Effect
 4         Flush dynamic       Removes every dynamic entry of every shard and invalidates every cache. The key is ignored
 ========  ==================  ===========================================================================
 
-Every command gets exactly one reply on the notification stream. A message whose ``tlast`` is not on its second beat is discarded up to and including the next beat with ``tlast``, and replied to with status 3. Other opcodes are replied to with status 3. A reply to a malformed message of one beat carries tag 0.
+Every command gets exactly one reply on the notification stream. A flush holds back the commands after it until its reply. A message whose ``tlast`` is not on its second beat is discarded up to and including the next beat with ``tlast``, and replied to with status 3. Other opcodes are replied to with status 3. A reply to a malformed message of one beat carries tag 0.
 
 Host notification stream
 ------------------------
@@ -114,7 +114,7 @@ Beat      Bits        Field
 ========  ==========  =============================================
 0         [63:60]     Type
 0         [59:0]      Key (for an ECC error: ``{bucket[8:0], shard[1:0]}`` in bits [10:0])
-1         [7:0]       Port (the new port for a move)
+1         [7:0]       Port (learn: the learned port; move: the new port; age-out: the removed entry's port; table full: the packet's ingress port)
 1         [15:8]      Old port (move), command tag (reply)
 1         [19:16]     Status (reply)
 1         [20]        Static (reply to a read)
@@ -132,6 +132,8 @@ Type    Name          Sent when
 6       Reply         A host command completed
 ======  ============  =================================================================
 
+A reply and a notification of the same key can leave in either order.
+
 Reply status: 0 done, 1 key not found (delete, read), 2 bucket full (insert static), 3 malformed command.
 
 Configuration ring
@@ -146,6 +148,8 @@ Opcode   Name          Action of the addressed node
 0x02     Read          Replaced by a read reply (0x82) with the register's value
 0x03     Commit        Starts a commit; replaced by 0x83 once the clk-domain copies are loaded
 =======  ============  ===================================================================
+
+A node consumes a frame with any other opcode and does nothing. Read replies leave in request order. A commit reply can leave after frames sent behind its request. It carries the request's data byte, so that you can match it.
 
 Framing starts at beat 0 after ``ring_rst_n``. ``ring_in_ready`` stays low while ``ring_rst_n`` is asserted and rises six ``ring_clk`` cycles after it is released: two in the top's reset synchronizer and four more, so that every node is out of reset first.
 
@@ -164,7 +168,7 @@ Address    Name            Access  Reset      Meaning
 0x11+2n    COUNTn_HI       RO      0x00       Bits [15:8] captured at the last read of COUNTn_LO
 =========  ==============  ======  =========  ===================================================
 
-Other addresses read as 0 and ignore writes. Registers marked C take effect in the clk domain only at a commit. Status counters are 16 bits, saturating, cleared by ``rst_n``, and copied into the ring domain by a handshake that repeats continuously, so a value read is at most a few hundred nanoseconds old.
+A register reads back the byte written, and a clamp applies where the value is used. Other addresses read as 0 and ignore writes. Registers marked C take effect in the clk domain only at a commit. Status counters are 16 bits, saturating, cleared by ``rst_n``, and copied into the ring domain by a handshake that repeats continuously, so a value read is at most a few hundred nanoseconds old.
 
 Home registers
 ~~~~~~~~~~~~~~
@@ -190,9 +194,9 @@ Address    Name              Access  Reset    Meaning
 0x03       INJECT            RW, C   0x00     1: store the next installed entry with bad parity in every copy
 =========  ================  ======  =======  ================================================================
 
-Cache counters: 0 lookup misses, 1 parity errors, 2 invalidations accepted, 3 installs.
+Cache counters: 0 lookup misses (each of a beat's four key lookups that the cache table does not answer, one answered by the miss CAM included), 1 parity errors, 2 invalidations accepted, 3 installs.
 
-An injection takes effect once per commit that sets it.
+An injection takes effect once per commit that sets it. It stays armed until the next entry write, even if a later commit clears INJECT.
 
 Resets
 ------
@@ -201,7 +205,7 @@ Resets
    Clears every lookup, network, learn and host-stream state, the home table (256 cycles), and the clk-domain copies of the registers. The copies are then loaded from the ring registers by an automatic commit. Each ready output falls with ``rst_n``, without waiting for a clock edge, and rises only when the partition behind it has finished: the pipe request ports after the automatic commit, the host command port after the table is cleared. Ring registers and ring traffic are not affected.
 
 ``ring_rst_n`` alone
-   Returns the ring registers to their reset values and drops ring frames in flight. The clk-domain copies keep their last committed values, so lookups, learning and aging continue unchanged. ``ring_in_ready`` is low during the reset and for four ring cycles after it.
+   Returns the ring registers to their reset values and drops ring frames in flight. The clk-domain copies keep their last committed values, so lookups, learning and aging continue unchanged. ``ring_in_ready`` is low during the reset and rises six ``ring_clk`` cycles after its release.
 
 Both together
    As for each alone. The automatic commit then loads the reset values.
@@ -217,13 +221,13 @@ Same key in two lanes or two pipes
    Each lane gets its own result. Two lanes of one beat that look up the same unknown key are answered from one request to the home partition.
 
 Source lookups of one unknown key
-   Two source lookups of the same key with the same ingress port, close together in one cache, may be merged and give one learn. With different ingress ports, each goes to the home partition, the first learns and the second is a move. Between pipes, the order of learns is free, and exactly one learn and possibly moves result.
+   Two source lookups of the same key with the same ingress port, close together in one cache, may be merged and give one learn. With different ingress ports, each goes to the home partition, the first learns and the second is a move. Between the two lanes of one beat the order is free as well, so the station can end at either lane's port. Between pipes, the order of learns is free, and exactly one learn and possibly moves result.
 
 Lookup against fill
    A lookup of a key whose fill arrives in the same cycle is answered by that fill. A not-found fill answers only lookups already waiting for it, and a later lookup of the key asks the home partition again. A learn invalidates no cache, so a lookup that joins a pending request for a key that is then learned elsewhere can still report not found. This is the one exception to the rule that a result reflects the table at some moment between acceptance and delivery.
 
 Lookup against invalidation
-   Once a cache has accepted an invalidation of key K, no result leaves it carrying the old entry of K. A result already offered on the result port when the invalidation is accepted is ordered before it and may carry the old entry. The home partition sends a move or age-out notification in the cycle it sends the invalidations, which then cross the invalidate network, so the caches accept them up to about 32 cycles after the notification. A result whose request was accepted in that window, or that was first offered less than 48 cycles after the notification, may still carry the old entry.
+   Once a cache has accepted an invalidation of key K, no result leaves it carrying the old entry of K. A result already offered on the result port when the invalidation is accepted is ordered before it and may carry the old entry. The home partition sends a move or age-out notification in the cycle it sends the invalidations, which then cross the invalidate network, so the caches accept them up to about 32 cycles after the notification. A result first offered less than 48 cycles after the notification may still carry the old entry, and a later one never does.
 
 Install against invalidation
    A fill that the home partition sent before an invalidation of its key never installs after the cache accepted that invalidation.
@@ -236,6 +240,9 @@ Learn against learn
 
 Move against age
    Whichever the shard admits first takes effect. A move refreshes the entry, so an age step after it does not remove it. An age-out before it removes the entry, and the move's packet is then learned again by the next source lookup.
+
+Move against move
+   Applied in the order the shard admits them.
 
 Host command against learn
    Applied in the order the shard admits them. An insert static after a learn of the same key replaces it; a learn after an insert static finds the key and does nothing.

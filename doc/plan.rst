@@ -130,7 +130,7 @@ Invalidation
 
 Once the cache accepts an invalidation for key K, no later result carries the old entry and no older fill installs. A result beat that is already offered on the result port at acceptance is ordered before the invalidation. Acceptance allocates nothing and never waits for a fill or for the result port, so it completes within a fixed number of cycles.
 
-The invalidation port is captured in flip-flops, and ``inv_ready`` is raised for one cycle only after a waiting message has been seen, so the cache knows the accepting edge one cycle ahead. The output register loads no beat on that edge, and the hold below covers the cycle after it, so every beat first offered after acceptance is checked. This costs one result cycle for each invalidation.
+The invalidation port is captured in flip-flops, and ``inv_ready`` is raised for one cycle only after a waiting message has been seen, so the cache knows the accepting edge one cycle ahead. The output register loads no beat on that edge, and the hold below covers the cycle after it, so every beat first offered after acceptance is checked. This costs one result cycle for each invalidation. Each lane that the invalidation marks is then fetched again at the head of the queue, which holds the result port for about one round trip.
 
 #. In the cycle of acceptance the miss CAM compares K with every entry. It poisons pending and installing entries of K, so that their fills are discarded and an install of K is cancelled, and it stops filled entries of K from matching new lookups. The waiters of all of them are marked for refetch. An invalidation takes priority over a fill of the same cycle.
 #. K's set is known from its hash at acceptance. Every queued and in-flight hit on that set (stages 5 to 7 and the queue) is held from the output register until the way is known.
