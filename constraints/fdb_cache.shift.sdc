@@ -62,7 +62,7 @@ set_output_delay {*}$ring -max [expr {0.70 * $ring_period}] $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan and test ports
-# Chains 0 to 10 shift the clk domain and chain 11 the ring_clk domain
+# Chains 0 to 18 shift the clk domain and chain 19 the ring_clk domain
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
 set core_outs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
 set_input_delay {*}$core -max [expr {0.60 * $clk_period}] $core_chains
