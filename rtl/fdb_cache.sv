@@ -483,6 +483,7 @@ module fdb_cache
   logic answer_found;
   logic [PORT_BITS-1:0] answer_port;
   logic answer_moved;
+  logic answer_source;
   logic [7:0] answer_count;
 
   // Capture fills at the pins. The fill network is reset with this
@@ -559,6 +560,7 @@ module fdb_cache
     .answer_found       (answer_found),
     .answer_port        (answer_port),
     .answer_moved       (answer_moved),
+    .answer_source      (answer_source),
     .answer_count       (answer_count),
     .inv_valid          (inv_match_valid),
     .inv_by_set         (inv_match_by_set),
@@ -622,6 +624,7 @@ module fdb_cache
     .answer_found       (answer_found),
     .answer_port        (answer_port),
     .answer_moved       (answer_moved),
+    .answer_source      (answer_source),
     .answer_count       (answer_count),
     .pop                (pop),
     .rsp_valid          (pipe_rsp_valid),

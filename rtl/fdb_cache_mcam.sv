@@ -83,6 +83,7 @@ module fdb_cache_mcam
   output logic                      answer_found,
   output logic [PORT_BITS-1:0]      answer_port,
   output logic                      answer_moved,
+  output logic                      answer_source,
   input  logic [7:0]                answer_count,
   input  logic                      inv_valid,
   input  logic                      inv_by_set,
@@ -858,6 +859,7 @@ module fdb_cache_mcam
     answer_found <= fill_msg.found;
     answer_port <= fill_msg.port;
     answer_moved <= |(fill_onehot & source) && fill_msg.moved;
+    answer_source <= |(fill_onehot & source);
     answered_count <= answer_count;
   end
 

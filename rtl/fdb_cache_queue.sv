@@ -55,6 +55,7 @@ module fdb_cache_queue
   input  logic                      answer_found,
   input  logic [PORT_BITS-1:0]      answer_port,
   input  logic                      answer_moved,
+  input  logic                      answer_source,
   output logic [7:0]                answer_count,
 
   // Beats leaving the queue
@@ -97,6 +98,8 @@ module fdb_cache_queue
 
   // Ring lane state, changed by invalidations and answers. A lane in table
   // mode holds its answer; exact marks a table hit whose way is known.
+  // unknown marks a source lane whose own source lookup found no entry, so
+  // that it reports src_known 0 whatever a later refetch finds.
   logic [PORT_BITS-1:0] port [DEPTH][4];
   logic [3:0] found [DEPTH];
   logic [3:0] exact [DEPTH];
@@ -104,6 +107,7 @@ module fdb_cache_queue
   logic [ENTRY_BITS-1:0] index [DEPTH][4];
   logic [3:0] learned [DEPTH];
   logic [3:0] moved [DEPTH];
+  logic [3:0] unknown [DEPTH];
 
   // Hold the head slots
   logic current;
@@ -121,6 +125,7 @@ module fdb_cache_queue
   logic [ENTRY_BITS-1:0] slot_entry [2][4];
   logic [3:0] slot_learned [2];
   logic [3:0] slot_moved [2];
+  logic [3:0] slot_unknown [2];
 
   // Fill a free slot from the ring, or from stage 6 when the ring is empty.
   // ring_source is a registered copy of stored != 0, since it steers every
@@ -192,6 +197,7 @@ module fdb_cache_queue
   logic [3:0] head_found;
   logic [3:0] head_learned;
   logic [3:0] head_moved;
+  logic [3:0] head_unknown;
 
   assign head_valid = slot_valid[current];
   assign head_packets = slot_packets[current];
@@ -219,6 +225,7 @@ module fdb_cache_queue
   assign head_found = slot_found[current];
   assign head_learned = slot_learned[current];
   assign head_moved = slot_moved[current];
+  assign head_unknown = slot_unknown[current];
 
   // Resolve each lane of the head beat
   logic [3:0] lane_wait;
@@ -228,6 +235,7 @@ module fdb_cache_queue
   logic [PORT_BITS-1:0] lane_port [4];
   logic [1:0] packet_moved;
   logic [3:0] carry_moved;
+  logic [3:0] carry_unknown;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -241,6 +249,7 @@ module fdb_cache_queue
       lane_found[lane] = 1'b0;
       lane_port[lane] = '0;
       carry_moved[lane] = 1'b0;
+      carry_unknown[lane] = 1'b0;
       case (head_mode[lane])
         MODE_TABLE: begin
           lane_found[lane] = head_found[lane];
@@ -254,6 +263,7 @@ module fdb_cache_queue
             refetch[lane] = head_valid;
             rearm[lane] = entry_private[entry];
             carry_moved[lane] = lane[0] && head_learned[lane] && entry_source[entry] && entry_moved[entry];
+            carry_unknown[lane] = lane[0] && head_learned[lane] && entry_source[entry] && !entry_found[entry];
           end else begin
             lane_found[lane] = entry_found[entry];
             lane_port[lane] = entry_found[entry] ? entry_port[entry] : '0;
@@ -268,6 +278,9 @@ module fdb_cache_queue
           lane_found[lane] = 1'b0;
         end
       endcase
+      if (lane[0] && head_unknown[lane]) begin
+        lane_found[lane] = 1'b0;
+      end
     end
     for (int packet = 0; packet < 2; packet++) begin
       logic differs;
@@ -314,6 +327,7 @@ module fdb_cache_queue
   // Ask for a head entry one cycle after the lane is seen to need one. A
   // lane that refetches keeps its beat from leaving, so pop needs no say.
   logic [3:0] moved_carried;
+  logic [3:0] unknown_carried;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -327,6 +341,7 @@ module fdb_cache_queue
     head_rearm <= rearm;
     head_current <= head_entry;
     moved_carried <= carry_moved;
+    unknown_carried <= carry_unknown;
   end
 
   // Entry references end one cycle after the beat leaves or refetches
@@ -472,6 +487,7 @@ module fdb_cache_queue
         slot_exact[slot] <= exact[first];
         slot_entry[slot] <= index[first];
         slot_moved[slot] <= moved[first];
+        slot_unknown[slot] <= unknown[first];
       end else if (load) begin
         slot_packets[slot] <= write_packets;
         slot_inport[slot] <= write_inport;
@@ -489,11 +505,13 @@ module fdb_cache_queue
           slot_entry[slot][lane] <= ENTRY_BITS'(write_index[lane]);
         end
         slot_moved[slot] <= write_moved;
+        slot_unknown[slot] <= 4'b0000;
       end else begin
         for (int lane = 0; lane < 4; lane++) begin
           if (current == slot[0] && head_request[lane] && head_grant[lane]) begin
             slot_entry[slot][lane] <= ENTRY_BITS'(head_index[lane]);
             slot_moved[slot][lane] <= slot_moved[slot][lane] || moved_carried[lane];
+            slot_unknown[slot][lane] <= slot_unknown[slot][lane] || unknown_carried[lane];
           end
         end
       end
@@ -511,6 +529,7 @@ module fdb_cache_queue
           found[beat][lane] <= 1'b1;
           exact[beat][lane] <= 1'b1;
           moved[beat][lane] <= write_moved[lane];
+          unknown[beat][lane] <= 1'b0;
           learned[beat][lane] <= write_learned[lane];
         end else if (convert && mode[beat][lane] == MODE_TABLE && set[beat][lane] == convert_set
                      && (!exact[beat][lane] || convert_ways[way[beat][lane]])) begin
@@ -522,6 +541,8 @@ module fdb_cache_queue
           found[beat][lane] <= answer_found;
           exact[beat][lane] <= 1'b0;
           moved[beat][lane] <= moved[beat][lane] || (lane[0] && learned[beat][lane] && answer_moved);
+          unknown[beat][lane] <= unknown[beat][lane]
+                                 || (lane[0] && learned[beat][lane] && answer_source && !answer_found);
         end
       end
       if (write_valid && tail == POINTER'(beat)) begin
