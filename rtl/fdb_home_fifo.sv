@@ -44,6 +44,16 @@ module fdb_home_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Stop the simulation on an overflow, since the storage would silently lose the oldest entry
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
+        else $error("%m: push into a full queue of %0d entries", DEPTH);
+    end
+  end
+`endif
+
   // Store entries, each row behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_row
     logic load;

@@ -253,6 +253,8 @@ module fdb_home_shard
   logic [3:0] fill_free;
   logic [BANKS-1:0] share_ok;
   logic [BANKS-1:0] data_ok;
+  logic [2:0] data_claims [BANKS];
+  logic [3:0] inv_claims;
   logic inv_ok;
   logic fill_ok;
   logic notice_full;
@@ -299,6 +301,21 @@ module fdb_home_shard
     end
   end
 
+  // Count the users without a reservation as well: a lookup or refresh in H5
+  // or writing in H6 may repair a word, and a source lookup in H5 or pushing
+  // in H6 may move. Each of them judged its room before this cycle's choice.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      data_claims[b] = data_writers[b]
+          + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_kind) && p6_bucket[BUCKET_BITS-1] == 1'(b))
+          + 3'(p5_valid && op_reads_table(p5_op.kind) && !op_reserves_data(p5_op.kind)
+               && p5_op.bucket[BUCKET_BITS-1] == 1'(b));
+    end
+    inv_claims = inv_users
+        + 4'(p6_valid && p6_kind == OP_SOURCE && p6_inv_valid)
+        + 4'(p5_valid && p5_op.kind == OP_SOURCE);
+  end
+
   // Decide room one cycle ahead. The operation now in H6 and the one now
   // selected are both still counted, which can only refuse, never overfill.
   always_ff @(posedge clk) begin
@@ -312,9 +329,9 @@ module fdb_home_shard
         logic selected;
         selected = select_valid && select_op.bucket[BUCKET_BITS-1] == 1'(b);
         share_ok[b] <= share_free[b] > share_writers[b] + 3'(selected && op_reads_table(select_op.kind));
-        data_ok[b] <= data_free[b] > data_writers[b] + 3'(selected && op_reserves_data(select_op.kind));
+        data_ok[b] <= data_free[b] > data_claims[b] + 3'(selected && op_reserves_data(select_op.kind));
       end
-      inv_ok <= 4'(inv_free) > inv_users + 4'(select_valid && op_invalidates(select_op.kind));
+      inv_ok <= 4'(inv_free) > inv_claims + 4'(select_valid && op_invalidates(select_op.kind));
       fill_ok <= fill_free > fill_users + 4'(select_valid && op_fills(select_op.kind));
     end
   end
@@ -707,7 +724,8 @@ module fdb_home_shard
   // A lookup or refresh reserves no table word and a source lookup no
   // invalidation, so a repair or a move of theirs takes only spare room. The
   // room is judged a cycle ahead, counting the operations now in H5 and H6
-  // and the one now selected as users.
+  // and the one now selected as users. One entry more is kept free for the
+  // operation that H1 may admit in the next cycle without counting this one.
   logic [BANKS-1:0] data_spare;
   logic source_inv_room;
 
@@ -717,17 +735,11 @@ module fdb_home_shard
       source_inv_room <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        logic [2:0] users;
-        users = data_writers[b]
-            + 3'(select_valid && op_reserves_data(select_op.kind) && select_op.bucket[BUCKET_BITS-1] == 1'(b))
-            + 3'(p6_valid && p6_data_write && !op_reserves_data(p6_kind) && p6_bucket[BUCKET_BITS-1] == 1'(b))
-            + 3'(p5_valid && op_reads_table(p5_op.kind) && !op_reserves_data(p5_op.kind)
-                 && p5_op.bucket[BUCKET_BITS-1] == 1'(b));
-        data_spare[b] <= data_free[b] > users;
+        logic selected;
+        selected = select_valid && op_reserves_data(select_op.kind) && select_op.bucket[BUCKET_BITS-1] == 1'(b);
+        data_spare[b] <= data_free[b] > data_claims[b] + 3'(selected) + 3'd1;
       end
-      source_inv_room <= 4'(inv_free) > inv_users + 4'(select_valid && op_invalidates(select_op.kind))
-          + 4'(p6_valid && p6_kind == OP_SOURCE && p6_inv_valid)
-          + 4'(p5_valid && p5_op.kind == OP_SOURCE);
+      source_inv_room <= 4'(inv_free) > inv_claims + 4'(select_valid && op_invalidates(select_op.kind)) + 4'd1;
     end
   end
 

@@ -132,6 +132,19 @@ module fdb_home_write_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Stop the simulation on a deposit that finds neither its bucket nor a free entry, since it
+  // would be lost
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(deposit_share_valid && share_load == '0))
+        else $error("%m: sharer word deposited into a full buffer");
+      assert (!(deposit_data_valid && data_load == '0))
+        else $error("%m: table word deposited into a full buffer");
+    end
+  end
+`endif
+
   // Entry contents, each behind its own clock gate
   for (genvar i = 0; i < SHARE_ENTRIES; i++) begin : g_share_entry
     logic [ADDRESS_BITS-1:0] address_q;
