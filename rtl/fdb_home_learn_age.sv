@@ -18,6 +18,7 @@ module fdb_home_learn_age
   input  logic [2:0] age_limit,
   input  logic notice_room,
   input  logic source_inv_room,
+  input  logic flush_room,
   input  logic data_room,
 
   output logic [WAYS-1:0] way_clear,
@@ -32,6 +33,7 @@ module fdb_home_learn_age
   output logic inv_valid,
   output logic [CACHES-1:0] inv_sharers,
   output logic [1:0] inv_kind,
+  output logic flush_refused,
   output logic notice_valid,
   output logic [3:0] notice_kind,
   output logic [PORT_BITS-1:0] notice_old_port,
@@ -418,8 +420,10 @@ module fdb_home_learn_age
     end
 
     // Flush one dynamic way and invalidate its sharers at once, so that a
-    // key learned again before the flush ends has no stale holder
-    if (op.kind == OP_FLUSH && !repair && flush_way != '0) begin
+    // key learned again before the flush ends has no stale holder. A shared
+    // way is left for the sweep to flush again while the flush has no credit.
+    flush_refused = op.kind == OP_FLUSH && !repair && flush_way != '0 && flush_sharers != '0 && !flush_room;
+    if (op.kind == OP_FLUSH && !repair && flush_way != '0 && !flush_refused) begin
       removed = 1'b1;
       removed_way = flush_way;
       inv_valid = flush_sharers != '0;

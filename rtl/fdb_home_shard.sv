@@ -236,6 +236,7 @@ module fdb_home_shard
   logic p6_sweep_done;
   logic p6_sweep_more;
   logic p6_entry_write;
+  logic p6_flush_refused;
   logic p6_removed;
   logic p6_removed_high;
 
@@ -442,6 +443,9 @@ module fdb_home_shard
     .age_tick(age_tick),
     .flush_start(flush_start),
     .flush_done(flush_done),
+    .flush_credit(flush_credit),
+    .flush_step_done(p6_valid && p6_kind == OP_FLUSH),
+    .flush_step_refused(p6_valid && p6_flush_refused),
     .op_valid(sweep_valid),
     .op_kind(sweep_kind),
     .op_bucket(sweep_bucket),
@@ -452,6 +456,37 @@ module fdb_home_shard
     .done_bucket(p6_bucket),
     .set_inv_done(p6_valid && p6_kind == OP_SET_INV && p6_bucket[3:0] == 4'hf)
   );
+
+  // Let a flush send one invalidation per FLUSH_GAP cycles, so that the
+  // caches can take a move's invalidation soon after it in the interface's
+  // window, although each takes only one in six cycles. A set invalidation
+  // takes the credit when H1 admits it, and a flushed way when it pushes in
+  // H6, so that the way in H5 in that cycle already finds none.
+  localparam int FLUSH_GAP = 32;
+
+  logic flush_credit;
+  logic flush_take;
+  logic flush_push;
+  logic flush_room;
+  logic [4:0] flush_gap;
+
+  assign flush_push = p6_valid && p6_kind == OP_FLUSH && p6_inv_valid;
+  assign flush_take = (sweep_issue && sweep_kind == OP_SET_INV) || flush_push;
+  assign flush_room = flush_credit && !flush_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_credit <= 1'b1;
+      flush_gap <= '0;
+    end else if (flush_take) begin
+      flush_credit <= 1'b0;
+      flush_gap <= 5'(FLUSH_GAP - 1);
+    end else if (flush_gap != '0) begin
+      flush_gap <= flush_gap - 5'd1;
+    end else begin
+      flush_credit <= 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------------
   // H2: macro address, H3: read and bank mux
@@ -701,6 +736,7 @@ module fdb_home_shard
   logic h5_inv_valid;
   logic [CACHES-1:0] h5_inv_sharers;
   logic [1:0] h5_inv_kind;
+  logic h5_flush_refused;
   logic h5_notice_valid;
   logic [3:0] h5_notice_kind;
   logic [PORT_BITS-1:0] h5_notice_old_port;
@@ -754,6 +790,7 @@ module fdb_home_shard
     .age_limit(age_limit),
     .notice_room(notice_room),
     .source_inv_room(source_inv_room),
+    .flush_room(flush_room),
     .data_room(op_reserves_data(p5_op.kind) || data_spare[p5_op.bucket[BUCKET_BITS-1]]),
     .way_clear(h5_way_clear),
     .way_write(h5_way_write),
@@ -766,6 +803,7 @@ module fdb_home_shard
     .inv_valid(h5_inv_valid),
     .inv_sharers(h5_inv_sharers),
     .inv_kind(h5_inv_kind),
+    .flush_refused(h5_flush_refused),
     .notice_valid(h5_notice_valid),
     .notice_kind(h5_notice_kind),
     .notice_old_port(h5_notice_old_port),
@@ -829,6 +867,7 @@ module fdb_home_shard
       p6_reply_valid <= 1'b0;
       p6_sweep_done <= 1'b0;
       p6_entry_write <= 1'b0;
+      p6_flush_refused <= 1'b0;
     end else begin
       p6_valid <= p5_valid;
       p6_data_write <= p5_valid & h5_data_write;
@@ -839,6 +878,7 @@ module fdb_home_shard
       p6_reply_valid <= p5_valid & h5_reply_valid;
       p6_sweep_done <= p5_valid & h5_sweep_done;
       p6_entry_write <= p5_valid & h5_entry_write;
+      p6_flush_refused <= p5_valid & h5_flush_refused;
     end
   end
 

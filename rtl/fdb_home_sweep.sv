@@ -15,6 +15,9 @@ module fdb_home_sweep
   input  logic age_tick,
   input  logic flush_start,
   output logic flush_done,
+  input  logic flush_credit,
+  input  logic flush_step_done,
+  input  logic flush_step_refused,
 
   output logic op_valid,
   output op_kind_t op_kind,
@@ -39,6 +42,9 @@ module fdb_home_sweep
   logic tick_pending;
   logic flush_active;
   logic [FLUSH_BITS-1:0] flush_pointer;
+  logic [2:0] flush_pending;
+  logic flush_hold;
+  logic flush_waiting;
   logic [2:0] in_flight;
   logic expire_push;
   logic expire_pop;
@@ -68,7 +74,12 @@ module fdb_home_sweep
   );
 
   assign expire_push = done_valid & done_more;
-  assign flush_issuing = flush_active && flush_pointer < FLUSH_BITS'(FLUSH_STEPS);
+  // A way refused for want of a flush credit is flushed again, after the
+  // steps behind it have left H6. The set invalidations start once every
+  // flush step has left H6, and each waits for a credit.
+  assign flush_waiting = flush_hold || (flush_pointer == FLUSH_BITS'(FLUSH_OPS) && flush_pending != '0);
+  assign flush_issuing = flush_active && flush_pointer < FLUSH_BITS'(FLUSH_STEPS) && !flush_waiting
+      && (flush_pointer < FLUSH_BITS'(FLUSH_OPS) || flush_credit);
 
   // Pick the next sweep operation: flush, tick, expiry, then aging
   always_comb begin
@@ -111,6 +122,8 @@ module fdb_home_sweep
       tick_pending <= 1'b0;
       flush_active <= 1'b0;
       flush_pointer <= '0;
+      flush_pending <= '0;
+      flush_hold <= 1'b0;
       flush_done <= 1'b0;
       in_flight <= '0;
     end else begin
@@ -133,12 +146,25 @@ module fdb_home_sweep
 
       in_flight <= in_flight + 3'(issue_age | issue_expire) - 3'(done_valid);
 
+      flush_pending <= flush_pending + 3'(issue_flush && flush_pointer < FLUSH_BITS'(FLUSH_OPS))
+          - 3'(flush_step_done);
+
+      // Go back to the oldest step in flight, the refused one
       flush_done <= 1'b0;
       if (flush_start) begin
         flush_active <= 1'b1;
         flush_pointer <= '0;
+      end else if (flush_step_refused && !flush_hold) begin
+        flush_pointer <= flush_pointer - FLUSH_BITS'(flush_pending);
       end else if (issue_flush) begin
         flush_pointer <= flush_pointer + 1'b1;
+      end
+      if (flush_start) begin
+        flush_hold <= 1'b0;
+      end else if (flush_step_refused) begin
+        flush_hold <= 1'b1;
+      end else if (flush_pending == '0) begin
+        flush_hold <= 1'b0;
       end
       if (flush_active && set_inv_done) begin
         flush_active <= 1'b0;
