@@ -63,7 +63,7 @@ module fdb_home_shard
   localparam int REQUEST_DEPTH = 4;
   localparam int FILL_DEPTH = 8;
   localparam int INV_DEPTH = 4;
-  localparam int NOTICE_DEPTH = 2;
+  localparam int NOTICE_DEPTH = 8;
   localparam int SHARE_ENTRIES = 6;
   localparam int DATA_ENTRIES = 4;
 
@@ -670,7 +670,7 @@ module fdb_home_shard
   // H5: compare, way select and decision
   // ------------------------------------------------------------------
 
-  logic [1:0] notice_count;
+  logic [3:0] notice_count;
   logic notice_room;
 
   logic [WAYS-1:0] h5_way_clear;
