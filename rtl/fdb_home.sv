@@ -230,6 +230,7 @@ module fdb_home
   logic table_ready;
   logic age_step;
   logic age_tick;
+  logic [SHARDS-1:0] step_hold;
 
   logic [SHARDS-1:0] host_valid;
   op_kind_t host_kind;
@@ -288,6 +289,7 @@ module fdb_home
       .age_limit(age_limit),
       .age_step(age_step),
       .age_tick(age_tick),
+      .step_hold(step_hold[s]),
       .host_valid(host_valid[s]),
       .host_kind(host_kind),
       .host_key_tag(host_key_tag),
@@ -361,6 +363,7 @@ module fdb_home
     .command_last(command_last),
     .aging_enable(aging_enable),
     .age_period_log2(age_period_log2),
+    .step_hold(step_hold),
     .age_step(age_step),
     .age_tick(age_tick),
     .op_valid(host_valid),

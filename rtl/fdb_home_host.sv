@@ -13,6 +13,7 @@ module fdb_home_host
 
   input  logic aging_enable,
   input  logic [4:0] age_period_log2,
+  input  logic [SHARDS-1:0] step_hold,
   output logic age_step,
   output logic age_tick,
 
@@ -201,6 +202,7 @@ module fdb_home_host
   logic [29:0] cycle_count;
   logic [29:0] step_mask;
   logic [29:0] tick_mask;
+  logic timer_hold;
 
   assign step_mask = ~(30'h3fffffff << (age_period_log2 - 5'd9));
   assign tick_mask = ~(30'h3fffffff << age_period_log2);
@@ -210,10 +212,15 @@ module fdb_home_host
       cycle_count <= '0;
       age_step <= 1'b0;
       age_tick <= 1'b0;
+      timer_hold <= 1'b0;
     end else begin
-      cycle_count <= cycle_count + 30'd1;
-      age_step <= aging_enable && (cycle_count & step_mask) == '0;
-      age_tick <= aging_enable && (cycle_count & tick_mask) == '0 && cycle_count != '0;
+      timer_hold <= |step_hold;
+      // Stand still while a shard owes too many steps, so that none is lost
+      if (!timer_hold) begin
+        cycle_count <= cycle_count + 30'd1;
+      end
+      age_step <= aging_enable && !timer_hold && (cycle_count & step_mask) == '0;
+      age_tick <= aging_enable && !timer_hold && (cycle_count & tick_mask) == '0 && cycle_count != '0;
     end
   end
 

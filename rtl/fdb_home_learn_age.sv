@@ -17,6 +17,7 @@ module fdb_home_learn_age
   input  logic move_enable,
   input  logic [2:0] age_limit,
   input  logic notice_room,
+  input  logic age_out_room,
   input  logic source_inv_room,
   input  logic data_room,
 
@@ -325,7 +326,7 @@ module fdb_home_learn_age
 
       OP_AGE, OP_EXPIRE: begin
         sweep_done = 1'b1;
-        do_expire = (|expired) && notice_room && !repair;
+        do_expire = (|expired) && age_out_room && !repair;
         sweep_more = (|(expired & ~expire_way)) || ((|expired) && !do_expire);
       end
 

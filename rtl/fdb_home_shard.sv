@@ -29,6 +29,7 @@ module fdb_home_shard
   input  logic [2:0] age_limit,
   input  logic age_step,
   input  logic age_tick,
+  output logic step_hold,
 
   input  logic host_valid,
   input  op_kind_t host_kind,
@@ -64,6 +65,7 @@ module fdb_home_shard
   localparam int FILL_DEPTH = 8;
   localparam int INV_DEPTH = 4;
   localparam int NOTICE_DEPTH = 8;
+  localparam int AGE_OUT_RESERVE = 2;
   localparam int SHARE_ENTRIES = 6;
   localparam int DATA_ENTRIES = 4;
 
@@ -262,6 +264,7 @@ module fdb_home_shard
   logic [BUCKET_BITS-1:0] sweep_bucket;
   logic [2:0] sweep_way;
   logic sweep_issue;
+  logic sweep_behind;
   op_t sweep_op;
   op_t host_op;
   logic host_ok;
@@ -378,7 +381,7 @@ module fdb_home_shard
     select_op = host_op;
     if (host_ok) begin
       host_accept = 1'b1;
-    end else if (sweep_ok && (sweep_turn || !request_ok)) begin
+    end else if (sweep_ok && (sweep_turn || sweep_behind || !request_ok)) begin
       sweep_issue = 1'b1;
       select_op = sweep_op;
     end else if (queue_ok[0] && (!queue_ok[1] || last_bank)) begin
@@ -423,6 +426,8 @@ module fdb_home_shard
     .aging_enable(aging_enable),
     .age_step(age_step),
     .age_tick(age_tick),
+    .step_hold(step_hold),
+    .behind(sweep_behind),
     .flush_start(flush_start),
     .flush_done(flush_done),
     .op_valid(sweep_valid),
@@ -672,6 +677,7 @@ module fdb_home_shard
 
   logic [3:0] notice_count;
   logic notice_room;
+  logic age_out_room;
 
   logic [WAYS-1:0] h5_way_clear;
   logic [WAYS-1:0] h5_way_write;
@@ -701,7 +707,10 @@ module fdb_home_shard
   logic h5_removed;
   logic [WAYS-1:0] h5_removed_way;
 
-  assign notice_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH;
+  // Keep the last entries of the notice queue for age-outs, so that learns and
+  // moves, which may be dropped, never hold off an age-out, which is owed
+  assign notice_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH - AGE_OUT_RESERVE;
+  assign age_out_room = 32'(notice_count) + 32'(p6_valid & p6_notice_valid) < NOTICE_DEPTH;
   assign notice_full = 32'(notice_count) >= NOTICE_DEPTH;
 
   // A lookup or refresh reserves no table word and a source lookup no
@@ -741,6 +750,7 @@ module fdb_home_shard
     .move_enable(move_enable),
     .age_limit(age_limit),
     .notice_room(notice_room),
+    .age_out_room(age_out_room),
     .source_inv_room(source_inv_room),
     .data_room(op_reserves_data(p5_op.kind) || data_spare[p5_op.bucket[BUCKET_BITS-1]]),
     .way_clear(h5_way_clear),

@@ -13,6 +13,8 @@ module fdb_home_sweep
   input  logic aging_enable,
   input  logic age_step,
   input  logic age_tick,
+  output logic step_hold,
+  output logic behind,
   input  logic flush_start,
   output logic flush_done,
 
@@ -33,6 +35,7 @@ module fdb_home_sweep
   localparam int FLUSH_OPS = WAYS << BUCKET_BITS;
   localparam int FLUSH_STEPS = FLUSH_OPS + SET_INVS;
   localparam int FLUSH_BITS = $clog2(FLUSH_STEPS);
+  localparam int HOLD_STEPS = 12;
 
   logic [3:0] owed_steps;
   logic [BUCKET_BITS-1:0] age_pointer;
@@ -103,6 +106,20 @@ module fdb_home_sweep
   assign issue_age = op_issue & ~flush_issuing & ~tick_pending & expire_empty;
   assign expire_pop = issue_expire;
 
+  // Take H1 ahead of requests while steps are owed, except during a flush
+  assign behind = owed_steps >= 4'd2 && !flush_active;
+
+  // Stop the age timer before the owed count can overflow. The timer sees the
+  // hold two cycles late and its steps come at least two cycles apart, so at
+  // most one more step arrives and the count peaks at HOLD_STEPS + 1.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_hold <= 1'b0;
+    end else begin
+      step_hold <= owed_steps >= 4'(HOLD_STEPS);
+    end
+  end
+
   // Sweep state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -116,7 +133,7 @@ module fdb_home_sweep
     end else begin
       if (!aging_enable) begin
         owed_steps <= '0;
-      end else if (age_step && !issue_age && owed_steps != 4'hf) begin
+      end else if (age_step && !issue_age) begin
         owed_steps <= owed_steps + 4'd1;
       end else if (issue_age && !age_step) begin
         owed_steps <= owed_steps - 4'd1;
