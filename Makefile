@@ -139,6 +139,11 @@ include tools/equiv.mk
 ci:
 	bash scripts/ci.sh
 
+# Show the flow-results gate failing on doctored copies of its inputs and of the pending list
+flow-results-bad:
+	BUILD=$(BUILD) bash scripts/flow_results_bad_inputs.sh
+.PHONY: flow-results-bad
+
 # Every run of the top-level testbench in the simulator
 bench:
 	bash scripts/run_bench.sh

@@ -119,11 +119,15 @@ proc report_stage {stage} {
   lappend summary "setup_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
   lappend summary "hold_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
-  # Count unconstrained endpoints
+  # Count and name unconstrained endpoints
   sta::redirect_string_begin
-  check_setup -unconstrained_endpoints
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
   set unconstrained 0
-  regexp {There (?:is|are) (\d+) unconstrained endpoint} [sta::redirect_string_end] -> unconstrained
+  set unconstrained_names {}
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)} $text -> unconstrained names]} {
+    set unconstrained_names [regexp -all -inline {\S+} $names]
+  }
   lappend summary "unconstrained_endpoints $unconstrained"
 
   # Count macros that are unplaced, outside the core or over another macro
@@ -172,4 +176,34 @@ proc report_stage {stage} {
   sta::redirect_file_end
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/$stage.paths.rpt
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $build/$stage.paths.rpt
+  write_ends $stage $unconstrained $unconstrained_names
+}
+
+# List the failing and unconstrained ends after the report, which the flow-results gate holds to
+# the ends that the pending list names
+# The failing ends of a side are listed up to 1000, with the worst slack of each. Past that the
+# count reads "over 1000", since a pending row cannot name so many ends.
+proc write_ends {stage unconstrained names} {
+  global build
+  set limit 1000
+  set out [open $build/$stage.ends.rpt w]
+  foreach {side name} {max setup min hold} {
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count [expr {$limit + 1}] \
+                    -endpoint_path_count 1 -sort_by_slack] {
+      set slack [get_property $path slack]
+      if {$slack >= 0} continue
+      set end [get_full_name [get_property $path endpoint]]
+      if {![dict exists $worst $end] || $slack < [dict get $worst $end]} { dict set worst $end $slack }
+    }
+    set ends [lsort -real -stride 2 -index 1 $worst]
+    set count [expr {[dict size $worst] > $limit ? "over $limit" : [dict size $worst]}]
+    puts $out "${name}_failing_ends $count"
+    foreach {end slack} [lrange $ends 0 [expr {2 * $limit - 1}]] {
+      puts $out "$name $end [format %.1f $slack]"
+    }
+  }
+  puts $out "unconstrained_endpoints $unconstrained"
+  foreach end $names { puts $out "unconstrained $end" }
+  close $out
 }
