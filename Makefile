@@ -232,7 +232,7 @@ COMPARE := $(BUILD)/compare
 REVB_DATABASE_cache := $(CACHE_REVB).odb
 REVB_DATABASE_home := $(BUILD)/fdb_home/finish.odb
 REVB_DATABASE_top := $(REVB).odb
-REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_SDC=constraints/fdb_top_revb.func.sdc \
+REVB_FLAT := FLAT_NETLIST_fdb_top=$(REVB).v FLAT_SPEF_fdb_top=$(REVB).spef FLAT_REVISION=revb \
   FLAT_NETLIST_fdb_cache=$(CACHE_REVB).v FLAT_SPEF_fdb_cache=$(CACHE_REVB).spef
 clock-compare: $(REVB).odb $(CACHE_REVB).odb
 	@mkdir -p $(COMPARE)/a $(COMPARE)/b
@@ -258,40 +258,53 @@ scan-shift:
 	bash scripts/scan_shift.sh
 .PHONY: scan-shift
 
-# Flat timing of the whole block on every level's final netlist and parasitics: one session for
-# each corner and mode, then the clock insertion and skew at each corner
+# Flat timing of the whole block on every level's final netlist and parasitics, in each revision:
+# one session for each corner and mode, then rev A's clock insertion and skew at each corner.
+# Rev B reads its own cache and top with their constraints, and home as rev A ships it.
 FLAT := $(BUILD)/flat
 FLAT_THREADS := 2
-FLAT_INPUTS := $(FLAT)/inputs
-FLAT_ENV = FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT) FLAT_THREADS=$(FLAT_THREADS) \
-  $(foreach level,$(LEVELS),FLAT_NETLIST_fdb_$(level)=$(FLAT_INPUTS)/fdb_$(level).v \
-  FLAT_SPEF_fdb_$(level)=$(FLAT_INPUTS)/fdb_$(level).spef)
+FLAT_SOURCE_a_cache := $(BUILD)/fdb_cache/finish
+FLAT_SOURCE_a_home := $(BUILD)/fdb_home/finish
+FLAT_SOURCE_a_top := $(BUILD)/fdb_top/finish
+FLAT_SOURCE_b_cache := $(CACHE_REVB)
+FLAT_SOURCE_b_home := $(BUILD)/fdb_home/finish
+FLAT_SOURCE_b_top := $(REVB)
+FLAT_OUT_a := $(FLAT)
+FLAT_OUT_b := $(FLAT)/revb
+FLAT_REVISION_b := revb
+flat_env = FLAT_BUILD=$(BUILD) FLAT_OUT=$(FLAT_OUT_$(1)) FLAT_THREADS=$(FLAT_THREADS) FLAT_REVISION=$(FLAT_REVISION_$(1)) \
+  $(foreach level,$(LEVELS),FLAT_NETLIST_fdb_$(level)=$(FLAT_OUT_$(1))/inputs/fdb_$(level).v \
+  FLAT_SPEF_fdb_$(level)=$(FLAT_OUT_$(1))/inputs/fdb_$(level).spef)
 
-# Copy the final netlists and parasitics first, so that every session reads the same ones while
-# a level is being rebuilt
-flat-inputs:
-	@mkdir -p $(FLAT_INPUTS)
-	@ls -l --time-style=full-iso $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/finish.v $(BUILD)/fdb_$(level)/finish.spef) \
-	  > $(FLAT_INPUTS)/sources.txt
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/fdb_$$level/finish.v $(FLAT_INPUTS)/fdb_$$level.v && \
-	  cp $(BUILD)/fdb_$$level/finish.spef $(FLAT_INPUTS)/fdb_$$level.spef || exit 1; \
-	done
+# Targets of one revision: $(call flat_rules,REVISION,TARGET SUFFIX,FILTER OF ITS LINES)
+# The inputs are copied first, so that every session reads the same ones while a level is being
+# rebuilt.
+define flat_rules
+flat-inputs$(2):
+	@mkdir -p $(FLAT_OUT_$(1))/inputs
+	@ls -l --time-style=full-iso $(foreach level,$(LEVELS),$(FLAT_SOURCE_$(1)_$(level)).v $(FLAT_SOURCE_$(1)_$(level)).spef) \
+	  > $(FLAT_OUT_$(1))/inputs/sources.txt
+	@$(foreach level,$(LEVELS),cp $(FLAT_SOURCE_$(1)_$(level)).v $(FLAT_OUT_$(1))/inputs/fdb_$(level).v && \
+	  cp $(FLAT_SOURCE_$(1)_$(level)).spef $(FLAT_OUT_$(1))/inputs/fdb_$(level).spef && ) true
 
-flat-timing: flat-inputs
+flat-timing$(2): flat-inputs$(2)
 	@status=0; for corner in slow fast; do for mode in func shift; do \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(PNR) $(PNR_FLAGS) \
-	    -log $(FLAT)/timing.$$corner.$$mode.log scripts/flat_timing.tcl \
-	    | grep --line-buffered -E "^flat:|Error" || status=1; \
-	done; done; exit $$status
+	  $(call flat_env,$(1)) FLAT_CORNER=$$$$corner FLAT_MODE=$$$$mode $(PNR) $(PNR_FLAGS) \
+	    -log $(FLAT_OUT_$(1))/timing.$$$$corner.$$$$mode.log scripts/flat_timing.tcl \
+	    | grep --line-buffered -E "^flat:|Error" $(3) || status=1; \
+	done; done; exit $$$$status
+.PHONY: flat-inputs$(2) flat-timing$(2)
+endef
+$(eval $(call flat_rules,a,,))
+$(eval $(call flat_rules,b,-revb,| sed -u "s/^/rev b /"))
 
 clock-tree: flat-inputs
 	@status=0; for corner in slow fast; do \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
+	  $(call flat_env,a) FLAT_CORNER=$$corner $(PNR) $(PNR_FLAGS) \
 	    -log $(FLAT)/clock_tree.$$corner.log scripts/clock_tree.tcl \
 	    | grep --line-buffered -E "^flat:|Error" || status=1; \
 	done; exit $$status
-.PHONY: flat-inputs flat-timing clock-tree
+.PHONY: clock-tree
 
 # Hand-off views of every level: GDS, LEF, Liberty at every corner, netlist, parasitics and
 # constraints. Rev B's cache keeps rev A's shift constraints, since its ECO leaves the chains alone.
@@ -352,8 +365,8 @@ SIGNOFF_JOBS_PARTITION := 4
 SIGNOFF_JOBS_TOP := 10
 SIGNOFF_FLAGS :=
 SIGNOFF_CONFIGS := cache home cache_revb top top_revb
-OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing clock-tree sim-fourstate ir-sum \
-  check-revb-budgets clock-compare
+OWN_CHECKS := check-floorplan check-targets scan-shift flat-timing flat-timing-revb clock-tree sim-fourstate \
+  ir-sum check-revb-budgets clock-compare
 # The runs and the checks stand on lines of their own, since make -n runs every line that calls
 # make, and the runs would otherwise start.
 signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB).gds $(CACHE_REVB_VIEWS) $(REVB).gds

@@ -117,6 +117,10 @@ fdb_top-r13,fdb_top,place,-13.2,-13.2,19.3,,,,24761
 fdb_top-r13,fdb_top,route,-5.4,-5.4,7.9,,0,,31359
 flat_timing-r3,fdb_top,flat-slow,-1.9,-2.0,28.1,,,,477461
 flat_timing-r3,fdb_top,flat-fast,115.5,0.0,2.0,,,,477461
+flat_timing-r4,fdb_top,flat-slow,4.3,0.0,22.8,,,,436110
+flat_timing-r4,fdb_top,flat-fast,92.7,0.0,6.2,,,,436110
+flat_timing-r4,fdb_top_revb,flat-slow,-11.1,-28.5,22.8,,,,435584
+flat_timing-r4,fdb_top_revb,flat-fast,116.1,0.0,6.2,,,,435584
 scan-order-r1,fdb_cache,cts,6.3,0.0,9.6,,,,72817
 scan-order-r1,fdb_cache,route,0.5,0.0,11.7,,0,24982,74273
 scan-order-r1,fdb_home,cts,0.4,0.0,6.5,,,,101694

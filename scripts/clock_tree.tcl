@@ -13,9 +13,11 @@ foreach {name variable} {insertion FLAT_INSERTION_LIMIT block_skew FLAT_BLOCK_SK
   }
 }
 
-# Read the functional constraints on the built clock tree; FLAT_SDC names another revision's
+# Read the functional constraints on the built clock tree
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/fdb_top.func.sdc"}]
+set top_constraints [constraint_file fdb_top func]
+puts "flat: fdb_top constraints $top_constraints"
+read_sdc $top_constraints
 set_propagated_clock [all_clocks]
 
 # Late arrival of each clock's rising edge at a pin

@@ -13,6 +13,20 @@ proc stop {message} {
   exit 2
 }
 
+# Constraint file of a level in one mode and revision
+# FLAT_REVISION names a revision other than rev A. A partition without its own file for that
+# revision ships rev A's, as rev B's home does in both modes and rev B's cache in shift mode. The
+# top must have its own, so that a misspelt revision stops.
+set revision [expr {[info exists ::env(FLAT_REVISION)] ? $::env(FLAT_REVISION) : ""}]
+proc constraint_file {level mode} {
+  set file constraints/$level.$mode.sdc
+  if {$::revision ne "" && ($level eq "fdb_top" || [file exists constraints/${level}_$::revision.$mode.sdc])} {
+    set file constraints/${level}_$::revision.$mode.sdc
+  }
+  if {![file readable $file]} { stop "no constraints of $level in $mode mode at $file" }
+  return $file
+}
+
 # Run a report and keep its text
 proc report_text {args} {
   with_output_to_variable text $args

@@ -7,14 +7,15 @@ if {$mode ni {func shift}} { stop "mode $mode is neither func nor shift" }
 
 # Read the top's constraints on the built clock tree
 set ::clock_tree_built 1
-read_sdc constraints/fdb_top.$mode.sdc
+set top_constraints [constraint_file fdb_top $mode]
+puts "flat: fdb_top constraints $top_constraints"
+read_sdc $top_constraints
 set_propagated_clock [all_clocks]
 
 # Apply the partitions' own clock crossings to each instance
 # The top's constraints time the partitions as views, which hide the ring nodes' crossings
 # between clk and ring_clk. Without these exceptions the crossings are timed as synchronous.
-proc crossing_patterns {level mode} {
-  set file constraints/$level.$mode.sdc
+proc crossing_patterns {file} {
   set in [open $file]
   set text [read $in]
   close $in
@@ -25,9 +26,16 @@ proc crossing_patterns {level mode} {
   }
   return [list $period $to_core $to_ring]
 }
+set files [dict create fdb_top $top_constraints]
+foreach {instance level} $partitions {
+  if {![dict exists $files $level]} {
+    dict set files $level [constraint_file $level $mode]
+    puts "flat: $level constraints [dict get $files $level]"
+  }
+}
 set crossing_pins 0
 foreach {instance level} $partitions {
-  lassign [crossing_patterns $level $mode] period to_core to_ring
+  lassign [crossing_patterns [dict get $files $level]] period to_core to_ring
   set core_pins [get_pins -quiet [lmap pattern $to_core { string cat $instance/ $pattern }]]
   set ring_pins [get_pins -quiet [lmap pattern $to_ring { string cat $instance/ $pattern }]]
   if {![llength $core_pins] || ![llength $ring_pins]} { stop "clock crossings of $level match nothing in $instance" }
@@ -88,8 +96,10 @@ close $gaps
 # Write the summary
 set result [expr {$setup_wns >= 0 && $hold_wns >= 0 ? "PASS" : "FAIL"}]
 set summary [open $out/$corner.$mode.summary w]
+puts $summary "revision [expr {$revision eq "" ? "a" : $revision}]"
 puts $summary "corner $corner"
 puts $summary "mode $mode"
+dict for {level file} $files { puts $summary "constraints $level $file" }
 dict for {level files} $inputs {
   dict for {kind path} $files { puts $summary "[string tolower $kind] $level $path" }
 }

@@ -77,7 +77,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of every level in `build/handoff`, with a checksum manifest |
 | `make bench` | Every run of the top-level testbench, ending with "N passed, N failed" |
 | `make check-floorplan`, `make check-targets`, `make check-legal` | Floorplan and scan targets of the placed levels; outline, utilization, channels, SLVT and pin sides of the finished ones; placement legality |
-| `make flat-timing`, `make clock-tree` | Flat timing of the whole block, and clock insertion and skew, at both corners |
+| `make flat-timing`, `make flat-timing-revb`, `make clock-tree` | Flat timing of the whole block in rev A and in rev B, and rev A's clock insertion and skew, at both corners |
 | `make scan-shift`, `make sim-fourstate` | Shift through every chain of the final netlists; the four-state control check |
 | `make ir-sum` | The static drop per rail summed over the levels, from the sign-off reports |
 | `make equiv-cache` (`-home`, `-top`) | Proves the level's last netlist equal to its RTL |
