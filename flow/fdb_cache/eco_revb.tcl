@@ -33,4 +33,23 @@ foreach port [$block getBTerms] {
 }
 if {!$inputs} { error "eco_revb: no pipe request inputs" }
 puts "flow: revb: [llength $hold_buffers] hold buffers on $inputs pipe request inputs"
+
+# Take the hold buffers off the pipe_rsp_ready paths that miss rev B's budget as well
+# pipe_rsp_ready steers the result queue, so it reaches its flops through logic, where rev A's
+# repair left a hold buffer after the input inverter and others ahead of the flops. Rev B gives
+# the input the requests' 62%, which these paths missed by up to 28 ps with the buffers in.
+set ready_ends 0
+foreach path_end [find_timing_paths -path_delay max -from [get_ports pipe_rsp_ready] -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  incr ready_ends
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {$cell eq "NULL"} continue
+    set name [get_full_name $cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $hold_buffers} continue
+    if {[regexp {^hold} $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { lappend hold_buffers $name }
+  }
+}
+puts "flow: revb: $ready_ends pipe_rsp_ready ends short of the budget, [llength $hold_buffers] hold buffers in all"
 remove_buffers {*}$hold_buffers
