@@ -16,6 +16,7 @@ runs=(
   "+test=resets"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=flush_moves"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

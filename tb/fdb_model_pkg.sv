@@ -193,6 +193,28 @@ package fdb_model_pkg;
     return 0;
   endfunction
 
+  // A hit whose port an invalidating change replaced at least invalidate_slack cycles before the result was first
+  // offered, with no later state at that port; since gives the cycles from that change to the offer
+  function automatic bit replaced_port(bit [59:0] key, longint offered, bit [7:0] port, output longint since);
+    key_state_t states[$];
+    bit found = 0;
+    since = 0;
+    states_of(key, states);
+    for (int i = 1; i < states.size(); i++) begin
+      if (states[i].cycle > offered) break;
+      if (states[i].present_ok && states[i].port == port) begin
+        found = 0;
+        continue;
+      end
+      if (states[i].invalidates && states[i - 1].present_ok && states[i - 1].port == port &&
+          states[i].cycle + longint'(invalidate_slack) <= offered) begin
+        found = 1;
+        since = offered - states[i].cycle;
+      end
+    end
+    return found;
+  endfunction
+
   // Source result (src_known, moved) against the same window
   function automatic bit source_ok(bit [59:0] key, longint accepted, longint now, bit [7:0] ingress,
                                    bit known, bit moved);

@@ -163,6 +163,8 @@ module fdb_tb;
     bit [1:0] tally;
     longint accepted;
     longint offered;
+    bit [1:0] unmoved;
+    longint unmoved_from;
   } beat_t;
 
   typedef struct {
@@ -242,9 +244,18 @@ module fdb_tb;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
   longint last_move_cycle [bit [59:0]];
+  longint learned_at [bit [59:0]];
+
   longint refresh_due [bit [59:0]];
   longint visit_seen [bit [10:0]];
   int visit_period_log2 [bit [10:0]];
+
+  // Results that carry a port replaced long before they were offered, and moves reported after the move settled
+  bit watch_old_ports = 0;
+  int old_port_results = 0;
+  longint old_port_latest = 0;
+  int unmoved_checked = 0;
+  int unmoved_failed = 0;
 
   // Host command stream state
   typedef struct {
@@ -336,6 +347,8 @@ module fdb_tb;
       beat.tally = 2'b00;
       beat.accepted = -1;
       beat.offered = -1;
+      beat.unmoved = 2'b00;
+      beat.unmoved_from = -1;
       return beat;
     endfunction
 
@@ -396,10 +409,11 @@ module fdb_tb;
       end
     endfunction
 
-    // A learn or move needs a packet from that station and port, recent unless notifications were held
+    // A learn or move needs a packet from that station and port, recent unless notifications were held or a flush
+    // holds lookups at home
     static function automatic bit credit_ok(bit [59:0] key, bit [7:0] port);
       if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0) return 0;
-      return ntf_was_held || cycle - sa_credit_cycle[{key, port}] <= 2000;
+      return ntf_was_held || flush_pending() || cycle - sa_credit_cycle[{key, port}] <= 2000;
     endfunction
 
     // Result lanes against the model
@@ -423,7 +437,8 @@ module fdb_tb;
     static function automatic void check_lane(lane_check_t check, bit final_pass);
       string reason;
       if (lane_ok(check, cycle, reason)) return;
-      if (!final_pass && cycle < check.taken + RETRY_CYCLES) begin
+      // A flush removes dynamic entries without notice until its reply, so a result may wait for it
+      if (!final_pass && (cycle < check.taken + RETRY_CYCLES || flush_pending())) begin
         retry_q.push_back(check);
         return;
       end
@@ -486,6 +501,26 @@ module fdb_tb;
             (check.hit != beat.expect_hit[l] || (check.hit && check.port != beat.expect_port[l])))
           fail($sformatf("pipe %0d lane %0d: %h offered at %0d gave hit %0d port %0d, expected hit %0d port %0d", p, l,
                          check.da, check.offered, check.hit, check.port, beat.expect_hit[l], beat.expect_port[l]));
+        if (beat.unmoved[l] && check.accepted >= beat.unmoved_from) begin
+          unmoved_checked++;
+          if (check.moved) begin
+            unmoved_failed++;
+            if (unmoved_failed <= 8)
+              fail($sformatf("pipe %0d lane %0d: station %h from port %0d accepted at %0d, %0d cycles after its move notification, reported moved",
+                             p, l, check.sa, check.ingress, check.accepted,
+                             check.accepted - beat.unmoved_from + longint'(invalidate_slack)));
+          end
+        end
+        if (watch_old_ports && check.hit) begin
+          longint since;
+          if (replaced_port(check.da, check.offered, check.port, since)) begin
+            old_port_results++;
+            if (since > old_port_latest) old_port_latest = since;
+            if (old_port_results <= 8)
+              fail($sformatf("pipe %0d lane %0d: %h first offered at %0d, %0d cycles after its move notification, gave its old port %0d",
+                             p, l, check.da, check.offered, since, check.port));
+          end
+        end
         if (beat.tally[l] && check.hit) tally_found++;
         if (beat.tally[l] && !check.hit) tally_not_found++;
         check_q.push_back(check);
@@ -714,6 +749,7 @@ module fdb_tb;
           if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 0);
           last_refresh[key] = cycle;
+          learned_at[key] = cycle;
           learned_keys.push_back(key);
         end
         NTF_MOVE: begin
@@ -3461,6 +3497,165 @@ module fdb_tb;
       case_commits_across_pulses();
     endtask
 
+    // Learn stations at two learns per 20 cycles and pipe, below the rate the notification stream drains
+    static task automatic learn_paced(bit [59:0] keys [$]);
+      for (int i = 0; i < keys.size(); i += 2) begin
+        bit [59:0] second = keys[(i + 1) % keys.size()];
+        int p = (i / 2) % PIPES;
+        push_lookup(p, keys[i], second, keys[i], second);
+        push_idle(p, 19);
+      end
+      wait_results(40000);
+      wait_cycles(100);
+      learn_stations(-1, keys);
+    endtask
+
+    // Stations that each take way 7 of a bucket whose other ways hold the crowd returned beside them
+    static task automatic top_stations(int count, output bit [59:0] tops [$], output bit [59:0] crowd [$]);
+      bit [10:0] taken [$];
+      tops.delete();
+      crowd.delete();
+      for (int b = 0; b < count; b++) begin
+        bit [59:0] bucket [$];
+        bit [10:0] index;
+        do index = 11'(rng_next()); while (!bucket_free(index) || index inside {taken});
+        taken.push_back(index);
+        fresh_stations(8, index, 11'h7FF, bucket);
+        tops.push_back(bucket[7]);
+        for (int i = 0; i < 7; i++) crowd.push_back(bucket[i]);
+      end
+    endtask
+
+    static task automatic wait_script(int p, int limit);
+      int waited = 0;
+      while ((script_q[p].size() > 0 || holding[p]) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) fail($sformatf("pipe %0d did not take its script", p));
+    endtask
+
+    // Flush dynamic while pipe 0 moves watched stations that pipes 1 to 3 keep looking up. A shared entry is
+    // invalidated in all four caches by the flush, so the caches take a long queue of invalidations while each
+    // move is notified. The flush clears way 0 of every bucket first, so the watched stations and the senders of
+    // pipes 1 to 3 sit in way 7 and stay until late in the flush. Each moved station is then sent from its new
+    // port for 200 cycles.
+    static task automatic test_flush_moves();
+      bit [59:0] shared [$];
+      bit [59:0] crowd [$];
+      bit [59:0] tops [$];
+      bit [59:0] senders [$];
+      bit [59:0] watched [$];
+      bit crowded [bit [10:0]];
+      int shared_count = 600;
+      int watched_count = 24;
+      int moved = 0;
+      int relearned = 0;
+      int drops_before;
+      int drops_after;
+      int waited;
+      int tag;
+      longint accepted;
+      void'($value$plusargs("shared=%d", shared_count));
+
+      $display("[%0d] flush: learning %0d stations and sharing them in every cache", cycle, shared_count);
+      top_stations(watched_count + 16, tops, crowd);
+      foreach (tops[i]) crowded[hash_index(tops[i])] = 1;
+      while (shared.size() < shared_count - crowd.size()) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        if (crowded.exists(hash_index(key))) continue;
+        station_port[key] = 8'd1 + rng_below(250);
+        shared.push_back(key);
+      end
+      shared = {shared, crowd};
+      learn_paced(shared);
+      warm_caches(shared, 1);
+
+      $display("[%0d] flush: %0d watched stations and 16 senders in way 7, looked up by pipes 1 to 3 from here on",
+               cycle, watched_count);
+      watched = tops[0:watched_count - 1];
+      senders = tops[watched_count:watched_count + 15];
+      learn_stations(-1, tops);
+      warm_caches(tops, 2);
+      for (int p = 1; p < PIPES; p++) begin
+        use_pools(p, watched, senders);
+        duty[p] = 100;
+      end
+      wait_cycles(100);
+
+      read_counter(0, 4, drops_before);
+      watch_old_ports = 1;
+      host_command(CMD_FLUSH_DYNAMIC, 0, 0, tag);
+      waited = 0;
+      while (!pending_command.exists(tag) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      accepted = pending_command.exists(tag) ? pending_command[tag].accepted : cycle;
+      $display("[%0d] flush: flush dynamic accepted at %0d", cycle, accepted);
+      wait_until(accepted + 30);
+
+      foreach (watched[i]) begin
+        bit [59:0] key = watched[i];
+        longint start = cycle;
+        longint seen = -1;
+        int packets = 0;
+        if (!pending_command.exists(tag)) break;
+
+        // Send from a new port every 20 cycles until the move is notified
+        station_port[key] = move_port(key);
+        while (seen < 0 && packets < 150 && pending_command.exists(tag)) begin
+          push_packet(0, senders[i % 16], key, station_port[key], 0);
+          packets++;
+          wait_cycles(20);
+          if (last_move_cycle.exists(key) && last_move_cycle[key] > start) seen = last_move_cycle[key];
+          if (learned_at.exists(key) && learned_at[key] > start) break;
+        end
+        if (seen < 0) begin
+          string outcome = "not moved";
+          if (learned_at.exists(key) && learned_at[key] > start) begin
+            outcome = "flushed and learned again";
+            relearned++;
+          end
+          $display("[%0d] flush: station %0d was %s after %0d packets", cycle, i, outcome, packets);
+          wait_script(0, 20000);
+          continue;
+        end
+        moved++;
+
+        // Look up the watched stations from the new port; from 48 cycles after the notification none may report moved
+        for (int k = 0; k < 20; k++) begin
+          beat_t beat = empty_beat();
+          set_lane(beat, 0, watched[(2 * k) % (i + 1)], key, station_port[key]);
+          set_lane(beat, 1, watched[(2 * k + 1) % (i + 1)], key, station_port[key]);
+          beat.unmoved = 2'b11;
+          beat.unmoved_from = seen + longint'(invalidate_slack);
+          push_beat(0, beat);
+          push_idle(0, 9);
+        end
+        wait_script(0, 20000);
+        $display("[%0d] flush: station %0d moved, notified at %0d after %0d packets; %0d old-port results so far, the latest %0d cycles after its move; %0d of %0d later packets reported moved",
+                 cycle, i, seen, packets, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      end
+
+      stop_traffic();
+      wait_results(20000);
+      host_wait_idle(60000);
+      wait_cycles(300);
+      read_counter(0, 4, drops_after);
+      $display("[%0d] flush: %0d stations moved during the flush, %0d flushed and learned again, %0d moves dropped",
+               cycle, moved, relearned, drops_after - drops_before);
+      $display("[%0d] flush: %0d results carried an old port, the latest %0d cycles after its move; %0d of %0d packets from a new port reported moved",
+               cycle, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      if (moved < 4) fail($sformatf("only %0d stations were moved during the flush", moved));
+      if (unmoved_checked == 0) fail("no packet from a new port was accepted 48 cycles after its move");
+      if (old_port_results > 8)
+        fail($sformatf("%0d results carried an old port 48 or more cycles after the move", old_port_results));
+      if (unmoved_failed > 8)
+        fail($sformatf("%0d packets from a new port reported moved after their move settled", unmoved_failed));
+      watch_old_ports = 0;
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -3600,6 +3795,7 @@ module fdb_tb;
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
       "learn", "host", "resets": watchdog_cycles = 40000;
+      "flush_moves": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -3628,6 +3824,7 @@ module fdb_tb;
       "resets": bench::test_resets();
       "random": bench::test_random();
       "controls": bench::test_controls();
+      "flush_moves": bench::test_flush_moves();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
