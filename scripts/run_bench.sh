@@ -17,6 +17,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=flush_moves"
+  "+test=learns"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

@@ -163,9 +163,25 @@ module fdb_tb;
     bit [1:0] tally;
     longint accepted;
     longint offered;
+    int record;
     bit [1:0] unmoved;
     longint unmoved_from;
   } beat_t;
+
+  // Results of recorded beats, by record number
+  typedef struct {
+    longint accepted;
+    longint offered;
+    longint taken;
+    bit [1:0] valid;
+    bit [1:0] hit;
+    bit [1:0][7:0] port;
+    bit [1:0] known;
+    bit [1:0] moved;
+  } record_t;
+
+  record_t records [int];
+  int record_count = 0;
 
   typedef struct {
     int pipe;
@@ -244,6 +260,7 @@ module fdb_tb;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
   longint last_move_cycle [bit [59:0]];
+  bit [7:0] learned_port [bit [59:0]];
   longint learned_at [bit [59:0]];
 
   longint refresh_due [bit [59:0]];
@@ -347,6 +364,7 @@ module fdb_tb;
       beat.tally = 2'b00;
       beat.accepted = -1;
       beat.offered = -1;
+      beat.record = -1;
       beat.unmoved = 2'b00;
       beat.unmoved_from = -1;
       return beat;
@@ -466,6 +484,18 @@ module fdb_tb;
         fail($sformatf("pipe %0d result valid %b for a beat of valid %b accepted at %0d", p, rsp_valid[p],
                        beat.valid, beat.accepted));
         return;
+      end
+      if (beat.record >= 0) begin
+        record_t result;
+        result.accepted = beat.accepted;
+        result.offered = beat.offered < 0 ? cycle : beat.offered;
+        result.taken = cycle;
+        result.valid = rsp_valid[p];
+        result.hit = rsp_hit[p];
+        result.port = rsp_port[p];
+        result.known = rsp_src_known[p];
+        result.moved = rsp_moved[p];
+        records[beat.record] = result;
       end
       if (measure_latency && latency > latency_max && rsp_hit[p] == beat.valid) latency_max = latency;
       if (measure_latency && rsp_hit[p] == beat.valid) latency_beats++;
@@ -749,6 +779,7 @@ module fdb_tb;
           if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 0);
           last_refresh[key] = cycle;
+          learned_port[key] = port;
           learned_at[key] = cycle;
           learned_keys.push_back(key);
         end
@@ -3497,6 +3528,22 @@ module fdb_tb;
       case_commits_across_pulses();
     endtask
 
+    // Recorded beats
+    static function automatic int record_beat(ref beat_t beat);
+      beat.record = record_count;
+      record_count++;
+      return beat.record;
+    endfunction
+
+    static task automatic wait_record(int record, int limit);
+      int waited = 0;
+      while (!records.exists(record) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!records.exists(record)) fail($sformatf("no result for recorded beat %0d", record));
+    endtask
+
     // Learn stations at two learns per 20 cycles and pipe, below the rate the notification stream drains
     static task automatic learn_paced(bit [59:0] keys [$]);
       for (int i = 0; i < keys.size(); i += 2) begin
@@ -3509,6 +3556,19 @@ module fdb_tb;
       wait_cycles(100);
       learn_stations(-1, keys);
     endtask
+
+    // Stations of one shard, each in a bucket of its own
+    static function automatic void shard_stations(int count, int shard, output bit [59:0] keys [$]);
+      bit [8:0] buckets [$];
+      keys.delete();
+      while (keys.size() < count) begin
+        bit [59:0] key = fresh_key(VLAN, 11'(shard), 11'h003);
+        if (key_bucket(key) inside {buckets}) continue;
+        buckets.push_back(key_bucket(key));
+        station_port[key] = 8'd1 + rng_below(250);
+        keys.push_back(key);
+      end
+    endfunction
 
     // Stations that each take way 7 of a bucket whose other ways hold the crowd returned beside them
     static task automatic top_stations(int count, output bit [59:0] tops [$], output bit [59:0] crowd [$]);
@@ -3656,6 +3716,187 @@ module fdb_tb;
       watch_old_ports = 0;
     endtask
 
+    // New stations of one shard, each in a bucket of its own, learned in one cycle
+    static task automatic case_learn_burst(bit [59:0] sources [$], int shard, int count);
+      bit [59:0] burst [$];
+      beat_t beats [PIPES];
+      int records_of [$];
+      int learns_before = learns_seen;
+      int drops_before;
+      int drops_after;
+      int learned = 0;
+      shard_stations(count, shard, burst);
+      read_counter(0, 1, drops_before);
+      for (int p = 0; p < PIPES; p++) beats[p] = empty_beat();
+      foreach (burst[i]) set_lane(beats[i / 2], i % 2, sources[i], burst[i], station_port[burst[i]]);
+      for (int p = 0; p < PIPES; p++) begin
+        if (beats[p].valid == 2'b00) continue;
+        records_of.push_back(record_beat(beats[p]));
+        push_beat(p, beats[p]);
+      end
+      wait_results(5000);
+      wait_cycles(200);
+      read_counter(0, 1, drops_after);
+      foreach (records_of[i])
+        if (records[records_of[i]].accepted != records[records_of[0]].accepted)
+          fail("testbench did not offer the burst in one cycle");
+      foreach (burst[i]) begin
+        int status;
+        host_do(CMD_READ, burst[i], 0, status);
+        if (status == 0) learned++;
+      end
+      $display("[%0d] learns: %0d new stations of shard %0d in one cycle, %0d learned and notified, %0d learns dropped",
+               cycle, count, shard, learns_seen - learns_before, drops_after - drops_before);
+      if (learns_seen - learns_before != count || learned != count || drops_after != drops_before)
+        fail($sformatf("%0d new stations of shard %0d sent in one cycle to an idle block: %0d learned, %0d notified, %0d counted dropped",
+                       count, shard, learned, learns_seen - learns_before, drops_after - drops_before));
+    endtask
+
+    // Known stations of one shard, each in a bucket of its own, moved in one cycle
+    static task automatic case_move_burst(bit [59:0] sources [$], int shard, int count);
+      bit [59:0] burst [$];
+      beat_t beats [PIPES];
+      int moves_before;
+      int drops_before;
+      int drops_after;
+      int landed = 0;
+      shard_stations(count, shard, burst);
+      learn_stations(-1, burst);
+      wait_cycles(100);
+      moves_before = moves_seen;
+      read_counter(0, 4, drops_before);
+      for (int p = 0; p < PIPES; p++) beats[p] = empty_beat();
+      foreach (burst[i]) begin
+        station_port[burst[i]] = move_port(burst[i]);
+        set_lane(beats[(i / 2 + shard) % PIPES], i % 2, sources[i], burst[i], station_port[burst[i]]);
+        beats[(i / 2 + shard) % PIPES].expect_moved[i % 2] = 1'b1;
+      end
+      for (int p = 0; p < PIPES; p++) if (beats[p].valid != 2'b00) push_beat(p, beats[p]);
+      wait_results(5000);
+      wait_cycles(200);
+      read_counter(0, 4, drops_after);
+      foreach (burst[i]) begin
+        int tag;
+        host_command(CMD_READ, burst[i], 0, tag);
+        host_wait_idle(5000);
+        if (reply_status.exists(tag) && reply_status[tag] == 0 && reply_port[tag] == station_port[burst[i]]) landed++;
+      end
+      $display("[%0d] learns: %0d stations of shard %0d moved in one cycle, %0d moves notified, %0d moves dropped",
+               cycle, count, shard, moves_seen - moves_before, drops_after - drops_before);
+      if (moves_seen - moves_before != count || landed != count || drops_after != drops_before)
+        fail($sformatf("%0d stations of shard %0d moved in one cycle in an idle block: %0d at the new port, %0d notified, %0d counted dropped",
+                       count, shard, landed, moves_seen - moves_before, drops_after - drops_before));
+    endtask
+
+    // One unknown station in both lanes of a pipe 0 beat, from two ports. One lane learns it and reports it unknown,
+    // the other moves it, in the order of the notifications.
+    static task automatic case_learn_pair(bit [59:0] sources [$]);
+      $display("[%0d] learns: one unknown station in both lanes of a beat from two ports, eight times", cycle);
+      for (int round = 0; round < 8; round++) begin
+        beat_t beat = empty_beat();
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        bit [7:0] ports [2];
+        longint start = cycle;
+        longint seen;
+        int record;
+        ports[0] = 8'd1 + rng_below(250);
+        ports[1] = other_port(ports[0]);
+        set_lane(beat, 0, sources[round], key, ports[0]);
+        set_lane(beat, 1, sources[round], key, ports[1]);
+        record = record_beat(beat);
+        push_beat(0, beat);
+        wait_present(key, 2000, "learn pair");
+        wait_move(key, start, 2000, seen);
+        wait_record(record, 2000);
+        wait_results(5000);
+        if (seen < 0 || !records.exists(record)) continue;
+        station_port[key] = state_now(key).port;
+        for (int l = 0; l < 2; l++) begin
+          bit learner = ports[l] == learned_port[key];
+          if (records[record].known[l] != !learner || records[record].moved[l] != !learner)
+            fail($sformatf("station %h learned at port %0d and moved to %0d: lane %0d from port %0d gave src_known %0d moved %0d, expected %0d %0d",
+                           key, learned_port[key], station_port[key], l, ports[l], records[record].known[l],
+                           records[record].moved[l], !learner, !learner));
+        end
+        $display("[%0d] learns: round %0d learned at port %0d, moved to %0d; lanes gave src_known %b moved %b", cycle,
+                 round, learned_port[key], station_port[key], records[record].known, records[record].moved);
+      end
+    endtask
+
+    // A learning lane waits behind a stopped result port while another station of its cache set, held by cache 0,
+    // is moved by pipe 1 or deleted by the host. Its result must still report the station unknown.
+    static task automatic case_held_learn(bit [59:0] sources [$]);
+      $display("[%0d] learns: a learning lane held while a station of its cache set is invalidated, eight times", cycle);
+      for (int round = 0; round < 8; round++) begin
+        bit [10:0] set = 11'(6'h20 + round);
+        bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+        bit [59:0] key = fresh_key(VLAN, set, 11'h03F);
+        beat_t beat = empty_beat();
+        int record;
+        int count_before;
+        int count_after;
+        int tag;
+        longint seen;
+        learn_one(1, neighbour, sources[0], "held learn");
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        push_idle(0, 40);
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        wait_results(5000);
+        read_counter(1, 2, count_before);
+
+        rsp_mode[0] = 2;
+        for (int i = 0; i <= round % 4; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        station_port[key] = 8'd1 + rng_below(250);
+        set_lane(beat, 0, sources[5], key, station_port[key]);
+        record = record_beat(beat);
+        push_beat(0, beat);
+        wait_present(key, 2000, "held learn");
+        wait_cycles(40);
+        if (round % 2 == 0) begin
+          move_stations(1, {neighbour}, sources[6], 0);
+          wait_move(neighbour, cycle - 1, 2000, seen);
+        end else begin
+          host_command(CMD_DELETE, neighbour, 0, tag);
+          host_wait_idle(5000);
+        end
+        wait_cycles(invalidate_slack + 12);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+        read_counter(1, 2, count_after);
+        if (count_after == count_before)
+          fail($sformatf("round %0d: cache 0 counted no invalidation of the neighbour %h", round, neighbour));
+        if (!records.exists(record)) continue;
+        $display("[%0d] learns: round %0d, %s behind %0d beats, learning lane gave src_known %0d moved %0d", cycle,
+                 round, round % 2 == 0 ? "move" : "delete", round % 4 + 1, records[record].known[0],
+                 records[record].moved[0]);
+        if (records[record].known[0] || records[record].moved[0])
+          fail($sformatf("station %h learned by its own held lane gave src_known %0d moved %0d, expected 0 0", key,
+                         records[record].known[0], records[record].moved[0]));
+      end
+    endtask
+
+    // Learns and moves of one shard in bursts with the notification stream flowing, and the learning lane's result
+    static task automatic test_learns();
+      bit [59:0] sources [$];
+      $display("[%0d] learns: source stations", cycle);
+      make_stations(24, sources);
+      learn_paced(sources);
+      warm_caches(sources, 2);
+      wait_cycles(100);
+
+      $display("[%0d] learns: three new stations of one shard in one cycle, pipe 0 lanes 0 and 1 and pipe 1 lane 0", cycle);
+      for (int shard = 0; shard < 4; shard++) case_learn_burst(sources, shard, 3);
+      $display("[%0d] learns: eight new stations of one shard in one cycle", cycle);
+      for (int shard = 0; shard < 4; shard++) case_learn_burst(sources, shard, 8);
+      $display("[%0d] learns: five and eight stations of one shard moved in one cycle", cycle);
+      for (int shard = 0; shard < 4; shard++) begin
+        case_move_burst(sources, shard, 8);
+        case_move_burst(sources, shard, 5);
+      end
+      case_learn_pair(sources);
+      case_held_learn(sources);
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -3796,6 +4037,7 @@ module fdb_tb;
       "ecc": watchdog_cycles = 60000;
       "learn", "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
+      "learns": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -3825,6 +4067,7 @@ module fdb_tb;
       "random": bench::test_random();
       "controls": bench::test_controls();
       "flush_moves": bench::test_flush_moves();
+      "learns": bench::test_learns();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
