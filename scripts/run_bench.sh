@@ -18,6 +18,7 @@ runs=(
   "+test=random +seed=2"
   "+test=flush_moves"
   "+test=learns"
+  "+test=aging_load"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

@@ -211,6 +211,7 @@ module fdb_tb;
   int pair_percent [PIPES];
   int miss_percent [PIPES];
   int learn_percent [PIPES];
+  int move_percent [PIPES];
   int rsp_mode [PIPES];
   int rsp_percent [PIPES];
   longint release_at [PIPES];
@@ -262,6 +263,7 @@ module fdb_tb;
   longint last_move_cycle [bit [59:0]];
   bit [7:0] learned_port [bit [59:0]];
   longint learned_at [bit [59:0]];
+  longint aged_at [bit [59:0]];
 
   longint refresh_due [bit [59:0]];
   longint visit_seen [bit [10:0]];
@@ -409,6 +411,7 @@ module fdb_tb;
           else unpooled_stations.push_back(sa);
         end else begin
           sa = pick_station(p);
+          if (move_percent[p] > 0 && rng_percent(move_percent[p])) station_port[sa] = other_port(station_port[sa]);
         end
         set_lane(beat, l, da, sa, station_port[sa]);
       end
@@ -831,6 +834,7 @@ module fdb_tb;
           end
           visit_seen[hash_index(key)] = cycle;
           visit_period_log2[hash_index(key)] = age_period_log2();
+          aged_at[key] = cycle;
           set_absent(key, cycle, 1);
         end
         NTF_TABLE_FULL: begin
@@ -1186,6 +1190,7 @@ module fdb_tb;
         pair_percent[p] = 100;
         miss_percent[p] = 0;
         learn_percent[p] = 0;
+        move_percent[p] = 0;
         rsp_mode[p] = 0;
         rsp_percent[p] = 100;
       end
@@ -3897,6 +3902,112 @@ module fdb_tb;
       case_held_learn(sources);
     endtask
 
+    // Silent stations under a learn load on every pipe must age out between AGE_LIMIT - 1 and AGE_LIMIT periods
+    // after their learn
+    static task automatic test_aging_load();
+      bit [59:0] sources [$];
+      bit [59:0] silent [$];
+      longint period = 1024;
+      longint last_learn = 0;
+      int silent_record [8];
+      int silent_packets [8];
+      int drops_before;
+      int drops;
+      int value;
+
+      $display("[%0d] aging_load: period 2^10 and limit 3 committed", cycle);
+      ring_write(0, 4, 8'd10);
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+      make_stations(32, sources);
+      learn_paced(sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] aging_load: every pipe at one beat a cycle, 30%% new sources, 20%% unknown destinations, 5%% moves",
+               cycle);
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 30;
+        miss_percent[p] = 20;
+        move_percent[p] = 5;
+        pair_percent[p] = 100;
+        duty[p] = 100;
+      end
+      wait_cycles(500);
+
+      // Send each silent station once, 40 cycles apart, and again only when its learn was dropped
+      read_counter(0, 1, drops_before);
+      fresh_stations(8, 0, 0, silent);
+      foreach (silent[i]) begin
+        beat_t beat = empty_beat();
+        set_lane(beat, 0, sources[i], silent[i], station_port[silent[i]]);
+        silent_record[i] = record_beat(beat);
+        silent_packets[i] = 1;
+        push_beat(i % PIPES, beat);
+        wait_cycles(40);
+      end
+      for (int waited = 0; waited < 20000; waited += 10) begin
+        bit all_learned = 1;
+        foreach (silent[i]) begin
+          if (learned_at.exists(silent[i])) continue;
+          all_learned = 0;
+          if (!records.exists(silent_record[i]) || cycle < records[silent_record[i]].taken + 100) continue;
+          if (silent_packets[i] >= 40) continue;
+          begin
+            beat_t beat = empty_beat();
+            set_lane(beat, 0, sources[i], silent[i], station_port[silent[i]]);
+            silent_record[i] = record_beat(beat);
+            silent_packets[i]++;
+            push_beat(i % PIPES, beat);
+          end
+        end
+        if (all_learned) break;
+        wait_cycles(10);
+      end
+      foreach (silent[i]) begin
+        if (!learned_at.exists(silent[i])) begin
+          fail($sformatf("silent station %h was not learned in %0d packets", silent[i], silent_packets[i]));
+          continue;
+        end
+        if (learned_at[silent[i]] > last_learn) last_learn = learned_at[silent[i]];
+        $display("[%0d] aging_load: silent station %0d learned at %0d after %0d packets", cycle, i,
+                 learned_at[silent[i]], silent_packets[i]);
+      end
+      read_counter(0, 1, drops);
+      $display("[%0d] aging_load: learns-dropped counter went from %0d to %0d while the silent stations were sent", cycle,
+               drops_before, drops);
+
+      // Keep the load on until every silent station is gone or a period past its limit
+      while (cycle < last_learn + 4 * period) begin
+        bit all_gone = 1;
+        foreach (silent[i]) if (!aged_at.exists(silent[i])) all_gone = 0;
+        if (all_gone) break;
+        wait_cycles(64);
+      end
+      stop_traffic();
+      wait_results(20000);
+
+      foreach (silent[i]) begin
+        longint learned;
+        if (!learned_at.exists(silent[i])) continue;
+        learned = learned_at[silent[i]];
+        if (!aged_at.exists(silent[i])) begin
+          fail($sformatf("silent station %h learned at %0d was not removed in 4 periods", silent[i], learned));
+          continue;
+        end
+        $display("[%0d] aging_load: silent station %0d learned at %0d, aged out at %0d, %0d.%02d periods", cycle, i,
+                 learned, aged_at[silent[i]], (aged_at[silent[i]] - learned) / period,
+                 (aged_at[silent[i]] - learned) % period * 100 / period);
+        if (aged_at[silent[i]] - learned < 2 * period || aged_at[silent[i]] - learned > 3 * period)
+          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, outside %0d to %0d",
+                         silent[i], learned, aged_at[silent[i]], aged_at[silent[i]] - learned, 2 * period,
+                         3 * period));
+      end
+      read_counter(0, 1, drops);
+      read_counter(0, 7, value);
+      $display("[%0d] aging_load: %0d learns dropped and %0d age-outs counted", cycle, drops, value);
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -4038,6 +4149,7 @@ module fdb_tb;
       "learn", "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
+      "aging_load": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -4068,6 +4180,7 @@ module fdb_tb;
       "controls": bench::test_controls();
       "flush_moves": bench::test_flush_moves();
       "learns": bench::test_learns();
+      "aging_load": bench::test_aging_load();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
