@@ -16,6 +16,9 @@ runs=(
   "+test=resets"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "+test=flush_moves"
+  "+test=learns"
+  "+test=aging_load"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

@@ -163,7 +163,25 @@ module fdb_tb;
     bit [1:0] tally;
     longint accepted;
     longint offered;
+    int record;
+    bit [1:0] unmoved;
+    longint unmoved_from;
   } beat_t;
+
+  // Results of recorded beats, by record number
+  typedef struct {
+    longint accepted;
+    longint offered;
+    longint taken;
+    bit [1:0] valid;
+    bit [1:0] hit;
+    bit [1:0][7:0] port;
+    bit [1:0] known;
+    bit [1:0] moved;
+  } record_t;
+
+  record_t records [int];
+  int record_count = 0;
 
   typedef struct {
     int pipe;
@@ -193,6 +211,7 @@ module fdb_tb;
   int pair_percent [PIPES];
   int miss_percent [PIPES];
   int learn_percent [PIPES];
+  int move_percent [PIPES];
   int rsp_mode [PIPES];
   int rsp_percent [PIPES];
   longint release_at [PIPES];
@@ -242,9 +261,23 @@ module fdb_tb;
   bit [59:0] learned_keys [$];
   longint last_refresh [bit [59:0]];
   longint last_move_cycle [bit [59:0]];
+  bit [7:0] learned_port [bit [59:0]];
+  longint learned_at [bit [59:0]];
+  longint aged_at [bit [59:0]];
+
   longint refresh_due [bit [59:0]];
   longint visit_seen [bit [10:0]];
   int visit_period_log2 [bit [10:0]];
+
+  // Results that carry a port replaced long before they were offered, and moves reported after the move settled
+  bit watch_old_ports = 0;
+  int old_port_results = 0;
+  longint old_port_latest = 0;
+  int unmoved_checked = 0;
+  int unmoved_failed = 0;
+
+  // Age-out checks that take a packet's acceptance as the time its lookup reached home
+  bit packet_age_checks = 1;
 
   // Host command stream state
   typedef struct {
@@ -336,6 +369,9 @@ module fdb_tb;
       beat.tally = 2'b00;
       beat.accepted = -1;
       beat.offered = -1;
+      beat.record = -1;
+      beat.unmoved = 2'b00;
+      beat.unmoved_from = -1;
       return beat;
     endfunction
 
@@ -378,6 +414,7 @@ module fdb_tb;
           else unpooled_stations.push_back(sa);
         end else begin
           sa = pick_station(p);
+          if (move_percent[p] > 0 && rng_percent(move_percent[p])) station_port[sa] = other_port(station_port[sa]);
         end
         set_lane(beat, l, da, sa, station_port[sa]);
       end
@@ -396,10 +433,11 @@ module fdb_tb;
       end
     endfunction
 
-    // A learn or move needs a packet from that station and port, recent unless notifications were held
+    // A learn or move needs a packet from that station and port, recent unless notifications were held or a flush
+    // holds lookups at home
     static function automatic bit credit_ok(bit [59:0] key, bit [7:0] port);
       if (!sa_credit.exists({key, port}) || sa_credit[{key, port}] == 0) return 0;
-      return ntf_was_held || cycle - sa_credit_cycle[{key, port}] <= 2000;
+      return ntf_was_held || flush_pending() || cycle - sa_credit_cycle[{key, port}] <= 2000;
     endfunction
 
     // Result lanes against the model
@@ -423,7 +461,8 @@ module fdb_tb;
     static function automatic void check_lane(lane_check_t check, bit final_pass);
       string reason;
       if (lane_ok(check, cycle, reason)) return;
-      if (!final_pass && cycle < check.taken + RETRY_CYCLES) begin
+      // A flush removes dynamic entries without notice until its reply, so a result may wait for it
+      if (!final_pass && (cycle < check.taken + RETRY_CYCLES || flush_pending())) begin
         retry_q.push_back(check);
         return;
       end
@@ -451,6 +490,18 @@ module fdb_tb;
         fail($sformatf("pipe %0d result valid %b for a beat of valid %b accepted at %0d", p, rsp_valid[p],
                        beat.valid, beat.accepted));
         return;
+      end
+      if (beat.record >= 0) begin
+        record_t result;
+        result.accepted = beat.accepted;
+        result.offered = beat.offered < 0 ? cycle : beat.offered;
+        result.taken = cycle;
+        result.valid = rsp_valid[p];
+        result.hit = rsp_hit[p];
+        result.port = rsp_port[p];
+        result.known = rsp_src_known[p];
+        result.moved = rsp_moved[p];
+        records[beat.record] = result;
       end
       if (measure_latency && latency > latency_max && rsp_hit[p] == beat.valid) latency_max = latency;
       if (measure_latency && rsp_hit[p] == beat.valid) latency_beats++;
@@ -486,6 +537,26 @@ module fdb_tb;
             (check.hit != beat.expect_hit[l] || (check.hit && check.port != beat.expect_port[l])))
           fail($sformatf("pipe %0d lane %0d: %h offered at %0d gave hit %0d port %0d, expected hit %0d port %0d", p, l,
                          check.da, check.offered, check.hit, check.port, beat.expect_hit[l], beat.expect_port[l]));
+        if (beat.unmoved[l] && check.accepted >= beat.unmoved_from) begin
+          unmoved_checked++;
+          if (check.moved) begin
+            unmoved_failed++;
+            if (unmoved_failed <= 8)
+              fail($sformatf("pipe %0d lane %0d: station %h from port %0d accepted at %0d, %0d cycles after its move notification, reported moved",
+                             p, l, check.sa, check.ingress, check.accepted,
+                             check.accepted - beat.unmoved_from + longint'(invalidate_slack)));
+          end
+        end
+        if (watch_old_ports && check.hit) begin
+          longint since;
+          if (replaced_port(check.da, check.offered, check.port, since)) begin
+            old_port_results++;
+            if (since > old_port_latest) old_port_latest = since;
+            if (old_port_results <= 8)
+              fail($sformatf("pipe %0d lane %0d: %h first offered at %0d, %0d cycles after its move notification, gave its old port %0d",
+                             p, l, check.da, check.offered, since, check.port));
+          end
+        end
         if (beat.tally[l] && check.hit) tally_found++;
         if (beat.tally[l] && !check.hit) tally_not_found++;
         check_q.push_back(check);
@@ -714,6 +785,8 @@ module fdb_tb;
           if (sa_credit.exists({key, port}) && sa_credit[{key, port}] > 0) sa_credit[{key, port}]--;
           set_present(key, cycle, port, 0, 0);
           last_refresh[key] = cycle;
+          learned_port[key] = port;
+          learned_at[key] = cycle;
           learned_keys.push_back(key);
         end
         NTF_MOVE: begin
@@ -738,12 +811,13 @@ module fdb_tb;
           if (!state.present_ok || state.is_static)
             fail($sformatf("age-out of %h, table has present %0d static %0d", key, state.present_ok,
                            state.is_static));
-          if (last_sa_cycle.exists(key) && cycle - last_sa_cycle[key] <= longint'(age_limit() - 2) * period)
+          if (packet_age_checks && last_sa_cycle.exists(key) && cycle - last_sa_cycle[key] <= longint'(age_limit() - 2) * period)
             fail($sformatf("age-out of %h only %0d cycles after its last packet", key, cycle - last_sa_cycle[key]));
           if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
               cycle - last_refresh[key] < longint'(age_limit() - 1) * period - 64)
             fail($sformatf("age-out of %h only %0d cycles after its learn", key, cycle - last_refresh[key]));
-          if (last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
+          if (packet_age_checks && last_refresh.exists(key) &&
+              (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key]) &&
               cycle - last_refresh[key] > longint'(age_limit()) * period + 256)
             fail($sformatf("age-out of %h %0d cycles after its learn, past the age limit", key,
                            cycle - last_refresh[key]));
@@ -753,7 +827,8 @@ module fdb_tb;
 
           // A bucket is visited once a period at a fixed point, taken from its last age-out. An entry is removed
           // at the visit AGE_LIMIT - 1 periods after the first visit that follows its learn or move.
-          if (visit_seen.exists(hash_index(key)) && visit_period_log2[hash_index(key)] == age_period_log2() &&
+          if (packet_age_checks && visit_seen.exists(hash_index(key)) &&
+              visit_period_log2[hash_index(key)] == age_period_log2() &&
               last_refresh.exists(key) && (!last_sa_cycle.exists(key) || last_sa_cycle[key] < last_refresh[key])) begin
             longint visit = visit_seen[hash_index(key)];
             while (visit > last_refresh[key]) visit -= period;
@@ -764,6 +839,7 @@ module fdb_tb;
           end
           visit_seen[hash_index(key)] = cycle;
           visit_period_log2[hash_index(key)] = age_period_log2();
+          aged_at[key] = cycle;
           set_absent(key, cycle, 1);
         end
         NTF_TABLE_FULL: begin
@@ -1119,6 +1195,7 @@ module fdb_tb;
         pair_percent[p] = 100;
         miss_percent[p] = 0;
         learn_percent[p] = 0;
+        move_percent[p] = 0;
         rsp_mode[p] = 0;
         rsp_percent[p] = 100;
       end
@@ -3461,6 +3538,479 @@ module fdb_tb;
       case_commits_across_pulses();
     endtask
 
+    // Recorded beats
+    static function automatic int record_beat(ref beat_t beat);
+      beat.record = record_count;
+      record_count++;
+      return beat.record;
+    endfunction
+
+    static task automatic wait_record(int record, int limit);
+      int waited = 0;
+      while (!records.exists(record) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!records.exists(record)) fail($sformatf("no result for recorded beat %0d", record));
+    endtask
+
+    // Learn stations at two learns per 20 cycles and pipe, below the rate the notification stream drains
+    static task automatic learn_paced(bit [59:0] keys [$]);
+      for (int i = 0; i < keys.size(); i += 2) begin
+        bit [59:0] second = keys[(i + 1) % keys.size()];
+        int p = (i / 2) % PIPES;
+        push_lookup(p, keys[i], second, keys[i], second);
+        push_idle(p, 19);
+      end
+      wait_results(40000);
+      wait_cycles(100);
+      learn_stations(-1, keys);
+    endtask
+
+    // Stations of one shard, each in a bucket of its own
+    static function automatic void shard_stations(int count, int shard, output bit [59:0] keys [$]);
+      bit [8:0] buckets [$];
+      keys.delete();
+      while (keys.size() < count) begin
+        bit [59:0] key = fresh_key(VLAN, 11'(shard), 11'h003);
+        if (key_bucket(key) inside {buckets}) continue;
+        buckets.push_back(key_bucket(key));
+        station_port[key] = 8'd1 + rng_below(250);
+        keys.push_back(key);
+      end
+    endfunction
+
+    // Stations that each take way 7 of a bucket whose other ways hold the crowd returned beside them
+    static task automatic top_stations(int count, output bit [59:0] tops [$], output bit [59:0] crowd [$]);
+      bit [10:0] taken [$];
+      tops.delete();
+      crowd.delete();
+      for (int b = 0; b < count; b++) begin
+        bit [59:0] bucket [$];
+        bit [10:0] index;
+        do index = 11'(rng_next()); while (!bucket_free(index) || index inside {taken});
+        taken.push_back(index);
+        fresh_stations(8, index, 11'h7FF, bucket);
+        tops.push_back(bucket[7]);
+        for (int i = 0; i < 7; i++) crowd.push_back(bucket[i]);
+      end
+    endtask
+
+    static task automatic wait_script(int p, int limit);
+      int waited = 0;
+      while ((script_q[p].size() > 0 || holding[p]) && waited < limit) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= limit) fail($sformatf("pipe %0d did not take its script", p));
+    endtask
+
+    // Flush dynamic while pipe 0 moves watched stations that pipes 1 to 3 keep looking up. A shared entry is
+    // invalidated in all four caches by the flush, so the caches take a long queue of invalidations while each
+    // move is notified. The flush clears way 0 of every bucket first, so the watched stations and the senders of
+    // pipes 1 to 3 sit in way 7 and stay until late in the flush. Each moved station is then sent from its new
+    // port for 200 cycles.
+    static task automatic test_flush_moves();
+      bit [59:0] shared [$];
+      bit [59:0] crowd [$];
+      bit [59:0] tops [$];
+      bit [59:0] senders [$];
+      bit [59:0] watched [$];
+      bit crowded [bit [10:0]];
+      int shared_count = 600;
+      int watched_count = 24;
+      int moved = 0;
+      int relearned = 0;
+      int drops_before;
+      int drops_after;
+      int waited;
+      int tag;
+      longint accepted;
+      void'($value$plusargs("shared=%d", shared_count));
+
+      $display("[%0d] flush: learning %0d stations and sharing them in every cache", cycle, shared_count);
+      top_stations(watched_count + 16, tops, crowd);
+      foreach (tops[i]) crowded[hash_index(tops[i])] = 1;
+      while (shared.size() < shared_count - crowd.size()) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        if (crowded.exists(hash_index(key))) continue;
+        station_port[key] = 8'd1 + rng_below(250);
+        shared.push_back(key);
+      end
+      shared = {shared, crowd};
+      learn_paced(shared);
+      warm_caches(shared, 1);
+
+      $display("[%0d] flush: %0d watched stations and 16 senders in way 7, looked up by pipes 1 to 3 from here on",
+               cycle, watched_count);
+      watched = tops[0:watched_count - 1];
+      senders = tops[watched_count:watched_count + 15];
+      learn_stations(-1, tops);
+      warm_caches(tops, 2);
+      for (int p = 1; p < PIPES; p++) begin
+        use_pools(p, watched, senders);
+        duty[p] = 100;
+      end
+      wait_cycles(100);
+
+      read_counter(0, 4, drops_before);
+      watch_old_ports = 1;
+      host_command(CMD_FLUSH_DYNAMIC, 0, 0, tag);
+      waited = 0;
+      while (!pending_command.exists(tag) && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      accepted = pending_command.exists(tag) ? pending_command[tag].accepted : cycle;
+      $display("[%0d] flush: flush dynamic accepted at %0d", cycle, accepted);
+      wait_until(accepted + 30);
+
+      foreach (watched[i]) begin
+        bit [59:0] key = watched[i];
+        longint start = cycle;
+        longint seen = -1;
+        int packets = 0;
+        if (!pending_command.exists(tag)) break;
+
+        // Send from a new port every 20 cycles until the move is notified
+        station_port[key] = move_port(key);
+        while (seen < 0 && packets < 150 && pending_command.exists(tag)) begin
+          push_packet(0, senders[i % 16], key, station_port[key], 0);
+          packets++;
+          wait_cycles(20);
+          if (last_move_cycle.exists(key) && last_move_cycle[key] > start) seen = last_move_cycle[key];
+          if (learned_at.exists(key) && learned_at[key] > start) break;
+        end
+        if (seen < 0) begin
+          string outcome = "not moved";
+          if (learned_at.exists(key) && learned_at[key] > start) begin
+            outcome = "flushed and learned again";
+            relearned++;
+          end
+          $display("[%0d] flush: station %0d was %s after %0d packets", cycle, i, outcome, packets);
+          wait_script(0, 20000);
+          continue;
+        end
+        moved++;
+
+        // Look up the watched stations from the new port; from 48 cycles after the notification none may report moved
+        for (int k = 0; k < 20; k++) begin
+          beat_t beat = empty_beat();
+          set_lane(beat, 0, watched[(2 * k) % (i + 1)], key, station_port[key]);
+          set_lane(beat, 1, watched[(2 * k + 1) % (i + 1)], key, station_port[key]);
+          beat.unmoved = 2'b11;
+          beat.unmoved_from = seen + longint'(invalidate_slack);
+          push_beat(0, beat);
+          push_idle(0, 9);
+        end
+        wait_script(0, 20000);
+        $display("[%0d] flush: station %0d moved, notified at %0d after %0d packets; %0d old-port results so far, the latest %0d cycles after its move; %0d of %0d later packets reported moved",
+                 cycle, i, seen, packets, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      end
+
+      stop_traffic();
+      wait_results(20000);
+      host_wait_idle(60000);
+      wait_cycles(300);
+      read_counter(0, 4, drops_after);
+      $display("[%0d] flush: %0d stations moved during the flush, %0d flushed and learned again, %0d moves dropped",
+               cycle, moved, relearned, drops_after - drops_before);
+      $display("[%0d] flush: %0d results carried an old port, the latest %0d cycles after its move; %0d of %0d packets from a new port reported moved",
+               cycle, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      if (moved < 4) fail($sformatf("only %0d stations were moved during the flush", moved));
+      if (unmoved_checked == 0) fail("no packet from a new port was accepted 48 cycles after its move");
+      if (old_port_results > 8)
+        fail($sformatf("%0d results carried an old port 48 or more cycles after the move", old_port_results));
+      if (unmoved_failed > 8)
+        fail($sformatf("%0d packets from a new port reported moved after their move settled", unmoved_failed));
+      watch_old_ports = 0;
+    endtask
+
+    // New stations of one shard, each in a bucket of its own, learned in one cycle
+    static task automatic case_learn_burst(bit [59:0] sources [$], int shard, int count);
+      bit [59:0] burst [$];
+      beat_t beats [PIPES];
+      int records_of [$];
+      int learns_before = learns_seen;
+      int drops_before;
+      int drops_after;
+      int learned = 0;
+      shard_stations(count, shard, burst);
+      read_counter(0, 1, drops_before);
+      for (int p = 0; p < PIPES; p++) beats[p] = empty_beat();
+      foreach (burst[i]) set_lane(beats[i / 2], i % 2, sources[i], burst[i], station_port[burst[i]]);
+      for (int p = 0; p < PIPES; p++) begin
+        if (beats[p].valid == 2'b00) continue;
+        records_of.push_back(record_beat(beats[p]));
+        push_beat(p, beats[p]);
+      end
+      wait_results(5000);
+      wait_cycles(200);
+      read_counter(0, 1, drops_after);
+      foreach (records_of[i])
+        if (records[records_of[i]].accepted != records[records_of[0]].accepted)
+          fail("testbench did not offer the burst in one cycle");
+      foreach (burst[i]) begin
+        int status;
+        host_do(CMD_READ, burst[i], 0, status);
+        if (status == 0) learned++;
+      end
+      $display("[%0d] learns: %0d new stations of shard %0d in one cycle, %0d learned and notified, %0d learns dropped",
+               cycle, count, shard, learns_seen - learns_before, drops_after - drops_before);
+      if (learns_seen - learns_before != count || learned != count || drops_after != drops_before)
+        fail($sformatf("%0d new stations of shard %0d sent in one cycle to an idle block: %0d learned, %0d notified, %0d counted dropped",
+                       count, shard, learned, learns_seen - learns_before, drops_after - drops_before));
+    endtask
+
+    // Known stations of one shard, each in a bucket of its own, moved in one cycle
+    static task automatic case_move_burst(bit [59:0] sources [$], int shard, int count);
+      bit [59:0] burst [$];
+      beat_t beats [PIPES];
+      int moves_before;
+      int drops_before;
+      int drops_after;
+      int landed = 0;
+      shard_stations(count, shard, burst);
+
+      // Learn them one at a time behind known destinations, so that no cache fetches them and the moves invalidate
+      // nothing
+      for (int round = 0; round < 4; round++) begin
+        foreach (burst[i]) begin
+          if (is_present(burst[i])) continue;
+          push_packet(0, sources[i], burst[i], station_port[burst[i]], 0);
+          push_idle(0, 20);
+        end
+        wait_results(5000);
+        wait_cycles(100);
+      end
+      foreach (burst[i]) if (!is_present(burst[i])) fail($sformatf("station %h of a move burst was not learned", burst[i]));
+      moves_before = moves_seen;
+      read_counter(0, 4, drops_before);
+      for (int p = 0; p < PIPES; p++) beats[p] = empty_beat();
+      foreach (burst[i]) begin
+        station_port[burst[i]] = move_port(burst[i]);
+        set_lane(beats[(i / 2 + shard) % PIPES], i % 2, sources[i], burst[i], station_port[burst[i]]);
+        beats[(i / 2 + shard) % PIPES].expect_moved[i % 2] = 1'b1;
+      end
+      for (int p = 0; p < PIPES; p++) if (beats[p].valid != 2'b00) push_beat(p, beats[p]);
+      wait_results(5000);
+      wait_cycles(200);
+      read_counter(0, 4, drops_after);
+      foreach (burst[i]) begin
+        int tag;
+        host_command(CMD_READ, burst[i], 0, tag);
+        host_wait_idle(5000);
+        if (reply_status.exists(tag) && reply_status[tag] == 0 && reply_port[tag] == station_port[burst[i]]) landed++;
+      end
+      $display("[%0d] learns: %0d stations of shard %0d moved in one cycle, %0d moves notified, %0d moves dropped",
+               cycle, count, shard, moves_seen - moves_before, drops_after - drops_before);
+      if (moves_seen - moves_before != count || landed != count || drops_after != drops_before)
+        fail($sformatf("%0d stations of shard %0d moved in one cycle in an idle block: %0d at the new port, %0d notified, %0d counted dropped",
+                       count, shard, landed, moves_seen - moves_before, drops_after - drops_before));
+    endtask
+
+    // One unknown station in both lanes of a pipe 0 beat, from two ports. One lane learns it and reports it unknown,
+    // the other moves it, in the order of the notifications.
+    static task automatic case_learn_pair(bit [59:0] sources [$]);
+      $display("[%0d] learns: one unknown station in both lanes of a beat from two ports, eight times", cycle);
+      for (int round = 0; round < 8; round++) begin
+        beat_t beat = empty_beat();
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        bit [7:0] ports [2];
+        longint start = cycle;
+        longint seen;
+        int record;
+        ports[0] = 8'd1 + rng_below(250);
+        ports[1] = other_port(ports[0]);
+        set_lane(beat, 0, sources[round], key, ports[0]);
+        set_lane(beat, 1, sources[round], key, ports[1]);
+        record = record_beat(beat);
+        push_beat(0, beat);
+        wait_present(key, 2000, "learn pair");
+        wait_move(key, start, 2000, seen);
+        wait_record(record, 2000);
+        wait_results(5000);
+        if (seen < 0 || !records.exists(record)) continue;
+        station_port[key] = state_now(key).port;
+        for (int l = 0; l < 2; l++) begin
+          bit learner = ports[l] == learned_port[key];
+          if (records[record].known[l] != !learner || records[record].moved[l] != !learner)
+            fail($sformatf("station %h learned at port %0d and moved to %0d: lane %0d from port %0d gave src_known %0d moved %0d, expected %0d %0d",
+                           key, learned_port[key], station_port[key], l, ports[l], records[record].known[l],
+                           records[record].moved[l], !learner, !learner));
+        end
+        $display("[%0d] learns: round %0d learned at port %0d, moved to %0d; lanes gave src_known %b moved %b", cycle,
+                 round, learned_port[key], station_port[key], records[record].known, records[record].moved);
+      end
+    endtask
+
+    // A learning lane waits behind a stopped result port while another station of its cache set, held by cache 0,
+    // is moved by pipe 1 or deleted by the host. Its result must still report the station unknown.
+    static task automatic case_held_learn(bit [59:0] sources [$]);
+      $display("[%0d] learns: a learning lane held while a station of its cache set is invalidated, eight times", cycle);
+      for (int round = 0; round < 8; round++) begin
+        bit [10:0] set = 11'(6'h20 + round);
+        bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+        bit [59:0] key = fresh_key(VLAN, set, 11'h03F);
+        beat_t beat = empty_beat();
+        int record;
+        int count_before;
+        int count_after;
+        int tag;
+        longint seen;
+        learn_one(1, neighbour, sources[0], "held learn");
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        push_idle(0, 40);
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        wait_results(5000);
+        read_counter(1, 2, count_before);
+
+        rsp_mode[0] = 2;
+        for (int i = 0; i <= round % 4; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        station_port[key] = 8'd1 + rng_below(250);
+        set_lane(beat, 0, sources[5], key, station_port[key]);
+        record = record_beat(beat);
+        push_beat(0, beat);
+        wait_present(key, 2000, "held learn");
+        wait_cycles(40);
+        if (round % 2 == 0) begin
+          move_stations(1, {neighbour}, sources[6], 0);
+          wait_move(neighbour, cycle - 1, 2000, seen);
+        end else begin
+          host_command(CMD_DELETE, neighbour, 0, tag);
+          host_wait_idle(5000);
+        end
+        wait_cycles(invalidate_slack + 12);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+        read_counter(1, 2, count_after);
+        if (count_after == count_before)
+          fail($sformatf("round %0d: cache 0 counted no invalidation of the neighbour %h", round, neighbour));
+        if (!records.exists(record)) continue;
+        $display("[%0d] learns: round %0d, %s behind %0d beats, learning lane gave src_known %0d moved %0d", cycle,
+                 round, round % 2 == 0 ? "move" : "delete", round % 4 + 1, records[record].known[0],
+                 records[record].moved[0]);
+        if (records[record].known[0] || records[record].moved[0])
+          fail($sformatf("station %h learned by its own held lane gave src_known %0d moved %0d, expected 0 0", key,
+                         records[record].known[0], records[record].moved[0]));
+      end
+    endtask
+
+    // Learns and moves of one shard in bursts with the notification stream flowing, and the learning lane's result
+    static task automatic test_learns();
+      bit [59:0] sources [$];
+      $display("[%0d] learns: source stations", cycle);
+      make_stations(24, sources);
+      learn_paced(sources);
+      warm_caches(sources, 2);
+      wait_cycles(100);
+
+      $display("[%0d] learns: three new stations of one shard in one cycle, pipe 0 lanes 0 and 1 and pipe 1 lane 0", cycle);
+      for (int shard = 0; shard < 4; shard++) case_learn_burst(sources, shard, 3);
+      $display("[%0d] learns: eight new stations of one shard in one cycle", cycle);
+      for (int shard = 0; shard < 4; shard++) case_learn_burst(sources, shard, 8);
+      $display("[%0d] learns: five and eight stations of one shard moved in one cycle", cycle);
+      for (int shard = 0; shard < 4; shard++) begin
+        case_move_burst(sources, shard, 8);
+        case_move_burst(sources, shard, 5);
+      end
+      case_learn_pair(sources);
+      case_held_learn(sources);
+    endtask
+
+    // Silent stations under a learn load on every pipe must age out between AGE_LIMIT - 1 and AGE_LIMIT periods
+    // after their learn
+    static task automatic test_aging_load();
+      bit [59:0] sources [$];
+      bit [59:0] silent [$];
+      longint period = 1024;
+      longint last_learn = 0;
+      bit [59:0] candidates [$];
+      int drops_before;
+      int drops;
+      int value;
+
+      $display("[%0d] aging_load: period 2^10 and limit 3 committed", cycle);
+      ring_write(0, 4, 8'd10);
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+      make_stations(32, sources);
+      learn_paced(sources);
+      warm_caches(sources, 1);
+
+      $display("[%0d] aging_load: every pipe at one beat a cycle, 30%% new sources, 20%% unknown destinations, 5%% moves",
+               cycle);
+      // Misses wait up to about a thousand cycles for home under this load, so a packet's acceptance no longer bounds
+      // when its lookup refreshes the entry. Only the silent stations, which send exactly one packet, are held to the
+      // aging bounds here.
+      packet_age_checks = 0;
+      for (int p = 0; p < PIPES; p++) begin
+        use_pools(p, sources, sources);
+        learn_percent[p] = 30;
+        miss_percent[p] = 20;
+        move_percent[p] = 5;
+        pair_percent[p] = 100;
+        duty[p] = 100;
+      end
+      wait_cycles(500);
+
+      // Send candidates once each, 4 cycles apart, until eight of them are learned. A candidate whose learn was
+      // dropped is never sent again, so every silent station has exactly one packet.
+      read_counter(0, 1, drops_before);
+      for (int sent = 0; sent < 1500; sent++) begin
+        bit [59:0] candidate = fresh_key(VLAN, 0, 0);
+        int learned = 0;
+        station_port[candidate] = 8'd1 + rng_below(250);
+        candidates.push_back(candidate);
+        push_packet(sent % PIPES, sources[sent % sources.size()], candidate, station_port[candidate], 0);
+        wait_cycles(4);
+        foreach (candidates[i]) if (learned_at.exists(candidates[i])) learned++;
+        if (learned >= 8) break;
+      end
+      wait_cycles(400);
+      foreach (candidates[i]) if (learned_at.exists(candidates[i])) silent.push_back(candidates[i]);
+      foreach (silent[i]) if (learned_at[silent[i]] > last_learn) last_learn = learned_at[silent[i]];
+      read_counter(0, 1, drops);
+      $display("[%0d] aging_load: %0d of %0d candidates learned from their one packet, learns-dropped counter went from %0d to %0d",
+               cycle, silent.size(), candidates.size(), drops_before, drops);
+      if (silent.size() < 8) fail($sformatf("only %0d of %0d silent candidates were learned", silent.size(), candidates.size()));
+
+      // Keep the load on until every silent station is gone or a period past its limit
+      while (cycle < last_learn + 4 * period) begin
+        bit all_gone = 1;
+        foreach (silent[i]) if (!aged_at.exists(silent[i])) all_gone = 0;
+        if (all_gone) break;
+        wait_cycles(64);
+      end
+      stop_traffic();
+      wait_results(20000);
+
+      foreach (silent[i]) begin
+        longint learned;
+        if (!learned_at.exists(silent[i])) continue;
+        learned = learned_at[silent[i]];
+        if (!aged_at.exists(silent[i])) begin
+          fail($sformatf("silent station %h learned at %0d was not removed in 4 periods", silent[i], learned));
+          continue;
+        end
+        $display("[%0d] aging_load: silent station %0d learned at %0d, aged out at %0d, %0d.%02d periods", cycle, i,
+                 learned, aged_at[silent[i]], (aged_at[silent[i]] - learned) / period,
+                 (aged_at[silent[i]] - learned) % period * 100 / period);
+        if (aged_at[silent[i]] - learned < 2 * period || aged_at[silent[i]] - learned > 3 * period)
+          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, outside %0d to %0d",
+                         silent[i], learned, aged_at[silent[i]], aged_at[silent[i]] - learned, 2 * period,
+                         3 * period));
+      end
+      // Stop aging with the clamped maximum period and limit, so that the counters settle before the final checks
+      ring_write(0, 4, 8'd200);
+      ring_write(0, 5, 8'd9);
+      ring_commit(0);
+      wait_cycles(1500);
+      read_counter(0, 1, drops);
+      read_counter(0, 7, value);
+      $display("[%0d] aging_load: %0d learns dropped and %0d age-outs counted", cycle, drops, value);
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -3600,6 +4150,9 @@ module fdb_tb;
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
       "learn", "host", "resets": watchdog_cycles = 40000;
+      "flush_moves": watchdog_cycles = 80000;
+      "learns": watchdog_cycles = 60000;
+      "aging_load": watchdog_cycles = 40000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -3628,6 +4181,9 @@ module fdb_tb;
       "resets": bench::test_resets();
       "random": bench::test_random();
       "controls": bench::test_controls();
+      "flush_moves": bench::test_flush_moves();
+      "learns": bench::test_learns();
+      "aging_load": bench::test_aging_load();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
