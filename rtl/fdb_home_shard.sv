@@ -63,7 +63,7 @@ module fdb_home_shard
   localparam int BANKS = 2;
   localparam int REQUEST_DEPTH = 4;
   localparam int FILL_DEPTH = 8;
-  localparam int INV_DEPTH = 4;
+  localparam int INV_DEPTH = 8;
   localparam int NOTICE_DEPTH = 8;
   localparam int AGE_OUT_RESERVE = 2;
   localparam int SHARE_ENTRIES = 6;
@@ -252,7 +252,7 @@ module fdb_home_shard
   logic [3:0] fill_users;
   logic [2:0] share_free [BANKS];
   logic [2:0] data_free [BANKS];
-  logic [2:0] inv_free;
+  logic [3:0] inv_free;
   logic [3:0] fill_free;
   logic [BANKS-1:0] share_ok;
   logic [BANKS-1:0] data_ok;
