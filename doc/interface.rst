@@ -71,12 +71,14 @@ Learning, moves and static entries
 * A dynamic source key found at another port is rewritten to the ingress port, caches that hold it are invalidated and a move notification is sent. The packet's result gives ``src_known`` 1 and ``moved`` 1.
 * Static entries are written only by host commands. They never age and are never rewritten by a move, although ``moved`` is still reported for a packet from another port.
 * When a bucket's eight ways are all valid, a learn is dropped, counted and a table-full notification is sent. A table-full event is counted even when the notification queue is full, and its notification is then dropped.
-* When the notification queue is full, a learn or a move is dropped and counted. A move is also dropped and counted when the shard's invalidation queue has no room for it. The packet's result still reports ``moved`` 1, and the station's next packet will learn or move it again. Lookups never wait for the notification stream.
+* When the notification queue is full, a learn or a move is dropped and counted. The queue holds six learn, move and table-full notifications in each shard and four more in the block, so a burst of up to ten in one shard waits without a drop. Two further places in each shard are kept for age-outs. While ``host_ntf_tready`` is high, the queue sends one notification every two cycles. A move is also dropped and counted when the shard's invalidation queue has no room for it. The packet's result still reports ``moved`` 1, and the station's next packet will learn or move it again. Lookups never wait for the notification stream.
 
 Aging
 -----
 
-The home partition sweeps every bucket once per age period of ``2^AGE_PERIOD_LOG2`` cycles. At each visit every dynamic entry's age is incremented, saturating at 7, and an entry whose age reaches ``AGE_LIMIT`` is removed, its caches are invalidated and an age-out notification is sent. A lookup of the source key that reaches the home partition clears the entry's age. A cache sends a refresh for the first source hit on an entry in each age period, so a station that sends at least one packet per period never ages out. An entry is removed between ``AGE_LIMIT - 1`` and ``AGE_LIMIT`` periods after its last refresh.
+The home partition sweeps every bucket once per age period of ``2^AGE_PERIOD_LOG2`` cycles. At each visit every dynamic entry's age is incremented, saturating at 7, and an entry whose age reaches ``AGE_LIMIT`` is removed, its caches are invalidated and an age-out notification is sent. A lookup of the source key that reaches the home partition clears the entry's age. A cache sends a refresh for the first source hit on an entry in each age period, so a station that sends at least one packet per period never ages out. An entry is removed between ``AGE_LIMIT - 1`` and ``AGE_LIMIT`` periods after its last refresh, counting only the cycles in which the age timer runs.
+
+No age step is skipped. While age-outs wait for the notification stream, and during a flush, a shard stops visiting buckets. When a shard is 12 steps behind, the age timer of the whole block stops until every shard is fewer than 12 behind, so entries are then removed later by the time that the timer stood still. With ``host_ntf_tready`` held low, learns and moves are dropped and counted once the queue is full, and aging waits.
 
 Host command stream
 -------------------

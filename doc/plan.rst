@@ -174,9 +174,9 @@ Lookups never wait on the invalidate network or on the notification stream.
 
 * An operation that answers with a fill is admitted only when the shard's fill queue has room for it.
 * A move, an age step or a host command is admitted only when the shard's invalidation queue has room for every invalidation that it can send.
-* An age step or a host command also waits for room in the notification queue.
-* A learn or a move that finds the notification queue full is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
-* H1 admits a source lookup without waiting for the invalidation queue, as it does a plain lookup. A source lookup that finds the station at another port moves it only when H5 finds room in the invalidation queue for its invalidations, counting those of the operations in H5 and H6. Otherwise the move is dropped and counted (home counter 4), the station keeps its old port, and the fill returns the old port with ``moved`` set and makes the requester a sharer. The station's next packet from the new port moves it again.
+* An age step or a host command also waits for room in the notification queue. Each shard queues eight notifications, and its last two places are kept for age-outs.
+* A learn or a move that finds its shard's queue holding six notifications, the one in H6 included, is dropped and counted, and the station's next packet learns or moves it again. The fill of its source lookup is still sent.
+* H1 admits a source lookup without waiting for the invalidation queue, as it does a plain lookup. A source lookup that finds the station at another port moves it only when H5 finds room in the shard's eight-entry invalidation queue for its invalidations, counting those of every operation in H2 to H6 and keeping one entry for the operation that H1 may admit in the same cycle. H1's own test counts the source lookups in H5 and H6 as well, so the queue never overflows. Otherwise the move is dropped and counted (home counter 4), the station keeps its old port, and the fill returns the old port with ``moved`` set and makes the requester a sharer. The station's next packet from the new port moves it again.
 
 Learning and aging
 ~~~~~~~~~~~~~~~~~~
@@ -188,8 +188,9 @@ The learn and age work runs in every shard pipeline. A central unit handles the 
 * An age sweep visits every bucket once per age period. Each dynamic entry's age is incremented, saturating at 7. An entry whose age reaches ``AGE_LIMIT`` is removed, its sharers are invalidated and the host is notified. At each period boundary the shard sends ``INV_AGE_TICK`` to every cache.
 * A refresh, or any source lookup that reaches home, clears the entry's age. ``AGE_LIMIT`` is at least 3, because a refresh can arrive anywhere in a period.
 * Static entries come only from host commands and never age. Host commands and their replies are two-beat AXI4-Stream messages.
-* A flush of dynamic entries removes one way per operation, visiting the two banks in turn, and sends that entry's sharers a key invalidation at once.
-* When sweep work and requests both wait, they take turns in H1.
+* A flush of dynamic entries removes one way per operation, visiting the two banks in turn, and sends that entry's sharers a key invalidation at once. Each shard sends at most one flush invalidation in 32 cycles. A shared way that finds none due is left and visited again. A cache takes one key invalidation in six cycles, so a move's invalidation waits behind at most one flush invalidation of each shard and is accepted about 31 cycles after it leaves H6.
+* When sweep work and requests both wait, they take turns in H1. Outside a flush, a sweep that owes two or more age steps goes first.
+* Owed age steps are counted, never dropped. A shard that owes 12 stops the age timer of the whole block until every shard owes fewer, so the step and tick of the timer wait as well.
 
 After ``rst_n`` each shard clears all its macros in 256 cycles, and its request ready stays low until then.
 
