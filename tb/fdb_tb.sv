@@ -15,6 +15,10 @@ module fdb_tb;
   // result may still show the table as it was this many cycles before the request was accepted.
   localparam int ACCEPT_SLACK = 32;
 
+  // New stations sent with notifications held in the host run. The notification queues of home take well under a
+  // hundred, so the rest must push the learns-dropped counter past 255.
+  localparam int HELD_STATIONS = 420;
+
   // Run options
   string test_name = "workload";
   int unsigned seed = 1;
@@ -2641,6 +2645,10 @@ module fdb_tb;
       int misses_after [$];
       int dropped_before;
       int dropped;
+      int full_before;
+      int full_after;
+      int full_candidates;
+      int sent_before;
 
       // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
       // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
@@ -2863,7 +2871,9 @@ module fdb_tb;
       wait_cycles(100);
       count_beats(500, baseline);
       read_counter(0, 1, dropped_before);
+      read_counter(0, 2, full_before);
       ntf_mode = 2;
+      sent_before = unpooled_stations.size();
       wait_cycles(400);
       station_port[sources[9]] = other_port(station_port[sources[9]]);
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 1);
@@ -2873,6 +2883,15 @@ module fdb_tb;
         if (held[p] < baseline[p] * 9 / 10)
           fail($sformatf("pipe %0d accepted %0d beats in 500 cycles with notifications held, %0d before", p,
                          held[p], baseline[p]));
+
+      // Keep the stream held until the new stations outnumber the notification queue and 300 more drops
+      start = cycle;
+      while (unpooled_stations.size() - sent_before < HELD_STATIONS && cycle - start < 8000) wait_cycles(50);
+      $display("[%0d] host: %0d new stations sent with notifications held", cycle,
+               unpooled_stations.size() - sent_before);
+      if (unpooled_stations.size() - sent_before < HELD_STATIONS)
+        fail($sformatf("only %0d new stations sent in %0d cycles with notifications held",
+                       unpooled_stations.size() - sent_before, cycle - start));
       stop_traffic();
       grow_pool = 1;
       wait_results(20000);
@@ -2883,16 +2902,27 @@ module fdb_tb;
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
 
-      // Each new station sent once is either notified or dropped, and the count must pass 255 to reach the high byte
+      // Each new station sent once is learned, dropped on the full queue (counter 1) or refused by a full bucket
+      // (counter 2, whose notification may have been dropped), and counter 1 must pass 255 to reach the high byte
       dropped = 0;
-      foreach (unpooled_stations[i]) if (is_absent(unpooled_stations[i])) dropped++;
+      full_candidates = 0;
+      foreach (unpooled_stations[i]) begin
+        if (!is_absent(unpooled_stations[i])) continue;
+        dropped++;
+        if (bucket_occupancy(unpooled_stations[i]) == 8) full_candidates++;
+      end
       read_counter(0, 1, value);
-      $display("[%0d] host: %0d of %0d new stations dropped, learns-dropped counter went from %0d to %0d", cycle,
-               dropped, unpooled_stations.size(), dropped_before, value);
+      read_counter(0, 2, full_after);
+      $display("[%0d] host: %0d of %0d new stations never learned, learns-dropped counter went from %0d to %0d, table-full counter from %0d to %0d (%0d never-learned stations in full buckets)",
+               cycle, dropped, unpooled_stations.size(), dropped_before, value, full_before, full_after,
+               full_candidates);
       if (value < 256) fail($sformatf("testbench left the learns-dropped counter at %0d, below its high byte", value));
-      if (value - dropped_before != dropped)
-        fail($sformatf("home counted %0d dropped learns, %0d new stations were never learned", value - dropped_before,
-                       dropped));
+      if (full_after - full_before > full_candidates)
+        fail($sformatf("home counted %0d table-full events, only %0d never-learned stations have a full bucket",
+                       full_after - full_before, full_candidates));
+      if (value - dropped_before + full_after - full_before != dropped)
+        fail($sformatf("home counted %0d dropped learns and %0d table-full events, %0d new stations were never learned",
+                       value - dropped_before, full_after - full_before, dropped));
     endtask
 
     // Six learns and a host insert of one empty bucket of shard 1. The learns reach the shard every other cycle,
