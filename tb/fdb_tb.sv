@@ -19,6 +19,9 @@ module fdb_tb;
   // hundred, so the rest must push the learns-dropped counter past 255.
   localparam int HELD_STATIONS = 420;
 
+  // Cycles an age-out notification may wait behind the others that home holds, about forty of two beats each
+  localparam int NOTICE_SLACK = 96;
+
   // Run options
   string test_name = "workload";
   int unsigned seed = 1;
@@ -4015,21 +4018,29 @@ module fdb_tb;
       stop_traffic();
       wait_results(20000);
 
+      // The learn lies between the packet's acceptance and its notification, and the removal before its
+      // notification. So the lower bound is taken from the acceptance and the upper one from the learn
+      // notification, with room for the age-out notification to wait behind every queued one.
       foreach (silent[i]) begin
         longint learned;
+        longint accepted;
+        longint aged;
         if (!learned_at.exists(silent[i])) continue;
         learned = learned_at[silent[i]];
+        accepted = last_sa_cycle[silent[i]];
         if (!aged_at.exists(silent[i])) begin
           fail($sformatf("silent station %h learned at %0d was not removed in 4 periods", silent[i], learned));
           continue;
         end
-        $display("[%0d] aging_load: silent station %0d learned at %0d, aged out at %0d, %0d.%02d periods", cycle, i,
-                 learned, aged_at[silent[i]], (aged_at[silent[i]] - learned) / period,
-                 (aged_at[silent[i]] - learned) % period * 100 / period);
-        if (aged_at[silent[i]] - learned < 2 * period || aged_at[silent[i]] - learned > 3 * period)
-          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, outside %0d to %0d",
-                         silent[i], learned, aged_at[silent[i]], aged_at[silent[i]] - learned, 2 * period,
-                         3 * period));
+        aged = aged_at[silent[i]];
+        $display("[%0d] aging_load: silent station %0d accepted at %0d, learned at %0d, aged out at %0d, %0d.%02d periods after its learn",
+                 cycle, i, accepted, learned, aged, (aged - learned) / period, (aged - learned) % period * 100 / period);
+        if (aged - accepted < 2 * period)
+          fail($sformatf("silent station %h accepted at %0d aged out at %0d, %0d cycles later, below %0d", silent[i],
+                         accepted, aged, aged - accepted, 2 * period));
+        if (aged - learned > 3 * period + NOTICE_SLACK)
+          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, above %0d", silent[i],
+                         learned, aged, aged - learned, 3 * period + NOTICE_SLACK));
       end
       // Stop aging with the clamped maximum period and limit, so that the counters settle before the final checks
       ring_write(0, 4, 8'd200);
