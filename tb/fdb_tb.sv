@@ -3961,6 +3961,9 @@ module fdb_tb;
       bit [59:0] candidates [$];
       int drops_before;
       int drops;
+      int full_before;
+      int full_after;
+      int never_learned;
       int value;
 
       $display("[%0d] aging_load: period 2^10 and limit 3 committed", cycle);
@@ -3990,6 +3993,7 @@ module fdb_tb;
       // Send candidates once each, 4 cycles apart, until eight of them are learned. A candidate whose learn was
       // dropped is never sent again, so every silent station has exactly one packet.
       read_counter(0, 1, drops_before);
+      read_counter(0, 2, full_before);
       for (int sent = 0; sent < 1500; sent++) begin
         bit [59:0] candidate = fresh_key(VLAN, 0, 0);
         int learned = 0;
@@ -4004,7 +4008,7 @@ module fdb_tb;
       foreach (candidates[i]) if (learned_at.exists(candidates[i])) silent.push_back(candidates[i]);
       foreach (silent[i]) if (learned_at[silent[i]] > last_learn) last_learn = learned_at[silent[i]];
       read_counter(0, 1, drops);
-      $display("[%0d] aging_load: %0d of %0d candidates learned from their one packet, learns-dropped counter went from %0d to %0d",
+      $display("[%0d] aging_load: %0d of %0d candidates learned so far, the others still wait for home, learns-dropped counter went from %0d to %0d",
                cycle, silent.size(), candidates.size(), drops_before, drops);
       if (silent.size() < 8) fail($sformatf("only %0d of %0d silent candidates were learned", silent.size(), candidates.size()));
 
@@ -4017,6 +4021,17 @@ module fdb_tb;
       end
       stop_traffic();
       wait_results(20000);
+
+      // Every candidate has its result now, so each must have been learned or counted as dropped or refused
+      never_learned = 0;
+      foreach (candidates[i]) if (!learned_at.exists(candidates[i])) never_learned++;
+      read_counter(0, 1, drops);
+      read_counter(0, 2, full_after);
+      $display("[%0d] aging_load: %0d of %0d candidates never learned, %0d learns dropped and %0d table-full events counted meanwhile",
+               cycle, never_learned, candidates.size(), drops - drops_before, full_after - full_before);
+      if (never_learned > drops - drops_before + full_after - full_before)
+        fail($sformatf("%0d candidates were never learned, home counted %0d dropped learns and %0d table-full events",
+                       never_learned, drops - drops_before, full_after - full_before));
 
       // The learn lies between the packet's acceptance and its notification, and the removal before its
       // notification. So the lower bound is taken from the acceptance and the upper one from the learn
