@@ -15,6 +15,13 @@ module fdb_tb;
   // result may still show the table as it was this many cycles before the request was accepted.
   localparam int ACCEPT_SLACK = 32;
 
+  // New stations sent with notifications held in the host run. The notification queues of home take well under a
+  // hundred, so the rest must push the learns-dropped counter past 255.
+  localparam int HELD_STATIONS = 420;
+
+  // Cycles an age-out notification may wait behind the others that home holds, about forty of two beats each
+  localparam int NOTICE_SLACK = 96;
+
   // Run options
   string test_name = "workload";
   int unsigned seed = 1;
@@ -2641,6 +2648,10 @@ module fdb_tb;
       int misses_after [$];
       int dropped_before;
       int dropped;
+      int full_before;
+      int full_after;
+      int full_candidates;
+      int sent_before;
 
       // The caches are empty here and every victim pointer is at way 0. first_keys take way 0 of every set and odd_keys
       // way 1 of the odd sets, and deleting them leaves stale entries in both ways. even_keys then go to way 1 of the
@@ -2863,7 +2874,9 @@ module fdb_tb;
       wait_cycles(100);
       count_beats(500, baseline);
       read_counter(0, 1, dropped_before);
+      read_counter(0, 2, full_before);
       ntf_mode = 2;
+      sent_before = unpooled_stations.size();
       wait_cycles(400);
       station_port[sources[9]] = other_port(station_port[sources[9]]);
       push_packet(0, sources[1], sources[9], station_port[sources[9]], 1);
@@ -2873,6 +2886,15 @@ module fdb_tb;
         if (held[p] < baseline[p] * 9 / 10)
           fail($sformatf("pipe %0d accepted %0d beats in 500 cycles with notifications held, %0d before", p,
                          held[p], baseline[p]));
+
+      // Keep the stream held until the new stations outnumber the notification queue and 300 more drops
+      start = cycle;
+      while (unpooled_stations.size() - sent_before < HELD_STATIONS && cycle - start < 8000) wait_cycles(50);
+      $display("[%0d] host: %0d new stations sent with notifications held", cycle,
+               unpooled_stations.size() - sent_before);
+      if (unpooled_stations.size() - sent_before < HELD_STATIONS)
+        fail($sformatf("only %0d new stations sent in %0d cycles with notifications held",
+                       unpooled_stations.size() - sent_before, cycle - start));
       stop_traffic();
       grow_pool = 1;
       wait_results(20000);
@@ -2883,16 +2905,27 @@ module fdb_tb;
       wait_port(sources[9], station_port[sources[9]], 4000, "move after the notification queue drained");
       wait_results(5000);
 
-      // Each new station sent once is either notified or dropped, and the count must pass 255 to reach the high byte
+      // Each new station sent once is learned, dropped on the full queue (counter 1) or refused by a full bucket
+      // (counter 2, whose notification may have been dropped), and counter 1 must pass 255 to reach the high byte
       dropped = 0;
-      foreach (unpooled_stations[i]) if (is_absent(unpooled_stations[i])) dropped++;
+      full_candidates = 0;
+      foreach (unpooled_stations[i]) begin
+        if (!is_absent(unpooled_stations[i])) continue;
+        dropped++;
+        if (bucket_occupancy(unpooled_stations[i]) == 8) full_candidates++;
+      end
       read_counter(0, 1, value);
-      $display("[%0d] host: %0d of %0d new stations dropped, learns-dropped counter went from %0d to %0d", cycle,
-               dropped, unpooled_stations.size(), dropped_before, value);
+      read_counter(0, 2, full_after);
+      $display("[%0d] host: %0d of %0d new stations never learned, learns-dropped counter went from %0d to %0d, table-full counter from %0d to %0d (%0d never-learned stations in full buckets)",
+               cycle, dropped, unpooled_stations.size(), dropped_before, value, full_before, full_after,
+               full_candidates);
       if (value < 256) fail($sformatf("testbench left the learns-dropped counter at %0d, below its high byte", value));
-      if (value - dropped_before != dropped)
-        fail($sformatf("home counted %0d dropped learns, %0d new stations were never learned", value - dropped_before,
-                       dropped));
+      if (full_after - full_before > full_candidates)
+        fail($sformatf("home counted %0d table-full events, only %0d never-learned stations have a full bucket",
+                       full_after - full_before, full_candidates));
+      if (value - dropped_before + full_after - full_before != dropped)
+        fail($sformatf("home counted %0d dropped learns and %0d table-full events, %0d new stations were never learned",
+                       value - dropped_before, full_after - full_before, dropped));
     endtask
 
     // Six learns and a host insert of one empty bucket of shard 1. The learns reach the shard every other cycle,
@@ -3928,6 +3961,9 @@ module fdb_tb;
       bit [59:0] candidates [$];
       int drops_before;
       int drops;
+      int full_before;
+      int full_after;
+      int never_learned;
       int value;
 
       $display("[%0d] aging_load: period 2^10 and limit 3 committed", cycle);
@@ -3957,6 +3993,7 @@ module fdb_tb;
       // Send candidates once each, 4 cycles apart, until eight of them are learned. A candidate whose learn was
       // dropped is never sent again, so every silent station has exactly one packet.
       read_counter(0, 1, drops_before);
+      read_counter(0, 2, full_before);
       for (int sent = 0; sent < 1500; sent++) begin
         bit [59:0] candidate = fresh_key(VLAN, 0, 0);
         int learned = 0;
@@ -3971,7 +4008,7 @@ module fdb_tb;
       foreach (candidates[i]) if (learned_at.exists(candidates[i])) silent.push_back(candidates[i]);
       foreach (silent[i]) if (learned_at[silent[i]] > last_learn) last_learn = learned_at[silent[i]];
       read_counter(0, 1, drops);
-      $display("[%0d] aging_load: %0d of %0d candidates learned from their one packet, learns-dropped counter went from %0d to %0d",
+      $display("[%0d] aging_load: %0d of %0d candidates learned so far, the others still wait for home, learns-dropped counter went from %0d to %0d",
                cycle, silent.size(), candidates.size(), drops_before, drops);
       if (silent.size() < 8) fail($sformatf("only %0d of %0d silent candidates were learned", silent.size(), candidates.size()));
 
@@ -3985,21 +4022,40 @@ module fdb_tb;
       stop_traffic();
       wait_results(20000);
 
+      // Every candidate has its result now, so each must have been learned or counted as dropped or refused
+      never_learned = 0;
+      foreach (candidates[i]) if (!learned_at.exists(candidates[i])) never_learned++;
+      read_counter(0, 1, drops);
+      read_counter(0, 2, full_after);
+      $display("[%0d] aging_load: %0d of %0d candidates never learned, %0d learns dropped and %0d table-full events counted meanwhile",
+               cycle, never_learned, candidates.size(), drops - drops_before, full_after - full_before);
+      if (never_learned > drops - drops_before + full_after - full_before)
+        fail($sformatf("%0d candidates were never learned, home counted %0d dropped learns and %0d table-full events",
+                       never_learned, drops - drops_before, full_after - full_before));
+
+      // The learn lies between the packet's acceptance and its notification, and the removal before its
+      // notification. So the lower bound is taken from the acceptance and the upper one from the learn
+      // notification, with room for the age-out notification to wait behind every queued one.
       foreach (silent[i]) begin
         longint learned;
+        longint accepted;
+        longint aged;
         if (!learned_at.exists(silent[i])) continue;
         learned = learned_at[silent[i]];
+        accepted = last_sa_cycle[silent[i]];
         if (!aged_at.exists(silent[i])) begin
           fail($sformatf("silent station %h learned at %0d was not removed in 4 periods", silent[i], learned));
           continue;
         end
-        $display("[%0d] aging_load: silent station %0d learned at %0d, aged out at %0d, %0d.%02d periods", cycle, i,
-                 learned, aged_at[silent[i]], (aged_at[silent[i]] - learned) / period,
-                 (aged_at[silent[i]] - learned) % period * 100 / period);
-        if (aged_at[silent[i]] - learned < 2 * period || aged_at[silent[i]] - learned > 3 * period)
-          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, outside %0d to %0d",
-                         silent[i], learned, aged_at[silent[i]], aged_at[silent[i]] - learned, 2 * period,
-                         3 * period));
+        aged = aged_at[silent[i]];
+        $display("[%0d] aging_load: silent station %0d accepted at %0d, learned at %0d, aged out at %0d, %0d.%02d periods after its learn",
+                 cycle, i, accepted, learned, aged, (aged - learned) / period, (aged - learned) % period * 100 / period);
+        if (aged - accepted < 2 * period)
+          fail($sformatf("silent station %h accepted at %0d aged out at %0d, %0d cycles later, below %0d", silent[i],
+                         accepted, aged, aged - accepted, 2 * period));
+        if (aged - learned > 3 * period + NOTICE_SLACK)
+          fail($sformatf("silent station %h learned at %0d aged out at %0d, %0d cycles later, above %0d", silent[i],
+                         learned, aged, aged - learned, 3 * period + NOTICE_SLACK));
       end
       // Stop aging with the clamped maximum period and limit, so that the counters settle before the final checks
       ring_write(0, 4, 8'd200);
