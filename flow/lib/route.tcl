@@ -114,9 +114,9 @@ if {![catch {extract_wires route}]} {
 # tree at the slow corner and late at the fast one, it stacked two to four buffers where the
 # extracted wires need one, and those paths then missed setup by up to 43 ps. The hold buffers on
 # failing setup paths go, and hold is repaired again on extracted wires, which leaves setup alone.
-# A second round runs only on a miss: in the cache, the first round aimed at 5 ps and its
-# reroute left -3.2 ps.
-for {set round 0} {$round < 2 && ![catch {extract_wires route}]} {incr round} {
+# Later rounds run only on a miss: in the cache, the first round aimed at 5 ps and its reroute
+# left -3.2 ps, and in home the second left -1.0 ps at shard 3's request inputs.
+for {set round 0} {$round < 3 && ![catch {extract_wires route}]} {incr round} {
   read_constraints
   set names {}
   foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
