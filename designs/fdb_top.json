@@ -85,7 +85,10 @@
       "+test=ecc",
       "+test=resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=flush_moves",
+      "+test=learns",
+      "+test=aging_load"
     ]
   },
   "spec": "doc/interface.rst",
