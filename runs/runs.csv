@@ -170,3 +170,18 @@ fdb_top-t8,fdb_top,finish,-11.7,-53.4,11.2,,0,,27840
 fdb_top-r19,fdb_top,groute,-38.5,-641.2,10.7,1970,,,27809
 fdb_top-r19,fdb_top,finish,-15.2,-58.9,7.6,,0,362597,27809
 revb-r4,fdb_top,eco,5.2,0.0,7.6,,0,362597,27811
+faults-t1,fdb_cache,finish,4.7,0.0,10.2,,0,,76440
+faults-t1,fdb_home,finish,0.5,0.0,2.1,,0,,111251
+faults-t1,fdb_top,finish,-35.4,-467.8,11.6,,0,,28100
+faults-t2,fdb_home,finish,-1.1,-1.3,6.8,,0,,111649
+faults-t2,fdb_top,finish,-15.3,-61.6,11.3,,0,,27298
+faults-t2,fdb_cache,eco,1.7,0.0,10.2,,0,,76197
+faults-t2,fdb_top,eco,-5.8,-5.8,11.9,,0,,27298
+faults-t3,fdb_home,finish,-0.2,-0.2,6.7,,0,,111657
+faults-t3,fdb_top,groute,-64.6,-1774.4,12.1,189,,,27658
+faults-t3,fdb_top,finish,-22.3,-364.7,10.3,,0,,27658
+faults-t3,fdb_top,eco,-28.3,-90.4,11.3,,0,,27692
+faults-t3,fdb_top,flat-slow,3.2,0.0,23.1,,,,
+faults-t3,fdb_top,flat-fast,103.7,0.0,8.0,,,,
+faults-t3,fdb_top_revb,flat-slow,-14.2,-175.4,23.1,,,,
+faults-t3,fdb_top_revb,flat-fast,107.8,0.0,8.0,,,,
