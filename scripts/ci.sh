@@ -94,6 +94,10 @@ for level in "${levels[@]}"; do
   start_step "equivalence-$level" make THREADS=4 "equiv-${level#fdb_}"
 done
 
+# Run the whole bench list meanwhile, since its depth-48 build is not one that sign-off's bench
+# check makes
+start_step bench make bench
+
 # Hold the placed levels to the floorplan and scan targets, and the flow's results to the
 # pending list
 step floorplan make check-floorplan
