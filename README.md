@@ -6,9 +6,20 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit `a2942c8` (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) rebuilt every level and revision to GDS and gave SIGNOFF PASS at every level of both revisions: `fdb_cache`, `fdb_home` and `fdb_top`, and rev B's `fdb_cache_revb` and `fdb_top_revb`. Of the project's own checks in the same run, the floorplan and layout targets, scan shift, flat timing, the four-state simulation, the summed IR drop and rev B's budgets pass. The clock-tree check fails, and the clock-tree comparison fails on the same figure: home's skew is 60.4 ps against the specification's 60 ps, set by the clock pin of one SRAM, and three attempts, and a fourth tried after the run, have not brought it within the limit. Release 1.0 is commit `a2942c8`, with that item open. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge (2.42% of its cells), and the cache takes the spare hold buffers off its pipe request inputs (1.86% of its cells), with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause. The RTL is frozen (below).
+**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`), and the mended RTL has been laid out at every level and revision (runs fdb_cache-r21, fdb_home-r22, fdb_top-r20 and revb-r5) but not yet signed off: `make signoff` has not run to its end on it. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the table below gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
 
-## Targets and results
+## Mended RTL
+
+| Target (specification) | Measured | Run | State |
+|---|---|---|---|
+| Bench | 14 passed, 0 failed (69.2 s of runs), the fault report's cases included: flush_moves, learns, aging_load and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `bf87e50` | met |
+| Setup and hold after routing (flow) | cache +4.7 / +10.2 ps, home +0.3 / +0.9 ps, top -17.9 / +10.7 ps; rev B: cache +1.7 / +10.2 ps, top -13.9 / +10.1 ps | fdb_cache-r21, fdb_home-r22, fdb_top-r20, revb-r5 | top open at the notification outputs |
+| Cells as routed | cache 76,440, home 111,985, top 28,203 | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | as release 1.0, over the estimates |
+| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²) | fdb_cache-r21, fdb_home-r22 | met |
+| Rev B: at most 3% of each level's standard cells | cache 1,315 of 76,440 (1.72%), top 707 of 28,203 (2.51%) | revb-r5 | met |
+| Flat timing, both revisions | rev A +3.2 ps setup (SS func), +8.0 ps hold (FF); rev B -14.2 ps setup at `host_ntf_tready` | make flat-timing, make flat-timing-revb on trial faults-t3 | rev B open |
+
+## Targets and results of release 1.0
 
 Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. Rev A's databases are cache r20 and home r21, rebuilt in this round with the same checksums as those built from commit `c894590` ([runs/outline-r1.rst](runs/outline-r1.rst), [runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)), and top r19 (commit `3c275ba`, [runs/host-streams-r2.rst](runs/host-streams-r2.rst)); rev B's are the cache of run revb-r3 and the top of run revb-r4. The clean-checkout run signoff-r8 of commit `a2942c8` rebuilt all of them with the same cell counts and flow figures, and every sign-off figure below comes from it unless the row names another run; earlier whole runs of the same databases are in [runs/signoff-r5.rst](runs/signoff-r5.rst) and [runs/signoff-r7.rst](runs/signoff-r7.rst). "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
 
@@ -41,7 +52,7 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 
 ## RTL freeze
 
-The RTL is frozen at commit `23f557f`, the last commit that changed `rtl/`. From then on an RTL change needs a reason from a report, a review or a failing test, cited in its commit message. doc/plan.rst says the same.
+The RTL was frozen at commit `23f557f`. From then on an RTL change needs a reason from a report, a review or a failing test, cited in its commit message. doc/plan.rst says the same. The mends of the fault report changed `rtl/` in commits `cd353e3`, `e6d312b`, `9fd2884`, `c730bbc`, `adbd6d8` and `1bfafc5`, each citing it.
 
 ## Repository
 
@@ -86,17 +97,19 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 
 Each check that the project writes has been seen to fail on a bad input (`make check-targets-bad`, `make check-legal-bad`, `make clock-compare-bad`, `make flow-results-bad`, and the cases in runs/scan_shift-r1.rst and runs/flat_timing-r1.rst).
 
-CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list, and on a listed item whose figure is worse than its row's or whose failing ends are others than those the row names) and the equivalence check of every level. In the local run ci-r1 ([runs/signoff-r4.rst](runs/signoff-r4.rst)) the top's mutant check alone took 1,794 s on four cores and ran by itself for its last 14 minutes, so CI gives the top's function checks eight cores and the partitions' three (commit `cd1ca8a`). With that split, CI passed in 2,247 s on the last landing (commit `1dd037e`), over the specification's aim of 30 minutes (1,800 s); CI's record gives no time per step, so which step sets the total is not known.
+CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,coverage,mutants` at each level while the partitions' flows run beside them, the flow at full size through the finishing stage at every level, `signoff run --early` on each placed level, the floorplan and scan check, the flow-results gate (`scripts/flow_results.py`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro, an unconnected supply, an unrouted net, a router violation or negative slack that `signoff/pending` does not list, and on a listed item whose figure is worse than its row's or whose failing ends are others than those the row names) and the equivalence check of every level. In the local run ci-r1 ([runs/signoff-r4.rst](runs/signoff-r4.rst)) the top's mutant check alone took 1,794 s on four cores and ran by itself for its last 14 minutes, so CI gives the top's function checks eight cores and the partitions' three (commit `cd1ca8a`). With that split, CI passed in 1,368 s on the landing of commit `82ed95b`, within the specification's aim of 30 minutes (1,800 s). CI also runs `make bench`, whose depth-48 build sign-off's bench check does not make.
 
 ## Open items
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Home's clock skew in flat timing is 60.4 ps at the slow corner and 60.3 ps at the fast one, against the specification's 60 ps (`make clock-tree` in signoff-r8). The latest sink is the clock pin of one SRAM in shard 0, whose own buffer hangs on a feed net whose driver the tree builder sized for its leaves only. Three attempts missed: a buffer halfway to the SRAM made home's tree later ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst)); the feed drivers sized to BUFx24 gave 50.2 ps but clocked shard 1's request input registers early, so home's sign-off missed setup there by 1.4 ps; with the host branch's buffers sized as well, 53.6 ps, and home still missed by 0.8 ps ([runs/signoff-r7.rst](runs/signoff-r7.rst)). A fourth attempt, tried on a copy of the release build and not landed, hung the SRAM buffers on twins of their feed drivers: skew 56.5 ps, but home's sign-off missed setup by 2.9 ps at the same inputs and flat timing by 4.3 ps at the host outputs ([runs/signoff-r8.rst](runs/signoff-r8.rst)). The block's skew (103.9 ps) and every insertion are met. `make clock-compare` fails on the same figure, and rev B changes it by at most 0.3 ps.
+- The mended RTL is not signed off: `make signoff` has not run to its end on it, so its mutant, gate-level, power, IR, DRC and LVS figures are not known yet.
+- The host stream ends have almost no margin between the two revisions. Home's notification output flops launch the outputs toward the west edge in rev A and capture `host_ntf_tready` from the east edge in rev B, so moving those flops' clock trades one against the other. On trial faults-t3 the top's sign-off timing missed the notification outputs by 14.6 ps and flat timing of rev B missed `host_ntf_tready` by 14.2 ps. On release 1.0's databases flat timing of rev B, first run in this round, missed by 4.0 ps at `host_cmd_tdata[55]` and `host_ntf_tready` once its `pipe_rsp_ready` miss was mended ([runs/faults-r1.rst](runs/faults-r1.rst)).
+- The flow's timer and sign-off's disagree on the top's host outputs. On trial faults-t3 they took the top's reference register at 416.7 and 484.8 ps and the west chain at 255 and 298 ps. On release 1.0 the flow read -15.2 ps where sign-off met 8.8 ps, and the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
+- Home's clock skew: 61.6 ps at the slow corner and 60.3 ps at the fast one on trial faults-t3 (60.4 and 60.3 ps on release 1.0), against 60 ps, set by the clock pin of one SRAM in shard 0 whose buffer hangs 91 um from its feed net. The block's skew came to 122.0 ps at the slow corner there, against 120 ps. Five attempts have missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- The flow's timer reads the top's host outputs about 20 ps worse and its inputs better than sign-off does. With sign-off's parasitics read in, the flow's timer gives sign-off's figures ([runs/revb-r3.rst](runs/revb-r3.rst)), and the database read into OpenROAD and extracted as sign-off extracts it reproduces sign-off's host ends exactly ([runs/host-streams-r2.rst](runs/host-streams-r2.rst)), so the gap lies in the extraction: sign-off's gives 7.1% less capacitance and 1.3% more resistance on the same nets, for a reason not yet traced.
-- Mutant survivors: every level meets 85%. The new cases catch cache mutants 4, 93 and 109 and the top's control 90; the top's 1, 26 and 91 and home's 23 are argued equivalent, and the top's 20 and 29 and control 93 of top and home change only what the interface leaves free ([runs/mutants-r2.rst](runs/mutants-r2.rst)). The interface has no rule for aging while notifications are held back, and reading the RTL shows that owed age steps saturate at 15, so an entry may then be removed later than the age limit. This was not simulated.
-- Global routing still overflows against the adjusted capacity: 43 tracks in a cache, 75 in home and 1,970 at the top (r19), on edges with free tracks, mostly in the band where home's host pins, the host cells and the network logic meet. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
-- CI passed in 2,247 s on the last landing, over the specification's aim of 30 minutes (see Using it).
+- Mutant survivors on release 1.0: every level met 85% ([runs/mutants-r2.rst](runs/mutants-r2.rst)). No committed bench case holds the notification stream through an age period, so the age timer's stop while a shard owes 12 steps has been seen only in a simulation outside the bench.
+- The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
+- Global routing still overflows against the adjusted capacity: 138 tracks in a cache, 141 in home and 888 at the top (runs fdb_cache-r21, fdb_home-r22, fdb_top-r20), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
