@@ -185,3 +185,11 @@ faults-t3,fdb_top,flat-slow,3.2,0.0,23.1,,,,
 faults-t3,fdb_top,flat-fast,103.7,0.0,8.0,,,,
 faults-t3,fdb_top_revb,flat-slow,-14.2,-175.4,23.1,,,,
 faults-t3,fdb_top_revb,flat-fast,107.8,0.0,8.0,,,,
+fdb_cache-r21,fdb_cache,groute,2.0,0.0,7.9,138,,,76351
+fdb_cache-r21,fdb_cache,finish,4.7,0.0,10.2,,0,42188,76440
+fdb_home-r22,fdb_home,groute,-20.4,-1099.3,6.9,141,,,111678
+fdb_home-r22,fdb_home,finish,0.3,0.0,0.9,,0,116364,111985
+fdb_top-r20,fdb_top,groute,-72.2,-2127.9,11.2,888,,,28203
+fdb_top-r20,fdb_top,finish,-17.9,-109.3,10.7,,0,365148,28203
+revb-r5,fdb_cache,eco,1.7,0.0,10.2,,0,42188,76197
+revb-r5,fdb_top,eco,-13.9,-38.1,10.1,,0,365148,28237

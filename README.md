@@ -2,9 +2,9 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r19](runs/fdb_top-r19-finish.png)
+![The finished top level, run fdb_top-r20](runs/fdb_top-r20-finish.png)
 
-The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r20 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
 **Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`), and the mended RTL has been laid out at every level and revision (runs fdb_cache-r21, fdb_home-r22, fdb_top-r20 and revb-r5) but not yet signed off: `make signoff` has not run to its end on it. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the table below gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
 
@@ -15,7 +15,7 @@ The picture shows the finished top level of run fdb_top-r19, 1,050 x 345.33 um: 
 | Bench | 14 passed, 0 failed (69.2 s of runs), the fault report's cases included: flush_moves, learns, aging_load and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `bf87e50` | met |
 | Setup and hold after routing (flow) | cache +4.7 / +10.2 ps, home +0.3 / +0.9 ps, top -17.9 / +10.7 ps; rev B: cache +1.7 / +10.2 ps, top -13.9 / +10.1 ps | fdb_cache-r21, fdb_home-r22, fdb_top-r20, revb-r5 | top open at the notification outputs |
 | Cells as routed | cache 76,440, home 111,985, top 28,203 | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | as release 1.0, over the estimates |
-| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²) | fdb_cache-r21, fdb_home-r22 | met |
+| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | met |
 | Rev B: at most 3% of each level's standard cells | cache 1,315 of 76,440 (1.72%), top 707 of 28,203 (2.51%) | revb-r5 | met |
 | Flat timing, both revisions | rev A +3.2 ps setup (SS func), +8.0 ps hold (FF); rev B -14.2 ps setup at `host_ntf_tready` | make flat-timing, make flat-timing-revb on trial faults-t3 | rev B open |
 
