@@ -45,9 +45,14 @@ module fdb_home_fifo #(
   end
 
 `ifndef SYNTHESIS
-  // Stop the simulation on an overflow, since the storage would silently lose the oldest entry
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // Stop the simulation on an overflow, since the storage would silently lose the oldest entry.
+  // Check only after a reset, because a simulation from a random start holds any count before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
         else $error("%m: push into a full queue of %0d entries", DEPTH);
     end

@@ -134,9 +134,14 @@ module fdb_home_write_buffer
 
 `ifndef SYNTHESIS
   // Stop the simulation on a deposit that finds neither its bucket nor a free entry, since it
-  // would be lost
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // would be lost. Check only after a reset, because a simulation from a random start holds any
+  // state before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(deposit_share_valid && share_load == '0))
         else $error("%m: sharer word deposited into a full buffer");
       assert (!(deposit_data_valid && data_load == '0))
