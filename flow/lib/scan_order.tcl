@@ -215,11 +215,11 @@ foreach {domain count} $scan_chains {
     if {$output_cell eq ""} { error "scan order: no buffer of its own drives scan_out\[$chain\]" }
 
     # Wire scan_in, each flop's output to the next one's scan input, and the last to the buffer.
-    # Start past the port buffer, where the level placed one beside the pin.
+    # Start past the port buffer, where the level or the stitch placed one.
     set net [$in_port getNet]
     foreach pin [$net getITerms] {
       set inst [$pin getInst]
-      if {[string match port_* [$inst getName]] && [[$pin getMTerm] getName] eq "A"} { set net [[$inst findITerm Y] getNet] }
+      if {[regexp {^(port_|scan_in_buffer_)} [$inst getName]] && [[$pin getMTerm] getName] eq "A"} { set net [[$inst findITerm Y] getNet] }
     }
     set chain_leaves {}
     set crossings 0

@@ -32,11 +32,11 @@ foreach {domain count} $scan_chains {
   incr first $count
 }
 
-# Step from a port's net through its port buffer, where the level placed one beside the pin
+# Step from a port's net through its port buffer, where the level or the stitch placed one
 proc past_port_buffer {net near far} {
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[string match port_* [$inst getName]] && [[$pin getMTerm] getName] eq $near} {
+    if {[regexp {^(port_|scan_in_buffer_)} [$inst getName]] && [[$pin getMTerm] getName] eq $near} {
       return [[$inst findITerm $far] getNet]
     }
   }
@@ -67,7 +67,20 @@ foreach {domain count} $scan_chains {
 
     # Wire scan_in, each flop's output to the next one's scan input, and the last to scan_out
     set chain [lindex $ports($domain) $column]
-    set net [past_port_buffer [[$block findBTerm "scan_in\[$chain\]"] getNet] A Y]
+    set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [past_port_buffer $in_net A Y]
+
+    # Buffer a scan input that the level left bare, since it had no load when the ports were
+    # buffered, and keep the buffer from repair
+    if {$net eq $in_net} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+      set net [odb::dbNet_create $block "scan_in_buffer_${chain}_out"]
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[[lindex $order 0] getLocation]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+    }
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set output [$inst findITerm QN]
