@@ -87,8 +87,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=flush_moves",
-      "+test=learns",
-      "+test=aging_load"
+      "+test=aging_load_learns"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,8 +20,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=flush_moves"
-  "+test=learns"
-  "+test=aging_load"
+  "+test=aging_load_learns"
   "48:+test=aging_load"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi

@@ -4067,6 +4067,21 @@ module fdb_tb;
       $display("[%0d] aging_load: %0d learns dropped and %0d age-outs counted", cycle, drops, value);
     endtask
 
+    // Run the aging case first, so that it starts from a reset as it does alone and its silent stations are timed
+    // without the age-outs of the stations that the learns cases leave. The learns cases need only an idle block,
+    // which the aging case's last commit leaves and the counters confirm.
+    static task automatic test_aging_load_learns();
+      test_aging_load();
+
+      // Confirm idle, restore reset settings
+      check_idle_counters();
+      clear_pools();
+      packet_age_checks = 1;
+      $display("[%0d] aging_load_learns: aging case done, learns cases from here", cycle);
+
+      test_learns();
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -4209,6 +4224,7 @@ module fdb_tb;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
       "aging_load": watchdog_cycles = 40000;
+      "aging_load_learns": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -4240,6 +4256,7 @@ module fdb_tb;
       "flush_moves": bench::test_flush_moves();
       "learns": bench::test_learns();
       "aging_load": bench::test_aging_load();
+      "aging_load_learns": bench::test_aging_load_learns();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
