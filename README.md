@@ -12,7 +12,7 @@ The picture shows the finished top level of run fdb_top-r20 on the mended RTL, 1
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 14 passed, 0 failed (69.2 s of runs), the fault report's cases included: flush_moves, learns, aging_load and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `bf87e50` | met |
+| Bench | 13 passed, 0 failed (58.3 s of runs), the fault report's cases included: flush_moves, aging_load_learns (the aging-load case and then the learns cases in one run) and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `ae6417c` | met |
 | Setup and hold after routing (flow) | cache +4.7 / +10.2 ps, home +0.3 / +0.9 ps, top -17.9 / +10.7 ps; rev B: cache +1.7 / +10.2 ps, top -13.9 / +10.1 ps | fdb_cache-r21, fdb_home-r22, fdb_top-r20, revb-r5 | top open at the notification outputs |
 | Cells as routed | cache 76,440, home 111,985, top 28,203 | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | as release 1.0, over the estimates |
 | Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | met |
