@@ -193,3 +193,11 @@ fdb_top-r20,fdb_top,groute,-72.2,-2127.9,11.2,888,,,28203
 fdb_top-r20,fdb_top,finish,-17.9,-109.3,10.7,,0,365148,28203
 revb-r5,fdb_cache,eco,1.7,0.0,10.2,,0,42188,76197
 revb-r5,fdb_top,eco,-13.9,-38.1,10.1,,0,365148,28237
+fdb_cache-r22,fdb_cache,groute,1.9,0.0,7.5,173,,,75538
+fdb_cache-r22,fdb_cache,finish,4.2,0.0,9.7,,0,42188,75682
+fdb_home-r23,fdb_home,groute,-20.5,-544.4,5.2,65,,,112472
+fdb_home-r23,fdb_home,finish,0.3,0.0,8.9,,0,116364,112764
+fdb_top-r21,fdb_top,groute,-40.5,-407.6,6.5,222,,,28684
+fdb_top-r21,fdb_top,finish,-15.5,-113.5,11.0,,0,365148,28684
+revb-r6,fdb_cache,eco,3.7,0.0,9.7,,0,42188,75624
+revb-r6,fdb_top,eco,-27.7,-163.6,10.4,,0,365148,28684

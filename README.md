@@ -2,21 +2,24 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r20](runs/fdb_top-r20-finish.png)
+![The finished top level, run fdb_top-r21](runs/fdb_top-r21-finish.png)
 
-The picture shows the finished top level of run fdb_top-r20 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r21 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`), and the mended RTL has been laid out at every level and revision (runs fdb_cache-r21, fdb_home-r22, fdb_top-r20 and revb-r5) but not yet signed off: `make signoff` has not run to its end on it. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the table below gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). One `make signoff` from a clean checkout of commit `cfe2edb` (run signoff-r9, [runs/signoff-r9.rst](runs/signoff-r9.rst)) rebuilt every level and revision of the mended RTL to GDS. Its partitions met slack, DRC, LVS, power, IR, mutants and the locked goals, and failed three checks: sign-off's limit of 12 bench runs (at every level), a gate-level simulation stopped by a new overflow assertion before reset, and a scan input without a buffer in the cache. Each of the three is mended in a later commit, which no sign-off has run on yet. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Mended RTL
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Bench | 13 passed, 0 failed (58.3 s of runs), the fault report's cases included: flush_moves, aging_load_learns (the aging-load case and then the learns cases in one run) and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `ae6417c` | met |
-| Setup and hold after routing (flow) | cache +4.7 / +10.2 ps, home +0.3 / +0.9 ps, top -17.9 / +10.7 ps; rev B: cache +1.7 / +10.2 ps, top -13.9 / +10.1 ps | fdb_cache-r21, fdb_home-r22, fdb_top-r20, revb-r5 | top open at the notification outputs |
-| Cells as routed | cache 76,440, home 111,985, top 28,203 | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | as release 1.0, over the estimates |
-| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_cache-r21, fdb_home-r22, fdb_top-r20 | met |
-| Rev B: at most 3% of each level's standard cells | cache 1,315 of 76,440 (1.72%), top 707 of 28,203 (2.51%) | revb-r5 | met |
+| Sign-off of the partitions | fdb_cache SIGNOFF FAIL (25 passed; design, gatesim, electrical), fdb_home SIGNOFF FAIL (27 passed; design), fdb_cache_revb SIGNOFF FAIL (26 passed; design, gatesim, electrical) | signoff-r9, commit `cfe2edb` | each failure mended after the run, not yet signed off |
+| Setup / hold in sign-off | cache +5.6 / +11.5 ps, home +0.5 / +7.5 ps, rev B's cache +0.4 / +11.5 ps | signoff-r9 | met |
+| Power, IR, mutants | cache 43.3 mW, 1.54%, 90% and 90%; home 137.6 mW, 0.57%, 93.3% and 80% | signoff-r9 | met; power and IR are estimates |
+| Setup and hold after routing (flow) | cache +4.2 / +9.7 ps, home +0.3 / +8.9 ps, top -15.5 / +11.0 ps; rev B: cache +3.7 / +9.7 ps, top -27.7 / +10.4 ps | fdb_cache-r22, fdb_home-r23, fdb_top-r21, revb-r6, on commit `debdc4e` | top open at the notification outputs |
+| Cells as routed | cache 75,682, home 112,764, top 28,684 | fdb_cache-r22, fdb_home-r23, fdb_top-r21 | as release 1.0, over the estimates |
+| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_home-r23, fdb_top-r21; goals check in signoff-r9 for the partitions | met |
+| Rev B: at most 3% of each level's standard cells | cache 972 of 75,682 (1.28%), top 670 of 28,684 (2.34%) | revb-r6 | met |
 | Flat timing, both revisions | rev A +3.2 ps setup (SS func), +8.0 ps hold (FF); rev B -14.2 ps setup at `host_ntf_tready` | make flat-timing, make flat-timing-revb on trial faults-t3 | rev B open |
 
 ## Targets and results of release 1.0
@@ -110,6 +113,6 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - `signoff run --release` has not been run, since the release bars admit no open item.
 - Mutant survivors on release 1.0: every level met 85% ([runs/mutants-r2.rst](runs/mutants-r2.rst)). No committed bench case holds the notification stream through an age period, so the age timer's stop while a shard owes 12 steps has been seen only in a simulation outside the bench.
 - The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
-- Global routing still overflows against the adjusted capacity: 138 tracks in a cache, 141 in home and 888 at the top (runs fdb_cache-r21, fdb_home-r22, fdb_top-r20), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
+- Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 222 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r21), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
