@@ -55,6 +55,23 @@ are typical only. The three failures, and what followed:
 
 These three changes came after the run and have not been signed off.
 
+Top
+---
+
+The top's run then read the partitions' reports of this run:
+
+==========  =======================================================  ================
+Level       Verdict                                                  Setup / hold
+==========  =======================================================  ================
+fdb_top     SIGNOFF FAIL: 27 passed; failed design, levels           +12.1 / +10.4 ps
+==========  =======================================================  ================
+
+Levels failed because the partitions' reports say FAIL. Slack met every mode and corner, the
+notification outputs by 13.6 ps (``u_home/host_ntf_tdata[58]``), where the flow's timer read
+-17.9 ps. Power is 317.7 mW and the static drop 0.92% (estimates), mutants 86.7% and 75%, and
+DRC, LVS and the die-area goal (365,148 um2) pass. Rev B's top and the project's own checks ran
+after this record was written.
+
 After the run
 -------------
 

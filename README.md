@@ -6,16 +6,16 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r21 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). One `make signoff` from a clean checkout of commit `cfe2edb` (run signoff-r9, [runs/signoff-r9.rst](runs/signoff-r9.rst)) rebuilt every level and revision of the mended RTL to GDS. Its partitions met slack, DRC, LVS, power, IR, mutants and the locked goals, and failed three checks: sign-off's limit of 12 bench runs (at every level), a gate-level simulation stopped by a new overflow assertion before reset, and a scan input without a buffer in the cache. Each of the three is mended in a later commit, which no sign-off has run on yet. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). One `make signoff` from a clean checkout of commit `cfe2edb` (run signoff-r9, [runs/signoff-r9.rst](runs/signoff-r9.rst)) rebuilt every level and revision of the mended RTL to GDS. Its partitions met slack, DRC, LVS, power, IR, mutants and the locked goals, and failed three checks: sign-off's limit of 12 bench runs (at every level), a gate-level simulation stopped by a new overflow assertion before reset, and a scan input without a buffer in the cache. Each of the three is mended in a later commit, which no sign-off has run on yet. The top's run met slack (+12.1 ps) and every check but the bench-run limit and the partitions' verdicts. Rev B's top and the project's own checks of that run are not recorded here. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing had missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Mended RTL
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Bench | 13 passed, 0 failed (58.3 s of runs), the fault report's cases included: flush_moves, aging_load_learns (the aging-load case and then the learns cases in one run) and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `ae6417c` | met |
-| Sign-off of the partitions | fdb_cache SIGNOFF FAIL (25 passed; design, gatesim, electrical), fdb_home SIGNOFF FAIL (27 passed; design), fdb_cache_revb SIGNOFF FAIL (26 passed; design, gatesim, electrical) | signoff-r9, commit `cfe2edb` | each failure mended after the run, not yet signed off |
-| Setup / hold in sign-off | cache +5.6 / +11.5 ps, home +0.5 / +7.5 ps, rev B's cache +0.4 / +11.5 ps | signoff-r9 | met |
-| Power, IR, mutants | cache 43.3 mW, 1.54%, 90% and 90%; home 137.6 mW, 0.57%, 93.3% and 80% | signoff-r9 | met; power and IR are estimates |
+| Sign-off | fdb_cache SIGNOFF FAIL (25 passed; design, gatesim, electrical), fdb_home SIGNOFF FAIL (27 passed; design), fdb_cache_revb SIGNOFF FAIL (26 passed; design, gatesim, electrical), fdb_top SIGNOFF FAIL (27 passed; design, levels) | signoff-r9, commit `cfe2edb` | each failure mended after the run, not yet signed off |
+| Setup / hold in sign-off | cache +5.6 / +11.5 ps, home +0.5 / +7.5 ps, top +12.1 / +10.4 ps (notification outputs +13.6 ps), rev B's cache +0.4 / +11.5 ps | signoff-r9 | met |
+| Power, IR, mutants | cache 43.3 mW, 1.54%, 90% and 90%; home 137.6 mW, 0.57%, 93.3% and 80%; top 317.7 mW, 0.92%, 86.7% and 75% | signoff-r9 | met; power and IR are estimates |
 | Setup and hold after routing (flow) | cache +4.2 / +9.7 ps, home +0.3 / +8.9 ps, top -15.5 / +11.0 ps; rev B: cache +3.7 / +9.7 ps, top -27.7 / +10.4 ps | fdb_cache-r22, fdb_home-r23, fdb_top-r21, revb-r6, on commit `debdc4e` | top open at the notification outputs |
 | Cells as routed | cache 75,682, home 112,764, top 28,684 | fdb_cache-r22, fdb_home-r23, fdb_top-r21 | as release 1.0, over the estimates |
 | Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_home-r23, fdb_top-r21; goals check in signoff-r9 for the partitions | met |
@@ -107,7 +107,7 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
 - The mended RTL is not signed off: `make signoff` has not run to its end on it, so its mutant, gate-level, power, IR, DRC and LVS figures are not known yet.
-- The host stream ends have almost no margin between the two revisions. Home's notification output flops launch the outputs toward the west edge in rev A and capture `host_ntf_tready` from the east edge in rev B, so moving those flops' clock trades one against the other. On trial faults-t3 the top's sign-off timing missed the notification outputs by 14.6 ps and flat timing of rev B missed `host_ntf_tready` by 14.2 ps. On release 1.0's databases flat timing of rev B, first run in this round, missed by 4.0 ps at `host_cmd_tdata[55]` and `host_ntf_tready` once its `pipe_rsp_ready` miss was mended ([runs/faults-r1.rst](runs/faults-r1.rst)).
+- The host stream ends have little margin between the two revisions. Home's notification output flops launch the outputs toward the west edge in rev A and capture `host_ntf_tready` from the east edge in rev B, so moving those flops' clock trades one against the other. The top of signoff-r9 met the outputs by 13.6 ps in sign-off, but on trial faults-t3 of the same RTL sign-off missed them by 14.6 ps, and flat timing of rev B missed `host_ntf_tready` by 14.2 ps there. On release 1.0's databases flat timing of rev B, first run in this round, missed by 4.0 ps at `host_cmd_tdata[55]` and `host_ntf_tready` once its `pipe_rsp_ready` miss was mended ([runs/faults-r1.rst](runs/faults-r1.rst)).
 - The flow's timer and sign-off's disagree on the top's host outputs. On trial faults-t3 they took the top's reference register at 416.7 and 484.8 ps and the west chain at 255 and 298 ps. On release 1.0 the flow read -15.2 ps where sign-off met 8.8 ps, and the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew: 61.6 ps at the slow corner and 60.3 ps at the fast one on trial faults-t3 (60.4 and 60.3 ps on release 1.0), against 60 ps, set by the clock pin of one SRAM in shard 0 whose buffer hangs 91 um from its feed net. The block's skew came to 122.0 ps at the slow corner there, against 120 ps. Five attempts have missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
