@@ -152,31 +152,37 @@ puts "flow: [llength $host_pins] host pins west, [llength $ring_pins] ring pins 
 # Each host net gets a cell in a region of the band above home's host pins and a chain of
 # repeaters along the strip toward its edge, the last beside the host pin as its port buffer, all
 # held from repair. The wires stay at single width: double width and spacing on M6 broke the
-# deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). Over the
-# 520 um from home's pins to the edge, the sum of the notification outputs' and host_ntf_tready's
-# slacks, which the chain's length fixes, came to -21.7 ps with six BUFx12f repeaters, +15.5 and
-# -31.7 ps with four (on home's views of r16 and r21), -11.6 ps with three, -22.9 ps with six
-# INVx8 stages, five repeaters and the hub, and -13.6 ps with six INVx13 stages (trial routes
-# beside fdb_top-r14 to r16). In rev B the cells above home stay and only the repeaters move
-# east.
+# deck's spacing and bend rules and gained about 10 ps (fdb_top-r13, run signoff-r1). In rev B
+# the cells above home stay and only the repeaters move east.
+# Over a 100 um stage the chains spent about 40 ps in the wire and 15 ps in the inverter. With
+# five repeaters on every chain sign-off missed the notification outputs by up to 10 ps and met
+# the host inputs, host_ntf_tready aside, by more than 30 ps. So the outputs take seven and the
+# inputs keep five, since rev B moves every repeater and may change at most 3% of the top's cells.
 set buffer_master INVx13_ASAP7_75t_SL
-set repeaters 5
+array set repeaters {out 7 in 5}
 
 # Keep the host regions to the band's south rows, as many as the host wires need on M6
 # The placer keeps every other cell out of a region. Regions as tall as the band stood as walls
 # across it, and the network logic piled up against the hub region's west side, where global
 # routing overflowed most. In 15 rows the chains' wires ran in 4 um of height, where M6 has 63
 # tracks, and the router put a third of their length on M4, which has 1.7 times the resistance.
+# The outputs' repeaters take the south half of these rows and the inputs' the north half, so
+# that the two sets of stage regions do not overlap.
 set m6_pitch [expr {[[[ord::get_db_tech] findLayer M6] getPitch] / double($dbu)}]
 set host_rows [expr {int(ceil([llength $host_pins] * $m6_pitch / $row_height))}]
 set host_y0 $band_y0
 set host_y1 [expr {$band_y0 + $host_rows * $row_height}]
-proc add_region {name x0 x1} {
+set host_split [expr {$band_y0 + ($host_rows / 2) * $row_height}]
+array set direction_y0 [list out $host_y0 in $host_split]
+array set direction_y1 [list out $host_split in $host_y1]
+proc add_region {name x0 x1 {y0 ""} {y1 ""}} {
   global block dbu host_y0 host_y1
+  if {$y0 eq ""} { set y0 $host_y0 }
+  if {$y1 eq ""} { set y1 $host_y1 }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($host_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($host_y1 * $dbu)}]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   return [odb::dbGroup_create $region $name]
 }
 set held {}
@@ -201,25 +207,32 @@ set hub_group [add_region host_hub [expr {$hub_x0 - 10}] [expr {$hub_x1 + 10}]]
 # and placement moves each repeater to its own even position (space_host_repeaters). The last
 # stage stands beside the pins, in a region as tall as the band, since the pins spread over the
 # strip's height.
-proc repeater_x {hub_x stage} {
-  global core_x0 repeaters
-  expr {$hub_x - $stage * ($hub_x - $core_x0) / $repeaters}
+proc repeater_x {hub_x stage count} {
+  global core_x0
+  expr {$hub_x - $stage * ($hub_x - $core_x0) / $count}
 }
-for {set stage 1} {$stage < $repeaters} {incr stage} {
-  set group($stage) [add_region host_repeater_$stage [expr {[repeater_x $hub_x0 $stage] - 10}] \
-    [expr {[repeater_x $hub_x1 $stage] + 10}]]
+foreach direction {out in} {
+  set count $repeaters($direction)
+  for {set stage 1} {$stage < $count} {incr stage} {
+    set group($direction,$stage) [add_region host_repeater_${direction}_$stage \
+      [expr {[repeater_x $hub_x0 $stage $count] - 10}] [expr {[repeater_x $hub_x1 $stage $count] + 10}] \
+      $direction_y0($direction) $direction_y1($direction)]
+  }
 }
-set port_region [odb::dbRegion_create $block host_repeater_$repeaters]
+set port_region [odb::dbRegion_create $block host_port]
 $port_region setRegionType INCLUSIVE
 odb::dbBox_create $port_region [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
   [expr {round(($core_x0 + 12) * $dbu)}] [expr {round($band_y1 * $dbu)}]
-set group($repeaters) [odb::dbGroup_create $port_region host_repeater_$repeaters]
+set port_group [odb::dbGroup_create $port_region host_port]
+foreach direction {out in} { set group($direction,$repeaters($direction)) $port_group }
 
 # Chain each net from home's pin to its port: the hub, then the repeaters outward
 # The chain is built cell by cell, since it may invert, and it must then invert an even number
 # of times.
-if {[string match INV* $buffer_master] && $repeaters % 2 == 0} {
-  error "fdb_top floorplan: a chain of [expr {$repeaters + 1}] inverters would invert the host nets"
+foreach direction {out in} {
+  if {[string match INV* $buffer_master] && $repeaters($direction) % 2 == 0} {
+    error "fdb_top floorplan: a chain of [expr {$repeaters($direction) + 1}] inverters would invert the host nets"
+  }
 }
 proc chain_cell {name x y group} {
   global block buffer_master held
@@ -236,11 +249,14 @@ foreach name [lsort -dictionary $host_pins] {
   set safe [string map {[ _ ] {}} $name]
   set box [$home_pin($name) getBBox]
   set hub_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set direction [expr {[$port getIoType] eq "INPUT" ? "in" : "out"}]
+  set count $repeaters($direction)
+  set stage_y [expr {($direction_y0($direction) + $direction_y1($direction)) / 2}]
 
   # Cells from home outward, home's pin on a net of its own
   set cells [list [chain_cell host_hub_$safe $hub_x $hub_y $hub_group]]
-  for {set stage 1} {$stage <= $repeaters} {incr stage} {
-    lappend cells [chain_cell host_repeater_${stage}_$safe [repeater_x $hub_x $stage] $hub_y $group($stage)]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    lappend cells [chain_cell host_repeater_${stage}_$safe [repeater_x $hub_x $stage $count] $stage_y $group($direction,$stage)]
   }
   set port_net [$port getNet]
   $home_pin($name) disconnect
@@ -248,15 +264,15 @@ foreach name [lsort -dictionary $host_pins] {
   $home_pin($name) connect $net
 
   # Wire them in the signal's direction, the port keeping its own net at the far end
-  if {[$port getIoType] eq "INPUT"} {
+  if {$direction eq "in"} {
     set order [lreverse $cells]
     set nets [list $port_net]
-    for {set stage $repeaters} {$stage > 0} {incr stage -1} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
+    for {set stage $count} {$stage > 0} {incr stage -1} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
     lappend nets $net
   } else {
     set order $cells
     set nets [list $net]
-    for {set stage 1} {$stage <= $repeaters} {incr stage} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
+    for {set stage 1} {$stage <= $count} {incr stage} { lappend nets [odb::dbNet_create $block host_stage_${stage}_$safe] }
     lappend nets $port_net
   }
   foreach cell $order input [lrange $nets 0 end-1] output [lrange $nets 1 end] {
@@ -270,8 +286,8 @@ foreach inst $held {
     if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} { [$pin getNet] setDoNotTouch 1 }
   }
 }
-puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters each, in %d rows" \
-  [llength $host_pins] $hub_x0 $hub_x1 $repeaters $host_rows]
+puts [format "flow: %d host nets buffered above home between x %.1f and %.1f um, with %d repeaters on an output and %d on an input, in %d rows" \
+  [llength $host_pins] $hub_x0 $hub_x1 $repeaters(out) $repeaters(in) $host_rows]
 
 # Put the new buffers on the rows, so that they reach the rails before placement
 set mid_row ""

@@ -134,9 +134,26 @@ proc space_host_repeaters {} {
       set net $other
     }
 
+    # Move the hub over its home pin
+    # The placer drew the hubs toward the west end of their region, up to 54 um from their pins,
+    # and rev B's chains, which run east, then doubled back over that distance.
+    set hub [lindex $chain end]
+    set hub_x ""
+    foreach pin [$hub getITerms] {
+      set pin_net [$pin getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] ne "SIGNAL"} continue
+      foreach other [$pin_net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set box [$other getBBox]
+          set hub_x [expr {([$box xMin] + [$box xMax] - [[$hub getMaster] getWidth]) / 2}]
+        }
+      }
+    }
+    if {$hub_x eq ""} { error "fdb_top: the hub buffer [$hub getName] does not reach home" }
+    $hub setLocation $hub_x [lindex [$hub getLocation] 1]
+
     # Move each repeater to its even step, counted from the hub, the last to the port's own x
     # and y, where legalization puts it on the nearest free sites
-    set hub_x [lindex [[lindex $chain end] getLocation] 0]
     set port_box [$port getBBox]
     set port_x [$port_box xMin]
     set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -149,5 +166,5 @@ proc space_host_repeaters {} {
       incr moved
     }
   }
-  puts "flow: $moved host repeaters spaced evenly"
+  puts "flow: $moved host repeaters spaced evenly, each hub over its home pin"
 }
