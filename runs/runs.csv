@@ -201,3 +201,6 @@ fdb_top-r21,fdb_top,groute,-40.5,-407.6,6.5,222,,,28684
 fdb_top-r21,fdb_top,finish,-15.5,-113.5,11.0,,0,365148,28684
 revb-r6,fdb_cache,eco,3.7,0.0,9.7,,0,42188,75624
 revb-r6,fdb_top,eco,-27.7,-163.6,10.4,,0,365148,28684
+fdb_top-r22,fdb_top,groute,-67.9,-1319.2,10.6,652,,,28655
+fdb_top-r22,fdb_top,finish,-23.1,-417.4,8.7,,0,365148,28655
+revb-r7,fdb_top,eco,-24.6,-209.0,10.0,,0,365148,28657
