@@ -2239,6 +2239,78 @@ module fdb_tb;
       ring_commit(1);
     endtask
 
+    // Learning lanes answered by their own fills while their beats wait in cache 0's result queue behind a stopped
+    // result port. Each beat learns two new stations of one cache set, one in each packet, and is sent only once the
+    // beat ahead has been answered, so that 30 beats take every place of the queue's ring. A station of that set is
+    // then deleted, so the answered lanes are fetched again before they leave. Every lane must still report
+    // src_known 0 and moved 0.
+    static task automatic case_answered_learners(bit [59:0] sources [$]);
+      bit [10:0] set = 11'h030;
+      bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+      bit [59:0] learners [$];
+      int records_of [$];
+      int count_before;
+      int count_after;
+      int stored = 0;
+      int wrong = 0;
+      int tag;
+      $display("[%0d] learn: learning lanes answered in every place of the result queue, then their set invalidated",
+               cycle);
+      learn_one(1, neighbour, sources[0], "answered learners");
+      push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+      push_idle(0, 40);
+      push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+      wait_results(5000);
+      read_counter(1, 2, count_before);
+
+      // Fill the output register and both head slots with hits
+      rsp_mode[0] = 2;
+      for (int i = 0; i < 3; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+      wait_script(0, 200);
+      wait_cycles(20);
+
+      // Send one beat at a time, each once the miss-CAM entries of the one ahead are free again
+      for (int i = 0; i < 30; i++) begin
+        beat_t beat = empty_beat();
+        for (int l = 0; l < 2; l++) begin
+          bit [59:0] learner = fresh_key(VLAN, set, 11'h03F);
+          station_port[learner] = 8'd1 + rng_below(250);
+          set_lane(beat, l, sources[4 + (i + l) % 8], learner, station_port[learner]);
+          learners.push_back(learner);
+        end
+        records_of.push_back(record_beat(beat));
+        push_beat(0, beat);
+        wait_script(0, 200);
+        wait_present(learners[2 * i], 2000, "answered learners");
+        wait_present(learners[2 * i + 1], 2000, "answered learners");
+        wait_cycles(20);
+        if (!records.exists(records_of[i])) stored++;
+      end
+      $display("[%0d] learn: %0d beats answered behind the stopped port, deleting %h of their set", cycle, stored,
+               neighbour);
+      if (stored < 30) fail($sformatf("only %0d of 30 learning beats waited in the result queue", stored));
+
+      host_command(CMD_DELETE, neighbour, 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(invalidate_slack + 12);
+      rsp_mode[0] = 0;
+      wait_results(5000);
+      read_counter(1, 2, count_after);
+      if (count_after == count_before) fail($sformatf("cache 0 counted no invalidation of %h", neighbour));
+
+      foreach (records_of[i]) begin
+        if (!records.exists(records_of[i])) continue;
+        for (int l = 0; l < 2; l++) begin
+          if (!records[records_of[i]].known[l] && !records[records_of[i]].moved[l]) continue;
+          wrong++;
+          fail($sformatf("beat %0d packet %0d: station %h learned by its own held lane gave src_known %0d moved %0d, expected 0 0",
+                         i, l, learners[2 * i + l], records[records_of[i]].known[l], records[records_of[i]].moved[l]));
+        end
+      end
+      $display("[%0d] learn: %0d of %0d learning lanes reported their station known or moved", cycle, wrong,
+               learners.size());
+    endtask
+
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
     // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
     // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
@@ -2450,6 +2522,7 @@ module fdb_tb;
                        drops_after - drops_before, pair_stations.size()));
 
       case_held_refetch(sources);
+      case_answered_learners(sources);
 
       $display("[%0d] learn: random traffic with new stations and moves", cycle);
       for (int p = 0; p < PIPES; p++) begin
