@@ -2578,6 +2578,85 @@ module fdb_tb;
       end
     endtask
 
+    // Two stations of one shard age out while the notification stream is held and that shard's queue holds six
+    // learns, so their age-outs fill it. The shard must then stop visiting buckets, and 12 steps later the age timer
+    // of the whole block stops. A station of the next shard learned more than a period after the two, and never sent
+    // again, must therefore stay in the table for as long as the stream is held. The learns of the full shard are
+    // sent again every half period, so that none of them ages out.
+    static task automatic case_aging_held(int shard);
+      bit [59:0] expiring [$];
+      bit [59:0] fillers [$];
+      bit [59:0] other [$];
+      bit [59:0] waiting;
+      longint period = 1024;
+      longint last_expiring = 0;
+      longint held_from;
+      longint hold_end;
+      int record;
+      int tag;
+      $display("[%0d] aging: age-outs that fill the queue of shard %0d while the stream is held stop the age timer",
+               cycle, shard);
+      packet_age_checks = 0;
+      shard_stations(2, shard, expiring);
+      foreach (expiring[i]) learn_one(0, expiring[i], fresh_key(VLAN, 0, 0), "held aging");
+      foreach (expiring[i]) if (learned_at[expiring[i]] > last_expiring) last_expiring = learned_at[expiring[i]];
+
+      wait_until(last_expiring + period + 100);
+      shard_stations(1, (shard + 1) % 4, other);
+      waiting = other[0];
+      learn_one(0, waiting, fresh_key(VLAN, 0, 0), "held aging");
+
+      // Hold the stream and fill the block's and the shard's notification queues with learns
+      wait_until(last_expiring + period + period / 2);
+      ntf_mode = 2;
+      wait_cycles(4);
+      held_from = cycle;
+      shard_stations(12, shard, fillers);
+      foreach (fillers[i]) begin
+        push_packet(0, fresh_key(VLAN, 0, 0), fillers[i], station_port[fillers[i]], 0);
+        push_idle(0, 30);
+      end
+      wait_script(0, 2000);
+
+      // Keep the full shard's stations fresh until the waiting station would be gone with the timer running
+      hold_end = learned_at[waiting] + 3 * period + 100;
+      while (cycle < hold_end) begin
+        foreach (fillers[i]) begin
+          push_packet(1, fresh_key(VLAN, 0, 0), fillers[i], station_port[fillers[i]], 0);
+          push_idle(1, 4);
+        end
+        wait_cycles(period / 2);
+      end
+      wait_script(1, 2000);
+
+      // Look the waiting station up through cache 3, which has never held it, from its own port
+      begin
+        beat_t beat = empty_beat();
+        set_lane(beat, 0, waiting, waiting, station_port[waiting]);
+        record = record_beat(beat);
+        push_beat(3, beat);
+      end
+      wait_record(record, 2000);
+      if (records.exists(record)) begin
+        $display("[%0d] aging: stream held from %0d, station of shard %0d learned at %0d looked up %0d cycles later: hit %0d",
+                 cycle, held_from, (shard + 1) % 4, learned_at[waiting], records[record].accepted - learned_at[waiting],
+                 records[record].hit[0]);
+        if (!records[record].hit[0])
+          fail($sformatf("station %h was removed %0d cycles after its learn although age-outs filling shard %0d's queue had stopped the age timer",
+                         waiting, records[record].accepted - learned_at[waiting], shard));
+      end
+
+      // Delete the stations left, so that none ages out in a later case
+      ntf_mode = 0;
+      wait_results(5000);
+      wait_cycles(200);
+      foreach (fillers[i]) host_command(CMD_DELETE, fillers[i], 0, tag);
+      host_command(CMD_DELETE, waiting, 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(100);
+      packet_age_checks = 1;
+    endtask
+
     // Aging with a short period
     // Set 44 of cache 3 holds eight stations, each refreshed by a source hit in this period. A station installed
     // over one of them must still send a refresh for its own first source hit, so it cannot age out earlier than
@@ -2617,6 +2696,7 @@ module fdb_tb;
       ring_write(0, 5, 8'd1);
       ring_commit(0);
       ring_check_batch('{0, 0}, '{4, 5});
+      for (int shard = 0; shard < 4; shard++) case_aging_held(shard);
       fresh_stations(8, 0, 0, active);
       fresh_stations(12, 0, 0, silent);
       for (int shard = 0; shard < 4; shard++) begin
@@ -4296,6 +4376,7 @@ module fdb_tb;
       "learn", "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
+      "aging": watchdog_cycles = 40000;
       "aging_load": watchdog_cycles = 40000;
       "aging_load_learns": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
