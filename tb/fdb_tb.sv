@@ -2311,6 +2311,100 @@ module fdb_tb;
                learners.size());
     endtask
 
+    // Source lanes that report a move to home, answered by their own fills while their beats wait in cache 0's
+    // result queue behind a stopped result port. The notification stream is held with shard 1's queue full, so each
+    // move is dropped and no invalidation comes back, and the fill answers the waiting lane. Each station is then
+    // moved to the lane's port by pipe 1 and a station of their cache set is deleted, so every answered lane is
+    // fetched again and finds its station at its own port. It must still report moved 1. One beat is sent at a
+    // time, so that 30 beats take every place of the queue's ring, in packet 0 and then in packet 1.
+    static task automatic case_moved_in_queue(bit [59:0] sources [$]);
+      $display("[%0d] learn: lanes whose moves were dropped, answered in every place of the result queue", cycle);
+      for (int round = 0; round < 2; round++) begin
+        bit [10:0] set = 11'h031 + 11'(4 * round);
+        bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+        bit [59:0] stations [$];
+        bit [59:0] fillers [$];
+        bit [7:0] new_port [$];
+        int records_of [$];
+        int stored = 0;
+        int wrong = 0;
+        int tag;
+        fresh_stations(30, set, 11'h03F, stations);
+        learn_one(1, neighbour, sources[0], "dropped moves");
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        push_idle(0, 40);
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+
+        // Learn the stations by source lookups alone, so that no cache holds them
+        for (int attempt = 0; attempt < 4 && !all_present(stations); attempt++) begin
+          foreach (stations[i]) begin
+            if (is_present(stations[i])) continue;
+            push_packet(2, sources[i % 16], stations[i], station_port[stations[i]], 0);
+            push_idle(2, 12);
+          end
+          wait_results(20000);
+          wait_cycles(100);
+        end
+        foreach (stations[i]) if (!is_present(stations[i])) fail($sformatf("station %h was not learned", stations[i]));
+
+        // Hold the stream and fill the block's and shard 1's notification queues with learns
+        ntf_mode = 2;
+        wait_cycles(4);
+        fresh_stations(12, 11'h001, 11'h003, fillers);
+        foreach (fillers[i]) begin
+          push_packet(3, sources[i], fillers[i], station_port[fillers[i]], 0);
+          push_idle(3, 4);
+        end
+        wait_results(5000);
+        wait_cycles(50);
+
+        // Fill the output register and both head slots with hits, then send one beat at a time
+        rsp_mode[0] = 2;
+        for (int i = 0; i < 3; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        wait_script(0, 200);
+        wait_cycles(20);
+        foreach (stations[i]) begin
+          beat_t beat = empty_beat();
+          new_port.push_back(move_port(stations[i]));
+          set_lane(beat, round, sources[4 + i % 8], stations[i], new_port[i]);
+          beat.expect_moved[round] = 1'b1;
+          records_of.push_back(record_beat(beat));
+          push_beat(0, beat);
+          wait_script(0, 200);
+          wait_cycles(60);
+          if (!records.exists(records_of[i])) stored++;
+        end
+        $display("[%0d] learn: round %0d, %0d beats answered behind the stopped port with their moves dropped", cycle,
+                 round, stored);
+        if (stored < 30) fail($sformatf("only %0d of 30 beats waited in the result queue", stored));
+
+        // Move the stations to the lanes' ports, then invalidate their set in cache 0
+        ntf_mode = 0;
+        wait_cycles(200);
+        foreach (stations[i]) begin
+          station_port[stations[i]] = new_port[i];
+          push_packet(1, sources[i % 16], stations[i], new_port[i], 1);
+          push_idle(1, 6);
+        end
+        wait_script(1, 2000);
+        foreach (stations[i]) wait_port(stations[i], new_port[i], 500, "dropped moves");
+        host_command(CMD_DELETE, neighbour, 0, tag);
+        host_wait_idle(5000);
+        wait_cycles(invalidate_slack + 12);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+
+        foreach (records_of[i]) begin
+          if (!records.exists(records_of[i])) continue;
+          if (records[records_of[i]].known[round] && records[records_of[i]].moved[round]) continue;
+          wrong++;
+          fail($sformatf("beat %0d packet %0d: station %h gave src_known %0d moved %0d after its lane reported a move, expected 1 1",
+                         i, round, stations[i], records[records_of[i]].known[round], records[records_of[i]].moved[round]));
+        end
+        $display("[%0d] learn: round %0d, %0d of 30 lanes in packet %0d lost their move", cycle, round, wrong, round);
+      end
+    endtask
+
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
     // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
     // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
@@ -2523,6 +2617,7 @@ module fdb_tb;
 
       case_held_refetch(sources);
       case_answered_learners(sources);
+      case_moved_in_queue(sources);
 
       $display("[%0d] learn: random traffic with new stations and moves", cycle);
       for (int p = 0; p < PIPES; p++) begin
@@ -4373,7 +4468,8 @@ module fdb_tb;
     case (name)
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
-      "learn", "host", "resets": watchdog_cycles = 40000;
+      "learn": watchdog_cycles = 60000;
+      "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
       "aging": watchdog_cycles = 40000;
