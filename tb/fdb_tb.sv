@@ -3897,6 +3897,7 @@ module fdb_tb;
       bit [59:0] tops [$];
       bit [59:0] senders [$];
       bit [59:0] watched [$];
+      bit [59:0] pool_keys [$];
       bit crowded [bit [10:0]];
       int shared_count = 600;
       int watched_count = 24;
@@ -3945,6 +3946,58 @@ module fdb_tb;
       accepted = pending_command.exists(tag) ? pending_command[tag].accepted : cycle;
       $display("[%0d] flush: flush dynamic accepted at %0d", cycle, accepted);
       wait_until(accepted + 30);
+
+      // Three times, first 300 cycles after the flush is accepted and then each time the packets before have drained,
+      // move one watched station of every shard at once, and let pipes 1 to 3 look up only these four meanwhile.
+      // Each shard's own invalidation queue holds the move's invalidations behind those of its flush.
+      pool_keys = watched;
+      for (int sample = 0; sample < 3; sample++) begin
+        bit [59:0] early [$];
+        bit [3:0] taken = 4'b0000;
+        longint start;
+        int packets = 0;
+        for (int i = watched.size() - 1; i >= 0; i--) begin
+          if (taken[key_shard(watched[i])]) continue;
+          taken[key_shard(watched[i])] = 1'b1;
+          early.push_back(watched[i]);
+          watched.delete(i);
+        end
+        for (int p = 1; p < PIPES; p++) use_pools(p, early, senders);
+        wait_until(accepted + 300 + 250 * sample);
+        start = cycle;
+        foreach (early[i]) station_port[early[i]] = move_port(early[i]);
+        while (packets < 40 && pending_command.exists(tag)) begin
+          bit waiting = 0;
+          foreach (early[i]) begin
+            if (last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start) continue;
+            if (learned_at.exists(early[i]) && learned_at[early[i]] > start) continue;
+            push_packet(0, senders[i], early[i], station_port[early[i]], 0);
+            waiting = 1;
+          end
+          if (!waiting) break;
+          packets++;
+          wait_cycles(20);
+        end
+
+        // Send from the new ports from the notifications on; from 48 cycles after each none may report moved
+        for (int k = 0; k < 30; k++) begin
+          foreach (early[i]) begin
+            beat_t beat = empty_beat();
+            if (!(last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start)) continue;
+            set_lane(beat, 0, watched[(2 * k) % watched.size()], early[i], station_port[early[i]]);
+            set_lane(beat, 1, watched[(2 * k + 1) % watched.size()], early[i], station_port[early[i]]);
+            beat.unmoved = 2'b11;
+            beat.unmoved_from = last_move_cycle[early[i]] + longint'(invalidate_slack);
+            push_beat(0, beat);
+          end
+          push_idle(0, 2);
+        end
+        wait_script(0, 20000);
+        foreach (early[i]) if (last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start) moved++;
+        $display("[%0d] flush: early round %0d, one station of every shard moved at %0d; %0d old-port results so far, the latest %0d cycles after its move; %0d of %0d later packets reported moved",
+                 cycle, sample, start, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      end
+      for (int p = 1; p < PIPES; p++) use_pools(p, pool_keys, senders);
 
       foreach (watched[i]) begin
         bit [59:0] key = watched[i];
