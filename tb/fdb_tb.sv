@@ -2714,13 +2714,13 @@ module fdb_tb;
       wait_script(0, 2000);
 
       // Keep the full shard's stations fresh until the waiting station would be gone with the timer running
-      hold_end = learned_at[waiting] + 3 * period + 100;
+      hold_end = learned_at[waiting] + 3 * period + 40;
       while (cycle < hold_end) begin
         foreach (fillers[i]) begin
           push_packet(1, fresh_key(VLAN, 0, 0), fillers[i], station_port[fillers[i]], 0);
           push_idle(1, 4);
         end
-        wait_cycles(period / 2);
+        wait_cycles(hold_end - cycle < period / 2 ? int'(hold_end - cycle) : int'(period / 2));
       end
       wait_script(1, 2000);
 
@@ -2744,11 +2744,11 @@ module fdb_tb;
       // Delete the stations left, so that none ages out in a later case
       ntf_mode = 0;
       wait_results(5000);
-      wait_cycles(200);
+      wait_cycles(50);
       foreach (fillers[i]) host_command(CMD_DELETE, fillers[i], 0, tag);
       host_command(CMD_DELETE, waiting, 0, tag);
       host_wait_idle(5000);
-      wait_cycles(100);
+      wait_cycles(20);
       packet_age_checks = 1;
     endtask
 
