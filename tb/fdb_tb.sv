@@ -2239,6 +2239,172 @@ module fdb_tb;
       ring_commit(1);
     endtask
 
+    // Learning lanes answered by their own fills while their beats wait in cache 0's result queue behind a stopped
+    // result port. Each beat learns two new stations of one cache set, one in each packet, and is sent only once the
+    // beat ahead has been answered, so that 30 beats take every place of the queue's ring. A station of that set is
+    // then deleted, so the answered lanes are fetched again before they leave. Every lane must still report
+    // src_known 0 and moved 0.
+    static task automatic case_answered_learners(bit [59:0] sources [$]);
+      bit [10:0] set = 11'h030;
+      bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+      bit [59:0] learners [$];
+      int records_of [$];
+      int count_before;
+      int count_after;
+      int stored = 0;
+      int wrong = 0;
+      int tag;
+      $display("[%0d] learn: learning lanes answered in every place of the result queue, then their set invalidated",
+               cycle);
+      learn_one(1, neighbour, sources[0], "answered learners");
+      push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+      push_idle(0, 40);
+      push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+      wait_results(5000);
+      read_counter(1, 2, count_before);
+
+      // Fill the output register and both head slots with hits
+      rsp_mode[0] = 2;
+      for (int i = 0; i < 3; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+      wait_script(0, 200);
+      wait_cycles(20);
+
+      // Send one beat at a time, each once the miss-CAM entries of the one ahead are free again
+      for (int i = 0; i < 30; i++) begin
+        beat_t beat = empty_beat();
+        for (int l = 0; l < 2; l++) begin
+          bit [59:0] learner = fresh_key(VLAN, set, 11'h03F);
+          station_port[learner] = 8'd1 + rng_below(250);
+          set_lane(beat, l, sources[4 + (i + l) % 8], learner, station_port[learner]);
+          learners.push_back(learner);
+        end
+        records_of.push_back(record_beat(beat));
+        push_beat(0, beat);
+        wait_script(0, 200);
+        wait_present(learners[2 * i], 2000, "answered learners");
+        wait_present(learners[2 * i + 1], 2000, "answered learners");
+        wait_cycles(20);
+        if (!records.exists(records_of[i])) stored++;
+      end
+      $display("[%0d] learn: %0d beats answered behind the stopped port, deleting %h of their set", cycle, stored,
+               neighbour);
+      if (stored < 30) fail($sformatf("only %0d of 30 learning beats waited in the result queue", stored));
+
+      host_command(CMD_DELETE, neighbour, 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(invalidate_slack + 12);
+      rsp_mode[0] = 0;
+      wait_results(5000);
+      read_counter(1, 2, count_after);
+      if (count_after == count_before) fail($sformatf("cache 0 counted no invalidation of %h", neighbour));
+
+      foreach (records_of[i]) begin
+        if (!records.exists(records_of[i])) continue;
+        for (int l = 0; l < 2; l++) begin
+          if (!records[records_of[i]].known[l] && !records[records_of[i]].moved[l]) continue;
+          wrong++;
+          fail($sformatf("beat %0d packet %0d: station %h learned by its own held lane gave src_known %0d moved %0d, expected 0 0",
+                         i, l, learners[2 * i + l], records[records_of[i]].known[l], records[records_of[i]].moved[l]));
+        end
+      end
+      $display("[%0d] learn: %0d of %0d learning lanes reported their station known or moved", cycle, wrong,
+               learners.size());
+    endtask
+
+    // Source lanes that report a move to home, answered by their own fills while their beats wait in cache 0's
+    // result queue behind a stopped result port. The notification stream is held with shard 1's queue full, so each
+    // move is dropped and no invalidation comes back, and the fill answers the waiting lane. Each station is then
+    // moved to the lane's port by pipe 1 and a station of their cache set is deleted, so every answered lane is
+    // fetched again and finds its station at its own port. It must still report moved 1. One beat is sent at a
+    // time, so that 30 beats take every place of the queue's ring, in packet 0 and then in packet 1.
+    static task automatic case_moved_in_queue(bit [59:0] sources [$]);
+      $display("[%0d] learn: lanes whose moves were dropped, answered in every place of the result queue", cycle);
+      for (int round = 0; round < 2; round++) begin
+        bit [10:0] set = 11'h031 + 11'(4 * round);
+        bit [59:0] neighbour = fresh_key(VLAN, set, 11'h03F);
+        bit [59:0] stations [$];
+        bit [59:0] fillers [$];
+        bit [7:0] new_port [$];
+        int records_of [$];
+        int stored = 0;
+        int wrong = 0;
+        int tag;
+        fresh_stations(30, set, 11'h03F, stations);
+        learn_one(1, neighbour, sources[0], "dropped moves");
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+        push_idle(0, 40);
+        push_packet(0, neighbour, sources[1], station_port[sources[1]], 0);
+
+        // Learn the stations by source lookups alone, so that no cache holds them
+        for (int attempt = 0; attempt < 4 && !all_present(stations); attempt++) begin
+          foreach (stations[i]) begin
+            if (is_present(stations[i])) continue;
+            push_packet(2, sources[i % 16], stations[i], station_port[stations[i]], 0);
+            push_idle(2, 12);
+          end
+          wait_results(20000);
+          wait_cycles(100);
+        end
+        foreach (stations[i]) if (!is_present(stations[i])) fail($sformatf("station %h was not learned", stations[i]));
+
+        // Hold the stream and fill the block's and shard 1's notification queues with learns
+        ntf_mode = 2;
+        wait_cycles(4);
+        fresh_stations(12, 11'h001, 11'h003, fillers);
+        foreach (fillers[i]) begin
+          push_packet(3, sources[i], fillers[i], station_port[fillers[i]], 0);
+          push_idle(3, 4);
+        end
+        wait_results(5000);
+        wait_cycles(50);
+
+        // Fill the output register and both head slots with hits, then send one beat at a time
+        rsp_mode[0] = 2;
+        for (int i = 0; i < 3; i++) push_lookup(0, sources[i], sources[i + 1], sources[i + 2], sources[i + 3]);
+        wait_script(0, 200);
+        wait_cycles(20);
+        foreach (stations[i]) begin
+          beat_t beat = empty_beat();
+          new_port.push_back(move_port(stations[i]));
+          set_lane(beat, round, sources[4 + i % 8], stations[i], new_port[i]);
+          beat.expect_moved[round] = 1'b1;
+          records_of.push_back(record_beat(beat));
+          push_beat(0, beat);
+          wait_script(0, 200);
+          wait_cycles(60);
+          if (!records.exists(records_of[i])) stored++;
+        end
+        $display("[%0d] learn: round %0d, %0d beats answered behind the stopped port with their moves dropped", cycle,
+                 round, stored);
+        if (stored < 30) fail($sformatf("only %0d of 30 beats waited in the result queue", stored));
+
+        // Move the stations to the lanes' ports, then invalidate their set in cache 0
+        ntf_mode = 0;
+        wait_cycles(200);
+        foreach (stations[i]) begin
+          station_port[stations[i]] = new_port[i];
+          push_packet(1, sources[i % 16], stations[i], new_port[i], 1);
+          push_idle(1, 6);
+        end
+        wait_script(1, 2000);
+        foreach (stations[i]) wait_port(stations[i], new_port[i], 500, "dropped moves");
+        host_command(CMD_DELETE, neighbour, 0, tag);
+        host_wait_idle(5000);
+        wait_cycles(invalidate_slack + 12);
+        rsp_mode[0] = 0;
+        wait_results(5000);
+
+        foreach (records_of[i]) begin
+          if (!records.exists(records_of[i])) continue;
+          if (records[records_of[i]].known[round] && records[records_of[i]].moved[round]) continue;
+          wrong++;
+          fail($sformatf("beat %0d packet %0d: station %h gave src_known %0d moved %0d after its lane reported a move, expected 1 1",
+                         i, round, stations[i], records[records_of[i]].known[round], records[records_of[i]].moved[round]));
+        end
+        $display("[%0d] learn: round %0d, %0d of 30 lanes in packet %0d lost their move", cycle, round, wrong, round);
+      end
+    endtask
+
     // Four full buckets in bank 0 of each shard, their stations moved from every pipe while the destination lanes
     // miss into the same bank, so that the bank's write buffer fills with every word of a bucket. The first two
     // rounds go back to back with no cache holding the stations; the last finds them in every cache, so each move
@@ -2450,6 +2616,8 @@ module fdb_tb;
                        drops_after - drops_before, pair_stations.size()));
 
       case_held_refetch(sources);
+      case_answered_learners(sources);
+      case_moved_in_queue(sources);
 
       $display("[%0d] learn: random traffic with new stations and moves", cycle);
       for (int p = 0; p < PIPES; p++) begin
@@ -2505,6 +2673,85 @@ module fdb_tb;
       end
     endtask
 
+    // Two stations of one shard age out while the notification stream is held and that shard's queue holds six
+    // learns, so their age-outs fill it. The shard must then stop visiting buckets, and 12 steps later the age timer
+    // of the whole block stops. A station of the next shard learned more than a period after the two, and never sent
+    // again, must therefore stay in the table for as long as the stream is held. The learns of the full shard are
+    // sent again every half period, so that none of them ages out.
+    static task automatic case_aging_held(int shard);
+      bit [59:0] expiring [$];
+      bit [59:0] fillers [$];
+      bit [59:0] other [$];
+      bit [59:0] waiting;
+      longint period = 1024;
+      longint last_expiring = 0;
+      longint held_from;
+      longint hold_end;
+      int record;
+      int tag;
+      $display("[%0d] aging: age-outs that fill the queue of shard %0d while the stream is held stop the age timer",
+               cycle, shard);
+      packet_age_checks = 0;
+      shard_stations(2, shard, expiring);
+      foreach (expiring[i]) learn_one(0, expiring[i], fresh_key(VLAN, 0, 0), "held aging");
+      foreach (expiring[i]) if (learned_at[expiring[i]] > last_expiring) last_expiring = learned_at[expiring[i]];
+
+      wait_until(last_expiring + period + 100);
+      shard_stations(1, (shard + 1) % 4, other);
+      waiting = other[0];
+      learn_one(0, waiting, fresh_key(VLAN, 0, 0), "held aging");
+
+      // Hold the stream and fill the block's and the shard's notification queues with learns
+      wait_until(last_expiring + period + period / 2);
+      ntf_mode = 2;
+      wait_cycles(4);
+      held_from = cycle;
+      shard_stations(12, shard, fillers);
+      foreach (fillers[i]) begin
+        push_packet(0, fresh_key(VLAN, 0, 0), fillers[i], station_port[fillers[i]], 0);
+        push_idle(0, 30);
+      end
+      wait_script(0, 2000);
+
+      // Keep the full shard's stations fresh until the waiting station would be gone with the timer running
+      hold_end = learned_at[waiting] + 3 * period + 40;
+      while (cycle < hold_end) begin
+        foreach (fillers[i]) begin
+          push_packet(1, fresh_key(VLAN, 0, 0), fillers[i], station_port[fillers[i]], 0);
+          push_idle(1, 4);
+        end
+        wait_cycles(hold_end - cycle < period / 2 ? int'(hold_end - cycle) : int'(period / 2));
+      end
+      wait_script(1, 2000);
+
+      // Look the waiting station up through cache 3, which has never held it, from its own port
+      begin
+        beat_t beat = empty_beat();
+        set_lane(beat, 0, waiting, waiting, station_port[waiting]);
+        record = record_beat(beat);
+        push_beat(3, beat);
+      end
+      wait_record(record, 2000);
+      if (records.exists(record)) begin
+        $display("[%0d] aging: stream held from %0d, station of shard %0d learned at %0d looked up %0d cycles later: hit %0d",
+                 cycle, held_from, (shard + 1) % 4, learned_at[waiting], records[record].accepted - learned_at[waiting],
+                 records[record].hit[0]);
+        if (!records[record].hit[0])
+          fail($sformatf("station %h was removed %0d cycles after its learn although age-outs filling shard %0d's queue had stopped the age timer",
+                         waiting, records[record].accepted - learned_at[waiting], shard));
+      end
+
+      // Delete the stations left, so that none ages out in a later case
+      ntf_mode = 0;
+      wait_results(5000);
+      wait_cycles(50);
+      foreach (fillers[i]) host_command(CMD_DELETE, fillers[i], 0, tag);
+      host_command(CMD_DELETE, waiting, 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(20);
+      packet_age_checks = 1;
+    endtask
+
     // Aging with a short period
     // Set 44 of cache 3 holds eight stations, each refreshed by a source hit in this period. A station installed
     // over one of them must still send a refresh for its own first source hit, so it cannot age out earlier than
@@ -2544,6 +2791,7 @@ module fdb_tb;
       ring_write(0, 5, 8'd1);
       ring_commit(0);
       ring_check_batch('{0, 0}, '{4, 5});
+      for (int shard = 0; shard < 4; shard++) case_aging_held(shard);
       fresh_stations(8, 0, 0, active);
       fresh_stations(12, 0, 0, silent);
       for (int shard = 0; shard < 4; shard++) begin
@@ -3649,6 +3897,7 @@ module fdb_tb;
       bit [59:0] tops [$];
       bit [59:0] senders [$];
       bit [59:0] watched [$];
+      bit [59:0] pool_keys [$];
       bit crowded [bit [10:0]];
       int shared_count = 600;
       int watched_count = 24;
@@ -3697,6 +3946,58 @@ module fdb_tb;
       accepted = pending_command.exists(tag) ? pending_command[tag].accepted : cycle;
       $display("[%0d] flush: flush dynamic accepted at %0d", cycle, accepted);
       wait_until(accepted + 30);
+
+      // Three times, first 300 cycles after the flush is accepted and then each time the packets before have drained,
+      // move one watched station of every shard at once, and let pipes 1 to 3 look up only these four meanwhile.
+      // Each shard's own invalidation queue holds the move's invalidations behind those of its flush.
+      pool_keys = watched;
+      for (int sample = 0; sample < 3; sample++) begin
+        bit [59:0] early [$];
+        bit [3:0] taken = 4'b0000;
+        longint start;
+        int packets = 0;
+        for (int i = watched.size() - 1; i >= 0; i--) begin
+          if (taken[key_shard(watched[i])]) continue;
+          taken[key_shard(watched[i])] = 1'b1;
+          early.push_back(watched[i]);
+          watched.delete(i);
+        end
+        for (int p = 1; p < PIPES; p++) use_pools(p, early, senders);
+        wait_until(accepted + 300 + 250 * sample);
+        start = cycle;
+        foreach (early[i]) station_port[early[i]] = move_port(early[i]);
+        while (packets < 40 && pending_command.exists(tag)) begin
+          bit waiting = 0;
+          foreach (early[i]) begin
+            if (last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start) continue;
+            if (learned_at.exists(early[i]) && learned_at[early[i]] > start) continue;
+            push_packet(0, senders[i], early[i], station_port[early[i]], 0);
+            waiting = 1;
+          end
+          if (!waiting) break;
+          packets++;
+          wait_cycles(20);
+        end
+
+        // Send from the new ports from the notifications on; from 48 cycles after each none may report moved
+        for (int k = 0; k < 30; k++) begin
+          foreach (early[i]) begin
+            beat_t beat = empty_beat();
+            if (!(last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start)) continue;
+            set_lane(beat, 0, watched[(2 * k) % watched.size()], early[i], station_port[early[i]]);
+            set_lane(beat, 1, watched[(2 * k + 1) % watched.size()], early[i], station_port[early[i]]);
+            beat.unmoved = 2'b11;
+            beat.unmoved_from = last_move_cycle[early[i]] + longint'(invalidate_slack);
+            push_beat(0, beat);
+          end
+          push_idle(0, 2);
+        end
+        wait_script(0, 20000);
+        foreach (early[i]) if (last_move_cycle.exists(early[i]) && last_move_cycle[early[i]] > start) moved++;
+        $display("[%0d] flush: early round %0d, one station of every shard moved at %0d; %0d old-port results so far, the latest %0d cycles after its move; %0d of %0d later packets reported moved",
+                 cycle, sample, start, old_port_results, old_port_latest, unmoved_failed, unmoved_checked);
+      end
+      for (int p = 1; p < PIPES; p++) use_pools(p, pool_keys, senders);
 
       foreach (watched[i]) begin
         bit [59:0] key = watched[i];
@@ -4220,9 +4521,11 @@ module fdb_tb;
     case (name)
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
-      "learn", "host", "resets": watchdog_cycles = 40000;
+      "learn": watchdog_cycles = 60000;
+      "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
+      "aging": watchdog_cycles = 40000;
       "aging_load": watchdog_cycles = 40000;
       "aging_load_learns": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
