@@ -2,25 +2,28 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r21](runs/fdb_top-r21-finish.png)
+![The finished top level, run fdb_top-r22](runs/fdb_top-r22-finish.png)
 
-The picture shows the finished top level of run fdb_top-r21 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r22 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). One `make signoff` from a clean checkout of commit `cfe2edb` (run signoff-r9, [runs/signoff-r9.rst](runs/signoff-r9.rst)) rebuilt every level and revision of the mended RTL to GDS. Its partitions met slack, DRC, LVS, power, IR, mutants and the locked goals, and failed three checks: sign-off's limit of 12 bench runs (at every level), a gate-level simulation stopped by a new overflow assertion before reset, and a scan input without a buffer in the cache. Each of the three is mended in a later commit, which no sign-off has run on yet. The top's run met slack (+12.1 ps) and every check but the bench-run limit and the partitions' verdicts. Rev B's top and the project's own checks of that run are not recorded here. On the trial layout faults-t3 of the same RTL ([runs/faults-r1.rst](runs/faults-r1.rst)) the top's sign-off timing had missed by 14.6 ps at the notification outputs, flat timing of rev B missed by 14.2 ps at `host_ntf_tready`, and the clock-tree check missed home's skew (61.6 ps) and the block's (122.0 ps). Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: every level of both revisions passes `signoff run` on the mended RTL; the project's own checks leave four items open.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). In run signoff-r10 ([runs/signoff-r10.rst](runs/signoff-r10.rst)), `make signoff` from a clean checkout of commit `21fd023` rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache, home and rev B's cache. Sign-off's timing of the top of that commit had missed the host streams at both revisions, so the run was stopped before the top's run, and the top's host chains were changed (commit `f13481d`, [runs/host-chains-r1.rst](runs/host-chains-r1.rst)). In the same build folder at commit `09ddc64`, whose changes touch only the top's flow, the pending list and the run table, the top and rev B's top were rebuilt, and both gave SIGNOFF PASS. The project's own checks then passed except four, which `signoff/pending` lists with their figures: flat timing misses home's host inputs by 3.4 ps in rev A and 1.8 ps in rev B, and home's clock skew of 74.1 ps fails the clock-tree and clock-compare checks. So one `make signoff` of a single commit has not yet run to its end, and `signoff run --release` has not been run. Bench cases added after the run (commit `f7a629e`) catch four of its mutant survivors, and no sign-off has run with them. Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged.
 
 ## Mended RTL
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 13 passed, 0 failed (58.3 s of runs), the fault report's cases included: flush_moves, aging_load_learns (the aging-load case and then the learns cases in one run) and aging_load at MCAM_ENTRIES 48, each failing on release 1.0's RTL | make bench on commit `ae6417c` | met |
-| Sign-off | fdb_cache SIGNOFF FAIL (25 passed; design, gatesim, electrical), fdb_home SIGNOFF FAIL (27 passed; design), fdb_cache_revb SIGNOFF FAIL (26 passed; design, gatesim, electrical), fdb_top SIGNOFF FAIL (27 passed; design, levels) | signoff-r9, commit `cfe2edb` | each failure mended after the run, not yet signed off |
-| Setup / hold in sign-off | cache +5.6 / +11.5 ps, home +0.5 / +7.5 ps, top +12.1 / +10.4 ps (notification outputs +13.6 ps), rev B's cache +0.4 / +11.5 ps | signoff-r9 | met |
-| Power, IR, mutants | cache 43.3 mW, 1.54%, 90% and 90%; home 137.6 mW, 0.57%, 93.3% and 80%; top 317.7 mW, 0.92%, 86.7% and 75% | signoff-r9 | met; power and IR are estimates |
-| Setup and hold after routing (flow) | cache +4.2 / +9.7 ps, home +0.3 / +8.9 ps, top -15.5 / +11.0 ps; rev B: cache +3.7 / +9.7 ps, top -27.7 / +10.4 ps | fdb_cache-r22, fdb_home-r23, fdb_top-r21, revb-r6, on commit `debdc4e` | top open at the notification outputs |
-| Cells as routed | cache 75,682, home 112,764, top 28,684 | fdb_cache-r22, fdb_home-r23, fdb_top-r21 | as release 1.0, over the estimates |
-| Outline area (locked goals) | cache 42,188 um², home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | fdb_home-r23, fdb_top-r21; goals check in signoff-r9 for the partitions | met |
-| Rev B: at most 3% of each level's standard cells | cache 972 of 75,682 (1.28%), top 670 of 28,684 (2.34%) | revb-r6 | met |
-| Flat timing, both revisions | rev A +3.2 ps setup (SS func), +8.0 ps hold (FF); rev B -14.2 ps setup at `host_ntf_tready` | make flat-timing, make flat-timing-revb on trial faults-t3 | rev B open |
+| Bench | 13 passed, 0 failed (60.7 s of runs), with the fault report's cases (flush_moves, aging_load_learns, aging_load at MCAM_ENTRIES 48) and the cases for mutant survivors ([runs/mutants-r3.rst](runs/mutants-r3.rst)) | make bench on commit `f7a629e` | met |
+| Sign-off | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28), fdb_top SIGNOFF PASS (29, levels included); rev B: fdb_cache_revb SIGNOFF PASS (29), fdb_top_revb SIGNOFF PASS (30, frozen and goals included) | signoff-r10: partitions on commit `21fd023`, tops on `09ddc64` | every level of both revisions passes |
+| Setup / hold in sign-off, worst of both modes and three corners | cache +5.3 / +12.1 ps, home +0.8 / +8.7 ps, top +7.9 / +11.5 ps (notification outputs); rev B: cache +5.3 / +12.1 ps, top +15.6 / +11.4 ps | signoff-r10 | met |
+| Power, IR, mutants | cache 43.4 mW, 1.06%, 90% and 90%; home 137.5 mW, 0.69%, 93.3% and 80%; top 318.4 mW, 0.92%, 86.7% and 75%; rev B's top 318.4 mW, 0.92%, 86.7% and 75%; summed drop 1.97% (VDD) along the top and a cache | signoff-r10, make ir-sum | met; power and IR are estimates |
+| DRC and LVS | no marker outside the rules that stock blocks break too, on the windows the deck drew; LVS passes at every level | signoff-r10 | met |
+| Setup and hold after routing (flow) | cache +4.2 / +9.7 ps, home +0.3 / +8.9 ps, top -23.1 / +8.7 ps; rev B: cache +3.7 / +9.7 ps, top -24.6 / +10.0 ps | fdb_cache-r22, fdb_home-r23, fdb_top-r22, revb-r6 (cache), revb-r7 (top) | the flow's timer reads the notification outputs short, which sign-off meets |
+| Cells as routed | cache 75,682, home 112,764, top 28,655 | fdb_cache-r22, fdb_home-r23, fdb_top-r22 | as release 1.0, over the estimates |
+| Outline area (locked goals) | cache 42,323 um² (250 x 169.29 um), home 116,364 um² (1,036 x 112.32 um, its height fixed by the locked 116,500 um²), top 365,148 um² (1,050 x 347.76 um) | goals check in signoff-r10 | met |
+| Rev B: at most 3% of each level's standard cells | cache 972 of 75,682 (1.28%), top 806 of 28,655 (2.81%: 804 moved, 2 added) | make clock-compare in signoff-r10 | met |
+| Flat timing, both revisions | rev A setup -3.4 ps (SS func, `host_cmd_tdata[40]` into home), hold +8.9 ps (FF); rev B setup -1.8 ps (`host_ntf_tready`), hold +8.9 ps; shift passes | make flat-timing, make flat-timing-revb in signoff-r10 | open in both revisions |
+| Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion up to 590.1 ps; block 111.8 ps; caches 43.7 ps; home 74.1 ps (67.4 ps at FF) | make clock-tree in signoff-r10 | home's skew open |
+| Scan, four-state controls, floorplan and targets | every chain shifts; every control output known in 5,051 cycles; 66 of 66 and 36 of 36 | make scan-shift, sim-fourstate, check-floorplan, check-targets in signoff-r10 | met |
 
 ## Targets and results of release 1.0
 
@@ -106,13 +109,13 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- The mended RTL is not signed off: `make signoff` has not run to its end on it, so its mutant, gate-level, power, IR, DRC and LVS figures are not known yet.
-- The host stream ends have little margin between the two revisions. Home's notification output flops launch the outputs toward the west edge in rev A and capture `host_ntf_tready` from the east edge in rev B, so moving those flops' clock trades one against the other. The top of signoff-r9 met the outputs by 13.6 ps in sign-off, but on trial faults-t3 of the same RTL sign-off missed them by 14.6 ps, and flat timing of rev B missed `host_ntf_tready` by 14.2 ps there. On release 1.0's databases flat timing of rev B, first run in this round, missed by 4.0 ps at `host_cmd_tdata[55]` and `host_ntf_tready` once its `pipe_rsp_ready` miss was mended ([runs/faults-r1.rst](runs/faults-r1.rst)).
-- The flow's timer and sign-off's disagree on the top's host outputs. On trial faults-t3 they took the top's reference register at 416.7 and 484.8 ps and the west chain at 255 and 298 ps. On release 1.0 the flow read -15.2 ps where sign-off met 8.8 ps, and the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
-- Home's clock skew: 61.6 ps at the slow corner and 60.3 ps at the fast one on trial faults-t3 (60.4 and 60.3 ps on release 1.0), against 60 ps, set by the clock pin of one SRAM in shard 0 whose buffer hangs 91 um from its feed net. The block's skew came to 122.0 ps at the slow corner there, against 120 ps. Five attempts have missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
+- The mended RTL's sign-off spans two commits. The partitions were signed off at commit `21fd023` and the tops at `09ddc64`, in one build folder, since the tops' host chains changed after the partitions' runs. One `make signoff` of a single commit from a clean checkout has not run to its end on the mended RTL.
+- Flat timing misses home's host inputs: by 3.4 ps in rev A (`host_cmd_tdata[40]`) and by 1.8 ps in rev B (`host_ntf_tready`). Flat timing captures on home's own registers, whose clocks spread over 74 ps, while sign-off reads home's views at its pins and met the same inputs by 8.5 ps and 25.9 ps. Rev A's notification outputs and rev B's inputs share home's clock and the reference register's, so a clock shift trades one against the other; and by the stage delays of fdb_top-r22 shorter INVx13 stages on M6 would gain little ([runs/host-chains-r1.rst](runs/host-chains-r1.rst)).
+- The flow's timer and sign-off's disagree on the top's host ports. On fdb_top-r22 the flow's timer takes the budgets' reference register at 424.7 ps of clock latency where sign-off's has 496 ps, so it reads the notification outputs 22.9 ps short where sign-off meets them by 7.9 ps. On release 1.0 the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
+- Home's clock skew: 74.1 ps at the slow corner and 67.4 ps at the fast one on fdb_home-r23, against 60 ps, from the clock pin of one SRAM in shard 0 at 590.1 ps to a shard register at 516.1 ps. The block's skew, 111.8 ps, is met. Five attempts missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- Mutant survivors on release 1.0: every level met 85% ([runs/mutants-r2.rst](runs/mutants-r2.rst)). On the mended RTL, home's control mutants 97 and 103 still have no case that catches them in every shard or buffer entry ([runs/mutants-r3.rst](runs/mutants-r3.rst)).
+- Mutant survivors: every level met 85% in signoff-r10. Cases added after that run catch the cache's mutant 15 and control mutant 111 and home's control mutant 94, and home's control mutant 97 in two of four shards; home's control mutant 103 has no case, and six others are argued to change no port ([runs/mutants-r3.rst](runs/mutants-r3.rst)). The top's survivors of signoff-r10 (mutants 1, 21, 26 and 29, control mutants 91 and 94) have no new case yet.
 - The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
-- Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 222 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r21), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
+- Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 652 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r22), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
