@@ -6,7 +6,7 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r22 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: every level of both revisions passes `signoff run` on the mended RTL; the project's own checks leave four items open.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). In run signoff-r10 ([runs/signoff-r10.rst](runs/signoff-r10.rst)), `make signoff` from a clean checkout of commit `21fd023` rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache, home and rev B's cache. Sign-off's timing of the top of that commit had missed the host streams at both revisions, so the run was stopped before the top's run, and the top's host chains were changed (commit `f13481d`, [runs/host-chains-r1.rst](runs/host-chains-r1.rst)). In the same build folder at commit `09ddc64`, whose changes touch only the top's flow, the pending list and the run table, the top and rev B's top were rebuilt, and both gave SIGNOFF PASS. The project's own checks then passed except four, which `signoff/pending` lists with their figures: flat timing misses home's host inputs by 3.4 ps in rev A and 1.8 ps in rev B, and home's clock skew of 74.1 ps fails the clock-tree and clock-compare checks. So one `make signoff` of a single commit has not yet run to its end, and `signoff run --release` has not been run. Bench cases added after the run (commit `f7a629e`) catch four of its mutant survivors, and no sign-off has run with them. Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged.
+**Status: every level of both revisions passes `signoff run` on the mended RTL; the project's own checks leave four items open.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). In run signoff-r10 ([runs/signoff-r10.rst](runs/signoff-r10.rst)), `make signoff` from a clean checkout of commit `21fd023` rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache, home and rev B's cache. Sign-off's timing of the top of that commit had missed the host streams at both revisions, so the run was stopped before the top's run, and the top's host chains were changed (commit `f13481d`, [runs/host-chains-r1.rst](runs/host-chains-r1.rst)). In the same build folder at commit `09ddc64`, whose changes touch only the top's flow, the pending list and the run table, the top and rev B's top were rebuilt, and both gave SIGNOFF PASS. The project's own checks then passed except four, which `signoff/pending` lists with their figures: flat timing misses home's host inputs by 3.4 ps in rev A and 1.8 ps in rev B, and home's clock skew of 74.1 ps fails the clock-tree and clock-compare checks. So one `make signoff` of a single commit has not yet run to its end, and `signoff run --release` has not been run. Bench cases added after the run (commit `f7a629e`) catch three of its mutant survivors and a fourth in two of four shards, and no sign-off has run with them. Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged.
 
 ## Mended RTL
 
