@@ -3688,6 +3688,113 @@ module fdb_tb;
       ring_check_batch('{0, 1, 2, 3, 4}, '{8'h0F, 8'h0F, 8'h0F, 8'h0F, 8'h0F});
     endtask
 
+    static function automatic longint first_aged(bit [59:0] keys [$], longint after);
+      longint first = -1;
+      foreach (keys[i])
+        if (aged_at.exists(keys[i]) && aged_at[keys[i]] > after && (first < 0 || aged_at[keys[i]] < first))
+          first = aged_at[keys[i]];
+      return first;
+    endfunction
+
+    static function automatic bit all_absent(bit [59:0] keys [$]);
+      foreach (keys[i]) if (!is_absent(keys[i])) return 0;
+      return 1;
+    endfunction
+
+    // Age out 64 stations of shard 1 that cache 1 holds, so that their invalidations keep cache 1's port busy across
+    // a period boundary. Lookups of a station of shard 2 wait in cache 1's queue, and the station moves as the
+    // age-outs start. From 48 cycles after the move's notification every result of it must give the new port.
+    static task automatic case_tick_turns();
+      bit [59:0] busy [$];
+      bit [59:0] picked [$];
+      bit [59:0] anchor;
+      bit [59:0] station;
+      bit [7:0] old_port;
+      longint start;
+      longint seen;
+      int checked_before;
+      int waited;
+      int tag;
+
+      $display("[%0d] resets: age-outs of shard 1 at cache 1 across a period boundary while a station of shard 2 moves",
+               cycle);
+      ring_write(0, 4, 8'd10);
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+      core_reset(40, 0);
+
+      // Two stations in every five buckets from bucket 380 to 539. After rst_n the sweep passes them in the 320
+      // cycles around a period boundary, which falls as it reaches bucket 504, and they age out a little faster than
+      // cache 1 takes their invalidations.
+      for (int i = 0; i < 64; i++) begin
+        bit [8:0] bucket = 9'((380 + (5 * i) / 2) % 512);
+        busy.push_back(fresh_key(VLAN, {bucket, 2'b01}, 11'h7FF));
+        station_port[busy[i]] = 8'd1 + rng_below(250);
+      end
+      fresh_stations(1, 11'd3, 11'h003, picked);
+      anchor = picked[0];
+      fresh_stations(1, 11'd2, 11'h003, picked);
+      station = picked[0];
+      learn_stations(-1, {busy, anchor, station});
+
+      // Cache them in cache 1 by destination lookups, which do not refresh them
+      for (int i = 0; i < busy.size(); i += 2) begin
+        push_lookup(1, busy[i], busy[i + 1], anchor, anchor);
+        push_idle(1, 1);
+      end
+      push_lookup(1, station, station, anchor, anchor);
+      wait_results(5000);
+      old_port = station_port[station];
+
+      // Queue lookups of the watched station behind cache 1's stopped result port
+      rsp_mode[1] = 2;
+      for (int k = 0; k < 24; k++) push_lookup(1, station, station, anchor, anchor);
+      wait_script(1, 2000);
+
+      // Keep the watched station and the anchor fresh from pipe 0 until the first of the others ages out
+      packet_age_checks = 0;
+      start = cycle;
+      waited = 0;
+      while (first_aged(busy, start) < 0 && waited < 4 * 1024) begin
+        if (waited % 256 == 0) push_lookup(0, anchor, station, anchor, station);
+        @(posedge clk);
+        waited++;
+      end
+      if (first_aged(busy, start) < 0) fail("no station of shard 1 aged out");
+
+      // Move the watched station, and open the result port 48 cycles after the move's notification
+      checked_before = expected_checked;
+      station_port[station] = move_port(station);
+      push_packet(0, anchor, station, station_port[station], 0);
+      wait_move(station, start, 1000, seen);
+      expect_result(1, station, 1'b1, station_port[station], seen + longint'(invalidate_slack));
+      $display("[%0d] resets: first age-out at %0d, station %h moved from port %0d to %0d, notified at %0d",
+               cycle, first_aged(busy, start), station, old_port, station_port[station], seen);
+      wait_until(seen + longint'(invalidate_slack));
+      rsp_mode[1] = 0;
+      wait_results(5000);
+      waited = 0;
+      while (!all_absent(busy) && waited < 2 * 1024) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("[%0d] resets: %0d results of the moved station checked against its new port", cycle,
+               expected_checked - checked_before);
+      if (expected_checked - checked_before < 40)
+        fail($sformatf("only %0d results of station %h were offered 48 cycles after its move",
+                       expected_checked - checked_before, station));
+      foreach (busy[i]) if (!is_absent(busy[i])) fail($sformatf("station %h of shard 1 did not age out", busy[i]));
+
+      // Delete the stations left and restore the reset period, so that no age-out or tick comes in the final checks
+      host_command(CMD_DELETE, station, 0, tag);
+      host_command(CMD_DELETE, anchor, 0, tag);
+      host_wait_idle(5000);
+      ring_write(0, 4, 8'd20);
+      ring_commit(0);
+      wait_cycles(20);
+      packet_age_checks = 1;
+    endtask
+
     static task automatic test_resets();
       bit [59:0] sources [$];
       bit [59:0] fresh [$];
@@ -3817,6 +3924,7 @@ module fdb_tb;
       wait_results(5000);
       sync_commit_count("after the last rst_n", 1);
       case_commits_across_pulses();
+      case_tick_turns();
     endtask
 
     // Recorded beats
