@@ -2,10 +2,10 @@ Survivors of the top's mutant check on the mended RTL (mutants-r4)
 ==================================================================
 
 The top's mutant check in signoff-r9 caught 26 of 30 mutants and 15 of 20 of the control draw. This
-record covers mutants 1, 21, 26 and 29 and control mutants 91 and 94. None of them changes a value
-at a port in functional operation, so no bench case was added and the bench is unchanged. Each
-finding below comes from reading the RTL. Copies of the RTL with mutants 21, 26 and 94 applied,
-outside the repository, were built with the bench and passed all twelve runs of the sign-off list.
+record covers mutants 1, 21, 26 and 29 and control mutants 91 and 94. Mutant 21 is now caught by a
+new case in the resets run. The other five change no value at a port in functional operation, by
+reading of the RTL, so no case was written for them. The copies of the RTL named below were made
+outside the repository, built with the bench and run with the plusargs of the sign-off list.
 
 Survivors that change no port
 -----------------------------
@@ -41,53 +41,64 @@ Mutant 21 holds bit 1 of the next start of the round-robin arbiter at cache 1's 
 waiting there, shards 2 and 3 are not served. The cache holds its lookups, answers and installs
 (``hold`` in the cache's invalidation unit) from the cycle that it raises ready until the search of
 the set ends, and raises ready again at the last search step when the next message is already
-waiting. A starved invalidation is waiting by definition, so cache 1 stays held until it is taken,
-and no result leaves cache 1 in between. The interface leaves the order of invalidations free, so
-the results do not change. This agrees with the finding on the same mutant in the record of
-mutants-r2.
+waiting. So a starved invalidation changes no result, which is what the record of mutants-r2
+found for the same mutant, with one exception. An age tick needs no search, and the cache is free
+for two cycles after it takes one.
 
-A draft case for this mutant was run on the RTL and on the copy and was not committed. In the aging
-run, 64 stations of shard 1 in 16 neighbouring buckets were cached in cache 1 and left to age out,
-while 24 lookups of a station of shard 2 waited in cache 1's queue behind a stopped result port.
-The station moved as the first age-out was notified, and its move was notified at cycle 21330.
-The result port was opened 48 cycles later.
+The new case ``case_tick_turns``, at the end of the resets run, aims at those two cycles. It
+commits an age period of 2^10 and pulses ``rst_n``, so that the sweep and the period start again.
+It learns 64 stations of shard 1, two in every five buckets from bucket 380 to 539, which the
+sweep passes in the 320 cycles around a period boundary, so that they age out together and a
+little faster than cache 1 takes their invalidations. Pipe 1 caches them and a station of shard
+2, and queues 24 lookups of that station behind a stopped result port. As the first of the 64
+ages out, pipe 0 moves the station, and the result port opens 48 cycles after the move's
+notification. Every result of the station from then on must give the new port.
 
-==========================================  ============  ============
-Cycle                                       RTL           Copy
-==========================================  ============  ============
-Shard 2's invalidation taken at cache 1     21331         21487
-Shard 1's invalidations taken before it     0             26
-First result after the held head            21500         21523
-Results of the station with the new port    46 of 46      46 of 46
-==========================================  ============  ============
+The copy changed only the arbiter at cache 1. The move was notified at cycle 15677 and the tick
+was taken at 15900 on both.
 
-No result carried the old port on either. Both runs failed only on aging checks that the draft
-tripped itself, because half of the 64 stations, learned after their buckets' visit, aged out a
-period later than it waited for.
+=============================================  ============  ==================
+Event                                          RTL           Copy
+=============================================  ============  ==================
+Shard 2's invalidation taken at cache 1        15678         after 16000
+Result of the station after the tick (15908)   port 1 (new)  port 65 (old)
+Results of the station checked                 46, passed    46, 2 old port
+=============================================  ============  ==================
 
-The one gap that the reading leaves is the age tick. A cache takes ``INV_AGE_TICK`` without a set
-search and is free for two cycles before it raises ready again, so a queued lookup could leave with
-the old entry if a tick reaches cache 1 while a starved invalidation waits more than 48 cycles
-after its notification. The tick is sent once per age period by shard 0, at a phase that no port
-shows, and a backlog from shard 1 that is sure to span a tick needs a period's worth of age-outs
-learned in one phase of the sweep. No case was written for it.
+The copy fails the resets run with "pipe 1 lane 0: 05a95b0c1f0133a offered at 15908 gave hit 1
+port 65, expected hit 1 port 1", and the model's check of the same lanes fails as well. The case
+is aimed by the boundary's place in the sweep after ``rst_n``, which the interface does not give.
+If that place moves, the case still checks the 48-cycle rule but may no longer meet a tick.
+
+An earlier draft without the tick, in the aging run, held shard 2's invalidation on the copy from
+cycle 21331 to 21487 behind 26 invalidations of shard 1, while cache 1 gave no result, and caught
+nothing. It was not committed.
 
 Copies run
 ----------
 
-=========  ============================================================  ===============
-Mutant     Change in the copy                                            Sign-off list
-=========  ============================================================  ===============
-21         Bit 1 of the arbiter's next start held at 0, at cache 1's     12 of 12 passed
+=========  ==========================================================  ===========================
+Mutant     Change in the copy                                          Sign-off list
+=========  ==========================================================  ===========================
+21         Bit 1 of the arbiter's next start held at 0, at cache 1's   resets fails, 11 pass
            invalidation port only
-26         ``beat`` taken from ``command_valid`` alone                    12 of 12 passed
-94         ``attach_held`` without reset, in every cache                 12 of 12 passed
-=========  ============================================================  ===============
+26         ``beat`` taken from ``command_valid`` alone                  12 of 12 passed
+94         ``attach_held`` without reset, in every cache               12 of 12 passed
+=========  ==========================================================  ===========================
+
+Before the new case, the copy of mutant 21 passed all twelve runs. The copies of mutants 26 and 94
+passed all twelve runs of the bench before the new case, and its resets and host runs after it.
 
 Left open
 ---------
 
-Mutant 21 stays open for the age tick as described above. Mutant 29 can be seen only by a scan
-shift simulation, which is not part of the bench. The top's check also left control mutants 96,
-97 and 106 (the flush credit test and the age admission of shard 2's sweep, and the first-place
-test of cache 0's ring answers), which this record does not treat.
+Mutant 29 can be seen only by a scan shift simulation, which is not part of the bench. The top's
+check also left control mutants 96, 97 and 106 (the flush credit test and the age admission of
+shard 2's sweep, and the first-place test of cache 0's ring answers), which this record does not
+treat.
+
+Run lengths
+-----------
+
+The resets run grows from 16,961 to 21,352 cycles, and the other runs are unchanged. ``make bench``
+passes all 13 runs in 66.5 s of simulation on the shared machine, against 63.0 s before.
