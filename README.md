@@ -111,7 +111,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - The flow's timer and sign-off's disagree on the top's host outputs. On trial faults-t3 they took the top's reference register at 416.7 and 484.8 ps and the west chain at 255 and 298 ps. On release 1.0 the flow read -15.2 ps where sign-off met 8.8 ps, and the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew: 61.6 ps at the slow corner and 60.3 ps at the fast one on trial faults-t3 (60.4 and 60.3 ps on release 1.0), against 60 ps, set by the clock pin of one SRAM in shard 0 whose buffer hangs 91 um from its feed net. The block's skew came to 122.0 ps at the slow corner there, against 120 ps. Five attempts have missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- Mutant survivors on release 1.0: every level met 85% ([runs/mutants-r2.rst](runs/mutants-r2.rst)). On the mended RTL, home's control mutants 97 and 103 still have no case that catches them in every shard or buffer entry ([runs/mutants-r3.rst](runs/mutants-r3.rst)). The top's survivors 1, 26 and 29 and control mutants 91 and 94 change no port in operation, and mutant 21 could show only in the two free cycles after an age tick reaches cache 1 while a starved invalidation waits there, which no case aims at. The top's control mutants 96, 97 and 106 have not been looked at ([runs/mutants-r4.rst](runs/mutants-r4.rst)).
+- Mutant survivors on release 1.0: every level met 85% ([runs/mutants-r2.rst](runs/mutants-r2.rst)). On the mended RTL, home's control mutants 97 and 103 still have no case that catches them in every shard or buffer entry ([runs/mutants-r3.rst](runs/mutants-r3.rst)). Of the top's survivors, mutant 21 is now caught by a case in the resets run, and mutants 1, 26 and 29 and control mutants 91 and 94 change no port in operation. The top's control mutants 96, 97 and 106 have not been looked at ([runs/mutants-r4.rst](runs/mutants-r4.rst)).
 - The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
 - Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 222 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r21), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
