@@ -6,13 +6,13 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r22 on the mended RTL, 1,050 x 347.76 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: every level of both revisions passes `signoff run` on the mended RTL; the project's own checks leave four items open.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). In run signoff-r10 ([runs/signoff-r10.rst](runs/signoff-r10.rst)), `make signoff` from a clean checkout of commit `21fd023` rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache, home and rev B's cache. Sign-off's timing of the top of that commit had missed the host streams at both revisions, so the run was stopped before the top's run, and the top's host chains were changed (commit `f13481d`, [runs/host-chains-r1.rst](runs/host-chains-r1.rst)). In the same build folder at commit `09ddc64`, whose changes touch only the top's flow, the pending list and the run table, the top and rev B's top were rebuilt, and both gave SIGNOFF PASS. The project's own checks then passed except four, which `signoff/pending` lists with their figures: flat timing misses home's host inputs by 3.4 ps in rev A and 1.8 ps in rev B, and home's clock skew of 74.1 ps fails the clock-tree and clock-compare checks. So one `make signoff` of a single commit has not yet run to its end, and `signoff run --release` has not been run. Bench cases added after the run (commit `f7a629e`) catch three of its mutant survivors and a fourth in two of four shards, and no sign-off has run with them. Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged.
+**Status: every level of both revisions passes `signoff run` on the mended RTL; the project's own checks leave four items open.** The RTL was mended for a fault report (stale ports during a flush, learns and moves dropped while the notification stream flows, late aging under a learn load, and the learning lane's `src_known`). In run signoff-r10 ([runs/signoff-r10.rst](runs/signoff-r10.rst)), `make signoff` from a clean checkout of commit `21fd023` rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache, home and rev B's cache. Sign-off's timing of the top of that commit had missed the host streams at both revisions, so the run was stopped before the top's run, and the top's host chains were changed (commit `f13481d`, [runs/host-chains-r1.rst](runs/host-chains-r1.rst)). In the same build folder at commit `09ddc64`, whose changes touch only the top's flow, the pending list and the run table, the top and rev B's top were rebuilt, and both gave SIGNOFF PASS. The project's own checks then passed except four, which `signoff/pending` lists with their figures: flat timing misses home's host inputs by 3.4 ps in rev A and 1.8 ps in rev B, and home's clock skew of 74.1 ps fails the clock-tree and clock-compare checks. So one `make signoff` of a single commit has not yet run to its end, and `signoff run --release` has not been run. Bench cases added after the run (commit `f7a629e`) catch four of its mutant survivors and a fifth in two of four shards, and no sign-off has run with them. Release 1.0 is commit `a2942c8`, on the RTL before the mends: one `make signoff` from a clean checkout of it (run signoff-r8, [runs/signoff-r8.rst](runs/signoff-r8.rst)) gave SIGNOFF PASS at every level of both revisions, and the second table gives its figures. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, with every clock tree cell and place unchanged.
 
 ## Mended RTL
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 13 passed, 0 failed (60.7 s of runs), with the fault report's cases (flush_moves, aging_load_learns, aging_load at MCAM_ENTRIES 48) and the cases for mutant survivors ([runs/mutants-r3.rst](runs/mutants-r3.rst)) | make bench on commit `f7a629e` | met |
+| Bench | 13 passed, 0 failed (64.2 s of runs), with the fault report's cases (flush_moves, aging_load_learns, aging_load at MCAM_ENTRIES 48) and the cases for mutant survivors ([runs/mutants-r3.rst](runs/mutants-r3.rst), [runs/mutants-r4.rst](runs/mutants-r4.rst)) | make bench on commit `ac5b93a` | met |
 | Sign-off | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28), fdb_top SIGNOFF PASS (29, levels included); rev B: fdb_cache_revb SIGNOFF PASS (29), fdb_top_revb SIGNOFF PASS (30, frozen and goals included) | signoff-r10: partitions on commit `21fd023`, tops on `09ddc64` | every level of both revisions passes |
 | Setup / hold in sign-off, worst of both modes and three corners | cache +5.3 / +12.1 ps, home +0.8 / +8.7 ps, top +7.9 / +11.5 ps (notification outputs); rev B: cache +5.3 / +12.1 ps, top +15.6 / +11.4 ps | signoff-r10 | met |
 | Power, IR, mutants | cache 43.4 mW, 1.06%, 90% and 90%; home 137.5 mW, 0.69%, 93.3% and 80%; top 318.4 mW, 0.92%, 86.7% and 75%; rev B's top 318.4 mW, 0.92%, 86.7% and 75%; summed drop 1.97% (VDD) along the top and a cache | signoff-r10, make ir-sum | met; power and IR are estimates |
@@ -114,7 +114,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - The flow's timer and sign-off's disagree on the top's host ports. On fdb_top-r22 the flow's timer takes the budgets' reference register at 424.7 ps of clock latency where sign-off's has 496 ps, so it reads the notification outputs 22.9 ps short where sign-off meets them by 7.9 ps. On release 1.0 the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew: 74.1 ps at the slow corner and 67.4 ps at the fast one on fdb_home-r23, against 60 ps, from the clock pin of one SRAM in shard 0 at 590.1 ps to a shard register at 516.1 ps. The block's skew, 111.8 ps, is met. Five attempts missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- Mutant survivors: every level met 85% in signoff-r10. Cases added after that run catch the cache's mutant 15 and control mutant 111, home's control mutant 94 and the top's mutant 21, and home's control mutant 97 in two of four shards ([runs/mutants-r3.rst](runs/mutants-r3.rst), [runs/mutants-r4.rst](runs/mutants-r4.rst)). Home's control mutant 103 has no case. The others are argued from the RTL to change no port in functional mode, and the top's mutant 29, a clock gate's test input, would show only in a scan simulation. No sign-off has run with the new cases.
+- Mutant survivors: every level met 85% in signoff-r10. Cases added after that run catch the cache's mutant 15 and control mutant 111, home's control mutant 94 and the top's mutant 21, and home's control mutant 97 in two of four shards ([runs/mutants-r3.rst](runs/mutants-r3.rst), [runs/mutants-r4.rst](runs/mutants-r4.rst)). Home's control mutant 103 has no case. The others are argued from the RTL to change no port in functional mode, and the top's mutant 29, a clock gate's test input, would show only in a scan simulation. The top's control mutants 96, 97 and 106 have not been looked at. No sign-off has run with the new cases.
 - The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
 - Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 652 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r22), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
