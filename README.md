@@ -114,7 +114,7 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - The flow's timer and sign-off's disagree on the top's host ports. On fdb_top-r22 the flow's timer takes the budgets' reference register at 424.7 ps of clock latency where sign-off's has 496 ps, so it reads the notification outputs 22.9 ps short where sign-off meets them by 7.9 ps. On release 1.0 the database extracted as sign-off extracts it reproduced sign-off's ends ([runs/host-streams-r2.rst](runs/host-streams-r2.rst), [runs/revb-r3.rst](runs/revb-r3.rst)).
 - Home's clock skew: 74.1 ps at the slow corner and 67.4 ps at the fast one on fdb_home-r23, against 60 ps, from the clock pin of one SRAM in shard 0 at 590.1 ps to a shard register at 516.1 ps. The block's skew, 111.8 ps, is met. Five attempts missed on release 1.0's databases ([runs/pipe-inputs-r1.rst](runs/pipe-inputs-r1.rst), [runs/signoff-r7.rst](runs/signoff-r7.rst), [runs/signoff-r8.rst](runs/signoff-r8.rst), [runs/faults-r1.rst](runs/faults-r1.rst)): anything that lightens or strengthens the feed nets also clocks their registers earlier, which home's request inputs cannot spare.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- Mutant survivors: every level met 85% in signoff-r10. Cases added after that run catch the cache's mutant 15 and control mutant 111, home's control mutant 94 and the top's mutant 21, and home's control mutant 97 in two of four shards ([runs/mutants-r3.rst](runs/mutants-r3.rst), [runs/mutants-r4.rst](runs/mutants-r4.rst)). Home's control mutant 103 has no case. The others are argued from the RTL to change no port in functional mode, and the top's mutant 29, a clock gate's test input, would show only in a scan simulation. The top's control mutants 96, 97 and 106 have not been looked at. No sign-off has run with the new cases.
+- Mutant survivors: every level met 85% in signoff-r10. Cases added after that run catch the cache's mutant 15 and control mutant 111, home's control mutant 94 and the top's mutant 21, and home's control mutant 97 in two of four shards ([runs/mutants-r3.rst](runs/mutants-r3.rst), [runs/mutants-r4.rst](runs/mutants-r4.rst)). Home's control mutant 103 has no case. The others are argued from the RTL to change no port in functional mode, the top's mutant 29, a clock gate's test input, would show only in a scan simulation, and home's mutant 15, a clock gate's inverted clock, in no simulation without delays. The top's control mutants 96, 97 and 106 have not been looked at. No sign-off has run with the new cases.
 - The overflow of the home invalidation queue that the fault report found during a flush was not reproduced in simulation. Its mend rests on the room count and on the assertions that now stop a simulation on a push into a full queue, which no run has fired.
 - Global routing still overflows against the adjusted capacity: 173 tracks in a cache, 65 in home and 652 at the top (runs fdb_cache-r22, fdb_home-r23, fdb_top-r22), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's own constrained check bounds them.
