@@ -62,7 +62,7 @@ A lane's result means the following.
 * ``src_known`` is 1 when the source key is in the table.
 * ``moved`` is 1 when the source key is in the table with a port other than the lane's ingress port, or when the lookup of this packet made the block rewrite the station's port. Once a lane has reported a move to the home partition, ``moved`` stays 1 for that lane even when the lane is looked up again after an invalidation. A lane that is looked up again after an invalidation never moves a station itself, so a held result cannot move a station back to an older port. If that lookup finds the station deleted, the lane reports ``moved`` 1 with ``src_known`` 0.
 
-The result reflects the table at some moment between acceptance of the request and delivery of the result, with one exception for not-found results given under Ordering. An invalidation sets a later bound.
+The result reflects the table at some moment between acceptance of the request and delivery of the result, with one exception for not-found results given under Ordering. Each of a lane's two keys reflects the table at its own moment. An invalidation sets a later bound.
 
 Learning, moves and static entries
 ----------------------------------
