@@ -4,18 +4,12 @@ set macros {fakeram_256x128 fakeram_256x64}
 
 # Outline
 # Home fills the south row of the 1,050 um die under the caches, less the 7 um end margins, so
-# it is 1,036 um wide. Sized by utilization, the height would give 62% once the synthesized cells
-# have grown by scan, hold repair, the clock tree and timing repair.
+# it is 1,036 um wide. The height gives 62% utilization once the synthesized cells have grown by
+# scan, hold repair, the clock tree and timing repair.
 set die_width 1036.0
 set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
-
-# Height within the locked outline
-# The outline has been locked at 116,500 um2 since the RTL freeze. The deeper invalidation and
-# notification queues of the mended RTL would take 112.86 um at 62%, so home keeps the most
-# whole rows that the locked area allows: 400 rows of 0.27 um, 112.32 um with the margins.
-set die_height [expr {2 * $core_margin + 400 * 0.270}]
 
 # Scan chains by clock domain, in port order: scan_in[0] to [24] on clk, [25] on ring_clk
 set scan_chains {clk 25 ring_clk 1}
