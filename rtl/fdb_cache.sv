@@ -185,10 +185,38 @@ module fdb_cache
 
   assign beats_next = beats_held + 6'(accepted_beat) - 6'(popped);
 
+  // Admit a beat only while the side queue has room for two moves or
+  // refreshes from it and from every beat ahead of it that has not yet
+  // pushed its own, so that no move or refresh is ever lost. A beat pushes
+  // seven cycles after it is accepted.
+  logic [1:0] side_valid;
+  req_msg_t side_msg [2];
+  logic [5:0] side_count;
+  logic [6:2] beat_stage;
+  logic [5:0] side_claimed;
+  logic side_room;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      beat_stage <= '0;
+    end else begin
+      beat_stage <= {beat_stage[5:2], accepted_beat};
+    end
+  end
+
+  always_comb begin
+    side_claimed = side_count + 6'(side_valid[0]) + 6'(side_valid[1]) + 6'd2 * 6'(ready_q) + 6'd2 * 6'(accepted_beat);
+    for (int stage = 2; stage <= 6; stage++) begin
+      side_claimed = side_claimed + 6'd2 * 6'(beat_stage[stage]);
+    end
+  end
+
+  assign side_room = side_claimed + 6'd2 <= 6'(SIDE_QUEUE_DEPTH);
+
   // Keep a copy of ready for the pin alone
   logic ready_next;
 
-  assign ready_next = config_loaded && !inv_block && beats_next + 6'(ready_q) < 6'(QUEUE_BEATS);
+  assign ready_next = config_loaded && !inv_block && beats_next + 6'(ready_q) < 6'(QUEUE_BEATS) && side_room;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -390,9 +418,9 @@ module fdb_cache
   // Keep valid, seen and victim state
   logic [3:0] compare_lookup;
   logic [3:0] parity_error;
-  logic seen_mark;
-  logic [CACHE_SET_BITS-1:0] seen_set;
-  logic [2:0] seen_way;
+  logic [1:0] seen_mark;
+  logic [CACHE_SET_BITS-1:0] seen_set [2];
+  logic [2:0] seen_way [2];
   logic [7:0] install_valid;
   logic [2:0] install_pointer;
   logic victim_clear;
@@ -446,9 +474,6 @@ module fdb_cache
   logic [3:0] lookup_miss;
   logic [7:0] named_stage;
   logic [7:0] named_queue;
-  logic side_valid;
-  req_msg_t side_msg;
-  logic side_ready;
   logic [3:0] head_request;
   logic [KEY_BITS-1:0] head_key [4];
   logic [3:0] head_source;
@@ -531,7 +556,6 @@ module fdb_cache
     .convert_ways       (convert_ways),
     .side_valid         (side_valid),
     .side_msg           (side_msg),
-    .side_ready         (side_ready),
     .seen_mark          (seen_mark),
     .seen_set           (seen_set),
     .seen_way           (seen_way),
@@ -689,7 +713,7 @@ module fdb_cache
     .send_take  (send_take),
     .side_valid (side_valid),
     .side_msg   (side_msg),
-    .side_ready (side_ready),
+    .side_count (side_count),
     .req_valid  (req_valid),
     .req_ready  (req_ready),
     .req_data   (req_msg)

@@ -47,13 +47,12 @@ module fdb_cache_mcam
   input  logic [CACHE_SET_BITS-1:0] convert_set,
   input  logic [7:0]                convert_ways,
 
-  // Move and refresh requests
-  output logic                      side_valid,
-  output req_msg_t                  side_msg,
-  input  logic                      side_ready,
-  output logic                      seen_mark,
-  output logic [CACHE_SET_BITS-1:0] seen_set,
-  output logic [2:0]                seen_way,
+  // Move and refresh requests, one per packet
+  output logic [1:0]                side_valid,
+  output req_msg_t                  side_msg [2],
+  output logic [1:0]                seen_mark,
+  output logic [CACHE_SET_BITS-1:0] seen_set [2],
+  output logic [2:0]                seen_way [2],
 
   // Result queue head
   input  logic [3:0]                head_request,
@@ -456,14 +455,14 @@ module fdb_cache_mcam
     end
   end
 
-  // Pick one move or refresh request per beat
+  // Choose each packet's move or refresh. Admission at the pipe keeps room
+  // in the side queue for two requests of every beat in flight, so neither
+  // is ever refused.
   logic [1:0] want_move;
   logic [1:0] want_refresh;
-  logic [1:0] side_packet;
-  logic side_is_move;
-  logic side_refresh;
-  logic side_from_entry;
-  logic [INDEX-1:0] side_entry;
+  logic [1:0] side_refresh;
+  logic [1:0] side_from_entry;
+  logic [INDEX-1:0] side_entry [2];
 
   always_comb begin
     want_move = 2'b00;
@@ -478,45 +477,32 @@ module fdb_cache_mcam
         want_refresh[packet] = refresh_enable && !reply_static[2*packet+1] && !reply_seen[2*packet+1];
       end
     end
-    side_packet = 2'b00;
-    side_is_move = 1'b1;
-    if (want_move[0]) begin
-      side_packet[0] = 1'b1;
-    end else if (want_move[1]) begin
-      side_packet[1] = 1'b1;
-    end else if (want_refresh[0]) begin
-      side_packet[0] = 1'b1;
-      side_is_move = 1'b0;
-    end else if (want_refresh[1]) begin
-      side_packet[1] = 1'b1;
-      side_is_move = 1'b0;
-    end
   end
 
-  // Register the request; it joins the side queue a cycle later
+  // Register the requests; they join the side queue a cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      side_valid <= 1'b0;
+      side_valid <= 2'b00;
     end else begin
-      side_valid <= |side_packet;
+      side_valid <= want_move | want_refresh;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] lane;
-    lane = side_packet[1] ? 2'd3 : 2'd1;
-    side_msg.kind <= side_is_move ? REQ_MOVE : REQ_REFRESH;
-    side_msg.key <= plan_key[lane];
-    side_msg.port <= plan_inport[lane/2];
-    side_msg.tag <= '0;
-    seen_set <= plan_set[lane];
-    seen_way <= plan_way[lane];
-    side_refresh <= !side_is_move;
-    side_from_entry <= plan[lane] != PLAN_TABLE;
-    side_entry <= plan_index[lane];
+    for (int packet = 0; packet < 2; packet++) begin
+      side_msg[packet].kind <= want_move[packet] ? REQ_MOVE : REQ_REFRESH;
+      side_msg[packet].key <= plan_key[2*packet+1];
+      side_msg[packet].port <= plan_inport[packet];
+      side_msg[packet].tag <= '0;
+      seen_set[packet] <= plan_set[2*packet+1];
+      seen_way[packet] <= plan_way[2*packet+1];
+      side_refresh[packet] <= !want_move[packet];
+      side_from_entry[packet] <= plan[2*packet+1] != PLAN_TABLE;
+      side_entry[packet] <= plan_index[2*packet+1];
+    end
   end
 
-  assign seen_mark = side_valid && side_ready && side_refresh && !side_from_entry;
+  assign seen_mark = side_valid & side_refresh & ~side_from_entry;
 
   // Found entries that answer source lookups refresh once per age period too
   always_ff @(posedge clk) begin
@@ -526,8 +512,13 @@ module fdb_cache_mcam
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (allocate_entry[entry]) begin
           entry_seen[entry] <= allocate_head[entry] ? head_source[entry/BANK] : entry / BANK % 2 == 1;
-        end else if (side_valid && side_ready && side_refresh && side_from_entry && side_entry == INDEX'(entry)) begin
-          entry_seen[entry] <= 1'b1;
+        end else begin
+          for (int packet = 0; packet < 2; packet++) begin
+            if (side_valid[packet] && side_refresh[packet] && side_from_entry[packet]
+                && side_entry[packet] == INDEX'(entry)) begin
+              entry_seen[entry] <= 1'b1;
+            end
+          end
         end
       end
     end

@@ -21,9 +21,9 @@ module fdb_cache_table
   input  logic                      age_tick,
 
   // Refresh sent
-  input  logic                      seen_mark,
-  input  logic [CACHE_SET_BITS-1:0] seen_set,
-  input  logic [2:0]                seen_way,
+  input  logic [1:0]                seen_mark,
+  input  logic [CACHE_SET_BITS-1:0] seen_set [2],
+  input  logic [2:0]                seen_way [2],
 
   // Install
   input  logic [CACHE_SET_BITS-1:0] install_set,
@@ -97,8 +97,10 @@ module fdb_cache_table
       end
     end else begin
       for (int set = 0; set < SETS; set++) begin
-        if (seen_mark && seen_set == CACHE_SET_BITS'(set)) begin
-          seen[set][seen_way] <= 1'b1;
+        for (int packet = 0; packet < 2; packet++) begin
+          if (seen_mark[packet] && seen_set[packet] == CACHE_SET_BITS'(set)) begin
+            seen[set][seen_way[packet]] <= 1'b1;
+          end
         end
         if (install_clear && install_set == CACHE_SET_BITS'(set)) begin
           seen[set][install_way] <= 1'b0;

@@ -19,6 +19,11 @@ package fdb_pkg;
   localparam int SHARDS = 4;
   localparam int CACHES = 4;
 
+  // Cache queue of moves and refreshes: two for each of the eight beats
+  // between admission and push, and four more so that a few refreshes
+  // waiting for the request port cost no beat
+  localparam int SIDE_QUEUE_DEPTH = 20;
+
   // Scan chains per level
   localparam int CACHE_SCAN_CHAINS = 20;
   localparam int HOME_SCAN_CHAINS = 26;
