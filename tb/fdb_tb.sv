@@ -1662,6 +1662,43 @@ module fdb_tb;
       while (cycle < when) @(posedge clk);
     endtask
 
+    static function automatic bit moved_after(bit [59:0] key, longint after);
+      return last_move_cycle.exists(key) && last_move_cycle[key] > after;
+    endfunction
+
+    // Look keys up as destinations and sources, in pairs with idle gaps so that the caches install them. Pipe p takes
+    // keys share * p to share * p + share - 1, or every key when share is 0.
+    static task automatic warm_shares(bit [59:0] keys [$], int share, int passes);
+      for (int pass = 0; pass < passes; pass++) begin
+        for (int p = 0; p < PIPES; p++) begin
+          bit [59:0] mine [$];
+          foreach (keys[i]) if (share == 0 || i / share == p) mine.push_back(keys[i]);
+          for (int i = 0; i < mine.size(); i += 2) begin
+            bit [59:0] second = mine[(i + 1) % mine.size()];
+            push_lookup(p, mine[i], second, mine[i], second);
+            push_idle(p, 2);
+          end
+        end
+        wait_results(40000);
+        wait_cycles(50);
+      end
+    endtask
+
+    // Look the keys up once more and require every cache to answer each of these lookups from its table
+    static task automatic expect_cached(bit [59:0] keys [$], int share, string what);
+      int misses_before [$];
+      int misses_after [$];
+      wait_cycles(300);
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_before);
+      warm_shares(keys, share, 1);
+      wait_cycles(300);
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
+      for (int p = 0; p < PIPES; p++)
+        if (misses_after[p] != misses_before[p])
+          fail($sformatf("%s: cache %0d missed %0d times on stations it should hold", what, p,
+                         misses_after[p] - misses_before[p]));
+    endtask
+
     static task automatic learn_one(int p, bit [59:0] key, bit [59:0] da, string what);
       station_port[key] = 8'd1 + rng_below(250);
       push_packet(p, da, key, station_port[key], 0);
@@ -2447,6 +2484,70 @@ module fdb_tb;
       end
     endtask
 
+    // Two cached stations moved by the two lanes of one beat, twelve beats over the four pipes. Each lane's source
+    // hit sends its own move, so every beat must give two move notifications and raise the move counter by two.
+    static task automatic case_cached_pair_moves(bit [59:0] sources [$]);
+      bit [59:0] pairs [$];
+      int made = 0;
+      $display("[%0d] learn: two cached stations moved by the two lanes of one beat, 12 beats over four pipes", cycle);
+      fresh_stations(24, 0, 0, pairs);
+      learn_stations(-1, pairs);
+      warm_shares(pairs, 0, 2);
+      expect_cached(pairs, 0, "pair moves");
+      for (int k = 0; k < 12; k++) begin
+        int p = k % PIPES;
+        bit [59:0] first = pairs[2 * k];
+        bit [59:0] second = pairs[2 * k + 1];
+        beat_t beat = empty_beat();
+        int counts_before [$];
+        int counts_after [$];
+        int notified;
+        int record;
+        int waited = 0;
+        longint start;
+        string problems = "";
+
+        // Send both stations from new ports behind one known destination
+        read_counters('{0, 0}, '{3, 4}, counts_before);
+        station_port[first] = move_port(first);
+        station_port[second] = move_port(second);
+        set_lane(beat, 0, sources[k], first, station_port[first]);
+        set_lane(beat, 1, sources[k], second, station_port[second]);
+        beat.expect_moved = 2'b11;
+        record = record_beat(beat);
+        start = cycle;
+        push_beat(p, beat);
+        wait_record(record, 2000);
+
+        // Wait for both notifications, then for the counters to reach the ring
+        while (!(moved_after(first, start) && moved_after(second, start)) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(300);
+        read_counters('{0, 0}, '{3, 4}, counts_after);
+
+        // Check the results, notifications, counters and ports
+        notified = int'(moved_after(first, start)) + int'(moved_after(second, start));
+        made += notified;
+        if (records.exists(record) && (records[record].known != 2'b11 || records[record].moved != 2'b11))
+          problems = {problems, $sformatf(" results known %b moved %b;", records[record].known, records[record].moved)};
+        if (notified != 2) problems = {problems, $sformatf(" %0d move notifications;", notified)};
+        if (counts_after[0] - counts_before[0] != 2 || counts_after[1] - counts_before[1] != 0)
+          problems = {problems, $sformatf(" move counter +%0d, dropped-move counter +%0d;",
+                                          counts_after[0] - counts_before[0], counts_after[1] - counts_before[1])};
+        if (state_now(first).port != station_port[first] || state_now(second).port != station_port[second])
+          problems = {problems, $sformatf(" stations at ports %0d and %0d;", state_now(first).port,
+                                          state_now(second).port)};
+        $display("[%0d] learn: pair beat %0d on pipe %0d, %0d move notifications, move counter +%0d, dropped +%0d",
+                 cycle, k, p, notified, counts_after[0] - counts_before[0], counts_after[1] - counts_before[1]);
+        if (problems != "")
+          fail($sformatf("pair beat %0d on pipe %0d moving cached %h to port %0d and %h to port %0d:%s", k, p, first,
+                         station_port[first], second, station_port[second], problems));
+      end
+      $display("[%0d] learn: %0d of 24 moves of cached pairs notified", cycle, made);
+    endtask
+
     // Learning, moves and their races
     static task automatic test_learn();
       bit [59:0] pair_stations [$];
@@ -2615,6 +2716,7 @@ module fdb_tb;
         fail($sformatf("%0d moves and %0d dropped moves for %0d stations sent from two ports", moved_count,
                        drops_after - drops_before, pair_stations.size()));
 
+      case_cached_pair_moves(sources);
       case_held_refetch(sources);
       case_answered_learners(sources);
       case_moved_in_queue(sources);
@@ -2773,6 +2875,52 @@ module fdb_tb;
       wait_pipe(3, 2000);
     endtask
 
+    // Four pipes each send a pair of cached stations in the two lanes of one beat every 512 to 960 cycles, so every
+    // station sends in every age period of 1024 cycles. Each lane's first source hit of a period must refresh its
+    // own station, and none may age out.
+    static task automatic case_paired_refreshes();
+      bit [59:0] pairs [$];
+      longint next_send [PIPES];
+      longint start;
+      int sends = 0;
+      int tag;
+      $display("[%0d] aging: four cached pairs, each sent in one beat every 512 to 960 cycles for 12 periods", cycle);
+      make_stations(8, pairs);
+      learn_stations(-1, pairs);
+      warm_shares(pairs, 2, 2);
+      expect_cached(pairs, 2, "paired refreshes");
+
+      // Send each pair at random spacing and report every period
+      start = cycle;
+      $display("[%0d] aging: pairs learned and cached, sending", cycle);
+      for (int p = 0; p < PIPES; p++) next_send[p] = cycle + rng_below(64);
+      while (cycle < start + 12 * 1024) begin
+        for (int p = 0; p < PIPES; p++) begin
+          if (cycle < next_send[p]) continue;
+          push_lookup(p, pairs[2 * p], pairs[2 * p + 1], pairs[2 * p], pairs[2 * p + 1]);
+          next_send[p] = cycle + 512 + rng_below(449);
+          sends++;
+        end
+        @(posedge clk);
+        if ((cycle - start) % 1024 == 0) begin
+          int present = 0;
+          foreach (pairs[i]) if (is_present(pairs[i])) present++;
+          $display("[%0d] aging: period %0d of paired sends, %0d beats sent, %0d of 8 stations present", cycle,
+                   (cycle - start) / 1024, sends, present);
+        end
+      end
+      wait_results(5000);
+      foreach (pairs[i])
+        if (!is_present(pairs[i]) || (aged_at.exists(pairs[i]) && aged_at[pairs[i]] > start))
+          fail($sformatf("station %h, lane %0d of pipe %0d's pair, aged out at %0d although it sent in every period",
+                         pairs[i], i % 2, i / 2, aged_at.exists(pairs[i]) ? aged_at[pairs[i]] : -1));
+
+      // Delete the pairs, so that none ages out in a later case
+      foreach (pairs[i]) host_command(CMD_DELETE, pairs[i], 0, tag);
+      host_wait_idle(5000);
+      wait_cycles(20);
+    endtask
+
     static task automatic test_aging();
       bit [59:0] set_residents [$];
       bit [59:0] set_newcomers [$];
@@ -2791,6 +2939,7 @@ module fdb_tb;
       ring_write(0, 5, 8'd1);
       ring_commit(0);
       ring_check_batch('{0, 0}, '{4, 5});
+      case_paired_refreshes();
       for (int shard = 0; shard < 4; shard++) case_aging_held(shard);
       fresh_stations(8, 0, 0, active);
       fresh_stations(12, 0, 0, silent);
@@ -4360,6 +4509,52 @@ module fdb_tb;
       case_held_learn(sources);
     endtask
 
+    // The cache of each pipe in turn holds 24 stations, and 24 back-to-back beats move one of them each in lane 0
+    // while both destinations miss and lane 1 sends a known station from its own port. Every move must be notified
+    // or counted as dropped.
+    static task automatic case_moves_among_misses();
+      bit [59:0] stations [$];
+      int tag;
+      make_stations(4 * 25, stations);
+      for (int p = 0; p < PIPES; p++) learn_stations(p, stations[25 * p:25 * p + 24]);
+      warm_shares(stations, 25, 2);
+      expect_cached(stations, 25, "moves among misses");
+      for (int p = 0; p < PIPES; p++) begin
+        bit [59:0] movers [$] = stations[25 * p:25 * p + 23];
+        bit [59:0] steady = stations[25 * p + 24];
+        int drops_before;
+        int drops_after;
+        int made = 0;
+        longint start;
+
+        // Move one cached station a beat, behind two unknown destinations
+        read_counter(0, 4, drops_before);
+        start = cycle;
+        foreach (movers[i]) begin
+          beat_t beat = empty_beat();
+          station_port[movers[i]] = move_port(movers[i]);
+          set_lane(beat, 0, fresh_key(VLAN, 0, 0), movers[i], station_port[movers[i]]);
+          set_lane(beat, 1, fresh_key(VLAN, 0, 0), steady, station_port[steady]);
+          beat.expect_moved[0] = 1'b1;
+          push_beat(p, beat);
+        end
+        wait_results(5000);
+        wait_cycles(300);
+        read_counter(0, 4, drops_after);
+        foreach (movers[i]) if (moved_after(movers[i], start)) made++;
+        $display("[%0d] aging_load: pipe %0d moved 24 cached stations among misses, %0d moves notified, %0d dropped",
+                 cycle, p, made, drops_after - drops_before);
+        if (made + drops_after - drops_before != movers.size())
+          fail($sformatf("pipe %0d moved %0d cached stations in back-to-back beats with missing destinations: %0d moves notified, %0d counted dropped, %0d lost",
+                         p, movers.size(), made, drops_after - drops_before,
+                         movers.size() - made - (drops_after - drops_before)));
+      end
+
+      // Delete the stations, so that none ages out in the aging case
+      foreach (stations[i]) host_command(CMD_DELETE, stations[i], 0, tag);
+      host_wait_idle(5000);
+    endtask
+
     // Silent stations under a learn load on every pipe must age out between AGE_LIMIT - 1 and AGE_LIMIT periods
     // after their learn
     static task automatic test_aging_load();
@@ -4374,6 +4569,10 @@ module fdb_tb;
       int full_after;
       int never_learned;
       int value;
+
+      $display("[%0d] aging_load: 24 cached stations moved among misses on each pipe, MCAM_ENTRIES %0d", cycle,
+               MCAM_ENTRIES);
+      case_moves_among_misses();
 
       $display("[%0d] aging_load: period 2^10 and limit 3 committed", cycle);
       ring_write(0, 4, 8'd10);
@@ -4629,11 +4828,11 @@ module fdb_tb;
     case (name)
       "misses": watchdog_cycles = 70000;
       "ecc": watchdog_cycles = 60000;
-      "learn": watchdog_cycles = 60000;
+      "learn": watchdog_cycles = 80000;
       "host", "resets": watchdog_cycles = 40000;
       "flush_moves": watchdog_cycles = 80000;
       "learns": watchdog_cycles = 60000;
-      "aging": watchdog_cycles = 40000;
+      "aging": watchdog_cycles = 70000;
       "aging_load": watchdog_cycles = 40000;
       "aging_load_learns": watchdog_cycles = 80000;
       default: watchdog_cycles = 30000;
