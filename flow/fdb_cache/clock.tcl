@@ -2,11 +2,15 @@
 
 set sram_clock_pin clk
 
-# BUFx12 tree
-set clock_buffers {BUFx12_ASAP7_75t_L}
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 32
-set clock_cluster_diameter 60
+# SLVT tree of BUFx12 and BUFx16f
+# An LVT BUFx12 tree with clusters of 32 sinks within 60 um gave 61.1 ps of skew at the slow
+# corner once the side queue's rows and the 619-row outline came in (fdb_cache-r23). SLVT
+# buffers and clusters of 24 within 40 um gave 40.2 ps, and the tree's 1,800 buffers are a small
+# part of the SLVT share.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_cluster_size 24
+set clock_cluster_diameter 40
 set clock_max_skew 40
 
 # Target latency
