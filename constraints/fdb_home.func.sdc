@@ -93,7 +93,10 @@ set_input_delay {*}$core -max [expr {0.72 * $clk_period}] [get_ports host_ntf_tr
 # 2.5 times over.
 set_input_delay {*}$core -min 100 $host_in
 set_output_delay {*}$core -max [expr {0.80 * $clk_period}] $host_out
-set_output_delay {*}$core -min 0 $host_out
+# The top's repeaters after each host output take at least 135 ps at the fast corner (run
+# fdb_top-r23). Counting 100 ps of them keeps hold repair off the paths from the output flops,
+# which are clocked a tree stage early and would otherwise take a delay cell each.
+set_output_delay {*}$core -min 100 $host_out
 
 # Configuration ring
 # 70% of the ring period: ring_in_ready falls with ring_rst_n through an AND, a path of up to

@@ -49,7 +49,7 @@ output_pct = [0, 70]
 [[timing.port]]
 name = ["host_cmd_*", "host_ntf_tvalid", "host_ntf_tdata*", "host_ntf_tlast"]
 input_pct = [10.5, 80]
-output_pct = [0, 80]
+output_pct = [10.5, 80]
 
 [[timing.port]]
 name = ["host_ntf_tready"]

@@ -7,8 +7,13 @@ set sram_clock_pin clk
 # about 80 ps off it, and the tree's 1,500 cells are a small part of the SLVT share.
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cluster_size 40
-set clock_cluster_diameter 60
+
+# Clusters of 30 sinks within 45 um
+# With 40 within 60 um one leaf net under a clock gate took 79 ps behind its buffer and set the
+# skew at 70.0 ps (fdb_home-r26), and the smaller clusters gave 8 ps more setup than the larger
+# on the same placement (trials clock-v1 and clock-v2).
+set clock_cluster_size 30
+set clock_cluster_diameter 45
 set clock_max_skew 40
 
 # Target latency
@@ -47,6 +52,10 @@ proc hang_sram_clocks {held} {
   }
 
   # Feed a new buffer at each macro's clock pin from the nearest leaf buffer's input net
+  # A buffer more than 45 um from that leaf buffer stands halfway to it instead, so that the
+  # feed net and the buffer each drive half of the long wire. At the row's ends the nearest
+  # leaf lies up to 108 um away. Halfway, the farthest macro came 3 ps sooner, and it still sets
+  # home's skew (trials clock-h2 and clock-v1).
   set count 0
   foreach {pin root} $held {
     lassign [$pin getAvgXY] found x y
@@ -67,6 +76,11 @@ proc hang_sram_clocks {held} {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $pin connect $net
+    if {$best_distance > 45 * $dbu} {
+      lassign [$best getLocation] bx by
+      set x [expr {($x + $bx) / 2}]
+      set y [expr {($y + $by) / 2}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "flow: %s clocked by %s from %s, %.1f um away" [[$pin getInst] getName] $name \
@@ -90,7 +104,8 @@ proc adjust_clock_sinks {} {
   global host_clock_stages
   set block [ord::get_db_block]
 
-  # Find the flops behind the host outputs, through buffers and inverters
+  # Find the flops behind the host outputs, through buffers and inverters, and the flop that
+  # drives host_cmd_tready's gate beside its reset synchronizer
   set flops {}
   foreach port [$block getBTerms] {
     if {![string match host_* [$port getName]] || [$port getIoType] ne "OUTPUT"} continue
@@ -105,7 +120,19 @@ proc adjust_clock_sinks {} {
         lappend flops $inst
         break
       }
-      if {![regexp {^(BUF|INV)} $master]} break
+      if {![regexp {^(BUF|INV)} $master]} {
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          foreach pin [[$input getNet] getITerms] {
+            set source [$pin getInst]
+            if {[$pin isOutputSignal] && [regexp {^(SDF|DFF)} [[$source getMaster] getName]]
+                && ![string match *_sync* [$source getName]]} {
+              lappend flops $source
+            }
+          }
+        }
+        break
+      }
       set net [[$inst findITerm A] getNet]
     }
   }
@@ -145,4 +172,67 @@ proc adjust_clock_sinks {} {
   }
   foreach flop $flops { [$flop findITerm CLK] connect $clock }
   puts "flow: [llength $flops] host output flops clocked through host_clock_buffer_1 and _2, from the net $host_clock_stages buffers above their leaf $leaf"
+
+  # Give the host output flops the SLVT cell
+  # The LVT scan flop took 70 ps from clock to QN, and its SLVT twin, with the same footprint and
+  # pins, reached host_ntf_tdata[42] 17 ps sooner (fdb_home-r24), which the top's notification
+  # outputs missed by 17.8 ps in the flow (fdb_top-r23). Hold repair follows.
+  set swapped 0
+  foreach flop $flops {
+    if {[regexp {^(SDFH.*_ASAP7_75t_)(L|R)$} [[$flop getMaster] getName] -> stem]} {
+      $flop swapMaster [[ord::get_db] findMaster ${stem}SL]
+      incr swapped
+    }
+  }
+  puts "flow: $swapped host output flops made SLVT"
+
+  # Clock the host command capture flops on a leaf of their own
+  # They sat on one of home's earliest leaves, and in flat timing the top's repeater chain into
+  # them missed by 10.9 ps against the top's reference register (fdb_top-r23). A buffer of their
+  # own, fed from the net above that leaf, clocks them later. Fed from the leaf itself, it put
+  # them 46 ps after home's median, the latest of its sinks (trial clock-h1).
+  set captures {}
+  foreach port [$block getBTerms] {
+    if {![string match host_cmd_* [$port getName]] || [$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set next "NULL"
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master] && [[$pin getMTerm] getName] eq "D"} {
+          lappend captures $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  if {![llength $captures]} { error "fdb_home clock: no flops behind the host command inputs" }
+  set leaf [[[lindex $captures 0] findITerm CLK] getNet]
+  set feed ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set feed [[[$pin getInst] findITerm A] getNet]
+    }
+  }
+  if {$feed eq ""} { error "fdb_home clock: no buffer drives the capture flops' leaf [$leaf getName]" }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $captures {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] host_input_clock_buffer]
+  set clock [odb::dbNet_create $block host_input_clock]
+  $clock setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock
+  $buffer setLocation [expr {$sum_x / [llength $captures]}] [expr {$sum_y / [llength $captures]}]
+  $buffer setPlacementStatus PLACED
+  foreach flop $captures { [$flop findITerm CLK] connect $clock }
+  puts "flow: [llength $captures] host command capture flops clocked through host_input_clock_buffer from [$feed getName], the net above their leaf [$leaf getName]"
 }
