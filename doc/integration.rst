@@ -1,7 +1,7 @@
 Havre-FDB integration notes
 ===========================
 
-Havre-FDB is delivered as one hard block, ``fdb_top``, 1,050 x 345.33 um, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
+Havre-FDB is delivered as one hard block, ``fdb_top``, 1,050 x 350.46 um, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
 
 Placement in the chip
 ---------------------
@@ -9,14 +9,14 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             A rectangle 1,050 x 345.33 um, 3.04 to 1
+Outline             A rectangle 1,050 x 350.46 um, 3.00 to 1
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
 Supply pins         VDD and VSS on M7 straps across the whole block, each a pin along its length
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The caches are 250 x 168.75 um and home 1,036 x 110.43 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r20, fdb_home-r21, fdb_top-r19). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
+The caches are 250 x 171.45 um and home 1,036 x 112.86 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r23, fdb_home-r24, fdb_top-r23). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
 
 The block's own M7 straps run north to south every 10.912 um, with a VSS and VDD pair of 0.608 um straps over the centre of each partition, and each strap is a supply pin along its whole length. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 

@@ -401,24 +401,24 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 Floorplan
 ---------
 
-The die is a rectangle of 1,050 x 345.33 um, 3.04 to 1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
+The die is a rectangle of 1,050 x 350.46 um, 3.00 to 1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 The first sizing used the specification's cell estimates at 62% utilization, counted as cells and macros over the core, and gave a die of 950 x 310 um with caches of 225 x 143 um and home at 936 x 101 um. The caches and home synthesized far above their estimates (see Levels and sizes), and with the cache width fixed at 225 um their rows grew to 187.38 and 121.77 um, so the die came to 950 x 375.30 um, 2.53 to 1 (fdb_top-r12).
 
-The outline is therefore derived from the areas as built, with the widths chosen for the ratio. The layout flow sizes each partition's core from its synthesized cell area, grown by a quarter for scan, hold repair, the clock tree and timing repair, plus its macros, at 62% utilization. For the cache that is 40,398 um² of core and for home 109,425 um² (the cores of fdb_cache-r15 and fdb_home-r15, 220.68 x 183.06 and 931.68 x 117.45 um). Each partition keeps a 2.16 um margin between core and outline.
+The outline is therefore derived from the areas as built, with the widths chosen for the ratio. The layout flow sizes each partition's core from its synthesized cell area, grown by a quarter for scan, hold repair, the clock tree and timing repair, plus its macros, at 62% utilization. Home's core comes to 111,979 um² (fdb_home-r24). The cache's side queue of 20 moves and refreshes would make its outline 250 x 174.42 um, 43,605 um², so the cache keeps the 619 rows that its 43,000 um² allows and runs near 63%. Each partition keeps a 2.16 um margin between core and outline.
 
 ==========  ===================  ===========================  ============  ==================
 Level       Outline (um)         Core (um)                    Area (um²)    Specification
 ==========  ===================  ===========================  ============  ==================
-fdb_cache   250 x 168.75         245.68 x 164.43              42,188        at most 43,000
-fdb_home    1,036 x 110.43       1,031.68 x 106.11            114,405       at most 116,500
-fdb_top     1,050 x 345.33                                    362,597       at most 368,000
+fdb_cache   250 x 171.45         245.68 x 167.13              42,862        at most 43,000
+fdb_home    1,036 x 112.86       1,031.68 x 108.54            116,923       at most 119,000
+fdb_top     1,050 x 350.46                                    367,983       at most 368,000
 ==========  ===================  ===========================  ============  ==================
 
-The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9.18 um south margin, home (110.43 um), the 45.09 um strip, the cache row (168.75 um) and an 11.88 um north margin, which is 345.33 um in fdb_top-r14. The ratio is 3.04 to 1. Every height is a whole number of 0.27 um rows, so home's core holds 393 rows and the cache's 609.
+The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9.18 um south margin, home (112.86 um), the 45.09 um strip, the cache row (171.45 um) and an 11.88 um north margin, which is 350.46 um in fdb_top-r23. The ratio is 3.00 to 1. Every height is a whole number of 0.27 um rows, so home's core holds 402 rows and the cache's 619.
 
 The caches keep their macro columns. Each lane's two macros are stacked 109.6 um tall (two 46.8 um macros and a 16 um channel between them), which leaves about 27 um north of the stack for the pipe registers under the pipe pins and 27 um south of it for the network logic, 25 um each once the 2.16 um macro halo is taken off. The extra 25 um of width goes to the three channels between the columns, 24 um each beside lanes 0 and 3 and about 65 um in the middle for the miss CAM, result queue and control.
 
@@ -474,7 +474,7 @@ Ring, ring_clk, ring_rst_n    South edge
 Test ports                    South edge (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``)
 ============================  =====================================================================
 
-The host stream pins of rev A and rev B lie equally far from the learn and host unit, about 520 um, so the rev B move needs only new buffers on the 134 host nets. Each host net has a hub buffer in the band above home's host pins and four BUFx12f repeaters 130 um apart along the strip toward its edge, the last beside the pin as its port buffer, all held from repair. The wires are single width. Double width and spacing gained about 10 ps in fdb_top-r13 but broke the deck's M6 spacing and bend rules, and in trial routes on the new outline four repeaters beat six and three. Home clocks the 66 host output flops one stage ahead of their leaves, which moves about 20 ps from the ``host_ntf_tready`` input path to the notification outputs, whose sum is what the chain's length fixes. The hub buffers stay in both revisions, so the move rebuilds only the wire and the repeaters between them and the edge pins, 536 repeaters (134 nets with four each), against 3% of the top's cells.
+The host stream pins of rev A and rev B lie equally far from the learn and host unit, about 520 um, so the rev B move needs only new buffers on the 134 host nets. Each host net has an INVx13 hub over its home pin and a chain of INVx13 repeaters along the strip toward its edge, seven on an output and five on an input, the last beside the pin as its port buffer, all held from repair. The wires are single width, because double width and spacing broke the deck's M6 rules or moved the nets to M2 and M4 (runs/host-chains-r1.rst). Home clocks its 67 host output flops, the notification flops and the ready flop of ``host_cmd_tready``, one stage ahead of their leaves and gives them the SLVT cell. This moves about 20 ps from the ``host_ntf_tready`` input path to the outputs, whose sum is what the chain's length fixes. Home's own hold limit on these outputs counts 100 ps of the top's chain, which takes at least 135 ps at the fast corner, so its hold repair adds no delay cell there. The 66 host command capture flops take a leaf of their own, fed from the net above the leaf that they sat on, so that they are clocked no earlier than home's median register. The hubs stay in both revisions, so the move rebuilds only the wire and the 804 repeaters between them and the edge pins, against 3% of the top's cells.
 
 Rev B
 ~~~~~
