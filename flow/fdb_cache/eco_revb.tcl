@@ -52,4 +52,28 @@ foreach path_end [find_timing_paths -path_delay max -from [get_ports pipe_rsp_re
   }
 }
 puts "flow: revb: $ready_ends pipe_rsp_ready ends short of the budget, [llength $hold_buffers] hold buffers in all"
+
+# Give the logic and flops on the pipe_rsp_ready paths within 10 ps of the budget the SLVT cell
+# With the cache's SLVT clock tree, rsp_valid took its pipe_rsp_ready path through an inverter
+# beside hold buffers that its fast-corner hold needs, and missed by 6.5 ps (fdb_cache-r24).
+# Swapping the cells of the paths that missed left 1.6 ps. The SLVT twins have the same
+# footprints and pins, so the wires stay.
+set swapped 0
+foreach path_end [find_timing_paths -path_delay max -from [get_ports pipe_rsp_ready] -slack_max 10 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    set cell [$pin instance]
+    if {$cell eq "NULL"} continue
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getName] in $hold_buffers} continue
+    if {[regexp {^(.*_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem] && ![string match HB* $stem]} {
+      set twin [[ord::get_db] findMaster ${stem}SL]
+      if {$twin ne "NULL"} {
+        $inst swapMaster $twin
+        incr swapped
+      }
+    }
+  }
+}
+puts "flow: revb: $swapped cells on those paths made SLVT"
 remove_buffers {*}$hold_buffers
