@@ -204,3 +204,33 @@ revb-r6,fdb_top,eco,-27.7,-163.6,10.4,,0,365148,28684
 fdb_top-r22,fdb_top,groute,-67.9,-1319.2,10.6,652,,,28655
 fdb_top-r22,fdb_top,finish,-23.1,-417.4,8.7,,0,365148,28655
 revb-r7,fdb_top,eco,-24.6,-209.0,10.0,,0,365148,28657
+fdb_cache-r23,fdb_cache,groute,-2.6,-19.6,7.3,,,,80028
+fdb_cache-r23,fdb_cache,finish,4.9,0.0,5.0,,,42862,80031
+fdb_home-r24,fdb_home,groute,-33.2,-318.4,0.5,,,,110407
+fdb_home-r24,fdb_home,finish,0.2,0.0,1.2,,,116923,111076
+fdb_top-r23,fdb_top,groute,-60.1,-1009.3,12.2,,,,28000
+fdb_top-r23,fdb_top,finish,-17.8,-154.1,11.3,,,367983,28000
+fdb_home-r25,fdb_home,finish,-1.8,-3.5,2.0,,,116923,110814
+fdb_home-r26,fdb_home,finish,-5.1,-5.1,8.4,,,116923,112282
+clock-c1,fdb_cache,finish,0.1,0.0,8.1,,,42862,80014
+clock-c2,fdb_cache,finish,13.9,0.0,7.8,,,42862,79287
+clock-h0,fdb_home,finish,-4.1,-4.1,1.7,,,116923,111227
+clock-h1,fdb_home,finish,0.2,0.0,8.9,,,116923,115206
+clock-h2,fdb_home,finish,2.3,0.0,7.1,,,116923,112406
+clock-v1,fdb_home,groute,-3.1,-5.8,6.7,116,,,110750
+clock-v1,fdb_home,finish,8.9,0.0,8.3,,,116923,110750
+clock-v2,fdb_home,finish,0.9,0.0,9.0,,,116923,112365
+clock-v3,fdb_home,finish,0.3,0.0,7.0,,,116923,112665
+clock-v4,fdb_home,finish,0.2,0.0,9.1,,,116923,111213
+clock-v5,fdb_home,finish,-3.1,-3.1,8.9,,,116923,110766
+clock-v6,fdb_home,finish,0.6,0.0,9.0,,,116923,112318
+clock-v7,fdb_home,finish,-0.0,-0.0,8.8,,,116923,114678
+clock-v8,fdb_home,finish,0.4,0.0,8.9,,,116923,111413
+fdb_cache-r24,fdb_cache,groute,0.7,0.0,4.0,65,,,79287
+fdb_cache-r24,fdb_cache,finish,13.9,0.0,7.8,,0,42862,79287
+fdb_home-r27,fdb_home,groute,-3.1,-5.8,6.7,116,,,110750
+fdb_home-r27,fdb_home,finish,8.9,0.0,8.3,,0,116923,110750
+fdb_top-r24,fdb_top,groute,-34.8,-340.5,12.0,120,,,27269
+fdb_top-r24,fdb_top,finish,-6.1,-11.7,12.7,,0,367983,27306
+revb-r8,fdb_cache,eco,1.6,0.0,7.8,,,42862,79136
+revb-r8,fdb_top,eco,-1.3,-1.3,8.3,,,367983,27308
