@@ -2,61 +2,61 @@ name,figure,value
 fdb_cache,bench_hit_latency_cycles,7
 fdb_cache,bench_hit_packets_per_kcycle,8000
 fdb_cache,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_cache,bench_miss_mix_packets_per_kcycle,3696
+fdb_cache,bench_miss_mix_packets_per_kcycle,3668
 fdb_cache,bench_shard_lookups_per_kcycle_one_bank,340
 fdb_cache,bench_shard_lookups_per_kcycle_random,320
-fdb_cache,cell_area_um2,12580.6
-fdb_cache,core_area_um2,40524.2
-fdb_cache,die_area_um2,42322.5
+fdb_cache,cell_area_um2,13426.2
+fdb_cache,core_area_um2,41054.8
+fdb_cache,die_area_um2,42862.5
 fdb_cache,excepted_endpoints,328
 fdb_cache,exceptions,18
-fdb_cache,hold_slack_ns,0.012113
+fdb_cache,hold_slack_ns,0.008067
 fdb_cache,max_delays_ns,14.952
 fdb_cache,period_ns,0.952
-fdb_cache,power_mw,43.4395
-fdb_cache,setup_slack_ns,0.005337
-fdb_cache,synth_cells,63539
-fdb_cache,timed_endpoints,74640
-fdb_cache,wire_length_um,1.07744e+06
+fdb_cache,power_mw,44.7445
+fdb_cache,setup_slack_ns,0.015382
+fdb_cache,synth_cells,67115
+fdb_cache,timed_endpoints,79378
+fdb_cache,wire_length_um,1.07655e+06
 fdb_cache_revb,bench_hit_latency_cycles,7
 fdb_cache_revb,bench_hit_packets_per_kcycle,8000
 fdb_cache_revb,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_cache_revb,bench_miss_mix_packets_per_kcycle,3696
+fdb_cache_revb,bench_miss_mix_packets_per_kcycle,3668
 fdb_cache_revb,bench_shard_lookups_per_kcycle_one_bank,340
 fdb_cache_revb,bench_shard_lookups_per_kcycle_random,320
-fdb_cache_revb,cell_area_um2,12573.8
-fdb_cache_revb,core_area_um2,40524.2
-fdb_cache_revb,die_area_um2,42322.5
-fdb_cache_revb,eco_added_moved_pct,0.603842
+fdb_cache_revb,cell_area_um2,13418.8
+fdb_cache_revb,core_area_um2,41054.8
+fdb_cache_revb,die_area_um2,42862.5
+fdb_cache_revb,eco_added_moved_pct,0.702511
 fdb_cache_revb,excepted_endpoints,328
 fdb_cache_revb,exceptions,18
-fdb_cache_revb,hold_slack_ns,0.012113
+fdb_cache_revb,hold_slack_ns,0.008067
 fdb_cache_revb,max_delays_ns,14.952
 fdb_cache_revb,period_ns,0.952
-fdb_cache_revb,power_mw,43.4316
-fdb_cache_revb,setup_slack_ns,0.005251
-fdb_cache_revb,synth_cells,63539
-fdb_cache_revb,timed_endpoints,74640
-fdb_cache_revb,wire_length_um,1.07742e+06
+fdb_cache_revb,power_mw,44.7327
+fdb_cache_revb,setup_slack_ns,0.001579
+fdb_cache_revb,synth_cells,67115
+fdb_cache_revb,timed_endpoints,79378
+fdb_cache_revb,wire_length_um,1.07634e+06
 fdb_home,bench_hit_latency_cycles,7
 fdb_home,bench_hit_packets_per_kcycle,8000
 fdb_home,bench_miss_lookups_per_kcycle_all_shards,346
-fdb_home,bench_miss_mix_packets_per_kcycle,3696
+fdb_home,bench_miss_mix_packets_per_kcycle,3668
 fdb_home,bench_shard_lookups_per_kcycle_one_bank,340
 fdb_home,bench_shard_lookups_per_kcycle_random,320
-fdb_home,cell_area_um2,19032.6
-fdb_home,core_area_um2,111420
-fdb_home,die_area_um2,116364
+fdb_home,cell_area_um2,18992.2
+fdb_home,core_area_um2,111977
+fdb_home,die_area_um2,116923
 fdb_home,excepted_endpoints,704
 fdb_home,exceptions,18
-fdb_home,hold_slack_ns,0.008655
+fdb_home,hold_slack_ns,0.005776
 fdb_home,max_delays_ns,14.952
 fdb_home,period_ns,0.952
-fdb_home,power_mw,137.506
-fdb_home,setup_slack_ns,0.000828
+fdb_home,power_mw,137.727
+fdb_home,setup_slack_ns,0.011452
 fdb_home,synth_cells,89320
 fdb_home,timed_endpoints,117528
-fdb_home,wire_length_um,1.47942e+06
+fdb_home,wire_length_um,1.47251e+06
 fdb_top,bench_hit_latency_cycles,7
 fdb_top,bench_hit_packets_per_kcycle,8000
 fdb_top,bench_miss_lookups_per_kcycle_all_shards,346
