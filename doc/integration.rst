@@ -16,7 +16,7 @@ Supply pins         VDD and VSS on M7 straps across the whole block, each a pin 
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The caches are 250 x 171.45 um and home 1,036 x 112.86 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r23, fdb_home-r24, fdb_top-r23). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
+The caches are 250 x 171.45 um and home 1,036 x 112.86 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r24, fdb_home-r27, fdb_top-r24). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
 
 The block's own M7 straps run north to south every 10.912 um, with a VSS and VDD pair of 0.608 um straps over the centre of each partition, and each strap is a supply pin along its whole length. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 

@@ -662,7 +662,7 @@ Release 1.0 is commit a2942c8. One ``make signoff`` of a clean checkout of that 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 23f557f, the last commit that changed ``rtl/``. From then on a change to the RTL needs a reason from a run record, a review or a failing test, and its commit message must cite that reason. CI's function checks include coverage from the freeze on.
+The RTL is frozen at commit 23f557f. From then on a change to the RTL needs a reason from a run record, a review or a failing test, and its commit message must cite that reason. CI's function checks include coverage from the freeze on.
 
 Protocol models
 ---------------
