@@ -83,7 +83,7 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Home's clock skew is 64.6 ps at the slow corner and 67.0 ps at the fast one, against 60 ps and worse than the 60.4 ps of release 1.0. The latest sink is the clock pin of the SRAM at the west end of home's row, 91 um from the nearest ungated leaf of the register tree. Eleven trials of home's tree and SRAM feeds gave 64.2 to 95.1 ps ([runs/side-queue-r1.rst](runs/side-queue-r1.rst)).
+- Home's clock skew is 64.6 ps at the slow corner and 67.0 ps at the fast one, against 60 ps and worse than the 60.4 ps of release 1.0. The latest sink is the clock pin of the SRAM at the west end of home's row, 91 um from the nearest ungated leaf of the register tree. Twelve trials of home's tree and SRAM feeds gave 64.2 ps or more ([runs/side-queue-r1.rst](runs/side-queue-r1.rst)).
 - The block's skew is 122.9 ps at the slow corner against 120 ps. Its earliest sink is one of the top's own registers at 416.4 ps and its latest home's late SRAM pin at 539.2 ps. The top balances its trunk against the partitions' trees as their views give them, and home's view ends at its registers.
 - The cache's utilization is 63.3% against the specification's 62%. Sized at 62%, the cache with its 20-entry side queue would be 43,605 um², over the locked goal of 43,000 um², so its height is fixed at the 619 rows that the goal allows, and the top's 368,000 um² then has 17 um² to spare. The locked goal no longer matches the specification's utilization for the mended RTL.
 - The top's flow figure is -6.1 ps at four notification outputs after the finishing stage (fdb_top-r24), where flat timing meets the same outputs by 18.8 ps and sign-off's timing of the top by its views passed.
