@@ -22,3 +22,8 @@ set place_density 0.70
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
+
+# Slew limit at the output ports, in ps
+# The top's port buffer or repeater stands a few microns past each pin, so the port is held 40 ps
+# under the kit's 320 ps pin limit.
+set output_port_slew 280
