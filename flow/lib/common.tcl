@@ -20,14 +20,10 @@ set_dont_use $dont_use
 # Behind the tree, read them again whenever the wires change, since the port budgets count
 # from the register nearest the mean clock arrival, which the SDC finds as it is read.
 # The platform's clock wire estimate is 51 ohm/um, where M5 has 19, so clock nets are taken on M5.
-# A partition's output ports get the slew limit that its setup names, so that repair sees the
-# slew at a port, which the cells' own limits leave unchecked: home's scan_out[25] reached the
-# top's port buffer at 389 ps after 396 um of wire from a BUFx5, against the kit's 320 ps limit.
 proc read_constraints {} {
   global level platform_dir
   set ::flow_sdc 1
   read_sdc constraints/$level.func.sdc
-  if {[info exists ::output_port_slew]} { set_max_transition $::output_port_slew [all_outputs] }
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }

@@ -169,9 +169,12 @@ for {set round 0} {$round < 3 && ![catch {extract_wires route}]} {incr round} {
 
 # Repair slew and capacitance on extracted wires
 # Hold repair left a delay cell driving two SRAM pins 54 um apart at a 514 ps slew in the cache,
-# which sign-off's electrical check failed (limit 320 ps).
+# which sign-off's electrical check failed (limit 320 ps). A partition's output ports get the
+# slew limit that its setup names, since the cells' own limits leave a port's slew unchecked:
+# home's scan_out[25] reached the top's port buffer at 389 ps after 396 um of wire from a BUFx5.
 if {![catch {extract_wires route}]} {
   read_constraints
+  if {[info exists output_port_slew]} { set_max_transition $output_port_slew [all_outputs] }
   set slew_violations [sta::max_slew_violation_count]
   set cap_violations [sta::max_capacitance_violation_count]
   puts "flow: $slew_violations slew and $cap_violations capacitance violations on extracted wires"
