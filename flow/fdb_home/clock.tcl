@@ -30,7 +30,9 @@ set hold_margin 6
 # leaf buffer of the register tree. Most registers near the macro pins sit behind clock gates, so
 # the nearest register on an ungated leaf can lie over 100 um away, and a leaf net stretched that
 # far clocked the macros up to 440 ps after their registers.
+set macro_feed_lead 20
 proc hang_sram_clocks {held} {
+  global macro_feed_lead
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -85,7 +87,62 @@ proc hang_sram_clocks {held} {
     $buffer setPlacementStatus PLACED
     puts [format "flow: %s clocked by %s from %s, %.1f um away" [[$pin getInst] getName] $name \
       [$feed getName] [expr {$best_distance / double($dbu)}]]
+    if {$best_distance > 45 * $dbu} { lappend far $pin $buffer }
     incr count
+  }
+
+  # Feed each far macro from the net, up its leaf's branch, that clocks it nearest the registers'
+  # median arrival
+  # Fed from the net ahead of the nearest leaf, the four macros at the row's west end, 91 to
+  # 108 um from that leaf, were home's latest sinks at 447 to 459 ps while the registers ended
+  # at 434 ps (signoff-r11), and twelve trials of fixed feeds and sizes gave 64.2 ps of skew or
+  # more. Here the feed net ahead of the leaf and the two nets above it are tried in turn, on
+  # placement estimates, and the macro keeps the one whose arrival lies nearest a mark
+  # macro_feed_lead after the median. The estimates overstate the long wires of these feeds:
+  # against the registers' median, the routed macros came 15 to 20 ps earlier than estimated on
+  # the net one above the leaf's, and 35 to 45 ps earlier on the net two above it, where a mark
+  # at the median put three macros 37 to 46 ps before it (trial home-s1).
+  if {[info exists far]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrivals [lsort -real [lmap clock_pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      get_property $clock_pin arrival_max_rise }]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "flow: registers' median clock arrival %.1f ps on placement estimates" $median]
+    foreach {pin buffer} $far {
+      set macro_pin [get_pins [get_name [sta::find_instance [[$pin getInst] getName]]]/[[$pin getMTerm] getName]]
+      lassign [$pin getAvgXY] found px py
+      set input [$buffer findITerm A]
+      set feed [$input getNet]
+      set tried {}
+      for {set step 0} {$step < 3 && $feed ne "NULL"} {incr step} {
+        set driver ""
+        foreach other [$feed getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq ""} break
+        lassign [$driver getLocation] dx dy
+        set x $px
+        set y $py
+        if {abs($dx - $px) + abs($dy - $py) > 45 * $dbu} {
+          set x [expr {($px + $dx) / 2}]
+          set y [expr {($py + $dy) / 2}]
+        }
+        $input disconnect
+        $input connect $feed
+        $buffer setLocation $x $y
+        estimate_parasitics -placement
+        set arrival [get_property $macro_pin arrival_max_rise]
+        lappend tried [list [expr {abs($arrival - $median - $macro_feed_lead)}] $feed $x $y $arrival]
+        set above [$driver findITerm A]
+        if {$above eq "NULL"} break
+        set feed [$above getNet]
+      }
+      lassign [lindex [lsort -real -index 0 $tried] 0] miss feed x y arrival
+      $input disconnect
+      $input connect $feed
+      $buffer setLocation $x $y
+      puts [format "flow: %s fed from %s at %.1f ps, of %s" [[$pin getInst] getName] [$feed getName] $arrival \
+        [join [lmap entry $tried { format "%s %.1f" [[lindex $entry 1] getName] [lindex $entry 4] }] ", "]]
+    }
   }
   return {}
 }
