@@ -21,6 +21,7 @@ set hold_margin 6
 # view included, lies within this much of the latest branch.
 set balance_tolerance 20
 set delay_buffer BUFx4_ASAP7_75t_SL
+set own_extra_delays 1
 
 # Clock tree path of a partition from its slow view, the mean of the earliest and latest
 proc partition_tree {macro} {
@@ -279,6 +280,19 @@ proc hang_sram_clocks {held} {
     global_route -end_incremental
     if {$added == 0} break
   }
+
+  # Delay the top's own registers once more
+  # The global-route estimate reads the top's own tree later than extraction does, by about
+  # 80 ps more than it reads the trunk to the caches (fdb_top-r24), so the balanced own registers
+  # came 35 to 80 ps before the caches' registers in flat timing and set the block's skew at
+  # 122.9 ps, against 120 ps (signoff-r11). One more delay buffer takes them about 23 ps later.
+  # Every path that they launch or capture kept at least 80.5 ps of setup in that flat timing,
+  # and hold repair follows in this stage.
+  global own_extra_delays
+  global_route -start_incremental
+  delay_branch $own_root $own_extra_delays own
+  global_route -end_incremental
+  puts "flow: $own_extra_delays more delay buffers ahead of the top's own tree"
   return {}
 }
 
