@@ -378,10 +378,26 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/fdb_$(level)/final.gds) $(CACHE_REVB
 
 # One sign-off run, which notes a failure and lets the others go on:
 # $(call signoff_run_rules,CONFIG,JOBS,RUNS BEFORE IT)
+# The five runs take longer than one working session on this machine, so a make signoff that
+# was stopped can be started again in the same checkout and build. A run that passed on the
+# commit now checked out, with no change in the tree, is kept: its commit is written beside
+# its report once it passes, and the report must still be there. Any other run starts again.
+# The figures that --record adds to runs/signoff.csv do not count as a change.
 define signoff_run_rules
 signoff-run-$(1): $(addprefix signoff-run-,$(3))
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/fdb_$(1).toml -j $(2) $(SIGNOFF_FLAGS) || echo fdb_$(1) >> $(BUILD)/signoff/failed
+	@commit=$$$$(git rev-parse HEAD); \
+	if [ -n "$$$$(git status --porcelain -- . ':!runs/signoff.csv')" ]; then commit=changed; fi; \
+	if [ "$$$$commit" != changed ] && [ -s $(BUILD)/signoff/fdb_$(1)/report.json ] && \
+	    [ "$$$$(cat $(BUILD)/signoff/fdb_$(1).passed 2>/dev/null)" = "$$$$commit" ]; then \
+	  echo "signoff: fdb_$(1) passed on commit $$$$commit in this build, and is kept"; \
+	else \
+	  rm -f $(BUILD)/signoff/fdb_$(1).passed; \
+	  echo "signoff run signoff/fdb_$(1).toml -j $(2) $(SIGNOFF_FLAGS)"; \
+	  if signoff run signoff/fdb_$(1).toml -j $(2) $(SIGNOFF_FLAGS); then \
+	    echo "$$$$commit" > $(BUILD)/signoff/fdb_$(1).passed; \
+	  else echo fdb_$(1) >> $(BUILD)/signoff/failed; fi; \
+	fi
 .PHONY: signoff-run-$(1)
 endef
 $(eval $(call signoff_run_rules,cache,$(SIGNOFF_JOBS_PARTITION),))
