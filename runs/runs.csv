@@ -234,3 +234,9 @@ fdb_top-r24,fdb_top,groute,-34.8,-340.5,12.0,120,,,27269
 fdb_top-r24,fdb_top,finish,-6.1,-11.7,12.7,,0,367983,27306
 revb-r8,fdb_cache,eco,1.6,0.0,7.8,,,42862,79136
 revb-r8,fdb_top,eco,-1.3,-1.3,8.3,,,367983,27308
+fdb_home-r28,fdb_home,groute,-1.0,-2.5,8.5,133,,,110907
+fdb_home-r28,fdb_home,finish,6.6,0.0,7.2,,0,116923,110909
+fdb_top-r25,fdb_top,groute,-46.0,-524.3,12.0,52,,,28056
+fdb_top-r25,fdb_top,finish,10.6,0.0,12.3,,0,367983,28056
+revb-r9,fdb_cache,eco,1.6,0.0,7.8,,,42862,79136
+revb-r9,fdb_top,eco,6.9,0.0,12.3,,,367983,28058
