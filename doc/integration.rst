@@ -30,16 +30,16 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r20, fdb_home-r21 and fdb_top-r19).
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r24, fdb_home-r28 and fdb_top-r25).
 
 ========  ==============  ==========================  ================================
 Clock     Insertion (ps)  Skew across the block (ps)  Largest skew in a partition (ps)
 ========  ==============  ==========================  ================================
-clk       465.5 to 569.4  103.9                       60.4 (home, over its 60 ps)
-ring_clk  472.1 to 535.8  63.7                        8.7 (home)
+clk       439.2 to 520.4  81.2                        48.8 (home)
+ring_clk  448.6 to 498.8  50.1                        9.0 (home)
 ========  ==============  ==========================  ================================
 
-At the fast corner the ``clk`` insertion is 298.7 to 399.9 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is one SRAM clock pin in home.
+At the fast corner the ``clk`` insertion is 284.4 to 364.8 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is a register in home.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 

@@ -495,15 +495,15 @@ The limits are measured by ``make clock-tree`` on flat timing of the whole block
 =====================================  ==========  ===========================  ===================
 Item                                   Limit (ps)  Measured (ps)                Run
 =====================================  ==========  ===========================  ===================
-``clk`` insertion, pin to any sink     640         482.1 to 573.6               make clock-tree
-``clk`` skew across the block          120         91.5                         make clock-tree
-``clk`` skew within a cache            60          55.3                         make clock-tree
-``clk`` skew within home               60          60.4                         make clock-tree
-``ring_clk`` insertion                 640         477.0 to 511.7               make clock-tree
-``ring_clk`` skew across the block     120         34.7                         make clock-tree
+``clk`` insertion, pin to any sink     640         439.2 to 520.4               make clock-tree
+``clk`` skew across the block          120         81.2                         make clock-tree
+``clk`` skew within a cache            60          40.2                         make clock-tree
+``clk`` skew within home               60          48.8                         make clock-tree
+``ring_clk`` insertion                 640         448.6 to 498.8               make clock-tree
+``ring_clk`` skew across the block     120         50.1                         make clock-tree
 =====================================  ==========  ===========================  ===================
 
-The run read the finished databases of fdb_cache-r20, fdb_home-r21 and fdb_top-r18. Every limit is met except home's skew, which is 0.4 ps over at the slow corner and 0.2 ps at the fast one. Its latest sink is the clock pin of one SRAM in shard 0, whose own buffer stands at its pin, 90.9 um from the leaf buffer whose input net feeds it. Putting each SRAM's buffer halfway between the two raised the tree stage's latest insertion in home from 566.7 to 598.9 ps and was not kept (run pipe-inputs-r1). At the fast corner the ``clk`` insertion is 312.4 to 403.3 ps and the block's skew 90.9 ps.
+The run read the finished databases of fdb_cache-r24, fdb_home-r28 and fdb_top-r25 (runs/skew-r1.rst). Every limit is met. At the fast corner the ``clk`` insertion is 284.4 to 364.8 ps, the block's skew 80.4 ps and home's 45.8 ps. Home's latest sink is a register of shard 0's notification queue. Each SRAM in home hangs on a buffer of its own beside its clock pin. One within 45 um of the nearest ungated leaf buffer is fed from the net ahead of that leaf; a farther one, of the eight at the row's ends, stands halfway to its feed and takes, of the net ahead of the leaf and the two above it, the one whose arrival on placement estimates lies nearest 20 ps after the registers' median, since those estimates overstate the long feeds. The top's own registers hang one delay buffer below their balanced place, since the top balances its branches on a global-route estimate that reads its own tree about 80 ps later, against the trunk to the caches, than extraction does; without it they came 35 to 80 ps before the caches' registers and set the block's skew at 122.9 ps.
 
 The plan split the 640 ps into about 250 ps for the trunk (356 um to caches 0 and 3 on the first 950 um die, 393 um on the 1,050 um die) and 350 ps for the longest partition tree (468 um each way across home, now 516 um), leaving 40 ps. These were estimates. The flow measured the trunk at 175 ps to home and 205 to 207 ps to the caches (fdb_top-r2), and the partition trees at up to 427 ps in a cache (fdb_cache-r10) and 366 to 400 ps in home (fdb_home-r3), so the trees came out 70 ps or more over their share and the trunk 45 to 75 ps under it. The top balances the trunk on globally routed wires, adding delay ahead of the shorter branches until each branch's mean arrival lies within 20 ps of the latest (fdb_top-r2). Home's clock pin is therefore reached about 30 ps before the caches' pins.
 
