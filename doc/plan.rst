@@ -641,15 +641,15 @@ Sign-off checks each level on its own. The checks below cover what it does not m
 Check                                 Command                      Latest result                                                                                      Run
 ====================================  ===========================  =================================================================================================  ==========
 Shift through every scan chain        ``make scan-shift``          Every chain of the three levels passes                                                             signoff-r8
-Flat timing, both corners and modes   ``make flat-timing``         Setup +4.3 ps (slow, func), hold +6.2 ps (fast, func); shift passes                                signoff-r8
-Clock insertion and skew              ``make clock-tree``          Insertion 465.5 to 569.4 ps, skew 103.9 ps; home's skew 60.4 ps fails by 0.4 ps                    signoff-r8
+Flat timing, both corners and modes   ``make flat-timing``         Setup +12.3 ps (slow, func), hold +7.2 ps (fast, func); shift passes; rev B +9.9 ps and +7.2 ps    skew-r1
+Clock insertion and skew              ``make clock-tree``          Insertion 439.2 to 520.4 ps, skew 81.2 ps across the block, 48.8 ps in home, 40.2 ps in a cache    skew-r1
 Outline and layout targets            ``make check-targets``       36 of 36 pass: die 3.04 to 1, utilization 62.1% and 62.7%, channels 11.888 um, SLVT, pin sides     signoff-r8
 Placement legality without regions    ``make check-legal``         Every level legal; sign-off's own placement check now runs at the top too                          signoff-r3
 Static IR drop along each level path  ``make ir-sum``              Passes: 2.20% on VDD and 2.09% on VSS along the top and a cache                                    signoff-r8
 Four-state simulation after reset     ``make sim-fourstate``       Every control output known after reset                                                             signoff-r8
 Floorplan and scan targets (CI)       ``make check-floorplan``     66 of 66 items pass                                                                                signoff-r8
-Rev B's port budgets                  ``make check-revb-budgets``  0 of 4 interfaces short of their budget                                                            signoff-r8
-Rev B's clock tree and disturbance    ``make clock-compare``       Every clock cell unchanged, disturbance 2.42% (top) and 1.86% (cache); fails on home's skew alone  signoff-r8
+Rev B's port budgets                  ``make check-revb-budgets``  0 of 4 interfaces short of their budget                                                            skew-r1
+Rev B's clock tree and disturbance    ``make clock-compare``       Every clock cell unchanged, disturbance 2.87% (top) and 1.60% (cache)                              skew-r1
 ====================================  ===========================  =================================================================================================  ==========
 
 The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache and 0.70% in home, within their 2.0% shares, with each SRAM counted at its typical Liberty power plus the locked allowance (0.2 mW for a 64x256 or 256x128). The top's own grid dropped 8.36% over home on r13 (signoff-r1), against its 1.0% share, in home's M6 pins next to its centre, as the Power grid section explains. On r18, with its straps over the partitions' centres and its M7 straps as supply pins, the top's IR check, run alone on the whole run's database, gives 0.92% on VDD and 0.90% on VSS, and ``make ir-sum`` reads 2.20% and 2.09% along the top and a cache, within 3%. The figures are estimates, since the SRAM views are typical only.
@@ -657,7 +657,7 @@ The whole sign-off runs of signoff-r3 give static drops of 1.28% in the cache an
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0 is commit a2942c8. One ``make signoff`` of a clean checkout of that commit (run signoff-r8) rebuilt every level and revision to GDS and gave SIGNOFF PASS at fdb_cache, fdb_home and fdb_top, and at rev B's fdb_cache_revb and fdb_top_revb. Every project check that ``make signoff`` runs passed in the same run except the clock-tree check and the clock-tree comparison, which fail on home's skew of 60.4 ps against 60 ps. ``make check-legal`` is not part of ``make signoff`` and last ran in signoff-r3. Three attempts have missed that item, and it stays open in ``signoff/pending`` with its figure and cause, so the design is not signed off. ``make handoff`` on the same build wrote the views of both revisions with their checksums. ``signoff run --release`` was not run, since its bars admit no open item.
+Release 1.0 is commit a2942c8. One ``make signoff`` of a clean checkout of that commit (run signoff-r8) rebuilt every level and revision to GDS and gave SIGNOFF PASS at fdb_cache, fdb_home and fdb_top, and at rev B's fdb_cache_revb and fdb_top_revb. Every project check that ``make signoff`` runs passed in the same run except the clock-tree check and the clock-tree comparison, which fail on home's skew of 60.4 ps against 60 ps. ``make check-legal`` is not part of ``make signoff`` and last ran in signoff-r3. On the present layout home's skew is 48.8 ps and both checks pass (runs/skew-r1.rst). ``make handoff`` on the same build wrote the views of both revisions with their checksums. ``signoff run --release`` was not run, since its bars admit no open item.
 
 RTL freeze
 ----------
