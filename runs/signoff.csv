@@ -44,19 +44,19 @@ fdb_home,bench_miss_lookups_per_kcycle_all_shards,346
 fdb_home,bench_miss_mix_packets_per_kcycle,3668
 fdb_home,bench_shard_lookups_per_kcycle_one_bank,340
 fdb_home,bench_shard_lookups_per_kcycle_random,320
-fdb_home,cell_area_um2,18992.2
+fdb_home,cell_area_um2,18940.9
 fdb_home,core_area_um2,111977
 fdb_home,die_area_um2,116923
 fdb_home,excepted_endpoints,704
 fdb_home,exceptions,18
-fdb_home,hold_slack_ns,0.005776
+fdb_home,hold_slack_ns,0.007073
 fdb_home,max_delays_ns,14.952
 fdb_home,period_ns,0.952
-fdb_home,power_mw,137.727
-fdb_home,setup_slack_ns,0.011452
+fdb_home,power_mw,137.685
+fdb_home,setup_slack_ns,0.009831
 fdb_home,synth_cells,89320
 fdb_home,timed_endpoints,117528
-fdb_home,wire_length_um,1.47251e+06
+fdb_home,wire_length_um,1.46482e+06
 fdb_top,bench_hit_latency_cycles,7
 fdb_top,bench_hit_packets_per_kcycle,8000
 fdb_top,bench_miss_lookups_per_kcycle_all_shards,346
