@@ -22,6 +22,8 @@ runs=(
   "+test=flush_moves"
   "+test=aging_load_learns"
   "48:+test=aging_load"
+  "+test=age_rate"
+  "48:+test=age_rate"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
 

@@ -173,6 +173,7 @@ module fdb_tb;
     int record;
     bit [1:0] unmoved;
     longint unmoved_from;
+    bit [1:0] expect_known;
   } beat_t;
 
   // Results of recorded beats, by record number
@@ -244,6 +245,19 @@ module fdb_tb;
   int tally_found = 0;
   int expected_checked = 0;
   int tally_not_found = 0;
+
+  // Pool beats that must hit, with each source found at its own port
+  bit pool_hits = 0;
+  longint known_checked = 0;
+  int known_failed = 0;
+
+  // Invalidations and refreshes taken at each cache, watched inside the top, and the beats each pipe accepted
+  longint tick_cycles [PIPES][$];
+  longint invalidation_cycles [PIPES][$];
+  bit watch_rate = 0;
+  longint accept_cycles [PIPES][$];
+  longint refresh_cycles [PIPES][$];
+  bit [59:0] refresh_keys [PIPES][$];
 
   // Source lookups seen, for learn and move checks
   longint last_sa_cycle [bit [59:0]];
@@ -379,6 +393,7 @@ module fdb_tb;
       beat.record = -1;
       beat.unmoved = 2'b00;
       beat.unmoved_from = -1;
+      beat.expect_known = 2'b00;
       return beat;
     endfunction
 
@@ -424,6 +439,10 @@ module fdb_tb;
           if (move_percent[p] > 0 && rng_percent(move_percent[p])) station_port[sa] = other_port(station_port[sa]);
         end
         set_lane(beat, l, da, sa, station_port[sa]);
+        if (pool_hits) begin
+          beat = marked(beat, da, 1'b1, station_port[da], -1);
+          beat.expect_known[l] = 1'b1;
+        end
       end
       return beat;
     endfunction
@@ -564,6 +583,15 @@ module fdb_tb;
                              p, l, check.da, check.offered, since, check.port));
           end
         end
+        if (beat.expect_known[l]) begin
+          known_checked++;
+          if (!check.known || check.moved) begin
+            known_failed++;
+            if (known_failed <= 8)
+              fail($sformatf("pipe %0d lane %0d: station %h from its own port %0d gave known %0d moved %0d", p, l,
+                             check.sa, check.ingress, check.known, check.moved));
+          end
+        end
         if (beat.tally[l] && check.hit) tally_found++;
         if (beat.tally[l] && !check.hit) tally_not_found++;
         check_q.push_back(check);
@@ -582,6 +610,7 @@ module fdb_tb;
         holding[p] = 0;
         accepted_packets[p] += lanes_of(beat.valid);
         accepted_beats[p]++;
+        if (watch_rate) accept_cycles[p].push_back(cycle);
       end
       if (!rst_n && cycle > 4 && req_ready[p] === 1'b1) fail($sformatf("pipe %0d req_ready high during rst_n", p));
       if (rst_n && $isunknown(req_ready[p])) fail($sformatf("pipe %0d req_ready unknown", p));
@@ -880,6 +909,25 @@ module fdb_tb;
       endcase
     endfunction
 
+    // Invalidations and refreshes at each cache's network ports
+    static function automatic void network_step(logic [CACHES-1:0] inv_valid, logic [CACHES-1:0] inv_ready,
+                                                logic [CACHES*INV_BITS-1:0] inv_data, logic [CACHES-1:0] req_valid,
+                                                logic [CACHES-1:0] req_ready, logic [CACHES*REQ_BITS-1:0] req_data);
+      if (!rst_n) return;
+      for (int c = 0; c < CACHES; c++) begin
+        inv_msg_t message = inv_msg_t'(inv_data[INV_BITS*c +: INV_BITS]);
+        req_msg_t request = req_msg_t'(req_data[REQ_BITS*c +: REQ_BITS]);
+        if (inv_valid[c] === 1'b1 && inv_ready[c] === 1'b1) begin
+          if (message.kind == INV_AGE_TICK) tick_cycles[c].push_back(cycle);
+          else invalidation_cycles[c].push_back(cycle);
+        end
+        if (watch_rate && req_valid[c] === 1'b1 && req_ready[c] === 1'b1 && request.kind == REQ_REFRESH) begin
+          refresh_cycles[c].push_back(cycle);
+          refresh_keys[c].push_back(request.key);
+        end
+      end
+    endfunction
+
     // Control outputs must be known in every cycle once reset has acted
     static function automatic void control_step();
       bit [1:0] unknown = 2'b00;
@@ -1154,6 +1202,16 @@ module fdb_tb;
     static function automatic bit bucket_free(bit [10:0] index);
       foreach (history[key]) if (hash_index(key) == index && !is_absent(key)) return 0;
       return 1;
+    endfunction
+
+    // Pick a fresh key whose bucket holds no key that the model has or may have
+    static function automatic bit [59:0] lone_key(bit [10:0] index, bit [10:0] mask);
+      bit [59:0] key = fresh_key(VLAN, index, mask);
+
+      // Loop with while rather than do-while. The simulator loses values set in a do-while that calls a class
+      // function when that loop is not nested in another loop.
+      while (!bucket_free(hash_index(key))) key = fresh_key(VLAN, index, mask);
+      return key;
     endfunction
 
     // Learn stations from one pipe (every pipe in turn when p is negative), repeating until every learn is notified
@@ -3538,8 +3596,9 @@ module fdb_tb;
       $display("[%0d] ecc: single-bit error", cycle);
       ring_write(0, 3, 8'h01);
       ring_commit(0);
-      key = fresh_key(VLAN, 0, 0);
+      key = lone_key(0, 0);
       host_do(CMD_INSERT_STATIC, key, 8'h33, status);
+      if (status != 0) fail($sformatf("insert static with a single-bit error replied %0d", status));
       ring_write(0, 3, 8'h00);
       for (int p = 0; p < PIPES; p++) push_lookup(p, key, key, sources[p], sources[p + 1]);
       wait_results(5000);
@@ -3552,7 +3611,7 @@ module fdb_tb;
       // A command that hits one word of a bucket while another word of it has an uncorrectable error waits for the
       // repair and is retried
       $display("[%0d] ecc: insert static and delete beside a word with a double-bit error", cycle);
-      key = fresh_key(VLAN, 0, 0);
+      key = lone_key(0, 0);
       fresh_stations(4, hash_index(key), 11'h7FF, trio);
       host_do(CMD_INSERT_STATIC, trio[0], 8'h34, status);
       host_do(CMD_INSERT_STATIC, trio[1], 8'h35, status);
@@ -3561,12 +3620,14 @@ module fdb_tb;
       ecc_expected_key = trio[2];
       ecc_expected = 1;
       host_do(CMD_INSERT_STATIC, trio[2], 8'h36, status);
+      if (status != 0) fail($sformatf("insert static with a double-bit error replied %0d", status));
       host_do(CMD_INSERT_STATIC, trio[0], 8'h37, status);
       if (status != 0) fail($sformatf("insert static beside an uncorrectable error replied %0d", status));
       ring_commit(0);
       ecc_expected_key = trio[3];
       ecc_expected = 1;
       host_do(CMD_INSERT_STATIC, trio[3], 8'h38, status);
+      if (status != 0) fail($sformatf("insert static with a double-bit error replied %0d", status));
       host_do(CMD_DELETE, trio[1], 0, status);
       if (status != 0) fail($sformatf("delete beside an uncorrectable error replied %0d", status));
       ring_write(0, 3, 8'h00);
@@ -3579,10 +3640,11 @@ module fdb_tb;
       ring_commit(0);
       ring_write(0, 3, 8'h02);
       ring_commit(0);
-      key = fresh_key(VLAN, 0, 0);
+      key = lone_key(0, 0);
       ecc_expected_key = key;
       ecc_expected = 1;
       host_do(CMD_INSERT_STATIC, key, 8'h44, status);
+      if (status != 0) fail($sformatf("insert static with a double-bit error replied %0d", status));
       ring_write(0, 3, 8'h00);
       ring_commit(0);
       push_lookup(1, key, key, sources[2], sources[3]);
@@ -3592,10 +3654,10 @@ module fdb_tb;
       if (status != 1) fail($sformatf("read of an entry with a double-bit error replied %0d", status));
       if (ecc_expected != 0) fail("no ECC error notification after a double-bit error");
 
-      // Seven neighbours leave one free way, so the key shares its word with a cached neighbour
+      // Seven neighbours in an empty bucket leave one free way, so the key shares its word with a cached neighbour
       for (int shard = 0; shard < 4; shard++) begin
         $display("[%0d] ecc: R9 double-bit error under traffic, shared bucket in shard %0d", cycle, shard);
-        key = fresh_key(VLAN, 11'(shard), 11'h003);
+        key = lone_key(11'(shard), 11'h003);
         fresh_stations(7, hash_index(key), 11'h7FF, neighbours);
         learn_stations(2, neighbours);
         warm_caches(neighbours, 1);
@@ -3609,6 +3671,7 @@ module fdb_tb;
         ecc_expected_key = key;
         ecc_expected = 1;
         host_do(CMD_INSERT_STATIC, key, 8'h45, status);
+        if (status != 0) fail($sformatf("insert static under traffic replied %0d", status));
         ring_write(0, 3, 8'h00);
         ring_commit(0);
         push_lookup(3, key, neighbours[0], sources[4], sources[5]);
@@ -3630,7 +3693,7 @@ module fdb_tb;
       // One pair of keys in every cache set: the cached one shares a home word with a static key stored with a
       // double-bit error, so the repair must invalidate that set in every cache
       $display("[%0d] ecc: a double-bit error in every cache set, beside an entry that every cache holds", cycle);
-      for (int set = 0; set < 64; set++) spread.push_back(fresh_key(VLAN, 11'(set), 11'h03F));
+      for (int set = 0; set < 64; set++) spread.push_back(lone_key(11'(set), 11'h03F));
       foreach (spread[i]) station_port[spread[i]] = 8'd1 + rng_below(250);
       learn_stations(-1, spread);
       ring_write(0, 3, 8'h02);
@@ -3643,6 +3706,7 @@ module fdb_tb;
         ecc_expected_key = key;
         ecc_expected = 1;
         host_do(CMD_INSERT_STATIC, key, 8'h47, status);
+        if (status != 0) fail($sformatf("insert static beside %h replied %0d", spread[i], status));
         push_lookup(i % PIPES, key, sources[0], sources[1], sources[2]);
         wait_results(5000);
         for (int waited = 0; waited < 500 && ecc_expected != 0; waited++) @(posedge clk);
@@ -3658,8 +3722,9 @@ module fdb_tb;
       ring_commit(0);
 
       $display("[%0d] ecc: cache parity error", cycle);
-      key = fresh_key(VLAN, 0, 0);
+      key = lone_key(0, 0);
       host_do(CMD_INSERT_STATIC, key, 8'h46, status);
+      if (status != 0) fail($sformatf("insert static for the parity error replied %0d", status));
       read_counter(1, 1, count_before);
       ring_write(1, 3, 8'h01);
       ring_commit(1);
@@ -4690,6 +4755,205 @@ module fdb_tb;
       test_learns();
     endtask
 
+    // Cycle stamps of a queue that fall in [from, to)
+    static function automatic int stamps_between(longint stamps [$], longint from, longint to);
+      int count = 0;
+      foreach (stamps[i]) if (stamps[i] >= from && stamps[i] < to) count++;
+      return count;
+    endfunction
+
+    // Every pipe offers a beat each cycle for several age periods, each lane a hit on a cached station sent from its
+    // own port. At each boundary every cache must refresh all its stations without costing a beat. Only the result
+    // cycle that each invalidation takes may cost one, and only once the result queue has filled.
+    static task automatic test_age_rate();
+      int per_set = 6;
+      int period_log2 = 12;
+      int periods = 3;
+      bit [59:0] stations [$];
+      bit bucket_taken [bit [10:0]];
+      int misses_before [$];
+      int misses_after [$];
+      bit cached = 0;
+      longint period;
+      longint boundary;
+      longint lead_start;
+      longint window_start;
+      longint window_end;
+      int age_outs_before;
+      int fewest = -1;
+      int fewest_after_boundary = -1;
+      int tag;
+
+      $display("[%0d] age_rate: period 2^%0d and limit 7 committed, MCAM_ENTRIES %0d", cycle, period_log2,
+               MCAM_ENTRIES);
+      ring_write(0, 4, 8'(period_log2));
+      ring_write(0, 5, 8'd7);
+      ring_commit(0);
+      ring_check_batch('{0, 0}, '{4, 5});
+      period = longint'(1) << age_period_log2();
+
+      // Choose stations by cache set, each in a home bucket of its own
+      for (int set = 0; set < 64; set++) begin
+        while (stations.size() < per_set * (set + 1)) begin
+          bit [59:0] key = fresh_key(VLAN, {5'(rng_next()), 6'(set)}, 11'h7FF);
+          if (bucket_taken.exists(hash_index(key))) continue;
+          bucket_taken[hash_index(key)] = 1;
+          station_port[key] = 8'd1 + rng_below(250);
+          stations.push_back(key);
+        end
+      end
+      $display("[%0d] age_rate: learning %0d stations, %0d in each cache set, in %0d home buckets", cycle,
+               stations.size(), per_set, bucket_taken.size());
+      learn_paced(stations);
+
+      // Look every station up on every pipe until a whole pass misses nowhere
+      for (int pass = 0; pass < 6 && !cached; pass++) begin
+        wait_cycles(300);
+        read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_before);
+        warm_shares(stations, 0, 1);
+        wait_cycles(300);
+        read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
+        cached = misses_after == misses_before;
+        $display("[%0d] age_rate: caching pass %0d, lookup misses by cache %0d %0d %0d %0d", cycle, pass,
+                 misses_after[0] - misses_before[0], misses_after[1] - misses_before[1],
+                 misses_after[2] - misses_before[2], misses_after[3] - misses_before[3]);
+      end
+      if (!cached) fail($sformatf("the caches still miss on the %0d stations after six passes", stations.size()));
+
+      // Start the traffic half a period ahead of the window and the window 32 cycles ahead of a boundary, so that the
+      // refreshes of the first packets are over and each boundary in the window has its whole aftermath there
+      for (int waited = 0; tick_cycles[0].size() == 0 && waited < 2 * period; waited += 64) wait_cycles(64);
+      if (tick_cycles[0].size() == 0) begin
+        fail($sformatf("cache 0 took no age tick in %0d cycles", 2 * period));
+        return;
+      end
+      boundary = tick_cycles[0][tick_cycles[0].size() - 1];
+      while (boundary - 32 - period / 2 < cycle + 16) boundary += period;
+      window_start = boundary - 32;
+      window_end = window_start + longint'(periods) * period;
+      lead_start = window_start - period / 2;
+      wait_until(lead_start);
+      age_outs_before = age_outs_seen;
+      $display("[%0d] age_rate: every pipe at one beat a cycle, window %0d to %0d", cycle, window_start, window_end);
+      for (int p = 0; p < PIPES; p++) begin
+        accept_cycles[p].delete();
+        refresh_cycles[p].delete();
+        refresh_keys[p].delete();
+        use_pools(p, stations, stations);
+        pair_percent[p] = 100;
+        miss_percent[p] = 0;
+        learn_percent[p] = 0;
+        move_percent[p] = 0;
+        duty[p] = 100;
+      end
+      pool_hits = 1;
+      watch_rate = 1;
+      wait_until(window_end + 8);
+      watch_rate = 0;
+      stop_traffic();
+      pool_hits = 0;
+      wait_results(5000);
+
+      // Beats against the cycles, less one for each invalidation taken since the traffic started, because the
+      // result queue never drains meanwhile
+      for (int p = 0; p < PIPES; p++) begin
+        int beats = stamps_between(accept_cycles[p], window_start, window_end);
+        int ticks = stamps_between(tick_cycles[p], window_start, window_end);
+        int others = stamps_between(invalidation_cycles[p], window_start, window_end);
+        int allowance = stamps_between(tick_cycles[p], lead_start, window_end) +
+                        stamps_between(invalidation_cycles[p], lead_start, window_end);
+        $display("[%0d] age_rate: pipe %0d took %0d beats in %0d cycles, its cache took %0d age ticks and %0d other invalidations, allowance %0d",
+                 cycle, p, beats, window_end - window_start, ticks, others, allowance);
+        if (fewest < 0 || beats < fewest) fewest = beats;
+        if (beats < window_end - window_start - allowance)
+          fail($sformatf("pipe %0d took %0d beats in %0d cycles of hits, below %0d", p, beats,
+                         window_end - window_start, window_end - window_start - allowance));
+      end
+
+      // Each boundary, taken at each cache as its first age tick, with the beats of the next 128 cycles and the
+      // stations that the cache refreshed before its next boundary
+      for (int p = 0; p < PIPES; p++) begin
+        longint ticks [$] = tick_cycles[p];
+        longint refreshes [$] = refresh_cycles[p];
+        bit [59:0] keys [$] = refresh_keys[p];
+        longint starts [$];
+        foreach (ticks[i])
+          if (ticks[i] >= window_start && ticks[i] < window_end &&
+              (starts.size() == 0 || ticks[i] > starts[starts.size() - 1] + 64))
+            starts.push_back(ticks[i]);
+        if (starts.size() != periods)
+          fail($sformatf("cache %0d took age ticks at %0d boundaries of the window, expected %0d", p, starts.size(),
+                         periods));
+        foreach (starts[k]) begin
+          longint next_start = k + 1 < starts.size() ? starts[k + 1] : window_end;
+          int beats = stamps_between(accept_cycles[p], starts[k], starts[k] + 128);
+          int allowance = stamps_between(tick_cycles[p], lead_start, starts[k] + 128) +
+                          stamps_between(invalidation_cycles[p], lead_start, starts[k] + 128);
+          longint first_refresh [bit [59:0]];
+          longint settled = 0;
+          int refreshed = 0;
+          foreach (refreshes[i])
+            if (refreshes[i] >= starts[k] && refreshes[i] < next_start && !first_refresh.exists(keys[i]))
+              first_refresh[keys[i]] = refreshes[i];
+          foreach (stations[i])
+            if (first_refresh.exists(stations[i])) begin
+              refreshed++;
+              if (first_refresh[stations[i]] - starts[k] > settled) settled = first_refresh[stations[i]] - starts[k];
+            end
+          $display("[%0d] age_rate: pipe %0d boundary %0d at %0d, %0d beats in the next 128 cycles, %0d of %0d stations refreshed by cycle %0d after it, %0d refreshes sent before the next",
+                   cycle, p, k + 1, starts[k], beats, refreshed, stations.size(), settled,
+                   stamps_between(refreshes, starts[k], next_start));
+          if (fewest_after_boundary < 0 || beats < fewest_after_boundary) fewest_after_boundary = beats;
+          if (beats < 128 - allowance)
+            fail($sformatf("pipe %0d took %0d beats in the 128 cycles after the boundary at %0d, below %0d", p, beats,
+                           starts[k], 128 - allowance));
+          if (refreshed != stations.size())
+            fail($sformatf("cache %0d refreshed %0d of %0d stations between cycles %0d and %0d, each sent in every period",
+                           p, refreshed, stations.size(), starts[k], next_start));
+        end
+      end
+      $display("[%0d] age_rate: %0d result lanes hit, each source known and unmoved", cycle, known_checked);
+      $display("FIGURE age_rate_fewest_beats %0d", fewest);
+      $display("FIGURE age_rate_fewest_beats_after_boundary %0d", fewest_after_boundary);
+
+      // Every lookup must have hit in its cache, and no station may have aged out
+      wait_cycles(300);
+      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
+      for (int p = 0; p < PIPES; p++)
+        if (misses_after[p] != misses_before[p])
+          fail($sformatf("cache %0d missed %0d times on its cached stations", p, misses_after[p] - misses_before[p]));
+      if (age_outs_seen != age_outs_before)
+        fail($sformatf("%0d age-outs while every station sent", age_outs_seen - age_outs_before));
+      foreach (stations[i])
+        if (aged_at.exists(stations[i]) || !is_present(stations[i]))
+          fail($sformatf("station %h aged out at %0d although it sent in every period", stations[i],
+                         aged_at.exists(stations[i]) ? aged_at[stations[i]] : -1));
+
+      // Read every station back from home, fewer than 256 commands at a time so that no tag repeats
+      for (int first = 0; first < stations.size(); first += 128) begin
+        int tags [$];
+        int count = stations.size() - first < 128 ? stations.size() - first : 128;
+        for (int i = first; i < first + count; i++) begin
+          host_command(CMD_READ, stations[i], 0, tag);
+          tags.push_back(tag);
+        end
+        host_wait_idle(5000);
+        foreach (tags[j]) begin
+          if (!reply_status.exists(tags[j]) || reply_status[tags[j]] != 0 ||
+              reply_port[tags[j]] != station_port[stations[first + j]])
+            fail($sformatf("read of station %h after the run gave status %0d port %0d", stations[first + j],
+                           reply_status.exists(tags[j]) ? reply_status[tags[j]] : -1, reply_port[tags[j]]));
+          reply_status.delete(tags[j]);
+        end
+      end
+      $display("[%0d] age_rate: all %0d stations read back from home at their ports", cycle, stations.size());
+
+      // Stop aging with the clamped maximum period, so that the counters settle before the final checks
+      ring_write(0, 4, 8'd200);
+      ring_commit(0);
+      wait_cycles(300);
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -4757,10 +5021,33 @@ module fdb_tb;
 
   endclass
 
+  // Network ports of each cache, taken at the instance so that they stay visible with a netlist in its place
+  logic [CACHES-1:0] watched_inv_valid;
+  logic [CACHES-1:0] watched_inv_ready;
+  logic [CACHES*INV_BITS-1:0] watched_inv_data;
+  logic [CACHES-1:0] watched_req_valid;
+  logic [CACHES-1:0] watched_req_ready;
+  logic [CACHES*REQ_BITS-1:0] watched_req_data;
+
+  assign watched_inv_valid = {dut.u_cache3.inv_valid, dut.u_cache2.inv_valid, dut.u_cache1.inv_valid,
+                              dut.u_cache0.inv_valid};
+  assign watched_inv_ready = {dut.u_cache3.inv_ready, dut.u_cache2.inv_ready, dut.u_cache1.inv_ready,
+                              dut.u_cache0.inv_ready};
+  assign watched_inv_data = {dut.u_cache3.inv_data, dut.u_cache2.inv_data, dut.u_cache1.inv_data,
+                             dut.u_cache0.inv_data};
+  assign watched_req_valid = {dut.u_cache3.req_valid, dut.u_cache2.req_valid, dut.u_cache1.req_valid,
+                              dut.u_cache0.req_valid};
+  assign watched_req_ready = {dut.u_cache3.req_ready, dut.u_cache2.req_ready, dut.u_cache1.req_ready,
+                              dut.u_cache0.req_ready};
+  assign watched_req_data = {dut.u_cache3.req_data, dut.u_cache2.req_data, dut.u_cache1.req_data,
+                             dut.u_cache0.req_data};
+
   // Core clock
   always @(posedge clk) begin
     cycle++;
     for (int p = 0; p < PIPES; p++) bench::pipe_step(p);
+    bench::network_step(watched_inv_valid, watched_inv_ready, watched_inv_data, watched_req_valid, watched_req_ready,
+                        watched_req_data);
     bench::host_step();
     bench::notification_step();
     bench::run_checks(0);
@@ -4835,6 +5122,7 @@ module fdb_tb;
       "aging": watchdog_cycles = 70000;
       "aging_load": watchdog_cycles = 40000;
       "aging_load_learns": watchdog_cycles = 80000;
+      "age_rate": watchdog_cycles = 60000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -4867,6 +5155,7 @@ module fdb_tb;
       "learns": bench::test_learns();
       "aging_load": bench::test_aging_load();
       "aging_load_learns": bench::test_aging_load_learns();
+      "age_rate": bench::test_age_rate();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();
