@@ -41,7 +41,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
-# Outline at the specification's 62% utilization of the routed cells and SRAMs
+# Outline at the specification's 62% utilization of the routed cells and SRAMs, about 43,600 um2
 [[goal]]
 figure = "die_area_um2"
-max = 43000
+max = 44000

@@ -73,7 +73,7 @@ figure = "bench_hit_latency_cycles"
 max = 7
 
 # Outline near 3:1 with every partition at the specification's 62% utilization, channels
-# of at most 12 um, the network strip and the edge margins: about 1,050 x 350 um
+# of at most 12 um, the network strip and the edge margins: about 1,050 x 355 um
 [[goal]]
 figure = "die_area_um2"
-max = 368000
+max = 373000

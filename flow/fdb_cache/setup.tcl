@@ -11,12 +11,6 @@ set utilization 0.62
 set area_growth 1.25
 set core_margin 2.16
 
-# Height within the locked outline
-# At 62% the cache would be 174.42 um tall, 43,605 um2, since its side queue took 20 entries.
-# The locked 43,000 um2, and the top's 368,000 um2 with home sized at 62%, leave 619 rows of
-# 0.27 um, 171.45 um with the margins, which puts the cache near 63%.
-set die_height [expr {2 * $core_margin + 619 * 0.270}]
-
 # Scan chains by clock domain, in port order: scan_in[0] to [18] on clk, [19] on ring_clk
 set scan_chains {clk 19 ring_clk 1}
 
