@@ -16,6 +16,11 @@ RTL_top := $(RTL_cache) $(filter-out $(RTL_cache),$(RTL_home)) $(sort $(wildcard
 
 FLOW_COMMON := flow/lib/common.tcl flow/lib/kit.tcl
 
+# A level's layout tool settings, which its stages may read
+LAYOUT_HOOKS_cache := $(wildcard tools/hooks/fdb_cache.tcl)
+LAYOUT_HOOKS_home := $(wildcard tools/hooks/fdb_home.tcl)
+LAYOUT_HOOKS_top := $(wildcard tools/hooks/fdb_top.tcl)
+
 # Level scripts that each stage reads beside its own
 floorplan_READS := floorplan.tcl
 pdn_READS := pdn.tcl
@@ -66,7 +71,8 @@ $(1)-$(2): $(BUILD)/fdb_$(1)/$(2).odb
 
 $(BUILD)/fdb_$(1)/$(2).sum: $(BUILD)/fdb_$(1)/$(3) FORCE
 	$$(call stamp,$(BUILD)/fdb_$(1)/$(3) flow/lib/$(2).tcl $($(2)_EXTRA) $(FLOW_COMMON) \
-	  flow/fdb_$(1)/setup.tcl $(addprefix flow/fdb_$(1)/,$($(2)_READS)) constraints/fdb_$(1).func.sdc $(VIEWS_$(1)))
+	  flow/fdb_$(1)/setup.tcl $(addprefix flow/fdb_$(1)/,$($(2)_READS)) $(LAYOUT_HOOKS_$(1)) \
+	  constraints/fdb_$(1).func.sdc $(VIEWS_$(1)))
 
 $(BUILD)/fdb_$(1)/$(2).odb: $(BUILD)/fdb_$(1)/$(2).sum
 	$$(call layout,fdb_$(1),$(2))
@@ -201,7 +207,7 @@ cache-revb-gds: $(CACHE_REVB).gds
 define eco_rules
 $(BUILD)/fdb_$(1)/revb.sum: $(BUILD)/fdb_$(1)/finish.odb $(2) FORCE
 	$$(call stamp,$(BUILD)/fdb_$(1)/finish.odb flow/lib/eco.tcl $(FLOW_COMMON) flow/fdb_$(1)/setup.tcl \
-	  flow/fdb_$(1)/clock.tcl flow/fdb_$(1)/eco_revb.tcl constraints/fdb_$(1)_revb.func.sdc $(2))
+	  flow/fdb_$(1)/clock.tcl $(LAYOUT_HOOKS_$(1)) flow/fdb_$(1)/eco_revb.tcl constraints/fdb_$(1)_revb.func.sdc $(2))
 
 $(BUILD)/fdb_$(1)/revb.odb: $(BUILD)/fdb_$(1)/revb.sum
 	LEVEL=fdb_$(1) LEVEL_BUILD=$(BUILD)/fdb_$(1) THREADS=$(THREADS) REVISION=revb \

@@ -20,3 +20,9 @@ set clock_target_latency 300
 
 # Hold margin against the 4 to 6 ps that hold inside a block loses in flat timing
 set hold_margin 6
+
+# Hold buffers to take back after routing
+# The input registers' hold buffers were stacked on estimated wires. In fdb_cache-r25 the pipe and
+# fill inputs kept 32 to 41 ps of hold slack at the fast corner with 0.1 to 0.7 ps of setup, so the
+# route stage reworks every setup path under the 5 ps that it aims at, not only failing ones.
+set hold_rework_slack 5

@@ -168,3 +168,93 @@ proc space_host_repeaters {} {
   }
   puts "flow: $moved host repeaters spaced evenly, each hub over its home pin"
 }
+
+# Route the late host chains again off M2 and M4
+# Global routing gives M4, at 1.7 times the resistance of M6, up to two thirds of some 80 um chain
+# stages, and two notification chains came out 2.1 and 0.3 ps short (fdb_top-r28). The finishing
+# stage routes each chain of a late path again with M2 and M4 nearly closed to it, and keeps the
+# new wires only where the chain's end gained, since some chains found no room on M6 near their
+# repeaters and came out up to 16 ps worse. Each try is a trial of the layout tool, which takes the
+# wires back. Flat timing read a notification chain 10.7 ps below the flow (fdb_top-r35), so the
+# chains of every path under 12 ps are tried, at most 16 of them.
+set chain_margin 12
+# Route some nets again in a trial, off M2 and M4, and give the slack at an end after it
+proc try_chain_route {names end} {
+  global build signal_layers
+  set block [ord::get_db_block]
+  lassign [split $signal_layers -] bottom top
+  open_trial
+  global_route -start_incremental
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set_global_routing_layer_adjustment M2 0.99
+  set_global_routing_layer_adjustment M4 0.99
+  global_route -end_incremental
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M4 0.15
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $build/finish.drc.rpt \
+    -droute_end_iter 64 -verbose 0
+  extract_wires finish
+  read_constraints
+  return [get_property [lindex [find_timing_paths -path_delay max -to $end -corner slow] 0] slack]
+}
+
+proc finish_repair {} {
+  global build signal_layers chain_margin
+  if {[file exists tools/hooks/fdb_top.tcl]} { source tools/hooks/fdb_top.tcl }
+  if {![llength [info procs open_trial]]} {
+    puts "flow: no trials in this layout tool, so the late chains keep their routes"
+    return
+  }
+  set block [ord::get_db_block]
+  lassign [split $signal_layers -] bottom top
+  set tried {}
+  set trials 0
+  while {[llength $tried] < 16} {
+    # Take the worst late path through a chain not yet tried
+    set chain {}
+    foreach path [find_timing_paths -path_delay max -slack_max $chain_margin -group_path_count 100 \
+                    -endpoint_path_count 1 -sort_by_slack -corner slow] {
+      set end [get_property $path endpoint]
+      if {[get_full_name $end] in $tried} continue
+      set nets {}
+      foreach point [get_property $path points] {
+        foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+          if {[string match host_stage_* [get_full_name $net]]} { lappend nets [get_full_name $net] }
+        }
+      }
+      if {[llength $nets]} {
+        set chain [list $end [get_property $path slack] [lsort -unique $nets]]
+        break
+      }
+    }
+    if {![llength $chain]} break
+    lassign $chain end before names
+    lappend tried [get_full_name $end]
+    set worst_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+    # Route the whole chain again in a trial, and then its stages one at a time where that lost
+    set groups [list $names]
+    foreach name $names { lappend groups [list $name] }
+    foreach group $groups {
+      if {[llength $group] == 1 && [lindex $groups 0] eq "done"} break
+      incr trials
+      set after [try_chain_route $group $end]
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      set gained [expr {$after > $before && $worst >= min($before, $worst_before)}]
+      if {$gained} { keep_trial } else { undo_trial }
+      puts [format "flow: %s to %s: %.1f ps, %.1f ps routed again, worst %.1f ps, %s" \
+        [expr {[llength $group] > 1 ? "chain" : "stage [lindex $group 0]"}] [get_full_name $end] $before $after $worst \
+        [expr {$gained ? "kept" : "taken back"}]]
+      if {$gained} {
+        set before $after
+        set worst_before $worst
+        if {[llength $group] > 1} { lset groups 0 done }
+      }
+      if {$trials >= 24} break
+    }
+    if {$trials >= 24} break
+  }
+}

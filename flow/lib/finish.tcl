@@ -32,6 +32,13 @@ puts "flow: $thinned soft blockages dropped"
 read_constraints
 set_propagated_clock [all_clocks]
 
+# A level may mend its last misses on the routed wires
+if {[llength [info procs finish_repair]]} {
+  read_spef $build/route.spef
+  read_constraints
+  finish_repair
+}
+
 # Fill the rows and join every new cell to the supplies
 filler_placement $fill_cells
 global_connect

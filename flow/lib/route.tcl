@@ -113,14 +113,17 @@ if {![catch {extract_wires route}]} {
 # Hold repair ahead of routing works on estimated wires. At ports whose registers sit early in the
 # tree at the slow corner and late at the fast one, it stacked two to four buffers where the
 # extracted wires need one, and those paths then missed setup by up to 43 ps. The hold buffers on
-# failing setup paths go, and hold is repaired again on extracted wires, which leaves setup alone.
-# Later rounds run only on a miss: in the cache, the first round aimed at 5 ps and its reroute
-# left -3.2 ps, and in home the second left -1.0 ps at shard 3's request inputs.
+# setup paths under a level's rework slack (0 ps unless its clock script sets one) go, and hold is
+# repaired again on extracted wires, which leaves setup alone.
+# Later rounds run only while setup stays under the rework slack: in the cache, the first round
+# aimed at 5 ps and its reroute left -3.2 ps, and in home the second left -1.0 ps at shard 3's
+# request inputs.
+if {![info exists hold_rework_slack]} { set hold_rework_slack 0 }
 for {set round 0} {$round < 3 && ![catch {extract_wires route}]} {incr round} {
   read_constraints
   set names {}
   foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20000 \
-                  -endpoint_path_count 1 -slack_max 0 -corner slow] {
+                  -endpoint_path_count 1 -slack_max $hold_rework_slack -corner slow] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set name [get_full_name [get_cells -of_objects $pin]]
@@ -129,10 +132,10 @@ for {set round 0} {$round < 3 && ![catch {extract_wires route}]} {incr round} {
   }
   set names [lsort -unique $names]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  puts "flow: [llength $names] hold buffers on failing setup paths, setup [format %.1f $setup] ps"
+  puts "flow: [llength $names] hold buffers on setup paths under $hold_rework_slack ps, setup [format %.1f $setup] ps"
   # Aim 5 ps over zero, since sign-off read the routed cache's setup 2 ps below the flow
   set setup_margin 5
-  if {$round > 0 && $setup >= 0} break
+  if {$round > 0 && $setup >= $hold_rework_slack} break
   if {[llength $names] || $setup < $setup_margin} {
     set before [net_pins]
     global_route -start_incremental
@@ -183,6 +186,37 @@ if {![catch {extract_wires route}]} {
     global_route -start_incremental
     repair_design
     reroute_touched $before "slew repair"
+  }
+}
+
+# Repair hold again where setup or slew repair took it under the margin
+# Slew repair resized a driver on the cache's install data paths after hold repair, and one SRAM
+# write data input kept 0.4 ps in the flow and missed by 3.8 ps in sign-off (fdb_cache-r27).
+if {![catch {extract_wires route}]} {
+  read_constraints
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "flow: hold after setup and slew repair [format %.1f $hold] ps"
+  if {$hold < $hold_margin} {
+    set before [net_pins]
+    global_route -start_incremental
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use $hold_cells
+    reroute_touched $before "hold repair after setup and slew repair"
+
+    # Mend any slew that the new hold cells break
+    if {![catch {extract_wires route}]} {
+      read_constraints
+      if {[info exists output_port_slew]} { set_max_transition $output_port_slew [all_outputs] }
+      set slew_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+      puts "flow: $slew_violations slew and capacitance violations after hold repair"
+      if {$slew_violations > 0} {
+        set before [net_pins]
+        global_route -start_incremental
+        repair_design
+        reroute_touched $before "slew repair after hold repair"
+      }
+    }
   }
 }
 
