@@ -251,13 +251,13 @@ module fdb_tb;
   longint known_checked = 0;
   int known_failed = 0;
 
-  // Invalidations and refreshes taken at each cache, watched inside the top, and the beats each pipe accepted
-  longint tick_cycles [PIPES][$];
-  longint invalidation_cycles [PIPES][$];
+  // Beats each pipe accepted and cycles in which it was owed a result that was not offered, while a rate is watched
   bit watch_rate = 0;
   longint accept_cycles [PIPES][$];
-  longint refresh_cycles [PIPES][$];
-  bit [59:0] refresh_keys [PIPES][$];
+  longint result_gap_cycles [PIPES][$];
+
+  // Last clock edge before rst_n was released, from which home's age timer counts
+  longint core_released_at = 0;
 
   // Source lookups seen, for learn and move checks
   longint last_sa_cycle [bit [59:0]];
@@ -617,6 +617,8 @@ module fdb_tb;
       if (rst_n && $isunknown(rsp_valid[p])) fail($sformatf("pipe %0d rsp_valid unknown", p));
       if (p == gap_pipe && rst_n && rsp_valid[p] == 2'b00 && rsp_ready[p] && expect_q[p].size() > 0)
         gap_cycles.push_back(cycle);
+      if (watch_rate && rst_n && rsp_valid[p] == 2'b00 && rsp_ready[p] && expect_q[p].size() > 0)
+        result_gap_cycles[p].push_back(cycle);
       if (rst_n && rsp_valid[p] != 2'b00 && !$isunknown(rsp_valid[p])) begin
         if (expect_q[p].size() == 0) begin
           if (rsp_ready[p]) fail($sformatf("pipe %0d result %b with no request outstanding", p, rsp_valid[p]));
@@ -907,25 +909,6 @@ module fdb_tb;
         NTF_CMD_REPLY: handle_reply(first, second);
         default: fail($sformatf("notification of unknown type %0d", kind));
       endcase
-    endfunction
-
-    // Invalidations and refreshes at each cache's network ports
-    static function automatic void network_step(logic [CACHES-1:0] inv_valid, logic [CACHES-1:0] inv_ready,
-                                                logic [CACHES*INV_BITS-1:0] inv_data, logic [CACHES-1:0] req_valid,
-                                                logic [CACHES-1:0] req_ready, logic [CACHES*REQ_BITS-1:0] req_data);
-      if (!rst_n) return;
-      for (int c = 0; c < CACHES; c++) begin
-        inv_msg_t message = inv_msg_t'(inv_data[INV_BITS*c +: INV_BITS]);
-        req_msg_t request = req_msg_t'(req_data[REQ_BITS*c +: REQ_BITS]);
-        if (inv_valid[c] === 1'b1 && inv_ready[c] === 1'b1) begin
-          if (message.kind == INV_AGE_TICK) tick_cycles[c].push_back(cycle);
-          else invalidation_cycles[c].push_back(cycle);
-        end
-        if (watch_rate && req_valid[c] === 1'b1 && req_ready[c] === 1'b1 && request.kind == REQ_REFRESH) begin
-          refresh_cycles[c].push_back(cycle);
-          refresh_keys[c].push_back(request.key);
-        end
-      end
     endfunction
 
     // Control outputs must be known in every cycle once reset has acted
@@ -4755,10 +4738,12 @@ module fdb_tb;
       test_learns();
     endtask
 
-    // Cycle stamps of a queue that fall in [from, to)
-    static function automatic int stamps_between(longint stamps [$], longint from, longint to);
+    // Age-period boundaries of home's timer in [from, to). The timer counts clk cycles from the release of rst_n and
+    // stands still only while a shard owes 12 age steps, which this run never reaches, so a boundary falls every
+    // period after the release. A commit that changes the period does not restart the count.
+    static function automatic int boundaries_between(longint from, longint to, longint period);
       int count = 0;
-      foreach (stamps[i]) if (stamps[i] >= from && stamps[i] < to) count++;
+      for (longint at = core_released_at + period; at < to; at += period) if (at >= from) count++;
       return count;
     endfunction
 
@@ -4773,16 +4758,28 @@ module fdb_tb;
       bit bucket_taken [bit [10:0]];
       int misses_before [$];
       int misses_after [$];
+      int taken_before [$];
+      int counts_after [$];
+      longint read_before [2];
+      longint read_after [2];
       bit cached = 0;
       longint period;
-      longint boundary;
+      longint first_boundary;
       longint lead_start;
       longint window_start;
       longint window_end;
       int age_outs_before;
+      int moves_before;
+      int others;
       int fewest = -1;
       int fewest_after_boundary = -1;
       int tag;
+
+      // The age tick of a boundary reaches every cache within this many cycles of the timer's boundary, through the
+      // shard's pipeline and the invalidate network, and the result cycle that it costs each pipe shows where it lands.
+      // A counter read over the ring returns a copy up to a few hundred nanoseconds old.
+      int tick_span = 64;
+      int copy_age = 600;
 
       $display("[%0d] age_rate: period 2^%0d and limit 7 committed, MCAM_ENTRIES %0d", cycle, period_log2,
                MCAM_ENTRIES);
@@ -4820,25 +4817,31 @@ module fdb_tb;
       end
       if (!cached) fail($sformatf("the caches still miss on the %0d stations after six passes", stations.size()));
 
-      // Start the traffic half a period ahead of the window and the window 32 cycles ahead of a boundary, so that the
-      // refreshes of the first packets are over and each boundary in the window has its whole aftermath there
-      for (int waited = 0; tick_cycles[0].size() == 0 && waited < 2 * period; waited += 64) wait_cycles(64);
-      if (tick_cycles[0].size() == 0) begin
-        fail($sformatf("cache 0 took no age tick in %0d cycles", 2 * period));
-        return;
-      end
-      boundary = tick_cycles[0][tick_cycles[0].size() - 1];
-      while (boundary - 32 - period / 2 < cycle + 16) boundary += period;
-      window_start = boundary - 32;
-      window_end = window_start + longint'(periods) * period;
-      lead_start = window_start - period / 2;
-      wait_until(lead_start);
+      // Count the invalidations each cache has taken, to compare with the boundaries after the traffic
+      read_before[0] = cycle;
+      read_counters('{1, 2, 3, 4}, '{2, 2, 2, 2}, taken_before);
+      read_before[1] = cycle;
+
+      // Commit the least age limit and start the traffic at once. An entry is then removed two to three periods after
+      // its last refresh, so a station whose refreshes are lost ages out while the traffic runs, and none goes
+      // two periods unrefreshed between the caching passes and the traffic.
       age_outs_before = age_outs_seen;
-      $display("[%0d] age_rate: every pipe at one beat a cycle, window %0d to %0d", cycle, window_start, window_end);
+      moves_before = moves_seen;
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+
+      // Put the window 32 cycles ahead of the first boundary at least half a period into the traffic, so that the
+      // refreshes of the first packets are over and each boundary in the window has its whole aftermath there
+      lead_start = cycle;
+      first_boundary = core_released_at +
+                       period * ((lead_start + period / 2 + 32 - core_released_at + period - 1) / period);
+      window_start = first_boundary - 32;
+      window_end = window_start + longint'(periods) * period;
+      $display("[%0d] age_rate: limit 3 committed, every pipe at one beat a cycle, window %0d to %0d, boundaries every %0d cycles from %0d",
+               cycle, window_start, window_end, period, first_boundary);
       for (int p = 0; p < PIPES; p++) begin
         accept_cycles[p].delete();
-        refresh_cycles[p].delete();
-        refresh_keys[p].delete();
+        result_gap_cycles[p].delete();
         use_pools(p, stations, stations);
         pair_percent[p] = 100;
         miss_percent[p] = 0;
@@ -4853,81 +4856,101 @@ module fdb_tb;
       stop_traffic();
       pool_hits = 0;
       wait_results(5000);
+      others = moves_seen - moves_before + age_outs_seen - age_outs_before;
+
+      // Stop aging with the clamped maximum period at once, because with no traffic the stations would age out two
+      // periods after their last refresh, and so that the counters settle before the final checks
+      ring_write(0, 4, 8'd200);
+      ring_commit(0);
 
       // Beats against the cycles, less one for each invalidation taken since the traffic started, because the
-      // result queue never drains meanwhile
+      // result queue never drains meanwhile. Only shard 0 sends the age tick, so each cache takes one at each
+      // boundary, as the counters read below confirm. The bench sends no learn, move or host command here, so any
+      // other invalidation follows a move or an age-out that it was notified of.
       for (int p = 0; p < PIPES; p++) begin
-        int beats = stamps_between(accept_cycles[p], window_start, window_end);
-        int ticks = stamps_between(tick_cycles[p], window_start, window_end);
-        int others = stamps_between(invalidation_cycles[p], window_start, window_end);
-        int allowance = stamps_between(tick_cycles[p], lead_start, window_end) +
-                        stamps_between(invalidation_cycles[p], lead_start, window_end);
-        $display("[%0d] age_rate: pipe %0d took %0d beats in %0d cycles, its cache took %0d age ticks and %0d other invalidations, allowance %0d",
+        int upto [];
+        int beats;
+        int ticks = boundaries_between(lead_start - tick_span, window_end, period);
+        int allowance = ticks + others;
+        int stray = 0;
+        upto = new[window_end - window_start + 1];
+        foreach (accept_cycles[p][i])
+          if (accept_cycles[p][i] >= window_start && accept_cycles[p][i] < window_end)
+            upto[accept_cycles[p][i] - window_start + 1]++;
+        for (int i = 1; i < upto.size(); i++) upto[i] += upto[i - 1];
+        beats = upto[upto.size() - 1];
+        $display("[%0d] age_rate: pipe %0d took %0d beats in %0d cycles, %0d boundaries since the traffic started, %0d moves and age-outs, allowance %0d",
                  cycle, p, beats, window_end - window_start, ticks, others, allowance);
         if (fewest < 0 || beats < fewest) fewest = beats;
         if (beats < window_end - window_start - allowance)
           fail($sformatf("pipe %0d took %0d beats in %0d cycles of hits, below %0d", p, beats,
                          window_end - window_start, window_end - window_start - allowance));
-      end
 
-      // Each boundary, taken at each cache as its first age tick, with the beats of the next 128 cycles and the
-      // stations that the cache refreshed before its next boundary
-      for (int p = 0; p < PIPES; p++) begin
-        longint ticks [$] = tick_cycles[p];
-        longint refreshes [$] = refresh_cycles[p];
-        bit [59:0] keys [$] = refresh_keys[p];
-        longint starts [$];
-        foreach (ticks[i])
-          if (ticks[i] >= window_start && ticks[i] < window_end &&
-              (starts.size() == 0 || ticks[i] > starts[starts.size() - 1] + 64))
-            starts.push_back(ticks[i]);
-        if (starts.size() != periods)
-          fail($sformatf("cache %0d took age ticks at %0d boundaries of the window, expected %0d", p, starts.size(),
-                         periods));
-        foreach (starts[k]) begin
-          longint next_start = k + 1 < starts.size() ? starts[k + 1] : window_end;
-          int beats = stamps_between(accept_cycles[p], starts[k], starts[k] + 128);
-          int allowance = stamps_between(tick_cycles[p], lead_start, starts[k] + 128) +
-                          stamps_between(invalidation_cycles[p], lead_start, starts[k] + 128);
-          longint first_refresh [bit [59:0]];
-          longint settled = 0;
-          int refreshed = 0;
-          foreach (refreshes[i])
-            if (refreshes[i] >= starts[k] && refreshes[i] < next_start && !first_refresh.exists(keys[i]))
-              first_refresh[keys[i]] = refreshes[i];
-          foreach (stations[i])
-            if (first_refresh.exists(stations[i])) begin
-              refreshed++;
-              if (first_refresh[stations[i]] - starts[k] > settled) settled = first_refresh[stations[i]] - starts[k];
-            end
-          $display("[%0d] age_rate: pipe %0d boundary %0d at %0d, %0d beats in the next 128 cycles, %0d of %0d stations refreshed by cycle %0d after it, %0d refreshes sent before the next",
-                   cycle, p, k + 1, starts[k], beats, refreshed, stations.size(), settled,
-                   stamps_between(refreshes, starts[k], next_start));
-          if (fewest_after_boundary < 0 || beats < fewest_after_boundary) fewest_after_boundary = beats;
-          if (beats < 128 - allowance)
-            fail($sformatf("pipe %0d took %0d beats in the 128 cycles after the boundary at %0d, below %0d", p, beats,
-                           starts[k], 128 - allowance));
-          if (refreshed != stations.size())
-            fail($sformatf("cache %0d refreshed %0d of %0d stations between cycles %0d and %0d, each sent in every period",
-                           p, refreshed, stations.size(), starts[k], next_start));
+        // Take the fewest beats in 128 cycles from any cycle in which the boundary's tick may reach the cache
+        for (int k = 0; k < periods; k++) begin
+          longint at = first_boundary + longint'(k) * period;
+          int least = -1;
+          string lost = "";
+          for (longint from = at; from <= at + tick_span; from++)
+            if (least < 0 || upto[from + 128 - window_start] - upto[from - window_start] < least)
+              least = upto[from + 128 - window_start] - upto[from - window_start];
+          allowance = boundaries_between(lead_start - tick_span, at + tick_span + 128, period) + others;
+          foreach (result_gap_cycles[p][i])
+            if (result_gap_cycles[p][i] >= at && result_gap_cycles[p][i] < at + tick_span + 16)
+              lost = {lost, $sformatf(" %0d", result_gap_cycles[p][i] - at)};
+          $display("[%0d] age_rate: pipe %0d boundary %0d at %0d, fewest beats in 128 cycles from up to %0d after it %0d, result cycles lost after it:%s",
+                   cycle, p, k + 1, at, tick_span, least, lost == "" ? " none" : lost);
+          if (fewest_after_boundary < 0 || least < fewest_after_boundary) fewest_after_boundary = least;
+          if (least < 128 - allowance)
+            fail($sformatf("pipe %0d took %0d beats in 128 cycles soon after the boundary at %0d, below %0d", p, least,
+                           at, 128 - allowance));
+        end
+
+        // A pipe that is owed results offers one every cycle, except for the cycle that an invalidation takes. So each
+        // lost result cycle must fall just after a boundary, which also shows that the boundaries are where the bench
+        // puts them.
+        foreach (result_gap_cycles[p][i]) begin
+          longint gap = result_gap_cycles[p][i];
+          longint after = (gap - core_released_at) % period;
+          if (gap < window_start || gap >= window_end || after < tick_span + 16) continue;
+          stray++;
+          if (stray <= 4)
+            fail($sformatf("pipe %0d offered no result at %0d with results owed, %0d cycles after a boundary", p, gap,
+                           after));
         end
       end
       $display("[%0d] age_rate: %0d result lanes hit, each source known and unmoved", cycle, known_checked);
       $display("FIGURE age_rate_fewest_beats %0d", fewest);
       $display("FIGURE age_rate_fewest_beats_after_boundary %0d", fewest_after_boundary);
 
-      // Every lookup must have hit in its cache, and no station may have aged out
+      // Every lookup must have hit in its cache, and each cache must have taken one invalidation at each boundary
+      // between the readings and no other
       wait_cycles(300);
-      read_counters('{1, 2, 3, 4}, '{0, 0, 0, 0}, misses_after);
-      for (int p = 0; p < PIPES; p++)
-        if (misses_after[p] != misses_before[p])
-          fail($sformatf("cache %0d missed %0d times on its cached stations", p, misses_after[p] - misses_before[p]));
+      read_after[0] = cycle;
+      read_counters('{1, 2, 3, 4, 1, 2, 3, 4}, '{0, 0, 0, 0, 2, 2, 2, 2}, counts_after);
+      read_after[1] = cycle;
+      for (int p = 0; p < PIPES; p++) begin
+        int taken = counts_after[PIPES + p] - taken_before[p];
+        int least = boundaries_between(read_before[1], read_after[0] - copy_age - tick_span + 1, period);
+        int most = boundaries_between(read_before[0] - copy_age - tick_span + 1, read_after[1], period) + others;
+        $display("[%0d] age_rate: cache %0d took %0d invalidations between the readings at %0d and %0d, %0d to %0d boundaries",
+                 cycle, p, taken, read_before[0], read_after[0], least, most);
+        if (taken < least || taken > most)
+          fail($sformatf("cache %0d took %0d invalidations between cycles %0d and %0d, expected %0d to %0d", p, taken,
+                         read_before[0], read_after[1], least, most));
+        if (counts_after[p] != misses_before[p])
+          fail($sformatf("cache %0d missed %0d times on its cached stations", p, counts_after[p] - misses_before[p]));
+      end
+
+      // No station may have aged out, which at limit 3 means that each was refreshed at least every other period
       if (age_outs_seen != age_outs_before)
         fail($sformatf("%0d age-outs while every station sent", age_outs_seen - age_outs_before));
       foreach (stations[i])
         if (aged_at.exists(stations[i]) || !is_present(stations[i]))
           fail($sformatf("station %h aged out at %0d although it sent in every period", stations[i],
                          aged_at.exists(stations[i]) ? aged_at[stations[i]] : -1));
+      $display("[%0d] age_rate: %0d age-outs at limit 3 in %0d cycles of traffic", cycle,
+               age_outs_seen - age_outs_before, window_end + 8 - lead_start);
 
       // Read every station back from home, fewer than 256 commands at a time so that no tag repeats
       for (int first = 0; first < stations.size(); first += 128) begin
@@ -4947,10 +4970,6 @@ module fdb_tb;
         end
       end
       $display("[%0d] age_rate: all %0d stations read back from home at their ports", cycle, stations.size());
-
-      // Stop aging with the clamped maximum period, so that the counters settle before the final checks
-      ring_write(0, 4, 8'd200);
-      ring_commit(0);
       wait_cycles(300);
     endtask
 
@@ -5021,33 +5040,11 @@ module fdb_tb;
 
   endclass
 
-  // Network ports of each cache, taken at the instance so that they stay visible with a netlist in its place
-  logic [CACHES-1:0] watched_inv_valid;
-  logic [CACHES-1:0] watched_inv_ready;
-  logic [CACHES*INV_BITS-1:0] watched_inv_data;
-  logic [CACHES-1:0] watched_req_valid;
-  logic [CACHES-1:0] watched_req_ready;
-  logic [CACHES*REQ_BITS-1:0] watched_req_data;
-
-  assign watched_inv_valid = {dut.u_cache3.inv_valid, dut.u_cache2.inv_valid, dut.u_cache1.inv_valid,
-                              dut.u_cache0.inv_valid};
-  assign watched_inv_ready = {dut.u_cache3.inv_ready, dut.u_cache2.inv_ready, dut.u_cache1.inv_ready,
-                              dut.u_cache0.inv_ready};
-  assign watched_inv_data = {dut.u_cache3.inv_data, dut.u_cache2.inv_data, dut.u_cache1.inv_data,
-                             dut.u_cache0.inv_data};
-  assign watched_req_valid = {dut.u_cache3.req_valid, dut.u_cache2.req_valid, dut.u_cache1.req_valid,
-                              dut.u_cache0.req_valid};
-  assign watched_req_ready = {dut.u_cache3.req_ready, dut.u_cache2.req_ready, dut.u_cache1.req_ready,
-                              dut.u_cache0.req_ready};
-  assign watched_req_data = {dut.u_cache3.req_data, dut.u_cache2.req_data, dut.u_cache1.req_data,
-                             dut.u_cache0.req_data};
-
   // Core clock
   always @(posedge clk) begin
     cycle++;
+    if (!rst_n) core_released_at = cycle;
     for (int p = 0; p < PIPES; p++) bench::pipe_step(p);
-    bench::network_step(watched_inv_valid, watched_inv_ready, watched_inv_data, watched_req_valid, watched_req_ready,
-                        watched_req_data);
     bench::host_step();
     bench::notification_step();
     bench::run_checks(0);
