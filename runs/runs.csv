@@ -240,3 +240,15 @@ fdb_top-r25,fdb_top,groute,-46.0,-524.3,12.0,52,,,28056
 fdb_top-r25,fdb_top,finish,10.6,0.0,12.3,,0,367983,28056
 revb-r9,fdb_cache,eco,1.6,0.0,7.8,,,42862,79136
 revb-r9,fdb_top,eco,6.9,0.0,12.3,,,367983,28058
+fdb_cache-r25,fdb_cache,finish,0.1,0.0,0.4,,0,43538,79578
+fdb_cache-r27,fdb_cache,finish,5.1,0.0,0.4,,0,43538,79562
+fdb_cache-r28,fdb_cache,groute,-1.5,-1.6,10.2,54,,,79543
+fdb_cache-r28,fdb_cache,finish,4.9,0.0,10.0,,0,43538,79574
+fdb_top-r26,fdb_top,finish,-11.8,-27.0,14.2,140,0,370818,31099
+fdb_top-r28,fdb_top,finish,-2.1,-2.4,12.5,53,0,370818,27461
+fdb_top-r35,fdb_top,finish,7.6,0.0,11.9,76,0,370818,31176
+fdb_top-r37,fdb_top,groute,-58.2,-1237.3,11.0,76,,,31176
+fdb_top-r37,fdb_top,finish,11.0,0.0,11.9,,0,370818,31176
+revb-r10,fdb_cache,eco,-0.9,-0.9,0.4,,,43538,79413
+revb-r14,fdb_cache,eco,4.1,0.0,10.0,,,43538,79449
+revb-r14,fdb_top,eco,8.6,0.0,11.9,,,370818,31178

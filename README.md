@@ -2,33 +2,32 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r25](runs/fdb_top-r25-finish.png)
+![The finished top level, run fdb_top-r37](runs/fdb_top-r37-finish.png)
 
-The picture shows the finished top level of run fdb_top-r25, 1,050 x 350.46 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r37, 1,050 x 353.16 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: the cache, home and rev B's cache are signed off from one commit; the sign-off of the top and of rev B's top on that commit has not run yet.** One `make signoff` from a clean checkout of commit `3a11706` (run signoff-r12, [runs/signoff-r12.rst](runs/signoff-r12.rst)) rebuilt every level and revision to GDS and gave SIGNOFF PASS for the cache (28 checks), home (28) and rev B's cache (29). The make was then stopped, because the top's run could not end within the session; started again in the same checkout and build, it keeps those three runs and goes on with the tops and the project's own checks. On the same layout, built from the same files outside that checkout, the top's electrical check passes (13 of 13 items, a run of that check alone), and so do the project's clock-tree, flat-timing, rev B budget and clock-compare checks, the floorplan and targets checks, the four-state check and scan shift ([runs/skew-r1.rst](runs/skew-r1.rst)). Home's skew is 48.8 ps and the block's 81.2 ps at the slow corner. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. No `signoff run` has run from a commit on this layout; one trial sign-off of the cache in the working build, on fdb_cache-r27, found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. The layout behind this result is runs fdb_cache-r24, fdb_home-r28, fdb_top-r25 and revb-r9 ([runs/skew-r1.rst](runs/skew-r1.rst)), which signoff-r12 rebuilt from commit `3a11706` with the same cell counts and flow figures. Sign-off figures come from signoff-r12, the project's own checks from the runs of runs/skew-r1.rst on the same layout. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)). Sign-off figures are those of signoff-r12, on the previous RTL and layout, and are given only where the level was judged.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 16 of 16 items of sign-off's bench check at the cache, home and rev B's cache; 13 runs passed in `make bench` on commit `8556219`, whose bench and RTL are unchanged | signoff-r12; make bench | met |
-| Sign-off | fdb_cache SIGNOFF PASS (28 checks), fdb_home SIGNOFF PASS (28), fdb_cache_revb SIGNOFF PASS (29, frozen included); fdb_top and fdb_top_revb not run on this commit; the top's electrical check alone passes 13 of 13 items | signoff-r12 | the partitions and rev B's cache pass; the tops are not signed off |
-| Setup / hold in sign-off, worst of both modes and three corners | cache +15.4 / +8.1 ps, home +9.8 / +7.1 ps, rev B's cache +1.6 / +8.1 ps; the tops not run | signoff-r12 | met at every level judged |
-| Power, IR, mutants | cache 44.7 mW, 1.22%, 90% and 90%; home 137.7 mW, 0.69%, 93.3% and 90%; rev B's cache 44.7 mW, 1.22%, 90% and 90%; the tops and `make ir-sum` not run | signoff-r12 | met at every level judged; power and IR are estimates |
-| DRC and LVS | no marker outside the rules that stock blocks break too, and LVS passes, at the cache, home and rev B's cache | signoff-r12 | met at every level judged |
-| Setup and hold after routing (flow) | cache +13.9 / +7.8 ps, home +6.6 / +7.2 ps, top +10.6 / +12.3 ps; rev B: cache +1.6 / +7.8 ps, top +6.9 / +12.3 ps | fdb_cache-r24, fdb_home-r28, fdb_top-r25, revb-r9 | met |
-| Flat timing, both revisions, both modes, SS and FF | rev A setup +12.3 ps (SS func), hold +7.2 ps (FF); rev B setup +9.9 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb (skew-r1) | met |
-| Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 439.2 to 520.4 ps; block 81.2 ps (SS) and 80.4 ps (FF); caches 40.2 ps; home 48.8 ps (SS) and 45.8 ps (FF) | make clock-tree (skew-r1) | met |
-| Outline area (locked goals) | cache 42,862.5 um² (250 x 171.45 um), home 116,923 um² (1,036 x 112.86 um), top 367,983 um² (1,050 x 350.46 um) | goals check in signoff-r12; make check-targets | met at the cache, home and rev B's cache; the top's goals check not run |
-| 62% utilization per partition | cache 63.3%, home 62.5% | signoff-r12; make check-targets (36 of 36, bounds 56% to 68%) | the cache's height is fixed by its locked area |
-| Rev B: at most 3% of each level's standard cells | cache 1,272 of 79,287 (1.60%), top 806 of 28,056 (2.87%), home unchanged | make clock-compare (skew-r1) | met |
-| Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare (skew-r1) | met |
-| Scan, four-state controls, floorplan and targets | every chain shifts; every control output known in 5,051 cycles; 66 of 66 and 36 of 36 | make scan-shift, sim-fourstate, check-floorplan, check-targets on the layout of skew-r1 | met |
-| SLVT at most 25% of cells | cache 10.1%, home 13.2%, top 12.9% | fdb_cache-r24, fdb_home-r28, fdb_top-r25 | met |
-| Cells | cache 79,287, home 110,909, top 28,056 as routed | fdb_cache-r24, fdb_home-r28, fdb_top-r25 | over the estimates (see the plan) |
+| Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items on the present RTL, with the testbench before `age_rate` was rewritten for the top's ports (trial sign-off on fdb_cache-r27); the present testbench passes sign-off's design check, 14 of 14 items (a run of that check alone) | make bench; trial sign-off | met; not run by sign-off from a commit |
+| Sign-off | not run on this layout | | not signed off |
+| Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.1 / +10.0 ps, top +8.6 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r14 | met after finishing |
+| Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +5.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
+| Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 445.0 to 523.7 ps; block 78.7 ps (SS) and 75.5 ps (FF); caches 38.7 and 46.0 ps; home 48.8 and 45.8 ps | make clock-tree, make clock-compare | met |
+| Outline area (locked goals) | cache 43,538 um² (250 x 174.15 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 370,818 um² (1,050 x 353.16 um, goal at most 373,000) | make check-targets | met; sign-off's goals check not run |
+| 62% utilization per partition | cache 62.2%, home 62.5% | make check-targets (36 of 36, bounds 56% to 68%) | met |
+| Rev B: at most 3% of each level's standard cells | cache 1,267 of 79,574 (1.59%), top 806 of 31,176 (2.59%), home unchanged | make clock-compare | met |
+| Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare | met |
+| Floorplan and targets | 66 of 66 and 36 of 36 | make check-floorplan, make check-targets | met |
+| SLVT at most 25% of cells | cache 8.0%, home 13.2%, top 14.2% | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | met |
+| Cells | cache 79,574, home 110,909, top 31,176 as routed | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | over the estimates (see the plan) |
+
+Power, IR drop, DRC, LVS, mutants and the scan, four-state and IR-sum checks have not been run on this layout by sign-off or in these runs, apart from the cache's trial sign-off (DRC not reached, LVS 7 of 7).
 
 ## RTL freeze
 
@@ -83,12 +82,13 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- The top's and rev B's top's sign-offs have not run on commit `3a11706`, and neither has `make ir-sum`, which reads the top's report. The top's DRC, levels and goals checks have not ended in any run of the present RTL.
-- The project's own checks ran on the same layout in the working build, not inside the clean checkout of signoff-r12, where `make signoff` runs them after the tops.
-- The cache's utilization is 63.3% against the specification's 62%. Sized at 62%, the cache with its 20-entry side queue would be 43,605 um², over the locked goal of 43,000 um², so its height is fixed at the 619 rows that the goal allows, and the top's 368,000 um² then has 17 um² to spare. The locked goal no longer matches the specification's utilization for the mended RTL.
-- Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24. A change to either tree can need them measured again.
+- Sign-off has not run from a commit on this layout. `make signoff` takes longer than one working session here (about three hours for the partitions, two at a time, and nearly three for each top), so it is started again in the same checkout and build, which keeps every run that passed on the commit checked out.
+- A cache queues at most two refreshes. A source hit that finds no room leaves the refresh to the entry's next source hit in the age period, so a station whose every packet in a period meets a backlog of refreshes is not refreshed in that period. No test shows it; holding every refused refresh needs a key store as large as the cache.
+- The top's host chains meet with little margin: rev A's flat setup is +0.2 ps at `host_ntf_tdata[30]`, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
+- Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24.
 - `signoff run --release` has not been run, since the release bars admit no open item.
-- Mutants: every level met 85% in signoff-r12, with the survivors of signoff-r11. By reading ([runs/mutants-r5.rst](runs/mutants-r5.rst)), six of those 17 survivors can change an output: the cache's 22 and control 111, home's control 103 and the top's 6 and control mutants 96 and 106. No case has been written for them yet.
-- Global routing still overflows against the adjusted capacity: 65 tracks in the cache, 133 in home and 52 at the top (runs fdb_cache-r24, fdb_home-r28, fdb_top-r25), on edges with free tracks. Detailed routing ends with no violation at every level ([runs/top-groute-r1.rst](runs/top-groute-r1.rst)).
+- Mutants: by reading ([runs/mutants-r5.rst](runs/mutants-r5.rst)), six of the 17 survivors of signoff-r11 can change an output: the cache's 22 and control 111, home's control 103 and the top's 6 and control mutants 96 and 106. No case has been written for them yet.
+- Global routing still overflows against the adjusted capacity: 54 tracks in the cache, 133 in home and 76 at the top (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37), on edges with free tracks. Detailed routing ends with no violation at every level.
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
+- The testbench's `age_rate` run places the age-period boundaries by its own count from the release of `rst_n`, which the interface does not state, and at `AGE_LIMIT` 3 it sees only refreshes lost for two periods in a row. Sign-off's bench check does not run it, since its list of runs is full.
