@@ -5,19 +5,19 @@ fdb_cache,bench_miss_lookups_per_kcycle_all_shards,346
 fdb_cache,bench_miss_mix_packets_per_kcycle,3668
 fdb_cache,bench_shard_lookups_per_kcycle_one_bank,340
 fdb_cache,bench_shard_lookups_per_kcycle_random,320
-fdb_cache,cell_area_um2,13426.2
-fdb_cache,core_area_um2,41054.8
-fdb_cache,die_area_um2,42862.5
+fdb_cache,cell_area_um2,13368.6
+fdb_cache,core_area_um2,41718.1
+fdb_cache,die_area_um2,43537.5
 fdb_cache,excepted_endpoints,328
 fdb_cache,exceptions,18
-fdb_cache,hold_slack_ns,0.008067
+fdb_cache,hold_slack_ns,0.009735
 fdb_cache,max_delays_ns,14.952
 fdb_cache,period_ns,0.952
-fdb_cache,power_mw,44.7445
-fdb_cache,setup_slack_ns,0.015382
-fdb_cache,synth_cells,67115
+fdb_cache,power_mw,44.6586
+fdb_cache,setup_slack_ns,0.00404
+fdb_cache,synth_cells,66712
 fdb_cache,timed_endpoints,79378
-fdb_cache,wire_length_um,1.07655e+06
+fdb_cache,wire_length_um,1.07912e+06
 fdb_cache_revb,bench_hit_latency_cycles,7
 fdb_cache_revb,bench_hit_packets_per_kcycle,8000
 fdb_cache_revb,bench_miss_lookups_per_kcycle_all_shards,346

@@ -6,16 +6,16 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r37, 1,050 x 353.16 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. No `signoff run` has run from a commit on this layout; one trial sign-off of the cache in the working build, on fdb_cache-r27, found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. From a clean checkout of commit `5a56556` (run signoff-r13, [runs/signoff-r13.rst](runs/signoff-r13.rst)) every level was rebuilt with the same figures, and the cache gave SIGNOFF PASS (28 checks); the sign-offs of home, rev B's cache and both tops have not run on that commit. Trial runs of the timing and electrical checks alone passed at the top (+9.9 ps setup) and rev B's top (+6.7 ps) in the working build. A trial sign-off of the cache on fdb_cache-r27 found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)). Sign-off figures are those of signoff-r12, on the previous RTL and layout, and are given only where the level was judged.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)). Sign-off figures come from signoff-r13, which has judged the cache alone so far.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items on the present RTL, with the testbench before `age_rate` was rewritten for the top's ports (trial sign-off on fdb_cache-r27); the present testbench passes sign-off's design check, 14 of 14 items (a run of that check alone) | make bench; trial sign-off | met; not run by sign-off from a commit |
-| Sign-off | not run on this layout | | not signed off |
+| Sign-off | fdb_cache SIGNOFF PASS (28 checks) from commit `5a56556`, setup +4.0 ps, hold +9.7 ps, 44.66 mW, IR 1.36%, mutants 93.3% and 90%; fdb_home, fdb_cache_revb, fdb_top and fdb_top_revb not run on that commit | signoff-r13 | the cache passes; not signed off |
 | Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.1 / +10.0 ps, top +8.6 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r14 | met after finishing |
 | Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +5.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
 | Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 445.0 to 523.7 ps; block 78.7 ps (SS) and 75.5 ps (FF); caches 38.7 and 46.0 ps; home 48.8 and 45.8 ps | make clock-tree, make clock-compare | met |
@@ -27,7 +27,7 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 | SLVT at most 25% of cells | cache 8.0%, home 13.2%, top 14.2% | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | met |
 | Cells | cache 79,574, home 110,909, top 31,176 as routed | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | over the estimates (see the plan) |
 
-Power, IR drop, DRC, LVS, mutants and the scan, four-state and IR-sum checks have not been run on this layout by sign-off or in these runs, apart from the cache's trial sign-off (DRC not reached, LVS 7 of 7).
+In the working build `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 cycles) pass on this layout. Power, IR drop, DRC, LVS and mutants have been judged by sign-off at the cache only, and `make ir-sum` has not run, since it reads every level's sign-off report.
 
 ## RTL freeze
 
@@ -82,7 +82,7 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Sign-off has not run from a commit on this layout. `make signoff` takes longer than one working session here (about three hours for the partitions, two at a time, and nearly three for each top), so it is started again in the same checkout and build, which keeps every run that passed on the commit checked out.
+- Only the cache is signed off from commit `5a56556` (signoff-r13). `make signoff` takes longer than one working session here (about three hours for the partitions, two at a time, and nearly three for each top), so it is started again in the same checkout and build, which keeps every run that passed on the commit checked out. The project's own checks have run in the working build, not yet in that checkout.
 - A cache queues at most two refreshes. A source hit that finds no room leaves the refresh to the entry's next source hit in the age period, so a station whose every packet in a period meets a backlog of refreshes is not refreshed in that period. No test shows it; holding every refused refresh needs a key store as large as the cache.
 - The top's host chains meet with little margin: rev A's flat setup is +0.2 ps at `host_ntf_tdata[30]`, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
 - Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24.
