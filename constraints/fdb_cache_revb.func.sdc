@@ -35,15 +35,17 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Pipe interface
-# Rev B's inputs at 61%: the top's rev B leaves 55% outside the block, and its buffer beside each
-# pipe pin with the wire across the north margin takes about 45 ps at the slow corner, more than
-# the 3% (29 ps) that rev A's 58% left it. The cache keeps 39% (371 ps) for its input registers.
-# At 62% the inputs' hold buffers, which the fast corner needs, left 0.9 ps short (revb-r10).
-# pipe_rsp_ready takes the same 61%: at 58% it missed by 11.1 ps in rev B's flat timing, into the
-# queue's current flop of the cache whose tree is earliest. The outputs stay at rev A's 58%.
-set pipe_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port* pipe_rsp_ready}]
+# Rev B's request inputs at 62%: the top's rev B leaves 55% outside the block, and its buffer
+# beside each pipe pin with the wire across the north margin takes about 45 ps at the slow corner
+# (59.7% in all), more than the 3% (29 ps) that rev A's 58% left it. The cache keeps 38% (362 ps)
+# for its input registers.
+# pipe_rsp_ready takes 61%: at 58% it missed by 11.1 ps in rev B's flat timing, into the queue's
+# current flop of the cache whose tree is earliest. The outputs stay at rev A's 58%.
+set pipe_req_in [get_ports {pipe_req_valid* pipe_req_vlan* pipe_req_da* pipe_req_sa* pipe_req_port*}]
+set pipe_in [concat $pipe_req_in [get_ports pipe_rsp_ready]]
 set pipe_out [get_ports {pipe_req_ready pipe_rsp_valid* pipe_rsp_port* pipe_rsp_hit* pipe_rsp_src_known* pipe_rsp_moved*}]
-set_input_delay {*}$core -max [expr {0.61 * $clk_period}] $pipe_in
+set_input_delay {*}$core -max [expr {0.62 * $clk_period}] $pipe_req_in
+set_input_delay {*}$core -max [expr {0.61 * $clk_period}] [get_ports pipe_rsp_ready]
 # The top balances the branch means to within 20 ps of the latest, so a pipe input can change
 # 20 ps before this cache's mean; its port buffer is not counted
 set_input_delay {*}$core -min -20 $pipe_in

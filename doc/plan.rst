@@ -483,7 +483,7 @@ Rev B is an ECO on rev A's routed databases, with the logic unchanged. It moves 
 
 ``make top-revb`` reads the top's finished database and writes rev B's as ``revb`` beside it, so rev A's stays as it is. It moves the host pins to the east edge in rev A's order, and moves each repeater and port buffer between a pin and its hub buffer east of the hub, at even steps, with every other cell locked. Because the east strip's upper layers were already taken, the chains are routed again together with every strip net that runs east of the hubs, ranked by their slack on estimated wires. Repair may then size up or add only the cells that the ECO moved. On the routed r13 top this moved 536 cells (1.71%) and added, removed and resized none (run revb-r1). On fdb_top-r17 it moved 670 and added one (2.34%), and setup then missed by 49.3 ps at the pipe inputs in sign-off, because the caches' 58% leaves the top 3% of the period, less than its port buffers and rev A's hold cells on the port nets took (run revb-r2). Rev A's top now keeps repair off its pipe input port nets and gives their port buffers the SLVT cell (run pipe-inputs-r1). On fdb_top-r18 the ECO moves 670 cells, 8 of them also resized (2.37%), and in the flow's timer every pipe input of rev B keeps at least 11.7 ps of setup. Sign-off reads the same database differently: 327 pipe request inputs miss 55% by up to 10.0 ps (run signoff-r3). Sign-off's extraction of the layout gives the top's clock pins 5 to 11 ps more insertion than the flow's own, which moves the reference register of every port budget (run revb-r3).
 
-The cause of the miss lies in the caches. Each pipe request input passes three or four hold buffers between its pin and its input register, about 0.25 ns at the slow corner, and still keeps 47 ps of hold slack at the fast corner. ``make cache-revb`` is therefore a cache ECO under rev B's rules. It takes the 797 hold buffers off the 234 request inputs and repairs hold again on extracted wires on those nets alone, against rev B's cache constraints, which close the request inputs at 61% and keep ``pipe_rsp_ready`` and the outputs at 58%. It adds 635 cells and removes 767 (1.86% of the cache's cells), and the clock tree keeps every cell and place. Rev B's top reads the cache's rev B views, and its pipe inputs then keep at least 0.7 ps in sign-off (``pipe3_rsp_ready``), the request inputs far more (run signoff-r4). Home ships as it is in rev A. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
+The cause of the miss lies in the caches. Each pipe request input passes three or four hold buffers between its pin and its input register, about 0.25 ns at the slow corner, and still keeps 47 ps of hold slack at the fast corner. ``make cache-revb`` is therefore a cache ECO under rev B's rules. It takes the hold buffers off the 234 request inputs (840 of them on fdb_cache-r28) and repairs hold again on extracted wires on those nets alone, against rev B's cache constraints, which close the request inputs at 62%, ``pipe_rsp_ready`` at 61% and the outputs at 58%. On fdb_cache-r28 it adds 495 cells, removes 690 and resizes 12 (1.50% of the cache's cells), and the clock tree keeps every cell and place (run revb-r15). Rev B's top reads the cache's rev B views, and its pipe inputs then keep at least 0.7 ps in sign-off (``pipe3_rsp_ready``), the request inputs far more (run signoff-r4). Home ships as it is in rev A. ``make clock-compare`` checks rev B's clock tree against rev A's cell by cell and counts each level's disturbance, and ``make check-revb-budgets`` holds rev B's constraints to the 55% pipe budgets, which the locked limits check only at 40%.
 
 Clock tree
 ----------
@@ -560,7 +560,7 @@ Level      Ports                                       Outside share    Earliest
 fdb_top    pipe request and result                     40% (rev B 55%)  0               The specification's limit
 fdb_top    host streams                                50%              0               The specification's limit, which leaves 476 ps inside the block
 fdb_top    ring                                        45% of 4 ns      0               The specification's limit
-fdb_cache  pipe request and result                     58%              -20 ps          Rev B's 55% and 3% for the top's port buffer; rev B's cache takes the requests at 61%
+fdb_cache  pipe request and result                     58%              -20 ps          Rev B's 55% and 3% for the top's port buffer; rev B's cache takes the requests at 62% and ``pipe_rsp_ready`` at 61%
 fdb_cache  req_valid, req_data                         80%                              Pin flops, so the top gets 762 ps for the shard hash and load enables
 fdb_cache  req_ready                                   65%              0               It loads the request register through a clock gate up to 150 ps ahead of the reference
 fdb_cache  fill_valid, fill_data, inv_valid, inv_data  70%              0               Capture flops, so the top gets 666 ps from its destination register

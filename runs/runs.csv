@@ -252,3 +252,5 @@ fdb_top-r37,fdb_top,finish,11.0,0.0,11.9,,0,370818,31176
 revb-r10,fdb_cache,eco,-0.9,-0.9,0.4,,,43538,79413
 revb-r14,fdb_cache,eco,4.1,0.0,10.0,,,43538,79449
 revb-r14,fdb_top,eco,8.6,0.0,11.9,,,370818,31178
+revb-r15,fdb_cache,eco,4.0,0.0,10.0,,,43538,79379
+revb-r15,fdb_top,eco,13.9,0.0,11.9,,,370818,31178

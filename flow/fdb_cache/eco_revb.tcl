@@ -37,7 +37,7 @@ puts "flow: revb: [llength $hold_buffers] hold buffers on $inputs pipe request i
 # Take the hold buffers off the pipe_rsp_ready paths that miss rev B's budget as well
 # pipe_rsp_ready steers the result queue, so it reaches its flops through logic, where rev A's
 # repair left a hold buffer after the input inverter and others ahead of the flops. Rev B gives
-# the input the requests' 62%, which these paths missed by up to 28 ps with the buffers in.
+# the input 61%, which three of these paths miss with the buffers in (revb-r15).
 set ready_ends 0
 foreach path_end [find_timing_paths -path_delay max -from [get_ports pipe_rsp_ready] -slack_max 0 \
     -group_path_count 1000 -endpoint_path_count 1] {
