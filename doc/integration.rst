@@ -90,7 +90,7 @@ Configuration ring                45% of 4 ns     45% of 4 ns
 
 Every input budget has a minimum input delay of 0, so your inputs must not change before the mean clock arrival at the block's port registers. Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
 
-Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip on an input, seven on an output, the last beside the pin, on single-width wires. Their cells stand in 32 rows of the strip's cell band, as many as the host wires need on M6. In flat timing of fdb_top-r37 and revb-r14 this meets the block's 50% budget by +0.2 ps in rev A and by more in rev B, after the finishing stage has routed the late chains again off M4. In rev B the outer cells move to the east side, so the host streams have the same length of wire on the east edge.
+Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip on an input, seven on an output, the last beside the pin, on single-width wires. Their cells stand in 32 rows of the strip's cell band, as many as the host wires need on M6. In flat timing of fdb_top-r37 and revb-r15 this meets the block's 50% budget by +0.2 ps in rev A and by more in rev B, after the finishing stage has routed the late chains again off M4. In rev B the outer cells move to the east side, so the host streams have the same length of wire on the east edge.
 
 Scan
 ----

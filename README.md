@@ -6,22 +6,22 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r37, 1,050 x 353.16 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. From a clean checkout of commit `5a56556` (run signoff-r13, [runs/signoff-r13.rst](runs/signoff-r13.rst)) every level was rebuilt with the same figures, and the cache gave SIGNOFF PASS (28 checks); the sign-offs of home, rev B's cache and both tops have not run on that commit. Trial runs of the timing and electrical checks alone passed at the top (+9.9 ps setup) and rev B's top (+6.7 ps) in the working build. A trial sign-off of the cache on fdb_cache-r27 found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. From a clean checkout of commit `5a56556` (run signoff-r13, [runs/signoff-r13.rst](runs/signoff-r13.rst)) every level was rebuilt with the same figures, and the cache gave SIGNOFF PASS (28 checks); the sign-offs of home, rev B's cache and both tops have not run on that commit. Trial runs of the timing and electrical checks alone passed at the top (+9.9 ps setup) and rev B's top (+6.7 ps) in the working build. A trial sign-off of the cache on fdb_cache-r27 found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r14 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)). Sign-off figures come from signoff-r13, which has judged the cache alone so far.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build, rebuilt from empty, on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Sign-off figures come from signoff-r13, which has judged the cache alone so far.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items on the present RTL, with the testbench before `age_rate` was rewritten for the top's ports (trial sign-off on fdb_cache-r27); the present testbench passes sign-off's design check, 14 of 14 items (a run of that check alone) | make bench; trial sign-off | met; not run by sign-off from a commit |
 | Sign-off | fdb_cache SIGNOFF PASS (28 checks) from commit `5a56556`, setup +4.0 ps, hold +9.7 ps, 44.66 mW, IR 1.36%, mutants 93.3% and 90%; fdb_home, fdb_cache_revb, fdb_top and fdb_top_revb not run on that commit | signoff-r13 | the cache passes; not signed off |
-| Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.1 / +10.0 ps, top +8.6 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r14 | met after finishing |
-| Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +5.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
+| Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.0 / +10.0 ps, top +13.9 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r15 | met after finishing |
+| Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +10.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
 | Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 445.0 to 523.7 ps; block 78.7 ps (SS) and 75.5 ps (FF); caches 38.7 and 46.0 ps; home 48.8 and 45.8 ps | make clock-tree, make clock-compare | met |
 | Outline area (locked goals) | cache 43,538 um² (250 x 174.15 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 370,818 um² (1,050 x 353.16 um, goal at most 373,000) | make check-targets | met; sign-off's goals check not run |
 | 62% utilization per partition | cache 62.2%, home 62.5% | make check-targets (36 of 36, bounds 56% to 68%) | met |
-| Rev B: at most 3% of each level's standard cells | cache 1,267 of 79,574 (1.59%), top 806 of 31,176 (2.59%), home unchanged | make clock-compare | met |
+| Rev B: at most 3% of each level's standard cells | cache 1,197 of 79,574 (1.50%), top 806 of 31,176 (2.59%), home unchanged | make clock-compare | met |
 | Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare | met |
 | Floorplan and targets | 66 of 66 and 36 of 36 | make check-floorplan, make check-targets | met |
 | SLVT at most 25% of cells | cache 8.0%, home 13.2%, top 14.2% | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | met |
