@@ -6,20 +6,20 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r37, 1,050 x 353.16 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL now keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% again within the new locked goals. Its layout (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15, [runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst)) meets every figure of the flow and of the project's own checks in the working build: flat timing of both revisions at both corners and in both modes, clock insertion and skew, rev B's clock tree and disturbance, rev B's budgets, floorplan and targets. From a clean checkout of commit `5a56556` (run signoff-r13, [runs/signoff-r13.rst](runs/signoff-r13.rst)) every level was rebuilt with the same figures, and the cache gave SIGNOFF PASS (28 checks); the sign-offs of home, rev B's cache and both tops have not run on that commit. Trial runs of the timing and electrical checks alone passed at the top (+9.9 ps setup) and rev B's top (+6.7 ps) in the working build. A trial sign-off of the cache on fdb_cache-r27 found the hold miss and the testbench fault that fdb_cache-r28 and the present testbench mend (see the cache's record). The last sign-off from one commit, signoff-r12 ([runs/signoff-r12.rst](runs/signoff-r12.rst)), passed the cache, home and rev B's cache of the previous RTL and did not reach the tops. `signoff run --release` has not been run. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: signed off from commit `af31853`, not released.** In run signoff-r14 ([runs/signoff-r14.rst](runs/signoff-r14.rst)), a clean checkout of that commit rebuilt every level and revision from synthesis to GDS and gave SIGNOFF PASS at fdb_cache, fdb_home, fdb_cache_revb, fdb_top and fdb_top_revb, and the project's own checks then passed in the same checkout and build. The RTL keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% within the locked goals. The layout is that of runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, whose request inputs it closes at 62% of the period, and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. `signoff run --release` has not been run, since the release bars admit no open item and `signoff/pending` lists some. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build, rebuilt from empty, on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Sign-off figures come from signoff-r13, which has judged the cache alone so far.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build, rebuilt from empty, on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Sign-off figures come from signoff-r14, which judged every level of both revisions.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items on the present RTL, with the testbench before `age_rate` was rewritten for the top's ports (trial sign-off on fdb_cache-r27); the present testbench passes sign-off's design check, 14 of 14 items (a run of that check alone) | make bench; trial sign-off | met; not run by sign-off from a commit |
-| Sign-off | fdb_cache SIGNOFF PASS (28 checks) from commit `5a56556`, setup +4.0 ps, hold +9.7 ps, 44.66 mW, IR 1.36%, mutants 93.3% and 90%; fdb_home, fdb_cache_revb, fdb_top and fdb_top_revb not run on that commit | signoff-r13 | the cache passes; not signed off |
+| Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items at every level | make bench; signoff-r14 | met |
+| Sign-off | SIGNOFF PASS from commit `af31853` at every level: fdb_cache +4.0 / +9.7 ps, fdb_home +9.8 / +7.1 ps, fdb_cache_revb +3.4 / +9.7 ps, fdb_top +9.9 / +10.7 ps, fdb_top_revb +14.8 / +11.2 ps; IR drop at most 1.36% in a level and 2.28% along the top and a cache; mutants 93.3% in the partitions and 86.7% at the top | signoff-r14, make ir-sum | signed off |
 | Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.0 / +10.0 ps, top +13.9 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r15 | met after finishing |
 | Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +10.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
 | Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 445.0 to 523.7 ps; block 78.7 ps (SS) and 75.5 ps (FF); caches 38.7 and 46.0 ps; home 48.8 and 45.8 ps | make clock-tree, make clock-compare | met |
-| Outline area (locked goals) | cache 43,538 um² (250 x 174.15 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 370,818 um² (1,050 x 353.16 um, goal at most 373,000) | make check-targets | met; sign-off's goals check not run |
+| Outline area (locked goals) | cache 43,538 um² (250 x 174.15 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 370,818 um² (1,050 x 353.16 um, goal at most 373,000) | make check-targets; signoff-r14 | met |
 | 62% utilization per partition | cache 62.2%, home 62.5% | make check-targets (36 of 36, bounds 56% to 68%) | met |
 | Rev B: at most 3% of each level's standard cells | cache 1,197 of 79,574 (1.50%), top 806 of 31,176 (2.59%), home unchanged | make clock-compare | met |
 | Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare | met |
@@ -27,7 +27,7 @@ Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record fo
 | SLVT at most 25% of cells | cache 8.0%, home 13.2%, top 14.2% | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | met |
 | Cells | cache 79,574, home 110,909, top 31,176 as routed | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | over the estimates (see the plan) |
 
-In the working build `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 cycles) pass on this layout. Power, IR drop, DRC, LVS and mutants have been judged by sign-off at the cache only, and `make ir-sum` has not run, since it reads every level's sign-off report.
+In the checkout of signoff-r14 `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 of 5,051 cycles) pass on this layout, and `make ir-sum` gives 2.28% on VDD and 2.20% on VSS along the top and a cache (at most 3%). Power, IR drop, DRC, LVS and mutants are judged by sign-off at every level (signoff-r14).
 
 ## RTL freeze
 
@@ -58,7 +58,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: everything CI runs (below) |
-| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks. In signoff-r12 the partitions' runs took up to 3 hours 8 minutes. Started again in the same checkout and build, it keeps every run that passed on the commit checked out, with no other change in the tree than `runs/signoff.csv` |
+| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks. In signoff-r14 the partitions' runs took 47 to 73 minutes and each top's about 40, a little over three hours from an empty build. Started again in the same checkout and build, it keeps every run that passed on the commit checked out, with no other change in the tree than `runs/signoff.csv` |
 | `make cache-finish`, `make home-finish`, `make top-finish` | A level through its finishing stage; any stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`) works the same way |
 | `make cache-gds` (`-home`, `-top`) | The level's GDS, streamed from its finished DEF; the top's holds the partitions' |
 | `make top-revb`, `make top-revb-gds`, `make top-revb-views` | Rev B's top by ECO on rev A's finished top, its GDS and its views |
@@ -82,7 +82,6 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- Only the cache is signed off from commit `5a56556` (signoff-r13). `make signoff` takes longer than one working session here (about three hours for the partitions, two at a time, and nearly three for each top), so it is started again in the same checkout and build, which keeps every run that passed on the commit checked out. The project's own checks have run in the working build, not yet in that checkout.
 - A cache queues at most two refreshes. A source hit that finds no room leaves the refresh to the entry's next source hit in the age period, so a station whose every packet in a period meets a backlog of refreshes is not refreshed in that period. No test shows it; holding every refused refresh needs a key store as large as the cache.
 - The top's host chains meet with little margin: rev A's flat setup is +0.2 ps at `host_ntf_tdata[30]`, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
 - Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24.
