@@ -54,7 +54,7 @@ pipe{p}_rsp_moved          2      out        The source was found at a port othe
 
 A request beat with ``req_valid`` of ``2'b00`` is never accepted. A beat with only lane 1 valid is accepted and answered with only lane 1 valid. Each result beat answers exactly one request beat, in the order of the requests, with the same lane valid bits. A result beat stays unchanged until it is taken.
 
-Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle. Moves share the cache's request queue with misses, and the queue sends one request a cycle, alternating with misses when both wait. Once more than four requests wait, a pipe whose beats bring moves faster than that (two in a beat, for example) runs at the rate at which its moves leave. Refreshes never slow a pipe.
+Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle. Moves and refreshes share the cache's request queue with misses, and the queue sends one request a cycle, alternating with misses when both wait. Once more than four requests wait, a pipe whose beats bring moves or refreshes faster than that (two in a beat, for example) runs at the rate at which they leave. Refreshes do so after each age-period boundary, while most source hits are the first on their entries in the period, until the pipe has hit each of its active stations once. In the testbench's ``age_rate`` run, with 384 stations cached in every cache and every pipe offering a beat a cycle of hits, a pipe took 46 to 72 beats in the 128 cycles after a boundary and lost 104 to 137 beats in each age period of 4,096 cycles.
 
 A lane's result means the following.
 
@@ -76,7 +76,7 @@ Learning, moves and static entries
 Aging
 -----
 
-The home partition sweeps every bucket once per age period of ``2^AGE_PERIOD_LOG2`` cycles. At each visit every dynamic entry's age is incremented, saturating at 7, and an entry whose age reaches ``AGE_LIMIT`` is removed, its caches are invalidated and an age-out notification is sent. A lookup of the source key that reaches the home partition clears the entry's age. A cache sends a refresh for the first source hit on an entry in each age period, so a station that sends at least one packet per period never ages out. The cache's request queue holds at most two refreshes, and a source hit that finds no room leaves the refresh to the entry's next source hit in the period. A hit finds no room only while requests back up at the cache's port, mostly in the cycles after a boundary, when many entries are hit for the first time in the period. A station whose every packet in a period meets such a backlog is not refreshed in that period. An entry is removed between ``AGE_LIMIT - 1`` and ``AGE_LIMIT`` periods after its last refresh, counting only the cycles in which the age timer runs.
+The home partition sweeps every bucket once per age period of ``2^AGE_PERIOD_LOG2`` cycles. At each visit every dynamic entry's age is incremented, saturating at 7, and an entry whose age reaches ``AGE_LIMIT`` is removed, its caches are invalidated and an age-out notification is sent. A lookup of the source key that reaches the home partition clears the entry's age. A cache sends a refresh for the first source hit on an entry in each age period, so a station that sends at least one packet per period never ages out. The cache keeps every such refresh and holds its pipe back instead while refreshes back up, at the cost given under Pipe lookup interface. An entry is removed between ``AGE_LIMIT - 1`` and ``AGE_LIMIT`` periods after its last refresh, counting only the cycles in which the age timer runs.
 
 No age step is skipped. While age-outs wait for the notification stream, and during a flush, a shard stops visiting buckets. When a shard is 12 steps behind, the age timer of the whole block stops until every shard is fewer than 12 behind, so entries are then removed later by the time that the timer stood still. With ``host_ntf_tready`` held low, learns and moves are dropped and counted once the queue is full, and aging waits.
 

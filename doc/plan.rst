@@ -81,7 +81,7 @@ When no older result is waiting, a hit accepted at edge t is offered on the resu
 
 An SA hit whose port differs from the ingress port returns ``moved``, and for a dynamic entry the cache sends a ``REQ_MOVE``. Every cache entry and every miss-CAM entry has a seen bit. The first SA hit on a dynamic entry after each age period boundary, or the first SA lookup answered by a found miss-CAM entry, sets it and sends a ``REQ_REFRESH``, so active stations do not age out while they are cached. A source lookup sent to home sets it as well, and static entries send no refresh. ``INV_AGE_TICK`` clears every seen bit.
 
-Each packet's SA lookup can send one move or refresh, so a beat sends up to two. They wait in a 20-entry side queue for the request port, which they share with misses in turn, so the queue sends at most one a cycle. A move must never be lost, so the cache lowers ``pipe_req_ready`` unless the side queue has room for two requests from the next beat and from every beat accepted ahead of it that has not yet pushed its own. Sixteen entries cover the eight beats from the ready decision to the push. A refresh is queued only while at most two requests wait, so refreshes alone never lower ready, and the port still sends one every cycle while they back up. A refresh that finds no room is dropped without setting the seen bit, and the entry's next source hit sends it. A refresh is needed only within its age period, and after a boundary the entries a pipe hits are refreshed at the port's rate while the pipe goes on at one beat a cycle. Ready falls only once moves fill the queue beyond four entries.
+Each packet's SA lookup can send one move or refresh, so a beat sends up to two. They wait in a 20-entry side queue for the request port, which they share with misses in turn, so the queue sends at most one a cycle. The cache lowers ``pipe_req_ready`` unless the side queue has room for two requests from the next beat and from every beat accepted ahead of it that has not yet pushed its own, so no move or refresh is ever lost. Sixteen entries cover the eight beats from the ready decision to the push, and the other four let a few requests wait for the port without costing a beat. After a boundary, refreshes come at up to two a beat and leave at one a cycle, so a pipe whose source hits are mostly first hits in the period runs at about half rate until its active entries are refreshed. The interface gives the figures.
 
 Miss CAM
 ~~~~~~~~

@@ -185,13 +185,11 @@ module fdb_cache
 
   assign beats_next = beats_held + 6'(accepted_beat) - 6'(popped);
 
-  // Admit a beat only while the side queue has room for two moves from it
-  // and from every beat ahead of it that has not yet pushed its own, so that
-  // no move is ever lost. A beat pushes seven cycles after it is accepted.
-  // Refreshes alone never hold more than two entries, so they never lower
-  // ready.
+  // Admit a beat only while the side queue has room for two moves or
+  // refreshes from it and from every beat ahead of it that has not yet
+  // pushed its own, so that no move or refresh is ever lost. A beat pushes
+  // seven cycles after it is accepted.
   logic [1:0] side_valid;
-  logic [1:0] side_keep;
   req_msg_t side_msg [2];
   logic [5:0] side_count;
   logic [6:2] beat_stage;
@@ -558,7 +556,6 @@ module fdb_cache
     .convert_ways       (convert_ways),
     .side_valid         (side_valid),
     .side_msg           (side_msg),
-    .side_keep          (side_keep),
     .seen_mark          (seen_mark),
     .seen_set           (seen_set),
     .seen_way           (seen_way),
@@ -716,7 +713,6 @@ module fdb_cache
     .send_take  (send_take),
     .side_valid (side_valid),
     .side_msg   (side_msg),
-    .side_keep  (side_keep),
     .side_count (side_count),
     .req_valid  (req_valid),
     .req_ready  (req_ready),

@@ -15,7 +15,6 @@ module fdb_cache_issue
   // Moves and refreshes, one per packet
   input  logic [1:0] side_valid,
   input  req_msg_t   side_msg [2],
-  output logic [1:0] side_keep,
   output logic [5:0] side_count,
 
   // Request port
@@ -26,11 +25,8 @@ module fdb_cache_issue
 
   // Queue moves and refreshes. The pipe admits a beat only while the queue
   // has room for two requests from it and from every beat ahead of it, so
-  // a move is never refused. A refresh is queued only while at most two
-  // requests wait, so refreshes never hold up the pipe, and a refused one
-  // leaves its seen bit clear for the entry's next source hit.
+  // a push never finds the queue full.
   localparam int DEPTH = SIDE_QUEUE_DEPTH;
-  localparam int REFRESH_ROOM = 2;
 
   // Step a queue pointer
   function automatic logic [4:0] step(input logic [4:0] pointer, input logic [1:0] count);
@@ -44,18 +40,7 @@ module fdb_cache_issue
   logic [4:0] second_tail;
   logic side_pop;
 
-  // Keep every move, and the refreshes that fit
-  logic [1:0] side_move;
-  logic [5:0] refresh_level;
-
-  assign side_move[0] = side_valid[0] && side_msg[0].kind == REQ_MOVE;
-  assign side_move[1] = side_valid[1] && side_msg[1].kind == REQ_MOVE;
-  assign refresh_level = side_count + 6'(side_move[0]) + 6'(side_move[1]);
-  assign side_keep[0] = side_move[0] || (side_valid[0] && refresh_level < 6'(REFRESH_ROOM));
-  assign side_keep[1] = side_move[1]
-                        || (side_valid[1] && refresh_level + 6'(side_keep[0] && !side_move[0]) < 6'(REFRESH_ROOM));
-
-  assign second_tail = step(side_tail, 2'(side_keep[0]));
+  assign second_tail = step(side_tail, 2'(side_valid[0]));
 
   // Store the key, port and kind of each request, each row behind its own
   // clock gate; a side request carries no tag
@@ -73,8 +58,8 @@ module fdb_cache_issue
     logic gated_clk;
     side_entry_t entry;
 
-    assign first = side_keep[0] && side_tail == 5'(row);
-    assign load = first || (side_keep[1] && second_tail == 5'(row));
+    assign first = side_valid[0] && side_tail == 5'(row);
+    assign load = first || (side_valid[1] && second_tail == 5'(row));
 
     fdb_clock_gate u_gate (
       .clk       (clk),
@@ -125,9 +110,9 @@ module fdb_cache_issue
       req_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      side_tail <= step(side_tail, 2'(side_keep[0]) + 2'(side_keep[1]));
+      side_tail <= step(side_tail, 2'(side_valid[0]) + 2'(side_valid[1]));
       side_head <= step(side_head, 2'(side_pop));
-      side_count <= side_count + 6'(side_keep[0]) + 6'(side_keep[1]) - 6'(side_pop);
+      side_count <= side_count + 6'(side_valid[0]) + 6'(side_valid[1]) - 6'(side_pop);
       if (side_pop) begin
         prefer_side <= 1'b0;
       end else if (send_take) begin
@@ -175,9 +160,9 @@ module fdb_cache_issue
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end else if (reset_seen) begin
-      assert (side_count + 6'(side_keep[0]) + 6'(side_keep[1]) - 6'(side_pop) <= 6'(DEPTH))
+      assert (side_count + 6'(side_valid[0]) + 6'(side_valid[1]) - 6'(side_pop) <= 6'(DEPTH))
         else $error("%m: %0d moves and refreshes pushed into a queue holding %0d of %0d",
-                    side_keep[0] + side_keep[1], side_count, DEPTH);
+                    side_valid[0] + side_valid[1], side_count, DEPTH);
     end
   end
 `endif

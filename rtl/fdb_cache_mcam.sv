@@ -50,7 +50,6 @@ module fdb_cache_mcam
   // Move and refresh requests, one per packet
   output logic [1:0]                side_valid,
   output req_msg_t                  side_msg [2],
-  input  logic [1:0]                side_keep,
   output logic [1:0]                seen_mark,
   output logic [CACHE_SET_BITS-1:0] seen_set [2],
   output logic [2:0]                seen_way [2],
@@ -456,7 +455,9 @@ module fdb_cache_mcam
     end
   end
 
-  // Choose each packet's move or refresh
+  // Choose each packet's move or refresh. Admission at the pipe keeps room
+  // in the side queue for two requests of every beat in flight, so neither
+  // is ever refused.
   logic [1:0] want_move;
   logic [1:0] want_refresh;
   logic [1:0] side_refresh;
@@ -501,8 +502,7 @@ module fdb_cache_mcam
     end
   end
 
-  // Mark an entry seen only once its refresh is queued
-  assign seen_mark = side_keep & side_refresh & ~side_from_entry;
+  assign seen_mark = side_valid & side_refresh & ~side_from_entry;
 
   // Found entries that answer source lookups refresh once per age period too
   always_ff @(posedge clk) begin
@@ -514,7 +514,7 @@ module fdb_cache_mcam
           entry_seen[entry] <= allocate_head[entry] ? head_source[entry/BANK] : entry / BANK % 2 == 1;
         end else begin
           for (int packet = 0; packet < 2; packet++) begin
-            if (side_keep[packet] && side_refresh[packet] && side_from_entry[packet]
+            if (side_valid[packet] && side_refresh[packet] && side_from_entry[packet]
                 && side_entry[packet] == INDEX'(entry)) begin
               entry_seen[entry] <= 1'b1;
             end

@@ -254,3 +254,9 @@ revb-r14,fdb_cache,eco,4.1,0.0,10.0,,,43538,79449
 revb-r14,fdb_top,eco,8.6,0.0,11.9,,,370818,31178
 revb-r15,fdb_cache,eco,4.0,0.0,10.0,,,43538,79379
 revb-r15,fdb_top,eco,13.9,0.0,11.9,,,370818,31178
+fdb_cache-r29,fdb_cache,groute,-0.5,-0.5,4.1,93,,,80036
+fdb_cache-r29,fdb_cache,finish,5.0,0.0,8.4,,0,43605,80058
+fdb_top-r38,fdb_top,groute,-81.5,-1083.4,1.7,587,,,27674
+fdb_top-r38,fdb_top,finish,1.5,0.0,6.0,,0,371102,27674
+revb-r16,fdb_cache,eco,1.2,0.0,8.4,,,43605,79803
+revb-r16,fdb_top,eco,24.6,0.0,3.6,,,371102,27676

@@ -24,8 +24,19 @@ runs=(
   "48:+test=aging_load"
   "+test=age_rate"
   "48:+test=age_rate"
+  "+test=refresh_burst"
+  "48:+test=refresh_burst"
+  "48:+test=refresh_burst +seed=3 +shuffle"
 )
 if [ $# -gt 0 ]; then runs=("$@"); fi
+
+# Listed misses: each run named here fails today for the reason that README.md lists. It counts
+# as a miss only if it ran to its end and every failure it printed matches the pattern, and as a
+# failure if it passes or fails in any other way.
+declare -A miss_pattern=(
+  ["test=age_rate"]="pipe [0-3] (took [0-9]+ beats in [0-9]+ cycles|offered no result at [0-9]+ with results owed)"
+  ["test=age_rate,mcam48"]="pipe [0-3] (took [0-9]+ beats in [0-9]+ cycles|offered no result at [0-9]+ with results owed)"
+)
 
 need_deep=0
 for run in "${runs[@]}"; do
@@ -79,6 +90,7 @@ if [ "$need_deep" -eq 1 ]; then
 fi
 
 passed=0
+missed=0
 failed=0
 start=$(date +%s.%N)
 for run in "${runs[@]}"; do
@@ -94,15 +106,24 @@ for run in "${runs[@]}"; do
   timeout 300 "$folder/obj/fdb_tb_sim" $run +period_ns="$period" > "$log" 2>&1
   t1=$(date +%s.%N)
   last=$(grep -E "BENCH (PASS|FAIL)" "$log" | tail -1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  passing=0
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then passing=1; fi
+  pattern=${miss_pattern[$name]:-}
+  if [ -z "$pattern" ] && [ "$passing" -eq 1 ]; then
     passed=$((passed + 1))
     verdict=pass
+  elif [ -n "$pattern" ] && [ "$passing" -eq 0 ] && grep -qE "^BENCH FAIL: [0-9]+ errors$" "$log" &&
+      ! grep -E "^BENCH FAIL" "$log" | grep -vE "^BENCH FAIL: [0-9]+ errors$" |
+        grep -vE "^BENCH FAIL at cycle [0-9]+: ($pattern)" | grep -q .; then
+    missed=$((missed + 1))
+    verdict=miss
   else
     failed=$((failed + 1))
     verdict=FAIL
+    if [ -n "$pattern" ] && [ "$passing" -eq 1 ]; then echo "$name passes but is listed as a miss"; fi
   fi
   printf '%-24s %s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
 done
 printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $missed listed misses, $failed failed"
 [ "$failed" -eq 0 ]

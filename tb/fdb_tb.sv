@@ -4973,6 +4973,200 @@ module fdb_tb;
       wait_cycles(300);
     endtask
 
+    // Two-lane beat of two stations, each sent to itself from its own port, with its result recorded
+    static task automatic push_station_pair(int p, bit [59:0] first, bit [59:0] second, output int record);
+      beat_t beat;
+      beat = empty_beat();
+      set_lane(beat, 0, first, first, station_port[first]);
+      set_lane(beat, 1, second, second, station_port[second]);
+      record = record_beat(beat);
+      push_beat(p, beat);
+    endtask
+
+    // A recorded lane that hit at the station's port with its source known and unmoved
+    static function automatic bit plain_hit(int record, int lane, bit [59:0] key);
+      if (!records.exists(record)) return 0;
+      return records[record].hit[lane] && records[record].port[lane] == station_port[key] &&
+             records[record].known[lane] && !records[record].moved[lane];
+    endfunction
+
+    static function automatic string lane_result(int record, int lane);
+      if (!records.exists(record)) return "no result";
+      return $sformatf("hit %0d port %0d known %0d moved %0d", records[record].hit[lane], records[record].port[lane],
+                       records[record].known[lane], records[record].moved[lane]);
+    endfunction
+
+    // Sixteen stations cached in one cache send in bursts of eight back-to-back beats, each station once a burst and
+    // at least once in every age period, so none may age out and every lane must hit
+    static task automatic test_refresh_burst();
+      int p;
+      bit shuffle;
+      string order_name = "fixed";
+      bit [59:0] stations [$];
+      bit set_taken [bit [5:0]];
+      int order [16];
+      int warm_records [$];
+      int burst_records [$];
+      bit [59:0] burst_keys [$];
+      int record;
+      longint period;
+      longint start;
+      longint next_burst;
+      int bursts = 0;
+      int learns_before;
+      int moves_before;
+      int age_outs_before;
+      int aged = 0;
+      string aged_list = "";
+      int bad_lanes = 0;
+      int read_ok = 0;
+      int tags [$];
+      int tag;
+
+      p = rng_below(PIPES);
+      shuffle = $test$plusargs("shuffle");
+      if (shuffle) order_name = "shuffled";
+      $display("[%0d] refresh_burst: period 2^10 and limit 3 committed, pipe %0d, %s order, MCAM_ENTRIES %0d", cycle,
+               p, order_name, MCAM_ENTRIES);
+      ring_write(0, 4, 8'd10);
+      ring_write(0, 5, 8'd3);
+      ring_commit(0);
+      ring_check_batch('{0, 0}, '{4, 5});
+      period = longint'(1) << age_period_log2();
+
+      // Choose stations in cache sets of their own, hence in home buckets of their own
+      while (stations.size() < 16) begin
+        bit [59:0] key = fresh_key(VLAN, 0, 0);
+        if (set_taken.exists(key_cache_set(key))) continue;
+        set_taken[key_cache_set(key)] = 1;
+        station_port[key] = 8'd1 + rng_below(250);
+        stations.push_back(key);
+      end
+
+      // Learn each station with one-lane beats, sending again any whose learn is not yet notified
+      for (int round = 0; round < 4 && !all_present(stations); round++) begin
+        foreach (stations[i]) begin
+          if (is_present(stations[i])) continue;
+          push_packet(p, stations[i], stations[i], station_port[stations[i]], 0);
+          push_idle(p, 3);
+        end
+        wait_results(5000);
+        for (int waited = 0; waited < 300 && !all_present(stations); waited++) @(posedge clk);
+      end
+      foreach (stations[i]) if (!is_present(stations[i])) fail($sformatf("station %h was never learned", stations[i]));
+      $display("[%0d] refresh_burst: %0d stations learned through pipe %0d", cycle, stations.size(), p);
+
+      // Send every station twice more in eight two-lane beats, and require the second pass to hit throughout
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 8; i++) begin
+          push_station_pair(p, stations[2 * i], stations[2 * i + 1], record);
+          if (pass == 1) warm_records.push_back(record);
+        end
+        wait_results(5000);
+        wait_cycles(100);
+      end
+      foreach (warm_records[i])
+        for (int lane = 0; lane < 2; lane++)
+          if (!plain_hit(warm_records[i], lane, stations[2 * i + lane]))
+            fail($sformatf("station %h at port %0d not held by cache %0d after two passes: %s", stations[2 * i + lane],
+                           station_port[stations[2 * i + lane]], p, lane_result(warm_records[i], lane)));
+
+      // Send a burst at a random cycle in the first half period, then every P/2 to P - 64 cycles
+      learns_before = learns_seen;
+      moves_before = moves_seen;
+      age_outs_before = age_outs_seen;
+      start = cycle;
+      next_burst = start + rng_below(int'(period / 2));
+      $display("[%0d] refresh_burst: stations cached, bursts of eight beats for six periods from cycle %0d", cycle,
+               next_burst);
+      while (cycle < start + 6 * period) begin
+        if (cycle >= next_burst) begin
+          foreach (order[i]) order[i] = i;
+          if (shuffle) begin
+            for (int i = 15; i > 0; i--) begin
+              int j = rng_below(i + 1);
+              int swap = order[i];
+              order[i] = order[j];
+              order[j] = swap;
+            end
+          end
+          for (int i = 0; i < 8; i++) begin
+            push_station_pair(p, stations[order[2 * i]], stations[order[2 * i + 1]], record);
+            burst_records.push_back(record);
+            burst_keys.push_back(stations[order[2 * i]]);
+            burst_keys.push_back(stations[order[2 * i + 1]]);
+          end
+          bursts++;
+          next_burst = cycle + period / 2 + rng_below(int'(period / 2 - 64 + 1));
+        end
+        @(posedge clk);
+        if ((cycle - start) % period == 0) begin
+          int present = 0;
+          foreach (stations[i]) if (is_present(stations[i])) present++;
+          $display("[%0d] refresh_burst: period %0d, %0d bursts sent, %0d of 16 stations present, %0d age-outs", cycle,
+                   (cycle - start) / period, bursts, present, age_outs_seen - age_outs_before);
+        end
+      end
+      wait_results(5000);
+
+      // Stop aging with the clamped maximum period, so that the counters settle before the final checks
+      ring_write(0, 4, 8'd200);
+      ring_commit(0);
+
+      // Name every station that aged out
+      foreach (stations[i]) begin
+        if (!aged_at.exists(stations[i])) continue;
+        aged++;
+        aged_list = {aged_list, $sformatf(" %h (at %0d)", stations[i], aged_at[stations[i]])};
+      end
+      $display("[%0d] refresh_burst: %0d bursts, %0d age-outs, %0d learns and %0d moves while bursting", cycle, bursts,
+               age_outs_seen - age_outs_before, learns_seen - learns_before, moves_seen - moves_before);
+      $display("FIGURE refresh_burst_aged_out %0d", aged);
+      if (aged > 0)
+        fail($sformatf("%0d of 16 stations aged out although each sent in every period:%s", aged, aged_list));
+      if (age_outs_seen != age_outs_before)
+        fail($sformatf("%0d age-out notifications while the stations sent", age_outs_seen - age_outs_before));
+      if (learns_seen != learns_before || moves_seen != moves_before)
+        fail($sformatf("%0d learns and %0d moves while the stations sent, each shows a station removed or misplaced",
+                       learns_seen - learns_before, moves_seen - moves_before));
+
+      // Require every lane of every burst to be a plain hit
+      foreach (burst_records[k]) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          if (plain_hit(burst_records[k], lane, burst_keys[2 * k + lane])) continue;
+          bad_lanes++;
+          if (bad_lanes <= 4)
+            fail($sformatf("burst %0d beat %0d lane %0d: station %h from port %0d gave %s", k / 8, k % 8, lane,
+                           burst_keys[2 * k + lane], station_port[burst_keys[2 * k + lane]],
+                           lane_result(burst_records[k], lane)));
+        end
+      end
+      $display("[%0d] refresh_burst: %0d of %0d burst lanes were plain hits", cycle,
+               2 * burst_records.size() - bad_lanes, 2 * burst_records.size());
+      if (bad_lanes > 0)
+        fail($sformatf("%0d of %0d burst lanes were not plain hits", bad_lanes, 2 * burst_records.size()));
+
+      // Read every station back from home
+      foreach (stations[i]) begin
+        host_command(CMD_READ, stations[i], 0, tag);
+        tags.push_back(tag);
+      end
+      host_wait_idle(5000);
+      foreach (tags[i]) begin
+        if (reply_status.exists(tags[i]) && reply_status[tags[i]] == 0 &&
+            reply_port[tags[i]] == station_port[stations[i]])
+          read_ok++;
+        else if (i - read_ok < 4)
+          fail($sformatf("read of station %h after the run gave status %0d port %0d, expected port %0d", stations[i],
+                         reply_status.exists(tags[i]) ? reply_status[tags[i]] : -1,
+                         reply_port.exists(tags[i]) ? reply_port[tags[i]] : 0, station_port[stations[i]]));
+        reply_status.delete(tags[i]);
+      end
+      $display("[%0d] refresh_burst: %0d of 16 stations read back from home at their ports", cycle, read_ok);
+      if (read_ok < 16) fail($sformatf("%0d of 16 stations missing from home or at another port", 16 - read_ok));
+      wait_cycles(300);
+    endtask
+
     // Short run for the four-state simulator: every port moves once
     static task automatic test_controls();
       bit [59:0] sources [$];
@@ -5120,6 +5314,7 @@ module fdb_tb;
       "aging_load": watchdog_cycles = 40000;
       "aging_load_learns": watchdog_cycles = 80000;
       "age_rate": watchdog_cycles = 60000;
+      "refresh_burst": watchdog_cycles = 20000;
       default: watchdog_cycles = 30000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -5153,6 +5348,7 @@ module fdb_tb;
       "aging_load": bench::test_aging_load();
       "aging_load_learns": bench::test_aging_load_learns();
       "age_rate": bench::test_age_rate();
+      "refresh_burst": bench::test_refresh_burst();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::finish_test();

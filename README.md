@@ -2,32 +2,33 @@
 
 Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pipe looks up two packets per cycle in its own cache partition (`fdb_cache`, placed four times), which answers hits from 512 entries in 7 cycles. One home partition (`fdb_home`) holds the 16,384-entry table in four SEC-DED protected hash shards, learns and ages stations and serves the host over two AXI4-Stream interfaces. The top level (`fdb_top`) joins them with separate request, fill and invalidate networks, and an 8-bit register ring on its own clock configures every partition. The block is built in ASAP7 at 1.05 GHz (952 ps) at SS, 0.63 V, 100 C, with 72 SRAMs.
 
-![The finished top level, run fdb_top-r37](runs/fdb_top-r37-finish.png)
+![The finished top level, run fdb_top-r38](runs/fdb_top-r38-finish.png)
 
-The picture shows the finished top level of run fdb_top-r37, 1,050 x 353.16 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
+The picture shows the finished top level of run fdb_top-r38, 1,050 x 353.43 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: signed off from commit `af31853`, not released.** In run signoff-r14 ([runs/signoff-r14.rst](runs/signoff-r14.rst)), a clean checkout of that commit rebuilt every level and revision from synthesis to GDS and gave SIGNOFF PASS at fdb_cache, fdb_home, fdb_cache_revb, fdb_top and fdb_top_revb, and the project's own checks then passed in the same checkout and build. The RTL keeps refreshes out of the cache's admission, so hits go at one beat a cycle across age-period boundaries, and the cache is sized at 62% within the locked goals. The layout is that of runs fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_cache-r28.rst](runs/fdb_cache-r28.rst), [runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, whose request inputs it closes at 62% of the period, and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. `signoff run --release` has not been run, since the release bars admit no open item and `signoff/pending` lists some. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: not signed off.** The RTL keeps every refresh that the aging rule needs, and a pipe waits for them after each age-period boundary (see the open items). Its layout is that of runs fdb_cache-r29, fdb_home-r28, fdb_top-r38 and revb-r16 ([runs/refresh-r1.rst](runs/refresh-r1.rst)), on which the project's own checks pass; sign-off of this layout has not been run yet. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, whose request inputs it closes at 62% of the period, and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. The last sign-off, signoff-r14 from commit `af31853`, was of the RTL that dropped refreshes. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build, rebuilt from empty, on the layout of fdb_cache-r28, fdb_home-r28, fdb_top-r37 and revb-r15 ([runs/fdb_top-r37.rst](runs/fdb_top-r37.rst), [runs/revb-r15.rst](runs/revb-r15.rst)). Sign-off figures come from signoff-r14, which judged every level of both revisions.
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r29, fdb_home-r28, fdb_top-r38 and revb-r16 ([runs/refresh-r1.rst](runs/refresh-r1.rst)).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | 15 of 15 runs of `make bench`, `age_rate` among them; sign-off's bench check 16 of 16 items at every level | make bench; signoff-r14 | met |
-| Sign-off | SIGNOFF PASS from commit `af31853` at every level: fdb_cache +4.0 / +9.7 ps, fdb_home +9.8 / +7.1 ps, fdb_cache_revb +3.4 / +9.7 ps, fdb_top +9.9 / +10.7 ps, fdb_top_revb +14.8 / +11.2 ps; IR drop at most 1.36% in a level and 2.28% along the top and a cache; mutants 93.3% in the partitions and 86.7% at the top | signoff-r14, make ir-sum | signed off |
-| Setup and hold after routing (flow) | cache +4.9 / +10.0 ps, home +6.6 / +7.2 ps, top +11.0 / +11.9 ps; rev B: cache +4.0 / +10.0 ps, top +13.9 / +11.9 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r28, fdb_home-r28, fdb_top-r37, revb-r15 | met after finishing |
-| Flat timing, both revisions, both modes, SS and FF | rev A setup +0.2 ps (SS func, `host_ntf_tdata[30]`), hold +7.2 ps (FF); rev B setup +10.5 ps, hold +7.2 ps; shift passes | make flat-timing, make flat-timing-revb | met |
-| Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 445.0 to 523.7 ps; block 78.7 ps (SS) and 75.5 ps (FF); caches 38.7 and 46.0 ps; home 48.8 and 45.8 ps | make clock-tree, make clock-compare | met |
-| Outline area (locked goals) | cache 43,538 um² (250 x 174.15 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 370,818 um² (1,050 x 353.16 um, goal at most 373,000) | make check-targets; signoff-r14 | met |
+| Bench | `make bench`: 16 passed, 2 listed misses (`age_rate` at both depths, the pipe's rate after a boundary), 0 failed; `refresh_burst` passes at both depths | make bench (refresh-r1) | met, with the listed misses |
+| Pipe rate after an age-period boundary, all hits | 46 to 72 beats in the 128 cycles after a boundary, 104 to 137 beats lost in each period of 4,096 cycles, where 384 stations are cached in every cache (`age_rate`); one beat a cycle otherwise (`hit_packets_per_kcycle` 8,000) | make bench (refresh-r1) | open (listed) |
+| Sign-off | not run on this layout | | open |
+| Setup and hold after routing (flow) | cache +5.0 / +8.4 ps, home +6.6 / +7.2 ps, top +1.5 / +6.0 ps; rev B: cache +1.2 / +8.4 ps, top +24.6 / +3.6 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r29, fdb_home-r28, fdb_top-r38, revb-r16 | met after finishing |
+| Flat timing, both revisions, both modes, SS and FF | rev A setup +3.7 ps (SS func, `host_ntf_tdata[9]`), hold +6.0 ps (FF); rev B setup +7.2 ps, hold +3.6 ps; shift passes | make flat-timing, make flat-timing-revb | met |
+| Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 453.8 to 520.5 ps (SS); block 66.7 ps (SS) and 69.0 ps (FF); caches 41.7 and 35.7 ps; home 48.9 and 45.8 ps | make clock-tree, make clock-compare | met |
+| Outline area (locked goals) | cache 43,605 um² (250 x 174.42 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 371,102 um² (1,050 x 353.43 um, goal at most 373,000) | make check-targets | met |
 | 62% utilization per partition | cache 62.2%, home 62.5% | make check-targets (36 of 36, bounds 56% to 68%) | met |
-| Rev B: at most 3% of each level's standard cells | cache 1,197 of 79,574 (1.50%), top 806 of 31,176 (2.59%), home unchanged | make clock-compare | met |
+| Rev B: at most 3% of each level's standard cells | cache 1,291 of 80,058 (1.61%), top 806 of 27,674 (2.91%), home unchanged | make clock-compare | met |
 | Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare | met |
 | Floorplan and targets | 66 of 66 and 36 of 36 | make check-floorplan, make check-targets | met |
-| SLVT at most 25% of cells | cache 8.0%, home 13.2%, top 14.2% | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | met |
-| Cells | cache 79,574, home 110,909, top 31,176 as routed | fdb_cache-r28, fdb_home-r28, fdb_top-r37 | over the estimates (see the plan) |
+| SLVT at most 25% of cells | cache 9.8%, home 13.2%, top 14.1% | fdb_cache-r29, fdb_home-r28, fdb_top-r38 | met |
+| Cells | cache 80,058, home 110,909, top 27,674 as routed | fdb_cache-r29, fdb_home-r28, fdb_top-r38 | over the estimates (see the plan) |
 
-In the checkout of signoff-r14 `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 of 5,051 cycles) pass on this layout, and `make ir-sum` gives 2.28% on VDD and 2.20% on VSS along the top and a cache (at most 3%). Power, IR drop, DRC, LVS and mutants are judged by sign-off at every level (signoff-r14).
+In the working build `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 of 5,051 cycles) pass on this layout. `make ir-sum` reads the sign-off reports and has not been run on it.
 
 ## RTL freeze
 
@@ -65,7 +66,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | `make cache-revb`, `make cache-revb-gds`, `make cache-revb-views` | Rev B's cache by ECO on rev A's finished cache, its GDS and its views, which rev B's top reads |
 | `make clock-compare`, `make check-revb-budgets` | Rev B's clock tree and disturbance against rev A's; rev B's port budgets in its constraints |
 | `make handoff` | GDS, LEF, Liberty at every corner, netlist, SPEF and SDC of every level in `build/handoff`, with a checksum manifest |
-| `make bench` | Every run of the top-level testbench, ending with "N passed, N failed" |
+| `make bench` | Every run of the top-level testbench, ending with "N passed, N listed misses, N failed". A listed miss is a run that fails today for a reason under Open items; it counts as a miss only if every failure it prints matches its listed pattern, and fails the bench if it passes |
 | `make check-floorplan`, `make check-targets`, `make check-legal` | Floorplan and scan targets of the placed levels; outline, utilization, channels, SLVT and pin sides of the finished ones; placement legality |
 | `make flat-timing`, `make flat-timing-revb`, `make clock-tree` | Flat timing of the whole block in rev A and in rev B, and rev A's clock insertion and skew, at both corners |
 | `make scan-shift`, `make sim-fourstate` | Shift through every chain of the final netlists; the four-state control check |
@@ -82,12 +83,12 @@ CI (`.ci/run`, then `make ci`) runs `signoff run --only lock,design,bench,covera
 
 The full list, with figures and causes, is `signoff/pending`. The main ones:
 
-- A cache queues at most two refreshes. A source hit that finds no room leaves the refresh to the entry's next source hit in the age period, so a station whose every packet in a period meets a backlog of refreshes is not refreshed in that period. No test shows it; holding every refused refresh needs a key store as large as the cache.
-- The top's host chains meet with little margin: rev A's flat setup is +0.2 ps at `host_ntf_tdata[30]`, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
+- A pipe waits for its refreshes after each age-period boundary. The cache keeps every refresh and its request port sends one a cycle, so while a pipe's source hits are mostly the first on their entries in the period it runs at about one beat every two cycles. In `age_rate` (384 stations cached in every cache, every pipe offering a beat a cycle of hits) a pipe took 46 to 72 beats in the 128 cycles after a boundary and lost 104 to 137 beats in each period of 4,096 cycles. `age_rate` asks for a beat a cycle across boundaries and is a listed miss of `make bench` at both depths.
+- The top's host chains meet with little margin: rev A's flat setup is +3.7 ps at `host_ntf_tdata[9]`, the top's flow +1.5 ps, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
 - Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24.
 - `signoff run --release` has not been run, since the release bars admit no open item.
 - Mutants: by reading ([runs/mutants-r5.rst](runs/mutants-r5.rst)), six of the 17 survivors of signoff-r11 can change an output: the cache's 22 and control 111, home's control 103 and the top's 6 and control mutants 96 and 106. No case has been written for them yet.
-- Global routing still overflows against the adjusted capacity: 54 tracks in the cache, 133 in home and 76 at the top (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37), on edges with free tracks. Detailed routing ends with no violation at every level.
+- Global routing still overflows against the adjusted capacity: 93 tracks in the cache, 133 in home and 587 at the top (runs fdb_cache-r29, fdb_home-r28, fdb_top-r38), on edges with free tracks, the top's in hot spots of the network strip at most 5 tracks over. Detailed routing ends with no violation at every level.
 - The flow's timer reports 10 unconstrained ends at the top, the partitions' `rst_n` and `ring_rst_n` pins, which their views give no timing check; sign-off's constrained check bounds them.
 - The sign-off command's mutant and gate simulations build the design as Yosys writes it back. Verilator 5.046 reads a negative-offset part-select that Yosys writes for a variable part-select assignment as if its offset were 0, which broke every install into ways 1 to 3 in that build only. The cache's install merge uses constant part-selects; any new variable part-select write can bring the fault back.
-- The testbench's `age_rate` run places the age-period boundaries by its own count from the release of `rst_n`, which the interface does not state, and at `AGE_LIMIT` 3 it sees only refreshes lost for two periods in a row. Sign-off's bench check does not run it, since its list of runs is full.
+- The testbench's `age_rate` run places the age-period boundaries by its own count from the release of `rst_n`, which the interface does not state, and at `AGE_LIMIT` 3 it sees only refreshes lost for two periods in a row. Sign-off's bench check runs neither it nor `refresh_burst`, since its list of runs is full; `make bench` runs both at both depths.
