@@ -58,34 +58,41 @@ foreach port $hosts {
   dict set chains [$port getName] [list $hub $chain]
 }
 
-# Two more repeaters on host_ntf_tready
-# Inside home it reaches the notification queue's output register and takes 160 ps of its
-# budget there, against 60 to 90 ps for a command input. So its chain takes seven repeaters over
-# the east edge's 560 um, as an output's does, and the two cells stay within rev B's 3%.
-set master [[lindex [dict get $chains host_ntf_tready] 1 0] getMaster]
-lassign [dict get $chains host_ntf_tready] hub chain
-set outer [lindex $chain 0]
-set net [[$outer findITerm Y] getNet]
-set next_pin ""
-foreach pin [$net getITerms] { if {[$pin getInst] ne $outer} { set next_pin $pin } }
-set held_now [list [$next_pin getInst] $outer $net]
-foreach object $held_now { $object setDoNotTouch 0 }
-$next_pin disconnect
-set added {}
-foreach step {1 2} {
-  set inst [odb::dbInst_create $block $master host_repeater_extra_${step}_host_ntf_tready]
-  $inst setLocation {*}[$outer getLocation]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  set net [odb::dbNet_create $block host_stage_extra_${step}_host_ntf_tready]
-  [$inst findITerm Y] connect $net
-  lappend added $inst
+# Two more repeaters on host_ntf_tready and host_cmd_tdata[18]
+# Inside home host_ntf_tready reaches the notification queue's output register and takes 160 ps
+# of its budget there, against 60 to 90 ps for a command input. So its chain takes seven
+# repeaters over the east edge's 560 um, as an output's does. Sign-off read the chain of
+# host_cmd_tdata[18] 4.7 ps short with five (signoff-r15 on revb-r16), 23 ps slower than the
+# flow's timer on the same wires, whose stages ran 105 to 140 um with up to half on M4, so it
+# takes seven as well. The chains are inverters, so repeaters come in pairs, and the four cells
+# stay within rev B's 3%.
+foreach name {host_ntf_tready host_cmd_tdata[18]} {
+  set suffix [string map {[ _ ] {}} $name]
+  lassign [dict get $chains $name] hub chain
+  set outer [lindex $chain 0]
+  set master [$outer getMaster]
+  set net [[$outer findITerm Y] getNet]
+  set next_pin ""
+  foreach pin [$net getITerms] { if {[$pin getInst] ne $outer} { set next_pin $pin } }
+  set held_now [list [$next_pin getInst] $outer $net]
+  foreach object $held_now { $object setDoNotTouch 0 }
+  $next_pin disconnect
+  set added {}
+  foreach step {1 2} {
+    set inst [odb::dbInst_create $block $master host_repeater_extra_${step}_$suffix]
+    $inst setLocation {*}[$outer getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block host_stage_extra_${step}_$suffix]
+    [$inst findITerm Y] connect $net
+    lappend added $inst
+  }
+  $next_pin connect $net
+  foreach object [concat $held_now $added] { $object setDoNotTouch 1 }
+  foreach inst $added { [[$inst findITerm Y] getNet] setDoNotTouch 1 }
+  dict set chains $name [list $hub [concat [list $outer] $added [lrange $chain 1 end]]]
+  puts "flow: revb: $name has [llength [lindex [dict get $chains $name] 1]] repeaters"
 }
-$next_pin connect $net
-foreach object [concat $held_now $added] { $object setDoNotTouch 1 }
-foreach inst $added { [[$inst findITerm Y] getNet] setDoNotTouch 1 }
-dict set chains host_ntf_tready [list $hub [concat [list $outer] $added [lrange $chain 1 end]]]
-puts "flow: revb: host_ntf_tready has [llength [lindex [dict get $chains host_ntf_tready] 1]] repeaters"
 
 # Place the pins on the east edge in rev A's order and pitch
 # The group is moved only as far as it must to lie within the window, and the pitch shrinks
