@@ -228,7 +228,7 @@ The outline near 3:1 (1,050 x 345 um, section Floorplan of the plan) was reviewe
      - At rev B's 55% both at the top and at the cache, nothing was left for the top's buffer and wire between the block pin and the cache pin.
      - medium
      - The cache's pipe ports take 58%, leaving 29 ps to the top's port buffer and the margin wire. The tree stage's hold cells on 313 pipe input nets took up to 37 ps of that; the top now holds those nets from repair and makes their port buffers SLVT (``runs/pipe-inputs-r1.rst``). Rev B's cache ECO takes the spare hold buffers off the cache's pipe request inputs and closes them at 62% (``runs/revb-r3.rst``).
-     - Rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps on rev A's caches); ``fdb_cache_revb`` SIGNOFF PASS and rev B's top slack check in signoff-r4 (every pipe input met, the closest at +0.7 ps), and again on revb-r4 in signoff-r5 (the closest, pipe3_rsp_ready, at +15.1 ps); ``fdb_cache_revb`` and ``fdb_top_revb`` SIGNOFF PASS with the request inputs at 62% on revb-r15 in signoff-r14
+     - Rev B's sign-off run in signoff-r3 (327 pipe request inputs up to -10.0 ps on rev A's caches); ``fdb_cache_revb`` SIGNOFF PASS and rev B's top slack check in signoff-r4 (every pipe input met, the closest at +0.7 ps), and again on revb-r4 in signoff-r5 (the closest, pipe3_rsp_ready, at +15.1 ps); ``fdb_cache_revb`` and ``fdb_top_revb`` SIGNOFF PASS with the request inputs at 62% on revb-r15 in signoff-r14, and again on revb-r16 in signoff-r15 (``fdb_cache_revb``) and revb-r17 in signoff-r16 (``fdb_top_revb``)
      - passing
    * - O3
      - ``ring_clk`` insertion stood 8.8 ps under 640 ps in the flow (fdb_top-r12), and the wider die lengthens the trunk.

@@ -1,7 +1,7 @@
 Havre-FDB integration notes
 ===========================
 
-Havre-FDB is delivered as one hard block, ``fdb_top``, 1,050 x 353.16 um, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
+Havre-FDB is delivered as one hard block, ``fdb_top``, 1,050 x 353.43 um, in ASAP7. It contains four pipe cache partitions in a row along its north edge and the home partition along its south edge, joined by a network strip across the middle. You place it so that its north edge faces the four pipes, each pipe above its own cache, with the ring and test access on the south side and the management block on the west (rev A) or east (rev B). What the block does at its ports and registers is given in the Havre-FDB interface specification, and this page covers only what you need to place, power, clock and time it in the chip.
 
 Placement in the chip
 ---------------------
@@ -9,14 +9,14 @@ Placement in the chip
 ==================  ===========================================================================
 Item                Value
 ==================  ===========================================================================
-Outline             A rectangle 1,050 x 353.16 um, 2.97 to 1
+Outline             A rectangle 1,050 x 353.43 um, 2.97 to 1
 Orientation         R0, with the north edge toward the pipes
 Routing inside      M1 to M7. Route over the block on M8 and above only
 Supply pins         VDD and VSS on M7 straps across the whole block, each a pin along its length
 Macros inside       72 SRAMs, all within the partitions
 ==================  ===========================================================================
 
-The caches are 250 x 174.15 um and home 1,036 x 112.86 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r28, fdb_home-r28, fdb_top-r37). Every level is routed without a router violation. The block is not signed off (see the README), but the outline and pins are those of the runs that the sign-off records name.
+The caches are 250 x 174.42 um and home 1,036 x 112.86 um. Four caches and three channels of 11.888 um make the north row, home spans the same width along the south, and the network strip of 45.09 um lies between them (runs fdb_cache-r29, fdb_home-r28, fdb_top-r38). Every level is routed without a router violation. Every level of both revisions has passed sign-off, though not from one commit (see the README), and the outline and pins are those of the runs that the sign-off records name.
 
 The block's own M7 straps run north to south every 10.912 um, with a VSS and VDD pair of 0.608 um straps over the centre of each partition, and each strap is a supply pin along its whole length. Connect your M8 grid to every strap that crosses it, because the block's IR-drop budget assumes it is fed all along its width.
 
@@ -30,16 +30,16 @@ clk        1.05 GHz (952 ps)   North edge, middle. Lookup, network, home and lea
 ring_clk   250 MHz (4 ns)      South edge. Configuration ring, asynchronous to ``clk``
 =========  ==================  ===================================================================
 
-The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r28, fdb_home-r28 and fdb_top-r37).
+The insertion from the ``clk`` pin to any register is at most 640 ps, so that you can balance the block against the pipes' own registers. Skew is at most 120 ps across the block and 60 ps within a partition. No useful skew is used inside the block. Drive ``clk`` so that the pipes' registers and the block's port registers see the same mean arrival, because the port budgets below count from that arrival. Flat timing of the whole block measured the insertion and skew below at the slow corner with the 5% derate, from the pin to every register and SRAM clock pin (``make clock-tree`` on fdb_cache-r29, fdb_home-r28 and fdb_top-r38).
 
 ========  ==============  ==========================  ================================
 Clock     Insertion (ps)  Skew across the block (ps)  Largest skew in a partition (ps)
 ========  ==============  ==========================  ================================
-clk       445.0 to 523.7  78.7                        48.8 (home)
-ring_clk  431.6 to 484.7  53.1                        9.0 (home)
+clk       453.8 to 520.5  66.7                        48.9 (home)
+ring_clk  373.2 to 418.7  45.5                        9.0 (home)
 ========  ==============  ==========================  ================================
 
-At the fast corner the ``clk`` insertion is 292.0 to 367.5 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is a register in home.
+At the fast corner the ``clk`` insertion is 296.0 to 364.9 ps. Balance the pipes' registers against the mean arrival at the block's port registers, not against the latest sink: the latest is a register in home.
 
 ``ring_clk`` needs no balance against ``clk``. Every crossing between the two is synchronized inside the block.
 
@@ -90,7 +90,7 @@ Configuration ring                45% of 4 ns     45% of 4 ns
 
 Every input budget has a minimum input delay of 0, so your inputs must not change before the mean clock arrival at the block's port registers. Every port is driven by or captured in a register inside the block, and no path runs from an input to an output.
 
-Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip on an input, seven on an output, the last beside the pin, on single-width wires. Their cells stand in 32 rows of the strip's cell band, as many as the host wires need on M6. In flat timing of fdb_top-r37 and revb-r15 this meets the block's 50% budget by +0.2 ps in rev A and by more in rev B, after the finishing stage has routed the late chains again off M4. In rev B the outer cells move to the east side, so the host streams have the same length of wire on the east edge.
+Inside the block the host streams cross about 520 um of wire between the edge pins and home. Each of the 134 host nets has an INVx13 above home and five more along the strip on an input, seven on an output, the last beside the pin, on single-width wires. Their cells stand in 32 rows of the strip's cell band, as many as the host wires need on M6. In flat timing of fdb_top-r38 and revb-r17 this meets the block's 50% budget by +3.7 ps in rev A and +9.1 ps in rev B, after the finishing stage has routed the late chains again off M4. In rev B ``host_ntf_tready`` and ``host_cmd_tdata[18]`` take seven repeaters. In rev B the outer cells move to the east side, so the host streams have the same length of wire on the east edge.
 
 Scan
 ----

@@ -54,7 +54,7 @@ pipe{p}_rsp_moved          2      out        The source was found at a port othe
 
 A request beat with ``req_valid`` of ``2'b00`` is never accepted. A beat with only lane 1 valid is accepted and answered with only lane 1 valid. Each result beat answers exactly one request beat, in the order of the requests, with the same lane valid bits. A result beat stays unchanged until it is taken.
 
-Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle. Moves and refreshes share the cache's request queue with misses, and the queue sends one request a cycle, alternating with misses when both wait. Once more than four requests wait, a pipe whose beats bring moves or refreshes faster than that (two in a beat, for example) runs at the rate at which they leave. Refreshes do so after each age-period boundary, while most source hits are the first on their entries in the period, until the pipe has hit each of its active stations once. In the testbench's ``age_rate`` run, with 384 stations cached in every cache and every pipe offering a beat a cycle of hits, a pipe took 46 to 72 beats in the 128 cycles after a boundary and lost 104 to 137 beats in each age period of 4,096 cycles.
+Without contention (result ready held high, no older result waiting, both keys present in the cache), a result is taken 7 cycles after its request: if the request is accepted at rising edge ``t``, ``rsp_valid`` rises after edge ``t+6`` and the result is taken at edge ``t+7``. A miss adds the round trip to the home partition, about 26 cycles. With every lookup hitting, each pipe sustains one beat (two packets) per cycle. Moves and refreshes share the cache's request queue with misses, and the queue sends one request a cycle, alternating with misses when both wait. Once more than four requests wait, a pipe whose beats bring moves or refreshes faster than that (two in a beat, for example) runs at the rate at which they leave. Refreshes do so after each age-period boundary, while most source hits are the first on their entries in the period, until the pipe has hit each of its active stations once. In the testbench's ``age_rate`` run (run refresh-r1), with 384 stations cached in every cache and every pipe offering a beat a cycle of hits, a pipe took 46 to 72 beats in the 128 cycles after a boundary and lost 104 to 137 beats in each age period of 4,096 cycles.
 
 A lane's result means the following.
 

@@ -401,24 +401,24 @@ Each mode has its own SDC for each level. Uncertainty is 30 ps for setup and 10 
 Floorplan
 ---------
 
-The die is a rectangle of 1,050 x 353.16 um, 2.97 to 1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
+The die is a rectangle of 1,050 x 353.43 um, 2.97 to 1. The four caches stand in a row along the north edge, each under its own pipe pins, with plain channels of 12 um between them and margins of 7 um at the west and east ends. Home fills the south row, with shards 0 to 3 from west to east so that shard s lies below cache s. Between the rows a network strip of 45 um holds the top's own cells in one band and its horizontal buses. The north margin holds the clock trunk and the pipe port buffers, and the south margin the ring, scan and test port buffers. The middle third of the east edge stays free of pins for rev B's host streams.
 
 Partition sizes
 ~~~~~~~~~~~~~~~
 
 The first sizing used the specification's cell estimates at 62% utilization, counted as cells and macros over the core, and gave a die of 950 x 310 um with caches of 225 x 143 um and home at 936 x 101 um. The caches and home synthesized far above their estimates (see Levels and sizes), and with the cache width fixed at 225 um their rows grew to 187.38 and 121.77 um, so the die came to 950 x 375.30 um, 2.53 to 1 (fdb_top-r12).
 
-The outline is therefore derived from the areas as built, with the widths chosen for the ratio. The layout flow sizes each partition's core from its synthesized cell area, grown by a quarter for scan, hold repair, the clock tree and timing repair, plus its macros, at 62% utilization. Home's core comes to 111,979 um² (fdb_home-r24). The cache's core comes to 245.68 x 169.83 um, so its outline is 250 x 174.15 um (fdb_cache-r25). Each partition keeps a 2.16 um margin between core and outline.
+The outline is therefore derived from the areas as built, with the widths chosen for the ratio. The layout flow sizes each partition's core from its synthesized cell area, grown by a quarter for scan, hold repair, the clock tree and timing repair, plus its macros, at 62% utilization. Home's core comes to 111,979 um² (fdb_home-r24). The cache's core comes to 245.68 x 170.10 um, so its outline is 250 x 174.42 um (fdb_cache-r29). Each partition keeps a 2.16 um margin between core and outline.
 
 ==========  ===================  ===========================  ============  ==================
 Level       Outline (um)         Core (um)                    Area (um²)    Specification
 ==========  ===================  ===========================  ============  ==================
-fdb_cache   250 x 174.15         245.68 x 169.83              43,538        at most 44,000
+fdb_cache   250 x 174.42         245.68 x 170.10              43,605        at most 44,000
 fdb_home    1,036 x 112.86       1,031.68 x 108.54            116,923       at most 119,000
-fdb_top     1,050 x 353.16                                    370,818       at most 373,000
+fdb_top     1,050 x 353.43                                    371,102       at most 373,000
 ==========  ===================  ===========================  ============  ==================
 
-The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9.18 um south margin, home (112.86 um), the 45.09 um strip, the cache row (174.15 um) and an 11.88 um north margin, which is 353.16 um in fdb_top-r26. The ratio is 2.97 to 1. Every height is a whole number of 0.27 um rows, so home's core holds 402 rows and the cache's 629.
+The cache width follows from the die. Four caches and three 12 um channels make a row of 1,036 um, and the 7 um end margins make the die 1,050 um wide. Home spans the same 1,036 um. The die height is the sum of a 9.18 um south margin, home (112.86 um), the 45.09 um strip, the cache row (174.42 um) and an 11.88 um north margin, which is 353.43 um in fdb_top-r38. The ratio is 2.97 to 1. Every height is a whole number of 0.27 um rows, so home's core holds 402 rows and the cache's 630.
 
 The caches keep their macro columns. Each lane's two macros are stacked 109.6 um tall (two 46.8 um macros and a 16 um channel between them), which leaves about 27 um north of the stack for the pipe registers under the pipe pins and 27 um south of it for the network logic, 25 um each once the 2.16 um macro halo is taken off. The extra 25 um of width goes to the three channels between the columns, 24 um each beside lanes 0 and 3 and about 65 um in the middle for the miss CAM, result queue and control.
 

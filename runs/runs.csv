@@ -260,3 +260,4 @@ fdb_top-r38,fdb_top,groute,-81.5,-1083.4,1.7,587,,,27674
 fdb_top-r38,fdb_top,finish,1.5,0.0,6.0,,0,371102,27674
 revb-r16,fdb_cache,eco,1.2,0.0,8.4,,,43605,79803
 revb-r16,fdb_top,eco,24.6,0.0,3.6,,,371102,27676
+revb-r17,fdb_top,eco,26.4,0.0,3.8,,,371102,27678

@@ -6,29 +6,29 @@ Havre-FDB is the MAC forwarding database of a four-pipe 4.8 Tb/s switch. Each pi
 
 The picture shows the finished top level of run fdb_top-r38, 1,050 x 353.43 um: the four caches in the north row, home in the south row, and the network strip between them with the host chains running west.
 
-**Status: not signed off.** The RTL keeps every refresh that the aging rule needs, and a pipe waits for them after each age-period boundary (see the open items). Its layout is that of runs fdb_cache-r29, fdb_home-r28, fdb_top-r38 and revb-r16 ([runs/refresh-r1.rst](runs/refresh-r1.rst)), on which the project's own checks pass; sign-off of this layout has not been run yet. Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` two more repeaters, and the cache takes the spare hold buffers off its pipe inputs, whose request inputs it closes at 62% of the period, and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. The last sign-off, signoff-r14 from commit `af31853`, was of the RTL that dropped refreshes. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
+**Status: every level passes sign-off, in two parts rather than from one commit; not released.** In run signoff-r15 ([runs/signoff-r15.rst](runs/signoff-r15.rst)) a clean checkout of commit `8f79dff` rebuilt every level and revision from synthesis to GDS and gave SIGNOFF PASS at fdb_cache, fdb_home, fdb_cache_revb and fdb_top, and SIGNOFF FAIL at fdb_top_revb, 4.7 ps short at `host_cmd_tdata[18]`. Commit `9d184fc` gives that input's chain two more repeaters in rev B's top ECO and changes nothing else, and in signoff-r16 the same checkout and build, moved to that commit, gave SIGNOFF PASS at fdb_top_revb. The project's own checks passed in that checkout after each run. A `make signoff` of one commit covering all five levels has not been run on this layout (open items). The RTL keeps every refresh that the aging rule needs, and a pipe waits for them after each age-period boundary. The layout is that of runs fdb_cache-r29, fdb_home-r28, fdb_top-r38, revb-r16 (the cache) and revb-r17 (the top) ([runs/refresh-r1.rst](runs/refresh-r1.rst)). Rev B is made by ECO on rev A's finished databases: the top moves its host stream pins to the east edge and gives `host_ntf_tready` and `host_cmd_tdata[18]` two more repeaters each, and the cache takes the spare hold buffers off its pipe inputs, whose request inputs it closes at 62% of the period, and gives its late `pipe_rsp_ready` paths the SLVT cell, with every clock tree cell and place unchanged. `signoff run --release` has not been run, since the release bars admit no open item and `signoff/pending` lists some. Release 1.0 is commit `a2942c8` ([runs/signoff-r8.rst](runs/signoff-r8.rst)).
 
 ## Results
 
-Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the working build on the layout of fdb_cache-r29, fdb_home-r28, fdb_top-r38 and revb-r16 ([runs/refresh-r1.rst](runs/refresh-r1.rst)).
+Runs are recorded in [runs/](runs/): one table in `runs/runs.csv`, one record for each run that decided something, and the sign-off figures in `runs/signoff.csv`. "Flow" figures come from the flow's own timer at the slow corner with derates on extracted wires, after the finishing stage. The project's own checks ran in the checkout of signoff-r15 and signoff-r16 on the layout of fdb_cache-r29, fdb_home-r28, fdb_top-r38 and revb-r16 and revb-r17 ([runs/refresh-r1.rst](runs/refresh-r1.rst), [runs/signoff-r15.rst](runs/signoff-r15.rst)). Sign-off figures come from signoff-r15 and, for fdb_top_revb, signoff-r16.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Bench | `make bench`: 16 passed, 2 listed misses (`age_rate` at both depths, the pipe's rate after a boundary), 0 failed; `refresh_burst` passes at both depths | make bench (refresh-r1) | met, with the listed misses |
+| Bench | `make bench`: 16 passed, 2 listed misses (`age_rate` at both depths, the pipe's rate after a boundary), 0 failed; `refresh_burst` passes at both depths; sign-off's bench check 16 of 16 items at every level | make bench (refresh-r1); signoff-r15, signoff-r16 | met, with the listed misses |
 | Pipe rate after an age-period boundary, all hits | 46 to 72 beats in the 128 cycles after a boundary, 104 to 137 beats lost in each period of 4,096 cycles, where 384 stations are cached in every cache (`age_rate`); one beat a cycle otherwise (`hit_packets_per_kcycle` 8,000) | make bench (refresh-r1) | open (listed) |
-| Sign-off | not run on this layout | | open |
-| Setup and hold after routing (flow) | cache +5.0 / +8.4 ps, home +6.6 / +7.2 ps, top +1.5 / +6.0 ps; rev B: cache +1.2 / +8.4 ps, top +24.6 / +3.6 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r29, fdb_home-r28, fdb_top-r38, revb-r16 | met after finishing |
-| Flat timing, both revisions, both modes, SS and FF | rev A setup +3.7 ps (SS func, `host_ntf_tdata[9]`), hold +6.0 ps (FF); rev B setup +7.2 ps, hold +3.6 ps; shift passes | make flat-timing, make flat-timing-revb | met |
+| Sign-off | SIGNOFF PASS at every level, not from one commit: fdb_cache +8.0 / +8.4 ps, fdb_home +9.8 / +7.1 ps, fdb_cache_revb +0.6 / +8.4 ps, fdb_top +21.2 / +5.9 ps from commit `8f79dff`; fdb_top_revb +20.4 / +3.4 ps from commit `9d184fc` (it failed at -4.7 ps from `8f79dff`); IR drop at most 1.50% in a level and 2.42% along the top and a cache; mutants 90.0% in the cache, 93.3% in home and 86.7% at the top | signoff-r15, signoff-r16, make ir-sum | passed, one commit open |
+| Setup and hold after routing (flow) | cache +5.0 / +8.4 ps, home +6.6 / +7.2 ps, top +1.5 / +6.0 ps; rev B: cache +1.2 / +8.4 ps, top +26.4 / +3.8 ps. The top's route stage reads -6.9 ps before the finishing stage's chain repair (listed) | fdb_cache-r29, fdb_home-r28, fdb_top-r38, revb-r16, revb-r17 | met after finishing |
+| Flat timing, both revisions, both modes, SS and FF | rev A setup +3.7 ps (SS func, `host_ntf_tdata[9]`), hold +6.0 ps (FF); rev B setup +9.1 ps, hold +3.8 ps; shift passes | make flat-timing, make flat-timing-revb | met |
 | Clock insertion at most 640 ps, skew at most 120 ps across the block and 60 ps in a partition | insertion 453.8 to 520.5 ps (SS); block 66.7 ps (SS) and 69.0 ps (FF); caches 41.7 and 35.7 ps; home 48.9 and 45.8 ps | make clock-tree, make clock-compare | met |
 | Outline area (locked goals) | cache 43,605 um² (250 x 174.42 um, goal at most 44,000), home 116,923 um² (1,036 x 112.86 um), top 371,102 um² (1,050 x 353.43 um, goal at most 373,000) | make check-targets | met |
 | 62% utilization per partition | cache 62.2%, home 62.5% | make check-targets (36 of 36, bounds 56% to 68%) | met |
-| Rev B: at most 3% of each level's standard cells | cache 1,291 of 80,058 (1.61%), top 806 of 27,674 (2.91%), home unchanged | make clock-compare | met |
+| Rev B: at most 3% of each level's standard cells | cache 1,291 of 80,058 (1.61%), top 808 of 27,674 (2.92%), home unchanged | make clock-compare | met |
 | Rev B: clock tree cells and places frozen | every clock cell and port of the three levels unchanged with its sinks | make clock-compare | met |
 | Floorplan and targets | 66 of 66 and 36 of 36 | make check-floorplan, make check-targets | met |
 | SLVT at most 25% of cells | cache 9.8%, home 13.2%, top 14.1% | fdb_cache-r29, fdb_home-r28, fdb_top-r38 | met |
 | Cells | cache 80,058, home 110,909, top 27,674 as routed | fdb_cache-r29, fdb_home-r28, fdb_top-r38 | over the estimates (see the plan) |
 
-In the working build `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 of 5,051 cycles) pass on this layout. `make ir-sum` reads the sign-off reports and has not been run on it.
+In the checkout of signoff-r15 and signoff-r16 `make scan-shift` (every chain of the three levels) and `make sim-fourstate` (every control output known in 5,051 of 5,051 cycles) pass on this layout, and `make ir-sum` gives 2.42% on VDD and 2.34% on VSS along the top and a cache (at most 3%). Power, IR drop, DRC, LVS and mutants are judged by sign-off at every level (signoff-r15, signoff-r16).
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ You need the machine's installed tools: the sign-off command `signoff`, which is
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: everything CI runs (below) |
-| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks. In signoff-r14 the partitions' runs took 47 to 73 minutes and each top's about 40, a little over three hours from an empty build. Started again in the same checkout and build, it keeps every run that passed on the commit checked out, with no other change in the tree than `runs/signoff.csv` |
+| `make signoff` | GDS of every level and revision, `signoff run` at each level of rev A and at rev B's cache and top (the partitions two at a time at four jobs, each top alone at ten, as the machine's 47 GB allow), then the project's own checks. In signoff-r15 the partitions' runs took 44 to 70 minutes and each top's 42 to 50, a little over three hours from an empty build. Started again in the same checkout and build, it keeps every run that passed on the commit checked out, with no other change in the tree than `runs/signoff.csv` |
 | `make cache-finish`, `make home-finish`, `make top-finish` | A level through its finishing stage; any stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `groute`, `route`, `finish`) works the same way |
 | `make cache-gds` (`-home`, `-top`) | The level's GDS, streamed from its finished DEF; the top's holds the partitions' |
 | `make top-revb`, `make top-revb-gds`, `make top-revb-views` | Rev B's top by ECO on rev A's finished top, its GDS and its views |
@@ -86,6 +86,8 @@ The full list, with figures and causes, is `signoff/pending`. The main ones:
 - A pipe waits for its refreshes after each age-period boundary. The cache keeps every refresh and its request port sends one a cycle, so while a pipe's source hits are mostly the first on their entries in the period it runs at about one beat every two cycles. In `age_rate` (384 stations cached in every cache, every pipe offering a beat a cycle of hits) a pipe took 46 to 72 beats in the 128 cycles after a boundary and lost 104 to 137 beats in each period of 4,096 cycles. `age_rate` asks for a beat a cycle across boundaries and is a listed miss of `make bench` at both depths.
 - The top's host chains meet with little margin: rev A's flat setup is +3.7 ps at `host_ntf_tdata[9]`, the top's flow +1.5 ps, and the route stage reads -6.9 ps before the finishing stage routes the late chains again. How much of a chain global routing puts on M4 changes from run to run.
 - Two settings of the clock trees rest on one measurement each. Home's far SRAMs are fed for an arrival 20 ps after the registers' median, from the estimate errors of trial home-s1, and the top's own registers take one delay buffer more than its balancing gives, from the estimate error of fdb_top-r24.
+- No single commit has been signed off at all five levels on this layout: fdb_cache, fdb_home, fdb_cache_revb and fdb_top passed on commit `8f79dff` and fdb_top_revb on commit `9d184fc`, whose only change is rev B's top ECO script. A `make signoff` of `9d184fc` from a clean checkout takes over three hours and has not been run.
+- Sign-off read rev B's `host_cmd_tdata[18]` chain 23 ps slower than the flow's timer on wires that both extract alike (signoff-r15). The flow's margins for rev B's host chains rest on that one comparison.
 - `signoff run --release` has not been run, since the release bars admit no open item.
 - Mutants: by reading ([runs/mutants-r5.rst](runs/mutants-r5.rst)), six of the 17 survivors of signoff-r11 can change an output: the cache's 22 and control 111, home's control 103 and the top's 6 and control mutants 96 and 106. No case has been written for them yet.
 - Global routing still overflows against the adjusted capacity: 93 tracks in the cache, 133 in home and 587 at the top (runs fdb_cache-r29, fdb_home-r28, fdb_top-r38), on edges with free tracks, the top's in hot spots of the network strip at most 5 tracks over. Detailed routing ends with no violation at every level.
